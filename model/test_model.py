@@ -1,0 +1,509 @@
+# Reference model self-test
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tables
+from arithmetic import ScalingStore, inverse_transform, scale_levels, scaling_factor, unclipped_residual
+from unit import (
+    CB,
+    CR,
+    KIND_CONFIGURATION,
+    KIND_HEADER,
+    KIND_UNIT_END,
+    LUMA,
+    TransformUnit,
+    UnitModel,
+    coded_region,
+    decode_header,
+    encode_header,
+    encode_levels,
+    encode_position,
+    encode_request,
+)
+
+DCT2 = tables.TRANSFORM_DCT2
+DST7 = tables.TRANSFORM_DST7
+DCT8 = tables.TRANSFORM_DCT8
+SKIP = tables.TRANSFORM_SKIP
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, condition, detail=""):
+    if condition:
+        results["passed"] += 1
+        print(f"PASS {name}")
+    else:
+        results["failed"] += 1
+        print(f"FAIL {name} {detail}")
+
+
+def all_matrices():
+    for name in dir(tables):
+        if name.startswith(("DCT2_", "DST7_", "DCT8_")) and not name.endswith("BY_SIZE"):
+            yield name, getattr(tables, name)
+
+
+def flat(rows):
+    return {value for row in rows for value in row}
+
+
+def zeros(width, height):
+    return [[0] * width for _ in range(height)]
+
+
+# Table shapes and ranges
+
+def test_shapes():
+    for name, matrix in all_matrices():
+        size = int(name.split("_")[1])
+        square = len(matrix) == size and all(len(row) == size for row in matrix)
+        in_range = all(-128 <= value <= 127 for row in matrix for value in row)
+        check(f"shape and 8-bit range of {name}", square and in_range)
+
+
+def test_dct2_subsampling():
+    for size in (4, 8, 16, 32):
+        matrix = tables.DCT2_BY_SIZE[size]
+        step = 64 // size
+        mismatches = [(k, n) for k in range(size) for n in range(size)
+                      if matrix[k][n] != tables.DCT2_64[k * step][n]]
+        check(f"DCT2_{size} equals rows k*{step} of DCT2_64", not mismatches, mismatches[:4])
+
+
+# Rounded integer bases are only close to orthogonal, so the products are
+# held to 1% of 64^2 * N.
+def test_orthogonality():
+    for name, matrix in all_matrices():
+        size = len(matrix)
+        norm = 64 * 64 * size
+        worst = 0
+        for i in range(size):
+            for j in range(size):
+                product = sum(matrix[i][n] * matrix[j][n] for n in range(size))
+                worst = max(worst, abs(product - (norm if i == j else 0)))
+        check(f"{name} is orthogonal within 1% (worst {worst} of {norm})", worst <= norm // 100)
+
+
+def fold_dct2(index):
+    index %= 256
+    if index <= 64:
+        return 1, index
+    if index <= 128:
+        return -1, 128 - index
+    if index < 192:
+        return -1, index - 128
+    return 1, 256 - index
+
+
+def test_dct2_magnitude_table():
+    magnitude = [None] * 65
+    magnitude[64] = 0
+    conflicts = []
+    for k in range(64):
+        for n in range(64):
+            sign, index = fold_dct2(k * (2 * n + 1))
+            value = sign * tables.DCT2_64[k][n]
+            if magnitude[index] is None:
+                magnitude[index] = value
+            elif magnitude[index] != value:
+                conflicts.append((k, n))
+    check("DCT2_64 entries are +-c[fold(k(2n+1) mod 256)] for one 65-entry table c", not conflicts, conflicts[:4])
+    descending = all(magnitude[m] >= magnitude[m + 1] for m in range(1, 64))
+    check("c[1..64] does not increase and c[0] = c[32] = 64", descending and magnitude[0] == 64 and magnitude[32] == 64)
+
+    symmetric = all(tables.DCT2_64[k][63 - n] == (-1) ** k * tables.DCT2_64[k][n] for k in range(64) for n in range(64))
+    check("DCT2_64 row k is symmetric for even k and antisymmetric for odd k", symmetric)
+
+
+def test_dst7_magnitude_tables():
+    for size, matrix in tables.DST7_BY_SIZE.items():
+        magnitude = [0] + list(matrix[0])
+        period = 4 * size + 2
+        conflicts = []
+        for k in range(size):
+            for n in range(size):
+                index = ((2 * k + 1) * (n + 1)) % period
+                sign = 1
+                if index > 2 * size + 1:
+                    sign = -1
+                    index -= 2 * size + 1
+                if index > size:
+                    index = 2 * size + 1 - index
+                if matrix[k][n] != sign * magnitude[index]:
+                    conflicts.append((k, n))
+        check(f"DST7_{size} entries are +-s[fold((2k+1)(n+1) mod {period})]", not conflicts, conflicts[:4])
+
+
+def test_dct8_from_dst7():
+    for size, matrix in tables.DCT8_BY_SIZE.items():
+        dst7 = tables.DST7_BY_SIZE[size]
+        conflicts = [(k, n) for k in range(size) for n in range(size)
+                     if matrix[k][n] != (-1) ** k * dst7[k][size - 1 - n]]
+        check(f"DCT8_{size}[k][n] = (-1)^k DST7_{size}[k][{size - 1}-n]", not conflicts, conflicts[:4])
+
+
+# Known results
+
+def residual_of(levels, log2_width, log2_height, horizontal, vertical, qp, dep_quant, bit_depth,
+                component=LUMA, intra=True, scaling_lists=False, store=None, already_scaled=False):
+    return unclipped_residual(levels, component, log2_width, log2_height, horizontal, vertical, qp, intra,
+                              dep_quant, already_scaled, bit_depth, scaling_lists, store)
+
+
+def test_dc_blocks():
+    # 8x8 DCT-II, 8 bits, qP 22, level 10 at DC:
+    # ls = 16 * 64 << 3 = 8192, bdShift = 8 + 0 + 3 - 5 = 6, d = (81920 + 32) >> 6 = 1280,
+    # column (64 * 1280 + 64) >> 7 = 640, row (64 * 640 + 2048) >> 12 = 10
+    levels = zeros(8, 8)
+    levels[0][0] = 10
+    residual = residual_of(levels, 3, 3, DCT2, DCT2, 22, 0, 8)
+    check("8x8 DC-only block gives a flat residual of 10", flat(residual) == {10}, flat(residual))
+
+    # 64x64 DCT-II, 10 bits, qP 30 with dependent quantization, level 300 at DC:
+    # qP + 1 = 31, ls = 16 * 45 << 5 = 23040, bdShift = 10 + 0 + 6 - 5 + 1 = 12,
+    # d = (6912000 + 2048) >> 12 = 1687, column (107968 + 64) >> 7 = 844,
+    # row (54016 + 512) >> 10 = 53. A level at column 40 lies in the zero-out area.
+    levels = zeros(64, 64)
+    levels[0][0] = 300
+    levels[0][40] = 999
+    residual = residual_of(levels, 6, 6, DCT2, DCT2, 30, 1, 10)
+    check("64x64 DC-only block with dependent quantization gives 53 and zero-out holds", flat(residual) == {53},
+          flat(residual))
+
+    # 8x4 DCT-II, 8 bits, qP 0, level 100: rectNonTsFlag 1, ls = 16 * 57 = 912,
+    # bdShift = 8 + 1 + 2 - 5 = 6, d = (91200 + 32) >> 6 = 1425,
+    # column (91200 + 64) >> 7 = 713, row (45632 + 2048) >> 12 = 11
+    levels = zeros(8, 4)
+    levels[0][0] = 100
+    residual = residual_of(levels, 3, 2, DCT2, DCT2, 0, 0, 8)
+    check("8x4 DC-only block uses the rectangular level scale and gives 11", flat(residual) == {11}, flat(residual))
+
+
+def test_dst7_corner():
+    # 4x4 DST-VII, 8 bits, qP 4, level 16 at (0, 0): d = (16 * 1024 + 16) >> 5 = 512,
+    # column g[y] = (s[y] * 512 + 64) >> 7 gives 116, 220, 296, 336,
+    # row r[0][0] = (29 * 116 + 2048) >> 12 = 1, r[3][3] = (84 * 336 + 2048) >> 12 = 7
+    levels = zeros(4, 4)
+    levels[0][0] = 16
+    residual = residual_of(levels, 2, 2, DST7, DST7, 4, 0, 8)
+    check("4x4 DST-VII single level gives r[0][0] = 1 and r[3][3] = 7",
+          residual[0][0] == 1 and residual[3][3] == 7, residual)
+
+
+def test_orientation():
+    # a level at horizontal frequency 1 varies along x only, as DCT-II row 1,
+    # and rounding makes each mirrored pair sum to 0 or -1
+    levels = zeros(8, 4)
+    levels[0][1] = 400
+    residual = residual_of(levels, 3, 2, DCT2, DCT2, 20, 0, 10)
+    rows_equal = all(row == residual[0] for row in residual)
+    antisymmetric = all(residual[0][x] + residual[0][7 - x] in (0, -1) for x in range(8))
+    falling = all(residual[0][x] > residual[0][x + 1] for x in range(7))
+    check("8x4 level at (1, 0) varies along x only and falls like DCT-II row 1",
+          rows_equal and falling and antisymmetric, residual[0])
+
+    # DST-VII across and DCT-II down: a DC level rises along x and is flat along y
+    levels = zeros(8, 4)
+    levels[0][0] = 400
+    residual = residual_of(levels, 3, 2, DST7, DCT2, 20, 0, 10)
+    rows_equal = all(row == residual[0] for row in residual)
+    rising = all(residual[0][x] <= residual[0][x + 1] for x in range(7)) and residual[0][0] < residual[0][7]
+    check("8x4 DST-VII across, DCT-II down: DC rises along x and is flat along y", rows_equal and rising,
+          residual[0])
+
+
+def test_transform_skip():
+    rng = random.Random(7)
+    levels = [[rng.randint(-300, 300) for _ in range(8)] for _ in range(4)]
+
+    # qP 4 scales by exactly 1, qP 10 by exactly 2, at any bit depth
+    same = residual_of(levels, 3, 2, SKIP, SKIP, 4, 1, 10)
+    double = residual_of(levels, 3, 2, SKIP, SKIP, 10, 0, 8)
+    check("transform skip at qP 4 returns the levels", same == levels)
+    check("transform skip at qP 10 returns twice the levels",
+          double == [[2 * value for value in row] for row in levels])
+
+
+def test_dependent_quantization():
+    rng = random.Random(11)
+    matches = True
+    for _ in range(200):
+        log2_width = rng.randint(2, 6)
+        log2_height = rng.randint(2, 6)
+        qp = rng.randint(1, 63)
+        bit_depth = rng.choice((8, 10))
+        levels = [[rng.randint(-500, 500) for _ in range(1 << log2_width)] for _ in range(1 << log2_height)]
+        doubled = [[2 * value for value in row] for row in levels]
+        plain = scale_levels(levels, LUMA, log2_width, log2_height, False, qp, True, 0, bit_depth, False, None)
+        dependent = scale_levels(doubled, LUMA, log2_width, log2_height, False, qp - 1, True, 1, bit_depth, False, None)
+        matches = matches and plain == dependent
+    check("dependent quantization at qP - 1 with doubled levels equals plain scaling at qP", matches)
+
+
+def test_clipping():
+    levels = zeros(4, 4)
+    levels[0][0] = 32767
+    scaled = scale_levels(levels, LUMA, 2, 2, False, 51, True, 0, 8, False, None)
+    check("scaled coefficient clips to 32767", scaled[0][0] == 32767, scaled[0][0])
+
+    levels = zeros(4, 4)
+    levels[0][0] = 5000
+    levels[3][3] = -5000
+    residual = UnitModelHarness().residual_after_unit(levels, SKIP, 4)
+    check("residual clips to 2047 and -2048", residual[0][0] == 2047 and residual[3][3] == -2048,
+          (residual[0][0], residual[3][3]))
+
+    # a column of 32 maximal coefficients overflows the 16-bit intermediate
+    scaled = zeros(32, 32)
+    for k in range(32):
+        scaled[k][0] = 32767
+    unclipped_sum = sum(tables.DCT2_32[k][0] for k in range(32)) * 32767
+    residual = inverse_transform(scaled, 5, 5, DCT2, DCT2, 10)
+    expected = (64 * 32767 + 512) >> 10
+    check("intermediate clips to 32767 before the row pass", unclipped_sum > 32767 << 7 and residual[0][0] == expected,
+          (residual[0][0], expected))
+
+
+def test_scaling_factor():
+    store = ScalingStore()
+    for address in range(256):
+        store.write(address, int.from_bytes(bytes((address * 8 + i) % 251 + 1 for i in range(8)), "little"))
+
+    # 16x4 intra luma: id 14 from its larger side, rows subsampled, columns upsampled
+    factor = scaling_factor(store, LUMA, True, 4, 2)
+    right = (factor[1][5] == store.entry(14, 2, 2) and factor[3][15] == store.entry(14, 6, 7)
+             and factor[0][0] == store.dc(14) and factor[0][1] == store.entry(14, 0, 0))
+    check("16x4 intra luma uses id 14, row 2y, column x/2 and the DC value", right)
+
+    # 4x4 inter Cr: id 7, taken as it is
+    factor = scaling_factor(store, CR, False, 2, 2)
+    check("4x4 inter Cr uses id 7 entry by entry",
+          all(factor[y][x] == store.entry(7, y, x) for y in range(4) for x in range(4)))
+
+    # 32x8 inter Cb: id 24, DC in byte 2 of word 225
+    factor = scaling_factor(store, CB, False, 5, 3)
+    right = factor[0][0] == store.byte(225, 2) and factor[5][13] == store.entry(24, 5, 3)
+    check("32x8 inter Cb uses id 24 and the DC byte of word 225", right)
+
+    # a list of 16 everywhere equals flat scaling
+    for address in range(256):
+        store.write(address, int.from_bytes(bytes([16] * 8), "little"))
+    rng = random.Random(3)
+    levels = [[rng.randint(-900, 900) for _ in range(16)] for _ in range(16)]
+    with_lists = scale_levels(levels, CB, 4, 4, False, 37, False, 1, 10, True, store)
+    without = scale_levels(levels, CB, 4, 4, False, 37, False, 1, 10, False, None)
+    check("scaling lists of 16 equal flat scaling", with_lists == without)
+
+
+# Port-level behaviour
+
+class UnitModelHarness:
+    def __init__(self):
+        self.model = UnitModel()
+
+    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False):
+        word = 1 | (int(bit_depth == 10) << 8) | (int(scaling_lists) << 9) | (int(joint_sign_negative) << 10)
+        self.model.feed(KIND_CONFIGURATION, word, 0, True)
+
+    def send(self, tu, levels):
+        self.model.feed(KIND_HEADER, encode_header(tu), 0, True)
+        beats = [(column, row) for column in range(tu.region_width) for row in range(4 * tu.region_height)]
+        for index, (column, row) in enumerate(beats):
+            line = levels[row][4 * column:4 * column + 4]
+            self.model.feed(0, encode_levels(line), encode_position(column, row // 4, row % 4), index == len(beats) - 1)
+
+    def unit_end(self, width=16, height=16):
+        self.model.feed(KIND_UNIT_END, width | (height << 5), 0, True)
+
+    def request(self, component, x, y, log2_width, log2_height):
+        beats, coded = self.model.answer(encode_request(component, x, y, log2_width, log2_height))
+        width = 1 << log2_width
+        samples = []
+        for word, _ in beats:
+            for index in range(4):
+                value = (word >> (12 * index)) & 0xFFF
+                samples.append(value - 0x1000 if value & 0x800 else value)
+        return [samples[row * width:(row + 1) * width] for row in range(len(samples) // width)], coded
+
+    def residual_after_unit(self, levels, transform, qp):
+        self.settings(8)
+        tu = make_tu(LUMA, 0, 0, 2, 2, transform, qp)
+        self.send(tu, levels)
+        self.unit_end(1, 1)
+        return self.request(LUMA, 0, 0, 2, 2)[0]
+
+
+def make_tu(component, x, y, log2_width, log2_height, transform, qp, joint_mode=0, region=None):
+    width_groups = 1 << (log2_width - 2)
+    height_groups = 1 << (log2_height - 2)
+    region_width, region_height = region or (width_groups, height_groups)
+    return TransformUnit(component=component, x=x, y=y, log2_width=log2_width, log2_height=log2_height,
+                         transform_horizontal=transform, transform_vertical=transform,
+                         region_width=region_width, region_height=region_height, qp=qp, intra=True,
+                         joint_mode=joint_mode, dep_quant=False, already_scaled=False)
+
+
+def test_header_round_trip():
+    tu = TransformUnit(component=2, x=7, y=3, log2_width=5, log2_height=3, transform_horizontal=1,
+                       transform_vertical=2, region_width=4, region_height=2, qp=75, intra=True,
+                       joint_mode=3, dep_quant=True, already_scaled=True)
+    check("header fields survive encode and decode", decode_header(encode_header(tu)) == tu)
+
+
+def test_coded_region_rule():
+    check("8x8 TU with last group (1, 0) sends 2x2 groups", coded_region(1, 0, 2, 2) == (2, 2))
+    check("16x16 TU with last group (1, 1) sends 3x3 groups", coded_region(1, 1, 4, 4) == (3, 3))
+    check("64x64 DCT-II region stops at the 8 kept groups", coded_region(6, 5, 8, 8) == (8, 8))
+
+
+def test_joint_modes():
+    levels = zeros(4, 4)
+    levels[0][0] = 40
+    for mode in (1, 2, 3):
+        for negative in (False, True):
+            harness = UnitModelHarness()
+            harness.settings(10, joint_sign_negative=negative)
+            coded_component = CR if mode == 3 else CB
+            other = CB if mode == 3 else CR
+            harness.send(make_tu(coded_component, 1, 2, 2, 2, DCT2, 20, joint_mode=mode), levels)
+            harness.unit_end()
+            coded, _ = harness.request(coded_component, 1, 2, 2, 2)
+            derived, marked = harness.request(other, 1, 2, 2, 2)
+            sign = -1 if negative else 1
+            expected = [[sign * value if mode == 2 else (sign * value) >> 1 for value in row] for row in coded]
+            check(f"joint mode {mode} with CSign {sign} derives the other component", marked and derived == expected,
+                  (coded[0][0], derived[0][0]))
+
+
+def test_configuration_order():
+    levels = zeros(4, 4)
+    levels[0][0] = 200
+    harness = UnitModelHarness()
+    harness.settings(8)
+    harness.send(make_tu(LUMA, 0, 0, 2, 2, DCT2, 30), levels)
+    harness.settings(10)
+    harness.send(make_tu(LUMA, 1, 0, 2, 2, DCT2, 30), levels)
+    harness.unit_end(2, 1)
+    first, _ = harness.request(LUMA, 0, 0, 2, 2)
+    second, _ = harness.request(LUMA, 1, 0, 2, 2)
+    eight_bit = residual_of(levels, 2, 2, DCT2, DCT2, 30, 0, 8)
+    ten_bit = residual_of(levels, 2, 2, DCT2, DCT2, 30, 0, 10)
+    check("a settings packet acts only on later TUs", first == eight_bit and second == ten_bit and first != second)
+
+
+def test_release_and_uncoded():
+    harness = UnitModelHarness()
+    levels = zeros(32, 32)
+    levels[0][0] = 50
+    harness.send(make_tu(LUMA, 0, 0, 5, 5, DCT2, 30, region=(1, 1)), levels)
+    harness.unit_end(16, 12)
+    harness.send(make_tu(LUMA, 0, 0, 5, 5, DCT2, 30, region=(1, 1)), levels)
+    harness.unit_end()
+
+    # a 64x48 unit releases after 4,608 samples
+    luma = [(0, 0, 5, 5), (8, 0, 5, 5), (0, 8, 5, 4), (8, 8, 5, 4)]
+    chroma = [(0, 0, 5, 4), (0, 4, 5, 3)]
+    tiles = [(LUMA, tile) for tile in luma] + [(CB, tile) for tile in chroma] + [(CR, tile) for tile in chroma]
+    sent = 0
+    uncoded_zero = True
+    for component, (x, y, log2_width, log2_height) in tiles:
+        rows, coded = harness.request(component, x, y, log2_width, log2_height)
+        sent += sum(len(row) for row in rows)
+        if (component, x, y) != (LUMA, 0, 0):
+            uncoded_zero = uncoded_zero and not coded and flat(rows) == {0}
+    check("uncoded TUs return zeros", uncoded_zero)
+    check("a 64x48 unit is released after 4,608 samples", sent == 4608 and harness.model.pending_units() == 1)
+
+    rows, coded = harness.request(LUMA, 0, 0, 5, 5)
+    check("the next request belongs to the next unit", coded and rows[0][0] != 0)
+
+
+def test_generated_levels():
+    import gen_cases
+
+    check("group scan of an 8x8 TU is (0,0), (0,1), (1,0), (1,1)",
+          gen_cases.diagonal_scan(2, 2) == [(0, 0), (0, 1), (1, 0), (1, 1)])
+
+    rng = random.Random(5)
+    inside = True
+    for _ in range(400):
+        component = rng.choice((LUMA, CB, CR))
+        largest = 6 if component == LUMA else 5
+        tile = (0, 0, 1 << rng.randint(2, largest), 1 << rng.randint(2, largest))
+        tu = gen_cases.random_tu(rng, component, tile, rng.choice((8, 10)), rng.random() < 0.5, gen_cases.wide_level)
+        kept_width = 4 * gen_cases.kept_groups(tu)[0] if tu.transform_horizontal != SKIP else tu.width
+        kept_height = 4 * gen_cases.kept_groups(tu)[1] if tu.transform_vertical != SKIP else tu.height
+        region_width = min(4 * tu.region_width, kept_width)
+        region_height = min(4 * tu.region_height, kept_height)
+        for y, row in enumerate(tu.bdpcm_accumulated_levels):
+            for x, level in enumerate(row):
+                if level and (x >= region_width or y >= region_height):
+                    inside = False
+        inside = inside and -32768 <= min(flat(tu.bdpcm_accumulated_levels)) and max(flat(tu.bdpcm_accumulated_levels)) <= 32767
+    check("generated levels stay inside the coded region, the zero-out area and 16 bits", inside)
+
+
+def test_overlap():
+    levels = zeros(8, 8)
+    levels[0][0] = 30
+    harness = UnitModelHarness()
+    harness.send(make_tu(LUMA, 0, 0, 3, 3, DCT2, 30), levels)
+    harness.send(make_tu(LUMA, 1, 1, 3, 3, DCT2, 30), levels)
+    harness.unit_end(2, 2)
+    try:
+        harness.request(LUMA, 1, 1, 3, 3)
+        refused = False
+    except ValueError:
+        refused = True
+    check("residual that two TUs overlap is not given a value", refused)
+
+
+def test_region_violation():
+    harness = UnitModelHarness()
+    harness.model.feed(KIND_HEADER, encode_header(make_tu(LUMA, 0, 0, 3, 3, DCT2, 30, region=(1, 1))), 0, True)
+    try:
+        harness.model.feed(0, 0, encode_position(1, 0, 0), False)
+        refused = False
+    except ValueError:
+        refused = True
+    check("a coefficient beat outside the coded region is refused", refused)
+
+
+def main():
+    tests = [
+        test_shapes,
+        test_dct2_subsampling,
+        test_orthogonality,
+        test_dct2_magnitude_table,
+        test_dst7_magnitude_tables,
+        test_dct8_from_dst7,
+        test_dc_blocks,
+        test_dst7_corner,
+        test_orientation,
+        test_transform_skip,
+        test_dependent_quantization,
+        test_clipping,
+        test_scaling_factor,
+        test_header_round_trip,
+        test_coded_region_rule,
+        test_joint_modes,
+        test_configuration_order,
+        test_release_and_uncoded,
+        test_generated_levels,
+        test_overlap,
+        test_region_violation,
+    ]
+    for test in tests:
+        print(f"-- {test.__name__}")
+        test()
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    return 1 if results["failed"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
