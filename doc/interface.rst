@@ -161,8 +161,8 @@ names one TU.
 Bits       Field of ``req_data``
 =========  ==========================================================
 1:0        component: 0 luma, 1 Cb, 2 Cr
-5:2        TU x in units of 4 samples
-9:6        TU y in units of 4 samples
+5:2        TU x inside the unit's plane of that component, in units of 4 samples
+9:6        TU y, likewise
 12:10      log2 of the TU width
 15:13      log2 of the TU height
 =========  ==========================================================
@@ -210,7 +210,7 @@ A configuration packet behind TUs in flight      It waits at the intake until ev
                                                  intake and every earlier TU, queued ones included, has
                                                  written its residual. Later TUs use the new settings, earlier
                                                  ones never do.
-Two writers on one residual bank in one cycle    Served by fixed priority: retire read, row-pass write,
+Two accesses to one residual bank in one cycle   Served by fixed priority: retire read, row-pass write,
                                                  column-pass write, row-pass read. Order between units is free,
                                                  because each bank belongs to one unit. The result does not
                                                  depend on the order, because the passes never access one word in
@@ -219,8 +219,8 @@ Two writers on one residual bank in one cycle    Served by fixed priority: retir
 Joint Cb-Cr derived residual                     Written into the other chroma bank in the same cycle as the coded
                                                  one. No TU of the other component stands at that place.
 A filling unit and a retiring unit               Independent: each has its own six banks.
-Two TUs of one component written at one place    Stream error. The TU that came later in parse order wins where they
-                                                 overlap, and both top-left entries are marked coded.
+Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified in the rows
+                                                 they share, and both top-left entries are marked coded.
 A request for a size that differs from the       Stream error. The stored residual at the requested samples is
 coded TU at that place                           returned, which is not specified outside the coded TU.
 ===============================================  ===============================================================
@@ -228,10 +228,12 @@ coded TU at that place                           returned, which is not specifie
 Reset
 -----
 
-``rst_n`` is the only reset and acts on the rising edge of ``clk``. While it is
-low, and for two cycles after it is first sampled high, ``coef_ready`` and
-``req_ready`` are low and ``res_valid`` is low, so that no port accepts or
-offers a transfer while the logic behind it is in reset. The reset drops every
+``rst_n`` is the only reset and acts on the rising edge of ``clk``. From the
+first edge at which it is sampled low until two cycles after it is first
+sampled high again, ``coef_ready``, ``req_ready`` and ``res_valid`` are low,
+so that no port accepts or offers a transfer while the logic behind it is in
+reset. A beat that moved at the edge where ``rst_n`` was first sampled low is
+dropped with the rest. The reset drops every
 queued beat, TU, unit and coded-map entry, and restores the picture settings
 to 10-bit, scaling lists off and CSign +1. A beat or request presented in the
 first cycle after the reset ends waits until ready rises and is then
@@ -242,5 +244,6 @@ Scan
 
 In shift mode (``scan_en`` = 1, ``clk`` at 10 ns) the eight chains shift from
 ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan flop whose only output
-is inverted, so a chain inverts every value at each stage. In functional mode
-``scan_en`` is 0 and ``scan_out`` carries the last flop of each chain.
+is inverted, so a chain inverts every value at each stage. The chains exist only in the
+netlist after placement, where ``scan_out`` carries the last flop of each
+chain. In the RTL ``scan_out`` is tied low.

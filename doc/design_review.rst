@@ -1,0 +1,249 @@
+Melfi-IQT design review
+=======================
+
+Before design work started, the plan was reviewed against the requirements by
+reviewers who had no part in writing it. They worked concrete cases through
+the plan by reading and arithmetic, and ran nothing. Findings R1 to R13 come
+from that review. A second reading of the plan gave cases C1 to C6. Row A1 is
+the architecture change that replaced the plan's transpose ring with a
+coefficient buffer. Every row is settled in the Melfi-IQT specification, and
+no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Units of four 32x32 DST-VII TUs. Retire waited for an empty pipeline,
+       so either unit 0 never retired (deadlock) or every unit refilled from
+       empty at 0.66 samples a cycle.
+     - serious
+     - Unit bit in every descriptor. The unit-end beat travels as a marker,
+       and a unit is full when its marker leaves the row pass. A third unit
+       waits at the intake.
+     - workload, slowrecon
+   * - R2
+     - A 2160-line picture ends in 64x48 units of 4,608 samples (1080 lines
+       give 64x56). Release waited for 6,144 samples, so the intake hung.
+     - serious
+     - The unit-end beat carries the unit's luma width and height, and the
+       unit is released after width × height × 3/2 samples.
+     - edgeunits
+   * - R3
+     - 32x64 DCT-II with 32x32 coded. Its intermediate filled more than half
+       the transpose buffer, so the passes ran in series at 0.56.
+     - serious
+     - The plan's ring of row slots is gone (see A1). The intermediate now
+       goes into the residual banks at the TU's place, and the row pass starts
+       on each complete row. 2,752 and 2,730.7 cycles give 0.74.
+     - workload (32x64 and 64x64 DCT-II)
+   * - R4
+     - 8x8 TU with the last coefficient at (5,0) in group (1,0) and a level at
+       (0,4) in group (0,1). The region from the DC group to the last group
+       left that level out, and all 64 samples were wrong.
+     - serious
+     - The coded region is group columns and rows 0 to
+       min(Wg − 1, xL + yL) and min(Hg − 1, xL + yL).
+     - codedgroups
+   * - R5
+     - An inter TU with joint Cb-Cr mode 2 sends only Cb, and Cr came back as
+       zeros. With explicit scaling lists, inter TUs took the intra matrices.
+     - serious
+     - The header carries the joint mode and an intra bit, the picture
+       settings carry CSign, both chroma map entries are set, and the derived
+       residual is written in the same cycle.
+     - joint, scaling
+   * - R6
+     - A stream of 16x4 DST-VII TUs. Ten cycles of overhead, or an idle last
+       chunk of 4 items in 12 lanes, gave 0.67.
+     - moderate
+     - Setup overlaps the previous TU, the overhead is at most 4 cycles, the
+       last chunk is packed with the next TU, and ``LANES`` is a multiple
+       of 4.
+     - workload (16x4 and 4x16)
+   * - R7
+     - An 8-bit 64x64 TU still in the passes when a bit-depth-10 packet was
+       applied, so its residual came out four times too large.
+     - moderate
+     - Configuration waits for the pipeline. C6 widened the condition to
+       queued TUs.
+     - config
+   * - R8
+     - Only ``req_`` and ``res_`` registers were held to the 30 ps port window,
+       so ``coef_`` skid registers could sit 50 ps off the mean.
+     - moderate
+     - Every port register, ``rst_n`` and the chain ends in shift included,
+       in both modes and at both corners.
+     - sign-off clocks check, clock report
+   * - R9
+     - About 1,300 SRAM input pins short of about 40 ps of hold need 5.5% of
+       cell area in buffers, plus 2% for shift, and the fallback started only
+       past 10%.
+     - moderate
+     - SRAM clock pins arrive 20 to 30 ps ahead of their launching flops
+       from the first tree, and hold-buffer area of both modes is tracked.
+     - hold-buffer script, clock report
+   * - R10
+     - The Liberty views give 62.7 mW for the SRAM clock pins against the
+       stated 32.5 mW, and sign-off adds both.
+     - moderate
+     - None to the limits, because the sum is stricter than the
+       specification. The grid is sized for the sum, SRAM clocks are gated,
+       and the drop is called an upper bound.
+     - sign-off ir check
+   * - R11
+     - Fill and drain counted in the throughput figure gave 0.68 at four
+       units for a design that sustains 0.75.
+     - minor
+     - The interval starts at unit 2. C4 later redefined its end.
+     - workload
+   * - R12
+     - The 205 µm trial outline gave 50.3% utilization.
+     - minor
+     - The trial outline is 202 µm (51.8%), and the real one follows from the
+       first placement.
+     - utilization script
+   * - R13
+     - The plan gave every macro a write mask, but only the two-port macro has
+       one.
+     - minor
+     - Wording.
+     - sign-off macros check
+   * - C1
+     - 32x32 DST-VII with 16x16 coded. The row pass wrote residual row 0 over
+       coefficient row 0, which the column pass still needed for rows 1 to
+       30.
+     - serious
+     - Coefficients are held in the coefficient buffer and never in the
+       residual banks (A1).
+     - workload (32x32 DST-VII), mixed
+   * - C2
+     - 32x64 DCT-II re-read 256 coefficient words from the banks for each row
+       pair, 4,096 cycles or 0.50. A 32x32 chroma TU on its one bank reached
+       0.25, and the workload coded no chroma.
+     - serious
+     - Re-reads come from the coefficient buffer (16 values a cycle for 12
+       lanes). A bank sees each intermediate word twice and each residual word
+       once. The workload has a chroma segment.
+     - workload (32x32 DCT-II chroma, 32x64 DCT-II)
+   * - C3
+     - 64x64 TU with last group (7,7). The region reached group 14, past the
+       3-bit group fields of ``coef_pos``, so groups 8 to 14 overwrote 0 to 6.
+       A 32x32 DST-VII with last group (3,3) grew to 7x7 groups, 0.43.
+     - serious
+     - Wg and Hg count groups after zero-out, at most 8 on a DCT-II side and 4
+       on a DST-VII or DCT-VIII side.
+     - codedgroups, workload (64x64 and 32x64 DCT-II), mixed
+   * - C4
+     - A design that fills a unit every 6,827 cycles (0.60) printed 0.74,
+       because four units were credited over three periods and one drain.
+     - serious
+     - The figure is the coded samples of units 2 to N − 1 over the cycles
+       from the first residual beat of unit 2 to that of unit N.
+     - workload
+   * - C5
+     - An 8x8 transform-skip TU had no header code and went through both
+       transforms.
+     - serious
+     - Transform type 3 in the header and descriptor. The dequantizer applies
+       the transform-skip scaling, the column pass copies, and the row pass
+       does no work. BDPCM levels are accumulated upstream.
+     - mixed
+   * - C6
+     - A 4x4 joint Cb-Cr TU, a unit end and a sign change. While the
+       descriptor sat in the queue every unit looked idle, the packet was
+       applied, and the derived Cr came out negated.
+     - moderate
+     - Configuration waits until every earlier TU, queued ones included, has
+       written its residual.
+     - config (4x4 joint Cb-Cr)
+   * - A1
+     - The plan kept the coefficients in the residual banks and the
+       intermediate in a ring. The row pass overwrote coefficients that were
+       still needed (C1), and the re-reads overran the banks (C2).
+     - serious
+     - Two-slot coefficient buffer on the four two-port macros. The column
+       pass writes the intermediate into the residual banks, and the row pass
+       writes the residual over it.
+     - workload, mixed
+
+The change in A1 makes some earlier rows moot. R3's ring no longer exists,
+and the overlap of the passes that it was meant to give now comes from the row
+pass starting on each complete intermediate row in the banks. The workload's
+32x64 and 64x64 DCT-II segments still cover it. The two-port macros, which R9
+counted among the SRAM inputs that need hold repair, now sit between the
+dequantizer and the column pass, with the same clock advance. R13's write mask
+belongs to those macros. C6 replaced the condition of R7, and C4 replaced the
+interval of R11. The config and workload runs cover the new rules.
+
+A1 is an architecture change, so the changed specification went through the
+same kind of review. The reviewer had no part in the design and got only the
+requirements, the specification and the interface. The findings are rows B1
+to B6 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - B1
+     - 4x16 TUs that alternate DST-VII and DCT-VIII vertically are not
+       packed, because packing asked for one transform. The column pass then
+       takes 6 chunks of 16 steps, 96 cycles for 64 samples (0.67). 16x4
+       TUs that alternate horizontally, and TUs whose coded sizes differ, fail
+       the same way.
+     - serious
+     - Packing takes any next TU of the same pass whose inputs are ready. Each
+       lane carries its own transform and size, and a mixed chunk lasts as many
+       steps as its longer input list.
+     - workload (mixed-transform segments)
+   * - B2
+     - A unit of 64 16x4 DST-VII TUs. The column pass needs 24 cycles a TU and
+       the row pass 85.3, so the column pass runs ahead by up to 46 TUs, and
+       nothing held their descriptors and row events.
+     - moderate
+     - The column pass forwards each descriptor through a queue to the row
+       pass and stops when the queue is full. Row events are counted, and the
+       count is bounded by that queue.
+     - workload (16x4 segment)
+   * - B3
+     - ``rst_n`` falls, and the ready flops follow the internal reset two
+       cycles later. A beat moves while the logic behind the port is already
+       in reset, and is lost.
+     - moderate
+     - The port handshake flops clear at the first edge where ``rst_n`` is
+       sampled low, from the pin, and stay clear until the internal reset
+       ends.
+     - reset
+   * - B4
+     - A picture-settings packet between two 16x4 TUs. If the row pass waited
+       to pack the second TU into the first one's last chunk, it would wait for
+       a TU that stands behind the packet, which waits for the first TU.
+     - moderate
+     - Packing never waits. A chunk takes the next TU's items only if they are
+       ready when the chunk starts, and otherwise idles its spare lanes.
+     - config
+   * - B5
+     - The intake's clock gate is closed when a pulse of ``rst_n`` comes, so
+       its flops see no edge and keep 8-bit and CSign −1 through the reset.
+     - moderate
+     - Every clock gate is open while the internal reset is high.
+     - reset
+   * - B6
+     - The requirements name the four two-port macros as the store of the
+       intermediate between the passes, and the change puts the coefficients
+       there. Each residual word is then accessed four times, against two.
+     - moderate
+     - Kept, because the intermediate in those macros brings back C1 and C2.
+       A single chroma bank still carries 1.33 samples a cycle. The change
+       needs the block owner's agreement.
+     - workload (coded chroma)

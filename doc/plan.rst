@@ -1,0 +1,738 @@
+Melfi-IQT specification
+=======================
+
+Melfi-IQT is the dequantize and inverse-transform unit of the VVC decoder
+core. It takes coefficient groups from the entropy decoder, scales them, runs
+two one-dimensional inverse transforms and holds the residual of two 64x64
+pipeline units until intra reconstruction asks for it. The unit runs ahead of
+reconstruction, so that the residual of a transform unit (TU) is already
+stored when the intra neighbor that it depends on has been reconstructed.
+Each of the chip's two decoder cores has one such unit, sized for 4K60 10-bit
+4:2:0 video.
+
+The block is the flat ASAP7 design ``iqt``, clocked at 1.06 GHz (943 ps), with
+about 50,000 standard cells and 18 SRAM macros. You will find the ports, the
+stream formats and every outcome that can be observed at the ports in the
+Melfi-IQT interface document. RTL freeze has not been declared yet. The outline
+below is therefore the trial outline, and the real one is frozen together with
+the pins at RTL freeze.
+
+Function
+--------
+
+The arithmetic is that of ITU-T H.266 (Versatile video coding), clause 8.7,
+which contains the scaling process (8.7.3) and the transformation process
+(8.7.4). It holds for every qP, block shape and scaling list at bit depths 8
+and 10. The unit covers:
+
+- luma TUs with sides of 4 to 64 samples and chroma TUs with sides of 4 to 32
+  samples,
+- DCT-II on every side, and DST-VII and DCT-VIII on sides of at most 32
+  samples, with the zero-out of H.266 (at most 32 coded coefficients on a
+  DCT-II side and 16 on a DST-VII or DCT-VIII side),
+- transform skip in both directions, on TUs of at most 32x32 samples,
+- joint Cb-Cr coding in modes 1, 2 and 3,
+- TUs that use LFNST, which arrive already scaled and secondary-transformed
+  upstream and pass through the scaling step unchanged.
+
+The entropy decoder keeps the dependent-quantization state and accumulates the
+levels of BDPCM blocks, because both follow the scan order.
+
+TUs with a side of 1 or 2 samples are not covered in this version. These are
+the narrow intra sub-partitions and the 4:2:0 chroma of blocks that are 4 luma
+samples wide or tall. Streams that contain them cannot be decoded with this
+version of the unit.
+
+The sustained rate that 4K60 4:2:0 needs is 3840 × 2160 × 1.5 × 60 samples a
+second, which at 1.06 GHz is 0.704 samples a cycle. The specification's limit
+is 0.70 samples a cycle for every TU shape (see `Throughput`_).
+
+The split of coefficient decoding and inverse transform into a pipeline of
+whole units beside prediction, on banked single-port SRAM, follows E. Kriščiūnas,
+*Atvirojo kodo vaizdo kodavimo H.264 realizacijų, aprašytų aparatūros aprašymo
+kalbomis, tyrimas* (a study of open-source H.264 implementations in hardware
+description languages), master's thesis, Kaunas University of Technology,
+2012, section 3.6.6 on pipeline design.
+
+Units
+-----
+
+The RTL has one module per file. Every SRAM sits in a wrapper of its own type,
+and the macro instance inside every wrapper is ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 46
+
+   * - Unit
+     - Module
+     - Instance
+     - Job
+   * - top
+     - ``iqt``
+     -
+     - ports, and every instance below
+   * - reset
+     - ``iqt_reset``
+     - ``u_reset``
+     - two-stage synchronous pipeline from ``rst_n`` to the internal
+       active-high reset
+   * - intake
+     - ``iqt_intake``
+     - ``u_intake``
+     - ``coef_`` skid buffer, beat decode, picture settings, configuration
+       hold, scaling-list writes, hold of a third unit
+   * - dequantizer
+     - ``iqt_dequant``
+     - ``u_dequant``
+     - scaling-list SRAM, four scaling lanes, descriptors, coded-map marks,
+       unit sizes
+   * - coefficient buffer
+     - ``iqt_coefbuf``
+     - ``u_coefbuf``
+     - four two-port SRAMs in two TU slots, descriptor queue, unit and slot
+       bits of each descriptor
+   * - column pass
+     - ``iqt_pass`` (``ROW`` = 0)
+     - ``u_pass_col``
+     - vertical inverse transform of each TU into the residual banks
+   * - row pass
+     - ``iqt_pass`` (``ROW`` = 1)
+     - ``u_pass_row``
+     - horizontal inverse transform, residual written over the intermediate
+   * - residual banks
+     - ``iqt_resbank``
+     - ``u_resbank``
+     - twelve banks, per-bank arbitration, address map, retire select
+   * - retire
+     - ``iqt_retire``
+     - ``u_retire``
+     - ``req_`` skid buffer, unit states, coded maps, residual output, unit
+       release
+   * - clock gates
+     - ``iqt_clock_gate``
+     - several
+     - wrapper of the kit's ICG cell, test enable on ``scan_en``
+   * - SRAM wrappers
+     - ``iqt_sram_256x64``, ``iqt_sram_64x28``, ``iqt_sram_2p_128x64``
+     - see `Memories`_
+     - macro, with every input driven from a flop at the macro
+
+The cell estimates, made before trial synthesis, are 3,000 for the intake,
+5,000 for the dequantizer, 17,000 for each pass, 5,000 for the retire
+controller and 3,000 for the coefficient buffer and bank control, the clock
+gates and the reset pipeline, or 50,000 in all.
+
+Pipeline
+--------
+
+A TU takes the following path through the block.
+
+1. The intake registers every beat at the west edge and decodes it. TU
+   headers, coefficient beats and unit-end beats go on to the dequantizer.
+2. The dequantizer waits for a free coefficient slot and derives the scaling
+   parameters from the header (levelScale, shift and scaling matrix, which the
+   intra or inter bit selects). For each coefficient beat it reads one word of
+   the scaling-list SRAM (one row of the base matrix) and scales four levels a
+   cycle, with the 16-bit clip of clause 8.7.3. Each row of four results is
+   written as one word into the slot. After the TU's last beat it marks the
+   slot full, pushes the TU's descriptor into the descriptor queue and sets the
+   TU's top-left entry in the unit's coded map. A joint Cb-Cr TU sets the
+   entry of both chroma maps.
+3. The column pass pops the descriptor, reads the coefficients from the slot
+   and writes the 16-bit intermediate into the filling unit's residual banks,
+   at the TU's own place and in row layout. It frees the slot after its last
+   read of it, and it tells the row pass each time an intermediate row is
+   complete.
+4. The row pass reads each complete intermediate row into its row window,
+   transforms it and writes the 12-bit residual over it. The residual of row
+   *y* is written only after intermediate row *y* has been read. For a joint
+   Cb-Cr TU the derived residual goes into the other chroma bank in the same
+   cycle.
+5. The retire controller answers each request of reconstruction from the
+   oldest full unit.
+
+The coefficients never sit in the residual banks. The row pass therefore
+cannot overwrite a coefficient that the column pass still needs, and the
+column pass can read a coefficient as often as its item order requires
+without using bank bandwidth. The two slots let the dequantizer fill one TU
+while the column pass reads the previous one.
+
+Pipeline units
+~~~~~~~~~~~~~~
+
+Each of the two pipeline units owns six residual banks and a coded map (16x16
+luma entries and 8x8 entries for each chroma component). A unit passes through
+the states free, filling, full and retiring, in that order, and the two units
+alternate, so that one fills while the other retires.
+
+- The first beat of a unit claims the free unit at the intake. If neither unit
+  is free, that beat waits at the intake until the retiring unit is released.
+- The unit-end beat enters the descriptor queue as a marker and follows the
+  unit's TUs through both passes. The unit becomes full when its marker leaves
+  the row pass and every earlier bank write has been granted.
+- The retire controller serves the full units oldest first, one at a time.
+  The retiring unit's banks have no other user, so a retire read never waits.
+- The unit is released, its coded map is cleared and it becomes free after
+  width × height × 3/2 samples have left for it, with the luma width and
+  height that its unit-end beat carries (6,144 for a whole unit, 4,608 for a
+  64x48 unit at the bottom of a 2160-line picture).
+
+Reconstruction requests every TU of the unit that lies inside the picture, in
+prediction order. A TU whose coded-map entry is clear returns zeros without a
+bank read.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank grants one access a cycle, by fixed priority: retire read, row-pass
+write (together with its joint Cb-Cr write, both or neither), column-pass
+write, row-pass read. The passes never access one word in the same cycle, and
+the row pass reads an intermediate row only after every word of it has been
+granted to the column pass, so the order never changes a result.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet waits at the intake until every earlier beat has left
+the intake and every earlier TU, queued descriptors included, has written its
+residual. The condition includes the empty flag of the descriptor queue, so
+that a configuration never overtakes a queued TU. The hold is needed because the
+row pass reads the bit depth and the joint Cb-Cr sign, and because the
+scaling-list SRAM has a single port, through which the intake writes by way of
+the dequantizer. Later TUs use the new settings, and earlier ones never do.
+
+Special cases
+~~~~~~~~~~~~~
+
+The dequantizer scales a transform-skip TU (transform type 3 in both
+directions) by the rules of clause 8.7.3 for transform skip. The column pass
+copies the scaled values into the banks as final residual, clipped to 12 bits,
+with zeros outside the coded region. The row pass does no work for the TU but
+consumes its row events in order. Joint Cb-Cr derivation applies in the same
+way, with the column pass writing the other chroma bank.
+
+A TU whose header marks it as already dequantized (LFNST) bypasses the scaling
+lanes. Its values enter the coefficient buffer unchanged.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 38
+
+   * - Instances
+     - Macro
+     - Words × bits
+     - Job
+   * - ``u_desc_ram``
+     - fakeram7_64x28
+     - 64 × 28
+     - descriptor queue, in parse order
+   * - ``u_scale_ram``
+     - fakeram_256x64
+     - 256 × 64
+     - scaling-list base matrices, eight 8-bit entries a word
+   * - ``u_coef_ram_0`` to ``u_coef_ram_3``
+     - fakeregfile_128x64 (two-port)
+     - 128 × 64 each
+     - coefficient buffer, two slots of 1,024 16-bit values
+   * - ``u_res_ram_{0,1}_{y0,y1,y2,y3,cb,cr}``
+     - fakeram_256x64
+     - 256 × 64 each
+     - residual of pipeline units 0 and 1, four 16-bit slots a word
+
+``u_desc_ram`` sits in ``u_coefbuf``, ``u_scale_ram`` in ``u_dequant``, the
+four coefficient SRAMs in ``u_coefbuf`` and the twelve residual banks in
+``u_resbank``. The wrappers are ``iqt_sram_64x28``, ``iqt_sram_256x64`` and
+``iqt_sram_2p_128x64``. The project writes the simulation models of all three
+macros, because fakeram7_64x28 ships none and the model of fakeregfile_128x64
+has the wrong ports. A model updates its read data at the clock edge that
+samples the address and holds it while no read is enabled. The two-port model
+returns the old word when a read meets a write to the same address. The write
+mask of the two-port macro is tied high, because whole words are written. Every
+SRAM input is driven straight from a flop placed at the macro's pin edge. All
+SRAM timing views are typical only, so every figure below that rests on them is
+an estimate.
+
+Residual banks
+~~~~~~~~~~~~~~
+
+A residual word holds four horizontally adjacent values of one row. Word *w*
+of row *y* holds samples 4\ *w* to 4\ *w* + 3, the leftmost in bits 15:0. The
+same word holds first a 16-bit intermediate value and later a 12-bit residual
+value.
+
+============  ======  ========  ==========================  =====================
+Plane         Rows y  Words w   Bank                        Address
+============  ======  ========  ==========================  =====================
+luma          0-63    0-15      ``y0`` + ((y + w) mod 4)    {y[5:0], w[3:2]}
+Cb            0-31    0-7       ``cb``                      {y[4:0], w[2:0]}
+Cr            0-31    0-7       ``cr``                      {y[4:0], w[2:0]}
+============  ======  ========  ==========================  =====================
+
+In the unit's plane, row *t* and word *u* of a TU at (x4, y4) in 4-sample
+units lie in row 4 × y4 + *t* and word x4 + *u*. The luma interleave puts
+four consecutive words of a row, and four consecutive rows of one word column,
+into four different banks. The two rows *o* and
+*N* − 1 − *o* that a DCT-II chunk of the column pass writes differ by an odd
+number of rows, so they never share a bank. Each bank holds 256 × 4 = 1,024
+values, so the four luma banks hold 64 × 64 samples and each chroma bank
+32 × 32.
+
+Coefficient buffer
+~~~~~~~~~~~~~~~~~~
+
+Slot *s* holds the coded region of one TU, at most 32 × 32 coefficients after
+zero-out. Coefficient word (*s*, *j*, *w*) holds columns 4\ *w* to 4\ *w* + 3 of
+coefficient row *j* (0 to 31) and sits in SRAM (*w* + 2\ *s*) mod 4 at address
+{*s*, *j*\ [4:0], *w*\ [2]}. Three consecutive words of a row always lie in
+three different SRAMs, so the column pass reads the up to three words of one
+step in one cycle. The four read ports give 16 values a cycle against the 12
+that the lanes use. Words 0 and 1 of slot 0 lie in SRAMs 0 and 1 and those of
+slot 1 in SRAMs 2 and 3, which is what allows two narrow TUs to share a chunk
+(see `Cross-TU packing`_).
+
+Descriptor
+~~~~~~~~~~
+
+The queue entry has 28 bits. The coefficient buffer adds the unit bit (which
+toggles after each marker) and the slot bit (which toggles after each TU) to
+form the 30-bit descriptor that both passes use.
+
+======================  ====  ==========================================================
+Field                   Bits  Meaning
+======================  ====  ==========================================================
+unit                    1     pipeline unit (added by the coefficient buffer)
+slot                    1     coefficient slot (added by the coefficient buffer)
+comp                    2     0 luma, 1 Cb, 2 Cr, 3 unit-end marker
+x4, y4                  4, 4  TU position in its plane of the unit, in 4-sample units
+log2w, log2h            3, 3  2 to 6 (chroma 2 to 5)
+tr_hor, tr_ver          2, 2  0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip
+joint                   2     joint Cb-Cr mode, 0 when not used
+rc, rr                  3, 3  coded region of 4 × (rc + 1) columns and 4 × (rr + 1) rows
+======================  ====  ==========================================================
+
+The fields are packed in the order of the table, most significant first. A
+descriptor enters the queue only when its coefficients fill a slot, so the
+queue holds at most two TUs and the markers between them, and it never fills.
+
+Transform passes
+----------------
+
+Each pass has ``LANES`` = 12 multiply-accumulate lanes of 16 × 8 bits. The
+matrix entries are 8-bit signed values, which each lane computes from a small
+magnitude table and an index, because a full 64-point table in every lane
+would be far too large. An accumulator must have at least 28 bits, because 32
+products of a 16-bit value and an entry of magnitude 90 or less stay below
+2\ :sup:`27` (32 × 32,768 × 90 = 94,371,840).
+
+The column pass transforms each column of the TU with the vertical transform.
+Its result is rounded, shifted right by 7 and clipped to 16 bits. The row
+pass transforms each row with the horizontal transform. Its result is rounded,
+shifted right by 20 − bit depth (12 at bit depth 8, 10 at bit depth 10) and
+clipped to 12 bits. The 12-bit clip loses nothing, because reconstruction at
+bit depths up to 11 clips the sum of prediction and residual to the sample
+range.
+
+Items and chunks
+~~~~~~~~~~~~~~~~
+
+A pass divides its work into items. An item of DST-VII or DCT-VIII is one
+output value, summed over the line's *nIn* coded inputs. DCT-II uses a
+one-level even-odd split. An item is one pair (*E*, *O*), where *E* sums the
+even inputs and *O* the odd ones, and it gives the two outputs
+*E* + *O* at index *o* and *E* − *O* at index *N* − 1 − *o*. Every item
+therefore takes exactly *nIn* steps, whatever the transform, and the twelve
+lanes can step together on one input index. A chunk is twelve consecutive
+items of the pass's item list, and chunks follow each other without a bubble.
+
+The column pass of a TU of height *N* = *H* has lines x = 0 to *L* − 1, where
+*L* is the coded width 4 × (rc + 1) rounded up to a power of two. Columns
+beyond the coded width read as zero. It has *nIn* = 4 × (rr + 1) inputs. Its
+item order is output index major and column fastest. Every chunk then starts at
+a column that is a multiple of 4, reads at most three words of one coefficient
+row in a step, and produces whole result words.
+
+The row pass takes the TU's rows in the order in which the column pass
+completes them (rows 0, *H* − 1, 1, *H* − 2 and so on for a vertical DCT-II,
+rows 0, 1, 2 and so on otherwise). A row has *nIn* = 4 × (rc + 1) inputs. Its
+item order is row major and output index fastest, so four consecutive outputs
+form one residual word. The row window has eight slots of 16 values, and the
+pass loads rows from the banks ahead of their use.
+
+``LANES`` must be a multiple of 4, so that every chunk boundary falls on a
+boundary of a 4-value word in both passes. With 13 or 14 lanes a word would be
+split between two chunks and would have to be merged before its bank write.
+The specification accepts 12 to 14 lanes, so 12 is the only value used.
+
+Cross-TU packing
+~~~~~~~~~~~~~~~~
+
+The last chunk of a TU is filled with the first items of the next TU when the
+next TU has the same *N*, transform and *nIn*. In the column pass both TUs
+must also have *L* of at most 8, so that their words lie in different SRAMs.
+Otherwise the spare lanes of the last chunk idle. The setup of each TU
+overlaps the previous TU, and the overhead between TUs is at most 4 cycles.
+
+Cost of a TU
+~~~~~~~~~~~~
+
+For a TU of width *W*, height *H*, coded width *cw* and coded height *ch*:
+
+=========  ===================================  =================================
+Pass       DST-VII, DCT-VIII items              DCT-II items
+=========  ===================================  =================================
+column     *H* × *L*, each over *ch* steps      *H*/2 × *L*, each over *ch* steps
+row        *H* × *W*, each over *cw* steps      *H* × *W*/2, each over *cw* steps
+=========  ===================================  =================================
+
+A pass costs items × *nIn* multiply-accumulates. A 64x64 DCT-II TU with
+32x32 coded coefficients costs 1,024 × 32 = 32,768 in the column pass and
+2,048 × 32 = 65,536 in the row pass. Without the even-odd split the row pass
+alone would need 131,072, or 10,923 cycles at 12 lanes and 0.375 samples a
+cycle.
+
+Throughput
+----------
+
+A pass takes these cycles for one TU in a stream of TUs of its own kind:
+
+- column pass: ceil(items / 12) × *nIn*, or items × *nIn* / 12 when packed,
+- row pass: items × *nIn* / 12, since consecutive TUs of one kind are always
+  packed in the row pass.
+
+The passes overlap, so a TU's rate is its samples over the larger of the two.
+Every TU shape must sustain 0.70 samples a cycle in a stream of its own kind.
+You can work out any TU that the table leaves out from `Cost of a TU`_ and
+these two formulas.
+
+.. list-table:: Throughput at 12 lanes
+   :header-rows: 1
+   :widths: 22 10 16 12 16 12 12
+
+   * - TU
+     - Coded
+     - Column items × nIn
+     - Column cycles
+     - Row items × nIn
+     - Row cycles
+     - Samples a cycle
+   * - 32x32 DST-VII
+     - 16x16
+     - 512 × 16
+     - 688
+     - 1,024 × 16
+     - 1,365.3
+     - 0.75
+   * - 16x16 DST-VII
+     - 16x16
+     - 256 × 16
+     - 352
+     - 256 × 16
+     - 341.3
+     - 0.73
+   * - 16x4 DST-VII
+     - all
+     - 64 × 4
+     - 24
+     - 64 × 16
+     - 85.3
+     - 0.75
+   * - 4x16 DST-VII
+     - all
+     - 64 × 16
+     - 85.3 (packed)
+     - 64 × 4
+     - 21.3
+     - 0.75
+   * - 32x64 DCT-II
+     - 32x32
+     - 1,024 × 32
+     - 2,752
+     - 1,024 × 32
+     - 2,730.7
+     - 0.74
+   * - 64x64 DCT-II
+     - 32x32
+     - 1,024 × 32
+     - 2,752
+     - 2,048 × 32
+     - 5,461.3
+     - 0.75
+   * - 32x32 DCT-II chroma
+     - 32x32
+     - 512 × 32
+     - 1,376
+     - 512 × 32
+     - 1,365.3
+     - 0.74
+
+TU sizes are width × height. The lowest row, 16x16 DST-VII, gives
+256 / 352 = 0.727. If every TU also paid the full 4 cycles of overhead, the
+lowest rows would be 16x4 and 4x16 at 64 / 89.3 = 0.716, still above 0.70.
+The intake and the dequantizer take one beat of four coefficients a cycle,
+which is never the limit. A 16x16 TU, for example, needs 65 beats against
+352 cycles of column pass.
+
+The table's coded widths are powers of two. For other coded widths the figure
+is lower than the coded region alone would give, because the column pass pads
+its columns to a power of two. A 16x16 DST-VII TU with a coded region 12
+columns wide and 16 rows tall, for example, costs 352 column-pass cycles as if
+16 columns were coded, and runs at 256 / 352 = 0.73 instead of the 1.00 that
+its 256-cycle row pass would allow.
+
+Workload figure
+~~~~~~~~~~~~~~~
+
+The testbench's workload run streams one segment of at least five whole
+pipeline units for each row of the table, with reconstruction requesting
+every TU at once and taking every beat as soon as it is offered. In a segment
+of units 1 to *N*, the figure is the coded samples of units 2 to *N* − 1 over
+the cycles from the first residual beat of unit 2 to the first residual beat
+of unit *N*. Coded samples
+are the samples of the TUs that sent a header. The interval then spans exactly
+*N* − 2 fill periods, without the first unit's fill or the last unit's drain.
+The run prints ``FIGURE worst_samples_per_cycle X`` with the lowest figure of
+all segments, and it gives the switching activity for power analysis.
+
+Retire latency
+--------------
+
+From the cycle in which a request is registered, the first beat of its answer
+must leave within five cycles when the output is free and the unit is full.
+The design uses four:
+
+1. coded-map lookup and bank address,
+2. the SRAM input registers at the banks,
+3. the SRAM read, the 12-way select and the wire to the output register,
+4. the output register, which drives ``res_``.
+
+The 12-way select uses one-hot selects registered a cycle earlier, so the read
+cycle holds an AND-OR tree and the wire. At the slow corner that cycle needs
+about 240 ps of SRAM clock-to-output (218 ps from the typical-only view plus
+the 10% derate), 80 ps of select and 100 ps of wire, or 420 ps. The cycle
+offers 943 − 28 = 915 ps after the setup uncertainty, which leaves about
+495 ps for the output flop's setup and the variation. These figures are
+estimates, because they rest on a typical-only SRAM view. The wire figure
+assumes that every bank pin lies within about 150 µm of the output register
+(see `Floorplan`_).
+
+Reset
+-----
+
+The block has one clock domain and one reset. ``rst_n`` is active low and
+synchronous to ``clk``. It enters ``u_reset`` only, which registers it twice
+and distributes the active-high internal reset. While ``rst_n`` is low, and for
+two cycles after it is first sampled high, ``coef_ready`` and ``req_ready`` are
+low and ``res_valid`` is low. No port therefore accepts or offers a transfer
+while the logic behind it is in reset. The reset clears every queued beat, TU,
+unit and coded-map entry and restores the picture settings. The scaling-list
+SRAM keeps its content. The Melfi-IQT interface document (section Reset) gives
+the values seen at the ports.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. Its bounding box is *W* × *H*, with a notch 0.4\ *W* wide
+and 0.45\ *H* tall at the north-east corner, where reconstruction sits. The L's
+area is therefore (1 − 0.4 × 0.45) × *W* × *H* = 0.82 × *W* × *H*.
+
+The trial outline is *W* = *H* = 202 µm. It follows from about 7,000 µm² of
+standard cells after scan insertion and the clock tree (50,000 cells at about
+0.14 µm² each), the macro area and a utilization of 52%. The macro area is
+13 × 16.72 × 42.0 + 4 × 8.36 × 33.6 + 14.63 × 6.0 = 9,129 + 1,124 + 88 =
+10,340 µm² for the thirteen 256x64 macros, the four 128x64 macros and the 64x28
+macro. The L must then be (7,000 + 10,340) / 0.52 = 33,346 µm², which gives
+*W* = √(33,346 / 0.82) = 201.7 µm. At 202 µm the L is 33,459 µm² and the
+utilization is 51.8%. The notch is 80.8 µm wide and 90.9 µm tall, and its inner
+corner (the elbow) lies at (121.2, 111.1) µm. The real outline follows from the
+first placed area and is frozen at RTL freeze.
+
+Where the tools take no polygonal die, the die is the bounding box with rows,
+placement and every routing layer blocked over the notch, and the abstract
+shows the L.
+
+Placement
+~~~~~~~~~
+
+The data flows from the west edge to the elbow. The coefficient pins sit at
+mid-height of the west edge, with the intake, ``u_desc_ram``, ``u_scale_ram``
+and the dequantizer beside them. The four coefficient SRAMs follow eastward,
+between the dequantizer and the column pass. Both passes sit in the south
+band between the two groups of residual banks, because they work on whichever
+unit is filling. Unit 0's six banks sit in the arm below the notch and unit 1's
+in the arm beside it to the west. The retire
+controller sits at the elbow.
+
+::
+
+      H +------------------------------+ . . . . . . . . . . . . .
+        | intake     unit 1 banks      |                         .
+        | desc RAM   (six banks)       |  notch (reconstruction) .
+        |                         req <|                         .
+   0.55H|                              +------- res pins --------+
+        | coef >  dequant  coef     column  row    retire        |
+        |         scale    buffer   pass    pass   unit 0 banks  |
+        |         RAM                              (six banks)   |
+      0 +------------------ clk, rst_n, scan --------------------+
+        0                             0.6W                       W
+
+A fakeram macro has all its signal pins on its left edge in R0, on M4. Banks
+face their pins into shared channels of at least 12 µm, which hold the input
+flops and the hold buffers. Macro orientations are R0, MY, MX and R180 only.
+Each arm takes its six banks as three columns of two. Two columns face a shared
+channel, and the third faces a channel on the side of the elbow. With 12 µm
+channels the banks need 3 × 16.72 + 2 × 12 = 74.2 µm of width and 2 × 42.0 =
+84 µm of height. That leaves 6.6 µm of width in the arm below the notch (80.8
+µm wide) and 6.9 µm of height in the arm beside it (90.9 µm tall), so the fit
+must be checked again when the outline is sized from the first placement. With
+this arrangement the farthest bank pin lies about 150 µm from the output
+register at the elbow.
+
+Pins
+~~~~
+
+The budgets count from the mean clock arrival at the port registers. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The
+reverse signal of each handshake takes its interface's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 8 14 14
+
+   * - Ports
+     - Edge
+     - Pins
+     - Budget outside
+     - Left inside
+   * - ``coef_valid``, ``coef_ready``, ``coef_data``, ``coef_kind``,
+       ``coef_pos``, ``coef_last``
+     - west, mid-height
+     - 77
+     - 425 ps
+     - 490 ps
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - notch west edge, near the elbow
+     - 18
+     - 470 ps
+     - 445 ps
+   * - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``
+     - notch south edge, near the elbow
+     - 51
+     - 375 ps
+     - 540 ps
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, ``clk`` near 0.45\ *W*
+     - 19
+     - 50% of the period
+     -
+
+The time left inside is 943 ps less the budget and the 28 ps setup
+uncertainty. ``scan_en`` is held by case analysis in functional mode. In shift
+mode every port has 50% of the 10 ns period outside.
+
+Clocking
+--------
+
+One tree from ``clk`` reaches every flop and every SRAM clock pin. There is no
+separate macro tree. Its trunk runs north from the clock pin, on M5 to M7 with
+double width and spacing. Clock buffers are LVT or SLVT.
+
+=====================================  =======================================
+Item                                   Target
+=====================================  =======================================
+insertion at every flop and SRAM pin   at most 350 ps
+skew over all sinks                    at most 80 ps
+port registers                         within 30 ps of their common mean
+                                       arrival, both modes, both corners
+SRAM clock pins                        20 to 30 ps ahead of the flops that
+                                       launch into them
+=====================================  =======================================
+
+The port registers are every register on a ``coef_``, ``rst_n``, ``req_`` or
+``res_`` path, and in shift mode the first and last flop of each chain.
+Reconstruction balances its own tree to the notch, so these registers must
+stay within that window.
+
+The early SRAM clock serves hold. About 1,300 SRAM input pins need hold repair
+(13 × 74 + 4 × 80 + 36 = 1,318, with the tied write masks left out). The
+typical-only view asks for 50 ps of hold, 55 ps with the 10% derate and 63 ps
+with the hold uncertainty, against about 28 ps of clock-to-output at the fast
+corner. An advance of 20 to 30 ps reduces the shortfall to about one delay cell a
+pin. At about 0.07 µm² a buffer, that is 95 µm² or 1.4% of the cell area, and
+the shift paths add about 2%, against the limit of 10% for hold buffers. These
+figures are estimates. The read paths out of the SRAMs gain the same 20 to
+30 ps of setup time, and the advance stays inside the 80 ps skew.
+
+Clock gates (``iqt_clock_gate`` around the kit's ICG cell, with ``scan_en`` as
+test enable) stop the clock of each unit when it is idle and of each SRAM group
+when it has no access. Synthesis may infer more gates.
+
+The project's clock report gives the insertion at every sink and, for every
+SRAM, its insertion and its skew against the flops that it talks to.
+Reconstruction's owner uses it to balance the notch.
+
+Power
+-----
+
+The grid has M1 and M2 rails, a sparse M5 and M6 mesh, and M8 and M9 straps,
+which carry the block's power pins. M5 straps cross the M4 supply pins of every
+SRAM. Signals use M1 to M7 only.
+
+The static drop must stay within 3% of the supply on each rail. The macro
+powers of the limits are 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64
+and 0.5 mW for the 64x28, or 13 × 2.0 + 4 × 1.5 + 0.5 = 32.5 mW. Sign-off adds
+these figures to the SRAM power of the Liberty views, which give 2.85 mW for
+each clock pin clocked every cycle, or 62.7 mW for the 22 clock pins. The drop
+that sign-off reports is therefore an upper bound on the specification's case,
+and the grid is sized for the sum of 95.2 mW of macro power.
+
+Cells and test
+--------------
+
+LVT is the base threshold. RVT is used where slack allows and SLVT only where a
+path needs it, for at most 28% of the cells.
+
+The design has full scan. Every flop is a scan flop with a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The SDFH flops have only
+an inverted output, so every chain inverts at each stage. The flow swaps the
+flops after the floorplan and stitches eight chains by location after global
+placement. ``scan_out`` is tied low in the RTL until the chains are stitched.
+Shift mode runs ``clk`` at 10 ns with ``scan_en`` high, which also opens every
+clock gate. ``scan_en`` has its own buffer tree.
+
+Verification
+------------
+
+The testbench checks the residual against the reference model, bit for bit.
+Its runs are the following.
+
+============  =================================================================
+Run           Content
+============  =================================================================
+workload      one segment for each row of the throughput table, the figure and
+              the activity for power
+mixed         every TU size, transform, transform skip and LFNST bypass, mixed
+scaling       explicit scaling lists with intra and inter TUs
+slowrecon     slow reconstruction (sparse requests, long spans of ``res_ready``
+              low) over at least four unit hand-offs
+edgeunits     64x48, 64x56 and 48x64 units between whole units
+codedgroups   coded groups outside the rectangle from the DC group to the last
+              group, and coded regions at the zero-out limits
+joint         joint Cb-Cr modes 1, 2 and 3 at both signs
+config        bit-depth change and scaling-list rewrite right behind a 64x64
+              TU, and a sign change behind a 4x4 joint Cb-Cr TU
+reset         a reset alone, in mid-traffic, and an access in the first cycle
+              after the reset ends
+============  =================================================================
+
+The project's own scripts measure utilization over the L, insertion and skew
+at every sink, hold-buffer area, the SLVT share, pin sides, macro orientations,
+keep-outs, routing layers and the scan chains (by a shift simulation through
+every chain). A short four-state simulation shows that no control output is
+unknown after reset.
