@@ -1,0 +1,276 @@
+// Coefficient buffer and descriptor queue
+
+module iqt_coefbuf (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         test_enable,
+
+    // Dequantizer writes
+    input  wire         cw_valid,
+    input  wire         cw_slot,
+    input  wire [4:0]   cw_row,
+    input  wire [2:0]   cw_word,
+    input  wire [63:0]  cw_data,
+    output reg  [1:0]   slot_busy,
+
+    // Descriptor pushes
+    input  wire         dq_valid,
+    output reg          dq_ready,
+    input  wire [27:0]  dq_data,
+
+    // Column pass
+    output wire         desc_valid,
+    input  wire         desc_ready,
+    output wire [29:0]  desc,
+    input  wire [3:0]   cb_re,
+    input  wire [27:0]  cb_addr,
+    output wire [255:0] cb_rdata,
+    output reg  [1:0]   slot_full,
+    input  wire         slot_free,
+    input  wire         slot_free_id,
+
+    output wire         empty
+);
+
+    localparam MARKER_COMP = 2'd3;
+
+    // Coefficient RAM write ports
+    reg  [3:0]  write_enable;
+    reg  [6:0]  write_addr [0:3];
+    reg  [63:0] write_data [0:3];
+    wire [1:0]  write_ram;
+    wire [3:0]  read_clk;
+    wire [3:0]  write_clk;
+    genvar      ram;
+
+    // Descriptor RAM port
+    reg         queue_ce;
+    reg         queue_we;
+    reg  [5:0]  queue_addr;
+    reg  [27:0] queue_wdata;
+    wire [27:0] queue_rdata;
+    wire        queue_clk;
+
+    // Descriptor queue state
+    reg  [5:0]  write_pointer;
+    reg  [5:0]  read_pointer;
+    reg  [6:0]  stored;
+    reg  [6:0]  stored_next;
+    reg         read_issued;
+    reg         read_returning;
+    reg  [27:0] head [0:1];
+    reg  [1:0]  head_count;
+    reg         unit_pointer;
+    reg         slot_pointer;
+    reg         write_slot;
+    wire        push;
+    wire        pop;
+    wire        pop_marker;
+    wire        push_marker;
+    wire        bypass;
+    wire        to_ram;
+    wire        issue_read;
+    wire        arrive;
+    wire [27:0] arrive_data;
+    wire [2:0]  head_after;
+
+    // Place word w of slot s in RAM (w + 2s) mod 4, at address {s, row, w[2]}
+    assign write_ram = {cw_word[1] ^ cw_slot, cw_word[0]};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_enable <= 4'd0;
+        end else begin
+            write_enable <= {4{cw_valid}} & (4'd1 << write_ram);
+        end
+    end
+
+    generate
+        for (ram = 0; ram < 4; ram = ram + 1) begin : coef_ram
+            // Register the write at the macro, where the enable alone selects the RAM
+            always @(posedge clk) begin
+                write_addr[ram] <= {cw_slot, cw_row, cw_word[2]};
+                write_data[ram] <= cw_data;
+            end
+
+            // Gate each port's clock in cycles without an access
+            iqt_clock_gate u_write_clock_gate (
+                .clk(clk),
+                .enable(write_enable[ram]),
+                .test_enable(test_enable),
+                .gated_clk(write_clk[ram])
+            );
+
+            iqt_clock_gate u_read_clock_gate (
+                .clk(clk),
+                .enable(cb_re[ram]),
+                .test_enable(test_enable),
+                .gated_clk(read_clk[ram])
+            );
+
+            // Read straight from the column pass's address flops, with one cycle of latency
+            iqt_sram_2p_128x64 u_coef_ram (
+                .read_clk(read_clk[ram]),
+                .re(cb_re[ram]),
+                .raddr(cb_addr[ram * 7 +: 7]),
+                .rdata(cb_rdata[ram * 64 +: 64]),
+                .write_clk(write_clk[ram]),
+                .we(write_enable[ram]),
+                .waddr(write_addr[ram]),
+                .wdata(write_data[ram])
+            );
+        end
+    endgenerate
+
+    // Mark a slot busy at the first write of a TU and full at its descriptor push, until the pass frees it
+    assign push = dq_valid & dq_ready;
+    assign push_marker = (dq_data[27:26] == MARKER_COMP);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_busy <= 2'b00;
+            slot_full <= 2'b00;
+            write_slot <= 1'b0;
+        end else begin
+            if (slot_free) begin
+                slot_busy[slot_free_id] <= 1'b0;
+                slot_full[slot_free_id] <= 1'b0;
+            end
+            if (cw_valid) begin
+                slot_busy[cw_slot] <= 1'b1;
+            end
+            if (push & ~push_marker) begin
+                slot_full[write_slot] <= 1'b1;
+                write_slot <= ~write_slot;
+            end
+        end
+    end
+
+    // Send a push straight to the head buffer when nothing older is stored or in flight
+    assign pop = desc_valid & desc_ready;
+    assign bypass = push & (stored == 7'd0) & ~read_issued & ~read_returning & ((head_count != 2'd2) | pop);
+    assign to_ram = push & ~bypass;
+
+    // Read ahead while the head buffer has room for every read in flight, after any write for the port
+    assign head_after = {1'b0, head_count} - {2'd0, pop} + {2'd0, read_returning} + {2'd0, read_issued};
+    assign issue_read = (stored != 7'd0) & ~to_ram & (head_after < 3'd2);
+
+    always @(*) begin
+        stored_next = stored;
+        if (to_ram & ~issue_read) begin
+            stored_next = stored + 7'd1;
+        end
+        if (issue_read & ~to_ram) begin
+            stored_next = stored - 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_pointer <= 6'd0;
+            read_pointer <= 6'd0;
+            stored <= 7'd0;
+            read_issued <= 1'b0;
+            read_returning <= 1'b0;
+            dq_ready <= 1'b0;
+            queue_ce <= 1'b0;
+            queue_we <= 1'b0;
+        end else begin
+            if (to_ram) begin
+                write_pointer <= write_pointer + 6'd1;
+            end
+            if (issue_read) begin
+                read_pointer <= read_pointer + 6'd1;
+            end
+            stored <= stored_next;
+            read_issued <= issue_read;
+            read_returning <= read_issued;
+            dq_ready <= (stored_next < 7'd63);
+            queue_ce <= to_ram | issue_read;
+            queue_we <= to_ram;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (to_ram) begin
+            queue_addr <= write_pointer;
+            queue_wdata <= dq_data;
+        end else if (issue_read) begin
+            queue_addr <= read_pointer;
+        end
+    end
+
+    iqt_clock_gate u_queue_clock_gate (
+        .clk(clk),
+        .enable(queue_ce),
+        .test_enable(test_enable),
+        .gated_clk(queue_clk)
+    );
+
+    iqt_sram_64x28 u_desc_ram (
+        .clk(queue_clk),
+        .ce(queue_ce),
+        .we(queue_we),
+        .addr(queue_addr),
+        .wdata(queue_wdata),
+        .rdata(queue_rdata)
+    );
+
+    // Fill the head buffer from the RAM or the bypass, and shift it on a pop
+    assign arrive = read_returning | bypass;
+    assign arrive_data = read_returning ? queue_rdata : dq_data;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head_count <= 2'd0;
+        end else begin
+            if (arrive & ~pop) begin
+                head_count <= head_count + 2'd1;
+            end
+            if (pop & ~arrive) begin
+                head_count <= head_count - 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop) begin
+            head[0] <= head[1];
+        end
+        if (arrive) begin
+            if (head_count == 2'd0) begin
+                head[0] <= arrive_data;
+            end
+            if ((head_count == 2'd1) & pop) begin
+                head[0] <= arrive_data;
+            end
+            if ((head_count == 2'd1) & ~pop) begin
+                head[1] <= arrive_data;
+            end
+            if (head_count == 2'd2) begin
+                head[1] <= arrive_data;
+            end
+        end
+    end
+
+    // Attach the unit and slot bits, which follow markers and TUs in queue order
+    assign pop_marker = (head[0][27:26] == MARKER_COMP);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            unit_pointer <= 1'b0;
+            slot_pointer <= 1'b0;
+        end else if (pop) begin
+            if (pop_marker) begin
+                unit_pointer <= ~unit_pointer;
+            end else begin
+                slot_pointer <= ~slot_pointer;
+            end
+        end
+    end
+
+    assign desc_valid = (head_count != 2'd0);
+    assign desc = {unit_pointer, slot_pointer, head[0]};
+    assign empty = (stored == 7'd0) & ~read_issued & ~read_returning & (head_count == 2'd0);
+
+endmodule

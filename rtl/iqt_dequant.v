@@ -1,0 +1,634 @@
+// Dequantizer
+
+module iqt_dequant (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        test_enable,
+
+    // Beats from the intake
+    input  wire        beat_valid,
+    output wire        beat_ready,
+    input  wire [1:0]  beat_kind,
+    input  wire [7:0]  beat_pos,
+    input  wire        beat_last,
+    input  wire [63:0] beat_data,
+
+    // Picture settings
+    input  wire        bit_depth_10,
+    input  wire        scaling_on,
+
+    // Scaling-list writes
+    input  wire        scale_wr_valid,
+    input  wire [7:0]  scale_wr_addr,
+    input  wire [63:0] scale_wr_data,
+
+    // Coefficient buffer writes
+    output reg         cw_valid,
+    output reg         cw_slot,
+    output reg  [4:0]  cw_row,
+    output reg  [2:0]  cw_word,
+    output reg  [63:0] cw_data,
+    input  wire [1:0]  slot_busy,
+
+    // Descriptor queue
+    output wire        dq_valid,
+    input  wire        dq_ready,
+    output wire [27:0] dq_data,
+
+    // Coded-map marks
+    output reg         mark_valid,
+    output reg         mark_unit,
+    output reg  [1:0]  mark_comp,
+    output reg  [3:0]  mark_x4,
+    output reg  [3:0]  mark_y4,
+    output reg  [1:0]  mark_joint,
+
+    // Unit sizes
+    output reg         size_valid,
+    output reg         size_unit,
+    output reg  [4:0]  size_w4,
+    output reg  [4:0]  size_h4,
+
+    output wire        idle
+);
+
+    localparam KIND_COEF = 2'd0;
+    localparam KIND_HEADER = 2'd1;
+    localparam KIND_END = 2'd3;
+
+    localparam TRANSFORM_SKIP = 2'd3;
+    localparam MARKER = {2'b11, 26'd0};
+
+    // DC values of matrices 14 to 21 sit in word 224, those of 22 to 27 in word 225
+    localparam DC_WORD = 8'd224;
+
+    localparam signed [38:0] CLIP_HIGH = 39'sd32767;
+    localparam signed [38:0] CLIP_LOW = -39'sd32768;
+
+    // Input control
+    reg         fill_slot;
+    reg  [1:0]  slot_claimed;
+    reg         tu_open;
+    reg  [1:0]  outstanding;
+    wire        accept;
+    wire        beat_pushes;
+    wire        header_ok;
+    wire        credit_ok;
+    wire        push_done;
+
+    // Stage 1: registered beat
+    reg         s1_valid;
+    reg  [1:0]  s1_kind;
+    reg  [7:0]  s1_pos;
+    reg         s1_last;
+    reg         s1_slot;
+    reg  [63:0] s1_data;
+
+    // Header fields
+    wire [1:0]  header_comp;
+    wire [3:0]  header_x4;
+    wire [3:0]  header_y4;
+    wire [2:0]  header_log2w;
+    wire [2:0]  header_log2h;
+    wire [1:0]  header_tr_hor;
+    wire [1:0]  header_tr_ver;
+    wire [2:0]  header_rc;
+    wire [2:0]  header_rr;
+    wire [6:0]  header_qp;
+    wire        header_intra;
+    wire [1:0]  header_joint;
+    wire        header_dep_quant;
+    wire        header_bypass;
+
+    // Header decode
+    wire        skip;
+    wire        flat;
+    wire        dep_quant;
+    wire [2:0]  size_class;
+    reg  [4:0]  matrix_id;
+    wire [1:0]  matrix_log2;
+    wire [2:0]  row_code;
+    wire [2:0]  col_code;
+    wire [6:0]  qp_scaled;
+    wire [13:0] qp_times_43;
+    wire [3:0]  qp_div6;
+    wire [2:0]  qp_mod6;
+    wire [3:0]  log2_sum;
+    wire        rect;
+    reg  [6:0]  level_scale;
+    wire [3:0]  bit_depth;
+    wire [4:0]  bd_shift;
+    wire [4:0]  net_shift;
+
+    // Per-slot TU parameters
+    reg  [27:0] slot_desc [0:1];
+    reg  [4:0]  slot_id [0:1];
+    reg  [2:0]  slot_row_code [0:1];
+    reg  [2:0]  slot_col_code [0:1];
+    reg         slot_flat [0:1];
+    reg         slot_bypass [0:1];
+    reg         slot_dc_on [0:1];
+    reg  [6:0]  slot_scale [0:1];
+    reg  [4:0]  slot_shift [0:1];
+    reg  [7:0]  slot_dc [0:1];
+
+    // Scaling RAM port
+    reg         ram_ce;
+    reg         ram_we;
+    reg  [7:0]  ram_addr;
+    reg  [63:0] ram_wdata;
+    wire [63:0] ram_rdata;
+    wire        ram_clk;
+    wire [5:0]  row_shifted;
+    wire [2:0]  matrix_row;
+
+    // Stage 2: SRAM address issued
+    reg         s2_valid;
+    reg  [1:0]  s2_kind;
+    reg  [7:0]  s2_pos;
+    reg         s2_last;
+    reg         s2_slot;
+    reg  [63:0] s2_data;
+
+    // Stage 3: SRAM data, level times levelScale
+    reg         s3_valid;
+    reg  [1:0]  s3_kind;
+    reg  [7:0]  s3_pos;
+    reg         s3_last;
+    reg         s3_slot;
+    reg  [91:0] s3_scaled;
+
+    // Stage 4: scaling factors
+    reg         s4_valid;
+    reg  [1:0]  s4_kind;
+    reg  [7:0]  s4_pos;
+    reg         s4_last;
+    reg         s4_slot;
+    reg  [91:0] s4_scaled;
+    reg  [31:0] s4_factor;
+
+    // Stage 5: half products
+    reg         s5_valid;
+    reg  [1:0]  s5_kind;
+    reg  [7:0]  s5_pos;
+    reg         s5_last;
+    reg         s5_slot;
+    reg  [107:0] s5_low;
+    reg  [107:0] s5_high;
+
+    // Stage 6: full products
+    reg         s6_valid;
+    reg  [1:0]  s6_kind;
+    reg  [7:0]  s6_pos;
+    reg         s6_last;
+    reg         s6_slot;
+    reg  [123:0] s6_product;
+
+    // Lane arithmetic
+    reg  [4:0]  lane_column;
+    reg  [5:0]  column_shifted;
+    reg  [2:0]  matrix_column;
+    reg  [7:0]  lane_factor;
+    reg  [38:0] widened;
+    reg  [38:0] rounded;
+    reg  [38:0] shifted;
+    reg  [15:0] clipped;
+    reg  [4:0]  shift_amount;
+    reg  [31:0] factor;
+    reg  [63:0] result;
+    integer     lane;
+
+    // Output stage push request
+    reg         out_push;
+    reg         out_marker;
+    reg         out_slot;
+
+    // Push queue
+    reg         queue_marker [0:1];
+    reg         queue_slot [0:1];
+    reg         queue_write;
+    reg         queue_read;
+    reg  [1:0]  queue_count;
+    wire        queue_head_marker;
+    wire        queue_head_slot;
+
+    // Unit sizes of markers in flight
+    reg  [9:0]  size_store [0:1];
+    reg         size_write;
+    reg         size_read;
+    reg         push_unit;
+
+    // Accept a beat when its slot is free and its push fits in the queue
+    assign beat_pushes = (beat_kind == KIND_END) | ((beat_kind == KIND_COEF) & beat_last);
+    assign header_ok = (beat_kind != KIND_HEADER) | ~(slot_busy[fill_slot] | slot_claimed[fill_slot]);
+    assign credit_ok = ~beat_pushes | (outstanding != 2'd2);
+    assign beat_ready = ~rst & ~scale_wr_valid & header_ok & credit_ok;
+    assign accept = beat_valid & beat_ready;
+    assign push_done = dq_valid & dq_ready;
+
+    // Alternate slots per TU and count pushes not yet taken by the queue.
+    // A slot stays claimed here from its header until the buffer shows it busy, which happens at the TU's first write.
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_claimed <= 2'b00;
+        end else begin
+            if (slot_busy[0]) begin
+                slot_claimed[0] <= 1'b0;
+            end
+            if (slot_busy[1]) begin
+                slot_claimed[1] <= 1'b0;
+            end
+            if (accept & (beat_kind == KIND_HEADER)) begin
+                slot_claimed[fill_slot] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fill_slot <= 1'b0;
+            tu_open <= 1'b0;
+            outstanding <= 2'd0;
+        end else begin
+            if (accept & (beat_kind == KIND_COEF) & beat_last) begin
+                fill_slot <= ~fill_slot;
+                tu_open <= 1'b0;
+            end
+            if (accept & (beat_kind == KIND_HEADER)) begin
+                tu_open <= 1'b1;
+            end
+            if ((accept & beat_pushes) & ~push_done) begin
+                outstanding <= outstanding + 2'd1;
+            end
+            if (~(accept & beat_pushes) & push_done) begin
+                outstanding <= outstanding - 2'd1;
+            end
+        end
+    end
+
+    // Register the beat
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+        end else begin
+            s1_valid <= accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_kind <= beat_kind;
+        s1_pos <= beat_pos;
+        s1_last <= beat_last;
+        s1_slot <= fill_slot;
+        s1_data <= beat_data;
+    end
+
+    // Split the header
+    assign header_comp = s1_data[1:0];
+    assign header_x4 = s1_data[5:2];
+    assign header_y4 = s1_data[9:6];
+    assign header_log2w = s1_data[12:10];
+    assign header_log2h = s1_data[15:13];
+    assign header_tr_hor = s1_data[17:16];
+    assign header_tr_ver = s1_data[19:18];
+    assign header_rc = s1_data[22:20];
+    assign header_rr = s1_data[25:23];
+    assign header_qp = s1_data[32:26];
+    assign header_intra = s1_data[33];
+    assign header_joint = s1_data[35:34];
+    assign header_dep_quant = s1_data[36];
+    assign header_bypass = s1_data[37];
+
+    // Pick the scaling matrix from component, prediction mode and the larger side
+    assign skip = (header_tr_hor == TRANSFORM_SKIP);
+    assign flat = ~scaling_on | skip;
+    assign size_class = (header_log2w > header_log2h) ? header_log2w : header_log2h;
+
+    always @(*) begin
+        if (size_class == 3'd6) begin
+            if (header_comp == 2'd0) begin
+                matrix_id = header_intra ? 5'd26 : 5'd27;
+            end else begin
+                matrix_id = (header_intra ? 5'd20 : 5'd23) + {3'd0, header_comp};
+            end
+        end else begin
+            matrix_id = 5'd2 + 5'd6 * ({2'd0, size_class} - 5'd2) + (header_intra ? 5'd0 : 5'd3) + {3'd0, header_comp};
+        end
+    end
+
+    // Map TU rows and columns to matrix rows and columns, as (position << 1) >> code
+    assign matrix_log2 = (size_class == 3'd2) ? 2'd2 : 2'd3;
+    assign row_code = header_log2h + 3'd1 - {1'b0, matrix_log2};
+    assign col_code = header_log2w + 3'd1 - {1'b0, matrix_log2};
+
+    // Split qP into a levelScale entry and a power of two.
+    // Multiplying by 43 and dropping eight bits divides by 6 exactly for every qP up to 95.
+    assign dep_quant = header_dep_quant & ~skip;
+    assign qp_scaled = header_qp + {6'd0, dep_quant};
+    assign qp_times_43 = qp_scaled * 7'd43;
+    assign qp_div6 = qp_times_43[11:8];
+    assign qp_mod6 = qp_scaled[2:0] - 3'd6 * qp_div6[2:0];
+    assign log2_sum = {1'b0, header_log2w} + {1'b0, header_log2h};
+    assign rect = log2_sum[0] & ~skip;
+
+    always @(*) begin
+        case ({rect, qp_mod6})
+            4'b0_000: level_scale = 7'd40;
+            4'b0_001: level_scale = 7'd45;
+            4'b0_010: level_scale = 7'd51;
+            4'b0_011: level_scale = 7'd57;
+            4'b0_100: level_scale = 7'd64;
+            4'b0_101: level_scale = 7'd72;
+            4'b1_000: level_scale = 7'd57;
+            4'b1_001: level_scale = 7'd64;
+            4'b1_010: level_scale = 7'd72;
+            4'b1_011: level_scale = 7'd80;
+            4'b1_100: level_scale = 7'd90;
+            default: level_scale = 7'd102;
+        endcase
+    end
+
+    // Combine bdShift and the power of two into one right shift of the product scaled by 128
+    assign bit_depth = bit_depth_10 ? 4'd10 : 4'd8;
+    assign bd_shift = skip ? 5'd10 : {1'b0, bit_depth} + {4'd0, rect} + {2'd0, log2_sum[3:1]} - 5'd5 + {4'd0, dep_quant};
+    assign net_shift = 5'd7 + bd_shift - {1'b0, qp_div6};
+
+    // Store the TU parameters in its slot
+    always @(posedge clk) begin
+        if (s1_valid & (s1_kind == KIND_HEADER)) begin
+            slot_desc[s1_slot] <= {header_comp, header_x4, header_y4, header_log2w, header_log2h, header_tr_hor, header_tr_ver, header_joint, header_rc, header_rr};
+            slot_id[s1_slot] <= matrix_id;
+            slot_row_code[s1_slot] <= row_code;
+            slot_col_code[s1_slot] <= col_code;
+            slot_flat[s1_slot] <= flat;
+            slot_bypass[s1_slot] <= header_bypass;
+            slot_dc_on[s1_slot] <= (matrix_id > 5'd13);
+            slot_scale[s1_slot] <= header_bypass ? 7'd1 : level_scale;
+            slot_shift[s1_slot] <= header_bypass ? 5'd7 : net_shift;
+        end
+    end
+
+    // Find the matrix row of a coefficient row
+    assign row_shifted = {s1_pos[4:0], 1'b0} >> slot_row_code[s1_slot];
+    assign matrix_row = row_shifted[2:0];
+
+    // Drive the scaling RAM: list writes, the DC word for a header, one matrix row per coefficient beat
+    always @(posedge clk) begin
+        if (rst) begin
+            ram_ce <= 1'b0;
+            ram_we <= 1'b0;
+        end else begin
+            ram_ce <= scale_wr_valid | (s1_valid & (s1_kind == KIND_HEADER) & ~flat & ~header_bypass & (matrix_id > 5'd13)) | (s1_valid & (s1_kind == KIND_COEF) & ~slot_flat[s1_slot] & ~slot_bypass[s1_slot]);
+            ram_we <= scale_wr_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        ram_wdata <= scale_wr_data;
+        if (scale_wr_valid) begin
+            ram_addr <= scale_wr_addr;
+        end else if (s1_valid & (s1_kind == KIND_HEADER)) begin
+            ram_addr <= DC_WORD + {7'd0, (matrix_id > 5'd21)};
+        end else if (s1_valid) begin
+            ram_addr <= {slot_id[s1_slot], matrix_row};
+        end
+    end
+
+    // Gate the RAM clock in cycles without an access
+    iqt_clock_gate u_scale_clock_gate (
+        .clk(clk),
+        .enable(ram_ce),
+        .test_enable(test_enable),
+        .gated_clk(ram_clk)
+    );
+
+    iqt_sram_256x64 u_scale_ram (
+        .clk(ram_clk),
+        .ce(ram_ce),
+        .we(ram_we),
+        .addr(ram_addr),
+        .wdata(ram_wdata),
+        .rdata(ram_rdata)
+    );
+
+    // Advance the pipeline valid bits
+    always @(posedge clk) begin
+        if (rst) begin
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+            s5_valid <= 1'b0;
+            s6_valid <= 1'b0;
+        end else begin
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s4_valid <= s3_valid;
+            s5_valid <= s4_valid;
+            s6_valid <= s5_valid;
+        end
+    end
+
+    // Hold the beat while the RAM reads
+    always @(posedge clk) begin
+        s2_kind <= s1_kind;
+        s2_pos <= s1_pos;
+        s2_last <= s1_last;
+        s2_slot <= s1_slot;
+        s2_data <= s1_data;
+    end
+
+    // Multiply each level by levelScale
+    always @(posedge clk) begin
+        s3_kind <= s2_kind;
+        s3_pos <= s2_pos;
+        s3_last <= s2_last;
+        s3_slot <= s2_slot;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            s3_scaled[lane * 23 +: 23] <= $signed(s2_data[lane * 16 +: 16]) * $signed({1'b0, slot_scale[s2_slot]});
+        end
+    end
+
+    // Keep the DC value of the TU from the word read for its header
+    always @(posedge clk) begin
+        if (s3_valid & (s3_kind == KIND_HEADER)) begin
+            slot_dc[s3_slot] <= ram_rdata[{slot_id[s3_slot][2:0] + 3'd2, 3'd0} +: 8];
+        end
+    end
+
+    // Select each lane's scaling factor from the matrix row
+    always @(*) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            lane_column = {s3_pos[7:5], lane[1:0]};
+            column_shifted = {lane_column, 1'b0} >> slot_col_code[s3_slot];
+            matrix_column = column_shifted[2:0];
+            lane_factor = ram_rdata[{matrix_column, 3'd0} +: 8];
+            if (slot_dc_on[s3_slot] & (s3_pos == 8'd0) & (lane == 0)) begin
+                lane_factor = slot_dc[s3_slot];
+            end
+            if (slot_flat[s3_slot]) begin
+                lane_factor = 8'd16;
+            end
+            if (slot_bypass[s3_slot]) begin
+                lane_factor = 8'd1;
+            end
+            factor[lane * 8 +: 8] = lane_factor;
+        end
+    end
+
+    always @(posedge clk) begin
+        s4_kind <= s3_kind;
+        s4_pos <= s3_pos;
+        s4_last <= s3_last;
+        s4_slot <= s3_slot;
+        s4_scaled <= s3_scaled;
+        s4_factor <= factor;
+    end
+
+    // Multiply by the two halves of the scaling factor.
+    // The whole product leaves no margin in one cycle at the slow corner, so the halves are added in the next stage.
+    always @(posedge clk) begin
+        s5_kind <= s4_kind;
+        s5_pos <= s4_pos;
+        s5_last <= s4_last;
+        s5_slot <= s4_slot;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            s5_low[lane * 27 +: 27] <= $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 +: 4]});
+            s5_high[lane * 27 +: 27] <= $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 + 4 +: 4]});
+        end
+    end
+
+    // Add the halves
+    always @(posedge clk) begin
+        s6_kind <= s5_kind;
+        s6_pos <= s5_pos;
+        s6_last <= s5_last;
+        s6_slot <= s5_slot;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            s6_product[lane * 31 +: 31] <= {{4{s5_low[lane * 27 + 26]}}, s5_low[lane * 27 +: 27]} + {s5_high[lane * 27 +: 27], 4'd0};
+        end
+    end
+
+    // Round, shift and clip to 16 bits
+    always @(posedge clk) begin
+        if (rst) begin
+            cw_valid <= 1'b0;
+            out_push <= 1'b0;
+        end else begin
+            cw_valid <= s6_valid & (s6_kind == KIND_COEF);
+            out_push <= s6_valid & (((s6_kind == KIND_COEF) & s6_last) | (s6_kind == KIND_END));
+        end
+    end
+
+    always @(*) begin
+        shift_amount = slot_shift[s6_slot];
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            widened = {s6_product[lane * 31 + 30], s6_product[lane * 31 +: 31], 7'd0};
+            rounded = widened;
+            if (shift_amount > 5'd7) begin
+                rounded = widened + (39'd1 << (shift_amount - 5'd1));
+            end
+            shifted = $signed(rounded) >>> shift_amount;
+            clipped = shifted[15:0];
+            if ($signed(shifted) > CLIP_HIGH) begin
+                clipped = 16'h7fff;
+            end
+            if ($signed(shifted) < CLIP_LOW) begin
+                clipped = 16'h8000;
+            end
+            result[lane * 16 +: 16] = clipped;
+        end
+    end
+
+    always @(posedge clk) begin
+        cw_slot <= s6_slot;
+        cw_row <= s6_pos[4:0];
+        cw_word <= s6_pos[7:5];
+        cw_data <= result;
+        out_marker <= (s6_kind == KIND_END);
+        out_slot <= s6_slot;
+    end
+
+    // Queue descriptor pushes behind the last write of each TU
+    always @(posedge clk) begin
+        if (out_push) begin
+            queue_marker[queue_write] <= out_marker;
+            queue_slot[queue_write] <= out_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+            queue_count <= 2'd0;
+        end else begin
+            if (out_push) begin
+                queue_write <= ~queue_write;
+            end
+            if (push_done) begin
+                queue_read <= ~queue_read;
+            end
+            if (out_push & ~push_done) begin
+                queue_count <= queue_count + 2'd1;
+            end
+            if (~out_push & push_done) begin
+                queue_count <= queue_count - 2'd1;
+            end
+        end
+    end
+
+    assign queue_head_marker = queue_marker[queue_read];
+    assign queue_head_slot = queue_slot[queue_read];
+    assign dq_valid = (queue_count != 2'd0);
+    assign dq_data = queue_head_marker ? MARKER : slot_desc[queue_head_slot];
+
+    // Keep each unit-end beat's size until its marker is pushed
+    always @(posedge clk) begin
+        if (accept & (beat_kind == KIND_END)) begin
+            size_store[size_write] <= beat_data[9:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            size_write <= 1'b0;
+            size_read <= 1'b0;
+            push_unit <= 1'b0;
+        end else begin
+            if (accept & (beat_kind == KIND_END)) begin
+                size_write <= ~size_write;
+            end
+            if (push_done & queue_head_marker) begin
+                size_read <= ~size_read;
+                push_unit <= ~push_unit;
+            end
+        end
+    end
+
+    // Report the coded TU or the unit size after each push
+    always @(posedge clk) begin
+        if (rst) begin
+            mark_valid <= 1'b0;
+            size_valid <= 1'b0;
+        end else begin
+            mark_valid <= push_done & ~queue_head_marker;
+            size_valid <= push_done & queue_head_marker;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push_done) begin
+            mark_unit <= push_unit;
+            mark_comp <= dq_data[27:26];
+            mark_x4 <= dq_data[25:22];
+            mark_y4 <= dq_data[21:18];
+            mark_joint <= dq_data[7:6];
+            size_unit <= push_unit;
+            size_w4 <= size_store[size_read][4:0];
+            size_h4 <= size_store[size_read][9:5];
+        end
+    end
+
+    assign idle = ~(tu_open | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | cw_valid | out_push | dq_valid);
+
+endmodule
