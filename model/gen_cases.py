@@ -499,28 +499,30 @@ def random_scaling_words(rng):
 # Cycles of one TU from the specification's throughput table, or from its
 # rules for a TU that the table does not list.
 SPEC_TABLE = {
-    "dst7_32x32": (683, 1366),
-    "dst7_16x16": (342, 342),
-    "dst7_16x4": (22, 86),
-    "dst7_4x16": (86, 22),
-    "dct2_32x64": (2731, 1820),
-    "dct2_64x64": (2731, 3648),
+    "dst7_32x32": (688, 1365.3),
+    "dst7_16x16": (352, 341.3),
+    "dst7_16x4": (24, 85.3),
+    "dst7_4x16": (85.3, 21.3),
+    "dst7_dct8_16x4": (24, 85.3),
+    "dst7_dct8_4x16": (85.3, 21.3),
+    "dct2_32x64": (2752, 2730.7),
+    "dct2_64x64": (2752, 5461.3),
 }
 
 
-# A DCT-II line costs about N * M / 3 products for N outputs and M inputs.
-def dct2_pass_cycles(lines, outputs, inputs):
-    return math.ceil(lines * outputs * inputs / 3 / LANES)
+# A 16x16 chroma DCT-II takes 11 chunks of 16 steps in the column pass.
+CHROMA_16X16_DCT2_CYCLES = 176
 
 
-def segment(name, tile, transform, chroma_tile=None):
+def segment(name, tile, transform, chroma_tile=None, alternate=None):
     return {
         "name": name,
         "tile": tile,
         "transform": transform,
+        "alternate": alternate,
         "chroma_tile": chroma_tile,
         "luma_cycles": max(SPEC_TABLE[name.removesuffix("_chroma")]),
-        "chroma_cycles": dct2_pass_cycles(16, 16, 16) if chroma_tile else 0,
+        "chroma_cycles": CHROMA_16X16_DCT2_CYCLES if chroma_tile else 0,
     }
 
 
@@ -530,6 +532,8 @@ def workload_segments():
         segment("dst7_16x16", (16, 16), DST7),
         segment("dst7_16x4", (16, 4), DST7),
         segment("dst7_4x16", (4, 16), DST7),
+        segment("dst7_dct8_16x4", (16, 4), DST7, alternate="horizontal"),
+        segment("dst7_dct8_4x16", (4, 16), DST7, alternate="vertical"),
         segment("dct2_32x64", (32, 64), DCT2),
         segment("dct2_64x64", (64, 64), DCT2),
         segment("dst7_32x32_chroma", (32, 32), DST7, (16, 16)),
@@ -538,8 +542,16 @@ def workload_segments():
 
 def workload_unit(rng, stream, segment, luma_tiles, chroma_tiles, first):
     tus = []
-    for tile in luma_tiles:
-        tu = new_tu(LUMA, tile, segment["transform"], segment["transform"], rng.randint(36, 42), True, True)
+    for index, tile in enumerate(luma_tiles):
+        horizontal = segment["transform"]
+        vertical = segment["transform"]
+
+        # alternate DST-VII and DCT-VIII in one direction, so that neighbours differ
+        if segment["alternate"] == "horizontal" and index % 2:
+            horizontal = DCT8
+        if segment["alternate"] == "vertical" and index % 2:
+            vertical = DCT8
+        tu = new_tu(LUMA, tile, horizontal, vertical, rng.randint(36, 42), True, True)
         fill_dense(rng, tu, small_dense_level)
         tus.append(tu)
     if segment["chroma_tile"]:
@@ -568,10 +580,11 @@ def case_workload(units_per_segment=5):
         if segment["chroma_tile"]:
             unit_cycles += 2 * len(chroma_tiles) * segment["chroma_cycles"]
         cycles = (units_per_segment - 1) * unit_cycles
-        luma_samples = (units_per_segment - 1) * 4096
-        print(f"    {segment['name']:18s} {len(luma_tiles):3d} luma TUs a unit, {unit_cycles:6,d} cycles a unit, "
-              f"{cycles:7,d} cycles for {luma_samples:,d} luma samples, {luma_samples / cycles:.3f} luma samples "
-              f"per cycle")
+        unit_samples = 4096 + (2048 if segment["chroma_tile"] else 0)
+        coded_samples = (units_per_segment - 1) * unit_samples
+        print(f"    {segment['name']:18s} {len(luma_tiles):3d} luma TUs a unit, {unit_cycles:8,.0f} cycles a unit, "
+              f"{cycles:9,.0f} cycles for {coded_samples:,d} coded samples, {coded_samples / cycles:.3f} samples "
+              f"a cycle")
     write_case(stream)
 
 
