@@ -1,0 +1,232 @@
+// Transform matrix entry lookup
+module iqt_pass_matrix (
+    input  wire              clk,
+    input  wire              step,
+    input  wire              first,
+    input  wire              swap,
+    input  wire [1:0]        transform,
+    input  wire [2:0]        log2_size,
+    input  wire [5:0]        output_index,
+    input  wire              input_odd,
+    input  wire              force_zero,
+    input  wire              force_one,
+    output reg               negative_entry,
+    output reg  [6:0]        magnitude_entry
+);
+
+    // The phase register holds k(2n+1) mod 256 for DCT-II. For DST-VII and
+    // DCT-VIII it holds the sine argument modulo 2N+1 in bits 6:0 and the
+    // sign of the half period in bit 7.
+    reg  [7:0] phase;
+    reg  [1:0] lookup_transform;
+    reg  [2:0] lookup_size;
+
+    wire       is_dct2 = (transform == 2'd0);
+    wire       is_dct8 = (transform == 2'd2);
+    wire [6:0] size = 7'd1 << log2_size;
+    wire [6:0] half_period = {size[5:0], 1'b1};
+
+    // start values and step of the phase
+    wire [7:0] dct2_odd_start = {1'b0, output_index, 1'b1} << (3'd6 - log2_size);
+    wire [6:0] sine_start = is_dct8 ? (size - {1'b0, output_index}) : ({1'b0, output_index} + 7'd1);
+    wire [7:0] dct2_step = {dct2_odd_start[6:0], 1'b0};
+    wire [7:0] sine_step = {sine_start, 1'b0};
+
+    // advance the phase by one input
+    wire [7:0] dct2_next = phase + dct2_step;
+    wire [7:0] sine_sum = {1'b0, phase[6:0]} + sine_step;
+    wire       sine_wrap = (sine_sum >= {1'b0, half_period});
+    wire [7:0] sine_reduced = sine_sum - {1'b0, half_period};
+    wire [7:0] sine_next = sine_wrap ? {~phase[7], sine_reduced[6:0]} : {phase[7], sine_sum[6:0]};
+
+    // Keep a copy of the transform beside the phase, so that the shared
+    // stage registers do not fan out to every lookup.
+    always @(posedge clk) begin
+        if (step) begin
+            lookup_transform <= transform;
+            lookup_size <= log2_size;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (step) begin
+            if (is_dct2) begin
+                if (first)
+                    phase <= 8'd0;
+                else if (swap)
+                    phase <= dct2_odd_start;
+                else
+                    phase <= dct2_next;
+            end else begin
+                if (first)
+                    phase <= {1'b0, sine_start};
+                else
+                    phase <= sine_next;
+            end
+        end
+    end
+
+    // fold the phase into a table index and a sign
+    wire       lookup_dct2 = (lookup_transform == 2'd0);
+    wire       lookup_dct8 = (lookup_transform == 2'd2);
+    wire [6:0] lookup_count = 7'd1 << lookup_size;
+    wire [6:0] lookup_half = {lookup_count[5:0], 1'b1};
+    wire [6:0] dct2_index = phase[6] ? (7'd64 - {1'b0, phase[5:0]}) : {1'b0, phase[5:0]};
+    wire       dct2_negative = phase[7] ^ phase[6];
+    wire [6:0] sine_index = (phase[6:0] > lookup_count) ? (lookup_half - phase[6:0]) : phase[6:0];
+    wire       sine_negative = phase[7] ^ (lookup_dct8 & input_odd);
+    wire [6:0] index = lookup_dct2 ? dct2_index : sine_index;
+    wire       negative = lookup_dct2 ? dct2_negative : sine_negative;
+
+    reg  [6:0] magnitude;
+
+    // look up the magnitude
+    always @(*) begin
+        magnitude = 7'd0;
+        if (lookup_dct2) begin
+            case (index)
+                7'd0: magnitude = 7'd64;
+                7'd1: magnitude = 7'd91;
+                7'd2: magnitude = 7'd90;
+                7'd3: magnitude = 7'd90;
+                7'd4: magnitude = 7'd90;
+                7'd5: magnitude = 7'd90;
+                7'd6: magnitude = 7'd90;
+                7'd7: magnitude = 7'd90;
+                7'd8: magnitude = 7'd89;
+                7'd9: magnitude = 7'd88;
+                7'd10: magnitude = 7'd88;
+                7'd11: magnitude = 7'd87;
+                7'd12: magnitude = 7'd87;
+                7'd13: magnitude = 7'd86;
+                7'd14: magnitude = 7'd85;
+                7'd15: magnitude = 7'd84;
+                7'd16: magnitude = 7'd83;
+                7'd17: magnitude = 7'd83;
+                7'd18: magnitude = 7'd82;
+                7'd19: magnitude = 7'd81;
+                7'd20: magnitude = 7'd80;
+                7'd21: magnitude = 7'd79;
+                7'd22: magnitude = 7'd78;
+                7'd23: magnitude = 7'd77;
+                7'd24: magnitude = 7'd75;
+                7'd25: magnitude = 7'd73;
+                7'd26: magnitude = 7'd73;
+                7'd27: magnitude = 7'd71;
+                7'd28: magnitude = 7'd70;
+                7'd29: magnitude = 7'd69;
+                7'd30: magnitude = 7'd67;
+                7'd31: magnitude = 7'd65;
+                7'd32: magnitude = 7'd64;
+                7'd33: magnitude = 7'd62;
+                7'd34: magnitude = 7'd61;
+                7'd35: magnitude = 7'd59;
+                7'd36: magnitude = 7'd57;
+                7'd37: magnitude = 7'd56;
+                7'd38: magnitude = 7'd54;
+                7'd39: magnitude = 7'd52;
+                7'd40: magnitude = 7'd50;
+                7'd41: magnitude = 7'd48;
+                7'd42: magnitude = 7'd46;
+                7'd43: magnitude = 7'd44;
+                7'd44: magnitude = 7'd43;
+                7'd45: magnitude = 7'd41;
+                7'd46: magnitude = 7'd38;
+                7'd47: magnitude = 7'd37;
+                7'd48: magnitude = 7'd36;
+                7'd49: magnitude = 7'd33;
+                7'd50: magnitude = 7'd31;
+                7'd51: magnitude = 7'd28;
+                7'd52: magnitude = 7'd25;
+                7'd53: magnitude = 7'd24;
+                7'd54: magnitude = 7'd22;
+                7'd55: magnitude = 7'd20;
+                7'd56: magnitude = 7'd18;
+                7'd57: magnitude = 7'd15;
+                7'd58: magnitude = 7'd13;
+                7'd59: magnitude = 7'd11;
+                7'd60: magnitude = 7'd9;
+                7'd61: magnitude = 7'd7;
+                7'd62: magnitude = 7'd4;
+                7'd63: magnitude = 7'd2;
+                default: magnitude = 7'd0;
+            endcase
+        end else begin
+            case ({lookup_size[1:0], index[5:0]})
+                {2'd2, 6'd1}: magnitude = 7'd29;
+                {2'd2, 6'd2}: magnitude = 7'd55;
+                {2'd2, 6'd3}: magnitude = 7'd74;
+                {2'd2, 6'd4}: magnitude = 7'd84;
+                {2'd3, 6'd1}: magnitude = 7'd17;
+                {2'd3, 6'd2}: magnitude = 7'd32;
+                {2'd3, 6'd3}: magnitude = 7'd46;
+                {2'd3, 6'd4}: magnitude = 7'd60;
+                {2'd3, 6'd5}: magnitude = 7'd71;
+                {2'd3, 6'd6}: magnitude = 7'd78;
+                {2'd3, 6'd7}: magnitude = 7'd85;
+                {2'd3, 6'd8}: magnitude = 7'd86;
+                {2'd0, 6'd1}: magnitude = 7'd8;
+                {2'd0, 6'd2}: magnitude = 7'd17;
+                {2'd0, 6'd3}: magnitude = 7'd25;
+                {2'd0, 6'd4}: magnitude = 7'd33;
+                {2'd0, 6'd5}: magnitude = 7'd40;
+                {2'd0, 6'd6}: magnitude = 7'd48;
+                {2'd0, 6'd7}: magnitude = 7'd55;
+                {2'd0, 6'd8}: magnitude = 7'd62;
+                {2'd0, 6'd9}: magnitude = 7'd68;
+                {2'd0, 6'd10}: magnitude = 7'd73;
+                {2'd0, 6'd11}: magnitude = 7'd77;
+                {2'd0, 6'd12}: magnitude = 7'd81;
+                {2'd0, 6'd13}: magnitude = 7'd85;
+                {2'd0, 6'd14}: magnitude = 7'd87;
+                {2'd0, 6'd15}: magnitude = 7'd88;
+                {2'd0, 6'd16}: magnitude = 7'd88;
+                {2'd1, 6'd1}: magnitude = 7'd4;
+                {2'd1, 6'd2}: magnitude = 7'd9;
+                {2'd1, 6'd3}: magnitude = 7'd13;
+                {2'd1, 6'd4}: magnitude = 7'd17;
+                {2'd1, 6'd5}: magnitude = 7'd21;
+                {2'd1, 6'd6}: magnitude = 7'd26;
+                {2'd1, 6'd7}: magnitude = 7'd30;
+                {2'd1, 6'd8}: magnitude = 7'd34;
+                {2'd1, 6'd9}: magnitude = 7'd38;
+                {2'd1, 6'd10}: magnitude = 7'd42;
+                {2'd1, 6'd11}: magnitude = 7'd46;
+                {2'd1, 6'd12}: magnitude = 7'd50;
+                {2'd1, 6'd13}: magnitude = 7'd53;
+                {2'd1, 6'd14}: magnitude = 7'd56;
+                {2'd1, 6'd15}: magnitude = 7'd60;
+                {2'd1, 6'd16}: magnitude = 7'd63;
+                {2'd1, 6'd17}: magnitude = 7'd66;
+                {2'd1, 6'd18}: magnitude = 7'd68;
+                {2'd1, 6'd19}: magnitude = 7'd72;
+                {2'd1, 6'd20}: magnitude = 7'd74;
+                {2'd1, 6'd21}: magnitude = 7'd77;
+                {2'd1, 6'd22}: magnitude = 7'd78;
+                {2'd1, 6'd23}: magnitude = 7'd80;
+                {2'd1, 6'd24}: magnitude = 7'd82;
+                {2'd1, 6'd25}: magnitude = 7'd84;
+                {2'd1, 6'd26}: magnitude = 7'd85;
+                {2'd1, 6'd27}: magnitude = 7'd86;
+                {2'd1, 6'd28}: magnitude = 7'd87;
+                {2'd1, 6'd29}: magnitude = 7'd88;
+                {2'd1, 6'd30}: magnitude = 7'd89;
+                {2'd1, 6'd31}: magnitude = 7'd90;
+                {2'd1, 6'd32}: magnitude = 7'd90;
+                default: magnitude = 7'd0;
+            endcase
+        end
+    end
+
+    // register the sign and magnitude, or an override
+    always @(posedge clk) begin
+        negative_entry <= negative & ~force_zero & ~force_one;
+        if (force_zero)
+            magnitude_entry <= 7'd0;
+        else if (force_one)
+            magnitude_entry <= 7'd1;
+        else
+            magnitude_entry <= magnitude;
+    end
+
+endmodule

@@ -1,0 +1,241 @@
+// Result words to the bank write port
+module iqt_pass_output #(
+    parameter ROW = 0,
+    parameter GROUPS = 3
+) (
+    input  wire                       clk,
+    input  wire                       rst,
+    input  wire                       joint_sign,
+
+    input  wire                       capture,
+    input  wire [GROUPS*25-1:0]       capture_groups,
+    input  wire [27:0]                capture_units,
+    input  wire [1:0]                 capture_layout,
+    input  wire                       land,
+    input  wire [GROUPS*4*WIDTH-1:0]  plus,
+    input  wire [GROUPS*4*WIDTH-1:0]  minus,
+
+    output reg                        wr_valid,
+    input  wire                       wr_ready,
+    output reg                        wr_unit,
+    output reg  [1:0]                 wr_comp,
+    output reg  [5:0]                 wr_y,
+    output reg  [3:0]                 wr_w,
+    output reg  [63:0]                wr_data,
+    output reg                        wr_joint,
+    output reg  [1:0]                 wr_joint_comp,
+    output reg  [63:0]                wr_joint_data,
+    output reg                        row_done,
+    output wire                       open,
+    output wire                       empty
+);
+
+    localparam WIDTH = ROW ? 13 : 16;
+    localparam WORDS = 2 * GROUPS;
+
+    // Layouts: plain words, column butterfly pairs, row butterfly pairs
+    // with the second word reversed, and two 4-point rows per group.
+    localparam PLAIN = 2'd0;
+    localparam COLUMN_PAIR = 2'd1;
+    localparam ROW_PAIR = 2'd2;
+    localparam ROW_FOUR = 2'd3;
+
+    reg [GROUPS*25-1:0] groups;
+    reg [27:0]          units;
+    reg [1:0]           layout;
+    reg                 in_flight;
+    reg [WORDS-1:0]     pending;
+
+    integer g;
+
+    // mark the words of a landed chunk
+    reg [WORDS-1:0] landed;
+
+    always @(*) begin
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            landed[2*g] = groups[25*g];
+            landed[2*g+1] = groups[25*g] & groups[25*g+24];
+        end
+    end
+
+    // pick the lowest pending word
+    reg [WORDS-1:0] pick;
+    reg             found;
+
+    always @(*) begin
+        pick = {WORDS{1'b0}};
+        found = 1'b0;
+        for (g = 0; g < WORDS; g = g + 1) begin
+            if (pending[g] && !found) begin
+                pick[g] = 1'b1;
+                found = 1'b1;
+            end
+        end
+    end
+
+    wire advance = found & (~wr_valid | wr_ready);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_flight <= 1'b0;
+            pending <= {WORDS{1'b0}};
+        end else begin
+            if (capture)
+                in_flight <= 1'b1;
+            else if (land)
+                in_flight <= 1'b0;
+            if (land)
+                pending <= landed;
+            else if (advance)
+                pending <= pending & ~pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (capture) begin
+            groups <= capture_groups;
+            units <= capture_units;
+            layout <= capture_layout;
+        end
+    end
+
+    assign open = ~in_flight & (pending == {WORDS{1'b0}});
+    assign empty = open & ~wr_valid;
+
+    // gather the picked word's values and place
+    reg [WIDTH-1:0] plus_value [0:3];
+    reg [WIDTH-1:0] minus_value [0:3];
+    reg [24:0]      group;
+    reg             second;
+    integer         k;
+
+    always @(*) begin
+        group = 25'd0;
+        second = 1'b0;
+        for (k = 0; k < 4; k = k + 1) begin
+            plus_value[k] = {WIDTH{1'b0}};
+            minus_value[k] = {WIDTH{1'b0}};
+        end
+        for (g = 0; g < WORDS; g = g + 1) begin
+            if (pick[g]) begin
+                group = groups[25*(g/2) +: 25];
+                second = g[0];
+                for (k = 0; k < 4; k = k + 1) begin
+                    plus_value[k] = plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                end
+            end
+        end
+    end
+
+    // arrange the values in column order
+    reg [WIDTH-1:0] value [0:3];
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1)
+            value[k] = plus_value[k];
+        case (layout)
+            COLUMN_PAIR: begin
+                if (second) begin
+                    for (k = 0; k < 4; k = k + 1)
+                        value[k] = minus_value[k];
+                end
+            end
+            ROW_PAIR: begin
+                if (second) begin
+                    for (k = 0; k < 4; k = k + 1)
+                        value[k] = minus_value[3-k];
+                end
+            end
+            ROW_FOUR: begin
+                if (second) begin
+                    value[0] = plus_value[2];
+                    value[1] = plus_value[3];
+                    value[2] = minus_value[3];
+                    value[3] = minus_value[2];
+                end else begin
+                    value[2] = minus_value[1];
+                    value[3] = minus_value[0];
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // Unit fields, msb first: unit, comp, x4, y4, joint mode, final residual.
+    wire [13:0] unit_fields = group[1] ? units[27:14] : units[13:0];
+    wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
+    wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
+    wire        tu_row_last = second ? group[23] : group[12];
+    wire        final_word = unit_fields[0];
+    wire [1:0]  joint_mode = unit_fields[2:1];
+    wire [1:0]  comp = unit_fields[12:11];
+
+    // clip residuals and derive the joint chroma word
+    reg  [63:0] residual_word;
+    reg  [63:0] joint_word;
+    reg  [12:0] narrow;
+    reg  [13:0] signed_value;
+    reg  [13:0] joint_source;
+    reg  [11:0] residual_sample;
+    reg  [11:0] joint_sample;
+    reg  [63:0] plain_word;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (WIDTH > 13) begin
+                if (value[k][WIDTH-1:12] == {(WIDTH-12){1'b0}} || value[k][WIDTH-1:12] == {(WIDTH-12){1'b1}})
+                    narrow = value[k][12:0];
+                else
+                    narrow = value[k][WIDTH-1] ? 13'h1000 : 13'h0fff;
+            end else begin
+                narrow = value[k][12:0];
+            end
+            if (narrow[12:11] == 2'b00 || narrow[12:11] == 2'b11)
+                residual_sample = narrow[11:0];
+            else
+                residual_sample = narrow[12] ? 12'h800 : 12'h7ff;
+            signed_value = joint_sign ? (14'd0 - {narrow[12], narrow}) : {narrow[12], narrow};
+            joint_source = (joint_mode == 2'd2) ? signed_value : {signed_value[13], signed_value[13:1]};
+            if (joint_source[13:11] == 3'b000 || joint_source[13:11] == 3'b111)
+                joint_sample = joint_source[11:0];
+            else
+                joint_sample = joint_source[13] ? 12'h800 : 12'h7ff;
+            residual_word[16*k +: 16] = {{4{residual_sample[11]}}, residual_sample};
+            joint_word[16*k +: 16] = {{4{joint_sample[11]}}, joint_sample};
+            plain_word[16*k +: 16] = $signed(value[k]);
+        end
+    end
+
+    // load the output register
+    reg wr_row_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wr_valid <= 1'b0;
+            row_done <= 1'b0;
+        end else begin
+            if (advance)
+                wr_valid <= 1'b1;
+            else if (wr_ready)
+                wr_valid <= 1'b0;
+            row_done <= wr_valid & wr_ready & wr_row_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            wr_unit <= unit_fields[13];
+            wr_comp <= comp;
+            wr_y <= {unit_fields[6:3], 2'b00} + tu_y;
+            wr_w <= unit_fields[10:7] + tu_w;
+            wr_data <= final_word ? residual_word : plain_word;
+            wr_joint <= final_word & (joint_mode != 2'd0);
+            wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
+            wr_joint_data <= joint_word;
+            wr_row_last <= tu_row_last;
+        end
+    end
+
+endmodule

@@ -1,0 +1,32 @@
+// Row window of the row pass
+module iqt_pass_window #(
+    parameter SLOTS = 6
+) (
+    input  wire                  clk,
+    input  wire                  write,
+    input  wire [2:0]            write_slot,
+    input  wire [1:0]            write_word,
+    input  wire [63:0]           write_data,
+    input  wire [3:0]            read_index,
+    output reg  [SLOTS*16-1:0]   values
+);
+
+    reg [255:0] slot [0:SLOTS-1];
+
+    integer s;
+
+    // store a returned bank word
+    always @(posedge clk) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            if (write && write_slot == s)
+                slot[s][write_word*64 +: 64] <= write_data;
+        end
+    end
+
+    // read input index j of every slot
+    always @(posedge clk) begin
+        for (s = 0; s < SLOTS; s = s + 1)
+            values[s*16 +: 16] <= slot[s][read_index*16 +: 16];
+    end
+
+endmodule
