@@ -370,11 +370,18 @@ The specification accepts 12 to 14 lanes, so 12 is the only value used.
 Cross-TU packing
 ~~~~~~~~~~~~~~~~
 
-The last chunk of a TU is filled with the first items of the next TU when the
-next TU has the same *N*, transform and *nIn*. In the column pass both TUs
-must also have *L* of at most 8, so that their words lie in different SRAMs.
-Otherwise the spare lanes of the last chunk idle. The setup of each TU
-overlaps the previous TU, and the overhead between TUs is at most 4 cycles.
+The last chunk of a TU is filled with the first items of the next TU of the
+same pass when that TU's inputs are ready at the moment the chunk starts. Each
+lane carries its own transform and size, so neighbouring TUs may differ in
+both. A mixed chunk lasts as many steps as the longer of the two input lists,
+and the lanes of the shorter one take zero inputs in the extra steps. In the
+column pass both TUs must have *L* of at most 8, so that their words lie in
+different SRAMs.
+
+Packing never waits. When the next TU is not ready, for example because a
+configuration packet stands between the two and waits for the first one to
+finish, the spare lanes of the last chunk idle. The setup of each TU overlaps
+the previous TU, and the overhead between TUs is at most 4 cycles.
 
 Cost of a TU
 ~~~~~~~~~~~~
@@ -400,11 +407,12 @@ Throughput
 A pass takes these cycles for one TU in a stream of TUs of its own kind:
 
 - column pass: ceil(items / 12) × *nIn*, or items × *nIn* / 12 when packed,
-- row pass: items × *nIn* / 12, since consecutive TUs of one kind are always
-  packed in the row pass.
+- row pass: items × *nIn* / 12, since in a steady stream the next TU's rows
+  are ready when the last chunk of a TU starts.
 
 The passes overlap, so a TU's rate is its samples over the larger of the two.
-Every TU shape must sustain 0.70 samples a cycle in a stream of its own kind.
+Every TU shape must sustain 0.70 samples a cycle in a stream of its own kind,
+also when neighbouring TUs of that shape differ in transform or in coded size.
 You can work out any TU that the table leaves out from `Cost of a TU`_ and
 these two formulas.
 
