@@ -51,6 +51,7 @@ module iqt_pass #(
 
     localparam GROUPS = LANES / 4;
     localparam HALVES = 2 * GROUPS;
+    localparam MATRICES = ROW ? LANES : GROUPS;
     localparam SLOTS = 6;
     localparam WIDTH = ROW ? 13 : 16;
 
@@ -89,15 +90,80 @@ module iqt_pass #(
     reg         tu_skip [0:1];
     reg         tu_marker [0:1];
     reg         tu_dct [0:1];
+    reg         tu_four [0:1];
+    reg         tu_span [0:1];
     reg  [2:0]  tu_log2n [0:1];
     reg  [2:0]  tu_log2l [0:1];
-    reg  [3:0]  tu_log2g [0:1];
     reg  [10:0] tu_groups [0:1];
     reg  [5:0]  tu_steps [0:1];
     reg  [6:0]  tu_rows [0:1];
     reg  [13:0] tu_unit_fields [0:1];
 
-    // decode both contexts
+    // Decoded context fields: log2n, log2l, groups, steps, rows, transform,
+    // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split
+    localparam INFO = 40;
+
+    function [INFO-1:0] decode;
+        input [29:0] d;
+        reg   [2:0]  log2w;
+        reg   [2:0]  log2h;
+        reg   [2:0]  rc;
+        reg   [2:0]  rr;
+        reg   [1:0]  transform;
+        reg   [2:0]  log2n;
+        reg   [2:0]  log2l;
+        reg   [3:0]  log2g;
+        reg   [5:0]  steps;
+        reg   [2:0]  split;
+        reg          skip;
+        reg          dct;
+        begin
+            log2w = d[LOG2W+2:LOG2W];
+            log2h = d[LOG2H+2:LOG2H];
+            rc = d[RC+2:RC];
+            rr = d[RR+2:RR];
+            if (ROW) begin
+                transform = d[TRH+1:TRH];
+                log2n = log2w;
+                steps = ({3'd0, rc} + 6'd1) << 2;
+            end else begin
+                transform = d[TRV+1:TRV];
+                log2n = log2h;
+                steps = ({3'd0, rr} + 6'd1) << 2;
+            end
+            skip = (transform == 2'd3);
+            dct = (transform == 2'd0);
+            if (rc == 3'd0)
+                log2l = 3'd2;
+            else if (rc == 3'd1)
+                log2l = 3'd3;
+            else if (rc < 3'd4)
+                log2l = 3'd4;
+            else
+                log2l = 3'd5;
+            if (ROW) begin
+                split = dct ? log2n - 3'd3 : log2n - 3'd2;
+                log2g = {1'b0, log2h} + {1'b0, log2n} - (dct ? 4'd3 : 4'd2);
+            end else if (skip) begin
+                split = log2w - 3'd2;
+                log2g = {1'b0, log2h} + {1'b0, split};
+                steps = GROUPS;
+            end else begin
+                split = log2l - 3'd2;
+                log2g = dct ? ({1'b0, log2n} + {1'b0, split} - 4'd1) : ({1'b0, log2n} + {1'b0, split});
+            end
+            decode = {split, ROW && rc[2], ROW && dct && (log2n == 3'd2), (d[COMP+1:COMP] == 2'd3), dct, skip,
+                      transform, 7'd1 << log2h, steps, 11'd1 << log2g, log2l, log2n};
+        end
+    endfunction
+
+    // Decode a descriptor once, as it enters a context, and move the fields
+    // with it, to keep the decode out of the chunk formation.
+    reg  [INFO-1:0] tu_info [0:1];
+    reg  [2:0]      tu_split [0:1];
+
+    wire [INFO-1:0] desc_info = decode(desc);
+
     always @(*) begin : b_decode
         integer c;
         for (c = 0; c < 2; c = c + 1) begin
@@ -106,43 +172,18 @@ module iqt_pass #(
             tu_rc[c] = tu_desc[c][RC+2:RC];
             tu_rr[c] = tu_desc[c][RR+2:RR];
             tu_vertical[c] = tu_desc[c][TRV+1:TRV];
-            tu_marker[c] = (tu_desc[c][COMP+1:COMP] == 2'd3);
-            tu_rows[c] = 7'd1 << tu_log2h[c];
-            if (ROW) begin
-                tu_transform[c] = tu_desc[c][TRH+1:TRH];
-                tu_log2n[c] = tu_log2w[c];
-                tu_steps[c] = ({3'd0, tu_rc[c]} + 6'd1) << 2;
-            end else begin
-                tu_transform[c] = tu_vertical[c];
-                tu_log2n[c] = tu_log2h[c];
-                tu_steps[c] = ({3'd0, tu_rr[c]} + 6'd1) << 2;
-            end
-            tu_skip[c] = (tu_transform[c] == 2'd3);
-            tu_dct[c] = (tu_transform[c] == 2'd0);
-            if (tu_rc[c] == 3'd0)
-                tu_log2l[c] = 3'd2;
-            else if (tu_rc[c] == 3'd1)
-                tu_log2l[c] = 3'd3;
-            else if (tu_rc[c] < 3'd4)
-                tu_log2l[c] = 3'd4;
-            else
-                tu_log2l[c] = 3'd5;
-            if (ROW) begin
-                if (tu_dct[c])
-                    tu_log2g[c] = {1'b0, tu_log2h[c]} + {1'b0, tu_log2n[c]} - 4'd3;
-                else
-                    tu_log2g[c] = {1'b0, tu_log2h[c]} + {1'b0, tu_log2n[c]} - 4'd2;
-            end else begin
-                if (tu_skip[c]) begin
-                    tu_log2g[c] = {1'b0, tu_log2h[c]} + {1'b0, tu_log2w[c]} - 4'd2;
-                    tu_steps[c] = GROUPS;
-                end else if (tu_dct[c]) begin
-                    tu_log2g[c] = {1'b0, tu_log2n[c]} + {1'b0, tu_log2l[c]} - 4'd3;
-                end else begin
-                    tu_log2g[c] = {1'b0, tu_log2n[c]} + {1'b0, tu_log2l[c]} - 4'd2;
-                end
-            end
-            tu_groups[c] = 11'd1 << tu_log2g[c];
+            tu_log2n[c] = tu_info[c][2:0];
+            tu_log2l[c] = tu_info[c][5:3];
+            tu_groups[c] = tu_info[c][16:6];
+            tu_steps[c] = tu_info[c][22:17];
+            tu_rows[c] = tu_info[c][29:23];
+            tu_transform[c] = tu_info[c][31:30];
+            tu_skip[c] = tu_info[c][32];
+            tu_dct[c] = tu_info[c][33];
+            tu_marker[c] = tu_info[c][34];
+            tu_four[c] = tu_info[c][35];
+            tu_span[c] = tu_info[c][36];
+            tu_split[c] = tu_info[c][39:37];
             tu_unit_fields[c] = {tu_desc[c][UNIT], tu_desc[c][COMP+1:COMP], tu_desc[c][X4+3:X4],
                                  tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], (ROW != 0) | tu_skip[c]};
         end
@@ -158,16 +199,10 @@ module iqt_pass #(
     wire [2:0]  consume_slot;
 
     wire        head_work = context_valid[0] & ~tu_marker[0] & ~(ROW && tu_skip[0]);
-    wire        pair_compatible = ROW ? (~tu_marker[1] & ~tu_skip[1] & (tu_log2w[0] == tu_log2w[1]) &
-                                         (tu_transform[0] == tu_transform[1]) & (tu_rc[0] == tu_rc[1]))
+    wire        pair_compatible = ROW ? (~tu_marker[1] & ~tu_skip[1])
                                       : ((tu_skip[0] & tu_skip[1]) |
-                                         (~tu_skip[0] & ~tu_skip[1] & (tu_log2h[0] == tu_log2h[1]) &
-                                          (tu_vertical[0] == tu_vertical[1]) & (tu_rr[0] == tu_rr[1]) &
-                                          (tu_log2l[0] <= 3'd3) & (tu_log2l[1] <= 3'd3)));
+                                         (~tu_skip[0] & ~tu_skip[1] & (tu_log2l[0] <= 3'd3) & (tu_log2l[1] <= 3'd3)));
     wire        pack = context_valid[1] & pair_compatible & (ROW ? 1'b1 : slot_ready[tu_desc[1][SLOT]]);
-    wire        chunk_dct = tu_dct[0];
-    wire        chunk_four = ROW && tu_dct[0] && (tu_log2n[0] == 3'd2);
-    wire        chunk_span = ROW && tu_rc[0][2];
 
     reg  [10:0] position_index [0:GROUPS];
     reg         in_head [0:GROUPS];
@@ -180,27 +215,40 @@ module iqt_pass #(
     reg  [5:0]  tu_row [0:GROUPS];
     reg  [5:0]  tu_row_second [0:GROUPS];
     reg  [6:0]  relative [0:GROUPS];
+    reg  [7:0]  slot_offset [0:GROUPS];
     reg         loaded [0:GROUPS];
     reg  [5:0]  head_row;
+    reg  [6:0]  rows_left;
+    reg  [7:0]  slots_left;
     reg         head_loaded;
     reg         next_loaded;
     reg         pack_used;
+    reg         has_next;
     reg         head_done;
     reg         form;
     reg  [1:0]  retire;
     reg  [9:0]  new_cursor;
     reg  [6:0]  passed_rows;
-    reg  [1:0]  layout;
+    reg  [7:0]  passed_slots;
+    reg  [5:0]  form_steps;
+    reg  [2:0]  distance;
 
     reg  [GROUPS*25-1:0] form_groups;
     reg  [GROUPS-1:0]    form_valid;
+    reg  [GROUPS-1:0]    form_next;
     reg  [GROUPS-1:0]    form_coded;
     reg  [GROUPS*2-1:0]  form_select;
     reg  [GROUPS-1:0]    form_slot;
     reg  [GROUPS-1:0]    form_high;
     reg  [GROUPS*5-1:0]  form_skip_row;
     reg  [GROUPS*6-1:0]  form_output;
+    reg  [GROUPS*2-1:0]  form_transform;
+    reg  [GROUPS*3-1:0]  form_log2n;
+    reg  [GROUPS-1:0]    form_four;
+    reg  [GROUPS-1:0]    form_span;
+    reg  [GROUPS*2-1:0]  form_layout;
     reg  [HALVES*3-1:0]  form_window;
+    reg  [SLOTS-1:0]     form_slot_next;
 
     function [2:0] wrap_slot;
         input [4:0] value;
@@ -239,15 +287,23 @@ module iqt_pass #(
         integer g;
         integer h;
         integer c;
+        integer s;
         form_groups = {GROUPS*25{1'b0}};
         form_valid = {GROUPS{1'b0}};
+        form_next = {GROUPS{1'b0}};
         form_coded = {GROUPS{1'b0}};
         form_select = {GROUPS*2{1'b0}};
         form_slot = {GROUPS{1'b0}};
         form_high = {GROUPS{1'b0}};
         form_skip_row = {GROUPS*5{1'b0}};
         form_output = {GROUPS*6{1'b0}};
+        form_transform = {GROUPS*2{1'b0}};
+        form_log2n = {GROUPS*3{1'b0}};
+        form_four = {GROUPS{1'b0}};
+        form_span = {GROUPS{1'b0}};
+        form_layout = {GROUPS*2{1'b0}};
         form_window = {HALVES*3{1'b0}};
+        form_slot_next = {SLOTS{1'b0}};
         item_size = 6'd0;
         row_major = 6'd0;
         row_minor = 6'd0;
@@ -264,12 +320,9 @@ module iqt_pass #(
         // split each group index into its row and position
         for (g = 0; g <= GROUPS; g = g + 1) begin
             c = which[g];
+            shift_amount = tu_split[c];
             if (ROW) begin
-                if (tu_dct[c])
-                    shift_amount = tu_log2n[c] - 3'd3;
-                else
-                    shift_amount = tu_log2n[c] - 3'd2;
-                if (tu_dct[c] && tu_log2n[c] == 3'd2) begin
+                if (tu_four[c]) begin
                     major[g] = {local_index[g][8:0], 1'b0};
                     minor[g] = 10'd0;
                 end else begin
@@ -277,10 +330,6 @@ module iqt_pass #(
                     minor[g] = local_index[g][9:0] & ((10'd1 << shift_amount) - 10'd1);
                 end
             end else begin
-                if (tu_skip[c])
-                    shift_amount = tu_log2w[c] - 3'd2;
-                else
-                    shift_amount = tu_log2l[c] - 3'd2;
                 major[g] = local_index[g][9:0] >> shift_amount;
                 minor[g] = local_index[g][9:0] & ((10'd1 << shift_amount) - 10'd1);
             end
@@ -288,14 +337,20 @@ module iqt_pass #(
             tu_row_second[g] = completion_row(major[g][5:0] + 6'd1, tu_vertical[c], tu_log2h[c]);
         end
 
-        // count window rows from the chunk's first row
+        // count window rows and slots from the chunk's first row
         head_row = major[0][5:0];
+        rows_left = tu_rows[0] - {1'b0, head_row};
+        slots_left = {1'b0, rows_left} << tu_span[0];
         for (g = 0; g <= GROUPS; g = g + 1) begin
-            if (in_head[g])
+            c = which[g];
+            if (in_head[g]) begin
                 relative[g] = {1'b0, major[g][5:0]} - {1'b0, head_row};
-            else
-                relative[g] = tu_rows[0] - {1'b0, head_row} + {1'b0, major[g][5:0]};
-            needed = relative[g] + {6'd0, chunk_four};
+                slot_offset[g] = {1'b0, relative[g]} << tu_span[0];
+            end else begin
+                relative[g] = rows_left + {1'b0, major[g][5:0]};
+                slot_offset[g] = slots_left + ({2'd0, major[g][5:0]} << tu_span[1]);
+            end
+            needed = relative[g] + {6'd0, tu_four[c]};
             loaded[g] = (needed < {3'd0, loaded_rows});
         end
 
@@ -309,38 +364,67 @@ module iqt_pass #(
                 next_loaded = 1'b0;
         end
         pack_used = pack & next_loaded;
+        has_next = 1'b0;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            if (in_next[g] && pack_used)
+                has_next = 1'b1;
+        end
         head_done = ({1'b0, cursor} + GROUPS) >= tu_groups[0];
         if (ROW)
             form = head_work & head_loaded;
         else
             form = context_valid[0] & slot_ready[tu_desc[0][SLOT]];
 
+        // a mixed chunk lasts as long as the longer input list
+        if (has_next && (tu_steps[1] > tu_steps[0]))
+            form_steps = tu_steps[1];
+        else
+            form_steps = tu_steps[0];
+
         if (!head_done) begin
             retire = 2'd0;
             new_cursor = position_index[GROUPS][9:0];
             passed_rows = relative[GROUPS];
+            passed_slots = slot_offset[GROUPS];
         end else if (!pack_used) begin
             retire = 2'd1;
             new_cursor = 10'd0;
-            passed_rows = tu_rows[0] - {1'b0, head_row};
+            passed_rows = rows_left;
+            passed_slots = slots_left;
         end else if (in_next[GROUPS]) begin
             retire = 2'd1;
             new_cursor = local_index[GROUPS][9:0];
             passed_rows = relative[GROUPS];
+            passed_slots = slot_offset[GROUPS];
         end else begin
             retire = 2'd2;
             new_cursor = 10'd0;
-            passed_rows = tu_rows[0] - {1'b0, head_row} + tu_rows[1];
+            passed_rows = rows_left + tu_rows[1];
+            passed_slots = slots_left + ({1'b0, tu_rows[1]} << tu_span[1]);
+        end
+
+        // mark the window slots that hold rows of the next TU
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            if (s >= consume_slot)
+                distance = s - consume_slot;
+            else
+                distance = s + SLOTS - consume_slot;
+            form_slot_next[s] = has_next & ({5'd0, distance} >= slots_left);
         end
 
         // describe each group for the steps and the output words
-        if (ROW)
-            layout = !chunk_dct ? PLAIN : (chunk_four ? ROW_FOUR : ROW_PAIR);
-        else
-            layout = (chunk_dct && !tu_skip[0]) ? COLUMN_PAIR : PLAIN;
         for (g = 0; g < GROUPS; g = g + 1) begin
             c = which[g];
             form_valid[g] = in_head[g] | (in_next[g] & pack_used);
+            form_next[g] = which[g];
+            form_transform[2*g +: 2] = tu_transform[c];
+            form_log2n[3*g +: 3] = tu_log2n[c];
+            form_four[g] = tu_four[c];
+            form_span[g] = tu_span[c];
+            if (ROW)
+                form_layout[2*g +: 2] = !tu_dct[c] ? PLAIN : (tu_four[c] ? ROW_FOUR : ROW_PAIR);
+            else
+                form_layout[2*g +: 2] = tu_dct[c] ? COLUMN_PAIR : PLAIN;
             form_groups[25*g +: 25] = 25'd0;
             form_groups[25*g] = form_valid[g];
             form_groups[25*g+1] = which[g];
@@ -349,7 +433,7 @@ module iqt_pass #(
                 row_minor = minor[g][5:0];
                 form_groups[25*g+2 +: 6] = tu_row[g];
                 form_groups[25*g+8 +: 4] = row_minor[3:0];
-                if (chunk_four) begin
+                if (tu_four[c]) begin
                     form_groups[25*g+13 +: 6] = tu_row_second[g];
                     form_groups[25*g+19 +: 4] = 4'd0;
                 end else begin
@@ -357,7 +441,7 @@ module iqt_pass #(
                     row_major = item_size - 6'd1 - row_minor;
                     form_groups[25*g+19 +: 4] = row_major[3:0];
                 end
-                form_groups[25*g+24] = chunk_dct;
+                form_groups[25*g+24] = tu_dct[c];
                 form_output[6*g +: 6] = {row_minor[3:0], 2'b00};
                 form_coded[g] = 1'b1;
                 form_select[2*g +: 2] = 2'd0;
@@ -381,7 +465,7 @@ module iqt_pass #(
                 form_groups[25*g+13 +: 6] = tu_rows[c][5:0] - 6'd1 - major[g][5:0];
                 form_groups[25*g+19 +: 4] = minor[g][3:0];
                 form_groups[25*g+23] = form_groups[25*g+12];
-                form_groups[25*g+24] = chunk_dct;
+                form_groups[25*g+24] = tu_dct[c];
                 form_output[6*g +: 6] = major[g][5:0];
                 form_coded[g] = (minor[g] <= {7'd0, tu_rc[c]});
                 form_select[2*g +: 2] = minor[g][1:0] + {tu_desc[c][SLOT], 1'b0};
@@ -390,8 +474,8 @@ module iqt_pass #(
                 form_skip_row[5*g +: 5] = 5'd0;
             end
             for (h = 0; h < 2; h = h + 1)
-                form_window[3*(2*g+h) +: 3] = wrap_slot({2'd0, consume_slot} +
-                    ((relative[g][4:0] + ((chunk_four && h == 1) ? 5'd1 : 5'd0)) << chunk_span));
+                form_window[3*(2*g+h) +: 3] = wrap_slot({2'd0, consume_slot} + slot_offset[g][4:0] +
+                                                        ((tu_four[c] && h == 1) ? 5'd1 : 5'd0));
         end
     end
 
@@ -399,20 +483,26 @@ module iqt_pass #(
 
     reg                  chunk_valid;
     reg  [5:0]           chunk_steps;
-    reg                  chunk_is_dct;
+    reg  [5:0]           chunk_head_steps;
+    reg  [5:0]           chunk_next_steps;
+    reg                  chunk_head_dct;
+    reg                  chunk_next_dct;
     reg                  chunk_is_skip;
-    reg                  chunk_is_span;
-    reg  [1:0]           chunk_transform;
-    reg  [2:0]           chunk_log2n;
-    reg  [1:0]           chunk_layout;
     reg  [GROUPS-1:0]    chunk_group_valid;
+    reg  [GROUPS-1:0]    chunk_next;
     reg  [GROUPS-1:0]    chunk_coded;
     reg  [GROUPS*2-1:0]  chunk_select;
     reg  [GROUPS-1:0]    chunk_slot;
     reg  [GROUPS-1:0]    chunk_high;
     reg  [GROUPS*5-1:0]  chunk_skip_row;
     reg  [GROUPS*6-1:0]  chunk_output;
+    reg  [GROUPS*2-1:0]  chunk_transform;
+    reg  [GROUPS*3-1:0]  chunk_log2n;
+    reg  [GROUPS-1:0]    chunk_four;
+    reg  [GROUPS-1:0]    chunk_span;
+    reg  [GROUPS*2-1:0]  chunk_layout;
     reg  [HALVES*3-1:0]  chunk_window;
+    reg  [SLOTS-1:0]     chunk_slot_next;
     reg  [GROUPS*25-1:0] chunk_groups;
     reg  [27:0]          chunk_units;
     reg                  chunk_free_first;
@@ -422,21 +512,33 @@ module iqt_pass #(
     reg  [5:0]           step;
 
     wire        gate_open;
-    wire [5:0]  half_steps = {1'b0, chunk_steps[5:1]};
     wire        last_step = (step == chunk_steps - 6'd1);
     wire        issue = chunk_valid & (~last_step | gate_open);
     wire        finish_chunk = issue & last_step;
     wire        load_chunk = ~chunk_valid | finish_chunk;
     wire        take = load_chunk & form;
-    wire        odd_half = chunk_is_dct & (step >= half_steps);
-    wire [5:0]  odd_offset = step - half_steps;
-    wire [5:0]  input_index = chunk_is_dct ? (odd_half ? {odd_offset[4:0], 1'b1} : {step[4:0], 1'b0}) : step;
     wire        first_step = (step == 6'd0);
-    wire        swap_step = chunk_is_dct & (step == half_steps);
     wire [3:0]  release_slots = (ROW && finish_chunk) ? chunk_release : 4'd0;
     reg         consume_pending;
     reg  [3:0]  consume_count;
+    reg  [3:0]  consume_slots;
     wire [3:0]  consume_rows = (ROW && consume_pending) ? consume_count : 4'd0;
+
+    // Walk each TU's own input list. DCT-II takes its even inputs, then its
+    // odd ones; the shorter TU of a mixed chunk takes zeros after its end.
+    wire [5:0]  head_half = {1'b0, chunk_head_steps[5:1]};
+    wire [5:0]  head_offset = step - head_half;
+    wire        head_odd = chunk_head_dct & (step >= head_half);
+    wire [5:0]  head_index = chunk_head_dct ? (head_odd ? {head_offset[4:0], 1'b1} : {step[4:0], 1'b0}) : step;
+    wire        head_active = (step < chunk_head_steps);
+    wire        head_swap = chunk_head_dct & (step == head_half);
+
+    wire [5:0]  next_half = {1'b0, chunk_next_steps[5:1]};
+    wire [5:0]  next_offset = step - next_half;
+    wire        next_odd = chunk_next_dct & (step >= next_half);
+    wire [5:0]  next_index = chunk_next_dct ? (next_odd ? {next_offset[4:0], 1'b1} : {step[4:0], 1'b0}) : step;
+    wire        next_active = (step < chunk_next_steps);
+    wire        next_swap = chunk_next_dct & (step == next_half);
 
     // Apply the rows that a chunk passes one cycle after it is formed. The
     // next formation is at least three cycles away, so it sees them.
@@ -448,8 +550,10 @@ module iqt_pass #(
     end
 
     always @(posedge clk) begin
-        if (take)
+        if (take) begin
             consume_count <= passed_rows[3:0];
+            consume_slots <= passed_slots[3:0];
+        end
     end
 
     // load a new chunk or step through the current one
@@ -469,27 +573,33 @@ module iqt_pass #(
 
     always @(posedge clk) begin
         if (take) begin
-            chunk_steps <= tu_steps[0];
-            chunk_is_dct <= chunk_dct & ~tu_skip[0];
+            chunk_steps <= form_steps;
+            chunk_head_steps <= tu_steps[0];
+            chunk_next_steps <= tu_steps[1];
+            chunk_head_dct <= tu_dct[0];
+            chunk_next_dct <= tu_dct[1];
             chunk_is_skip <= tu_skip[0];
-            chunk_is_span <= chunk_span;
-            chunk_transform <= tu_transform[0];
-            chunk_log2n <= tu_log2n[0];
-            chunk_layout <= layout;
             chunk_group_valid <= form_valid;
+            chunk_next <= form_next;
             chunk_coded <= form_coded;
             chunk_select <= form_select;
             chunk_slot <= form_slot;
             chunk_high <= form_high;
             chunk_skip_row <= form_skip_row;
             chunk_output <= form_output;
+            chunk_transform <= form_transform;
+            chunk_log2n <= form_log2n;
+            chunk_four <= form_four;
+            chunk_span <= form_span;
+            chunk_layout <= form_layout;
             chunk_window <= form_window;
+            chunk_slot_next <= form_slot_next;
             chunk_groups <= form_groups;
             chunk_units <= {tu_unit_fields[1], tu_unit_fields[0]};
             chunk_free_first <= head_done;
             chunk_free_second <= (retire == 2'd2);
             chunk_free_slots <= {tu_desc[1][SLOT], tu_desc[0][SLOT]};
-            chunk_release <= passed_rows[3:0] << chunk_span;
+            chunk_release <= passed_slots[3:0];
         end
     end
 
@@ -536,49 +646,74 @@ module iqt_pass #(
         end
     end
 
+    // Load the incoming descriptor into every context that is free after
+    // this cycle's drop, whether or not it is accepted. Only the valid bits
+    // depend on desc_valid, which keeps the input off the payload muxes.
     always @(posedge clk) begin
-        if (drop != 2'd0)
+        if (!kept_valid[0]) begin
+            tu_desc[0] <= desc;
+            tu_info[0] <= desc_info;
+        end else if (drop != 2'd0) begin
             tu_desc[0] <= tu_desc[1];
-        if (accept_context) begin
-            if (!kept_valid[0])
-                tu_desc[0] <= desc;
-            else
-                tu_desc[1] <= desc;
+            tu_info[0] <= tu_info[1];
         end
+        if (!kept_valid[1]) begin
+            tu_desc[1] <= desc;
+            tu_info[1] <= desc_info;
+        end
+    end
+
+    // register the configuration, which only changes while the pass is idle
+    reg config_bit_depth_10;
+    reg config_joint_sign;
+
+    always @(posedge clk) begin
+        config_bit_depth_10 <= bit_depth_10;
+        config_joint_sign <= joint_sign;
     end
 
     // Issue stage
 
     reg                  issue_valid;
-    reg                  issue_first;
-    reg                  issue_swap;
     reg                  issue_last;
-    reg                  issue_odd;
     reg                  issue_skip;
-    reg  [1:0]           issue_transform;
-    reg  [2:0]           issue_log2n;
+    reg  [MATRICES-1:0]  issue_step;
+    reg  [MATRICES-1:0]  issue_first;
+    reg  [MATRICES-1:0]  issue_swap;
+    reg  [GROUPS-1:0]    issue_odd;
     reg  [GROUPS-1:0]    issue_zero;
     reg  [GROUPS-1:0]    issue_one;
+    reg  [GROUPS-1:0]    issue_four;
+    reg  [GROUPS*2-1:0]  issue_transform;
+    reg  [GROUPS*3-1:0]  issue_log2n;
     reg  [GROUPS*2-1:0]  issue_select;
     reg  [GROUPS*6-1:0]  issue_output;
-    reg  [3:0]           issue_read;
+    reg  [SLOTS*4-1:0]   issue_read;
     reg  [HALVES*3-1:0]  issue_window;
     reg  [3:0]           read_enable;
     reg  [27:0]          read_address;
     reg  [GROUPS-1:0]    reading;
+    reg  [GROUPS*6-1:0]  group_index;
+    reg  [GROUPS-1:0]    group_active;
+    reg  [GROUPS-1:0]    group_swap;
     reg  [6:0]           group_address;
     reg  [HALVES*3-1:0]  step_window;
+    reg  [SLOTS*4-1:0]   step_read;
     reg  [2:0]           half_slot;
 
-    // collect the coefficient buffer reads of this step
+    // give each group its TU's input and collect the coefficient buffer reads
     always @(*) begin : b_reads
         integer g;
         integer h;
+        integer s;
         read_enable = 4'd0;
         read_address = 28'd0;
         for (g = 0; g < GROUPS; g = g + 1) begin
-            reading[g] = chunk_group_valid[g] & chunk_coded[g] & (~chunk_is_skip | (step == g));
-            group_address = {chunk_slot[g], (chunk_is_skip ? chunk_skip_row[5*g +: 5] : input_index[4:0]), chunk_high[g]};
+            group_index[6*g +: 6] = chunk_next[g] ? next_index : head_index;
+            group_active[g] = chunk_next[g] ? next_active : head_active;
+            group_swap[g] = chunk_next[g] ? next_swap : head_swap;
+            reading[g] = chunk_group_valid[g] & chunk_coded[g] & group_active[g] & (~chunk_is_skip | (step == g));
+            group_address = {chunk_slot[g], (chunk_is_skip ? chunk_skip_row[5*g +: 5] : group_index[6*g +: 5]), chunk_high[g]};
             if (reading[g]) begin
                 read_enable[chunk_select[2*g +: 2]] = 1'b1;
                 read_address[7*chunk_select[2*g +: 2] +: 7] = group_address;
@@ -586,18 +721,23 @@ module iqt_pass #(
         end
         for (h = 0; h < HALVES; h = h + 1) begin
             half_slot = chunk_window[3*h +: 3];
-            if (chunk_is_span && input_index[4])
+            if (chunk_span[h/2] && group_index[6*(h/2)+4])
                 step_window[3*h +: 3] = wrap_slot({2'd0, half_slot} + 5'd1);
             else
                 step_window[3*h +: 3] = half_slot;
         end
+        for (s = 0; s < SLOTS; s = s + 1)
+            step_read[4*s +: 4] = chunk_slot_next[s] ? next_index[3:0] : head_index[3:0];
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             issue_valid <= 1'b0;
-        else
+            issue_step <= {MATRICES{1'b0}};
+        end else begin
             issue_valid <= issue;
+            issue_step <= {MATRICES{issue}};
+        end
     end
 
     always @(posedge clk) begin
@@ -609,24 +749,35 @@ module iqt_pass #(
             cb_re <= issue ? read_enable : 4'd0;
     end
 
+    // Each matrix lookup gets its own copy of the step controls, because
+    // one register cannot drive the phase enables of every lane in time.
+    always @(posedge clk) begin : b_issue_controls
+        integer m;
+        if (issue) begin
+            for (m = 0; m < MATRICES; m = m + 1) begin
+                issue_first[m] <= first_step;
+                issue_swap[m] <= group_swap[m*GROUPS/MATRICES];
+            end
+        end
+    end
+
     always @(posedge clk) begin : b_issue
         integer g;
         if (issue) begin
             cb_addr <= ROW ? 28'd0 : read_address;
-            issue_first <= first_step;
-            issue_swap <= swap_step;
             issue_last <= last_step;
-            issue_odd <= input_index[0];
             issue_skip <= chunk_is_skip;
-            issue_transform <= chunk_transform;
-            issue_log2n <= chunk_log2n;
             for (g = 0; g < GROUPS; g = g + 1) begin
-                issue_zero[g] <= ~chunk_coded[g] | (chunk_is_skip & (step != g));
+                issue_odd[g] <= group_index[6*g];
+                issue_zero[g] <= ~chunk_coded[g] | ~group_active[g] | (chunk_is_skip & (step != g));
                 issue_one[g] <= chunk_is_skip;
             end
+            issue_four <= chunk_four;
+            issue_transform <= chunk_transform;
+            issue_log2n <= chunk_log2n;
             issue_select <= chunk_select;
             issue_output <= chunk_output;
-            issue_read <= input_index[3:0];
+            issue_read <= step_read;
             issue_window <= step_window;
         end
     end
@@ -634,15 +785,17 @@ module iqt_pass #(
     // Coefficient buffer read stage (column pass only)
 
     reg                  ahead_valid;
-    reg                  ahead_first;
-    reg                  ahead_swap;
     reg                  ahead_last;
-    reg                  ahead_odd;
     reg                  ahead_skip;
-    reg  [1:0]           ahead_transform;
-    reg  [2:0]           ahead_log2n;
+    reg  [MATRICES-1:0]  ahead_step;
+    reg  [MATRICES-1:0]  ahead_first;
+    reg  [MATRICES-1:0]  ahead_swap;
+    reg  [GROUPS-1:0]    ahead_odd;
     reg  [GROUPS-1:0]    ahead_zero;
     reg  [GROUPS-1:0]    ahead_one;
+    reg  [GROUPS-1:0]    ahead_four;
+    reg  [GROUPS*2-1:0]  ahead_transform;
+    reg  [GROUPS*3-1:0]  ahead_log2n;
     reg  [GROUPS*2-1:0]  ahead_select;
     reg  [GROUPS*6-1:0]  ahead_output;
 
@@ -650,36 +803,42 @@ module iqt_pass #(
         if (ROW) begin : g_no_ahead
             always @(*) begin
                 ahead_valid = issue_valid;
+                ahead_last = issue_last;
+                ahead_skip = issue_skip;
+                ahead_step = issue_step;
                 ahead_first = issue_first;
                 ahead_swap = issue_swap;
-                ahead_last = issue_last;
                 ahead_odd = issue_odd;
-                ahead_skip = issue_skip;
-                ahead_transform = issue_transform;
-                ahead_log2n = issue_log2n;
                 ahead_zero = issue_zero;
                 ahead_one = issue_one;
+                ahead_four = issue_four;
+                ahead_transform = issue_transform;
+                ahead_log2n = issue_log2n;
                 ahead_select = issue_select;
                 ahead_output = issue_output;
             end
         end else begin : g_ahead
             always @(posedge clk) begin
-                if (rst)
+                if (rst) begin
                     ahead_valid <= 1'b0;
-                else
+                    ahead_step <= {MATRICES{1'b0}};
+                end else begin
                     ahead_valid <= issue_valid;
+                    ahead_step <= issue_step;
+                end
             end
 
             always @(posedge clk) begin
+                ahead_last <= issue_last;
+                ahead_skip <= issue_skip;
                 ahead_first <= issue_first;
                 ahead_swap <= issue_swap;
-                ahead_last <= issue_last;
                 ahead_odd <= issue_odd;
-                ahead_skip <= issue_skip;
-                ahead_transform <= issue_transform;
-                ahead_log2n <= issue_log2n;
                 ahead_zero <= issue_zero;
                 ahead_one <= issue_one;
+                ahead_four <= issue_four;
+                ahead_transform <= issue_transform;
+                ahead_log2n <= issue_log2n;
                 ahead_select <= issue_select;
                 ahead_output <= issue_output;
             end
@@ -689,11 +848,11 @@ module iqt_pass #(
     // Data stage: buffered source data and matrix phase
 
     reg                  data_valid;
-    reg                  data_first;
-    reg                  data_swap;
     reg                  data_last;
-    reg                  data_odd;
     reg                  data_skip;
+    reg  [GROUPS-1:0]    data_first;
+    reg  [GROUPS-1:0]    data_swap;
+    reg  [GROUPS-1:0]    data_odd;
     reg  [GROUPS-1:0]    data_zero;
     reg  [GROUPS-1:0]    data_one;
     reg  [GROUPS*2-1:0]  data_select;
@@ -706,12 +865,15 @@ module iqt_pass #(
             data_valid <= ahead_valid;
     end
 
-    always @(posedge clk) begin
-        data_first <= ahead_first;
-        data_swap <= ahead_swap;
+    always @(posedge clk) begin : b_data
+        integer g;
         data_last <= ahead_last;
-        data_odd <= ahead_odd;
         data_skip <= ahead_skip;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            data_first[g] <= ahead_first[g*MATRICES/GROUPS];
+            data_swap[g] <= ahead_swap[g*MATRICES/GROUPS];
+        end
+        data_odd <= ahead_odd;
         data_zero <= ahead_zero;
         data_one <= ahead_one;
         data_select <= ahead_select;
@@ -728,8 +890,6 @@ module iqt_pass #(
 
     generate
         if (ROW) begin : g_window
-            reg [1:0] skip_wait;
-
             iqt_pass_window #(.SLOTS(SLOTS)) u_window (
                 .clk         (clk),
                 .write       (window_write),
@@ -795,10 +955,10 @@ module iqt_pass #(
     // Lane stage: lane inputs and matrix entries
 
     reg                  lane_valid;
-    reg                  lane_first;
-    reg                  lane_swap;
     reg                  lane_last;
     reg                  lane_skip;
+    reg  [GROUPS-1:0]    lane_first;
+    reg  [GROUPS-1:0]    lane_swap;
     reg  [LANES*16-1:0]  lane_data;
     wire [LANES-1:0]     lane_negative;
     wire [LANES*7-1:0]   lane_magnitude;
@@ -811,11 +971,14 @@ module iqt_pass #(
     end
 
     always @(posedge clk) begin
-        lane_first <= data_first;
-        lane_swap <= data_swap;
         lane_last <= data_last;
         lane_skip <= data_skip;
+        lane_first <= data_first;
+        lane_swap <= data_swap;
     end
+
+    // pad the window to eight slots so that every select value is defined
+    wire [127:0] window_padded = {{(8-SLOTS)*16{1'b0}}, window_values};
 
     // select each lane's input value
     generate
@@ -826,7 +989,7 @@ module iqt_pass #(
                 reg [15:0] value;
 
                 always @(posedge clk) begin
-                    value <= window_values[data_window[3*half +: 3]*16 +: 16];
+                    value <= window_padded[data_window[3*half +: 3]*16 +: 16];
                 end
 
                 always @(*) begin
@@ -843,26 +1006,24 @@ module iqt_pass #(
         end
     endgenerate
 
-    // look up the matrix entries
-    wire ahead_four = (ahead_transform == 2'd0) && (ahead_log2n == 3'd2);
-
+    // look up the matrix entries with each group's own transform and size
     generate
         genvar entry;
         if (ROW) begin : g_row_entries
             for (entry = 0; entry < LANES; entry = entry + 1) begin : g_entry
-                wire [5:0] output_index = ahead_four ? {5'd0, entry[0]} :
+                wire [5:0] output_index = ahead_four[entry/4] ? {5'd0, entry[0]} :
                                           (ahead_output[6*(entry/4) +: 6] + (entry % 4));
 
                 iqt_pass_matrix u_matrix (
                     .clk               (clk),
-                    .step              (ahead_valid),
-                    .first             (ahead_first),
-                    .swap              (ahead_swap),
-                    .transform         (ahead_transform),
-                    .log2_size         (ahead_log2n),
+                    .step              (ahead_step[entry]),
+                    .first             (ahead_first[entry]),
+                    .swap              (ahead_swap[entry]),
+                    .transform         (ahead_transform[2*(entry/4) +: 2]),
+                    .log2_size         (ahead_log2n[3*(entry/4) +: 3]),
                     .output_index      (output_index),
-                    .input_odd         (data_odd),
-                    .force_zero        (1'b0),
+                    .input_odd         (data_odd[entry/4]),
+                    .force_zero        (data_zero[entry/4]),
                     .force_one         (1'b0),
                     .negative_entry    (lane_negative[entry]),
                     .magnitude_entry   (lane_magnitude[7*entry +: 7])
@@ -870,26 +1031,20 @@ module iqt_pass #(
             end
         end else begin : g_column_entries
             for (entry = 0; entry < GROUPS; entry = entry + 1) begin : g_entry
-                wire       shared_negative;
-                wire [6:0] shared_magnitude;
-
-                iqt_pass_matrix u_matrix (
+                iqt_pass_matrix #(.COPIES(4)) u_matrix (
                     .clk               (clk),
-                    .step              (ahead_valid),
-                    .first             (ahead_first),
-                    .swap              (ahead_swap),
-                    .transform         (ahead_transform),
-                    .log2_size         (ahead_log2n),
+                    .step              (ahead_step[entry]),
+                    .first             (ahead_first[entry]),
+                    .swap              (ahead_swap[entry]),
+                    .transform         (ahead_transform[2*entry +: 2]),
+                    .log2_size         (ahead_log2n[3*entry +: 3]),
                     .output_index      (ahead_output[6*entry +: 6]),
-                    .input_odd         (data_odd),
+                    .input_odd         (data_odd[entry]),
                     .force_zero        (data_zero[entry]),
                     .force_one         (data_one[entry]),
-                    .negative_entry    (shared_negative),
-                    .magnitude_entry   (shared_magnitude)
+                    .negative_entry    (lane_negative[4*entry +: 4]),
+                    .magnitude_entry   (lane_magnitude[28*entry +: 28])
                 );
-
-                assign lane_negative[4*entry +: 4] = {4{shared_negative}};
-                assign lane_magnitude[28*entry +: 28] = {4{shared_magnitude}};
             end
         end
     endgenerate
@@ -897,12 +1052,8 @@ module iqt_pass #(
     // Multiply, accumulate and result stages
 
     reg                  multiply_valid;
-    reg                  multiply_first;
-    reg                  multiply_swap;
     reg                  multiply_last;
-    reg                  multiply_skip;
     reg                  sum_finish;
-    reg                  sum_skip;
     reg                  result_land;
 
     always @(posedge clk) begin
@@ -918,11 +1069,7 @@ module iqt_pass #(
     end
 
     always @(posedge clk) begin
-        multiply_first <= lane_first;
-        multiply_swap <= lane_swap;
         multiply_last <= lane_last;
-        multiply_skip <= lane_skip;
-        sum_skip <= multiply_skip;
     end
 
     wire [LANES*WIDTH-1:0] plus;
@@ -931,18 +1078,18 @@ module iqt_pass #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lanes
             iqt_pass_lane #(.ROW(ROW)) u_lane (
-                .clk          (clk),
-                .data         (lane_data[16*lane +: 16]),
-                .negative     (lane_negative[lane]),
-                .magnitude    (lane_magnitude[7*lane +: 7]),
-                .accumulate   (multiply_valid),
-                .first        (multiply_first),
-                .swap         (multiply_swap),
-                .finish       (sum_finish),
-                .offset_mode  (ROW ? bit_depth_10 : multiply_skip),
-                .shift_mode   (ROW ? bit_depth_10 : sum_skip),
-                .plus         (plus[WIDTH*lane +: WIDTH]),
-                .minus        (minus[WIDTH*lane +: WIDTH])
+                .clk        (clk),
+                .rst        (rst),
+                .data       (lane_data[16*lane +: 16]),
+                .negative   (lane_negative[lane]),
+                .magnitude  (lane_magnitude[7*lane +: 7]),
+                .valid      (lane_valid),
+                .first      (lane_first[lane/4]),
+                .swap       (lane_swap[lane/4]),
+                .last       (lane_last),
+                .mode       (ROW ? config_bit_depth_10 : lane_skip),
+                .plus       (plus[WIDTH*lane +: WIDTH]),
+                .minus      (minus[WIDTH*lane +: WIDTH])
             );
         end
     endgenerate
@@ -954,7 +1101,7 @@ module iqt_pass #(
     iqt_pass_output #(.ROW(ROW), .GROUPS(GROUPS)) u_output (
         .clk             (clk),
         .rst             (rst),
-        .joint_sign      (joint_sign),
+        .joint_sign      (config_joint_sign),
         .capture         (finish_chunk),
         .capture_groups  (chunk_groups),
         .capture_units   (chunk_units),
@@ -1010,7 +1157,7 @@ module iqt_pass #(
                 if (rst)
                     consume_pointer <= 3'd0;
                 else if (consume_pending)
-                    consume_pointer <= wrap_slot({2'd0, consume_pointer} + {1'b0, consume_count << chunk_is_span});
+                    consume_pointer <= wrap_slot({2'd0, consume_pointer} + {1'b0, consume_slots});
             end
 
             assign unit_done = done_pulse;
@@ -1052,6 +1199,9 @@ module iqt_pass #(
 
             // Free a slot one cycle after its last read has been sampled by the
             // buffer, so that the first refill write never meets that read.
+            // The slot stops counting as ready when the chunk with its last
+            // reads is taken, so that a chunk formed as that one finishes
+            // cannot take the slot's next TU before the refill.
             always @(posedge clk) begin : b_slots
                 integer c;
                 if (rst) begin
@@ -1081,9 +1231,9 @@ module iqt_pass #(
                     free_pulse <= free_late;
                     free_id <= free_late_id;
                     for (c = 0; c < 2; c = c + 1) begin
-                        if (finish_chunk && chunk_free_first && chunk_free_slots[0] == c[0])
+                        if (take && head_done && tu_desc[0][SLOT] == c[0])
                             waiting[c] <= 1'b1;
-                        else if (finish_chunk && chunk_free_second && chunk_free_slots[1] == c[0])
+                        else if (take && retire == 2'd2 && tu_desc[1][SLOT] == c[0])
                             waiting[c] <= 1'b1;
                         else if (!seen[c])
                             waiting[c] <= 1'b0;

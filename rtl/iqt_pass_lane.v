@@ -3,15 +3,15 @@ module iqt_pass_lane #(
     parameter ROW = 0
 ) (
     input  wire                 clk,
+    input  wire                 rst,
     input  wire signed [15:0]   data,
     input  wire                 negative,
     input  wire [6:0]           magnitude,
-    input  wire                 accumulate,
+    input  wire                 valid,
     input  wire                 first,
     input  wire                 swap,
-    input  wire                 finish,
-    input  wire                 offset_mode,
-    input  wire                 shift_mode,
+    input  wire                 last,
+    input  wire                 mode,
     output reg  [(ROW ? 12 : 15):0] plus,
     output reg  [(ROW ? 12 : 15):0] minus
 );
@@ -23,48 +23,75 @@ module iqt_pass_lane #(
 
     reg signed [22:0] product;
     reg               subtract;
-    reg signed [26:0] sum;
-    reg signed [26:0] even;
+    reg               accumulate;
+    reg               step_first;
+    reg               step_swap;
+    reg               step_last;
+    reg               step_mode;
+    reg               odd_half;
+    reg               finish;
+    reg               finish_mode;
+    reg signed [27:0] total;
+    reg signed [27:0] difference;
 
     // Multiply by the entry's magnitude and let the accumulator apply its
     // sign, which keeps the multiplier unsigned on one side and short.
     wire signed [22:0] full_product = data * $signed({1'b0, magnitude});
 
+    // register the product with this lane's own copy of the step controls
     always @(posedge clk) begin
         product <= full_product;
         subtract <= negative;
+        step_first <= first;
+        step_swap <= swap;
+        step_last <= last;
+        step_mode <= mode;
+        finish_mode <= step_mode;
     end
 
-    // pick the rounding offset
+    always @(posedge clk) begin
+        if (rst) begin
+            accumulate <= 1'b0;
+            finish <= 1'b0;
+        end else begin
+            accumulate <= valid;
+            finish <= accumulate & step_last;
+        end
+    end
+
+    // pick the rounding offset and the shift
     reg [11:0] offset;
     reg [3:0]  shift;
 
     always @(*) begin
         if (ROW) begin
-            offset = offset_mode ? 12'd512 : 12'd2048;
-            shift = shift_mode ? 4'd10 : 4'd12;
+            offset = step_mode ? 12'd512 : 12'd2048;
+            shift = finish_mode ? 4'd10 : 4'd12;
         end else begin
-            offset = offset_mode ? 12'd0 : 12'd64;
-            shift = shift_mode ? 4'd0 : 4'd7;
+            offset = step_mode ? 12'd0 : 12'd64;
+            shift = finish_mode ? 4'd0 : 4'd7;
         end
     end
 
-    // accumulate the even half, then the odd half
-    wire signed [26:0] base = first ? $signed({15'd0, offset}) : (swap ? 27'sd0 : sum);
+    // Build E + O and E - O at once: both sums add the even inputs, and
+    // from the swap on the second one subtracts the odd inputs. This keeps
+    // the adders out of the result path.
+    wire               odd_step = step_swap | (odd_half & ~step_first);
+    wire               total_negative = subtract;
+    wire               difference_negative = subtract ^ odd_step;
+    wire signed [27:0] extended = {{5{product[22]}}, product};
+    wire signed [27:0] total_base = step_first ? $signed({16'd0, offset}) : total;
+    wire signed [27:0] difference_base = step_first ? $signed({16'd0, offset}) : difference;
 
     always @(posedge clk) begin
         if (accumulate) begin
-            sum <= base + (subtract ? ~{{4{product[22]}}, product} : {{4{product[22]}}, product}) + {26'd0, subtract};
-            if (first)
-                even <= 27'sd0;
-            else if (swap)
-                even <= sum;
+            total <= total_base + (total_negative ? ~extended : extended) + {27'd0, total_negative};
+            difference <= difference_base + (difference_negative ? ~extended : extended) + {27'd0, difference_negative};
+            odd_half <= odd_step;
         end
     end
 
-    // combine the halves, shift and clip
-    wire signed [27:0] total = even + sum;
-    wire signed [27:0] difference = even - sum;
+    // shift and clip
     wire signed [27:0] total_shifted = total >>> shift;
     wire signed [27:0] difference_shifted = difference >>> shift;
     wire [WIDTH-1:0] total_clipped;

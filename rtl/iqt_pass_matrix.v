@@ -1,5 +1,7 @@
 // Transform matrix entry lookup
-module iqt_pass_matrix (
+module iqt_pass_matrix #(
+    parameter COPIES = 1
+) (
     input  wire              clk,
     input  wire              step,
     input  wire              first,
@@ -10,37 +12,40 @@ module iqt_pass_matrix (
     input  wire              input_odd,
     input  wire              force_zero,
     input  wire              force_one,
-    output reg               negative_entry,
-    output reg  [6:0]        magnitude_entry
+    output reg  [COPIES-1:0]   negative_entry,
+    output reg  [COPIES*7-1:0] magnitude_entry
 );
 
     // The phase register holds k(2n+1) mod 256 for DCT-II. For DST-VII and
     // DCT-VIII it holds the sine argument modulo 2N+1 in bits 6:0 and the
     // sign of the half period in bit 7.
     reg  [7:0] phase;
+    reg  [6:0] increment;
     reg  [1:0] lookup_transform;
     reg  [2:0] lookup_size;
 
+    // start values from the item's transform, size and output index
     wire       is_dct2 = (transform == 2'd0);
     wire       is_dct8 = (transform == 2'd2);
     wire [6:0] size = 7'd1 << log2_size;
-    wire [6:0] half_period = {size[5:0], 1'b1};
-
-    // start values and step of the phase
     wire [7:0] dct2_odd_start = {1'b0, output_index, 1'b1} << (3'd6 - log2_size);
     wire [6:0] sine_start = is_dct8 ? (size - {1'b0, output_index}) : ({1'b0, output_index} + 7'd1);
-    wire [7:0] dct2_step = {dct2_odd_start[6:0], 1'b0};
-    wire [7:0] sine_step = {sine_start, 1'b0};
+    wire [6:0] start_increment = is_dct2 ? {dct2_odd_start[5:0], 1'b0} : {sine_start[5:0], 1'b0};
+
+    // The increment is held from the first step, and the transform and size
+    // beside it, so that the phase adder sees only local registers.
+    wire       held_dct2 = (lookup_transform == 2'd0);
+    wire [6:0] held_count = 7'd1 << lookup_size;
+    wire [6:0] held_half = {held_count[5:0], 1'b1};
 
     // advance the phase by one input
-    wire [7:0] dct2_next = phase + dct2_step;
-    wire [7:0] sine_sum = {1'b0, phase[6:0]} + sine_step;
-    wire       sine_wrap = (sine_sum >= {1'b0, half_period});
-    wire [7:0] sine_reduced = sine_sum - {1'b0, half_period};
+    wire [7:0] dct2_next = phase + {1'b0, increment};
+    wire [7:0] dct2_odd = {2'b00, increment[6:1]};
+    wire [7:0] sine_sum = {1'b0, phase[6:0]} + {1'b0, increment};
+    wire       sine_wrap = (sine_sum >= {1'b0, held_half});
+    wire [7:0] sine_reduced = sine_sum - {1'b0, held_half};
     wire [7:0] sine_next = sine_wrap ? {~phase[7], sine_reduced[6:0]} : {phase[7], sine_sum[6:0]};
 
-    // Keep a copy of the transform beside the phase, so that the shared
-    // stage registers do not fan out to every lookup.
     always @(posedge clk) begin
         if (step) begin
             lookup_transform <= transform;
@@ -50,30 +55,26 @@ module iqt_pass_matrix (
 
     always @(posedge clk) begin
         if (step) begin
-            if (is_dct2) begin
-                if (first)
-                    phase <= 8'd0;
-                else if (swap)
-                    phase <= dct2_odd_start;
+            if (first) begin
+                increment <= start_increment;
+                phase <= is_dct2 ? 8'd0 : {1'b0, sine_start};
+            end else if (held_dct2) begin
+                if (swap)
+                    phase <= dct2_odd;
                 else
                     phase <= dct2_next;
             end else begin
-                if (first)
-                    phase <= {1'b0, sine_start};
-                else
-                    phase <= sine_next;
+                phase <= sine_next;
             end
         end
     end
 
     // fold the phase into a table index and a sign
-    wire       lookup_dct2 = (lookup_transform == 2'd0);
+    wire       lookup_dct2 = held_dct2;
     wire       lookup_dct8 = (lookup_transform == 2'd2);
-    wire [6:0] lookup_count = 7'd1 << lookup_size;
-    wire [6:0] lookup_half = {lookup_count[5:0], 1'b1};
     wire [6:0] dct2_index = phase[6] ? (7'd64 - {1'b0, phase[5:0]}) : {1'b0, phase[5:0]};
     wire       dct2_negative = phase[7] ^ phase[6];
-    wire [6:0] sine_index = (phase[6:0] > lookup_count) ? (lookup_half - phase[6:0]) : phase[6:0];
+    wire [6:0] sine_index = (phase[6:0] > held_count) ? (held_half - phase[6:0]) : phase[6:0];
     wire       sine_negative = phase[7] ^ (lookup_dct8 & input_odd);
     wire [6:0] index = lookup_dct2 ? dct2_index : sine_index;
     wire       negative = lookup_dct2 ? dct2_negative : sine_negative;
@@ -218,15 +219,16 @@ module iqt_pass_matrix (
         end
     end
 
-    // register the sign and magnitude, or an override
+    // Register the sign and magnitude, or an override, once for each lane
+    // that shares this entry, to keep the multiplier inputs local.
     always @(posedge clk) begin
-        negative_entry <= negative & ~force_zero & ~force_one;
+        negative_entry <= {COPIES{negative & ~force_zero & ~force_one}};
         if (force_zero)
-            magnitude_entry <= 7'd0;
+            magnitude_entry <= {COPIES{7'd0}};
         else if (force_one)
-            magnitude_entry <= 7'd1;
+            magnitude_entry <= {COPIES{7'd1}};
         else
-            magnitude_entry <= magnitude;
+            magnitude_entry <= {COPIES{magnitude}};
     end
 
 endmodule

@@ -10,7 +10,7 @@ module iqt_pass_output #(
     input  wire                       capture,
     input  wire [GROUPS*25-1:0]       capture_groups,
     input  wire [27:0]                capture_units,
-    input  wire [1:0]                 capture_layout,
+    input  wire [GROUPS*2-1:0]        capture_layout,
     input  wire                       land,
     input  wire [GROUPS*4*WIDTH-1:0]  plus,
     input  wire [GROUPS*4*WIDTH-1:0]  minus,
@@ -42,7 +42,7 @@ module iqt_pass_output #(
 
     reg [GROUPS*25-1:0] groups;
     reg [27:0]          units;
-    reg [1:0]           layout;
+    reg [GROUPS*2-1:0]  layout;
     reg                 in_flight;
     reg [WORDS-1:0]     pending;
 
@@ -106,11 +106,13 @@ module iqt_pass_output #(
     reg [WIDTH-1:0] plus_value [0:3];
     reg [WIDTH-1:0] minus_value [0:3];
     reg [24:0]      group;
+    reg [1:0]       group_layout;
     reg             second;
     integer         k;
 
     always @(*) begin
         group = 25'd0;
+        group_layout = 2'd0;
         second = 1'b0;
         for (k = 0; k < 4; k = k + 1) begin
             plus_value[k] = {WIDTH{1'b0}};
@@ -119,6 +121,7 @@ module iqt_pass_output #(
         for (g = 0; g < WORDS; g = g + 1) begin
             if (pick[g]) begin
                 group = groups[25*(g/2) +: 25];
+                group_layout = layout[2*(g/2) +: 2];
                 second = g[0];
                 for (k = 0; k < 4; k = k + 1) begin
                     plus_value[k] = plus[(4*(g/2)+k)*WIDTH +: WIDTH];
@@ -134,7 +137,7 @@ module iqt_pass_output #(
     always @(*) begin
         for (k = 0; k < 4; k = k + 1)
             value[k] = plus_value[k];
-        case (layout)
+        case (group_layout)
             COLUMN_PAIR: begin
                 if (second) begin
                     for (k = 0; k < 4; k = k + 1)

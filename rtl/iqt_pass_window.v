@@ -7,7 +7,7 @@ module iqt_pass_window #(
     input  wire [2:0]            write_slot,
     input  wire [1:0]            write_word,
     input  wire [63:0]           write_data,
-    input  wire [3:0]            read_index,
+    input  wire [SLOTS*4-1:0]    read_index,
     output reg  [SLOTS*16-1:0]   values
 );
 
@@ -23,10 +23,10 @@ module iqt_pass_window #(
         end
     end
 
-    // read input index j of every slot
+    // read each slot at its own TU's input index
     always @(posedge clk) begin
         for (s = 0; s < SLOTS; s = s + 1)
-            values[s*16 +: 16] <= slot[s][read_index*16 +: 16];
+            values[s*16 +: 16] <= slot[s][read_index[4*s +: 4]*16 +: 16];
     end
 
 endmodule

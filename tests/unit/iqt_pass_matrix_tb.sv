@@ -1,0 +1,161 @@
+// Matrix entry lookup test
+`timescale 1ns/1ps
+module iqt_pass_matrix_tb;
+
+    localparam ENTRIES = 8176;
+
+    reg clk;
+
+    // run the clock
+    initial begin
+        clk = 1'b0;
+        forever #0.5 clk = ~clk;
+    end
+
+    // Entries are read into 9-bit words that start at 256, so that a short
+    // file leaves a value that no 8-bit entry can have.
+    reg [8:0] reference_entries [0:ENTRIES-1];
+
+    reg        step = 1'b0;
+    reg        first = 1'b0;
+    reg        swap = 1'b0;
+    reg [1:0]  transform = 2'd0;
+    reg [2:0]  log2_size = 3'd2;
+    reg [5:0]  output_index = 6'd0;
+    reg        input_odd = 1'b0;
+    wire       negative_entry;
+    wire [6:0] magnitude_entry;
+
+    wire signed [8:0] entry = negative_entry ? -$signed({2'b00, magnitude_entry}) : $signed({2'b00, magnitude_entry});
+
+    iqt_pass_matrix u_matrix (
+        .clk              (clk),
+        .step             (step),
+        .first            (first),
+        .swap             (swap),
+        .transform        (transform),
+        .log2_size        (log2_size),
+        .output_index     (output_index),
+        .input_odd        (input_odd),
+        .force_zero       (1'b0),
+        .force_one        (1'b0),
+        .negative_entry   (negative_entry),
+        .magnitude_entry  (magnitude_entry)
+    );
+
+    integer errors = 0;
+    integer checked = 0;
+
+    // Line index of entry [0][0] of each matrix: DCT-II 4 to 64 points,
+    // then DST-VII and DCT-VIII 4 to 32 points
+    function automatic integer base(input integer kind, input integer log2n);
+        integer starts [0:12];
+        starts = '{0, 16, 80, 336, 1360, 5456, 5472, 5536, 5792, 6816, 6832, 6896, 7152};
+        if (kind == 0)
+            base = starts[log2n - 2];
+        else if (kind == 1)
+            base = starts[5 + log2n - 2];
+        else
+            base = starts[9 + log2n - 2];
+    endfunction
+
+    function automatic integer reference(input integer kind, input integer log2n, input integer row, input integer column);
+        reg signed [7:0] value;
+        value = reference_entries[base(kind, log2n) + row * (1 << log2n) + column][7:0];
+        reference = 32'(value);
+    endfunction
+
+    task automatic compare(input integer kind, input integer size, input integer row, input integer column,
+                           input integer got);
+        integer want;
+        want = reference(kind, $clog2(size), row, column);
+        checked = checked + 1;
+        if (got != want) begin
+            if (errors < 10)
+                $display("mismatch: transform %0d, %0d points, entry [%0d][%0d]: lookup %0d, reference %0d",
+                         kind, size, row, column, got, want);
+            errors = errors + 1;
+        end
+    endtask
+
+    // Step one lookup through every input of output o in the pass's order,
+    // which takes the even inputs of DCT-II first and then the odd ones.
+    task automatic walk(input integer kind, input integer log2n, input integer o);
+        integer size;
+        integer half;
+        integer s;
+        integer row;
+        integer order [0:63];
+        size = 1 << log2n;
+        half = size / 2;
+        for (s = 0; s < size; s = s + 1)
+            order[s] = (kind == 0) ? ((s < half) ? 2 * s : 2 * (s - half) + 1) : s;
+        for (s = 0; s <= size + 1; s = s + 1) begin
+            @(negedge clk);
+            step = (s < size);
+            first = (s == 0);
+            swap = (kind == 0) && (s == half);
+            transform = kind[1:0];
+            log2_size = log2n[2:0];
+            output_index = o[5:0];
+            if (s >= 1 && s <= size)
+                input_odd = order[s - 1][0];
+            if (s >= 2) begin
+                row = order[s - 2];
+                compare(kind, size, row, o, 32'(entry));
+                // check the mirrored DCT-II column through the butterfly symmetry
+                if (kind == 0)
+                    compare(kind, size, row, size - 1 - o, row[0] ? -32'(entry) : 32'(entry));
+            end
+        end
+    endtask
+
+    initial begin : run
+        string name;
+        integer file;
+        integer i;
+        integer kind;
+        integer log2n;
+        integer o;
+
+        // read the reference matrices
+        if (!$value$plusargs("matrices=%s", name))
+            name = "tests/cases/matrices.hex";
+        file = $fopen(name, "r");
+        if (file == 0) begin
+            $display("iqt_pass_matrix_tb: FAIL: cannot open %s", name);
+            $fatal(1);
+        end
+        $fclose(file);
+        for (i = 0; i < ENTRIES; i = i + 1)
+            reference_entries[i] = 9'h100;
+        $readmemh(name, reference_entries);
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (reference_entries[i][8]) begin
+                $display("iqt_pass_matrix_tb: FAIL: %s ends at entry %0d of %0d", name, i, ENTRIES);
+                $fatal(1);
+            end
+        end
+        $display("matrix lookup test on %s", name);
+
+        // walk every output of every transform and size
+        for (kind = 0; kind < 3; kind = kind + 1) begin
+            for (log2n = 2; log2n <= ((kind == 0) ? 6 : 5); log2n = log2n + 1) begin
+                for (o = 0; o < ((kind == 0) ? (1 << log2n) / 2 : (1 << log2n)); o = o + 1)
+                    walk(kind, log2n, o);
+                $display("transform %0d, %0d points: %0d entries checked so far, %0d mismatches",
+                         kind, 1 << log2n, checked, errors);
+            end
+        end
+
+        // report the result
+        if (errors == 0 && checked == ENTRIES) begin
+            $display("iqt_pass_matrix_tb: PASS: %0d entries equal", checked);
+            $finish;
+        end else begin
+            $display("iqt_pass_matrix_tb: FAIL: %0d of %0d entries differ, %0d checked", errors, ENTRIES, checked);
+            $fatal(1);
+        end
+    end
+
+endmodule
