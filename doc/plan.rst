@@ -376,7 +376,8 @@ lane carries its own transform and size, so neighbouring TUs may differ in
 both. A mixed chunk lasts as many steps as the longer of the two input lists,
 and the lanes of the shorter one take zero inputs in the extra steps. In the
 column pass both TUs must have *L* of at most 8, so that their words lie in
-different SRAMs.
+different SRAMs. A transform-skip TU packs only with another transform-skip
+TU.
 
 Packing never waits. When the next TU is not ready, for example because a
 configuration packet stands between the two and waits for the first one to

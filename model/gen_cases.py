@@ -841,7 +841,14 @@ CASES = {
 
 
 def main():
-    selected = sys.argv[1:] or list(CASES)
+    global CASE_DIRECTORY
+    arguments = sys.argv[1:]
+
+    # write into another folder, to compare with the committed cases
+    if arguments[:1] == ["--out"]:
+        CASE_DIRECTORY = os.path.abspath(arguments[1])
+        arguments = arguments[2:]
+    selected = arguments or list(CASES)
     os.makedirs(CASE_DIRECTORY, exist_ok=True)
     print(f"writing cases into {os.path.relpath(CASE_DIRECTORY)}")
     write_matrices()
