@@ -3,6 +3,7 @@
 module iqt_intake (
     input  wire        clk,
     input  wire        rst,
+    input  wire        port_reset,
 
     // Coefficient stream
     input  wire        coef_valid,
@@ -115,7 +116,7 @@ module iqt_intake (
                 read_pointer <= ~read_pointer;
             end
             count <= count_next;
-            coef_ready <= (count_next != 2'd2);
+            coef_ready <= (count_next != 2'd2) & ~port_reset;
         end
     end
 

@@ -1,0 +1,395 @@
+// Residual banks
+
+module iqt_resbank (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+
+    // Retire reads
+    input  wire        retire_rd_valid,
+    input  wire        retire_rd_unit,
+    input  wire [1:0]  retire_rd_comp,
+    input  wire [5:0]  retire_rd_y,
+    input  wire [3:0]  retire_rd_w,
+    output reg  [47:0] retire_rd_data,
+
+    // Row pass writes
+    input  wire        row_wr_valid,
+    output wire        row_wr_ready,
+    input  wire        row_wr_unit,
+    input  wire [1:0]  row_wr_comp,
+    input  wire [5:0]  row_wr_y,
+    input  wire [3:0]  row_wr_w,
+    input  wire [63:0] row_wr_data,
+    input  wire        row_wr_joint,
+    input  wire [1:0]  row_wr_joint_comp,
+    input  wire [63:0] row_wr_joint_data,
+
+    // Column pass writes
+    input  wire        col_wr_valid,
+    output wire        col_wr_ready,
+    input  wire        col_wr_unit,
+    input  wire [1:0]  col_wr_comp,
+    input  wire [5:0]  col_wr_y,
+    input  wire [3:0]  col_wr_w,
+    input  wire [63:0] col_wr_data,
+    input  wire        col_wr_joint,
+    input  wire [1:0]  col_wr_joint_comp,
+    input  wire [63:0] col_wr_joint_data,
+
+    // Row pass reads
+    input  wire        row_rd_valid,
+    output wire        row_rd_ready,
+    input  wire        row_rd_unit,
+    input  wire [1:0]  row_rd_comp,
+    input  wire [5:0]  row_rd_y,
+    input  wire [3:0]  row_rd_w,
+    output reg  [63:0] row_rd_data
+);
+
+    localparam BANKS = 12;
+
+    // Bank of a word: unit 0 holds banks 0 to 5, unit 1 banks 6 to 11, in the order y0 y1 y2 y3 cb cr.
+    // No requester sends component 3, so it shares the Cr code.
+    function [BANKS-1:0] bank_select;
+        input       unit;
+        input [1:0] comp;
+        input [1:0] y;
+        input [1:0] w;
+        reg   [1:0] luma_bank;
+        reg   [5:0] unit_select;
+        begin
+            luma_bank = y + w;
+            case (comp)
+                2'd0:    unit_select = 6'b000001 << luma_bank;
+                2'd1:    unit_select = 6'b010000;
+                default: unit_select = 6'b100000;
+            endcase
+            bank_select = unit ? {unit_select, 6'b000000} : {6'b000000, unit_select};
+        end
+    endfunction
+
+    // Word address inside a bank
+    function [7:0] bank_address;
+        input [1:0] comp;
+        input [5:0] y;
+        input [3:0] w;
+        begin
+            bank_address = (comp == 2'd0) ? {y, w[3:2]} : {y[4:0], w[2:0]};
+        end
+    endfunction
+
+    wire [BANKS-1:0] retire_hit;
+    wire [BANKS-1:0] row_write_primary;
+    wire [BANKS-1:0] row_write_joint;
+    wire [BANKS-1:0] row_write_banks;
+    wire [BANKS-1:0] row_write_hit;
+    wire [BANKS-1:0] col_write_primary;
+    wire [BANKS-1:0] col_write_joint;
+    wire [BANKS-1:0] col_write_banks;
+    wire [BANKS-1:0] col_write_hit;
+    wire [BANKS-1:0] row_read_banks;
+    wire [BANKS-1:0] row_read_hit;
+    wire             row_write_grant;
+    wire             col_write_grant;
+    wire             row_read_grant;
+    wire [7:0]       retire_address;
+    wire [7:0]       row_write_address;
+    wire [7:0]       col_write_address;
+    wire [7:0]       row_read_address;
+
+    reg  [BANKS-1:0] chip_enable;
+    reg  [BANKS-1:0] write_enable;
+    reg  [7:0]       address [0:BANKS-1];
+    reg  [63:0]      write_data [0:BANKS-1];
+    reg  [BANKS-1:0] retire_select_early;
+    reg  [BANKS-1:0] retire_select_late;
+    reg  [BANKS-1:0] row_select_early;
+    reg  [BANKS-1:0] row_select_late;
+    wire [BANKS-1:0] bank_clock;
+    wire [64*BANKS-1:0] read_word;
+
+    // Decode the banks that each requester wants
+    assign retire_hit = retire_rd_valid ? bank_select(retire_rd_unit, retire_rd_comp, retire_rd_y[1:0], retire_rd_w[1:0]) : {BANKS{1'b0}};
+    assign row_write_primary = bank_select(row_wr_unit, row_wr_comp, row_wr_y[1:0], row_wr_w[1:0]);
+    assign row_write_joint = row_wr_joint ? bank_select(row_wr_unit, row_wr_joint_comp, row_wr_y[1:0], row_wr_w[1:0]) : {BANKS{1'b0}};
+    assign row_write_banks = row_write_primary | row_write_joint;
+    assign col_write_primary = bank_select(col_wr_unit, col_wr_comp, col_wr_y[1:0], col_wr_w[1:0]);
+    assign col_write_joint = col_wr_joint ? bank_select(col_wr_unit, col_wr_joint_comp, col_wr_y[1:0], col_wr_w[1:0]) : {BANKS{1'b0}};
+    assign col_write_banks = col_write_primary | col_write_joint;
+    assign row_read_banks = bank_select(row_rd_unit, row_rd_comp, row_rd_y[1:0], row_rd_w[1:0]);
+
+    // Grant by fixed priority, a joint write taking both of its banks or neither
+    assign row_write_grant = row_wr_valid & ~|(row_write_banks & retire_hit);
+    assign row_write_hit = row_write_grant ? row_write_banks : {BANKS{1'b0}};
+    assign col_write_grant = col_wr_valid & ~|(col_write_banks & (retire_hit | row_write_hit));
+    assign col_write_hit = col_write_grant ? col_write_banks : {BANKS{1'b0}};
+    assign row_read_grant = row_rd_valid & ~|(row_read_banks & (retire_hit | row_write_hit | col_write_hit));
+    assign row_read_hit = row_read_grant ? row_read_banks : {BANKS{1'b0}};
+
+    assign row_wr_ready = row_write_grant;
+    assign col_wr_ready = col_write_grant;
+    assign row_rd_ready = row_read_grant;
+
+    // Form the word addresses
+    assign retire_address = bank_address(retire_rd_comp, retire_rd_y, retire_rd_w);
+    assign row_write_address = bank_address(row_wr_comp, row_wr_y, row_wr_w);
+    assign col_write_address = bank_address(col_wr_comp, col_wr_y, col_wr_w);
+    assign row_read_address = bank_address(row_rd_comp, row_rd_y, row_rd_w);
+
+    // Register every macro input at its bank
+    genvar bank;
+    generate
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_bank
+            always @(posedge clk) begin
+                if (rst) begin
+                    chip_enable[bank] <= 1'b0;
+                    write_enable[bank] <= 1'b0;
+                end else begin
+                    chip_enable[bank] <= retire_hit[bank] | row_write_hit[bank] | col_write_hit[bank] | row_read_hit[bank];
+                    write_enable[bank] <= row_write_hit[bank] | col_write_hit[bank];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (retire_hit[bank]) begin
+                    address[bank] <= retire_address;
+                end else if (row_write_hit[bank]) begin
+                    address[bank] <= row_write_address;
+                    write_data[bank] <= row_write_primary[bank] ? row_wr_data : row_wr_joint_data;
+                end else if (col_write_hit[bank]) begin
+                    address[bank] <= col_write_address;
+                    write_data[bank] <= col_write_primary[bank] ? col_wr_data : col_wr_joint_data;
+                end else if (row_read_hit[bank]) begin
+                    address[bank] <= row_read_address;
+                end
+            end
+        end
+    endgenerate
+
+    // Delay the read selects to the cycle in which the macros return data
+    always @(posedge clk) begin
+        if (rst) begin
+            retire_select_early <= {BANKS{1'b0}};
+            retire_select_late <= {BANKS{1'b0}};
+            row_select_early <= {BANKS{1'b0}};
+            row_select_late <= {BANKS{1'b0}};
+        end else begin
+            retire_select_early <= retire_hit;
+            retire_select_late <= retire_select_early;
+            row_select_early <= row_read_hit;
+            row_select_late <= row_select_early;
+        end
+    end
+
+    // Select the read data with registered one-hot selects, so that each path is one AND-OR tree.
+    // Reconstruction takes the low 12 bits of each 16-bit slot.
+    integer index;
+    always @(*) begin
+        retire_rd_data = 48'd0;
+        row_rd_data = 64'd0;
+        for (index = 0; index < BANKS; index = index + 1) begin
+            retire_rd_data[47:36] = retire_rd_data[47:36] | ({12{retire_select_late[index]}} & read_word[64*index+48 +: 12]);
+            retire_rd_data[35:24] = retire_rd_data[35:24] | ({12{retire_select_late[index]}} & read_word[64*index+32 +: 12]);
+            retire_rd_data[23:12] = retire_rd_data[23:12] | ({12{retire_select_late[index]}} & read_word[64*index+16 +: 12]);
+            retire_rd_data[11:0] = retire_rd_data[11:0] | ({12{retire_select_late[index]}} & read_word[64*index +: 12]);
+            row_rd_data = row_rd_data | ({64{row_select_late[index]}} & read_word[64*index +: 64]);
+        end
+    end
+
+    // Clock each macro only in cycles in which it is enabled. The gate takes the registered chip enable,
+    // so its enable path starts at a flop beside it and a full cycle early.
+    iqt_clock_gate u_clock_gate_0_y0 (
+        .clk(clk),
+        .enable(chip_enable[0]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[0])
+    );
+
+    iqt_clock_gate u_clock_gate_0_y1 (
+        .clk(clk),
+        .enable(chip_enable[1]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[1])
+    );
+
+    iqt_clock_gate u_clock_gate_0_y2 (
+        .clk(clk),
+        .enable(chip_enable[2]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[2])
+    );
+
+    iqt_clock_gate u_clock_gate_0_y3 (
+        .clk(clk),
+        .enable(chip_enable[3]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[3])
+    );
+
+    iqt_clock_gate u_clock_gate_0_cb (
+        .clk(clk),
+        .enable(chip_enable[4]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[4])
+    );
+
+    iqt_clock_gate u_clock_gate_0_cr (
+        .clk(clk),
+        .enable(chip_enable[5]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[5])
+    );
+
+    iqt_clock_gate u_clock_gate_1_y0 (
+        .clk(clk),
+        .enable(chip_enable[6]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[6])
+    );
+
+    iqt_clock_gate u_clock_gate_1_y1 (
+        .clk(clk),
+        .enable(chip_enable[7]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[7])
+    );
+
+    iqt_clock_gate u_clock_gate_1_y2 (
+        .clk(clk),
+        .enable(chip_enable[8]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[8])
+    );
+
+    iqt_clock_gate u_clock_gate_1_y3 (
+        .clk(clk),
+        .enable(chip_enable[9]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[9])
+    );
+
+    iqt_clock_gate u_clock_gate_1_cb (
+        .clk(clk),
+        .enable(chip_enable[10]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[10])
+    );
+
+    iqt_clock_gate u_clock_gate_1_cr (
+        .clk(clk),
+        .enable(chip_enable[11]),
+        .test_enable(scan_en),
+        .gated_clk(bank_clock[11])
+    );
+
+    // Residual macros
+    iqt_sram_256x64 u_res_ram_0_y0 (
+        .clk(bank_clock[0]),
+        .ce(chip_enable[0]),
+        .we(write_enable[0]),
+        .addr(address[0]),
+        .wdata(write_data[0]),
+        .rdata(read_word[63:0])
+    );
+
+    iqt_sram_256x64 u_res_ram_0_y1 (
+        .clk(bank_clock[1]),
+        .ce(chip_enable[1]),
+        .we(write_enable[1]),
+        .addr(address[1]),
+        .wdata(write_data[1]),
+        .rdata(read_word[127:64])
+    );
+
+    iqt_sram_256x64 u_res_ram_0_y2 (
+        .clk(bank_clock[2]),
+        .ce(chip_enable[2]),
+        .we(write_enable[2]),
+        .addr(address[2]),
+        .wdata(write_data[2]),
+        .rdata(read_word[191:128])
+    );
+
+    iqt_sram_256x64 u_res_ram_0_y3 (
+        .clk(bank_clock[3]),
+        .ce(chip_enable[3]),
+        .we(write_enable[3]),
+        .addr(address[3]),
+        .wdata(write_data[3]),
+        .rdata(read_word[255:192])
+    );
+
+    iqt_sram_256x64 u_res_ram_0_cb (
+        .clk(bank_clock[4]),
+        .ce(chip_enable[4]),
+        .we(write_enable[4]),
+        .addr(address[4]),
+        .wdata(write_data[4]),
+        .rdata(read_word[319:256])
+    );
+
+    iqt_sram_256x64 u_res_ram_0_cr (
+        .clk(bank_clock[5]),
+        .ce(chip_enable[5]),
+        .we(write_enable[5]),
+        .addr(address[5]),
+        .wdata(write_data[5]),
+        .rdata(read_word[383:320])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_y0 (
+        .clk(bank_clock[6]),
+        .ce(chip_enable[6]),
+        .we(write_enable[6]),
+        .addr(address[6]),
+        .wdata(write_data[6]),
+        .rdata(read_word[447:384])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_y1 (
+        .clk(bank_clock[7]),
+        .ce(chip_enable[7]),
+        .we(write_enable[7]),
+        .addr(address[7]),
+        .wdata(write_data[7]),
+        .rdata(read_word[511:448])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_y2 (
+        .clk(bank_clock[8]),
+        .ce(chip_enable[8]),
+        .we(write_enable[8]),
+        .addr(address[8]),
+        .wdata(write_data[8]),
+        .rdata(read_word[575:512])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_y3 (
+        .clk(bank_clock[9]),
+        .ce(chip_enable[9]),
+        .we(write_enable[9]),
+        .addr(address[9]),
+        .wdata(write_data[9]),
+        .rdata(read_word[639:576])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_cb (
+        .clk(bank_clock[10]),
+        .ce(chip_enable[10]),
+        .we(write_enable[10]),
+        .addr(address[10]),
+        .wdata(write_data[10]),
+        .rdata(read_word[703:640])
+    );
+
+    iqt_sram_256x64 u_res_ram_1_cr (
+        .clk(bank_clock[11]),
+        .ce(chip_enable[11]),
+        .we(write_enable[11]),
+        .addr(address[11]),
+        .wdata(write_data[11]),
+        .rdata(read_word[767:704])
+    );
+
+endmodule

@@ -1,0 +1,445 @@
+// Retire controller
+
+module iqt_retire (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        port_reset,
+
+    // Reconstruction request
+    input  wire        req_valid,
+    output reg         req_ready,
+    input  wire [15:0] req_data,
+
+    // Residual
+    output reg         res_valid,
+    input  wire        res_ready,
+    output reg  [47:0] res_data,
+    output reg         res_last,
+
+    // Unit events
+    input  wire        unit_claim,
+    input  wire        unit_claim_id,
+    input  wire        unit_done,
+    input  wire        unit_done_id,
+    input  wire        unit_size_valid,
+    input  wire        unit_size_unit,
+    input  wire [4:0]  unit_size_w4,
+    input  wire [4:0]  unit_size_h4,
+    output wire [1:0]  unit_free,
+
+    // Coded-map marks
+    input  wire        mark_valid,
+    input  wire        mark_unit,
+    input  wire [1:0]  mark_comp,
+    input  wire [3:0]  mark_x4,
+    input  wire [3:0]  mark_y4,
+    input  wire [1:0]  mark_joint,
+
+    // Bank reads
+    output reg         rd_valid,
+    output reg         rd_unit,
+    output reg  [1:0]  rd_comp,
+    output reg  [5:0]  rd_y,
+    output reg  [3:0]  rd_w,
+    input  wire [47:0] rd_data
+);
+
+    localparam FREE = 2'd0;
+    localparam FILLING = 2'd1;
+    localparam FULL = 2'd2;
+    localparam RETIRING = 2'd3;
+
+    // Beats that may be issued but not yet sent: the output register and a queue for the reads in flight
+    localparam QUEUE_DEPTH = 4;
+    localparam CAPACITY = QUEUE_DEPTH + 1;
+
+    // Request skid buffer
+    reg  [15:0] request_head;
+    reg  [15:0] request_spare;
+    reg  [1:0]  request_count;
+    wire        request_accept;
+    wire        head_valid;
+    wire [1:0]  head_comp;
+    wire [3:0]  head_x4;
+    wire [3:0]  head_y4;
+    wire [2:0]  head_log2w;
+    wire [2:0]  head_log2h;
+
+    // Units
+    reg  [1:0]  state [0:1];
+    reg  [10:0] unit_beats [0:1];
+    reg  [255:0] luma_map [0:1];
+    reg  [63:0] cb_map [0:1];
+    reg  [63:0] cr_map [0:1];
+    reg         size_pending;
+    reg         size_unit;
+    reg  [8:0]  size_area;
+    wire [10:0] size_beats;
+    reg         release_unit;
+    reg         release_now;
+
+    // Beat generator
+    reg         issue_unit;
+    reg  [10:0] issue_count;
+    reg         busy;
+    reg  [1:0]  beat_comp;
+    reg         beat_coded;
+    reg  [5:0]  beat_y;
+    reg  [3:0]  beat_w;
+    reg  [3:0]  first_w;
+    reg  [5:0]  end_y;
+    reg  [3:0]  end_w;
+    reg  [2:0]  occupancy;
+    wire        unit_ready;
+    wire        room;
+    wire        start;
+    wire        advance;
+    wire        issue;
+    reg         head_coded;
+    reg  [3:0]  head_words;
+    wire [5:0]  head_rows;
+    wire [5:0]  head_y;
+    wire [5:0]  head_end_y;
+    wire [3:0]  head_end_w;
+    wire        head_single;
+    wire        beat_last;
+    wire        issue_last;
+    wire        issue_end;
+
+    // Read pipeline, one stage per cycle of the bank read
+    reg         stage_a_valid;
+    reg         stage_a_last;
+    reg         stage_a_end;
+    reg         stage_b_valid;
+    reg         stage_b_last;
+    reg         stage_b_end;
+    reg         stage_b_unit;
+    reg         stage_c_valid;
+    reg         stage_c_last;
+    reg         stage_c_end;
+    reg         stage_c_unit;
+    wire [47:0] arrival_data;
+
+    // Output queue and register
+    reg  [50:0] queue [0:QUEUE_DEPTH-1];
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
+    reg  [2:0]  queue_count;
+    wire [50:0] queue_head;
+    wire        queue_empty;
+    wire        output_load;
+    wire        queue_pop;
+    wire        queue_push;
+    wire        transfer;
+    wire [50:0] output_next;
+    wire        output_fill;
+    reg         res_end;
+    reg         res_unit;
+
+    // Accept requests into the skid buffer. The head entry is always the oldest, so that the lookup starts at a flop.
+    assign request_accept = req_valid & req_ready;
+    assign head_valid = request_count != 2'd0;
+
+    always @(posedge clk) begin
+        if (start & (request_count == 2'd2)) begin
+            request_head <= request_spare;
+        end else if (request_accept & ((request_count == 2'd0) | start)) begin
+            request_head <= req_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (request_accept & (request_count == 2'd1) & ~start) begin
+            request_spare <= req_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_count <= 2'd0;
+        end else begin
+            request_count <= request_count + {1'b0, request_accept} - {1'b0, start};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | port_reset) begin
+            req_ready <= 1'b0;
+        end else begin
+            req_ready <= (request_count + {1'b0, request_accept} - {1'b0, start}) < 2'd2;
+        end
+    end
+
+    // Decode the request at the head
+    assign head_comp = request_head[1:0];
+    assign head_x4 = request_head[5:2];
+    assign head_y4 = request_head[9:6];
+    assign head_log2w = request_head[12:10];
+    assign head_log2h = request_head[15:13];
+    assign head_y = {head_y4, 2'b00};
+    assign head_rows = (6'd1 << head_log2h) - 6'd1;
+    assign head_end_y = head_y + head_rows;
+    assign head_end_w = head_x4 + head_words;
+    assign head_single = (head_rows == 6'd0) & (head_words == 4'd0);
+
+    // Count the words of a row, less one
+    always @(*) begin
+        case (head_log2w)
+            3'd3:    head_words = 4'd1;
+            3'd4:    head_words = 4'd3;
+            3'd5:    head_words = 4'd7;
+            3'd6:    head_words = 4'd15;
+            default: head_words = 4'd0;
+        endcase
+    end
+
+    // Look up the top-left entry of the requested TU
+    always @(*) begin
+        case (head_comp)
+            2'd0:    head_coded = luma_map[issue_unit][{head_y4, head_x4}];
+            2'd1:    head_coded = cb_map[issue_unit][{head_y4[2:0], head_x4[2:0]}];
+            default: head_coded = cr_map[issue_unit][{head_y4[2:0], head_x4[2:0]}];
+        endcase
+    end
+
+    // Issue one beat a cycle while the output queue has room for every beat in flight
+    assign unit_ready = state[issue_unit][1];
+    assign room = occupancy < CAPACITY;
+    assign start = ~busy & head_valid & unit_ready & room;
+    assign advance = busy & room;
+    assign issue = start | advance;
+    assign beat_last = (beat_y == end_y) & (beat_w == end_w);
+    assign issue_last = busy ? beat_last : head_single;
+    assign issue_end = issue_last & (issue_count + 11'd1 >= unit_beats[issue_unit]);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            busy <= 1'b0;
+            issue_unit <= 1'b0;
+            issue_count <= 11'd0;
+        end else begin
+            if (start) begin
+                busy <= ~head_single;
+            end else if (advance & beat_last) begin
+                busy <= 1'b0;
+            end
+            if (issue & issue_end) begin
+                issue_unit <= ~issue_unit;
+                issue_count <= 11'd0;
+            end else if (issue) begin
+                issue_count <= issue_count + 11'd1;
+            end
+        end
+    end
+
+    // Step through the TU in raster order
+    always @(posedge clk) begin
+        if (start) begin
+            beat_comp <= head_comp;
+            beat_coded <= head_coded;
+            first_w <= head_x4;
+            end_y <= head_end_y;
+            end_w <= head_end_w;
+            if (head_words == 4'd0) begin
+                beat_y <= head_y + 6'd1;
+                beat_w <= head_x4;
+            end else begin
+                beat_y <= head_y;
+                beat_w <= head_x4 + 4'd1;
+            end
+        end else if (advance) begin
+            if (beat_w == end_w) begin
+                beat_y <= beat_y + 6'd1;
+                beat_w <= first_w;
+            end else begin
+                beat_w <= beat_w + 4'd1;
+            end
+        end
+    end
+
+    // Present the beat to the banks, reading only when the TU is coded
+    always @(posedge clk) begin
+        if (rst) begin
+            rd_valid <= 1'b0;
+            stage_a_valid <= 1'b0;
+        end else begin
+            rd_valid <= start ? head_coded : (advance & beat_coded);
+            stage_a_valid <= issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            rd_unit <= issue_unit;
+            rd_comp <= busy ? beat_comp : head_comp;
+            rd_y <= busy ? beat_y : head_y;
+            rd_w <= busy ? beat_w : head_x4;
+            stage_a_last <= issue_last;
+            stage_a_end <= issue_end;
+        end
+    end
+
+    // Follow the read through the banks
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_b_valid <= 1'b0;
+            stage_c_valid <= 1'b0;
+        end else begin
+            stage_b_valid <= stage_a_valid;
+            stage_c_valid <= stage_b_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_b_last <= stage_a_last;
+        stage_b_end <= stage_a_end;
+        stage_b_unit <= rd_unit;
+        stage_c_last <= stage_b_last;
+        stage_c_end <= stage_b_end;
+        stage_c_unit <= stage_b_unit;
+    end
+
+    // Take the beat from the banks, where an uncoded beat arrives as zero
+    assign arrival_data = rd_data;
+
+    // Queue beats that arrive while the output is held
+    assign transfer = res_valid & res_ready;
+    assign output_load = ~res_valid | res_ready;
+    assign queue_empty = queue_count == 3'd0;
+    assign queue_head = queue[queue_read];
+    assign queue_pop = output_load & ~queue_empty;
+    assign queue_push = stage_c_valid & ~(output_load & queue_empty);
+
+    // Write every arriving beat into the free slot at the write pointer, and advance the pointer only when the
+    // beat stays in the queue. This keeps res_ready off the enables of the queue entries.
+    always @(posedge clk) begin
+        if (stage_c_valid) begin
+            queue[queue_write] <= {stage_c_unit, stage_c_end, stage_c_last, arrival_data};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queue_count <= 3'd0;
+            occupancy <= 3'd0;
+        end else begin
+            if (queue_push) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+            occupancy <= occupancy + {2'b00, issue} - {2'b00, transfer};
+        end
+    end
+
+    // Load the output register from the queue first, else straight from the banks
+    always @(posedge clk) begin
+        if (rst | port_reset) begin
+            res_valid <= 1'b0;
+        end else if (output_load) begin
+            res_valid <= output_fill;
+        end
+    end
+
+    assign output_next = queue_empty ? {stage_c_unit, stage_c_end, stage_c_last, arrival_data} : queue_head;
+    assign output_fill = ~queue_empty | stage_c_valid;
+
+    always @(posedge clk) begin
+        if (rst | port_reset) begin
+            res_last <= 1'b0;
+        end else if (output_load & output_fill) begin
+            res_last <= output_next[48];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (output_load & output_fill) begin
+            res_unit <= output_next[50];
+            res_end <= output_next[49];
+            res_data <= output_next[47:0];
+        end
+    end
+
+    // Release a unit in the cycle after its final beat leaves, to keep res_ready off the coded maps
+    always @(posedge clk) begin
+        if (rst) begin
+            release_now <= 1'b0;
+        end else begin
+            release_now <= transfer & res_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        release_unit <= res_unit;
+    end
+
+    // Convert the unit size to beats of four samples (width times height times 3/2, over 4) in two steps
+    always @(posedge clk) begin
+        if (rst) begin
+            size_pending <= 1'b0;
+        end else begin
+            size_pending <= unit_size_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_size_valid) begin
+            size_unit <= unit_size_unit;
+            size_area <= unit_size_w4 * unit_size_h4;
+        end
+    end
+
+    assign size_beats = {size_area, 2'b00} + {1'b0, size_area, 1'b0};
+
+    // Track each unit from claim to release
+    genvar unit;
+    generate
+        for (unit = 0; unit < 2; unit = unit + 1) begin : gen_unit
+            always @(posedge clk) begin
+                if (rst) begin
+                    state[unit] <= FREE;
+                end else if (release_now & (release_unit == unit)) begin
+                    state[unit] <= FREE;
+                end else if (unit_claim & (unit_claim_id == unit) & (state[unit] == FREE)) begin
+                    state[unit] <= FILLING;
+                end else if (unit_done & (unit_done_id == unit) & (state[unit] == FILLING)) begin
+                    state[unit] <= FULL;
+                end else if (start & (issue_unit == unit)) begin
+                    state[unit] <= RETIRING;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (size_pending & (size_unit == unit)) begin
+                    unit_beats[unit] <= size_beats;
+                end
+            end
+
+            // Mark the top-left entry of each coded TU, and both chroma entries of a joint one
+            always @(posedge clk) begin
+                if (rst | (release_now & (release_unit == unit))) begin
+                    luma_map[unit] <= 256'd0;
+                    cb_map[unit] <= 64'd0;
+                    cr_map[unit] <= 64'd0;
+                end else if (mark_valid & (mark_unit == unit)) begin
+                    if (mark_comp == 2'd0) begin
+                        luma_map[unit][{mark_y4, mark_x4}] <= 1'b1;
+                    end
+                    if ((mark_comp == 2'd1) | ((mark_comp == 2'd2) & (mark_joint != 2'd0))) begin
+                        cb_map[unit][{mark_y4[2:0], mark_x4[2:0]}] <= 1'b1;
+                    end
+                    if ((mark_comp == 2'd2) | ((mark_comp == 2'd1) & (mark_joint != 2'd0))) begin
+                        cr_map[unit][{mark_y4[2:0], mark_x4[2:0]}] <= 1'b1;
+                    end
+                end
+            end
+
+            assign unit_free[unit] = state[unit] == FREE;
+        end
+    endgenerate
+
+endmodule
