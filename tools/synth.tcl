@@ -1,0 +1,44 @@
+# Synthesis at the slow corner
+
+# Take the output folder, constraints, thread count and RTL files from the command line
+lassign $argv out_dir sdc_file threads
+set rtl_files [lrange $argv 3 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Read the slow corner, LVT first for flops and buffers
+foreach vt {LVT RVT SLVT} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Read macros last, since the first library sets the units
+foreach macro {fakeram_256x64 fakeram7_64x28 fakeregfile_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Bar cells that have no scan twin or block routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* ICG*}
+
+set_thread_count $threads
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_reset_inputs rst_n
+
+# Keep registers by name and polarity, for scan and for the equivalence check
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Keep the unit boundaries as cell name prefixes, with logic optimised across them
+set_keep_hierarchy -all -across
+
+read_rtl -top iqt $rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep instantiated clock gates, also those whose enable is constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" -quiet]
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.rpt
+report_checks -path_count 20 -digits 1 > $out_dir/paths.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+write_netlist -flat -paths $out_dir/iqt.v
