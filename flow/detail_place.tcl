@@ -1,0 +1,21 @@
+# Repair and detailed placement
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $::env(FLOW_IN).odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Buffer the ports, so that each port sees one cell of known drive
+buffer_ports
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog $::env(FLOW_OUT).v

@@ -1,0 +1,117 @@
+# Implementation flow, synthesis to detailed placement
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME FLOW_THREADS
+
+# RTL from the design description, or every Verilog file while it is missing
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INPUTS := $(RTL_FILES) design.json
+else
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+RTL_INPUTS := $(RTL_FILES)
+endif
+
+FLOW_SDC := flow/iqt_flow.sdc
+SDC_INPUTS := $(FLOW_SDC) constraints/iqt_func.sdc constraints/iqt_shift.sdc
+TCL_INPUTS := flow/settings.tcl flow/libraries.tcl
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/iqt.synth.v
+PLACED := $(FLOW_DIR)/placed/iqt.placed
+
+# Record the content of a stage's inputs, and renew the record only when it changes,
+# so that a stage runs again only when what it reads is different
+define record_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(FLOW_DIR)/synth/inputs.sha256: $(RTL_INPUTS) $(SDC_INPUTS) tools/synth.tcl FORCE
+	$(record_inputs)
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
+	@rm -rf $(@D)/stages
+	$(call synthesize,$(@D),constraints/iqt_func.sdc,$(@D)/synth.log)
+	@mv $(@D)/iqt.v $@
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+# Layout stages, each from the checkpoint of the one before
+# layout_stage NAME, SCRIPT, PREVIOUS CHECKPOINT (odb or netlist)
+define layout_stage
+$(FLOW_DIR)/$(1)/inputs.sha256: $(3) flow/$(2).tcl $(TCL_INPUTS) $(SDC_INPUTS) FORCE
+	$$(record_inputs)
+
+$(FLOW_DIR)/$(1)/iqt.$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha256
+	@echo "flow: $(1)"
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_IN=$(basename $(3)) FLOW_OUT=$(FLOW_DIR)/$(1)/iqt.$(1) FLOW_SDC=$(FLOW_SDC) \
+	$$(call layout,flow/$(2).tcl,$(FLOW_DIR)/$(1)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,power_grid,power_grid,$(FLOW_DIR)/floorplan/iqt.floorplan.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/power_grid/iqt.power_grid.odb))
+$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/scan_swap/iqt.scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place/iqt.global_place.odb))
+$(eval $(call layout_stage,placed,detail_place,$(FLOW_DIR)/scan_stitch/iqt.scan_stitch.odb))
+
+.PHONY: flow-synth flow-floorplan flow-place
+flow-synth: $(SYNTH_NETLIST)
+flow-floorplan: $(FLOW_DIR)/power_grid/iqt.power_grid.odb
+flow-place: $(PLACED).odb
+
+# Placed design checks: constraints in both modes, supplies and macros
+.PHONY: flow-check flow-check-floorplan
+flow-check: $(PLACED).odb
+	FLOW_IN=$(PLACED) FLOW_SDC=constraints/iqt_func.sdc FLOW_REPORT=$(FLOW_DIR)/placed/check_func.rpt \
+	$(call layout,flow/check_placed.tcl,$(FLOW_DIR)/placed/check_func.log)
+	@grep '^check:' $(FLOW_DIR)/placed/check_func.log
+	FLOW_IN=$(PLACED) FLOW_SDC=constraints/iqt_shift.sdc FLOW_REPORT=$(FLOW_DIR)/placed/check_shift.rpt \
+	$(call layout,flow/check_placed.tcl,$(FLOW_DIR)/placed/check_shift.log)
+	@grep '^check:' $(FLOW_DIR)/placed/check_shift.log
+
+# Floorplan, pin, keep-out, orientation, chain and layer targets
+flow-check-floorplan: $(PLACED).odb
+	CHECK_DEF=$(PLACED).def $(call view,scripts/check_floorplan.tcl,$(FLOW_DIR)/placed/check_floorplan.log)
+	@grep -E '^(ok|FAIL|outline|check)' $(FLOW_DIR)/placed/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL, scan held off
+.PHONY: flow-equiv
+flow-equiv: $(PLACED).odb
+	$(call prove,$(PLACED).v,$(FLOW_DIR)/synth/stages,$(FLOW_DIR)/equiv,$(FLOW_DIR)/equiv.log)
+	@tail -3 $(FLOW_DIR)/equiv.log
+
+# Early sign-off of the placed design
+.PHONY: flow-early
+flow-early: $(PLACED).odb
+	$(call signoff_early,$(PLACED).def)
+
+# Reports: cells per unit after synthesis, timing of the placed design in each mode
+.PHONY: flow-report
+flow-report: $(PLACED).odb
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_REPORT=$(FLOW_DIR)/synth/units.rpt \
+	$(call layout,flow/report_units.tcl,$(FLOW_DIR)/synth/units.log)
+	@cat $(FLOW_DIR)/synth/units.rpt
+	FLOW_IN=$(PLACED) FLOW_SDC=constraints/iqt_func.sdc FLOW_REPORT=$(FLOW_DIR)/placed/timing_func.rpt \
+	$(call layout,flow/report_timing.tcl,$(FLOW_DIR)/placed/timing_func.log)
+	FLOW_IN=$(PLACED) FLOW_SDC=constraints/iqt_shift.sdc FLOW_REPORT=$(FLOW_DIR)/placed/timing_shift.rpt \
+	$(call layout,flow/report_timing.tcl,$(FLOW_DIR)/placed/timing_shift.log)
+	@head -5 $(FLOW_DIR)/placed/timing_func.rpt $(FLOW_DIR)/placed/timing_shift.rpt
+
+# Picture of the placed design
+.PHONY: flow-picture
+flow-picture: $(PLACED).png
+$(PLACED).png: $(PLACED).odb flow/picture.tcl
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ PICTURE_PIXELS=600 \
+	$(call view,flow/picture.tcl,$(FLOW_DIR)/placed/picture.log)
+
+# Continuous integration: the flow through placement and its checks
+.PHONY: flow-ci
+flow-ci: flow-check flow-check-floorplan flow-equiv flow-early

@@ -1,0 +1,55 @@
+# Flow settings by stage
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Floorplan
+# The outline is the bounding box of the L. The trial outline of 202 um placed 20,450 um2
+# of cells, taps and macros, which fill 52% of the L at 219 um. The floorplan check prints
+# that size for each placement, and IQT_WIDTH and IQT_HEIGHT override it for a trial.
+set block_width [expr {[info exists ::env(IQT_WIDTH)] ? $::env(IQT_WIDTH) : 219.0}]
+set block_height [expr {[info exists ::env(IQT_HEIGHT)] ? $::env(IQT_HEIGHT) : 219.0}]
+set notch_width_share 0.40
+set notch_height_share 0.45
+set core_margin 1.08
+set target_utilization 52.0
+
+# Macros
+set macro_halo 2.0
+set macro_channel 20.0
+set back_to_back_gap 0.216
+set allowed_orientations {R0 MY MX R180}
+
+# Taps
+# Row pieces under 14 um beside a macro get no tap, so they are dropped.
+set tap_distance 25
+set row_min_width 14.0
+
+# Pins
+set pin_depth 0.5
+set vertical_edge_layer M4
+set horizontal_edge_layer M3
+set pin_pitch_tracks 4
+
+# Power grid
+set rail_width 0.018
+set m5_mesh_pitch 10.8
+set m6_mesh_pitch 5.4
+set macro_strap_pitch 2.16
+set top_strap_width 1.6
+set top_strap_pitch 21.6
+set m7_strap_width 0.544
+
+# Routing
+set signal_min_layer M2
+set signal_max_layer M7
+set clock_min_layer M5
+
+# Placement
+set place_density 0.60
+set scan_chain_count 8
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
