@@ -175,6 +175,7 @@ module iqt_dequant (
     reg         s5_slot;
     reg  [107:0] s5_low;
     reg  [107:0] s5_high;
+    reg  [23:0]  s5_round;
 
     // Stage 6: full products
     reg         s6_valid;
@@ -183,6 +184,7 @@ module iqt_dequant (
     reg         s6_last;
     reg         s6_slot;
     reg  [123:0] s6_product;
+    reg  [19:0]  s6_shift;
 
     // Lane arithmetic
     reg  [4:0]  lane_column;
@@ -190,10 +192,11 @@ module iqt_dequant (
     reg  [2:0]  matrix_column;
     reg  [7:0]  lane_factor;
     reg  [38:0] widened;
-    reg  [38:0] rounded;
     reg  [38:0] shifted;
     reg  [15:0] clipped;
     reg  [4:0]  shift_amount;
+    reg  [4:0]  round_position;
+    reg  [23:0] round_bit;
     reg  [31:0] factor;
     reg  [63:0] result;
     integer     lane;
@@ -497,14 +500,30 @@ module iqt_dequant (
         end
     end
 
-    // Add the halves
+    // Decode the rounding offset of the TU's shift, which is half of the
+    // shift's unit on the product scaled by 128, so that the product adder
+    // takes it and the last stage only shifts and clips.
+    always @(*) begin
+        round_position = slot_shift[s4_slot] - 5'd8;
+        round_bit = 24'd0;
+        if (slot_shift[s4_slot] > 5'd7) begin
+            round_bit[round_position] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        s5_round <= round_bit;
+    end
+
+    // Add the halves and the rounding offset, and take each lane's copy of the shift
     always @(posedge clk) begin
         s6_kind <= s5_kind;
         s6_pos <= s5_pos;
         s6_last <= s5_last;
         s6_slot <= s5_slot;
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            s6_product[lane * 31 +: 31] <= {{4{s5_low[lane * 27 + 26]}}, s5_low[lane * 27 +: 27]} + {s5_high[lane * 27 +: 27], 4'd0};
+            s6_product[lane * 31 +: 31] <= {{4{s5_low[lane * 27 + 26]}}, s5_low[lane * 27 +: 27]} + {s5_high[lane * 27 +: 27], 4'd0} + {7'd0, s5_round};
+            s6_shift[lane * 5 +: 5] <= slot_shift[s5_slot];
         end
     end
 
@@ -520,14 +539,10 @@ module iqt_dequant (
     end
 
     always @(*) begin
-        shift_amount = slot_shift[s6_slot];
         for (lane = 0; lane < 4; lane = lane + 1) begin
+            shift_amount = s6_shift[lane * 5 +: 5];
             widened = {s6_product[lane * 31 + 30], s6_product[lane * 31 +: 31], 7'd0};
-            rounded = widened;
-            if (shift_amount > 5'd7) begin
-                rounded = widened + (39'd1 << (shift_amount - 5'd1));
-            end
-            shifted = $signed(rounded) >>> shift_amount;
+            shifted = $signed(widened) >>> shift_amount;
             clipped = shifted[15:0];
             if ($signed(shifted) > CLIP_HIGH) begin
                 clipped = 16'h7fff;
