@@ -103,7 +103,7 @@ module iqt_pass #(
     // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split
     localparam INFO = 40;
 
-    function [INFO-1:0] decode;
+    function automatic [INFO-1:0] decode;
         input [29:0] d;
         reg   [2:0]  log2w;
         reg   [2:0]  log2h;
@@ -250,7 +250,7 @@ module iqt_pass #(
     reg  [HALVES*3-1:0]  form_window;
     reg  [SLOTS-1:0]     form_slot_next;
 
-    function [2:0] wrap_slot;
+    function automatic [2:0] wrap_slot;
         input [4:0] value;
         begin
             if (value >= 2 * SLOTS)
@@ -262,7 +262,7 @@ module iqt_pass #(
         end
     endfunction
 
-    function [5:0] completion_row;
+    function automatic [5:0] completion_row;
         input [5:0] order;
         input [1:0] vertical;
         input [2:0] log2h;

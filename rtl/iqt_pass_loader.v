@@ -93,7 +93,7 @@ module iqt_pass_loader #(
     wire        skip_row = here_valid & here_skip & has_events;
     wire        passed = (here_valid & here_marker) | (skip_row & here_last_row) | (issue & row_end & here_last_row);
 
-    function [2:0] wrap;
+    function automatic [2:0] wrap;
         input [3:0] value;
         begin
             if (value >= SLOTS)

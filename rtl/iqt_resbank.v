@@ -51,7 +51,7 @@ module iqt_resbank (
 
     // Bank of a word: unit 0 holds banks 0 to 5, unit 1 banks 6 to 11, in the order y0 y1 y2 y3 cb cr.
     // No requester sends component 3, so it shares the Cr code.
-    function [BANKS-1:0] bank_select;
+    function automatic [BANKS-1:0] bank_select;
         input       unit;
         input [1:0] comp;
         input [1:0] y;
@@ -70,7 +70,7 @@ module iqt_resbank (
     endfunction
 
     // Word address inside a bank
-    function [7:0] bank_address;
+    function automatic [7:0] bank_address;
         input [1:0] comp;
         input [5:0] y;
         input [3:0] w;
