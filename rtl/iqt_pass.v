@@ -706,6 +706,7 @@ module iqt_pass #(
         integer g;
         integer h;
         integer s;
+        integer r;
         read_enable = 4'd0;
         read_address = 28'd0;
         for (g = 0; g < GROUPS; g = g + 1) begin
@@ -714,9 +715,11 @@ module iqt_pass #(
             group_swap[g] = chunk_next[g] ? next_swap : head_swap;
             reading[g] = chunk_group_valid[g] & chunk_coded[g] & group_active[g] & (~chunk_is_skip | (step == g));
             group_address = {chunk_slot[g], (chunk_is_skip ? chunk_skip_row[5*g +: 5] : group_index[6*g +: 5]), chunk_high[g]};
-            if (reading[g]) begin
-                read_enable[chunk_select[2*g +: 2]] = 1'b1;
-                read_address[7*chunk_select[2*g +: 2] +: 7] = group_address;
+            for (r = 0; r < 4; r = r + 1) begin
+                if (reading[g] && chunk_select[2*g +: 2] == r) begin
+                    read_enable[r] = 1'b1;
+                    read_address[7*r +: 7] = group_address;
+                end
             end
         end
         for (h = 0; h < HALVES; h = h + 1) begin
