@@ -39,5 +39,31 @@ unit:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
+# Own checks: scan shift through every chain, unknown control outputs after reset,
+# the clock report for the notch, and the floorplan and cell targets
+CHECK_DIR ?= build/checks
+CHECK_NETLIST ?= $(PLACED).v
+CHECK_DB ?= $(FLOW_DIR)/post_cts/iqt.post_cts.odb
+
+.PHONY: check-scan check-xcheck check-clock check-clock-func check-clock-shift check-targets
+check-scan:
+	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan
+
+check-xcheck:
+	scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
+
+check-clock: check-clock-func check-clock-shift
+	@cat $(CHECK_DIR)/clock/clock_func.rpt $(CHECK_DIR)/clock/clock_shift.rpt > $(CHECK_DIR)/clock/clock.rpt
+
+check-clock-func check-clock-shift: check-clock-%:
+	@mkdir -p $(CHECK_DIR)/clock
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=$* CHECK_REPORT=$(CHECK_DIR)/clock/clock_$*.rpt \
+	$(call layout,scripts/clock_report.tcl,$(CHECK_DIR)/clock/clock_$*.log)
+
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
+	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
+
 clean:
 	rm -rf build/*

@@ -1,0 +1,265 @@
+# Clock insertion and skew targets
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/corners.tcl
+
+# Set the targets of the specification, in ps
+set spec_insertion 350.0
+set spec_skew 80.0
+set spec_port_window 30.0
+set spec_lead_min 20.0
+set spec_lead_max 30.0
+
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set report_path $::env(CHECK_REPORT)
+set failures 0
+set lines {}
+set verdicts {}
+proc say {text} {
+    global lines
+    lappend lines $text
+    puts $text
+}
+proc verdict {name ok detail} {
+    global failures verdicts
+    set line [format "%-4s %-34s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+    say $line
+    lappend verdicts $line
+    if {!$ok} {
+        incr failures
+    }
+}
+
+# Read the design with the mode's constraints and propagated clocks
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+    set source $::env(CHECK_DB)
+} else {
+    read_def $::env(CHECK_DEF)
+    set source $::env(CHECK_DEF)
+}
+read_sdc $root/constraints/iqt_$mode.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+say "clock report of [file normalize $source], mode $mode"
+say "Times are in ps. Insertion is the late arrival, and skews compare the means of early and late arrivals."
+say "The SRAM lead is held to its window at the slow corner, where the tree is built, and shown at the fast one."
+
+# Require a built tree rather than the bare clock net
+# A port that drives more pins than a root buffer would is taken as an unbuilt tree.
+set root_fanout_limit 64
+set root_sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
+verdict "clock tree built" [expr {$root_sinks <= $root_fanout_limit}] "the clk port drives $root_sinks pins"
+
+# Sort the sinks into flops and SRAM clock pins
+# The SRAMs are found as blocks in the database, since their Liberty views do not mark them as
+# macros. The database escapes the brackets in their names, and the timer does not.
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [string map {\\ ""} [$inst getName]] 1
+    }
+}
+proc is_flop {cell} {
+    global macros
+    expr {![dict exists $macros [get_full_name $cell]] && ![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]}
+}
+set flops {}
+foreach pin [all_registers -clock_pins] {
+    if {[is_flop [get_cells -of_objects $pin]]} {
+        lappend flops [get_full_name $pin]
+    }
+}
+set srams {}
+foreach name [dict keys $macros] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+        if {[regexp {clk$} [get_property $pin name]]} {
+            lappend srams [get_full_name $pin]
+        }
+    }
+}
+say "[llength $flops] flops and [llength $srams] SRAM clock pins"
+
+# Find the port registers
+proc clock_pins_of {pins} {
+    set found {}
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {![is_flop $cell]} continue
+        set clock [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+        if {[llength $clock]} {
+            lappend found [get_full_name $clock]
+        }
+    }
+    return $found
+}
+# The first and last flop of each chain count in shift mode alone.
+set port_flops {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {$name eq "scan_en" || ($mode ne "shift" && [string match scan_* $name])} continue
+    lappend port_flops {*}[clock_pins_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
+}
+foreach port [all_outputs] {
+    if {$mode ne "shift" && [string match scan_* [get_name $port]]} continue
+    lappend port_flops {*}[clock_pins_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
+}
+set port_flops [lsort -unique $port_flops]
+say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
+
+# Find the flops that launch into and capture from each SRAM clock pin
+# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
+foreach sram $srams {
+    set macro [get_cells -of_objects [get_pins $sram]]
+    set clock_name [get_property [get_pins $sram] name]
+    set prefix [expr {$clock_name eq "clk" ? "" : [string index $clock_name 0]}]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $macro] {
+        set name [get_property $pin name]
+        if {[regexp {clk$} $name] || ($prefix ne "" && [string index $name 0] ne $prefix)} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+    set launching($sram) [lsort -unique [clock_pins_of [get_fanin -to $inputs -startpoints_only -flat]]]
+    set capturing($sram) {}
+    if {[llength $outputs]} {
+        set capturing($sram) [lsort -unique [clock_pins_of [get_fanout -from $outputs -endpoints_only -flat]]]
+    }
+}
+
+# Read the arrival at every sink in each corner
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return {}
+    }
+    return [list [expr {0.5 * ($early + $late)}] $late]
+}
+proc mean {values} {
+    expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+proc span {values} {
+    if {![llength $values]} {
+        return [list 0.0 0.0 0.0]
+    }
+    list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]
+}
+foreach corner {slow fast} {
+    set unclocked {}
+    foreach pin [concat $flops $srams] {
+        set times [arrival $pin $corner]
+        if {![llength $times]} {
+            lappend unclocked $pin
+            continue
+        }
+        lassign $times nominal($corner,$pin) late($corner,$pin)
+    }
+    verdict "$corner: every sink clocked" [expr {![llength $unclocked]}] \
+        "[llength $unclocked] sinks without a rising clk arrival [join [lrange $unclocked 0 2] {, }]"
+}
+proc times {kind corner pins} {
+    upvar #0 $kind table
+    set values {}
+    foreach pin $pins {
+        if {[info exists table($corner,$pin)]} {
+            lappend values $table($corner,$pin)
+        }
+    }
+    return $values
+}
+
+foreach corner {slow fast} {
+    say ""
+    say "corner $corner"
+
+    # Measure insertion at the flops and the SRAM clock pins
+    lassign [span [times nominal $corner $flops]] flop_min flop_mean flop_max
+    lassign [span [times late $corner $flops]] - - flop_late
+    lassign [span [times nominal $corner $srams]] sram_min sram_mean sram_max
+    lassign [span [times late $corner $srams]] - - sram_late
+    say [format "  flops       min %7.1f  mean %7.1f  max %7.1f  late max %7.1f" $flop_min $flop_mean $flop_max $flop_late]
+    say [format "  SRAM pins   min %7.1f  mean %7.1f  max %7.1f  late max %7.1f" $sram_min $sram_mean $sram_max $sram_late]
+    if {$corner eq "slow"} {
+        set insertion [expr {max($flop_late, $sram_late)}]
+        verdict "$corner: insertion" [expr {$insertion <= $spec_insertion}] \
+            [format "%.1f ps latest, target %.0f" $insertion $spec_insertion]
+    }
+
+    # Measure the skew over all sinks
+    set all [times nominal $corner [concat $flops $srams]]
+    set skew [expr {[llength $all] ? [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] : 0.0}]
+    verdict "$corner: global skew" [expr {[llength $all] && $skew <= $spec_skew}] \
+        [format "%.1f ps over %d sinks, target %.0f" $skew [llength $all] $spec_skew]
+
+    # Compare each SRAM clock pin with its launching and capturing flops
+    say [format "  %-52s %7s %7s %7s %7s %7s %7s" "SRAM clock pin" arrival launch lead "lead+-" capture skew]
+    set lead_misses {}
+    set skew_misses {}
+    foreach sram $srams {
+        set sram_time $nominal($corner,$sram)
+        set launch_times [times nominal $corner $launching($sram)]
+        set capture_times [times nominal $corner $capturing($sram)]
+        lassign [span $launch_times] launch_min launch_mean launch_max
+        set lead [expr {$launch_mean - $sram_time}]
+        set lead_spread [expr {max($launch_max - $launch_mean, $launch_mean - $launch_min)}]
+        set local 0.0
+        foreach time [concat $launch_times $capture_times] {
+            set local [expr {max($local, abs($time - $sram_time))}]
+        }
+        set capture [expr {[llength $capture_times] ? [format %.1f [mean $capture_times]] : "-"}]
+        say [format "  %-52s %7.1f %7.1f %7.1f %7.1f %7s %7.1f" $sram $sram_time $launch_mean $lead $lead_spread $capture $local]
+        if {![llength $launch_times] || ($corner eq "slow" && ($lead < $spec_lead_min || $lead > $spec_lead_max))} {
+            lappend lead_misses [format "%s %.1f" $sram $lead]
+        }
+        if {$local > $spec_skew} {
+            lappend skew_misses [format "%s %.1f" $sram $local]
+        }
+    }
+    if {$corner eq "slow"} {
+        verdict "$corner: SRAM lead on launching flops" [expr {![llength $lead_misses]}] \
+            "[llength $lead_misses] of [llength $srams] outside $spec_lead_min to $spec_lead_max ps [join [lrange $lead_misses 0 2] {, }]"
+    }
+    verdict "$corner: SRAM skew to its flops" [expr {![llength $skew_misses]}] \
+        "[llength $skew_misses] of [llength $srams] over $spec_skew ps [join [lrange $skew_misses 0 2] {, }]"
+
+    # Hold the port registers to a window around their mean
+    set port_times [times nominal $corner $port_flops]
+    set port_mean [mean $port_times]
+    set outliers {}
+    set farthest 0.0
+    foreach pin $port_flops {
+        if {![info exists nominal($corner,$pin)]} continue
+        set distance [expr {$nominal($corner,$pin) - $port_mean}]
+        set farthest [expr {max($farthest, abs($distance))}]
+        if {abs($distance) > $spec_port_window} {
+            lappend outliers [list $pin [format %+.1f $distance] [expr {abs($distance)}]]
+        }
+    }
+    set outliers [lmap item [lsort -real -decreasing -index 2 $outliers] { format "%s %s" {*}[lrange $item 0 1] }]
+    verdict "$corner: port registers" [expr {[llength $port_times] && ![llength $outliers]}] \
+        [format "%d registers, mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
+            $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
+}
+
+# Write the report, and repeat the verdicts after the tables
+say ""
+say "summary"
+foreach line $verdicts {
+    say $line
+}
+if {$failures} {
+    say "clock_report: FAIL, $failures checks missed in mode $mode"
+} else {
+    say "clock_report: PASS in mode $mode"
+}
+set file [open $report_path w]
+puts $file [join $lines "\n"]
+close $file
+exit [expr {$failures ? 1 : 0}]
