@@ -14,12 +14,16 @@ module iqt_pass_window #(
     reg [255:0] slot [0:SLOTS-1];
 
     integer s;
+    integer w;
 
-    // store a returned bank word
+    // Store a returned bank word. Each word takes a constant select, because a
+    // variable-base write elaborates to a shift whose netlist form simulates wrongly.
     always @(posedge clk) begin
         for (s = 0; s < SLOTS; s = s + 1) begin
-            if (write && write_slot == s)
-                slot[s][write_word*64 +: 64] <= write_data;
+            for (w = 0; w < 4; w = w + 1) begin
+                if (write && write_slot == s && write_word == w)
+                    slot[s][64*w +: 64] <= write_data;
+            end
         end
     end
 
