@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model cases cases-current unit function early-function clean
 
