@@ -64,8 +64,9 @@ left, so that these runs also check the latency rule.
    * - ``workload``
      - One segment of at least five whole units for each row of the
        throughput table, with no gaps. Requests are issued as fast as the unit
-       accepts them, and ``res_ready`` stays high. Prints the figure and
-       gives the activity for power.
+       accepts them, and ``res_ready`` stays high. Prints the figure, fails
+       below 0.70 samples a cycle in any segment, and gives the activity for
+       power.
      - R1, R3, R6 (16x4 and 4x16 segments), R11, C1, C2, C4, A1
    * - ``mixed``
      - Every TU size, transform, transform skip and the LFNST bypass, mixed,
@@ -120,7 +121,10 @@ periods, without the first unit's fill or the last unit's drain, because
 unit *N* starts to retire one period after unit *N* − 1. The run prints a line
 for each segment with its shape and X, then
 ``FIGURE worst_samples_per_cycle X`` with the lowest X to six decimals. A
-segment of fewer than three units fails the run.
+segment of fewer than three units fails the run, and so does a segment whose X
+is below 0.70, the rate that every TU shape must sustain in a stream of its
+own kind. The floor also catches a change that leaves every residual correct
+but slows one shape, such as a row window that loads fewer rows ahead.
 
 Retire latency
 --------------
@@ -167,12 +171,49 @@ What is not checked
 - The latency rule is not checked while ``res_ready`` falls inside the
   window, nor for a request accepted while an earlier answer is still
   leaving.
-- The testbench prints the throughput figure but does not compare it with
-  0.70. Sign-off holds the figure to that limit.
+- The cycles in which ``coef_ready`` is low are not checked, only that every
+  beat moves in order. The dequantizer's limit of two pushes in flight
+  therefore goes unobserved. It can only delay a beat, because a legal stream
+  never fills the descriptor queue.
 - A read that meets a write on one address of a two-port coefficient macro
-  cannot be seen at the ports, so the testbench does not check for it.
+  cannot be seen at the ports. The macro's simulation model flags it with
+  ``$error``, so every run fails if it happens.
 - Scan shift and ``scan_out`` are covered by the scan shift simulation, not by
   this testbench.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
   TU) are not driven, because their outcome is unspecified outside the coded
   TU.
+
+Mutants
+-------
+
+The sign-off mutant check drew 30 mutants over all modules and 20 in control
+logic. The testbench catches 28 of 30 and 16 of 20. Six survive, and none of
+them can change what the ports show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Why no port-level test can see it
+   * - ``iqt_pass.v``, ``wrap_slot``: bit 1 of ``value − SLOTS`` stuck at 1
+     - It changes group 0's second row slot only when the sum reaches 6,
+       which needs the slot pointer at 5 with a 4-wide DCT-II TU at the
+       head. Such TUs take their rows two at a time and every TU has an even
+       number of rows, so the pointer is then 0, 2 or 4.
+   * - ``iqt_pass.v``, ``next_loaded``: ``!loaded[g]`` inverted, and the
+       whole term stuck at 0
+     - Both touch group 0 only. Group 0 always lies in the TU at the head, so
+       its next-TU flag rises only while a unit-end marker is at the head,
+       and no chunk is formed then.
+   * - ``iqt_pass_matrix.v``: ``if (step)`` stuck at 1 for the lookup's
+       transform register
+     - The transform input changes only on an edge that issues a step, and
+       the cycle after is always a step that loads it anyway.
+   * - ``iqt_dequant.v``: the push credit's ``outstanding`` always
+       decrements, and ``~beat_pushes`` inverted in ``credit_ok``
+     - The credit only matters when the descriptor queue is full at 63
+       entries. A legal stream holds at most two TU descriptors and two unit
+       markers, so the mutants can only move a beat by a cycle, and the
+       timing of ``coef_ready`` is not specified.
