@@ -16,8 +16,10 @@ foreach macro {fakeram_256x64 fakeram7_64x28 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Bar cells that have no scan twin or block routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* ICG*}
+# Bar cells that have no scan twin or block routing, and the full adder cell.
+# Chains of full adder cells ripple at some 35 ps a bit at the slow corner and made the
+# 28-bit accumulators miss the clock, where plain gates give each adder a carry network.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* ICG* FAx1_*}
 
 set_thread_count $threads
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
@@ -34,11 +36,16 @@ set_keep_hierarchy -all -across
 read_rtl -top iqt $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Lengthen register paths by the flow's synthesis margin, to leave room for placement wires
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_layout_estimate -figures [list derate $synthesis_derate]
+
 # Keep instantiated clock gates, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" -quiet]
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
+report_estimate -path_count 2 > $out_dir/estimate.rpt
 report_checks -path_count 20 -digits 1 > $out_dir/paths.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 write_netlist -flat -paths $out_dir/iqt.v
