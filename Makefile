@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function early-function clean
+.PHONY: test model cases cases-current unit function signoff clean
 
 # Everything that continuous integration runs
 test: model cases-current unit function flow-ci
@@ -64,6 +65,14 @@ check-targets:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
 	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
+
+# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result
+signoff:
+	$(MAKE) flow-signoff FLOW_THREADS=8
+	$(MAKE) check-scan CHECK_NETLIST=$(FINAL).v
+	$(MAKE) check-xcheck
+	$(MAKE) check-clock CHECK_DB=$(FINAL).odb
+	$(MAKE) check-targets CHECK_DB=$(FINAL).odb
 
 clean:
 	rm -rf build/*

@@ -93,16 +93,44 @@ proc find_macro {master_name {pattern .}} {
     return [lindex $found 0]
 }
 
+# Find the height of a macro's first M4 pin above its lower edge, as turned
+proc m4_pin_offset {master orientation} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                if {$orientation in {MX R180}} {
+                    return [expr {[$master getHeight] / double($dbu) - $middle}]
+                }
+                return $middle
+            }
+        }
+    }
+    return 0.0
+}
+
 # Snap a macro corner to the site grid, and place it fixed
 set site_width 0.054
 set row_height 0.27
-proc place_fixed {inst x y orientation} {
+proc place_fixed {inst x y orientation {toward 1}} {
     global site_width row_height core_left core_bottom allowed_orientations
     if {$orientation ni $allowed_orientations} {
         error "floorplan: [$inst getName] may not be turned $orientation"
     }
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-    set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+    set row [expr {round(($y - $core_bottom) / $row_height)}]
+
+    # Move the macro by whole rows, up or down as asked, until its pins lie on the tracks of their layer
+    # A row is not a whole number of M4 tracks, and the router reaches no pin between tracks.
+    set pin_offset [m4_pin_offset [$inst getMaster] $orientation]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
+    for {set shift 0} {$shift < 8} {incr shift} {
+        set y [expr {$core_bottom + ($row + $toward * $shift) * $row_height}]
+        if {(round(($y + $pin_offset) * $dbu) - $origin) % $step == 0} break
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-40s %-20s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
@@ -145,17 +173,17 @@ set column_middle [expr {$column_east - $back_to_back_gap - $bank_width}]
 set column_west [expr {$column_middle - $macro_channel - $bank_width}]
 set upper [expr {$core_top - $bank_height}]
 set lower [expr {$upper - $bank_height}]
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y0\M}] $column_east $lower MY
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y1\M}] $column_middle $lower R0
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y2\M}] $column_east $upper MY
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y3\M}] $column_west $lower MY
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_cb\M}] $column_middle $upper R0
-place_fixed [find_macro fakeram_256x64 {u_res_ram_1_cr\M}] $column_west $upper MY
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y0\M}] $column_east $lower MY -1
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y1\M}] $column_middle $lower R0 -1
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y2\M}] $column_east $upper MY -1
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_y3\M}] $column_west $lower MY -1
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_cb\M}] $column_middle $upper R0 -1
+place_fixed [find_macro fakeram_256x64 {u_res_ram_1_cr\M}] $column_west $upper MY -1
 
 # Place the descriptor and scaling RAMs by the west edge, facing the intake and dequantizer
 set middle [expr {0.5 * $block_height}]
 place_fixed [find_macro fakeram7_64x28] $core_left [expr {$middle + 10.0}] MY
-place_fixed [find_macro fakeram_256x64 {u_scale_ram\M}] $core_left [expr {$middle - 10.0 - $bank_height}] MY
+place_fixed [find_macro fakeram_256x64 {u_scale_ram\M}] $core_left [expr {$middle - 10.0 - $bank_height}] MY -1
 
 # Place the two-port RAMs between the dequantizer and the column pass
 # Two columns of two face a shared channel that holds the write and the read flops.
@@ -165,8 +193,8 @@ set tp_lower [expr {0.3 * $block_height - $tp_height}]
 lassign [find_macros fakeregfile_128x64] tp_0 tp_1 tp_2 tp_3
 place_fixed $tp_0 $tp_west [expr {$tp_lower + $tp_height}] MY
 place_fixed $tp_1 $tp_east [expr {$tp_lower + $tp_height}] R0
-place_fixed $tp_2 $tp_west $tp_lower MY
-place_fixed $tp_3 $tp_east $tp_lower R0
+place_fixed $tp_2 $tp_west $tp_lower MY -1
+place_fixed $tp_3 $tp_east $tp_lower R0 -1
 
 # Check that every macro is placed inside the L and clear of the others
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]

@@ -1,8 +1,9 @@
-# Implementation flow, synthesis to detailed placement
+# Implementation flow, synthesis to GDS
 
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export FLOW_HOME FLOW_THREADS
 
 # RTL from the design description, or every Verilog file while it is missing
@@ -33,7 +34,7 @@ endef
 FORCE:
 
 # Synthesis
-$(FLOW_DIR)/synth/inputs.sha256: $(RTL_INPUTS) $(SDC_INPUTS) tools/synth.tcl FORCE
+$(FLOW_DIR)/synth/inputs.sha256: $(RTL_INPUTS) $(SDC_INPUTS) tools/synth.tcl flow/settings.tcl FORCE
 	$(record_inputs)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
@@ -44,9 +45,9 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
 
 # Layout stages, each from the checkpoint of the one before
-# layout_stage NAME, SCRIPT, PREVIOUS CHECKPOINT (odb or netlist)
+# layout_stage NAME, SCRIPT, PREVIOUS CHECKPOINT (odb or netlist), OTHER INPUTS
 define layout_stage
-$(FLOW_DIR)/$(1)/inputs.sha256: $(3) flow/$(2).tcl $(TCL_INPUTS) $(SDC_INPUTS) FORCE
+$(FLOW_DIR)/$(1)/inputs.sha256: $(3) flow/$(2).tcl $(TCL_INPUTS) $(SDC_INPUTS) $(4) FORCE
 	$$(record_inputs)
 
 $(FLOW_DIR)/$(1)/iqt.$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha256
@@ -62,10 +63,31 @@ $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/scan_swap/iqt.s
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place/iqt.global_place.odb))
 $(eval $(call layout_stage,placed,detail_place,$(FLOW_DIR)/scan_stitch/iqt.scan_stitch.odb))
 
-.PHONY: flow-synth flow-floorplan flow-place
+# Clock tree, routing and the final layout, timed at the slow and fast corners
+CORNER_INPUTS := flow/corners.tcl flow/clock_report.tcl
+$(eval $(call layout_stage,cts,clock_tree,$(PLACED).odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,post_cts,post_cts,$(FLOW_DIR)/cts/iqt.cts.odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/post_cts/iqt.post_cts.odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,routed,detail_route,$(FLOW_DIR)/global_route/iqt.global_route.odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,eco,eco,$(FLOW_DIR)/routed/iqt.routed.odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,final,finish,$(FLOW_DIR)/eco/iqt.eco.odb,$(CORNER_INPUTS)))
+
+FINAL := $(FLOW_DIR)/final/iqt.final
+
+# Merge the cell and macro layouts into the routed DEF
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	@echo "flow: gds"
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FINAL).def $@ > $(FLOW_DIR)/final/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-gds
 flow-synth: $(SYNTH_NETLIST)
 flow-floorplan: $(FLOW_DIR)/power_grid/iqt.power_grid.odb
 flow-place: $(PLACED).odb
+flow-cts: $(FLOW_DIR)/post_cts/iqt.post_cts.odb
+flow-route: $(FLOW_DIR)/routed/iqt.routed.odb
+flow-final: $(FINAL).odb
+flow-gds: $(FINAL).gds
 
 # Placed design checks: constraints in both modes, supplies and macros
 .PHONY: flow-check flow-check-floorplan
@@ -105,13 +127,36 @@ flow-report: $(PLACED).odb
 	$(call layout,flow/report_timing.tcl,$(FLOW_DIR)/placed/timing_shift.log)
 	@head -5 $(FLOW_DIR)/placed/timing_func.rpt $(FLOW_DIR)/placed/timing_shift.rpt
 
-# Picture of the placed design
-.PHONY: flow-picture
+# Pictures of the placed and the routed design
+.PHONY: flow-picture flow-picture-routed
 flow-picture: $(PLACED).png
 $(PLACED).png: $(PLACED).odb flow/picture.tcl
-	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ PICTURE_PIXELS=600 \
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ PICTURE_PIXELS=600 PICTURE_DENSITY=1 \
 	$(call view,flow/picture.tcl,$(FLOW_DIR)/placed/picture.log)
+
+flow-picture-routed: $(FINAL).png
+$(FINAL).png: $(FINAL).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_PIXELS=600 PICTURE_DENSITY=0 \
+	$(call view,flow/picture.tcl,$(FLOW_DIR)/final/picture.log)
 
 # Continuous integration: the flow through placement and its checks
 .PHONY: flow-ci
 flow-ci: flow-check flow-check-floorplan flow-equiv flow-early
+
+# Sign-off of the final layout
+# The configuration names the files under build/flow. For another FLOW_DIR a copy of it under
+# that folder names the files there.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
+ifeq ($(FLOW_DIR),build/flow)
+FLOW_SIGNOFF_CONFIG := signoff/iqt.toml
+else
+FLOW_SIGNOFF_CONFIG := $(FLOW_DIR)/iqt.toml
+endif
+
+$(FLOW_DIR)/iqt.toml: signoff/iqt.toml
+	sed 's|"build/flow/|"$(FLOW_DIR)/|' $< > $@
+
+.PHONY: flow-signoff
+flow-signoff: $(SYNTH_NETLIST) $(FINAL).gds $(FINAL).png $(FLOW_SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(FLOW_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)

@@ -10,7 +10,8 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the macros, the ports and the placement density, without supply nets and tracks
+# Draw the macros, the ports and the signal wires, without supply nets, fill and tracks.
+# A placed design, which has no wires yet, shows its placement density instead.
 set options {}
 foreach {control value} {
     "Nets/Power" false
@@ -18,8 +19,10 @@ foreach {control value} {
     "Tracks/Pref" false
     "Tracks/Non Pref" false
     "Misc/Instances/names" false
-    "Heat Maps/Placement Density" true
 } {
     lappend options -display_option [list $control $value]
+}
+if {$::env(PICTURE_DENSITY)} {
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
 save_image -width $::env(PICTURE_PIXELS) {*}$options $::env(PICTURE_PNG)

@@ -53,3 +53,40 @@ set clock_min_layer M5
 set place_density 0.60
 set scan_chain_count 8
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
+
+# Clock tree
+# Buffers are LVT and SLVT only. SRAM clock pins lead the flops that launch into them by the
+# window below, so that their input hold needs about one delay cell a pin.
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_lead_min 20.0
+set sram_clock_lead_max 30.0
+
+# Timing repair
+# Hold is repaired with a margin at the fast corner, since sign-off's extraction reads hold
+# a few picoseconds worse than the estimates do.
+set setup_margin 5.0
+set hold_margin 10.0
+
+# Global and detailed routing
+# Global routing keeps a quarter of each signal layer's tracks in hand for the detailed router.
+# Each threshold voltage has its own fill, since a gap takes the implant of the cells beside it.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_repeats 2
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# Synthesis and placement timing margins
+# Synthesis times register paths this share longer than the sign-off clock, because placement
+# wires added 50 to 130 ps to adders that it had sized with no margin. The constraints stay as written.
+set synthesis_derate 0.05
+
+# Placement repairs setup at the slow corner up to this slack, to leave room for the clock tree
+# and the routed wires.
+set placement_setup_margin 10.0
