@@ -13,9 +13,9 @@ Each of the chip's two decoder cores has one such unit, sized for 4K60 10-bit
 The block is the flat ASAP7 design ``iqt``, clocked at 1.06 GHz (943 ps), with
 about 50,000 standard cells and 18 SRAM macros. You will find the ports, the
 stream formats and every outcome that can be observed at the ports in the
-Melfi-IQT interface document. RTL freeze has not been declared yet. The outline
-below is therefore the trial outline, and the real one is frozen together with
-the pins at RTL freeze.
+Melfi-IQT interface document. The RTL is frozen, and so are the outline of
+219 µm by 219 µm and the pins. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Function
 --------
@@ -558,9 +558,17 @@ standard cells after scan insertion and the clock tree (50,000 cells at about
 10,340 µm² for the thirteen 256x64 macros, the four 128x64 macros and the 64x28
 macro. The L must then be (7,000 + 10,340) / 0.52 = 33,346 µm², which gives
 *W* = √(33,346 / 0.82) = 201.7 µm. At 202 µm the L is 33,459 µm² and the
-utilization is 51.8%. The notch is 80.8 µm wide and 90.9 µm tall, and its inner
-corner (the elbow) lies at (121.2, 111.1) µm. The real outline follows from the
-first placed area and is frozen at RTL freeze.
+utilization is 51.8%. The real outline followed from the first placed area.
+
+The frozen outline is *W* = *H* = 219 µm, a bounding box of 47,961 µm² and an
+L of 39,326 µm². The first placements of the full design had about 10,283 µm²
+of cells and taps beside the macros, 0.15 µm² a cell rather than 0.14, and
+scan flops larger than the flops they replace. (10,283 + 10,340) / 0.52 /
+0.82 = 48,366 µm² gives *W* = 219.9 µm. The frozen design fills 52.5% of the
+L after placement at 219 µm. The notch is 87.6 µm wide and 98.55 µm tall,
+and its inner corner (the elbow) lies at (131.4, 120.45) µm. The clock tree,
+hold buffers and routing repair add area after placement, so the final
+layout fills more of the L than 52%.
 
 Where the tools take no polygonal die, the die is the bounding box with rows,
 placement and every routing layer blocked over the notch, and the abstract
@@ -597,11 +605,10 @@ flops and the hold buffers. Macro orientations are R0, MY, MX and R180 only.
 Each arm takes its six banks as three columns of two. Two columns face a shared
 channel, and the third faces a channel on the side of the elbow. With 12 µm
 channels the banks need 3 × 16.72 + 2 × 12 = 74.2 µm of width and 2 × 42.0 =
-84 µm of height. That leaves 6.6 µm of width in the arm below the notch (80.8
-µm wide) and 6.9 µm of height in the arm beside it (90.9 µm tall), so the fit
-must be checked again when the outline is sized from the first placement. With
-this arrangement the farthest bank pin lies about 150 µm from the output
-register at the elbow.
+84 µm of height. At 219 µm the arm below the notch is 87.6 µm wide and the
+arm beside it 98.55 µm tall, which leaves 13.4 µm and 14.6 µm. In the placed
+design the farthest luma bank's read pins lie 123 µm from the elbow, within
+the 150 µm that the retire cycle's wire budget allows.
 
 Pins
 ~~~~

@@ -1,0 +1,105 @@
+Melfi-IQT integration notes
+===========================
+
+Melfi-IQT is delivered as a hardened flat block, ``iqt``, for the decoder
+core's floorplan. This page tells you what you receive, how the block's
+outline and pins sit, and what the block expects from its neighbours. The
+port behaviour is in the Melfi-IQT interface document, and the design itself
+in the Melfi-IQT specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of the final layout into
+``build/flow/handoff/``. It runs the whole flow first when the final layout
+is missing.
+
+=========================  ======================================================
+File                       Contents
+=========================  ======================================================
+``iqt.gds``                the layout, with the kit's cells merged; the SRAM
+                           macros stay as empty cells for the chip's merge
+``iqt.lef``                the abstract: outline, pins and obstructions
+``iqt_slow.lib``,          timing models at SS (0.63 V, 100 C), TT and FF, each
+``iqt_typical.lib``,       written in a session of its own
+``iqt_fast.lib``
+``iqt.v``                  the final netlist, without fill, decap and tap cells
+``iqt_slow.spef`` and      parasitics extracted from the final layout
+the other corners
+``iqt_func.sdc``,          the block's constraints by mode, as committed, and as
+``iqt_shift.sdc``,         written out after the layout with the reference pin of
+``*.final.sdc``            the port delays resolved
+``iqt.clock.rpt``          the clock report of the final layout
+=========================  ======================================================
+
+The timing models carry the block's own on-chip variation: 5% early and late
+on cells and nets, and 10% on the SRAM macros, whose views are typical only.
+Apply the top's derates to the top's own cells and nets, not to these models
+again. Figures that rest on the SRAM views are estimates.
+
+Outline and pins
+----------------
+
+The block's bounding box is 219 µm by 219 µm. The notch at the north-east
+corner is 0.4 × 219 = 87.6 µm wide and 0.45 × 219 = 98.55 µm tall, so it spans
+x from 131.4 µm to 219 µm and y from 120.45 µm to 219 µm in the block's
+coordinates. Inside the block, rows, placement and every routing layer are
+blocked over the notch.
+
+ASAP7's technology LEF defines no overlap layer that could describe an L, so
+the abstract's ``SIZE`` is the bounding box and every layer that the block
+uses is closed over the whole box, the notch included. The pins stay open.
+When you place reconstruction in the notch, allow its overlap with this
+block's bounding box over the notch area given above.
+
+===================  ==============================  =====
+Pins                 Edge                            Count
+===================  ==============================  =====
+``coef_*``           west edge, around mid-height    77
+``req_*``            the notch's west edge,          18
+                     near the inner corner
+``res_*``            the notch's south edge,         51
+                     near the inner corner
+``clk``, ``rst_n``,  south edge, ``clk`` near        19
+``scan_*``           0.45 of the width
+===================  ==============================  =====
+
+The supplies ``VDD`` and ``VSS`` are pins on the M8 and M9 straps. Signals use
+M1 to M7 only.
+
+Clock
+-----
+
+``clk`` drives one tree for every flop and every SRAM clock pin. Insertion at
+the slow corner is about 200 to 230 ps, and the registers on the ``req_`` and
+``res_`` paths, which face reconstruction across the notch, sit within about
+9 ps of their common mean at SS and 12 ps at FF. Port budgets count from that
+mean, so balance reconstruction's tree to the notch boundary with the
+insertion that ``iqt.clock.rpt`` gives. The report also lists the insertion at
+each SRAM clock pin and the skew between each macro and the flops it talks
+to.
+
+Port budgets
+------------
+
+=================  =======================================  ================
+Interface          Budget outside the block                 Mode
+=================  =======================================  ================
+``coef_``          425 ps, both directions                  functional
+``req_``           470 ps, both directions                  functional
+``res_``           375 ps, both directions                  functional
+``rst_n``, scan    half the period                          both
+=================  =======================================  ================
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
+and every port has half the period.
+
+Power
+-----
+
+The static IR drop is within 3% on each rail, with 2.0 mW added for each
+256x64 macro, 1.5 mW for each 128x64 and 0.5 mW for the 64x28 on top of the
+power that the macros' Liberty views give. The drop that sign-off reports is
+therefore an upper bound. The top's own drop adds to it, so the 3% of the
+specification is shared between the levels.
