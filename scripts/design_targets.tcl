@@ -136,7 +136,10 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} continue
     incr routed_nets
     set high 0
-    foreach shape [$wire getShapes] {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
         if {[$shape isVia]} continue
         set layer [$shape getTechLayer]
         dict incr signal_layers [$layer getName]
