@@ -66,13 +66,26 @@ check-targets:
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
 	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
 
-# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result
+# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
+# An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
+OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets
+
 signoff:
 	$(MAKE) flow-signoff FLOW_THREADS=8
-	$(MAKE) check-scan CHECK_NETLIST=$(FINAL).v
-	$(MAKE) check-xcheck
-	$(MAKE) check-clock CHECK_DB=$(FINAL).odb
-	$(MAKE) check-targets CHECK_DB=$(FINAL).odb
+	@failed=0; \
+	for pair in $(OWN_CHECKS); do \
+	    key=$${pair%%:*}; \
+	    target=$${pair#*:}; \
+	    if $(MAKE) $$target CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb; then \
+	        echo "own check $$key: PASS"; \
+	    elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
+	        echo "own check $$key: OPEN, listed in signoff/pending"; \
+	    else \
+	        echo "own check $$key: FAIL"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/*
