@@ -49,3 +49,43 @@ decided something are beside this file.
      -
      -
      - bench figure 0.727
+   * - 2026-12-21 09:05 to 09:20
+     - 9e3e938 and a2b9e3b working trees
+     - placed (runs r0 to r9)
+     - −108.0 to +25.5
+     - −6,460 to 0
+     - +9.8 (SS, ideal clock)
+     -
+     -
+     - 9,698 to 10,403
+     - ``003-placed-timing.rst``
+   * - 2026-12-21 08:55 to 09:15
+     - a2b9e3b working tree, runs A to E
+     - post-CTS to GDS
+     -
+     -
+     -
+     - 19 edges
+     - 3, then 0
+     -
+     - ``004-first-signoff.rst``
+   * - 2026-12-21 09:17
+     - a2b9e3b working tree, run F
+     - GDS, whole sign-off: FAIL (gatesim, record)
+     - +26.3
+     - 0
+     - +7.4 (FF)
+     - none (9 edges over the reserved capacity)
+     - 0
+     - 10,457
+     - ``004-first-signoff.rst``
+   * - 2026-12-21 09:58
+     - ac8031f, clean checkout
+     - GDS, whole sign-off: PASS
+     - +26.3
+     - 0
+     - +7.4 (FF)
+     - none (9 edges over the reserved capacity)
+     - 0
+     - 10,457
+     - ``005-release-signoff.rst``
