@@ -46,11 +46,13 @@ x from 131.4 µm to 219 µm and y from 120.45 µm to 219 µm in the block's
 coordinates. Inside the block, rows, placement and every routing layer are
 blocked over the notch.
 
-ASAP7's technology LEF defines no overlap layer that could describe an L, so
-the abstract's ``SIZE`` is the bounding box and every layer that the block
-uses is closed over the whole box, the notch included. The pins stay open.
-When you place reconstruction in the notch, allow its overlap with this
-block's bounding box over the notch area given above.
+A LEF macro is a rectangle, and ASAP7's technology LEF defines no overlap
+layer that could describe an L, so the abstract's ``SIZE`` is the bounding
+box. Its obstructions draw the L instead: on every layer that the block uses
+they cover the two rectangles (0, 0)–(219, 120.45) and (0, 120.45)–(131.4,
+219) µm and leave the notch open, so that the top can route there to the
+request and residual pins. When you place reconstruction in the notch, allow
+its overlap with this block's bounding box over the notch area given above.
 
 ===================  ==============================  =====
 Pins                 Edge                            Count

@@ -18,7 +18,7 @@ $(HANDOFF_DIR)/iqt.clock.rpt: $(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(FINAL).clock.rpt $@
 
-# Abstract, with the notch closed
+# Abstract of the L, with the notch open
 $(HANDOFF_DIR)/iqt.lef: $(FINAL).odb flow/handoff.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: abstract and netlist"

@@ -13,30 +13,36 @@ set notch_bottom [expr {round((1.0 - $notch_height_share) * [$die yMax])}]
 puts [format "handoff: die %.2f x %.2f um, notch from (%.2f, %.2f)" [expr {[$die xMax] / double($dbu)}] \
     [expr {[$die yMax] / double($dbu)}] [expr {$notch_left / double($dbu)}] [expr {$notch_bottom / double($dbu)}]]
 
-# Cover the notch on every routing layer
-# The floorplan leaves one clearance inside the notch's inner edges for the ports there, and
-# an obstruction drawn here keeps the same gap.
-set clearance [expr {round(0.1 * $dbu)}]
-set covered {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMin] <= $notch_left + $clearance && [$box yMin] <= $notch_bottom + $clearance &&
-        [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-        lappend covered [[$box getTechLayer] getName]
-    }
-}
-set drawn {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getName] in $covered} continue
-    odb::dbObstruction_create $block $layer [expr {$notch_left + $clearance}] \
-        [expr {$notch_bottom + $clearance}] [$die xMax] [$die yMax]
-    lappend drawn [$layer getName]
-}
-puts "handoff: notch covered on [lsort -unique $covered], drawn on {$drawn}"
-
-# Write the abstract
-# Every layer that the block uses is closed over the whole die, so that the top routes over
-# neither the block nor the notch, and reaches only the pin shapes.
+# Write the abstract, then open the notch in it
+# The bloated abstract closes every layer the block uses over the whole die. The notch holds
+# reconstruction, and the top routes there to the request and residual pins, so each
+# die-wide obstruction is replaced by the two rectangles of the L.
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT).lef
 
-puts "handoff: wrote $::env(HANDOFF_OUT).lef"
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set left [expr {$notch_left / double($dbu)}]
+set bottom [expr {$notch_bottom / double($dbu)}]
+set channel [open $::env(HANDOFF_OUT).lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set opened 0
+set output {}
+foreach line $lines {
+    if {[regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent right top] &&
+        abs($right - $width) < 0.001 && abs($top - $height) < 0.001} {
+        lappend output [format "%sRECT 0 0 %g %g ;" $indent $width $bottom]
+        lappend output [format "%sRECT 0 %g %g %g ;" $indent $bottom $left $height]
+        incr opened
+    } else {
+        lappend output $line
+    }
+}
+if {$opened == 0} {
+    puts "handoff: no die-wide obstruction found in the abstract"
+    exit 1
+}
+set channel [open $::env(HANDOFF_OUT).lef w]
+puts -nonewline $channel [join $output "\n"]
+close $channel
+puts [format "handoff: wrote $::env(HANDOFF_OUT).lef, notch from (%g, %g) open on %d layers" $left $bottom $opened]
