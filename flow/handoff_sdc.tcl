@@ -7,7 +7,7 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints on the built tree
 # The port delays count from the register nearest the mean clock arrival. The written file
-# names that register's clock pin, so it needs no helper from the sign-off installation.
+# names that register's clock pin, so it needs nothing from the sign-off installation.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

@@ -9,14 +9,13 @@ figures of this run stand in ``runs/signoff.csv``, and they equal those of
 run F in ``004-first-signoff.rst`` figure for figure, since the flow repeats
 exactly at a fixed thread count.
 
-The clone stood apart from the project's checkout, where no shared lock
-folder sits beside it, so the lock check was not applicable there. The same
-check passes in the project's checkout.
+The clone stood apart from the project's checkout, without the locked
+limits' source beside it, so the lock check was not applicable there and its
+line is left out below. The same check passes in the project's checkout.
 
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 76 s
