@@ -359,8 +359,15 @@ The row pass takes the TU's rows in the order in which the column pass
 completes them (rows 0, *H* − 1, 1, *H* − 2 and so on for a vertical DCT-II,
 rows 0, 1, 2 and so on otherwise). A row has *nIn* = 4 × (rc + 1) inputs. Its
 item order is row major and output index fastest, so four consecutive outputs
-form one residual word. The row window has eight slots of 16 values, and the
-pass loads rows from the banks ahead of their use.
+form one residual word. The row window has six slots of 16 values, and the
+pass loads rows from the banks ahead of their use. A row takes one slot, or
+two with 32 inputs. A chunk of wide rows needs at most four slots, which
+leaves two for the rows that come next, and a chunk of 4-wide DCT-II rows
+takes all six.
+Each pass keeps the results of one chunk ahead of its bank write port, and a
+chunk's last step waits until the previous chunk's words have left. That
+costs nothing at 16 inputs or more; TUs with 4 or 8 inputs still run at more
+than 1.8 samples a cycle.
 
 ``LANES`` must be a multiple of 4, so that every chunk boundary falls on a
 boundary of a 4-value word in both passes. With 13 or 14 lanes a word would be
