@@ -231,7 +231,7 @@ to B6 below.
      - moderate
      - Packing never waits. A chunk takes the next TU's items only if they are
        ready when the chunk starts, and otherwise idles its spare lanes.
-     - config
+     - config (16x4 TUs with bit-depth changes between them)
    * - B5
      - The intake's clock gate is closed when a pulse of ``rst_n`` comes, so
        its flops see no edge and keep 8-bit and CSign −1 through the reset.

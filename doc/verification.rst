@@ -95,9 +95,11 @@ left, so that these runs also check the latency rule.
      - R5
    * - ``config``
      - A bit-depth change and a scaling-list rewrite right behind a 64x64 TU,
-       and a sign change behind a 4x4 joint Cb-Cr TU that is still queued, so
-       that a configuration packet that overtook the TU would corrupt it.
-     - R7, C6
+       a sign change behind a 4x4 joint Cb-Cr TU that is still queued, so
+       that a configuration packet that overtook the TU would corrupt it, and
+       bit-depth changes between 16x4 DST-VII TUs that the row pass would
+       otherwise pack.
+     - R7, C6, B4
    * - ``reset``
      - The reset_a case runs until a quarter of its residual has left. Then
        ``rst_n`` is low for 2 to 6 cycles with a coefficient beat and a

@@ -773,6 +773,20 @@ def case_config():
         stream.tu(tu)
         stream.unit_end(64, 64, whole, joint_tiles)
         stream.settings(10, scaling_lists=False, joint_sign_negative=negative)
+
+    # 16x4 DST-VII TUs, which the row pass packs, with a bit-depth change between some of them
+    packed_tiles = tile_fixed(64, 64, 16, 4)
+    whole_chroma = tile_fixed(32, 32, 32, 32)
+    tus = []
+    for tile in packed_tiles:
+        tu = new_tu(LUMA, tile, DST7, DST7, rng.randint(30, 40), True, True)
+        fill_dense(rng, tu, small_dense_level)
+        tus.append(tu)
+    for index, tu in enumerate(sorted(tus, key=parse_key)):
+        stream.tu(tu)
+        if index % 16 == 7:
+            stream.settings(8 if index % 32 == 7 else 10, scaling_lists=False)
+    stream.unit_end(64, 64, packed_tiles, whole_chroma)
     write_case(stream)
 
 
