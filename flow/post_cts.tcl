@@ -14,6 +14,159 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# Find the flops that launch into each SRAM clock pin
+# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set cell [get_cells [string map {\\ ""} [$macro getName]]]
+    set clock_names [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[regexp {clk$} [get_property $pin name]]} { get_property $pin name } else continue
+    }]
+    foreach clock_name $clock_names {
+        set prefix [expr {[llength $clock_names] > 1 ? [string index $clock_name 0] : ""}]
+        set inputs [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
+            set name [get_property $pin name]
+            if {$name in $clock_names || ($prefix ne "" && [string index $name 0] ne $prefix)} continue
+            set pin
+        }]
+        set flop_clocks {}
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            lappend flop_clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
+        }
+        lappend sram_pins [list [get_pins "[get_full_name $cell]/$clock_name"] $flop_clocks]
+    }
+}
+
+# Trim each SRAM lead with buffers on leaf nets
+# The tree step lifts each SRAM clock gate by whole levels and reads each lead before the later
+# lifts load the same trunk nets and before legalization, in a session that reads leads longer
+# than one that reads the tree back. Its leads came out 1 to 29 ps shorter than it reported, so
+# they are measured again here, as the clock report measures them. A pin short of the window gets
+# a buffer ahead of its launching flops on each of their leaf nets, and a pin past it a buffer of
+# its own. Of the tree's buffers, the one that brings the lead closest to the middle of the window
+# is kept. Pins within a guard of the window's edges are trimmed too, since repair and legalization
+# shift the leads by a picosecond or so.
+proc sram_lead {sram_pin flop_clocks {latest_name ""}} {
+    if {$latest_name ne ""} {
+        upvar $latest_name latest
+    }
+    set total 0.0
+    set latest 0.0
+    foreach pin $flop_clocks {
+        set arrival [lindex [clock_arrival $pin slow] 0]
+        set total [expr {$total + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [expr {$total / [llength $flop_clocks] - [lindex [clock_arrival $sram_pin slow] 0]}]
+}
+proc lead_buffers {groups} {
+    global clock_buffers
+    set buffers {}
+    foreach pins $groups {
+        lappend buffers [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+            -buffer_name sram_lead -net_name sram_lead]
+    }
+    return $buffers
+}
+
+# Give the buffers the cell that brings the lead closest to the middle, or take them out
+proc pick_cell {sram_pin flop_clocks buffers lead cell} {
+    global clock_buffers lead_middle latest_flop
+    set best_lead $lead
+    set best_cell $cell
+    foreach trial_cell $clock_buffers {
+        foreach buffer $buffers {
+            replace_cell $buffer $trial_cell
+        }
+        estimate_parasitics -placement
+        set trial [sram_lead $sram_pin $flop_clocks latest]
+        if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best_lead - $lead_middle)} {
+            set best_lead $trial
+            set best_cell $trial_cell
+        }
+    }
+    if {$best_cell eq "-"} {
+
+        # Stop if more than these buffers went, since an unmatched list strips every buffer
+        set count [llength [[ord::get_db_block] getInsts]]
+        remove_buffers [get_cells [lmap buffer $buffers { get_full_name $buffer }]]
+        if {[llength [[ord::get_db_block] getInsts]] != $count - [llength $buffers]} {
+            error "post_cts: removing [llength $buffers] trim buffers changed the cell count from $count"
+        }
+    } else {
+        foreach buffer $buffers {
+            replace_cell $buffer $best_cell
+        }
+    }
+    estimate_parasitics -placement
+    return [list $best_lead $best_cell]
+}
+
+set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+
+# Keep every delayed flop within the skew target of the earliest sink, an SRAM clock pin
+set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
+    + $clock_skew_target - $clock_skew_guard}]
+puts "post_cts: delayed flops stay within [format %.1f $latest_flop] ps"
+set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_guard}]
+set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_guard}]
+set trimmed {}
+set report [open $::env(FLOW_OUT).sram_trim.rpt w]
+puts $report [format "%-48s %8s %8s %8s %s" "SRAM clock pin" lead_ps trimmed buffers cell]
+foreach item $sram_pins {
+    lassign $item sram_pin flop_clocks
+    set lead [sram_lead $sram_pin $flop_clocks]
+    set best [list $lead -]
+    set count 0
+    if {$lead < $lead_low} {
+        set groups [dict create]
+        foreach pin $flop_clocks {
+            dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set buffers [lead_buffers [dict values $groups]]
+        set best [pick_cell $sram_pin $flop_clocks $buffers $lead -]
+        if {[lindex $best 1] ne "-"} {
+            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1]]
+            incr count [llength $buffers]
+        }
+
+        # Delay one leaf net's flops more at a time, the smallest groups first, where one buffer
+        # on each overshoots or falls short
+        foreach pins [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict values $groups]] {
+            if {[lindex $best 0] >= $lead_low} break
+            set buffers [lead_buffers [list $pins]]
+            set trial [pick_cell $sram_pin $flop_clocks $buffers [lindex $best 0] -]
+            if {[lindex $trial 1] ne "-"} {
+                set best $trial
+                lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $trial 1]]
+                incr count
+            }
+        }
+    } elseif {$lead > $lead_high} {
+        set buffers [lead_buffers [list [list $sram_pin]]]
+        set best [pick_cell $sram_pin $flop_clocks $buffers $lead -]
+        if {[lindex $best 1] ne "-"} {
+            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1]]
+            incr count
+        }
+    }
+    puts $report [format "%-48s %8.1f %8.1f %8d %s" [get_full_name $sram_pin] $lead [lindex $best 0] $count [lindex $best 1]]
+}
+
+# Pick the cells again, since a trim shifts the leaf nets that later trims shared
+puts $report ""
+foreach item $trimmed {
+    lassign $item sram_pin flop_clocks buffers cell
+    set lead [sram_lead $sram_pin $flop_clocks]
+    lassign [pick_cell $sram_pin $flop_clocks $buffers $lead $cell] best_lead best_cell
+    puts $report [format "%-48s %8.1f %8.1f %8d %s" [get_full_name $sram_pin] $lead $best_lead [llength $buffers] $best_cell]
+}
+close $report
+puts [read [set channel [open $::env(FLOW_OUT).sram_trim.rpt]]]
+close $channel
+
 # Repair slew and load, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -64,6 +64,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_lead_min 20.0
 set sram_clock_lead_max 30.0
 
+# The lead trim after the tree aims inside the window by the guard, and delays no flop past the
+# earliest sink by more than the skew target less its guard.
+set sram_clock_lead_guard 2.5
+set clock_skew_target 80.0
+set clock_skew_guard 10.0
+
 # Timing repair
 # Hold is repaired with a margin at the fast corner, since sign-off's extraction reads hold
 # a few picoseconds worse than the estimates do.
