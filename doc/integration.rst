@@ -73,9 +73,11 @@ Clock
 -----
 
 ``clk`` drives one tree for every flop and every SRAM clock pin. Insertion at
-the slow corner is about 200 to 230 ps, and the registers on the ``req_`` and
-``res_`` paths, which face reconstruction across the notch, sit within about
-9 ps of their common mean at SS and 12 ps at FF. Port budgets count from that
+the slow corner is 198 ps on average and at most 272 ps, and the registers on
+the port paths, which include the ``req_`` and ``res_`` registers that face
+reconstruction across the notch, sit within 11 ps of their common mean at SS
+and 12 ps at FF in functional mode. Each SRAM clock pin leads the flops that
+launch into it by 22 to 27 ps at SS. Port budgets count from that
 mean, so balance reconstruction's tree to the notch boundary with the
 insertion that ``iqt.clock.rpt`` gives. The report also lists the insertion at
 each SRAM clock pin and the skew between each macro and the flops it talks
@@ -100,8 +102,9 @@ and every port has half the period.
 Power
 -----
 
-The static IR drop is within 3% on each rail, with 2.0 mW added for each
-256x64 macro, 1.5 mW for each 128x64 and 0.5 mW for the 64x28 on top of the
-power that the macros' Liberty views give. The drop that sign-off reports is
-therefore an upper bound. The top's own drop adds to it, so the 3% of the
-specification is shared between the levels.
+The block's static IR drop is 1.73% of the supply, against 3% on each rail.
+Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
+for the 64x28 to the power that the macros' Liberty views give, so the figure
+is an upper bound for the specification's case. The core's own drop adds to
+the block's, so the 3% is shared between the levels: the core's grid may drop
+at most 1.27% at the block's M9 pins.

@@ -89,3 +89,23 @@ decided something are beside this file.
      - 0
      - 10,457
      - ``005-release-signoff.rst``
+   * - 2026-12-21 10:40 to 11:15
+     - ac8031f working tree, SRAM lead trim
+     - GDS, sign-off slack, clocks, electrical, sdc, constrained, placement, routing: PASS
+     - +19.4
+     - 0
+     - +4.5 (FF)
+     - none (9 edges over the reserved capacity)
+     - 0
+     - 10,411
+     - ``006-sram-clock-lead.rst``
+   * - 2026-12-21 11:22
+     - c6047d9, clean checkout
+     - GDS, whole sign-off: PASS, own checks: PASS
+     - +19.4
+     - 0
+     - +4.5 (FF)
+     - none (9 edges over the reserved capacity)
+     - 0
+     - 10,411
+     - ``006-sram-clock-lead.rst``
