@@ -54,7 +54,8 @@
    "+test=codedgroups +seed=6",
    "+test=joint +seed=7",
    "+test=config +seed=8",
-   "+test=reset +seed=9"
+   "+test=reset +seed=9",
+   "+test=pushes +seed=10"
   ]
  },
  "spec": "doc/plan.rst",

@@ -409,6 +409,52 @@ A pass costs items × *nIn* multiply-accumulates. A 64x64 DCT-II TU with
 alone would need 131,072, or 10,923 cycles at 12 lanes and 0.375 samples a
 cycle.
 
+Invariants of a legal stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The conditions below hold for every stream that keeps to the rules of the
+Melfi-IQT interface document. Parts of the design rely on them, so some of its
+logic changes nothing that the ports show. A stream that breaks them, for
+example with a TU that has a side of 1 or 2 samples or with coefficient beats
+outside a TU, is outside the scope of this version.
+
+The 64-entry descriptor queue never holds more than two TU descriptors and two
+unit markers. A TU's descriptor is pushed only after its coefficients fill one
+of the two coefficient slots. The slot becomes free only after the column pass
+has taken the descriptor and read the slot for the last time, and the
+dequantizer holds the next header until its slot is free. A marker belongs to
+a unit that has been claimed and is not yet full, and the first beat of a
+third unit waits at the intake. The depth of 64 is that of the macro, and you
+should not read it as run-ahead, because the coefficients of at most two TUs
+ever wait for the column pass. The queue therefore never refuses a push.
+
+The dequantizer lets at most two pushes (the last coefficient beat of a TU, or
+a unit end) be on their way to the queue, because its push buffer has two
+entries. Since the queue never refuses a push, the buffer never fills. When
+three pushes meet within the dequantizer's pipeline, the limit holds the third
+beat back for a few cycles, which only ``coef_ready`` shows.
+
+The row pass finds its window slots from a pointer that advances, modulo six,
+by the slots that each chunk passes. A TU passes one slot for each row, two
+for each row with more than 16 inputs, and none under transform skip. Every
+TU has an even number of rows, and a 4-wide DCT-II TU takes its rows two at a
+time. Whenever a 4-wide DCT-II TU is at the head of the row pass, the pointer
+is therefore 0, 2 or 4, and the second row of the chunk's first pair lies in
+the next slot without wrapping.
+
+The first four lanes of a row-pass chunk (group 0) always work on the TU at
+the head. A chunk starts at the head TU's cursor, which always lies inside
+that TU, because every legal TU has at least two groups in the row pass.
+Group 0 falls into the TU behind only while a unit-end marker is at the head,
+and no chunk is formed then.
+
+Each matrix lookup holds the transform and size of the items that it steps
+through. Its inputs change only on an edge that issues a step, and the next
+edge always loads them, so the held copy equals the inputs at every step. A
+reset that falls on such an edge leaves the held copy behind until the first
+step after the reset. That step starts a chunk and loads the copy before any
+lane accumulates. This holds for any stream.
+
 Throughput
 ----------
 
@@ -752,6 +798,8 @@ config        bit-depth change and scaling-list rewrite right behind a 64x64
               TU, and a sign change behind a 4x4 joint Cb-Cr TU
 reset         a reset alone, in mid-traffic, and an access in the first cycle
               after the reset ends
+pushes        coefficient beats back to back across unit ends, so that three
+              descriptor pushes meet in the dequantizer
 ============  =================================================================
 
 The project's own scripts measure utilization over the L, insertion and skew

@@ -49,10 +49,11 @@ Runs
 ----
 
 Each run is one ``+test=NAME``, with a ``+seed`` for its random traffic, and
-loads the case of the same name. Except in the workload and slowrecon runs, coefficient beats come with
-random gaps, requests with random delays and ``res_ready`` with short and long
-low spans. About one request in eight waits until every earlier answer has
-left, so that these runs also check the latency rule.
+loads the case of the same name. Except in the workload and slowrecon runs,
+requests come with random delays and ``res_ready`` with short and long low
+spans, and coefficient beats come with random gaps (none in the pushes run).
+About one request in eight waits until every earlier answer has left, so that
+these runs also check the latency rule.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,14 @@ left, so that these runs also check the latency rule.
        then run and checked in full. Its expected residual assumes the
        settings after reset.
      - reset requirement
+   * - ``pushes``
+     - Units that end with a 16x16 TU of 64 beats and start with a 4x4 TU,
+       with coefficient beats back to back. The last beat of a TU, the unit
+       end and the last beat of the next TU then meet in the dequantizer,
+       whose limit of two pushes in flight holds the third back at every unit
+       boundary. Dense 32x32 TUs in between keep the passes busy while the
+       other unit retires, so that the next unit can start at once.
+     - invariants of a legal stream
 
 Throughput figure
 -----------------
@@ -174,9 +183,10 @@ What is not checked
   window, nor for a request accepted while an earlier answer is still
   leaving.
 - The cycles in which ``coef_ready`` is low are not checked, only that every
-  beat moves in order. The dequantizer's limit of two pushes in flight
-  therefore goes unobserved. It can only delay a beat, because a legal stream
-  never fills the descriptor queue.
+  beat moves in order, because the interface leaves them free. The
+  dequantizer's limit of two pushes in flight can only delay a beat, since a
+  legal stream never fills the descriptor queue. The pushes run reaches the
+  limit and checks that no beat is lost there, but not how long it waits.
 - A read that meets a write on one address of a two-port coefficient macro
   cannot be seen at the ports. The macro's simulation model flags it with
   ``$error``, so every run fails if it happens.
@@ -189,33 +199,66 @@ What is not checked
 Mutants
 -------
 
-The sign-off mutant check drew 30 mutants over all modules and 20 in control
-logic. The testbench catches 28 of 30 and 16 of 20. Six survive, and none of
-them can change what the ports show:
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. The testbench catches 28 of 30 and 16 of 20, with and without the
+pushes run. Six survive. Each of them rests on one of the conditions in the
+specification's section Invariants of a legal stream (under Transform
+passes), which no legal stream can break. The check's equivalence proof gave
+no result for any of the six.
+
+To test these conditions, the eleven runs were repeated in a copy of the
+testbench with probes on the internal signals, which the testbench itself may
+not reach. The mutants were also run on scratch streams: 16 units of 1,850
+small TUs of random shape and transform, and streams that break the rules.
+Neither the probes nor the scratch streams are part of the project.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
    * - Mutant
-     - Why no port-level test can see it
+     - What was tried, and why it is not caught
    * - ``iqt_pass.v``, ``wrap_slot``: bit 1 of ``value − SLOTS`` stuck at 1
-     - It changes group 0's second row slot only when the sum reaches 6,
-       which needs the slot pointer at 5 with a 4-wide DCT-II TU at the
-       head. Such TUs take their rows two at a time and every TU has an even
-       number of rows, so the pointer is then 0, 2 or 4.
+     - It changes the slot of the second row of group 0 only when the window
+       pointer is 5 while a 4-wide DCT-II TU is at the head. The eleven runs
+       formed 314 chunks of such TUs, with the pointer at 0 (127 times), 2
+       (82) and 4 (105), and the scratch stream formed 702 more, also at even
+       pointers only. In all of them the mutant changed neither a residual
+       nor the cycle count. A stream with 4x1 DST-VII TUs, which have one row
+       and are illegal, does leave the pointer odd, and on it the mutant
+       changes the residual.
    * - ``iqt_pass.v``, ``next_loaded``: ``!loaded[g]`` inverted, and the
        whole term stuck at 0
-     - Both touch group 0 only. Group 0 always lies in the TU at the head, so
-       its next-TU flag rises only while a unit-end marker is at the head,
-       and no chunk is formed then.
+     - Both change the check of group 0 only, which matters when group 0
+       lies in the TU behind the head. In the eleven runs that happened in
+       1,380 cycles, always with a unit-end marker at the head and no chunk
+       formed. The scratch stream showed no effect either. Breaking the
+       condition needs a TU with no group in the row pass, a DCT-II TU with
+       fewer than 8 samples (4x1, 2x2 or 1x4). Streams with such TUs stop the
+       unchanged design as well (watchdog), so they cannot tell the mutants
+       apart.
    * - ``iqt_pass_matrix.v``: ``if (step)`` stuck at 1 for the lookup's
        transform register
-     - The transform input changes only on an edge that issues a step, and
-       the cycle after is always a step that loads it anyway.
+     - The held transform can differ from the input only after a reset that
+       falls on an edge that issues a step, and the first step after the
+       reset reloads it before any lane accumulates. Over 40 seeds of the
+       reset run, 27 put the reset on such an edge, but the chunk there kept
+       its transform, so the copy never differed. At five of those seeds the
+       mutant gave output identical to the design's. The condition holds for
+       any stream, so no test can catch this mutant.
    * - ``iqt_dequant.v``: the push credit's ``outstanding`` always
        decrements, and ``~beat_pushes`` inverted in ``credit_ok``
-     - The credit only matters when the descriptor queue is full at 63
-       entries. A legal stream holds at most two TU descriptors and two unit
-       markers, so the mutants can only move a beat by a cycle, and the
-       timing of ``coef_ready`` is not specified.
+     - Both change only how the limit of two pushes in flight holds beats
+       back. No run reached the real limit before the pushes run, which
+       reaches it at each of its seven unit boundaries (14 held cycles at
+       seed 10). Both mutants pass every run. The first counts down in every
+       cycle and holds the last beat of a TU back now and then, which moves
+       ``coef_ready`` in most runs (the mixed run at seed 1 ends after
+       27,681 cycles instead of 28,260). The second lets the third push
+       through, which the queue takes at once, and holds the next beat back
+       instead. It changes ``coef_ready`` in the pushes run only, and nothing
+       else. The interface leaves the low cycles of ``coef_ready`` free. The
+       credit protects data only when the descriptor queue refuses a push,
+       which needs 63 waiting entries, and by the argument in the
+       specification no legal stream gets there. A stream with coefficient
+       beats outside a TU might, but none was simulated.

@@ -790,6 +790,55 @@ def case_config():
     write_case(stream)
 
 
+# Descriptor pushes that meet at the dequantizer
+
+def full_region_tu(rng, tile, transform, columns, rows):
+    tu = new_tu(LUMA, tile, transform, transform, rng.randint(28, 36), True, False)
+    tu.region_width = columns
+    tu.region_height = rows
+    levels = empty_levels(tu)
+    for y in range(4 * rows):
+        for x in range(4 * columns):
+            levels[y][x] = small_dense_level(rng)
+    tu.bdpcm_accumulated_levels = levels
+    return tu
+
+
+# Each unit ends with a TU of 64 beats and the next one starts with a 4x4 TU,
+# so that the end of one TU, the unit end and the end of the next TU enter the
+# dequantizer within eight cycles. The dense TUs in the middle keep the passes
+# busy long enough for the other unit to retire, so that the next unit can
+# start at once.
+def case_pushes(units=8):
+    rng = random.Random(10010)
+    stream = CaseStream("pushes")
+    stream.settings(10)
+    small_tiles = [(0, 0, 4, 4), (4, 0, 4, 4), (0, 4, 4, 4), (4, 4, 4, 4), (8, 0, 8, 8), (0, 8, 8, 8),
+                   (8, 8, 8, 8), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)]
+    last_tiles = [(32, 32, 16, 16), (48, 32, 16, 16), (32, 48, 16, 16), (48, 48, 16, 16)]
+    luma_tiles = small_tiles + [(32, 0, 32, 32), (0, 32, 32, 32)] + last_tiles
+    chroma_tiles = tile_fixed(32, 32, 32, 32)
+    for _ in range(units):
+        tus = [full_region_tu(rng, (0, 0, 4, 4), DCT2, 1, 1)]
+        for tile in small_tiles[1:]:
+            if rng.random() < 0.5:
+                tus.append(random_tu(rng, LUMA, tile, 10, False, moderate_level))
+
+        # long TUs, then a 16x16 TU with one coded group and one with all sixteen
+        for tile in ((32, 0, 32, 32), (0, 32, 32, 32)):
+            tu = new_tu(LUMA, tile, DCT2, DCT2, rng.randint(28, 36), True, False)
+            fill_dense(rng, tu, small_dense_level)
+            tus.append(tu)
+        for tile in last_tiles[:2]:
+            tu = new_tu(LUMA, tile, DST7, DST7, rng.randint(28, 36), True, False)
+            fill_dense(rng, tu, small_dense_level)
+            tus.append(tu)
+        tus.append(full_region_tu(rng, last_tiles[2], DCT2, 1, 1))
+        tus.append(full_region_tu(rng, last_tiles[3], DCT2, 4, 4))
+        stream.unit_with_tus(sorted(tus, key=parse_key), 64, 64, luma_tiles, chroma_tiles, "raster")
+    write_case(stream)
+
+
 # Two streams around a reset
 
 def case_reset():
@@ -850,6 +899,7 @@ CASES = {
     "codedgroups": case_codedgroups,
     "joint": case_joint,
     "config": case_config,
+    "pushes": case_pushes,
     "reset": case_reset,
 }
 
