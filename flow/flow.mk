@@ -139,6 +139,19 @@ $(FINAL).png: $(FINAL).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_PIXELS=600 PICTURE_DENSITY=0 \
 	$(call view,flow/picture.tcl,$(FLOW_DIR)/final/picture.log)
 
+# Floorplan picture of the final layout: cells by unit, the macros and the notch
+KLAYOUT ?= klayout
+FLOORPLAN_PICTURE := $(FLOW_DIR)/final/iqt.floorplan.png
+
+.PHONY: picture
+picture: $(FLOORPLAN_PICTURE)
+$(FLOORPLAN_PICTURE): $(FINAL).odb flow/floorplan_picture.py
+	@echo "flow: floorplan picture"
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_PIXELS=900 QT_QPA_PLATFORM=offscreen \
+	$(KLAYOUT) -z -nc -rx -r flow/floorplan_picture.py > $(FLOW_DIR)/final/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/final/floorplan_picture.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/final/floorplan_picture.log
+
 # Continuous integration: the flow through placement and its checks
 .PHONY: flow-ci
 flow-ci: flow-check flow-check-floorplan flow-equiv flow-early
