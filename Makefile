@@ -58,9 +58,11 @@ check-clock: check-clock-func check-clock-shift
 
 check-clock-func check-clock-shift: check-clock-%:
 	@mkdir -p $(CHECK_DIR)/clock
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=$* CHECK_REPORT=$(CHECK_DIR)/clock/clock_$*.rpt \
+	CHECK_DB=$(CHECK_DB) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_MODE=$* CHECK_REPORT=$(CHECK_DIR)/clock/clock_$*.rpt \
 	$(call layout,scripts/clock_report.tcl,$(CHECK_DIR)/clock/clock_$*.log)
 
+# The design targets include routed wires, so they read the final layout unless told otherwise
+check-targets: CHECK_DB = $(FINAL).odb
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
@@ -76,7 +78,7 @@ signoff:
 	for pair in $(OWN_CHECKS); do \
 	    key=$${pair%%:*}; \
 	    target=$${pair#*:}; \
-	    if $(MAKE) $$target CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb; then \
+	    if $(MAKE) $$target CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef; then \
 	        echo "own check $$key: PASS"; \
 	    elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
 	        echo "own check $$key: OPEN, listed in signoff/pending"; \

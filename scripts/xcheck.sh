@@ -31,7 +31,7 @@ echo "xcheck: $(wc -l < "$build/files.f") files, case $case_name, seed $seed"
 status=0
 "$root/tools/simulate.sh" "$build/files.f" iqt_xcheck_tb "$seed" "$build/run.log" \
     "+case=$root/tests/cases/$case_name" || status=$?
-grep -E '^(xcheck|XCHECK)|rror' "$build/run.log" | head -20
+grep -E '^(xcheck|XCHECK)|rror|ERROR' "$build/run.log" | head -20
 if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$build/run.log"; then
     fail "simulation (exit $status), see $build/run.log"
 fi

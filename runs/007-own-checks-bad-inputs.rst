@@ -1,0 +1,370 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks ran on its unchanged input, and then on
+copies that each carry one fault the check is meant to catch. The layout
+inputs are copies of the files of the second release run, a clean checkout
+of ``c6047d9`` (see *SRAM clock lead and the second release run*): the
+placed DEF and database, the post-CTS database, and the final database and
+netlist. The source-level inputs are exports of commit ``76cf026``, whose
+check scripts, Makefile and flow settings are those of ``c6047d9``. Each
+export has at most one file changed. Every check ran through its own make
+target from an export, with ``FLOW_DIR``, ``CHECK_DB``, ``CHECK_NETLIST`` or
+``CHECK_DIR`` pointing at the copy. The runs took place on 2026-12-21 from 12:53 to 13:04 UTC. The
+source tree and the release layout were left as they were.
+
+Every check failed on every bad input, and every check passed on the good
+input. In each bad run the check's own script or command exited 1, and make
+exited 2. In each good run both exited 0.
+
+=============================  ==========  =================================
+Check                          Bad inputs  Good input
+=============================  ==========  =================================
+Floorplan and scan targets     10          ``check_floorplan: PASS``
+Scan shift                     2           ``scan_shift: PASS``
+Unknown outputs after reset    1           ``xcheck: PASS``
+Clock report                   7           ``clock_report: PASS`` both modes
+Design targets                 6           ``design_targets: PASS``
+Model self-test                1           ``75 passed, 0 failed``
+Committed cases                1           ``cases: committed cases match``
+Matrix unit test               2           ``run_matrix: PASS``
+Missing input, each check      5           none
+=============================  ==========  =================================
+
+The inputs and the scripts that make them are in ``build/badinputs/``. The
+folder ``release/`` holds the copied layout files, ``tree-good/`` the
+export, and each ``tree-NAME/`` an export with one file changed.
+``run_all.sh`` makes every bad input and runs every check. It writes each
+run's output beside its input, ending with the exit status.
+
+Floorplan and scan targets
+--------------------------
+
+``make_floorplan_defs.py`` edits a text copy of the placed DEF, one fault to
+a copy. One more case changes a line of ``flow/settings.tcl`` in an export.
+Each case ran as::
+
+    make -C build/badinputs/tree-good -o CASE/placed/iqt.placed.odb \
+        flow-check-floorplan FLOW_DIR=CASE
+
+The ``-o`` keeps make from rebuilding the placed stage. The recipe is then
+the one that CI runs, on ``CASE/placed/iqt.placed.def``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Fault
+     - Lines printed
+   * - good
+     - none
+     - ``check_floorplan: PASS`` (utilization 52.5%, farthest luma read pin
+       122 µm, 11,002 of 11,002 flops on 8 chains)
+   * - chain_cut
+     - the SI pin of flop ``u_coefbuf.stored[4]`` taken off its net
+     - ``FAIL scan chains lengths 221 1375 ... 9848 of 11002 scan flops
+       stitched, 0 flops without scan, chain 0 stops after 221 flops``
+   * - port_off_edge
+     - ``coef_data[5]`` moved from the west edge to (60.0, 0.012) on the
+       south edge
+     - ``FAIL pins: coef_ west, mid-height 77 ports, misplaced:
+       {coef_data[5]}``
+   * - port_on_m8
+     - the pin shape of ``coef_data[5]`` moved from M4 to M8
+     - ``FAIL routing layers 0 signal shapes and 1 ports above M7``
+   * - macro_rotated
+     - ``u_res_ram_0_y0`` turned from FS to W (R90)
+     - ``FAIL macro orientations 18 macros, outside R0 MY MX R180:
+       {u_resbank.u_res_ram_0_y0.u_macro R90}``, with the macro halos (167
+       cells) and the pin channels of its two neighbours
+   * - cell_in_notch
+     - one INVx1 moved to (180.036, 180.090)
+     - ``FAIL keep-out: notch rows, cells 1 rows or instances reach into
+       the notch``
+   * - notch_unblocked
+     - the placement blockage over the notch deleted
+     - ``FAIL keep-out: notch placement placement blockage over the notch``
+   * - notch_m5_open
+     - the M5 routing blockage over the notch deleted
+     - ``FAIL keep-out: notch routing layers not blocked over the notch:
+       M5``
+   * - luma_far
+     - ``u_res_ram_1_y3`` and ``u_scale_ram`` swap sites
+     - ``FAIL luma banks near the elbow 8 luma banks, farthest read pin 178
+       um from the elbow (u_resbank.u_res_ram_1_y3.u_macro)``
+   * - upsized
+     - all 10,763 ``INVx1_ASAP7_75t_R`` given the ``INVx8`` master in place
+     - ``FAIL utilization over the L 55.3% (cells and taps 11412, macros
+       10340 um2)``, with the notch and halo keep-outs that the wider cells
+       now cross
+   * - settings_m8
+     - ``signal_max_layer`` set to M8 in the export's ``flow/settings.tcl``
+     - ``FAIL settings: signal layers signals on M2 to M8``
+
+Every bad case closed with ``check_floorplan: FAIL, N checks missed`` and
+``make: *** [flow/flow.mk:104: flow-check-floorplan] Error 1``.
+
+Scan shift
+----------
+
+``make_scan_netlists.py`` changes one pin of the 5,001st scan flop in a
+copy of the final netlist, ``u_pass_row.g_lanes[10].u_lane.difference[4]``.
+Each netlist ran as::
+
+    make -C build/badinputs/tree-good check-scan CHECK_NETLIST=NETLIST CHECK_DIR=CASE
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Fault
+     - Lines printed
+   * - good
+     - none
+     - eight lines ``scan_shift: chain N, 1375 flops, 257 bits checked, 0
+       wrong: ok`` (1376 and 256 on chains 3 and 7), ``SCAN PASS``,
+       ``scan_shift: PASS``
+   * - si_cut
+     - ``.SI()`` left open
+     - ``scan_chains: FAIL chain 5 after 685 flops: 0 scan inputs follow
+       flop 685``, ``scan_chains: FAIL 9627 of 11002 scan flops are on a
+       chain``, ``scan_shift: FAIL: chains do not trace``
+   * - se_tied
+     - ``.SE(1'b0)``, so that the flop loads D while the others shift
+     - ``scan_shift: chain 5, 1375 flops, 257 bits checked, 134 wrong:
+       FAIL``, ``SCAN FAIL on 1 chains``, ``scan_shift: FAIL: simulation
+       (exit 0)``
+
+The second case traces as a whole chain, so the shift simulation, not the
+trace, is what catches it. The good and se_tied runs, which build and
+shift, took 153 s and 163 s.
+
+Unknown control outputs after reset
+-----------------------------------
+
+The check simulates the RTL that ``design.json`` lists, so the bad input is
+an export in which ``rtl/iqt_retire.v`` has lost the reset branch of the
+``res_valid`` register. It ran as
+``make -C build/badinputs/tree-xcheck check-xcheck CHECK_DIR=CASE``.
+
+::
+
+    good:  xcheck: 3002 cycles checked, 0 with an unknown control output
+           xcheck: PASS
+    bad:   xcheck: cycle 1 after reset acted: coef_ready 0 req_ready 0 res_valid x res_last 0 scan_out 00000000
+           xcheck: 3002 cycles checked, 3 with an unknown control output
+           xcheck: FAIL: simulation (exit 1), see .../xcheck/bad/xcheck/run.log
+
+``res_valid`` stayed unknown for three cycles, until a cycle with
+``res_ready`` high loaded it, and those three cycles were enough to fail the
+check.
+
+Clock report
+------------
+
+``make_clock_db.tcl`` reads the final database with the flow's corner
+set-up, runs as make's ``layout`` function runs a stage script, and writes
+a new database. It either disconnects one clock pin or puts a chain of
+clock buffers ahead of one sink pin with ``insert_buffer``.
+It prints the pin's slow-corner arrival before and after, read the way the
+clock report reads it. Each case ran as::
+
+    make -C build/badinputs/tree-good check-clock CHECK_DB=DATABASE CHECK_DIR=CASE
+
+On the good database both modes passed: insertion 271.6 ps, global skew
+70.1 ps, every SRAM lead in its window, SRAM skew to its flops at most
+80 ps, and the port registers 10.5 ps (function) and 19.7 ps (shift) from
+their mean at most. The post-CTS database, which the target reads when no
+``CHECK_DB`` is given, gave the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Fault
+     - Lines printed
+   * - no_tree
+     - the placed database, before the tree
+     - ``FAIL clock tree built the clk port drives 11024 pins``, with every
+       insertion, skew, lead and port verdict
+   * - unclocked
+     - the CLK pin of ``u_pass_row.busy`` disconnected
+     - ``FAIL slow: every sink clocked 1 sinks without a rising clk arrival
+       u_pass_row.busy$_SDFF_PP0_/CLK``, the same at the fast corner
+   * - insertion
+     - six BUFx4 between the ``clk`` port and the root buffer, +141.7 ps
+       at every sink
+     - ``FAIL slow: insertion 418.9 ps latest, target 350``
+   * - global_skew
+     - three BUFx4 ahead of ``u_pass_row.chunk_is_skip``, whose mean arrival
+       went from 202.5 to 281.4 ps
+     - ``FAIL slow: global skew 101.5 ps over 11024 sinks, target 80``
+   * - sram_lead
+     - one BUFx4 ahead of the clock pin of ``u_res_ram_0_y0``, whose lead of
+       22.2 ps became −26.1 ps
+     - ``FAIL slow: SRAM lead on launching flops 1 of 22 outside 20.0 to
+       30.0 ps u_resbank.u_res_ram_0_y0.u_macro/clk -26.1``
+   * - sram_skew
+     - three BUFx4 ahead of the clock pin of ``u_res_ram_1_y2``, 212.8 to
+       306.1 ps
+     - ``FAIL slow: SRAM skew to its flops 1 of 22 over 80.0 ps
+       u_resbank.u_res_ram_1_y2.u_macro/clk 106.5``, with its lead
+       (−70.4 ps) and the global skew (126.2 ps)
+   * - port_register
+     - two BUFx2 ahead of ``u_retire.req_ready``, 203.4 to 245.3 ps
+     - ``FAIL slow: port registers 253 registers, mean 207.3, farthest
+       38.1 ps, 1 outside 30 ps u_retire.req_ready$_SDFF_PP0_/CLK +38.1``
+
+Each bad case closed with ``clock_report: FAIL, N checks missed in mode
+func`` and ``make: *** [Makefile:61: check-clock-func] Error 1``. Make stops
+at the first mode that fails, so the shift mode ran on one case alone, the
+insertion case with ``make -k``, and failed there as well (``clock_report:
+FAIL, 1 checks missed in mode shift``). An SRAM pin that misses its flops
+by more than 80 ps also widens the global skew and moves its lead, so the
+SRAM skew verdict cannot fail alone. In trial runs before the recorded
+ones, one BUFx4 ahead of ``u_retire.res_valid`` moved it from 205.0 to
+236.6 ps, within 30 ps of the port registers' mean, and the check passed, as
+it should. Two such buffers failed both the port window and the global skew
+(81.0 ps), so the recorded case uses two weaker buffers on another port
+register.
+
+Design targets
+--------------
+
+``make_targets_db.tcl`` reads the final database, makes one change, and
+writes a new database. Each case ran as::
+
+    make -C build/badinputs/tree-good check-targets CHECK_DB=DATABASE CHECK_DIR=CASE
+
+The good database gave utilization 53.2%, hold buffers 1.83% of cell area,
+SLVT 6.2% of cells, signals on M2 to M7 and supplies on M1 to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Fault
+     - Lines printed
+   * - hold_named
+     - 9,616 cells (1,000.1 µm²) renamed ``hold_bad_N``
+     - ``FAIL hold-buffer area 11941 cells named hold*, 1191.1 um2, 11.44%
+       of 10411 um2 of cells, limit 10%``
+   * - slvt
+     - 17,134 RVT cells given their SLVT master
+     - ``FAIL SLVT share 21605 of 72016 cells, 30.0%, limit 28%``
+   * - signal_m8
+     - a 10 µm M8 segment added to the wire of ``res_valid``
+     - ``FAIL signal layers 73236 routed nets on M2, M3, M4, M5, M6, M7,
+       M8, 1 above M7``
+   * - supply_pad
+     - a VDD strap on the Pad layer, above M9
+     - ``FAIL supply layers supply wires on M1, M2, M3, M5, M6, M7, M8, M9,
+       Pad, top allowed M9``
+   * - extra_macros
+     - two unconnected ``fakeram_256x64`` added
+     - ``FAIL utilization over the L 56.8% (cells 10411, taps 170, macros
+       11745 um2), target 52% +- 2``
+   * - notch_unblocked
+     - the placement blockage over the notch deleted
+     - ``FAIL notch blockage found die 219.00 x 219.00 um, notch 0 um2, L
+       47961 um2``, and utilization 43.6% over the whole die
+
+Each bad case closed with ``design_targets: FAIL, N checks missed`` and
+``make: *** [Makefile:66: check-targets] Error 1``. The check finds hold
+buffers by the prefix that repair gives them, so the hold case renames
+cells. Adding buffer area instead would also have failed utilization.
+
+Model, cases and matrix unit test
+---------------------------------
+
+Each ran with ``make -C EXPORT TARGET`` on an export with one file changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Target
+     - Fault
+     - Lines printed
+   * - ``model``
+     - ``DST7_4[2][1]`` changed from −29 to −28 in ``model/tables.py``
+     - ``FAIL DST7_4 entries are +-s[fold((2k+1)(n+1) mod 18)] [(2, 1)]``,
+       ``FAIL DCT8_4[k][n] = (-1)^k DST7_4[k][3-n] [(2, 2)]``,
+       ``73 passed, 2 failed``
+   * - ``cases-current``
+     - the last digit of line 257 of ``tests/cases/joint.res.hex`` changed
+     - ``Files tests/cases/joint.res.hex and build/cases/joint.res.hex
+       differ``
+   * - ``unit``
+     - DCT-II 4-point entry [0][0] changed from 64 to 65 in
+       ``tests/cases/matrices.hex``
+     - ``mismatch: transform 0, 4 points, entry [0][0]: lookup 64,
+       reference 65``, ``iqt_pass_matrix_tb: FAIL: 1 of 8176 entries
+       differ``, ``run_matrix: FAIL (exit 1)``
+   * - ``unit``
+     - the last 100 entries of ``matrices.hex`` removed
+     - ``iqt_pass_matrix_tb: FAIL: .../matrices.hex ends at entry 8076 of
+       8176``, ``run_matrix: FAIL (exit 1)``
+
+The unchanged export gave ``75 passed, 0 failed``, ``cases: committed cases
+match the generator`` and ``iqt_pass_matrix_tb: PASS: 8176 entries equal``.
+
+Missing inputs
+--------------
+
+Each layout check was pointed at a file that does not exist, and the
+unknown-output check at a case that does not exist. Each one failed:
+the floorplan check with ``[ERROR ORD-0003] ... iqt.placed.def does not
+exist``, the scan check with ``scan_shift: FAIL: no netlist ...``, the clock
+report and the design targets with a read error on the database and make
+exit 2, and ``scripts/xcheck.sh nosuchcase`` with ``xcheck: FAIL: no case
+nosuchcase in tests/cases`` and exit 1.
+
+Findings
+--------
+
+No check passed on a bad input that it should catch. Two faults were found
+in how the checks are run, and neither was fixed here.
+
+``make check-targets`` without ``CHECK_DB`` reads the post-CTS database,
+which has no routed wires, so it always fails with ``FAIL signal layers no
+routed signal nets to check``. ``make signoff`` passes the final database
+and is not affected. The proposed fix is one line in the Makefile,
+``check-targets: CHECK_DB = $(FINAL).odb``. A ``CHECK_DB`` given on the
+command line still overrides it.
+
+``scripts/xcheck.sh`` echoes lines that match ``rror``, but the simulator
+writes its error as ``ERROR: ...: XCHECK FAIL``. The testbench's verdict
+therefore appears only in ``run.log``. The check still fails through the
+simulator's exit status. The proposed fix is to add ``ERROR`` to the
+``grep -E`` pattern.
+
+Unchecked
+---------
+
+- The unknown-output check simulates the RTL only. A netlist with an
+  unknown control output was not tried, because the check does not read one.
+- The floorplan check runs on the placed DEF, which has no signal wires.
+  There, its routing-layer verdict covers port shapes only. Routed wires
+  were checked through the design-target check.
+- Of the settings verdicts of the floorplan check, only the signal layers
+  were given a bad value. The pin sides of ``req_``, ``res_``, ``clk``,
+  ``rst_n`` and the scan ports use the same procedure as ``coef_``, which
+  failed once. The count of flops without scan was not given a bad input.
+- The clock report's shift mode failed only on the insertion case. At the
+  fast corner, the report shows the SRAM lead without judging it.
+
+Fixes that followed
+-------------------
+
+Two faults in how the checks are run came out of these runs, and both were
+fixed after them. ``make check-targets`` with no ``CHECK_DB`` read the
+post-CTS database, which has no routed wires, so it could never pass there;
+it now reads the final layout unless told otherwise (``make signoff`` always
+named the final layout). ``scripts/xcheck.sh`` did not echo the simulator's
+``ERROR`` line, so the failure showed only in ``run.log``; it now does. The
+check failed through the simulator's exit status before and after.
