@@ -32,10 +32,93 @@ the other corners
 ``iqt.clock.rpt``          the clock report of the final layout
 =========================  ======================================================
 
-The timing models carry the block's own on-chip variation: 5% early and late
-on cells and nets, and 10% on the SRAM macros, whose views are typical only.
-Apply the top's derates to the top's own cells and nets, not to these models
-again. Figures that rest on the SRAM views are estimates.
+Each timing model is written in a session of its own, with that corner's
+libraries alone, from the functional constraints without their driving cells,
+so that no arc counts a driver at the clock port. The setup and hold arcs
+carry the block's own on-chip variation: 5% early and late on cells and nets,
+and 10% on the SRAM macros, whose views are typical only. The clock-to-output
+arcs are plain delay arcs and carry none. Your top's cell derates apply to
+them as to any cell, and must not be applied to the setup and hold checks
+again. At the slow corner the block's derate adds about <figure> ps to each
+clock-to-output arc. Figures that rest on the SRAM views are estimates.
+
+Each model also gives the block's clock insertion, as its minimum and maximum
+clock tree path. Time the block with propagated clocks. With an ideal clock
+the timer takes the insertion off the arcs (the minimum off the setup checks
+and the maximum off the clock-to-output delays), which moves them by
+<figure> to <figure> ps at the slow corner.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads each view back and compares it with the final
+layout and with the files that sign-off read. Run it after ``make handoff``
+with the same ``FLOW_DIR`` and ``HANDOFF_DIR``. It builds nothing, so a
+missing view fails its check, as does a file that does not parse or a report
+that gives no figure. Each check prints its items and ends with a ``PASS`` or
+``FAIL`` line, and the target ends with a count of the checks that passed
+and failed. The logs and the block's timing tables go to
+``build/flow/handoff_check/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 36 24
+
+   * - Check
+     - Reads
+     - Passes when
+     - Leaves out
+   * - ``abstract``
+     - ``iqt.lef`` with the kit's technology LEF, and the final DEF, in
+       OpenROAD
+     - ``SIZE`` is the die. Every pin has the layers and rectangles of its
+       pin in the DEF. Each signal pin lies on its edge from the pin table
+       below, with 77, 18, 51 and 19 pins. No pin and no obstruction reaches
+       into the notch. On every routing layer that the DEF uses (M1 to M9),
+       the obstructions cover both rectangles of the L.
+     - The position along an edge, which the floorplan check holds on the
+       placed design. Antenna and other pin properties.
+   * - ``timing``
+     - Each corner's model, placed once in a wrapper, in OpenSTA. The final
+       database with that corner's SPEF and the functional constraints, in
+       the layout tool.
+     - For 16 ports of the ``coef_``, ``req_`` and ``res_`` interfaces, the
+       model's setup and clock-to-output arcs agree with the block's own
+       timing of the same paths within 5 ps, at every corner. Both sides use
+       a propagated clock, no driving cell and a 5 fF load, and the wrapper
+       derates the model's delay arcs as the block's constraints do.
+     - Hold arcs, the minimum clock-to-output delay, the other ports
+       (``rst_n`` and scan among them), shift mode, pulse width and minimum
+       period.
+   * - ``sdc``
+     - Each ``*.final.sdc`` with the committed file of its mode and the final
+       DEF, in OpenROAD
+     - The file sources nothing and names neither the sign-off installation
+       nor its helpers. Every ``set_input_delay`` and ``set_output_delay``
+       has a number, a clock and a ``-reference_pin`` on a pin of the final
+       netlist, and every port but ``clk`` has a maximum and a minimum.
+       ``read_sdc`` gives no warning or error.
+     - Whether the reference register is still nearest the mean arrival at
+       the fast corner, since the file is written at the slow one. The
+       budgets themselves, which sign-off holds in the committed files.
+   * - ``files``
+     - ``iqt.v``, ``iqt.gds``, the final stage's netlist and DEF, and
+       ``[files]`` of the sign-off configuration
+     - ``[files] def`` is the final stage's DEF, from which sign-off writes
+       the netlist that its equivalence and LVS checks read. ``iqt.v`` is
+       byte-identical with the final stage's netlist, and holds the same
+       statements and connections as a netlist written from that DEF.
+       ``iqt.gds`` is byte-identical with ``[files] gds``.
+     - Whether sign-off passed on those files, which its own report gives.
+   * - ``parasitics``
+     - Each corner's SPEF with ``iqt.v``, in OpenSTA
+     - Every driver with a load is annotated. A driver without a load has no
+       wire, so it has no parasitics, and the check lists it.
+     - The values. The corners are extracted with the platform's one set of
+       rules, so the three files hold nearly the same parasitics.
+
+On the final layout the models agree with the block within <figure> ps, and
+<figure> driver without a load is listed.
 
 Outline and pins
 ----------------

@@ -9,14 +9,16 @@ HANDOFF_LIBERTY_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.lib)
 HANDOFF_SPEF_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.spef)
 HANDOFF_SDC_VIEWS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc)
 
-# Layout and clock report as the final stage wrote them
+# Layout as the final stage wrote it
 $(HANDOFF_DIR)/iqt.gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/iqt.clock.rpt: $(FINAL).odb
-	@mkdir -p $(@D)
-	cp $(FINAL).clock.rpt $@
+# Clock report of the final layout in functional mode, on its extracted wires
+$(HANDOFF_DIR)/iqt.clock.rpt: $(FINAL).odb scripts/clock_report.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_MODE=func CHECK_REPORT=$@ \
+	$(call layout,scripts/clock_report.tcl,$(HANDOFF_LOGS)/clock.log)
 
 # Abstract of the L, with the notch open
 $(HANDOFF_DIR)/iqt.lef: $(FINAL).odb flow/handoff.tcl $(TCL_INPUTS)
@@ -62,3 +64,85 @@ handoff-spef: $(HANDOFF_SPEF_VIEWS)
 handoff-sdc: $(HANDOFF_SDC_VIEWS)
 handoff: handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc
 	@ls -l $(HANDOFF_DIR)
+
+# Checks that read each hand-off view back
+# They read the views as built and never build them, so a missing view fails its check.
+HANDOFF_CHECK_DIR ?= $(FLOW_DIR)/handoff_check
+HANDOFF_CHECKS := abstract timing sdc files parasitics
+TIMER ?= sta
+
+# Run a check in the open viewer or timer, and show its verdicts: $(call view_check,SCRIPT,LOG)
+HANDOFF_VERDICTS := '^(ok|FAIL|  |check_handoff)'
+view_check = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { grep -E $(HANDOFF_VERDICTS) $(2) || tail -20 $(2); exit 1; }
+time_check = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { grep -E $(HANDOFF_VERDICTS) $(2) || tail -20 $(2); exit 1; }
+
+.PHONY: check-handoff $(HANDOFF_CHECKS:%=check-handoff-%)
+check-handoff:
+	@failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory check-handoff-$$check; then \
+	        echo "check-handoff $$check: PASS"; \
+	    else \
+	        echo "check-handoff $$check: FAIL"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "check-handoff: $$(( $(words $(HANDOFF_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run every corner or mode of a check, and fail after the last one
+check-handoff-timing check-handoff-parasitics: check-handoff-%:
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(MAKE) --no-print-directory check-handoff-$*-$$corner || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-handoff-sdc:
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    $(MAKE) --no-print-directory check-handoff-sdc-$$mode || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Abstract against the final DEF
+check-handoff-abstract:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_LEF=$(HANDOFF_DIR)/iqt.lef CHECK_DEF=$(FINAL).def \
+	$(call view_check,scripts/check_handoff_abstract.tcl,$(HANDOFF_CHECK_DIR)/abstract.log)
+	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/abstract.log
+
+# Timing model of a corner against the final layout's own timing at that corner
+check-handoff-timing-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_CORNER=$* CHECK_DB=$(FINAL).odb CHECK_SPEF=$(HANDOFF_DIR)/iqt_$*.spef \
+	CHECK_SDC=constraints/iqt_func.sdc CHECK_TABLE=$(HANDOFF_CHECK_DIR)/timing_$*.tsv \
+	$(call layout,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/timing_$*.log)
+	@grep '^check_handoff_timing' $(HANDOFF_CHECK_DIR)/timing_$*.log
+	CHECK_LIBERTY=$(HANDOFF_DIR)/iqt_$*.lib CHECK_WRAPPER=scripts/check_handoff_wrapper.v \
+	CHECK_TABLE=$(HANDOFF_CHECK_DIR)/timing_$*.tsv \
+	$(call time_check,scripts/check_handoff_model.tcl,$(HANDOFF_CHECK_DIR)/model_$*.log)
+	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/model_$*.log
+
+# Written constraints of a mode against the final layout
+check-handoff-sdc-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_SDC=$(HANDOFF_DIR)/iqt_$*.final.sdc CHECK_COMMITTED_SDC=constraints/iqt_$*.sdc CHECK_DEF=$(FINAL).def \
+	$(call view_check,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_$*.log)
+	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/sdc_$*.log
+
+# Netlist and GDS against the files that sign-off reads
+check-handoff-files: $(FLOW_SIGNOFF_CONFIG)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_FINAL=$(FINAL) CHECK_CONFIG=$(FLOW_SIGNOFF_CONFIG) CHECK_SCRATCH=$(HANDOFF_CHECK_DIR)/files \
+	$(call view_check,scripts/check_handoff_files.tcl,$(HANDOFF_CHECK_DIR)/files.log)
+	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/files.log
+
+# Parasitics of a corner against the hand-off netlist
+check-handoff-parasitics-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_CORNER=$* CHECK_NETLIST=$(HANDOFF_DIR)/iqt.v CHECK_SPEF=$(HANDOFF_DIR)/iqt_$*.spef \
+	$(call time_check,scripts/check_handoff_parasitics.tcl,$(HANDOFF_CHECK_DIR)/parasitics_$*.log)
+	@grep '^check_handoff_parasitics' $(HANDOFF_CHECK_DIR)/parasitics_$*.log
