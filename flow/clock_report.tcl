@@ -9,6 +9,50 @@ proc clock_arrival {pin corner} {
     return {}
 }
 
+# Find the flops that launch into each SRAM clock pin
+# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
+proc sram_launch_pins {} {
+    set block [ord::get_db_block]
+    set sram_pins {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set cell [get_cells [string map {\\ ""} [$macro getName]]]
+        set clock_names [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
+            if {[regexp {clk$} [get_property $pin name]]} { get_property $pin name } else continue
+        }]
+        foreach clock_name $clock_names {
+            set prefix [expr {[llength $clock_names] > 1 ? [string index $clock_name 0] : ""}]
+            set inputs [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
+                set name [get_property $pin name]
+                if {$name in $clock_names || ($prefix ne "" && [string index $name 0] ne $prefix)} continue
+                set pin
+            }]
+            set flop_clocks {}
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                lappend flop_clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
+            }
+            lappend sram_pins [list [get_pins "[get_full_name $cell]/$clock_name"] $flop_clocks]
+        }
+    }
+    return $sram_pins
+}
+
+# Give the lead of an SRAM clock pin on the mean arrival of its launching flops at the slow corner,
+# and the latest of those arrivals
+proc sram_lead {sram_pin flop_clocks {latest_name ""}} {
+    if {$latest_name ne ""} {
+        upvar $latest_name latest
+    }
+    set total 0.0
+    set latest 0.0
+    foreach pin $flop_clocks {
+        set arrival [lindex [clock_arrival $pin slow] 0]
+        set total [expr {$total + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [expr {$total / [llength $flop_clocks] - [lindex [clock_arrival $sram_pin slow] 0]}]
+}
+
 # Write the clock targets of the plan for the design in the session
 proc report_clock_targets {file} {
     set block [ord::get_db_block]

@@ -1,29 +1,150 @@
 # Timing repair on the routed design
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
 
-# Time the extracted wires
+# Time the extracted wires, read before the constraints as sign-off reads them
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Find the SRAM clock pins whose lead is off the window on the extracted wires
+# The trims after the tree were sized on estimated wires, and the routed leaf nets moved the leads
+# of the pins with many trims by up to 6 ps, some past the window.
+set sram_pins [sram_launch_pins]
+set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_routed_guard}]
+set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_routed_guard}]
+set lead_misses {}
+foreach item $sram_pins {
+    lassign $item sram_pin flop_clocks
+    set lead [sram_lead $sram_pin $flop_clocks]
+    if {$lead < $lead_low || $lead > $lead_high} {
+        lappend lead_misses $item
+        puts [format "eco: lead of %s is %.1f ps" [get_full_name $sram_pin] $lead]
+    }
+}
+
+# Find tie cells that drive nothing
+# Synthesis ties the scan outputs low, and stitching moves them onto the chains. Stitching
+# removes only standard logic left without loads, so such a tie cell stays until here.
+set block [ord::get_db_block]
+set idle_ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+    }
+    if {!$loads} {
+        lappend idle_ties $inst
+    }
+}
 set setup_misses [sta::endpoint_violation_count max]
-set hold_misses [sta::endpoint_violation_count min]
+
+# Count hold below the routed margin as a miss
+# The constraints pick the register that the port delays count from as they are read. The earlier
+# stages read them before any wires, and picked one that put hold on the scan inputs 3 ps better
+# than sign-off reads it. Here they are read after extraction, as sign-off reads them, and hold is
+# repaired up to a margin of its own.
+set hold_misses [expr {[worst_slack -min] < $hold_routed_margin}]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 report_wns
 report_tns
 report_worst_slack -min
-puts "eco: $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
+puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
 
 # Repair only what misses, and route the changed nets again
-if {$setup_misses || $hold_misses || $limit_misses} {
+if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses} {
     remove_fillers
     global_route -start_incremental
+
+    # Remove the idle tie cells with their nets
+    foreach inst $idle_ties {
+        set nets [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { $iterm getNet } else continue }]
+        puts "eco: removing [$inst getName], which drives nothing"
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+
+    # Give each trim of a pin off the window the tree buffer that brings the lead nearest the
+    # middle, one trim at a time. The nets keep their extracted wires while the cells change.
+    # A pin whose trims are all at their fastest or slowest keeps its lead.
+    set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
+        + $clock_skew_target - $clock_skew_guard}]
+    foreach item $lead_misses {
+        lassign $item sram_pin flop_clocks
+        set trims {}
+        foreach pin [concat [list $sram_pin] $flop_clocks] {
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+            if {[llength $driver] && [string match sram_lead* [get_full_name $driver]]} {
+                lappend trims [get_full_name $driver]
+            }
+        }
+
+        # A tree buffer that drives the SRAM clock pin alone serves as a trim too
+        set net [get_nets -of_objects $sram_pin]
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+        if {[llength $driver] && [llength [get_pins -of_objects $net -filter "direction==input"]] == 1 &&
+            [get_property [get_lib_cells -of_objects $driver] name] in $clock_buffers} {
+            lappend trims [get_full_name $driver]
+        }
+        set best [sram_lead $sram_pin $flop_clocks]
+        set lead $best
+        foreach trim [lsort -unique $trims] {
+            set kept [get_property [get_lib_cells -of_objects [get_cells $trim]] name]
+            foreach trial_cell $clock_buffers {
+                replace_cell [get_cells $trim] $trial_cell
+                set trial [sram_lead $sram_pin $flop_clocks latest]
+                if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                    set best $trial
+                    set kept $trial_cell
+                }
+            }
+            replace_cell [get_cells $trim] $kept
+        }
+
+        # Delay a pin still past the window by a buffer of its own
+        if {$best > $lead_high} {
+            set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $sram_pin] \
+                -buffer_name sram_lead -net_name sram_lead]
+            set kept -
+            foreach trial_cell $clock_buffers {
+                replace_cell $buffer $trial_cell
+                set trial [sram_lead $sram_pin $flop_clocks]
+                if {abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                    set best $trial
+                    set kept $trial_cell
+                }
+            }
+            if {$kept eq "-"} {
+
+                # Stop if more than the one buffer went, since an unmatched list strips every buffer
+                set count [llength [[ord::get_db_block] getInsts]]
+                remove_buffers [get_cells [get_full_name $buffer]]
+                if {[llength [[ord::get_db_block] getInsts]] != $count - 1} {
+                    error "eco: removing the buffer of [get_full_name $sram_pin] changed the cell count from $count"
+                }
+            } else {
+                replace_cell $buffer $kept
+                lappend trims [get_full_name $buffer]
+            }
+        }
+        puts [format "eco: lead of %s from %.1f to %.1f ps by sizing %d trims" [get_full_name $sram_pin] $lead \
+            [sram_lead $sram_pin $flop_clocks] [llength [lsort -unique $trims]]]
+    }
     if {$limit_misses} {
         repair_design
     }
@@ -31,7 +152,7 @@ if {$setup_misses || $hold_misses || $limit_misses} {
         repair_timing -setup -setup_margin 0
     }
     if {$hold_misses} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_routed_margin
     }
     detailed_placement
     filler_placement $fill_cells
@@ -46,6 +167,9 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     report_tns
     report_worst_slack -min
     puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses left"
+    foreach item $lead_misses {
+        puts [format "eco: lead of %s is %.1f ps on the new wires" [get_full_name [lindex $item 0]] [sram_lead {*}$item]]
+    }
 }
 
 write_db $::env(FLOW_OUT).odb

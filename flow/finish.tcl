@@ -4,9 +4,6 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # Check cells, supplies and wires
 check_placement -verbose
@@ -40,6 +37,9 @@ write_spef $::env(FLOW_OUT).spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_OUT).spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     puts "finish: $corner corner"
     report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1

@@ -15,29 +15,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Find the flops that launch into each SRAM clock pin
-# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
-set block [ord::get_db_block]
-set sram_pins {}
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set cell [get_cells [string map {\\ ""} [$macro getName]]]
-    set clock_names [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
-        if {[regexp {clk$} [get_property $pin name]]} { get_property $pin name } else continue
-    }]
-    foreach clock_name $clock_names {
-        set prefix [expr {[llength $clock_names] > 1 ? [string index $clock_name 0] : ""}]
-        set inputs [lmap pin [get_pins -of_objects $cell -filter "direction==input"] {
-            set name [get_property $pin name]
-            if {$name in $clock_names || ($prefix ne "" && [string index $name 0] ne $prefix)} continue
-            set pin
-        }]
-        set flop_clocks {}
-        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-            lappend flop_clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
-        }
-        lappend sram_pins [list [get_pins "[get_full_name $cell]/$clock_name"] $flop_clocks]
-    }
-}
+set sram_pins [sram_launch_pins]
 
 # Trim each SRAM lead with buffers on leaf nets
 # The tree step lifts each SRAM clock gate by whole levels and reads each lead before the later
@@ -48,19 +26,6 @@ foreach macro [$block getInsts] {
 # its own. Of the tree's buffers, the one that brings the lead closest to the middle of the window
 # is kept. Pins within a guard of the window's edges are trimmed too, since repair and legalization
 # shift the leads by a picosecond or so.
-proc sram_lead {sram_pin flop_clocks {latest_name ""}} {
-    if {$latest_name ne ""} {
-        upvar $latest_name latest
-    }
-    set total 0.0
-    set latest 0.0
-    foreach pin $flop_clocks {
-        set arrival [lindex [clock_arrival $pin slow] 0]
-        set total [expr {$total + $arrival}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    return [expr {$total / [llength $flop_clocks] - [lindex [clock_arrival $sram_pin slow] 0]}]
-}
 proc lead_buffers {groups} {
     global clock_buffers
     set buffers {}
@@ -72,7 +37,9 @@ proc lead_buffers {groups} {
 }
 
 # Give the buffers the cell that brings the lead closest to the middle, or take them out
-proc pick_cell {sram_pin flop_clocks buffers lead cell} {
+# Buffers that delay flops keep them within the latest flop arrival. A buffer on the SRAM pin
+# delays no flop, so the bound does not apply to it.
+proc pick_cell {sram_pin flop_clocks buffers lead cell {bounded 1}} {
     global clock_buffers lead_middle latest_flop
     set best_lead $lead
     set best_cell $cell
@@ -82,7 +49,7 @@ proc pick_cell {sram_pin flop_clocks buffers lead cell} {
         }
         estimate_parasitics -placement
         set trial [sram_lead $sram_pin $flop_clocks latest]
-        if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best_lead - $lead_middle)} {
+        if {(!$bounded || $latest <= $latest_flop) && abs($trial - $lead_middle) < abs($best_lead - $lead_middle)} {
             set best_lead $trial
             set best_cell $trial_cell
         }
@@ -104,7 +71,7 @@ proc pick_cell {sram_pin flop_clocks buffers lead cell} {
     return [list $best_lead $best_cell]
 }
 
-set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+set lead_middle $sram_clock_lead_aim
 
 # Keep every delayed flop within the skew target of the earliest sink, an SRAM clock pin
 set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
@@ -128,7 +95,7 @@ foreach item $sram_pins {
         set buffers [lead_buffers [dict values $groups]]
         set best [pick_cell $sram_pin $flop_clocks $buffers $lead -]
         if {[lindex $best 1] ne "-"} {
-            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1]]
+            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1] 1]
             incr count [llength $buffers]
         }
 
@@ -140,15 +107,15 @@ foreach item $sram_pins {
             set trial [pick_cell $sram_pin $flop_clocks $buffers [lindex $best 0] -]
             if {[lindex $trial 1] ne "-"} {
                 set best $trial
-                lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $trial 1]]
+                lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $trial 1] 1]
                 incr count
             }
         }
     } elseif {$lead > $lead_high} {
         set buffers [lead_buffers [list [list $sram_pin]]]
-        set best [pick_cell $sram_pin $flop_clocks $buffers $lead -]
+        set best [pick_cell $sram_pin $flop_clocks $buffers $lead - 0]
         if {[lindex $best 1] ne "-"} {
-            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1]]
+            lappend trimmed [list $sram_pin $flop_clocks $buffers [lindex $best 1] 0]
             incr count
         }
     }
@@ -158,9 +125,9 @@ foreach item $sram_pins {
 # Pick the cells again, since a trim shifts the leaf nets that later trims shared
 puts $report ""
 foreach item $trimmed {
-    lassign $item sram_pin flop_clocks buffers cell
+    lassign $item sram_pin flop_clocks buffers cell bounded
     set lead [sram_lead $sram_pin $flop_clocks]
-    lassign [pick_cell $sram_pin $flop_clocks $buffers $lead $cell] best_lead best_cell
+    lassign [pick_cell $sram_pin $flop_clocks $buffers $lead $cell $bounded] best_lead best_cell
     puts $report [format "%-48s %8.1f %8.1f %8d %s" [get_full_name $sram_pin] $lead $best_lead [llength $buffers] $best_cell]
 }
 close $report

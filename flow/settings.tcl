@@ -64,17 +64,24 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_lead_min 20.0
 set sram_clock_lead_max 30.0
 
-# The lead trim after the tree aims inside the window by the guard, and delays no flop past the
-# earliest sink by more than the skew target less its guard.
-set sram_clock_lead_guard 2.5
+# The lead trim after the tree trims pins outside the window less its guard, and delays no flop
+# past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
+# middle, because the routed leaf nets of trimmed pins read 0.4 to 6.3 ps longer leads than their
+# estimates. The routed design trims again, on extracted wires, the pins outside the window less
+# the routed guard.
+set sram_clock_lead_guard 4.0
+set sram_clock_lead_aim 23.0
+set sram_clock_lead_routed_guard 1.0
 set clock_skew_target 80.0
 set clock_skew_guard 10.0
 
 # Timing repair
 # Hold is repaired with a margin at the fast corner, since sign-off's extraction reads hold
-# a few picoseconds worse than the estimates do.
+# a few picoseconds worse than the estimates do. The routed design is repaired again on its
+# extracted wires up to a margin of its own.
 set setup_margin 5.0
 set hold_margin 10.0
+set hold_routed_margin 8.0
 
 # Global and detailed routing
 # Global routing keeps a quarter of each signal layer's tracks in hand for the detailed router.
