@@ -68,6 +68,18 @@ check-targets:
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
 	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
 
+# Worst setup paths at SS and hold endpoints at FF in functional mode, on the final layout
+PATHS_SPEF ?= $(FINAL).spef
+PATHS_COUNT ?= 5
+.PHONY: report-paths
+report-paths:
+	@mkdir -p $(CHECK_DIR)
+	PATHS_CORNER=slow PATHS_SIDE=max PATHS_COUNT=$(PATHS_COUNT) PATHS_DB=$(FINAL).odb PATHS_SPEF=$(PATHS_SPEF) \
+	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_setup.log)
+	PATHS_CORNER=fast PATHS_SIDE=min PATHS_COUNT=$(PATHS_COUNT) PATHS_DB=$(FINAL).odb PATHS_SPEF=$(PATHS_SPEF) \
+	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_hold.log)
+	@sed -n '/^worst paths/,$$p' $(CHECK_DIR)/paths_setup.log $(CHECK_DIR)/paths_hold.log
+
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
 OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets

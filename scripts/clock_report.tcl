@@ -38,13 +38,23 @@ if {[info exists ::env(CHECK_DB)]} {
     read_def $::env(CHECK_DEF)
     set source $::env(CHECK_DEF)
 }
+# A routed design is timed on its extracted wires, read before the constraints as sign-off reads
+# them, and a placed one on estimates.
+if {[info exists ::env(CHECK_SPEF)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+    set wires "extracted wires of [file normalize $::env(CHECK_SPEF)]"
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_estimate_layer
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
+}
 read_sdc $root/constraints/iqt_$mode.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_estimate_layer
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-say "clock report of [file normalize $source], mode $mode"
+say "clock report of [file normalize $source], mode $mode, $wires"
 say "Times are in ps. Insertion is the late arrival, and skews compare the means of early and late arrivals."
 say "The SRAM lead is held to its window at the slow corner, where the tree is built, and shown at the fast one."
 
@@ -97,15 +107,28 @@ proc clock_pins_of {pins} {
     return $found
 }
 # The first and last flop of each chain count in shift mode alone.
+# Each interface is named by its ports' prefix up to the first underscore.
 set port_flops {}
+set interface_flops [dict create]
+proc interface_of {name} {
+    if {[regexp {^([a-z]+_)} $name -> prefix] && $name ne "rst_n"} {
+        return $prefix
+    }
+    return $name
+}
 foreach port [all_inputs -no_clocks] {
     set name [get_name $port]
     if {$name eq "scan_en" || ($mode ne "shift" && [string match scan_* $name])} continue
-    lappend port_flops {*}[clock_pins_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
+    set pins [clock_pins_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
+    lappend port_flops {*}$pins
+    dict lappend interface_flops [interface_of $name] {*}$pins
 }
 foreach port [all_outputs] {
-    if {$mode ne "shift" && [string match scan_* [get_name $port]]} continue
-    lappend port_flops {*}[clock_pins_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
+    set name [get_name $port]
+    if {$mode ne "shift" && [string match scan_* $name]} continue
+    set pins [clock_pins_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
+    lappend port_flops {*}$pins
+    dict lappend interface_flops [interface_of $name] {*}$pins
 }
 set port_flops [lsort -unique $port_flops]
 say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
@@ -243,6 +266,14 @@ foreach corner {slow fast} {
         }
     }
     set outliers [lmap item [lsort -real -decreasing -index 2 $outliers] { format "%s %s" {*}[lrange $item 0 1] }]
+
+    # Show each interface's registers against the common mean
+    say [format "  %-10s %9s %7s %7s %7s %7s" interface registers min mean max spread]
+    foreach interface [lsort [dict keys $interface_flops]] {
+        lassign [span [times nominal $corner [lsort -unique [dict get $interface_flops $interface]]]] low average high
+        say [format "  %-10s %9d %7.1f %7.1f %7.1f %7.1f" $interface \
+            [llength [lsort -unique [dict get $interface_flops $interface]]] $low $average $high [expr {$high - $low}]]
+    }
     verdict "$corner: port registers" [expr {[llength $port_times] && ![llength $outliers]}] \
         [format "%d registers, mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]

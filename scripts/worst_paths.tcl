@@ -1,0 +1,145 @@
+# Worst paths of one mode and corner
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set corner $::env(PATHS_CORNER)
+set processes {slow SS fast FF}
+if {![dict exists $processes $corner]} {
+    error "worst_paths: no corner $corner, only [dict keys $processes]"
+}
+set process [dict get $processes $corner]
+set count $::env(PATHS_COUNT)
+
+# Read the layouts and this corner's cells alone
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+set_thread_count $threads
+
+read_db $::env(PATHS_DB)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc picoseconds {seconds} {
+    format %.1f [expr {$seconds * 1e12}]
+}
+
+# Place a pin: its instance's centre, or the port's pin shape
+proc pin_place {pin} {
+    global block dbu
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+        set bterm [$block findBTerm $name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+    } else {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Read the rising clock arrival at a path's launching register, late for setup and early for hold
+proc clock_arrival {pin side} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    set instance [get_full_name [$pin instance]]
+    foreach name {CLK clk rclk wclk} {
+        set clock_pin [get_pins -quiet $instance/$name]
+        if {![llength $clock_pin]} continue
+        with_output_to_variable text [list report_arrival -digits 3 $clock_pin]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "worst_paths: no rising clk arrival at [get_full_name $clock_pin]"
+        }
+        return [expr {$side eq "max" ? $late : $early}]
+    }
+    return ""
+}
+
+proc owner {pin} {
+    if {[$pin is_top_level_port]} {
+        return [get_full_name $pin]
+    }
+    get_full_name [$pin instance]
+}
+
+# Describe each endpoint's worst path
+proc describe {side} {
+    global count
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set rank 0
+    foreach end $ends {
+        incr rank
+        set points [$end points]
+        set cell_delay 0.0
+        set net_delay 0.0
+        set depth 0
+        set length 0.0
+        set previous ""
+        foreach point $points {
+            set pin [$point pin]
+            set arrival [$point arrival]
+            if {$previous ne ""} {
+                set step [expr {$arrival - $previous_arrival}]
+                if {[owner $pin] eq [owner $previous]} {
+                    set cell_delay [expr {$cell_delay + $step}]
+                    incr depth
+                } else {
+                    set net_delay [expr {$net_delay + $step}]
+                    lassign [pin_place $previous] x0 y0
+                    lassign [pin_place $pin] x1 y1
+                    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+                }
+            }
+            set previous $pin
+            set previous_arrival $arrival
+        }
+        set start [[lindex $points 0] pin]
+        set finish [$end pin]
+        lassign [pin_place $start] start_x start_y
+        lassign [pin_place $finish] end_x end_y
+        set data [expr {$cell_delay + $net_delay}]
+        set wire_share [expr {$data > 0 ? 100.0 * $net_delay / $data : 0.0}]
+        set launch [clock_arrival $start $side]
+        set capture [picoseconds [$end target_clk_delay]]
+        if {$launch eq ""} {
+            set skew "-"
+            set launch "-"
+        } else {
+            set skew [format %.1f [expr {$capture - $launch}]]
+            set launch [format %.1f $launch]
+        }
+        puts [format "%s %d  slack %s ps" $side $rank [picoseconds [$end slack]]]
+        puts [format "  from %-60s (%6.1f, %6.1f)" [get_full_name $start] $start_x $start_y]
+        puts [format "  to   %-60s (%6.1f, %6.1f)" [get_full_name $finish] $end_x $end_y]
+        puts [format "  cells %d, cell delay %s ps, wire delay %s ps (%.0f%%), pin-to-pin length %.1f um" \
+            $depth [picoseconds $cell_delay] [picoseconds $net_delay] $wire_share $length]
+        puts "  clock at launch $launch ps, at capture $capture ps, capture minus launch $skew ps"
+    }
+    if {$rank == 0} {
+        error "worst_paths: no $side path found"
+    }
+}
+
+puts "worst paths: $::env(PATHS_DB), $corner corner, [file tail $::env(PATHS_SDC)]"
+report_wns
+report_worst_slack -min
+describe $::env(PATHS_SIDE)
