@@ -11,7 +11,8 @@ Each of the chip's two decoder cores has one such unit, sized for 4K60 10-bit
 4:2:0 video.
 
 The block is the flat ASAP7 design ``iqt``, clocked at 1.06 GHz (943 ps), with
-about 50,000 standard cells and 18 SRAM macros. You will find the ports, the
+65,500 standard cells after synthesis (see `Planned size`_) and 18 SRAM
+macros. You will find the ports, the
 stream formats and every outcome that can be observed at the ports in the
 Melfi-IQT interface document. The RTL is frozen, and so are the outline of
 219 µm by 219 µm and the pins. A later RTL change needs a reason from a
@@ -118,10 +119,33 @@ and the macro instance inside every wrapper is ``u_macro``.
      - see `Memories`_
      - macro, with every input driven from a flop at the macro
 
-The cell estimates, made before trial synthesis, are 3,000 for the intake,
-5,000 for the dequantizer, 17,000 for each pass, 5,000 for the retire
-controller and 3,000 for the coefficient buffer and bank control, the clock
-gates and the reset pipeline, or 50,000 in all.
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimated 50,000 cells before any synthesis. Trial synthesis
+at ``LANES`` = 12, the least lane count that reaches 0.70 samples a cycle,
+gave 65,542 standard cells, 31% more, and that is the planned size. The
+estimate was corrected to what the function needs. No function was cut to
+meet it and no logic was added to reach it.
+
+=====================================  ==============  ============  =======
+Unit                                   First estimate  Synthesized   Flops
+=====================================  ==============  ============  =======
+intake                                 3,000           404           175
+dequantizer                            5,000           7,226         1,145
+column pass                            17,000          18,372        2,876
+row pass                               17,000          27,652        4,275
+retire controller                      5,000           5,176         1,173
+coefficient buffer, banks, clock       3,000           6,712         1,380
+gates, reset and top level
+total                                  50,000          65,542        11,024
+=====================================  ==============  ============  =======
+
+The row pass holds most of the difference. Its row window keeps six slots of
+16 values in flops, and each of its twelve lanes has its own matrix lookup
+and its own copy of the stage controls, which the 943 ps clock needs. The
+figures come from the synthesized netlist of the closure run, counted by
+unit with ``make flow-report``.
 
 Pipeline
 --------
@@ -255,6 +279,41 @@ mask of the two-port macro is tied high, because whole words are written. Every
 SRAM input is driven straight from a flop placed at the macro's pin edge. All
 SRAM timing views are typical only, so every figure below that rests on them is
 an estimate.
+
+Memory roles
+~~~~~~~~~~~~
+
+The requirements place the intermediate between the passes in the four
+two-port macros, which leaves the dequantized coefficients in the residual
+banks. This design swaps the two roles. The two-port macros hold the
+coefficients, and the intermediate goes into the residual banks at the TU's
+place. The arrangement of the requirements fails the rate of 0.70 samples a
+cycle in three ways:
+
+- The row pass would write residual over coefficients that the column pass
+  still needs. In a 32x32 DST-VII TU with 16x16 coded coefficients, the row
+  pass can start on row 0 once the column pass has finished its first output
+  row, but the column pass reads coefficient row 0 again for each of the 31
+  output rows that follow. The row pass would have to wait for the whole
+  column pass, 688 + 1,365.3 = 2,053 cycles for 1,024 samples, or 0.50
+  samples a cycle.
+- The column pass reads each coefficient word once for every output row. A
+  32x64 DCT-II TU re-reads 256 coefficient words for each of its 32 output
+  row pairs, 8,192 reads that the single-port luma banks would have to serve
+  beside the intermediate and residual traffic: 4,096 cycles, or 0.50 samples
+  a cycle. A 32x32 chroma TU, whose plane has one bank, would reach 0.25.
+  The four read ports of the coefficient buffer give 16 values a cycle against
+  the 12 that the lanes use.
+- A 64x64 DCT-II TU's intermediate is 64 rows of 32 values, 2,048 16-bit
+  values or 32,768 bits, which fills all four two-port macros
+  (4 × 128 × 64 bits). The next TU's column pass could not write until the row
+  pass had read the last row, so the two passes of consecutive 64x64 TUs could
+  not overlap: 2,752 + 5,461.3 = 8,213 cycles for 4,096 samples, or 0.50.
+
+With the roles swapped, a residual word is accessed four times (intermediate
+written and read, residual written and read by the retire controller) instead
+of twice. The busiest case, a 32x32 chroma TU on its one bank, still leaves
+that bank able to carry 1.33 samples a cycle.
 
 Residual banks
 ~~~~~~~~~~~~~~
