@@ -244,6 +244,6 @@ to B6 below.
        there. Each residual word is then accessed four times, against two.
      - moderate
      - Kept, because the intermediate in those macros brings back C1 and C2.
-       A single chroma bank still carries 1.33 samples a cycle. The change
-       needs the block owner's agreement.
+       A single chroma bank still carries 1.33 samples a cycle. The
+       specification gives the departure and its reason under Memory roles.
      - workload (coded chroma)

@@ -39,14 +39,15 @@ carry the block's own on-chip variation: 5% early and late on cells and nets,
 and 10% on the SRAM macros, whose views are typical only. The clock-to-output
 arcs are plain delay arcs and carry none. Your top's cell derates apply to
 them as to any cell, and must not be applied to the setup and hold checks
-again. At the slow corner the block's derate adds about <figure> ps to each
-clock-to-output arc. Figures that rest on the SRAM views are estimates.
+again. The block's derate adds 19 to 20 ps to each clock-to-output arc at
+the slow corner and 10 to 11 ps at the fast one. Figures that rest on the SRAM
+views are estimates.
 
 Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
-and the maximum off the clock-to-output delays), which moves them by
-<figure> to <figure> ps at the slow corner.
+and the maximum off the clock-to-output delays), which moves them by about
+151 ps and 236 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +118,9 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the final layout the models agree with the block within <figure> ps, and
-<figure> driver without a load is listed.
+On the layout of release 1.0 every check passed. The models agree with the
+block within 0.37 ps, and every driver of the netlist has a load and its
+parasitics (run record "Hand-off views read back").
 
 Outline and pins
 ----------------
@@ -155,16 +157,103 @@ M1 to M7 only.
 Clock
 -----
 
-``clk`` drives one tree for every flop and every SRAM clock pin. Insertion at
-the slow corner is 198 ps on average and at most 272 ps, and the registers on
-the port paths, which include the ``req_`` and ``res_`` registers that face
-reconstruction across the notch, sit within 11 ps of their common mean at SS
-and 12 ps at FF in functional mode. Each SRAM clock pin leads the flops that
-launch into it by 22 to 27 ps at SS. Port budgets count from that
-mean, so balance reconstruction's tree to the notch boundary with the
-insertion that ``iqt.clock.rpt`` gives. The report also lists the insertion at
-each SRAM clock pin and the skew between each macro and the flops it talks
-to.
+``clk`` drives one tree for every flop and every SRAM clock pin. The figures
+below are an excerpt of ``iqt.clock.rpt`` from the layout of release 1.0 (run
+record "Closure run with the locked limits"), timed on its extracted wires in
+functional mode. An arrival is the mean of the early and late arrivals at a
+pin, in ps from the edge at ``clk``.
+
+=================  ===========================  ===========================
+Sinks              SS                           FF
+=================  ===========================  ===========================
+11,002 flops       181.8 to 242.1, mean 199.0   115.2 to 154.4, mean 128.7
+22 SRAM pins       167.4 to 199.8, mean 183.7   103.8 to 131.3, mean 117.8
+Latest insertion   262.5 (late arrival)         167.5 (late arrival)
+Global skew        74.7                         50.6
+=================  ===========================  ===========================
+
+Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
+
+Port registers
+~~~~~~~~~~~~~~
+
+These are the registers on the port paths, with the arrival of each
+interface's registers and their spread.
+
+=========  =========  =================================  =================================
+Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
+=========  =========  =================================  =================================
+``coef_``  154        197.3, 199.6, 200.8 (3.5)          125.3, 128.1, 129.6 (4.3)
+``req_``   35         194.9, 197.2, 204.5 (9.5)          122.7, 125.9, 135.6 (12.9)
+``res_``   63         191.6, 194.4, 205.5 (14.0)         119.9, 122.5, 136.1 (16.3)
+``rst_n``  5          195.8, 199.4, 206.5 (10.6)         123.2, 128.0, 138.1 (14.9)
+all        253        mean 198.0, farthest 8.5           mean 126.4, farthest 11.6
+=========  =========  =================================  =================================
+
+The port budgets count from the mean arrival of all port registers, 198.0 ps
+at SS and 126.4 ps at FF, and every register sits within 30 ps of it. The
+block's constraints name the register nearest that mean as the reference pin
+of the port delays, and sign-off timed every port register at its own
+arrival, so the spread inside an interface is already paid for inside the
+block.
+
+Balance reconstruction's tree so that its registers that drive ``req_`` and
+capture ``res_`` are clocked at the same time as these registers, that is,
+198 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
+pin. A reconstruction register that is clocked later than that by some
+amount takes that amount from the ``req_`` setup budget (470 ps), since its
+request leaves later, and from the hold margin of ``res_``, since it samples
+later. One that is clocked earlier takes it from the ``res_`` setup budget
+(375 ps) and from the hold margin of ``req_``. The timing models carry the
+block's insertion as a clock tree path (150.74 ps minimum and 235.56 ps
+maximum at SS, at the smallest clock transition of their tables), so a top
+that is timed with propagated clocks and these models includes it.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is clocked ahead of the flops that launch into it (the
+lead), so that input hold at the SRAM needs few delay cells. The table gives
+each pin's arrival at SS and FF, the mean arrival of its launching and
+capturing flops at SS, the lead at SS, and the skew, which is the largest
+distance between the pin and any flop that it talks to. The read data of
+every residual bank reaches the same registers through the bank select, so
+the twelve banks share one capturing set. The write ports of the two-port
+macros have no capturing flops.
+
+=========================  =======  =======  =======  =====  =======  =======  =======
+SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
+=========================  =======  =======  =======  =====  =======  =======  =======
+``coef_ram[0]`` rclk         185.8    120.9    207.3   21.5    201.1     42.5     28.2
+``coef_ram[0]`` wclk         185.8    120.8    207.8   22.1        -     50.4     33.6
+``coef_ram[1]`` rclk         184.5    119.6    205.4   20.9    200.4     52.7     33.8
+``coef_ram[1]`` wclk         183.3    118.6    205.9   22.6        -     50.2     34.6
+``coef_ram[2]`` rclk         178.1    113.2    199.7   21.5    199.0     22.8     17.9
+``coef_ram[2]`` wclk         176.4    111.9    200.5   24.1        -     29.8     25.8
+``coef_ram[3]`` rclk         175.9    111.2    200.1   24.2    198.5     25.6     20.7
+``coef_ram[3]`` wclk         177.0    111.9    200.2   23.2        -     28.7     23.8
+``desc_ram`` clk             178.2    110.2    199.1   20.9    205.5     50.5     32.5
+``scale_ram`` clk            179.4    112.3    203.1   23.7    205.9     56.6     41.5
+``res_ram_0_cb`` clk         185.3    120.4    213.6   28.3    194.5     40.5     24.1
+``res_ram_0_cr`` clk         185.1    120.6    212.8   27.7    194.5     37.3     23.8
+``res_ram_0_y0`` clk         170.6    105.7    194.0   23.4    194.5     27.8     25.2
+``res_ram_0_y1`` clk         181.3    116.9    208.9   27.6    194.5     35.1     22.9
+``res_ram_0_y2`` clk         167.4    103.8    193.8   26.4    194.5     41.2     28.2
+``res_ram_0_y3`` clk         181.6    117.8    209.9   28.2    194.5     34.7     24.3
+``res_ram_1_cb`` clk         193.2    125.6    221.3   28.1    194.5     39.4     26.4
+``res_ram_1_cr`` clk         199.8    128.2    224.5   24.7    194.5     37.6     25.6
+``res_ram_1_y0`` clk         196.2    128.4    218.7   22.5    194.5     46.0     22.6
+``res_ram_1_y1`` clk         190.4    123.1    218.7   28.3    194.5     35.1     18.8
+``res_ram_1_y2`` clk         199.2    131.3    227.5   28.3    194.5     41.8     18.1
+``res_ram_1_y3`` clk         187.7    119.5    214.1   26.4    194.5     33.8     17.9
+=========================  =======  =======  =======  =====  =======  =======  =======
+
+The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
+descriptor and scaling macros ``u_coefbuf.u_desc_ram.u_macro`` and
+``u_dequant.u_scale_ram.u_macro``, and the residual banks
+``u_resbank.u_res_ram_U_B.u_macro``. Every lead lies in the specification's
+window of 20 to 30 ps at SS. The SRAMs sit inside the block and talk to no
+port, so nothing at the top needs to be balanced to them.
 
 Port budgets
 ------------
@@ -185,9 +274,9 @@ and every port has half the period.
 Power
 -----
 
-The block's static IR drop is 1.73% of the supply, against 3% on each rail.
+The block's static IR drop is 1.75% of the supply, against 3% on each rail.
 Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x28 to the power that the macros' Liberty views give, so the figure
 is an upper bound for the specification's case. The core's own drop adds to
-the block's, so the 3% is shared between the levels: the core's grid may drop
-at most 1.27% at the block's M9 pins.
+the block's, so the 3% is shared between the levels, and the core's grid may
+drop at most 1.25% at the block's M9 pins.

@@ -200,8 +200,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. The testbench catches 28 of 30 and 16 of 20, with and without the
-pushes run. Six survive. Each of them rests on one of the conditions in the
+logic. The testbench catches 28 of 30 and 16 of 20 in the closure run of
+release 1.0, and caught the same before the pushes run was added. Six survive. Each of them rests on one of the conditions in the
 specification's section Invariants of a legal stream (under Transform
 passes), which no legal stream can break. The check's equivalence proof gave
 no result for any of the six.

@@ -109,3 +109,53 @@ decided something are beside this file.
      - 0
      - 10,411
      - ``006-sram-clock-lead.rst``
+   * - 2026-12-21 12:38 to 13:05
+     - 76cf026 working trees, runs closure1, A and B
+     - GDS; closure1 sign-off slack, clocks, electrical: PASS
+     - +6.9 (closure1)
+     - 0
+     - +8.2 (FF, closure1)
+     -
+     - 0
+     -
+     - ``009-closure.rst``, tried and dropped
+   * - 2026-12-21 13:03 to 13:30
+     - 76cf026 and 3526d42 working trees, runs closure2 and closure3
+     - GDS; closure2 sign-off slack, clocks, electrical: PASS
+     - +18.3 (closure2)
+     - 0
+     - +11.6 (FF, closure2)
+     -
+     - 0
+     -
+     - ``009-closure.rst``
+   * - 2026-12-21 14:09
+     - a416012, clean clone beside the checkout
+     - GDS, whole sign-off with lock and goals: PASS, own checks: PASS
+     - +18.3
+     - 0
+     - +11.6 (FF)
+     - none (18 edges over the reserved capacity)
+     - 0
+     - 10,455
+     - ``009-closure.rst``
+   * - 2026-12-21 15:03 to 15:10
+     - a416012 working tree, SRAM clock gates lifted after the tree
+     - post-CTS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``009-closure.rst``, tried and dropped
+   * - 2026-12-21 15:21 to 15:29
+     - a416012 working tree, SRAM clock gates hung on nearby tree nets
+     - CTS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``009-closure.rst``, tried and dropped
