@@ -286,7 +286,8 @@ Next steps
   lifted to the right level and the residual banks' flops need no delay.
   The tree builder also puts a buffer between each SRAM clock gate and its
   pin. Driving the pin from a larger gate would bring it about one buffer
-  delay earlier without a lift.
+  delay earlier without a lift. The first of these was done after the
+  release (run record "SRAM clock lead as the tree step measures it").
 - Setup: the lanes' carry chains set the clock. The RTL is frozen, so a
   faster adder structure in the lanes waits for a change of the RTL.
 - Hold: the scan hops could gain a few picoseconds from a higher routed hold

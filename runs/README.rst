@@ -159,3 +159,23 @@ decided something are beside this file.
      -
      -
      - ``009-closure.rst``, tried and dropped
+   * - 2026-12-21 15:36 to 15:50
+     - a416012 working trees, tree step measuring leads as read back, three variants
+     - post-CTS
+     - 0
+     - 0
+     - +10.0 (estimate)
+     -
+     -
+     -
+     - ``010-tree-lead-measure.rst``
+   * - 2026-12-21 15:53 to 16:10
+     - a416012 working trees, tree step measuring leads as read back, two variants
+     - final layout, own clock report
+     - 0 (ECO stage)
+     - 0
+     -
+     - none (11 edges over the reserved capacity)
+     - 3
+     -
+     - ``010-tree-lead-measure.rst``, not adopted
