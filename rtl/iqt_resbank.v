@@ -98,10 +98,15 @@ module iqt_resbank (
     wire [7:0]       col_write_address;
     wire [7:0]       row_read_address;
 
+    wire [BANKS-1:0] bank_access;
+    wire [BANKS-1:0] bank_write;
+    wire [BANKS-1:0] address_clock;
+    wire [2*BANKS-1:0] data_clock;
+
     reg  [BANKS-1:0] chip_enable;
     reg  [BANKS-1:0] write_enable;
-    reg  [7:0]       address [0:BANKS-1];
-    reg  [63:0]      write_data [0:BANKS-1];
+    reg  [8*BANKS-1:0] address;
+    reg  [64*BANKS-1:0] write_data;
     reg  [BANKS-1:0] retire_select_early;
     reg  [BANKS-1:0] retire_select_late;
     reg  [BANKS-1:0] row_select_early;
@@ -137,8 +142,13 @@ module iqt_resbank (
     assign col_write_address = bank_address(col_wr_comp, col_wr_y, col_wr_w);
     assign row_read_address = bank_address(row_rd_comp, row_rd_y, row_rd_w);
 
+    // Find the banks that take an access or a write this cycle
+    assign bank_access = retire_hit | row_write_hit | col_write_hit | row_read_hit;
+    assign bank_write = row_write_hit | col_write_hit;
+
     // Register every macro input at its bank
     genvar bank;
+    genvar slice;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_bank
             always @(posedge clk) begin
@@ -146,22 +156,45 @@ module iqt_resbank (
                     chip_enable[bank] <= 1'b0;
                     write_enable[bank] <= 1'b0;
                 end else begin
-                    chip_enable[bank] <= retire_hit[bank] | row_write_hit[bank] | col_write_hit[bank] | row_read_hit[bank];
-                    write_enable[bank] <= row_write_hit[bank] | col_write_hit[bank];
+                    chip_enable[bank] <= bank_access[bank];
+                    write_enable[bank] <= bank_write[bank];
                 end
             end
 
-            always @(posedge clk) begin
+            // Clock the address only for an access, and the write data only for a write
+            iqt_clock_gate u_gate_address (
+                .clk(clk),
+                .enable(bank_access[bank]),
+                .test_enable(scan_en),
+                .gated_clk(address_clock[bank])
+            );
+
+            always @(posedge address_clock[bank]) begin
                 if (retire_hit[bank]) begin
-                    address[bank] <= retire_address;
+                    address[8*bank +: 8] <= retire_address;
                 end else if (row_write_hit[bank]) begin
-                    address[bank] <= row_write_address;
-                    write_data[bank] <= row_write_primary[bank] ? row_wr_data : row_wr_joint_data;
+                    address[8*bank +: 8] <= row_write_address;
                 end else if (col_write_hit[bank]) begin
-                    address[bank] <= col_write_address;
-                    write_data[bank] <= col_write_primary[bank] ? col_wr_data : col_wr_joint_data;
-                end else if (row_read_hit[bank]) begin
-                    address[bank] <= row_read_address;
+                    address[8*bank +: 8] <= col_write_address;
+                end else begin
+                    address[8*bank +: 8] <= row_read_address;
+                end
+            end
+
+            for (slice = 0; slice < 2; slice = slice + 1) begin : gen_slice
+                iqt_clock_gate u_gate_write_data (
+                    .clk(clk),
+                    .enable(bank_write[bank]),
+                    .test_enable(scan_en),
+                    .gated_clk(data_clock[2*bank + slice])
+                );
+
+                always @(posedge data_clock[2*bank + slice]) begin
+                    if (row_write_hit[bank]) begin
+                        write_data[64*bank + 32*slice +: 32] <= row_write_primary[bank] ? row_wr_data[32*slice +: 32] : row_wr_joint_data[32*slice +: 32];
+                    end else begin
+                        write_data[64*bank + 32*slice +: 32] <= col_write_primary[bank] ? col_wr_data[32*slice +: 32] : col_wr_joint_data[32*slice +: 32];
+                    end
                 end
             end
         end
@@ -288,8 +321,8 @@ module iqt_resbank (
         .clk(bank_clock[0]),
         .ce(chip_enable[0]),
         .we(write_enable[0]),
-        .addr(address[0]),
-        .wdata(write_data[0]),
+        .addr(address[7:0]),
+        .wdata(write_data[63:0]),
         .rdata(read_word[63:0])
     );
 
@@ -297,8 +330,8 @@ module iqt_resbank (
         .clk(bank_clock[1]),
         .ce(chip_enable[1]),
         .we(write_enable[1]),
-        .addr(address[1]),
-        .wdata(write_data[1]),
+        .addr(address[15:8]),
+        .wdata(write_data[127:64]),
         .rdata(read_word[127:64])
     );
 
@@ -306,8 +339,8 @@ module iqt_resbank (
         .clk(bank_clock[2]),
         .ce(chip_enable[2]),
         .we(write_enable[2]),
-        .addr(address[2]),
-        .wdata(write_data[2]),
+        .addr(address[23:16]),
+        .wdata(write_data[191:128]),
         .rdata(read_word[191:128])
     );
 
@@ -315,8 +348,8 @@ module iqt_resbank (
         .clk(bank_clock[3]),
         .ce(chip_enable[3]),
         .we(write_enable[3]),
-        .addr(address[3]),
-        .wdata(write_data[3]),
+        .addr(address[31:24]),
+        .wdata(write_data[255:192]),
         .rdata(read_word[255:192])
     );
 
@@ -324,8 +357,8 @@ module iqt_resbank (
         .clk(bank_clock[4]),
         .ce(chip_enable[4]),
         .we(write_enable[4]),
-        .addr(address[4]),
-        .wdata(write_data[4]),
+        .addr(address[39:32]),
+        .wdata(write_data[319:256]),
         .rdata(read_word[319:256])
     );
 
@@ -333,8 +366,8 @@ module iqt_resbank (
         .clk(bank_clock[5]),
         .ce(chip_enable[5]),
         .we(write_enable[5]),
-        .addr(address[5]),
-        .wdata(write_data[5]),
+        .addr(address[47:40]),
+        .wdata(write_data[383:320]),
         .rdata(read_word[383:320])
     );
 
@@ -342,8 +375,8 @@ module iqt_resbank (
         .clk(bank_clock[6]),
         .ce(chip_enable[6]),
         .we(write_enable[6]),
-        .addr(address[6]),
-        .wdata(write_data[6]),
+        .addr(address[55:48]),
+        .wdata(write_data[447:384]),
         .rdata(read_word[447:384])
     );
 
@@ -351,8 +384,8 @@ module iqt_resbank (
         .clk(bank_clock[7]),
         .ce(chip_enable[7]),
         .we(write_enable[7]),
-        .addr(address[7]),
-        .wdata(write_data[7]),
+        .addr(address[63:56]),
+        .wdata(write_data[511:448]),
         .rdata(read_word[511:448])
     );
 
@@ -360,8 +393,8 @@ module iqt_resbank (
         .clk(bank_clock[8]),
         .ce(chip_enable[8]),
         .we(write_enable[8]),
-        .addr(address[8]),
-        .wdata(write_data[8]),
+        .addr(address[71:64]),
+        .wdata(write_data[575:512]),
         .rdata(read_word[575:512])
     );
 
@@ -369,8 +402,8 @@ module iqt_resbank (
         .clk(bank_clock[9]),
         .ce(chip_enable[9]),
         .we(write_enable[9]),
-        .addr(address[9]),
-        .wdata(write_data[9]),
+        .addr(address[79:72]),
+        .wdata(write_data[639:576]),
         .rdata(read_word[639:576])
     );
 
@@ -378,8 +411,8 @@ module iqt_resbank (
         .clk(bank_clock[10]),
         .ce(chip_enable[10]),
         .we(write_enable[10]),
-        .addr(address[10]),
-        .wdata(write_data[10]),
+        .addr(address[87:80]),
+        .wdata(write_data[703:640]),
         .rdata(read_word[703:640])
     );
 
@@ -387,8 +420,8 @@ module iqt_resbank (
         .clk(bank_clock[11]),
         .ce(chip_enable[11]),
         .we(write_enable[11]),
-        .addr(address[11]),
-        .wdata(write_data[11]),
+        .addr(address[95:88]),
+        .wdata(write_data[767:704]),
         .rdata(read_word[767:704])
     );
 
