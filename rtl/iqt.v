@@ -381,6 +381,7 @@ module iqt #(
         .clk(clk),
         .rst(rst[RESET_RETIRE]),
         .port_reset(port_reset),
+        .test_enable(scan_en),
         .req_valid(req_valid),
         .req_ready(req_ready),
         .req_data(req_data),

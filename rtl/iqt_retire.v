@@ -4,6 +4,7 @@ module iqt_retire (
     input  wire        clk,
     input  wire        rst,
     input  wire        port_reset,
+    input  wire        test_enable,
 
     // Reconstruction request
     input  wire        req_valid,
@@ -68,9 +69,19 @@ module iqt_retire (
     // Units
     reg  [1:0]  state [0:1];
     reg  [10:0] unit_beats [0:1];
-    reg  [255:0] luma_map [0:1];
-    reg  [63:0] cb_map [0:1];
-    reg  [63:0] cr_map [0:1];
+    reg  [511:0] luma_map;
+    reg  [127:0] cb_map;
+    reg  [127:0] cr_map;
+    wire        mark_luma;
+    wire        mark_cb;
+    wire        mark_cr;
+    wire [511:0] luma_set;
+    wire [127:0] cb_set;
+    wire [127:0] cr_set;
+    wire [1:0]  map_clear;
+    wire [15:0] luma_clock;
+    wire [3:0]  cb_clock;
+    wire [3:0]  cr_clock;
     reg         size_pending;
     reg         size_unit;
     reg  [8:0]  size_area;
@@ -105,6 +116,8 @@ module iqt_retire (
     wire        beat_last;
     wire        issue_last;
     wire        issue_end;
+    wire        start_clock;
+    wire        issue_clock;
 
     // Read pipeline, one stage per cycle of the bank read
     reg         stage_a_valid;
@@ -121,7 +134,9 @@ module iqt_retire (
     wire [47:0] arrival_data;
 
     // Output queue and register
-    reg  [50:0] queue [0:QUEUE_DEPTH-1];
+    reg  [51*QUEUE_DEPTH-1:0] queue;
+    wire [50:0] queue_entry;
+    wire [2*QUEUE_DEPTH-1:0] queue_clock;
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
@@ -196,9 +211,9 @@ module iqt_retire (
     // Look up the top-left entry of the requested TU
     always @(*) begin
         case (head_comp)
-            2'd0:    head_coded = luma_map[issue_unit][{head_y4, head_x4}];
-            2'd1:    head_coded = cb_map[issue_unit][{head_y4[2:0], head_x4[2:0]}];
-            default: head_coded = cr_map[issue_unit][{head_y4[2:0], head_x4[2:0]}];
+            2'd0:    head_coded = luma_map[{issue_unit, head_y4, head_x4}];
+            2'd1:    head_coded = cb_map[{issue_unit, head_y4[2:0], head_x4[2:0]}];
+            default: head_coded = cr_map[{issue_unit, head_y4[2:0], head_x4[2:0]}];
         endcase
     end
 
@@ -232,14 +247,32 @@ module iqt_retire (
         end
     end
 
+    // Clock the TU record at a start, and the beat position and read address at every issue
+    iqt_clock_gate u_gate_start (
+        .clk(clk),
+        .enable(start),
+        .test_enable(test_enable),
+        .gated_clk(start_clock)
+    );
+
+    iqt_clock_gate u_gate_issue (
+        .clk(clk),
+        .enable(issue),
+        .test_enable(test_enable),
+        .gated_clk(issue_clock)
+    );
+
     // Step through the TU in raster order
-    always @(posedge clk) begin
+    always @(posedge start_clock) begin
+        beat_comp <= head_comp;
+        beat_coded <= head_coded;
+        first_w <= head_x4;
+        end_y <= head_end_y;
+        end_w <= head_end_w;
+    end
+
+    always @(posedge issue_clock) begin
         if (start) begin
-            beat_comp <= head_comp;
-            beat_coded <= head_coded;
-            first_w <= head_x4;
-            end_y <= head_end_y;
-            end_w <= head_end_w;
             if (head_words == 4'd0) begin
                 beat_y <= head_y + 6'd1;
                 beat_w <= head_x4;
@@ -247,13 +280,11 @@ module iqt_retire (
                 beat_y <= head_y;
                 beat_w <= head_x4 + 4'd1;
             end
-        end else if (advance) begin
-            if (beat_w == end_w) begin
-                beat_y <= beat_y + 6'd1;
-                beat_w <= first_w;
-            end else begin
-                beat_w <= beat_w + 4'd1;
-            end
+        end else if (beat_w == end_w) begin
+            beat_y <= beat_y + 6'd1;
+            beat_w <= first_w;
+        end else begin
+            beat_w <= beat_w + 4'd1;
         end
     end
 
@@ -268,15 +299,13 @@ module iqt_retire (
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            rd_unit <= issue_unit;
-            rd_comp <= busy ? beat_comp : head_comp;
-            rd_y <= busy ? beat_y : head_y;
-            rd_w <= busy ? beat_w : head_x4;
-            stage_a_last <= issue_last;
-            stage_a_end <= issue_end;
-        end
+    always @(posedge issue_clock) begin
+        rd_unit <= issue_unit;
+        rd_comp <= busy ? beat_comp : head_comp;
+        rd_y <= busy ? beat_y : head_y;
+        rd_w <= busy ? beat_w : head_x4;
+        stage_a_last <= issue_last;
+        stage_a_end <= issue_end;
     end
 
     // Follow the read through the banks
@@ -306,17 +335,40 @@ module iqt_retire (
     assign transfer = res_valid & res_ready;
     assign output_load = ~res_valid | res_ready;
     assign queue_empty = queue_count == 3'd0;
-    assign queue_head = queue[queue_read];
+    assign queue_head = queue[51*queue_read +: 51];
     assign queue_pop = output_load & ~queue_empty;
     assign queue_push = stage_c_valid & ~(output_load & queue_empty);
 
     // Write every arriving beat into the free slot at the write pointer, and advance the pointer only when the
     // beat stays in the queue. This keeps res_ready off the enables of the queue entries.
-    always @(posedge clk) begin
-        if (stage_c_valid) begin
-            queue[queue_write] <= {stage_c_unit, stage_c_end, stage_c_last, arrival_data};
+    assign queue_entry = {stage_c_unit, stage_c_end, stage_c_last, arrival_data};
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : gen_queue
+            iqt_clock_gate u_gate_queue_low (
+                .clk(clk),
+                .enable(stage_c_valid & (queue_write == entry)),
+                .test_enable(test_enable),
+                .gated_clk(queue_clock[2*entry])
+            );
+
+            iqt_clock_gate u_gate_queue_high (
+                .clk(clk),
+                .enable(stage_c_valid & (queue_write == entry)),
+                .test_enable(test_enable),
+                .gated_clk(queue_clock[2*entry + 1])
+            );
+
+            always @(posedge queue_clock[2*entry]) begin
+                queue[51*entry +: 24] <= queue_entry[23:0];
+            end
+
+            always @(posedge queue_clock[2*entry + 1]) begin
+                queue[51*entry + 24 +: 27] <= queue_entry[50:24];
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -395,6 +447,68 @@ module iqt_retire (
 
     assign size_beats = {size_area, 2'b00} + {1'b0, size_area, 1'b0};
 
+    // Mark the top-left entry of each coded TU, and both chroma entries of a joint one
+    assign mark_luma = mark_valid & (mark_comp == 2'd0);
+    assign mark_cb = mark_valid & ((mark_comp == 2'd1) | ((mark_comp == 2'd2) & (mark_joint != 2'd0)));
+    assign mark_cr = mark_valid & ((mark_comp == 2'd2) | ((mark_comp == 2'd1) & (mark_joint != 2'd0)));
+    assign luma_set = mark_luma ? (512'd1 << {mark_unit, mark_y4, mark_x4}) : 512'd0;
+    assign cb_set = mark_cb ? (128'd1 << {mark_unit, mark_y4[2:0], mark_x4[2:0]}) : 128'd0;
+    assign cr_set = mark_cr ? (128'd1 << {mark_unit, mark_y4[2:0], mark_x4[2:0]}) : 128'd0;
+
+    // Clock each 32-entry group of a map when one of its entries is set or the map is cleared.
+    // The bits of a group load separately, so each one keeps its own value unless set or cleared.
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : gen_luma_map
+            iqt_clock_gate u_gate_luma_map (
+                .clk(clk),
+                .enable(map_clear[group / 8] | (|luma_set[32*group +: 32])),
+                .test_enable(test_enable),
+                .gated_clk(luma_clock[group])
+            );
+
+            always @(posedge luma_clock[group]) begin
+                if (map_clear[group / 8]) begin
+                    luma_map[32*group +: 32] <= 32'd0;
+                end else begin
+                    luma_map[32*group +: 32] <= luma_map[32*group +: 32] | luma_set[32*group +: 32];
+                end
+            end
+        end
+
+        for (group = 0; group < 4; group = group + 1) begin : gen_chroma_map
+            iqt_clock_gate u_gate_cb_map (
+                .clk(clk),
+                .enable(map_clear[group / 2] | (|cb_set[32*group +: 32])),
+                .test_enable(test_enable),
+                .gated_clk(cb_clock[group])
+            );
+
+            iqt_clock_gate u_gate_cr_map (
+                .clk(clk),
+                .enable(map_clear[group / 2] | (|cr_set[32*group +: 32])),
+                .test_enable(test_enable),
+                .gated_clk(cr_clock[group])
+            );
+
+            always @(posedge cb_clock[group]) begin
+                if (map_clear[group / 2]) begin
+                    cb_map[32*group +: 32] <= 32'd0;
+                end else begin
+                    cb_map[32*group +: 32] <= cb_map[32*group +: 32] | cb_set[32*group +: 32];
+                end
+            end
+
+            always @(posedge cr_clock[group]) begin
+                if (map_clear[group / 2]) begin
+                    cr_map[32*group +: 32] <= 32'd0;
+                end else begin
+                    cr_map[32*group +: 32] <= cr_map[32*group +: 32] | cr_set[32*group +: 32];
+                end
+            end
+        end
+    endgenerate
+
     // Track each unit from claim to release
     genvar unit;
     generate
@@ -419,24 +533,7 @@ module iqt_retire (
                 end
             end
 
-            // Mark the top-left entry of each coded TU, and both chroma entries of a joint one
-            always @(posedge clk) begin
-                if (rst | (release_now & (release_unit == unit))) begin
-                    luma_map[unit] <= 256'd0;
-                    cb_map[unit] <= 64'd0;
-                    cr_map[unit] <= 64'd0;
-                end else if (mark_valid & (mark_unit == unit)) begin
-                    if (mark_comp == 2'd0) begin
-                        luma_map[unit][{mark_y4, mark_x4}] <= 1'b1;
-                    end
-                    if ((mark_comp == 2'd1) | ((mark_comp == 2'd2) & (mark_joint != 2'd0))) begin
-                        cb_map[unit][{mark_y4[2:0], mark_x4[2:0]}] <= 1'b1;
-                    end
-                    if ((mark_comp == 2'd2) | ((mark_comp == 2'd1) & (mark_joint != 2'd0))) begin
-                        cr_map[unit][{mark_y4[2:0], mark_x4[2:0]}] <= 1'b1;
-                    end
-                end
-            end
+            assign map_clear[unit] = rst | (release_now & (release_unit == unit));
 
             assign unit_free[unit] = state[unit] == FREE;
         end
