@@ -100,13 +100,11 @@ module iqt_resbank (
 
     wire [BANKS-1:0] bank_access;
     wire [BANKS-1:0] bank_write;
-    wire [BANKS-1:0] address_clock;
-    wire [2*BANKS-1:0] data_clock;
 
     reg  [BANKS-1:0] chip_enable;
     reg  [BANKS-1:0] write_enable;
-    reg  [8*BANKS-1:0] address;
-    reg  [64*BANKS-1:0] write_data;
+    wire [8*BANKS-1:0] address;
+    wire [64*BANKS-1:0] write_data;
     reg  [BANKS-1:0] retire_select_early;
     reg  [BANKS-1:0] retire_select_late;
     reg  [BANKS-1:0] row_select_early;
@@ -162,40 +160,50 @@ module iqt_resbank (
             end
 
             // Clock the address only for an access, and the write data only for a write
+            wire address_clock;
+            reg  [7:0] address_register;
+
             iqt_clock_gate u_gate_address (
                 .clk(clk),
                 .enable(bank_access[bank]),
                 .test_enable(scan_en),
-                .gated_clk(address_clock[bank])
+                .gated_clk(address_clock)
             );
 
-            always @(posedge address_clock[bank]) begin
+            always @(posedge address_clock) begin
                 if (retire_hit[bank]) begin
-                    address[8*bank +: 8] <= retire_address;
+                    address_register <= retire_address;
                 end else if (row_write_hit[bank]) begin
-                    address[8*bank +: 8] <= row_write_address;
+                    address_register <= row_write_address;
                 end else if (col_write_hit[bank]) begin
-                    address[8*bank +: 8] <= col_write_address;
+                    address_register <= col_write_address;
                 end else begin
-                    address[8*bank +: 8] <= row_read_address;
+                    address_register <= row_read_address;
                 end
             end
 
+            assign address[8*bank +: 8] = address_register;
+
             for (slice = 0; slice < 2; slice = slice + 1) begin : gen_slice
+                wire data_clock;
+                reg  [31:0] data_register;
+
                 iqt_clock_gate u_gate_write_data (
                     .clk(clk),
                     .enable(bank_write[bank]),
                     .test_enable(scan_en),
-                    .gated_clk(data_clock[2*bank + slice])
+                    .gated_clk(data_clock)
                 );
 
-                always @(posedge data_clock[2*bank + slice]) begin
+                always @(posedge data_clock) begin
                     if (row_write_hit[bank]) begin
-                        write_data[64*bank + 32*slice +: 32] <= row_write_primary[bank] ? row_wr_data[32*slice +: 32] : row_wr_joint_data[32*slice +: 32];
+                        data_register <= row_write_primary[bank] ? row_wr_data[32*slice +: 32] : row_wr_joint_data[32*slice +: 32];
                     end else begin
-                        write_data[64*bank + 32*slice +: 32] <= col_write_primary[bank] ? col_wr_data[32*slice +: 32] : col_wr_joint_data[32*slice +: 32];
+                        data_register <= col_write_primary[bank] ? col_wr_data[32*slice +: 32] : col_wr_joint_data[32*slice +: 32];
                     end
                 end
+
+                assign write_data[64*bank + 32*slice +: 32] = data_register;
             end
         end
     endgenerate

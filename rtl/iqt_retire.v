@@ -69,9 +69,9 @@ module iqt_retire (
     // Units
     reg  [1:0]  state [0:1];
     reg  [10:0] unit_beats [0:1];
-    reg  [511:0] luma_map;
-    reg  [127:0] cb_map;
-    reg  [127:0] cr_map;
+    wire [511:0] luma_map;
+    wire [127:0] cb_map;
+    wire [127:0] cr_map;
     wire        mark_luma;
     wire        mark_cb;
     wire        mark_cr;
@@ -79,9 +79,6 @@ module iqt_retire (
     wire [127:0] cb_set;
     wire [127:0] cr_set;
     wire [1:0]  map_clear;
-    wire [15:0] luma_clock;
-    wire [3:0]  cb_clock;
-    wire [3:0]  cr_clock;
     reg         size_pending;
     reg         size_unit;
     reg  [8:0]  size_area;
@@ -134,9 +131,8 @@ module iqt_retire (
     wire [47:0] arrival_data;
 
     // Output queue and register
-    reg  [51*QUEUE_DEPTH-1:0] queue;
+    wire [51*QUEUE_DEPTH-1:0] queue;
     wire [50:0] queue_entry;
-    wire [2*QUEUE_DEPTH-1:0] queue_clock;
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
@@ -346,27 +342,34 @@ module iqt_retire (
     genvar entry;
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : gen_queue
+            wire       low_clock;
+            wire       high_clock;
+            reg [23:0] low_register;
+            reg [26:0] high_register;
+
             iqt_clock_gate u_gate_queue_low (
                 .clk(clk),
                 .enable(stage_c_valid & (queue_write == entry)),
                 .test_enable(test_enable),
-                .gated_clk(queue_clock[2*entry])
+                .gated_clk(low_clock)
             );
 
             iqt_clock_gate u_gate_queue_high (
                 .clk(clk),
                 .enable(stage_c_valid & (queue_write == entry)),
                 .test_enable(test_enable),
-                .gated_clk(queue_clock[2*entry + 1])
+                .gated_clk(high_clock)
             );
 
-            always @(posedge queue_clock[2*entry]) begin
-                queue[51*entry +: 24] <= queue_entry[23:0];
+            always @(posedge low_clock) begin
+                low_register <= queue_entry[23:0];
             end
 
-            always @(posedge queue_clock[2*entry + 1]) begin
-                queue[51*entry + 24 +: 27] <= queue_entry[50:24];
+            always @(posedge high_clock) begin
+                high_register <= queue_entry[50:24];
             end
+
+            assign queue[51*entry +: 51] = {high_register, low_register};
         end
     endgenerate
 
@@ -460,52 +463,65 @@ module iqt_retire (
     genvar group;
     generate
         for (group = 0; group < 16; group = group + 1) begin : gen_luma_map
+            wire       map_clock;
+            reg [31:0] entries;
+
             iqt_clock_gate u_gate_luma_map (
                 .clk(clk),
                 .enable(map_clear[group / 8] | (|luma_set[32*group +: 32])),
                 .test_enable(test_enable),
-                .gated_clk(luma_clock[group])
+                .gated_clk(map_clock)
             );
 
-            always @(posedge luma_clock[group]) begin
+            always @(posedge map_clock) begin
                 if (map_clear[group / 8]) begin
-                    luma_map[32*group +: 32] <= 32'd0;
+                    entries <= 32'd0;
                 end else begin
-                    luma_map[32*group +: 32] <= luma_map[32*group +: 32] | luma_set[32*group +: 32];
+                    entries <= entries | luma_set[32*group +: 32];
                 end
             end
+
+            assign luma_map[32*group +: 32] = entries;
         end
 
         for (group = 0; group < 4; group = group + 1) begin : gen_chroma_map
+            wire       cb_clock;
+            wire       cr_clock;
+            reg [31:0] cb_entries;
+            reg [31:0] cr_entries;
+
             iqt_clock_gate u_gate_cb_map (
                 .clk(clk),
                 .enable(map_clear[group / 2] | (|cb_set[32*group +: 32])),
                 .test_enable(test_enable),
-                .gated_clk(cb_clock[group])
+                .gated_clk(cb_clock)
             );
 
             iqt_clock_gate u_gate_cr_map (
                 .clk(clk),
                 .enable(map_clear[group / 2] | (|cr_set[32*group +: 32])),
                 .test_enable(test_enable),
-                .gated_clk(cr_clock[group])
+                .gated_clk(cr_clock)
             );
 
-            always @(posedge cb_clock[group]) begin
+            always @(posedge cb_clock) begin
                 if (map_clear[group / 2]) begin
-                    cb_map[32*group +: 32] <= 32'd0;
+                    cb_entries <= 32'd0;
                 end else begin
-                    cb_map[32*group +: 32] <= cb_map[32*group +: 32] | cb_set[32*group +: 32];
+                    cb_entries <= cb_entries | cb_set[32*group +: 32];
                 end
             end
 
-            always @(posedge cr_clock[group]) begin
+            always @(posedge cr_clock) begin
                 if (map_clear[group / 2]) begin
-                    cr_map[32*group +: 32] <= 32'd0;
+                    cr_entries <= 32'd0;
                 end else begin
-                    cr_map[32*group +: 32] <= cr_map[32*group +: 32] | cr_set[32*group +: 32];
+                    cr_entries <= cr_entries | cr_set[32*group +: 32];
                 end
             end
+
+            assign cb_map[32*group +: 32] = cb_entries;
+            assign cr_map[32*group +: 32] = cr_entries;
         end
     endgenerate
 
