@@ -36,9 +36,10 @@ module iqt_coefbuf (
 
     // Coefficient RAM write ports
     reg  [3:0]  write_enable;
-    reg  [6:0]  write_addr [0:3];
-    reg  [63:0] write_data [0:3];
+    wire [27:0] write_addr;
+    wire [255:0] write_data;
     wire [1:0]  write_ram;
+    wire [3:0]  write_next;
     wire [3:0]  read_clk;
     wire [3:0]  write_clk;
     genvar      ram;
@@ -50,6 +51,7 @@ module iqt_coefbuf (
     reg  [27:0] queue_wdata;
     wire [27:0] queue_rdata;
     wire        queue_clk;
+    wire        queue_wdata_clock;
 
     // Descriptor queue state
     reg  [5:0]  write_pointer;
@@ -58,8 +60,14 @@ module iqt_coefbuf (
     reg  [6:0]  stored_next;
     reg         read_issued;
     reg         read_returning;
-    reg  [27:0] head [0:1];
+    reg  [27:0] head_first;
+    reg  [27:0] head_second;
     reg  [1:0]  head_count;
+    wire        head_first_arrive;
+    wire        head_first_load;
+    wire        head_second_load;
+    wire        head_first_clock;
+    wire        head_second_clock;
     reg         unit_pointer;
     reg         slot_pointer;
     reg         write_slot;
@@ -76,22 +84,64 @@ module iqt_coefbuf (
 
     // Place word w of slot s in RAM (w + 2s) mod 4, at address {s, row, w[2]}
     assign write_ram = {cw_word[1] ^ cw_slot, cw_word[0]};
+    assign write_next = {4{cw_valid}} & (4'd1 << write_ram);
 
     always @(posedge clk) begin
         if (rst) begin
             write_enable <= 4'd0;
         end else begin
-            write_enable <= {4{cw_valid}} & (4'd1 << write_ram);
+            write_enable <= write_next;
         end
     end
 
     generate
         for (ram = 0; ram < 4; ram = ram + 1) begin : coef_ram
-            // Register the write at the macro, where the enable alone selects the RAM
-            always @(posedge clk) begin
-                write_addr[ram] <= {cw_slot, cw_row, cw_word[2]};
-                write_data[ram] <= cw_data;
+            // Register the write at the macro, where the enable alone selects the RAM.
+            // Clock the address and data only for a write to this RAM.
+            wire       low_clock;
+            wire       middle_clock;
+            wire       high_clock;
+            reg  [6:0]  address_register;
+            reg  [15:0] data_low;
+            reg  [23:0] data_middle;
+            reg  [23:0] data_high;
+
+            iqt_clock_gate u_gate_write_low (
+                .clk(clk),
+                .enable(write_next[ram]),
+                .test_enable(test_enable),
+                .gated_clk(low_clock)
+            );
+
+            iqt_clock_gate u_gate_write_middle (
+                .clk(clk),
+                .enable(write_next[ram]),
+                .test_enable(test_enable),
+                .gated_clk(middle_clock)
+            );
+
+            iqt_clock_gate u_gate_write_high (
+                .clk(clk),
+                .enable(write_next[ram]),
+                .test_enable(test_enable),
+                .gated_clk(high_clock)
+            );
+
+            always @(posedge low_clock) begin
+                address_register <= {cw_slot, cw_row, cw_word[2]};
+                data_low <= cw_data[15:0];
             end
+
+            always @(posedge middle_clock) begin
+                data_middle <= cw_data[39:16];
+            end
+
+            always @(posedge high_clock) begin
+                data_high <= cw_data[63:40];
+            end
+
+            assign write_addr[7*ram +: 7] = address_register;
+            assign write_data[64*ram +: 64] = {data_high, data_middle, data_low};
 
             // Gate each port's clock in cycles without an access
             iqt_clock_gate u_write_clock_gate (
@@ -116,8 +166,8 @@ module iqt_coefbuf (
                 .rdata(cb_rdata[ram * 64 +: 64]),
                 .write_clk(write_clk[ram]),
                 .we(write_enable[ram]),
-                .waddr(write_addr[ram]),
-                .wdata(write_data[ram])
+                .waddr(write_addr[7*ram +: 7]),
+                .wdata(write_data[64*ram +: 64])
             );
         end
     endgenerate
@@ -194,10 +244,21 @@ module iqt_coefbuf (
     always @(posedge clk) begin
         if (to_ram) begin
             queue_addr <= write_pointer;
-            queue_wdata <= dq_data;
         end else if (issue_read) begin
             queue_addr <= read_pointer;
         end
+    end
+
+    // Clock the write data only for a write
+    iqt_clock_gate u_gate_queue_wdata (
+        .clk(clk),
+        .enable(to_ram),
+        .test_enable(test_enable),
+        .gated_clk(queue_wdata_clock)
+    );
+
+    always @(posedge queue_wdata_clock) begin
+        queue_wdata <= dq_data;
     end
 
     iqt_clock_gate u_queue_clock_gate (
@@ -233,28 +294,40 @@ module iqt_coefbuf (
         end
     end
 
-    always @(posedge clk) begin
-        if (pop) begin
-            head[0] <= head[1];
-        end
-        if (arrive) begin
-            if (head_count == 2'd0) begin
-                head[0] <= arrive_data;
-            end
-            if ((head_count == 2'd1) & pop) begin
-                head[0] <= arrive_data;
-            end
-            if ((head_count == 2'd1) & ~pop) begin
-                head[1] <= arrive_data;
-            end
-            if (head_count == 2'd2) begin
-                head[1] <= arrive_data;
-            end
+    // Find the entries that load: the first on a pop or an arrival into it, the second on an arrival into it
+    assign head_first_arrive = arrive & ((head_count == 2'd0) | ((head_count == 2'd1) & pop));
+    assign head_first_load = pop | head_first_arrive;
+    assign head_second_load = arrive & (((head_count == 2'd1) & ~pop) | (head_count == 2'd2));
+
+    // Clock each entry only when it loads
+    iqt_clock_gate u_gate_head_first (
+        .clk(clk),
+        .enable(head_first_load),
+        .test_enable(test_enable),
+        .gated_clk(head_first_clock)
+    );
+
+    iqt_clock_gate u_gate_head_second (
+        .clk(clk),
+        .enable(head_second_load),
+        .test_enable(test_enable),
+        .gated_clk(head_second_clock)
+    );
+
+    always @(posedge head_first_clock) begin
+        if (head_first_arrive) begin
+            head_first <= arrive_data;
+        end else begin
+            head_first <= head_second;
         end
     end
 
+    always @(posedge head_second_clock) begin
+        head_second <= arrive_data;
+    end
+
     // Attach the unit and slot bits, which follow markers and TUs in queue order
-    assign pop_marker = (head[0][27:26] == MARKER_COMP);
+    assign pop_marker = (head_first[27:26] == MARKER_COMP);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -270,7 +343,7 @@ module iqt_coefbuf (
     end
 
     assign desc_valid = (head_count != 2'd0);
-    assign desc = {unit_pointer, slot_pointer, head[0]};
+    assign desc = {unit_pointer, slot_pointer, head_first};
     assign empty = (stored == 7'd0) & ~read_issued & ~read_returning & (head_count == 2'd0);
 
 endmodule
