@@ -65,6 +65,21 @@ module iqt_dequant (
     localparam signed [38:0] CLIP_HIGH = 39'sd32767;
     localparam signed [38:0] CLIP_LOW = -39'sd32768;
 
+    // Stage words: kind, position, last and slot, then the stage's data
+    localparam CONTROL = 12;
+    localparam S1_WIDTH = CONTROL + 64;
+    localparam S3_WIDTH = CONTROL + 92;
+    localparam S4_WIDTH = CONTROL + 92 + 32;
+    localparam S5_WIDTH = CONTROL + 108 + 108 + 24;
+    localparam S6_WIDTH = CONTROL + 124 + 20;
+
+    // Gates a stage: each clocks 32 flops at most
+    localparam S1_GATES = (S1_WIDTH + 31) / 32;
+    localparam S3_GATES = (S3_WIDTH + 31) / 32;
+    localparam S4_GATES = (S4_WIDTH + 31) / 32;
+    localparam S5_GATES = (S5_WIDTH + 31) / 32;
+    localparam S6_GATES = (S6_WIDTH + 31) / 32;
+
     // Input control
     reg         fill_slot;
     reg  [1:0]  slot_claimed;
@@ -78,11 +93,13 @@ module iqt_dequant (
 
     // Stage 1: registered beat
     reg         s1_valid;
-    reg  [1:0]  s1_kind;
-    reg  [7:0]  s1_pos;
-    reg         s1_last;
-    reg         s1_slot;
-    reg  [63:0] s1_data;
+    wire [S1_WIDTH-1:0] s1_word;
+    wire [S1_WIDTH-1:0] s1_next;
+    wire [1:0]  s1_kind;
+    wire [7:0]  s1_pos;
+    wire        s1_last;
+    wire        s1_slot;
+    wire [63:0] s1_data;
 
     // Header fields
     wire [1:0]  header_comp;
@@ -121,16 +138,17 @@ module iqt_dequant (
     wire [4:0]  net_shift;
 
     // Per-slot TU parameters
-    reg  [27:0] slot_desc [0:1];
-    reg  [4:0]  slot_id [0:1];
-    reg  [2:0]  slot_row_code [0:1];
-    reg  [2:0]  slot_col_code [0:1];
-    reg         slot_flat [0:1];
-    reg         slot_bypass [0:1];
-    reg         slot_dc_on [0:1];
-    reg  [6:0]  slot_scale [0:1];
-    reg  [4:0]  slot_shift [0:1];
+    wire [27:0] slot_desc [0:1];
+    wire [4:0]  slot_id [0:1];
+    wire [2:0]  slot_row_code [0:1];
+    wire [2:0]  slot_col_code [0:1];
+    wire        slot_flat [0:1];
+    wire        slot_bypass [0:1];
+    wire        slot_dc_on [0:1];
+    wire [6:0]  slot_scale [0:1];
+    wire [4:0]  slot_shift [0:1];
     reg  [7:0]  slot_dc [0:1];
+    wire [1:0]  slot_load;
 
     // Scaling RAM port
     reg         ram_ce;
@@ -144,47 +162,61 @@ module iqt_dequant (
 
     // Stage 2: SRAM address issued
     reg         s2_valid;
-    reg  [1:0]  s2_kind;
-    reg  [7:0]  s2_pos;
-    reg         s2_last;
-    reg         s2_slot;
-    reg  [63:0] s2_data;
+    wire [S1_WIDTH-1:0] s2_word;
+    wire [1:0]  s2_kind;
+    wire [7:0]  s2_pos;
+    wire        s2_last;
+    wire        s2_slot;
+    wire [63:0] s2_data;
 
     // Stage 3: SRAM data, level times levelScale
     reg         s3_valid;
-    reg  [1:0]  s3_kind;
-    reg  [7:0]  s3_pos;
-    reg         s3_last;
-    reg         s3_slot;
-    reg  [91:0] s3_scaled;
+    wire [S3_WIDTH-1:0] s3_word;
+    wire [S3_WIDTH-1:0] s3_next;
+    reg  [91:0] s3_scaled_next;
+    wire [1:0]  s3_kind;
+    wire [7:0]  s3_pos;
+    wire        s3_last;
+    wire        s3_slot;
+    wire [91:0] s3_scaled;
 
     // Stage 4: scaling factors
     reg         s4_valid;
-    reg  [1:0]  s4_kind;
-    reg  [7:0]  s4_pos;
-    reg         s4_last;
-    reg         s4_slot;
-    reg  [91:0] s4_scaled;
-    reg  [31:0] s4_factor;
+    wire [S4_WIDTH-1:0] s4_word;
+    wire [S4_WIDTH-1:0] s4_next;
+    wire [1:0]  s4_kind;
+    wire [7:0]  s4_pos;
+    wire        s4_last;
+    wire        s4_slot;
+    wire [91:0] s4_scaled;
+    wire [31:0] s4_factor;
 
     // Stage 5: half products
     reg         s5_valid;
-    reg  [1:0]  s5_kind;
-    reg  [7:0]  s5_pos;
-    reg         s5_last;
-    reg         s5_slot;
-    reg  [107:0] s5_low;
-    reg  [107:0] s5_high;
-    reg  [23:0]  s5_round;
+    wire [S5_WIDTH-1:0] s5_word;
+    wire [S5_WIDTH-1:0] s5_next;
+    reg  [107:0] s5_low_next;
+    reg  [107:0] s5_high_next;
+    wire [1:0]  s5_kind;
+    wire [7:0]  s5_pos;
+    wire        s5_last;
+    wire        s5_slot;
+    wire [107:0] s5_low;
+    wire [107:0] s5_high;
+    wire [23:0]  s5_round;
 
     // Stage 6: full products
     reg         s6_valid;
-    reg  [1:0]  s6_kind;
-    reg  [7:0]  s6_pos;
-    reg         s6_last;
-    reg         s6_slot;
-    reg  [123:0] s6_product;
-    reg  [19:0]  s6_shift;
+    wire [S6_WIDTH-1:0] s6_word;
+    wire [S6_WIDTH-1:0] s6_next;
+    reg  [123:0] s6_product_next;
+    reg  [19:0]  s6_shift_next;
+    wire [1:0]  s6_kind;
+    wire [7:0]  s6_pos;
+    wire        s6_last;
+    wire        s6_slot;
+    wire [123:0] s6_product;
+    wire [19:0]  s6_shift;
 
     // Lane arithmetic
     reg  [4:0]  lane_column;
@@ -200,6 +232,9 @@ module iqt_dequant (
     reg  [31:0] factor;
     reg  [63:0] result;
     integer     lane;
+
+    genvar      slice;
+    genvar      slot;
 
     // Output stage push request
     reg         out_push;
@@ -220,6 +255,7 @@ module iqt_dequant (
     reg         size_write;
     reg         size_read;
     reg         push_unit;
+    wire        report_clock;
 
     // Accept a beat when its slot is free and its push fits in the queue
     assign beat_pushes = (beat_kind == KIND_END) | ((beat_kind == KIND_COEF) & beat_last);
@@ -278,13 +314,34 @@ module iqt_dequant (
         end
     end
 
-    always @(posedge clk) begin
-        s1_kind <= beat_kind;
-        s1_pos <= beat_pos;
-        s1_last <= beat_last;
-        s1_slot <= fill_slot;
-        s1_data <= beat_data;
-    end
+    // Clock each stage's registers only when the stage before it holds a beat.
+    // A stage whose valid is low is never read, so it may keep an old beat.
+    assign s1_next = {beat_kind, beat_pos, beat_last, fill_slot, beat_data};
+
+    generate
+        for (slice = 0; slice < S1_GATES; slice = slice + 1) begin : gen_s1
+            localparam LOW = slice * S1_WIDTH / S1_GATES;
+            localparam HIGH = (slice + 1) * S1_WIDTH / S1_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s1 (
+                .clk(clk),
+                .enable(accept),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s1_next[HIGH-1:LOW];
+            end
+
+            assign s1_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s1_kind, s1_pos, s1_last, s1_slot, s1_data} = s1_word;
 
     // Split the header
     assign header_comp = s1_data[1:0];
@@ -356,20 +413,63 @@ module iqt_dequant (
     assign bd_shift = skip ? 5'd10 : {1'b0, bit_depth} + {4'd0, rect} + {2'd0, log2_sum[3:1]} - 5'd5 + {4'd0, dep_quant};
     assign net_shift = 5'd7 + bd_shift - {1'b0, qp_div6};
 
-    // Store the TU parameters in its slot
-    always @(posedge clk) begin
-        if (s1_valid & (s1_kind == KIND_HEADER)) begin
-            slot_desc[s1_slot] <= {header_comp, header_x4, header_y4, header_log2w, header_log2h, header_tr_hor, header_tr_ver, header_joint, header_rc, header_rr};
-            slot_id[s1_slot] <= matrix_id;
-            slot_row_code[s1_slot] <= row_code;
-            slot_col_code[s1_slot] <= col_code;
-            slot_flat[s1_slot] <= flat;
-            slot_bypass[s1_slot] <= header_bypass;
-            slot_dc_on[s1_slot] <= (matrix_id > 5'd13);
-            slot_scale[s1_slot] <= header_bypass ? 7'd1 : level_scale;
-            slot_shift[s1_slot] <= header_bypass ? 5'd7 : net_shift;
+    // Store the TU parameters in its slot, through one gate for the descriptor and one for the scaling parameters
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : gen_slot
+            assign slot_load[slot] = s1_valid & (s1_kind == KIND_HEADER) & (s1_slot == slot);
+
+            wire        desc_clock;
+            wire        scaling_clock;
+            reg  [27:0] desc;
+            reg  [4:0]  matrix;
+            reg  [2:0]  row_shift;
+            reg  [2:0]  column_shift;
+            reg         flat_factor;
+            reg         bypass;
+            reg         dc_on;
+            reg  [6:0]  scale;
+            reg  [4:0]  shift;
+
+            iqt_clock_gate u_gate_slot_desc (
+                .clk(clk),
+                .enable(slot_load[slot]),
+                .test_enable(test_enable),
+                .gated_clk(desc_clock)
+            );
+
+            iqt_clock_gate u_gate_slot_scaling (
+                .clk(clk),
+                .enable(slot_load[slot]),
+                .test_enable(test_enable),
+                .gated_clk(scaling_clock)
+            );
+
+            always @(posedge desc_clock) begin
+                desc <= {header_comp, header_x4, header_y4, header_log2w, header_log2h, header_tr_hor, header_tr_ver, header_joint, header_rc, header_rr};
+            end
+
+            always @(posedge scaling_clock) begin
+                matrix <= matrix_id;
+                row_shift <= row_code;
+                column_shift <= col_code;
+                flat_factor <= flat;
+                bypass <= header_bypass;
+                dc_on <= (matrix_id > 5'd13);
+                scale <= header_bypass ? 7'd1 : level_scale;
+                shift <= header_bypass ? 5'd7 : net_shift;
+            end
+
+            assign slot_desc[slot] = desc;
+            assign slot_id[slot] = matrix;
+            assign slot_row_code[slot] = row_shift;
+            assign slot_col_code[slot] = column_shift;
+            assign slot_flat[slot] = flat_factor;
+            assign slot_bypass[slot] = bypass;
+            assign slot_dc_on[slot] = dc_on;
+            assign slot_scale[slot] = scale;
+            assign slot_shift[slot] = shift;
         end
-    end
+    endgenerate
 
     // Find the matrix row of a coefficient row
     assign row_shifted = {s1_pos[4:0], 1'b0} >> slot_row_code[s1_slot];
@@ -432,24 +532,64 @@ module iqt_dequant (
     end
 
     // Hold the beat while the RAM reads
-    always @(posedge clk) begin
-        s2_kind <= s1_kind;
-        s2_pos <= s1_pos;
-        s2_last <= s1_last;
-        s2_slot <= s1_slot;
-        s2_data <= s1_data;
-    end
+    generate
+        for (slice = 0; slice < S1_GATES; slice = slice + 1) begin : gen_s2
+            localparam LOW = slice * S1_WIDTH / S1_GATES;
+            localparam HIGH = (slice + 1) * S1_WIDTH / S1_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s2 (
+                .clk(clk),
+                .enable(s1_valid),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s1_word[HIGH-1:LOW];
+            end
+
+            assign s2_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s2_kind, s2_pos, s2_last, s2_slot, s2_data} = s2_word;
 
     // Multiply each level by levelScale
-    always @(posedge clk) begin
-        s3_kind <= s2_kind;
-        s3_pos <= s2_pos;
-        s3_last <= s2_last;
-        s3_slot <= s2_slot;
+    always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            s3_scaled[lane * 23 +: 23] <= $signed(s2_data[lane * 16 +: 16]) * $signed({1'b0, slot_scale[s2_slot]});
+            s3_scaled_next[lane * 23 +: 23] = $signed(s2_data[lane * 16 +: 16]) * $signed({1'b0, slot_scale[s2_slot]});
         end
     end
+
+    assign s3_next = {s2_kind, s2_pos, s2_last, s2_slot, s3_scaled_next};
+
+    generate
+        for (slice = 0; slice < S3_GATES; slice = slice + 1) begin : gen_s3
+            localparam LOW = slice * S3_WIDTH / S3_GATES;
+            localparam HIGH = (slice + 1) * S3_WIDTH / S3_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s3 (
+                .clk(clk),
+                .enable(s2_valid),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s3_next[HIGH-1:LOW];
+            end
+
+            assign s3_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s3_kind, s3_pos, s3_last, s3_slot, s3_scaled} = s3_word;
 
     // Keep the DC value of the TU from the word read for its header
     always @(posedge clk) begin
@@ -478,25 +618,39 @@ module iqt_dequant (
         end
     end
 
-    always @(posedge clk) begin
-        s4_kind <= s3_kind;
-        s4_pos <= s3_pos;
-        s4_last <= s3_last;
-        s4_slot <= s3_slot;
-        s4_scaled <= s3_scaled;
-        s4_factor <= factor;
-    end
+    assign s4_next = {s3_kind, s3_pos, s3_last, s3_slot, s3_scaled, factor};
+
+    generate
+        for (slice = 0; slice < S4_GATES; slice = slice + 1) begin : gen_s4
+            localparam LOW = slice * S4_WIDTH / S4_GATES;
+            localparam HIGH = (slice + 1) * S4_WIDTH / S4_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s4 (
+                .clk(clk),
+                .enable(s3_valid),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s4_next[HIGH-1:LOW];
+            end
+
+            assign s4_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s4_kind, s4_pos, s4_last, s4_slot, s4_scaled, s4_factor} = s4_word;
 
     // Multiply by the two halves of the scaling factor.
     // The whole product leaves no margin in one cycle at the slow corner, so the halves are added in the next stage.
-    always @(posedge clk) begin
-        s5_kind <= s4_kind;
-        s5_pos <= s4_pos;
-        s5_last <= s4_last;
-        s5_slot <= s4_slot;
+    always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            s5_low[lane * 27 +: 27] <= $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 +: 4]});
-            s5_high[lane * 27 +: 27] <= $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 + 4 +: 4]});
+            s5_low_next[lane * 27 +: 27] = $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 +: 4]});
+            s5_high_next[lane * 27 +: 27] = $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 + 4 +: 4]});
         end
     end
 
@@ -511,21 +665,67 @@ module iqt_dequant (
         end
     end
 
-    always @(posedge clk) begin
-        s5_round <= round_bit;
-    end
+    assign s5_next = {s4_kind, s4_pos, s4_last, s4_slot, s5_low_next, s5_high_next, round_bit};
+
+    generate
+        for (slice = 0; slice < S5_GATES; slice = slice + 1) begin : gen_s5
+            localparam LOW = slice * S5_WIDTH / S5_GATES;
+            localparam HIGH = (slice + 1) * S5_WIDTH / S5_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s5 (
+                .clk(clk),
+                .enable(s4_valid),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s5_next[HIGH-1:LOW];
+            end
+
+            assign s5_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s5_kind, s5_pos, s5_last, s5_slot, s5_low, s5_high, s5_round} = s5_word;
 
     // Add the halves and the rounding offset, and take each lane's copy of the shift
-    always @(posedge clk) begin
-        s6_kind <= s5_kind;
-        s6_pos <= s5_pos;
-        s6_last <= s5_last;
-        s6_slot <= s5_slot;
+    always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            s6_product[lane * 31 +: 31] <= {{4{s5_low[lane * 27 + 26]}}, s5_low[lane * 27 +: 27]} + {s5_high[lane * 27 +: 27], 4'd0} + {7'd0, s5_round};
-            s6_shift[lane * 5 +: 5] <= slot_shift[s5_slot];
+            s6_product_next[lane * 31 +: 31] = {{4{s5_low[lane * 27 + 26]}}, s5_low[lane * 27 +: 27]} + {s5_high[lane * 27 +: 27], 4'd0} + {7'd0, s5_round};
+            s6_shift_next[lane * 5 +: 5] = slot_shift[s5_slot];
         end
     end
+
+    assign s6_next = {s5_kind, s5_pos, s5_last, s5_slot, s6_product_next, s6_shift_next};
+
+    generate
+        for (slice = 0; slice < S6_GATES; slice = slice + 1) begin : gen_s6
+            localparam LOW = slice * S6_WIDTH / S6_GATES;
+            localparam HIGH = (slice + 1) * S6_WIDTH / S6_GATES;
+
+            wire stage_clock;
+            reg  [HIGH-LOW-1:0] stage_register;
+
+            iqt_clock_gate u_gate_s6 (
+                .clk(clk),
+                .enable(s5_valid),
+                .test_enable(test_enable),
+                .gated_clk(stage_clock)
+            );
+
+            always @(posedge stage_clock) begin
+                stage_register <= s6_next[HIGH-1:LOW];
+            end
+
+            assign s6_word[HIGH-1:LOW] = stage_register;
+        end
+    endgenerate
+
+    assign {s6_kind, s6_pos, s6_last, s6_slot, s6_product, s6_shift} = s6_word;
 
     // Round, shift and clip to 16 bits
     always @(posedge clk) begin
@@ -631,17 +831,23 @@ module iqt_dequant (
         end
     end
 
-    always @(posedge clk) begin
-        if (push_done) begin
-            mark_unit <= push_unit;
-            mark_comp <= dq_data[27:26];
-            mark_x4 <= dq_data[25:22];
-            mark_y4 <= dq_data[21:18];
-            mark_joint <= dq_data[7:6];
-            size_unit <= push_unit;
-            size_w4 <= size_store[size_read][4:0];
-            size_h4 <= size_store[size_read][9:5];
-        end
+    // Clock the report registers only at a push
+    iqt_clock_gate u_gate_report (
+        .clk(clk),
+        .enable(push_done),
+        .test_enable(test_enable),
+        .gated_clk(report_clock)
+    );
+
+    always @(posedge report_clock) begin
+        mark_unit <= push_unit;
+        mark_comp <= dq_data[27:26];
+        mark_x4 <= dq_data[25:22];
+        mark_y4 <= dq_data[21:18];
+        mark_joint <= dq_data[7:6];
+        size_unit <= push_unit;
+        size_w4 <= size_store[size_read][4:0];
+        size_h4 <= size_store[size_read][9:5];
     end
 
     assign idle = ~(tu_open | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | cw_valid | out_push | dq_valid);
