@@ -73,7 +73,7 @@ module iqt_dequant (
     localparam S5_WIDTH = CONTROL + 108 + 108 + 24;
     localparam S6_WIDTH = CONTROL + 124 + 20;
 
-    // Gates a stage: each clocks 32 flops at most
+    // Gates of each stage, each clocking at most 32 flops
     localparam S1_GATES = (S1_WIDTH + 31) / 32;
     localparam S3_GATES = (S3_WIDTH + 31) / 32;
     localparam S4_GATES = (S4_WIDTH + 31) / 32;
@@ -315,7 +315,7 @@ module iqt_dequant (
     end
 
     // Clock each stage's registers only when the stage before it holds a beat.
-    // A stage whose valid is low is never read, so it may keep an old beat.
+    // A stage's registers are used only while its valid is high, so they may keep an old beat.
     assign s1_next = {beat_kind, beat_pos, beat_last, fill_slot, beat_data};
 
     generate
