@@ -255,6 +255,7 @@ module iqt #(
     ) u_pass_col (
         .clk(clk),
         .rst(rst[RESET_COLUMN]),
+        .test_enable(scan_en),
         .bit_depth_10(bit_depth_10),
         .joint_sign(joint_sign),
         .desc_valid(desc_valid),
@@ -300,6 +301,7 @@ module iqt #(
     ) u_pass_row (
         .clk(clk),
         .rst(rst[RESET_ROW]),
+        .test_enable(scan_en),
         .bit_depth_10(bit_depth_10),
         .joint_sign(joint_sign),
         .desc_valid(fwd_valid),

@@ -5,6 +5,7 @@ module iqt_pass #(
 ) (
     input  wire           clk,
     input  wire           rst,
+    input  wire           test_enable,
     input  wire           bit_depth_10,
     input  wire           joint_sign,
 
@@ -973,7 +974,19 @@ module iqt_pass #(
             lane_valid <= data_valid;
     end
 
-    always @(posedge clk) begin
+    // Clock the lane inputs only when the data stage is valid: one gate for
+    // the controls and one for each pair of lanes.
+    wire              controls_clk;
+    wire [HALVES-1:0] input_clk;
+
+    iqt_clock_gate u_gate_lane_controls (
+        .clk(clk),
+        .enable(data_valid),
+        .test_enable(test_enable),
+        .gated_clk(controls_clk)
+    );
+
+    always @(posedge controls_clk) begin
         lane_last <= data_last;
         lane_skip <= data_skip;
         lane_first <= data_first;
@@ -987,11 +1000,20 @@ module iqt_pass #(
     generate
         genvar lane;
         genvar half;
+        for (half = 0; half < HALVES; half = half + 1) begin : g_input
+            iqt_clock_gate u_gate_lane_input (
+                .clk(clk),
+                .enable(data_valid),
+                .test_enable(test_enable),
+                .gated_clk(input_clk[half])
+            );
+        end
+
         if (ROW) begin : g_row_data
             for (half = 0; half < HALVES; half = half + 1) begin : g_half
                 reg [15:0] value;
 
-                always @(posedge clk) begin
+                always @(posedge input_clk[half]) begin
                     value <= window_padded[data_window[3*half +: 3]*16 +: 16];
                 end
 
@@ -1002,8 +1024,14 @@ module iqt_pass #(
             end
         end else begin : g_column_data
             for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-                always @(posedge clk) begin
-                    lane_data[16*lane +: 16] <= source[64*data_select[2*(lane/4) +: 2] + 16*(lane%4) +: 16];
+                reg [15:0] value;
+
+                always @(posedge input_clk[lane/2]) begin
+                    value <= source[64*data_select[2*(lane/4) +: 2] + 16*(lane%4) +: 16];
+                end
+
+                always @(*) begin
+                    lane_data[16*lane +: 16] = value;
                 end
             end
         end
@@ -1017,9 +1045,18 @@ module iqt_pass #(
                 wire [5:0] output_index = ahead_four[entry/4] ? {5'd0, entry[0]} :
                                           (ahead_output[6*(entry/4) +: 6] + (entry % 4));
 
+                wire step_clk;
+
+                iqt_clock_gate u_gate_phase (
+                    .clk(clk),
+                    .enable(ahead_step[entry]),
+                    .test_enable(test_enable),
+                    .gated_clk(step_clk)
+                );
+
                 iqt_pass_matrix u_matrix (
-                    .clk               (clk),
-                    .step              (ahead_step[entry]),
+                    .step_clk          (step_clk),
+                    .entry_clk         (input_clk[entry/2]),
                     .first             (ahead_first[entry]),
                     .swap              (ahead_swap[entry]),
                     .transform         (ahead_transform[2*(entry/4) +: 2]),
@@ -1034,9 +1071,26 @@ module iqt_pass #(
             end
         end else begin : g_column_entries
             for (entry = 0; entry < GROUPS; entry = entry + 1) begin : g_entry
+                wire step_clk;
+                wire entry_clk;
+
+                iqt_clock_gate u_gate_phase (
+                    .clk(clk),
+                    .enable(ahead_step[entry]),
+                    .test_enable(test_enable),
+                    .gated_clk(step_clk)
+                );
+
+                iqt_clock_gate u_gate_entry (
+                    .clk(clk),
+                    .enable(data_valid),
+                    .test_enable(test_enable),
+                    .gated_clk(entry_clk)
+                );
+
                 iqt_pass_matrix #(.COPIES(4)) u_matrix (
-                    .clk               (clk),
-                    .step              (ahead_step[entry]),
+                    .step_clk          (step_clk),
+                    .entry_clk         (entry_clk),
                     .first             (ahead_first[entry]),
                     .swap              (ahead_swap[entry]),
                     .transform         (ahead_transform[2*entry +: 2]),
@@ -1083,6 +1137,7 @@ module iqt_pass #(
             iqt_pass_lane #(.ROW(ROW)) u_lane (
                 .clk        (clk),
                 .rst        (rst),
+                .test_enable(test_enable),
                 .data       (lane_data[16*lane +: 16]),
                 .negative   (lane_negative[lane]),
                 .magnitude  (lane_magnitude[7*lane +: 7]),

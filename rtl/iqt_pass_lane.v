@@ -4,6 +4,7 @@ module iqt_pass_lane #(
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 test_enable,
     input  wire signed [15:0]   data,
     input  wire                 negative,
     input  wire [6:0]           magnitude,
@@ -38,15 +39,49 @@ module iqt_pass_lane #(
     // sign, which keeps the multiplier unsigned on one side and short.
     wire signed [22:0] full_product = data * $signed({1'b0, magnitude});
 
+    // Clock each stage only in the cycles in which the stage that feeds it is
+    // valid, so that the last item of a TU still loads after the pass stops.
+    wire product_clk;
+    wire total_clk;
+    wire difference_clk;
+    wire result_clk;
+
+    iqt_clock_gate u_gate_product (
+        .clk(clk),
+        .enable(valid),
+        .test_enable(test_enable),
+        .gated_clk(product_clk)
+    );
+
+    iqt_clock_gate u_gate_total (
+        .clk(clk),
+        .enable(accumulate),
+        .test_enable(test_enable),
+        .gated_clk(total_clk)
+    );
+
+    iqt_clock_gate u_gate_difference (
+        .clk(clk),
+        .enable(accumulate),
+        .test_enable(test_enable),
+        .gated_clk(difference_clk)
+    );
+
+    iqt_clock_gate u_gate_result (
+        .clk(clk),
+        .enable(finish),
+        .test_enable(test_enable),
+        .gated_clk(result_clk)
+    );
+
     // register the product with this lane's own copy of the step controls
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         product <= full_product;
         subtract <= negative;
         step_first <= first;
         step_swap <= swap;
         step_last <= last;
         step_mode <= mode;
-        finish_mode <= step_mode;
     end
 
     always @(posedge clk) begin
@@ -83,12 +118,14 @@ module iqt_pass_lane #(
     wire signed [27:0] total_base = step_first ? $signed({16'd0, offset}) : total;
     wire signed [27:0] difference_base = step_first ? $signed({16'd0, offset}) : difference;
 
-    always @(posedge clk) begin
-        if (accumulate) begin
-            total <= total_base + (total_negative ? ~extended : extended) + {27'd0, total_negative};
-            difference <= difference_base + (difference_negative ? ~extended : extended) + {27'd0, difference_negative};
-            odd_half <= odd_step;
-        end
+    always @(posedge total_clk) begin
+        total <= total_base + (total_negative ? ~extended : extended) + {27'd0, total_negative};
+        finish_mode <= step_mode;
+    end
+
+    always @(posedge difference_clk) begin
+        difference <= difference_base + (difference_negative ? ~extended : extended) + {27'd0, difference_negative};
+        odd_half <= odd_step;
     end
 
     // shift and clip
@@ -107,11 +144,9 @@ module iqt_pass_lane #(
         .clipped (difference_clipped)
     );
 
-    always @(posedge clk) begin
-        if (finish) begin
-            plus <= total_clipped;
-            minus <= difference_clipped;
-        end
+    always @(posedge result_clk) begin
+        plus <= total_clipped;
+        minus <= difference_clipped;
     end
 
 endmodule

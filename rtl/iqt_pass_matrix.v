@@ -2,8 +2,8 @@
 module iqt_pass_matrix #(
     parameter COPIES = 1
 ) (
-    input  wire              clk,
-    input  wire              step,
+    input  wire              step_clk,
+    input  wire              entry_clk,
     input  wire              first,
     input  wire              swap,
     input  wire [1:0]        transform,
@@ -46,26 +46,23 @@ module iqt_pass_matrix #(
     wire [7:0] sine_reduced = sine_sum - {1'b0, held_half};
     wire [7:0] sine_next = sine_wrap ? {~phase[7], sine_reduced[6:0]} : {phase[7], sine_sum[6:0]};
 
-    always @(posedge clk) begin
-        if (step) begin
-            lookup_transform <= transform;
-            lookup_size <= log2_size;
-        end
+    // The pass gates step_clk to the cycles with a step.
+    always @(posedge step_clk) begin
+        lookup_transform <= transform;
+        lookup_size <= log2_size;
     end
 
-    always @(posedge clk) begin
-        if (step) begin
-            if (first) begin
-                increment <= start_increment;
-                phase <= is_dct2 ? 8'd0 : {1'b0, sine_start};
-            end else if (held_dct2) begin
-                if (swap)
-                    phase <= dct2_odd;
-                else
-                    phase <= dct2_next;
-            end else begin
-                phase <= sine_next;
-            end
+    always @(posedge step_clk) begin
+        if (first) begin
+            increment <= start_increment;
+            phase <= is_dct2 ? 8'd0 : {1'b0, sine_start};
+        end else if (held_dct2) begin
+            if (swap)
+                phase <= dct2_odd;
+            else
+                phase <= dct2_next;
+        end else begin
+            phase <= sine_next;
         end
     end
 
@@ -220,8 +217,9 @@ module iqt_pass_matrix #(
     end
 
     // Register the sign and magnitude, or an override, once for each lane
-    // that shares this entry, to keep the multiplier inputs local.
-    always @(posedge clk) begin
+    // that shares this entry, to keep the multiplier inputs local. The pass
+    // gates entry_clk together with the lanes' input values.
+    always @(posedge entry_clk) begin
         negative_entry <= {COPIES{negative & ~force_zero & ~force_one}};
         if (force_zero)
             magnitude_entry <= {COPIES{7'd0}};

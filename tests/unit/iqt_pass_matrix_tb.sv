@@ -28,9 +28,13 @@ module iqt_pass_matrix_tb;
 
     wire signed [8:0] entry = negative_entry ? -$signed({2'b00, magnitude_entry}) : $signed({2'b00, magnitude_entry});
 
+    // Gate the phase clock as the pass does. Step changes only while the
+    // clock is low, so a plain AND gives no glitch here.
+    wire step_clk = clk & step;
+
     iqt_pass_matrix u_matrix (
-        .clk              (clk),
-        .step             (step),
+        .step_clk         (step_clk),
+        .entry_clk        (clk),
         .first            (first),
         .swap             (swap),
         .transform        (transform),
