@@ -896,6 +896,7 @@ module iqt_pass #(
         if (ROW) begin : g_window
             iqt_pass_window #(.SLOTS(SLOTS)) u_window (
                 .clk         (clk),
+                .test_enable (test_enable),
                 .write       (window_write),
                 .write_slot  (window_write_slot),
                 .write_word  (window_write_word),
@@ -907,6 +908,7 @@ module iqt_pass #(
             iqt_pass_loader #(.SLOTS(SLOTS)) u_loader (
                 .clk             (clk),
                 .rst             (rst),
+                .test_enable     (test_enable),
                 .context_valid   (context_valid),
                 .context_first   (tu_desc[0]),
                 .context_second  (tu_desc[1]),

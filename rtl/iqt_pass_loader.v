@@ -4,6 +4,7 @@ module iqt_pass_loader #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        test_enable,
 
     input  wire [1:0]  context_valid,
     input  wire [29:0] context_first,
@@ -152,16 +153,24 @@ module iqt_pass_loader #(
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            rd_unit <= here[UNIT];
-            rd_comp <= here[COMP+1:COMP];
-            rd_y <= {here[Y4+3:Y4], 2'b00} + tu_row;
-            rd_w <= here[X4+3:X4] + {1'b0, next_word};
-            request_slot <= word_slot;
-            request_word <= next_word[1:0];
-            request_end <= row_end;
-        end
+    // clock the request fields only when a request is issued
+    wire request_clk;
+
+    iqt_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(issue),
+        .test_enable(test_enable),
+        .gated_clk(request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        rd_unit <= here[UNIT];
+        rd_comp <= here[COMP+1:COMP];
+        rd_y <= {here[Y4+3:Y4], 2'b00} + tu_row;
+        rd_w <= here[X4+3:X4] + {1'b0, next_word};
+        request_slot <= word_slot;
+        request_word <= next_word[1:0];
+        request_end <= row_end;
     end
 
     // follow the read data, which returns two cycles after the grant

@@ -3,6 +3,7 @@ module iqt_pass_window #(
     parameter SLOTS = 6
 ) (
     input  wire                  clk,
+    input  wire                  test_enable,
     input  wire                  write,
     input  wire [2:0]            write_slot,
     input  wire [1:0]            write_word,
@@ -11,26 +12,40 @@ module iqt_pass_window #(
     output reg  [SLOTS*16-1:0]   values
 );
 
-    reg [255:0] slot [0:SLOTS-1];
+    wire [SLOTS*256-1:0] slots;
 
-    integer s;
-    integer w;
+    // Store a returned bank word. Each 32-bit half of a word has its own
+    // clock gate, open in the cycle that writes that word.
+    generate
+        genvar s;
+        genvar k;
+        for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
+            for (k = 0; k < 8; k = k + 1) begin : g_slice
+                wire       slice_clk;
+                reg [31:0] bits;
 
-    // Store a returned bank word. Each word takes a constant select, because a
-    // variable-base write elaborates to a shift whose netlist form simulates wrongly.
-    always @(posedge clk) begin
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            for (w = 0; w < 4; w = w + 1) begin
-                if (write && write_slot == s && write_word == w)
-                    slot[s][64*w +: 64] <= write_data;
+                iqt_clock_gate u_gate_slot (
+                    .clk(clk),
+                    .enable(write && write_slot == s && write_word == k / 2),
+                    .test_enable(test_enable),
+                    .gated_clk(slice_clk)
+                );
+
+                always @(posedge slice_clk) begin
+                    bits <= write_data[32*(k%2) +: 32];
+                end
+
+                assign slots[256*s+32*k +: 32] = bits;
             end
         end
-    end
+    endgenerate
 
     // read each slot at its own TU's input index
+    integer r;
+
     always @(posedge clk) begin
-        for (s = 0; s < SLOTS; s = s + 1)
-            values[s*16 +: 16] <= slot[s][read_index[4*s +: 4]*16 +: 16];
+        for (r = 0; r < SLOTS; r = r + 1)
+            values[r*16 +: 16] <= slots[256*r+read_index[4*r +: 4]*16 +: 16];
     end
 
 endmodule
