@@ -934,14 +934,40 @@ module iqt_pass #(
 
             assign source = 256'd0;
         end else begin : g_buffer
-            reg [255:0] buffer_data;
+            reg [3:0] buffer_load;
 
-            // register the coefficient buffer words before the lane select
+            // Register the coefficient buffer words before the lane select.
+            // A word loads only in the cycle after its read, since the macro
+            // holds its output between reads.
             always @(posedge clk) begin
-                buffer_data <= cb_rdata;
+                if (rst)
+                    buffer_load <= 4'd0;
+                else
+                    buffer_load <= cb_re;
             end
 
-            assign source = buffer_data;
+            genvar word;
+            genvar slice;
+            for (word = 0; word < 4; word = word + 1) begin : g_word
+                for (slice = 0; slice < 2; slice = slice + 1) begin : g_slice
+                    wire       slice_clk;
+                    reg [31:0] bits;
+
+                    iqt_clock_gate u_gate_buffer (
+                        .clk(clk),
+                        .enable(buffer_load[word]),
+                        .test_enable(test_enable),
+                        .gated_clk(slice_clk)
+                    );
+
+                    always @(posedge slice_clk) begin
+                        bits <= cb_rdata[64*word+32*slice +: 32];
+                    end
+
+                    assign source[64*word+32*slice +: 32] = bits;
+                end
+            end
+
             assign window_values = {SLOTS*16{1'b0}};
             assign loaded_rows = 4'd0;
             assign loader_position = 2'd0;
