@@ -79,7 +79,7 @@ module iqt_pass #(
     // TU contexts: the TU being scheduled and the one behind it
 
     reg  [1:0]  context_valid;
-    reg  [29:0] tu_desc [0:1];
+    wire [29:0] tu_desc [0:1];
     reg  [9:0]  cursor;
 
     reg  [2:0]  tu_log2w [0:1];
@@ -160,7 +160,7 @@ module iqt_pass #(
 
     // Decode a descriptor once, as it enters a context, and move the fields
     // with it, to keep the decode out of the chunk formation.
-    reg  [INFO-1:0] tu_info [0:1];
+    wire [INFO-1:0] tu_info [0:1];
     reg  [2:0]      tu_split [0:1];
 
     wire [INFO-1:0] desc_info = decode(desc);
@@ -504,7 +504,7 @@ module iqt_pass #(
     reg  [GROUPS*2-1:0]  chunk_layout;
     reg  [HALVES*3-1:0]  chunk_window;
     reg  [SLOTS-1:0]     chunk_slot_next;
-    reg  [GROUPS*25-1:0] chunk_groups;
+    wire [GROUPS*25-1:0] chunk_groups;
     reg  [27:0]          chunk_units;
     reg                  chunk_free_first;
     reg                  chunk_free_second;
@@ -550,12 +550,6 @@ module iqt_pass #(
             consume_pending <= take;
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            consume_count <= passed_rows[3:0];
-            consume_slots <= passed_slots[3:0];
-        end
-    end
 
     // load a new chunk or step through the current one
     always @(posedge clk) begin
@@ -572,37 +566,87 @@ module iqt_pass #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            chunk_steps <= form_steps;
-            chunk_head_steps <= tu_steps[0];
-            chunk_next_steps <= tu_steps[1];
-            chunk_head_dct <= tu_dct[0];
-            chunk_next_dct <= tu_dct[1];
-            chunk_is_skip <= tu_skip[0];
-            chunk_group_valid <= form_valid;
-            chunk_next <= form_next;
-            chunk_coded <= form_coded;
-            chunk_select <= form_select;
-            chunk_slot <= form_slot;
-            chunk_high <= form_high;
-            chunk_skip_row <= form_skip_row;
-            chunk_output <= form_output;
-            chunk_transform <= form_transform;
-            chunk_log2n <= form_log2n;
-            chunk_four <= form_four;
-            chunk_span <= form_span;
-            chunk_layout <= form_layout;
-            chunk_window <= form_window;
-            chunk_slot_next <= form_slot_next;
-            chunk_groups <= form_groups;
-            chunk_units <= {tu_unit_fields[1], tu_unit_fields[0]};
-            chunk_free_first <= head_done;
-            chunk_free_second <= (retire == 2'd2);
-            chunk_free_slots <= {tu_desc[1][SLOT], tu_desc[0][SLOT]};
-            chunk_release <= passed_slots[3:0];
+    // Clock the chunk registers only when a chunk is taken, in clusters of
+    // about 30 flops that each have their own gate. Fields that one pass
+    // does not use are left out of its netlist, so the clusters mix them.
+    wire [4:0] chunk_clk;
+
+    generate
+        genvar cluster;
+        for (cluster = 0; cluster < 5; cluster = cluster + 1) begin : g_chunk
+            iqt_clock_gate u_gate_chunk (
+                .clk(clk),
+                .enable(take),
+                .test_enable(test_enable),
+                .gated_clk(chunk_clk[cluster])
+            );
         end
+    endgenerate
+
+    always @(posedge chunk_clk[0]) begin
+        chunk_steps <= form_steps;
+        chunk_head_steps <= tu_steps[0];
+        chunk_next_steps <= tu_steps[1];
+        chunk_head_dct <= tu_dct[0];
+        chunk_next_dct <= tu_dct[1];
+        chunk_is_skip <= tu_skip[0];
+        chunk_free_first <= head_done;
+        chunk_free_second <= (retire == 2'd2);
+        chunk_free_slots <= {tu_desc[1][SLOT], tu_desc[0][SLOT]};
     end
+
+    always @(posedge chunk_clk[1]) begin
+        chunk_group_valid <= form_valid;
+        chunk_next <= form_next;
+        chunk_coded <= form_coded;
+        chunk_select <= form_select;
+        chunk_slot <= form_slot;
+        chunk_high <= form_high;
+        chunk_four <= form_four;
+        chunk_span <= form_span;
+        chunk_release <= passed_slots[3:0];
+        consume_count <= passed_rows[3:0];
+        consume_slots <= passed_slots[3:0];
+    end
+
+    always @(posedge chunk_clk[2]) begin
+        chunk_output <= form_output;
+        chunk_transform <= form_transform;
+        chunk_log2n <= form_log2n;
+    end
+
+    always @(posedge chunk_clk[3]) begin
+        chunk_window <= form_window;
+        chunk_slot_next <= form_slot_next;
+        chunk_layout <= form_layout;
+        chunk_skip_row <= form_skip_row;
+    end
+
+    always @(posedge chunk_clk[4]) begin
+        chunk_units <= {tu_unit_fields[1], tu_unit_fields[0]};
+    end
+
+    // the output words of each group, with a gate of their own
+    generate
+        genvar group;
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_chunk_group
+            wire       group_clk;
+            reg [24:0] group_fields;
+
+            iqt_clock_gate u_gate_chunk_group (
+                .clk(clk),
+                .enable(take),
+                .test_enable(test_enable),
+                .gated_clk(group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                group_fields <= form_groups[25*group +: 25];
+            end
+
+            assign chunk_groups[25*group +: 25] = group_fields;
+        end
+    endgenerate
 
     // Context queue and descriptor intake
 
@@ -650,19 +694,57 @@ module iqt_pass #(
     // Load the incoming descriptor into every context that is free after
     // this cycle's drop, whether or not it is accepted. Only the valid bits
     // depend on desc_valid, which keeps the input off the payload muxes.
-    always @(posedge clk) begin
-        if (!kept_valid[0]) begin
-            tu_desc[0] <= desc;
-            tu_info[0] <= desc_info;
-        end else if (drop != 2'd0) begin
-            tu_desc[0] <= tu_desc[1];
-            tu_info[0] <= tu_info[1];
+    wire [1:0] context_load = {~kept_valid[1], ~kept_valid[0] | (drop != 2'd0)};
+
+    generate
+        genvar t;
+        for (t = 0; t < 2; t = t + 1) begin : g_context
+            wire             desc_clk;
+            wire             info_low_clk;
+            wire             info_high_clk;
+            wire             take_input = (t == 0) ? ~kept_valid[0] : 1'b1;
+            reg  [29:0]      desc_fields;
+            reg  [19:0]      info_low;
+            reg  [INFO-21:0] info_high;
+
+            iqt_clock_gate u_gate_desc (
+                .clk(clk),
+                .enable(context_load[t]),
+                .test_enable(test_enable),
+                .gated_clk(desc_clk)
+            );
+
+            iqt_clock_gate u_gate_info_low (
+                .clk(clk),
+                .enable(context_load[t]),
+                .test_enable(test_enable),
+                .gated_clk(info_low_clk)
+            );
+
+            iqt_clock_gate u_gate_info_high (
+                .clk(clk),
+                .enable(context_load[t]),
+                .test_enable(test_enable),
+                .gated_clk(info_high_clk)
+            );
+
+            // the first context takes the second one's fields when it moves up
+            always @(posedge desc_clk) begin
+                desc_fields <= take_input ? desc : tu_desc[1];
+            end
+
+            always @(posedge info_low_clk) begin
+                info_low <= take_input ? desc_info[19:0] : tu_info[1][19:0];
+            end
+
+            always @(posedge info_high_clk) begin
+                info_high <= take_input ? desc_info[INFO-1:20] : tu_info[1][INFO-1:20];
+            end
+
+            assign tu_desc[t] = desc_fields;
+            assign tu_info[t] = {info_high, info_low};
         end
-        if (!kept_valid[1]) begin
-            tu_desc[1] <= desc;
-            tu_info[1] <= desc_info;
-        end
-    end
+    endgenerate
 
     // register the configuration, which only changes while the pass is idle
     reg config_bit_depth_10;
@@ -689,8 +771,8 @@ module iqt_pass #(
     reg  [GROUPS*3-1:0]  issue_log2n;
     reg  [GROUPS*2-1:0]  issue_select;
     reg  [GROUPS*6-1:0]  issue_output;
-    reg  [SLOTS*4-1:0]   issue_read;
-    reg  [HALVES*3-1:0]  issue_window;
+    wire [SLOTS*4-1:0]   issue_read;
+    wire [HALVES*3-1:0]  issue_window;
     reg  [3:0]           read_enable;
     reg  [27:0]          read_address;
     reg  [GROUPS-1:0]    reading;
@@ -753,38 +835,95 @@ module iqt_pass #(
             cb_re <= issue ? read_enable : 4'd0;
     end
 
+    // The coefficient buffer address sits at the macros' pins, apart from
+    // the other issue registers, and keeps its own load term.
+    always @(posedge clk) begin
+        if (issue)
+            cb_addr <= ROW ? 28'd0 : read_address;
+    end
+
+    // Clock the issue registers only when a step issues.
+    wire [2:0] issue_clk;
+
+    generate
+        genvar issue_cluster;
+        for (issue_cluster = 0; issue_cluster < 3; issue_cluster = issue_cluster + 1) begin : g_issue
+            iqt_clock_gate u_gate_issue (
+                .clk(clk),
+                .enable(issue),
+                .test_enable(test_enable),
+                .gated_clk(issue_clk[issue_cluster])
+            );
+        end
+    endgenerate
+
     // Each matrix lookup gets its own copy of the step controls, because
     // one register cannot drive the phase enables of every lane in time.
-    always @(posedge clk) begin : b_issue_controls
+    always @(posedge issue_clk[0]) begin : b_issue_controls
         integer m;
-        if (issue) begin
-            for (m = 0; m < MATRICES; m = m + 1) begin
-                issue_first[m] <= first_step;
-                issue_swap[m] <= group_swap[m*GROUPS/MATRICES];
-            end
+        integer g;
+        for (m = 0; m < MATRICES; m = m + 1) begin
+            issue_first[m] <= first_step;
+            issue_swap[m] <= group_swap[m*GROUPS/MATRICES];
+        end
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            issue_odd[g] <= group_index[6*g];
+            issue_zero[g] <= ~chunk_coded[g] | ~group_active[g] | (chunk_is_skip & (step != g));
+            issue_one[g] <= chunk_is_skip;
         end
     end
 
-    always @(posedge clk) begin : b_issue
-        integer g;
-        if (issue) begin
-            cb_addr <= ROW ? 28'd0 : read_address;
-            issue_last <= last_step;
-            issue_skip <= chunk_is_skip;
-            for (g = 0; g < GROUPS; g = g + 1) begin
-                issue_odd[g] <= group_index[6*g];
-                issue_zero[g] <= ~chunk_coded[g] | ~group_active[g] | (chunk_is_skip & (step != g));
-                issue_one[g] <= chunk_is_skip;
-            end
-            issue_four <= chunk_four;
-            issue_transform <= chunk_transform;
-            issue_log2n <= chunk_log2n;
-            issue_select <= chunk_select;
-            issue_output <= chunk_output;
-            issue_read <= step_read;
-            issue_window <= step_window;
-        end
+    always @(posedge issue_clk[1]) begin
+        issue_last <= last_step;
+        issue_skip <= chunk_is_skip;
+        issue_four <= chunk_four;
+        issue_transform <= chunk_transform;
+        issue_log2n <= chunk_log2n;
     end
+
+    always @(posedge issue_clk[2]) begin
+        issue_select <= chunk_select;
+        issue_output <= chunk_output;
+    end
+
+    // the window read index and slots, which only the row pass uses
+    generate
+        if (ROW) begin : g_issue_window
+            wire read_clk;
+            wire window_clk;
+
+            iqt_clock_gate u_gate_issue_read (
+                .clk(clk),
+                .enable(issue),
+                .test_enable(test_enable),
+                .gated_clk(read_clk)
+            );
+
+            iqt_clock_gate u_gate_issue_window (
+                .clk(clk),
+                .enable(issue),
+                .test_enable(test_enable),
+                .gated_clk(window_clk)
+            );
+
+            reg [SLOTS*4-1:0]  read_index;
+            reg [HALVES*3-1:0] window_slots;
+
+            always @(posedge read_clk) begin
+                read_index <= step_read;
+            end
+
+            always @(posedge window_clk) begin
+                window_slots <= step_window;
+            end
+
+            assign issue_read = read_index;
+            assign issue_window = window_slots;
+        end else begin : g_no_issue_window
+            assign issue_read = {SLOTS*4{1'b0}};
+            assign issue_window = {HALVES*3{1'b0}};
+        end
+    endgenerate
 
     // Coefficient buffer read stage (column pass only)
 
@@ -1187,6 +1326,7 @@ module iqt_pass #(
     iqt_pass_output #(.ROW(ROW), .GROUPS(GROUPS)) u_output (
         .clk             (clk),
         .rst             (rst),
+        .test_enable     (test_enable),
         .joint_sign      (config_joint_sign),
         .capture         (finish_chunk),
         .capture_groups  (chunk_groups),
@@ -1278,9 +1418,17 @@ module iqt_pass #(
                     forward_valid <= 1'b0;
             end
 
-            always @(posedge clk) begin
-                if (accept)
-                    forward_desc <= desc;
+            wire forward_clk;
+
+            iqt_clock_gate u_gate_forward (
+                .clk(clk),
+                .enable(accept),
+                .test_enable(test_enable),
+                .gated_clk(forward_clk)
+            );
+
+            always @(posedge forward_clk) begin
+                forward_desc <= desc;
             end
 
             // Free a slot one cycle after its last read has been sampled by the

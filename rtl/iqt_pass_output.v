@@ -5,6 +5,7 @@ module iqt_pass_output #(
 ) (
     input  wire                       clk,
     input  wire                       rst,
+    input  wire                       test_enable,
     input  wire                       joint_sign,
 
     input  wire                       capture,
@@ -21,10 +22,10 @@ module iqt_pass_output #(
     output reg  [1:0]                 wr_comp,
     output reg  [5:0]                 wr_y,
     output reg  [3:0]                 wr_w,
-    output reg  [63:0]                wr_data,
+    output wire [63:0]                wr_data,
     output reg                        wr_joint,
     output reg  [1:0]                 wr_joint_comp,
-    output reg  [63:0]                wr_joint_data,
+    output wire [63:0]                wr_joint_data,
     output reg                        row_done,
     output wire                       open,
     output wire                       empty
@@ -40,9 +41,9 @@ module iqt_pass_output #(
     localparam ROW_PAIR = 2'd2;
     localparam ROW_FOUR = 2'd3;
 
-    reg [GROUPS*25-1:0] groups;
-    reg [27:0]          units;
-    reg [GROUPS*2-1:0]  layout;
+    wire [GROUPS*25-1:0] groups;
+    reg  [27:0]          units;
+    wire [GROUPS*2-1:0]  layout;
     reg                 in_flight;
     reg [WORDS-1:0]     pending;
 
@@ -91,13 +92,45 @@ module iqt_pass_output #(
         end
     end
 
-    always @(posedge clk) begin
-        if (capture) begin
-            groups <= capture_groups;
-            units <= capture_units;
-            layout <= capture_layout;
-        end
+    // Hold the finished chunk's description, one gate for each group's
+    // fields and one for the unit fields.
+    wire units_clk;
+
+    iqt_clock_gate u_gate_units (
+        .clk(clk),
+        .enable(capture),
+        .test_enable(test_enable),
+        .gated_clk(units_clk)
+    );
+
+    always @(posedge units_clk) begin
+        units <= capture_units;
     end
+
+    generate
+        genvar c;
+        for (c = 0; c < GROUPS; c = c + 1) begin : g_capture
+            wire group_clk;
+
+            iqt_clock_gate u_gate_group (
+                .clk(clk),
+                .enable(capture),
+                .test_enable(test_enable),
+                .gated_clk(group_clk)
+            );
+
+            reg [24:0] group_fields;
+            reg [1:0]  group_layout;
+
+            always @(posedge group_clk) begin
+                group_fields <= capture_groups[25*c +: 25];
+                group_layout <= capture_layout[2*c +: 2];
+            end
+
+            assign groups[25*c +: 25] = group_fields;
+            assign layout[2*c +: 2] = group_layout;
+        end
+    endgenerate
 
     assign open = ~in_flight & (pending == {WORDS{1'b0}});
     assign empty = open & ~wr_valid;
@@ -227,18 +260,59 @@ module iqt_pass_output #(
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            wr_unit <= unit_fields[13];
-            wr_comp <= comp;
-            wr_y <= {unit_fields[6:3], 2'b00} + tu_y;
-            wr_w <= unit_fields[10:7] + tu_w;
-            wr_data <= final_word ? residual_word : plain_word;
-            wr_joint <= final_word & (joint_mode != 2'd0);
-            wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
-            wr_joint_data <= joint_word;
-            wr_row_last <= tu_row_last;
-        end
+    // Clock the write request only when a word advances into it: one gate
+    // for the place, two for each data word.
+    wire       place_clk;
+    wire [3:0] word_clk;
+
+    iqt_clock_gate u_gate_place (
+        .clk(clk),
+        .enable(advance),
+        .test_enable(test_enable),
+        .gated_clk(place_clk)
+    );
+
+    always @(posedge place_clk) begin
+        wr_unit <= unit_fields[13];
+        wr_comp <= comp;
+        wr_y <= {unit_fields[6:3], 2'b00} + tu_y;
+        wr_w <= unit_fields[10:7] + tu_w;
+        wr_joint <= final_word & (joint_mode != 2'd0);
+        wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
+        wr_row_last <= tu_row_last;
     end
+
+    generate
+        genvar h;
+        for (h = 0; h < 2; h = h + 1) begin : g_word
+            iqt_clock_gate u_gate_data (
+                .clk(clk),
+                .enable(advance),
+                .test_enable(test_enable),
+                .gated_clk(word_clk[h])
+            );
+
+            iqt_clock_gate u_gate_joint (
+                .clk(clk),
+                .enable(advance),
+                .test_enable(test_enable),
+                .gated_clk(word_clk[2+h])
+            );
+
+            reg [31:0] data_half;
+            reg [31:0] joint_half;
+
+            always @(posedge word_clk[h]) begin
+                data_half <= final_word ? residual_word[32*h +: 32] : plain_word[32*h +: 32];
+            end
+
+            always @(posedge word_clk[2+h]) begin
+                joint_half <= joint_word[32*h +: 32];
+            end
+
+            assign wr_data[32*h +: 32] = data_half;
+            assign wr_joint_data[32*h +: 32] = joint_half;
+        end
+    endgenerate
 
 endmodule
