@@ -46,12 +46,18 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(PLACED).v
 CHECK_DB ?= $(FLOW_DIR)/post_cts/iqt.post_cts.odb
 
-.PHONY: check-scan check-xcheck check-clock check-clock-func check-clock-shift check-targets
+.PHONY: check-scan check-xcheck check-cycles check-clock check-clock-func check-clock-shift check-targets
 check-scan:
 	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan
 
 check-xcheck:
 	scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
+
+# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root
+CYCLES_REFERENCE ?= b338fac
+CYCLES_RTL ?= .
+check-cycles:
+	scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --out $(CHECK_DIR)/cycles
 
 check-clock: check-clock-func check-clock-shift
 	@cat $(CHECK_DIR)/clock/clock_func.rpt $(CHECK_DIR)/clock/clock_shift.rpt > $(CHECK_DIR)/clock/clock.rpt
