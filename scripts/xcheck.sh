@@ -1,12 +1,14 @@
 #!/bin/bash
 # Four-state check that no control output is unknown after reset
 # Usage: scripts/xcheck.sh [CASE] [BUILD_FOLDER]
+# XCHECK_RTL=DIR takes the RTL that DIR/design.json lists rather than this checkout's.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 case_name=${1:-codedgroups}
 build=$(realpath -m "${2:-$root/build/checks/xcheck}")
 seed=${XCHECK_SEED:-1}
+rtl_root=$(realpath -m "${XCHECK_RTL:-$root}")
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -18,20 +20,21 @@ fail() {
 mkdir -p "$build"
 
 # List the RTL, the SRAM models, the kit's clock gate and the fixture
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json" \
-    | sed "s#^#$root/#" > "$build/files.f" || fail "cannot read the design description"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$rtl_root/design.json" \
+    | sed "s#^#$rtl_root/#" > "$build/files.f" || fail "cannot read the design description in $rtl_root"
 ls "$root"/tb/models/*.v >> "$build/files.f"
 for cells in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020; do
     echo "-v $cell_models/asap7sc7p5t_$cells.v" >> "$build/files.f"
 done
 echo "$root/tests/xcheck/iqt_xcheck_tb.sv" >> "$build/files.f"
-echo "xcheck: $(wc -l < "$build/files.f") files, case $case_name, seed $seed"
+echo "$root/tests/xcheck/iqt_gate_enable_check.sv" >> "$build/files.f"
+echo "xcheck: $(wc -l < "$build/files.f") files, RTL in $rtl_root, case $case_name, seed $seed"
 
 # Simulate in four states and require the pass line
 status=0
 "$root/tools/simulate.sh" "$build/files.f" iqt_xcheck_tb "$seed" "$build/run.log" \
     "+case=$root/tests/cases/$case_name" || status=$?
-grep -E '^(xcheck|XCHECK)|rror|ERROR' "$build/run.log" | head -20
+grep -E '^(xcheck|XCHECK)|rror|ERROR' "$build/run.log" | grep -v '^xcheck: note:' | head -20
 if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$build/run.log"; then
     fail "simulation (exit $status), see $build/run.log"
 fi

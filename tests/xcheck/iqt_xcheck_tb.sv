@@ -13,6 +13,11 @@ module iqt_xcheck_tb;
   // registers then hold their reset values one edge later.
   localparam int RESET_LATENCY = 4;
 
+  // The reset copies are set by the second edge that samples the pin low, and the registers take their reset
+  // values at the third. An enable that derives from them is known from the fourth edge on, and one that includes
+  // the reset from the third. Both must stay known through the rest of the reset and after it.
+  localparam int ENABLE_FIRST_EDGE = 4;
+
   logic clk = 1'b0;
   logic rst_n = 1'bx;
   logic scan_en = 1'b0;
@@ -66,11 +71,23 @@ module iqt_xcheck_tb;
   int checked;
   int unknown;
   int low_edges;
+  int reset_edge;
+  int gates_watched;
+  int register_gates;
+  int register_gates_opened;
+  int gates_unknown;
+  int enable_edges;
+  int unknown_enables;
   bit run;
 
   // Count the edges that sample the pin low, and check from the edge at which reset has acted
   always @(posedge clk) begin
     if (rst_n === 1'b0) low_edges <= low_edges + 1;
+  end
+
+  // Number the rising edges from the first that samples the pin low, which is edge 1
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 || reset_edge > 0) reset_edge <= reset_edge + 1;
   end
 
   always @(negedge clk) begin
@@ -149,7 +166,14 @@ module iqt_xcheck_tb;
     if (coef_index == 0 || res_beats == 0) begin
       $display("xcheck: the case moved no %s in %0d cycles", coef_index == 0 ? "coefficient beat" : "residual beat", RUN_CYCLES);
     end
-    if (unknown != 0 || checked < RUN_CYCLES || coef_index == 0 || res_beats == 0) begin
+    $display("xcheck: %0d clock gates watched, %0d enable samples from edge %0d on (edge 1 samples rst_n low), %0d unknown in %0d gates",
+             gates_watched, enable_edges, ENABLE_FIRST_EDGE, unknown_enables, gates_unknown);
+    $display("xcheck: %0d of %0d register gates (u_gate_*) opened while the internal reset was asserted, the log names the others",
+             register_gates_opened, register_gates);
+    if (gates_watched == 0) begin
+      $display("xcheck: no clock gate found to watch");
+    end
+    if (unknown != 0 || checked < RUN_CYCLES || coef_index == 0 || res_beats == 0 || gates_watched == 0 || unknown_enables != 0) begin
       $error("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
