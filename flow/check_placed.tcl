@@ -105,6 +105,103 @@ if {[catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
 }
 
+# Find the port registers and the scan chain ends by the timing graph
+# Disabled arcs are traced too, so that both modes find the same flops.
+proc flops_of {pins} {
+    set found {}
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "name==CLK"]] &&
+            ![string match ICG* [get_property $cell ref_name]]} {
+            lappend found [get_full_name $cell]
+        }
+    }
+    return $found
+}
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(coef_|req_|res_|rst_n$)} [get_name $port]]} {
+        lappend port_registers {*}[flops_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
+    }
+}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+        lappend port_registers {*}[flops_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+set chain_ends {}
+set loose_ends {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [lsort -unique [flops_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]]
+    } else {
+        set ends [lsort -unique [flops_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]]
+    }
+    if {[llength $ends] != 1} {
+        lappend loose_ends "[get_name $port] ([llength $ends] flops)"
+    }
+    lappend chain_ends {*}$ends
+}
+set chain_ends [lsort -unique $chain_ends]
+if {![llength $port_registers]} {
+    lappend failures "no port register found"
+}
+if {[llength $loose_ends]} {
+    lappend failures "scan ports without exactly one flop: $loose_ends"
+}
+
+# Walk each one's clock net back through buffers and inverters to the clock port or a gate
+proc clock_source {cell} {
+    set pin [get_pins -of_objects [get_cells $cell] -filter "name==CLK"]
+    for {set step 0} {$step < 32} {incr step} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            return "no net"
+        }
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return "port [get_name [lindex $ports 0]]"
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return "[llength $driver] drivers on [get_full_name $net]"
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        set master [get_property $driver_cell ref_name]
+        if {[string match ICG* $master]} {
+            return "gate [get_full_name $driver_cell]"
+        }
+        set inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
+        set outputs [get_pins -of_objects $driver_cell -filter "direction==output"]
+        if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+            return "cell [get_full_name $driver_cell] ($master)"
+        }
+        set pin $inputs
+    }
+    return "more than 32 buffers"
+}
+set gated {}
+set other {}
+foreach cell [concat $port_registers $chain_ends] {
+    set source [clock_source $cell]
+    if {[string match "gate *" $source]} {
+        lappend gated "$cell behind [lindex $source 1]"
+    } elseif {$source ne "port clk"} {
+        lappend other "$cell from $source"
+    }
+}
+puts "check: [llength $port_registers] port registers and [llength $chain_ends] scan chain ends, [llength $gated] behind a clock gate"
+foreach line [lrange [concat $gated $other] 0 9] {
+    puts "check: clocked through a gate or not from clk: $line"
+}
+if {[llength $gated]} {
+    lappend failures "[llength $gated] port registers or chain ends behind a clock gate"
+}
+if {[llength $other]} {
+    lappend failures "[llength $other] port registers or chain ends not clocked from the clk port"
+}
+
 puts "check: [llength $macros] macros, [llength [$block getInsts]] instances"
 if {[llength $failures]} {
     foreach failure $failures {
@@ -112,4 +209,4 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "check: PASS constraints, supplies and macros of $::env(FLOW_IN)"
+puts "check: PASS constraints, supplies, macros and port register clocks of $::env(FLOW_IN)"
