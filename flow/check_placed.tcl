@@ -183,12 +183,16 @@ proc clock_source {cell} {
 }
 set gated {}
 set other {}
-foreach cell [concat $port_registers $chain_ends] {
+foreach cell [lsort -unique [concat $port_registers $chain_ends]] {
+    set kind [expr {$cell in $port_registers ? "port register" : "chain end"}]
+    if {$cell in $port_registers && $cell in $chain_ends} {
+        set kind "port register and chain end"
+    }
     set source [clock_source $cell]
     if {[string match "gate *" $source]} {
-        lappend gated "$cell behind [lindex $source 1]"
+        lappend gated "$kind $cell behind [lindex $source 1]"
     } elseif {$source ne "port clk"} {
-        lappend other "$cell from $source"
+        lappend other "$kind $cell from $source"
     }
 }
 puts "check: [llength $port_registers] port registers and [llength $chain_ends] scan chain ends, [llength $gated] behind a clock gate"
