@@ -368,3 +368,200 @@ it now reads the final layout unless told otherwise (``make signoff`` always
 named the final layout). ``scripts/xcheck.sh`` did not echo the simulator's
 ``ERROR`` line, so the failure showed only in ``run.log``; it now does. The
 check failed through the simulator's exit status before and after.
+
+Checks of register clock gating
+-------------------------------
+
+Release 1.1 gates register clocks, and three of the own checks were
+extended for it: the cycle comparison with release 1.0
+(``make check-cycles``), the gate enables in the four-state reset check
+(``make check-xcheck``) and the clock of port registers and chain ends in
+the placed-design check (``make flow-check``). Each one failed on copies
+under ``build/badinputs/`` with one change and passed on the unchanged
+input. The runs took place on 2026-12-21 from 17:23 to 17:41 UTC with the
+check scripts of ``a4f4373``.
+
+Cycle identity at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bad inputs are exports of the release 1.0 RTL (``design.json`` and
+``rtl/``) with one line changed. Each ran as::
+
+    scripts/compare_cycles.sh --rtl build/badinputs/cycles/CASE --out build/badinputs/cycles/CASE-out
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Change
+     - Lines printed
+   * - good
+     - none, the working tree against ``b338fac``
+     - eleven lines ending in ``IDENTICAL``, ``compare_cycles: PASS, 11 of
+       11 runs identical to b338fac``
+   * - delay
+     - ``rtl/iqt_intake.v``: ``coef_ready`` held low in the cycle after a
+       unit-end beat is accepted
+     - ``test=workload reference 255763 cycles, working 255763 cycles:
+       DIFFERS from cycle 1531``, with ``reference: 1531 rst_n 1 coef 11 1
+       00 1 00000012a5b5b400 ...`` and ``working: 1531 rst_n 1 coef 10
+       ...``. Every run differed, and the run closed with
+       ``compare_cycles: FAIL: 11 of 11 runs differ, 0 simulations
+       failed``
+   * - beat
+     - ``rtl/iqt_retire.v``: bit 0 of ``res_data`` inverted on the word
+       ``006005003002``
+     - ``test=reset,seed=9 reference 15375 cycles, working 15375 cycles:
+       DIFFERS from cycle 6221``, with the offered word ``006005003002``
+       against ``006005003003``, the same in the two mixed runs, and
+       ``compare_cycles: FAIL: 3 of 11 runs differ, 3 simulations
+       failed``
+   * - reference
+     - the working tree against itself from an unknown start
+       (``--unknown``)
+     - five runs of release 1.0 fail in both simulations, see below
+
+Both bad cases exited 1. The testbench passed every run of the delay case,
+because the interface leaves the low cycles of ``coef_ready`` free. Five of
+its runs (workload, codedgroups, joint, reset, pushes) ended on the same
+cycle count as release 1.0, so a comparison of the printed counts alone
+would have passed them. In the beat case the trace parted two cycles ahead
+of the testbench's error in the reset run, because it also records a beat
+that is offered while ``res_ready`` is low.
+
+By default the script starts registers and memories at 0, as the sign-off
+bench does in Verilator. From an unknown start, release 1.0 itself returns
+unknown residual words in the four-state simulator in five runs (mixed at
+seeds 1 and 2, scaling, slowrecon and reset, for example beat 518 of the
+64x64 TU of mixed at seed 1). Sign-off's gate-level runs from random
+starts and from all ones pass, so this is most likely four-state
+pessimism in the datapath, such as an unknown value multiplied by a zero
+matrix entry. It was not traced further, and until it is, the unknown
+start cannot serve as the reference.
+
+Clock gate enables after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A checker bound into ``iqt_clock_gate`` samples ``enable`` and
+``test_enable`` at every rising edge from the fourth edge after the first
+one that samples ``rst_n`` low. The reset copies are set at the second
+edge and the registers take their reset values at the third, so an enable
+derived from reset registers is known from the fourth. The bad inputs are
+an export of release 1.0 and an export of gated pass RTL that was still
+being written. Each ran as::
+
+    XCHECK_RTL=build/badinputs/xcheck/CASE scripts/xcheck.sh codedgroups build/badinputs/xcheck/CASE-out
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Change
+     - Lines printed
+   * - good
+     - none
+     - ``22 clock gates watched, 66044 enable samples from edge 4 on``,
+       ``0 unknown in 0 gates``, ``XCHECK PASS``
+   * - sram_gate
+     - ``.enable(1'bx)`` on ``u_coefbuf.u_queue_clock_gate``
+     - ``u_coefbuf.u_queue_clock_gate: enable x test_enable 0 at edge 4
+       from reset``, ``3002 unknown in 1 gates``, ``xcheck: FAIL:
+       simulation (exit 1)``
+   * - register_gate
+     - the enable of ``u_pass_col.g_chunk[*].u_gate_chunk`` ORed with an
+       undriven wire
+     - ``g_chunk[0].u_gate_chunk: enable x test_enable 0 at edge 4 from
+       reset``, ``264 clock gates watched ... 74729 unknown in 83 gates``,
+       ``the case moved no residual beat in 3000 cycles``, ``xcheck: FAIL``
+
+In both bad cases every control output stayed known (``0 with an unknown
+control output``), so the output check alone would have passed the
+sram_gate case. In the register_gate case the unknown spread from five
+gates to 83, and the column pass stopped.
+
+Port registers and chain ends behind a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make_gated.tcl`` reads the placed database of release 1.0 and moves the
+CLK pin of one flop onto the output net of the SRAM gate
+``u_resbank.u_clock_gate_0_y0``, or onto a new BUFx2 that this gate drives.
+Each case ran as::
+
+    make -o CASE/placed/iqt.placed.odb flow-check FLOW_DIR=CASE
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Change
+     - Lines printed
+   * - good
+     - none
+     - ``check: 253 port registers and 16 scan chain ends, 0 behind a
+       clock gate`` in both modes
+   * - port_register
+     - ``u_retire.res_valid`` on the gate's net
+     - ``check: clocked through a gate or not from clk: port register
+       u_retire.res_valid$_SDFFE_PP0P_ behind
+       u_resbank.u_clock_gate_0_y0.u_cell``, ``check: FAIL 1 port
+       registers or chain ends behind a clock gate``
+   * - chain_end
+     - ``u_dequant.s6_product[28]``, the first flop of chain 0, on the
+       gate's net
+     - ``chain end u_dequant.s6_product[28]$_DFF_P_ behind
+       u_resbank.u_clock_gate_0_y0.u_cell``, ``FAIL 1 port registers or
+       chain ends behind a clock gate``
+   * - buffered
+     - ``u_intake.entry_data[0][5]`` on a buffer that the gate drives
+     - ``port register u_intake.entry_data[0][5]$_DFFE_PP_ behind
+       u_resbank.u_clock_gate_0_y0.u_cell``, beside the unconnected supply
+       pins and the overlap of the added buffer
+
+Every bad case closed with ``make: *** [flow/flow.mk:95: flow-check]
+Error 1``. Make stops at the functional mode, so the shift mode ran by hand
+on the port_register case and failed the same way.
+
+Gated netlist
+~~~~~~~~~~~~~
+
+The first gated RTL to be committed gates the residual banks and the
+retire controller (``f996a57``, 70 register gates beside the 22 SRAM
+gates). An export of ``cc5e352`` with its three RTL files was synthesized
+(63,676 cells, 92 ICG cells) and placed with ``make flow-place``, and the
+checks of ``a4f4373`` ran on it:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+cycle comparison           11 of 11 runs identical to ``b338fac``
+gate enables               92 gates watched, 0 unknown, 24 of 70 register
+                           gates opened during the reset
+placed-design check        FAIL, 2 of 16 chain ends behind a gate
+scan shift                 ``SCAN PASS``, 8 chains, 0 wrong bits
+scan shift, SE tied low    ``chain 3, 1376 flops, 256 bits checked, 117
+                           wrong: FAIL``
+=========================  ==================================================
+
+The placed-design check found that the stitching by location made
+``u_resbank.address[40]`` and ``u_resbank.write_data[365]``, both behind
+``u_resbank.gen_bank[5]`` gates, the ends of a chain. The stitching does not
+yet keep gated flops off the chain ends. For the last row, the ``SE`` pin
+of ``u_resbank.gen_bank[10].u_gate_address.u_cell`` was tied to 0 in a copy
+of the placed netlist, and the shift through that gate's flops failed,
+so the shift simulation does depend on the gates' test enable.
+
+Unchecked
+~~~~~~~~~
+
+- The enable check cannot tell a register gate whose registers have a
+  synchronous reset, whose enable must include the reset cycles, from one
+  whose registers have none. It prints how many register gates opened
+  while the internal reset was asserted and names the others in
+  ``run.log``, for a reader to compare with the RTL.
+- The cycle comparison and the enable check simulate the RTL only.
+- The placed-design check reads the ICG cells by the prefix ``ICG`` of
+  their masters, and passes through any cell with one input and one
+  output on the way back to ``clk``.
