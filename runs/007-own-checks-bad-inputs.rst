@@ -553,6 +553,24 @@ of ``u_resbank.gen_bank[10].u_gate_address.u_cell`` was tied to 0 in a copy
 of the placed netlist, and the shift through that gate's flops failed,
 so the shift simulation does depend on the gates' test enable.
 
+The gated passes (``f26eb7a``) and the gated dequantizer,
+coefficient buffer, residual banks and retire controller (``9a4d1cf``) merged
+without a conflict, and the same was done with the merged RTL: 56,649 cells
+after synthesis, 380 ICG cells, and 380 gates in the RTL.
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+cycle comparison           11 of 11 runs identical to ``b338fac``
+gate enables               380 gates watched, 0 unknown, 36 of 358 register
+                           gates opened during the reset
+placed-design check        FAIL, 15 of 16 chain ends behind a gate (lane
+                           ``total`` and ``difference`` bits, dequantizer
+                           stage 5), no port register behind a gate
+scan shift                 ``SCAN PASS``, 8 chains of 1,375 or 1,376 flops,
+                           0 wrong bits
+=========================  ==================================================
+
 Unchecked
 ~~~~~~~~~
 
