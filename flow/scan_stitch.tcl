@@ -17,6 +17,25 @@ if {![llength $flops]} {
     error "scan: no scan flops to stitch"
 }
 
+# Tell whether a flop is clocked through a clock gate
+proc gated {flop} {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Put the first and last free-running flops of a chain at its ends
+# A chain's ends are port registers in shift, which stay on the free clock at the notch.
+proc chain_with_free_ends {chain} {
+    set free [lmap flop $chain { if {![gated $flop]} { set flop } else continue }]
+    if {[llength $free] < 2} {
+        error "scan: a chain has fewer than two free-running flops for its ends"
+    }
+    set first [lindex $free 0]
+    set last [lindex $free end]
+    set inner [lmap flop $chain { if {$flop ne $first && $flop ne $last} { set flop } else continue }]
+    return [concat [list $first] $inner [list $last]]
+}
+
 # Split the flops into strips of equal count from west to east
 # Each chain runs north through the west half of its strip and back south through the
 # east half, so that it starts and ends near its ports on the south edge.
@@ -30,7 +49,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    lappend chains [lmap flop [concat $north $south] { lindex $flop 0 }]
+    lappend chains [chain_with_free_ends [lmap flop [concat $north $south] { lindex $flop 0 }]]
 }
 
 # Find or make the net on a port
