@@ -53,6 +53,24 @@ proc sram_lead {sram_pin flop_clocks {latest_name ""}} {
     return [expr {$total / [llength $flop_clocks] - [lindex [clock_arrival $sram_pin slow] 0]}]
 }
 
+# Give the clock pins of the registers on port paths, which sit on the clock at the notch
+# Chain ends count, since scan_in and scan_out reach them through logic alone.
+proc port_register_clocks {} {
+    set port_flops {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] eq "scan_en"} continue
+        foreach end [get_fanout -from $port -endpoints_only -flat] {
+            lappend port_flops [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
+        }
+    }
+    foreach port [all_outputs] {
+        foreach start [get_fanin -to $port -startpoints_only -flat] {
+            lappend port_flops [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
+        }
+    }
+    return [lsort -unique [lmap pin $port_flops { if {[llength $pin]} { get_full_name $pin } else continue }]]
+}
+
 # Write the clock targets of the plan for the design in the session
 proc report_clock_targets {file} {
     set block [ord::get_db_block]
@@ -83,23 +101,10 @@ proc report_clock_targets {file} {
         }
     }
 
-    # Find the registers on port paths
-    set port_flops {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_name $port] eq "scan_en"} continue
-        foreach end [get_fanout -from $port -endpoints_only -flat] {
-            lappend port_flops [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-        }
-    }
-    foreach port [all_outputs] {
-        foreach start [get_fanin -to $port -startpoints_only -flat] {
-            lappend port_flops [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
-        }
-    }
-    set port_flops [lsort -unique [lmap pin $port_flops { if {[llength $pin]} { get_full_name $pin } else continue }]]
+    set port_flops [port_register_clocks]
 
     # Measure insertion, skew and the port register spread at each corner
-    puts $report [format "%-6s %10s %10s %10s %10s %10s %10s" corner "flop min" "flop max" skew "sram min" "sram max" "port +-"]
+    puts $report [format "%-6s %10s %10s %10s %10s %10s %10s %10s" corner "flop min" "flop max" skew "sram min" "sram max" "port mean" "port +-"]
     foreach corner {slow fast} {
         set flop_times {}
         set flop_late 0.0
@@ -126,13 +131,13 @@ proc report_clock_targets {file} {
         set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
         set port_spread [tcl::mathfunc::max {*}[lmap time $port_times { expr {abs($time - $port_mean)} }]]
         set all_times [concat $flop_times $sram_times]
-        puts $report [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" $corner \
+        puts $report [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" $corner \
             [tcl::mathfunc::min {*}$flop_times] $flop_late \
             [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}] \
-            [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] $port_spread]
+            [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] $port_mean $port_spread]
     }
     puts $report "[llength $flops] flops, [llength $gates] clock gates, [llength $srams] SRAM clock pins, [llength $port_flops] port registers"
-    puts $report "flop max is the latest arrival, skew the spread of flop and SRAM arrivals, port +- the largest distance from the port registers' mean"
+    puts $report "flop max is the latest arrival, skew the spread of flop and SRAM arrivals, port mean the port registers' mean arrival and port +- the largest distance from it"
 
     # Compare each SRAM clock pin with the flops that launch into it
     puts $report ""

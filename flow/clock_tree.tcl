@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $::env(FLOW_IN).odb
 read_sdc $::env(FLOW_SDC)
@@ -12,8 +13,26 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 set block [ord::get_db_block]
 
+# Schedule the SRAM clock pins and the port registers ahead of the other sinks
+# Nine in ten flops sit behind a register clock gate, which adds a stage to their branch, and the
+# tree builds the free-running flops' branches to match. The port registers are asked for an
+# earlier arrival, so that the clock at the notch stays where release 1.0 handed it off. The SRAM
+# clock pins are asked for the middle of their lead window, so that input hold at the SRAMs needs
+# few delay cells and the read paths gain that time. The tree builds these latencies as skew.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set_clock_latency -$sram_clock_advance [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+foreach name [port_register_clocks] {
+    set_clock_latency -$notch_clock_advance [get_pins $name]
+}
+
 # Build one tree for every register, clock gate and SRAM clock pin
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -latency_as_skew
 
 # Find the nets of the tree that drive only its own buffers
 proc tree_buffer {inst} {
@@ -34,33 +53,35 @@ while {[llength $nets]} {
         }
     }
     if {$only_buffers} {
-        lappend trunk $net
+        lappend trunk [$net getName]
     }
 }
 
-# Give the trunk double width and spacing
-create_ndr -name clock_trunk -width [list $clock_min_layer:$signal_max_layer *2] -spacing [list $clock_min_layer:$signal_max_layer *2]
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock: [llength $trunk] trunk nets on the double rule"
-
-# Lift each SRAM clock gate up the tree
-# The tree balances each SRAM clock pin with the registers. Each level that the SRAM's clock gate
-# moves up brings the pin earlier than the flops that launch into it, and the gate stays at the
-# level that puts the lead closest to the middle of the window. Input hold at the SRAM then needs
-# few delay cells, and the read paths gain that time.
-estimate_parasitics -placement
-proc arrival {pin} {
-    return [get_property $pin arrival_max_rise]
-}
-proc clock_gate_of {iterm} {
-    set inst [[[$iterm getNet] getFirstOutput] getInst]
-    while {[tree_buffer $inst]} {
-        set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+# Move a gate's clock input one level up the tree, and give the net it left, or 0 where the net
+# above is the trunk's. A gate on the trunk would load every branch below it and move the clock at
+# the notch.
+proc lift_gate {gate} {
+    global trunk
+    set gate_clock [$gate findITerm CLK]
+    set net [$gate_clock getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![tree_buffer $driver] || [[[$driver findITerm A] getNet] getName] in $trunk} {
+        return 0
     }
-    return $inst
+    $gate_clock disconnect
+    $gate_clock connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    return $net
 }
+
+proc lower_gate {gate net} {
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+}
+
+# Remove a tree buffer that a lift left without loads
 proc drop_unloaded_buffer {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -73,70 +94,104 @@ proc drop_unloaded_buffer {net} {
         odb::dbNet_destroy $net
     }
 }
-set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [lindex [clock_arrival $pin slow] 0]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+estimate_parasitics -placement
+set sram_pins [sram_launch_pins]
+
+# Find the flops behind each register clock gate, and the free-running flops
+set gated_clocks {}
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set flop_clocks {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[tree_buffer [$iterm getInst]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend flop_clocks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    if {[llength $flop_clocks]} {
+        lappend register_gates [list $inst $flop_clocks]
+        lappend gated_clocks {*}[lmap pin $flop_clocks { get_full_name $pin }]
+    }
+}
+set gated_clocks [lsort -unique $gated_clocks]
+set free_clocks [lmap pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    if {[lsearch -sorted -exact $gated_clocks [get_full_name $pin]] >= 0} continue
+    set pin
+}]
+set free_mean [mean_arrival $free_clocks]
+puts [format "clock: %d register clock gates over %d flops, %d free-running flops at %.1f ps" \
+    [llength $register_gates] [llength $gated_clocks] [llength $free_clocks] $free_mean]
+
+# Lift each register clock gate whose flops come late
+# A register clock gate belongs at the leaf, in the place of a leaf buffer. Where the tree puts it
+# below a buffer instead, its flops come a stage later than the free-running flops, which widens
+# the skew. The gate moves up while that brings its flops' mean closer to the free-running mean.
+set gate_report [open $::env(FLOW_OUT).gate_clocks.rpt w]
+puts $gate_report [format "%-64s %6s %8s %8s %8s" "register clock gate" flops before_ps after_ps lifted]
+foreach item $register_gates {
+    lassign $item gate flop_clocks
+    set mean [mean_arrival $flop_clocks]
+    set before $mean
+    set levels 0
+    while {$mean - $free_mean > $gate_clock_lag} {
+        set net [lift_gate $gate]
+        if {$net eq 0} break
+        set lifted [mean_arrival $flop_clocks]
+        if {abs($lifted - $free_mean) > abs($mean - $free_mean)} {
+            lower_gate $gate $net
+            break
+        }
+        drop_unloaded_buffer $net
+        set mean $lifted
+        incr levels
+    }
+    puts $gate_report [format "%-64s %6d %8.1f %8.1f %8d" [$gate getName] [llength $flop_clocks] $before $mean $levels]
+}
+close $gate_report
+
+# Report the SRAM leads once every gate has moved, since a lift loads the nets above it
 set report [open $::env(FLOW_OUT).sram_clocks.rpt w]
-puts $report [format "%-48s %6s %8s %8s %8s %8s" "SRAM clock pin" flops flops_ps sram_ps lead_ps lifted]
-set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-foreach macro $macros {
-    set clock_names {}
-    foreach iterm [$macro getITerms] {
-        if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend clock_names [[$iterm getMTerm] getName]
-        }
-    }
-    foreach clock_name $clock_names {
-
-        # Find the flops that launch into the pins on this clock
-        set inputs {}
-        foreach iterm [$macro getITerms] {
-            set name [[$iterm getMTerm] getName]
-            if {![$iterm isInputSignal] || $name in $clock_names || [$iterm getNet] eq "NULL"} continue
-            if {[llength $clock_names] > 1 && [string index $name 0] ne [string index $clock_name 0]} continue
-            lappend inputs [get_pins "[$macro getName]/$name"]
-        }
-        set flop_arrivals {}
-        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-            set flop_clock [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
-            if {[llength $flop_clock]} {
-                lappend flop_arrivals [arrival $flop_clock]
-            }
-        }
-        if {![llength $flop_arrivals]} {
-            error "clock: no flop launches into [$macro getName]/$clock_name"
-        }
-        set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-
-        # Move the gate up while the lead is short of the window
-        set sram_pin [get_pins "[$macro getName]/$clock_name"]
-        set gate [clock_gate_of [$macro findITerm $clock_name]]
-        set gate_clock [$gate findITerm CLK]
-        set lead [expr {$flop_mean - [arrival $sram_pin]}]
-        set levels 0
-        while {$lead < $sram_clock_lead_min} {
-            set net [$gate_clock getNet]
-            set driver [[$net getFirstOutput] getInst]
-            if {![tree_buffer $driver]} break
-            $gate_clock disconnect
-            $gate_clock connect [[$driver findITerm A] getNet]
-            estimate_parasitics -placement
-            set lifted [expr {$flop_mean - [arrival $sram_pin]}]
-            if {abs($lifted - $lead_middle) > abs($lead - $lead_middle)} {
-                $gate_clock disconnect
-                $gate_clock connect $net
-                estimate_parasitics -placement
-                break
-            }
-            drop_unloaded_buffer $net
-            set lead $lifted
-            incr levels
-        }
-        puts $report [format "%-48s %6d %8.1f %8.1f %8.1f %8d" "[$macro getName]/$clock_name" [llength $flop_arrivals] \
-            $flop_mean [arrival $sram_pin] $lead $levels]
-    }
+puts $report [format "%-48s %6s %8s %8s %8s" "SRAM clock pin" flops flops_ps sram_ps lead_ps]
+foreach item $sram_pins {
+    lassign $item sram_pin flop_clocks
+    puts $report [format "%-48s %6d %8.1f %8.1f %8.1f" [get_full_name $sram_pin] [llength $flop_clocks] \
+        [mean_arrival $flop_clocks] [lindex [clock_arrival $sram_pin slow] 0] [sram_lead $sram_pin $flop_clocks]]
 }
 close $report
 puts [read [set channel [open $::env(FLOW_OUT).sram_clocks.rpt]]]
 close $channel
+
+# Report the clock targets as the step after the tree will read them
+report_clock_targets $::env(FLOW_OUT).clock.rpt
+puts [read [set channel [open $::env(FLOW_OUT).clock.rpt]]]
+close $channel
+
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -width [list $clock_min_layer:$signal_max_layer *2] -spacing [list $clock_min_layer:$signal_max_layer *2]
+set trunk [lmap name $trunk { if {[$block findNet $name] ne "NULL"} { set name } else continue }]
+foreach name $trunk {
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock: [llength $trunk] trunk nets on the double rule"
 
 # Legalize the tree's cells
 detailed_placement

@@ -63,6 +63,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_lead_min 20.0
 set sram_clock_lead_max 30.0
+set sram_clock_advance 25.0
+
+# The port registers are asked to come this much ahead of the other sinks. The gated branches put
+# the tree's free-running flops about 20 ps later than release 1.0's tree, and this brings the port
+# registers back to the mean arrival that release 1.0 handed off at the notch.
+set notch_clock_advance 32.0
+
+# A register clock gate whose flops come later than the free-running flops by more than this
+# moves up the tree, about half a leaf stage.
+set gate_clock_lag 10.0
 
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
