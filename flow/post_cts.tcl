@@ -82,6 +82,8 @@ set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_guard}]
 set trimmed {}
 set report [open $::env(FLOW_OUT).sram_trim.rpt w]
 puts $report [format "%-48s %8s %8s %8s %s" "SRAM clock pin" lead_ps trimmed buffers cell]
+# Port registers are never delayed, since they stay on the clock at the notch
+set port_clocks [port_register_clocks]
 foreach item $sram_pins {
     lassign $item sram_pin flop_clocks
     set lead [sram_lead $sram_pin $flop_clocks]
@@ -90,6 +92,7 @@ foreach item $sram_pins {
     if {$lead < $lead_low} {
         set groups [dict create]
         foreach pin $flop_clocks {
+            if {[get_full_name $pin] in $port_clocks} continue
             dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
         }
         set buffers [lead_buffers [dict values $groups]]
