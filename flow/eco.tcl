@@ -18,52 +18,64 @@ set_propagated_clock [all_clocks]
 # The trims after the tree were sized on estimated wires, and the routed leaf nets moved the leads
 # of the pins with many trims by up to 6 ps, some past the window.
 set sram_pins [sram_launch_pins]
-set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
-set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_routed_guard}]
-set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_routed_guard}]
-set lead_misses {}
-foreach item $sram_pins {
-    lassign $item sram_pin flop_clocks
-    set lead [sram_lead $sram_pin $flop_clocks]
-    if {$lead < $lead_low || $lead > $lead_high} {
-        lappend lead_misses $item
-        puts [format "eco: lead of %s is %.1f ps" [get_full_name $sram_pin] $lead]
-    }
-}
+set port_clocks [port_register_clocks]
 
-# Find tie cells that drive nothing
-# Synthesis ties the scan outputs low, and stitching moves them onto the chains. Stitching
-# removes only standard logic left without loads, so such a tie cell stays until here.
-set block [ord::get_db_block]
-set idle_ties {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} continue
-    set loads 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+# Repair in rounds, each on the wires that the round before it routed
+# A trim or buffer that a round adds is timed on estimated wires until the round after it.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    puts "eco: round $round"
+    set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+    set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_routed_guard}]
+    set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_routed_guard}]
+    set lead_misses {}
+    foreach item $sram_pins {
+        lassign $item sram_pin flop_clocks
+        set lead [sram_lead $sram_pin $flop_clocks]
+        if {$lead < $lead_low || $lead > $lead_high} {
+            lappend lead_misses $item
+            puts [format "eco: lead of %s is %.1f ps" [get_full_name $sram_pin] $lead]
+        }
     }
-    if {!$loads} {
-        lappend idle_ties $inst
+
+    # Find tie cells that drive nothing
+    # Synthesis ties the scan outputs low, and stitching moves them onto the chains. Stitching
+    # removes only standard logic left without loads, so such a tie cell stays until here.
+    set block [ord::get_db_block]
+    set idle_ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+        }
+        if {!$loads} {
+            lappend idle_ties $inst
+        }
     }
-}
-set setup_misses [sta::endpoint_violation_count max]
+    set setup_misses [sta::endpoint_violation_count max]
 
-# Count hold below the routed margin as a miss
-# The constraints pick the register that the port delays count from as they are read. The earlier
-# stages read them before any wires, and picked one that put hold on the scan inputs 3 ps better
-# than sign-off reads it. Here they are read after extraction, as sign-off reads them, and hold is
-# repaired up to a margin of its own.
-set hold_misses [expr {[worst_slack -min] < $hold_routed_margin}]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-report_wns
-report_tns
-report_worst_slack -min
-puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
+    # Count hold below the routed margin as a miss
+    # The constraints pick the register that the port delays count from as they are read. The earlier
+    # stages read them before any wires, and picked one that put hold on the scan inputs 3 ps better
+    # than sign-off reads it. Here they are read after extraction, as sign-off reads them, and hold is
+    # repaired up to a margin of its own.
+    set hold_misses [expr {[worst_slack -min] < $hold_routed_margin}]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    report_wns
+    report_tns
+    report_worst_slack -min
+    puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
 
-# Repair only what misses, and route the changed nets again
-if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses} {
+    # Repair only what misses, and route the changed nets again
+    if {!([llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses)} {
+        break
+    }
+    if {$round == $eco_rounds} {
+        puts "eco: round $round of $eco_rounds leaves these misses"
+        break
+    }
     remove_fillers
     global_route -start_incremental
 
@@ -114,6 +126,50 @@ if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_mis
                 }
             }
             replace_cell [get_cells $trim] $kept
+        }
+
+        # Delay the launching flops of a pin still short of the window, a few at a time
+        # One tree buffer ahead of all of a pin's launching flops overshoots the window, so each
+        # leaf net's launching flops are taken in groups of a few, the smallest groups first, until
+        # the lead is inside. Port registers keep their clock, since they stay on the clock at the notch.
+        if {$best < $lead_low} {
+            set groups {}
+            set by_net [dict create]
+            foreach pin $flop_clocks {
+                if {[get_full_name $pin] in $port_clocks} continue
+                dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            dict for {net pins} $by_net {
+                for {set first 0} {$first < [llength $pins]} {incr first $lead_trim_group} {
+                    lappend groups [lrange $pins $first [expr {$first + $lead_trim_group - 1}]]
+                }
+            }
+            foreach pins [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups] {
+                if {$best >= $lead_low} break
+                set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+                    -buffer_name sram_lead -net_name sram_lead]
+                set kept -
+                foreach trial_cell $clock_buffers {
+                    replace_cell $buffer $trial_cell
+                    set trial [sram_lead $sram_pin $flop_clocks latest]
+                    if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                        set best $trial
+                        set kept $trial_cell
+                    }
+                }
+                if {$kept eq "-"} {
+
+                    # Stop if more than the one buffer went, since an unmatched list strips every buffer
+                    set count [llength [[ord::get_db_block] getInsts]]
+                    remove_buffers [get_cells [get_full_name $buffer]]
+                    if {[llength [[ord::get_db_block] getInsts]] != $count - 1} {
+                        error "eco: removing a launch buffer of [get_full_name $sram_pin] changed the cell count from $count"
+                    }
+                } else {
+                    replace_cell $buffer $kept
+                    lappend trims [get_full_name $buffer]
+                }
+            }
         }
 
         # Delay a pin still past the window by a buffer of its own

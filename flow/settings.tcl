@@ -82,6 +82,10 @@ set gate_clock_lag 10.0
 set sram_clock_lead_guard 4.0
 set sram_clock_lead_aim 23.0
 set sram_clock_lead_routed_guard 1.0
+
+# The routed design delays the launching flops of a short lead in groups of at most this many,
+# since one buffer ahead of all of them overshoots the window.
+set lead_trim_group 16
 set clock_skew_target 80.0
 set clock_skew_guard 10.0
 
@@ -92,6 +96,10 @@ set clock_skew_guard 10.0
 set setup_margin 5.0
 set hold_margin 10.0
 set hold_routed_margin 8.0
+
+# The routed design is measured up to this many times, and repaired and routed again after each
+# measurement but the last. A trim that a round adds is timed on its own wires only in the next.
+set eco_rounds 3
 
 # Global and detailed routing
 # Global routing keeps a quarter of each signal layer's tracks in hand for the detailed router.
