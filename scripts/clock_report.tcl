@@ -10,6 +10,12 @@ set spec_port_window 30.0
 set spec_lead_min 20.0
 set spec_lead_max 30.0
 
+# Clock at the notch, as release 1.0 handed it off: the port registers' mean arrival in
+# functional mode at each corner, and how far it may move
+set handoff_port_mean(slow) 198.0
+set handoff_port_mean(fast) 126.4
+set handoff_port_window 5.0
+
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set report_path $::env(CHECK_REPORT)
 set failures 0
@@ -52,6 +58,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
     set wires "wires estimated from placement"
 }
 read_sdc $root/constraints/iqt_$mode.sdc
+
+# Take the case off scan_en in shift, since the timer passes no clock edge through a clock gate
+# whose test enable is held high. An open gate passes the clock by the same arc.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 say "clock report of [file normalize $source], mode $mode, $wires"
@@ -277,6 +289,10 @@ foreach corner {slow fast} {
     verdict "$corner: port registers" [expr {[llength $port_times] && ![llength $outliers]}] \
         [format "%d registers, mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
+    if {$mode eq "func"} {
+        verdict "$corner: clock at the notch" [expr {[llength $port_times] && abs($port_mean - $handoff_port_mean($corner)) <= $handoff_port_window}] \
+            [format "port register mean %.1f ps, handed off at %.1f, within %.0f" $port_mean $handoff_port_mean($corner) $handoff_port_window]
+    }
 }
 
 # Write the report, and repeat the verdicts after the tables
