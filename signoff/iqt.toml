@@ -34,3 +34,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after placement; the RTL ties scan_out low"
+
+# release 1.1 goals of the project: power of the workload run at TT, flops and clock tree, and cells
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
+[[goal]]
+figure = "clock_and_sequential_power_mw"
+value = "clock_power_mw + sequential_power_mw"
+max = 17.0
+
+[[goal]]
+figure = "synth_cells"
+max = 63500
