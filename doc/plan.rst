@@ -11,12 +11,14 @@ Each of the chip's two decoder cores has one such unit, sized for 4K60 10-bit
 4:2:0 video.
 
 The block is the flat ASAP7 design ``iqt``, clocked at 1.06 GHz (943 ps), with
-65,500 standard cells after synthesis (see `Planned size`_) and 18 SRAM
-macros. You will find the ports, the
+56,631 standard cells after synthesis in release 1.1 (see `Planned size`_) and
+18 SRAM macros. You will find the ports, the
 stream formats and every outcome that can be observed at the ports in the
 Melfi-IQT interface document. The RTL is frozen, and so are the outline of
 219 µm by 219 µm and the pins. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Release 1.1 changes the RTL only to gate
+register clocks for power (see `Clock gating`_), and the ports see exactly the
+same cycles as in release 1.0.
 
 Function
 --------
@@ -807,13 +809,264 @@ the shift paths add about 2%, against the limit of 10% for hold buffers. These
 figures are estimates. The read paths out of the SRAMs gain the same 20 to
 30 ps of setup time, and the advance stays inside the 80 ps skew.
 
-Clock gates (``iqt_clock_gate`` around the kit's ICG cell, with ``scan_en`` as
-test enable) stop the clock of each unit when it is idle and of each SRAM group
-when it has no access. Synthesis may infer more gates.
-
 The project's clock report gives the insertion at every sink and, for every
 SRAM, its insertion and its skew against the flops that it talks to.
 Reconstruction's owner uses it to balance the notch.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 gated only the SRAM clocks. Its 11,002 flops took every clock
+edge and kept their value through a feedback multiplexer. In the sign-off
+power figures of its workload run at TT, the flops and the clock tree took
+22.35 mW of 73.35 mW, and about 12.8 mW of that went to flop clock pins
+whether or not the data changed. Release 1.1 also gates register groups at
+the leaves of the tree. In the same figures it must take at most 17.0 mW for
+flops and tree and at most 68.0 mW in all.
+
+Every clock gate is an ``iqt_clock_gate`` instance in the RTL, the wrapper of
+the kit's ICG cell (``ICGx2_ASAP7_75t_R``), with ``scan_en`` as its test
+enable, so that shift mode clocks every flop. Synthesis infers none, and the
+netlist has exactly the 380 ICG cells that the RTL instantiates:
+
+- 22 SRAM gates (such as ``u_resbank.u_clock_gate_0_y0``), which pass the
+  clock of an SRAM port only in cycles with an access,
+- 358 register gates, each named ``u_gate_`` and its group, which clock the
+  groups in `Gated register groups`_.
+
+A gate's enable is the condition under which the next value of its registers
+is used. For a register that held its value in release 1.0, that is its load
+condition. The feedback multiplexer is gone, and the register loads its D
+input at every edge that the gate passes. For a pipeline register that loaded
+every cycle in release 1.0, the enable is the valid of the stage that feeds
+it. A lane's ``total`` and ``difference`` are clocked on ``accumulate`` and
+its ``plus`` and ``minus`` on ``finish``, for example, so that the last items
+of a TU still load after the pass stops taking new ones. An enable of "pass
+busy" would close one cycle too early and lose them.
+
+Every enable includes every cycle in which the synchronous reset of its
+registers is asserted, and the reset stays inside the gated register. Among
+the gated registers only the retire coded maps have a reset, and their enable
+contains the internal reset. Every enable must be known from the fourth clock
+edge after ``rst_n`` is first sampled low.
+
+Each gate sits at a leaf. It clocks a group of about 16 to 32 flops that load
+together and are placed together, so that the gate takes the place of a leaf
+buffer and gated and free-running flops see the same number of tree stages. A
+register group that is wider than a leaf gets one gate for each cluster, all
+on the same enable. The 1,536 flops of the row window, for example, have 48
+gates, one for each 32-bit half of a word of each slot. A few gates clock
+fewer than 16 flops. These are the 8-bit address of each residual bank, which
+loads on every access while the bank's write data loads only on writes, the
+lane step controls of each pass (8 and 7 flops) and one issue cluster of the
+column pass (15 flops). Within a lane, the launching and capturing registers
+are gated alike, because the lane paths set the clock period.
+
+The bits of a retire coded map load separately. A TU descriptor sets one
+entry, and the release of a unit clears that unit's whole map. Each bit
+therefore keeps its own term, D = Q or set, under a gate shared by 32
+entries, which opens when an entry of its group is set or the map is cleared.
+Without that term, the edge that sets one entry would load 0 into every entry
+of the group that an earlier TU had set.
+
+No gate stands in front of a port register or a scan chain end, because a
+gate would move these registers away from the common mean arrival that the
+port budgets count from. The port registers are every
+register on a ``coef_`` path (the intake's skid entries ``entry_data``,
+``entry_kind``, ``entry_pos`` and ``entry_last`` with its count and pointer),
+on a ``req_`` or ``res_`` path (the request skid registers and the output
+register with its valid included), and on ``rst_n``. Scan stitching must start
+and end each chain on a free-running flop. The placed-design check
+(``flow/check_placed.tcl``) fails in either mode when one of these registers
+is clocked through a gate.
+
+The enables of the SRAM gates (the chip, write and queue enables), the valid
+bits, the reset copies, the coefficient buffer's read address at the macro
+pins, the data and ahead stages of the passes, the dequantizer's output stage
+(``cw_*``) and holding registers of fewer than 16 flops also stay on the free
+clock. In all, 9,882 of the 11,006 flops are gated and 1,124 are not.
+
+The gated design is cycle-identical to release 1.0 at the ports. Every locked
+testbench run gives the same output beats in the same cycles and the same
+cycle count.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every register gate. Where a row covers both passes, its
+figures are given for the column pass and the row pass in that order. The
+counts are those of the synthesized netlist, where the row pass lacks some
+fields that only the column pass uses and the reverse.
+
+.. list-table:: Register clock gates of release 1.1
+   :header-rows: 1
+   :widths: 14 36 9 8 33
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - column pass
+     - input buffer, ``g_buffer.g_word[w].g_slice[s]``
+     - 256
+     - 8
+     - ``buffer_load[w]``, set in the cycle after a read of coefficient SRAM
+       *w*
+   * - column pass
+     - forwarded descriptor, ``forward_desc``
+     - 26
+     - 1
+     - ``accept``
+   * - row pass
+     - row window, ``g_slot[s].g_slice[k]``
+     - 1,536
+     - 48
+     - ``write`` and ``write_slot`` = *s* and ``write_word`` = *k* / 2,
+       from the loader's tags of a returning bank word
+   * - row pass
+     - loader request, ``rd_*`` and ``request_*``
+     - 19
+     - 1
+     - the loader's ``issue``
+   * - both passes
+     - TU contexts, ``desc_fields``, ``info_low``, ``info_high``
+     - 118 / 120
+     - 6 / 6
+     - ``context_load[t]``: ``~kept_valid[0]`` or a drop for context 0,
+       ``~kept_valid[1]`` for context 1
+   * - both passes
+     - chunk registers, ``chunk_*``, ``consume_count``, ``consume_slots``
+     - 128 / 136
+     - 5 / 5
+     - ``take``
+   * - both passes
+     - chunk group fields, ``g_chunk_group[g].group_fields``
+     - 75 / 69
+     - 3 / 3
+     - ``take``
+   * - both passes
+     - issue registers, ``issue_*`` (not ``cb_addr``), with the row pass's
+       window index and slots
+     - 56 / 109
+     - 3 / 5
+     - ``issue``
+   * - both passes
+     - matrix phase, ``phase``, ``increment``, ``lookup_*``
+     - 60 / 240
+     - 3 / 12
+     - ``ahead_step[m]``
+   * - both passes
+     - lane input values and matrix entries
+     - 288 / 192
+     - 9 / 6
+     - ``data_valid``
+   * - both passes
+     - lane step controls, ``lane_first``, ``lane_swap``, ``lane_last``,
+       ``lane_skip``
+     - 8 / 7
+     - 1 / 1
+     - ``data_valid``
+   * - both passes
+     - lane ``product``, ``subtract``, ``step_*``
+     - 336 / 336
+     - 12 / 12
+     - ``valid``
+   * - both passes
+     - lane ``total``, ``finish_mode``
+     - 348 / 348
+     - 12 / 12
+     - ``accumulate``
+   * - both passes
+     - lane ``difference``, ``odd_half``
+     - 348 / 348
+     - 12 / 12
+     - ``accumulate``
+   * - both passes
+     - lane ``plus``, ``minus``
+     - 384 / 312
+     - 12 / 12
+     - ``finish``
+   * - both passes
+     - output chunk groups and units, ``group_fields``, ``group_layout``,
+       ``units``
+     - 109 / 103
+     - 4 / 4
+     - ``capture``
+   * - both passes
+     - output write place and data, ``wr_*``, ``data_half``, ``joint_half``
+     - 145 / 144
+     - 5 / 5
+     - ``advance``
+   * - dequantizer
+     - stages 1 to 6
+     - 800
+     - 28
+     - ``accept`` for stage 1, then ``s1_valid`` to ``s5_valid``
+   * - dequantizer
+     - slot parameters, 54 flops a slot
+     - 108
+     - 4
+     - ``s1_valid``, a header and ``s1_slot`` = slot
+   * - dequantizer
+     - report registers, ``mark_*`` and ``size_*``
+     - 24
+     - 1
+     - ``push_done``
+   * - coefficient buffer
+     - write address and data of each SRAM
+     - 284
+     - 12
+     - ``write_next[r]``, that is ``cw_valid`` and ``write_ram`` = *r*
+   * - coefficient buffer
+     - descriptor write data, ``queue_wdata``
+     - 28
+     - 1
+     - ``to_ram``
+   * - coefficient buffer
+     - head entries, ``head_first``, ``head_second``
+     - 56
+     - 2
+     - a pop or an arrival into the first entry, an arrival into the
+       second entry
+   * - residual banks
+     - address, 8 flops a bank
+     - 96
+     - 12
+     - ``bank_access[b]``, any granted access to bank *b*
+   * - residual banks
+     - write data, 64 flops a bank
+     - 768
+     - 24
+     - ``bank_write[b]``, a granted write to bank *b*
+   * - retire
+     - coded maps, ``luma_map``, ``cb_map``, ``cr_map``
+     - 768
+     - 24
+     - ``map_clear[u]`` (reset or release of unit *u*) or an entry of the
+       group set
+   * - retire
+     - output queue, 4 entries of 51 bits
+     - 204
+     - 8
+     - ``stage_c_valid`` and ``queue_write`` = entry
+   * - retire
+     - TU record, ``beat_comp``, ``beat_coded``, ``first_w``, ``end_y``,
+       ``end_w``
+     - 17
+     - 1
+     - ``start``
+   * - retire
+     - beat position and read request, ``beat_y``, ``beat_w``, ``rd_*``,
+       ``stage_a_*``
+     - 25
+     - 1
+     - ``issue``
+   * - total
+     -
+     - 9,882
+     - 358
+     -
 
 Power
 -----
