@@ -126,13 +126,13 @@ Planned size
 
 The requirements estimated 50,000 cells before any synthesis. Trial synthesis
 at ``LANES`` = 12, the least lane count that reaches 0.70 samples a cycle,
-gave 65,542 standard cells, 31% more, and that is the planned size. The
-estimate was corrected to what the function needs. No function was cut to
-meet it and no logic was added to reach it.
+gave 65,542 standard cells, 31% more, and that was the planned size of
+release 1.0. The estimate was corrected to what the function needs. No
+function was cut to meet it and no logic was added to reach it.
 
-=====================================  ==============  ============  =======
-Unit                                   First estimate  Synthesized   Flops
-=====================================  ==============  ============  =======
+=====================================  ==============  ============  ==========
+Unit                                   First estimate  Release 1.0   Sequential
+=====================================  ==============  ============  ==========
 intake                                 3,000           404           175
 dequantizer                            5,000           7,226         1,145
 column pass                            17,000          18,372        2,876
@@ -141,13 +141,34 @@ retire controller                      5,000           5,176         1,173
 coefficient buffer, banks, clock       3,000           6,712         1,380
 gates, reset and top level
 total                                  50,000          65,542        11,024
-=====================================  ==============  ============  =======
+=====================================  ==============  ============  ==========
 
 The row pass holds most of the difference. Its row window keeps six slots of
 16 values in flops, and each of its twelve lanes has its own matrix lookup
 and its own copy of the stage controls, which the 943 ps clock needs. The
-figures come from the synthesized netlist of the closure run, counted by
-unit with ``make flow-report``.
+figures come from the synthesized netlist of the closure run of release 1.0,
+counted by unit with ``make flow-report``. The sequential cells are the
+11,002 flops and the 22 SRAM clock gates.
+
+Release 1.1 gates register clocks and drops the feedback multiplexers that
+the gates make redundant. Its target is at most 63,500 cells after synthesis.
+The synthesized netlist of the merged release 1.1 RTL gives the figures
+below. The cell count that synthesis prints includes the 18 macros.
+
+=================================  ===========  ===========
+Figure                             Release 1.0  Release 1.1
+=================================  ===========  ===========
+standard cells                     65,542       56,631
+cells with the 18 macros           65,560       56,649
+flops                              11,002       11,006
+clock gate cells                   22           380
+of which register gates            0            358
+of which SRAM gates                22           22
+=================================  ===========  ===========
+
+The standard cells fell by 8,911, or 13.6%. The four added flops are the
+column pass's ``buffer_load``, which lets each input buffer word load only
+in the cycle after its read.
 
 Pipeline
 --------
