@@ -813,12 +813,25 @@ port registers                         within 30 ps of their common mean
                                        arrival, both modes, both corners
 SRAM clock pins                        20 to 30 ps ahead of the flops that
                                        launch into them
+mean arrival of the port registers,    within 5 ps of 198.0 ps at SS and of
+functional mode                        126.4 ps at FF
 =====================================  =======================================
 
 The port registers are every register on a ``coef_``, ``rst_n``, ``req_`` or
 ``res_`` path, and in shift mode the first and last flop of each chain.
 Reconstruction balances its own tree to the notch, so these registers must
 stay within that window.
+
+Release 1.1 keeps the clock at the notch where release 1.0 handed it off.
+The mean arrival of the port registers in functional mode was 198.0 ps at SS
+and 126.4 ps at FF in release 1.0, and it may move by at most 5 ps. If the
+tree cannot hold it, the integration notes, the clock report and the timing
+models of the release give the new figure, and the README lists the move as a
+change to the hand-off.
+
+Gated flops are sinks like any other flop, and every clock figure in this
+section counts them. A clock gate is a cell of the tree, in the place of a
+leaf buffer, and the flops behind it are the sinks.
 
 The early SRAM clock serves hold. About 1,300 SRAM input pins need hold repair
 (13 × 74 + 4 × 80 + 36 = 1,318, with the tied write masks left out). The
