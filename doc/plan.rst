@@ -1161,5 +1161,9 @@ pushes        coefficient beats back to back across unit ends, so that three
 The project's own scripts measure utilization over the L, insertion and skew
 at every sink, hold-buffer area, the SLVT share, pin sides, macro orientations,
 keep-outs, routing layers and the scan chains (by a shift simulation through
-every chain). A short four-state simulation shows that no control output is
-unknown after reset.
+every chain). A short four-state simulation shows that no control output and
+no clock gate enable is unknown after reset. ``make check-cycles``
+(``scripts/compare_cycles.sh``) runs every locked testbench run on the RTL of
+release 1.0 and on the working RTL and compares the ports cycle by cycle. The
+placed-design check (``flow/check_placed.tcl``) fails on a port register or
+chain end behind a clock gate.
