@@ -247,3 +247,90 @@ to B6 below.
        A single chroma bank still carries 1.33 samples a cycle. The
        specification gives the departure and its reason under Memory roles.
      - workload (coded chroma)
+
+Release 1.1 adds register clock gating, which changes the clocking of the
+architecture, so its plan went through the same kind of review. The reviewer
+had no part in the plan and got the requirements and the whole plan with its
+release 1.1 section, and read the released design. The findings are rows G1
+to G4 below, and the specification settles them under Clock gating and
+Clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - The enable was each register's load condition. The lanes' ``product``,
+       ``subtract``, ``step_*``, ``total``, ``difference``, ``plus`` and
+       ``minus``, the dequantizer stages and the coefficient write data load
+       every cycle in release 1.0, so their enable was constant and none of
+       them was gated. The other groups gave 17.15 mW for flops and tree
+       against 17.0, 68.15 mW in all against 68.0, and about 62,670 cells
+       against the 62,500 then planned. An enable of "pass busy" instead
+       closes in the cycle after a TU's last product, so ``total`` misses its
+       ``accumulate`` edge, ``plus`` and ``minus`` their ``finish`` edge, and
+       the TU's last outputs are lost.
+     - serious
+     - A pipeline register is gated on the valid of the stage that feeds it
+       (``valid``, ``accumulate``, ``finish``, the previous stage's valid,
+       ``cw_valid``), and the design stays cycle-identical to release 1.0 at
+       the ports. The cell target was recounted from the multiplexers that
+       can go, to at most 63,500.
+     - ``make check-cycles`` (``scripts/compare_cycles.sh``) on every locked
+       testbench run against release 1.0, and the release 1.1 goals in
+       sign-off
+   * - G2
+     - The tree step that release 1.1 adopts, which measures the SRAM leads
+       as the later steps read them back, moved the port registers' mean
+       arrival from 198.0 to 222.0 ps at SS in its trial. Reconstruction is
+       balanced to 198 ps at SS and 126 ps at FF, so ``res_data`` leaves
+       24 ps late, a reconstruction path built to the 375 ps budget fails by
+       24 ps, and ``req_`` hold at the boundary loses about 15 ps at FF, more
+       than the 8 ps hold margin. Sign-off counts from the block's own mean
+       and passes.
+     - serious
+     - The port registers' mean arrival in functional mode stays within 5 ps
+       of 198.0 ps (SS) and 126.4 ps (FF), and the trunk's delay is set to
+       hold it. If it cannot be held, the integration notes, the clock report
+       and the timing models give the new figure, and the README lists the
+       move as a change to the hand-off.
+     - clock report (``scripts/clock_report.tcl``) on the release 1.1
+       layout, with the release 1.0 figures beside it in the run record of
+       the release 1.1 tree
+   * - G3
+     - Each entry of ``luma_map`` is set by one TU descriptor. With 32
+       entries behind one gate and their feedback multiplexers removed, an
+       8x8 TU at (0,0) sets entry 0, a second TU at x4 = 2 sets entry 2 of
+       the same group, the gate opens and entry 0 loads 0. The first TU's
+       request then reads as uncoded and returns zeros. One gate for each
+       entry would cost about what it saves.
+     - serious
+     - A register whose bits load separately keeps each bit's own term,
+       D = Q or set, under the shared gate.
+     - mixed, codedgroups and edgeunits, which compare every residual with
+       the model, and ``make check-cycles``
+   * - G4
+     - The gating list named the intake entries, which are the ``coef_`` skid
+       registers, 150 of the 253 port registers. Gated, they would move the
+       port registers' mean arrival by 0.59 of a gate delay, and
+       ``coef_valid`` would reach a gate enable straight from the port.
+     - minor
+     - The specification lists the port registers and chain ends, which stay
+       free-running, and a check of the placed design fails on any of them
+       behind a gate.
+     - placed-design check (``flow/check_placed.tcl``), seen to fail once in
+       the run record *Own checks on bad inputs*
+
+The reviewer found these parts sound: the power figures of release 1.0, the
+floor of about 12.8 mW for flop clock pins, the flop counts of the groups,
+the SRAM clock-pin power, reset through the gates, enable setup from
+registered enables, and ``scan_en`` opening every gate in shift. Release 1.1
+also narrows the fix of B5. A gate must be open in every reset cycle only
+where its registers have a reset, which among the gated registers is true of
+the retire coded maps alone. The registers behind the other gates never had a
+reset and keep their value through one, as they did in release 1.0.
