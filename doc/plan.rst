@@ -932,175 +932,214 @@ figures are given for the column pass and the row pass in that order. The
 counts are those of the synthesized netlist, where the row pass lacks some
 fields that only the column pass uses and the reverse.
 
+The last column gives the share of the clock edges of the testbench's
+workload run in which the enable is high. It comes from the workload run on
+the RTL of commit ``a0356d0``, made by ``scripts/gate_activity.sh``, and
+counts all 255,762 rising edges of the run, reset included. Where the gates
+of a group differ, such as the gates of the twelve banks, the figure is their
+mean. Weighted by flops, a gated flop is clocked on 28.04% of the edges,
+where release 1.0 clocked it on every edge.
+
 .. list-table:: Register clock gates of release 1.1
    :header-rows: 1
-   :widths: 14 36 9 8 33
+   :widths: 13 30 9 7 28 13
 
    * - Unit
      - Registers
      - Flops
      - Gates
      - Enable
+     - Enable high (%)
    * - column pass
      - input buffer, ``g_buffer.g_word[w].g_slice[s]``
      - 256
      - 8
      - ``buffer_load[w]``, set in the cycle after a read of coefficient SRAM
        *w*
+     - 40.04
    * - column pass
      - forwarded descriptor, ``forward_desc``
      - 26
      - 1
      - ``accept``
+     - 0.59
    * - row pass
      - row window, ``g_slot[s].g_slice[k]``
      - 1,536
      - 48
      - ``write`` and ``write_slot`` = *s* and ``write_word`` = *k* / 2,
        from the loader's tags of a returning bank word
+     - 0.67
    * - row pass
      - loader request, ``rd_*`` and ``request_*``
      - 19
      - 1
      - the loader's ``issue``
+     - 16.01
    * - both passes
      - TU contexts, ``desc_fields``, ``info_low``, ``info_high``
      - 118 / 120
      - 6 / 6
      - ``context_load[t]``: ``~kept_valid[0]`` or a drop for context 0,
        ``~kept_valid[1]`` for context 1
+     - 46.10 / 3.22
    * - both passes
      - chunk registers, ``chunk_*``, ``consume_count``, ``consume_slots``
      - 128 / 136
      - 5 / 5
      - ``take``
+     - 4.87 / 5.69
    * - both passes
      - chunk group fields, ``g_chunk_group[g].group_fields``
      - 75 / 69
      - 3 / 3
      - ``take``
+     - 4.87 / 5.69
    * - both passes
      - issue registers, ``issue_*`` (not ``cb_addr``), with the row pass's
        window index and slots
      - 56 / 109
      - 3 / 5
      - ``issue``
+     - 68.04 / 83.72
    * - both passes
      - matrix phase, ``phase``, ``increment``, ``lookup_*``
      - 60 / 240
      - 3 / 12
      - ``ahead_step[m]``
+     - 68.04 / 83.72
    * - both passes
      - lane input values and matrix entries
      - 288 / 192
      - 9 / 6
      - ``data_valid``
+     - 68.04 / 83.72
    * - both passes
      - lane step controls, ``lane_first``, ``lane_swap``, ``lane_last``,
        ``lane_skip``
      - 8 / 7
      - 1 / 1
      - ``data_valid``
+     - 68.04 / 83.72
    * - both passes
      - lane ``product``, ``subtract``, ``step_*``
      - 336 / 336
      - 12 / 12
      - ``valid``
+     - 68.04 / 83.72
    * - both passes
      - lane ``total``, ``finish_mode``
      - 348 / 348
      - 12 / 12
      - ``accumulate``
+     - 68.04 / 83.72
    * - both passes
      - lane ``difference``, ``odd_half``
      - 348 / 348
      - 12 / 12
      - ``accumulate``
+     - 68.04 / 83.72
    * - both passes
      - lane ``plus``, ``minus``
      - 384 / 312
      - 12 / 12
      - ``finish``
+     - 4.87 / 5.69
    * - both passes
      - output chunk groups and units, ``group_fields``, ``group_layout``,
        ``units``
      - 109 / 103
      - 4 / 4
      - ``capture``
+     - 4.87 / 5.69
    * - both passes
      - output write place and data, ``wr_*``, ``data_half``, ``joint_half``
      - 145 / 144
      - 5 / 5
      - ``advance``
+     - 16.01 / 19.02
    * - dequantizer
      - stages 1 to 6
      - 800
      - 28
      - ``accept`` for stage 1, then ``s1_valid`` to ``s5_valid``
+     - 14.10
    * - dequantizer
      - slot parameters, 54 flops a slot
      - 108
      - 4
      - ``s1_valid``, a header and ``s1_slot`` = slot
+     - 0.28
    * - dequantizer
      - report registers, ``mark_*`` and ``size_*``
      - 24
      - 1
      - ``push_done``
+     - 0.59
    * - coefficient buffer
      - write address and data of each SRAM
      - 284
      - 12
      - ``write_next[r]``, that is ``cw_valid`` and ``write_ram`` = *r*
+     - 3.38
    * - coefficient buffer
      - descriptor write data, ``queue_wdata``
      - 28
      - 1
      - ``to_ram``
+     - 0.01
    * - coefficient buffer
      - head entries, ``head_first``, ``head_second``
      - 56
      - 2
      - a pop or an arrival into the first entry, an arrival into the
        second entry
+     - 1.06 and 0.11
    * - residual banks
      - address, 8 flops a bank
      - 96
      - 12
      - ``bank_access[b]``, any granted access to bank *b*
+     - 5.84
    * - residual banks
      - write data, 64 flops a bank
      - 768
      - 24
      - ``bank_write[b]``, a granted write to bank *b*
+     - 2.92
    * - retire
      - coded maps, ``luma_map``, ``cb_map``, ``cr_map``
      - 768
      - 24
      - ``map_clear[u]`` (reset or release of unit *u*) or an entry of the
        group set
+     - 0.05 luma, 0.01 chroma
    * - retire
      - output queue, 4 entries of 51 bits
      - 204
      - 8
      - ``stage_c_valid`` and ``queue_write`` = entry
+     - 6.76
    * - retire
      - TU record, ``beat_comp``, ``beat_coded``, ``first_w``, ``end_y``,
        ``end_w``
      - 17
      - 1
      - ``start``
+     - 0.60
    * - retire
      - beat position and read request, ``beat_y``, ``beat_w``, ``rd_*``,
        ``stage_a_*``
      - 25
      - 1
      - ``issue``
+     - 27.03
    * - total
      -
      - 9,882
      - 358
      -
+     - 28.04 weighted by flops
 
 Power
 -----
