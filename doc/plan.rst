@@ -11,12 +11,14 @@ Each of the chip's two decoder cores has one such unit, sized for 4K60 10-bit
 4:2:0 video.
 
 The block is the flat ASAP7 design ``iqt``, clocked at 1.06 GHz (943 ps), with
-65,500 standard cells after synthesis (see `Planned size`_) and 18 SRAM
-macros. You will find the ports, the
+56,631 standard cells after synthesis in release 1.1 (see `Planned size`_) and
+18 SRAM macros. You will find the ports, the
 stream formats and every outcome that can be observed at the ports in the
 Melfi-IQT interface document. The RTL is frozen, and so are the outline of
 219 µm by 219 µm and the pins. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Release 1.1 changes the RTL only to gate
+register clocks for power (see `Clock gating`_), and the ports see exactly the
+same cycles as in release 1.0.
 
 Function
 --------
@@ -124,13 +126,13 @@ Planned size
 
 The requirements estimated 50,000 cells before any synthesis. Trial synthesis
 at ``LANES`` = 12, the least lane count that reaches 0.70 samples a cycle,
-gave 65,542 standard cells, 31% more, and that is the planned size. The
-estimate was corrected to what the function needs. No function was cut to
-meet it and no logic was added to reach it.
+gave 65,542 standard cells, 31% more, and that was the planned size of
+release 1.0. The estimate was corrected to what the function needs. No
+function was cut to meet it and no logic was added to reach it.
 
-=====================================  ==============  ============  =======
-Unit                                   First estimate  Synthesized   Flops
-=====================================  ==============  ============  =======
+=====================================  ==============  ============  ==========
+Unit                                   First estimate  Release 1.0   Sequential
+=====================================  ==============  ============  ==========
 intake                                 3,000           404           175
 dequantizer                            5,000           7,226         1,145
 column pass                            17,000          18,372        2,876
@@ -139,13 +141,34 @@ retire controller                      5,000           5,176         1,173
 coefficient buffer, banks, clock       3,000           6,712         1,380
 gates, reset and top level
 total                                  50,000          65,542        11,024
-=====================================  ==============  ============  =======
+=====================================  ==============  ============  ==========
 
 The row pass holds most of the difference. Its row window keeps six slots of
 16 values in flops, and each of its twelve lanes has its own matrix lookup
 and its own copy of the stage controls, which the 943 ps clock needs. The
-figures come from the synthesized netlist of the closure run, counted by
-unit with ``make flow-report``.
+figures come from the synthesized netlist of the closure run of release 1.0,
+counted by unit with ``make flow-report``. The sequential cells are the
+11,002 flops and the 22 SRAM clock gates.
+
+Release 1.1 gates register clocks and drops the feedback multiplexers that
+the gates make redundant. Its target is at most 63,500 cells after synthesis.
+The synthesized netlist of the merged release 1.1 RTL gives the figures
+below. The cell count that synthesis prints includes the 18 macros.
+
+=================================  ===========  ===========
+Figure                             Release 1.0  Release 1.1
+=================================  ===========  ===========
+standard cells                     65,542       56,631
+cells with the 18 macros           65,560       56,649
+flops                              11,002       11,006
+clock gate cells                   22           380
+of which register gates            0            358
+of which SRAM gates                22           22
+=================================  ===========  ===========
+
+The standard cells fell by 8,911, or 13.6%. The four added flops are the
+column pass's ``buffer_load``, which lets each input buffer word load only
+in the cycle after its read.
 
 Pipeline
 --------
@@ -790,12 +813,25 @@ port registers                         within 30 ps of their common mean
                                        arrival, both modes, both corners
 SRAM clock pins                        20 to 30 ps ahead of the flops that
                                        launch into them
+mean arrival of the port registers,    within 5 ps of 198.0 ps at SS and of
+functional mode                        126.4 ps at FF
 =====================================  =======================================
 
 The port registers are every register on a ``coef_``, ``rst_n``, ``req_`` or
 ``res_`` path, and in shift mode the first and last flop of each chain.
 Reconstruction balances its own tree to the notch, so these registers must
 stay within that window.
+
+Release 1.1 keeps the clock at the notch where release 1.0 handed it off.
+The mean arrival of the port registers in functional mode was 198.0 ps at SS
+and 126.4 ps at FF in release 1.0, and it may move by at most 5 ps. If the
+tree cannot hold it, the integration notes, the clock report and the timing
+models of the release give the new figure, and the README lists the move as a
+change to the hand-off.
+
+Gated flops are sinks like any other flop, and every clock figure in this
+section counts them. A clock gate is a cell of the tree, in the place of a
+leaf buffer, and the flops behind it are the sinks.
 
 The early SRAM clock serves hold. About 1,300 SRAM input pins need hold repair
 (13 × 74 + 4 × 80 + 36 = 1,318, with the tied write masks left out). The
@@ -807,13 +843,303 @@ the shift paths add about 2%, against the limit of 10% for hold buffers. These
 figures are estimates. The read paths out of the SRAMs gain the same 20 to
 30 ps of setup time, and the advance stays inside the 80 ps skew.
 
-Clock gates (``iqt_clock_gate`` around the kit's ICG cell, with ``scan_en`` as
-test enable) stop the clock of each unit when it is idle and of each SRAM group
-when it has no access. Synthesis may infer more gates.
-
 The project's clock report gives the insertion at every sink and, for every
 SRAM, its insertion and its skew against the flops that it talks to.
 Reconstruction's owner uses it to balance the notch.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 gated only the SRAM clocks. Its 11,002 flops took every clock
+edge and kept their value through a feedback multiplexer. In the sign-off
+power figures of its workload run at TT, the flops and the clock tree took
+22.35 mW of 73.35 mW, and about 12.8 mW of that went to flop clock pins
+whether or not the data changed. Release 1.1 also gates register groups at
+the leaves of the tree. In the same figures it must take at most 17.0 mW for
+flops and tree and at most 68.0 mW in all.
+
+Every clock gate is an ``iqt_clock_gate`` instance in the RTL, the wrapper of
+the kit's ICG cell (``ICGx2_ASAP7_75t_R``), with ``scan_en`` as its test
+enable, so that shift mode clocks every flop. Synthesis infers none, and the
+netlist has exactly the 380 ICG cells that the RTL instantiates:
+
+- 22 SRAM gates (such as ``u_resbank.u_clock_gate_0_y0``), which pass the
+  clock of an SRAM port only in cycles with an access,
+- 358 register gates, each named ``u_gate_`` and its group, which clock the
+  groups in `Gated register groups`_.
+
+A gate's enable is the condition under which the next value of its registers
+is used. For a register that held its value in release 1.0, that is its load
+condition. The feedback multiplexer is gone, and the register loads its D
+input at every edge that the gate passes. For a pipeline register that loaded
+every cycle in release 1.0, the enable is the valid of the stage that feeds
+it. A lane's ``total`` and ``difference`` are clocked on ``accumulate`` and
+its ``plus`` and ``minus`` on ``finish``, for example, so that the last items
+of a TU still load after the pass stops taking new ones. An enable of "pass
+busy" would close one cycle too early and lose them.
+
+Every enable includes every cycle in which the synchronous reset of its
+registers is asserted, and the reset stays inside the gated register. Among
+the gated registers only the retire coded maps have a reset, and their enable
+contains the internal reset. Every enable must be known from the fourth clock
+edge after ``rst_n`` is first sampled low.
+
+Each gate sits at a leaf. It clocks a group of about 16 to 32 flops that load
+together and are placed together, so that the gate takes the place of a leaf
+buffer and gated and free-running flops see the same number of tree stages. A
+register group that is wider than a leaf gets one gate for each cluster, all
+on the same enable. The 1,536 flops of the row window, for example, have 48
+gates, one for each 32-bit half of a word of each slot. A few gates clock
+fewer than 16 flops. These are the 8-bit address of each residual bank, which
+loads on every access while the bank's write data loads only on writes, the
+lane step controls of each pass (8 and 7 flops) and one issue cluster of the
+column pass (15 flops). Within a lane, the launching and capturing registers
+are gated alike, because the lane paths set the clock period.
+
+The bits of a retire coded map load separately. A TU descriptor sets one
+entry, and the release of a unit clears that unit's whole map. Each bit
+therefore keeps its own term, D = Q or set, under a gate shared by 32
+entries, which opens when an entry of its group is set or the map is cleared.
+Without that term, the edge that sets one entry would load 0 into every entry
+of the group that an earlier TU had set.
+
+No gate stands in front of a port register or a scan chain end, because a
+gate would move these registers away from the common mean arrival that the
+port budgets count from. The port registers are every
+register on a ``coef_`` path (the intake's skid entries ``entry_data``,
+``entry_kind``, ``entry_pos`` and ``entry_last`` with its count and pointer),
+on a ``req_`` or ``res_`` path (the request skid registers and the output
+register with its valid included), and on ``rst_n``. Scan stitching must start
+and end each chain on a free-running flop. The placed-design check
+(``flow/check_placed.tcl``) fails in either mode when one of these registers
+is clocked through a gate.
+
+The enables of the SRAM gates (the chip, write and queue enables), the valid
+bits, the reset copies, the coefficient buffer's read address at the macro
+pins, the data and ahead stages of the passes, the dequantizer's output stage
+(``cw_*``) and holding registers of fewer than 16 flops also stay on the free
+clock. In all, 9,882 of the 11,006 flops are gated and 1,124 are not.
+
+The gated design is cycle-identical to release 1.0 at the ports. Every locked
+testbench run gives the same output beats in the same cycles and the same
+cycle count.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every register gate. Where a row covers both passes, its
+figures are given for the column pass and the row pass in that order. The
+counts are those of the synthesized netlist, where the row pass lacks some
+fields that only the column pass uses and the reverse.
+
+The last column gives the share of the clock edges of the testbench's
+workload run in which the enable is high. It comes from the workload run on
+the RTL of commit ``a0356d0``, made by ``scripts/gate_activity.sh``, and
+counts all 255,762 rising edges of the run, reset included. Where the gates
+of a group differ, such as the gates of the twelve banks, the figure is their
+mean. Weighted by flops, a gated flop is clocked on 28.04% of the edges,
+where release 1.0 clocked it on every edge.
+
+.. list-table:: Register clock gates of release 1.1
+   :header-rows: 1
+   :widths: 13 30 9 7 28 13
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Enable high (%)
+   * - column pass
+     - input buffer, ``g_buffer.g_word[w].g_slice[s]``
+     - 256
+     - 8
+     - ``buffer_load[w]``, set in the cycle after a read of coefficient SRAM
+       *w*
+     - 40.04
+   * - column pass
+     - forwarded descriptor, ``forward_desc``
+     - 26
+     - 1
+     - ``accept``
+     - 0.59
+   * - row pass
+     - row window, ``g_slot[s].g_slice[k]``
+     - 1,536
+     - 48
+     - ``write`` and ``write_slot`` = *s* and ``write_word`` = *k* / 2,
+       from the loader's tags of a returning bank word
+     - 0.67
+   * - row pass
+     - loader request, ``rd_*`` and ``request_*``
+     - 19
+     - 1
+     - the loader's ``issue``
+     - 16.01
+   * - both passes
+     - TU contexts, ``desc_fields``, ``info_low``, ``info_high``
+     - 118 / 120
+     - 6 / 6
+     - ``context_load[t]``: ``~kept_valid[0]`` or a drop for context 0,
+       ``~kept_valid[1]`` for context 1
+     - 46.10 / 3.22
+   * - both passes
+     - chunk registers, ``chunk_*``, ``consume_count``, ``consume_slots``
+     - 128 / 136
+     - 5 / 5
+     - ``take``
+     - 4.87 / 5.69
+   * - both passes
+     - chunk group fields, ``g_chunk_group[g].group_fields``
+     - 75 / 69
+     - 3 / 3
+     - ``take``
+     - 4.87 / 5.69
+   * - both passes
+     - issue registers, ``issue_*`` (not ``cb_addr``), with the row pass's
+       window index and slots
+     - 56 / 109
+     - 3 / 5
+     - ``issue``
+     - 68.04 / 83.72
+   * - both passes
+     - matrix phase, ``phase``, ``increment``, ``lookup_*``
+     - 60 / 240
+     - 3 / 12
+     - ``ahead_step[m]``
+     - 68.04 / 83.72
+   * - both passes
+     - lane input values and matrix entries
+     - 288 / 192
+     - 9 / 6
+     - ``data_valid``
+     - 68.04 / 83.72
+   * - both passes
+     - lane step controls, ``lane_first``, ``lane_swap``, ``lane_last``,
+       ``lane_skip``
+     - 8 / 7
+     - 1 / 1
+     - ``data_valid``
+     - 68.04 / 83.72
+   * - both passes
+     - lane ``product``, ``subtract``, ``step_*``
+     - 336 / 336
+     - 12 / 12
+     - ``valid``
+     - 68.04 / 83.72
+   * - both passes
+     - lane ``total``, ``finish_mode``
+     - 348 / 348
+     - 12 / 12
+     - ``accumulate``
+     - 68.04 / 83.72
+   * - both passes
+     - lane ``difference``, ``odd_half``
+     - 348 / 348
+     - 12 / 12
+     - ``accumulate``
+     - 68.04 / 83.72
+   * - both passes
+     - lane ``plus``, ``minus``
+     - 384 / 312
+     - 12 / 12
+     - ``finish``
+     - 4.87 / 5.69
+   * - both passes
+     - output chunk groups and units, ``group_fields``, ``group_layout``,
+       ``units``
+     - 109 / 103
+     - 4 / 4
+     - ``capture``
+     - 4.87 / 5.69
+   * - both passes
+     - output write place and data, ``wr_*``, ``data_half``, ``joint_half``
+     - 145 / 144
+     - 5 / 5
+     - ``advance``
+     - 16.01 / 19.02
+   * - dequantizer
+     - stages 1 to 6
+     - 800
+     - 28
+     - ``accept`` for stage 1, then ``s1_valid`` to ``s5_valid``
+     - 14.10
+   * - dequantizer
+     - slot parameters, 54 flops a slot
+     - 108
+     - 4
+     - ``s1_valid``, a header and ``s1_slot`` = slot
+     - 0.28
+   * - dequantizer
+     - report registers, ``mark_*`` and ``size_*``
+     - 24
+     - 1
+     - ``push_done``
+     - 0.59
+   * - coefficient buffer
+     - write address and data of each SRAM
+     - 284
+     - 12
+     - ``write_next[r]``, that is ``cw_valid`` and ``write_ram`` = *r*
+     - 3.38
+   * - coefficient buffer
+     - descriptor write data, ``queue_wdata``
+     - 28
+     - 1
+     - ``to_ram``
+     - 0.01
+   * - coefficient buffer
+     - head entries, ``head_first``, ``head_second``
+     - 56
+     - 2
+     - a pop or an arrival into the first entry, an arrival into the
+       second entry
+     - 1.06 and 0.11
+   * - residual banks
+     - address, 8 flops a bank
+     - 96
+     - 12
+     - ``bank_access[b]``, any granted access to bank *b*
+     - 5.84
+   * - residual banks
+     - write data, 64 flops a bank
+     - 768
+     - 24
+     - ``bank_write[b]``, a granted write to bank *b*
+     - 2.92
+   * - retire
+     - coded maps, ``luma_map``, ``cb_map``, ``cr_map``
+     - 768
+     - 24
+     - ``map_clear[u]`` (reset or release of unit *u*) or an entry of the
+       group set
+     - 0.05 luma, 0.01 chroma
+   * - retire
+     - output queue, 4 entries of 51 bits
+     - 204
+     - 8
+     - ``stage_c_valid`` and ``queue_write`` = entry
+     - 6.76
+   * - retire
+     - TU record, ``beat_comp``, ``beat_coded``, ``first_w``, ``end_y``,
+       ``end_w``
+     - 17
+     - 1
+     - ``start``
+     - 0.60
+   * - retire
+     - beat position and read request, ``beat_y``, ``beat_w``, ``rd_*``,
+       ``stage_a_*``
+     - 25
+     - 1
+     - ``issue``
+     - 27.03
+   * - total
+     -
+     - 9,882
+     - 358
+     -
+     - 28.04 weighted by flops
 
 Power
 -----
@@ -874,5 +1200,9 @@ pushes        coefficient beats back to back across unit ends, so that three
 The project's own scripts measure utilization over the L, insertion and skew
 at every sink, hold-buffer area, the SLVT share, pin sides, macro orientations,
 keep-outs, routing layers and the scan chains (by a shift simulation through
-every chain). A short four-state simulation shows that no control output is
-unknown after reset.
+every chain). A short four-state simulation shows that no control output and
+no clock gate enable is unknown after reset. ``make check-cycles``
+(``scripts/compare_cycles.sh``) runs every locked testbench run on the RTL of
+release 1.0 and on the working RTL and compares the ports cycle by cycle. The
+placed-design check (``flow/check_placed.tcl``) fails on a port register or
+chain end behind a clock gate.
