@@ -59,6 +59,11 @@ CYCLES_RTL ?= .
 check-cycles:
 	scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --out $(CHECK_DIR)/cycles
 
+# Share of the workload run's clock edges with each gate's enable high, by gate and by register group
+.PHONY: gate-activity
+gate-activity: $(SYNTH_NETLIST)
+	scripts/gate_activity.sh --netlist $(SYNTH_NETLIST) --out $(CHECK_DIR)/activity
+
 check-clock: check-clock-func check-clock-shift
 	@cat $(CHECK_DIR)/clock/clock_func.rpt $(CHECK_DIR)/clock/clock_shift.rpt > $(CHECK_DIR)/clock/clock.rpt
 
