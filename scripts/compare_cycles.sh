@@ -1,17 +1,22 @@
 #!/bin/bash
 # Cycle identity at the ports against a reference commit
-# Usage: scripts/compare_cycles.sh [--rtl DIR] [--reference COMMIT] [--out DIR] [--jobs N] [--fresh] [--unknown] [TEST...]
+# Usage: scripts/compare_cycles.sh [--rtl DIR] [--reference COMMIT] [--out DIR] [--jobs N] [--fresh] [--unknown]
+#                                  [--hashes] [--write-reference] [TEST...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_root=$root
-reference=b338fac
+default_reference=b338fac
+reference=$default_reference
 out=""
 jobs=3
 fresh=0
 start=zero
+hashes=0
+write_reference=0
 tests=()
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+reference_file=$root/tests/cycles/reference.txt
 
 fail() {
     echo "compare_cycles: FAIL: $*"
@@ -27,6 +32,9 @@ Usage: scripts/compare_cycles.sh [OPTION...] [TEST...]
   --jobs N            simulations at a time, one thread each (default: 3)
   --fresh             simulate the reference again even when its traces are current
   --unknown           start registers and memories unknown rather than at 0 as in the sign-off bench
+  --hashes            compare with the cycle counts and trace hashes of tests/cycles/reference.txt only,
+                      as in a clone without the reference commit
+  --write-reference   simulate the reference commit and write tests/cycles/reference.txt, then stop
   TEST                compare only the bench runs with these +test names (default: every run)
 TEXT
 }
@@ -39,6 +47,8 @@ while [ $# -gt 0 ]; do
         --jobs) jobs=${2:?--jobs needs a number}; shift 2 ;;
         --fresh) fresh=1; shift ;;
         --unknown) start=unknown; shift ;;
+        --hashes) hashes=1; shift ;;
+        --write-reference) write_reference=1; shift ;;
         -h|--help) usage; exit 0 ;;
         -*) fail "unknown option $1" ;;
         *) tests+=("$1"); shift ;;
@@ -48,8 +58,19 @@ done
 rtl_root=$(realpath -e "$rtl_root" 2> /dev/null) || fail "no RTL folder $rtl_root"
 [ -f "$rtl_root/design.json" ] || fail "no design.json in $rtl_root"
 out=$(realpath -m "${out:-$rtl_root/build/checks/cycles}")
-commit=$(git -C "$root" rev-parse --verify --quiet "$reference^{commit}") || fail "no commit $reference"
 mkdir -p "$out"
+
+# Without the reference commit in git, as in a shallow clone, compare with the committed hashes
+commit=""
+if [ $hashes -eq 0 ]; then
+    commit=$(git -C "$root" rev-parse --verify --quiet "$reference^{commit}" 2> /dev/null)
+    if [ -z "$commit" ]; then
+        [ $write_reference -eq 0 ] || fail "--write-reference needs commit $reference in git"
+        echo "compare_cycles: note: commit $reference is not in git, so the traces are compared by their hashes"
+        hashes=1
+    fi
+fi
+[ $hashes -eq 0 ] || [ $write_reference -eq 0 ] || fail "--write-reference and --hashes exclude each other"
 
 # Read the bench's runs and clock period from this checkout's design description
 python3 - "$root/design.json" > "$out/runs.txt" <<'PYTHON' || fail "cannot read the bench runs of $root/design.json"
@@ -60,6 +81,7 @@ for plusargs in design["bench"]["plusargs"]:
     name = ",".join(word.lstrip("+") for word in plusargs.split())
     print(name, plusargs, f"+period_ns={period}")
 PYTHON
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
 names=()
 declare -A run_args
 while read -r name args; do
@@ -72,10 +94,61 @@ while read -r name args; do
     run_args[$name]=$args
 done < "$out/runs.txt"
 [ ${#names[@]} -gt 0 ] || fail "no bench run matches ${tests[*]}"
+[ $write_reference -eq 0 ] || [ ${#tests[@]} -eq 0 ] || fail "--write-reference takes every bench run"
+
+# Hash what a reference trace depends on beside the reference RTL: bench, models, cases, trace top, clock and start
+reference_inputs() {
+    local file
+    local hash
+    cd "$root" || return 1
+    for file in tb/iqt_tb.sv tb/models/*.v tests/cycles/iqt_cycle_trace.sv $(find tests/cases -type f | sort) \
+        "$cell_models"/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020}.v; do
+        hash=$(sha256sum < "$file" | cut -d ' ' -f 1) || return 1
+        echo "$hash ${file##*/}"
+    done
+    echo "period_ns $period"
+    echo "start $start"
+}
+inputs=$(reference_inputs | sha256sum | cut -d ' ' -f 1) || fail "cannot hash the reference inputs"
+
+# Read the committed reference: its commit, its inputs, and a cycle count and trace hash for each run
+declare -A file_cycles
+declare -A file_hash
+file_commit=""
+file_inputs=""
+if [ -f "$reference_file" ]; then
+    while read -r key name cycles hash; do
+        case $key in
+            commit) file_commit=$name ;;
+            inputs) file_inputs=$name ;;
+            run) file_cycles[$name]=$cycles; file_hash[$name]=$hash ;;
+        esac
+    done < <(grep -v '^#' "$reference_file")
+fi
+
+# Hold the reference file to the reference commit, the inputs and the runs
+check_reference_file() {
+    local wanted=$1
+    [ -f "$reference_file" ] || { echo "no ${reference_file#"$root"/}"; return; }
+    if [ -z "$file_commit" ] || [[ $file_commit != "$wanted"* ]]; then
+        echo "${reference_file#"$root"/} holds commit ${file_commit:-none}, not $wanted"
+    elif [ "$file_inputs" != "$inputs" ]; then
+        echo "${reference_file#"$root"/} was written for another bench, cases, trace top, clock or start"
+    fi
+}
+
+if [ $hashes -eq 1 ]; then
+    problem=$(check_reference_file "$reference")
+    [ -z "$problem" ] || fail "$problem, write it again with --write-reference where the history is"
+    for name in "${names[@]}"; do
+        [ -n "${file_hash[$name]:-}" ] || fail "${reference_file#"$root"/} has no line for $name, write it again with --write-reference"
+    done
+    echo "compare_cycles: reference ${file_commit:0:7} from ${reference_file#"$root"/}: cycle counts and trace hashes"
+fi
 
 # Take the reference RTL out of git into the build folder
 tree=$out/reference/$commit
-if [ ! -f "$tree/design.json" ]; then
+if [ $hashes -eq 0 ] && [ ! -f "$tree/design.json" ]; then
     rm -rf "$tree"
     mkdir -p "$tree"
     git -C "$root" archive "$commit" design.json rtl | tar -x -C "$tree" || fail "cannot export $commit"
@@ -99,9 +172,13 @@ write_files() {
 }
 
 mkdir -p "$out/reference/traces" "$out/working"
-write_files "$tree" "$out/reference/files.f" || fail "reference file list"
-write_files "$rtl_root" "$out/working/files.f" || fail "working file list"
-echo "compare_cycles: reference $reference ($commit), working RTL in $rtl_root"
+if [ $hashes -eq 0 ]; then
+    write_files "$tree" "$out/reference/files.f" || fail "reference file list"
+    echo "compare_cycles: reference $reference ($commit), working RTL in $rtl_root"
+else
+    echo "compare_cycles: working RTL in $rtl_root"
+fi
+[ $write_reference -eq 1 ] || write_files "$rtl_root" "$out/working/files.f" || fail "working file list"
 echo "compare_cycles: bench and cases from $root, ${#names[@]} runs, registers and memories start $start"
 if [ -f "$rtl_root/tb/iqt_tb.sv" ] && ! cmp -s "$rtl_root/tb/iqt_tb.sv" "$root/tb/iqt_tb.sv"; then
     echo "compare_cycles: note: $rtl_root/tb/iqt_tb.sv differs from the bench used here"
@@ -115,9 +192,11 @@ stamp_inputs() {
     cat "$out/runs.txt"
     echo "start $start"
 }
-stamp_inputs > "$out/reference/stamp.new" 2> /dev/null || fail "cannot stamp the reference inputs"
-if [ $fresh -eq 1 ] || ! cmp -s "$out/reference/stamp.new" "$out/reference/traces/stamp"; then
-    rm -f "$out"/reference/traces/*
+if [ $hashes -eq 0 ]; then
+    stamp_inputs > "$out/reference/stamp.new" 2> /dev/null || fail "cannot stamp the reference inputs"
+    if [ $fresh -eq 1 ] || [ $write_reference -eq 1 ] || ! cmp -s "$out/reference/stamp.new" "$out/reference/traces/stamp"; then
+        rm -f "$out"/reference/traces/*
+    fi
 fi
 
 # Simulate one run on one side: SIDE NAME
@@ -143,12 +222,14 @@ simulate() {
 # Run the simulations that are not current, a few at a time
 pending=()
 for name in "${names[@]}"; do
-    if [ "$(cat "$out/reference/traces/$name.status" 2> /dev/null)" = 0 ] && [ -s "$out/reference/traces/$name.trace" ]; then
+    if [ $hashes -eq 1 ]; then
+        :
+    elif [ "$(cat "$out/reference/traces/$name.status" 2> /dev/null)" = 0 ] && [ -s "$out/reference/traces/$name.trace" ]; then
         echo "compare_cycles: reference $name is current"
     else
         pending+=("reference $name")
     fi
-    pending+=("working $name")
+    [ $write_reference -eq 1 ] || pending+=("working $name")
 done
 echo "compare_cycles: ${#pending[@]} simulations, $jobs at a time"
 for job in "${pending[@]}"; do
@@ -158,7 +239,7 @@ for job in "${pending[@]}"; do
     simulate $job &
 done
 wait
-mv "$out/reference/stamp.new" "$out/reference/traces/stamp"
+[ $hashes -eq 1 ] || mv "$out/reference/stamp.new" "$out/reference/traces/stamp"
 
 # Judge one simulation: its exit, the bench's verdict and a complete trace
 bench_verdict() {
@@ -176,8 +257,33 @@ bench_verdict() {
 }
 
 cycles_of() {
-    sed -n 's/^FIGURE cycles \([0-9]*\).*/\1/p' "$1" | tail -1
+    sed -n 's/^FIGURE cycles \([0-9]*\).*/\1/p' "$1" 2> /dev/null | tail -1
 }
+
+hash_of() {
+    [ -s "$1" ] && sha256sum < "$1" | cut -d ' ' -f 1
+}
+
+# Write the reference file from the reference traces, each of which must come from a passing run
+if [ $write_reference -eq 1 ]; then
+    {
+        echo "# Generated by scripts/compare_cycles.sh --write-reference --reference $reference; do not edit."
+        echo "# Port traces of every bench run on the reference RTL: run, cycle count, sha256 of the trace."
+        echo "# The inputs line hashes the bench, its models, the cases, the trace top, the clock period and the start."
+        echo "commit $commit"
+        echo "inputs $inputs"
+        for name in "${names[@]}"; do
+            log=$out/reference/traces/$name.log
+            problem=$(bench_verdict "$log" "$(cat "$out/reference/traces/$name.status" 2> /dev/null)")
+            [ -z "$problem" ] || { echo "compare_cycles: reference $name: $problem, see $log" >&2; exit 1; }
+            echo "run $name $(cycles_of "$log") $(hash_of "$out/reference/traces/$name.trace")"
+        done
+    } > "$out/reference.txt" || fail "a reference simulation failed"
+    mv "$out/reference.txt" "$reference_file"
+    grep '^run ' "$reference_file" | sed 's/^run /compare_cycles: reference /'
+    echo "compare_cycles: wrote ${reference_file#"$root"/} from $reference, ${#names[@]} runs"
+    exit 0
+fi
 
 # Compare the traces and the cycle counts of every run
 differ=0
@@ -187,15 +293,31 @@ for name in "${names[@]}"; do
     working_log=$out/working/$name.log
     reference_trace=$out/reference/traces/$name.trace
     working_trace=$out/working/$name.trace
-    reference_problem=$(bench_verdict "$reference_log" "$(cat "$out/reference/traces/$name.status" 2> /dev/null)")
     working_problem=$(bench_verdict "$working_log" "$(cat "$out/working/$name.status" 2> /dev/null)")
-    reference_cycles=$(cycles_of "$reference_log")
     working_cycles=$(cycles_of "$working_log")
+    working_hash=$(hash_of "$working_trace")
+    if [ $hashes -eq 1 ]; then
+        reference_problem=""
+        reference_cycles=${file_cycles[$name]}
+        reference_hash=${file_hash[$name]}
+    else
+        reference_problem=$(bench_verdict "$reference_log" "$(cat "$out/reference/traces/$name.status" 2> /dev/null)")
+        reference_cycles=$(cycles_of "$reference_log")
+        reference_hash=$(hash_of "$reference_trace")
+    fi
 
-    # Find the first line in which the traces part
+    # Find the first line in which the traces part, or compare the hashes where no reference trace is at hand
     verdict=IDENTICAL
     first=""
-    if [ ! -s "$reference_trace" ] || [ ! -s "$working_trace" ]; then
+    if [ $hashes -eq 1 ]; then
+        if [ -z "$working_hash" ]; then
+            verdict="NOT COMPARED (no trace)"
+        elif [ "$working_hash" != "$reference_hash" ]; then
+            verdict="DIFFERS in the trace hash"
+        elif [ "$reference_cycles" != "$working_cycles" ]; then
+            verdict="DIFFERS in the cycle count"
+        fi
+    elif [ ! -s "$reference_trace" ] || [ ! -s "$working_trace" ]; then
         verdict="NOT COMPARED (no trace)"
     elif ! cmp -s "$reference_trace" "$working_trace"; then
         # A trace that ends early parts from the other on the line after its last
@@ -219,6 +341,9 @@ for name in "${names[@]}"; do
     if [ -n "$first" ]; then
         echo "    reference: ${reference_line:-(trace ends)}"
         echo "    working:   ${working_line:-(trace ends)}"
+    elif [ "$verdict" = "DIFFERS in the trace hash" ]; then
+        echo "    reference sha256 $reference_hash"
+        echo "    working   sha256 ${working_hash}, the first differing cycle needs commit $reference in git"
     fi
     [ "$verdict" = IDENTICAL ] || differ=$((differ + 1))
     if [ -n "$reference_problem" ]; then
@@ -233,7 +358,32 @@ for name in "${names[@]}"; do
     fi
 done
 
+# Hold the committed reference to the traces of the reference commit, so that clones without the history can use it
+stale=0
+if [ $hashes -eq 0 ] && [ "$start" = zero ] && [ "$commit" = "$(git -C "$root" rev-parse --verify --quiet "$default_reference^{commit}" 2> /dev/null)" ]; then
+    problem=$(check_reference_file "$commit")
+    if [ -n "$problem" ]; then
+        echo "compare_cycles: $problem"
+        stale=1
+    else
+        for name in "${names[@]}"; do
+            reference_cycles=$(cycles_of "$out/reference/traces/$name.log")
+            reference_hash=$(hash_of "$out/reference/traces/$name.trace")
+            if [ "${file_hash[$name]:-}" != "$reference_hash" ] || [ "${file_cycles[$name]:-}" != "$reference_cycles" ]; then
+                echo "compare_cycles: ${reference_file#"$root"/} disagrees with the reference trace of $name"
+                stale=1
+            fi
+        done
+    fi
+    if [ $stale -eq 0 ]; then
+        echo "compare_cycles: ${reference_file#"$root"/} agrees with the reference traces"
+    fi
+fi
+
 if [ $differ -gt 0 ] || [ $failed -gt 0 ]; then
     fail "$differ of ${#names[@]} runs differ, $failed simulations failed"
 fi
-echo "compare_cycles: PASS, ${#names[@]} of ${#names[@]} runs identical to $reference"
+[ $stale -eq 0 ] || fail "${reference_file#"$root"/} is out of date, write it again with --write-reference"
+how="identical to"
+[ $hashes -eq 0 ] || how="equal in cycle count and trace hash to"
+echo "compare_cycles: PASS, ${#names[@]} of ${#names[@]} runs $how $reference"
