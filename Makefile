@@ -13,9 +13,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function flow-ci
-	@echo "test: model, cases, unit, function and placed-flow checks passed"
-	@echo "5 passed, 0 failed"
+test: model cases-current unit function check-cycles flow-ci
+	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
+	@echo "6 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -53,7 +53,8 @@ check-scan:
 check-xcheck:
 	scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
 
-# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root
+# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root.
+# Without the commit in git, the runs are compared with tests/cycles/reference.txt.
 CYCLES_REFERENCE ?= b338fac
 CYCLES_RTL ?= .
 check-cycles:
