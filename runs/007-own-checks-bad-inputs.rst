@@ -571,6 +571,106 @@ scan shift                 ``SCAN PASS``, 8 chains of 1,375 or 1,376 flops,
                            0 wrong bits
 =========================  ==================================================
 
+Cycle identity without the history
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI clones the repository without its history, so ``b338fac`` is missing
+there. The comparison now falls back on ``tests/cycles/reference.txt``,
+which ``scripts/compare_cycles.sh --write-reference`` wrote from
+``b338fac``: each run's cycle count and the sha256 of its port trace, and a
+hash of the bench, its models, the cases, the trace top, the clock period
+and the start. The runs took place on 2026-12-21 from 18:10 to 18:16 UTC
+with the script of ``f784b72``. Except for the last case, each ran from a
+clone with ``--depth 1`` under ``build/badinputs/``, which printed ``note:
+commit b338fac is not in git, so the traces are compared by their
+hashes``::
+
+    build/badinputs/shallow/scripts/compare_cycles.sh --rtl CASE --out CASE-out
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Change
+     - Lines printed
+   * - good
+     - none, the RTL of ``25270bd``
+     - eleven lines ending in ``IDENTICAL``, ``compare_cycles: PASS, 11 of
+       11 runs equal in cycle count and trace hash to b338fac``
+   * - delay
+     - the delay change above, in an export of ``25270bd``
+     - ``test=workload reference 255763 cycles, working 255763 cycles:
+       DIFFERS in the trace hash``, with both hashes and ``the first
+       differing cycle needs commit b338fac in git``. Every run differed,
+       and the run closed with ``compare_cycles: FAIL: 11 of 11 runs
+       differ, 0 simulations failed``
+   * - new_run
+     - ``+test=mixed +seed=11`` added to the clone's ``design.json``
+     - ``compare_cycles: FAIL: tests/cycles/reference.txt has no line for
+       test=mixed,seed=11, write it again with --write-reference``
+   * - trace_top
+     - the title comment of the clone's ``tests/cycles/iqt_cycle_trace.sv``
+       changed
+     - ``compare_cycles: FAIL: tests/cycles/reference.txt was written for
+       another bench, cases, trace top, clock or start``
+   * - unknown
+     - ``--unknown``
+     - the same line, because the file holds traces from a zero start
+   * - stale
+     - one digit of the joint run's hash changed in a full clone, which has
+       ``b338fac``
+     - eleven lines ending in ``IDENTICAL``, then ``tests/cycles/reference.txt
+       disagrees with the reference trace of test=joint,seed=7`` and
+       ``compare_cycles: FAIL: tests/cycles/reference.txt is out of date``
+
+Every bad case exited 1, and the good case exited 0. As before, five runs of
+the delay case (workload, codedgroups, joint, reset, pushes) kept the cycle
+count of release 1.0, so only the hash found them.
+
+Gate activity over the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/gate_activity.sh`` (``make gate-activity``) runs the workload run
+with a monitor in every ``iqt_clock_gate`` and counts the flops behind each
+gate in the synthesized netlist. The runs took place on 2026-12-21 from
+18:18 to 18:20 UTC with the script of ``af42437``. The RTL cases are exports
+of ``25270bd`` with one change, run with ``--rtl``. The netlist cases point
+``--netlist`` at a copy of the synthesized netlist of ``25270bd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Change
+     - Lines printed
+   * - good
+     - none
+     - ``380 clock gates over 255763 bench cycles``, ``380 gates in 83
+       groups, 9882 of 11006 flops behind register gates``,
+       ``gate_activity: PASS``
+   * - fail_bench
+     - ``rtl/iqt_retire.v``: bit 0 of ``res_data`` inverted
+     - ``BENCH FAIL cycle 5624: request 0 ... expected 00a03f036009 last 0,
+       got 00a03f036008 last 0``, ``gate_activity: FAIL: the workload run
+       failed``
+   * - no_gates
+     - ``iqt_clock_gate`` renamed in every RTL file
+     - ``BENCH PASS``, then ``gate_activity: FAIL: no clock gate reported
+       its activity``
+   * - stale_netlist
+     - one RTL hash changed in the copy's ``inputs.sha256``
+     - ``gate_activity: FAIL: .../iqt.synth.v was synthesized from other
+       RTL, run make flow-synth``
+   * - no_netlist
+     - ``--netlist`` names a file that does not exist
+     - ``gate_activity: FAIL: no netlist ...``
+
+Every bad case exited 1. In the no_gates case the simulator raised no error
+for a bind that matched nothing, so without the count of gates the script
+would have passed on an empty table.
+
 Unchecked
 ~~~~~~~~~
 
@@ -583,3 +683,7 @@ Unchecked
 - The placed-design check reads the ICG cells by the prefix ``ICG`` of
   their masters, and passes through any cell with one input and one
   output on the way back to ``clk``.
+- The hash comparison shows that a run differs but not where. The first
+  differing cycle needs a clone with the history.
+- The gate activity script's check that the netlist and the simulation hold
+  the same gates was not given a bad input.
