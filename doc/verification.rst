@@ -174,6 +174,186 @@ binary with, for example, ``+test=slowrecon +seed=4 +period_ns=0.943``.
 runs in the four-state simulator, where the check for unknown control outputs
 has its full meaning.
 
+Clock gating
+------------
+
+Release 1.1 clocks most registers through ``iqt_clock_gate``: 358 register
+gates named ``u_gate_*``, beside the 22 gates on SRAM clock pins. The gates
+must not change what the ports show, every enable must be known after
+reset, and no port register or scan chain end may sit behind a gate. Four
+of the project's own scripts cover this. Each of them was seen to fail on
+bad inputs, as the run record *Own checks on bad inputs* shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Check
+     - Command
+     - Result on the merged RTL of release 1.1
+   * - cycle identity with release 1.0
+     - ``make check-cycles``, part of ``make test``
+     - 11 of 11 runs identical to ``b338fac``, both from the history and
+       from ``tests/cycles/reference.txt``
+   * - gate enables after reset
+     - ``make check-xcheck``
+     - 380 gates watched, no unknown enable in 1,140,760 samples, 36 of 358
+       register gates open during the reset (the pass TU records and the
+       retire coded maps)
+   * - port registers and chain ends behind a gate
+     - ``make flow-check``, part of ``make test``
+     - fails: no port register behind a gate, but 15 of the 16 chain ends
+       are gated flops
+   * - gate activity over the workload run
+     - ``make gate-activity``
+     - 9,882 of 11,006 flops behind register gates, clocked in 28.0% of the
+       edges, weighted by flops
+
+Cycle identity with release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench run must give the same port transfers in the same cycles as
+release 1.0 (``b338fac``). ``scripts/compare_cycles.sh`` runs each entry of
+the bench's plusargs in the four-state simulator, from a zero start as in
+the sign-off bench, with a second top, ``tests/cycles/iqt_cycle_trace.sv``.
+The trace has one line a cycle with ``rst_n``, the valid and ready of each
+handshake, the payload of every accepted coefficient beat and request,
+``res_last`` and ``res_data`` whenever ``res_valid`` is high (also while
+``res_ready`` is low), and ``scan_out``. A run passes when both sides print
+``BENCH PASS``, the traces are equal and the ``FIGURE cycles`` counts agree.
+The comparison is stricter than the testbench, which leaves the low cycles
+of ``coef_ready`` free.
+
+Where ``b338fac`` is in git, the script simulates release 1.0 too, keeps its
+traces in ``build/checks/cycles/reference/`` and prints the first
+differing cycle with both trace lines. CI clones the repository without its
+history, so there the script compares with ``tests/cycles/reference.txt``
+instead. That file holds the commit, a hash of the bench, its models, the
+cases, the trace top, the clock period and the start, and each run's cycle
+count and trace sha256. A difference is then reported by run, without its
+cycle. ``--hashes`` forces this mode in a clone with the history.
+
+The file is generated. Write it again with ``scripts/compare_cycles.sh
+--write-reference`` in a clone with the history whenever you add a bench run
+or change the trace top, because the comparison fails on a run that the
+file lacks and on a file written for other inputs. A comparison with the
+history also fails when the file disagrees with the traces of ``b338fac``.
+
+Gate enables after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state reset check (``scripts/xcheck.sh``) starts every register and
+memory unknown, resets the design and runs the codedgroups case for 3,000
+cycles. A checker bound into every ``iqt_clock_gate`` samples ``enable`` and
+``test_enable`` at each rising edge from the fourth edge after the first one
+that samples ``rst_n`` low, and the check fails on any unknown value. The
+reset copies are set at the second edge and the registers take their reset
+values at the third, so an enable made from reset registers is known from
+the fourth. The check also counts the register gates that opened while the
+internal reset was asserted and names the others in ``run.log``. A gate
+whose registers have a synchronous reset must have opened, because its
+enable includes the reset cycles. The check cannot tell this by itself, so
+compare the list with the RTL.
+
+Port registers and chain ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed-design check (``flow/check_placed.tcl``) finds the port registers
+(every register on a ``coef_``, ``rst_n``, ``req_`` or ``res_`` path) and the
+first and last flop of each scan chain through the timing graph of each
+mode. It walks each clock net back through buffers and inverters and fails
+when one of these flops is clocked through an ICG cell or from anything
+other than the ``clk`` port. On the merged RTL the check fails, because
+the flow stitches the chains by location and does not yet keep gated flops
+off the chain ends. Fifteen of the 16 chain ends are then lane ``total``
+and ``difference`` bits and dequantizer stage 5 bits, each behind its gate.
+``make test`` fails at this check until the stitching changes.
+
+Gate activity
+~~~~~~~~~~~~~
+
+``scripts/gate_activity.sh`` runs the bench's workload run, the first entry
+of its plusargs, in the four-state simulator from a zero start. A monitor
+bound into ``iqt_clock_gate`` counts, for each gate, the rising edges of
+``clk`` and those with ``enable`` high, in and out of the internal reset.
+The script writes ``build/checks/activity/gate_activity.txt`` with one line
+a gate and ``gate_duty.txt`` with one line a register group. A group is the
+gate's instance path with its generate indices collapsed (for example
+``u_pass_row.g_window.u_window.g_slot[*].g_slice[*].u_gate_slot``), and its
+line gives the gates, the flops and SRAM clock pins behind them in the
+synthesized netlist, and the mean, lowest and highest share of edges with
+the enable high. The share is taken over the whole run, reset included,
+because sign-off takes the activity for power from the whole workload run.
+The script fails when the run fails, when no gate reports, when the netlist
+is missing or was synthesized from other RTL, and when the netlist and the
+simulation hold different gates.
+
+The workload run on the merged RTL (``a0356d0``) gave these shares, over
+255,762 clock edges at every gate. A share is weighted by flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Registers
+     - Gates
+     - Flops
+     - Edges with the enable high
+   * - row window slots
+     - 48
+     - 1,536
+     - 0.67%
+   * - column pass lanes, lane inputs and step controls
+     - 52
+     - 1,444
+     - 68.04%
+   * - row pass lanes, lane inputs and step controls
+     - 60
+     - 1,580
+     - 83.72%
+   * - pass lane results, chunk, TU and output records
+     - 72
+     - 1,888
+     - 9.60%
+   * - column pass input buffer
+     - 8
+     - 256
+     - 40.04%
+   * - dequantizer stages 1 to 6
+     - 28
+     - 800
+     - 14.10%
+   * - dequantizer slot records and report
+     - 5
+     - 132
+     - 0.34%
+   * - coefficient buffer write registers and queue records
+     - 15
+     - 368
+     - 2.70%
+   * - residual store address and write data
+     - 36
+     - 864
+     - 3.24%
+   * - retire coded maps
+     - 24
+     - 768
+     - 0.04%
+   * - retire queue and records
+     - 10
+     - 246
+     - 8.39%
+   * - all register gates
+     - 358
+     - 9,882
+     - 28.04%
+
+The 1,124 flops that stay free-running are the port registers, the reset
+pipeline, SRAM input registers (the scaling RAM's write data among them)
+and control registers. Most of the gated flops that are clocked sit in the
+lanes, because the workload run keeps the column pass busy in 68% of the
+cycles and the row pass in 84%.
+
 What is not checked
 -------------------
 
@@ -192,6 +372,8 @@ What is not checked
   ``$error``, so every run fails if it happens.
 - Scan shift and ``scan_out`` are covered by the scan shift simulation, not by
   this testbench.
+- The cycle comparison, the enable check and the gate activity simulate the
+  RTL only, not a netlist.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
   TU) are not driven, because their outcome is unspecified outside the coded
   TU.
@@ -200,17 +382,31 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. The testbench catches 28 of 30 and 16 of 20 in the closure run of
-release 1.0, and caught the same before the pushes run was added. Six survive. Each of them rests on one of the conditions in the
-specification's section Invariants of a legal stream (under Transform
-passes), which no legal stream can break. The check's equivalence proof gave
-no result for any of the six.
+logic. The testbench catches 27 of 30 and 16 of 20 on the gated RTL of
+release 1.1 as merged (``a0356d0``). Release 1.0 gave 28 of 30 and 16 of
+20 in its closure run, and the same before the pushes run was added. The draw follows
+the text of each expression, and the gating rewrote many of them, so the
+two releases drew different mutants. Seven survive in release 1.1.
+
+Five of them survived in release 1.0 as well. Each rests on one of the
+conditions in the specification's section Invariants of a legal stream
+(under Transform passes), which no legal stream can break. The two new ones
+add memory accesses that no output can see: writes into residual words that
+are not read again before their next write, and reads of the scaling-list
+SRAM whose data nothing uses. The mutant of release 1.0
+in the matrix lookup is no longer drawn, and its row stays in the table. The
+check's equivalence proof gave no result for any survivor.
 
 To test these conditions, the eleven runs were repeated in a copy of the
 testbench with probes on the internal signals, which the testbench itself may
 not reach. The mutants were also run on scratch streams: 16 units of 1,850
 small TUs of random shape and transform, and streams that break the rules.
-Neither the probes nor the scratch streams are part of the project.
+For release 1.1, the sign-off bench with the mutants compiled in ran 221
+more runs for each new survivor: the workload run, and every other case at
+10 to 50 more seeds. Neither the probes, the scratch streams nor the extra
+runs are part of the project. A run with another seed was not added to the
+bench, because a seed changes only the timing of the traffic, and neither
+new survivor depends on it.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +434,7 @@ Neither the probes nor the scratch streams are part of the project.
        unchanged design as well (watchdog), so they cannot tell the mutants
        apart.
    * - ``iqt_pass_matrix.v``: ``if (step)`` stuck at 1 for the lookup's
-       transform register
+       transform register (release 1.0 draw only)
      - The held transform can differ from the input only after a reset that
        falls on an edge that issues a step, and the first step after the
        reset reloads it before any lane accumulates. Over 40 seeds of the
@@ -262,3 +458,31 @@ Neither the probes nor the scratch streams are part of the project.
        which needs 63 waiting entries, and by the argument in the
        specification no legal stream gets there. A stream with coefficient
        beats outside a TU might, but none was simulated.
+   * - ``iqt_resbank.v``, ``bank_write``: bit 8 of ``col_write_hit`` stuck
+       at 1 in ``row_write_hit | col_write_hit`` (release 1.1)
+     - Bank 8 (unit 1, ``y2``) then takes every access as a write, so each
+       read of the bank also writes the last column-pass data into the word
+       that it reads. The macro returns the old word, so the read itself is
+       right, and the change shows only when that word is read again before
+       it is written. No legal stream does that. The row pass reads only the
+       coded words of an intermediate row and then writes the residual over
+       the whole row, retire reads each word of a coded TU once, and a word
+       of an uncoded TU is never read. A probe on every residual bank counted
+       the reads of a word that had been read since its last write: none in
+       321,084 reads over the eleven runs and ten more seeds each of the
+       mixed and reset runs. The mutant passed all 221 extra runs with the
+       cycle counts of the unchanged design. Only a stream error, such as a
+       request whose size differs from the coded TU so that two requests
+       cover one word, could show it.
+   * - ``iqt_dequant.v``, ``ram_ce``: ``s1_valid & (s1_kind == KIND_HEADER)
+       & ~flat`` stuck at 1 (release 1.1)
+     - The scaling-list SRAM is then also read in cycles without a header in
+       stage 1, whenever that stage's data, decoded as a header, gives a
+       matrix above 13 and no bypass. The added reads write nothing. Stage 3
+       takes its scaling factor or DC value from the read that its own beat
+       made two cycles earlier, which the mutant leaves in place, and a beat
+       that made no read (flat, bypass, or no DC value) does not use the
+       SRAM's output. The added reads therefore change the output only in
+       cycles in which nothing uses it, and the mutant costs power alone. It
+       passed all 221 extra runs with unchanged cycle counts. No stream can
+       catch it.
