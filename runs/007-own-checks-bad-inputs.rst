@@ -634,7 +634,7 @@ Gate activity over the workload
 ``scripts/gate_activity.sh`` (``make gate-activity``) runs the workload run
 with a monitor in every ``iqt_clock_gate`` and counts the flops behind each
 gate in the synthesized netlist. The runs took place on 2026-12-21 from
-18:18 to 18:20 UTC with the script of ``af42437``. The RTL cases are exports
+18:18 to 18:47 UTC with the script of ``af42437``. The RTL cases are exports
 of ``25270bd`` with one change, run with ``--rtl``. The netlist cases point
 ``--netlist`` at a copy of the synthesized netlist of ``25270bd``.
 
@@ -666,10 +666,45 @@ of ``25270bd`` with one change, run with ``--rtl``. The netlist cases point
    * - no_netlist
      - ``--netlist`` names a file that does not exist
      - ``gate_activity: FAIL: no netlist ...``
+   * - renamed_gate
+     - ``u_retire.u_gate_start.u_cell`` renamed ``u_gate_begin`` in a copy
+       of the netlist, with its ``inputs.sha256``
+     - ``1 simulated gates not in the netlist, 1 netlist gates not
+       simulated``, both names, ``gate_activity: FAIL: cannot write the
+       summary``
 
 Every bad case exited 1. In the no_gates case the simulator raised no error
 for a bind that matched nothing, so without the count of gates the script
 would have passed on an empty table.
+
+The whole of make test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make test`` with the cycle comparison in it ran on 2026-12-21 from 18:20
+to 18:32 UTC in a worktree of ``25270bd``, whose RTL is that of
+``a0356d0``, limited to four cores. Make stopped at the placed-design
+check, which failed as on the merged RTL before. The targets after it ran
+by hand from 18:40 to 18:46 UTC on the same placed design.
+
+=========================  ==================================================
+Target                     Result
+=========================  ==================================================
+model, cases, unit         ``75 passed, 0 failed``, cases match,
+                           ``run_matrix: PASS``
+function (sign-off)        lock, design, bench, coverage and mutants PASS,
+                           mutants 27 of 30 and 16 of 20
+check-cycles               ``tests/cycles/reference.txt agrees with the
+                           reference traces``, ``PASS, 11 of 11 runs
+                           identical to b338fac``
+flow-check                 ``FAIL 15 port registers or chain ends behind a
+                           clock gate``, the ten listed all chain ends
+                           (lane ``total`` and ``difference``, dequantizer
+                           stage 5)
+flow-check-floorplan       ``check_floorplan: PASS``, 50.5% over the L
+flow-equiv                 ``Verdict: EQUIVALENT (exit 0)``
+flow-early                 lock, placement, exceptions, constrained and sdc
+                           PASS, ``SIGNOFF PARTIAL``
+=========================  ==================================================
 
 Unchecked
 ~~~~~~~~~
@@ -685,5 +720,3 @@ Unchecked
   output on the way back to ``clk``.
 - The hash comparison shows that a run differs but not where. The first
   differing cycle needs a clone with the history.
-- The gate activity script's check that the netlist and the simulation hold
-  the same gates was not given a bad input.

@@ -179,3 +179,14 @@ decided something are beside this file.
      - 3
      -
      - ``010-tree-lead-measure.rst``, not adopted
+   * - 2026-12-21 18:20 to 18:46
+     - 25270bd working tree (the RTL of a0356d0), ``make test``
+     - placed; sign-off lock to mutants and cycle identity: PASS; placed
+       check: FAIL (15 chain ends behind a gate)
+     -
+     -
+     -
+     -
+     -
+     - 9,533 (cells and taps)
+     - ``007-own-checks-bad-inputs.rst``
