@@ -13,9 +13,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function flow-ci
-	@echo "test: model, cases, unit, function and placed-flow checks passed"
-	@echo "5 passed, 0 failed"
+test: model cases-current unit function check-cycles flow-ci
+	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
+	@echo "6 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -53,11 +53,17 @@ check-scan:
 check-xcheck:
 	scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
 
-# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root
+# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root.
+# Without the commit in git, the runs are compared with tests/cycles/reference.txt.
 CYCLES_REFERENCE ?= b338fac
 CYCLES_RTL ?= .
 check-cycles:
 	scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --out $(CHECK_DIR)/cycles
+
+# Share of the workload run's clock edges with each gate's enable high, by gate and by register group
+.PHONY: gate-activity
+gate-activity: $(SYNTH_NETLIST)
+	scripts/gate_activity.sh --netlist $(SYNTH_NETLIST) --out $(CHECK_DIR)/activity
 
 check-clock: check-clock-func check-clock-shift
 	@cat $(CHECK_DIR)/clock/clock_func.rpt $(CHECK_DIR)/clock/clock_shift.rpt > $(CHECK_DIR)/clock/clock.rpt
