@@ -37,6 +37,28 @@ proc sram_launch_pins {} {
     return $sram_pins
 }
 
+# Give the earliest arrival at the slow corner over every flop and SRAM clock pin, midway between
+# early and late
+proc earliest_sink {} {
+    set earliest {}
+    set pins [all_registers -clock_pins]
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    foreach pin $pins {
+        set arrival [lindex [clock_arrival $pin slow] 0]
+        if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+
 # Give the lead of an SRAM clock pin on the mean arrival of its launching flops at the slow corner,
 # and the latest of those arrivals
 proc sram_lead {sram_pin flop_clocks {latest_name ""}} {

@@ -94,14 +94,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Give each trim of a pin off the window the tree buffer that brings the lead nearest the
     # middle, one trim at a time. The nets keep their extracted wires while the cells change.
     # A pin whose trims are all at their fastest or slowest keeps its lead.
-    set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
-        + $clock_skew_target - $clock_skew_guard}]
+    set latest_flop [expr {[earliest_sink] + $clock_skew_target - $clock_skew_guard}]
     foreach item $lead_misses {
         lassign $item sram_pin flop_clocks
         set trims {}
         foreach pin [concat [list $sram_pin] $flop_clocks] {
             set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
             if {[llength $driver] && [string match sram_lead* [get_full_name $driver]]} {
+                lappend trims [get_full_name $driver]
+            }
+        }
+
+        # A tree buffer that clocks launching flops of this pin alone serves as a trim too, such as the
+        # buffer below a residual bank's write gate
+        set launchers [dict create]
+        foreach pin $flop_clocks {
+            dict set launchers [get_full_name $pin] 1
+        }
+        foreach pin $flop_clocks {
+            set net [get_nets -of_objects $pin]
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+            if {![llength $driver] || [get_property [get_lib_cells -of_objects $driver] name] ni $clock_buffers} continue
+            set alone 1
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                if {![dict exists $launchers [get_full_name $load]]} {
+                    set alone 0
+                    break
+                }
+            }
+            if {$alone} {
                 lappend trims [get_full_name $driver]
             }
         }
@@ -113,19 +134,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             [get_property [get_lib_cells -of_objects $driver] name] in $clock_buffers} {
             lappend trims [get_full_name $driver]
         }
-        set best [sram_lead $sram_pin $flop_clocks]
+        # A trial may not delay the latest launching flop past the bound, or further past it
+        set best [sram_lead $sram_pin $flop_clocks latest_now]
         set lead $best
         foreach trim [lsort -unique $trims] {
             set kept [get_property [get_lib_cells -of_objects [get_cells $trim]] name]
             foreach trial_cell $clock_buffers {
                 replace_cell [get_cells $trim] $trial_cell
                 set trial [sram_lead $sram_pin $flop_clocks latest]
-                if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                if {$latest <= max($latest_flop, $latest_now) && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
                     set best $trial
                     set kept $trial_cell
                 }
             }
             replace_cell [get_cells $trim] $kept
+            sram_lead $sram_pin $flop_clocks latest_now
         }
 
         # Delay the launching flops of a pin still short of the window, a few at a time
@@ -226,6 +249,65 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach item $lead_misses {
         puts [format "eco: lead of %s is %.1f ps on the new wires" [get_full_name [lindex $item 0]] [sram_lead {*}$item]]
     }
+}
+
+# Bring the port registers' mean arrival to the clock at the notch
+# The tree builds the port registers' early arrival to a few picoseconds. The buffers at the root,
+# which every sink's clock passes, take LVT or SLVT one at a time while that brings the mean at SS
+# nearer the notch. This moves every sink alike, so skew and leads stay. A cell of another
+# threshold voltage has the same footprint and pins, so the wires stay as routed.
+proc port_mean {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [lindex [clock_arrival [get_pins $pin] $corner] 0]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set notch_pins [lsort -unique [concat {*}[lmap port [get_ports {coef_* req_* res_* rst_n}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    lmap end $ends { get_full_name [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"] }
+}]]]
+set notch_pins [lmap pin $notch_pins { if {$pin ne ""} { set pin } else continue }]
+set mean [port_mean $notch_pins slow]
+puts [format "eco: port registers' mean %.1f ps at SS, %.1f ps at FF, notch at %.1f and %.1f" $mean \
+    [port_mean $notch_pins fast] $notch_clock_slow $notch_clock_fast]
+if {abs($mean - $notch_clock_slow) > $notch_clock_tolerance} {
+
+    # Find the clock buffers that every sink's clock passes, from the root down
+    set tree_cells [concat $clock_buffers $clock_root_buffer [string map {_SL _L} $clock_root_buffer]]
+    set candidates {}
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} break
+        lappend candidates $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    puts "eco: [llength $candidates] clock buffers carry every sink's clock"
+
+    # Give them LVT while the port registers are early, or SLVT while late, one at a time
+    foreach inst $candidates {
+        if {abs($mean - $notch_clock_slow) <= $notch_clock_tolerance} break
+        set kept [[$inst getMaster] getName]
+        set other [expr {$mean < $notch_clock_slow ? [string map {_SL _L} $kept] : [string map {_L _SL} $kept]}]
+        if {$other eq $kept || [lsearch -exact $tree_cells $other] < 0} continue
+        replace_cell [get_cells [$inst getName]] $other
+        set trial [port_mean $notch_pins slow]
+        if {abs($trial - $notch_clock_slow) < abs($mean - $notch_clock_slow)} {
+            set mean $trial
+        } else {
+            replace_cell [get_cells [$inst getName]] $kept
+        }
+    }
+    puts [format "eco: port registers' mean %.1f ps at SS, %.1f ps at FF after the swaps" $mean [port_mean $notch_pins fast]]
+    report_wns
+    report_worst_slack -min
 }
 
 write_db $::env(FLOW_OUT).odb

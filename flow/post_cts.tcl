@@ -73,9 +73,9 @@ proc pick_cell {sram_pin flop_clocks buffers lead cell {bounded 1}} {
 
 set lead_middle $sram_clock_lead_aim
 
-# Keep every delayed flop within the skew target of the earliest sink, an SRAM clock pin
-set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
-    + $clock_skew_target - $clock_skew_guard}]
+# Keep every delayed flop within the skew target of the earliest sink, a port register or an SRAM
+# clock pin, since the tree clocks both ahead of the other flops
+set latest_flop [expr {[earliest_sink] + $clock_skew_target - $clock_skew_guard}]
 puts "post_cts: delayed flops stay within [format %.1f $latest_flop] ps"
 set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_guard}]
 set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_guard}]

@@ -99,7 +99,13 @@ set hold_routed_margin 8.0
 
 # The routed design is measured up to this many times, and repaired and routed again after each
 # measurement but the last. A trim that a round adds is timed on its own wires only in the next.
-set eco_rounds 3
+set eco_rounds 4
+
+# Release 1.0 handed off the clock at the notch as the port registers' mean arrival. The routed
+# design brings its own back within this tolerance of it at SS.
+set notch_clock_slow 198.0
+set notch_clock_fast 126.4
+set notch_clock_tolerance 1.5
 
 # Global and detailed routing
 # Global routing keeps a quarter of each signal layer's tracks in hand for the detailed router.
