@@ -27,30 +27,96 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_128x64}]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the clock at the notch
+# The tree clocks the port registers ahead of the gated registers, at the clock that the notch is
+# balanced to, so the neighbours' registers are clocked with them and not at the mean arrival of all
+# registers. Every port delay counts from the port register whose clock is nearest the port
+# registers' mean. Each input's latest arrival and each output's earliest required time are moved
+# by the time from there to the mean of all registers, so that no budget is looser than one counted
+# from that mean. Before the tree the delays count from the clock alone.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Give the words '-clock CLOCK -reference_pin PIN' for the register whose clock is nearest the mean
+# arrival of the registers on the ports' paths, and '-clock CLOCK' before the tree
+proc at_port_register_mean {clock ports} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [get_clocks $clock]
+    set clock_pins {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set registers [get_cells -quiet -of_objects [get_fanout -from $port -endpoints_only -flat]]
+        } else {
+            set registers [get_cells -quiet -of_objects [get_fanin -to $port -startpoints_only -flat]]
+        }
+        foreach register $registers {
+            lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "name==CLK"]
+        }
+    }
+    set arrivals [dict create]
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "at_port_register_mean: no register on a port path has a clock arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap {name arrival} $arrivals { list $name [expr {abs($arrival - $mean)}] }]] 0 0]
+    return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+# Give the time from a register's clock to the mean arrival of all registers, the largest over the
+# corners in the session, in whole picoseconds rounded up, and 0 before the tree
+proc lead_to_mean {clock words} {
+    set at [lsearch $words -reference_pin]
+    if {$at < 0} {
+        return 0
+    }
+    set pin [lindex $words $at+1]
+    set lead 0.0
+    foreach scene [sta::scenes] {
+
+        # Some timers list scenes as objects, others by name
+        if {[catch {$scene name} corner]} {
+            set corner $scene
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "lead_to_mean: no rising $clock arrival at [get_full_name $pin] in corner $corner"
+        }
+        set lead [expr {max($lead, [mean_clock_arrival $clock $corner] - 0.5 * ($early + $late))}]
+    }
+    return [expr {int(ceil($lead))}]
+}
+
+set notch [at_port_register_mean clk [get_ports {coef_* req_* res_* rst_n}]]
+set notch_lead [lead_to_mean clk $notch]
+
 # Coefficient stream
 set coef_inputs [get_ports {coef_valid coef_data[*] coef_kind[*] coef_pos[*] coef_last}]
-set_input_delay {*}$outside -max 425 $coef_inputs
-set_input_delay {*}$outside -min 0 $coef_inputs
-set_output_delay {*}$outside -max 425 [get_ports coef_ready]
-set_output_delay {*}$outside -min 0 [get_ports coef_ready]
+set_input_delay {*}$notch -max [expr {425 + $notch_lead}] $coef_inputs
+set_input_delay {*}$notch -min 0 $coef_inputs
+set_output_delay {*}$notch -max 425 [get_ports coef_ready]
+set_output_delay {*}$notch -min [expr {-$notch_lead}] [get_ports coef_ready]
 
 # Reconstruction request
 set req_inputs [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -max 470 $req_inputs
-set_input_delay {*}$outside -min 0 $req_inputs
-set_output_delay {*}$outside -max 470 [get_ports req_ready]
-set_output_delay {*}$outside -min 0 [get_ports req_ready]
+set_input_delay {*}$notch -max [expr {470 + $notch_lead}] $req_inputs
+set_input_delay {*}$notch -min 0 $req_inputs
+set_output_delay {*}$notch -max 470 [get_ports req_ready]
+set_output_delay {*}$notch -min [expr {-$notch_lead}] [get_ports req_ready]
 
 # Residual
 set res_outputs [get_ports {res_valid res_data[*] res_last}]
-set_output_delay {*}$outside -max 375 $res_outputs
-set_output_delay {*}$outside -min 0 $res_outputs
-set_input_delay {*}$outside -max 375 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_output_delay {*}$notch -max 375 $res_outputs
+set_output_delay {*}$notch -min [expr {-$notch_lead}] $res_outputs
+set_input_delay {*}$notch -max [expr {375 + $notch_lead}] [get_ports res_ready]
+set_input_delay {*}$notch -min 0 [get_ports res_ready]
 
 # Reset and scan
 set half_period [expr {0.5 * $period}]
