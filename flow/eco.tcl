@@ -18,52 +18,64 @@ set_propagated_clock [all_clocks]
 # The trims after the tree were sized on estimated wires, and the routed leaf nets moved the leads
 # of the pins with many trims by up to 6 ps, some past the window.
 set sram_pins [sram_launch_pins]
-set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
-set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_routed_guard}]
-set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_routed_guard}]
-set lead_misses {}
-foreach item $sram_pins {
-    lassign $item sram_pin flop_clocks
-    set lead [sram_lead $sram_pin $flop_clocks]
-    if {$lead < $lead_low || $lead > $lead_high} {
-        lappend lead_misses $item
-        puts [format "eco: lead of %s is %.1f ps" [get_full_name $sram_pin] $lead]
-    }
-}
+set port_clocks [port_register_clocks]
 
-# Find tie cells that drive nothing
-# Synthesis ties the scan outputs low, and stitching moves them onto the chains. Stitching
-# removes only standard logic left without loads, so such a tie cell stays until here.
-set block [ord::get_db_block]
-set idle_ties {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} continue
-    set loads 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+# Repair in rounds, each on the wires that the round before it routed
+# A trim or buffer that a round adds is timed on estimated wires until the round after it.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    puts "eco: round $round"
+    set lead_middle [expr {0.5 * ($sram_clock_lead_min + $sram_clock_lead_max)}]
+    set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_routed_guard}]
+    set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_routed_guard}]
+    set lead_misses {}
+    foreach item $sram_pins {
+        lassign $item sram_pin flop_clocks
+        set lead [sram_lead $sram_pin $flop_clocks]
+        if {$lead < $lead_low || $lead > $lead_high} {
+            lappend lead_misses $item
+            puts [format "eco: lead of %s is %.1f ps" [get_full_name $sram_pin] $lead]
+        }
     }
-    if {!$loads} {
-        lappend idle_ties $inst
+
+    # Find tie cells that drive nothing
+    # Synthesis ties the scan outputs low, and stitching moves them onto the chains. Stitching
+    # removes only standard logic left without loads, so such a tie cell stays until here.
+    set block [ord::get_db_block]
+    set idle_ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+        }
+        if {!$loads} {
+            lappend idle_ties $inst
+        }
     }
-}
-set setup_misses [sta::endpoint_violation_count max]
+    set setup_misses [sta::endpoint_violation_count max]
 
-# Count hold below the routed margin as a miss
-# The constraints pick the register that the port delays count from as they are read. The earlier
-# stages read them before any wires, and picked one that put hold on the scan inputs 3 ps better
-# than sign-off reads it. Here they are read after extraction, as sign-off reads them, and hold is
-# repaired up to a margin of its own.
-set hold_misses [expr {[worst_slack -min] < $hold_routed_margin}]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-report_wns
-report_tns
-report_worst_slack -min
-puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
+    # Count hold below the routed margin as a miss
+    # The constraints pick the register that the port delays count from as they are read. The earlier
+    # stages read them before any wires, and picked one that put hold on the scan inputs 3 ps better
+    # than sign-off reads it. Here they are read after extraction, as sign-off reads them, and hold is
+    # repaired up to a margin of its own.
+    set hold_misses [expr {[worst_slack -min] < $hold_routed_margin}]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    report_wns
+    report_tns
+    report_worst_slack -min
+    puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
 
-# Repair only what misses, and route the changed nets again
-if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses} {
+    # Repair only what misses, and route the changed nets again
+    if {!([llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses)} {
+        break
+    }
+    if {$round == $eco_rounds} {
+        puts "eco: round $round of $eco_rounds leaves these misses"
+        break
+    }
     remove_fillers
     global_route -start_incremental
 
@@ -82,14 +94,35 @@ if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_mis
     # Give each trim of a pin off the window the tree buffer that brings the lead nearest the
     # middle, one trim at a time. The nets keep their extracted wires while the cells change.
     # A pin whose trims are all at their fastest or slowest keeps its lead.
-    set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
-        + $clock_skew_target - $clock_skew_guard}]
+    set latest_flop [expr {[earliest_sink] + $clock_skew_target - $clock_skew_guard}]
     foreach item $lead_misses {
         lassign $item sram_pin flop_clocks
         set trims {}
         foreach pin [concat [list $sram_pin] $flop_clocks] {
             set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
             if {[llength $driver] && [string match sram_lead* [get_full_name $driver]]} {
+                lappend trims [get_full_name $driver]
+            }
+        }
+
+        # A tree buffer that clocks launching flops of this pin alone serves as a trim too, such as the
+        # buffer below a residual bank's write gate
+        set launchers [dict create]
+        foreach pin $flop_clocks {
+            dict set launchers [get_full_name $pin] 1
+        }
+        foreach pin $flop_clocks {
+            set net [get_nets -of_objects $pin]
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+            if {![llength $driver] || [get_property [get_lib_cells -of_objects $driver] name] ni $clock_buffers} continue
+            set alone 1
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                if {![dict exists $launchers [get_full_name $load]]} {
+                    set alone 0
+                    break
+                }
+            }
+            if {$alone} {
                 lappend trims [get_full_name $driver]
             }
         }
@@ -101,19 +134,65 @@ if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_mis
             [get_property [get_lib_cells -of_objects $driver] name] in $clock_buffers} {
             lappend trims [get_full_name $driver]
         }
-        set best [sram_lead $sram_pin $flop_clocks]
+        # A trial may not delay the latest launching flop past the bound, or further past it
+        set best [sram_lead $sram_pin $flop_clocks latest_now]
         set lead $best
         foreach trim [lsort -unique $trims] {
             set kept [get_property [get_lib_cells -of_objects [get_cells $trim]] name]
             foreach trial_cell $clock_buffers {
                 replace_cell [get_cells $trim] $trial_cell
                 set trial [sram_lead $sram_pin $flop_clocks latest]
-                if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                if {$latest <= max($latest_flop, $latest_now) && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
                     set best $trial
                     set kept $trial_cell
                 }
             }
             replace_cell [get_cells $trim] $kept
+            sram_lead $sram_pin $flop_clocks latest_now
+        }
+
+        # Delay the launching flops of a pin still short of the window, a few at a time
+        # One tree buffer ahead of all of a pin's launching flops overshoots the window, so each
+        # leaf net's launching flops are taken in groups of a few, the smallest groups first, until
+        # the lead is inside. Port registers keep their clock, since they stay on the clock at the notch.
+        if {$best < $lead_low} {
+            set groups {}
+            set by_net [dict create]
+            foreach pin $flop_clocks {
+                if {[get_full_name $pin] in $port_clocks} continue
+                dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            dict for {net pins} $by_net {
+                for {set first 0} {$first < [llength $pins]} {incr first $lead_trim_group} {
+                    lappend groups [lrange $pins $first [expr {$first + $lead_trim_group - 1}]]
+                }
+            }
+            foreach pins [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups] {
+                if {$best >= $lead_low} break
+                set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+                    -buffer_name sram_lead -net_name sram_lead]
+                set kept -
+                foreach trial_cell $clock_buffers {
+                    replace_cell $buffer $trial_cell
+                    set trial [sram_lead $sram_pin $flop_clocks latest]
+                    if {$latest <= $latest_flop && abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                        set best $trial
+                        set kept $trial_cell
+                    }
+                }
+                if {$kept eq "-"} {
+
+                    # Stop if more than the one buffer went, since an unmatched list strips every buffer
+                    set count [llength [[ord::get_db_block] getInsts]]
+                    remove_buffers [get_cells [get_full_name $buffer]]
+                    if {[llength [[ord::get_db_block] getInsts]] != $count - 1} {
+                        error "eco: removing a launch buffer of [get_full_name $sram_pin] changed the cell count from $count"
+                    }
+                } else {
+                    replace_cell $buffer $kept
+                    lappend trims [get_full_name $buffer]
+                }
+            }
         }
 
         # Delay a pin still past the window by a buffer of its own
@@ -170,6 +249,65 @@ if {[llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_mis
     foreach item $lead_misses {
         puts [format "eco: lead of %s is %.1f ps on the new wires" [get_full_name [lindex $item 0]] [sram_lead {*}$item]]
     }
+}
+
+# Bring the port registers' mean arrival to the clock at the notch
+# The tree builds the port registers' early arrival to a few picoseconds. The buffers at the root,
+# which every sink's clock passes, take LVT or SLVT one at a time while that brings the mean at SS
+# nearer the notch. This moves every sink alike, so skew and leads stay. A cell of another
+# threshold voltage has the same footprint and pins, so the wires stay as routed.
+proc port_mean {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [lindex [clock_arrival [get_pins $pin] $corner] 0]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set notch_pins [lsort -unique [concat {*}[lmap port [get_ports {coef_* req_* res_* rst_n}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    lmap end $ends { get_full_name [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"] }
+}]]]
+set notch_pins [lmap pin $notch_pins { if {$pin ne ""} { set pin } else continue }]
+set mean [port_mean $notch_pins slow]
+puts [format "eco: port registers' mean %.1f ps at SS, %.1f ps at FF, notch at %.1f and %.1f" $mean \
+    [port_mean $notch_pins fast] $notch_clock_slow $notch_clock_fast]
+if {abs($mean - $notch_clock_slow) > $notch_clock_tolerance} {
+
+    # Find the clock buffers that every sink's clock passes, from the root down
+    set tree_cells [concat $clock_buffers $clock_root_buffer [string map {_SL _L} $clock_root_buffer]]
+    set candidates {}
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} break
+        lappend candidates $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    puts "eco: [llength $candidates] clock buffers carry every sink's clock"
+
+    # Give them LVT while the port registers are early, or SLVT while late, one at a time
+    foreach inst $candidates {
+        if {abs($mean - $notch_clock_slow) <= $notch_clock_tolerance} break
+        set kept [[$inst getMaster] getName]
+        set other [expr {$mean < $notch_clock_slow ? [string map {_SL _L} $kept] : [string map {_L _SL} $kept]}]
+        if {$other eq $kept || [lsearch -exact $tree_cells $other] < 0} continue
+        replace_cell [get_cells [$inst getName]] $other
+        set trial [port_mean $notch_pins slow]
+        if {abs($trial - $notch_clock_slow) < abs($mean - $notch_clock_slow)} {
+            set mean $trial
+        } else {
+            replace_cell [get_cells [$inst getName]] $kept
+        }
+    }
+    puts [format "eco: port registers' mean %.1f ps at SS, %.1f ps at FF after the swaps" $mean [port_mean $notch_pins fast]]
+    report_wns
+    report_worst_slack -min
 }
 
 write_db $::env(FLOW_OUT).odb

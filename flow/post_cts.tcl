@@ -73,15 +73,17 @@ proc pick_cell {sram_pin flop_clocks buffers lead cell {bounded 1}} {
 
 set lead_middle $sram_clock_lead_aim
 
-# Keep every delayed flop within the skew target of the earliest sink, an SRAM clock pin
-set latest_flop [expr {[tcl::mathfunc::min {*}[lmap item $sram_pins { lindex [clock_arrival [lindex $item 0] slow] 0 }]] \
-    + $clock_skew_target - $clock_skew_guard}]
+# Keep every delayed flop within the skew target of the earliest sink, a port register or an SRAM
+# clock pin, since the tree clocks both ahead of the other flops
+set latest_flop [expr {[earliest_sink] + $clock_skew_target - $clock_skew_guard}]
 puts "post_cts: delayed flops stay within [format %.1f $latest_flop] ps"
 set lead_low [expr {$sram_clock_lead_min + $sram_clock_lead_guard}]
 set lead_high [expr {$sram_clock_lead_max - $sram_clock_lead_guard}]
 set trimmed {}
 set report [open $::env(FLOW_OUT).sram_trim.rpt w]
 puts $report [format "%-48s %8s %8s %8s %s" "SRAM clock pin" lead_ps trimmed buffers cell]
+# Port registers are never delayed, since they stay on the clock at the notch
+set port_clocks [port_register_clocks]
 foreach item $sram_pins {
     lassign $item sram_pin flop_clocks
     set lead [sram_lead $sram_pin $flop_clocks]
@@ -90,6 +92,7 @@ foreach item $sram_pins {
     if {$lead < $lead_low} {
         set groups [dict create]
         foreach pin $flop_clocks {
+            if {[get_full_name $pin] in $port_clocks} continue
             dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
         }
         set buffers [lead_buffers [dict values $groups]]

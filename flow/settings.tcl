@@ -63,6 +63,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_lead_min 20.0
 set sram_clock_lead_max 30.0
+set sram_clock_advance 25.0
+
+# The port registers are asked to come this much ahead of the other sinks. The gated branches put
+# the tree's free-running flops about 20 ps later than release 1.0's tree, and this brings the port
+# registers back to the mean arrival that release 1.0 handed off at the notch.
+set notch_clock_advance 32.0
+
+# A register clock gate whose flops come later than the free-running flops by more than this
+# moves up the tree, about half a leaf stage.
+set gate_clock_lag 10.0
 
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
@@ -72,6 +82,10 @@ set sram_clock_lead_max 30.0
 set sram_clock_lead_guard 4.0
 set sram_clock_lead_aim 23.0
 set sram_clock_lead_routed_guard 1.0
+
+# The routed design delays the launching flops of a short lead in groups of at most this many,
+# since one buffer ahead of all of them overshoots the window.
+set lead_trim_group 16
 set clock_skew_target 80.0
 set clock_skew_guard 10.0
 
@@ -82,6 +96,16 @@ set clock_skew_guard 10.0
 set setup_margin 5.0
 set hold_margin 10.0
 set hold_routed_margin 8.0
+
+# The routed design is measured up to this many times, and repaired and routed again after each
+# measurement but the last. A trim that a round adds is timed on its own wires only in the next.
+set eco_rounds 4
+
+# Release 1.0 handed off the clock at the notch as the port registers' mean arrival. The routed
+# design brings its own back within this tolerance of it at SS.
+set notch_clock_slow 198.0
+set notch_clock_fast 126.4
+set notch_clock_tolerance 1.5
 
 # Global and detailed routing
 # Global routing keeps a quarter of each signal layer's tracks in hand for the detailed router.
