@@ -295,13 +295,16 @@ Clocking.
        and passes.
      - serious
      - The port registers' mean arrival in functional mode stays within 5 ps
-       of 198.0 ps (SS) and 126.4 ps (FF), and the trunk's delay is set to
-       hold it. If it cannot be held, the integration notes, the clock report
-       and the timing models give the new figure, and the README lists the
-       move as a change to the hand-off.
-     - clock report (``scripts/clock_report.tcl``) on the release 1.1
-       layout, with the release 1.0 figures beside it in the run record of
-       the release 1.1 tree
+       of 198.0 ps (SS) and 126.4 ps (FF). No gate is lifted onto the trunk,
+       the tree is asked for the port registers ahead of the gated branches,
+       and the ECO stage gives the root buffers the threshold voltage that
+       brings the mean nearest the notch. The functional port budgets count
+       from the port registers, so sign-off times ``req_`` hold and ``res_``
+       setup against a neighbour clocked at the notch.
+     - the clock report's check of the clock at the notch
+       (``scripts/clock_report.tcl``) on the release 1.1 layout, with the
+       release 1.0 figures beside it in the run records *Clock tree of the
+       gated design and the clock at the notch* and *Release 1.1 run*
    * - G3
      - Each entry of ``luma_map`` is set by one TU descriptor. With 32
        entries behind one gate and their feedback multiplexers removed, an

@@ -758,9 +758,13 @@ the 150 µm that the retire cycle's wire budget allows.
 Pins
 ~~~~
 
-The budgets count from the mean clock arrival at the port registers. Every
-input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The
-reverse signal of each handshake takes its interface's budget.
+The budgets count from the mean clock arrival at the port registers, where the
+neighbours' registers are clocked. Sign-off counts budgets from the mean
+arrival of all registers, which the tree puts about 30 ps later, so each
+input's latest arrival and each output's earliest required time are moved by
+that difference, and no budget is looser than one counted from the mean of
+all. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+5 fF. The reverse signal of each handshake takes its interface's budget.
 
 .. list-table::
    :header-rows: 1
@@ -830,8 +834,16 @@ models of the release give the new figure, and the README lists the move as a
 change to the hand-off.
 
 Gated flops are sinks like any other flop, and every clock figure in this
-section counts them. A clock gate is a cell of the tree, in the place of a
-leaf buffer, and the flops behind it are the sinks.
+section counts them. A clock gate is a cell of the tree. It takes its clock
+from a branch and drives a leaf buffer for its 16 to 32 flops, since an ICG
+drives a leaf net more slowly than a clock buffer, and the tree gives the
+free-running flops the same number of stages. That stage puts the flops about
+20 ps later than in release 1.0, so the tree is asked for the port registers
+32 ps and the SRAM clock pins 25 ps ahead of the other flops and builds that as
+skew. No clock gate sits on the trunk, where it would load every branch below
+it. The routed design trims the SRAM leads by delaying launching flops that
+are not port registers, and brings the port registers' mean to the notch by
+the threshold voltage of the two root buffers, which moves every sink alike.
 
 The early SRAM clock serves hold. About 1,300 SRAM input pins need hold repair
 (13 × 74 + 4 × 80 + 36 = 1,318, with the tied write masks left out). The
@@ -885,8 +897,8 @@ contains the internal reset. Every enable must be known from the fourth clock
 edge after ``rst_n`` is first sampled low.
 
 Each gate sits at a leaf. It clocks a group of about 16 to 32 flops that load
-together and are placed together, so that the gate takes the place of a leaf
-buffer and gated and free-running flops see the same number of tree stages. A
+together and are placed together, through a leaf buffer of its own, and the
+tree gives the free-running flops the same number of stages (Clocking). A
 register group that is wider than a leaf gets one gate for each cluster, all
 on the same enable. The 1,536 flops of the row window, for example, have 48
 gates, one for each 32-bit half of a word of each slot. A few gates clock
