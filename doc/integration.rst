@@ -39,15 +39,15 @@ carry the block's own on-chip variation: 5% early and late on cells and nets,
 and 10% on the SRAM macros, whose views are typical only. The clock-to-output
 arcs are plain delay arcs and carry none. Your top's cell derates apply to
 them as to any cell, and must not be applied to the setup and hold checks
-again. The block's derate adds 19 to 20 ps to each clock-to-output arc at
-the slow corner and 10 to 11 ps at the fast one. Figures that rest on the SRAM
+again. The block's derate adds 19 to 22 ps to each clock-to-output arc at
+the slow corner and 11 to 12 ps at the fast one. Figures that rest on the SRAM
 views are estimates.
 
 Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
 and the maximum off the clock-to-output delays), which moves them by about
-151 ps and 236 ps at the slow corner.
+174 ps and 257 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -99,9 +99,10 @@ and failed. The logs and the block's timing tables go to
        has a number, a clock and a ``-reference_pin`` on a pin of the final
        netlist, and every port but ``clk`` has a maximum and a minimum.
        ``read_sdc`` gives no warning or error.
-     - Whether the reference register is still nearest the mean arrival at
-       the fast corner, since the file is written at the slow one. The
-       budgets themselves, which sign-off holds in the committed files.
+     - Whether the reference register is still nearest the port registers'
+       mean arrival at the fast corner, since the file is written at the
+       slow one. The budgets themselves, which sign-off holds in the
+       committed files.
    * - ``files``
      - ``iqt.v``, ``iqt.gds``, the final stage's netlist and DEF, and
        ``[files]`` of the sign-off configuration
@@ -118,9 +119,9 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the layout of release 1.0 every check passed. The models agree with the
-block within 0.37 ps, and every driver of the netlist has a load and its
-parasitics (run record "Hand-off views read back").
+On the layout of release 1.1 every check passed, and the target printed
+``check-handoff: 5 passed, 0 failed``. The models agree with the block within
+0.51 ps, and every driver of the netlist has a load and its parasitics.
 
 Outline and pins
 ----------------
@@ -157,55 +158,69 @@ M1 to M7 only.
 Clock
 -----
 
-``clk`` drives one tree for every flop and every SRAM clock pin. The figures
-below are an excerpt of ``iqt.clock.rpt`` from the layout of release 1.0 (run
-record "Closure run with the locked limits"), timed on its extracted wires in
-functional mode. An arrival is the mean of the early and late arrivals at a
-pin, in ps from the edge at ``clk``.
+``clk`` drives one tree for every flop and every SRAM clock pin. Gated flops
+are sinks like any other flop, and every figure in this section counts them.
+Each of the 358 register clock gates takes its clock from a branch of the tree
+and drives a leaf buffer of its own for its flops. The figures below are an
+excerpt of ``iqt.clock.rpt`` from the layout of release 1.1 (run record
+"Release 1.1 run"), timed on its extracted wires in functional mode. An
+arrival is the mean of the early and late arrivals at a pin, in ps from the
+edge at ``clk``.
 
 =================  ===========================  ===========================
 Sinks              SS                           FF
 =================  ===========================  ===========================
-11,002 flops       181.8 to 242.1, mean 199.0   115.2 to 154.4, mean 128.7
-22 SRAM pins       167.4 to 199.8, mean 183.7   103.8 to 131.3, mean 117.8
-Latest insertion   262.5 (late arrival)         167.5 (late arrival)
-Global skew        74.7                         50.6
+11,006 flops       192.9 to 265.8, mean 228.7   122.4 to 166.0, mean 142.2
+22 SRAM pins       205.6 to 224.7, mean 212.6   124.3 to 139.3, mean 129.7
+Latest insertion   286.5 (late arrival)         178.0 (late arrival)
+Global skew        72.9                         43.5
 =================  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
+
+Every gated flop has its gate as one stage more, and the tree gives the
+free-running flops the same number of stages. The tree is asked for the port
+registers 32 ps and the SRAM clock pins 25 ps ahead of the other flops and
+builds that difference as skew, so the other registers come later than the
+port registers. The port registers' mean arrival, which is the clock at the
+notch, is 199.3 ps at SS and 126.3 ps at FF. The mean arrival of all
+registers, which sign-off reports as the block's clock arrival, is 229.8 ps
+at SS and 143.2 ps at FF, 30.5 ps and 16.9 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 These are the registers on the port paths, with the arrival of each
-interface's registers and their spread.
+interface's registers and their spread. None of them sits behind a clock gate.
 
 =========  =========  =================================  =================================
 Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 =========  =========  =================================  =================================
-``coef_``  154        197.3, 199.6, 200.8 (3.5)          125.3, 128.1, 129.6 (4.3)
-``req_``   35         194.9, 197.2, 204.5 (9.5)          122.7, 125.9, 135.6 (12.9)
-``res_``   63         191.6, 194.4, 205.5 (14.0)         119.9, 122.5, 136.1 (16.3)
-``rst_n``  5          195.8, 199.4, 206.5 (10.6)         123.2, 128.0, 138.1 (14.9)
-all        253        mean 198.0, farthest 8.5           mean 126.4, farthest 11.6
+``coef_``  154        196.2, 198.3, 199.9 (3.6)          123.6, 125.5, 128.2 (4.6)
+``req_``   35         195.6, 198.1, 202.4 (6.8)          125.4, 126.5, 129.0 (3.6)
+``res_``   63         192.9, 202.3, 205.3 (12.4)         122.4, 128.3, 130.6 (8.1)
+``rst_n``  5          194.4, 200.1, 202.4 (7.9)          126.3, 127.7, 129.0 (2.7)
+all        253        mean 199.3, farthest 6.3           mean 126.3, farthest 4.2
 =========  =========  =================================  =================================
 
-The port budgets count from the mean arrival of all port registers, 198.0 ps
-at SS and 126.4 ps at FF, and every register sits within 30 ps of it. The
-block's constraints name the register nearest that mean as the reference pin
-of the port delays, and sign-off timed every port register at its own
-arrival, so the spread inside an interface is already paid for inside the
-block.
+The port registers' mean arrival is the clock at the notch. Release 1.0
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 1.1 holds it
+within 1.3 ps of those figures, inside the 5 ps that the specification
+allows. Sign-off measures the port registers, with the scan chain ends,
+against the mean arrival of all registers instead, and there the farthest is
+34.5 ps away at SS, within the 47.2 ps (5% of the period) that sign-off
+allows. Sign-off timed every port register at its own arrival, so the spread
+inside an interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-198 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
-pin. A reconstruction register that is clocked later than that by some
-amount takes that amount from the ``req_`` setup budget (470 ps), since its
-request leaves later, and from the hold margin of ``res_``, since it samples
-later. One that is clocked earlier takes it from the ``res_`` setup budget
+199 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
+pin. A notch that was balanced to release 1.0 can stay as it is. A
+reconstruction register that is clocked later than that by some amount takes
+that amount from the ``req_`` setup budget (470 ps), since its request leaves
+later, and from the hold margin of ``res_``, since it samples later. One that is clocked earlier takes it from the ``res_`` setup budget
 (375 ps) and from the hold margin of ``req_``. The timing models carry the
-block's insertion as a clock tree path (150.74 ps minimum and 235.56 ps
+block's insertion as a clock tree path (174.47 ps minimum and 257.26 ps
 maximum at SS, at the smallest clock transition of their tables), so a top
 that is timed with propagated clocks and these models includes it.
 
@@ -224,28 +239,28 @@ macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         185.8    120.9    207.3   21.5    201.1     42.5     28.2
-``coef_ram[0]`` wclk         185.8    120.8    207.8   22.1        -     50.4     33.6
-``coef_ram[1]`` rclk         184.5    119.6    205.4   20.9    200.4     52.7     33.8
-``coef_ram[1]`` wclk         183.3    118.6    205.9   22.6        -     50.2     34.6
-``coef_ram[2]`` rclk         178.1    113.2    199.7   21.5    199.0     22.8     17.9
-``coef_ram[2]`` wclk         176.4    111.9    200.5   24.1        -     29.8     25.8
-``coef_ram[3]`` rclk         175.9    111.2    200.1   24.2    198.5     25.6     20.7
-``coef_ram[3]`` wclk         177.0    111.9    200.2   23.2        -     28.7     23.8
-``desc_ram`` clk             178.2    110.2    199.1   20.9    205.5     50.5     32.5
-``scale_ram`` clk            179.4    112.3    203.1   23.7    205.9     56.6     41.5
-``res_ram_0_cb`` clk         185.3    120.4    213.6   28.3    194.5     40.5     24.1
-``res_ram_0_cr`` clk         185.1    120.6    212.8   27.7    194.5     37.3     23.8
-``res_ram_0_y0`` clk         170.6    105.7    194.0   23.4    194.5     27.8     25.2
-``res_ram_0_y1`` clk         181.3    116.9    208.9   27.6    194.5     35.1     22.9
-``res_ram_0_y2`` clk         167.4    103.8    193.8   26.4    194.5     41.2     28.2
-``res_ram_0_y3`` clk         181.6    117.8    209.9   28.2    194.5     34.7     24.3
-``res_ram_1_cb`` clk         193.2    125.6    221.3   28.1    194.5     39.4     26.4
-``res_ram_1_cr`` clk         199.8    128.2    224.5   24.7    194.5     37.6     25.6
-``res_ram_1_y0`` clk         196.2    128.4    218.7   22.5    194.5     46.0     22.6
-``res_ram_1_y1`` clk         190.4    123.1    218.7   28.3    194.5     35.1     18.8
-``res_ram_1_y2`` clk         199.2    131.3    227.5   28.3    194.5     41.8     18.1
-``res_ram_1_y3`` clk         187.7    119.5    214.1   26.4    194.5     33.8     17.9
+``coef_ram[0]`` rclk         209.2    126.4    231.2   22.1    221.2     39.1     26.3
+``coef_ram[0]`` wclk         208.6    126.1    233.1   24.5        -     36.0     25.2
+``coef_ram[1]`` rclk         205.8    124.6    227.4   21.6    222.5     41.7     27.8
+``coef_ram[1]`` wclk         205.6    124.3    227.8   22.2        -     49.1     32.0
+``coef_ram[2]`` rclk         214.1    130.5    239.4   25.4    227.4     28.1     19.7
+``coef_ram[2]`` wclk         210.0    127.8    238.5   28.5        -     29.7     21.3
+``coef_ram[3]`` rclk         224.7    136.7    249.9   25.2    227.7     28.3     18.2
+``coef_ram[3]`` wclk         223.5    135.7    248.7   25.2        -     32.6     23.9
+``desc_ram`` clk             212.1    129.4    239.6   27.6    226.5     28.0     21.1
+``scale_ram`` clk            209.0    126.6    233.9   24.9    226.2     47.6     31.4
+``res_ram_0_cb`` clk         208.5    127.1    230.5   22.0    230.9     52.2     34.6
+``res_ram_0_cr`` clk         208.8    127.9    230.7   21.8    230.9     52.2     32.9
+``res_ram_0_y0`` clk         215.7    128.2    242.6   27.0    230.9     31.9     26.6
+``res_ram_0_y1`` clk         219.1    132.6    245.4   26.3    230.9     28.2     21.7
+``res_ram_0_y2`` clk         211.8    127.1    234.2   22.4    230.9     49.7     35.5
+``res_ram_0_y3`` clk         208.8    128.0    234.5   25.6    230.9     51.4     34.3
+``res_ram_1_cb`` clk         217.8    131.9    242.7   24.8    230.9     38.9     28.8
+``res_ram_1_cr`` clk         223.2    139.3    248.1   24.9    230.9     35.1     21.0
+``res_ram_1_y0`` clk         214.9    134.8    241.1   26.2    230.9     33.9     22.3
+``res_ram_1_y1`` clk         207.4    127.7    230.5   23.2    230.9     43.9     30.5
+``res_ram_1_y2`` clk         212.4    132.4    237.4   24.9    230.9     53.4     33.6
+``res_ram_1_y3`` clk         206.5    128.1    230.1   23.6    230.9     51.2     31.8
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
@@ -267,6 +282,26 @@ Interface          Budget outside the block                 Mode
 ``rst_n``, scan    half the period                          both
 =================  =======================================  ================
 
+In functional mode every port delay of the ``coef_``, ``req_`` and ``res_``
+interfaces counts from the port register nearest the port registers' mean
+arrival. The written ``iqt_func.final.sdc`` names its clock pin as the
+reference pin (``u_intake.entry_data[1][41]$_DFFE_PP_/CLK``). Sign-off counts
+budgets from the mean arrival of all registers, which comes later, so each
+input's latest arrival and each output's earliest required time are moved by
+the time from that register to the mean of all registers, 30 ps in the
+written file. The latest arrivals are therefore 455 ps on the ``coef_``
+inputs, 500 ps on the ``req_`` inputs and 405 ps on ``res_ready``, and every
+output of the three interfaces has a minimum delay of −30 ps. No budget is
+looser than one counted from the mean of all registers.
+
+For reconstruction nothing changes. Balance its tree to the port registers as
+before, and it gets at least the budgets in the table. The move only makes the
+block's own checks stricter, by 30 ps on the setup of each input and on the
+hold of each output.
+
+Reset and scan in functional mode, and every port in shift mode, count from
+the register nearest the mean arrival of all registers, which the written
+files name as ``u_pass_col.g_column_data.g_lane[8].value[4]$_DFF_P_/CLK``.
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
 and every port has half the period.
@@ -274,9 +309,13 @@ and every port has half the period.
 Power
 -----
 
-The block's static IR drop is 1.75% of the supply, against 3% on each rail.
+Sign-off gives the block 63.5 mW at TT over the testbench's workload run,
+41.9 mW of it in the macros. The figure rests on the SRAM views, so it is an
+estimate.
+
+The block's static IR drop is 1.45% of the supply, against 3% on each rail.
 Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x28 to the power that the macros' Liberty views give, so the figure
 is an upper bound for the specification's case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.25% at the block's M9 pins.
+drop at most 1.55% at the block's M9 pins.
