@@ -190,3 +190,76 @@ decided something are beside this file.
      -
      - 9,533 (cells and taps)
      - ``007-own-checks-bad-inputs.rst``
+   * - 2026-12-21 17:18 to 17:49
+     - dd8cd4e (release 1.0's flow), tree step trials on its placement
+     - post-CTS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``012-gated-tree.rst``
+   * - 2026-12-21 17:50 to 18:01
+     - a0356d0 working tree, gated placement and six tree step trials
+     - CTS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``011-gated-synthesis.rst``, ``012-gated-tree.rst``
+   * - 2026-12-21 18:03 to 18:43
+     - e2ebce0 working tree, first gated layout, whole sign-off
+     - final layout; sign-off FAIL on ``record`` alone (release 1.0's
+       figures); four SRAM leads short
+     - +28.6 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - none
+     - 0
+     - 9,864
+     - ``014-gated-layout.rst``
+   * - 2026-12-21 18:43 to 19:00
+     - c6e9c82 working tree, sign-off ``sdc``, ``slack``, ``clocks`` on the
+       first gated layout with earliest and latest input arrivals on two
+       reference pins
+     - sign-off FAIL on ``sdc``
+     -
+     -
+     - +3.0 (sign-off)
+     -
+     -
+     -
+     - ``012-gated-tree.rst``
+   * - 2026-12-21 19:06 to 19:16
+     - a316ba1 working tree, ECO in rounds
+     - final layout; clock report FAIL (global skew 81.8 ps)
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     - 9,857
+     - ``014-gated-layout.rst``
+   * - 2026-12-21 19:20 to 19:31
+     - same, port registers asked 28 ps early
+     - final layout; clock report FAIL (notch 193.0 ps, three leads)
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     -
+     - ``014-gated-layout.rst``
+   * - 2026-12-21 19:42 to 19:58
+     - a316ba1 working tree, the flow committed as 9be3766 and 2c31845
+     - final layout; every own check PASS
+     - 0 (ECO stage)
+     - 0
+     - +10.2 (ECO stage)
+     - none
+     - 0
+     - 9,879
+     - ``014-gated-layout.rst``
