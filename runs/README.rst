@@ -263,3 +263,35 @@ decided something are beside this file.
      - 0
      - 9,879
      - ``014-gated-layout.rst``
+   * - 2026-12-21 20:00 to 20:37
+     - a440fc6, clean clone beside the checkout, empty build and home
+       folders
+     - GDS, whole sign-off with lock and goals: PASS, own checks: PASS
+     - +28.7
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0
+     - 9,879
+     - ``015-release-1.1.rst``, ``016-gated-placement-power.rst``
+   * - 2026-12-21 20:00 to 20:10
+     - a440fc6, clean clone, empty home folder, ``.ci/run``
+     - placed; ``make test``: 6 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2026-12-21 20:38 to 20:42
+     - a440fc6, the release run's clone, ``make handoff`` and
+       ``make check-handoff``
+     - hand-off views: 5 checks passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``015-release-1.1.rst``
