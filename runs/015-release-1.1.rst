@@ -96,6 +96,13 @@ period that sign-off allows at a port (47.2 ps). The constraints count the
 port budgets from the port registers and are at least as strict as budgets
 counted from the mean of all registers (sign-off's ``sdc`` check, 20 of 20).
 
+No room was added for pin access at the coefficient macros' M4 pins. The
+release layout routed with no violation, and the three M4 spacing violations
+at an input pin of ``coef_ram[1]`` that the trial of the run record "SRAM
+clock lead as the tree step measures it" left did not recur; that trial
+lifted the SRAM clock gates onto the trunk, which the release 1.1 tree step
+no longer does.
+
 Not checked in this run: the bench's cycle identity with release 1.0, which
 ``make test`` checks (run record "Gated RTL against release 1.0 at the
 ports"). The worst paths of this layout are listed below from ``make
