@@ -1,7 +1,7 @@
 #!/bin/bash
 # Cycle identity at the ports against a reference commit
-# Usage: scripts/compare_cycles.sh [--rtl DIR] [--reference COMMIT] [--out DIR] [--jobs N] [--fresh] [--unknown]
-#                                  [--hashes] [--write-reference] [TEST...]
+# Usage: scripts/compare_cycles.sh [--rtl DIR] [--reference COMMIT] [--cases DIR] [--out DIR] [--jobs N] [--fresh]
+#                                  [--unknown] [--hashes] [--write-reference] [TEST...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -17,6 +17,7 @@ write_reference=0
 tests=()
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 reference_file=$root/tests/cycles/reference.txt
+cases=$root/tests/cases/release-1.1
 
 fail() {
     echo "compare_cycles: FAIL: $*"
@@ -28,6 +29,7 @@ usage() {
 Usage: scripts/compare_cycles.sh [OPTION...] [TEST...]
   --rtl DIR           root of the working RTL: DIR/design.json and the files it lists (default: this checkout)
   --reference COMMIT  commit whose RTL gives the reference traces (default: b338fac, release 1.0)
+  --cases DIR         the regression cases (default: tests/cases/release-1.1, the cases of release 1.1)
   --out DIR           build folder (default: build/checks/cycles under the RTL root)
   --jobs N            simulations at a time, one thread each (default: 3)
   --fresh             simulate the reference again even when its traces are current
@@ -35,7 +37,8 @@ Usage: scripts/compare_cycles.sh [OPTION...] [TEST...]
   --hashes            compare with the cycle counts and trace hashes of tests/cycles/reference.txt only,
                       as in a clone without the reference commit
   --write-reference   simulate the reference commit and write tests/cycles/reference.txt, then stop
-  TEST                compare only the bench runs with these +test names (default: every run)
+  TEST                compare only the bench runs with these +test names (default: every run whose
+                      case files are in the regression folder)
 TEXT
 }
 
@@ -43,6 +46,7 @@ while [ $# -gt 0 ]; do
     case $1 in
         --rtl) rtl_root=${2:?--rtl needs a folder}; shift 2 ;;
         --reference) reference=${2:?--reference needs a commit}; shift 2 ;;
+        --cases) cases=${2:?--cases needs a folder}; shift 2 ;;
         --out) out=${2:?--out needs a folder}; shift 2 ;;
         --jobs) jobs=${2:?--jobs needs a number}; shift 2 ;;
         --fresh) fresh=1; shift ;;
@@ -58,6 +62,7 @@ done
 rtl_root=$(realpath -e "$rtl_root" 2> /dev/null) || fail "no RTL folder $rtl_root"
 [ -f "$rtl_root/design.json" ] || fail "no design.json in $rtl_root"
 out=$(realpath -m "${out:-$rtl_root/build/checks/cycles}")
+cases=$(realpath -e "$cases" 2> /dev/null) || fail "no case folder $cases"
 mkdir -p "$out"
 
 # Without the reference commit in git, as in a shallow clone, compare with the committed hashes
@@ -90,6 +95,13 @@ while read -r name args; do
     if [ ${#tests[@]} -gt 0 ] && [[ " ${tests[*]} " != *" $test_name "* ]]; then
         continue
     fi
+    # Take only the runs that the regression set has cases for
+    case_name=$test_name
+    [ "$case_name" != reset ] || case_name=reset_a
+    if [ ! -f "$cases/$case_name.coef.hex" ]; then
+        echo "compare_cycles: note: no $case_name case in ${cases#"$root"/}, so $name is not compared"
+        continue
+    fi
     names+=("$name")
     run_args[$name]=$args
 done < "$out/runs.txt"
@@ -101,7 +113,7 @@ reference_inputs() {
     local file
     local hash
     cd "$root" || return 1
-    for file in tb/iqt_tb.sv tb/models/*.v tests/cycles/iqt_cycle_trace.sv $(find tests/cases -type f | sort) \
+    for file in tb/iqt_tb.sv tb/models/*.v tests/cycles/iqt_cycle_trace.sv $(find "$cases" -type f | sort) \
         "$cell_models"/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020}.v; do
         hash=$(sha256sum < "$file" | cut -d ' ' -f 1) || return 1
         echo "$hash ${file##*/}"
@@ -179,7 +191,7 @@ else
     echo "compare_cycles: working RTL in $rtl_root"
 fi
 [ $write_reference -eq 1 ] || write_files "$rtl_root" "$out/working/files.f" || fail "working file list"
-echo "compare_cycles: bench and cases from $root, ${#names[@]} runs, registers and memories start $start"
+echo "compare_cycles: bench from $root, cases from ${cases#"$root"/}, ${#names[@]} runs, registers and memories start $start"
 if [ -f "$rtl_root/tb/iqt_tb.sv" ] && ! cmp -s "$rtl_root/tb/iqt_tb.sv" "$root/tb/iqt_tb.sv"; then
     echo "compare_cycles: note: $rtl_root/tb/iqt_tb.sv differs from the bench used here"
 fi
@@ -188,7 +200,7 @@ fi
 stamp_inputs() {
     grep -v '^-v ' "$out/reference/files.f" | xargs sha256sum
     sha256sum "$cell_models"/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020}.v "$root/tools/simulate.sh"
-    find "$root/tests/cases" -type f | sort | xargs sha256sum
+    find "$cases" -type f | sort | xargs sha256sum
     cat "$out/runs.txt"
     echo "start $start"
 }
@@ -214,7 +226,7 @@ simulate() {
     rm -f "$folder/$name".{trace,log,status}
     # shellcheck disable=SC2086
     (cd "$folder" && SIMULATE_THREADS=1 SIMULATE_START=$start "$root/tools/simulate.sh" "$list" iqt_tb,iqt_cycle_trace 1 "$folder/$name.log" \
-        ${run_args[$name]} "+cases=$root/tests/cases" "+trace=$folder/$name.trace") || status=$?
+        ${run_args[$name]} "+cases=$cases" "+trace=$folder/$name.trace") || status=$?
     echo $status > "$folder/$name.status"
     echo "compare_cycles: $side $name simulated in $((SECONDS - started)) s, exit $status"
 }
