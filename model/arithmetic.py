@@ -146,7 +146,39 @@ def kept_size(transform, size):
     return min(size, 32 if transform == TRANSFORM_DCT2 else 16)
 
 
+# A TU one sample wide or tall has a single 1D transform, rounded and shifted
+# once by 21 - bit depth and clipped to 16 bits, as the reference decoder does.
+def one_dimensional_transform(scaled, log2_width, log2_height, transform_horizontal, transform_vertical,
+                              bit_depth):
+    if log2_width == 0:
+        values = [row[0] for row in scaled]
+        transform = transform_vertical
+    else:
+        values = list(scaled[0])
+        transform = transform_horizontal
+    size = len(values)
+    matrix = transform_matrix(transform, size)
+    kept = kept_size(transform, size)
+    terms = [(matrix[k], values[k]) for k in range(kept) if values[k]]
+
+    shift = 21 - bit_depth
+    offset = 1 << (shift - 1)
+    line = []
+    for n in range(size):
+        total = 0
+        for basis, value in terms:
+            total += basis[n] * value
+        line.append(clip((total + offset) >> shift, COEFFICIENT_MIN, COEFFICIENT_MAX))
+
+    if log2_width == 0:
+        return [[value] for value in line]
+    return [line]
+
+
 def inverse_transform(scaled, log2_width, log2_height, transform_horizontal, transform_vertical, bit_depth):
+    if log2_width == 0 or log2_height == 0:
+        return one_dimensional_transform(scaled, log2_width, log2_height, transform_horizontal,
+                                         transform_vertical, bit_depth)
     width = 1 << log2_width
     height = 1 << log2_height
     kept_width = kept_size(transform_horizontal, width)

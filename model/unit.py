@@ -2,7 +2,8 @@
 
 from dataclasses import dataclass, field
 
-from arithmetic import ScalingStore, clip_residual, joint_residual, unclipped_residual
+from arithmetic import ScalingStore, clip_residual, joint_residual, kept_size, unclipped_residual
+from tables import TRANSFORM_DCT2, TRANSFORM_DST7, TRANSFORM_SKIP
 
 KIND_COEFFICIENTS = 0
 KIND_HEADER = 1
@@ -17,6 +18,14 @@ CB = 1
 CR = 2
 
 UNIT_SIZE = 64
+
+ISP_NONE = 0
+ISP_HORIZONTAL = 1
+ISP_VERTICAL = 2
+
+# CU sizes (width, height) that are sent as one grouped ISP CU
+ISP_VERTICAL_SIZES = [(4, 8), (4, 16), (4, 32), (4, 64), (8, 8), (8, 16), (8, 32), (8, 64)]
+ISP_HORIZONTAL_SIZES = [(8, 4), (16, 4), (32, 4), (64, 4), (8, 8), (16, 8), (32, 8), (64, 8)]
 
 
 @dataclass
@@ -43,6 +52,10 @@ class TransformUnit:
     dep_quant: bool
     already_scaled: bool
     bdpcm_accumulated_levels: list = field(default=None, repr=False)
+    x_half: bool = False
+    y_half: bool = False
+    isp: int = ISP_NONE
+    sub_coded: int = 0
 
     @property
     def width(self):
@@ -51,6 +64,76 @@ class TransformUnit:
     @property
     def height(self):
         return 1 << self.log2_height
+
+    @property
+    def left(self):
+        return 4 * self.x + 2 * int(self.x_half)
+
+    @property
+    def top(self):
+        return 4 * self.y + 2 * int(self.y_half)
+
+    def parts(self):
+        return sub_partitions(self.isp, self.log2_width, self.log2_height)
+
+    def part_coded(self, index):
+        return not self.isp or bool((self.sub_coded >> index) & 1)
+
+    def group(self):
+        _, _, log2_width, log2_height = self.parts()[0]
+        return group_shape(log2_width, log2_height)
+
+    # Coded region in samples, capped at the TU
+    def region_samples(self):
+        return min(4 * self.region_width, self.width), min(4 * self.region_height, self.height)
+
+
+# Sub-partitions (x, y, log2 width, log2 height) of a grouped ISP CU, or the
+# whole TU for any other header
+def sub_partitions(isp, log2_width, log2_height):
+    if isp == ISP_NONE:
+        return [(0, 0, log2_width, log2_height)]
+    if isp == ISP_VERTICAL:
+        count_log2 = 1 if (log2_width, log2_height) == (2, 3) else 2
+        part_log2 = log2_width - count_log2
+        return [(k << part_log2, 0, part_log2, log2_height) for k in range(1 << count_log2)]
+    count_log2 = 1 if (log2_width, log2_height) == (3, 2) else 2
+    part_log2 = log2_height - count_log2
+    return [(0, k << part_log2, log2_width, part_log2) for k in range(1 << count_log2)]
+
+
+# Coefficient group (width, height) of a TU or sub-partition of that size,
+# from the group sizes of ITU-T H.266, clause 7.3.11.11
+def group_shape(log2_width, log2_height):
+    if log2_width == 0:
+        return 1, 16
+    if log2_height == 0:
+        return 16, 1
+    if log2_width == 1:
+        return (2, 8) if log2_height >= 3 else (2, 2)
+    if log2_height == 1:
+        return (8, 2) if log2_width >= 3 else (2, 2)
+    return 4, 4
+
+
+def beats_per_group(shape):
+    return 1 if shape == (2, 2) else 4
+
+
+# Samples (x, y) of lanes 0 to 3 of beat b of group (gx, gy)
+def beat_samples(shape, group_column, group_row, beat):
+    width, height = shape
+    if shape == (4, 4):
+        return [(4 * group_column + lane, 4 * group_row + beat) for lane in range(4)]
+    if shape == (16, 1):
+        return [(16 * group_column + 4 * beat + lane, group_row) for lane in range(4)]
+    if shape == (1, 16):
+        return [(group_column, 16 * group_row + 4 * beat + lane) for lane in range(4)]
+    if shape == (8, 2):
+        return [(8 * group_column + 4 * (beat & 1) + lane, 2 * group_row + (beat >> 1)) for lane in range(4)]
+    x = 2 * group_column
+    y = height * group_row + 2 * beat
+    return [(x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1)]
 
 
 def field_value(word, low, bits):
@@ -72,12 +155,16 @@ def encode_header(tu):
     word |= tu.joint_mode << 34
     word |= int(tu.dep_quant) << 36
     word |= int(tu.already_scaled) << 37
+    word |= int(tu.x_half) << 38
+    word |= int(tu.y_half) << 39
+    word |= tu.isp << 40
+    word |= tu.sub_coded << 42
     return word
 
 
 def decode_header(word):
-    if word >> 38:
-        raise ValueError(f"header {word:016x} has bits above 37 set")
+    if word >> 46:
+        raise ValueError(f"header {word:016x} has bits above 45 set")
     return TransformUnit(
         component=field_value(word, 0, 2),
         x=field_value(word, 2, 4),
@@ -93,6 +180,10 @@ def decode_header(word):
         joint_mode=field_value(word, 34, 2),
         dep_quant=bool(field_value(word, 36, 1)),
         already_scaled=bool(field_value(word, 37, 1)),
+        x_half=bool(field_value(word, 38, 1)),
+        y_half=bool(field_value(word, 39, 1)),
+        isp=field_value(word, 40, 2),
+        sub_coded=field_value(word, 42, 4),
     )
 
 
@@ -135,27 +226,122 @@ def plane_size(component):
     return UNIT_SIZE if component == LUMA else UNIT_SIZE // 2
 
 
+def block_size(component):
+    return 4 if component == LUMA else 2
+
+
+# Implicit transform of an ISP sub-partition side. Sides of 1 and 2 carry no
+# type, and a side of 2 uses the 2-point DCT-II.
+def implicit_transform(side):
+    if 4 <= side <= 16:
+        return TRANSFORM_DST7
+    return TRANSFORM_DCT2
+
+
+def is_narrow(tu):
+    return tu.isp != ISP_NONE or min(tu.width, tu.height) <= 2
+
+
+def check_header(tu):
+    if tu.component == LUMA:
+        if tu.x_half or tu.y_half:
+            raise ValueError("a luma header has x_half or y_half set")
+        if tu.isp:
+            sizes = {ISP_VERTICAL: ISP_VERTICAL_SIZES, ISP_HORIZONTAL: ISP_HORIZONTAL_SIZES}.get(tu.isp, ())
+            if (tu.width, tu.height) not in sizes:
+                raise ValueError(f"a {tu.width}x{tu.height} CU is no grouped ISP CU of split {tu.isp}")
+            if not tu.intra or tu.joint_mode or tu.already_scaled:
+                raise ValueError("a grouped ISP CU must be intra, without joint Cb-Cr and without LFNST")
+            parts = tu.parts()
+            if tu.sub_coded == 0 or tu.sub_coded >> len(parts):
+                raise ValueError(f"sub_coded {tu.sub_coded:x} does not fit {len(parts)} sub-partitions")
+            _, _, part_log2_width, part_log2_height = parts[0]
+            types = (implicit_transform(1 << part_log2_width), implicit_transform(1 << part_log2_height))
+            if (tu.transform_horizontal, tu.transform_vertical) != types:
+                raise ValueError("a grouped ISP CU must carry the implicit types of its sub-partitions")
+        elif not (2 <= tu.log2_width <= 6 and 2 <= tu.log2_height <= 6):
+            raise ValueError(f"a luma TU of {tu.width}x{tu.height} must be sent as a grouped ISP CU")
+    else:
+        if tu.isp:
+            raise ValueError("a chroma header has isp set")
+        if not (1 <= tu.log2_width <= 5 and 1 <= tu.log2_height <= 5) or tu.width == tu.height == 2:
+            raise ValueError(f"no chroma TU of {tu.width}x{tu.height}")
+        if is_narrow(tu) or tu.x_half or tu.y_half:
+            if (tu.transform_horizontal, tu.transform_vertical) not in ((TRANSFORM_DCT2, TRANSFORM_DCT2),
+                                                                        (TRANSFORM_SKIP, TRANSFORM_SKIP)):
+                raise ValueError("a narrow or unaligned chroma TU takes DCT-II or transform skip in both directions")
+            if tu.already_scaled:
+                raise ValueError("a narrow or unaligned chroma TU has no LFNST")
+        if (tu.x_half and tu.width > 4) or (tu.y_half and tu.height > 4):
+            raise ValueError("a chroma TU at an offset of 2 is at most 4 samples on that side")
+    if tu.sub_coded and not tu.isp:
+        raise ValueError("sub_coded is set outside a grouped ISP CU")
+    if tu.left + tu.width > plane_size(tu.component) or tu.top + tu.height > plane_size(tu.component):
+        raise ValueError("a TU reaches outside the unit")
+
+    # the region of a narrow TU spans the short side and whole groups of the long one
+    if is_narrow(tu):
+        group_width, group_height = tu.group()
+        columns, rows = tu.region_samples()
+        _, _, part_log2_width, part_log2_height = tu.parts()[0]
+        if (part_log2_width <= 1 and columns != tu.width) or (part_log2_height <= 1 and rows != tu.height):
+            raise ValueError("the coded region of a narrow TU must span its short side")
+        if columns % group_width or rows % group_height:
+            raise ValueError("the coded region of a narrow TU must hold whole coefficient groups")
+        if tu.transform_horizontal != TRANSFORM_SKIP and (columns > kept_size(tu.transform_horizontal, tu.width)
+                                                          or rows > kept_size(tu.transform_vertical, tu.height)):
+            raise ValueError("the coded region of a narrow TU reaches into the zero-out area")
+
+
+# Beats that a TU sends: every group of the region in every coded sub-partition
+def expected_beats(tu):
+    group_width, group_height = tu.group()
+    columns, rows = tu.region_samples()
+    total = 0
+    for index, (x, y, log2_width, log2_height) in enumerate(tu.parts()):
+        if not tu.part_coded(index):
+            continue
+        inside_columns = max(0, min(columns, x + (1 << log2_width)) - x)
+        inside_rows = max(0, min(rows, y + (1 << log2_height)) - y)
+        total += inside_columns * inside_rows // (group_width * group_height)
+    return total * beats_per_group(tu.group())
+
+
+def part_index(tu, x, y):
+    for index, (part_x, part_y, log2_width, log2_height) in enumerate(tu.parts()):
+        if part_x <= x < part_x + (1 << log2_width) and part_y <= y < part_y + (1 << log2_height):
+            return index
+    raise ValueError(f"sample ({x}, {y}) lies outside the TU")
+
+
 class PipelineUnit:
     def __init__(self):
         self.planes = [[[None] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
         self.written = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
-        self.coded = [[[False] * (plane_size(c) // 4) for _ in range(plane_size(c) // 4)] for c in range(3)]
+        self.cover = [[[None] * 16 for _ in range(16)] for _ in range(3)]
         self.width = None
         self.height = None
         self.samples_sent = 0
 
     # Samples that two TUs of one component both write are not specified, so
-    # they are marked unreadable.
-    def write(self, component, x, y, residual):
+    # they are marked unreadable. Coverage spans the whole area of the TU.
+    def write(self, component, left, top, residual):
         plane = self.planes[component]
         written = self.written[component]
         for row_index, row in enumerate(residual):
-            line = 4 * y + row_index
+            line = top + row_index
             for column_index, value in enumerate(row):
-                column = 4 * x + column_index
+                column = left + column_index
                 plane[line][column] = None if written[line][column] else value
                 written[line][column] = True
-        self.coded[component][y][x] = True
+
+        area = (left, top, len(residual[0]), len(residual))
+        block = block_size(component)
+        if left % block or top % block or area[2] % block or area[3] % block:
+            raise ValueError(f"a TU at ({left}, {top}) of {area[2]}x{area[3]} splits a coverage block")
+        for row in range(top // block, (top + area[3]) // block):
+            for column in range(left // block, (left + area[2]) // block):
+                self.cover[component][row][column] = area
 
     def samples_to_release(self):
         return self.width * self.height * 3 // 2
@@ -217,6 +403,7 @@ class UnitModel:
         if not last:
             raise ValueError("a TU header must carry coef_last")
         tu = decode_header(data)
+        check_header(tu)
         tu.bdpcm_accumulated_levels = [[0] * tu.width for _ in range(tu.height)]
         tu.settings = self.settings
         self.current_tu = tu
@@ -226,17 +413,24 @@ class UnitModel:
         tu = self.current_tu
         group_column = field_value(position, 5, 3)
         group_row = field_value(position, 2, 3)
-        row = field_value(position, 0, 2)
-        if group_column >= tu.region_width or group_row >= tu.region_height:
+        beat = field_value(position, 0, 2)
+        shape = tu.group()
+        if beat >= beats_per_group(shape):
+            raise ValueError(f"beat {beat} of a {shape[0]}x{shape[1]} group")
+        samples = beat_samples(shape, group_column, group_row, beat)
+        columns, rows = tu.region_samples()
+        if any(x >= columns or y >= rows for x, y in samples):
             raise ValueError(f"coefficient beat at group ({group_column}, {group_row}) is outside the coded region")
-        if (group_column, group_row, row) in self.beats_seen:
+        if not tu.part_coded(part_index(tu, *samples[0])):
+            raise ValueError("a coefficient beat belongs to a sub-partition that is not coded")
+        if (group_column, group_row, beat) in self.beats_seen:
             raise ValueError("a coefficient row arrived twice")
-        self.beats_seen.add((group_column, group_row, row))
-        y = 4 * group_row + row
-        tu.bdpcm_accumulated_levels[y][4 * group_column:4 * group_column + 4] = decode_levels(data)
+        self.beats_seen.add((group_column, group_row, beat))
+        for (x, y), level in zip(samples, decode_levels(data)):
+            tu.bdpcm_accumulated_levels[y][x] = level
 
         if last:
-            if len(self.beats_seen) != 4 * tu.region_width * tu.region_height:
+            if len(self.beats_seen) != expected_beats(tu):
                 raise ValueError("a TU ended before every row of its coded region arrived")
             self.finish_tu(tu)
             self.current_tu = None
@@ -246,17 +440,28 @@ class UnitModel:
     # packet that came after its header.
     def finish_tu(self, tu):
         settings = tu.settings
-        residual = unclipped_residual(
-            tu.bdpcm_accumulated_levels, tu.component, tu.log2_width, tu.log2_height,
-            tu.transform_horizontal, tu.transform_vertical, tu.qp, tu.intra, int(tu.dep_quant),
-            tu.already_scaled, settings.bit_depth, settings.scaling_lists, self.store)
-        self.filling.write(tu.component, tu.x, tu.y, clip_residual(residual))
+        residual = [[0] * tu.width for _ in range(tu.height)]
+
+        # transform each coded sub-partition as a TU of its own size
+        for index, (left, top, log2_width, log2_height) in enumerate(tu.parts()):
+            if not tu.part_coded(index):
+                continue
+            width = 1 << log2_width
+            height = 1 << log2_height
+            levels = [row[left:left + width] for row in tu.bdpcm_accumulated_levels[top:top + height]]
+            part = unclipped_residual(
+                levels, tu.component, log2_width, log2_height,
+                tu.transform_horizontal, tu.transform_vertical, tu.qp, tu.intra, int(tu.dep_quant),
+                tu.already_scaled, settings.bit_depth, settings.scaling_lists, self.store)
+            for row_index, row in enumerate(part):
+                residual[top + row_index][left:left + width] = row
+        self.filling.write(tu.component, tu.left, tu.top, clip_residual(residual))
 
         # derive the other chroma component of a joint Cb-Cr TU
         if tu.joint_mode:
             other = CR if tu.joint_mode in (1, 2) else CB
             derived = joint_residual(residual, tu.joint_mode, settings.joint_sign_negative)
-            self.filling.write(other, tu.x, tu.y, clip_residual(derived))
+            self.filling.write(other, tu.left, tu.top, clip_residual(derived))
 
     def take_unit_end(self, data, last):
         if not last:
@@ -271,28 +476,45 @@ class UnitModel:
         self.filling = PipelineUnit()
 
     # Answer one request from the oldest full unit and release that unit once
-    # width x height x 3/2 samples have left.
+    # width x height x 3/2 samples have left. A sample that no header covered
+    # reads as zero.
     def answer(self, request_word):
         if not self.full:
             raise ValueError("a request arrived and no unit will become full")
         unit = self.full[0]
         component, x, y, log2_width, log2_height = decode_request(request_word)
+        if log2_width < 2 or log2_height < 2:
+            raise ValueError("a request names a rectangle with a side under 4")
+        left = 4 * x
+        top = 4 * y
         width = 1 << log2_width
         height = 1 << log2_height
         limit = plane_size(component)
-        if 4 * x + width > limit or 4 * y + height > limit:
+        if left + width > limit or top + height > limit:
             raise ValueError("a request reaches outside the unit")
 
-        coded = unit.coded[component][y][x]
+        block = block_size(component)
+        cover = unit.cover[component]
+        plane = unit.planes[component]
+        coded = False
         samples = []
-        for row in range(height):
-            if coded:
-                line = unit.planes[component][4 * y + row][4 * x:4 * x + width]
-                if None in line:
-                    raise ValueError("a request reads residual that no TU wrote or that two TUs overlap")
-            else:
-                line = [0] * width
-            samples.append(line)
+        for line in range(top, top + height):
+            row = []
+            for column in range(left, left + width):
+                area = cover[line // block][column // block]
+                if area is None:
+                    row.append(0)
+                    continue
+                coded = True
+                area_left, area_top, area_width, area_height = area
+                if (area_left < left or area_top < top or area_left + area_width > left + width
+                        or area_top + area_height > top + height):
+                    raise ValueError("a request splits a TU")
+                value = plane[line][column]
+                if value is None:
+                    raise ValueError("a request reads residual that two TUs overlap")
+                row.append(value)
+            samples.append(row)
 
         beats = []
         count = width * height // 4
