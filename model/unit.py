@@ -325,7 +325,7 @@ class PipelineUnit:
 
     # Samples that two TUs of one component both write are not specified, so
     # they are marked unreadable. Coverage spans the whole area of the TU.
-    def write(self, component, left, top, residual):
+    def write(self, component, left, top, residual, halves=False):
         plane = self.planes[component]
         written = self.written[component]
         for row_index, row in enumerate(residual):
@@ -335,13 +335,20 @@ class PipelineUnit:
                 plane[line][column] = None if written[line][column] else value
                 written[line][column] = True
 
-        area = (left, top, len(residual[0]), len(residual))
+        width = len(residual[0])
+        height = len(residual)
         block = block_size(component)
-        if left % block or top % block or area[2] % block or area[3] % block:
-            raise ValueError(f"a TU at ({left}, {top}) of {area[2]}x{area[3]} splits a coverage block")
-        for row in range(top // block, (top + area[3]) // block):
-            for column in range(left // block, (left + area[2]) // block):
-                self.cover[component][row][column] = area
+        if left % block or top % block or width % block or height % block:
+            raise ValueError(f"a TU at ({left}, {top}) of {width}x{height} splits a coverage block")
+
+        # An 8-wide CU of 2-wide sub-partitions is requested as two halves.
+        areas = [(left, top, width, height)]
+        if halves:
+            areas = [(left, top, width // 2, height), (left + width // 2, top, width // 2, height)]
+        for area in areas:
+            for row in range(area[1] // block, (area[1] + area[3]) // block):
+                for column in range(area[0] // block, (area[0] + area[2]) // block):
+                    self.cover[component][row][column] = area
 
     def samples_to_release(self):
         return self.width * self.height * 3 // 2
@@ -455,7 +462,8 @@ class UnitModel:
                 tu.already_scaled, settings.bit_depth, settings.scaling_lists, self.store)
             for row_index, row in enumerate(part):
                 residual[top + row_index][left:left + width] = row
-        self.filling.write(tu.component, tu.left, tu.top, clip_residual(residual))
+        halves = tu.isp == ISP_VERTICAL and tu.width == 8
+        self.filling.write(tu.component, tu.left, tu.top, clip_residual(residual), halves)
 
         # derive the other chroma component of a joint Cb-Cr TU
         if tu.joint_mode:
