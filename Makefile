@@ -21,16 +21,18 @@ test: model cases-current unit function check-cycles flow-ci
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases
+# Regenerate the bench cases of release 2.0 and the release 1.1 regression set
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --set release-1.1
 
-# Check that the committed cases are what the generator writes
+# Check that the committed cases of both sets are what the generator writes
 cases-current:
-	@rm -rf build/cases && mkdir -p build/cases
-	python3 model/gen_cases.py --out build/cases > build/cases/gen.log
-	diff -rq --exclude=gen.log tests/cases build/cases
-	@echo "cases: committed cases match the generator"
+	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-1.1
+	python3 model/gen_cases.py --out build/cases > build/cases-2.0.log
+	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
+	diff -rq tests/cases build/cases
+	@echo "cases: committed cases of release 2.0 and of the release 1.1 set match the generator"
 
 # Unit test of the passes' matrix lookup
 unit:
