@@ -7,22 +7,34 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tables
-from arithmetic import ScalingStore, inverse_transform, scale_levels, scaling_factor, unclipped_residual
+from arithmetic import (
+    ScalingStore,
+    inverse_transform,
+    scale_levels,
+    scaling_factor,
+    transform_matrix,
+    unclipped_residual,
+)
 from unit import (
     CB,
     CR,
+    ISP_HORIZONTAL,
+    ISP_VERTICAL,
     KIND_CONFIGURATION,
     KIND_HEADER,
     KIND_UNIT_END,
     LUMA,
     TransformUnit,
     UnitModel,
+    beat_samples,
+    beats_per_group,
     coded_region,
     decode_header,
     encode_header,
     encode_levels,
     encode_position,
     encode_request,
+    part_index,
 )
 
 DCT2 = tables.TRANSFORM_DCT2
@@ -474,6 +486,326 @@ def test_region_violation():
     check("a coefficient beat outside the coded region is refused", refused)
 
 
+# Narrow TUs and grouped ISP CUs
+
+def narrow_tu(component, x, y, width, height, horizontal, vertical, qp, columns, rows, intra=False,
+              isp=0, sub_coded=0, joint_mode=0):
+    return TransformUnit(component=component, x=x // 4, y=y // 4, log2_width=width.bit_length() - 1,
+                         log2_height=height.bit_length() - 1, transform_horizontal=horizontal,
+                         transform_vertical=vertical, region_width=(columns + 3) // 4,
+                         region_height=(rows + 3) // 4, qp=qp, intra=intra, joint_mode=joint_mode,
+                         dep_quant=False, already_scaled=False, x_half=x % 4 == 2, y_half=y % 4 == 2, isp=isp,
+                         sub_coded=sub_coded)
+
+
+# Send every beat of the region in the coded sub-partitions, with levels
+# taken from a TU-sized array through the model's own beat mapping
+def send_narrow(harness, tu, levels):
+    harness.model.feed(KIND_HEADER, encode_header(tu), 0, True)
+    shape = tu.group()
+    columns, rows = tu.region_samples()
+    beats = []
+    for row in range(rows // shape[1]):
+        for column in range(columns // shape[0]):
+            if not tu.part_coded(part_index(tu, column * shape[0], row * shape[1])):
+                continue
+            for beat in range(beats_per_group(shape)):
+                line = [levels[y][x] for x, y in beat_samples(shape, column, row, beat)]
+                beats.append((encode_levels(line), encode_position(column, row, beat)))
+    for index, (data, position) in enumerate(beats):
+        harness.model.feed(0, data, position, index == len(beats) - 1)
+
+
+def request_rows(harness, component, x, y, width, height):
+    return harness.request(component, x // 4, y // 4, width.bit_length() - 1, height.bit_length() - 1)
+
+
+def test_two_point_matrix():
+    check("the 2-point DCT-II is rows (64, 64) and (64, -64)", transform_matrix(DCT2, 2) == ((64, 64), (64, -64)),
+          transform_matrix(DCT2, 2))
+
+    # 2x4 DCT-II, 10 bits: d[0][0] = 256 and d[0][1] = 128 give flat columns
+    # of 128 and 64, and each row (64 * 128 +- 64 * 64 + 512) >> 10 = 12, 4
+    scaled = zeros(2, 4)
+    scaled[0][0] = 256
+    scaled[0][1] = 128
+    residual = inverse_transform(scaled, 1, 2, DCT2, DCT2, 10)
+    check("a 2x4 block transforms its rows with the 2-point DCT-II", residual == [[12, 4]] * 4, residual)
+
+    # 8x2: the vertical 2-point pair, d[0][0] = 64 and d[1][0] = -32 give
+    # rows 64 * 32 and 64 * 96 in the column pass, 16 and 48 after rounding,
+    # then (64 * 16 + 512) >> 10 = 1 and (64 * 48 + 512) >> 10 = 3 at 10 bits
+    scaled = zeros(8, 2)
+    scaled[0][0] = 64
+    scaled[1][0] = -32
+    residual = inverse_transform(scaled, 3, 1, DCT2, DCT2, 10)
+    check("an 8x2 block transforms its columns with the 2-point DCT-II", residual == [[1] * 8, [3] * 8], residual)
+
+
+def test_one_dimensional_rounding():
+    # 1x32 DCT-II at 10 bits, d = 15 at DC: one rounding gives
+    # (64 * 15 + 1024) >> 11 = 0, two give ((960 + 64) >> 7 = 8, (512 + 512) >> 10 = 1)
+    scaled = [[0] for _ in range(32)]
+    scaled[0][0] = 15
+    residual = inverse_transform(scaled, 0, 5, DCT2, DCT2, 10)
+    twice = (64 * ((64 * 15 + 64) >> 7) + 512) >> 10
+    check("a 1x32 column rounds once by 21 - bit depth", residual == [[0]] * 32 and twice == 1,
+          (residual[0], twice))
+
+    # 16x1 DST-VII at 8 bits, the reference decoder's single rounding by 13
+    levels = [0] * 16
+    levels[0] = 1186
+    levels[3] = 855
+    levels[9] = -2860
+    expected = []
+    differ = 0
+    for n in range(16):
+        total = sum(tables.DST7_16[k][n] * levels[k] for k in range(16))
+        expected.append(max(-32768, min(32767, (total + 4096) >> 13)))
+        two_step = (64 * max(-32768, min(32767, (total + 64) >> 7)) + 2048) >> 12
+        differ += two_step != expected[-1]
+    residual = inverse_transform([levels], 4, 0, DST7, DCT2, 8)
+    check(f"a 16x1 DST-VII row rounds once (two roundings differ at {differ} of 16 samples)",
+          residual == [expected] and differ > 0, (residual, expected))
+
+    # a 4x16 CU of 1x16 sub-partitions through the port: each column on its own
+    harness = UnitModelHarness()
+    cu = narrow_tu(LUMA, 0, 0, 4, 16, DCT2, DST7, 26, 4, 16, intra=True, isp=ISP_VERTICAL, sub_coded=0b1111)
+    levels = zeros(4, 16)
+    for x in range(4):
+        levels[0][x] = 3 + 2 * x
+        levels[5][x] = -x
+    send_narrow(harness, cu, levels)
+    harness.unit_end()
+    rows, _ = request_rows(harness, LUMA, 0, 0, 4, 16)
+    matches = True
+    for x in range(4):
+        column = scale_levels([[row[x]] for row in levels], LUMA, 0, 4, False, 26, True, 0, 10, False, None)
+        expected_column = inverse_transform(column, 0, 4, DCT2, DST7, 10)
+        matches = matches and [row[x] for row in rows] == [value[0] for value in expected_column]
+    check("a 4x16 ISP CU returns each 1x16 column transformed on its own", matches)
+
+
+def test_isp_scaling():
+    # level 1, qP 32, 10 bits, flat list: as part of a 2x8 sub-partition
+    # ls = 51 << 5, bdShift = 10 + 0 + 2 - 5 = 7, (1 * 16 * 1632 + 64) >> 7 = 204;
+    # with the 4x8 CU's size ls = 72 << 5, bdShift = 8, (36864 + 128) >> 8 = 144
+    levels = zeros(2, 8)
+    levels[0][0] = 1
+    part = scale_levels(levels, LUMA, 1, 3, False, 32, True, 0, 10, False, None)
+    levels = zeros(4, 8)
+    levels[0][0] = 1
+    whole = scale_levels(levels, LUMA, 2, 3, False, 32, True, 0, 10, False, None)
+    check("a level scales to 204 in a 2x8 sub-partition and to 144 with a 4x8 size",
+          part[0][0] == 204 and whole[0][0] == 144, (part[0][0], whole[0][0]))
+
+    # a 4x8 CU with only sub-partition 1 coded: its DC level scales as a 2x8 TU
+    harness = UnitModelHarness()
+    cu = narrow_tu(LUMA, 0, 0, 4, 8, DCT2, DST7, 32, 4, 8, intra=True, isp=ISP_VERTICAL, sub_coded=0b10)
+    levels = zeros(4, 8)
+    levels[0][2] = 1
+    send_narrow(harness, cu, levels)
+    harness.unit_end()
+    rows, _ = request_rows(harness, LUMA, 0, 0, 4, 8)
+    scaled = zeros(2, 8)
+    scaled[0][0] = 204
+    right = inverse_transform(scaled, 1, 3, DCT2, DST7, 10)
+    scaled[0][0] = 144
+    wrong = inverse_transform(scaled, 1, 3, DCT2, DST7, 10)
+    result = [row[2:] for row in rows]
+    check("the 4x8 CU returns the residual of 204 in sub-partition 1 and zeros in sub-partition 0",
+          result == right and result != wrong and all(row[:2] == [0, 0] for row in rows), (result[0], right[0]))
+
+    # explicit lists: the DC entry of each 16x2 sub-partition
+    store_words = [int.from_bytes(bytes((address * 8 + i) % 200 + 8 for i in range(8)), "little")
+                   for address in range(256)]
+    harness = UnitModelHarness()
+    harness.settings(10, scaling_lists=True)
+    for address, word in enumerate(store_words):
+        if address % 32 == 0:
+            harness.model.feed(KIND_CONFIGURATION, 2 | (address << 8), 0, False)
+        harness.model.feed(KIND_CONFIGURATION, word, 0, address % 32 == 31)
+    cu = narrow_tu(LUMA, 0, 0, 16, 8, DST7, DCT2, 30, 16, 8, intra=True, isp=ISP_HORIZONTAL, sub_coded=0b1111)
+    levels = zeros(16, 8)
+    for part in range(4):
+        levels[2 * part][0] = 5
+        levels[2 * part + 1][3] = -2
+    send_narrow(harness, cu, levels)
+    harness.unit_end()
+    rows, _ = request_rows(harness, LUMA, 0, 0, 16, 8)
+    # 16x2 takes id 14, row 4y and column x/2 of its 8x8 base, and the DC
+    # value at (0, 0); rectNonTsFlag 1, bdShift 10 + 1 + 2 - 5 = 8, ls 57 << 5
+    store = harness.model.store
+    expected = []
+    for part in range(4):
+        scaled = zeros(16, 2)
+        for y in range(2):
+            for x in range(16):
+                factor = store.dc(14) if (x, y) == (0, 0) else store.entry(14, 4 * y, x // 2)
+                scaled[y][x] = (levels[2 * part + y][x] * factor * (57 << 5) + 128) >> 8
+        expected += inverse_transform(scaled, 4, 1, DST7, DCT2, 10)
+    check("each 16x2 sub-partition scales with id 14, rows 4y, and its own DC entry",
+          rows == expected and store.dc(14) != store.entry(14, 0, 0))
+
+
+# The lanes of one beat of each group shape, from the interface's table
+BEAT_CASES = [
+    ((4, 4), 1, 2, 3, [(4, 11), (5, 11), (6, 11), (7, 11)]),
+    ((16, 1), 1, 2, 3, [(28, 2), (29, 2), (30, 2), (31, 2)]),
+    ((1, 16), 2, 1, 3, [(2, 28), (2, 29), (2, 30), (2, 31)]),
+    ((8, 2), 1, 2, 3, [(12, 5), (13, 5), (14, 5), (15, 5)]),
+    ((8, 2), 0, 1, 2, [(0, 3), (1, 3), (2, 3), (3, 3)]),
+    ((2, 8), 1, 1, 2, [(2, 12), (3, 12), (2, 13), (3, 13)]),
+    ((2, 2), 0, 1, 0, [(0, 2), (1, 2), (0, 3), (1, 3)]),
+]
+
+
+def test_beat_mapping():
+    for shape, column, row, beat, expected in BEAT_CASES:
+        got = beat_samples(shape, column, row, beat)
+        check(f"beat {beat} of {shape[0]}x{shape[1]} group ({column}, {row}) holds {expected}", got == expected, got)
+
+    # transform skip at qP 4 returns the levels, so each lane shows where it landed
+    for (x, y, width, height), request, column, row, beat, positions in (
+            ((2, 0, 2, 16), (4, 16), 0, 1, 2, [(0, 12), (1, 12), (0, 13), (1, 13)]),
+            ((2, 0, 2, 4), (4, 4), 0, 1, 0, [(0, 2), (1, 2), (0, 3), (1, 3)]),
+            ((0, 2, 4, 2), (4, 4), 1, 0, 0, [(2, 0), (3, 0), (2, 1), (3, 1)]),
+            ((0, 2, 16, 2), (16, 4), 1, 0, 2, [(8, 1), (9, 1), (10, 1), (11, 1)]),
+            ((2, 0, 4, 8), (8, 8), 0, 1, 1, [(0, 5), (1, 5), (2, 5), (3, 5)])):
+        harness = UnitModelHarness()
+        tu = narrow_tu(CB, x, y, width, height, SKIP, SKIP, 4, width, height)
+        shape = tu.group()
+        harness.model.feed(KIND_HEADER, encode_header(tu), 0, True)
+        beats = [(c, r, b) for r in range(height // shape[1]) for c in range(width // shape[0])
+                 for b in range(beats_per_group(shape))]
+        for index, (c, r, b) in enumerate(beats):
+            line = [11, -22, 33, -44] if (c, r, b) == (column, row, beat) else [0, 0, 0, 0]
+            harness.model.feed(0, encode_levels(line), encode_position(c, r, b), index == len(beats) - 1)
+        harness.unit_end()
+        rows, _ = request_rows(harness, CB, 0, 0, *request)
+        left, top = tu.left, tu.top
+        landed = [rows[top + y][left + x] for x, y in positions]
+        others = sum(abs(value) for line in rows for value in line) - sum(abs(value) for value in landed)
+        check(f"a {width}x{height} transform-skip beat ({column}, {row}, {beat}) lands on {positions}",
+              landed == [11, -22, 33, -44] and others == 0, landed)
+
+    # ISP lines: one nonzero beat gives the residual of those four levels
+    for split, width, height, column, row, beat, positions in (
+            (ISP_VERTICAL, 4, 32, 2, 1, 3, [(2, 28), (2, 29), (2, 30), (2, 31)]),
+            (ISP_HORIZONTAL, 32, 4, 1, 2, 1, [(20, 2), (21, 2), (22, 2), (23, 2)]),
+            (ISP_HORIZONTAL, 16, 8, 1, 3, 2, [(8, 7), (9, 7), (10, 7), (11, 7)]),
+            (ISP_VERTICAL, 8, 16, 3, 1, 1, [(6, 10), (7, 10), (6, 11), (7, 11)])):
+        harness = UnitModelHarness()
+        horizontal = DST7 if split == ISP_HORIZONTAL and width == 16 else DCT2
+        vertical = DST7 if split == ISP_VERTICAL and height == 16 else DCT2
+        cu = narrow_tu(LUMA, 0, 0, width, height, horizontal, vertical, 28, width, height if height <= 32 else 32,
+                       intra=True, isp=split, sub_coded=0b1111)
+        shape = cu.group()
+        columns, rows_coded = cu.region_samples()
+        harness.model.feed(KIND_HEADER, encode_header(cu), 0, True)
+        beats = [(c, r, b) for r in range(rows_coded // shape[1]) for c in range(columns // shape[0])
+                 for b in range(4)]
+        for index, (c, r, b) in enumerate(beats):
+            line = [9, -5, 7, 3] if (c, r, b) == (column, row, beat) else [0, 0, 0, 0]
+            harness.model.feed(0, encode_levels(line), encode_position(c, r, b), index == len(beats) - 1)
+        harness.unit_end()
+        if split == ISP_VERTICAL and width == 8:
+            halves = [request_rows(harness, LUMA, 0, 0, 4, height)[0], request_rows(harness, LUMA, 4, 0, 4, height)[0]]
+            rows = [halves[0][y] + halves[1][y] for y in range(height)]
+        else:
+            rows, _ = request_rows(harness, LUMA, 0, 0, width, height)
+        levels = zeros(width, height)
+        for (x, y), value in zip(positions, [9, -5, 7, 3]):
+            levels[y][x] = value
+        expected = zeros(width, height)
+        parts = 4
+        for part in range(parts):
+            if split == ISP_VERTICAL:
+                part_width = width // parts
+                sub = [line[part * part_width:(part + 1) * part_width] for line in levels]
+                log2_width, log2_height = part_width.bit_length() - 1, height.bit_length() - 1
+            else:
+                part_height = height // parts
+                sub = levels[part * part_height:(part + 1) * part_height]
+                log2_width, log2_height = width.bit_length() - 1, part_height.bit_length() - 1
+            scaled = scale_levels(sub, LUMA, log2_width, log2_height, False, 28, True, 0, 10, False, None)
+            part_residual = inverse_transform(scaled, log2_width, log2_height, horizontal, vertical, 10)
+            for y, line in enumerate(part_residual):
+                for x, value in enumerate(line):
+                    if split == ISP_VERTICAL:
+                        expected[y][part * part_width + x] = max(-2048, min(2047, value))
+                    else:
+                        expected[part * part_height + y][x] = max(-2048, min(2047, value))
+        check(f"a {width}x{height} ISP beat ({column}, {row}, {beat}) lands on {positions}",
+              rows == expected and any(value for line in rows for value in line))
+
+
+def test_coverage_zeros():
+    # a 2x4 Cb TU at x = 2 inside a 4x4 request, and an SBT luma TU in an 8x8 one
+    harness = UnitModelHarness()
+    chroma = narrow_tu(CB, 2, 4, 2, 4, SKIP, SKIP, 4, 2, 4)
+    levels = [[5, 6], [7, 8], [-1, -2], [3, 4]]
+    send_narrow(harness, chroma, levels)
+    luma = narrow_tu(LUMA, 12, 0, 4, 8, DST7, DST7, 30, 4, 8)
+    luma_levels = zeros(4, 8)
+    luma_levels[0][0] = 20
+    send_narrow(harness, luma, luma_levels)
+    harness.unit_end()
+    rows, coded = request_rows(harness, LUMA, 8, 0, 8, 8)
+    left_zero = all(line[:4] == [0] * 4 for line in rows)
+    check("an 8x8 luma request returns zeros in the uncovered 4x8 half", coded and left_zero
+          and any(line[4:] != [0] * 4 for line in rows), rows[0])
+    rows, coded = request_rows(harness, CB, 0, 4, 4, 4)
+    expected = [[0, 0] + line for line in levels]
+    check("a 4x4 Cb request returns zeros in the uncovered 2x2 quads", coded and rows == expected, rows)
+    try:
+        rows, coded = request_rows(harness, CR, 0, 4, 4, 4)
+        uncovered = not coded and flat(rows) == {0}
+    except ValueError:
+        uncovered = False
+    check("the Cr rectangle at the same place reads zero and uncovered", uncovered)
+
+
+def test_uncoded_sub_partition():
+    # a dense 16x16 TU, then a 4x16 CU at the same place in the next unit with
+    # only sub-partitions 0 and 2 coded
+    harness = UnitModelHarness()
+    dense = [[(3 * x + 5 * y) % 9 - 4 or 1 for x in range(16)] for y in range(16)]
+    harness.send(make_tu(LUMA, 0, 0, 4, 4, DST7, 30), dense)
+    harness.unit_end(4, 4)
+    cu = narrow_tu(LUMA, 0, 0, 4, 16, DCT2, DST7, 30, 4, 16, intra=True, isp=ISP_VERTICAL, sub_coded=0b0101)
+    levels = zeros(4, 16)
+    for y in range(16):
+        levels[y][0] = dense[y][0]
+        levels[y][2] = dense[y][2]
+    send_narrow(harness, cu, levels)
+    harness.unit_end()
+    for component, size in ((LUMA, 16), (CB, 8), (CR, 8)):
+        request_rows(harness, component, 0, 0, size, size)
+    rows, coded = request_rows(harness, LUMA, 0, 0, 4, 16)
+    zero_columns = all(line[1] == 0 and line[3] == 0 for line in rows)
+    coded_columns = any(line[0] for line in rows) and any(line[2] for line in rows)
+    check("uncoded sub-partitions of a 4x16 CU read zero after a dense TU", coded and zero_columns and coded_columns,
+          rows[0])
+
+    harness = UnitModelHarness()
+    harness.model.feed(KIND_HEADER, encode_header(cu), 0, True)
+    try:
+        harness.model.feed(0, encode_levels([1, 2, 3, 4]), encode_position(1, 0, 0), False)
+        refused = False
+    except ValueError:
+        refused = True
+    check("a beat for an uncoded sub-partition is refused", refused)
+
+
+def test_narrow_header_round_trip():
+    tu = narrow_tu(CR, 6, 10, 2, 16, SKIP, SKIP, 40, 2, 16, joint_mode=3)
+    cu = narrow_tu(LUMA, 8, 16, 64, 8, DCT2, DCT2, 33, 24, 8, intra=True, isp=ISP_HORIZONTAL, sub_coded=0b1010)
+    check("narrow header fields survive encode and decode",
+          decode_header(encode_header(tu)) == tu and decode_header(encode_header(cu)) == cu
+          and encode_header(cu) >> 40 == (0b1010 << 2) | ISP_HORIZONTAL and (encode_header(tu) >> 38) & 3 == 3)
+
+
 def main():
     tests = [
         test_shapes,
@@ -497,7 +829,18 @@ def main():
         test_generated_levels,
         test_overlap,
         test_region_violation,
+        test_two_point_matrix,
+        test_one_dimensional_rounding,
+        test_isp_scaling,
+        test_beat_mapping,
+        test_coverage_zeros,
+        test_uncoded_sub_partition,
+        test_narrow_header_round_trip,
     ]
+
+    # run only the tests named on the command line
+    if sys.argv[1:]:
+        tests = [test for test in tests if test.__name__ in sys.argv[1:]]
     for test in tests:
         print(f"-- {test.__name__}")
         test()
