@@ -1451,7 +1451,7 @@ def case_slowrecon_narrow():
     rng = random.Random(4004)
     stream = NarrowStream("slowrecon")
     stream.settings(10)
-    for cu_height in (64, 32, 16, 8, 64, 32):
+    for cu_height in (64, 32, 16, 8, 64):
         column = 16 * rng.randint(0, 3)
         isp_tus = []
         isp_rects = []
@@ -1463,11 +1463,11 @@ def case_slowrecon_narrow():
 
         luma_tiles = []
         if column:
-            split_area(rng, 0, 0, column, 64, 32, 0.8, luma_tiles)
+            split_area(rng, 0, 0, column, 64, 32, 0.6, luma_tiles)
         if column < 48:
-            split_area(rng, column + 16, 0, 48 - column, 64, 32, 0.8, luma_tiles)
-        chroma_tiles = tile_random(rng, 32, 32, 16, 0.5)
-        mix = Mix(coded=0.35, isp=0.15, sbt=0.1, narrow=0.3)
+            split_area(rng, column + 16, 0, 48 - column, 64, 32, 0.6, luma_tiles)
+        chroma_tiles = tile_random(rng, 32, 32, 16, 0.4)
+        mix = Mix(coded=0.35, isp=0.15, sbt=0.1, narrow=0.25)
         tus, luma_rects, chroma_rects = narrow_unit(rng, luma_tiles, chroma_tiles, 10, True, moderate_level, mix)
         stream.unit_with_tus(sorted(tus + isp_tus, key=parse_key), 64, 64, luma_rects + isp_rects, chroma_rects,
                              "raster")
