@@ -488,7 +488,7 @@ def write_case(stream):
             handle.write(file_header(name))
             handle.writelines(lines)
 
-    print(f"  {stream.name}: {stream.units} units, {stream.tus} TUs, {len(stream.beats)} coefficient-stream beats, "
+    print(f"  {stream.name}.coef.hex, .req.hex, .res.hex: {stream.units} units, {stream.tus} TUs, {len(stream.beats)} coefficient-stream beats, "
           f"{len(stream.requests)} requests, {len(residual_lines) - 1} residual beats, "
           f"{100.0 * clipped / max(samples, 1):.2f}% of samples at the 12-bit limits")
     check_limits(stream, len(residual_lines) - 1)
@@ -1320,7 +1320,7 @@ def inter_layout(kind):
     luma_rects = []
     chroma_rects = []
     if kind in ("inter 4x8", "inter 8x4"):
-        for index, (x, y, _, _) in enumerate(tile_fixed(64, 64, 8, 8)):
+        for x, y, _, _ in tile_fixed(64, 64, 8, 8):
             if kind == "inter 4x8":
                 parts = [(x, y, 4, 8), (x + 4, y, 4, 8)]
                 chroma += [(x // 2, y // 2, 2, 4), (x // 2 + 2, y // 2, 2, 4)]
@@ -1331,7 +1331,7 @@ def inter_layout(kind):
             luma_rects += parts
             chroma_rects.append((x // 2, y // 2, 4, 4))
     elif kind == "ternary 16x16":
-        for index, (x, y, _, _) in enumerate(tile_fixed(64, 64, 16, 16)):
+        for x, y, _, _ in tile_fixed(64, 64, 16, 16):
             chroma_x, chroma_y = x // 2, y // 2
             if (x // 16 + y // 16) % 2 == 0:
                 parts = [(x, y, 4, 16), (x + 4, y, 8, 16), (x + 12, y, 4, 16)]
