@@ -1138,20 +1138,29 @@ def narrow_chroma_layout(rng, tile):
     if height == 4:
         patterns += ["pair horizontal", "half horizontal"]
     pattern = rng.choice(patterns)
-    side = 2 if pattern.startswith(("pair", "half")) else 6
+    position = rng.randint(0, 1)
     if pattern == "ternary vertical":
-        rects = [(x, y, 2, height), (x + 2, y, 4, height), (x + 6, y, 2, height)]
-    elif pattern == "ternary horizontal":
-        rects = [(x, y, width, 2), (x, y + 2, width, 4), (x, y + 6, width, 2)]
-    elif pattern == "pair vertical":
-        rects = [(x, y, 2, height), (x + 2, y, 2, height)]
-    elif pattern == "pair horizontal":
-        rects = [(x, y, width, 2), (x, y + 2, width, 2)]
-    elif pattern.endswith("vertical"):
-        rects = [(x + side * rng.randint(0, 1), y, 2, height)]
+        return [(tile, [(x, y, 2, height), (x + 2, y, 4, height), (x + 6, y, 2, height)])]
+    if pattern == "ternary horizontal":
+        return [(tile, [(x, y, width, 2), (x, y + 2, width, 4), (x, y + 6, width, 2)])]
+    if pattern == "pair vertical":
+        return [(tile, [(x, y, 2, height), (x + 2, y, 2, height)])]
+    if pattern == "pair horizontal":
+        return [(tile, [(x, y, width, 2), (x, y + 2, width, 2)])]
+    if pattern == "half vertical":
+        return [(tile, [(x + 2 * position, y, 2, height)])]
+    if pattern == "half horizontal":
+        return [(tile, [(x, y + 2 * position, width, 2)])]
+
+    # an SBT quarter is requested as the smallest rectangle around it, and
+    # the rest of the CU's chroma on its own
+    if pattern == "quarter vertical":
+        halves = [(x, y, 4, height), (x + 4, y, 4, height)]
+        coded = (x + 6 * position, y, 2, height)
     else:
-        rects = [(x, y + side * rng.randint(0, 1), width, 2)]
-    return [(tile, rects)]
+        halves = [(x, y, width, 4), (x, y + 4, width, 4)]
+        coded = (x, y + 6 * position, width, 2)
+    return [(halves[position], [coded]), (halves[1 - position], [])]
 
 
 def chroma_tus(rng, rects, bit_depth, dep_quant, coded_chance, draw, joint_chance):
@@ -1192,13 +1201,12 @@ def sbt_luma(rng, tile, bit_depth, dep_quant, draw):
 
 
 class Mix:
-    def __init__(self, coded=0.5, joint=0.0, isp=0.2, sbt=0.1, narrow=0.35, whole_sbt_request=0.5):
+    def __init__(self, coded=0.5, joint=0.0, isp=0.2, sbt=0.1, narrow=0.35):
         self.coded = coded
         self.joint = joint
         self.isp = isp
         self.sbt = sbt
         self.narrow = narrow
-        self.whole_sbt_request = whole_sbt_request
 
 
 # A unit of 1.1 TUs, grouped ISP CUs, SBT luma and narrow chroma. Returns the
@@ -1223,10 +1231,7 @@ def narrow_unit(rng, luma_tiles, chroma_tiles, bit_depth, dep_quant, draw, mix, 
             tu = sbt_luma(rng, tile, bit_depth, dep_quant, draw)
             tus.append(tu)
             part = (tu.left, tu.top, tu.width, tu.height)
-            if rng.random() < mix.whole_sbt_request:
-                luma_rects.append(tile)
-            else:
-                luma_rects += [part] + rest_of_tile(tile, part)
+            luma_rects += [part] + rest_of_tile(tile, part)
         else:
             if rng.random() < mix.coded:
                 tus.append(random_tu(rng, LUMA, tile, bit_depth, dep_quant, draw))
