@@ -806,6 +806,41 @@ def test_narrow_header_round_trip():
           and encode_header(cu) >> 40 == (0b1010 << 2) | ISP_HORIZONTAL and (encode_header(tu) >> 38) & 3 == 3)
 
 
+def test_narrow_header_rules():
+    bad = {
+        "a 4x16 luma TU sent as a plain TU":
+            narrow_tu(LUMA, 0, 0, 1, 16, DCT2, DST7, 30, 1, 16, intra=True),
+        "an ISP CU with DST-VII across its 1-wide sub-partitions":
+            narrow_tu(LUMA, 0, 0, 4, 16, DST7, DST7, 30, 4, 16, intra=True, isp=ISP_VERTICAL, sub_coded=1),
+        "an ISP CU without a coded sub-partition":
+            narrow_tu(LUMA, 0, 0, 4, 16, DCT2, DST7, 30, 4, 16, intra=True, isp=ISP_VERTICAL, sub_coded=0),
+        "sub-partitions 2 and 3 of a two-way split":
+            narrow_tu(LUMA, 0, 0, 4, 8, DCT2, DST7, 30, 4, 8, intra=True, isp=ISP_VERTICAL, sub_coded=0b0100),
+        "a vertical ISP split of a 16x4 CU":
+            narrow_tu(LUMA, 0, 0, 16, 4, DST7, DCT2, 30, 16, 4, intra=True, isp=ISP_VERTICAL, sub_coded=1),
+        "an inter ISP CU":
+            narrow_tu(LUMA, 0, 0, 4, 16, DCT2, DST7, 30, 4, 16, isp=ISP_VERTICAL, sub_coded=1),
+        "a region of 8 rows in 1x16 groups":
+            narrow_tu(LUMA, 0, 0, 4, 16, DCT2, DST7, 30, 4, 8, intra=True, isp=ISP_VERTICAL, sub_coded=1),
+        "a region of half the short side of an 8x16 CU":
+            narrow_tu(LUMA, 0, 0, 8, 16, DCT2, DST7, 30, 4, 16, intra=True, isp=ISP_VERTICAL, sub_coded=1),
+        "a region of 4 rows in the 2x8 groups of a 2x16 chroma TU":
+            narrow_tu(CB, 0, 0, 2, 16, DCT2, DCT2, 30, 2, 4),
+        "x_half on luma": narrow_tu(LUMA, 2, 0, 4, 4, DCT2, DCT2, 30, 4, 4),
+        "a 2x2 chroma TU": narrow_tu(CB, 0, 0, 2, 2, DCT2, DCT2, 30, 2, 2),
+        "DST-VII on a 2x8 chroma TU": narrow_tu(CB, 0, 0, 2, 8, DST7, DST7, 30, 2, 8),
+        "an 8-wide chroma TU at an offset of 2": narrow_tu(CR, 2, 0, 8, 4, DCT2, DCT2, 30, 8, 4),
+    }
+    for name, tu in bad.items():
+        harness = UnitModelHarness()
+        try:
+            harness.model.feed(KIND_HEADER, encode_header(tu), 0, True)
+            refused = False
+        except ValueError:
+            refused = True
+        check(f"the model refuses {name}", refused)
+
+
 def main():
     tests = [
         test_shapes,
@@ -836,6 +871,7 @@ def main():
         test_coverage_zeros,
         test_uncoded_sub_partition,
         test_narrow_header_round_trip,
+        test_narrow_header_rules,
     ]
 
     # run only the tests named on the command line

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from arithmetic import ScalingStore, clip_residual, joint_residual, kept_size, unclipped_residual
+from arithmetic import ScalingStore, clip_residual, joint_residual, unclipped_residual
 from tables import TRANSFORM_DCT2, TRANSFORM_DST7, TRANSFORM_SKIP
 
 KIND_COEFFICIENTS = 0
@@ -141,6 +141,8 @@ def field_value(word, low, bits):
 
 
 def encode_header(tu):
+    if not (1 <= tu.region_width <= 8 and 1 <= tu.region_height <= 8):
+        raise ValueError(f"a coded region of {tu.region_width}x{tu.region_height} groups does not fit the header")
     word = tu.component
     word |= tu.x << 2
     word |= tu.y << 6
@@ -288,9 +290,6 @@ def check_header(tu):
             raise ValueError("the coded region of a narrow TU must span its short side")
         if columns % group_width or rows % group_height:
             raise ValueError("the coded region of a narrow TU must hold whole coefficient groups")
-        if tu.transform_horizontal != TRANSFORM_SKIP and (columns > kept_size(tu.transform_horizontal, tu.width)
-                                                          or rows > kept_size(tu.transform_vertical, tu.height)):
-            raise ValueError("the coded region of a narrow TU reaches into the zero-out area")
 
 
 # Beats that a TU sends: every group of the region in every coded sub-partition
