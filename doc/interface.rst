@@ -13,6 +13,12 @@ This page gives everything that can be observed at the ports. The
 arithmetic is that of ITU-T H.266 (Versatile video coding), clause 8.7, and
 the reference model in ``model/`` computes it bit for bit.
 
+Release 2.0 adds TUs with a side of 1 or 2 samples and chroma TUs at an
+offset of 2 samples. Every pin keeps its place and every field keeps its
+meaning. Every field that release 2.0 adds is zero in a release 1.1 stream,
+so every 1.1 stream stays legal and gives the same output beats in the same
+cycles.
+
 Ports
 -----
 
@@ -32,11 +38,11 @@ Port                    Dir   Bits  Meaning
 ``coef_last``           in    1     last beat of a TU or of a packet
 ``req_valid``           in    1     request valid
 ``req_ready``           out   1     request ready, registered
-``req_data``            in    16    requested TU (see `Requests and residual`_)
+``req_data``            in    16    requested rectangle (see `Requests and residual`_)
 ``res_valid``           out   1     residual beat valid, from a flop
 ``res_ready``           in    1     residual ready
 ``res_data``            out   48    four 12-bit residual samples, first sample in bits 11:0
-``res_last``            out   1     last beat of the requested TU, from a flop
+``res_last``            out   1     last beat of the requested rectangle, from a flop
 ======================  ====  ====  ===============================================
 
 Every output comes straight from a flop. Each input goes to a flop with at most
@@ -49,8 +55,10 @@ Coefficient stream
 
 The entropy decoder sends, for each 64x64 pipeline unit, the TU headers and
 coefficient beats of every TU that has coefficients, in parse order, and then
-one unit-end beat. Configuration packets may stand between units and between
-TUs.
+one unit-end beat. An ISP CU whose sub-partitions have a side of 1 or 2
+samples is sent as one group with a single header (see `Grouped ISP CUs`_).
+Configuration packets may stand between units, between TUs and between
+groups, but never inside a group.
 
 TU header
 ~~~~~~~~~
@@ -64,12 +72,13 @@ Bits       Field
 1:0        component: 0 luma, 1 Cb, 2 Cr
 5:2        TU x inside the unit's plane of that component, in units of 4 samples
 9:6        TU y, likewise
-12:10      log2 of the TU width, 2 to 6 (chroma 2 to 5)
-15:13      log2 of the TU height, 2 to 6 (chroma 2 to 5)
+12:10      log2 of the TU width, 2 to 6 in luma and 1 to 5 in chroma; for a
+           grouped ISP CU, of the CU's width
+15:13      log2 of the TU height, likewise
 17:16      horizontal transform: 0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip
 19:18      vertical transform, coded the same way
-22:20      coded region width in 4x4 groups, minus 1
-25:23      coded region height in 4x4 groups, minus 1
+22:20      coded region width in 4-sample columns, minus 1
+25:23      coded region height in 4-sample rows, minus 1
 32:26      qP, the quantization parameter of the component (Qp'Y, Qp'Cb, Qp'Cr or
            Qp'CbCr, which include the bit-depth offset), 0 to 75
 33         1 for an intra TU, 0 for an inter TU; selects the scaling matrix
@@ -77,7 +86,15 @@ Bits       Field
 36         dependent quantization is used in the slice (sh_dep_quant_used_flag)
 37         the levels are already dequantized (a block with LFNST, scaled and
            transformed upstream); the scaling step passes them through
-63:38      zero
+38         x_half, chroma only: the TU's x is 4 × (bits 5:2) + 2 samples
+39         y_half, chroma only: the TU's y is 4 × (bits 9:6) + 2 samples
+41:40      isp: 0 for a TU, 1 for a grouped ISP CU split horizontally
+           (sub-partitions stacked, 0 at the top), 2 for one split vertically
+           (side by side, 0 at the left)
+45:42      sub_coded, grouped ISP CU only: bit k is set when sub-partition k
+           has coefficients; bits 3:2 are zero for the two-way splits of 4x8
+           and 8x4 CUs
+63:46      zero
 =========  =====================================================================
 
 The coded region holds every 4x4 group that can carry a nonzero level. It is
@@ -86,7 +103,19 @@ min(Hg − 1, xL + yL), where (xL, yL) is the group of the last significant
 coefficient. Wg and Hg count the groups that survive zero-out: at most 8 on a
 side of a DCT-II, at most 4 on a side of a DST-VII or DCT-VIII, and
 the whole side under transform skip. Every group before the last one in
-diagonal scan lies in this region.
+diagonal scan lies in this region. The header gives the region as
+4 × (rc + 1) columns and 4 × (rr + 1) rows.
+
+A TU or grouped ISP CU with a side of 1 or 2 samples has coefficient groups
+of another shape (see `Coefficient beats`_). Its coded region spans the whole
+short side, and along the long side a whole number of groups: a multiple of
+16 samples for 1x16 and 16x1 groups, of 8 for 2x8 and 8x2 groups, and the
+whole side of 4 for 2x2 groups. Zero-out is the same as for any side, so the
+region is at most 32 long on a DCT-II side and 16 on a DST-VII side. rc and rr
+keep their meaning, and the region they give is capped at the size of the TU
+or CU. A grouped 4x32 CU whose coded sub-partitions have their last
+significant coefficient in rows 0 to 15, for example, has a region of 16 rows
+(rr = 3) and 4 columns (rc = 0).
 
 The header obeys these rules, and the unit does not check them:
 
@@ -96,22 +125,115 @@ The header obeys these rules, and the unit does not check them:
 - A joint Cb-Cr TU is sent once, as Cb for modes 1 and 2 and as Cr for mode 3.
   No TU of the other chroma component is sent at that place.
 - TUs of one component in one unit do not overlap.
+- Fields 63:38 are zero unless the TU uses them: x_half and y_half only in
+  chroma headers, isp and sub_coded only in the header of a grouped ISP CU.
+- A chroma TU with x_half set is at most 4 samples wide, and one with y_half
+  set at most 4 samples tall. A TU is at least 4 samples wide and tall in
+  luma and at least 2 in chroma, and lies inside the unit.
+- A chroma TU with a side of 2 or an offset of 2 uses DCT-II in both
+  directions or transform skip in both, and has bit 37 clear.
+
+Grouped ISP CUs
+~~~~~~~~~~~~~~~
+
+An intra CU coded with intra sub-partitions (ISP) whose sub-partitions have a
+side of 1 or 2 samples is sent as one group: one header for the whole CU,
+then the coefficient beats of each sub-partition that has coefficients. A
+sub-partition without coefficients sends nothing, and the header's sub_coded
+field tells the unit which ones were sent. These are the CUs that are
+grouped:
+
+============  =======================  =============================
+isp           CU                       Sub-partitions
+============  =======================  =============================
+2 vertical    4x16, 4x32, 4x64         four 1x16, 1x32, 1x64
+2 vertical    4x8                      two 2x8
+2 vertical    8x8, 8x16, 8x32, 8x64    four 2x8, 2x16, 2x32, 2x64
+1 horizontal  16x4, 32x4, 64x4         four 16x1, 32x1, 64x1
+1 horizontal  8x4                      two 8x2
+1 horizontal  8x8, 16x8, 32x8, 64x8    four 8x2, 16x2, 32x2, 64x2
+============  =======================  =============================
+
+An ISP CU whose sub-partitions are at least 4 samples wide and tall, such as
+a 16x16 CU split into four 4x16, is sent as separate TUs with isp = 0, as in
+release 1.1.
+
+The group obeys these rules, and the unit does not check them:
+
+- The header is that of the CU: component 0, intra (bit 33 = 1), the CU's
+  position and log2 sizes, one qP, bit 37 clear and no transform skip.
+- The transform fields give the sub-partition's types: DST-VII on a side of
+  4 to 16 samples, DCT-II on a side of 32 or 64, and 0 on the side of 1 or 2.
+- At least one sub-partition has coefficients, so sub_coded is never zero.
+- rc and rr give one coded region for the whole CU, which holds the coded
+  region of every coded sub-partition.
+- The coded sub-partitions follow the header in the order of their index.
+  Each one sends every group of the coded region that lies in it, all-zero
+  groups included, each beat exactly once, in any order within the
+  sub-partition.
+- The last beat of the last coded sub-partition, and only that beat, has
+  ``coef_last`` = 1.
+- No configuration packet, header or unit-end beat stands between the header
+  and that last beat. The intake holds a configuration packet until the
+  pipeline is idle, and a group waits for its own beats, so a packet inside a
+  group would wait for ever.
+
+Every level of the CU that no beat wrote is zero, in the coded and the
+uncoded sub-partitions alike. The unit never uses the levels of an earlier TU
+there.
 
 Coefficient beats
 ~~~~~~~~~~~~~~~~~
 
-A coefficient beat (``coef_kind`` = 0) carries one row of four levels of one
-4x4 group. ``coef_pos[7:5]`` is the group column, ``coef_pos[4:2]`` the group
-row and ``coef_pos[1:0]`` the row inside the group. ``coef_data[15:0]`` is the
-leftmost level of the row and ``coef_data[63:48]`` the rightmost. Levels are
-signed 16-bit values of TransCoeffLevel after the dependent quantization
-mapping. The entropy decoder keeps the dependent quantization state and
-accumulates the levels of BDPCM blocks, because both follow the scan order.
-For a TU with header bit 37 set, the values are final scaled coefficients.
+A coefficient beat (``coef_kind`` = 0) carries four levels of one coefficient
+group. Levels are signed 16-bit values of TransCoeffLevel after the dependent
+quantization mapping. The entropy decoder keeps the dependent quantization
+state and accumulates the levels of BDPCM blocks, because both follow the
+scan order. For a TU with header bit 37 set, the values are final scaled
+coefficients.
 
-After its header, a TU sends every row of every group of its coded region
+The group has the shape that ITU-T H.266, clause 7.3.11.11, gives it
+(log2SbW and log2SbH) for the size of the TU, or of the sub-partition in a
+grouped ISP CU:
+
+- a width of 1 gives 1x16 groups and a height of 1 gives 16x1 groups,
+- a width of 2 with a height of at least 8 gives 2x8 groups, and a height of
+  2 with a width of at least 8 gives 8x2 groups,
+- 2x4 and 4x2 TUs have 2x2 groups,
+- every other TU has 4x4 groups, as in release 1.1.
+
+``coef_pos[7:5]`` is the group column gx, ``coef_pos[4:2]`` the group row gy
+and ``coef_pos[1:0]`` the beat b within the group. (gx, gy) counts groups of
+that shape across the TU, or across the whole grouped CU, so gx gives the
+sub-partition in a vertical split and gy in a horizontal one. The lanes are
+``coef_data[15:0]``, ``[31:16]``, ``[47:32]`` and ``[63:48]``, lanes 0 to 3.
+Rows and columns below count samples from the top-left corner of the TU, or
+of the grouped CU.
+
+=====  =====  ==============================================================
+Group  Beats  Beat b holds
+=====  =====  ==============================================================
+4x4    4      row 4gy + b, columns 4gx to 4gx + 3, the leftmost in lane 0
+16x1   4      row gy, columns 16gx + 4b to 16gx + 4b + 3, the leftmost in
+              lane 0
+1x16   4      column gx, rows 16gy + 4b to 16gy + 4b + 3, the top one in
+              lane 0
+8x2    4      row 2gy + b[1], columns 8gx + 4b[0] to 8gx + 4b[0] + 3, the
+              leftmost in lane 0
+2x8    4      rows 8gy + 2b and 8gy + 2b + 1, columns 2gx and 2gx + 1; lanes
+              0 to 3 hold (upper row, left column), (upper, right), (lower,
+              left) and (lower, right)
+2x2    1      rows 2gy and 2gy + 1, columns 2gx and 2gx + 1, lanes as for
+              2x8 (b = 0)
+=====  =====  ==============================================================
+
+A 4x4, 16x1 or 8x2 beat therefore holds four adjacent levels of one row, a
+2x8 or 2x2 beat two levels in each of two rows, and a 1x16 beat one level in
+each of four rows.
+
+After its header, a TU sends every beat of every group of its coded region
 exactly once, all-zero groups included, in any order. Its last beat has
-``coef_last`` = 1.
+``coef_last`` = 1. A grouped ISP CU follows the rules of `Grouped ISP CUs`_.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -153,30 +275,56 @@ of a 2160-line picture.
 Requests and residual
 ---------------------
 
-Reconstruction requests every TU of the unit that lies inside the picture, coded
-or not, in prediction order: all luma of the unit before its chroma. A request
-names one TU.
+Reconstruction requests the whole of the unit that lies inside the picture,
+coded or not, in prediction order: all luma of the unit before its chroma. A
+request names one rectangle of one component's plane.
 
 =========  ==========================================================
 Bits       Field of ``req_data``
 =========  ==========================================================
 1:0        component: 0 luma, 1 Cb, 2 Cr
-5:2        TU x inside the unit's plane of that component, in units of 4 samples
-9:6        TU y, likewise
-12:10      log2 of the TU width
-15:13      log2 of the TU height
+5:2        rectangle x inside the unit's plane of that component, in units
+           of 4 samples
+9:6        rectangle y, likewise
+12:10      log2 of the rectangle width, 2 to 6 (chroma 2 to 5)
+15:13      log2 of the rectangle height, likewise
 =========  ==========================================================
 
-The answer is the TU's residual, width × height / 4 beats in raster order:
-row 0 from left to right, then row 1, and so on. Each beat holds four
+A rectangle holds whole TUs, and is one that reconstruction predicts as one
+piece:
+
+- a TU at least 4 samples wide and tall, at a position that is a multiple of
+  4 samples, on its own, as in release 1.1;
+- a grouped ISP CU, except that an 8xN CU of 2xN sub-partitions (N = 8 to
+  64) is requested as two 4xN rectangles, the left one first;
+- the chroma TUs with a side of 2 or an offset of 2 samples, in the smallest
+  rectangle of at least 4x4 samples that holds them and cuts no other TU
+  (at most 8x32 or 32x8 samples).
+
+The 8xN exception follows H.266's prediction order. The intra prediction of
+1xN and 2xN sub-partitions works on 4-wide regions, and the right region is
+predicted from the reconstructed left one. One 8-wide answer in raster order
+would send row 0 of the right region before rows 1 to N − 1 of the left one.
+A 4xN CU of 1xN sub-partitions is one such region, and a horizontal split is
+predicted row by row, which raster order keeps.
+
+The answer is the rectangle's residual, width × height / 4 beats in raster
+order: row 0 from left to right, then row 1, and so on. Each beat holds four
 horizontally adjacent samples, the leftmost in bits 11:0, as signed 12-bit
 values. ``res_last`` marks the final beat.
 
-A TU that sent a header returns its residual. A TU whose top-left 4x4 entry
-was not set by any header of the unit returns zeros. A joint Cb-Cr TU sets
-the entry of both chroma components. The residual is clipped to 12 bits. This
-loses nothing, because reconstruction at bit depths up to 11 clips the sum of
-prediction and residual to the sample range anyway.
+A sample inside the area of a TU or grouped ISP CU that sent a header in the
+unit gives that TU's residual. Every other sample gives zero. The unit keeps
+this coverage for each 4x4 block in luma and each 2x2 block in chroma, and
+every TU of a legal stream covers whole blocks. A joint Cb-Cr header covers
+both chroma planes. An uncoded sub-partition of a grouped CU is covered and
+gives zeros, because all its levels are zero. The residual is clipped to 12
+bits. This loses nothing, because reconstruction at bit depths up to 11 clips
+the sum of prediction and residual to the sample range anyway.
+
+In a release 1.1 stream every request names one TU, and the answer is the
+same as in release 1.1: the TU's residual when it sent a header, and zeros
+otherwise.
 
 From the cycle in which a request is registered, the first beat of its answer
 leaves within five cycles when ``res_ready`` is high and the unit is full.
@@ -191,7 +339,8 @@ means that every TU before it has been written in full. Requests are
 answered from the oldest full unit. That unit is released, and its store
 becomes free, after width × height × 3/2 samples have left for it, counted
 from its unit-end beat (6,144 for a whole unit, 4,608 for a 64x48 unit).
-The next request then belongs to the next unit.
+Every sample of every answer counts, whatever the rectangles. The next
+request then belongs to the next unit.
 
 Where requests meet
 -------------------
@@ -214,15 +363,30 @@ Two accesses to one residual bank in one cycle   Served by fixed priority: retir
                                                  column-pass write, row-pass read. Order between units is free,
                                                  because each bank belongs to one unit. The result does not
                                                  depend on the order, because the passes never access one word in
-                                                 the same cycle and the row pass reads an intermediate row only
-                                                 after the column pass has finished writing it.
+                                                 the same cycle, the row pass reads an intermediate row only
+                                                 after the column pass has finished writing it, and a partial
+                                                 write changes only its own lanes.
+A write that covers part of a chroma bank word   The bank reads the word and writes back the merge in two
+                                                 consecutive grant cycles, and grants no other access between
+                                                 them. The other lanes keep their value, so TUs that share a
+                                                 word (a 2-wide TU and its neighbour, a 4-wide TU at an offset
+                                                 of 2, a joint Cb-Cr write next to another TU) never overwrite
+                                                 each other. Luma banks only ever see whole words. A whole-word
+                                                 write takes one grant, as in release 1.1.
 Joint Cb-Cr derived residual                     Written into the other chroma bank in the same cycle as the coded
-                                                 one. No TU of the other component stands at that place.
+                                                 one, with the same lanes. No TU of the other component stands at
+                                                 that place.
 A filling unit and a retiring unit               Independent: each has its own six banks.
-Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified in the rows
-                                                 they share, and both top-left entries are marked coded.
-A request for a size that differs from the       Stream error. The stored residual at the requested samples is
-coded TU at that place                           returned, which is not specified outside the coded TU.
+Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified where
+                                                 they overlap, and both areas are covered.
+A request for a rectangle that cuts a TU, or     Stream error. The answer is still the rectangle in raster
+that is not one that reconstruction predicts     order: each sample gives the residual of the TU that covers
+as one                                           it, and zero where no header covered it. Every sample counts
+                                                 toward the unit's release, so a rectangle requested twice
+                                                 releases the unit early.
+A configuration packet, header or unit-end beat  Stream error, not specified. The intake holds a configuration
+inside a grouped ISP CU                          packet until the pipeline is idle, which it is not while the
+                                                 group waits for its beats, so the stream can stop for good.
 ===============================================  ===============================================================
 
 Reset
@@ -233,8 +397,8 @@ first edge at which it is sampled low until two cycles after it is first
 sampled high again, ``coef_ready``, ``req_ready`` and ``res_valid`` are low,
 so that no port accepts or offers a transfer while the logic behind it is in
 reset. A beat that moved at the edge where ``rst_n`` was first sampled low is
-dropped with the rest. The reset drops every
-queued beat, TU, unit and coded-map entry, and restores the picture settings
+dropped with the rest. The reset drops every queued beat, TU, open grouped
+ISP CU, unit and coverage entry, and restores the picture settings
 to 10-bit, scaling lists off and CSign +1. A beat or request presented in the
 first cycle after the reset ends waits until ready rises and is then
 processed normally.
