@@ -18,7 +18,11 @@ Melfi-IQT interface document. The RTL is frozen, and so are the outline of
 219 µm by 219 µm and the pins. A later RTL change needs a reason from a
 report, a review or a failing test. Release 1.1 changes the RTL only to gate
 register clocks for power (see `Clock gating`_), and the ports see exactly the
-same cycles as in release 1.0.
+same cycles as in release 1.0. Release 2.0 changes it to take the TUs with a
+side of 1 or 2 samples that every 4:2:0 stream holds (see `Narrow and
+unaligned TUs`_). The outline, the pins and the clock at the notch stay as
+frozen, and every release 1.1 stream gives the same output in the same
+cycles.
 
 Function
 --------
@@ -26,13 +30,18 @@ Function
 The arithmetic is that of ITU-T H.266 (Versatile video coding), clause 8.7,
 which contains the scaling process (8.7.3) and the transformation process
 (8.7.4). It holds for every qP, block shape and scaling list at bit depths 8
-and 10. The unit covers:
+and 10. Release 2.0 covers every TU that H.266 allows in 4:2:0 at these bit
+depths:
 
-- luma TUs with sides of 4 to 64 samples and chroma TUs with sides of 4 to 32
-  samples,
-- DCT-II on every side, and DST-VII and DCT-VIII on sides of at most 32
-  samples, with the zero-out of H.266 (at most 32 coded coefficients on a
-  DCT-II side and 16 on a DST-VII or DCT-VIII side),
+- luma TUs with sides of 4 to 64 samples, and the ISP sub-partitions with a
+  side of 1 or 2 samples, which arrive and are transformed as one grouped CU,
+- chroma TUs with sides of 2 to 32 samples at any even position, those with a
+  side of 2 and those at an offset of 2 samples from the 4-sample grid
+  included,
+- DCT-II on every side of 2 to 64 samples, no transform on a side of 1, and
+  DST-VII and DCT-VIII on sides of 4 to 32 samples, with the zero-out of
+  H.266 (at most 32 coded coefficients on a DCT-II side and 16 on a DST-VII
+  or DCT-VIII side),
 - transform skip in both directions, on TUs of at most 32x32 samples,
 - joint Cb-Cr coding in modes 1, 2 and 3,
 - TUs that use LFNST, which arrive already scaled and secondary-transformed
@@ -40,11 +49,6 @@ and 10. The unit covers:
 
 The entropy decoder keeps the dependent-quantization state and accumulates the
 levels of BDPCM blocks, because both follow the scan order.
-
-TUs with a side of 1 or 2 samples are not covered in this version. These are
-the narrow intra sub-partitions and the 4:2:0 chroma of blocks that are 4 luma
-samples wide or tall. Streams that contain them cannot be decoded with this
-version of the unit.
 
 The sustained rate that 4K60 4:2:0 needs is 3840 × 2160 × 1.5 × 60 samples a
 second, which at 1.06 GHz is 0.704 samples a cycle. The specification's limit
@@ -56,6 +60,158 @@ whole units beside prediction, on banked single-port SRAM, follows E. Kriščiū
 kalbomis, tyrimas* (a study of open-source H.264 implementations in hardware
 description languages), master's thesis, Kaunas University of Technology,
 2012, section 3.6.6 on pipeline design.
+
+Narrow and unaligned TUs
+------------------------
+
+Releases 1.0 and 1.1 took only TUs with sides of at least 4 samples at
+positions that are multiples of 4 samples. A VVC Main 10 stream in 4:2:0
+holds others as a matter of course, and release 2.0 takes them all.
+
+Their positions follow from one property of the coding tree: a block of width
+*w* lies at a multiple of *w*/2 luma samples. The coding tree unit lies at a
+multiple of its size, and every split keeps the property. A quad or binary
+split puts halves at offsets 0 and *w*/2 of the parent, and a vertical
+ternary split puts widths *w*/4, *w*/2 and *w*/4 at offsets 0, *w*/4 and
+3\ *w*/4 (ITU-T H.266, clauses 6.4.1 to 6.4.3). A horizontal split keeps the
+width and the x. Transform units keep it too. The sub-TUs of the sub-block
+transform (SBT) are *w*/2 wide at offset 0 or *w*/2, or *w*/4 wide at offset
+0 or 3\ *w*/4, ISP sub-partitions lie at multiples of their own width, and a
+CU larger than the largest TU is tiled in halves. A 4:2:0 chroma TU of width
+*c* therefore lies at a multiple of *c*/2 chroma samples, and one at an x of
+2 mod 4 is at most 4 wide. The same holds vertically.
+
+So only two kinds of chroma TU fill part of a residual word: a TU 2 samples
+wide, at an x of 0 or 2 mod 4, and a TU 4 samples wide at an x of 2 mod 4. A
+word holds 4 samples of one row, so a height of 2 or a y of 2 mod 4 never
+splits a word.
+
+.. list-table:: TUs with a side of 1 or 2 samples or an offset of 2 samples
+   :header-rows: 1
+   :widths: 16 24 14 46
+
+   * - TUs
+     - Where they come from
+     - Position
+     - Rules of ITU-T H.266
+   * - luma 1xN (N = 16, 32, 64), 2x8, 2xN (N = 8 to 64)
+     - ISP, vertical split: a 4xN CU into four 1xN, a 4x8 CU into two 2x8,
+       an 8xN CU into four 2xN
+     - side by side in a CU at a multiple of 4
+     - ISP is allowed in an intra CU of at most MaxTbSizeY on each side and of
+       more than 16 samples (coding unit syntax, clause 7.3.11.5). A 4x8 or
+       8x4 CU has two sub-partitions and every other CU four (semantics of
+       intra_subpartitions_split_flag), each the CU's width or height divided
+       by their number (transform tree syntax).
+   * - luma Nx1 (N = 16, 32, 64), 8x2, Nx2 (N = 8 to 64)
+     - ISP, horizontal split of Nx4, 8x4 and Nx8 CUs, likewise
+     - stacked in a CU at a multiple of 4
+     - as above
+   * - chroma 2xN (N = 4 to 32)
+     - inter CUs 4 luma samples wide, and SBT sub-TUs 4 luma samples wide
+       (the half of an 8-wide CU, the quarter of a 16-wide one)
+     - x of 0 or 2 mod 4
+     - The mode constraint (ModeTypeCondition, clause 7.4.12.4) makes the CUs
+       below a split that gives 2-wide chroma blocks (a vertical binary split
+       of an 8-wide node, a vertical ternary split of a 16-wide one) all
+       inter, or all intra with the node's chroma unsplit. SBT is inter only
+       and needs a width of 8 for halves and 16 for quarters (clause
+       7.3.11.5). A 4x4 CU is never inter (clause 7.3.11.5), so N is at
+       least 4.
+   * - chroma 4x2 and Nx2 (N = 8 to 32)
+     - inter CUs 4 luma samples tall, and SBT sub-TUs 4 luma samples tall
+     - y of 0 or 2 mod 4
+     - as above, since a split that gives chroma blocks of fewer than 16
+       samples, such as 4x2, falls under the same mode constraint
+   * - chroma Nx2 (N = 8 to 32)
+     - intra CUs 4 luma samples tall and at least 16 wide, Nx4 ISP CUs among
+       them
+     - y of 0 or 2 mod 4
+     - The mode constraint has no horizontal counterpart of its 2-wide
+       condition and leaves chroma blocks of 16 samples alone, so a 16x8 node
+       split horizontally gives two 16x4 CUs with 8x2 chroma, intra or inter.
+   * - chroma 4xN (N = 2 to 32)
+     - 8-wide inter CUs at an x of 4 mod 8 luma, the middle of a vertical
+       ternary split of a 16-wide region (luma 4, 8, 4 gives chroma 2, 4, 2
+       at x offsets 0, 2 and 6)
+     - x of 2 mod 4
+     - The vertical ternary split of a 16-wide node is a 2-wide case of the
+       mode constraint, so these CUs are inter.
+   * - chroma Nx4 (N = 4 to 32)
+     - 8-tall CUs at a y of 4 mod 8 luma, the middle of a horizontal ternary
+       split of a 16-tall region (chroma 2, 4, 2 at y offsets 0, 2 and 6),
+       intra or inter
+     - y of 2 mod 4
+     - The mode constraint leaves the split alone when its chroma blocks have
+       at least 16 samples, as in a 16x16 node.
+
+Two shapes do not occur. No chroma TU is 2x2. It would need a 4x4 CU with
+chroma of its own, but a 4x4 CU is never inter, and an intra one comes from
+an 8x8 node whose chroma blocks would have fewer than 16 samples, which the
+mode constraint codes as the one 4x4 chroma block of the node. 2x2
+coefficient groups do occur, in 2x4 and 4x2 TUs. No intra chroma TU is
+narrower than 4 samples or lies at an x of 2 mod 4. In a single tree the mode
+constraint leaves the chroma of such a node unsplit when its CUs are intra,
+and in a dual tree the allowed binary and ternary split processes (clauses
+6.4.2 and 6.4.3) split no chroma block 4 wide vertically in two and none 8
+wide vertically in three.
+
+Intra chroma TUs of height 2, and intra chroma TUs at a y of 2 mod 4, do
+occur. They fill whole words, but reconstruction predicts each of them on its
+own. Where two of them share rows of one requested rectangle, the answer in
+raster order delivers rows of the right-hand TU before the left-hand one is
+complete, and reconstruction must hold them (Melfi-IQT integration notes,
+Changes to the hand-off).
+
+ISP sub-partitions with a side of 1 or 2 samples are sent and transformed as
+one grouped CU, for three reasons. The unit could not otherwise tell where
+such a CU ends, since an uncoded sub-partition sends nothing. The CU's rows
+fill whole bank words, so none of its bank writes is partial. And the CU pays
+the overhead of one TU, not four.
+
+Arithmetic of narrow TUs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A side of 2 uses the 2-point DCT-II, whose matrix rows are (64, 64) and
+(64, −64). In a grouped ISP CU each line along the short side is the
+sub-partition's own 1-point or 2-point line, and each line along the long
+side is a line of the whole CU.
+
+A side of 1 has no transform in that direction. The result follows the
+one-dimensional case of clause 8.7.4.1 as the H.266 reference decoder
+computes it: the output e of the single transform is rounded and shifted
+once, r = (e + (1 << (20 − bitDepth))) >> (21 − bitDepth), clipped to 16 bits
+and then to the unit's 12 bits. There is no intermediate (e + 64) >> 7
+stage. The difference shows at bit depth 10 for e = 960, which gives
+(960 + 1,024) >> 11 = 0, where a 1-point line with the entry 64 after the
+intermediate stage would give ((960 + 64) >> 7) × 64 = 512 and then
+(512 + 512) >> 10 = 1.
+
+With both sides longer than 1 the arithmetic of release 1.1 holds: the
+vertical transform, g = Clip16((e + 64) >> 7), the horizontal transform, a
+rounding shift by 20 − bitDepth and the 12-bit clip. A 2-point line takes the
+clipped intermediate g like any other, so the result is exact whichever pass
+computes it (`Narrow lines`_).
+
+Narrow chroma TUs use DCT-II in both directions or transform skip in both, at
+most 32x32 samples, with joint Cb-Cr modes 1 to 3 as in release 1.1. They
+never use DST-VII, DCT-VIII or LFNST. An ISP CU never uses transform skip or
+LFNST. Its transform types are the implicit choice for the sub-partition's
+size: DST-VII on a side of 4 to 16 samples and DCT-II on a side of 32 or 64.
+
+Scaling follows clause 8.7.3. A level of a grouped ISP CU scales as the level
+at the same place in its sub-partition, in a TU of the sub-partition's size.
+rectNonTsFlag, bdShift, levelScale and the scaling matrix's id and
+subsampling all come from the sub-partition's width and height, log2 sizes of
+0 and 1 included, and the DC entry of a matrix with ids 14 to 27 replaces the
+entry at each sub-partition's (0, 0). The size matters. At qP 32, bit depth 10,
+a flat list and no dependent quantization, a level of 1 in a 2x8 sub-partition
+scales with levelScale 51 << 5 = 1,632, m = 16 and bdShift 7 to
+(1,632 × 16 + 64) >> 7 = 204. With the 4x8 CU's size it would take
+levelScale 72 << 5 = 2,304 and bdShift 8 and give
+(2,304 × 16 + 128) >> 8 = 144. A beat whose four levels need entries from two
+rows of the stored base matrix reads both rows. Narrow chroma TUs scale with
+their own size, as every TU did in release 1.1.
 
 Units
 -----
@@ -88,13 +244,13 @@ and the macro instance inside every wrapper is ``u_macro``.
    * - dequantizer
      - ``iqt_dequant``
      - ``u_dequant``
-     - scaling-list SRAM, four scaling lanes, descriptors, coded-map marks,
+     - scaling-list SRAM, four scaling lanes, descriptors, coverage marks,
        unit sizes
    * - coefficient buffer
      - ``iqt_coefbuf``
      - ``u_coefbuf``
-     - four two-port SRAMs in two TU slots, descriptor queue, unit and slot
-       bits of each descriptor
+     - four two-port SRAMs in two TU slots with lane write masks, descriptor
+       queue, unit and slot bits and the release 2.0 fields of each descriptor
    * - column pass
      - ``iqt_pass`` (``ROW`` = 0)
      - ``u_pass_col``
@@ -106,11 +262,12 @@ and the macro instance inside every wrapper is ``u_macro``.
    * - residual banks
      - ``iqt_resbank``
      - ``u_resbank``
-     - twelve banks, per-bank arbitration, address map, retire select
+     - twelve banks, per-bank arbitration, read-modify-write of partial chroma
+       words, address map, retire select
    * - retire
      - ``iqt_retire``
      - ``u_retire``
-     - ``req_`` skid buffer, unit states, coded maps, residual output, unit
+     - ``req_`` skid buffer, unit states, coverage maps, residual output, unit
        release
    * - clock gates
      - ``iqt_clock_gate``
@@ -170,10 +327,23 @@ The standard cells fell by 8,911, or 13.6%. The four added flops are the
 column pass's ``buffer_load``, which lets each input buffer word load only
 in the cycle after its read.
 
+Release 2.0 adds the read-modify-write path of the chroma banks, the 2x2
+coverage maps (the chroma maps grow from 256 to 1,024 flops), the lane masks
+of the coefficient buffer and the banks, the header and descriptor fields
+(8 flops a coefficient slot) and the narrow transform kinds. The plan of the
+release estimates them at 4,000 to 5,000 cells, which with the 56,631 of
+release 1.1 stays within the goal of 63,500 cells that release 1.1 set
+(56,631 + 5,000 = 61,631). Every new register follows the rules of
+`Clock gating`_.
+
+.. TODO(synthesis): cells, flops and clock gates of the synthesized release
+   2.0 netlist, by unit, beside release 1.1.
+
 Pipeline
 --------
 
-A TU takes the following path through the block.
+A TU takes the following path through the block. A grouped ISP CU takes it
+as one TU of the CU's size.
 
 1. The intake registers every beat at the west edge and decodes it. TU
    headers, coefficient beats and unit-end beats go on to the dequantizer.
@@ -181,11 +351,12 @@ A TU takes the following path through the block.
    parameters from the header (levelScale, shift and scaling matrix, which the
    intra or inter bit selects). For each coefficient beat it reads one word of
    the scaling-list SRAM (one row of the base matrix) and scales four levels a
-   cycle, with the 16-bit clip of clause 8.7.3. Each row of four results is
-   written as one word into the slot. After the TU's last beat it marks the
-   slot full, pushes the TU's descriptor into the descriptor queue and sets the
-   TU's top-left entry in the unit's coded map. A joint Cb-Cr TU sets the
-   entry of both chroma maps.
+   cycle, with the 16-bit clip of clause 8.7.3. The four results of a beat
+   are written into the slot as one word, or as several partial words for
+   the narrow group shapes (see `Coefficient buffer`_). After the TU's last
+   beat it marks the slot full, pushes the TU's descriptor into the
+   descriptor queue and sends retire a mark that covers the TU's area in the
+   unit's coverage map. A joint Cb-Cr TU covers both chroma maps.
 3. The column pass pops the descriptor, reads the coefficients from the slot
    and writes the 16-bit intermediate into the filling unit's residual banks,
    at the TU's own place and in row layout. It frees the slot after its last
@@ -208,8 +379,8 @@ while the column pass reads the previous one.
 Pipeline units
 ~~~~~~~~~~~~~~
 
-Each of the two pipeline units owns six residual banks and a coded map (16x16
-luma entries and 8x8 entries for each chroma component). A unit passes through
+Each of the two pipeline units owns six residual banks and a coverage map of
+each plane, 16x16 entries in each (see `Coverage`_). A unit passes through
 the states free, filling, full and retiring, in that order, and the two units
 alternate, so that one fills while the other retires.
 
@@ -220,14 +391,36 @@ alternate, so that one fills while the other retires.
   the row pass and every earlier bank write has been granted.
 - The retire controller serves the full units oldest first, one at a time.
   The retiring unit's banks have no other user, so a retire read never waits.
-- The unit is released, its coded map is cleared and it becomes free after
+- The unit is released, its coverage maps are cleared and it becomes free after
   width × height × 3/2 samples have left for it, with the luma width and
   height that its unit-end beat carries (6,144 for a whole unit, 4,608 for a
   64x48 unit at the bottom of a 2160-line picture).
 
-Reconstruction requests every TU of the unit that lies inside the picture, in
-prediction order. A TU whose coded-map entry is clear returns zeros without a
-bank read.
+Reconstruction requests the whole of the unit that lies inside the picture,
+one TU or rectangle at a time, in prediction order. Every sample of an answer
+that no header of the unit covered returns zero.
+
+Coverage
+~~~~~~~~
+
+Retire keeps a coverage map of each plane for each unit: one entry for each
+4x4 block of luma and one for each 2x2 block of Cb and of Cr, 16x16 entries in
+each map. Every TU of a legal stream covers whole blocks. The dequantizer's
+mark carries the TU's place, its log2 width and height and its x_half and
+y_half bits (``mark_log2w``, ``mark_log2h``, ``mark_x_half``,
+``mark_y_half``), and retire sets the entries of the TU's whole area, or of
+the grouped CU's. A joint Cb-Cr mark sets both chroma maps. Each entry keeps
+its own term, D = Q or set, under a gate shared by its group, and the unit's
+release clears the map.
+
+Every beat of an answer zeroes the lanes of the blocks that no entry covers.
+One entry decides the four lanes of a luma beat, and two entries decide lanes
+0 and 1 and lanes 2 and 3 of a chroma beat. The mask of each beat is
+registered a cycle before the bank read, with the one-hot bank selects, so
+the read cycle keeps its AND-OR select and the wire (see `Retire latency`_).
+Release 1.1 kept one entry a TU at its top-left 4x4 block and 8x8 entries in
+each chroma map, 256 flops for the chroma maps of both units. The 2x2 maps
+hold 1,024.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -237,6 +430,36 @@ write (together with its joint Cb-Cr write, both or neither), column-pass
 write, row-pass read. The passes never access one word in the same cycle, and
 the row pass reads an intermediate row only after every word of it has been
 granted to the column pass, so the order never changes a result.
+
+A chroma TU 2 samples wide, or 4 wide at an x of 2 mod 4, writes part of a
+word. Each pass's write carries a lane mask (``col_wr_mask[3:0]``,
+``row_wr_mask[3:0]``, one bit for each 16-bit lane), and the joint Cb-Cr write
+of the same port uses the same mask in the other chroma bank. A whole word
+has the mask 4'b1111, and only chroma banks ever see another mask. The bank
+serves such a write as an atomic read-modify-write over two consecutive grant
+cycles. It reads the word in the first. In the second it writes the merge,
+lane by lane under the registered mask, of the registered write data and the
+macro's read data, and it grants no other access between the two. The merge
+drives the macro's data pins directly. This is the one SRAM input that does
+not come straight from a flop, because a registered merge would hold the
+bank for a third cycle.
+
+The lanes outside the mask keep their value, so TUs that share a word never
+overwrite each other, and the order of their writes never changes a result.
+A write with the mask 4'b1111 takes the path of release 1.1, one grant through
+the write register. No release 1.1 stream makes another mask, because all its
+TUs are at least 4 wide at multiples of 4, so its accesses see the same
+priority and the same grant cycles, and its output is cycle-identical.
+
+Two grant cycles matter for narrow chroma. With the bank timing of release
+1.1 a read-modify-write holds the bank for three grants, because the read
+data lands at the end of the cycle after the grant and the merged word
+reaches the write register a cycle later. A 2-wide chroma row would then take
+3 + 1 + 3 bank cycles for its intermediate write, its read and its residual
+write, 2 samples in 7 cycles on the single chroma bank, or 0.29 samples a
+cycle. With two-cycle read-modify-writes and the 2-point row computed in the
+column pass (`Narrow lines`_), a 2-wide row costs one read-modify-write, two
+bank cycles.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +480,9 @@ directions) by the rules of clause 8.7.3 for transform skip. The column pass
 copies the scaled values into the banks as final residual, clipped to 12 bits,
 with zeros outside the coded region. The row pass does no work for the TU but
 consumes its row events in order. Joint Cb-Cr derivation applies in the same
-way, with the column pass writing the other chroma bank.
+way, with the column pass writing the other chroma bank. A narrow chroma TU
+under transform skip is copied in the same way, with the lane mask of its
+writes.
 
 A TU whose header marks it as already dequantized (LFNST) bypasses the scaling
 lanes. Its values enter the coefficient buffer unchanged.
@@ -297,9 +522,11 @@ four coefficient SRAMs in ``u_coefbuf`` and the twelve residual banks in
 macros, because fakeram7_64x28 ships none and the model of fakeregfile_128x64
 has the wrong ports. A model updates its read data at the clock edge that
 samples the address and holds it while no read is enabled. The two-port model
-returns the old word when a read meets a write to the same address. The write
-mask of the two-port macro is tied high, because whole words are written. Every
-SRAM input is driven straight from a flop placed at the macro's pin edge. All
+returns the old word when a read meets a write to the same address. The
+wrapper drives the write mask of the two-port macro for each 16-bit lane (see
+`Coefficient buffer`_). Every SRAM input is driven straight from a flop placed
+at the macro's pin edge, except the data pins of the chroma banks in the
+second cycle of a read-modify-write (see `Bank arbitration`_). All
 SRAM timing views are typical only, so every figure below that rests on them is
 an estimate.
 
@@ -355,9 +582,10 @@ Cr            0-31    0-7       ``cr``                      {y[4:0], w[2:0]}
 ============  ======  ========  ==========================  =====================
 
 In the unit's plane, row *t* and word *u* of a TU at (x4, y4) in 4-sample
-units lie in row 4 × y4 + *t* and word x4 + *u*. The luma interleave puts
-four consecutive words of a row, and four consecutive rows of one word column,
-into four different banks. The two rows *o* and
+units lie in row 4 × y4 + *t* and word x4 + *u*. A chroma TU with y_half set
+starts at row 4 × y4 + 2, and one with x_half set at lane 2 of word x4. The
+luma interleave puts four consecutive words of a row, and four consecutive
+rows of one word column, into four different banks. The two rows *o* and
 *N* − 1 − *o* that a DCT-II chunk of the column pass writes differ by an odd
 number of rows, so they never share a bank. Each bank holds 256 × 4 = 1,024
 values, so the four luma banks hold 64 × 64 samples and each chroma bank
@@ -376,29 +604,56 @@ that the lanes use. Words 0 and 1 of slot 0 lie in SRAMs 0 and 1 and those of
 slot 1 in SRAMs 2 and 3, which is what allows two narrow TUs to share a chunk
 (see `Cross-TU packing`_).
 
+A grouped ISP CU and a narrow chroma TU keep this layout, and a beat of a
+narrow group shape can touch several words. A 1x16 beat holds one level in
+each of four rows, and a 2x8 or 2x2 beat two levels in each of two rows. The
+dequantizer's write port therefore carries a lane mask, ``cw_mask[3:0]``, one
+bit for each 16-bit lane, and the two-port wrapper drives the macro's write
+mask from it, all 16 bits of a lane alike. One write is one word. A beat that
+touches several words becomes several writes, issued one a cycle while the
+intake is held back, and no beat is ever dropped: four single-lane writes for
+a 1x16 beat, two writes of two lanes for a 2x8 or 2x2 beat, and one word for
+every other beat. Every write of a release 1.1 stream has the mask 4'b1111.
+
+A level that no beat wrote must read as zero, or an uncoded sub-partition
+would transform the levels that the slot's previous TU left there. The buffer
+therefore zeroes, on the read data, the lanes and rows of every sub-partition
+whose sub_coded bit is clear. Inside a coded sub-partition every group of the
+coded region is written, and the column pass takes nothing outside the
+region, as in release 1.1. The lanes beyond the width of a 2-wide chroma TU
+may hold anything, because the passes never store them.
+
 Descriptor
 ~~~~~~~~~~
 
 The queue entry has 28 bits. The coefficient buffer adds the unit bit (which
 toggles after each marker) and the slot bit (which toggles after each TU) to
-form the 30-bit descriptor that both passes use.
+form the 30-bit descriptor of release 1.1. Release 2.0 appends 8 bits as
+desc[37:30], which the coefficient buffer holds in flops for each slot, so
+that the 64x28 queue SRAM stays as it is. Markers carry zeros there. The
+column pass forwards all 38 bits to the row pass.
 
 ======================  ====  ==========================================================
 Field                   Bits  Meaning
 ======================  ====  ==========================================================
+isp                     2     0 TU, 1 grouped ISP CU split horizontally, 2 vertically
+sub_coded               4     coded sub-partitions of a grouped ISP CU
+y_half, x_half          1, 1  chroma TU at y or x of 4 × y4 + 2 or 4 × x4 + 2
 unit                    1     pipeline unit (added by the coefficient buffer)
 slot                    1     coefficient slot (added by the coefficient buffer)
 comp                    2     0 luma, 1 Cb, 2 Cr, 3 unit-end marker
 x4, y4                  4, 4  TU position in its plane of the unit, in 4-sample units
-log2w, log2h            3, 3  2 to 6 (chroma 2 to 5)
+log2w, log2h            3, 3  2 to 6 in luma, the CU's size for a grouped CU; 1 to 5
+                              in chroma
 tr_hor, tr_ver          2, 2  0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip
 joint                   2     joint Cb-Cr mode, 0 when not used
 rc, rr                  3, 3  coded region of 4 × (rc + 1) columns and 4 × (rr + 1) rows
 ======================  ====  ==========================================================
 
-The fields are packed in the order of the table, most significant first. A
-descriptor enters the queue only when its coefficients fill a slot, so the
-queue holds at most two TUs and the markers between them, and it never fills.
+The fields are packed in the order of the table, most significant first, so
+the fields of release 1.1 keep bits 29:0. A descriptor enters the queue only
+when its coefficients fill a slot, so the queue holds at most two TUs and the
+markers between them, and it never fills.
 
 Transform passes
 ----------------
@@ -456,6 +711,59 @@ boundary of a 4-value word in both passes. With 13 or 14 lanes a word would be
 split between two chunks and would have to be merged before its bank write.
 The specification accepts 12 to 14 lanes, so 12 is the only value used.
 
+Narrow lines
+~~~~~~~~~~~~
+
+The passes gain two transform kinds, the 2-point DCT-II and the line of one
+sample, which has no transform. Each lane already carries its own transform
+and size. The table gives what each pass must produce for each shape, with
+the arithmetic of `Arithmetic of narrow TUs`_.
+
+.. list-table:: Pass results by shape
+   :header-rows: 1
+   :widths: 14 26 34 26
+
+   * - Lines
+     - TUs
+     - Column pass
+     - Row pass
+   * - 1 wide
+     - 4xN ISP CUs of 1xN sub-partitions
+     - transforms each column and writes the final residual, rounded once by
+       21 − bitDepth and clipped to 12 bits, as it writes a transform-skip TU
+     - no work for the TU, which keeps its place in the TU order
+   * - 1 tall
+     - Nx4 ISP CUs of Nx1 sub-partitions
+     - writes the levels unchanged as the intermediate
+     - transforms each row, rounded once by 21 − bitDepth
+   * - 2 wide
+     - 2xN chroma TUs, 4x8 and 8xN ISP CUs of 2x8 and 2xN sub-partitions
+     - transforms each column, applies the 2-point row transform to each lane
+       pair of its result (lanes 0 and 1, lanes 2 and 3, holding columns 2k
+       and 2k + 1), rounds by 20 − bitDepth, clips to 12 bits and writes the
+       final residual
+     - no work for the TU, which keeps its place in the TU order
+   * - 2 tall
+     - Nx2 chroma TUs, 8x4 and Nx8 ISP CUs of 8x2 and Nx2 sub-partitions
+     - 2-point columns inside each pair of rows
+     - transforms each row as for any TU
+   * - 4 wide at an x of 2 mod 4
+     - chroma TUs
+     - writes each 4-value result word as two partial writes, lanes 2 and 3 of
+       word w and lanes 0 and 1 of word w + 1
+     - reads both words of each intermediate row and takes the TU's 4 values
+       from them
+
+Computing the 2-point rows of 2-wide lines in the column pass keeps the row
+pass away from partial words, and a 2-wide chroma TU then costs one partial
+write a row, which keeps chroma-only streams of narrow TUs above 0.70 samples
+a cycle (see `Bank arbitration`_). The joint Cb-Cr write and a transform-skip
+copy use the same lane masks.
+
+.. TODO(pass): confirm the way the passes compute 2-wide lines (the row in
+   the column pass, as above, or another within these results) and the
+   cycles that the 2-point row stage and the copy of 1-tall lines take.
+
 Cross-TU packing
 ~~~~~~~~~~~~~~~~
 
@@ -491,14 +799,23 @@ A pass costs items × *nIn* multiply-accumulates. A 64x64 DCT-II TU with
 alone would need 131,072, or 10,923 cycles at 12 lanes and 0.375 samples a
 cycle.
 
+Narrow TUs follow the same rules. A 2-point line is one item of 2 steps, so a
+2-tall TU has 1 × *L* column items, and a grouped CU of Nx2 sub-partitions
+has one for each column of each sub-partition. A side of 1 has no items. A
+grouped CU counts as one TU of the CU's size with the sub-partitions' lines:
+a 4x16 CU of 1x16 sub-partitions has 16 × 4 = 64 DST-VII column items of 16
+steps, 1,024 multiply-accumulates, and no row items. For a 2-wide chroma TU
+*L* is 4 × (rc + 1) = 4, and its 2-point rows add no items to this count.
+
 Invariants of a legal stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The conditions below hold for every stream that keeps to the rules of the
 Melfi-IQT interface document. Parts of the design rely on them, so some of its
 logic changes nothing that the ports show. A stream that breaks them, for
-example with a TU that has a side of 1 or 2 samples or with coefficient beats
-outside a TU, is outside the scope of this version.
+example with coefficient beats outside a TU, is outside the scope of the
+design. `Invariants in release 2.0`_ restates each of them for the shapes
+that release 2.0 adds.
 
 The 64-entry descriptor queue never holds more than two TU descriptors and two
 unit markers. A TU's descriptor is pushed only after its coefficients fill one
@@ -536,6 +853,73 @@ edge always loads them, so the held copy equals the inputs at every step. A
 reset that falls on such an edge leaves the held copy behind until the first
 step after the reset. That step starts a chunk and loads the copy before any
 lane accumulates. This holds for any stream.
+
+Invariants in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each invariant above is restated here for the shapes that release 2.0 adds:
+grouped ISP CUs, chroma TUs with a side of 2 and chroma TUs at an offset of 2.
+
+*Descriptor queue.* A grouped ISP CU is one TU, with one descriptor in one
+slot, pushed after its last beat. A narrow chroma TU is a TU like any other.
+The queue still holds at most two TU descriptors and two markers, and it never
+refuses a push.
+
+*Push buffer.* A grouped CU pushes once, at its last beat, so at most two
+pushes are on their way to the queue, as before.
+
+*Even rows and the window pointer.* Every TU and every grouped CU still has an
+even number of rows. Luma TUs and grouped CUs are at least 4 tall, and chroma
+TUs 2 to 32. A TU passes the same number of window slots for each of its
+rows, so it advances the pointer by an even number, and the pointer is 0, 2
+or 4 whenever a 4-wide DCT-II TU is at the head of the row pass. Such TUs now
+include 4x2 chroma TUs and 4-wide chroma TUs at an x of 2 mod 4. A TU whose
+lines end in the column pass (1 or 2 wide) passes no slots, as under
+transform skip.
+
+.. TODO(pass): give the window slots that a row of a 4-wide chroma TU at an
+   x of 2 mod 4 takes, since it is read from two bank words, and show that
+   the second row of a pair still lies in the next slot. Confirm that 1-wide
+   and 2-wide TUs pass no slots.
+
+*Two row-pass groups for each TU.* The argument of release 1.1 needs at least
+8 row-pass items in every TU that the row pass works on. Every new shape has
+them but one. An Nx2 chroma TU with N of at least 8 has 2 × N/2 items, at
+least 8. A 4xN chroma TU at an x of 2 mod 4 with N of at least 4 has N × 2,
+at least 8. A grouped CU of Nx1 or Nx2 sub-partitions has at least 32, and a
+TU whose lines end in the column pass has none. A 4x2 chroma TU, from an 8x4
+inter CU, has 2 rows of 2 DCT-II items, 4 items in a single group, so the
+argument of release 1.1 does not cover it. Its 2-point columns are 4 items in
+the column pass too.
+
+.. TODO(pass): argue how the row pass keeps group 0 on the head TU when the
+   head is a 4x2 chroma TU with 4 row items, or give the change that does,
+   and say whether the column pass relies on the same for its 4 items.
+
+*Chunk boundaries on words.* ``LANES`` stays 12, a multiple of 4. The row pass
+keeps its item order, in which four consecutive outputs form one word, for
+every row of 4 or more samples, a 4-wide row at an x of 2 mod 4 included.
+That word is split into two partial writes only at the bank port. In the
+column pass each group of 4 lanes holds columns 4\ *w* to 4\ *w* + 3 of one
+output row, so the lane pairs that a 2-point row combines (lanes 0 and 1,
+lanes 2 and 3) are always the columns 2\ *k* and 2\ *k* + 1 of one 2-wide TU or
+sub-partition.
+
+.. TODO(pass): confirm that every column-pass chunk of a 2-wide chroma TU
+   (L = 4) and of a grouped CU starts at a column that is a multiple of 4,
+   and that the 2-point columns of 2-tall TUs produce whole result words.
+
+*Cross-TU packing.* A grouped CU is one TU, so it pays one TU's overhead, not
+four. Each lane carries its own transform kind and size, so 2-point and
+1-point lines can share a chunk with any other line, and the column pass's
+rule of *L* of at most 8 covers 4-wide and 8-wide grouped CUs and 2-wide and
+4-wide chroma TUs.
+
+.. TODO(pass): say which TUs whose lines end in the column pass (1 and 2
+   wide, like transform skip) pack with which, and confirm that packing still
+   never waits.
+
+*Matrix lookup.* The argument holds for any stream and is unchanged.
 
 Throughput
 ----------
@@ -627,15 +1011,337 @@ columns wide and 16 rows tall, for example, costs 352 column-pass cycles as if
 16 columns were coded, and runs at 256 / 352 = 0.73 instead of the 1.00 that
 its 256-cycle row pass would allow.
 
+Narrow configurations
+~~~~~~~~~~~~~~~~~~~~~
+
+Every narrow configuration must also sustain 0.70 samples a cycle in a stream
+of its own kind, chroma-only streams of narrow chroma TUs included. The
+segments of release 1.1 keep 0.727, and the workload figure, the lowest
+segment, may fall to that of a narrow segment but not below 0.70.
+
+The table below is computed, not measured. Each row is one CU, or one 16x16
+region for the ternary splits, in a stream of its own kind at 12 lanes. The
+rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
+
+- Every coefficient is coded. ISP CUs code no chroma. Inter luma uses DCT-II,
+  SBT luma DST-VII or DCT-VIII, and chroma DCT-II. The ternary splits are
+  those of a 16x16 region into 4, 8 and 4 samples. The SBT rows code the left
+  half of an 8x8 CU and the left quarter of a 16x16 CU.
+- Column cycles are items × *nIn* / 12 where the TU and the next one both
+  have *L* of at most 8, so that they pack, and ceil(items / 12) × *nIn*
+  otherwise. Row cycles are items × *nIn* / 12. The copy of 1-tall lines and
+  the 2-point row stage of 2-wide lines are not counted.
+- Intake cycles count one for each header and one for each coefficient-buffer
+  write, at one a cycle.
+- Bank cycles count the busier chroma bank of the filling unit: one for each
+  whole-word access and two for each read-modify-write. A 2-wide chroma row
+  takes one read-modify-write. A row of a 4-wide TU at an x of 2 mod 4 takes
+  two for its intermediate, two reads and two for its residual, 10 cycles.
+  Luma banks are interleaved and are not the limit.
+- Coded samples are those that the workload figure counts (see `Workload
+  figure`_). Samples a cycle is the coded samples over the largest of the
+  column, row, intake and bank cycles. The next column adds the worst
+  overhead of 4 cycles for each TU to the passes.
+- The unit bound is the coded samples of a whole 64x64 unit over 1,536
+  cycles. A unit's answer is 6,144 samples at four a beat, coded or not, so
+  no segment's figure can exceed it.
+
+.. list-table:: Narrow configurations at 12 lanes, computed
+   :header-rows: 1
+   :widths: 24 9 9 9 9 8 10 11 11
+
+   * - Configuration
+     - Coded samples
+     - Column cycles
+     - Row cycles
+     - Intake cycles
+     - Bank cycles
+     - Samples a cycle
+     - With 4 cycles a TU
+     - Unit bound
+   * - ISP vertical 4x16, 1x16
+     - 64
+     - 85.3
+     - none
+     - 65
+     - none
+     - 0.75
+     - 0.72
+     - 2.67
+   * - ISP vertical 4x32, 1x32
+     - 128
+     - 170.7
+     - none
+     - 129
+     - none
+     - 0.75
+     - 0.73
+     - 2.67
+   * - ISP vertical 4x64, 1x64
+     - 256
+     - 341.3
+     - none
+     - 129
+     - none
+     - 0.75
+     - 0.74
+     - 2.67
+   * - ISP vertical 4x8, 2x8
+     - 32
+     - 21.3
+     - none
+     - 17
+     - none
+     - 1.50
+     - 1.26
+     - 2.67
+   * - ISP vertical 8x8, 2x8
+     - 64
+     - 42.7
+     - none
+     - 33
+     - none
+     - 1.50
+     - 1.37
+     - 2.67
+   * - ISP vertical 8x16, 2x16
+     - 128
+     - 170.7
+     - none
+     - 65
+     - none
+     - 0.75
+     - 0.73
+     - 2.67
+   * - ISP vertical 8x32, 2x32
+     - 256
+     - 341.3
+     - none
+     - 129
+     - none
+     - 0.75
+     - 0.74
+     - 2.67
+   * - ISP vertical 8x64, 2x64
+     - 512
+     - 682.7
+     - none
+     - 129
+     - none
+     - 0.75
+     - 0.75
+     - 2.67
+   * - ISP horizontal 16x4, 16x1
+     - 64
+     - copy
+     - 85.3
+     - 17
+     - none
+     - 0.75
+     - 0.72
+     - 2.67
+   * - ISP horizontal 32x4, 32x1
+     - 128
+     - copy
+     - 170.7
+     - 33
+     - none
+     - 0.75
+     - 0.73
+     - 2.67
+   * - ISP horizontal 64x4, 64x1
+     - 256
+     - copy
+     - 341.3
+     - 33
+     - none
+     - 0.75
+     - 0.74
+     - 2.67
+   * - ISP horizontal 8x4, 8x2
+     - 32
+     - 2.7
+     - 21.3
+     - 9
+     - none
+     - 1.50
+     - 1.26
+     - 2.67
+   * - ISP horizontal 8x8, 8x2
+     - 64
+     - 5.3
+     - 42.7
+     - 17
+     - none
+     - 1.50
+     - 1.37
+     - 2.67
+   * - ISP horizontal 16x8, 16x2
+     - 128
+     - 12
+     - 170.7
+     - 33
+     - none
+     - 0.75
+     - 0.73
+     - 2.67
+   * - ISP horizontal 32x8, 32x2
+     - 256
+     - 22
+     - 341.3
+     - 65
+     - none
+     - 0.75
+     - 0.74
+     - 2.67
+   * - ISP horizontal 64x8, 64x2
+     - 512
+     - 22
+     - 682.7
+     - 65
+     - none
+     - 0.75
+     - 0.75
+     - 2.67
+   * - inter 4x8, all coded
+     - 48
+     - 16
+     - 5.3
+     - 19
+     - 8
+     - 2.53
+     - 1.71
+     - 4.00
+   * - inter 4x8, chroma alone
+     - 16
+     - 5.3
+     - none
+     - 10
+     - 8
+     - 1.60
+     - 1.20
+     - 1.33
+   * - inter 8x4, all coded
+     - 48
+     - 6.7
+     - 13.3
+     - 19
+     - 6
+     - 2.53
+     - 1.89
+     - 4.00
+   * - inter 8x4, chroma alone
+     - 16
+     - 1.3
+     - 2.7
+     - 10
+     - 6
+     - 1.60
+     - 1.50
+     - 1.33
+   * - ternary vertical 16x16, all coded
+     - 384
+     - 234.7
+     - 74.7
+     - 121
+     - 112
+     - 1.64
+     - 1.42
+     - 4.00
+   * - ternary vertical 16x16, chroma alone
+     - 128
+     - 64
+     - 10.7
+     - 54
+     - 112
+     - 1.14
+     - 1.14
+     - 1.33
+   * - ternary horizontal 16x16, all coded
+     - 384
+     - 88.7
+     - 213.3
+     - 105
+     - 48
+     - 1.80
+     - 1.54
+     - 4.00
+   * - ternary horizontal 16x16, chroma alone
+     - 128
+     - 16
+     - 42.7
+     - 38
+     - 48
+     - 2.67
+     - 1.92
+     - 1.33
+   * - SBT 8x8, half, all coded
+     - 64
+     - 26.7
+     - 10.7
+     - 19
+     - 8
+     - 2.40
+     - 1.66
+     - 2.67
+   * - SBT 8x8, half, chroma alone
+     - 32
+     - 5.3
+     - none
+     - 10
+     - 8
+     - 3.20
+     - 2.40
+     - 1.33
+   * - SBT 16x16, quarter, all coded
+     - 128
+     - 106.7
+     - 21.3
+     - 35
+     - 16
+     - 1.20
+     - 1.08
+     - 1.33
+   * - SBT 16x16, quarter, chroma alone
+     - 64
+     - 21.3
+     - none
+     - 18
+     - 16
+     - 3.00
+     - 2.18
+     - 0.67
+
+The hardest pass figures are those of the 4x16 and 16x4 ISP CUs, 64 / 89.3 =
+0.72 with the full overhead (Melfi-IQT design review, N6). A grouped CU
+pays that overhead once, where four separate 1x16 TUs would pay it four
+times, 64 / (85.3 + 16) = 0.63. The chroma bank is the limit of the two
+chroma-only ternary streams. In the vertical one the 4-wide TU at an x of
+2 mod 4 takes 80 of the region's 112 bank cycles, and the region still runs
+at 128 / 112 = 1.14 samples a cycle.
+
+The unit bound is below 0.70 for one row. SBT of 16x16 CUs with chroma alone
+coded counts 64 samples a CU, the 4x8 rectangle of each chroma plane that
+holds the coded 2x8 TU, and 16 CUs give 1,024 samples a unit, so the figure
+of such a segment cannot exceed 1,024 / 1,536 = 0.67, whatever the design.
+The 8x8 SBT CUs count the whole 4x4 chroma of the CU and reach 1.33.
+
+.. TODO(workload): decide how a chroma-only SBT segment of 16x16 CUs counts
+   toward the 0.70 rule, or take the 8x8 CUs for that segment, and add the
+   measured figure of every narrow segment from the workload run on the
+   release 2.0 RTL beside each computed row.
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
 The testbench's workload run streams one segment of at least five whole
-pipeline units for each row of the table, with reconstruction requesting
-every TU at once and taking every beat as soon as it is offered. In a segment
+pipeline units for each row of the release 1.1 table, and one for each narrow
+configuration, with reconstruction requesting every TU or rectangle at once
+and taking every beat as soon as it is offered. In a segment
 of units 1 to *N*, the figure is the coded samples of units 2 to *N* − 1 over
 the cycles from the first residual beat of unit 2 to the first residual beat
-of unit *N*. Coded samples
+of unit *N*. Coded samples are the samples of every requested rectangle that
+holds a TU or grouped CU that sent a header, which in a release 1.1 stream
 are the samples of the TUs that sent a header. The interval then spans exactly
 *N* − 2 fill periods, without the first unit's fill or the last unit's drain.
 The run prints ``FIGURE worst_samples_per_cycle X`` with the lowest figure of
@@ -648,13 +1354,15 @@ From the cycle in which a request is registered, the first beat of its answer
 must leave within five cycles when the output is free and the unit is full.
 The design uses four:
 
-1. coded-map lookup and bank address,
+1. coverage lookup and bank address,
 2. the SRAM input registers at the banks,
 3. the SRAM read, the 12-way select and the wire to the output register,
 4. the output register, which drives ``res_``.
 
 The 12-way select uses one-hot selects registered a cycle earlier, so the read
-cycle holds an AND-OR tree and the wire. At the slow corner that cycle needs
+cycle holds an AND-OR tree and the wire. The coverage mask of each beat is
+registered with those selects and clears the selects of uncovered lanes, so
+the zeros of release 2.0 add nothing to the read cycle. At the slow corner that cycle needs
 about 240 ps of SRAM clock-to-output (218 ps from the typical-only view plus
 the 10% derate), 80 ps of select and 100 ps of wire, or 420 ps. The cycle
 offers 943 − 28 = 915 ps after the setup uncertainty, which leaves about
@@ -672,7 +1380,8 @@ and distributes the active-high internal reset. While ``rst_n`` is low, and for
 two cycles after it is first sampled high, ``coef_ready`` and ``req_ready`` are
 low and ``res_valid`` is low. No port therefore accepts or offers a transfer
 while the logic behind it is in reset. The reset clears every queued beat, TU,
-unit and coded-map entry and restores the picture settings. The scaling-list
+open grouped ISP CU, unit and coverage entry and restores the picture
+settings. The scaling-list
 SRAM keeps its content. The Melfi-IQT interface document (section Reset) gives
 the values seen at the ports.
 
@@ -909,11 +1618,12 @@ column pass (15 flops). Within a lane, the launching and capturing registers
 are gated alike, because the lane paths set the clock period.
 
 The bits of a retire coded map load separately. A TU descriptor sets one
-entry, and the release of a unit clears that unit's whole map. Each bit
-therefore keeps its own term, D = Q or set, under a gate shared by 32
-entries, which opens when an entry of its group is set or the map is cleared.
-Without that term, the edge that sets one entry would load 0 into every entry
-of the group that an earlier TU had set.
+entry (in release 2.0 the entries of the TU's area in the coverage map), and
+the release of a unit clears that unit's whole map. Each bit therefore keeps
+its own term, D = Q or set, under a gate shared by 32 entries, which opens
+when an entry of its group is set or the map is cleared. Without that term,
+the edge that sets one entry would load 0 into every entry of the group that
+an earlier TU had set.
 
 No gate stands in front of a port register or a scan chain end, because a
 gate would move these registers away from the common mean arrival that the
@@ -1186,27 +1896,39 @@ Verification
 ------------
 
 The testbench checks the residual against the reference model, bit for bit.
-Its runs are the following.
+Its runs are the following. In release 2.0 the cases of every run hold
+narrow and unaligned TUs and grouped ISP CUs among the shapes of release 1.1,
+and the cases of release 1.1 stay in the project as a regression set
+(``tests/cases/release-1.1/``), on which the design must give the same output
+in the same cycles.
 
 ============  =================================================================
 Run           Content
 ============  =================================================================
-workload      one segment for each row of the throughput table, the figure and
-              the activity for power
-mixed         every TU size, transform, transform skip and LFNST bypass, mixed
+workload      one segment for each row of the throughput table and for each
+              narrow configuration, the figure and the activity for power
+mixed         every TU size, transform, transform skip and LFNST bypass, mixed,
+              with 2x4 and 4x2 chroma TUs (2x2 groups) and SBT chroma at an
+              offset of 2
 scaling       explicit scaling lists with intra and inter TUs
 slowrecon     slow reconstruction (sparse requests, long spans of ``res_ready``
-              low) over at least four unit hand-offs
+              low) over at least four unit hand-offs, taking 8x8 to 8x64 ISP
+              CUs of 2xN sub-partitions as two 4xN rectangles in prediction
+              order
 edgeunits     64x48, 64x56 and 48x64 units between whole units
 codedgroups   coded groups outside the rectangle from the DC group to the last
               group, and coded regions at the zero-out limits
 joint         joint Cb-Cr modes 1, 2 and 3 at both signs
 config        bit-depth change and scaling-list rewrite right behind a 64x64
-              TU, and a sign change behind a 4x4 joint Cb-Cr TU
-reset         a reset alone, in mid-traffic, and an access in the first cycle
-              after the reset ends
+              TU, a sign change behind a 4x4 joint Cb-Cr TU, and packets right
+              before and right after grouped ISP CUs
+reset         a reset alone, in mid-traffic with narrow TUs and an ISP group in
+              flight, and an access in the first cycle after the reset ends
 pushes        coefficient beats back to back across unit ends, so that three
               descriptor pushes meet in the dequantizer
+isp           every pattern of coded sub-partitions at every ISP size and
+              direction, each CU in a coefficient slot that the previous TU left
+              nonzero, with scaling lists on and off
 ============  =================================================================
 
 The project's own scripts measure utilization over the L, insertion and skew
@@ -1214,7 +1936,9 @@ at every sink, hold-buffer area, the SLVT share, pin sides, macro orientations,
 keep-outs, routing layers and the scan chains (by a shift simulation through
 every chain). A short four-state simulation shows that no control output and
 no clock gate enable is unknown after reset. ``make check-cycles``
-(``scripts/compare_cycles.sh``) runs every locked testbench run on the RTL of
-release 1.0 and on the working RTL and compares the ports cycle by cycle. The
-placed-design check (``flow/check_placed.tcl``) fails on a port register or
-chain end behind a clock gate.
+(``scripts/compare_cycles.sh``) runs every testbench run of the release 1.1
+cases on the RTL of release 1.0 and on the working RTL and compares the ports
+cycle by cycle. The placed-design check (``flow/check_placed.tcl``) fails on a
+port register or chain end behind a clock gate. An assertion in the bank RTL
+fails when any access reaches a chroma bank between the read and the write of
+a read-modify-write.
