@@ -319,3 +319,76 @@ for the 64x28 to the power that the macros' Liberty views give, so the figure
 is an upper bound for the specification's case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
 drop at most 1.55% at the block's M9 pins.
+
+Changes to the hand-off
+-----------------------
+
+Release 2.0 takes the TUs with a side of 1 or 2 samples and the chroma TUs at
+an offset of 2 samples that a 4:2:0 stream holds. No pin changes, and neither
+do the port budgets, the outline or the clock at the notch. Every field keeps
+its place, every field that release 2.0 adds is zero in a release 1.1 stream,
+and such a stream gives the same output in the same cycles. What the
+neighbours send and ask for changes as follows. The Melfi-IQT interface
+document gives every field and rule.
+
+The entropy decoder
+~~~~~~~~~~~~~~~~~~~
+
+- A chroma TU with a side of 2 samples gets its own header with a log2 size
+  of 1, and a chroma TU at an x or y of 2 mod 4 sets x_half or y_half (header
+  bits 38 and 39). Such a TU uses DCT-II or transform skip in both
+  directions, and never LFNST.
+- An ISP CU whose sub-partitions have a side of 1 or 2 samples goes as one
+  group: one header with the CU's position and log2 sizes, isp (bits 41:40,
+  1 for a horizontal split and 2 for a vertical one), sub_coded (bits 45:42)
+  with a bit for each sub-partition that has coefficients, the
+  sub-partition's transform types (0 on the side of 1 or 2), and one coded
+  region that holds the coded region of every coded sub-partition. The beats
+  of the coded sub-partitions follow in the order of their index, each one
+  sending every group of the region that lies in it, and ``coef_last`` marks
+  the last beat of the group. An ISP CU whose sub-partitions are at least 4
+  wide and tall goes as separate TUs, as before.
+- Narrow TUs and sub-partitions use the coefficient groups of ITU-T H.266
+  (1x16, 16x1, 2x8, 8x2 and 2x2), each mapped onto beats of four levels as
+  the interface document's table of group shapes gives. ``coef_pos`` keeps its
+  fields: group column, group row and beat.
+- A configuration packet never stands inside a group, and neither does any
+  other header or a unit-end beat. Send a packet before the group's header or
+  after its last beat. The intake holds a packet until the pipeline is idle,
+  so a packet inside a group can stop the stream for good.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The request keeps its 16 bits, but now names a rectangle of 4x4 to 64x64
+samples (32x32 in chroma) in units of 4 samples, which holds whole TUs.
+Request the unit in prediction order, all its luma before its chroma, every
+sample of the unit inside the picture in exactly one rectangle:
+
+- a TU at least 4 samples wide and tall at a multiple of 4 samples, on its
+  own, as before;
+- a grouped ISP CU as one rectangle, except that an 8xN CU of 2xN
+  sub-partitions (N = 8 to 64) is two 4xN rectangles, the left one first,
+  because H.266 predicts its right 4-wide region from the reconstructed left
+  one, and one 8-wide answer in raster order would send rows of the right
+  region before the left one is complete;
+- chroma TUs with a side of 2 or an offset of 2 samples in the smallest
+  rectangle of at least 4x4 samples that holds them and cuts no other TU, at
+  most 8x32 or 32x8 chroma samples. The chroma of a 16-wide inter region split
+  into 4, 8 and 4 luma samples, for example, is one 8-wide rectangle.
+
+The answer is the rectangle in raster order, four samples a beat, with zeros
+where no header of the unit covered a sample, and its first beat leaves
+within five cycles as before. Every sample of every answer counts toward the
+unit's release, so a rectangle requested twice releases the unit early.
+
+Intra chroma TUs of height 2, and intra chroma TUs at a y of 2 mod 4, occur in
+4:2:0 streams and are predicted one by one. Where two of them share rows of
+one rectangle, the answer delivers rows of the right-hand TU before the
+left-hand TU is complete. Reconstruction must take those beats and hold them
+until it has reconstructed the TU on their left, and must not hold
+``res_ready`` low to wait, because the rows it waits for come later in the
+same answer. The worst case is a 32-wide rectangle whose rows 2 to 5 hold
+eight 4x4 intra TUs. When the last row of the first TU arrives,
+reconstruction holds rows 2 to 4 of the other seven, 7 × 3 × 4 = 84 samples
+(21 beats), and it can free them TU by TU as the last row of each arrives.
