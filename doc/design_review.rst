@@ -337,3 +337,98 @@ also narrows the fix of B5. A gate must be open in every reset cycle only
 where its registers have a reset, which among the gated registers is true of
 the retire coded maps alone. The registers behind the other gates never had a
 reset and keep their value through one, as they did in release 1.0.
+
+Release 2.0 adds TUs with a side of 1 or 2 samples, which changes the
+architecture, so its plan went through the same kind of review. The reviewer
+had no part in the plan and got the requirements, the whole plan with its
+release 2.0 section, and the specification, interface and RTL of release 1.1.
+The findings are rows N1 to N6 below. The specification and the interface of
+release 2.0 settle them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - N1
+     - Slot 0 last held a 16x16 TU with nonzero levels, and a 4x16 ISP CU
+       with only sub-partition 3 coded follows in slot 0. Each beat of its
+       1x16 group holds four levels of column 3, which lie in four words, and
+       with the macro's write mask tied high whole words were written.
+       Columns 0 to 2 kept the old TU's levels, and the column pass turned
+       them into residual of a CU marked coded. Scaling with the CU's size
+       gave 144 for a level that scales to 204 (4x8 against 2x8, qP 32,
+       bit depth 10, flat list).
+     - serious
+     - The wrapper drives the two-port macros' write mask for each 16-bit
+       lane, every level that no beat wrote reads as zero (the coefficient
+       buffer zeroes uncoded sub-partitions on read), scaling uses the
+       sub-partition's size, and a beat that spans two rows of the base
+       matrix reads both.
+     - isp: every pattern of coded sub-partitions at every ISP size and
+       direction, each CU in a slot that the previous TU left nonzero, with
+       scaling lists on and off
+   * - N2
+     - In the bank timing of release 1.1 an atomic read-modify-write holds
+       the bank for three grants. A 2-wide chroma row takes 3 + 1 + 3 bank
+       cycles for two samples, and a stream of 4x8 inter CUs with only
+       chroma coded gets 0.29 samples a cycle on Cb alone and 0.57 with Cb
+       and Cr overlapped, against the 0.70 that the plan claimed.
+     - serious
+     - The plan counts the cost and the design cuts it. A read-modify-write
+       takes two grant cycles, with the merge on the macro's read data, and
+       the column pass computes the 2-point rows of 2-wide lines, so a
+       2-wide chroma row costs one read-modify-write.
+     - workload segments of 4x8, 8x4, ternary-split and SBT inter CUs with
+       chroma alone coded, and the bank RTL assertion that no access reaches
+       a bank between a read-modify-write's read and its write
+   * - N3
+     - An 8x16 CU split into four 2x16 sub-partitions is predicted as two
+       4x16 regions, the right one from the reconstructed left one. One
+       8x16 answer in raster order sends row 0 of the right region before
+       15 rows of the left one, so reconstruction either holds
+       ``res_ready`` low for good or needs a buffer that the plan never gave
+       it.
+     - serious
+     - Such a CU is requested as two 4xN rectangles, the left one first,
+       while the passes still treat the CU as one TU.
+     - slowrecon: a reconstruction that takes residual only in
+       prediction-region order, over 8x8 to 8x64 ISP CUs
+   * - N4
+     - The intake holds a configuration packet until the pipeline is idle,
+       and an open ISP group waits behind the packet for its remaining
+       sub-partitions, so the stream deadlocks.
+     - minor
+     - The interface forbids a configuration packet inside a group, and any
+       other header or unit end as well.
+     - the interface rule, and config with packets right before and right
+       after groups
+   * - N5
+     - A 2x4 chroma TU's levels come in 2x2 coefficient groups, and SBT in
+       8- and 16-wide inter CUs puts chroma TUs at an offset of 2. Neither
+       was in the plan's lists.
+     - minor
+     - Both are listed, in the interface's group shapes and the
+       specification's table of narrow TUs.
+     - cases of both in the random runs, mixed among them
+   * - N6
+     - A 4x16 ISP CU runs at 64 / 89.3 = 0.716, below the 0.727 that the plan
+       said release 2.0 keeps.
+     - minor
+     - 0.70 is the rule for every segment. The segments of release 1.1 keep
+       0.727, and the figure may fall to that of a narrow segment but not
+       below 0.70.
+     - the workload run's figure
+
+The reviewer found these parts sound: the throughput of 4x16 to 64x4 ISP CUs
+taken as one TU, aligned request rectangles of up to 8x32 within the request
+fields, the window pointer's parity for every grouped shape, the atomic
+read-modify-write keeping a neighbour's half of a word (joint Cb-Cr
+included), the unit-full condition, the retire read cycle with the 2x2 masks
+folded into the registered selects (about 420 of 915 ps), the cell estimate
+with the larger chroma maps, and the cycle identity of release 1.1 streams,
+whose writes are whole words.
