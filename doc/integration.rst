@@ -366,12 +366,12 @@ Request the unit in prediction order, all its luma before its chroma, every
 sample of the unit inside the picture in exactly one rectangle:
 
 - a TU at least 4 samples wide and tall at a multiple of 4 samples, on its
-  own, as before;
+  own, as before,
 - a grouped ISP CU as one rectangle, except that an 8xN CU of 2xN
   sub-partitions (N = 8 to 64) is two 4xN rectangles, the left one first,
   because H.266 predicts its right 4-wide region from the reconstructed left
   one, and one 8-wide answer in raster order would send rows of the right
-  region before the left one is complete;
+  region before the left one is complete,
 - chroma TUs with a side of 2 or an offset of 2 samples in the smallest
   rectangle of at least 4x4 samples that holds them and cuts no other TU, at
   most 8x32 or 32x8 chroma samples. The chroma of a 16-wide inter region split

@@ -72,8 +72,8 @@ Bits       Field
 1:0        component: 0 luma, 1 Cb, 2 Cr
 5:2        TU x inside the unit's plane of that component, in units of 4 samples
 9:6        TU y, likewise
-12:10      log2 of the TU width, 2 to 6 in luma and 1 to 5 in chroma; for a
-           grouped ISP CU, of the CU's width
+12:10      log2 of the TU width, 2 to 6 in luma and 1 to 5 in chroma (for a
+           grouped ISP CU, of the CU's width)
 15:13      log2 of the TU height, likewise
 17:16      horizontal transform: 0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip
 19:18      vertical transform, coded the same way
@@ -92,8 +92,8 @@ Bits       Field
            (sub-partitions stacked, 0 at the top), 2 for one split vertically
            (side by side, 0 at the left)
 45:42      sub_coded, grouped ISP CU only: bit k is set when sub-partition k
-           has coefficients; bits 3:2 are zero for the two-way splits of 4x8
-           and 8x4 CUs
+           has coefficients, and bits 3:2 are zero for the two-way splits of
+           4x8 and 8x4 CUs
 63:46      zero
 =========  =====================================================================
 
@@ -220,9 +220,9 @@ Group  Beats  Beat b holds
               lane 0
 8x2    4      row 2gy + b[1], columns 8gx + 4b[0] to 8gx + 4b[0] + 3, the
               leftmost in lane 0
-2x8    4      rows 8gy + 2b and 8gy + 2b + 1, columns 2gx and 2gx + 1; lanes
-              0 to 3 hold (upper row, left column), (upper, right), (lower,
-              left) and (lower, right)
+2x8    4      rows 8gy + 2b and 8gy + 2b + 1, columns 2gx and 2gx + 1, with
+              (upper row, left column), (upper, right), (lower, left) and
+              (lower, right) in lanes 0 to 3
 2x2    1      rows 2gy and 2gy + 1, columns 2gx and 2gx + 1, lanes as for
               2x8 (b = 0)
 =====  =====  ==============================================================
@@ -290,23 +290,26 @@ Bits       Field of ``req_data``
 15:13      log2 of the rectangle height, likewise
 =========  ==========================================================
 
-A rectangle holds whole TUs, and is one that reconstruction predicts as one
-piece:
+A rectangle holds whole TUs. Reconstruction requests these rectangles:
 
 - a TU at least 4 samples wide and tall, at a position that is a multiple of
-  4 samples, on its own, as in release 1.1;
+  4 samples, on its own, as in release 1.1,
 - a grouped ISP CU, except that an 8xN CU of 2xN sub-partitions (N = 8 to
-  64) is requested as two 4xN rectangles, the left one first;
+  64) is requested as two 4xN rectangles, the left one first,
 - the chroma TUs with a side of 2 or an offset of 2 samples, in the smallest
   rectangle of at least 4x4 samples that holds them and cuts no other TU
   (at most 8x32 or 32x8 samples).
 
-The 8xN exception follows H.266's prediction order. The intra prediction of
-1xN and 2xN sub-partitions works on 4-wide regions, and the right region is
-predicted from the reconstructed left one. One 8-wide answer in raster order
-would send row 0 of the right region before rows 1 to N − 1 of the left one.
-A 4xN CU of 1xN sub-partitions is one such region, and a horizontal split is
-predicted row by row, which raster order keeps.
+The 8xN exception follows H.266's prediction order (ITU-T H.266, clause
+8.4.5.1). The intra prediction of 1xN and 2xN sub-partitions works on 4-wide
+regions, and the right region is predicted from the reconstructed left one.
+One 8-wide answer in raster order would send row 0 of the right region before
+rows 1 to N − 1 of the left one. A 4xN CU of 1xN sub-partitions is one such
+region, and a horizontal split is predicted row by row, which raster order
+keeps. Intra chroma TUs of height 2 or at a y of 2 mod 4 are predicted one by
+one, so where two of them share rows of a rectangle the answer sends rows of
+the right-hand TU before the left-hand one is complete (Melfi-IQT integration
+notes, Changes to the hand-off).
 
 The answer is the rectangle's residual, width × height / 4 beats in raster
 order: row 0 from left to right, then row 1, and so on. Each beat holds four
@@ -380,8 +383,8 @@ A filling unit and a retiring unit               Independent: each has its own s
 Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified where
                                                  they overlap, and both areas are covered.
 A request for a rectangle that cuts a TU, or     Stream error. The answer is still the rectangle in raster
-that is not one that reconstruction predicts     order: each sample gives the residual of the TU that covers
-as one                                           it, and zero where no header covered it. Every sample counts
+for one that `Requests and residual`_ does not   order: each sample gives the residual of the TU that covers
+list                                             it, and zero where no header covered it. Every sample counts
                                                  toward the unit's release, so a rectangle requested twice
                                                  releases the unit early.
 A configuration packet, header or unit-end beat  Stream error, not specified. The intake holds a configuration

@@ -643,7 +643,7 @@ unit                    1     pipeline unit (added by the coefficient buffer)
 slot                    1     coefficient slot (added by the coefficient buffer)
 comp                    2     0 luma, 1 Cb, 2 Cr, 3 unit-end marker
 x4, y4                  4, 4  TU position in its plane of the unit, in 4-sample units
-log2w, log2h            3, 3  2 to 6 in luma, the CU's size for a grouped CU; 1 to 5
+log2w, log2h            3, 3  2 to 6 in luma (the CU's size for a grouped CU), 1 to 5
                               in chroma
 tr_hor, tr_ver          2, 2  0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip
 joint                   2     joint Cb-Cr mode, 0 when not used
