@@ -94,7 +94,7 @@ splits a word.
      - Where they come from
      - Position
      - Rules of ITU-T H.266
-   * - luma 1xN (N = 16, 32, 64), 2x8, 2xN (N = 8 to 64)
+   * - luma 1xN (N = 16, 32, 64) and 2xN (N = 8 to 64)
      - ISP, vertical split: a 4xN CU into four 1xN, a 4x8 CU into two 2x8,
        an 8xN CU into four 2xN
      - side by side in a CU at a multiple of 4
@@ -103,7 +103,7 @@ splits a word.
        8x4 CU has two sub-partitions and every other CU four (semantics of
        intra_subpartitions_split_flag), each the CU's width or height divided
        by their number (transform tree syntax).
-   * - luma Nx1 (N = 16, 32, 64), 8x2, Nx2 (N = 8 to 64)
+   * - luma Nx1 (N = 16, 32, 64) and Nx2 (N = 8 to 64)
      - ISP, horizontal split of Nx4, 8x4 and Nx8 CUs, likewise
      - stacked in a CU at a multiple of 4
      - as above
@@ -116,8 +116,8 @@ splits a word.
        of an 8-wide node, a vertical ternary split of a 16-wide one) all
        inter, or all intra with the node's chroma unsplit. SBT is inter only
        and needs a width of 8 for halves and 16 for quarters (clause
-       7.3.11.5). A 4x4 CU is never inter (clause 7.3.11.5), so N is at
-       least 4.
+       7.3.11.5). No 4x4 CU has chroma of its own (see below the table), so
+       N is at least 4.
    * - chroma 4x2 and Nx2 (N = 8 to 32)
      - inter CUs 4 luma samples tall, and SBT sub-TUs 4 luma samples tall
      - y of 0 or 2 mod 4
@@ -146,10 +146,12 @@ splits a word.
        at least 16 samples, as in a 16x16 node.
 
 Two shapes do not occur. No chroma TU is 2x2. It would need a 4x4 CU with
-chroma of its own, but a 4x4 CU is never inter, and an intra one comes from
-an 8x8 node whose chroma blocks would have fewer than 16 samples, which the
-mode constraint codes as the one 4x4 chroma block of the node. 2x2
-coefficient groups do occur, in 2x4 and 4x2 TUs. No intra chroma TU is
+chroma of its own, but every 4x4 CU lies below a node of at least 64 luma
+samples to which the mode constraint applies. The CUs below that node are
+either all inter, and the allowed splits never cut an inter node down to 4x4,
+or all intra with the node's chroma coded as one block of at least 16
+samples.
+2x2 coefficient groups do occur, in 2x4 and 4x2 TUs. No intra chroma TU is
 narrower than 4 samples or lies at an x of 2 mod 4. In a single tree the mode
 constraint leaves the chroma of such a node unsplit when its CUs are intra,
 and in a dual tree the allowed binary and ternary split processes (clauses
