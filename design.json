@@ -55,7 +55,8 @@
    "+test=joint +seed=7",
    "+test=config +seed=8",
    "+test=reset +seed=9",
-   "+test=pushes +seed=10"
+   "+test=pushes +seed=10",
+   "+test=isp +seed=11"
   ]
  },
  "spec": "doc/plan.rst",
