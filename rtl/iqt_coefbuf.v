@@ -11,17 +11,18 @@ module iqt_coefbuf (
     input  wire [4:0]   cw_row,
     input  wire [2:0]   cw_word,
     input  wire [63:0]  cw_data,
+    input  wire [3:0]   cw_mask,
     output reg  [1:0]   slot_busy,
 
     // Descriptor pushes
     input  wire         dq_valid,
     output reg          dq_ready,
-    input  wire [27:0]  dq_data,
+    input  wire [35:0]  dq_data,
 
     // Column pass
     output wire         desc_valid,
     input  wire         desc_ready,
-    output wire [29:0]  desc,
+    output wire [37:0]  desc,
     input  wire [3:0]   cb_re,
     input  wire [27:0]  cb_addr,
     output wire [255:0] cb_rdata,
@@ -34,10 +35,15 @@ module iqt_coefbuf (
 
     localparam MARKER_COMP = 2'd3;
 
+    localparam SPLIT_HORIZONTAL = 2'd1;
+    localparam SPLIT_VERTICAL = 2'd2;
+
     // Coefficient RAM write ports
     reg  [3:0]  write_enable;
     wire [27:0] write_addr;
     wire [255:0] write_data;
+    wire [15:0] write_mask;
+    wire [255:0] read_data;
     wire [1:0]  write_ram;
     wire [3:0]  write_next;
     wire [3:0]  read_clk;
@@ -82,6 +88,14 @@ module iqt_coefbuf (
     wire [27:0] arrive_data;
     wire [2:0]  head_after;
 
+    // Group fields of the TU in each slot
+    reg  [7:0]  slot_extra [0:1];
+    reg         slot_half_part [0:1];
+    wire [1:0]  push_isp;
+    wire        push_pair;
+    wire        push_half_part;
+    wire [7:0]  desc_extra;
+
     // Place word w of slot s in RAM (w + 2s) mod 4, at address {s, row, w[2]}
     assign write_ram = {cw_word[1] ^ cw_slot, cw_word[0]};
     assign write_next = {4{cw_valid}} & (4'd1 << write_ram);
@@ -102,6 +116,7 @@ module iqt_coefbuf (
             wire       middle_clock;
             wire       high_clock;
             reg  [6:0]  address_register;
+            reg  [3:0]  mask_register;
             reg  [15:0] data_low;
             reg  [23:0] data_middle;
             reg  [23:0] data_high;
@@ -129,6 +144,7 @@ module iqt_coefbuf (
 
             always @(posedge low_clock) begin
                 address_register <= {cw_slot, cw_row, cw_word[2]};
+                mask_register <= cw_mask;
                 data_low <= cw_data[15:0];
             end
 
@@ -141,6 +157,7 @@ module iqt_coefbuf (
             end
 
             assign write_addr[7*ram +: 7] = address_register;
+            assign write_mask[4*ram +: 4] = mask_register;
             assign write_data[64*ram +: 64] = {data_high, data_middle, data_low};
 
             // Gate each port's clock in cycles without an access
@@ -163,12 +180,54 @@ module iqt_coefbuf (
                 .read_clk(read_clk[ram]),
                 .re(cb_re[ram]),
                 .raddr(cb_addr[ram * 7 +: 7]),
-                .rdata(cb_rdata[ram * 64 +: 64]),
+                .rdata(read_data[ram * 64 +: 64]),
                 .write_clk(write_clk[ram]),
                 .we(write_enable[ram]),
                 .waddr(write_addr[7*ram +: 7]),
-                .wdata(write_data[64*ram +: 64])
+                .wdata(write_data[64*ram +: 64]),
+                .wmask(write_mask[4*ram +: 4])
             );
+
+            // Find the lanes of uncoded sub-partitions from the read address, in the cycle that the macro samples it.
+            // The register then lines up with the read data, which the macro holds until its next read.
+            localparam [1:0] RAM_INDEX = ram;
+
+            wire        read_slot;
+            wire [4:0]  read_row;
+            wire [2:0]  read_word;
+            wire [1:0]  read_split;
+            wire [3:0]  read_coded;
+            reg  [3:0]  keep_next;
+            reg  [3:0]  keep;
+            reg  [4:0]  column;
+            reg  [1:0]  part;
+            integer     lane;
+
+            assign read_slot = cb_addr[ram * 7 + 6];
+            assign read_row = cb_addr[ram * 7 + 1 +: 5];
+            assign read_word = {cb_addr[ram * 7], RAM_INDEX[1] ^ read_slot, RAM_INDEX[0]};
+            assign read_split = slot_extra[read_slot][7:6];
+            assign read_coded = slot_extra[read_slot][5:2];
+
+            always @(*) begin
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    column = {read_word, lane[1:0]};
+                    part = slot_half_part[read_slot] ? read_row[2:1] : read_row[1:0];
+                    if (read_split == SPLIT_VERTICAL) begin
+                        part = slot_half_part[read_slot] ? column[2:1] : column[1:0];
+                    end
+                    keep_next[lane] = read_coded[part];
+                    if ((read_split != SPLIT_VERTICAL) & (read_split != SPLIT_HORIZONTAL)) begin
+                        keep_next[lane] = 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                keep <= keep_next;
+            end
+
+            assign cb_rdata[ram * 64 +: 64] = read_data[ram * 64 +: 64] & {{16{keep[3]}}, {16{keep[2]}}, {16{keep[1]}}, {16{keep[0]}}};
         end
     endgenerate
 
@@ -258,7 +317,7 @@ module iqt_coefbuf (
     );
 
     always @(posedge queue_wdata_clock) begin
-        queue_wdata <= dq_data;
+        queue_wdata <= dq_data[27:0];
     end
 
     iqt_clock_gate u_queue_clock_gate (
@@ -279,7 +338,7 @@ module iqt_coefbuf (
 
     // Fill the head buffer from the RAM or the bypass, and shift it on a pop
     assign arrive = read_returning | bypass;
-    assign arrive_data = read_returning ? queue_rdata : dq_data;
+    assign arrive_data = read_returning ? queue_rdata : dq_data[27:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -342,8 +401,27 @@ module iqt_coefbuf (
         end
     end
 
+    // Keep each slot's group fields from its TU's push until the slot's next TU, since the pass reads the slot in between.
+    // A sub-partition is 2 samples on the split side in a 4x8 or 8x4 CU and in a CU 8 samples on that side, else 1.
+    assign push_isp = dq_data[35:34];
+    assign push_pair = ({1'b0, dq_data[17:15]} + {1'b0, dq_data[14:12]}) == 4'd5;
+    assign push_half_part = push_pair | ((push_isp == SPLIT_VERTICAL) ? (dq_data[17:15] == 3'd3) : (dq_data[14:12] == 3'd3));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_extra[0] <= 8'd0;
+            slot_extra[1] <= 8'd0;
+            slot_half_part[0] <= 1'b0;
+            slot_half_part[1] <= 1'b0;
+        end else if (push & ~push_marker) begin
+            slot_extra[write_slot] <= dq_data[35:28];
+            slot_half_part[write_slot] <= push_half_part;
+        end
+    end
+
     assign desc_valid = (head_count != 2'd0);
-    assign desc = {unit_pointer, slot_pointer, head_first};
+    assign desc_extra = pop_marker ? 8'd0 : slot_extra[slot_pointer];
+    assign desc = {desc_extra, unit_pointer, slot_pointer, head_first};
     assign empty = (stored == 7'd0) & ~read_issued & ~read_returning & (head_count == 2'd0);
 
 endmodule

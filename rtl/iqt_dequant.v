@@ -28,12 +28,13 @@ module iqt_dequant (
     output reg  [4:0]  cw_row,
     output reg  [2:0]  cw_word,
     output reg  [63:0] cw_data,
+    output reg  [3:0]  cw_mask,
     input  wire [1:0]  slot_busy,
 
     // Descriptor queue
     output wire        dq_valid,
     input  wire        dq_ready,
-    output wire [27:0] dq_data,
+    output wire [35:0] dq_data,
 
     // Coded-map marks
     output reg         mark_valid,
@@ -42,6 +43,10 @@ module iqt_dequant (
     output reg  [3:0]  mark_x4,
     output reg  [3:0]  mark_y4,
     output reg  [1:0]  mark_joint,
+    output reg  [2:0]  mark_log2w,
+    output reg  [2:0]  mark_log2h,
+    output reg         mark_x_half,
+    output reg         mark_y_half,
 
     // Unit sizes
     output reg         size_valid,
@@ -57,7 +62,15 @@ module iqt_dequant (
     localparam KIND_END = 2'd3;
 
     localparam TRANSFORM_SKIP = 2'd3;
-    localparam MARKER = {2'b11, 26'd0};
+    localparam MARKER = {8'd0, 2'b11, 26'd0};
+
+    // Coefficient group shapes
+    localparam SHAPE_4X4 = 3'd0;
+    localparam SHAPE_16X1 = 3'd1;
+    localparam SHAPE_1X16 = 3'd2;
+    localparam SHAPE_8X2 = 3'd3;
+    localparam SHAPE_2X8 = 3'd4;
+    localparam SHAPE_2X2 = 3'd5;
 
     // DC values of matrices 14 to 21 sit in word 224, those of 22 to 27 in word 225
     localparam DC_WORD = 8'd224;
@@ -65,8 +78,8 @@ module iqt_dequant (
     localparam signed [38:0] CLIP_HIGH = 39'sd32767;
     localparam signed [38:0] CLIP_LOW = -39'sd32768;
 
-    // Stage words: kind, position, last and slot, then the stage's data
-    localparam CONTROL = 12;
+    // Stage words: kind, position, last, slot and lane mask, then the stage's data
+    localparam CONTROL = 16;
     localparam S1_WIDTH = CONTROL + 64;
     localparam S3_WIDTH = CONTROL + 92;
     localparam S4_WIDTH = CONTROL + 92 + 32;
@@ -80,6 +93,25 @@ module iqt_dequant (
     localparam S5_GATES = (S5_WIDTH + 31) / 32;
     localparam S6_GATES = (S6_WIDTH + 31) / 32;
 
+    // Give the size of one sub-partition of a grouped ISP CU, else the TU's size.
+    // A 4x8 or 8x4 CU splits in two, every other grouped CU in four.
+    function automatic [5:0] part_size;
+        input [2:0] log2w;
+        input [2:0] log2h;
+        input [1:0] isp;
+        reg   [2:0] cut;
+        begin
+            cut = (({1'b0, log2w} + {1'b0, log2h}) == 4'd5) ? 3'd1 : 3'd2;
+            part_size = {log2w, log2h};
+            if (isp == 2'd2) begin
+                part_size[5:3] = log2w - cut;
+            end
+            if (isp == 2'd1) begin
+                part_size[2:0] = log2h - cut;
+            end
+        end
+    endfunction
+
     // Input control
     reg         fill_slot;
     reg  [1:0]  slot_claimed;
@@ -91,6 +123,23 @@ module iqt_dequant (
     wire        credit_ok;
     wire        push_done;
 
+    // Beats split into word writes
+    reg  [2:0]  group_shape;
+    reg  [2:0]  beat_shape;
+    reg  [1:0]  beat_part;
+    reg  [1:0]  last_part_index;
+    wire [5:0]  beat_part_size;
+    wire        last_part;
+    wire        item_ready;
+    wire        issue;
+    wire        item_last;
+    reg  [7:0]  item_pos;
+    reg  [3:0]  item_mask;
+    reg  [63:0] item_data;
+    wire [2:0]  gx;
+    wire [2:0]  gy;
+    wire [1:0]  beat_row;
+
     // Stage 1: registered beat
     reg         s1_valid;
     wire [S1_WIDTH-1:0] s1_word;
@@ -99,6 +148,7 @@ module iqt_dequant (
     wire [7:0]  s1_pos;
     wire        s1_last;
     wire        s1_slot;
+    wire [3:0]  s1_mask;
     wire [63:0] s1_data;
 
     // Header fields
@@ -116,6 +166,14 @@ module iqt_dequant (
     wire [1:0]  header_joint;
     wire        header_dep_quant;
     wire        header_bypass;
+    wire        header_x_half;
+    wire        header_y_half;
+    wire [1:0]  header_isp;
+    wire [3:0]  header_sub_coded;
+    wire [2:0]  part_log2w;
+    wire [2:0]  part_log2h;
+    wire [4:0]  row_local;
+    wire [4:0]  column_local;
 
     // Header decode
     wire        skip;
@@ -139,6 +197,9 @@ module iqt_dequant (
 
     // Per-slot TU parameters
     wire [27:0] slot_desc [0:1];
+    wire [7:0]  slot_extra [0:1];
+    wire [4:0]  slot_row_local [0:1];
+    wire [4:0]  slot_column_local [0:1];
     wire [4:0]  slot_id [0:1];
     wire [2:0]  slot_row_code [0:1];
     wire [2:0]  slot_col_code [0:1];
@@ -157,7 +218,7 @@ module iqt_dequant (
     reg  [63:0] ram_wdata;
     wire [63:0] ram_rdata;
     wire        ram_clk;
-    wire [5:0]  row_shifted;
+    wire [7:0]  row_shifted;
     wire [2:0]  matrix_row;
 
     // Stage 2: SRAM address issued
@@ -167,6 +228,7 @@ module iqt_dequant (
     wire [7:0]  s2_pos;
     wire        s2_last;
     wire        s2_slot;
+    wire [3:0]  s2_mask;
     wire [63:0] s2_data;
 
     // Stage 3: SRAM data, level times levelScale
@@ -178,6 +240,7 @@ module iqt_dequant (
     wire [7:0]  s3_pos;
     wire        s3_last;
     wire        s3_slot;
+    wire [3:0]  s3_mask;
     wire [91:0] s3_scaled;
 
     // Stage 4: scaling factors
@@ -188,6 +251,7 @@ module iqt_dequant (
     wire [7:0]  s4_pos;
     wire        s4_last;
     wire        s4_slot;
+    wire [3:0]  s4_mask;
     wire [91:0] s4_scaled;
     wire [31:0] s4_factor;
 
@@ -201,6 +265,7 @@ module iqt_dequant (
     wire [7:0]  s5_pos;
     wire        s5_last;
     wire        s5_slot;
+    wire [3:0]  s5_mask;
     wire [107:0] s5_low;
     wire [107:0] s5_high;
     wire [23:0]  s5_round;
@@ -215,12 +280,14 @@ module iqt_dequant (
     wire [7:0]  s6_pos;
     wire        s6_last;
     wire        s6_slot;
+    wire [3:0]  s6_mask;
     wire [123:0] s6_product;
     wire [19:0]  s6_shift;
 
     // Lane arithmetic
     reg  [4:0]  lane_column;
-    reg  [5:0]  column_shifted;
+    reg  [7:0]  column_shifted;
+    reg         dc_position;
     reg  [2:0]  matrix_column;
     reg  [7:0]  lane_factor;
     reg  [38:0] widened;
@@ -257,13 +324,102 @@ module iqt_dequant (
     reg         push_unit;
     wire        report_clock;
 
-    // Accept a beat when its slot is free and its push fits in the queue
+    // Issue a write when its slot is free and its push fits in the queue, and take the beat with its last write
     assign beat_pushes = (beat_kind == KIND_END) | ((beat_kind == KIND_COEF) & beat_last);
     assign header_ok = (beat_kind != KIND_HEADER) | ~(slot_busy[fill_slot] | slot_claimed[fill_slot]);
     assign credit_ok = ~beat_pushes | (outstanding != 2'd2);
-    assign beat_ready = ~rst & ~scale_wr_valid & header_ok & credit_ok;
+    assign item_ready = ~rst & ~scale_wr_valid & header_ok & credit_ok;
+    assign last_part = (beat_kind != KIND_COEF) | (beat_part == last_part_index);
+    assign beat_ready = item_ready & last_part;
+    assign issue = beat_valid & item_ready;
     assign accept = beat_valid & beat_ready;
     assign push_done = dq_valid & dq_ready;
+
+    // Find the group shape of each TU from its header, with the sub-partition's size in a grouped CU
+    assign beat_part_size = part_size(beat_data[12:10], beat_data[15:13], beat_data[41:40]);
+
+    always @(*) begin
+        if (beat_part_size[5:3] == 3'd0) begin
+            beat_shape = SHAPE_1X16;
+        end else if (beat_part_size[2:0] == 3'd0) begin
+            beat_shape = SHAPE_16X1;
+        end else if (beat_part_size[5:3] == 3'd1) begin
+            beat_shape = (beat_part_size[2:0] > 3'd2) ? SHAPE_2X8 : SHAPE_2X2;
+        end else if (beat_part_size[2:0] == 3'd1) begin
+            beat_shape = (beat_part_size[5:3] > 3'd2) ? SHAPE_8X2 : SHAPE_2X2;
+        end else begin
+            beat_shape = SHAPE_4X4;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            group_shape <= SHAPE_4X4;
+        end else if (accept & (beat_kind == KIND_HEADER)) begin
+            group_shape <= beat_shape;
+        end
+    end
+
+    // Count the writes of a beat that spans several coefficient words
+    always @(*) begin
+        case (group_shape)
+            SHAPE_1X16: last_part_index = 2'd3;
+            SHAPE_2X8: last_part_index = 2'd1;
+            SHAPE_2X2: last_part_index = 2'd1;
+            default: last_part_index = 2'd0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beat_part <= 2'd0;
+        end else if (accept) begin
+            beat_part <= 2'd0;
+        end else if (issue) begin
+            beat_part <= beat_part + 2'd1;
+        end
+    end
+
+    // Map each write to a row and word of the slot, with its lanes.
+    // A write into single lanes repeats the levels over all four lanes, so that every lane scales as its own column.
+    assign gx = beat_pos[7:5];
+    assign gy = beat_pos[4:2];
+    assign beat_row = beat_pos[1:0];
+    assign item_last = beat_last & last_part;
+
+    always @(*) begin
+        item_pos = beat_pos;
+        item_mask = 4'b1111;
+        item_data = beat_data;
+        if (beat_kind == KIND_COEF) begin
+            case (group_shape)
+                SHAPE_16X1: begin
+                    item_pos = {gx[0], beat_row, 2'd0, gy};
+                end
+                SHAPE_8X2: begin
+                    item_pos = {gx[1:0], beat_row[0], 1'b0, gy, beat_row[1]};
+                end
+                SHAPE_1X16: begin
+                    item_pos = {3'd0, gy[0], beat_row, beat_part};
+                    item_mask = 4'b0001 << gx[1:0];
+                    item_data = {4{beat_data[16 * beat_part +: 16]}};
+                end
+                SHAPE_2X8: begin
+                    item_pos = {1'b0, gx[2:1], gy[1:0], beat_row, beat_part[0]};
+                    item_mask = gx[0] ? 4'b1100 : 4'b0011;
+                    item_data = {2{beat_data[32 * beat_part[0] +: 32]}};
+                end
+                SHAPE_2X2: begin
+                    item_pos = {1'b0, gx[2:1], 1'b0, gy, beat_part[0]};
+                    item_mask = gx[0] ? 4'b1100 : 4'b0011;
+                    item_data = {2{beat_data[32 * beat_part[0] +: 32]}};
+                end
+                default: begin
+                    item_pos = beat_pos;
+                end
+            endcase
+        end
+    end
 
     // Alternate slots per TU and count pushes not yet taken by the queue.
     // A slot stays claimed here from its header until the buffer shows it busy, which happens at the TU's first write.
@@ -310,13 +466,13 @@ module iqt_dequant (
         if (rst) begin
             s1_valid <= 1'b0;
         end else begin
-            s1_valid <= accept;
+            s1_valid <= issue;
         end
     end
 
     // Clock each stage's registers only when the stage before it holds a beat.
     // A stage's registers are used only while its valid is high, so they may keep an old beat.
-    assign s1_next = {beat_kind, beat_pos, beat_last, fill_slot, beat_data};
+    assign s1_next = {beat_kind, item_pos, item_last, fill_slot, item_mask, item_data};
 
     generate
         for (slice = 0; slice < S1_GATES; slice = slice + 1) begin : gen_s1
@@ -328,7 +484,7 @@ module iqt_dequant (
 
             iqt_clock_gate u_gate_s1 (
                 .clk(clk),
-                .enable(accept),
+                .enable(issue),
                 .test_enable(test_enable),
                 .gated_clk(stage_clock)
             );
@@ -341,7 +497,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s1_kind, s1_pos, s1_last, s1_slot, s1_data} = s1_word;
+    assign {s1_kind, s1_pos, s1_last, s1_slot, s1_mask, s1_data} = s1_word;
 
     // Split the header
     assign header_comp = s1_data[1:0];
@@ -358,11 +514,18 @@ module iqt_dequant (
     assign header_joint = s1_data[35:34];
     assign header_dep_quant = s1_data[36];
     assign header_bypass = s1_data[37];
+    assign header_x_half = s1_data[38];
+    assign header_y_half = s1_data[39];
+    assign header_isp = s1_data[41:40];
+    assign header_sub_coded = s1_data[45:42];
+
+    // Scale with the sub-partition's size in a grouped CU
+    assign {part_log2w, part_log2h} = part_size(header_log2w, header_log2h, header_isp);
 
     // Pick the scaling matrix from component, prediction mode and the larger side
     assign skip = (header_tr_hor == TRANSFORM_SKIP);
     assign flat = ~scaling_on | skip;
-    assign size_class = (header_log2w > header_log2h) ? header_log2w : header_log2h;
+    assign size_class = (part_log2w > part_log2h) ? part_log2w : part_log2h;
 
     always @(*) begin
         if (size_class == 3'd6) begin
@@ -376,10 +539,15 @@ module iqt_dequant (
         end
     end
 
-    // Map TU rows and columns to matrix rows and columns, as (position << 1) >> code
+    // Map TU rows and columns to matrix rows and columns, as (position << 3) >> code.
+    // The three bits kept never reach above a sub-partition's side, so a sub-partition needs no offset.
     assign matrix_log2 = (size_class == 3'd2) ? 2'd2 : 2'd3;
-    assign row_code = header_log2h + 3'd1 - {1'b0, matrix_log2};
-    assign col_code = header_log2w + 3'd1 - {1'b0, matrix_log2};
+    assign row_code = part_log2h + 3'd3 - {1'b0, matrix_log2};
+    assign col_code = part_log2w + 3'd3 - {1'b0, matrix_log2};
+
+    // Keep the position bits inside one sub-partition, which find its DC entry
+    assign row_local = ~(5'b11111 << part_log2h);
+    assign column_local = ~(5'b11111 << part_log2w);
 
     // Split qP into a levelScale entry and a power of two.
     // Multiplying by 43 and dropping eight bits divides by 6 exactly for every qP up to 95.
@@ -388,7 +556,7 @@ module iqt_dequant (
     assign qp_times_43 = qp_scaled * 7'd43;
     assign qp_div6 = qp_times_43[11:8];
     assign qp_mod6 = qp_scaled[2:0] - 3'd6 * qp_div6[2:0];
-    assign log2_sum = {1'b0, header_log2w} + {1'b0, header_log2h};
+    assign log2_sum = {1'b0, part_log2w} + {1'b0, part_log2h};
     assign rect = log2_sum[0] & ~skip;
 
     always @(*) begin
@@ -413,14 +581,18 @@ module iqt_dequant (
     assign bd_shift = skip ? 5'd10 : {1'b0, bit_depth} + {4'd0, rect} + {2'd0, log2_sum[3:1]} - 5'd5 + {4'd0, dep_quant};
     assign net_shift = 5'd7 + bd_shift - {1'b0, qp_div6};
 
-    // Store the TU parameters in its slot, through one gate for the descriptor and one for the scaling parameters
+    // Store the TU parameters in its slot, through gates for the descriptor, the scaling parameters and the group fields
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : gen_slot
             assign slot_load[slot] = s1_valid & (s1_kind == KIND_HEADER) & (s1_slot == slot);
 
             wire        desc_clock;
             wire        scaling_clock;
+            wire        group_clock;
             reg  [27:0] desc;
+            reg  [7:0]  extra;
+            reg  [4:0]  row_part;
+            reg  [4:0]  column_part;
             reg  [4:0]  matrix;
             reg  [2:0]  row_shift;
             reg  [2:0]  column_shift;
@@ -444,6 +616,13 @@ module iqt_dequant (
                 .gated_clk(scaling_clock)
             );
 
+            iqt_clock_gate u_gate_slot_group (
+                .clk(clk),
+                .enable(slot_load[slot]),
+                .test_enable(test_enable),
+                .gated_clk(group_clock)
+            );
+
             always @(posedge desc_clock) begin
                 desc <= {header_comp, header_x4, header_y4, header_log2w, header_log2h, header_tr_hor, header_tr_ver, header_joint, header_rc, header_rr};
             end
@@ -459,7 +638,16 @@ module iqt_dequant (
                 shift <= header_bypass ? 5'd7 : net_shift;
             end
 
+            always @(posedge group_clock) begin
+                extra <= {header_isp, header_sub_coded, header_y_half, header_x_half};
+                row_part <= row_local;
+                column_part <= column_local;
+            end
+
             assign slot_desc[slot] = desc;
+            assign slot_extra[slot] = extra;
+            assign slot_row_local[slot] = row_part;
+            assign slot_column_local[slot] = column_part;
             assign slot_id[slot] = matrix;
             assign slot_row_code[slot] = row_shift;
             assign slot_col_code[slot] = column_shift;
@@ -472,7 +660,7 @@ module iqt_dequant (
     endgenerate
 
     // Find the matrix row of a coefficient row
-    assign row_shifted = {s1_pos[4:0], 1'b0} >> slot_row_code[s1_slot];
+    assign row_shifted = {s1_pos[4:0], 3'd0} >> slot_row_code[s1_slot];
     assign matrix_row = row_shifted[2:0];
 
     // Drive the scaling RAM: list writes, the DC word for a header, one matrix row per coefficient beat
@@ -555,7 +743,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s2_kind, s2_pos, s2_last, s2_slot, s2_data} = s2_word;
+    assign {s2_kind, s2_pos, s2_last, s2_slot, s2_mask, s2_data} = s2_word;
 
     // Multiply each level by levelScale
     always @(*) begin
@@ -564,7 +752,7 @@ module iqt_dequant (
         end
     end
 
-    assign s3_next = {s2_kind, s2_pos, s2_last, s2_slot, s3_scaled_next};
+    assign s3_next = {s2_kind, s2_pos, s2_last, s2_slot, s2_mask, s3_scaled_next};
 
     generate
         for (slice = 0; slice < S3_GATES; slice = slice + 1) begin : gen_s3
@@ -589,7 +777,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s3_kind, s3_pos, s3_last, s3_slot, s3_scaled} = s3_word;
+    assign {s3_kind, s3_pos, s3_last, s3_slot, s3_mask, s3_scaled} = s3_word;
 
     // Keep the DC value of the TU from the word read for its header
     always @(posedge clk) begin
@@ -602,10 +790,11 @@ module iqt_dequant (
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             lane_column = {s3_pos[7:5], lane[1:0]};
-            column_shifted = {lane_column, 1'b0} >> slot_col_code[s3_slot];
+            column_shifted = {lane_column, 3'd0} >> slot_col_code[s3_slot];
             matrix_column = column_shifted[2:0];
             lane_factor = ram_rdata[{matrix_column, 3'd0} +: 8];
-            if (slot_dc_on[s3_slot] & (s3_pos == 8'd0) & (lane == 0)) begin
+            dc_position = ((s3_pos[4:0] & slot_row_local[s3_slot]) == 5'd0) & ((lane_column & slot_column_local[s3_slot]) == 5'd0);
+            if (slot_dc_on[s3_slot] & dc_position) begin
                 lane_factor = slot_dc[s3_slot];
             end
             if (slot_flat[s3_slot]) begin
@@ -618,7 +807,7 @@ module iqt_dequant (
         end
     end
 
-    assign s4_next = {s3_kind, s3_pos, s3_last, s3_slot, s3_scaled, factor};
+    assign s4_next = {s3_kind, s3_pos, s3_last, s3_slot, s3_mask, s3_scaled, factor};
 
     generate
         for (slice = 0; slice < S4_GATES; slice = slice + 1) begin : gen_s4
@@ -643,7 +832,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s4_kind, s4_pos, s4_last, s4_slot, s4_scaled, s4_factor} = s4_word;
+    assign {s4_kind, s4_pos, s4_last, s4_slot, s4_mask, s4_scaled, s4_factor} = s4_word;
 
     // Multiply by the two halves of the scaling factor.
     // The whole product leaves no margin in one cycle at the slow corner, so the halves are added in the next stage.
@@ -665,7 +854,7 @@ module iqt_dequant (
         end
     end
 
-    assign s5_next = {s4_kind, s4_pos, s4_last, s4_slot, s5_low_next, s5_high_next, round_bit};
+    assign s5_next = {s4_kind, s4_pos, s4_last, s4_slot, s4_mask, s5_low_next, s5_high_next, round_bit};
 
     generate
         for (slice = 0; slice < S5_GATES; slice = slice + 1) begin : gen_s5
@@ -690,7 +879,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s5_kind, s5_pos, s5_last, s5_slot, s5_low, s5_high, s5_round} = s5_word;
+    assign {s5_kind, s5_pos, s5_last, s5_slot, s5_mask, s5_low, s5_high, s5_round} = s5_word;
 
     // Add the halves and the rounding offset, and take each lane's copy of the shift
     always @(*) begin
@@ -700,7 +889,7 @@ module iqt_dequant (
         end
     end
 
-    assign s6_next = {s5_kind, s5_pos, s5_last, s5_slot, s6_product_next, s6_shift_next};
+    assign s6_next = {s5_kind, s5_pos, s5_last, s5_slot, s5_mask, s6_product_next, s6_shift_next};
 
     generate
         for (slice = 0; slice < S6_GATES; slice = slice + 1) begin : gen_s6
@@ -725,7 +914,7 @@ module iqt_dequant (
         end
     endgenerate
 
-    assign {s6_kind, s6_pos, s6_last, s6_slot, s6_product, s6_shift} = s6_word;
+    assign {s6_kind, s6_pos, s6_last, s6_slot, s6_mask, s6_product, s6_shift} = s6_word;
 
     // Round, shift and clip to 16 bits
     always @(posedge clk) begin
@@ -759,6 +948,7 @@ module iqt_dequant (
         cw_row <= s6_pos[4:0];
         cw_word <= s6_pos[7:5];
         cw_data <= result;
+        cw_mask <= s6_mask;
         out_marker <= (s6_kind == KIND_END);
         out_slot <= s6_slot;
     end
@@ -795,7 +985,7 @@ module iqt_dequant (
     assign queue_head_marker = queue_marker[queue_read];
     assign queue_head_slot = queue_slot[queue_read];
     assign dq_valid = (queue_count != 2'd0);
-    assign dq_data = queue_head_marker ? MARKER : slot_desc[queue_head_slot];
+    assign dq_data = queue_head_marker ? MARKER : {slot_extra[queue_head_slot], slot_desc[queue_head_slot]};
 
     // Keep each unit-end beat's size until its marker is pushed
     always @(posedge clk) begin
@@ -845,6 +1035,10 @@ module iqt_dequant (
         mark_x4 <= dq_data[25:22];
         mark_y4 <= dq_data[21:18];
         mark_joint <= dq_data[7:6];
+        mark_log2w <= dq_data[17:15];
+        mark_log2h <= dq_data[14:12];
+        mark_x_half <= dq_data[28];
+        mark_y_half <= dq_data[29];
         size_unit <= push_unit;
         size_w4 <= size_store[size_read][4:0];
         size_h4 <= size_store[size_read][9:5];
