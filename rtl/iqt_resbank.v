@@ -11,6 +11,7 @@ module iqt_resbank (
     input  wire [1:0]  retire_rd_comp,
     input  wire [5:0]  retire_rd_y,
     input  wire [3:0]  retire_rd_w,
+    input  wire [1:0]  retire_rd_keep,
     output reg  [47:0] retire_rd_data,
 
     // Row pass writes
@@ -21,6 +22,7 @@ module iqt_resbank (
     input  wire [5:0]  row_wr_y,
     input  wire [3:0]  row_wr_w,
     input  wire [63:0] row_wr_data,
+    input  wire [3:0]  row_wr_mask,
     input  wire        row_wr_joint,
     input  wire [1:0]  row_wr_joint_comp,
     input  wire [63:0] row_wr_joint_data,
@@ -33,6 +35,7 @@ module iqt_resbank (
     input  wire [5:0]  col_wr_y,
     input  wire [3:0]  col_wr_w,
     input  wire [63:0] col_wr_data,
+    input  wire [3:0]  col_wr_mask,
     input  wire        col_wr_joint,
     input  wire [1:0]  col_wr_joint_comp,
     input  wire [63:0] col_wr_joint_data,
@@ -48,6 +51,9 @@ module iqt_resbank (
 );
 
     localparam BANKS = 12;
+
+    // Only the chroma banks take partial writes
+    localparam [BANKS-1:0] CHROMA_BANKS = 12'b110000_110000;
 
     // Bank of a word: unit 0 holds banks 0 to 5, unit 1 banks 6 to 11, in the order y0 y1 y2 y3 cb cr.
     // No requester sends component 3, so it shares the Cr code.
@@ -98,8 +104,12 @@ module iqt_resbank (
     wire [7:0]       col_write_address;
     wire [7:0]       row_read_address;
 
+    wire [BANKS-1:0] address_load;
     wire [BANKS-1:0] bank_access;
     wire [BANKS-1:0] bank_write;
+    wire [BANKS-1:0] partial_write;
+    wire [BANKS-1:0] merge_start;
+    wire [BANKS-1:0] merge_hold;
 
     reg  [BANKS-1:0] chip_enable;
     reg  [BANKS-1:0] write_enable;
@@ -107,6 +117,7 @@ module iqt_resbank (
     wire [64*BANKS-1:0] write_data;
     reg  [BANKS-1:0] retire_select_early;
     reg  [BANKS-1:0] retire_select_late;
+    wire [BANKS-1:0] retire_upper_select;
     reg  [BANKS-1:0] row_select_early;
     reg  [BANKS-1:0] row_select_late;
     wire [BANKS-1:0] bank_clock;
@@ -122,12 +133,13 @@ module iqt_resbank (
     assign col_write_banks = col_write_primary | col_write_joint;
     assign row_read_banks = bank_select(row_rd_unit, row_rd_comp, row_rd_y[1:0], row_rd_w[1:0]);
 
-    // Grant by fixed priority, a joint write taking both of its banks or neither
-    assign row_write_grant = row_wr_valid & ~|(row_write_banks & retire_hit);
+    // Grant by fixed priority, a joint write taking both of its banks or neither.
+    // A bank that holds a merged write for its second cycle takes nothing else.
+    assign row_write_grant = row_wr_valid & ~|(row_write_banks & (retire_hit | merge_hold));
     assign row_write_hit = row_write_grant ? row_write_banks : {BANKS{1'b0}};
-    assign col_write_grant = col_wr_valid & ~|(col_write_banks & (retire_hit | row_write_hit));
+    assign col_write_grant = col_wr_valid & ~|(col_write_banks & (retire_hit | merge_hold | row_write_hit));
     assign col_write_hit = col_write_grant ? col_write_banks : {BANKS{1'b0}};
-    assign row_read_grant = row_rd_valid & ~|(row_read_banks & (retire_hit | row_write_hit | col_write_hit));
+    assign row_read_grant = row_rd_valid & ~|(row_read_banks & (retire_hit | merge_hold | row_write_hit | col_write_hit));
     assign row_read_hit = row_read_grant ? row_read_banks : {BANKS{1'b0}};
 
     assign row_wr_ready = row_write_grant;
@@ -141,8 +153,13 @@ module iqt_resbank (
     assign row_read_address = bank_address(row_rd_comp, row_rd_y, row_rd_w);
 
     // Find the banks that take an access or a write this cycle
-    assign bank_access = retire_hit | row_write_hit | col_write_hit | row_read_hit;
+    assign address_load = retire_hit | row_write_hit | col_write_hit | row_read_hit;
+    assign bank_access = address_load | merge_hold;
     assign bank_write = row_write_hit | col_write_hit;
+
+    // Turn a partial write into a read now and a merged write in the next bank cycle
+    assign partial_write = (row_write_hit & {BANKS{~&row_wr_mask}}) | (col_write_hit & {BANKS{~&col_wr_mask}});
+    assign merge_start = partial_write & CHROMA_BANKS;
 
     // Register every macro input at its bank
     genvar bank;
@@ -155,7 +172,7 @@ module iqt_resbank (
                     write_enable[bank] <= 1'b0;
                 end else begin
                     chip_enable[bank] <= bank_access[bank];
-                    write_enable[bank] <= bank_write[bank];
+                    write_enable[bank] <= (bank_write[bank] & ~merge_start[bank]) | merge_hold[bank];
                 end
             end
 
@@ -165,7 +182,7 @@ module iqt_resbank (
 
             iqt_clock_gate u_gate_address (
                 .clk(clk),
-                .enable(bank_access[bank]),
+                .enable(address_load[bank]),
                 .test_enable(scan_en),
                 .gated_clk(address_clock)
             );
@@ -203,7 +220,75 @@ module iqt_resbank (
                     end
                 end
 
-                assign write_data[64*bank + 32*slice +: 32] = data_register;
+                if (CHROMA_BANKS[bank]) begin : gen_merge
+                    reg  [1:0] mask_register;
+
+                    always @(posedge data_clock) begin
+                        if (row_write_hit[bank]) begin
+                            mask_register <= row_wr_mask[2*slice +: 2];
+                        end else begin
+                            mask_register <= col_wr_mask[2*slice +: 2];
+                        end
+                    end
+
+                    // Merge the kept lanes from the macro's own read data. This AND-OR is the one SRAM input
+                    // that does not come straight from a flop: the read lands in the cycle before the write.
+                    assign write_data[64*bank + 32*slice +: 16] = (data_register[15:0] & {16{mask_register[0]}}) | (read_word[64*bank + 32*slice +: 16] & {16{~mask_register[0]}});
+                    assign write_data[64*bank + 32*slice + 16 +: 16] = (data_register[31:16] & {16{mask_register[1]}}) | (read_word[64*bank + 32*slice + 16 +: 16] & {16{~mask_register[1]}});
+                end else begin : gen_whole
+                    assign write_data[64*bank + 32*slice +: 32] = data_register;
+                end
+            end
+
+            // Hold a chroma bank for the write of a merge
+            if (CHROMA_BANKS[bank]) begin : gen_hold
+                reg hold;
+
+                always @(posedge clk) begin
+                    if (rst) begin
+                        hold <= 1'b0;
+                    end else begin
+                        hold <= merge_start[bank];
+                    end
+                end
+
+                assign merge_hold[bank] = hold;
+
+                // Check that nothing reaches the bank between the read of a merge and its write
+                always @(posedge clk) begin
+                    if (~rst) begin
+                        assert (~(hold & address_load[bank]));
+                    end
+                end
+            end else begin : gen_no_hold
+                assign merge_hold[bank] = 1'b0;
+
+                // Check that no partial write reaches a luma bank
+                always @(posedge clk) begin
+                    if (~rst) begin
+                        assert (~partial_write[bank]);
+                    end
+                end
+            end
+
+            // Read the upper lanes for retire under a select of their own in chroma banks
+            if (CHROMA_BANKS[bank]) begin : gen_upper
+                reg upper_early;
+                reg upper_late;
+
+                always @(posedge clk) begin
+                    if (rst) begin
+                        upper_early <= 1'b0;
+                        upper_late <= 1'b0;
+                    end else begin
+                        upper_early <= retire_hit[bank] & retire_rd_keep[1];
+                        upper_late <= upper_early;
+                    end
+                end
+
+                assign retire_upper_select[bank] = upper_late;
+            end else begin : gen_upper_luma
+                assign retire_upper_select[bank] = retire_select_late[bank];
             end
         end
     endgenerate
@@ -216,7 +301,7 @@ module iqt_resbank (
             row_select_early <= {BANKS{1'b0}};
             row_select_late <= {BANKS{1'b0}};
         end else begin
-            retire_select_early <= retire_hit;
+            retire_select_early <= retire_hit & {BANKS{retire_rd_keep[0]}};
             retire_select_late <= retire_select_early;
             row_select_early <= row_read_hit;
             row_select_late <= row_select_early;
@@ -224,14 +309,14 @@ module iqt_resbank (
     end
 
     // Select the read data with registered one-hot selects, so that each path is one AND-OR tree.
-    // Reconstruction takes the low 12 bits of each 16-bit slot.
+    // Retire's selects already drop the lanes of uncovered quads. Reconstruction takes the low 12 bits of each 16-bit slot.
     integer index;
     always @(*) begin
         retire_rd_data = 48'd0;
         row_rd_data = 64'd0;
         for (index = 0; index < BANKS; index = index + 1) begin
-            retire_rd_data[47:36] = retire_rd_data[47:36] | ({12{retire_select_late[index]}} & read_word[64*index+48 +: 12]);
-            retire_rd_data[35:24] = retire_rd_data[35:24] | ({12{retire_select_late[index]}} & read_word[64*index+32 +: 12]);
+            retire_rd_data[47:36] = retire_rd_data[47:36] | ({12{retire_upper_select[index]}} & read_word[64*index+48 +: 12]);
+            retire_rd_data[35:24] = retire_rd_data[35:24] | ({12{retire_upper_select[index]}} & read_word[64*index+32 +: 12]);
             retire_rd_data[23:12] = retire_rd_data[23:12] | ({12{retire_select_late[index]}} & read_word[64*index+16 +: 12]);
             retire_rd_data[11:0] = retire_rd_data[11:0] | ({12{retire_select_late[index]}} & read_word[64*index +: 12]);
             row_rd_data = row_rd_data | ({64{row_select_late[index]}} & read_word[64*index +: 64]);
