@@ -74,6 +74,11 @@ module iqt #(
     wire [3:0]   mark_x4;
     wire [3:0]   mark_y4;
     wire [1:0]   mark_joint;
+    wire [2:0]   mark_log2w;
+    wire [2:0]   mark_log2h;
+    wire         mark_x_half;
+    wire         mark_y_half;
+    reg  [5:0]   mark_size;
     wire         size_valid;
     wire         size_unit;
     wire [4:0]   size_w4;
@@ -139,6 +144,7 @@ module iqt #(
     wire [1:0]   retire_rd_comp;
     wire [5:0]   retire_rd_y;
     wire [3:0]   retire_rd_w;
+    wire [1:0]   retire_rd_keep;
     wire [47:0]  retire_rd_data;
 
     // Pipeline state for the configuration hold
@@ -349,7 +355,7 @@ module iqt #(
         .retire_rd_comp(retire_rd_comp),
         .retire_rd_y(retire_rd_y),
         .retire_rd_w(retire_rd_w),
-        .retire_rd_keep(2'b11),
+        .retire_rd_keep(retire_rd_keep),
         .retire_rd_data(retire_rd_data),
         .row_wr_valid(row_wr_valid),
         .row_wr_ready(row_wr_ready),
@@ -409,13 +415,30 @@ module iqt #(
         .mark_x4(mark_x4),
         .mark_y4(mark_y4),
         .mark_joint(mark_joint),
+        .mark_log2w(mark_log2w),
+        .mark_log2h(mark_log2h),
+        .mark_x_half(mark_x_half),
+        .mark_y_half(mark_y_half),
         .rd_valid(retire_rd_valid),
         .rd_unit(retire_rd_unit),
         .rd_comp(retire_rd_comp),
         .rd_y(retire_rd_y),
         .rd_w(retire_rd_w),
+        .rd_keep(retire_rd_keep),
         .rd_data(retire_rd_data)
     );
+
+    // Take the TU size of each mark from the descriptor it was pushed with
+    always @(posedge clk) begin
+        if (dq_valid & dq_ready) begin
+            mark_size <= dq_data[17:12];
+        end
+    end
+
+    assign mark_log2w = mark_size[5:3];
+    assign mark_log2h = mark_size[2:0];
+    assign mark_x_half = 1'b0;
+    assign mark_y_half = 1'b0;
 
     // Register the empty flag, since its sources sit across the block.
     // The column pass raises busy one cycle after it takes a descriptor, so the take and the cycle after it count as work.

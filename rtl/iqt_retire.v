@@ -35,6 +35,10 @@ module iqt_retire (
     input  wire [3:0]  mark_x4,
     input  wire [3:0]  mark_y4,
     input  wire [1:0]  mark_joint,
+    input  wire [2:0]  mark_log2w,
+    input  wire [2:0]  mark_log2h,
+    input  wire        mark_x_half,
+    input  wire        mark_y_half,
 
     // Bank reads
     output reg         rd_valid,
@@ -42,6 +46,7 @@ module iqt_retire (
     output reg  [1:0]  rd_comp,
     output reg  [5:0]  rd_y,
     output reg  [3:0]  rd_w,
+    output reg  [1:0]  rd_keep,
     input  wire [47:0] rd_data
 );
 
@@ -70,14 +75,20 @@ module iqt_retire (
     reg  [1:0]  state [0:1];
     reg  [10:0] unit_beats [0:1];
     wire [511:0] luma_map;
-    wire [127:0] cb_map;
-    wire [127:0] cr_map;
+    wire [511:0] cb_map;
+    wire [511:0] cr_map;
     wire        mark_luma;
     wire        mark_cb;
     wire        mark_cr;
-    wire [511:0] luma_set;
-    wire [127:0] cb_set;
-    wire [127:0] cr_set;
+    wire [3:0]  mark_column;
+    wire [3:0]  mark_row;
+    reg  [2:0]  mark_columns_log2;
+    reg  [2:0]  mark_rows_log2;
+    reg  [15:0] column_span;
+    reg  [15:0] row_span;
+    reg  [4:0]  column_offset;
+    reg  [4:0]  row_offset;
+    integer     position;
     wire [1:0]  map_clear;
     reg         size_pending;
     reg         size_unit;
@@ -91,7 +102,6 @@ module iqt_retire (
     reg  [10:0] issue_count;
     reg         busy;
     reg  [1:0]  beat_comp;
-    reg         beat_coded;
     reg  [5:0]  beat_y;
     reg  [3:0]  beat_w;
     reg  [3:0]  first_w;
@@ -103,7 +113,10 @@ module iqt_retire (
     wire        start;
     wire        advance;
     wire        issue;
-    reg         head_coded;
+    wire [1:0]  position_comp;
+    wire [5:0]  position_y;
+    wire [3:0]  position_w;
+    reg  [1:0]  position_keep;
     reg  [3:0]  head_words;
     wire [5:0]  head_rows;
     wire [5:0]  head_y;
@@ -204,12 +217,16 @@ module iqt_retire (
         endcase
     end
 
-    // Look up the top-left entry of the requested TU
+    // Look up the coverage of the beat about to issue: one luma block, or the two chroma quads under lanes 0-1 and 2-3
+    assign position_comp = busy ? beat_comp : head_comp;
+    assign position_y = busy ? beat_y : head_y;
+    assign position_w = busy ? beat_w : head_x4;
+
     always @(*) begin
-        case (head_comp)
-            2'd0:    head_coded = luma_map[{issue_unit, head_y4, head_x4}];
-            2'd1:    head_coded = cb_map[{issue_unit, head_y4[2:0], head_x4[2:0]}];
-            default: head_coded = cr_map[{issue_unit, head_y4[2:0], head_x4[2:0]}];
+        case (position_comp)
+            2'd0:    position_keep = {2{luma_map[{issue_unit, position_y[5:2], position_w}]}};
+            2'd1:    position_keep = cb_map[{issue_unit, position_y[4:1], position_w[2:0], 1'b0} +: 2];
+            default: position_keep = cr_map[{issue_unit, position_y[4:1], position_w[2:0], 1'b0} +: 2];
         endcase
     end
 
@@ -261,7 +278,6 @@ module iqt_retire (
     // Step through the TU in raster order
     always @(posedge start_clock) begin
         beat_comp <= head_comp;
-        beat_coded <= head_coded;
         first_w <= head_x4;
         end_y <= head_end_y;
         end_w <= head_end_w;
@@ -284,13 +300,14 @@ module iqt_retire (
         end
     end
 
-    // Present the beat to the banks, reading only when the TU is coded
+    // Present the beat to the banks, reading only when part of it is covered.
+    // The banks zero the lanes of an uncovered quad through the registered read selects.
     always @(posedge clk) begin
         if (rst) begin
             rd_valid <= 1'b0;
             stage_a_valid <= 1'b0;
         end else begin
-            rd_valid <= start ? head_coded : (advance & beat_coded);
+            rd_valid <= issue & (|position_keep);
             stage_a_valid <= issue;
         end
     end
@@ -300,6 +317,7 @@ module iqt_retire (
         rd_comp <= busy ? beat_comp : head_comp;
         rd_y <= busy ? beat_y : head_y;
         rd_w <= busy ? beat_w : head_x4;
+        rd_keep <= position_keep;
         stage_a_last <= issue_last;
         stage_a_end <= issue_end;
     end
@@ -450,25 +468,51 @@ module iqt_retire (
 
     assign size_beats = {size_area, 2'b00} + {1'b0, size_area, 1'b0};
 
-    // Mark the top-left entry of each coded TU, and both chroma entries of a joint one
+    // Mark every luma block or chroma quad that a coded TU or grouped CU covers, in both chroma maps for a joint one
     assign mark_luma = mark_valid & (mark_comp == 2'd0);
     assign mark_cb = mark_valid & ((mark_comp == 2'd1) | ((mark_comp == 2'd2) & (mark_joint != 2'd0)));
     assign mark_cr = mark_valid & ((mark_comp == 2'd2) | ((mark_comp == 2'd1) & (mark_joint != 2'd0)));
-    assign luma_set = mark_luma ? (512'd1 << {mark_unit, mark_y4, mark_x4}) : 512'd0;
-    assign cb_set = mark_cb ? (128'd1 << {mark_unit, mark_y4[2:0], mark_x4[2:0]}) : 128'd0;
-    assign cr_set = mark_cr ? (128'd1 << {mark_unit, mark_y4[2:0], mark_x4[2:0]}) : 128'd0;
 
-    // Clock each 32-entry group of a map when one of its entries is set or the map is cleared.
+    // Find the first column and row of the area and their counts as powers of two, in blocks of 4 luma or quads of 2 chroma samples
+    assign mark_column = (mark_comp == 2'd0) ? mark_x4 : {mark_x4[2:0], mark_x_half};
+    assign mark_row = (mark_comp == 2'd0) ? mark_y4 : {mark_y4[2:0], mark_y_half};
+
+    always @(*) begin
+        if (mark_comp == 2'd0) begin
+            mark_columns_log2 = (mark_log2w > 3'd2) ? mark_log2w - 3'd2 : 3'd0;
+            mark_rows_log2 = (mark_log2h > 3'd2) ? mark_log2h - 3'd2 : 3'd0;
+        end else begin
+            mark_columns_log2 = (mark_log2w > 3'd1) ? mark_log2w - 3'd1 : 3'd0;
+            mark_rows_log2 = (mark_log2h > 3'd1) ? mark_log2h - 3'd1 : 3'd0;
+        end
+    end
+
+    // Decode the spans of columns and rows, each a run of set bits from the first
+    always @(*) begin
+        for (position = 0; position < 16; position = position + 1) begin
+            column_offset = position[4:0] - {1'b0, mark_column};
+            row_offset = position[4:0] - {1'b0, mark_row};
+            column_span[position] = ~column_offset[4] & ((column_offset[3:0] >> mark_columns_log2) == 4'd0);
+            row_span[position] = ~row_offset[4] & ((row_offset[3:0] >> mark_rows_log2) == 4'd0);
+        end
+    end
+
+    // Clock each group of two map rows when the area reaches one of them or the map is cleared.
     // The bits of a group load separately, so each one keeps its own value unless set or cleared.
     genvar group;
     generate
         for (group = 0; group < 16; group = group + 1) begin : gen_luma_map
             wire       map_clock;
+            wire       rows_hit;
+            wire       luma_hit;
             reg [31:0] entries;
+
+            assign rows_hit = (mark_unit == group / 8) & (row_span[2*(group % 8)] | row_span[2*(group % 8)+1]);
+            assign luma_hit = mark_luma & rows_hit;
 
             iqt_clock_gate u_gate_luma_map (
                 .clk(clk),
-                .enable(map_clear[group / 8] | (|luma_set[32*group +: 32])),
+                .enable(map_clear[group / 8] | luma_hit),
                 .test_enable(test_enable),
                 .gated_clk(map_clock)
             );
@@ -477,46 +521,55 @@ module iqt_retire (
                 if (map_clear[group / 8]) begin
                     entries <= 32'd0;
                 end else begin
-                    entries <= entries | luma_set[32*group +: 32];
+                    entries <= entries | ({32{luma_hit}} & {{16{row_span[2*(group % 8)+1]}} & column_span, {16{row_span[2*(group % 8)]}} & column_span});
                 end
             end
 
             assign luma_map[32*group +: 32] = entries;
         end
 
-        for (group = 0; group < 4; group = group + 1) begin : gen_chroma_map
+        for (group = 0; group < 16; group = group + 1) begin : gen_chroma_map
             wire       cb_clock;
             wire       cr_clock;
+            wire       rows_hit;
+            wire       cb_hit;
+            wire       cr_hit;
+            wire [31:0] area;
             reg [31:0] cb_entries;
             reg [31:0] cr_entries;
 
+            assign rows_hit = (mark_unit == group / 8) & (row_span[2*(group % 8)] | row_span[2*(group % 8)+1]);
+            assign cb_hit = mark_cb & rows_hit;
+            assign cr_hit = mark_cr & rows_hit;
+            assign area = {{16{row_span[2*(group % 8)+1]}} & column_span, {16{row_span[2*(group % 8)]}} & column_span};
+
             iqt_clock_gate u_gate_cb_map (
                 .clk(clk),
-                .enable(map_clear[group / 2] | (|cb_set[32*group +: 32])),
+                .enable(map_clear[group / 8] | cb_hit),
                 .test_enable(test_enable),
                 .gated_clk(cb_clock)
             );
 
             iqt_clock_gate u_gate_cr_map (
                 .clk(clk),
-                .enable(map_clear[group / 2] | (|cr_set[32*group +: 32])),
+                .enable(map_clear[group / 8] | cr_hit),
                 .test_enable(test_enable),
                 .gated_clk(cr_clock)
             );
 
             always @(posedge cb_clock) begin
-                if (map_clear[group / 2]) begin
+                if (map_clear[group / 8]) begin
                     cb_entries <= 32'd0;
                 end else begin
-                    cb_entries <= cb_entries | cb_set[32*group +: 32];
+                    cb_entries <= cb_entries | ({32{cb_hit}} & area);
                 end
             end
 
             always @(posedge cr_clock) begin
-                if (map_clear[group / 2]) begin
+                if (map_clear[group / 8]) begin
                     cr_entries <= 32'd0;
                 end else begin
-                    cr_entries <= cr_entries | cr_set[32*group +: 32];
+                    cr_entries <= cr_entries | ({32{cr_hit}} & area);
                 end
             end
 
