@@ -64,10 +64,11 @@ module iqt #(
     wire [4:0]   cw_row;
     wire [2:0]   cw_word;
     wire [63:0]  cw_data;
+    wire [3:0]   cw_mask;
     wire [1:0]   slot_busy;
     wire         dq_valid;
     wire         dq_ready;
-    wire [27:0]  dq_data;
+    wire [35:0]  dq_data;
     wire         mark_valid;
     wire         mark_unit;
     wire [1:0]   mark_comp;
@@ -78,7 +79,6 @@ module iqt #(
     wire [2:0]   mark_log2h;
     wire         mark_x_half;
     wire         mark_y_half;
-    reg  [5:0]   mark_size;
     wire         size_valid;
     wire         size_unit;
     wire [4:0]   size_w4;
@@ -88,7 +88,7 @@ module iqt #(
     // Coefficient buffer to column pass
     wire         desc_valid;
     wire         desc_ready;
-    wire [29:0]  desc;
+    wire [37:0]  desc;
     wire [3:0]   cb_re;
     wire [27:0]  cb_addr;
     wire [255:0] cb_rdata;
@@ -100,7 +100,7 @@ module iqt #(
     // Column pass to row pass
     wire         fwd_valid;
     wire         fwd_ready;
-    wire [29:0]  fwd;
+    wire [37:0]  fwd;
     wire         row_done;
 
     // Column pass bank writes
@@ -111,6 +111,7 @@ module iqt #(
     wire [5:0]   col_wr_y;
     wire [3:0]   col_wr_w;
     wire [63:0]  col_wr_data;
+    wire [3:0]   col_wr_mask;
     wire         col_wr_joint;
     wire [1:0]   col_wr_joint_comp;
     wire [63:0]  col_wr_joint_data;
@@ -124,6 +125,7 @@ module iqt #(
     wire [5:0]   row_wr_y;
     wire [3:0]   row_wr_w;
     wire [63:0]  row_wr_data;
+    wire [3:0]   row_wr_mask;
     wire         row_wr_joint;
     wire [1:0]   row_wr_joint_comp;
     wire [63:0]  row_wr_joint_data;
@@ -212,6 +214,7 @@ module iqt #(
         .cw_row(cw_row),
         .cw_word(cw_word),
         .cw_data(cw_data),
+        .cw_mask(cw_mask),
         .slot_busy(slot_busy),
         .dq_valid(dq_valid),
         .dq_ready(dq_ready),
@@ -222,6 +225,10 @@ module iqt #(
         .mark_x4(mark_x4),
         .mark_y4(mark_y4),
         .mark_joint(mark_joint),
+        .mark_log2w(mark_log2w),
+        .mark_log2h(mark_log2h),
+        .mark_x_half(mark_x_half),
+        .mark_y_half(mark_y_half),
         .size_valid(size_valid),
         .size_unit(size_unit),
         .size_w4(size_w4),
@@ -238,6 +245,7 @@ module iqt #(
         .cw_row(cw_row),
         .cw_word(cw_word),
         .cw_data(cw_data),
+        .cw_mask(cw_mask),
         .slot_busy(slot_busy),
         .dq_valid(dq_valid),
         .dq_ready(dq_ready),
@@ -285,6 +293,7 @@ module iqt #(
         .wr_y(col_wr_y),
         .wr_w(col_wr_w),
         .wr_data(col_wr_data),
+        .wr_mask(col_wr_mask),
         .wr_joint(col_wr_joint),
         .wr_joint_comp(col_wr_joint_comp),
         .wr_joint_data(col_wr_joint_data),
@@ -331,6 +340,7 @@ module iqt #(
         .wr_y(row_wr_y),
         .wr_w(row_wr_w),
         .wr_data(row_wr_data),
+        .wr_mask(row_wr_mask),
         .wr_joint(row_wr_joint),
         .wr_joint_comp(row_wr_joint_comp),
         .wr_joint_data(row_wr_joint_data),
@@ -364,7 +374,7 @@ module iqt #(
         .row_wr_y(row_wr_y),
         .row_wr_w(row_wr_w),
         .row_wr_data(row_wr_data),
-        .row_wr_mask(4'b1111),
+        .row_wr_mask(row_wr_mask),
         .row_wr_joint(row_wr_joint),
         .row_wr_joint_comp(row_wr_joint_comp),
         .row_wr_joint_data(row_wr_joint_data),
@@ -375,7 +385,7 @@ module iqt #(
         .col_wr_y(col_wr_y),
         .col_wr_w(col_wr_w),
         .col_wr_data(col_wr_data),
-        .col_wr_mask(4'b1111),
+        .col_wr_mask(col_wr_mask),
         .col_wr_joint(col_wr_joint),
         .col_wr_joint_comp(col_wr_joint_comp),
         .col_wr_joint_data(col_wr_joint_data),
@@ -427,18 +437,6 @@ module iqt #(
         .rd_keep(retire_rd_keep),
         .rd_data(retire_rd_data)
     );
-
-    // Take the TU size of each mark from the descriptor it was pushed with
-    always @(posedge clk) begin
-        if (dq_valid & dq_ready) begin
-            mark_size <= dq_data[17:12];
-        end
-    end
-
-    assign mark_log2w = mark_size[5:3];
-    assign mark_log2h = mark_size[2:0];
-    assign mark_x_half = 1'b0;
-    assign mark_y_half = 1'b0;
 
     // Register the empty flag, since its sources sit across the block.
     // The column pass raises busy one cycle after it takes a descriptor, so the take and the cycle after it count as work.
