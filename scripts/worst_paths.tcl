@@ -31,8 +31,15 @@ foreach macro $macro_masters {
 }
 set_thread_count $threads
 
+# Time extracted wires, or placement estimates where no parasitics are given
 read_db $::env(PATHS_DB)
-read_spef $::env(PATHS_SPEF)
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    read_spef $::env(PATHS_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_estimate_layer
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
@@ -74,6 +81,92 @@ proc clock_arrival {pin side} {
     return ""
 }
 
+# Give the names of the pins on a register's clock path from the clock port, each cell's input
+# and output with the wires between them
+proc clock_path {clock_pin} {
+    set pins [list [get_full_name $clock_pin]]
+    set pin $clock_pin
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return [linsert $pins 0 [get_full_name [lindex $ports 0]]]
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set input [get_pins -quiet -of_objects $cell -filter "name==A"]
+        if {![llength $input]} {
+            set input [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+        }
+        if {![llength $input]} break
+        set pins [linsert $pins 0 [get_full_name $input] [get_full_name $driver]]
+        set pin $input
+    }
+    error "worst_paths: the clock of [get_full_name $clock_pin] does not trace back to a port"
+}
+
+# Give the early and late rising clk arrival at a pin or port
+proc early_late {name} {
+    with_output_to_variable text [list report_arrival -digits 3 $name]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "worst_paths: no rising clk arrival at $name"
+    }
+    list $early $late
+}
+
+proc pin_cell {name} {
+    if {[llength [get_ports -quiet $name]]} {
+        return port
+    }
+    get_property [get_cells -of_objects [get_pins $name]] ref_name
+}
+
+# Print the launch and capture clock paths stage by stage, and the point where they part
+# Setup takes the late arrival at launch and the early one at capture, hold the other way round.
+# The timer gives back the spread between early and late up to the parting point, so only the
+# branches below it cost the check anything.
+proc compare_clock_paths {side launch_pin capture_pin crpr} {
+    set launch [clock_path $launch_pin]
+    set capture [clock_path $capture_pin]
+    set common 0
+    while {$common < min([llength $launch], [llength $capture]) && [lindex $launch $common] eq [lindex $capture $common]} {
+        incr common
+    }
+    set last [lindex $launch $common-1]
+    set launch_late [expr {$side eq "max"}]
+    puts "  clock paths, ps: arrival as the check takes it, step, midway between early and late"
+    set previous 0.0
+    foreach pin [lrange $launch 0 $common-1] {
+        lassign [early_late $pin] early late
+        set time [expr {$launch_late ? $late : $early}]
+        puts [format "    common   %-58s %-22s %7.1f %7.1f  %7.1f" $pin [pin_cell $pin] $time \
+            [expr {$time - $previous}] [expr {0.5 * ($early + $late)}]]
+        set previous $time
+    }
+    lassign [early_late $last] parting_early parting_late
+    set parting_middle [expr {0.5 * ($parting_early + $parting_late)}]
+    set branches {}
+    foreach branch {launch capture} pins [list [lrange $launch $common end] [lrange $capture $common end]] {
+        set take_late [expr {($branch eq "launch") == $launch_late}]
+        set previous [expr {$take_late ? $parting_late : $parting_early}]
+        set start $previous
+        foreach pin $pins {
+            lassign [early_late $pin] early late
+            set time [expr {$take_late ? $late : $early}]
+            puts [format "    %-8s %-58s %-22s %7.1f %7.1f  %7.1f" $branch $pin [pin_cell $pin] $time \
+                [expr {$time - $previous}] [expr {0.5 * ($early + $late)}]]
+            set previous $time
+        }
+        lappend branches [expr {$previous - $start}] [expr {0.5 * ($early + $late) - $parting_middle}]
+    }
+    lassign $branches launch_branch launch_middle capture_branch capture_middle
+    puts [format "  parting at %s after %d common cells, pessimism removed %s ps" $last [expr {($common - 1) / 2}] $crpr]
+    puts [format "  below it launch %.1f ps, capture %.1f ps, capture minus launch %+.1f ps; midway between early and late %+.1f ps" \
+        $launch_branch $capture_branch [expr {$capture_branch - $launch_branch}] [expr {$capture_middle - $launch_middle}]]
+}
+
 proc owner {pin} {
     if {[$pin is_top_level_port]} {
         return [get_full_name $pin]
@@ -81,10 +174,20 @@ proc owner {pin} {
     get_full_name [$pin instance]
 }
 
-# Describe each endpoint's worst path
+# Describe each endpoint's worst path, or the worst path between each pair of pins in a file
 proc describe {side} {
     global count
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    if {[info exists ::env(PATHS_PAIRS)] && $::env(PATHS_PAIRS) ne ""} {
+        set ends {}
+        set channel [open $::env(PATHS_PAIRS)]
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line from to
+            lappend ends {*}[sta::find_timing_paths -path_delay $side -from [get_pins $from] -to [get_pins $to]]
+        }
+        close $channel
+    } else {
+        set ends [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    }
     set rank 0
     foreach end $ends {
         incr rank
@@ -133,6 +236,13 @@ proc describe {side} {
         puts [format "  cells %d, cell delay %s ps, wire delay %s ps (%.0f%%), pin-to-pin length %.1f um" \
             $depth [picoseconds $cell_delay] [picoseconds $net_delay] $wire_share $length]
         puts "  clock at launch $launch ps, at capture $capture ps, capture minus launch $skew ps"
+        if {$launch ne "-" && ![$finish is_top_level_port]} {
+            set launch_clock [get_pins -quiet [get_full_name [$start instance]]/CLK]
+            set capture_clock [get_pins -quiet [get_full_name [$finish instance]]/CLK]
+            if {[llength $launch_clock] && [llength $capture_clock]} {
+                compare_clock_paths $side $launch_clock $capture_clock [picoseconds [expr {abs([$end check_crpr])}]]
+            }
+        }
     }
     if {$rank == 0} {
         error "worst_paths: no $side path found"
