@@ -37,33 +37,23 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Give the words '-clock CLOCK -reference_pin PIN' for the register whose clock is nearest the mean
-# arrival of the registers on the ports' paths, and '-clock CLOCK' before the tree
-proc at_port_register_mean {clock ports} {
+# Give the words '-clock CLOCK -reference_pin PIN' for the port register whose clock is nearest the
+# port registers' mean arrival, and '-clock CLOCK' before the tree
+source [file join [file dirname [info script]] port_registers.tcl]
+proc at_port_register_mean {clock} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return [list -clock $clock]
     }
     set_propagated_clock [get_clocks $clock]
-    set clock_pins {}
-    foreach port $ports {
-        if {[get_property $port direction] eq "input"} {
-            set registers [get_cells -quiet -of_objects [get_fanout -from $port -endpoints_only -flat]]
-        } else {
-            set registers [get_cells -quiet -of_objects [get_fanin -to $port -startpoints_only -flat]]
-        }
-        foreach register $registers {
-            lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "name==CLK"]
-        }
-    }
     set arrivals [dict create]
-    foreach pin $clock_pins {
-        set arrival [get_property $pin arrival_max_rise]
+    foreach pin [port_registers] {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
         if {[string is double -strict $arrival]} {
-            dict set arrivals [get_full_name $pin] $arrival
+            dict set arrivals $pin $arrival
         }
     }
     if {![dict size $arrivals]} {
-        error "at_port_register_mean: no register on a port path has a clock arrival"
+        error "at_port_register_mean: no port register has a clock arrival"
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set nearest [lindex [lsort -real -index 1 [lmap {name arrival} $arrivals { list $name [expr {abs($arrival - $mean)}] }]] 0 0]
@@ -94,7 +84,7 @@ proc lead_to_mean {clock words} {
     return [expr {int(ceil($lead))}]
 }
 
-set notch [at_port_register_mean clk [get_ports {coef_* req_* res_* rst_n}]]
+set notch [at_port_register_mean clk]
 set notch_lead [lead_to_mean clk $notch]
 
 # Coefficient stream

@@ -29,6 +29,8 @@ the other corners
 ``iqt_func.sdc``,          the block's constraints by mode, as committed, and as
 ``iqt_shift.sdc``,         written out after the layout with the reference pin of
 ``*.final.sdc``            the port delays resolved
+``port_registers.tcl``     the search for the port registers, which the committed
+                           functional constraints source from their own folder
 ``iqt.clock.rpt``          the clock report of the final layout
 =========================  ======================================================
 

@@ -1,6 +1,7 @@
 # Constraint, supply and macro checks of a placed stage
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. constraints port_registers.tcl]
 
 read_db $::env(FLOW_IN).odb
 set block [ord::get_db_block]
@@ -105,43 +106,16 @@ if {[catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
 }
 
-# Find the port registers and the scan chain ends by the timing graph
-# Disabled arcs are traced too, so that both modes find the same flops.
-proc flops_of {pins} {
-    set found {}
-    foreach pin $pins {
-        set cell [get_cells -of_objects $pin]
-        if {[llength [get_pins -quiet -of_objects $cell -filter "name==CLK"]] &&
-            ![string match ICG* [get_property $cell ref_name]]} {
-            lappend found [get_full_name $cell]
-        }
-    }
-    return $found
-}
-set port_registers {}
-foreach port [all_inputs -no_clocks] {
-    if {[regexp {^(coef_|req_|res_|rst_n$)} [get_name $port]]} {
-        lappend port_registers {*}[flops_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
-    }
-}
-foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-        lappend port_registers {*}[flops_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
-    }
-}
-set port_registers [lsort -unique $port_registers]
+# Find the port registers and the scan chain ends
+set port_registers [lmap pin [port_registers] { get_full_name [get_cells -of_objects [get_pins $pin]] }]
 set chain_ends {}
 set loose_ends {}
-foreach port [get_ports {scan_in* scan_out*}] {
-    if {[get_property $port direction] eq "input"} {
-        set ends [lsort -unique [flops_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]]
-    } else {
-        set ends [lsort -unique [flops_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]]
+dict for {port pins} [port_registers -chain_ends -by_port] {
+    if {![string match scan_* $port]} continue
+    if {[llength $pins] != 1} {
+        lappend loose_ends "$port ([llength $pins] flops)"
     }
-    if {[llength $ends] != 1} {
-        lappend loose_ends "[get_name $port] ([llength $ends] flops)"
-    }
-    lappend chain_ends {*}$ends
+    lappend chain_ends {*}[lmap pin $pins { get_full_name [get_cells -of_objects [get_pins $pin]] }]
 }
 set chain_ends [lsort -unique $chain_ends]
 if {![llength $port_registers]} {

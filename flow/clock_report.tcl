@@ -1,5 +1,7 @@
 # Clock tree, hold buffer and Vt report
 
+source [file join [file dirname [info script]] .. constraints port_registers.tcl]
+
 # Give the clock arrival at a pin for a corner, midway between early and late, and the late one
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -75,24 +77,6 @@ proc sram_lead {sram_pin flop_clocks {latest_name ""}} {
     return [expr {$total / [llength $flop_clocks] - [lindex [clock_arrival $sram_pin slow] 0]}]
 }
 
-# Give the clock pins of the registers on port paths, which sit on the clock at the notch
-# Chain ends count, since scan_in and scan_out reach them through logic alone.
-proc port_register_clocks {} {
-    set port_flops {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_name $port] eq "scan_en"} continue
-        foreach end [get_fanout -from $port -endpoints_only -flat] {
-            lappend port_flops [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-        }
-    }
-    foreach port [all_outputs] {
-        foreach start [get_fanin -to $port -startpoints_only -flat] {
-            lappend port_flops [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
-        }
-    }
-    return [lsort -unique [lmap pin $port_flops { if {[llength $pin]} { get_full_name $pin } else continue }]]
-}
-
 # Write the clock targets of the plan for the design in the session
 proc report_clock_targets {file} {
     set block [ord::get_db_block]
@@ -123,7 +107,7 @@ proc report_clock_targets {file} {
         }
     }
 
-    set port_flops [port_register_clocks]
+    set port_flops [port_registers -chain_ends]
 
     # Measure insertion, skew and the port register spread at each corner
     puts $report [format "%-6s %10s %10s %10s %10s %10s %10s %10s" corner "flop min" "flop max" skew "sram min" "sram max" "port mean" "port +-"]

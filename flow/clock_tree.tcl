@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 # tree builds the free-running flops' branches to match. The port registers are asked for an
 # earlier arrival, so that the clock at the notch stays where release 1.0 handed it off. The SRAM
 # clock pins are asked for the middle of their lead window, so that input hold at the SRAMs needs
-# few delay cells and the read paths gain that time. The tree builds these latencies as skew.
+# few delay cells and the read paths gain that time. The chain ends come with the port registers,
+# since shift mode holds them to the same window. The tree builds these latencies as skew.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name [port_register_clocks] {
+foreach name [port_registers -chain_ends] {
     set_clock_latency -$notch_clock_advance [get_pins $name]
 }
 

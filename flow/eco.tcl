@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 # The trims after the tree were sized on estimated wires, and the routed leaf nets moved the leads
 # of the pins with many trims by up to 6 ps, some past the window.
 set sram_pins [sram_launch_pins]
-set port_clocks [port_register_clocks]
+set port_clocks [port_registers -chain_ends]
 
 # Repair in rounds, each on the wires that the round before it routed
 # A trim or buffer that a round adds is timed on estimated wires until the round after it.
@@ -263,15 +263,7 @@ proc port_mean {pins corner} {
     }
     return [expr {$total / [llength $pins]}]
 }
-set notch_pins [lsort -unique [concat {*}[lmap port [get_ports {coef_* req_* res_* rst_n}] {
-    if {[get_property $port direction] eq "input"} {
-        set ends [get_fanout -from $port -endpoints_only -flat]
-    } else {
-        set ends [get_fanin -to $port -startpoints_only -flat]
-    }
-    lmap end $ends { get_full_name [get_pins -of_objects [get_cells -of_objects $end] -filter "name==CLK"] }
-}]]]
-set notch_pins [lmap pin $notch_pins { if {$pin ne ""} { set pin } else continue }]
+set notch_pins [port_registers]
 set mean [port_mean $notch_pins slow]
 puts [format "eco: port registers' mean %.1f ps at SS, %.1f ps at FF, notch at %.1f and %.1f" $mean \
     [port_mean $notch_pins fast] $notch_clock_slow $notch_clock_fast]

@@ -16,7 +16,7 @@ RTL_INPUTS := $(RTL_FILES)
 endif
 
 FLOW_SDC := flow/iqt_flow.sdc
-SDC_INPUTS := $(FLOW_SDC) constraints/iqt_func.sdc constraints/iqt_shift.sdc
+SDC_INPUTS := $(FLOW_SDC) constraints/iqt_func.sdc constraints/iqt_shift.sdc constraints/port_registers.tcl
 TCL_INPUTS := flow/settings.tcl flow/libraries.tcl
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/iqt.synth.v

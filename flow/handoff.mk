@@ -7,7 +7,8 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
 HANDOFF_LIBERTY_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.lib)
 HANDOFF_SPEF_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.spef)
-HANDOFF_SDC_VIEWS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc)
+HANDOFF_SDC_VIEWS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc) \
+	$(HANDOFF_DIR)/port_registers.tcl
 
 # Layout as the final stage wrote it
 $(HANDOFF_DIR)/iqt.gds: $(FINAL).gds
@@ -34,7 +35,8 @@ $(HANDOFF_DIR)/iqt.v: $(FINAL).odb
 	cp $(FINAL).v $@
 
 # Timing model and parasitics of each corner, one session a corner
-$(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(FINAL).odb flow/handoff_timing.tcl flow/settings.tcl constraints/iqt_func.sdc
+$(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(FINAL).odb flow/handoff_timing.tcl flow/settings.tcl constraints/iqt_func.sdc \
+		constraints/port_registers.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: $* corner"
 	HANDOFF_CORNER=$* HANDOFF_IN=$(FINAL) HANDOFF_SDC=constraints/iqt_func.sdc \
@@ -45,12 +47,13 @@ $(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(FINAL).odb flow/handoff_ti
 $(HANDOFF_SPEF_VIEWS): $(HANDOFF_DIR)/iqt_%.spef: $(HANDOFF_DIR)/iqt_%.lib
 
 # Constraints of each mode, as written and as applied to the final layout
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc): $(HANDOFF_DIR)/iqt_%.sdc: constraints/iqt_%.sdc
+# The functional constraints source the port register search from their own folder.
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_DIR)/port_registers.tcl: $(HANDOFF_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sdc: constraints/iqt_%.sdc \
-		$(FINAL).odb $(HANDOFF_DIR)/iqt_slow.spef flow/handoff_sdc.tcl $(TCL_INPUTS)
+		constraints/port_registers.tcl $(FINAL).odb $(HANDOFF_DIR)/iqt_slow.spef flow/handoff_sdc.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_IN=$(FINAL) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)

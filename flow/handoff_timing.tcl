@@ -46,7 +46,7 @@ read_spef $::env(HANDOFF_OUT).spef
 # Take the functional constraints without the port driving cells
 # The model would otherwise count the clock port's driver into every arc, and the top adds
 # its own driver again. scan_en stays free, as in the flow, so that it and the shift paths
-# get arcs too.
+# get arcs too. The copy sources the port register search from its own folder.
 set channel [open $::env(HANDOFF_SDC)]
 set kept {"set iqt_scan_free 1"}
 set dropped 0
@@ -62,6 +62,7 @@ set model_sdc $::env(HANDOFF_MODEL_SDC)
 set channel [open $model_sdc w]
 puts $channel [join $kept \n]
 close $channel
+file copy -force [file join [file dirname [info script]] .. constraints port_registers.tcl] [file dirname $model_sdc]
 puts "handoff: $corner corner, $dropped driving cell lines dropped"
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]

@@ -83,7 +83,7 @@ set trimmed {}
 set report [open $::env(FLOW_OUT).sram_trim.rpt w]
 puts $report [format "%-48s %8s %8s %8s %s" "SRAM clock pin" lead_ps trimmed buffers cell]
 # Port registers are never delayed, since they stay on the clock at the notch
-set port_clocks [port_register_clocks]
+set port_clocks [port_registers -chain_ends]
 foreach item $sram_pins {
     lassign $item sram_pin flop_clocks
     set lead [sram_lead $sram_pin $flop_clocks]

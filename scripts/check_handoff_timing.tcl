@@ -58,7 +58,8 @@ set ::clock_tree_built 1
 read_spef $::env(CHECK_SPEF)
 
 # Read the functional constraints as the models were written from them
-# The driving cells are left out and scan_en stays free, as for the models.
+# The driving cells are left out and scan_en stays free, as for the models. The copy sources the
+# port register search from its own folder.
 set channel [open $::env(CHECK_SDC)]
 set kept {"set iqt_scan_free 1"}
 foreach line [split [read $channel] \n] {
@@ -71,6 +72,7 @@ set model_sdc [file rootname $::env(CHECK_TABLE)].sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept \n]
 close $channel
+file copy -force [file join [file dirname [info script]] .. constraints port_registers.tcl] [file dirname $model_sdc]
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 set period [expr {[get_property [get_clocks clk] period]}]

@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/corners.tcl
+source $root/constraints/port_registers.tcl
 
 # Set the targets of the specification, in ps
 set spec_insertion 350.0
@@ -105,7 +106,21 @@ foreach name [dict keys $macros] {
 }
 say "[llength $flops] flops and [llength $srams] SRAM clock pins"
 
-# Find the port registers
+# Find the port registers, by interface
+# The first and last flop of each chain count in shift mode alone. Each interface is named by its
+# ports' prefix up to the first underscore.
+set port_flops {}
+set interface_flops [dict create]
+dict for {port pins} [port_registers {*}[expr {$mode eq "shift" ? "-chain_ends" : ""}] -by_port] {
+    set interface [expr {$port ne "rst_n" && [regexp {^([a-z]+_)} $port -> prefix] ? $prefix : $port}]
+    lappend port_flops {*}$pins
+    dict lappend interface_flops $interface {*}$pins
+}
+set port_flops [lsort -unique $port_flops]
+say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
+
+# Find the flops that launch into and capture from each SRAM clock pin
+# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
 proc clock_pins_of {pins} {
     set found {}
     foreach pin $pins {
@@ -118,35 +133,6 @@ proc clock_pins_of {pins} {
     }
     return $found
 }
-# The first and last flop of each chain count in shift mode alone.
-# Each interface is named by its ports' prefix up to the first underscore.
-set port_flops {}
-set interface_flops [dict create]
-proc interface_of {name} {
-    if {[regexp {^([a-z]+_)} $name -> prefix] && $name ne "rst_n"} {
-        return $prefix
-    }
-    return $name
-}
-foreach port [all_inputs -no_clocks] {
-    set name [get_name $port]
-    if {$name eq "scan_en" || ($mode ne "shift" && [string match scan_* $name])} continue
-    set pins [clock_pins_of [get_fanout -from $port -endpoints_only -flat -trace_arcs all]]
-    lappend port_flops {*}$pins
-    dict lappend interface_flops [interface_of $name] {*}$pins
-}
-foreach port [all_outputs] {
-    set name [get_name $port]
-    if {$mode ne "shift" && [string match scan_* $name]} continue
-    set pins [clock_pins_of [get_fanin -to $port -startpoints_only -flat -trace_arcs all]]
-    lappend port_flops {*}$pins
-    dict lappend interface_flops [interface_of $name] {*}$pins
-}
-set port_flops [lsort -unique $port_flops]
-say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
-
-# Find the flops that launch into and capture from each SRAM clock pin
-# The two-port macro's write pins start with w and its read pins with r, each on its own clock.
 foreach sram $srams {
     set macro [get_cells -of_objects [get_pins $sram]]
     set clock_name [get_property [get_pins $sram] name]
