@@ -295,3 +295,59 @@ decided something are beside this file.
      -
      -
      - ``015-release-1.1.rst``
+   * - 2026-12-21 21:59 to 22:07
+     - db2b356, an export with the RTL, constraints and flow of a440fc6,
+       ``make flow-final`` with six threads
+     - final layout, the same as release 1.1's
+     - 0 (ECO stage)
+     - 0
+     - +10.2 (ECO stage)
+     - none
+     - 0
+     - 9,879
+     - ``017-capture-clock.rst``
+   * - 2026-12-21 22:10 to 22:15
+     - db2b356 working tree, capturing gates of three worst paths hung on
+       their launching gates' leaf nets
+     - CTS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``017-capture-clock.rst``, tried and dropped
+   * - 2026-12-21 22:13 to 22:28
+     - db2b356 working tree with the constraints of e65fc5b, sign-off
+       ``sdc`` on the rebuilt release layout
+     - sign-off ``sdc``: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``017-capture-clock.rst``
+   * - 2026-12-21 22:23 to 22:30
+     - 0220e5a working tree with the scripts of e65fc5b, ``make
+       flow-final`` with six threads into ``build/flow-new``
+     - final layout, every stage's DEF the same as release 1.1's
+     - 0 (ECO stage)
+     - 0
+     - +10.2 (ECO stage)
+     - none
+     - 0
+     - 9,879
+     - ``017-capture-clock.rst``
+   * - 2026-12-21 22:31 to 22:39
+     - e65fc5b, the same layout, ``make handoff check-handoff``, ``make
+       flow-check flow-early``
+     - hand-off views: 5 checks passed, 0 failed; placed checks and early
+       sign-off: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``017-capture-clock.rst``
