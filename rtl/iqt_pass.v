@@ -11,10 +11,10 @@ module iqt_pass #(
 
     input  wire           desc_valid,
     output reg            desc_ready,
-    input  wire [29:0]    desc,
+    input  wire [37:0]    desc,
     output wire           fwd_valid,
     input  wire           fwd_ready,
-    output wire [29:0]    fwd,
+    output wire [37:0]    fwd,
 
     output reg  [3:0]     cb_re,
     output reg  [27:0]    cb_addr,
@@ -32,6 +32,7 @@ module iqt_pass #(
     output wire [1:0]     wr_comp,
     output wire [5:0]     wr_y,
     output wire [3:0]     wr_w,
+    output wire [3:0]     wr_mask,
     output wire [63:0]    wr_data,
     output wire           wr_joint,
     output wire [1:0]     wr_joint_comp,
@@ -69,6 +70,9 @@ module iqt_pass #(
     localparam COMP = 26;
     localparam SLOT = 28;
     localparam UNIT = 29;
+    localparam XHALF = 30;
+    localparam YHALF = 31;
+    localparam ISP = 36;
 
     // output word layouts
     localparam PLAIN = 2'd0;
@@ -79,7 +83,7 @@ module iqt_pass #(
     // TU contexts: the TU being scheduled and the one behind it
 
     reg  [1:0]  context_valid;
-    wire [29:0] tu_desc [0:1];
+    wire [37:0] tu_desc [0:1];
     reg  [9:0]  cursor;
 
     reg  [2:0]  tu_log2w [0:1];
@@ -87,7 +91,6 @@ module iqt_pass #(
     reg  [2:0]  tu_rc [0:1];
     reg  [2:0]  tu_rr [0:1];
     reg  [1:0]  tu_transform [0:1];
-    reg  [1:0]  tu_vertical [0:1];
     reg         tu_skip [0:1];
     reg         tu_marker [0:1];
     reg         tu_dct [0:1];
@@ -98,41 +101,77 @@ module iqt_pass #(
     reg  [10:0] tu_groups [0:1];
     reg  [5:0]  tu_steps [0:1];
     reg  [6:0]  tu_rows [0:1];
-    reg  [13:0] tu_unit_fields [0:1];
+    reg         tu_one_d [0:1];
+    reg         tu_diagonal [0:1];
+    reg         tu_final [0:1];
+    reg         tu_mirror [0:1];
+    reg  [17:0] tu_unit_fields [0:1];
 
     // Decoded context fields: log2n, log2l, groups, steps, rows, transform,
-    // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split
-    localparam INFO = 40;
+    // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split,
+    // one-dimensional rounding, 2-point row pairs, final residual, 2-point
+    // column pairs, rows completed in butterfly order
+    localparam INFO = 45;
 
     function automatic [INFO-1:0] decode;
-        input [29:0] d;
+        input [37:0] d;
         reg   [2:0]  log2w;
         reg   [2:0]  log2h;
         reg   [2:0]  rc;
         reg   [2:0]  rr;
+        reg   [1:0]  isp;
         reg   [1:0]  transform;
         reg   [2:0]  log2n;
         reg   [2:0]  log2l;
         reg   [3:0]  log2g;
         reg   [5:0]  steps;
         reg   [2:0]  split;
+        reg   [2:0]  across;
+        reg   [2:0]  along;
         reg          skip;
         reg          dct;
+        reg          one_d;
+        reg          diagonal;
+        reg          residual;
+        reg          pair;
+        reg          mirror;
         begin
             log2w = d[LOG2W+2:LOG2W];
             log2h = d[LOG2H+2:LOG2H];
             rc = d[RC+2:RC];
             rr = d[RR+2:RR];
+            isp = d[ISP+1:ISP];
+
+            // line lengths across and along the columns, from the
+            // sub-partitions of a grouped CU
+            across = log2w;
+            along = log2h;
+            if (isp == 2'd2)
+                across = (log2w == 3'd2 && log2h != 3'd3) ? 3'd0 : 3'd1;
+            if (isp == 2'd1)
+                along = (log2h == 3'd2 && log2w != 3'd3) ? 3'd0 : 3'd1;
+
             if (ROW) begin
                 transform = d[TRH+1:TRH];
+                skip = (transform == 2'd3) | (across < 3'd2);
+                one_d = (along == 3'd0);
+                diagonal = 1'b0;
+                residual = 1'b1;
+                pair = 1'b0;
+                mirror = (d[TRV+1:TRV] == 2'd0) & (along >= 3'd2);
                 log2n = log2w;
                 steps = ({3'd0, rc} + 6'd1) << 2;
             end else begin
                 transform = d[TRV+1:TRV];
-                log2n = log2h;
-                steps = ({3'd0, rr} + 6'd1) << 2;
+                skip = (transform == 2'd3) | (along == 3'd0);
+                one_d = (across == 3'd0);
+                diagonal = (along == 3'd1) & ~skip;
+                residual = (transform == 2'd3) | (across < 3'd2);
+                pair = (across == 3'd1) & (transform != 2'd3);
+                mirror = 1'b0;
+                log2n = diagonal ? 3'd1 : log2h;
+                steps = diagonal ? 6'd2 : (({3'd0, rr} + 6'd1) << 2);
             end
-            skip = (transform == 2'd3);
             dct = (transform == 2'd0);
             if (rc == 3'd0)
                 log2l = 3'd2;
@@ -146,14 +185,15 @@ module iqt_pass #(
                 split = dct ? log2n - 3'd3 : log2n - 3'd2;
                 log2g = {1'b0, log2h} + {1'b0, log2n} - (dct ? 4'd3 : 4'd2);
             end else if (skip) begin
-                split = log2w - 3'd2;
+                split = (log2w < 3'd2) ? 3'd0 : log2w - 3'd2;
                 log2g = {1'b0, log2h} + {1'b0, split};
                 steps = GROUPS;
             end else begin
                 split = log2l - 3'd2;
-                log2g = dct ? ({1'b0, log2n} + {1'b0, split} - 4'd1) : ({1'b0, log2n} + {1'b0, split});
+                log2g = dct ? ({1'b0, log2h} + {1'b0, split} - 4'd1) : ({1'b0, log2h} + {1'b0, split});
             end
-            decode = {split, ROW && rc[2], ROW && dct && (log2n == 3'd2), (d[COMP+1:COMP] == 2'd3), dct, skip,
+            decode = {mirror, pair, residual, diagonal, one_d,
+                      split, ROW && rc[2], ROW && dct && (log2n == 3'd2), (d[COMP+1:COMP] == 2'd3), dct, skip,
                       transform, 7'd1 << log2h, steps, 11'd1 << log2g, log2l, log2n};
         end
     endfunction
@@ -172,7 +212,6 @@ module iqt_pass #(
             tu_log2h[c] = tu_desc[c][LOG2H+2:LOG2H];
             tu_rc[c] = tu_desc[c][RC+2:RC];
             tu_rr[c] = tu_desc[c][RR+2:RR];
-            tu_vertical[c] = tu_desc[c][TRV+1:TRV];
             tu_log2n[c] = tu_info[c][2:0];
             tu_log2l[c] = tu_info[c][5:3];
             tu_groups[c] = tu_info[c][16:6];
@@ -185,8 +224,13 @@ module iqt_pass #(
             tu_four[c] = tu_info[c][35];
             tu_span[c] = tu_info[c][36];
             tu_split[c] = tu_info[c][39:37];
+            tu_one_d[c] = tu_info[c][40];
+            tu_diagonal[c] = tu_info[c][41];
+            tu_final[c] = tu_info[c][42];
+            tu_mirror[c] = tu_info[c][44];
             tu_unit_fields[c] = {tu_desc[c][UNIT], tu_desc[c][COMP+1:COMP], tu_desc[c][X4+3:X4],
-                                 tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], (ROW != 0) | tu_skip[c]};
+                                 tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], tu_desc[c][XHALF],
+                                 tu_desc[c][YHALF], tu_info[c][43], (tu_log2w[c] == 3'd1), tu_final[c]};
         end
     end
 
@@ -245,6 +289,7 @@ module iqt_pass #(
     reg  [GROUPS*6-1:0]  form_output;
     reg  [GROUPS*2-1:0]  form_transform;
     reg  [GROUPS*3-1:0]  form_log2n;
+    reg  [GROUPS-1:0]    form_one_d;
     reg  [GROUPS-1:0]    form_four;
     reg  [GROUPS-1:0]    form_span;
     reg  [GROUPS*2-1:0]  form_layout;
@@ -265,20 +310,21 @@ module iqt_pass #(
 
     function automatic [5:0] completion_row;
         input [5:0] order;
-        input [1:0] vertical;
+        input       mirror;
         input [2:0] log2h;
         reg   [6:0] height;
         begin
             height = 7'd1 << log2h;
-            if (vertical == 2'd0 && order[0])
+            if (mirror && order[0])
                 completion_row = height[5:0] - 6'd1 - {1'b0, order[5:1]};
-            else if (vertical == 2'd0)
+            else if (mirror)
                 completion_row = {1'b0, order[5:1]};
             else
                 completion_row = order;
         end
     endfunction
 
+    reg  [3:0]  last_word;
     reg  [5:0]  item_size;
     reg  [5:0]  row_major;
     reg  [5:0]  row_minor;
@@ -300,6 +346,7 @@ module iqt_pass #(
         form_output = {GROUPS*6{1'b0}};
         form_transform = {GROUPS*2{1'b0}};
         form_log2n = {GROUPS*3{1'b0}};
+        form_one_d = {GROUPS{1'b0}};
         form_four = {GROUPS{1'b0}};
         form_span = {GROUPS{1'b0}};
         form_layout = {GROUPS*2{1'b0}};
@@ -308,6 +355,7 @@ module iqt_pass #(
         item_size = 6'd0;
         row_major = 6'd0;
         row_minor = 6'd0;
+        last_word = 4'd0;
 
         // place every group position of the chunk, plus the one after it
         for (g = 0; g <= GROUPS; g = g + 1) begin
@@ -334,8 +382,8 @@ module iqt_pass #(
                 major[g] = local_index[g][9:0] >> shift_amount;
                 minor[g] = local_index[g][9:0] & ((10'd1 << shift_amount) - 10'd1);
             end
-            tu_row[g] = completion_row(major[g][5:0], tu_vertical[c], tu_log2h[c]);
-            tu_row_second[g] = completion_row(major[g][5:0] + 6'd1, tu_vertical[c], tu_log2h[c]);
+            tu_row[g] = completion_row(major[g][5:0], tu_mirror[c], tu_log2h[c]);
+            tu_row_second[g] = completion_row(major[g][5:0] + 6'd1, tu_mirror[c], tu_log2h[c]);
         end
 
         // count window rows and slots from the chunk's first row
@@ -420,6 +468,7 @@ module iqt_pass #(
             form_next[g] = which[g];
             form_transform[2*g +: 2] = tu_transform[c];
             form_log2n[3*g +: 3] = tu_log2n[c];
+            form_one_d[g] = tu_one_d[c];
             form_four[g] = tu_four[c];
             form_span[g] = tu_span[c];
             if (ROW)
@@ -450,15 +499,31 @@ module iqt_pass #(
                 form_high[g] = 1'b0;
                 form_skip_row[5*g +: 5] = 5'd0;
             end else if (tu_skip[c]) begin
+                last_word = (tu_log2w[c] < 3'd2) ? 4'd0 : ((4'd1 << (tu_log2w[c] - 3'd2)) - 4'd1);
                 form_groups[25*g+2 +: 6] = major[g][5:0];
                 form_groups[25*g+8 +: 4] = minor[g][3:0];
-                form_groups[25*g+12] = (minor[g][3:0] == ((4'd1 << (tu_log2w[c] - 3'd2)) - 4'd1));
+                form_groups[25*g+12] = (minor[g][3:0] == last_word);
                 form_output[6*g +: 6] = 6'd0;
                 form_coded[g] = (major[g] < (({7'd0, tu_rr[c]} + 10'd1) << 2)) & (minor[g] <= {7'd0, tu_rc[c]});
                 form_select[2*g +: 2] = minor[g][1:0] + {tu_desc[c][SLOT], 1'b0};
                 form_slot[g] = tu_desc[c][SLOT];
                 form_high[g] = minor[g][2];
                 form_skip_row[5*g +: 5] = major[g][4:0];
+            end else if (tu_diagonal[c]) begin
+                // 2-point columns inside each row pair 2 * major, 2 * major + 1
+                form_groups[25*g+2 +: 6] = {major[g][4:0], 1'b0};
+                form_groups[25*g+8 +: 4] = minor[g][3:0];
+                form_groups[25*g+12] = (minor[g][3:0] == ((4'd1 << (tu_log2l[c] - 3'd2)) - 4'd1));
+                form_groups[25*g+13 +: 6] = {major[g][4:0], 1'b1};
+                form_groups[25*g+19 +: 4] = minor[g][3:0];
+                form_groups[25*g+23] = form_groups[25*g+12];
+                form_groups[25*g+24] = 1'b1;
+                form_output[6*g +: 6] = 6'd0;
+                form_coded[g] = (minor[g] <= {7'd0, tu_rc[c]});
+                form_select[2*g +: 2] = minor[g][1:0] + {tu_desc[c][SLOT], 1'b0};
+                form_slot[g] = tu_desc[c][SLOT];
+                form_high[g] = minor[g][2];
+                form_skip_row[5*g +: 5] = {major[g][3:0], 1'b0};
             end else begin
                 form_groups[25*g+2 +: 6] = major[g][5:0];
                 form_groups[25*g+8 +: 4] = minor[g][3:0];
@@ -499,13 +564,14 @@ module iqt_pass #(
     reg  [GROUPS*6-1:0]  chunk_output;
     reg  [GROUPS*2-1:0]  chunk_transform;
     reg  [GROUPS*3-1:0]  chunk_log2n;
+    reg  [GROUPS-1:0]    chunk_one_d;
     reg  [GROUPS-1:0]    chunk_four;
     reg  [GROUPS-1:0]    chunk_span;
     reg  [GROUPS*2-1:0]  chunk_layout;
     reg  [HALVES*3-1:0]  chunk_window;
     reg  [SLOTS-1:0]     chunk_slot_next;
     wire [GROUPS*25-1:0] chunk_groups;
-    reg  [27:0]          chunk_units;
+    reg  [35:0]          chunk_units;
     reg                  chunk_free_first;
     reg                  chunk_free_second;
     reg  [1:0]           chunk_free_slots;
@@ -613,6 +679,7 @@ module iqt_pass #(
         chunk_output <= form_output;
         chunk_transform <= form_transform;
         chunk_log2n <= form_log2n;
+        chunk_one_d <= form_one_d;
     end
 
     always @(posedge chunk_clk[3]) begin
@@ -703,7 +770,7 @@ module iqt_pass #(
             wire             info_low_clk;
             wire             info_high_clk;
             wire             take_input = (t == 0) ? ~kept_valid[0] : 1'b1;
-            reg  [29:0]      desc_fields;
+            reg  [37:0]      desc_fields;
             reg  [19:0]      info_low;
             reg  [INFO-21:0] info_high;
 
@@ -767,6 +834,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    issue_zero;
     reg  [GROUPS-1:0]    issue_one;
     reg  [GROUPS-1:0]    issue_four;
+    reg  [GROUPS-1:0]    issue_one_d;
     reg  [GROUPS*2-1:0]  issue_transform;
     reg  [GROUPS*3-1:0]  issue_log2n;
     reg  [GROUPS*2-1:0]  issue_select;
@@ -797,7 +865,8 @@ module iqt_pass #(
             group_active[g] = chunk_next[g] ? next_active : head_active;
             group_swap[g] = chunk_next[g] ? next_swap : head_swap;
             reading[g] = chunk_group_valid[g] & chunk_coded[g] & group_active[g] & (~chunk_is_skip | (step == g));
-            group_address = {chunk_slot[g], (chunk_is_skip ? chunk_skip_row[5*g +: 5] : group_index[6*g +: 5]), chunk_high[g]};
+            group_address = {chunk_slot[g], (chunk_is_skip ? chunk_skip_row[5*g +: 5] :
+                                              (group_index[6*g +: 5] | chunk_skip_row[5*g +: 5])), chunk_high[g]};
             for (r = 0; r < 4; r = r + 1) begin
                 if (reading[g] && chunk_select[2*g +: 2] == r) begin
                     read_enable[r] = 1'b1;
@@ -877,6 +946,7 @@ module iqt_pass #(
         issue_last <= last_step;
         issue_skip <= chunk_is_skip;
         issue_four <= chunk_four;
+        issue_one_d <= chunk_one_d;
         issue_transform <= chunk_transform;
         issue_log2n <= chunk_log2n;
     end
@@ -937,6 +1007,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    ahead_zero;
     reg  [GROUPS-1:0]    ahead_one;
     reg  [GROUPS-1:0]    ahead_four;
+    reg  [GROUPS-1:0]    ahead_one_d;
     reg  [GROUPS*2-1:0]  ahead_transform;
     reg  [GROUPS*3-1:0]  ahead_log2n;
     reg  [GROUPS*2-1:0]  ahead_select;
@@ -955,6 +1026,7 @@ module iqt_pass #(
                 ahead_zero = issue_zero;
                 ahead_one = issue_one;
                 ahead_four = issue_four;
+                ahead_one_d = issue_one_d;
                 ahead_transform = issue_transform;
                 ahead_log2n = issue_log2n;
                 ahead_select = issue_select;
@@ -980,6 +1052,7 @@ module iqt_pass #(
                 ahead_zero <= issue_zero;
                 ahead_one <= issue_one;
                 ahead_four <= issue_four;
+                ahead_one_d <= issue_one_d;
                 ahead_transform <= issue_transform;
                 ahead_log2n <= issue_log2n;
                 ahead_select <= issue_select;
@@ -998,6 +1071,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    data_odd;
     reg  [GROUPS-1:0]    data_zero;
     reg  [GROUPS-1:0]    data_one;
+    reg  [GROUPS-1:0]    data_one_d;
     reg  [GROUPS*2-1:0]  data_select;
     reg  [HALVES*3-1:0]  data_window;
 
@@ -1019,6 +1093,7 @@ module iqt_pass #(
         data_odd <= ahead_odd;
         data_zero <= ahead_zero;
         data_one <= ahead_one;
+        data_one_d <= ahead_one_d;
         data_select <= ahead_select;
         data_window <= issue_window;
     end
@@ -1029,6 +1104,7 @@ module iqt_pass #(
     wire [2:0]          window_write_slot;
     wire [1:0]          window_write_word;
     wire [63:0]         window_write_data;
+    wire                window_write_shift;
     wire                loader_busy;
 
     generate
@@ -1040,6 +1116,7 @@ module iqt_pass #(
                 .write_slot  (window_write_slot),
                 .write_word  (window_write_word),
                 .write_data  (window_write_data),
+                .write_shift (window_write_shift),
                 .read_index  (issue_read),
                 .values      (window_values)
             );
@@ -1066,6 +1143,7 @@ module iqt_pass #(
                 .write_slot      (window_write_slot),
                 .write_word      (window_write_word),
                 .write_data      (window_write_data),
+                .write_shift     (window_write_shift),
                 .loaded_rows     (loaded_rows),
                 .position        (loader_position),
                 .busy            (loader_busy)
@@ -1120,6 +1198,7 @@ module iqt_pass #(
             assign window_write_slot = 3'd0;
             assign window_write_word = 2'd0;
             assign window_write_data = 64'd0;
+            assign window_write_shift = 1'b0;
         end
     endgenerate
 
@@ -1130,6 +1209,7 @@ module iqt_pass #(
     reg                  lane_skip;
     reg  [GROUPS-1:0]    lane_first;
     reg  [GROUPS-1:0]    lane_swap;
+    reg  [GROUPS-1:0]    lane_one_d;
     reg  [LANES*16-1:0]  lane_data;
     wire [LANES-1:0]     lane_negative;
     wire [LANES*7-1:0]   lane_magnitude;
@@ -1158,6 +1238,7 @@ module iqt_pass #(
         lane_skip <= data_skip;
         lane_first <= data_first;
         lane_swap <= data_swap;
+        lane_one_d <= data_one_d;
     end
 
     // pad the window to eight slots so that every select value is defined
@@ -1313,6 +1394,8 @@ module iqt_pass #(
                 .swap       (lane_swap[lane/4]),
                 .last       (lane_last),
                 .mode       (ROW ? config_bit_depth_10 : lane_skip),
+                .one_d      (lane_one_d[lane/4]),
+                .depth_10   (config_bit_depth_10),
                 .plus       (plus[WIDTH*lane +: WIDTH]),
                 .minus      (minus[WIDTH*lane +: WIDTH])
             );
@@ -1328,6 +1411,7 @@ module iqt_pass #(
         .rst             (rst),
         .test_enable     (test_enable),
         .joint_sign      (config_joint_sign),
+        .bit_depth_10    (config_bit_depth_10),
         .capture         (finish_chunk),
         .capture_groups  (chunk_groups),
         .capture_units   (chunk_units),
@@ -1341,6 +1425,7 @@ module iqt_pass #(
         .wr_comp         (wr_comp),
         .wr_y            (wr_y),
         .wr_w            (wr_w),
+        .wr_mask         (wr_mask),
         .wr_data         (wr_data),
         .wr_joint        (wr_joint),
         .wr_joint_comp   (wr_joint_comp),
@@ -1390,7 +1475,7 @@ module iqt_pass #(
             assign unit_done_id = done_unit;
             assign consume_slot = consume_pointer;
             assign fwd_valid = 1'b0;
-            assign fwd = 30'd0;
+            assign fwd = 38'd0;
             assign slot_free = 1'b0;
             assign slot_free_id = 1'b0;
             assign slot_seen = 2'b00;
@@ -1398,7 +1483,7 @@ module iqt_pass #(
             assign second_free = 1'b0;
         end else begin : g_column_control
             reg        forward_valid;
-            reg [29:0] forward_desc;
+            reg [37:0] forward_desc;
             reg [1:0]  seen;
             reg [1:0]  waiting;
             reg        free_pulse;

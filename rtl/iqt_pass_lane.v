@@ -13,6 +13,8 @@ module iqt_pass_lane #(
     input  wire                 swap,
     input  wire                 last,
     input  wire                 mode,
+    input  wire                 one_d,
+    input  wire                 depth_10,
     output reg  [(ROW ? 12 : 15):0] plus,
     output reg  [(ROW ? 12 : 15):0] minus
 );
@@ -29,9 +31,11 @@ module iqt_pass_lane #(
     reg               step_swap;
     reg               step_last;
     reg               step_mode;
+    reg               step_one_d;
     reg               odd_half;
     reg               finish;
     reg               finish_mode;
+    reg               finish_one_d;
     reg signed [27:0] total;
     reg signed [27:0] difference;
 
@@ -82,6 +86,7 @@ module iqt_pass_lane #(
         step_swap <= swap;
         step_last <= last;
         step_mode <= mode;
+        step_one_d <= one_d;
     end
 
     always @(posedge clk) begin
@@ -94,17 +99,31 @@ module iqt_pass_lane #(
         end
     end
 
-    // pick the rounding offset and the shift
-    reg [11:0] offset;
+    // Pick the rounding offset and the shift. A line whose other side is
+    // 1 sample long is the only transform of its TU and rounds once, by
+    // 21 - bit depth. The bit depth only changes while the pass is idle.
+    reg [12:0] offset;
     reg [3:0]  shift;
 
     always @(*) begin
         if (ROW) begin
-            offset = step_mode ? 12'd512 : 12'd2048;
-            shift = finish_mode ? 4'd10 : 4'd12;
+            if (step_one_d)
+                offset = step_mode ? 13'd1024 : 13'd4096;
+            else
+                offset = step_mode ? 13'd512 : 13'd2048;
+            if (finish_one_d)
+                shift = finish_mode ? 4'd11 : 4'd13;
+            else
+                shift = finish_mode ? 4'd10 : 4'd12;
         end else begin
-            offset = step_mode ? 12'd0 : 12'd64;
-            shift = finish_mode ? 4'd0 : 4'd7;
+            if (step_one_d)
+                offset = depth_10 ? 13'd1024 : 13'd4096;
+            else
+                offset = step_mode ? 13'd0 : 13'd64;
+            if (finish_one_d)
+                shift = depth_10 ? 4'd11 : 4'd13;
+            else
+                shift = finish_mode ? 4'd0 : 4'd7;
         end
     end
 
@@ -115,12 +134,13 @@ module iqt_pass_lane #(
     wire               total_negative = subtract;
     wire               difference_negative = subtract ^ odd_step;
     wire signed [27:0] extended = {{5{product[22]}}, product};
-    wire signed [27:0] total_base = step_first ? $signed({16'd0, offset}) : total;
-    wire signed [27:0] difference_base = step_first ? $signed({16'd0, offset}) : difference;
+    wire signed [27:0] total_base = step_first ? $signed({15'd0, offset}) : total;
+    wire signed [27:0] difference_base = step_first ? $signed({15'd0, offset}) : difference;
 
     always @(posedge total_clk) begin
         total <= total_base + (total_negative ? ~extended : extended) + {27'd0, total_negative};
         finish_mode <= step_mode;
+        finish_one_d <= step_one_d;
     end
 
     always @(posedge difference_clk) begin

@@ -7,10 +7,11 @@ module iqt_pass_output #(
     input  wire                       rst,
     input  wire                       test_enable,
     input  wire                       joint_sign,
+    input  wire                       bit_depth_10,
 
     input  wire                       capture,
     input  wire [GROUPS*25-1:0]       capture_groups,
-    input  wire [27:0]                capture_units,
+    input  wire [35:0]                capture_units,
     input  wire [GROUPS*2-1:0]        capture_layout,
     input  wire                       land,
     input  wire [GROUPS*4*WIDTH-1:0]  plus,
@@ -22,6 +23,7 @@ module iqt_pass_output #(
     output reg  [1:0]                 wr_comp,
     output reg  [5:0]                 wr_y,
     output reg  [3:0]                 wr_w,
+    output reg  [3:0]                 wr_mask,
     output wire [63:0]                wr_data,
     output reg                        wr_joint,
     output reg  [1:0]                 wr_joint_comp,
@@ -42,7 +44,7 @@ module iqt_pass_output #(
     localparam ROW_FOUR = 2'd3;
 
     wire [GROUPS*25-1:0] groups;
-    reg  [27:0]          units;
+    reg  [35:0]          units;
     wire [GROUPS*2-1:0]  layout;
     reg                 in_flight;
     reg [WORDS-1:0]     pending;
@@ -76,10 +78,18 @@ module iqt_pass_output #(
 
     wire advance = found & (~wr_valid | wr_ready);
 
+    // A result word of a TU at x offset 2 is two partial writes, lanes 2-3
+    // of its word and lanes 0-1 of the next one. The word stays picked
+    // until its second write has advanced.
+    reg  half_sent;
+    wire split_word;
+    wire word_done = ~split_word | half_sent;
+
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 1'b0;
             pending <= {WORDS{1'b0}};
+            half_sent <= 1'b0;
         end else begin
             if (capture)
                 in_flight <= 1'b1;
@@ -87,8 +97,10 @@ module iqt_pass_output #(
                 in_flight <= 1'b0;
             if (land)
                 pending <= landed;
-            else if (advance)
+            else if (advance && word_done)
                 pending <= pending & ~pick;
+            if (advance)
+                half_sent <= split_word & ~half_sent;
         end
     end
 
@@ -164,49 +176,86 @@ module iqt_pass_output #(
         end
     end
 
+    // Unit fields, msb first: unit, comp, x4, y4, joint mode, x offset 2,
+    // y offset 2, 2-point row pairs, 2 samples wide, final residual.
+    wire [17:0] unit_fields = group[1] ? units[35:18] : units[17:0];
+    wire        final_word = unit_fields[0];
+    wire        two_wide = unit_fields[1];
+    wire        row_pairs = (ROW == 0) & unit_fields[2];
+    wire        y_half = unit_fields[3];
+    wire        x_half = unit_fields[4];
+    wire [1:0]  joint_mode = unit_fields[6:5];
+    wire [1:0]  comp = unit_fields[16:15];
+    wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
+    wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
+    wire        tu_row_last = second ? group[23] : group[12];
+
+    assign split_word = x_half & ~two_wide;
+
     // arrange the values in column order
+    reg [WIDTH-1:0] arranged [0:3];
     reg [WIDTH-1:0] value [0:3];
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1)
-            value[k] = plus_value[k];
+            arranged[k] = plus_value[k];
         case (group_layout)
             COLUMN_PAIR: begin
                 if (second) begin
                     for (k = 0; k < 4; k = k + 1)
-                        value[k] = minus_value[k];
+                        arranged[k] = minus_value[k];
                 end
             end
             ROW_PAIR: begin
                 if (second) begin
                     for (k = 0; k < 4; k = k + 1)
-                        value[k] = minus_value[3-k];
+                        arranged[k] = minus_value[3-k];
                 end
             end
             ROW_FOUR: begin
                 if (second) begin
-                    value[0] = plus_value[2];
-                    value[1] = plus_value[3];
-                    value[2] = minus_value[3];
-                    value[3] = minus_value[2];
+                    arranged[0] = plus_value[2];
+                    arranged[1] = plus_value[3];
+                    arranged[2] = minus_value[3];
+                    arranged[3] = minus_value[2];
                 end else begin
-                    value[2] = minus_value[1];
-                    value[3] = minus_value[0];
+                    arranged[2] = minus_value[1];
+                    arranged[3] = minus_value[0];
                 end
             end
             default: begin
             end
         endcase
+
+        // swap the lane pairs of a TU at x offset 2
+        for (k = 0; k < 4; k = k + 1)
+            value[k] = arranged[x_half ? k ^ 2 : k];
     end
 
-    // Unit fields, msb first: unit, comp, x4, y4, joint mode, final residual.
-    wire [13:0] unit_fields = group[1] ? units[27:14] : units[13:0];
-    wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
-    wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
-    wire        tu_row_last = second ? group[23] : group[12];
-    wire        final_word = unit_fields[0];
-    wire [1:0]  joint_mode = unit_fields[2:1];
-    wire [1:0]  comp = unit_fields[12:11];
+    // Apply the 2-point row transform to each lane pair of a 2-wide
+    // column pass result: 64 * (a + b) and 64 * (a - b), rounded by
+    // 20 - bit depth, are (a + b) and (a - b) rounded by 14 - bit depth.
+    reg  [WIDTH:0]   result [0:3];
+    reg  [WIDTH+1:0] pair_total [0:3];
+    wire [WIDTH+1:0] pair_offset = bit_depth_10 ? 'd8 : 'd32;
+    integer          p;
+
+    always @(*) begin
+        for (p = 0; p < 2; p = p + 1) begin
+            pair_total[2*p] = {{2{value[2*p][WIDTH-1]}}, value[2*p]} +
+                              {{2{value[2*p+1][WIDTH-1]}}, value[2*p+1]} + pair_offset;
+            pair_total[2*p+1] = {{2{value[2*p][WIDTH-1]}}, value[2*p]} -
+                                {{2{value[2*p+1][WIDTH-1]}}, value[2*p+1]} + pair_offset;
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            if (!row_pairs)
+                result[k] = {value[k][WIDTH-1], value[k]};
+            else if (bit_depth_10)
+                result[k] = {{3{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:4]};
+            else
+                result[k] = {{5{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:6]};
+        end
+    end
 
     // clip residuals and derive the joint chroma word
     reg  [63:0] residual_word;
@@ -220,14 +269,10 @@ module iqt_pass_output #(
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            if (WIDTH > 13) begin
-                if (value[k][WIDTH-1:12] == {(WIDTH-12){1'b0}} || value[k][WIDTH-1:12] == {(WIDTH-12){1'b1}})
-                    narrow = value[k][12:0];
-                else
-                    narrow = value[k][WIDTH-1] ? 13'h1000 : 13'h0fff;
-            end else begin
-                narrow = value[k][12:0];
-            end
+            if (result[k][WIDTH:12] == {(WIDTH-11){1'b0}} || result[k][WIDTH:12] == {(WIDTH-11){1'b1}})
+                narrow = result[k][12:0];
+            else
+                narrow = result[k][WIDTH] ? 13'h1000 : 13'h0fff;
             if (narrow[12:11] == 2'b00 || narrow[12:11] == 2'b11)
                 residual_sample = narrow[11:0];
             else
@@ -260,6 +305,15 @@ module iqt_pass_output #(
         end
     end
 
+    // The lane mask of the write is reset, because the banks choose a
+    // read-modify-write from it.
+    always @(posedge clk) begin
+        if (rst)
+            wr_mask <= 4'b1111;
+        else if (advance)
+            wr_mask <= x_half ? (half_sent ? 4'b0011 : 4'b1100) : (two_wide ? 4'b0011 : 4'b1111);
+    end
+
     // Clock the write request only when a word advances into it: one gate
     // for the place, two for each data word.
     wire       place_clk;
@@ -273,13 +327,13 @@ module iqt_pass_output #(
     );
 
     always @(posedge place_clk) begin
-        wr_unit <= unit_fields[13];
+        wr_unit <= unit_fields[17];
         wr_comp <= comp;
-        wr_y <= {unit_fields[6:3], 2'b00} + tu_y;
-        wr_w <= unit_fields[10:7] + tu_w;
+        wr_y <= {unit_fields[10:7], y_half, 1'b0} + tu_y;
+        wr_w <= unit_fields[14:11] + tu_w + {3'd0, half_sent};
         wr_joint <= final_word & (joint_mode != 2'd0);
         wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
-        wr_row_last <= tu_row_last;
+        wr_row_last <= tu_row_last & word_done;
     end
 
     generate
