@@ -252,6 +252,9 @@ module iqt_pass #(
     reg  [10:0] position_index [0:GROUPS];
     reg         in_head [0:GROUPS];
     reg         in_next [0:GROUPS];
+    reg         cut [0:GROUPS];
+    reg         cut_chunk;
+    reg  [9:0]  pair_cursor;
     reg  [10:0] local_index [0:GROUPS];
     reg         which [0:GROUPS];
     reg  [2:0]  shift_amount;
@@ -366,6 +369,18 @@ module iqt_pass #(
             which[g] = ~in_head[g];
         end
 
+        // A group of the next row pair of 2-point columns reads other rows
+        // of the same SRAM when a row has at most two words, so the chunk
+        // ends at the row pair's last group.
+        for (g = 0; g <= GROUPS; g = g + 1) begin
+            cut[g] = (g > 0) && cut[g > 0 ? g - 1 : 0];
+            if (!ROW && tu_diagonal[0] && (tu_log2l[0] <= 3'd3) && in_head[g] &&
+                ((position_index[g][9:0] >> tu_split[0]) != (cursor >> tu_split[0])))
+                cut[g] = 1'b1;
+        end
+        cut_chunk = cut[GROUPS-1];
+        pair_cursor = ((cursor >> tu_split[0]) + 10'd1) << tu_split[0];
+
         // split each group index into its row and position
         for (g = 0; g <= GROUPS; g = g + 1) begin
             c = which[g];
@@ -415,10 +430,10 @@ module iqt_pass #(
         pack_used = pack & next_loaded;
         has_next = 1'b0;
         for (g = 0; g < GROUPS; g = g + 1) begin
-            if (in_next[g] && pack_used)
+            if (in_next[g] && pack_used && !cut[g])
                 has_next = 1'b1;
         end
-        head_done = ({1'b0, cursor} + GROUPS) >= tu_groups[0];
+        head_done = (({1'b0, cursor} + GROUPS) >= tu_groups[0]) & ~cut_chunk;
         if (ROW)
             form = head_work & head_loaded;
         else
@@ -430,7 +445,12 @@ module iqt_pass #(
         else
             form_steps = tu_steps[0];
 
-        if (!head_done) begin
+        if (cut_chunk) begin
+            retire = 2'd0;
+            new_cursor = pair_cursor;
+            passed_rows = relative[GROUPS];
+            passed_slots = slot_offset[GROUPS];
+        end else if (!head_done) begin
             retire = 2'd0;
             new_cursor = position_index[GROUPS][9:0];
             passed_rows = relative[GROUPS];
@@ -464,7 +484,7 @@ module iqt_pass #(
         // describe each group for the steps and the output words
         for (g = 0; g < GROUPS; g = g + 1) begin
             c = which[g];
-            form_valid[g] = in_head[g] | (in_next[g] & pack_used);
+            form_valid[g] = (in_head[g] | (in_next[g] & pack_used)) & ~cut[g];
             form_next[g] = which[g];
             form_transform[2*g +: 2] = tu_transform[c];
             form_log2n[3*g +: 3] = tu_log2n[c];
