@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module iqt_pass_matrix_tb;
 
-    localparam ENTRIES = 8176;
+    localparam ENTRIES = 8192;
 
     reg clk;
 
@@ -50,22 +50,19 @@ module iqt_pass_matrix_tb;
     integer errors = 0;
     integer checked = 0;
 
-    // Line index of entry [0][0] of each matrix: DCT-II 4 to 64 points,
-    // then DST-VII and DCT-VIII 4 to 32 points
-    function automatic integer base(input integer kind, input integer log2n);
-        integer starts [0:12];
-        starts = '{0, 16, 80, 336, 1360, 5456, 5472, 5536, 5792, 6816, 6832, 6896, 7152};
-        if (kind == 0)
-            base = starts[log2n - 2];
-        else if (kind == 1)
-            base = starts[5 + log2n - 2];
-        else
-            base = starts[9 + log2n - 2];
-    endfunction
+    // Line index of entry [0][0] of each matrix by transform and log2
+    // size, from the table's header, and the number of entries. A table
+    // without the 2-point DCT-II gives it from rows 0 and 32 of the
+    // 64-point one, as H.266 derives every smaller DCT-II.
+    integer starts [0:2][1:6];
+    integer total = 0;
 
     function automatic integer reference(input integer kind, input integer log2n, input integer row, input integer column);
         reg signed [7:0] value;
-        value = reference_entries[base(kind, log2n) + row * (1 << log2n) + column][7:0];
+        if (kind == 0 && log2n == 1 && starts[0][1] < 0)
+            value = reference_entries[starts[0][6] + row * 32 * 64 + column][7:0];
+        else
+            value = reference_entries[starts[kind][log2n] + row * (1 << log2n) + column][7:0];
         reference = 32'(value);
     endfunction
 
@@ -121,8 +118,9 @@ module iqt_pass_matrix_tb;
         integer kind;
         integer log2n;
         integer o;
+        integer expected_count;
 
-        // read the reference matrices
+        // read the header of the reference matrices
         if (!$value$plusargs("matrices=%s", name))
             name = "tests/cases/matrices.hex";
         file = $fopen(name, "r");
@@ -130,21 +128,48 @@ module iqt_pass_matrix_tb;
             $display("iqt_pass_matrix_tb: FAIL: cannot open %s", name);
             $fatal(1);
         end
+        for (kind = 0; kind < 3; kind = kind + 1) begin
+            for (log2n = 1; log2n <= 6; log2n = log2n + 1)
+                starts[kind][log2n] = -1;
+        end
+        while (!$feof(file)) begin
+            string text;
+            string kind_name;
+            string size_name;
+            integer size;
+            integer start;
+            void'($fgets(text, file));
+            if ($sscanf(text, "//   %s %s at %d", kind_name, size_name, start) == 3 &&
+                $sscanf(size_name, "%d", size) == 1) begin
+                kind = (kind_name == "DCT-II") ? 0 : ((kind_name == "DST-VII") ? 1 : 2);
+                starts[kind][$clog2(size)] = start;
+            end else if ($sscanf(text, "//   %d entries in all", size) == 1) begin
+                total = size;
+            end
+        end
         $fclose(file);
+        if (total == 0 || total > ENTRIES || starts[0][6] < 0 || starts[1][5] < 0 || starts[2][5] < 0) begin
+            $display("iqt_pass_matrix_tb: FAIL: %s has no usable header", name);
+            $fatal(1);
+        end
+
+        // read the entries
         for (i = 0; i < ENTRIES; i = i + 1)
             reference_entries[i] = 9'h100;
         $readmemh(name, reference_entries);
-        for (i = 0; i < ENTRIES; i = i + 1) begin
+        for (i = 0; i < total; i = i + 1) begin
             if (reference_entries[i][8]) begin
-                $display("iqt_pass_matrix_tb: FAIL: %s ends at entry %0d of %0d", name, i, ENTRIES);
+                $display("iqt_pass_matrix_tb: FAIL: %s ends at entry %0d of %0d", name, i, total);
                 $fatal(1);
             end
         end
-        $display("matrix lookup test on %s", name);
+        $display("matrix lookup test on %s, %0d entries", name, total);
+        if (starts[0][1] < 0)
+            $display("the 2-point DCT-II comes from rows 0 and 32 of the 64-point one");
 
         // walk every output of every transform and size
         for (kind = 0; kind < 3; kind = kind + 1) begin
-            for (log2n = 2; log2n <= ((kind == 0) ? 6 : 5); log2n = log2n + 1) begin
+            for (log2n = (kind == 0) ? 1 : 2; log2n <= ((kind == 0) ? 6 : 5); log2n = log2n + 1) begin
                 for (o = 0; o < ((kind == 0) ? (1 << log2n) / 2 : (1 << log2n)); o = o + 1)
                     walk(kind, log2n, o);
                 $display("transform %0d, %0d points: %0d entries checked so far, %0d mismatches",
@@ -152,12 +177,13 @@ module iqt_pass_matrix_tb;
             end
         end
 
-        // report the result
-        if (errors == 0 && checked == ENTRIES) begin
+        // report the result, with the 2-point entries counted once
+        expected_count = total + ((starts[0][1] < 0) ? 4 : 0);
+        if (errors == 0 && checked == expected_count) begin
             $display("iqt_pass_matrix_tb: PASS: %0d entries equal", checked);
             $finish;
         end else begin
-            $display("iqt_pass_matrix_tb: FAIL: %0d of %0d entries differ, %0d checked", errors, ENTRIES, checked);
+            $display("iqt_pass_matrix_tb: FAIL: %0d of %0d entries differ, %0d checked", errors, expected_count, checked);
             $fatal(1);
         end
     end

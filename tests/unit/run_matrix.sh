@@ -4,7 +4,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 matrices=${1:-$root/tests/cases/matrices.hex}
-build=$root/build/unit/matrix
+build=${UNIT_BUILD:-$root/build/unit/matrix}
 
 # build the test
 echo "building the matrix lookup test in $build"
