@@ -61,6 +61,26 @@ module iqt_pass_output #(
         end
     end
 
+    // A landed chunk with TUs of partial writes moves to a second stage,
+    // so that the next chunk can finish while its writes wait for the
+    // banks' read-modify-writes. Chunks of whole words never use it.
+    reg                        chunk_narrow;
+    reg  [WORDS-1:0]           held_pending;
+    wire [GROUPS*25-1:0]       held_groups;
+    wire [35:0]                held_units;
+    wire [GROUPS*2-1:0]        held_layout;
+    wire [GROUPS*4*WIDTH-1:0]  held_plus;
+    wire [GROUPS*4*WIDTH-1:0]  held_minus;
+
+    wire                       from_held = (held_pending != {WORDS{1'b0}});
+    wire                       transfer = chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
+    wire [WORDS-1:0]           source_pending = from_held ? held_pending : pending;
+    wire [GROUPS*25-1:0]       source_groups = from_held ? held_groups : groups;
+    wire [35:0]                source_units = from_held ? held_units : units;
+    wire [GROUPS*2-1:0]        source_layout = from_held ? held_layout : layout;
+    wire [GROUPS*4*WIDTH-1:0]  source_plus = from_held ? held_plus : plus;
+    wire [GROUPS*4*WIDTH-1:0]  source_minus = from_held ? held_minus : minus;
+
     // pick the lowest pending word
     reg [WORDS-1:0] pick;
     reg             found;
@@ -69,7 +89,7 @@ module iqt_pass_output #(
         pick = {WORDS{1'b0}};
         found = 1'b0;
         for (g = 0; g < WORDS; g = g + 1) begin
-            if (pending[g] && !found) begin
+            if (source_pending[g] && !found) begin
                 pick[g] = 1'b1;
                 found = 1'b1;
             end
@@ -85,10 +105,13 @@ module iqt_pass_output #(
     wire split_word;
     wire word_done = ~split_word | half_sent;
 
+    wire [WORDS-1:0] remaining = (advance && word_done) ? source_pending & ~pick : source_pending;
+
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 1'b0;
             pending <= {WORDS{1'b0}};
+            held_pending <= {WORDS{1'b0}};
             half_sent <= 1'b0;
         end else begin
             if (capture)
@@ -97,10 +120,27 @@ module iqt_pass_output #(
                 in_flight <= 1'b0;
             if (land)
                 pending <= landed;
-            else if (advance && word_done)
-                pending <= pending & ~pick;
+            else if (transfer)
+                pending <= {WORDS{1'b0}};
+            else if (!from_held)
+                pending <= remaining;
+            if (transfer || from_held)
+                held_pending <= remaining;
             if (advance)
                 half_sent <= split_word & ~half_sent;
+        end
+    end
+
+    // Mark a chunk that holds a TU of partial writes.
+    reg capture_narrow;
+    reg [17:0] capture_fields;
+
+    always @(*) begin
+        capture_narrow = 1'b0;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            capture_fields = capture_groups[25*g+1] ? capture_units[35:18] : capture_units[17:0];
+            if (capture_groups[25*g] && (capture_fields[4] || capture_fields[1]))
+                capture_narrow = 1'b1;
         end
     end
 
@@ -117,7 +157,52 @@ module iqt_pass_output #(
 
     always @(posedge units_clk) begin
         units <= capture_units;
+        chunk_narrow <= capture_narrow;
     end
+
+    // Copy the chunk into the second stage, one gate for each lane's
+    // results and one for the description.
+    wire held_clk;
+    reg [GROUPS*25+36+GROUPS*2-1:0] held_fields;
+
+    iqt_clock_gate u_gate_held (
+        .clk(clk),
+        .enable(transfer),
+        .test_enable(test_enable),
+        .gated_clk(held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_fields <= {groups, units, layout};
+    end
+
+    assign held_groups = held_fields[GROUPS*25+36+GROUPS*2-1:36+GROUPS*2];
+    assign held_units = held_fields[36+GROUPS*2-1:GROUPS*2];
+    assign held_layout = held_fields[GROUPS*2-1:0];
+
+    generate
+        genvar lane;
+        for (lane = 0; lane < GROUPS * 4; lane = lane + 1) begin : g_held
+            wire             lane_clk;
+            reg [WIDTH-1:0]  lane_plus;
+            reg [WIDTH-1:0]  lane_minus;
+
+            iqt_clock_gate u_gate_held_lane (
+                .clk(clk),
+                .enable(transfer),
+                .test_enable(test_enable),
+                .gated_clk(lane_clk)
+            );
+
+            always @(posedge lane_clk) begin
+                lane_plus <= plus[lane*WIDTH +: WIDTH];
+                lane_minus <= minus[lane*WIDTH +: WIDTH];
+            end
+
+            assign held_plus[lane*WIDTH +: WIDTH] = lane_plus;
+            assign held_minus[lane*WIDTH +: WIDTH] = lane_minus;
+        end
+    endgenerate
 
     generate
         genvar c;
@@ -145,7 +230,7 @@ module iqt_pass_output #(
     endgenerate
 
     assign open = ~in_flight & (pending == {WORDS{1'b0}});
-    assign empty = open & ~wr_valid;
+    assign empty = open & ~wr_valid & ~from_held;
 
     // gather the picked word's values and place
     reg [WIDTH-1:0] plus_value [0:3];
@@ -165,12 +250,12 @@ module iqt_pass_output #(
         end
         for (g = 0; g < WORDS; g = g + 1) begin
             if (pick[g]) begin
-                group = groups[25*(g/2) +: 25];
-                group_layout = layout[2*(g/2) +: 2];
+                group = source_groups[25*(g/2) +: 25];
+                group_layout = source_layout[2*(g/2) +: 2];
                 second = g[0];
                 for (k = 0; k < 4; k = k + 1) begin
-                    plus_value[k] = plus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                    minus_value[k] = minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    plus_value[k] = source_plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = source_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
                 end
             end
         end
@@ -178,7 +263,7 @@ module iqt_pass_output #(
 
     // Unit fields, msb first: unit, comp, x4, y4, joint mode, x offset 2,
     // y offset 2, 2-point row pairs, 2 samples wide, final residual.
-    wire [17:0] unit_fields = group[1] ? units[35:18] : units[17:0];
+    wire [17:0] unit_fields = group[1] ? source_units[35:18] : source_units[17:0];
     wire        final_word = unit_fields[0];
     wire        two_wide = unit_fields[1];
     wire        row_pairs = (ROW == 0) & unit_fields[2];

@@ -3,7 +3,7 @@
 module iqt_pass_narrow_tb;
 
     localparam ENTRIES = 8176;
-    localparam MAX_TUS = 16;
+    localparam MAX_TUS = 256;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -18,6 +18,12 @@ module iqt_pass_narrow_tb;
     reg joint_sign = 1'b0;
     integer units = 24;
     integer seed = 1;
+
+    // A stream run sends units of one kind with the bank ports always
+    // ready, except for rmw - 1 cycles after each partial write, and
+    // prints each unit's cycles.
+    integer stream = 0;
+    integer rmw = 2;
 
     // Passes, wired as in the top level
 
@@ -340,6 +346,61 @@ module iqt_pass_narrow_tb;
             coded_limit = (log2_side > 5) ? 32 : (1 << log2_side);
     endfunction
 
+    // Make a unit of one narrow kind: 1 and 2 chroma TUs of 4x8 CUs,
+    // 3 and 4 of 8x4 CUs at x offsets 0 and 2, 5 of vertical ternary
+    // splits of 16x16, 6 to 8 ISP CUs of 4x16, 8x8 and 16x8
+    task automatic make_stream();
+        int x;
+        int y;
+        int c;
+        tu_count = 0;
+        for (y = 0; y < 32; y = y + 4) begin
+            for (x = 0; x < 32; x = x + 2) begin
+                for (c = 1; c <= 2; c = c + 1) begin
+                    if (stream == 1 || stream == 2) begin
+                        if (stream == 2 || c == 1)
+                            add_tu(c, x, y, 1, 2, 0, 0, 0, 0, 2, 4);
+                    end
+                end
+            end
+        end
+        for (y = 0; y < 32; y = y + 2) begin
+            for (x = (stream == 4) ? 2 : 0; x + 4 <= 32; x = x + 4) begin
+                for (c = 1; c <= 2; c = c + 1) begin
+                    if (stream == 3 || stream == 4)
+                        add_tu(c, x, y, 2, 1, 0, 0, 0, 0, 4, 2);
+                end
+            end
+        end
+        for (y = 0; y < 32; y = y + 8) begin
+            for (x = 0; x < 32; x = x + 8) begin
+                for (c = 1; c <= 2; c = c + 1) begin
+                    if (stream == 5) begin
+                        add_tu(c, x, y, 1, 3, 0, 0, 0, 0, 2, 8);
+                        add_tu(c, x + 2, y, 2, 3, 0, 0, 0, 0, 4, 8);
+                        add_tu(c, x + 6, y, 1, 3, 0, 0, 0, 0, 2, 8);
+                    end
+                end
+            end
+        end
+        for (y = 0; y < 64; y = y + 16) begin
+            for (x = 0; x < 64; x = x + 16) begin
+                if (stream == 6)
+                    add_tu(0, x, y, 2, 4, 0, 1, 0, 2, 4, 16);
+                if (stream == 7) begin
+                    add_tu(0, x, y, 3, 3, 0, 1, 0, 2, 8, 8);
+                    add_tu(0, x + 8, y, 3, 3, 0, 1, 0, 2, 8, 8);
+                    add_tu(0, x, y + 8, 3, 3, 1, 0, 0, 1, 8, 8);
+                    add_tu(0, x + 8, y + 8, 3, 3, 1, 0, 0, 1, 8, 8);
+                end
+                if (stream == 8) begin
+                    add_tu(0, x, y, 4, 3, 1, 0, 0, 1, 16, 8);
+                    add_tu(0, x, y + 8, 4, 3, 1, 0, 0, 1, 16, 8);
+                end
+            end
+        end
+    endtask
+
     // Make the TUs of one unit: an ISP CU and a whole luma TU, chroma
     // around x or y offsets of 2, and a whole chroma TU
     task automatic make_unit();
@@ -500,15 +561,38 @@ module iqt_pass_narrow_tb;
     end
 
     // stall the bank ports at random
+    integer col_hold = 0;
+    integer row_hold = 0;
+
     always @(negedge clk) begin
-        col_wr_ready <= ($urandom_range(0, 3) != 0);
-        row_wr_ready <= ($urandom_range(0, 3) != 0);
-        row_rd_ready <= ($urandom_range(0, 3) != 0);
+        if (stream == 0) begin
+            col_wr_ready <= ($urandom_range(0, 3) != 0);
+            row_wr_ready <= ($urandom_range(0, 3) != 0);
+            row_rd_ready <= ($urandom_range(0, 3) != 0);
+        end else begin
+            col_wr_ready <= (col_hold == 0);
+            row_wr_ready <= (row_hold == 0);
+            row_rd_ready <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (col_hold > 0)
+            col_hold <= col_hold - 1;
+        else if (col_wr_valid && col_wr_ready && col_wr_mask != 4'b1111)
+            col_hold <= rmw - 1;
+        if (row_hold > 0)
+            row_hold <= row_hold - 1;
+        else if (row_wr_valid && row_wr_ready && row_wr_mask != 4'b1111)
+            row_hold <= rmw - 1;
     end
 
     // Check each unit when the row pass reports it
 
     int done_count = 0;
+    int samples [64];
+    longint last_done = 0;
+    real worst_rate = 100.0;
 
     always @(posedge clk) begin : b_check
         int c;
@@ -533,6 +617,13 @@ module iqt_pass_narrow_tb;
             assert (unit_done_id == done_count[0]) else $error("unit %0d reported as unit bit %0d", done_count, unit_done_id);
             errors = errors + unit_errors;
             $display("unit %0d done at %0t: %0d samples differ", done_count, $time, unit_errors);
+            if (stream != 0) begin
+                $display("unit %0d: %0d samples in %0d cycles", done_count, samples[done_count % 64],
+                         $time - last_done);
+                if (done_count > 0 && real'(samples[done_count % 64]) / real'($time - last_done) < worst_rate)
+                    worst_rate = real'(samples[done_count % 64]) / real'($time - last_done);
+            end
+            last_done = $time;
             done_count = done_count + 1;
         end
     end
@@ -568,6 +659,8 @@ module iqt_pass_narrow_tb;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         void'($value$plusargs("units=%d", units));
+        void'($value$plusargs("stream=%d", stream));
+        void'($value$plusargs("rmw=%d", rmw));
         bit_depth_10 = seed[0];
         joint_sign = seed[1];
         file = $fopen(name, "r");
@@ -598,9 +691,15 @@ module iqt_pass_narrow_tb;
                     end
                 end
             end
-            make_unit();
-            for (i = 0; i < tu_count; i = i + 1)
+            if (stream != 0)
+                make_stream();
+            else
+                make_unit();
+            samples[u % 64] = 0;
+            for (i = 0; i < tu_count; i = i + 1) begin
                 reference(i, unit);
+                samples[u % 64] = samples[u % 64] + (1 << (tu_log2w[i] + tu_log2h[i]));
+            end
 
             // send each TU once its slot is free, then the marker
             for (i = 0; i < tu_count; i = i + 1) begin
@@ -642,7 +741,9 @@ module iqt_pass_narrow_tb;
         while (done_count < units)
             @(posedge clk);
         $display("partial writes %0d, of them lane-pair writes %0d", writes_partial, writes_split);
-        if (errors == 0 && writes_split > 0) begin
+        if (stream != 0)
+            $display("stream %0d: worst %0.3f samples a cycle after the first unit", stream, worst_rate);
+        if (errors == 0 && (stream != 0 ? worst_rate >= 0.70 : writes_split > 0)) begin
             $display("iqt_pass_narrow_tb: PASS: %0d units", units);
             $finish;
         end else begin

@@ -1,6 +1,9 @@
 #!/bin/sh
 # Narrow TU test of both passes
 # Usage: tests/unit/run_narrow.sh [SEED...]
+# NARROW_STREAMS lists stream kinds to run as well (default 2 4 5), each of
+# which must reach 0.70 samples a cycle with read-modify-writes of NARROW_RMW
+# cycles (default 2).
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit/narrow}
@@ -28,6 +31,19 @@ for seed in ${*:-1 2 3 4}; do
         | grep -v "0 samples differ" | head -30
     if [ "$status" -ne 0 ] || ! grep -q "iqt_pass_narrow_tb: PASS" "$build/seed$seed.log"; then
         echo "run_narrow: seed $seed FAIL (exit $status), see $build/seed$seed.log"
+        failed=1
+    fi
+done
+# run the streams of narrow chroma
+for stream in ${NARROW_STREAMS-2 4 5}; do
+    echo "running stream $stream"
+    status=0
+    SIMULATE_THREADS=${SIMULATE_THREADS:-2} "$root/tools/simulate.sh" "$build/files.f" iqt_pass_narrow_tb 1 \
+        "$build/stream$stream.log" +seed=1 +units=4 +stream="$stream" +rmw="${NARROW_RMW:-2}" \
+        +matrices="$root/tests/cases/matrices.hex" || status=$?
+    grep -E "samples in|worst|iqt_pass_narrow_tb" "$build/stream$stream.log"
+    if [ "$status" -ne 0 ] || ! grep -q "iqt_pass_narrow_tb: PASS" "$build/stream$stream.log"; then
+        echo "run_narrow: stream $stream FAIL (exit $status), see $build/stream$stream.log"
         failed=1
     fi
 done
