@@ -871,6 +871,9 @@ module iqt_pass #(
     reg  [HALVES*3-1:0]  step_window;
     reg  [SLOTS*4-1:0]   step_read;
     reg  [2:0]           half_slot;
+    reg  [6:0]           sram_address [0:3];
+    reg  [3:0]           sram_claimed;
+    reg                  read_conflict;
 
     // give each group its TU's input and collect the coefficient buffer reads
     always @(*) begin : b_reads
@@ -880,6 +883,10 @@ module iqt_pass #(
         integer r;
         read_enable = 4'd0;
         read_address = 28'd0;
+        sram_claimed = 4'd0;
+        read_conflict = 1'b0;
+        for (r = 0; r < 4; r = r + 1)
+            sram_address[r] = 7'd0;
         for (g = 0; g < GROUPS; g = g + 1) begin
             group_index[6*g +: 6] = chunk_next[g] ? next_index : head_index;
             group_active[g] = chunk_next[g] ? next_active : head_active;
@@ -891,6 +898,10 @@ module iqt_pass #(
                 if (reading[g] && chunk_select[2*g +: 2] == r) begin
                     read_enable[r] = 1'b1;
                     read_address[7*r +: 7] = group_address;
+                    if (sram_claimed[r] && sram_address[r] != group_address)
+                        read_conflict = 1'b1;
+                    sram_claimed[r] = 1'b1;
+                    sram_address[r] = group_address;
                 end
             end
         end
@@ -1592,6 +1603,18 @@ module iqt_pass #(
             assign second_free = free_again | free_late;
         end
     endgenerate
+
+    // Check the stream invariants that narrow TUs rely on: the groups of
+    // one step never read two words of one coefficient SRAM, a chunk starts
+    // inside its head TU, and a 4-wide DCT-II TU at the head of the row
+    // pass finds the window pointer even.
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(issue && !ROW && read_conflict));
+            assert (!(take && ({1'b0, cursor} >= tu_groups[0])));
+            assert (!(take && ROW && tu_four[0] && consume_slot[0]));
+        end
+    end
 
     always @(posedge clk) begin
         if (rst)

@@ -390,6 +390,12 @@ module iqt_pass_output #(
         end
     end
 
+    // Partial writes go only to chroma banks.
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(wr_valid && wr_mask != 4'b1111 && wr_comp == 2'd0));
+    end
+
     // The lane mask of the write is reset, because the banks choose a
     // read-modify-write from it.
     always @(posedge clk) begin
