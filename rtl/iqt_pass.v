@@ -105,7 +105,7 @@ module iqt_pass #(
     reg         tu_diagonal [0:1];
     reg         tu_final [0:1];
     reg         tu_mirror [0:1];
-    reg  [17:0] tu_unit_fields [0:1];
+    reg  [18:0] tu_unit_fields [0:1];
 
     // Decoded context fields: log2n, log2l, groups, steps, rows, transform,
     // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split,
@@ -229,7 +229,7 @@ module iqt_pass #(
             tu_final[c] = tu_info[c][42];
             tu_mirror[c] = tu_info[c][44];
             tu_unit_fields[c] = {tu_desc[c][UNIT], tu_desc[c][COMP+1:COMP], tu_desc[c][X4+3:X4],
-                                 tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], tu_desc[c][XHALF],
+                                 tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], tu_one_d[c], tu_desc[c][XHALF],
                                  tu_desc[c][YHALF], tu_info[c][43], (tu_log2w[c] == 3'd1), tu_final[c]};
         end
     end
@@ -591,7 +591,7 @@ module iqt_pass #(
     reg  [HALVES*3-1:0]  chunk_window;
     reg  [SLOTS-1:0]     chunk_slot_next;
     wire [GROUPS*25-1:0] chunk_groups;
-    reg  [35:0]          chunk_units;
+    reg  [37:0]          chunk_units;
     reg                  chunk_free_first;
     reg                  chunk_free_second;
     reg  [1:0]           chunk_free_slots;

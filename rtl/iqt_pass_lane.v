@@ -28,11 +28,11 @@ module iqt_pass_lane #(
     reg               subtract;
     reg               accumulate;
     reg               step_first;
-    reg               step_swap;
+    reg               step_odd;
+    reg               step_flip;
     reg               step_last;
     reg               step_mode;
     reg               step_one_d;
-    reg               odd_half;
     reg               finish;
     reg               finish_mode;
     reg               finish_one_d;
@@ -78,12 +78,18 @@ module iqt_pass_lane #(
         .gated_clk(result_clk)
     );
 
-    // register the product with this lane's own copy of the step controls
+    // Register the product with this lane's own copy of the step controls.
+    // From the swap on, the second sum subtracts the odd inputs, so its
+    // sign is set here, a stage ahead of the accumulators, to keep the
+    // accumulator paths short.
+    wire odd_next = swap | (step_odd & ~first);
+
     always @(posedge product_clk) begin
         product <= full_product;
         subtract <= negative;
         step_first <= first;
-        step_swap <= swap;
+        step_odd <= odd_next;
+        step_flip <= negative ^ odd_next;
         step_last <= last;
         step_mode <= mode;
         step_one_d <= one_d;
@@ -100,57 +106,70 @@ module iqt_pass_lane #(
     end
 
     // Pick the rounding offset and the shift. A line whose other side is
-    // 1 sample long is the only transform of its TU and rounds once, by
+    // 1 sample long is the only transform of its TU and must round once,
+    // so the lane only shifts it, and the output rounds by the rest of
     // 21 - bit depth. The bit depth only changes while the pass is idle.
-    reg [12:0] offset;
-    reg [3:0]  shift;
+    reg [11:0] offset;
+    reg [1:0]  shift;
 
     always @(*) begin
         if (ROW) begin
-            if (step_one_d)
-                offset = step_mode ? 13'd1024 : 13'd4096;
-            else
-                offset = step_mode ? 13'd512 : 13'd2048;
-            if (finish_one_d)
-                shift = finish_mode ? 4'd11 : 4'd13;
-            else
-                shift = finish_mode ? 4'd10 : 4'd12;
+            offset = step_one_d ? 12'd0 : (step_mode ? 12'd512 : 12'd2048);
+            shift = {1'b0, finish_mode};
         end else begin
-            if (step_one_d)
-                offset = depth_10 ? 13'd1024 : 13'd4096;
-            else
-                offset = step_mode ? 13'd0 : 13'd64;
-            if (finish_one_d)
-                shift = depth_10 ? 4'd11 : 4'd13;
-            else
-                shift = finish_mode ? 4'd0 : 4'd7;
+            offset = (step_mode | step_one_d) ? 12'd0 : 12'd64;
+            shift = {finish_one_d & ~depth_10, finish_mode};
         end
     end
 
     // Build E + O and E - O at once: both sums add the even inputs, and
     // from the swap on the second one subtracts the odd inputs. This keeps
     // the adders out of the result path.
-    wire               odd_step = step_swap | (odd_half & ~step_first);
     wire               total_negative = subtract;
-    wire               difference_negative = subtract ^ odd_step;
+    wire               difference_negative = step_flip;
     wire signed [27:0] extended = {{5{product[22]}}, product};
-    wire signed [27:0] total_base = step_first ? $signed({15'd0, offset}) : total;
-    wire signed [27:0] difference_base = step_first ? $signed({15'd0, offset}) : difference;
+    wire signed [27:0] total_base = step_first ? $signed({16'd0, offset}) : total;
+    wire signed [27:0] difference_base = step_first ? $signed({16'd0, offset}) : difference;
 
     always @(posedge total_clk) begin
         total <= total_base + (total_negative ? ~extended : extended) + {27'd0, total_negative};
         finish_mode <= step_mode;
-        finish_one_d <= step_one_d;
+        finish_one_d <= (ROW == 0) & step_one_d;
     end
 
     always @(posedge difference_clk) begin
         difference <= difference_base + (difference_negative ? ~extended : extended) + {27'd0, difference_negative};
-        odd_half <= odd_step;
     end
 
-    // shift and clip
-    wire signed [27:0] total_shifted = total >>> shift;
-    wire signed [27:0] difference_shifted = difference >>> shift;
+    // Shift and clip. A one-rounding column at bit depth 8 shifts by 9, so
+    // that a value beyond the clip still saturates the residual.
+    reg signed [27:0] total_shifted;
+    reg signed [27:0] difference_shifted;
+
+    always @(*) begin
+        case ({ROW != 0, shift})
+            3'b000: begin
+                total_shifted = total >>> 7;
+                difference_shifted = difference >>> 7;
+            end
+            3'b001: begin
+                total_shifted = total;
+                difference_shifted = difference;
+            end
+            3'b010, 3'b011: begin
+                total_shifted = total >>> 9;
+                difference_shifted = difference >>> 9;
+            end
+            3'b100: begin
+                total_shifted = total >>> 12;
+                difference_shifted = difference >>> 12;
+            end
+            default: begin
+                total_shifted = total >>> 10;
+                difference_shifted = difference >>> 10;
+            end
+        endcase
+    end
     wire [WIDTH-1:0] total_clipped;
     wire [WIDTH-1:0] difference_clipped;
 

@@ -11,7 +11,7 @@ module iqt_pass_output #(
 
     input  wire                       capture,
     input  wire [GROUPS*25-1:0]       capture_groups,
-    input  wire [35:0]                capture_units,
+    input  wire [37:0]                capture_units,
     input  wire [GROUPS*2-1:0]        capture_layout,
     input  wire                       land,
     input  wire [GROUPS*4*WIDTH-1:0]  plus,
@@ -44,7 +44,7 @@ module iqt_pass_output #(
     localparam ROW_FOUR = 2'd3;
 
     wire [GROUPS*25-1:0] groups;
-    reg  [35:0]          units;
+    reg  [37:0]          units;
     wire [GROUPS*2-1:0]  layout;
     reg                 in_flight;
     reg [WORDS-1:0]     pending;
@@ -61,22 +61,23 @@ module iqt_pass_output #(
         end
     end
 
-    // A landed chunk with TUs of partial writes moves to a second stage,
-    // so that the next chunk can finish while its writes wait for the
-    // banks' read-modify-writes. Chunks of whole words never use it.
-    reg                        chunk_narrow;
-    reg  [WORDS-1:0]           held_pending;
+    // A landed chunk of the column pass with TUs of partial writes moves
+    // to a second stage, so that the next chunk can finish while its
+    // writes wait for the banks' read-modify-writes. Chunks of whole words
+    // never use it.
+    wire                       chunk_narrow;
+    wire [WORDS-1:0]           held_pending;
     wire [GROUPS*25-1:0]       held_groups;
-    wire [35:0]                held_units;
+    wire [37:0]                held_units;
     wire [GROUPS*2-1:0]        held_layout;
     wire [GROUPS*4*WIDTH-1:0]  held_plus;
     wire [GROUPS*4*WIDTH-1:0]  held_minus;
 
     wire                       from_held = (held_pending != {WORDS{1'b0}});
-    wire                       transfer = chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
+    wire                       transfer = (ROW == 0) & chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
     wire [WORDS-1:0]           source_pending = from_held ? held_pending : pending;
     wire [GROUPS*25-1:0]       source_groups = from_held ? held_groups : groups;
-    wire [35:0]                source_units = from_held ? held_units : units;
+    wire [37:0]                source_units = from_held ? held_units : units;
     wire [GROUPS*2-1:0]        source_layout = from_held ? held_layout : layout;
     wire [GROUPS*4*WIDTH-1:0]  source_plus = from_held ? held_plus : plus;
     wire [GROUPS*4*WIDTH-1:0]  source_minus = from_held ? held_minus : minus;
@@ -111,7 +112,6 @@ module iqt_pass_output #(
         if (rst) begin
             in_flight <= 1'b0;
             pending <= {WORDS{1'b0}};
-            held_pending <= {WORDS{1'b0}};
             half_sent <= 1'b0;
         end else begin
             if (capture)
@@ -124,8 +124,6 @@ module iqt_pass_output #(
                 pending <= {WORDS{1'b0}};
             else if (!from_held)
                 pending <= remaining;
-            if (transfer || from_held)
-                held_pending <= remaining;
             if (advance)
                 half_sent <= split_word & ~half_sent;
         end
@@ -133,12 +131,12 @@ module iqt_pass_output #(
 
     // Mark a chunk that holds a TU of partial writes.
     reg capture_narrow;
-    reg [17:0] capture_fields;
+    reg [18:0] capture_fields;
 
     always @(*) begin
         capture_narrow = 1'b0;
         for (g = 0; g < GROUPS; g = g + 1) begin
-            capture_fields = capture_groups[25*g+1] ? capture_units[35:18] : capture_units[17:0];
+            capture_fields = capture_groups[25*g+1] ? capture_units[37:19] : capture_units[18:0];
             if (capture_groups[25*g] && (capture_fields[4] || capture_fields[1]))
                 capture_narrow = 1'b1;
         end
@@ -157,50 +155,82 @@ module iqt_pass_output #(
 
     always @(posedge units_clk) begin
         units <= capture_units;
-        chunk_narrow <= capture_narrow;
     end
 
     // Copy the chunk into the second stage, one gate for each lane's
     // results and one for the description.
-    wire held_clk;
-    reg [GROUPS*25+36+GROUPS*2-1:0] held_fields;
-
-    iqt_clock_gate u_gate_held (
-        .clk(clk),
-        .enable(transfer),
-        .test_enable(test_enable),
-        .gated_clk(held_clk)
-    );
-
-    always @(posedge held_clk) begin
-        held_fields <= {groups, units, layout};
-    end
-
-    assign held_groups = held_fields[GROUPS*25+36+GROUPS*2-1:36+GROUPS*2];
-    assign held_units = held_fields[36+GROUPS*2-1:GROUPS*2];
-    assign held_layout = held_fields[GROUPS*2-1:0];
-
     generate
         genvar lane;
-        for (lane = 0; lane < GROUPS * 4; lane = lane + 1) begin : g_held
-            wire             lane_clk;
-            reg [WIDTH-1:0]  lane_plus;
-            reg [WIDTH-1:0]  lane_minus;
+        if (ROW == 0) begin : g_held_stage
+            wire                            narrow_clk;
+            wire                            held_clk;
+            reg                             narrow;
+            reg  [WORDS-1:0]                words;
+            reg  [GROUPS*25+38+GROUPS*2-1:0] fields;
 
-            iqt_clock_gate u_gate_held_lane (
+            always @(posedge clk) begin
+                if (rst)
+                    words <= {WORDS{1'b0}};
+                else if (transfer || from_held)
+                    words <= remaining;
+            end
+
+            iqt_clock_gate u_gate_narrow (
+                .clk(clk),
+                .enable(capture),
+                .test_enable(test_enable),
+                .gated_clk(narrow_clk)
+            );
+
+            always @(posedge narrow_clk) begin
+                narrow <= capture_narrow;
+            end
+
+            iqt_clock_gate u_gate_held (
                 .clk(clk),
                 .enable(transfer),
                 .test_enable(test_enable),
-                .gated_clk(lane_clk)
+                .gated_clk(held_clk)
             );
 
-            always @(posedge lane_clk) begin
-                lane_plus <= plus[lane*WIDTH +: WIDTH];
-                lane_minus <= minus[lane*WIDTH +: WIDTH];
+            always @(posedge held_clk) begin
+                fields <= {groups, units, layout};
             end
 
-            assign held_plus[lane*WIDTH +: WIDTH] = lane_plus;
-            assign held_minus[lane*WIDTH +: WIDTH] = lane_minus;
+            for (lane = 0; lane < GROUPS * 4; lane = lane + 1) begin : g_held
+                wire             lane_clk;
+                reg [WIDTH-1:0]  lane_plus;
+                reg [WIDTH-1:0]  lane_minus;
+
+                iqt_clock_gate u_gate_held_lane (
+                    .clk(clk),
+                    .enable(transfer),
+                    .test_enable(test_enable),
+                    .gated_clk(lane_clk)
+                );
+
+                always @(posedge lane_clk) begin
+                    lane_plus <= plus[lane*WIDTH +: WIDTH];
+                    lane_minus <= minus[lane*WIDTH +: WIDTH];
+                end
+
+                assign held_plus[lane*WIDTH +: WIDTH] = lane_plus;
+                assign held_minus[lane*WIDTH +: WIDTH] = lane_minus;
+            end
+
+            assign chunk_narrow = narrow;
+            assign held_pending = words;
+            assign held_groups = fields[GROUPS*25+38+GROUPS*2-1:38+GROUPS*2];
+            assign held_units = fields[38+GROUPS*2-1:GROUPS*2];
+            assign held_layout = fields[GROUPS*2-1:0];
+        end else begin : g_no_held_stage
+            assign chunk_narrow = 1'b0;
+            assign held_pending = {WORDS{1'b0}};
+            assign held_groups = {GROUPS*25{1'b0}};
+            assign held_units = 38'd0;
+            assign held_layout = {GROUPS*2{1'b0}};
+            assign held_plus = {GROUPS*4*WIDTH{1'b0}};
+            assign held_minus = {GROUPS*4*WIDTH{1'b0}};
         end
     endgenerate
 
@@ -261,16 +291,18 @@ module iqt_pass_output #(
         end
     end
 
-    // Unit fields, msb first: unit, comp, x4, y4, joint mode, x offset 2,
-    // y offset 2, 2-point row pairs, 2 samples wide, final residual.
-    wire [17:0] unit_fields = group[1] ? source_units[35:18] : source_units[17:0];
+    // Unit fields, msb first: unit, comp, x4, y4, joint mode, one rounding,
+    // x offset 2, y offset 2, 2-point row pairs, 2 samples wide, final
+    // residual.
+    wire [18:0] unit_fields = group[1] ? source_units[37:19] : source_units[18:0];
     wire        final_word = unit_fields[0];
     wire        two_wide = unit_fields[1];
     wire        row_pairs = (ROW == 0) & unit_fields[2];
     wire        y_half = unit_fields[3];
     wire        x_half = unit_fields[4];
-    wire [1:0]  joint_mode = unit_fields[6:5];
-    wire [1:0]  comp = unit_fields[16:15];
+    wire        one_d = unit_fields[5];
+    wire [1:0]  joint_mode = unit_fields[7:6];
+    wire [1:0]  comp = unit_fields[17:16];
     wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
     wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
     wire        tu_row_last = second ? group[23] : group[12];
@@ -317,25 +349,37 @@ module iqt_pass_output #(
             value[k] = arranged[x_half ? k ^ 2 : k];
     end
 
-    // Apply the 2-point row transform to each lane pair of a 2-wide
-    // column pass result: 64 * (a + b) and 64 * (a - b), rounded by
-    // 20 - bit depth, are (a + b) and (a - b) rounded by 14 - bit depth.
+    // Finish the rounding of narrow lines. A 2-wide column pass result
+    // gets the 2-point row transform of each lane pair: 64 * (a + b) and
+    // 64 * (a - b), rounded by 20 - bit depth, are a + b and a - b rounded
+    // by 14 - bit depth. A one-rounding line arrives shifted but not
+    // rounded, and the last 4 bits (column pass) or 1 bit (row pass) of its
+    // shift round it here.
     reg  [WIDTH:0]   result [0:3];
     reg  [WIDTH+1:0] pair_total [0:3];
-    wire [WIDTH+1:0] pair_offset = bit_depth_10 ? 'd8 : 'd32;
-    integer          p;
+    reg  [WIDTH+1:0] first_term [0:3];
+    reg  [WIDTH+1:0] second_term [0:3];
+    wire             short_shift = one_d | bit_depth_10 | (ROW != 0);
+    wire [WIDTH+1:0] pair_offset = (ROW != 0) ? 'd1 : (short_shift ? 'd8 : 'd32);
+    wire             finish_here = row_pairs | one_d;
 
     always @(*) begin
-        for (p = 0; p < 2; p = p + 1) begin
-            pair_total[2*p] = {{2{value[2*p][WIDTH-1]}}, value[2*p]} +
-                              {{2{value[2*p+1][WIDTH-1]}}, value[2*p+1]} + pair_offset;
-            pair_total[2*p+1] = {{2{value[2*p][WIDTH-1]}}, value[2*p]} -
-                                {{2{value[2*p+1][WIDTH-1]}}, value[2*p+1]} + pair_offset;
-        end
         for (k = 0; k < 4; k = k + 1) begin
-            if (!row_pairs)
+            if (row_pairs) begin
+                first_term[k] = {{2{value[k & 2][WIDTH-1]}}, value[k & 2]};
+                second_term[k] = {{2{value[k | 1][WIDTH-1]}}, value[k | 1]};
+                if (k % 2 == 1)
+                    second_term[k] = ~second_term[k] + 1'b1;
+            end else begin
+                first_term[k] = {{2{value[k][WIDTH-1]}}, value[k]};
+                second_term[k] = {(WIDTH+2){1'b0}};
+            end
+            pair_total[k] = first_term[k] + second_term[k] + pair_offset;
+            if (!finish_here)
                 result[k] = {value[k][WIDTH-1], value[k]};
-            else if (bit_depth_10)
+            else if (ROW != 0)
+                result[k] = {pair_total[k][WIDTH+1], pair_total[k][WIDTH+1:1]};
+            else if (short_shift)
                 result[k] = {{3{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:4]};
             else
                 result[k] = {{5{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:6]};
@@ -418,10 +462,10 @@ module iqt_pass_output #(
     );
 
     always @(posedge place_clk) begin
-        wr_unit <= unit_fields[17];
+        wr_unit <= unit_fields[18];
         wr_comp <= comp;
-        wr_y <= {unit_fields[10:7], y_half, 1'b0} + tu_y;
-        wr_w <= unit_fields[14:11] + tu_w + {3'd0, half_sent};
+        wr_y <= {unit_fields[11:8], y_half, 1'b0} + tu_y;
+        wr_w <= unit_fields[15:12] + tu_w + {3'd0, half_sent};
         wr_joint <= final_word & (joint_mode != 2'd0);
         wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
         wr_row_last <= tu_row_last & word_done;

@@ -198,6 +198,8 @@ module iqt_pass_narrow_tb;
         sub_w = (isp == 2) ? ((w == 4 && h == 8) ? 2 : w / 4) : w;
         sub_h = (isp == 1) ? ((h == 4 && w == 8) ? 2 : h / 4) : h;
         range_ = (trh == 3) ? 3000 : 400;
+        if ($urandom_range(0, 7) == 0)
+            range_ = 32767;
         for (r = 0; r < 64; r = r + 1) begin
             for (c = 0; c < 64; c = c + 1) begin
                 level[i][r][c] = 0;

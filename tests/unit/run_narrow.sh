@@ -1,7 +1,7 @@
 #!/bin/sh
 # Narrow TU test of both passes
 # Usage: tests/unit/run_narrow.sh [SEED...]
-# NARROW_STREAMS lists stream kinds to run as well (default 2 4 5), each of
+# NARROW_STREAMS lists stream kinds to run as well (default 2 3 5), each of
 # which must reach 0.70 samples a cycle with read-modify-writes of NARROW_RMW
 # cycles (default 2).
 set -e
@@ -35,7 +35,7 @@ for seed in ${*:-1 2 3 4}; do
     fi
 done
 # run the streams of narrow chroma
-for stream in ${NARROW_STREAMS-2 4 5}; do
+for stream in ${NARROW_STREAMS-2 3 5}; do
     echo "running stream $stream"
     status=0
     SIMULATE_THREADS=${SIMULATE_THREADS:-2} "$root/tools/simulate.sh" "$build/files.f" iqt_pass_narrow_tb 1 \
