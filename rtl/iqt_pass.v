@@ -374,12 +374,12 @@ module iqt_pass #(
         // ends at the row pair's last group.
         for (g = 0; g <= GROUPS; g = g + 1) begin
             cut[g] = (g > 0) && cut[g > 0 ? g - 1 : 0];
-            if (!ROW && tu_diagonal[0] && (tu_log2l[0] <= 3'd3) && in_head[g] &&
-                ((position_index[g][9:0] >> tu_split[0]) != (cursor >> tu_split[0])))
+            if (!ROW && g > 0 && tu_diagonal[0] && (tu_log2l[0] <= 3'd3) && in_head[g] &&
+                ((tu_log2l[0] == 3'd2) || (g > 1) || cursor[0]))
                 cut[g] = 1'b1;
         end
         cut_chunk = cut[GROUPS-1];
-        pair_cursor = ((cursor >> tu_split[0]) + 10'd1) << tu_split[0];
+        pair_cursor = (tu_log2l[0] == 3'd2) ? cursor + 10'd1 : {cursor[9:1] + 9'd1, 1'b0};
 
         // split each group index into its row and position
         for (g = 0; g <= GROUPS; g = g + 1) begin

@@ -76,26 +76,31 @@ module iqt_pass_output #(
     wire                       from_held = (held_pending != {WORDS{1'b0}});
     wire                       transfer = (ROW == 0) & chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
     wire [WORDS-1:0]           source_pending = from_held ? held_pending : pending;
-    wire [GROUPS*25-1:0]       source_groups = from_held ? held_groups : groups;
-    wire [37:0]                source_units = from_held ? held_units : units;
-    wire [GROUPS*2-1:0]        source_layout = from_held ? held_layout : layout;
-    wire [GROUPS*4*WIDTH-1:0]  source_plus = from_held ? held_plus : plus;
-    wire [GROUPS*4*WIDTH-1:0]  source_minus = from_held ? held_minus : minus;
 
-    // pick the lowest pending word
-    reg [WORDS-1:0] pick;
-    reg             found;
+    // The picked word is the lowest pending word of the second stage, else
+    // of the first. It is kept as a one-hot register over both stages,
+    // loaded from the next pending state, to keep the pick out of the
+    // data path.
+    reg  [2*WORDS-1:0] select;
+    wire [WORDS-1:0]   pick = select[WORDS-1:0] | select[2*WORDS-1:WORDS];
+    wire               found = (select != {2*WORDS{1'b0}});
+    wire               held_selected = (select[2*WORDS-1:WORDS] != {WORDS{1'b0}});
 
-    always @(*) begin
-        pick = {WORDS{1'b0}};
-        found = 1'b0;
-        for (g = 0; g < WORDS; g = g + 1) begin
-            if (source_pending[g] && !found) begin
-                pick[g] = 1'b1;
-                found = 1'b1;
+    function automatic [WORDS-1:0] lowest;
+        input [WORDS-1:0] words;
+        integer           w;
+        reg               seen;
+        begin
+            lowest = {WORDS{1'b0}};
+            seen = 1'b0;
+            for (w = 0; w < WORDS; w = w + 1) begin
+                if (words[w] && !seen) begin
+                    lowest[w] = 1'b1;
+                    seen = 1'b1;
+                end
             end
         end
-    end
+    endfunction
 
     wire advance = found & (~wr_valid | wr_ready);
 
@@ -107,23 +112,36 @@ module iqt_pass_output #(
     wire word_done = ~split_word | half_sent;
 
     wire [WORDS-1:0] remaining = (advance && word_done) ? source_pending & ~pick : source_pending;
+    reg  [WORDS-1:0] pending_next;
+    wire [WORDS-1:0] held_next = (transfer || from_held) ? remaining : held_pending;
+
+    always @(*) begin
+        if (land)
+            pending_next = landed;
+        else if (transfer)
+            pending_next = {WORDS{1'b0}};
+        else if (!from_held)
+            pending_next = remaining;
+        else
+            pending_next = pending;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 1'b0;
             pending <= {WORDS{1'b0}};
+            select <= {2*WORDS{1'b0}};
             half_sent <= 1'b0;
         end else begin
             if (capture)
                 in_flight <= 1'b1;
             else if (land)
                 in_flight <= 1'b0;
-            if (land)
-                pending <= landed;
-            else if (transfer)
-                pending <= {WORDS{1'b0}};
-            else if (!from_held)
-                pending <= remaining;
+            pending <= pending_next;
+            if (held_next != {WORDS{1'b0}})
+                select <= {lowest(held_next), {WORDS{1'b0}}};
+            else
+                select <= {{WORDS{1'b0}}, lowest(pending_next)};
             if (advance)
                 half_sent <= split_word & ~half_sent;
         end
@@ -171,8 +189,8 @@ module iqt_pass_output #(
             always @(posedge clk) begin
                 if (rst)
                     words <= {WORDS{1'b0}};
-                else if (transfer || from_held)
-                    words <= remaining;
+                else
+                    words <= held_next;
             end
 
             iqt_clock_gate u_gate_narrow (
@@ -262,7 +280,8 @@ module iqt_pass_output #(
     assign open = ~in_flight & (pending == {WORDS{1'b0}});
     assign empty = open & ~wr_valid & ~from_held;
 
-    // gather the picked word's values and place
+    // Gather the picked word's values and place. In the column pass the
+    // second word of a group is always the minus half of a butterfly.
     reg [WIDTH-1:0] plus_value [0:3];
     reg [WIDTH-1:0] minus_value [0:3];
     reg [24:0]      group;
@@ -279,13 +298,28 @@ module iqt_pass_output #(
             minus_value[k] = {WIDTH{1'b0}};
         end
         for (g = 0; g < WORDS; g = g + 1) begin
-            if (pick[g]) begin
-                group = source_groups[25*(g/2) +: 25];
-                group_layout = source_layout[2*(g/2) +: 2];
-                second = g[0];
+            if (select[g]) begin
+                group = group | groups[25*(g/2) +: 25];
+                group_layout = group_layout | layout[2*(g/2) +: 2];
+                second = second | g[0];
                 for (k = 0; k < 4; k = k + 1) begin
-                    plus_value[k] = source_plus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                    minus_value[k] = source_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    if (ROW == 0 && g % 2 == 1)
+                        plus_value[k] = plus_value[k] | minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    else
+                        plus_value[k] = plus_value[k] | plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = minus_value[k] | minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                end
+            end
+            if (select[WORDS+g]) begin
+                group = group | held_groups[25*(g/2) +: 25];
+                group_layout = group_layout | held_layout[2*(g/2) +: 2];
+                second = second | g[0];
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (ROW == 0 && g % 2 == 1)
+                        plus_value[k] = plus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    else
+                        plus_value[k] = plus_value[k] | held_plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = minus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
                 end
             end
         end
@@ -294,7 +328,8 @@ module iqt_pass_output #(
     // Unit fields, msb first: unit, comp, x4, y4, joint mode, one rounding,
     // x offset 2, y offset 2, 2-point row pairs, 2 samples wide, final
     // residual.
-    wire [18:0] unit_fields = group[1] ? source_units[37:19] : source_units[18:0];
+    wire [37:0] picked_units = held_selected ? held_units : units;
+    wire [18:0] unit_fields = group[1] ? picked_units[37:19] : picked_units[18:0];
     wire        final_word = unit_fields[0];
     wire        two_wide = unit_fields[1];
     wire        row_pairs = (ROW == 0) & unit_fields[2];
@@ -316,13 +351,7 @@ module iqt_pass_output #(
     always @(*) begin
         for (k = 0; k < 4; k = k + 1)
             arranged[k] = plus_value[k];
-        case (group_layout)
-            COLUMN_PAIR: begin
-                if (second) begin
-                    for (k = 0; k < 4; k = k + 1)
-                        arranged[k] = minus_value[k];
-                end
-            end
+        case (ROW ? group_layout : PLAIN)
             ROW_PAIR: begin
                 if (second) begin
                     for (k = 0; k < 4; k = k + 1)
