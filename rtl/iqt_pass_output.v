@@ -7,10 +7,11 @@ module iqt_pass_output #(
     input  wire                       rst,
     input  wire                       test_enable,
     input  wire                       joint_sign,
+    input  wire                       bit_depth_10,
 
     input  wire                       capture,
     input  wire [GROUPS*25-1:0]       capture_groups,
-    input  wire [27:0]                capture_units,
+    input  wire [37:0]                capture_units,
     input  wire [GROUPS*2-1:0]        capture_layout,
     input  wire                       land,
     input  wire [GROUPS*4*WIDTH-1:0]  plus,
@@ -22,6 +23,7 @@ module iqt_pass_output #(
     output reg  [1:0]                 wr_comp,
     output reg  [5:0]                 wr_y,
     output reg  [3:0]                 wr_w,
+    output reg  [3:0]                 wr_mask,
     output wire [63:0]                wr_data,
     output reg                        wr_joint,
     output reg  [1:0]                 wr_joint_comp,
@@ -42,7 +44,7 @@ module iqt_pass_output #(
     localparam ROW_FOUR = 2'd3;
 
     wire [GROUPS*25-1:0] groups;
-    reg  [27:0]          units;
+    reg  [37:0]          units;
     wire [GROUPS*2-1:0]  layout;
     reg                 in_flight;
     reg [WORDS-1:0]     pending;
@@ -59,36 +61,102 @@ module iqt_pass_output #(
         end
     end
 
-    // pick the lowest pending word
-    reg [WORDS-1:0] pick;
-    reg             found;
+    // A landed chunk of the column pass with TUs of partial writes moves
+    // to a second stage, so that the next chunk can finish while its
+    // writes wait for the banks' read-modify-writes. Chunks of whole words
+    // never use it.
+    wire                       chunk_narrow;
+    wire [WORDS-1:0]           held_pending;
+    wire [GROUPS*25-1:0]       held_groups;
+    wire [37:0]                held_units;
+    wire [GROUPS*2-1:0]        held_layout;
+    wire [GROUPS*4*WIDTH-1:0]  held_plus;
+    wire [GROUPS*4*WIDTH-1:0]  held_minus;
 
-    always @(*) begin
-        pick = {WORDS{1'b0}};
-        found = 1'b0;
-        for (g = 0; g < WORDS; g = g + 1) begin
-            if (pending[g] && !found) begin
-                pick[g] = 1'b1;
-                found = 1'b1;
+    wire                       from_held = (held_pending != {WORDS{1'b0}});
+    wire                       transfer = (ROW == 0) & chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
+    wire [WORDS-1:0]           source_pending = from_held ? held_pending : pending;
+
+    // The picked word is the lowest pending word of the second stage, else
+    // of the first. It is kept as a one-hot register over both stages,
+    // loaded from the next pending state, to keep the pick out of the
+    // data path.
+    reg  [2*WORDS-1:0] select;
+    wire [WORDS-1:0]   pick = select[WORDS-1:0] | select[2*WORDS-1:WORDS];
+    wire               found = (select != {2*WORDS{1'b0}});
+    wire               held_selected = (select[2*WORDS-1:WORDS] != {WORDS{1'b0}});
+
+    function automatic [WORDS-1:0] lowest;
+        input [WORDS-1:0] words;
+        integer           w;
+        reg               seen;
+        begin
+            lowest = {WORDS{1'b0}};
+            seen = 1'b0;
+            for (w = 0; w < WORDS; w = w + 1) begin
+                if (words[w] && !seen) begin
+                    lowest[w] = 1'b1;
+                    seen = 1'b1;
+                end
             end
         end
-    end
+    endfunction
 
     wire advance = found & (~wr_valid | wr_ready);
+
+    // A result word of a TU at x offset 2 is two partial writes, lanes 2-3
+    // of its word and lanes 0-1 of the next one. The word stays picked
+    // until its second write has advanced.
+    reg  half_sent;
+    wire split_word;
+    wire word_done = ~split_word | half_sent;
+
+    wire [WORDS-1:0] remaining = (advance && word_done) ? source_pending & ~pick : source_pending;
+    reg  [WORDS-1:0] pending_next;
+    wire [WORDS-1:0] held_next = (transfer || from_held) ? remaining : held_pending;
+
+    always @(*) begin
+        if (land)
+            pending_next = landed;
+        else if (transfer)
+            pending_next = {WORDS{1'b0}};
+        else if (!from_held)
+            pending_next = remaining;
+        else
+            pending_next = pending;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 1'b0;
             pending <= {WORDS{1'b0}};
+            select <= {2*WORDS{1'b0}};
+            half_sent <= 1'b0;
         end else begin
             if (capture)
                 in_flight <= 1'b1;
             else if (land)
                 in_flight <= 1'b0;
-            if (land)
-                pending <= landed;
-            else if (advance)
-                pending <= pending & ~pick;
+            pending <= pending_next;
+            if (held_next != {WORDS{1'b0}})
+                select <= {lowest(held_next), {WORDS{1'b0}}};
+            else
+                select <= {{WORDS{1'b0}}, lowest(pending_next)};
+            if (advance)
+                half_sent <= split_word & ~half_sent;
+        end
+    end
+
+    // Mark a chunk that holds a TU of partial writes.
+    reg capture_narrow;
+    reg [18:0] capture_fields;
+
+    always @(*) begin
+        capture_narrow = 1'b0;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            capture_fields = capture_groups[25*g+1] ? capture_units[37:19] : capture_units[18:0];
+            if (capture_groups[25*g] && (capture_fields[4] || capture_fields[1]))
+                capture_narrow = 1'b1;
         end
     end
 
@@ -106,6 +174,83 @@ module iqt_pass_output #(
     always @(posedge units_clk) begin
         units <= capture_units;
     end
+
+    // Copy the chunk into the second stage, one gate for each lane's
+    // results and one for the description.
+    generate
+        genvar lane;
+        if (ROW == 0) begin : g_held_stage
+            wire                            narrow_clk;
+            wire                            held_clk;
+            reg                             narrow;
+            reg  [WORDS-1:0]                words;
+            reg  [GROUPS*25+38+GROUPS*2-1:0] fields;
+
+            always @(posedge clk) begin
+                if (rst)
+                    words <= {WORDS{1'b0}};
+                else
+                    words <= held_next;
+            end
+
+            iqt_clock_gate u_gate_narrow (
+                .clk(clk),
+                .enable(capture),
+                .test_enable(test_enable),
+                .gated_clk(narrow_clk)
+            );
+
+            always @(posedge narrow_clk) begin
+                narrow <= capture_narrow;
+            end
+
+            iqt_clock_gate u_gate_held (
+                .clk(clk),
+                .enable(transfer),
+                .test_enable(test_enable),
+                .gated_clk(held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                fields <= {groups, units, layout};
+            end
+
+            for (lane = 0; lane < GROUPS * 4; lane = lane + 1) begin : g_held
+                wire             lane_clk;
+                reg [WIDTH-1:0]  lane_plus;
+                reg [WIDTH-1:0]  lane_minus;
+
+                iqt_clock_gate u_gate_held_lane (
+                    .clk(clk),
+                    .enable(transfer),
+                    .test_enable(test_enable),
+                    .gated_clk(lane_clk)
+                );
+
+                always @(posedge lane_clk) begin
+                    lane_plus <= plus[lane*WIDTH +: WIDTH];
+                    lane_minus <= minus[lane*WIDTH +: WIDTH];
+                end
+
+                assign held_plus[lane*WIDTH +: WIDTH] = lane_plus;
+                assign held_minus[lane*WIDTH +: WIDTH] = lane_minus;
+            end
+
+            assign chunk_narrow = narrow;
+            assign held_pending = words;
+            assign held_groups = fields[GROUPS*25+38+GROUPS*2-1:38+GROUPS*2];
+            assign held_units = fields[38+GROUPS*2-1:GROUPS*2];
+            assign held_layout = fields[GROUPS*2-1:0];
+        end else begin : g_no_held_stage
+            assign chunk_narrow = 1'b0;
+            assign held_pending = {WORDS{1'b0}};
+            assign held_groups = {GROUPS*25{1'b0}};
+            assign held_units = 38'd0;
+            assign held_layout = {GROUPS*2{1'b0}};
+            assign held_plus = {GROUPS*4*WIDTH{1'b0}};
+            assign held_minus = {GROUPS*4*WIDTH{1'b0}};
+        end
+    endgenerate
 
     generate
         genvar c;
@@ -133,9 +278,10 @@ module iqt_pass_output #(
     endgenerate
 
     assign open = ~in_flight & (pending == {WORDS{1'b0}});
-    assign empty = open & ~wr_valid;
+    assign empty = open & ~wr_valid & ~from_held;
 
-    // gather the picked word's values and place
+    // Gather the picked word's values and place. In the column pass the
+    // second word of a group is always the minus half of a butterfly.
     reg [WIDTH-1:0] plus_value [0:3];
     reg [WIDTH-1:0] minus_value [0:3];
     reg [24:0]      group;
@@ -152,61 +298,122 @@ module iqt_pass_output #(
             minus_value[k] = {WIDTH{1'b0}};
         end
         for (g = 0; g < WORDS; g = g + 1) begin
-            if (pick[g]) begin
-                group = groups[25*(g/2) +: 25];
-                group_layout = layout[2*(g/2) +: 2];
-                second = g[0];
+            if (select[g]) begin
+                group = group | groups[25*(g/2) +: 25];
+                group_layout = group_layout | layout[2*(g/2) +: 2];
+                second = second | g[0];
                 for (k = 0; k < 4; k = k + 1) begin
-                    plus_value[k] = plus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                    minus_value[k] = minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    if (ROW == 0 && g % 2 == 1)
+                        plus_value[k] = plus_value[k] | minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    else
+                        plus_value[k] = plus_value[k] | plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = minus_value[k] | minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                end
+            end
+            if (select[WORDS+g]) begin
+                group = group | held_groups[25*(g/2) +: 25];
+                group_layout = group_layout | held_layout[2*(g/2) +: 2];
+                second = second | g[0];
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (ROW == 0 && g % 2 == 1)
+                        plus_value[k] = plus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    else
+                        plus_value[k] = plus_value[k] | held_plus[(4*(g/2)+k)*WIDTH +: WIDTH];
+                    minus_value[k] = minus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
                 end
             end
         end
     end
 
+    // Unit fields, msb first: unit, comp, x4, y4, joint mode, one rounding,
+    // x offset 2, y offset 2, 2-point row pairs, 2 samples wide, final
+    // residual.
+    wire [37:0] picked_units = held_selected ? held_units : units;
+    wire [18:0] unit_fields = group[1] ? picked_units[37:19] : picked_units[18:0];
+    wire        final_word = unit_fields[0];
+    wire        two_wide = unit_fields[1];
+    wire        row_pairs = (ROW == 0) & unit_fields[2];
+    wire        y_half = unit_fields[3];
+    wire        x_half = unit_fields[4];
+    wire        one_d = unit_fields[5];
+    wire [1:0]  joint_mode = unit_fields[7:6];
+    wire [1:0]  comp = unit_fields[17:16];
+    wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
+    wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
+    wire        tu_row_last = second ? group[23] : group[12];
+
+    assign split_word = x_half & ~two_wide;
+
     // arrange the values in column order
+    reg [WIDTH-1:0] arranged [0:3];
     reg [WIDTH-1:0] value [0:3];
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1)
-            value[k] = plus_value[k];
-        case (group_layout)
-            COLUMN_PAIR: begin
-                if (second) begin
-                    for (k = 0; k < 4; k = k + 1)
-                        value[k] = minus_value[k];
-                end
-            end
+            arranged[k] = plus_value[k];
+        case (ROW ? group_layout : PLAIN)
             ROW_PAIR: begin
                 if (second) begin
                     for (k = 0; k < 4; k = k + 1)
-                        value[k] = minus_value[3-k];
+                        arranged[k] = minus_value[3-k];
                 end
             end
             ROW_FOUR: begin
                 if (second) begin
-                    value[0] = plus_value[2];
-                    value[1] = plus_value[3];
-                    value[2] = minus_value[3];
-                    value[3] = minus_value[2];
+                    arranged[0] = plus_value[2];
+                    arranged[1] = plus_value[3];
+                    arranged[2] = minus_value[3];
+                    arranged[3] = minus_value[2];
                 end else begin
-                    value[2] = minus_value[1];
-                    value[3] = minus_value[0];
+                    arranged[2] = minus_value[1];
+                    arranged[3] = minus_value[0];
                 end
             end
             default: begin
             end
         endcase
+
+        // swap the lane pairs of a TU at x offset 2
+        for (k = 0; k < 4; k = k + 1)
+            value[k] = arranged[x_half ? k ^ 2 : k];
     end
 
-    // Unit fields, msb first: unit, comp, x4, y4, joint mode, final residual.
-    wire [13:0] unit_fields = group[1] ? units[27:14] : units[13:0];
-    wire [5:0]  tu_y = second ? group[18:13] : group[7:2];
-    wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
-    wire        tu_row_last = second ? group[23] : group[12];
-    wire        final_word = unit_fields[0];
-    wire [1:0]  joint_mode = unit_fields[2:1];
-    wire [1:0]  comp = unit_fields[12:11];
+    // Finish the rounding of narrow lines. A 2-wide column pass result
+    // gets the 2-point row transform of each lane pair: 64 * (a + b) and
+    // 64 * (a - b), rounded by 20 - bit depth, are a + b and a - b rounded
+    // by 14 - bit depth. A one-rounding line arrives shifted but not
+    // rounded, and the last 4 bits (column pass) or 1 bit (row pass) of its
+    // shift round it here.
+    reg  [WIDTH:0]   result [0:3];
+    reg  [WIDTH+1:0] pair_total [0:3];
+    reg  [WIDTH+1:0] first_term [0:3];
+    reg  [WIDTH+1:0] second_term [0:3];
+    wire             short_shift = one_d | bit_depth_10 | (ROW != 0);
+    wire [WIDTH+1:0] pair_offset = (ROW != 0) ? 'd1 : (short_shift ? 'd8 : 'd32);
+    wire             finish_here = row_pairs | one_d;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (row_pairs) begin
+                first_term[k] = {{2{value[k & 2][WIDTH-1]}}, value[k & 2]};
+                second_term[k] = {{2{value[k | 1][WIDTH-1]}}, value[k | 1]};
+                if (k % 2 == 1)
+                    second_term[k] = ~second_term[k] + 1'b1;
+            end else begin
+                first_term[k] = {{2{value[k][WIDTH-1]}}, value[k]};
+                second_term[k] = {(WIDTH+2){1'b0}};
+            end
+            pair_total[k] = first_term[k] + second_term[k] + pair_offset;
+            if (!finish_here)
+                result[k] = {value[k][WIDTH-1], value[k]};
+            else if (ROW != 0)
+                result[k] = {pair_total[k][WIDTH+1], pair_total[k][WIDTH+1:1]};
+            else if (short_shift)
+                result[k] = {{3{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:4]};
+            else
+                result[k] = {{5{pair_total[k][WIDTH+1]}}, pair_total[k][WIDTH+1:6]};
+        end
+    end
 
     // clip residuals and derive the joint chroma word
     reg  [63:0] residual_word;
@@ -220,14 +427,10 @@ module iqt_pass_output #(
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            if (WIDTH > 13) begin
-                if (value[k][WIDTH-1:12] == {(WIDTH-12){1'b0}} || value[k][WIDTH-1:12] == {(WIDTH-12){1'b1}})
-                    narrow = value[k][12:0];
-                else
-                    narrow = value[k][WIDTH-1] ? 13'h1000 : 13'h0fff;
-            end else begin
-                narrow = value[k][12:0];
-            end
+            if (result[k][WIDTH:12] == {(WIDTH-11){1'b0}} || result[k][WIDTH:12] == {(WIDTH-11){1'b1}})
+                narrow = result[k][12:0];
+            else
+                narrow = result[k][WIDTH] ? 13'h1000 : 13'h0fff;
             if (narrow[12:11] == 2'b00 || narrow[12:11] == 2'b11)
                 residual_sample = narrow[11:0];
             else
@@ -260,6 +463,21 @@ module iqt_pass_output #(
         end
     end
 
+    // Partial writes go only to chroma banks.
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(wr_valid && wr_mask != 4'b1111 && wr_comp == 2'd0));
+    end
+
+    // The lane mask of the write is reset, because the banks choose a
+    // read-modify-write from it.
+    always @(posedge clk) begin
+        if (rst)
+            wr_mask <= 4'b1111;
+        else if (advance)
+            wr_mask <= x_half ? (half_sent ? 4'b0011 : 4'b1100) : (two_wide ? 4'b0011 : 4'b1111);
+    end
+
     // Clock the write request only when a word advances into it: one gate
     // for the place, two for each data word.
     wire       place_clk;
@@ -273,13 +491,13 @@ module iqt_pass_output #(
     );
 
     always @(posedge place_clk) begin
-        wr_unit <= unit_fields[13];
+        wr_unit <= unit_fields[18];
         wr_comp <= comp;
-        wr_y <= {unit_fields[6:3], 2'b00} + tu_y;
-        wr_w <= unit_fields[10:7] + tu_w;
+        wr_y <= {unit_fields[11:8], y_half, 1'b0} + tu_y;
+        wr_w <= unit_fields[15:12] + tu_w + {3'd0, half_sent};
         wr_joint <= final_word & (joint_mode != 2'd0);
         wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
-        wr_row_last <= tu_row_last;
+        wr_row_last <= tu_row_last & word_done;
     end
 
     generate
