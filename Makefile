@@ -34,9 +34,13 @@ cases-current:
 	diff -rq tests/cases build/cases
 	@echo "cases: committed cases of release 2.0 and of the release 1.1 set match the generator"
 
-# Unit test of the passes' matrix lookup
+# Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
+# coefficient buffer, and the banks with retire
 unit:
 	tests/unit/run_matrix.sh
+	tests/unit/run_narrow.sh
+	tests/unit/run_front.sh
+	tests/unit/run_back.sh
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
