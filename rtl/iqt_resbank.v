@@ -123,13 +123,14 @@ module iqt_resbank (
     wire [BANKS-1:0] bank_clock;
     wire [64*BANKS-1:0] read_word;
 
-    // Decode the banks that each requester wants
+    // Decode the banks that each requester wants. The joint word of a write always names the other chroma
+    // plane, so only chroma banks decode it and a luma bank takes its data from the primary word alone.
     assign retire_hit = retire_rd_valid ? bank_select(retire_rd_unit, retire_rd_comp, retire_rd_y[1:0], retire_rd_w[1:0]) : {BANKS{1'b0}};
     assign row_write_primary = bank_select(row_wr_unit, row_wr_comp, row_wr_y[1:0], row_wr_w[1:0]);
-    assign row_write_joint = row_wr_joint ? bank_select(row_wr_unit, row_wr_joint_comp, row_wr_y[1:0], row_wr_w[1:0]) : {BANKS{1'b0}};
+    assign row_write_joint = row_wr_joint ? bank_select(row_wr_unit, row_wr_joint_comp, row_wr_y[1:0], row_wr_w[1:0]) & CHROMA_BANKS : {BANKS{1'b0}};
     assign row_write_banks = row_write_primary | row_write_joint;
     assign col_write_primary = bank_select(col_wr_unit, col_wr_comp, col_wr_y[1:0], col_wr_w[1:0]);
-    assign col_write_joint = col_wr_joint ? bank_select(col_wr_unit, col_wr_joint_comp, col_wr_y[1:0], col_wr_w[1:0]) : {BANKS{1'b0}};
+    assign col_write_joint = col_wr_joint ? bank_select(col_wr_unit, col_wr_joint_comp, col_wr_y[1:0], col_wr_w[1:0]) & CHROMA_BANKS : {BANKS{1'b0}};
     assign col_write_banks = col_write_primary | col_write_joint;
     assign row_read_banks = bank_select(row_rd_unit, row_rd_comp, row_rd_y[1:0], row_rd_w[1:0]);
 
@@ -141,6 +142,14 @@ module iqt_resbank (
     assign col_write_hit = col_write_grant ? col_write_banks : {BANKS{1'b0}};
     assign row_read_grant = row_rd_valid & ~|(row_read_banks & (retire_hit | merge_hold | row_write_hit | col_write_hit));
     assign row_read_hit = row_read_grant ? row_read_banks : {BANKS{1'b0}};
+
+    // Check that a joint word names a chroma plane
+    always @(posedge clk) begin
+        if (~rst) begin
+            assert (~(row_wr_valid & row_wr_joint & (row_wr_joint_comp == 2'd0)));
+            assert (~(col_wr_valid & col_wr_joint & (col_wr_joint_comp == 2'd0)));
+        end
+    end
 
     assign row_wr_ready = row_write_grant;
     assign col_wr_ready = col_write_grant;
@@ -176,9 +185,11 @@ module iqt_resbank (
                 end
             end
 
-            // Clock the address only for an access, and the write data only for a write
+            // Clock the address only for an access, and the write data only for a write.
+            // The address and the whole-word write data are held inverted: the registers have only an
+            // inverted output, which then drives the macro pin without an inverter.
             wire address_clock;
-            reg  [7:0] address_register;
+            reg  [7:0] address_inverse;
 
             iqt_clock_gate u_gate_address (
                 .clk(clk),
@@ -189,21 +200,20 @@ module iqt_resbank (
 
             always @(posedge address_clock) begin
                 if (retire_hit[bank]) begin
-                    address_register <= retire_address;
+                    address_inverse <= ~retire_address;
                 end else if (row_write_hit[bank]) begin
-                    address_register <= row_write_address;
+                    address_inverse <= ~row_write_address;
                 end else if (col_write_hit[bank]) begin
-                    address_register <= col_write_address;
+                    address_inverse <= ~col_write_address;
                 end else begin
-                    address_register <= row_read_address;
+                    address_inverse <= ~row_read_address;
                 end
             end
 
-            assign address[8*bank +: 8] = address_register;
+            assign address[8*bank +: 8] = ~address_inverse;
 
             for (slice = 0; slice < 2; slice = slice + 1) begin : gen_slice
                 wire data_clock;
-                reg  [31:0] data_register;
 
                 iqt_clock_gate u_gate_write_data (
                     .clk(clk),
@@ -212,16 +222,17 @@ module iqt_resbank (
                     .gated_clk(data_clock)
                 );
 
-                always @(posedge data_clock) begin
-                    if (row_write_hit[bank]) begin
-                        data_register <= row_write_primary[bank] ? row_wr_data[32*slice +: 32] : row_wr_joint_data[32*slice +: 32];
-                    end else begin
-                        data_register <= col_write_primary[bank] ? col_wr_data[32*slice +: 32] : col_wr_joint_data[32*slice +: 32];
-                    end
-                end
-
                 if (CHROMA_BANKS[bank]) begin : gen_merge
+                    reg  [31:0] data_register;
                     reg  [1:0] mask_register;
+
+                    always @(posedge data_clock) begin
+                        if (row_write_hit[bank]) begin
+                            data_register <= row_write_primary[bank] ? row_wr_data[32*slice +: 32] : row_wr_joint_data[32*slice +: 32];
+                        end else begin
+                            data_register <= col_write_primary[bank] ? col_wr_data[32*slice +: 32] : col_wr_joint_data[32*slice +: 32];
+                        end
+                    end
 
                     always @(posedge data_clock) begin
                         if (row_write_hit[bank]) begin
@@ -236,7 +247,17 @@ module iqt_resbank (
                     assign write_data[64*bank + 32*slice +: 16] = (data_register[15:0] & {16{mask_register[0]}}) | (read_word[64*bank + 32*slice +: 16] & {16{~mask_register[0]}});
                     assign write_data[64*bank + 32*slice + 16 +: 16] = (data_register[31:16] & {16{mask_register[1]}}) | (read_word[64*bank + 32*slice + 16 +: 16] & {16{~mask_register[1]}});
                 end else begin : gen_whole
-                    assign write_data[64*bank + 32*slice +: 32] = data_register;
+                    reg  [31:0] data_inverse;
+
+                    always @(posedge data_clock) begin
+                        if (row_write_hit[bank]) begin
+                            data_inverse <= ~row_wr_data[32*slice +: 32];
+                        end else begin
+                            data_inverse <= ~col_wr_data[32*slice +: 32];
+                        end
+                    end
+
+                    assign write_data[64*bank + 32*slice +: 32] = ~data_inverse;
                 end
             end
 

@@ -89,6 +89,7 @@ module iqt_retire (
     reg  [4:0]  column_offset;
     reg  [4:0]  row_offset;
     integer     position;
+    wire [255:0] mark_area;
     wire [1:0]  map_clear;
     reg         size_pending;
     reg         size_unit;
@@ -497,8 +498,17 @@ module iqt_retire (
         end
     end
 
+    // Form the area once for every map, unit and plane
+    genvar span_row;
+    generate
+        for (span_row = 0; span_row < 16; span_row = span_row + 1) begin : gen_area
+            assign mark_area[16*span_row +: 16] = {16{row_span[span_row]}} & column_span;
+        end
+    endgenerate
+
     // Clock each group of two map rows when the area reaches one of them or the map is cleared.
     // The bits of a group load separately, so each one keeps its own value unless set or cleared.
+    // A group's clock runs only for a mark that reaches it, so the area alone picks the bits to set.
     genvar group;
     generate
         for (group = 0; group < 16; group = group + 1) begin : gen_luma_map
@@ -521,7 +531,7 @@ module iqt_retire (
                 if (map_clear[group / 8]) begin
                     entries <= 32'd0;
                 end else begin
-                    entries <= entries | ({32{luma_hit}} & {{16{row_span[2*(group % 8)+1]}} & column_span, {16{row_span[2*(group % 8)]}} & column_span});
+                    entries <= entries | mark_area[32*(group % 8) +: 32];
                 end
             end
 
@@ -534,14 +544,12 @@ module iqt_retire (
             wire       rows_hit;
             wire       cb_hit;
             wire       cr_hit;
-            wire [31:0] area;
             reg [31:0] cb_entries;
             reg [31:0] cr_entries;
 
             assign rows_hit = (mark_unit == group / 8) & (row_span[2*(group % 8)] | row_span[2*(group % 8)+1]);
             assign cb_hit = mark_cb & rows_hit;
             assign cr_hit = mark_cr & rows_hit;
-            assign area = {{16{row_span[2*(group % 8)+1]}} & column_span, {16{row_span[2*(group % 8)]}} & column_span};
 
             iqt_clock_gate u_gate_cb_map (
                 .clk(clk),
@@ -561,7 +569,7 @@ module iqt_retire (
                 if (map_clear[group / 8]) begin
                     cb_entries <= 32'd0;
                 end else begin
-                    cb_entries <= cb_entries | ({32{cb_hit}} & area);
+                    cb_entries <= cb_entries | mark_area[32*(group % 8) +: 32];
                 end
             end
 
@@ -569,7 +577,7 @@ module iqt_retire (
                 if (map_clear[group / 8]) begin
                     cr_entries <= 32'd0;
                 end else begin
-                    cr_entries <= cr_entries | ({32{cr_hit}} & area);
+                    cr_entries <= cr_entries | mark_area[32*(group % 8) +: 32];
                 end
             end
 
