@@ -159,11 +159,7 @@ and in a dual tree the allowed binary and ternary split processes (clauses
 wide vertically in three.
 
 Intra chroma TUs of height 2, and intra chroma TUs at a y of 2 mod 4, do
-occur. They fill whole words, but reconstruction predicts each of them on its
-own. Where two of them share rows of one requested rectangle, the answer in
-raster order delivers rows of the right-hand TU before the left-hand one is
-complete, and reconstruction must hold them (Melfi-IQT integration notes,
-Changes to the hand-off).
+occur, and they fill whole words.
 
 ISP sub-partitions with a side of 1 or 2 samples are sent and transformed as
 one grouped CU, for three reasons. The unit could not otherwise tell where
@@ -194,12 +190,6 @@ vertical transform, g = Clip16((e + 64) >> 7), the horizontal transform, a
 rounding shift by 20 − bitDepth and the 12-bit clip. A 2-point line takes the
 clipped intermediate g like any other, so the result is exact whichever pass
 computes it (`Narrow lines`_).
-
-Narrow chroma TUs use DCT-II in both directions or transform skip in both, at
-most 32x32 samples, with joint Cb-Cr modes 1 to 3 as in release 1.1. They
-never use DST-VII, DCT-VIII or LFNST. An ISP CU never uses transform skip or
-LFNST. Its transform types are the implicit choice for the sub-partition's
-size: DST-VII on a side of 4 to 16 samples and DCT-II on a side of 32 or 64.
 
 Scaling follows clause 8.7.3. A level of a grouped ISP CU scales as the level
 at the same place in its sub-partition, in a TU of the sub-partition's size.
@@ -453,15 +443,12 @@ the write register. No release 1.1 stream makes another mask, because all its
 TUs are at least 4 wide at multiples of 4, so its accesses see the same
 priority and the same grant cycles, and its output is cycle-identical.
 
-Two grant cycles matter for narrow chroma. With the bank timing of release
-1.1 a read-modify-write holds the bank for three grants, because the read
-data lands at the end of the cycle after the grant and the merged word
-reaches the write register a cycle later. A 2-wide chroma row would then take
-3 + 1 + 3 bank cycles for its intermediate write, its read and its residual
-write, 2 samples in 7 cycles on the single chroma bank, or 0.29 samples a
-cycle. With two-cycle read-modify-writes and the 2-point row computed in the
-column pass (`Narrow lines`_), a 2-wide row costs one read-modify-write, two
-bank cycles.
+Two grant cycles matter for narrow chroma. A registered merge would hold the
+bank for three, and a 2-wide chroma row with an intermediate would then take
+3 + 1 + 3 bank cycles for 2 samples, 0.29 samples a cycle on the single
+chroma bank. With two-cycle read-modify-writes and the 2-point row computed
+in the column pass (`Narrow lines`_), a 2-wide row costs one
+read-modify-write, two bank cycles.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -607,11 +594,10 @@ slot 1 in SRAMs 2 and 3, which is what allows two narrow TUs to share a chunk
 (see `Cross-TU packing`_).
 
 A grouped ISP CU and a narrow chroma TU keep this layout, and a beat of a
-narrow group shape can touch several words. A 1x16 beat holds one level in
-each of four rows, and a 2x8 or 2x2 beat two levels in each of two rows. The
-dequantizer's write port therefore carries a lane mask, ``cw_mask[3:0]``, one
-bit for each 16-bit lane, and the two-port wrapper drives the macro's write
-mask from it, all 16 bits of a lane alike. One write is one word. A beat that
+narrow group shape can touch several words. The dequantizer's write port
+therefore carries a lane mask, ``cw_mask[3:0]``, one bit for each 16-bit
+lane, and the two-port wrapper drives the macro's write mask from it, all 16
+bits of a lane alike. One write is one word. A beat that
 touches several words becomes several writes, issued one a cycle while the
 intake is held back, and no beat is ever dropped: four single-lane writes for
 a 1x16 beat, two writes of two lanes for a 2x8 or 2x2 beat, and one word for
@@ -762,9 +748,36 @@ write a row, which keeps chroma-only streams of narrow TUs above 0.70 samples
 a cycle (see `Bank arbitration`_). The joint Cb-Cr write and a transform-skip
 copy use the same lane masks.
 
-.. TODO(pass): confirm the way the passes compute 2-wide lines (the row in
-   the column pass, as above, or another within these results) and the
-   cycles that the 2-point row stage and the copy of 1-tall lines take.
+The 2-point row of a 2-wide line is computed in the column pass's output
+stage, which rounds and clips every result on its way to the write register,
+so it costs no cycle: 64 × (*a* + *b*) rounded by 20 − bitDepth is
+*a* + *b* rounded by 14 − bitDepth, and the same holds for *a* − *b*. A line
+of one sample is finished there too. Its lane shifts without a rounding
+offset, by 7 at bit depth 10 and 9 at bit depth 8 in the column pass and by
+20 − bitDepth in the row pass, and the output stage shifts by the rest with
+the offset. That is exactly the one rounding by 21 − bitDepth, and the
+lane's clips still saturate where the one rounding would.
+
+An Nx4 CU of Nx1 sub-partitions takes the copy path of transform skip in the
+column pass, which moves one word of four levels a step into the banks as
+the intermediate. The 2-point columns of 2-tall lines are items of two steps
+inside each pair of rows 2\ *k* and 2\ *k* + 1, for grouped CUs and Nx2
+chroma TUs alike. Rows reach the row pass in butterfly order only after a
+vertical DCT-II of at least 4 points.
+
+A 4-wide chroma TU at an x of 2 mod 4 rotates each result word by two lanes
+and writes it as lanes 2 and 3 of word *w* (``wr_mask`` 4'b1100) and lanes 0
+and 1 of word *w* + 1 (4'b0011), and the row event follows the second
+write. A 2-wide TU at that x makes one write with the mask 4'b1100. The row
+pass reads both words of each row of such a TU and puts its four values in
+the first two halves of one window slot. A y of 2 mod 4 moves only the rows.
+
+The column pass has a second result stage. A chunk that holds a TU with
+partial writes moves into it when it lands, so that the next chunk does not
+wait while the banks merge. Chunks of whole words never use it, so release
+1.1 streams keep their timing. Without the stage, a stream of 4x8 inter CUs
+with chroma alone coded ran at 0.571 samples a cycle. The row pass has no
+second stage (see `Narrow configurations`_).
 
 Cross-TU packing
 ~~~~~~~~~~~~~~~~
@@ -859,67 +872,74 @@ lane accumulates. This holds for any stream.
 Invariants in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each invariant above is restated here for the shapes that release 2.0 adds:
-grouped ISP CUs, chroma TUs with a side of 2 and chroma TUs at an offset of 2.
+Each invariant above is restated here for grouped ISP CUs, chroma TUs with a
+side of 2 and chroma TUs at an offset of 2. Four of them are also asserted in
+the RTL, and every bench run and unit test checks the assertions (see the
+Melfi-IQT verification document).
 
-*Descriptor queue.* A grouped ISP CU is one TU, with one descriptor in one
-slot, pushed after its last beat. A narrow chroma TU is a TU like any other.
-The queue still holds at most two TU descriptors and two markers, and it never
-refuses a push.
+*Descriptor queue and push buffer.* A grouped ISP CU is one TU, with one
+descriptor in one slot, pushed once after its last beat. A narrow chroma TU
+is a TU like any other. The queue therefore still holds at most two TU
+descriptors and two markers, at most two pushes are on their way to it, and
+it never refuses a push.
 
-*Push buffer.* A grouped CU pushes once, at its last beat, so at most two
-pushes are on their way to the queue, as before.
+*Even rows and the window pointer.* Every TU that the row pass works on has
+2 to 64 rows, a power of two: luma TUs and grouped CUs at least 4, chroma TUs
+at least 2. Every such TU passes the same number of window slots for each
+row, so it advances the pointer by an even number. A row of a 4-wide chroma
+TU at an x of 2 mod 4 comes from two bank words but fills one slot like any
+other 4-wide row. The TUs whose lines end in the column pass (1 or 2 wide)
+pass no slots, as under transform skip. Whenever a 4-wide DCT-II TU is at the
+head of the row pass, 4x2 chroma TUs and 4-wide TUs at an x of 2 mod 4
+included, the pointer is therefore 0, 2 or 4, and the second row of the
+chunk's first pair lies in the next slot without wrapping. The row pass
+asserts that such a TU never finds the pointer odd. The column pass's row
+pairs need an even height of at least 2, which every TU has.
 
-*Even rows and the window pointer.* Every TU and every grouped CU still has an
-even number of rows. Luma TUs and grouped CUs are at least 4 tall, and chroma
-TUs 2 to 32. A TU passes the same number of window slots for each of its
-rows, so it advances the pointer by an even number, and the pointer is 0, 2
-or 4 whenever a 4-wide DCT-II TU is at the head of the row pass. Such TUs now
-include 4x2 chroma TUs and 4-wide chroma TUs at an x of 2 mod 4. A TU whose
-lines end in the column pass (1 or 2 wide) passes no slots, as under
-transform skip.
+*Group 0 on the head TU.* The argument of release 1.1 needs at least two
+row-pass groups in every TU that the row pass works on. Every new shape has
+them but one. A 4x2 chroma TU, from an 8x4 inter CU, has 2 rows of 2 DCT-II
+items, 4 items in a single group, and its 2-point columns are 4 items in the
+column pass too. The design does not rely on the second group. A chunk can
+retire both TU contexts, the head and the one behind it, so after every
+chunk the cursor lies inside the new head TU or is 0 at its start, and a
+one-group TU at the head costs only the spare lanes of its chunk. Both passes
+assert that the cursor is below the head TU's group count whenever a chunk is
+formed.
 
-.. TODO(pass): give the window slots that a row of a 4-wide chroma TU at an
-   x of 2 mod 4 takes, since it is read from two bank words, and show that
-   the second row of a pair still lies in the next slot. Confirm that 1-wide
-   and 2-wide TUs pass no slots.
+*Chunk boundaries on words.* ``LANES`` stays 12, a multiple of 4. In the
+column pass every group of 4 lanes holds columns 4\ *w* to 4\ *w* + 3 of one
+output row, and a chunk starts at a group boundary, so a 2-wide chroma TU
+(*L* = 4) and every grouped CU start their chunks at a column that is a
+multiple of 4. The lane pairs that a 2-point row combines (lanes 0 and 1,
+lanes 2 and 3) never cross a group, so they are always the columns 2\ *k*
+and 2\ *k* + 1 of one 2-wide TU or sub-partition. A 2-point column keeps
+both of its outputs (rows 2\ *k* and 2\ *k* + 1) in one lane, so a group of
+a 2-tall TU produces a whole word of each of the two rows. The split of a
+word at an x of 2 mod 4 is made after the word is formed. A chunk of 2-point
+columns with at most two words a row ends at its row pair, because two lane
+groups would otherwise read different rows of one coefficient SRAM in one
+step. The column pass asserts that no step reads two words of one
+coefficient SRAM. The row pass keeps its item order, in which four
+consecutive outputs form one word, for every row of 4 or more samples.
 
-*Two row-pass groups for each TU.* The argument of release 1.1 needs at least
-8 row-pass items in every TU that the row pass works on. Every new shape has
-them but one. An Nx2 chroma TU with N of at least 8 has 2 × N/2 items, at
-least 8. A 4xN chroma TU at an x of 2 mod 4 with N of at least 4 has N × 2,
-at least 8. A grouped CU of Nx1 or Nx2 sub-partitions has at least 32, and a
-TU whose lines end in the column pass has none. A 4x2 chroma TU, from an 8x4
-inter CU, has 2 rows of 2 DCT-II items, 4 items in a single group, so the
-argument of release 1.1 does not cover it. Its 2-point columns are 4 items in
-the column pass too.
+*Cross-TU packing.* The rules of release 1.1 hold, with the new kinds carried
+by each group or TU. In the column pass the TUs that take the copy path
+(transform skip and CUs of 1-tall lines) pack only with each other, and any
+other TU, 1-wide and 2-wide lines included, packs with the next one when both
+have *L* of at most 8. A packed TU of 2-point columns reads at most two
+groups of one row pair. A chunk that holds a TU with partial writes uses the
+second result stage, whatever it is packed with. In the row pass the TUs
+whose lines end in the column pass do no work and pack with nothing.
+Packing still never waits: a chunk takes the next TU's items only when they
+are ready as the chunk starts. A grouped CU is one TU, so it pays one TU's
+overhead, not four.
 
-.. TODO(pass): argue how the row pass keeps group 0 on the head TU when the
-   head is a 4x2 chroma TU with 4 row items, or give the change that does,
-   and say whether the column pass relies on the same for its 4 items.
-
-*Chunk boundaries on words.* ``LANES`` stays 12, a multiple of 4. The row pass
-keeps its item order, in which four consecutive outputs form one word, for
-every row of 4 or more samples, a 4-wide row at an x of 2 mod 4 included.
-That word is split into two partial writes only at the bank port. In the
-column pass each group of 4 lanes holds columns 4\ *w* to 4\ *w* + 3 of one
-output row, so the lane pairs that a 2-point row combines (lanes 0 and 1,
-lanes 2 and 3) are always the columns 2\ *k* and 2\ *k* + 1 of one 2-wide TU or
-sub-partition.
-
-.. TODO(pass): confirm that every column-pass chunk of a 2-wide chroma TU
-   (L = 4) and of a grouped CU starts at a column that is a multiple of 4,
-   and that the 2-point columns of 2-tall TUs produce whole result words.
-
-*Cross-TU packing.* A grouped CU is one TU, so it pays one TU's overhead, not
-four. Each lane carries its own transform kind and size, so 2-point and
-1-point lines can share a chunk with any other line, and the column pass's
-rule of *L* of at most 8 covers 4-wide and 8-wide grouped CUs and 2-wide and
-4-wide chroma TUs.
-
-.. TODO(pass): say which TUs whose lines end in the column pass (1 and 2
-   wide, like transform skip) pack with which, and confirm that packing still
-   never waits.
+*Partial writes.* Only chroma TUs 2 wide, or 4 wide at an x of 2 mod 4, make
+a mask other than 4'b1111, so only the chroma banks see one. The passes'
+output stages and the luma banks assert this, and each chroma bank asserts
+that no access reaches it between the read and the write of a
+read-modify-write.
 
 *Matrix lookup.* The argument holds for any stream and is unchanged.
 
@@ -1021,9 +1041,10 @@ of its own kind, chroma-only streams of narrow chroma TUs included. The
 segments of release 1.1 keep 0.727, and the workload figure, the lowest
 segment, may fall to that of a narrow segment but not below 0.70.
 
-The table below is computed, not measured. Each row is one CU, or one 16x16
-region for the ternary splits, in a stream of its own kind at 12 lanes. The
-rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
+The table below gives a computed and a measured figure for each
+configuration. Each computed row is one CU, or one 16x16 region for the
+ternary splits, in a stream of its own kind at 12 lanes. The rules are those
+of `Cost of a TU`_ and `Narrow lines`_, with these choices:
 
 - Every coefficient is coded. ISP CUs code no chroma. Inter luma uses DCT-II,
   SBT luma DST-VII or DCT-VIII, and chroma DCT-II. The ternary splits are
@@ -1031,8 +1052,9 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
   half of an 8x8 CU and the left quarter of a 16x16 CU.
 - Column cycles are items × *nIn* / 12 where the TU and the next one both
   have *L* of at most 8, so that they pack, and ceil(items / 12) × *nIn*
-  otherwise. Row cycles are items × *nIn* / 12. The copy of 1-tall lines and
-  the 2-point row stage of 2-wide lines are not counted.
+  otherwise. Row cycles are items × *nIn* / 12. The 2-point row stage of
+  2-wide lines costs no cycle, and the copy of 1-tall lines, one word a
+  step, is not counted.
 - Intake cycles count one for each header and one for each coefficient-buffer
   write, at one a cycle.
 - Bank cycles count the busier chroma bank of the filling unit: one for each
@@ -1048,9 +1070,9 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
   cycles. A unit's answer is 6,144 samples at four a beat, coded or not, so
   no segment's figure can exceed it.
 
-.. list-table:: Narrow configurations at 12 lanes, computed
+.. list-table:: Narrow configurations at 12 lanes, computed and measured
    :header-rows: 1
-   :widths: 24 9 9 9 9 8 10 11 11
+   :widths: 22 8 8 8 8 8 9 10 9 10
 
    * - Configuration
      - Coded samples
@@ -1061,6 +1083,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - Samples a cycle
      - With 4 cycles a TU
      - Unit bound
+     - Measured
    * - ISP vertical 4x16, 1x16
      - 64
      - 85.3
@@ -1070,6 +1093,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.72
      - 2.67
+     - 0.727
    * - ISP vertical 4x32, 1x32
      - 128
      - 170.7
@@ -1079,6 +1103,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.73
      - 2.67
+     - 0.727
    * - ISP vertical 4x64, 1x64
      - 256
      - 341.3
@@ -1088,6 +1113,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.74
      - 2.67
+     - 0.750
    * - ISP vertical 4x8, 2x8
      - 32
      - 21.3
@@ -1097,6 +1123,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.50
      - 1.26
      - 2.67
+     - 1.000
    * - ISP vertical 8x8, 2x8
      - 64
      - 42.7
@@ -1106,6 +1133,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.50
      - 1.37
      - 2.67
+     - 1.067
    * - ISP vertical 8x16, 2x16
      - 128
      - 170.7
@@ -1115,6 +1143,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.73
      - 2.67
+     - 0.749
    * - ISP vertical 8x32, 2x32
      - 256
      - 341.3
@@ -1124,6 +1153,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.74
      - 2.67
+     - 0.750
    * - ISP vertical 8x64, 2x64
      - 512
      - 682.7
@@ -1133,6 +1163,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.75
      - 2.67
+     - 0.750
    * - ISP horizontal 16x4, 16x1
      - 64
      - copy
@@ -1142,6 +1173,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.72
      - 2.67
+     - 0.747
    * - ISP horizontal 32x4, 32x1
      - 128
      - copy
@@ -1151,6 +1183,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.73
      - 2.67
+     - 0.747
    * - ISP horizontal 64x4, 64x1
      - 256
      - copy
@@ -1160,6 +1193,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.74
      - 2.67
+     - 0.747
    * - ISP horizontal 8x4, 8x2
      - 32
      - 2.7
@@ -1169,6 +1203,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.50
      - 1.26
      - 2.67
+     - 1.195
    * - ISP horizontal 8x8, 8x2
      - 64
      - 5.3
@@ -1178,6 +1213,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.50
      - 1.37
      - 2.67
+     - 1.195
    * - ISP horizontal 16x8, 16x2
      - 128
      - 12
@@ -1187,6 +1223,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.73
      - 2.67
+     - 0.747
    * - ISP horizontal 32x8, 32x2
      - 256
      - 22
@@ -1196,6 +1233,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.74
      - 2.67
+     - 0.747
    * - ISP horizontal 64x8, 64x2
      - 512
      - 22
@@ -1205,6 +1243,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.75
      - 0.75
      - 2.67
+     - 0.747
    * - inter 4x8, all coded
      - 48
      - 16
@@ -1214,6 +1253,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 2.53
      - 1.71
      - 4.00
+     - 1.028
    * - inter 4x8, chroma alone
      - 16
      - 5.3
@@ -1223,6 +1263,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.60
      - 1.20
      - 1.33
+     - 0.761
    * - inter 8x4, all coded
      - 48
      - 6.7
@@ -1232,6 +1273,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 2.53
      - 1.89
      - 4.00
+     - 1.073
    * - inter 8x4, chroma alone
      - 16
      - 1.3
@@ -1241,6 +1283,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.60
      - 1.50
      - 1.33
+     - 0.798
    * - ternary vertical 16x16, all coded
      - 384
      - 234.7
@@ -1250,6 +1293,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.64
      - 1.42
      - 4.00
+     - 1.244
    * - ternary vertical 16x16, chroma alone
      - 128
      - 64
@@ -1259,6 +1303,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.14
      - 1.14
      - 1.33
+     - 0.911
    * - ternary horizontal 16x16, all coded
      - 384
      - 88.7
@@ -1268,6 +1313,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.80
      - 1.54
      - 4.00
+     - 1.244
    * - ternary horizontal 16x16, chroma alone
      - 128
      - 16
@@ -1277,6 +1323,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 2.67
      - 1.92
      - 1.33
+     - 0.911
    * - SBT 8x8, half, all coded
      - 64
      - 26.7
@@ -1286,6 +1333,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 2.40
      - 1.66
      - 2.67
+     - 1.269
    * - SBT 8x8, half, chroma alone
      - 32
      - 5.3
@@ -1295,6 +1343,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 3.20
      - 2.40
      - 1.33
+     - 1.333
    * - SBT 16x16, quarter, all coded
      - 128
      - 106.7
@@ -1304,6 +1353,7 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.20
      - 1.08
      - 1.33
+     - not run
    * - SBT 16x16, quarter, chroma alone
      - 64
      - 21.3
@@ -1313,32 +1363,68 @@ rules are those of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 3.00
      - 2.18
      - 0.67
+     - not run
+
+The measured column comes from the workload run on the integrated RTL of
+commit ``c62c29f``, to three decimals. The workload's ternary segments
+alternate vertical and horizontal regions, so one figure stands in both rows
+of each. The lowest narrow segments are the 4x16 and 4x32 ISP CUs at
+0.727273, and that is the run's figure, a little below the 0.727359 of the
+16x16 DST-VII segment, which the segments of release 1.1 keep. Those gave
+0.727 to 0.898 on the same run.
 
 The hardest pass figures are those of the 4x16 and 16x4 ISP CUs, 64 / 89.3 =
-0.72 with the full overhead (Melfi-IQT design review, N6). A grouped CU
-pays that overhead once, where four separate 1x16 TUs would pay it four
-times, 64 / (85.3 + 16) = 0.63. The chroma bank is the limit of the two
-chroma-only ternary streams. In the vertical one the 4-wide TU at an x of
-2 mod 4 takes 80 of the region's 112 bank cycles, and the region still runs
-at 128 / 112 = 1.14 samples a cycle.
+0.72 with the full overhead (Melfi-IQT design review, N6). A grouped CU pays
+that overhead once, where four separate 1x16 TUs would pay it four times,
+64 / (85.3 + 16) = 0.63. The chroma bank is the limit of the two chroma-only
+ternary streams in the computed rows. In the vertical one the 4-wide TU at an
+x of 2 mod 4 takes 80 of the region's 112 bank cycles.
 
-The unit bound is below 0.70 for one row. SBT of 16x16 CUs with chroma alone
-coded counts 64 samples a CU, the 4x8 rectangle of each chroma plane that
-holds the coded 2x8 TU, and 16 CUs give 1,024 samples a unit, so the figure
-of such a segment cannot exceed 1,024 / 1,536 = 0.67, whatever the design.
-The 8x8 SBT CUs count the whole 4x4 chroma of the CU and reach 1.33.
+The chroma-alone inter segments measure well below their computed rows,
+because the computation counts each chroma bank on its own, while both
+chroma planes leave the column pass through one write port, which each
+partial write holds for two cycles. With an ideal supply of coefficients and
+banks, the pass unit test gives 0.886 samples a cycle for a stream of 2x4
+chroma TUs. The rest of the gap to the measured 0.761 has not been broken
+down.
 
-.. TODO(workload): decide how a chroma-only SBT segment of 16x16 CUs counts
-   toward the 0.70 rule, or take the 8x8 CUs for that segment, and add the
-   measured figure of every narrow segment from the workload run on the
-   release 2.0 RTL beside each computed row.
+The figure counts every sample of a requested rectangle that a header
+covers, zeros beside the TU included, so it overstates the rate of real
+chroma samples wherever a rectangle holds more than its TUs. The workload's
+SBT segments use 8x8 CUs. The chroma of such a CU is a 4x4 rectangle in each
+plane that holds one 2x4 or 4x2 TU and zeros, so the chroma-alone segment
+counts 2,048 samples a unit for 1,024 samples of coded TUs, and its 1.333 is
+the unit bound.
+
+A stream of 16x16 SBT CUs with chroma alone coded is bound by retire, by the
+definition of the figure. Each CU counts the 4x8 rectangle of each plane that
+holds its coded 2x8 TU, 64 samples, or 1,024 samples a unit of 16 CUs. Retire
+sends all 6,144 samples of every unit, 1,536 beats, whatever is coded, so the
+figure of such a stream cannot exceed 1,024 / 1,536 = 0.67 in any design.
+This is a property of the measure, not of the design, and the workload has no
+segment of 16x16 SBT CUs.
+
+Known weakness
+~~~~~~~~~~~~~~
+
+A stream made only of 4x2 chroma TUs at an x of 2 mod 4 runs at about 0.61
+samples a cycle in the pass unit test, with the banks ready except in the
+second cycle of each read-modify-write. Each row of such a TU makes two
+partial writes in each pass, and the row pass has no second result stage, so
+its chunks wait while the banks merge. Such a stream does not occur on its
+own. A 4x2 chroma TU at that x belongs to an 8-wide CU at a luma x of 4 mod 8,
+and an 8-wide CU lies there only in the middle of a vertical ternary split,
+beside two 4-wide CUs whose chroma is 2 wide. The stream of its own kind is
+the ternary split, whose chroma-alone segment measures 0.911. A second result
+stage in the row pass would remove the weakness at a cost of about 440
+flops.
 
 Workload figure
 ~~~~~~~~~~~~~~~
 
 The testbench's workload run streams one segment of at least five whole
 pipeline units for each row of the release 1.1 table, and one for each narrow
-configuration, with reconstruction requesting every TU or rectangle at once
+configuration that it measures (24 segments), with reconstruction requesting every TU or rectangle at once
 and taking every beat as soon as it is offered. In a segment
 of units 1 to *N*, the figure is the coded samples of units 2 to *N* − 1 over
 the cycles from the first residual beat of unit 2 to the first residual beat
