@@ -4,8 +4,10 @@ Melfi-IQT verification
 The top-level testbench ``iqt_tb`` (``tb/iqt_tb.sv``) drives the three
 interfaces of ``iqt`` from case files and checks every residual beat against
 the reference model, bit for bit and in order. The model in ``model/`` writes
-the case files into ``tests/cases/``. The testbench was written from the
-interface document and not from the RTL.
+the case files of release 2.0 into ``tests/cases/`` and keeps those of
+release 1.1 in ``tests/cases/release-1.1/`` as a regression set. ``make
+cases-current`` checks that both sets are what the generator writes. The
+testbench was written from the interface document and not from the RTL.
 
 Testbench
 ---------
@@ -48,75 +50,115 @@ beat, the expected word and the received word, and stops after eight errors.
 Runs
 ----
 
-Each run is one ``+test=NAME``, with a ``+seed`` for its random traffic, and
-loads the case of the same name. Except in the workload and slowrecon runs,
-requests come with random delays and ``res_ready`` with short and long low
-spans, and coefficient beats come with random gaps (none in the pushes run).
-About one request in eight waits until every earlier answer has left, so that
-these runs also check the latency rule.
+The bench has twelve runs. Each is one ``+test=NAME``, with a ``+seed`` for
+its random traffic, and loads the case of the same name (mixed runs at seeds
+1 and 2). Except in the workload and slowrecon runs, requests come with
+random delays and ``res_ready`` with short and long low spans, and
+coefficient beats come with random gaps (none in the pushes run). About one
+request in eight waits until every earlier answer has left, so that these
+runs also check the latency rule.
+
+Every case of release 2.0 holds grouped ISP CUs, chroma TUs with a side of 2
+and chroma TUs at an offset of 2 among the shapes of release 1.1, and the
+random cases (mixed, scaling, edgeunits, joint, config, pushes and both reset
+streams) also hold 2-wide TUs at an offset of 2 and TUs of 2x2 groups. The
+generator refuses to write a case that lacks one of them and prints the
+counts of each. The last column names the review findings that each run
+covers (Melfi-IQT design review).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 13 57 30
 
    * - Run
      - What it checks
      - Review findings
    * - ``workload``
-     - One segment of at least five whole units for each row of the
-       throughput table, with no gaps. Requests are issued as fast as the unit
-       accepts them, and ``res_ready`` stays high. Prints the figure, fails
+     - One segment of five whole units for each row of the throughput table
+       (9) and for each narrow configuration (24): ISP CUs split vertically
+       and horizontally at each of the 16 sizes with chroma not coded, and
+       inter 4x8 and 8x4 CUs, ternary splits of 16x16 regions (vertical and
+       horizontal alternating) and SBT of 8x8 CUs, each once with every
+       component coded and once with chroma alone. No gaps, requests as fast
+       as the unit accepts them, ``res_ready`` high. Prints the figure, fails
        below 0.70 samples a cycle in any segment, and gives the activity for
        power.
-     - R1, R3, R6 (16x4 and 4x16 segments), R11, C1, C2, C4, A1
+     - R1, R3, R6, R11, C1, C2, C4, A1, N2, N6
    * - ``mixed``
-     - Every TU size, transform, transform skip and the LFNST bypass, mixed,
-       with random traffic at two seeds.
-     - C1, C3, C5, A1
+     - Every TU size, transform, transform skip and the LFNST bypass, with
+       grouped ISP CUs, SBT luma, and the chroma of split and SBT inter CUs
+       (2x4 and 4x2 TUs of 2x2 groups, 2xN and Nx2, 4xN and Nx4 at an offset
+       of 2) with joint Cb-Cr and transform skip on them, bit-depth changes,
+       a dropped packet and beats in random order, at two seeds.
+     - C1, C3, C5, A1, N5
    * - ``scaling``
-     - Explicit scaling lists with intra and inter TUs.
-     - R5
+     - Explicit scaling lists with intra and inter TUs, on grouped ISP CUs
+       and narrow chroma too, and a partial rewrite of the lists at bit
+       depth 8.
+     - R5, N1
    * - ``slowrecon``
-     - Sparse requests (16 to 256 idle cycles, each after the previous TU's
-       last beat) and ``res_ready`` low for 64 to 768 cycles inside about half
-       of the TUs, over six units, so five unit hand-offs. The first request of
-       each unit waits until the unit must be full. The latency rule must
-       apply to at least ten requests, one of them the first of a unit.
-     - R1
+     - Sparse requests (16 to 256 idle cycles, each after the previous
+       rectangle's last beat) and ``res_ready`` low for 64 to 768 cycles
+       inside about half of the answers, over five units, so four unit
+       hand-offs. The first request of each unit waits until the unit must be
+       full. Each unit holds a column of 8x64, 8x32, 8x16 or 8x8 ISP CUs of
+       2-wide sub-partitions, requested as two 4xN rectangles, the left one
+       first, as reconstruction predicts them.
+     - R1, N3
    * - ``edgeunits``
-     - Units of 64x48, 64x56 and 48x64 between whole units, released after
-       width × height × 3/2 samples.
+     - Units of 64x48, 64x56 and 48x64 between whole units, with grouped ISP
+       CUs and narrow chroma, released after width × height × 3/2 samples.
      - R2
    * - ``codedgroups``
-     - Coded groups outside the rectangle from the DC group to the last
-       group, and coded regions at the zero-out limits.
+     - The TUs of release 1.1 with coded groups outside the rectangle from
+       the DC group to the last group, and grouped ISP CUs and narrow chroma
+       TUs whose coded region covers only part of the long side, with
+       all-zero groups inside the region and sides of 64.
      - R4, C3
    * - ``joint``
-     - Joint Cb-Cr modes 1, 2 and 3 at both signs of CSign.
+     - Joint Cb-Cr modes 1, 2 and 3 at both signs of CSign on every narrow
+       chroma shape: 2-wide pairs, ternary thirds at offsets of 2, a 2-wide
+       TU at an x of 2 mod 4, an Nx2 TU at a y of 2 mod 4, and transform-skip
+       pairs that saturate the coded component, so that the derivation must
+       come before the clip.
      - R5
    * - ``config``
      - A bit-depth change and a scaling-list rewrite right behind a 64x64 TU,
-       a sign change behind a 4x4 joint Cb-Cr TU that is still queued, so
-       that a configuration packet that overtook the TU would corrupt it, and
-       bit-depth changes between 16x4 DST-VII TUs that the row pass would
-       otherwise pack.
-     - R7, C6, B4
+       narrow chroma with a matrix rewrite before it, and two units of ISP
+       groups with a configuration packet right before each group and after
+       the last one (picture settings, a matrix, the DC values, a dropped
+       packet).
+     - R7, N4
    * - ``reset``
      - The reset_a case runs until a quarter of its residual has left. Then
        ``rst_n`` is low for 2 to 6 cycles with a coefficient beat and a
        request waiting. In the first cycle after ``rst_n`` rises, the first
        beat and the first request of reset_b are presented, and reset_b is
        then run and checked in full. Its expected residual assumes the
-       settings after reset.
+       settings after reset. The second unit of reset_a, which fills while
+       the first one retires, is made of ISP groups only, and both streams
+       hold narrow chroma.
      - reset requirement
    * - ``pushes``
-     - Units that end with a 16x16 TU of 64 beats and start with a 4x4 TU,
-       with coefficient beats back to back. The last beat of a TU, the unit
-       end and the last beat of the next TU then meet in the dequantizer,
-       whose limit of two pushes in flight holds the third back at every unit
-       boundary. Dense 32x32 TUs in between keep the passes busy while the
-       other unit retires, so that the next unit can start at once.
+     - Units that end with a 16x16 TU of 64 beats and start with a 4x4 TU or
+       a one-group ISP CU, with coefficient beats back to back and narrow
+       chroma in between. The last beat of a TU, the unit end and the last
+       beat of the next TU then meet in the dequantizer, whose limit of two
+       pushes in flight holds the third back at every unit boundary.
      - invariants of a legal stream
+   * - ``isp``
+     - Every pattern of coded sub-partitions at every ISP size and direction,
+       216 grouped CUs in 14 units. Each CU follows, two TUs later, a dense
+       TU whose region covers its own, so its coefficient slot holds nonzero
+       levels, and the generator checks that order on the written stream.
+       Scaling lists are on in every other unit, and every third unit is at
+       bit depth 8.
+     - N1
+
+The config case of release 1.1 keeps two checks that the config case of
+release 2.0 does not repeat: a sign change behind a 4x4 joint Cb-Cr TU that
+is still queued (C6), and bit-depth changes between 16x4 DST-VII TUs that the
+row pass would otherwise pack (B4). Both run in the regression set below.
 
 Throughput figure
 -----------------
@@ -354,6 +396,140 @@ and control registers. Most of the gated flops that are clocked sit in the
 lanes, because the workload run keeps the column pass busy in 68% of the
 cycles and the row pass in 84%.
 
+Regression set of release 1.1
+-----------------------------
+
+The cases of release 1.1 stay in ``tests/cases/release-1.1/``, written by
+``python3 model/gen_cases.py --set release-1.1``. Their streams hold only
+whole-word TUs, whose fields of release 2.0 are zero, so the design of
+release 2.0 must give the same port transfers in the same cycles as releases
+1.0 and 1.1. ``make check-cycles`` runs every bench run whose case is in that
+folder, eleven of the twelve (not isp), as described in `Cycle identity with
+release 1.0`_. On the integrated RTL of commit ``c62c29f`` it gave::
+
+    compare_cycles: test=workload          reference  255763 cycles, working  255763 cycles: IDENTICAL
+    compare_cycles: test=pushes,seed=10    reference   37393 cycles, working   37393 cycles: IDENTICAL
+    compare_cycles: PASS, 11 of 11 runs equal in cycle count and trace hash to b338fac
+
+That run compared with ``tests/cycles/reference.txt`` (``--hashes``), not with
+traces simulated from ``b338fac``.
+
+Unit tests
+----------
+
+``make unit`` runs four unit tests in the four-state simulator. Each one
+checks its units against a reference of its own and was seen to fail on the
+bad inputs in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Test
+     - What it checks
+     - Seen to fail on
+   * - ``tests/unit/run_matrix.sh``
+     - Every entry of the passes' matrix lookup against ``matrices.hex``,
+       the 2-point DCT-II entries (rows 0 and 32 of the 64-point matrix)
+       included.
+     - a wrong 2-point entry
+   * - ``tests/unit/run_narrow.sh``
+     - Both passes, with a behavioural coefficient buffer and banks with lane
+       masks, against a reference computed from ``matrices.hex``: grouped ISP
+       CUs, narrow and offset chroma with joint Cb-Cr and transform skip, TUs
+       of release 1.1, random stalls and full-range levels, at four seeds
+       (bit depths 8 and 10, both signs of CSign). Noise in the bank lanes
+       outside each mask shows a partial write that touches a neighbour.
+       Three stream runs (2x4 chroma, 4x2 chroma, the chroma of vertical
+       ternary splits) measure the rate with two-cycle read-modify-writes and
+       fail below 0.70 samples a cycle.
+     - a wrong rounding offset of the 2-point pairs, the chunk cut at a row
+       pair removed (the read-conflict assertion), the second result stage
+       removed (0.571), a plain split of the one-rounding shift at bit
+       depth 8
+   * - ``tests/unit/run_front.sh``
+     - The dequantizer and the coefficient buffer: every ISP size and
+       direction with three patterns of coded sub-partitions, and the narrow
+       chroma shapes, each in a slot that a 32x32 TU left nonzero, read back
+       as the column pass reads it and compared with the model's scaling at
+       the sub-partition's size, at bit depths 8 and 10 with scaling lists on
+       and off.
+     - no zeroing on read, a whole-word write mask, the DC entry at the
+       position of release 1.1, the CU's size in place of the
+       sub-partition's
+   * - ``tests/unit/run_back.sh``
+     - The banks and retire: about 23,000 random writes, 10,000 of them
+       merged, and 5,000 row reads against a shadow copy. Back-to-back
+       partial writes take exactly two cycles each. Every beat's coverage of
+       narrow, offset and joint chroma, the first beat 4 cycles after the
+       request register, and the release after 1,536 beats.
+     - ``merge_hold`` removed, one quad looked up for a chroma beat in place
+       of two, the merge mask inverted
+
+On the RTL of ``c62c29f`` all four passed. The stream runs of
+``run_narrow.sh`` gave 0.886 (2x4 chroma), 0.798 (4x2 chroma) and 0.952
+(ternary chroma) samples a cycle. A stream of 4x2 chroma TUs all at an x of
+2 mod 4 is not among them, because it runs at about 0.61 (the specification's
+Known weakness).
+
+Assertions in the RTL
+---------------------
+
+The RTL asserts the invariants of release 2.0 that no port shows at once.
+The bench runs and the unit tests fail on any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Assertion
+     - Where
+     - Seen to fail on
+   * - Nothing reaches a chroma bank between the read and the write of a
+       read-modify-write (atomic read-modify-write).
+     - ``iqt_resbank``
+     - ``merge_hold`` removed from the row pass's read grant
+   * - A write with a mask other than 4'b1111 is a chroma write (partial
+       writes only to chroma).
+     - ``iqt_pass_output``, and each luma bank in ``iqt_resbank``
+     - no failing input recorded
+   * - No step of the column pass reads two words of one coefficient SRAM.
+     - ``iqt_pass``, column pass
+     - the chunk cut at a row pair of 2-point columns removed
+   * - A 4-wide DCT-II TU at the head of the row pass never finds the window
+       pointer odd.
+     - ``iqt_pass``, row pass
+     - no failing input recorded
+   * - A chunk is formed only with the cursor below the head TU's group
+       count.
+     - ``iqt_pass``, both passes
+     - no failing input recorded
+
+Review findings of release 2.0
+------------------------------
+
+=====  ===============================================================================
+Id     Covered by
+=====  ===============================================================================
+N1     the isp run, and ``run_front.sh``, which failed on a whole-word mask, on no
+       zeroing on read and on the CU's size for scaling
+N2     the workload's chroma-alone segments of inter 4x8 (0.761), inter 8x4 (0.798),
+       ternary splits (0.911) and SBT (1.333), the atomic read-modify-write
+       assertion, and ``run_back.sh`` (two cycles for each partial write)
+N3     the slowrecon run, whose 8xN ISP CUs are requested as two 4xN rectangles
+N4     the interface rule, and the config run with packets right before and after
+       ISP groups
+N5     2x4 and 4x2 TUs (2x2 groups) and SBT chroma at an offset of 2 in every random
+       case, which the generator refuses to write without them
+N6     the workload figure, 0.727273 on the RTL of ``c62c29f``
+=====  ===============================================================================
+
+Coverage and mutants of release 2.0
+-----------------------------------
+
+.. TODO(signoff): coverage and mutant figures of the sign-off command on the
+   release 2.0 RTL, and the survivors with what was tried on each.
+
 What is not checked
 -------------------
 
@@ -377,6 +553,12 @@ What is not checked
 - Stream errors (overlapping TUs, a request whose size differs from the coded
   TU) are not driven, because their outcome is unspecified outside the coded
   TU.
+- The workload has no segment of 16x16 SBT CUs, whose figure the definition
+  bounds at 0.67 with chroma alone coded, and no stream of 4x2 chroma TUs all
+  at an x of 2 mod 4, which does not occur on its own.
+- Three of the RTL assertions of release 2.0 (partial writes only to chroma,
+  the window pointer, the chunk cursor) have no recorded bad input on which
+  they failed.
 
 Mutants
 -------
