@@ -161,7 +161,7 @@ no requirement was eased.
      - moderate
      - Configuration waits until every earlier TU, queued ones included, has
        written its residual.
-     - config (4x4 joint Cb-Cr)
+     - config of the release 1.1 regression set (4x4 joint Cb-Cr)
    * - A1
      - The plan kept the coefficients in the residual banks and the
        intermediate in a ring. The row pass overwrote coefficients that were
@@ -231,7 +231,8 @@ to B6 below.
      - moderate
      - Packing never waits. A chunk takes the next TU's items only if they are
        ready when the chunk starts, and otherwise idles its spare lanes.
-     - config (16x4 TUs with bit-depth changes between them)
+     - config of the release 1.1 regression set (16x4 TUs with bit-depth
+       changes between them)
    * - B5
      - The intake's clock gate is closed when a pulse of ``rst_n`` comes, so
        its flops see no edge and keep 8-bit and CSign −1 through the reset.
@@ -371,7 +372,7 @@ release 2.0 settle them.
        matrix reads both.
      - isp: every pattern of coded sub-partitions at every ISP size and
        direction, each CU in a slot that the previous TU left nonzero, with
-       scaling lists on and off
+       scaling lists on and off; the unit test ``tests/unit/run_front.sh``
    * - N2
      - In the bank timing of release 1.1 an atomic read-modify-write holds
        the bank for three grants. A 2-wide chroma row takes 3 + 1 + 3 bank
@@ -383,9 +384,11 @@ release 2.0 settle them.
        takes two grant cycles, with the merge on the macro's read data, and
        the column pass computes the 2-point rows of 2-wide lines, so a
        2-wide chroma row costs one read-modify-write.
-     - workload segments of 4x8, 8x4, ternary-split and SBT inter CUs with
-       chroma alone coded, and the bank RTL assertion that no access reaches
-       a bank between a read-modify-write's read and its write
+     - workload segments of 4x8, 8x4, ternary-split and 8x8 SBT inter CUs
+       with chroma alone coded, the bank RTL assertion that no access reaches
+       a bank between a read-modify-write's read and its write, and the unit
+       tests ``tests/unit/run_narrow.sh`` (stream runs) and
+       ``tests/unit/run_back.sh``
    * - N3
      - An 8x16 CU split into four 2x16 sub-partitions is predicted as two
        4x16 regions, the right one from the reconstructed left one. One
@@ -414,7 +417,10 @@ release 2.0 settle them.
      - minor
      - Both are listed, in the interface's group shapes and the
        specification's table of narrow TUs.
-     - cases of both in the random runs, mixed among them
+     - TUs of 2x2 groups and 2-wide chroma TUs at an offset of 2, the shape
+       that SBT makes, in every random run (mixed, scaling, edgeunits, joint,
+       config, pushes, reset), which the case generator refuses to write
+       without them
    * - N6
      - A 4x16 ISP CU runs at 64 / 89.3 = 0.716, below the 0.727 that the plan
        said release 2.0 keeps.

@@ -519,8 +519,9 @@ N2     the workload's chroma-alone segments of inter 4x8 (0.761), inter 8x4 (0.7
 N3     the slowrecon run, whose 8xN ISP CUs are requested as two 4xN rectangles
 N4     the interface rule, and the config run with packets right before and after
        ISP groups
-N5     2x4 and 4x2 TUs (2x2 groups) and SBT chroma at an offset of 2 in every random
-       case, which the generator refuses to write without them
+N5     TUs of 2x2 groups and 2-wide chroma TUs at an offset of 2, the shape that SBT
+       makes, in every random case, which the generator refuses to write without
+       them
 N6     the workload figure, 0.727273 on the RTL of ``c62c29f``
 =====  ===============================================================================
 
