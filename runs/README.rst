@@ -351,3 +351,13 @@ decided something are beside this file.
      -
      -
      - ``017-capture-clock.rst``
+   * - 2026-12-21, after 22:49
+     - c62c29f, integrated RTL of release 2.0, synthesis at 4 and 6 threads
+     - placed (functional mode, ideal clock)
+     - +17.9
+     - 0
+     - +24.8
+     -
+     -
+     -
+     - ``018-narrow-synthesis.rst``
