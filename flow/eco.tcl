@@ -195,6 +195,33 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             }
         }
 
+        # Take out launch trims of a pin past the window, one at a time
+        # Routed leaf nets can lengthen a lead that the trims after the tree brought inside, and a
+        # buffer of the pin's own then delays it by more than the excess. A trim delays one group of
+        # launching flops, so taking it out moves the mean launch by a fraction of a buffer.
+        if {$best > $lead_high} {
+            foreach trim [lsort -unique $trims] {
+                if {$best <= $lead_high} break
+                if {![string match sram_lead* $trim]} continue
+                set output_net [get_nets -of_objects [get_pins -of_objects [get_cells $trim] -filter "direction==output"]]
+                set loads [get_pins -of_objects $output_net -filter "direction==input"]
+                if {[get_full_name $sram_pin] in [lmap pin $loads { get_full_name $pin }]} continue
+                set trim_cell [get_property [get_lib_cells -of_objects [get_cells $trim]] name]
+                set count [llength [[ord::get_db_block] getInsts]]
+                remove_buffers [get_cells $trim]
+                if {[llength [[ord::get_db_block] getInsts]] != $count - 1} {
+                    error "eco: removing the trim $trim of [get_full_name $sram_pin] changed the cell count from $count"
+                }
+                set trial [sram_lead $sram_pin $flop_clocks]
+                if {abs($trial - $lead_middle) < abs($best - $lead_middle)} {
+                    set best $trial
+                    puts [format "eco: took out trim %s of %s, lead %.1f ps" $trim [get_full_name $sram_pin] $best]
+                } else {
+                    insert_buffer -buffer_cell $trim_cell -load_pins $loads -buffer_name sram_lead -net_name sram_lead
+                }
+            }
+        }
+
         # Delay a pin still past the window by a buffer of its own
         if {$best > $lead_high} {
             set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $sram_pin] \
