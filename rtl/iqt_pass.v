@@ -599,10 +599,13 @@ module iqt_pass #(
     reg  [5:0]           step;
 
     wire        gate_open;
+    wire        park;
+    wire        parked;
+    wire        unpark;
     wire        last_step = (step == chunk_steps - 6'd1);
-    wire        issue = chunk_valid & (~last_step | gate_open);
+    wire        issue = chunk_valid & ~parked & (~last_step | gate_open);
     wire        finish_chunk = issue & last_step;
-    wire        load_chunk = ~chunk_valid | finish_chunk;
+    wire        load_chunk = ~chunk_valid | (finish_chunk & ~park) | unpark;
     wire        take = load_chunk & form;
     wire        first_step = (step == 6'd0);
     wire [3:0]  release_slots = (ROW && finish_chunk) ? chunk_release : 4'd0;
@@ -1391,7 +1394,10 @@ module iqt_pass #(
     reg                  multiply_last;
     reg                  sum_finish;
     reg                  result_land;
+    wire                 result_hold;
 
+    // A chunk's sums stay in the accumulators while the output still holds
+    // words of the chunk before it.
     always @(posedge clk) begin
         if (rst) begin
             multiply_valid <= 1'b0;
@@ -1399,8 +1405,8 @@ module iqt_pass #(
             result_land <= 1'b0;
         end else begin
             multiply_valid <= lane_valid;
-            sum_finish <= multiply_valid & multiply_last;
-            result_land <= sum_finish;
+            sum_finish <= (multiply_valid & multiply_last) | (sum_finish & result_hold);
+            result_land <= sum_finish & ~result_hold;
         end
     end
 
@@ -1424,6 +1430,7 @@ module iqt_pass #(
                 .first      (lane_first[lane/4]),
                 .swap       (lane_swap[lane/4]),
                 .last       (lane_last),
+                .hold       (result_hold),
                 .mode       (ROW ? config_bit_depth_10 : lane_skip),
                 .one_d      (lane_one_d[lane/4]),
                 .depth_10   (config_bit_depth_10),
@@ -1463,6 +1470,10 @@ module iqt_pass #(
         .wr_joint_data   (wr_joint_data),
         .row_done        (row_done),
         .open            (gate_open),
+        .park            (park),
+        .waiting         (parked),
+        .unpark          (unpark),
+        .hold            (result_hold),
         .empty           (output_empty)
     );
 

@@ -12,6 +12,7 @@ module iqt_pass_lane #(
     input  wire                 first,
     input  wire                 swap,
     input  wire                 last,
+    input  wire                 hold,
     input  wire                 mode,
     input  wire                 one_d,
     input  wire                 depth_10,
@@ -73,7 +74,7 @@ module iqt_pass_lane #(
 
     iqt_clock_gate u_gate_result (
         .clk(clk),
-        .enable(finish),
+        .enable(finish & ~hold),
         .test_enable(test_enable),
         .gated_clk(result_clk)
     );
@@ -101,7 +102,7 @@ module iqt_pass_lane #(
             finish <= 1'b0;
         end else begin
             accumulate <= valid;
-            finish <= accumulate & step_last;
+            finish <= (accumulate & step_last) | (finish & hold);
         end
     end
 

@@ -30,6 +30,10 @@ module iqt_pass_output #(
     output wire [63:0]                wr_joint_data,
     output reg                        row_done,
     output wire                       open,
+    output wire                       park,
+    output wire                       waiting,
+    output wire                       unpark,
+    output wire                       hold,
     output wire                       empty
 );
 
@@ -46,45 +50,42 @@ module iqt_pass_output #(
     wire [GROUPS*25-1:0] groups;
     reg  [37:0]          units;
     wire [GROUPS*2-1:0]  layout;
-    reg                 in_flight;
-    reg [WORDS-1:0]     pending;
+    reg                  in_flight;
+    reg  [WORDS-1:0]     pending;
+    reg  [WORDS-1:0]     select;
+    reg                  current_narrow;
+    reg                  parked;
 
     integer g;
 
+    // A chunk of the column pass with TUs of partial writes lets the next
+    // chunk finish while its words wait for the banks' read-modify-writes.
+    // That chunk waits parked: its results stay in the lanes' accumulators
+    // while words are pending, and its description stays in the pass's
+    // chunk register until its results land.
+    wire words_left = (pending != {WORDS{1'b0}});
+    wire capture_current = capture & ~park;
+
+    assign waiting = (ROW == 0) & parked;
+    assign park = (ROW == 0) & current_narrow & ~in_flight & words_left & ~parked;
+    assign unpark = land & waiting;
+    assign hold = (ROW == 0) & words_left;
+
     // mark the words of a landed chunk
-    reg [WORDS-1:0] landed;
+    wire [GROUPS*25-1:0] landing_groups = waiting ? capture_groups : groups;
+    reg  [WORDS-1:0]     landed;
 
     always @(*) begin
         for (g = 0; g < GROUPS; g = g + 1) begin
-            landed[2*g] = groups[25*g];
-            landed[2*g+1] = groups[25*g] & groups[25*g+24];
+            landed[2*g] = landing_groups[25*g];
+            landed[2*g+1] = landing_groups[25*g] & landing_groups[25*g+24];
         end
     end
 
-    // A landed chunk of the column pass with TUs of partial writes moves
-    // to a second stage, so that the next chunk can finish while its
-    // writes wait for the banks' read-modify-writes. Chunks of whole words
-    // never use it.
-    wire                       chunk_narrow;
-    wire [WORDS-1:0]           held_pending;
-    wire [GROUPS*25-1:0]       held_groups;
-    wire [37:0]                held_units;
-    wire [GROUPS*2-1:0]        held_layout;
-    wire [GROUPS*4*WIDTH-1:0]  held_plus;
-    wire [GROUPS*4*WIDTH-1:0]  held_minus;
-
-    wire                       from_held = (held_pending != {WORDS{1'b0}});
-    wire                       transfer = (ROW == 0) & chunk_narrow & (pending != {WORDS{1'b0}}) & ~from_held;
-    wire [WORDS-1:0]           source_pending = from_held ? held_pending : pending;
-
-    // The picked word is the lowest pending word of the second stage, else
-    // of the first. It is kept as a one-hot register over both stages,
-    // loaded from the next pending state, to keep the pick out of the
-    // data path.
-    reg  [2*WORDS-1:0] select;
-    wire [WORDS-1:0]   pick = select[WORDS-1:0] | select[2*WORDS-1:WORDS];
-    wire               found = (select != {2*WORDS{1'b0}});
-    wire               held_selected = (select[2*WORDS-1:WORDS] != {WORDS{1'b0}});
+    // The picked word is the lowest pending word. It is kept as a one-hot
+    // register, loaded from the next pending state, to keep the pick out
+    // of the data path.
+    wire found = (select != {WORDS{1'b0}});
 
     function automatic [WORDS-1:0] lowest;
         input [WORDS-1:0] words;
@@ -111,37 +112,27 @@ module iqt_pass_output #(
     wire split_word;
     wire word_done = ~split_word | half_sent;
 
-    wire [WORDS-1:0] remaining = (advance && word_done) ? source_pending & ~pick : source_pending;
-    reg  [WORDS-1:0] pending_next;
-    wire [WORDS-1:0] held_next = (transfer || from_held) ? remaining : held_pending;
-
-    always @(*) begin
-        if (land)
-            pending_next = landed;
-        else if (transfer)
-            pending_next = {WORDS{1'b0}};
-        else if (!from_held)
-            pending_next = remaining;
-        else
-            pending_next = pending;
-    end
+    wire [WORDS-1:0] remaining = (advance && word_done) ? pending & ~select : pending;
+    wire [WORDS-1:0] pending_next = land ? landed : remaining;
 
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 1'b0;
+            parked <= 1'b0;
             pending <= {WORDS{1'b0}};
-            select <= {2*WORDS{1'b0}};
+            select <= {WORDS{1'b0}};
             half_sent <= 1'b0;
         end else begin
-            if (capture)
+            if (capture_current)
                 in_flight <= 1'b1;
             else if (land)
                 in_flight <= 1'b0;
+            if (capture & park)
+                parked <= 1'b1;
+            else if (land)
+                parked <= 1'b0;
             pending <= pending_next;
-            if (held_next != {WORDS{1'b0}})
-                select <= {lowest(held_next), {WORDS{1'b0}}};
-            else
-                select <= {{WORDS{1'b0}}, lowest(pending_next)};
+            select <= lowest(pending_next);
             if (advance)
                 half_sent <= split_word & ~half_sent;
         end
@@ -160,97 +151,23 @@ module iqt_pass_output #(
         end
     end
 
-    // Hold the finished chunk's description, one gate for each group's
-    // fields and one for the unit fields.
+    // Hold the description of the chunk whose words go out, one gate for
+    // each group's fields and one for the unit fields. A parked chunk's
+    // description loads as its results land.
+    wire load_current = capture_current | unpark;
     wire units_clk;
 
     iqt_clock_gate u_gate_units (
         .clk(clk),
-        .enable(capture),
+        .enable(load_current),
         .test_enable(test_enable),
         .gated_clk(units_clk)
     );
 
     always @(posedge units_clk) begin
         units <= capture_units;
+        current_narrow <= (ROW == 0) & capture_narrow;
     end
-
-    // Copy the chunk into the second stage, one gate for each lane's
-    // results and one for the description.
-    generate
-        genvar lane;
-        if (ROW == 0) begin : g_held_stage
-            wire                            narrow_clk;
-            wire                            held_clk;
-            reg                             narrow;
-            reg  [WORDS-1:0]                words;
-            reg  [GROUPS*25+38+GROUPS*2-1:0] fields;
-
-            always @(posedge clk) begin
-                if (rst)
-                    words <= {WORDS{1'b0}};
-                else
-                    words <= held_next;
-            end
-
-            iqt_clock_gate u_gate_narrow (
-                .clk(clk),
-                .enable(capture),
-                .test_enable(test_enable),
-                .gated_clk(narrow_clk)
-            );
-
-            always @(posedge narrow_clk) begin
-                narrow <= capture_narrow;
-            end
-
-            iqt_clock_gate u_gate_held (
-                .clk(clk),
-                .enable(transfer),
-                .test_enable(test_enable),
-                .gated_clk(held_clk)
-            );
-
-            always @(posedge held_clk) begin
-                fields <= {groups, units, layout};
-            end
-
-            for (lane = 0; lane < GROUPS * 4; lane = lane + 1) begin : g_held
-                wire             lane_clk;
-                reg [WIDTH-1:0]  lane_plus;
-                reg [WIDTH-1:0]  lane_minus;
-
-                iqt_clock_gate u_gate_held_lane (
-                    .clk(clk),
-                    .enable(transfer),
-                    .test_enable(test_enable),
-                    .gated_clk(lane_clk)
-                );
-
-                always @(posedge lane_clk) begin
-                    lane_plus <= plus[lane*WIDTH +: WIDTH];
-                    lane_minus <= minus[lane*WIDTH +: WIDTH];
-                end
-
-                assign held_plus[lane*WIDTH +: WIDTH] = lane_plus;
-                assign held_minus[lane*WIDTH +: WIDTH] = lane_minus;
-            end
-
-            assign chunk_narrow = narrow;
-            assign held_pending = words;
-            assign held_groups = fields[GROUPS*25+38+GROUPS*2-1:38+GROUPS*2];
-            assign held_units = fields[38+GROUPS*2-1:GROUPS*2];
-            assign held_layout = fields[GROUPS*2-1:0];
-        end else begin : g_no_held_stage
-            assign chunk_narrow = 1'b0;
-            assign held_pending = {WORDS{1'b0}};
-            assign held_groups = {GROUPS*25{1'b0}};
-            assign held_units = 38'd0;
-            assign held_layout = {GROUPS*2{1'b0}};
-            assign held_plus = {GROUPS*4*WIDTH{1'b0}};
-            assign held_minus = {GROUPS*4*WIDTH{1'b0}};
-        end
-    endgenerate
 
     generate
         genvar c;
@@ -259,7 +176,7 @@ module iqt_pass_output #(
 
             iqt_clock_gate u_gate_group (
                 .clk(clk),
-                .enable(capture),
+                .enable(load_current),
                 .test_enable(test_enable),
                 .gated_clk(group_clk)
             );
@@ -277,8 +194,8 @@ module iqt_pass_output #(
         end
     endgenerate
 
-    assign open = ~in_flight & (pending == {WORDS{1'b0}});
-    assign empty = open & ~wr_valid & ~from_held;
+    assign open = (~in_flight & ~words_left & ~waiting) | park;
+    assign empty = ~in_flight & ~words_left & ~waiting & ~wr_valid;
 
     // Gather the picked word's values and place. In the column pass the
     // second word of a group is always the minus half of a butterfly.
@@ -310,26 +227,13 @@ module iqt_pass_output #(
                     minus_value[k] = minus_value[k] | minus[(4*(g/2)+k)*WIDTH +: WIDTH];
                 end
             end
-            if (select[WORDS+g]) begin
-                group = group | held_groups[25*(g/2) +: 25];
-                group_layout = group_layout | held_layout[2*(g/2) +: 2];
-                second = second | g[0];
-                for (k = 0; k < 4; k = k + 1) begin
-                    if (ROW == 0 && g % 2 == 1)
-                        plus_value[k] = plus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                    else
-                        plus_value[k] = plus_value[k] | held_plus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                    minus_value[k] = minus_value[k] | held_minus[(4*(g/2)+k)*WIDTH +: WIDTH];
-                end
-            end
         end
     end
 
     // Unit fields, msb first: unit, comp, x4, y4, joint mode, one rounding,
     // x offset 2, y offset 2, 2-point row pairs, 2 samples wide, final
     // residual.
-    wire [37:0] picked_units = held_selected ? held_units : units;
-    wire [18:0] unit_fields = group[1] ? picked_units[37:19] : picked_units[18:0];
+    wire [18:0] unit_fields = group[1] ? units[37:19] : units[18:0];
     wire        final_word = unit_fields[0];
     wire        two_wide = unit_fields[1];
     wire        row_pairs = (ROW == 0) & unit_fields[2];
@@ -397,13 +301,14 @@ module iqt_pass_output #(
             if (row_pairs) begin
                 first_term[k] = {{2{value[k & 2][WIDTH-1]}}, value[k & 2]};
                 second_term[k] = {{2{value[k | 1][WIDTH-1]}}, value[k | 1]};
+                // subtract as the complement, with its carry in the sum
                 if (k % 2 == 1)
-                    second_term[k] = ~second_term[k] + 1'b1;
+                    second_term[k] = ~second_term[k];
             end else begin
                 first_term[k] = {{2{value[k][WIDTH-1]}}, value[k]};
                 second_term[k] = {(WIDTH+2){1'b0}};
             end
-            pair_total[k] = first_term[k] + second_term[k] + pair_offset;
+            pair_total[k] = first_term[k] + second_term[k] + pair_offset + {{(WIDTH+1){1'b0}}, row_pairs && k % 2 == 1};
             if (!finish_here)
                 result[k] = {value[k][WIDTH-1], value[k]};
             else if (ROW != 0)
