@@ -1397,7 +1397,8 @@ module iqt_pass #(
     wire                 result_hold;
 
     // A chunk's sums stay in the accumulators while the output still holds
-    // words of the chunk before it.
+    // words of the chunk before it. A parked chunk lands as its results
+    // load, a cycle early, since its description is already in place.
     always @(posedge clk) begin
         if (rst) begin
             multiply_valid <= 1'b0;
@@ -1406,7 +1407,7 @@ module iqt_pass #(
         end else begin
             multiply_valid <= lane_valid;
             sum_finish <= (multiply_valid & multiply_last) | (sum_finish & result_hold);
-            result_land <= sum_finish & ~result_hold;
+            result_land <= sum_finish & ~result_hold & ~parked;
         end
     end
 
@@ -1454,7 +1455,7 @@ module iqt_pass #(
         .capture_groups  (chunk_groups),
         .capture_units   (chunk_units),
         .capture_layout  (chunk_layout),
-        .land            (result_land),
+        .land            (result_land | (sum_finish & ~result_hold & parked)),
         .plus            (plus),
         .minus           (minus),
         .wr_valid        (wr_valid),
