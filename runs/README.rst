@@ -361,3 +361,36 @@ decided something are beside this file.
      -
      -
      - ``018-narrow-synthesis.rst``
+   * - 2026-12-21 22:49 to 23:00
+     - c62c29f, ``make flow-final`` with six threads
+     - final layout
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     - 11,174, utilization 55.1%, two SRAM leads and the clock at the notch
+       (204.5 ps) off their targets
+     - ``019-narrow-area.rst``
+   * - 2026-12-21 23:02 to 23:52
+     - a864f70 (RTL of 7b3a437) with the ECO stage of cc99bde, ``make
+       flow-final``, then ``make flow-signoff``
+     - sign-off: 27 checks passed, ``record`` failed on the 1.1 figures in
+       ``runs/signoff.csv``
+     - +20.5 (SS)
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0
+     - 10,947 (sign-off), utilization 54.8%
+     - ``019-narrow-area.rst``
+   * - 2026-12-21 23:20 to 23:32
+     - 5232fb1 (both area steps), ``make flow-final`` with six threads
+     - final layout
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     - 10,790, utilization 54.2%
+     - ``019-narrow-area.rst``
