@@ -304,16 +304,16 @@ the gates make redundant. Its target is at most 63,500 cells after synthesis.
 The synthesized netlist of the merged release 1.1 RTL gives the figures
 below. The cell count that synthesis prints includes the 18 macros.
 
-=================================  ===========  ===========
-Figure                             Release 1.0  Release 1.1
-=================================  ===========  ===========
-standard cells                     65,542       56,631
-cells with the 18 macros           65,560       56,649
-flops                              11,002       11,006
-clock gate cells                   22           380
-of which register gates            0            358
-of which SRAM gates                22           22
-=================================  ===========  ===========
+=================================  ===========  ===========  ===========
+Figure                             Release 1.0  Release 1.1  Release 2.0
+=================================  ===========  ===========  ===========
+standard cells                     65,542       56,631       61,894
+cells with the 18 macros           65,560       56,649       61,912
+flops                              11,002       11,006       12,081
+clock gate cells                   22           380          406
+of which register gates            0            358          384
+of which SRAM gates                22           22           22
+=================================  ===========  ===========  ===========
 
 The standard cells fell by 8,911, or 13.6%. The four added flops are the
 column pass's ``buffer_load``, which lets each input buffer word load only
@@ -328,8 +328,13 @@ release 1.1 stays within the goal of 63,500 cells that release 1.1 set
 (56,631 + 5,000 = 61,631). Every new register follows the rules of
 `Clock gating`_.
 
-.. TODO(synthesis): cells, flops and clock gates of the synthesized release
-   2.0 netlist, by unit, beside release 1.1.
+The release 2.0 column comes from the synthesized netlist of commit
+``5232fb1``. The additions came to 5,263 cells, a little over the estimate and
+within the goal, after
+three area steps: the first integrated netlist had 64,998. The 1,075 added
+flops are mostly the chroma coverage maps (768 more). The runs records
+"First synthesis of the narrow TUs" and "Area of release 2.0" give the cells
+of every unit.
 
 Pipeline
 --------
