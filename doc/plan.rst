@@ -329,10 +329,10 @@ release 1.1 stays within the goal of 63,500 cells that release 1.1 set
 `Clock gating`_.
 
 The release 2.0 column comes from the synthesized netlist of commit
-``5232fb1``. The additions came to 5,263 cells, a little over the estimate and
-within the goal, after
-three area steps: the first integrated netlist had 64,998. The 1,075 added
-flops are mostly the chroma coverage maps (768 more). The runs records
+``5232fb1``. The additions came to 5,263 cells, a little over the estimate
+and within the goal, after three area steps: the first integrated netlist
+had 64,998. The 1,075 added flops are mostly the chroma coverage maps (768
+more). The runs records
 "First synthesis of the narrow TUs" and "Area of release 2.0" give the cells
 of every unit.
 
