@@ -333,7 +333,7 @@ The release 2.0 column comes from the synthesized netlist of commit
 and within the goal, after three area steps: the first integrated netlist
 had 64,998. The 1,075 added flops are mostly the chroma coverage maps (768
 more). The runs records
-"First synthesis of the narrow TUs" and "Area of release 2.0" give the cells
+"First synthesis of release 2.0" and "Area of release 2.0" give the cells
 of every unit.
 
 Pipeline
