@@ -2,7 +2,7 @@ Area of release 2.0
 ===================
 
 The first synthesis of release 2.0 (commit ``c62c29f``, runs record "First
-synthesis of the narrow TUs") had 64,998 standard cells against the goal of
+synthesis of release 2.0") had 64,998 standard cells against the goal of
 63,500, and its first routed layout filled 54.8% of the L at the frozen
 219 µm outline, against the specification's 52% and the design-target
 check's window of 2 points. The architecture had estimated the 2.0 additions
