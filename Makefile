@@ -79,6 +79,12 @@ check-clock-func check-clock-shift: check-clock-%:
 	CHECK_DB=$(CHECK_DB) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_MODE=$* CHECK_REPORT=$(CHECK_DIR)/clock/clock_$*.rpt \
 	$(call layout,scripts/clock_report.tcl,$(CHECK_DIR)/clock/clock_$*.log)
 
+# The die and every pin of the final layout against release 1.1's, which the outline froze
+PINS_REFERENCE ?= tests/pins/release-1.1.pins
+.PHONY: check-pins
+check-pins:
+	scripts/compare_pins.py $(if $(CHECK_DEF),$(CHECK_DEF),$(FINAL).def) $(PINS_REFERENCE)
+
 # The design targets include routed wires, so they read the final layout unless told otherwise
 check-targets: CHECK_DB = $(FINAL).odb
 check-targets:
@@ -100,7 +106,7 @@ report-paths:
 
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
-OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets
+OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins
 
 signoff:
 	$(MAKE) flow-signoff FLOW_THREADS=8
