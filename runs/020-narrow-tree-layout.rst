@@ -46,9 +46,9 @@ Figure, final layout                           Release 1.1         Release 2.0
 =============================================  ==================  ==================
 Port registers' mean arrival, SS / FF          199.3 / 126.3 ps    197.9 / 129.7 ps
 Clock at the notch, target                     198.0 / 126.4 ps    198.0 / 126.4 ps
-Port registers to their mean, largest          6.3 ps              7.3 ps
+Port registers to their mean, farthest, SS     6.3 ps              4.8 ps
 Global skew over every sink, SS                72.9 ps             72.3 ps
-Sinks                                          11,028              12,121
+Sinks                                          11,028              12,103
 Latest insertion, SS                           286.5 ps            286.2 ps
 SRAM leads, 22 pins                            21.6 to 28.5 ps     21.5 to 27.9 ps
 Hold buffers, share of cell area               2.8%                3.4%
