@@ -528,8 +528,45 @@ N6     the workload figure, 0.727273 on the RTL of ``c62c29f``
 Coverage and mutants of release 2.0
 -----------------------------------
 
-.. TODO(signoff): coverage and mutant figures of the sign-off command on the
-   release 2.0 RTL, and the survivors with what was tried on each.
+The release 2.0 run (runs record "Release 2.0 run") reached all 1,831 lines
+and all 855 branches of the RTL, and caught 27 of 30 mutants of the whole
+draw (one more was proved equivalent) and 16 of 20 of the control draw.
+Six of the seven survivors are release 1.1's, and the table under Mutants
+gives what was tried on them: ``bank_write`` bit 8, ``wrap_slot`` bit 1, the
+two ``next_loaded`` mutants and the two push-credit mutants. Release 1.1's
+survivor in the dequantizer's ``ram_ce`` was drawn in another form and caught
+by the reset run.
+
+The new survivor inverts ``tu_log2l[0] <= 3'd3`` in the column pass's chunk
+cut, the term that ends a chunk of 2-point columns at its row pair when a
+row has at most two words. The cut is computed for each lane group and
+carried to the groups after it. Inverting the term for every group at once
+breaks TUs with 8-wide rows: three lane groups then read two rows of one
+coefficient SRAM, the read-conflict assertion fires and the isp, workload
+and mixed runs fail. Inverting it for one group at a time, in copies of the
+RTL, gave this:
+
+=====  =====================================================================
+Group  Effect in the isp, workload and mixed runs
+=====  =====================================================================
+1      every residual right; the isp run takes 71,078 cycles against 70,953
+       and the mixed run 33,238 against 33,074, the workload run the same
+       805,022
+2      the isp, workload and mixed runs fail
+3      no change in any residual or cycle count
+=====  =====================================================================
+
+At group 1 the inverted term cuts chunks of TUs whose rows have 16 or more
+words, which only leaves lanes idle. Those TUs are Nx8 intra sub-partition
+CUs of Nx2 sub-partitions and Nx2 chroma TUs, whose row pass takes far
+longer than their 2-point column pass, so no workload segment moves. It can
+drop a cut of an 8-wide TU only in a chunk that starts at an odd group, and
+no run gave a wrong residual. At group 3 the cut of an earlier group already
+ends the chunks that it changes. In these runs the mutant changed only how
+many of the column pass's lanes idle, which the testbench does not
+observe. A cycle-count check of the isp run would see the
+first form, but the locked testbench measures rate only in its workload run,
+and no legal stream makes these TUs the pass's limit.
 
 What is not checked
 -------------------
