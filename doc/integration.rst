@@ -49,7 +49,7 @@ Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
 and the maximum off the clock-to-output delays), which moves them by about
-174 ps and 257 ps at the slow corner.
+175 ps and 258 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -162,20 +162,21 @@ Clock
 
 ``clk`` drives one tree for every flop and every SRAM clock pin. Gated flops
 are sinks like any other flop, and every figure in this section counts them.
-Each of the 358 register clock gates takes its clock from a branch of the tree
-and drives a leaf buffer of its own for its flops. The figures below are an
-excerpt of ``iqt.clock.rpt`` from the layout of release 1.1 (run record
-"Release 1.1 run"), timed on its extracted wires in functional mode. An
+Each of the 384 register clock gates takes its clock from a branch of the tree
+and drives a leaf buffer of its own for its flops. The other 22 gates pass the
+clock of an SRAM port only in cycles with an access. The figures below are an
+excerpt of ``iqt.clock.rpt`` from the layout of release 2.0 (run record
+"Release 2.0 run"), timed on its extracted wires in functional mode. An
 arrival is the mean of the early and late arrivals at a pin, in ps from the
 edge at ``clk``.
 
 =================  ===========================  ===========================
 Sinks              SS                           FF
 =================  ===========================  ===========================
-11,006 flops       192.9 to 265.8, mean 228.7   122.4 to 166.0, mean 142.2
-22 SRAM pins       205.6 to 224.7, mean 212.6   124.3 to 139.3, mean 129.7
-Latest insertion   286.5 (late arrival)         178.0 (late arrival)
-Global skew        72.9                         43.5
+12,081 flops       192.0 to 264.3, mean 227.7   122.4 to 168.6, mean 145.2
+22 SRAM pins       201.0 to 218.2, mean 208.6   125.6 to 138.8, mean 132.4
+Latest insertion   286.2 (late arrival)         181.0 (late arrival)
+Global skew        72.3                         46.2
 =================  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
@@ -185,9 +186,9 @@ free-running flops the same number of stages. The tree is asked for the port
 registers 32 ps and the SRAM clock pins 25 ps ahead of the other flops and
 builds that difference as skew, so the other registers come later than the
 port registers. The port registers' mean arrival, which is the clock at the
-notch, is 199.3 ps at SS and 126.3 ps at FF. The mean arrival of all
-registers, which sign-off reports as the block's clock arrival, is 229.8 ps
-at SS and 143.2 ps at FF, 30.5 ps and 16.9 ps later.
+notch, is 197.9 ps at SS and 129.8 ps at FF. The mean arrival of all
+registers, which sign-off reports as the block's clock arrival, is 230.4 ps
+at SS and 147.7 ps at FF, 32.5 ps and 17.9 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -198,33 +199,34 @@ interface's registers and their spread. None of them sits behind a clock gate.
 =========  =========  =================================  =================================
 Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 =========  =========  =================================  =================================
-``coef_``  154        196.2, 198.3, 199.9 (3.6)          123.6, 125.5, 128.2 (4.6)
-``req_``   35         195.6, 198.1, 202.4 (6.8)          125.4, 126.5, 129.0 (3.6)
-``res_``   63         192.9, 202.3, 205.3 (12.4)         122.4, 128.3, 130.6 (8.1)
-``rst_n``  5          194.4, 200.1, 202.4 (7.9)          126.3, 127.7, 129.0 (2.7)
-all        253        mean 199.3, farthest 6.3           mean 126.3, farthest 4.2
+``coef_``  154        194.2, 195.7, 198.1 (3.8)          126.7, 129.7, 134.1 (7.5)
+``req_``   35         200.4, 201.7, 202.5 (2.1)          128.1, 129.0, 129.8 (1.6)
+``res_``   63         197.3, 201.2, 202.7 (5.4)          128.0, 130.8, 132.6 (4.6)
+``rst_n``  5          197.4, 200.0, 202.4 (5.0)          128.2, 131.0, 134.1 (5.9)
+all        253        mean 197.9, farthest 4.8           mean 129.8, farthest 4.3
 =========  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 1.1 holds it
-within 1.3 ps of those figures, inside the 5 ps that the specification
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.0 holds it
+within 3.4 ps of those figures, inside the 5 ps that the specification
 allows. Sign-off measures the port registers, with the scan chain ends,
 against the mean arrival of all registers instead, and there the farthest is
-34.5 ps away at SS, within the 47.2 ps (5% of the period) that sign-off
+34.2 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
 allows. Sign-off timed every port register at its own arrival, so the spread
 inside an interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-199 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
+198 ps at SS and 130 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
-later, and from the hold margin of ``res_``, since it samples later. One that is clocked earlier takes it from the ``res_`` setup budget
-(375 ps) and from the hold margin of ``req_``. The timing models carry the
-block's insertion as a clock tree path (174.47 ps minimum and 257.26 ps
-maximum at SS, at the smallest clock transition of their tables), so a top
-that is timed with propagated clocks and these models includes it.
+later, and from the hold margin of ``res_``, since it samples later. One that
+is clocked earlier takes it from the ``res_`` setup budget (375 ps) and from
+the hold margin of ``req_``. The timing models carry the block's insertion as
+a clock tree path (175.46 ps minimum and 258.11 ps maximum for a rising clock
+at SS, at the smallest clock transition of their tables), so a top that is
+timed with propagated clocks and these models includes it.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -241,28 +243,28 @@ macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         209.2    126.4    231.2   22.1    221.2     39.1     26.3
-``coef_ram[0]`` wclk         208.6    126.1    233.1   24.5        -     36.0     25.2
-``coef_ram[1]`` rclk         205.8    124.6    227.4   21.6    222.5     41.7     27.8
-``coef_ram[1]`` wclk         205.6    124.3    227.8   22.2        -     49.1     32.0
-``coef_ram[2]`` rclk         214.1    130.5    239.4   25.4    227.4     28.1     19.7
-``coef_ram[2]`` wclk         210.0    127.8    238.5   28.5        -     29.7     21.3
-``coef_ram[3]`` rclk         224.7    136.7    249.9   25.2    227.7     28.3     18.2
-``coef_ram[3]`` wclk         223.5    135.7    248.7   25.2        -     32.6     23.9
-``desc_ram`` clk             212.1    129.4    239.6   27.6    226.5     28.0     21.1
-``scale_ram`` clk            209.0    126.6    233.9   24.9    226.2     47.6     31.4
-``res_ram_0_cb`` clk         208.5    127.1    230.5   22.0    230.9     52.2     34.6
-``res_ram_0_cr`` clk         208.8    127.9    230.7   21.8    230.9     52.2     32.9
-``res_ram_0_y0`` clk         215.7    128.2    242.6   27.0    230.9     31.9     26.6
-``res_ram_0_y1`` clk         219.1    132.6    245.4   26.3    230.9     28.2     21.7
-``res_ram_0_y2`` clk         211.8    127.1    234.2   22.4    230.9     49.7     35.5
-``res_ram_0_y3`` clk         208.8    128.0    234.5   25.6    230.9     51.4     34.3
-``res_ram_1_cb`` clk         217.8    131.9    242.7   24.8    230.9     38.9     28.8
-``res_ram_1_cr`` clk         223.2    139.3    248.1   24.9    230.9     35.1     21.0
-``res_ram_1_y0`` clk         214.9    134.8    241.1   26.2    230.9     33.9     22.3
-``res_ram_1_y1`` clk         207.4    127.7    230.5   23.2    230.9     43.9     30.5
-``res_ram_1_y2`` clk         212.4    132.4    237.4   24.9    230.9     53.4     33.6
-``res_ram_1_y3`` clk         206.5    128.1    230.1   23.6    230.9     51.2     31.8
+``coef_ram[0]`` rclk         204.1    129.1    229.5   25.4    225.9     46.9     30.7
+``coef_ram[0]`` wclk         204.1    129.3    226.8   22.6        -     46.7     30.7
+``coef_ram[1]`` rclk         204.4    129.6    226.0   21.6    225.2     35.1     23.7
+``coef_ram[1]`` wclk         204.0    129.3    226.9   22.8        -     44.3     29.4
+``coef_ram[2]`` rclk         214.0    133.9    239.7   25.7    224.8     25.9     20.8
+``coef_ram[2]`` wclk         213.5    133.5    240.3   26.8        -     28.3     16.6
+``coef_ram[3]`` rclk         209.7    132.9    231.1   21.5    226.7     42.1     27.3
+``coef_ram[3]`` wclk         213.5    133.8    240.0   26.5        -     27.5     17.6
+``desc_ram`` clk             209.0    137.2    230.6   21.6    224.9     55.1     31.4
+``scale_ram`` clk            210.9    138.8    236.4   25.5    214.5     33.1     21.5
+``res_ram_0_cb`` clk         205.6    130.5    232.7   27.1    230.5     55.3     34.5
+``res_ram_0_cr`` clk         212.7    135.6    239.3   26.6    230.5     36.0     24.1
+``res_ram_0_y0`` clk         205.9    127.0    233.1   27.2    230.5     28.5     23.3
+``res_ram_0_y1`` clk         210.6    133.7    232.4   21.8    230.5     53.7     32.1
+``res_ram_0_y2`` clk         201.0    125.6    228.9   27.8    230.5     33.4     24.6
+``res_ram_0_y3`` clk         211.6    134.8    236.6   25.0    230.5     35.7     26.9
+``res_ram_1_cb`` clk         204.8    129.6    229.6   24.8    230.5     31.8     20.2
+``res_ram_1_cr`` clk         201.5    128.0    227.1   25.6    230.5     53.9     36.6
+``res_ram_1_y0`` clk         218.2    138.6    246.1   27.9    230.5     34.4     23.9
+``res_ram_1_y1`` clk         208.8    132.3    233.5   24.7    230.5     32.6     23.0
+``res_ram_1_y2`` clk         206.4    133.6    231.9   25.5    230.5     29.6     19.5
+``res_ram_1_y3`` clk         214.2    136.0    240.0   25.8    230.5     27.8     21.1
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
@@ -287,7 +289,7 @@ Interface          Budget outside the block                 Mode
 In functional mode every port delay of the ``coef_``, ``req_`` and ``res_``
 interfaces counts from the port register nearest the port registers' mean
 arrival. The written ``iqt_func.final.sdc`` names its clock pin as the
-reference pin (``u_intake.entry_data[1][41]$_DFFE_PP_/CLK``). Sign-off counts
+reference pin (``u_intake.entry_pos[0][6]$_DFFE_PP_/CLK``). Sign-off counts
 budgets from the mean arrival of all registers, which comes later, so each
 input's latest arrival and each output's earliest required time are moved by
 the time from that register to the mean of all registers, 30 ps in the
@@ -303,7 +305,7 @@ hold of each output.
 
 Reset and scan in functional mode, and every port in shift mode, count from
 the register nearest the mean arrival of all registers, which the written
-files name as ``u_pass_col.g_column_data.g_lane[8].value[4]$_DFF_P_/CLK``.
+files name as ``u_pass_row.g_lanes[8].u_lane.product[11]$_DFF_P_/CLK``.
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
 and every port has half the period.
@@ -311,16 +313,18 @@ and every port has half the period.
 Power
 -----
 
-Sign-off gives the block 63.5 mW at TT over the testbench's workload run,
-41.9 mW of it in the macros. The figure rests on the SRAM views, so it is an
-estimate.
+Sign-off gives the block 59.36 mW at TT over the testbench's workload run,
+40.69 mW of it in the macros. The figure rests on the SRAM views, so it is an
+estimate. Release 2.0's workload run is longer than release 1.1's, 805,022
+cycles against 255,763, because it adds 24 narrow segments, so the figure
+cannot be compared directly with release 1.1's 63.5 mW.
 
-The block's static IR drop is 1.45% of the supply, against 3% on each rail.
+The block's static IR drop is 1.35% of the supply, against 3% on each rail.
 Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x28 to the power that the macros' Liberty views give, so the figure
 is an upper bound for the specification's case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.55% at the block's M9 pins.
+drop at most 1.65% at the block's M9 pins.
 
 Changes to the hand-off
 -----------------------
