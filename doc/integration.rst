@@ -121,9 +121,10 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the layout of release 1.1 every check passed, and the target printed
+On the layout of release 2.0 every check passed, and the target printed
 ``check-handoff: 5 passed, 0 failed``. The models agree with the block within
-0.51 ps, and every driver of the netlist has a load and its parasitics.
+0.33 ps at every corner (0.51 ps on release 1.1's layout), and every driver
+of the netlist has a load and its parasitics.
 
 Outline and pins
 ----------------
