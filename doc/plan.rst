@@ -1540,11 +1540,11 @@ controller sits at the elbow.
    :width: 420
    :alt: Floorplan of the final layout, cells coloured by unit
 
-   The floorplan as built, drawn from the final DEF of release 1.0 by
+   The floorplan as built, drawn from the final DEF of release 2.0 by
    ``make picture``. Macros are outlined and named, standard cells are
-   coloured by unit, and the notch is hatched. Part of the retire
-   controller was placed in the north-west, near the intake and the
-   dequantizer, as well as at the elbow.
+   coloured by unit, and the notch is hatched. Most of the retire
+   controller, with its coverage maps, was placed in the north-west, near
+   the dequantizer that sets the maps, and the rest at the elbow.
 
 A fakeram macro has all its signal pins on its left edge in R0, on M4. Banks
 face their pins into shared channels of at least 12 µm, which hold the input
