@@ -394,3 +394,25 @@ decided something are beside this file.
      - 0
      - 10,790, utilization 54.2%
      - ``019-narrow-area.rst``
+   * - 2026-12-22 00:09 to 00:54
+     - fresh clone of 4b6d7ba, empty build and home folders, ``make signoff
+       SIGNOFF_ARGS=--record`` with eight threads
+     - sign-off: SIGNOFF PASS, 28 checks; own checks: scan shift, four-state
+       and clock report passed, design targets open (utilization 54.2%)
+     - +23.9 (SS)
+     - 0
+     - +12.6 (FF)
+     - none
+     - 0
+     - 10,790
+     - ``021-release-2.0.rst``, ``020-narrow-tree-layout.rst``
+   * - 2026-12-22 00:55 to 01:00
+     - the same clone and layout, ``make handoff check-handoff``
+     - hand-off views: 5 checks passed, 0 failed; models within 0.33 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``021-release-2.0.rst``
