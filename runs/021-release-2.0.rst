@@ -88,7 +88,30 @@ release layout with the activity of release 1.1's workload run (the cases of
 ``tests/cases/release-1.1``), so that the two layouts can be compared on one
 workload.
 
-.. TODO(power11): figures of the release 1.1 workload on the 2.0 layout.
+The second power check read a copy of ``signoff/iqt.toml`` whose
+``[power]`` table names the run ``+test=workload
++cases=tests/cases/release-1.1``, with ``--only power`` on the release
+layout (00:55 to 01:12 UTC)::
+
+    figures: power_mw=64.123
+    SIGNOFF PARTIAL power11 (not signed off): 1 passed
+
+=====================================  ==============  ==============  ==============
+Figure, TT                             1.1 layout,     2.0 layout,     2.0 layout,
+                                       1.1 workload    1.1 workload    2.0 workload
+=====================================  ==============  ==============  ==============
+Total                                  63.54 mW        64.12 mW        59.36 mW
+Flops                                  7.71 mW         7.95 mW         6.76 mW
+Clock tree                             5.26 mW         5.49 mW         5.07 mW
+Flops and clock tree                   12.97 mW        13.43 mW        11.83 mW
+Macros                                 41.90 mW        41.91 mW        40.69 mW
+=====================================  ==============  ==============  ==============
+
+On the same workload release 2.0 takes 0.58 mW more than release 1.1, in
+its 1,075 more flops and the longer tree, and stays within both goals (68.0
+and 17.0 mW). Its own workload gives lower figures because its narrow
+segments keep the lanes and the flops busy for a smaller share of their
+cycles.
 
 Mutants
 -------

@@ -416,3 +416,14 @@ decided something are beside this file.
      -
      -
      - ``021-release-2.0.rst``
+   * - 2026-12-22 00:55 to 01:12
+     - the same clone and layout, sign-off ``power`` with release 1.1's
+       workload run
+     - 64.12 mW, flops and tree 13.43 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``021-release-2.0.rst``
