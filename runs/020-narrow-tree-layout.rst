@@ -63,5 +63,35 @@ design-target check's window and stands in ``signoff/pending`` (runs record
 "Area of release 2.0"). The die and all 167 pins equal release 1.1's, by
 ``scripts/compare_pins.py`` against ``tests/pins/release-1.1.pins``.
 
-Not checked: the worst setup paths' launch and capture clocks were not
-traced again on this tree (runs record "Capture clock on the worst setup paths").
+Worst setup paths
+-----------------
+
+``make report-paths`` on the release layout (01:20 UTC) printed the launch
+and capture clock paths of the five worst setup paths at SS, as runs record
+"Capture clock on the worst setup paths" did on release 1.1's tree::
+
+    max 1  slack 17.8 ps
+      clock at launch 243.8 ps, at capture 208.4 ps, capture minus launch -35.4 ps
+      parting at clkbuf_leaf_62_clk/Y after 6 common cells, pessimism removed 26.9 ps
+      below it launch 58.1 ps, capture 49.7 ps, capture minus launch -8.4 ps; midway between early and late +2.5 ps
+    max 2  slack 20.4 ps
+      parting at clkbuf_4_12__f_clk/Y after 5 common cells, pessimism removed 22.4 ps
+      below it launch 85.7 ps, capture 70.5 ps, capture minus launch -15.2 ps; midway between early and late +0.4 ps
+    max 5  slack 20.9 ps
+      parting at clkbuf_2_1_0_clk/Y after 3 common cells, pessimism removed 13.1 ps
+      below it launch 156.9 ps, capture 134.3 ps, capture minus launch -22.6 ps; midway between early and late +3.0 ps
+
+All five run from a lane's ``product``, ``step_first`` or ``subtract`` to its
+``total`` or ``difference`` in the passes, as on release 1.1's tree. The
+35 to 40 ps between launch and capture is again the late launch against the
+early capture: midway between early and late, the capture clock comes 0.1 ps
+before to 3.0 ps after the launch, and the timer gives back the shared part
+above the parting point. What the check pays is the spread below that point,
+8.4 to 22.6 ps. In path 1 both registers hang on one leaf buffer and part
+only at their two clock gates, whose loads differ (30.6 and 25.6 ps through
+the gate). The lanes' launch and capture registers are gated on different
+stage valids (the specification's gating rule 2), so each has a gate of its
+own, and the tree builder places those gates by location. No change to the
+tree was made: the trial of runs record "Capture clock on the worst setup
+paths", hanging capture gates on their launch gates' leaf nets, helped the
+chosen paths at the cost of their neighbours.

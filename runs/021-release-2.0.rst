@@ -123,6 +123,7 @@ form and caught by the reset run. The new survivor inverts
 ``tu_log2l[0] <= 3'd3`` in the column pass's chunk cut. The verification
 notes give what was tried on each.
 
-Not checked: the worst setup paths' clocks were not traced again, and the
-power of the SRAM macros rests on their typical views and the figures of the
-limits, so every power figure is an estimate.
+Not checked: the power of the SRAM macros rests on their typical views and
+the figures of the limits, so every power figure is an estimate. The worst
+setup paths' clocks were traced on this layout after the run (runs record
+"Clock tree and final layout of release 2.0").
