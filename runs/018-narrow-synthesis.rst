@@ -37,11 +37,17 @@ chroma coverage maps of 2x2 quads, which grow from 256 to 1,024 flops, and
 the lookup of two quads for each chroma beat.
 
 The goal of release 1.1, at most 63,500 cells after synthesis, is missed by
-1,498 cells. A reduction of the passes and of retire is under way, and its
-result will be given in a later record.
+1,498 cells. The reduction of the passes and of retire that followed is in
+runs record "Area of release 2.0".
 
 The netlist was placed in functional mode with an ideal clock. Setup slack
 was +17.9 ps and hold slack +24.8 ps.
 
+No power estimate was made at placement. The first layout that went through
+sign-off, of the netlist after the retire and bank step (runs record "Area
+of release 2.0"), took 59.90 mW at TT over the 2.0 workload, 12.31 mW of it
+in the flops and the tree, against 63.54 and 12.97 mW for release 1.1 over
+its own shorter workload.
+
 Not checked here: the clock gate count of the netlist, timing after the
-clock tree and routing, the shift mode, and power.
+clock tree and routing, and the shift mode.
