@@ -6,7 +6,7 @@ synthesis of release 2.0") had 64,998 standard cells against the goal of
 63,500, and its first routed layout filled 54.8% of the L at the frozen
 219 µm outline, against the specification's 52% and the design-target
 check's window of 2 points. The architecture had estimated the 2.0 additions
-at 4,000 to 5,000 cells; they were 8,350. Each step below was run through
+at 4,000 to 5,000 cells; they were 8,350. Each RTL step below was run through
 the whole bench, the cycle comparison with release 1.0, the unit tests, the
 four-state check and placement before it was taken.
 
@@ -48,6 +48,16 @@ macro inputs, the scaling list's inputs and four dequantizer stages
 0.044 µm², and placement's timing repair resized thousands of cells around
 the changed paths: the placed area moved by −24 µm² and +74 µm², and the
 synthesis estimate kept 0 and 1 ps of its margin. Neither trial was taken.
+
+Step 4: placement margin, not taken
+-----------------------------------
+
+Placement repairs setup up to a margin of 10 ps at the slow corner, to leave
+room for the tree and the routed wires. A layout of ``5232fb1`` with a
+margin of 5 ps placed 42 µm² smaller, but its final cell area came out
+10,810 µm² against 10,790, and the port registers' mean arrival 205.8 ps
+at SS, 7.8 ps past the notch, which the root buffers could not bring back.
+The margin stayed at 10 ps.
 
 Figures
 -------

@@ -427,3 +427,14 @@ decided something are beside this file.
      -
      -
      - ``021-release-2.0.rst``
+   * - 2026-12-21 23:53 to 00:01
+     - 5232fb1 working tree, placement setup margin 5 ps in place of 10,
+       ``make flow-final`` with eight threads
+     - final layout, not taken: port registers' mean 205.8 ps at SS
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     - 10,810, utilization 54.2%
+     - ``019-narrow-area.rst``
