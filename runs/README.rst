@@ -394,6 +394,17 @@ decided something are beside this file.
      - 0
      - 10,790, utilization 54.2%
      - ``019-narrow-area.rst``
+   * - 2026-12-21 23:53 to 00:01
+     - 5232fb1 working tree, placement setup margin 5 ps in place of 10,
+       ``make flow-final`` with eight threads
+     - final layout, not taken: port registers' mean 205.8 ps at SS
+     - 0 (ECO stage)
+     - 0
+     -
+     - none
+     - 0
+     - 10,810, utilization 54.2%
+     - ``019-narrow-area.rst``
    * - 2026-12-22 00:09 to 00:54
      - fresh clone of 4b6d7ba, empty build and home folders, ``make signoff
        SIGNOFF_ARGS=--record`` with eight threads
@@ -427,14 +438,3 @@ decided something are beside this file.
      -
      -
      - ``021-release-2.0.rst``
-   * - 2026-12-21 23:53 to 00:01
-     - 5232fb1 working tree, placement setup margin 5 ps in place of 10,
-       ``make flow-final`` with eight threads
-     - final layout, not taken: port registers' mean 205.8 ps at SS
-     - 0 (ECO stage)
-     - 0
-     -
-     - none
-     - 0
-     - 10,810, utilization 54.2%
-     - ``019-narrow-area.rst``
