@@ -90,12 +90,13 @@ set clock_skew_target 80.0
 set clock_skew_guard 10.0
 
 # Timing repair
-# Hold is repaired with a margin at the fast corner, since sign-off's extraction reads hold
-# a few picoseconds worse than the estimates do. The routed design is repaired again on its
-# extracted wires up to a margin of its own.
+# Hold is repaired with a margin at the fast corner after the tree, and the routed design again
+# on its extracted wires up to a margin of its own. Release 2.0's layout, repaired to 8 ps,
+# read 12.6 ps at sign-off, so 6 ps leaves sign-off about 10 ps and takes out a sixth of the
+# hold buffers, which the utilization of the frozen outline needs.
 set setup_margin 5.0
-set hold_margin 10.0
-set hold_routed_margin 8.0
+set hold_margin 8.0
+set hold_routed_margin 6.0
 
 # The routed design is measured up to this many times, and repaired and routed again after each
 # measurement but the last. A trim that a round adds is timed on its own wires only in the next.
