@@ -438,3 +438,15 @@ decided something are beside this file.
      -
      -
      - ``021-release-2.0.rst``
+   * - 2026-12-22 01:25 to 02:12
+     - fresh clone of 15cdead (hold repaired to 8 and 6 ps), empty build and
+       home folders, ``make signoff SIGNOFF_ARGS=--record`` with eight threads
+     - sign-off: SIGNOFF PASS, 28 checks; every own check passed
+       (utilization 54.0%)
+     - +15.5 (SS)
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 10,722
+     - ``022-release-2.0.1.rst``

@@ -1,16 +1,16 @@
 name,figure,value
 iqt,bench_cycles,805022
 iqt,bench_worst_samples_per_cycle,0.727273
-iqt,cell_area_um2,10789.9
-iqt,clock_and_sequential_power_mw,11.8308
+iqt,cell_area_um2,10722.2
+iqt,clock_and_sequential_power_mw,11.8413
 iqt,core_area_um2,47006.6
 iqt,die_area_um2,47961
 iqt,excepted_endpoints,0
 iqt,exceptions,2
-iqt,hold_slack_ns,0.012591
+iqt,hold_slack_ns,0.009115
 iqt,period_ns,0.943
-iqt,power_mw,59.36
-iqt,setup_slack_ns,0.023855
+iqt,power_mw,59.3712
+iqt,setup_slack_ns,0.01549
 iqt,synth_cells,61894
 iqt,timed_endpoints,52380
-iqt,wire_length_um,523602
+iqt,wire_length_um,523570
