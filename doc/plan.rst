@@ -1540,7 +1540,7 @@ controller sits at the elbow.
    :width: 420
    :alt: Floorplan of the final layout, cells coloured by unit
 
-   The floorplan as built, drawn from the final DEF of release 2.0 by
+   The floorplan as built, drawn from the final DEF of release 2.0.1 by
    ``make picture``. Macros are outlined and named, standard cells are
    coloured by unit, and the notch is hatched. Most of the retire
    controller, with its coverage maps, was placed in the north-west, near
