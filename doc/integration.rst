@@ -41,7 +41,7 @@ carry the block's own on-chip variation: 5% early and late on cells and nets,
 and 10% on the SRAM macros, whose views are typical only. The clock-to-output
 arcs are plain delay arcs and carry none. Your top's cell derates apply to
 them as to any cell, and must not be applied to the setup and hold checks
-again. The block's derate adds 19 to 22 ps to each clock-to-output arc at
+again. The block's derate adds 20 to 23 ps to each clock-to-output arc at
 the slow corner and 11 to 12 ps at the fast one. Figures that rest on the SRAM
 views are estimates.
 
@@ -49,7 +49,7 @@ Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
 and the maximum off the clock-to-output delays), which moves them by about
-175 ps and 258 ps at the slow corner.
+175 ps and 256 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -121,9 +121,9 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the layout of release 2.0 every check passed, and the target printed
+On the layout of release 2.0.1 every check passed, and the target printed
 ``check-handoff: 5 passed, 0 failed``. The models agree with the block within
-0.33 ps at every corner (0.51 ps on release 1.1's layout), and every driver
+0.37 ps at every corner (0.33 ps on release 2.0's layout), and every driver
 of the netlist has a load and its parasitics.
 
 Outline and pins
@@ -166,18 +166,18 @@ are sinks like any other flop, and every figure in this section counts them.
 Each of the 384 register clock gates takes its clock from a branch of the tree
 and drives a leaf buffer of its own for its flops. The other 22 gates pass the
 clock of an SRAM port only in cycles with an access. The figures below are an
-excerpt of ``iqt.clock.rpt`` from the layout of release 2.0 (run record
-"Release 2.0 run"), timed on its extracted wires in functional mode. An
+excerpt of ``iqt.clock.rpt`` from the layout of release 2.0.1 (run record
+"Release 2.0.1 run"), timed on its extracted wires in functional mode. An
 arrival is the mean of the early and late arrivals at a pin, in ps from the
 edge at ``clk``.
 
 =================  ===========================  ===========================
 Sinks              SS                           FF
 =================  ===========================  ===========================
-12,081 flops       192.0 to 264.3, mean 227.7   122.4 to 168.6, mean 145.2
-22 SRAM pins       201.0 to 218.2, mean 208.6   125.6 to 138.8, mean 132.4
-Latest insertion   286.2 (late arrival)         181.0 (late arrival)
-Global skew        72.3                         46.2
+12,081 flops       193.3 to 263.0, mean 226.5   122.0 to 168.1, mean 144.7
+22 SRAM pins       199.7 to 217.9, mean 208.0   126.2 to 138.4, mean 132.3
+Latest insertion   284.1 (late arrival)         180.4 (late arrival)
+Global skew        69.7                         46.1
 =================  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
@@ -187,9 +187,9 @@ free-running flops the same number of stages. The tree is asked for the port
 registers 32 ps and the SRAM clock pins 25 ps ahead of the other flops and
 builds that difference as skew, so the other registers come later than the
 port registers. The port registers' mean arrival, which is the clock at the
-notch, is 197.9 ps at SS and 129.8 ps at FF. The mean arrival of all
-registers, which sign-off reports as the block's clock arrival, is 230.4 ps
-at SS and 147.7 ps at FF, 32.5 ps and 17.9 ps later.
+notch, is 196.4 ps at SS and 129.0 ps at FF. The mean arrival of all
+registers, which sign-off reports as the block's clock arrival, is 229.4 ps
+at SS and 147.1 ps at FF, 33.0 ps and 18.1 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -200,32 +200,32 @@ interface's registers and their spread. None of them sits behind a clock gate.
 =========  =========  =================================  =================================
 Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 =========  =========  =================================  =================================
-``coef_``  154        194.2, 195.7, 198.1 (3.8)          126.7, 129.7, 134.1 (7.5)
-``req_``   35         200.4, 201.7, 202.5 (2.1)          128.1, 129.0, 129.8 (1.6)
-``res_``   63         197.3, 201.2, 202.7 (5.4)          128.0, 130.8, 132.6 (4.6)
-``rst_n``  5          197.4, 200.0, 202.4 (5.0)          128.2, 131.0, 134.1 (5.9)
-all        253        mean 197.9, farthest 4.8           mean 129.8, farthest 4.3
+``coef_``  154        193.3, 194.8, 197.2 (4.0)          126.2, 129.2, 133.7 (7.5)
+``req_``   35         198.0, 199.2, 200.1 (2.0)          126.5, 127.4, 128.1 (1.6)
+``res_``   63         196.1, 198.8, 200.3 (4.2)          126.8, 129.3, 131.3 (4.5)
+``rst_n``  5          196.2, 198.2, 200.0 (3.8)          127.5, 130.0, 133.6 (6.1)
+all        253        mean 196.4, farthest 3.8           mean 129.0, farthest 4.7
 =========  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.0 holds it
-within 3.4 ps of those figures, inside the 5 ps that the specification
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.0.1 holds it
+within 2.6 ps of those figures, inside the 5 ps that the specification
 allows. Sign-off measures the port registers, with the scan chain ends,
 against the mean arrival of all registers instead, and there the farthest is
-34.2 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
+32.5 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
 allows. Sign-off timed every port register at its own arrival, so the spread
 inside an interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-198 ps at SS and 130 ps at FF after the edge that reaches the block's ``clk``
+196 ps at SS and 129 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
 later, and from the hold margin of ``res_``, since it samples later. One that
 is clocked earlier takes it from the ``res_`` setup budget (375 ps) and from
 the hold margin of ``req_``. The timing models carry the block's insertion as
-a clock tree path (175.46 ps minimum and 258.11 ps maximum for a rising clock
+a clock tree path (175.33 ps minimum and 256.16 ps maximum for a rising clock
 at SS, at the smallest clock transition of their tables), so a top that is
 timed with propagated clocks and these models includes it.
 
@@ -244,28 +244,28 @@ macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         204.1    129.1    229.5   25.4    225.9     46.9     30.7
-``coef_ram[0]`` wclk         204.1    129.3    226.8   22.6        -     46.7     30.7
-``coef_ram[1]`` rclk         204.4    129.6    226.0   21.6    225.2     35.1     23.7
-``coef_ram[1]`` wclk         204.0    129.3    226.9   22.8        -     44.3     29.4
-``coef_ram[2]`` rclk         214.0    133.9    239.7   25.7    224.8     25.9     20.8
-``coef_ram[2]`` wclk         213.5    133.5    240.3   26.8        -     28.3     16.6
-``coef_ram[3]`` rclk         209.7    132.9    231.1   21.5    226.7     42.1     27.3
-``coef_ram[3]`` wclk         213.5    133.8    240.0   26.5        -     27.5     17.6
-``desc_ram`` clk             209.0    137.2    230.6   21.6    224.9     55.1     31.4
-``scale_ram`` clk            210.9    138.8    236.4   25.5    214.5     33.1     21.5
-``res_ram_0_cb`` clk         205.6    130.5    232.7   27.1    230.5     55.3     34.5
-``res_ram_0_cr`` clk         212.7    135.6    239.3   26.6    230.5     36.0     24.1
-``res_ram_0_y0`` clk         205.9    127.0    233.1   27.2    230.5     28.5     23.3
-``res_ram_0_y1`` clk         210.6    133.7    232.4   21.8    230.5     53.7     32.1
-``res_ram_0_y2`` clk         201.0    125.6    228.9   27.8    230.5     33.4     24.6
-``res_ram_0_y3`` clk         211.6    134.8    236.6   25.0    230.5     35.7     26.9
-``res_ram_1_cb`` clk         204.8    129.6    229.6   24.8    230.5     31.8     20.2
-``res_ram_1_cr`` clk         201.5    128.0    227.1   25.6    230.5     53.9     36.6
-``res_ram_1_y0`` clk         218.2    138.6    246.1   27.9    230.5     34.4     23.9
-``res_ram_1_y1`` clk         208.8    132.3    233.5   24.7    230.5     32.6     23.0
-``res_ram_1_y2`` clk         206.4    133.6    231.9   25.5    230.5     29.6     19.5
-``res_ram_1_y3`` clk         214.2    136.0    240.0   25.8    230.5     27.8     21.1
+``coef_ram[0]`` rclk         203.2    128.7    228.4   25.2    224.6     46.8     30.9
+``coef_ram[0]`` wclk         203.1    128.7    225.6   22.6        -     46.7     31.0
+``coef_ram[1]`` rclk         203.5    129.1    225.4   21.9    224.0     35.3     24.1
+``coef_ram[1]`` wclk         203.1    128.8    225.7   22.6        -     44.5     29.8
+``coef_ram[2]`` rclk         213.0    133.4    238.7   25.6    223.8     26.4     20.7
+``coef_ram[2]`` wclk         212.5    132.9    239.3   26.8        -     28.3     16.8
+``coef_ram[3]`` rclk         208.7    132.3    230.4   21.7    225.6     42.2     27.7
+``coef_ram[3]`` wclk         212.5    133.3    238.6   26.1        -     27.2     17.5
+``desc_ram`` clk             208.2    136.9    229.4   21.1    223.9     54.8     31.2
+``scale_ram`` clk            210.1    138.4    235.2   25.1    213.3     33.1     21.4
+``res_ram_0_cb`` clk         206.9    132.5    230.5   23.6    228.0     51.3     30.8
+``res_ram_0_cr`` clk         209.1    134.7    237.3   28.2    228.0     40.3     26.6
+``res_ram_0_y0`` clk         210.9    128.9    233.8   22.9    228.0     24.2     22.9
+``res_ram_0_y1`` clk         212.4    135.9    233.6   21.3    228.0     49.5     31.5
+``res_ram_0_y2`` clk         201.0    126.2    230.0   29.0    228.0     32.0     24.5
+``res_ram_0_y3`` clk         213.4    137.0    238.0   24.6    228.0     32.7     23.3
+``res_ram_1_cb`` clk         199.7    126.5    228.5   28.8    228.0     33.3     21.8
+``res_ram_1_cr`` clk         201.2    127.8    226.4   25.2    228.0     54.0     36.7
+``res_ram_1_y0`` clk         217.9    138.4    244.1   26.1    228.0     32.5     22.7
+``res_ram_1_y1`` clk         207.5    131.6    232.6   25.0    228.0     32.9     23.3
+``res_ram_1_y2`` clk         206.0    133.4    229.9   23.9    228.0     27.5     18.2
+``res_ram_1_y3`` clk         213.2    135.5    239.0   25.8    228.0     28.1     21.6
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
@@ -290,23 +290,23 @@ Interface          Budget outside the block                 Mode
 In functional mode every port delay of the ``coef_``, ``req_`` and ``res_``
 interfaces counts from the port register nearest the port registers' mean
 arrival. The written ``iqt_func.final.sdc`` names its clock pin as the
-reference pin (``u_intake.entry_pos[0][6]$_DFFE_PP_/CLK``). Sign-off counts
+reference pin (``u_intake.entry_data[1][24]$_DFFE_PP_/CLK``). Sign-off counts
 budgets from the mean arrival of all registers, which comes later, so each
 input's latest arrival and each output's earliest required time are moved by
-the time from that register to the mean of all registers, 30 ps in the
-written file. The latest arrivals are therefore 455 ps on the ``coef_``
-inputs, 500 ps on the ``req_`` inputs and 405 ps on ``res_ready``, and every
-output of the three interfaces has a minimum delay of −30 ps. No budget is
+the time from that register to the mean of all registers, 31 ps in the
+written file. The latest arrivals are therefore 456 ps on the ``coef_``
+inputs, 501 ps on the ``req_`` inputs and 406 ps on ``res_ready``, and every
+output of the three interfaces has a minimum delay of −31 ps. No budget is
 looser than one counted from the mean of all registers.
 
 For reconstruction nothing changes. Balance its tree to the port registers as
 before, and it gets at least the budgets in the table. The move only makes the
-block's own checks stricter, by 30 ps on the setup of each input and on the
+block's own checks stricter, by 31 ps on the setup of each input and on the
 hold of each output.
 
 Reset and scan in functional mode, and every port in shift mode, count from
 the register nearest the mean arrival of all registers, which the written
-files name as ``u_pass_row.g_lanes[8].u_lane.product[11]$_DFF_P_/CLK``.
+files name as ``u_dequant.gen_s5[3].stage_register[21]$_DFF_P_/CLK``.
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
 and every port has half the period.
@@ -314,18 +314,18 @@ and every port has half the period.
 Power
 -----
 
-Sign-off gives the block 59.36 mW at TT over the testbench's workload run,
+Sign-off gives the block 59.37 mW at TT over the testbench's workload run,
 40.69 mW of it in the macros. The figure rests on the SRAM views, so it is an
 estimate. Release 2.0's workload run is longer than release 1.1's, 805,022
 cycles against 255,763, because it adds 24 narrow segments, so the figure
 cannot be compared directly with release 1.1's 63.5 mW.
 
-The block's static IR drop is 1.35% of the supply, against 3% on each rail.
+The block's static IR drop is 1.32% of the supply, against 3% on each rail.
 Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x28 to the power that the macros' Liberty views give, so the figure
 is an upper bound for the specification's case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.65% at the block's M9 pins.
+drop at most 1.68% at the block's M9 pins.
 
 Changes to the hand-off
 -----------------------
