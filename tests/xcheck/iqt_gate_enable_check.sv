@@ -43,21 +43,25 @@ module iqt_gate_enable_check (
     edge_number = iqt_xcheck_tb.reset_edge + 1;
     if (iqt_xcheck_tb.reset_edge > 0 && edge_number >= iqt_xcheck_tb.ENABLE_FIRST_EDGE) begin
       iqt_xcheck_tb.enable_edges++;
+      if (iqt_xcheck_tb.mid_reset_seen) iqt_xcheck_tb.mid_enable_edges++;
       if ($isunknown({enable, test_enable})) begin
         unknown_edges++;
         iqt_xcheck_tb.unknown_enables++;
+        if (iqt_xcheck_tb.mid_reset_seen) iqt_xcheck_tb.mid_unknown_enables++;
         if (unknown_edges == 1) begin
           first_unknown = edge_number;
           iqt_xcheck_tb.gates_unknown++;
         end
         if (iqt_xcheck_tb.unknown_enables <= 5) begin
-          $display("xcheck: %s: enable %b test_enable %b at edge %0d from reset", gate, enable, test_enable, edge_number);
+          $display("xcheck: %s: enable %b test_enable %b at edge %0d from the first reset, %s", gate, enable, test_enable,
+                   edge_number, iqt_xcheck_tb.phase_name());
         end
       end
     end
 
     // Note whether the gate opened while the internal reset was asserted
-    if (iqt_xcheck_tb.dut.u_reset.rst[0] === 1'b1 && (enable | test_enable) === 1'b1 && !opened_in_reset) begin
+    if (!iqt_xcheck_tb.mid_reset_seen && iqt_xcheck_tb.dut.u_reset.rst[0] === 1'b1 && (enable | test_enable) === 1'b1
+        && !opened_in_reset) begin
       opened_in_reset = 1'b1;
       if (register_gate) iqt_xcheck_tb.register_gates_opened++;
     end
@@ -68,7 +72,7 @@ module iqt_gate_enable_check (
       $display("xcheck: gate %s: enable unknown at %0d edges, first at edge %0d from reset", gate, unknown_edges, first_unknown);
     end
     if (register_gate && !opened_in_reset) begin
-      $display("xcheck: note: register gate %s stayed closed through the reset", gate);
+      $display("xcheck: note: register gate %s stayed closed through the first reset", gate);
     end
   end
 
