@@ -1733,7 +1733,8 @@ The enables of the SRAM gates (the chip, write and queue enables), the valid
 bits, the reset copies, the coefficient buffer's read address at the macro
 pins, the data and ahead stages of the passes, the dequantizer's output stage
 (``cw_*``) and holding registers of fewer than 16 flops also stay on the free
-clock. In all, 9,882 of the 11,006 flops are gated and 1,124 are not.
+clock. In all, 10,867 of the 12,081 flops of release 2.0 are gated and 1,214
+are not.
 
 The gated design is cycle-identical to release 1.0 at the ports. Every locked
 testbench run gives the same output beats in the same cycles and the same
@@ -1748,14 +1749,22 @@ counts are those of the synthesized netlist, where the row pass lacks some
 fields that only the column pass uses and the reverse.
 
 The last column gives the share of the clock edges of the testbench's
-workload run in which the enable is high. It comes from the workload run on
-the RTL of commit ``a0356d0``, made by ``scripts/gate_activity.sh``, and
-counts all 255,762 rising edges of the run, reset included. Where the gates
-of a group differ, such as the gates of the twelve banks, the figure is their
-mean. Weighted by flops, a gated flop is clocked on 28.04% of the edges,
+workload run in which the enable is high. It comes from ``make
+gate-activity`` (``scripts/gate_activity.sh``) on the RTL of release 2.0.1
+(``e2fe673``), over all 805,021 rising edges of the run, reset included, and
+the flops are counted in that RTL's synthesized netlist. Where the gates of a
+group differ, such as the gates of the twelve banks, the figure is their
+mean. Weighted by flops, a gated flop is clocked on 21.45% of the edges,
 where release 1.0 clocked it on every edge.
 
-.. list-table:: Register clock gates of release 1.1
+Against release 1.1 (28.04%, over the 255,762 edges of its workload run),
+the lanes are enabled in about 56% of the edges in place of 68% (column
+pass) and 84% (row pass), the dequantizer stages in 28.82% in place of
+14.10%, and the coverage maps have grown to 1,536 flops. The workload run of
+release 2.0 adds the segments of narrow configurations and lasts 805,022
+cycles.
+
+.. list-table:: Register clock gates of release 2.0
    :header-rows: 1
    :widths: 13 30 9 7 28 13
 
@@ -1771,132 +1780,132 @@ where release 1.0 clocked it on every edge.
      - 8
      - ``buffer_load[w]``, set in the cycle after a read of coefficient SRAM
        *w*
-     - 40.04
+     - 25.57
    * - column pass
      - forwarded descriptor, ``forward_desc``
-     - 26
+     - 30
      - 1
      - ``accept``
-     - 0.59
+     - 1.79
    * - row pass
      - row window, ``g_slot[s].g_slice[k]``
      - 1,536
      - 48
-     - ``write`` and ``write_slot`` = *s* and ``write_word`` = *k* / 2,
-       from the loader's tags of a returning bank word
-     - 0.67
+     - ``write`` and ``write_slot`` = *s* and ``half_write[k]``, from the
+       loader's tags of a returning bank word
+     - 0.54
    * - row pass
      - loader request, ``rd_*`` and ``request_*``
-     - 19
+     - 20
      - 1
      - the loader's ``issue``
-     - 16.01
+     - 13.20
    * - both passes
      - TU contexts, ``desc_fields``, ``info_low``, ``info_high``
-     - 118 / 120
+     - 130 / 140
      - 6 / 6
      - ``context_load[t]``: ``~kept_valid[0]`` or a drop for context 0,
        ``~kept_valid[1]`` for context 1
-     - 46.10 / 3.22
+     - 57.58 / 9.49
    * - both passes
      - chunk registers, ``chunk_*``, ``consume_count``, ``consume_slots``
-     - 128 / 136
+     - 135 / 147
      - 5 / 5
      - ``take``
-     - 4.87 / 5.69
+     - 5.64 / 4.14
    * - both passes
      - chunk group fields, ``g_chunk_group[g].group_fields``
      - 75 / 69
      - 3 / 3
      - ``take``
-     - 4.87 / 5.69
+     - 5.64 / 4.14
    * - both passes
      - issue registers, ``issue_*`` (not ``cb_addr``), with the row pass's
        window index and slots
-     - 56 / 109
+     - 59 / 112
      - 3 / 5
      - ``issue``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
      - matrix phase, ``phase``, ``increment``, ``lookup_*``
      - 60 / 240
      - 3 / 12
      - ``ahead_step[m]``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
      - lane input values and matrix entries
      - 288 / 192
      - 9 / 6
      - ``data_valid``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
      - lane step controls, ``lane_first``, ``lane_swap``, ``lane_last``,
        ``lane_skip``
-     - 8 / 7
+     - 11 / 10
      - 1 / 1
      - ``data_valid``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
      - lane ``product``, ``subtract``, ``step_*``
-     - 336 / 336
+     - 360 / 360
      - 12 / 12
      - ``valid``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
-     - lane ``total``, ``finish_mode``
-     - 348 / 348
+     - lane ``total``, ``finish_mode``, ``finish_one_d``
+     - 360 / 348
      - 12 / 12
      - ``accumulate``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
-     - lane ``difference``, ``odd_half``
-     - 348 / 348
+     - lane ``difference``
+     - 336 / 336
      - 12 / 12
      - ``accumulate``
-     - 68.04 / 83.72
+     - 56.25 / 56.60
    * - both passes
      - lane ``plus``, ``minus``
      - 384 / 312
      - 12 / 12
-     - ``finish``
-     - 4.87 / 5.69
+     - ``finish`` and not ``hold``
+     - 5.64 / 4.14
    * - both passes
      - output chunk groups and units, ``group_fields``, ``group_layout``,
        ``units``
-     - 109 / 103
+     - 114 / 111
      - 4 / 4
-     - ``capture``
-     - 4.87 / 5.69
+     - ``load_current``
+     - 5.64 / 4.14
    * - both passes
      - output write place and data, ``wr_*``, ``data_half``, ``joint_half``
      - 145 / 144
      - 5 / 5
      - ``advance``
-     - 16.01 / 19.02
+     - 20.51 / 14.79
    * - dequantizer
      - stages 1 to 6
-     - 800
+     - 824
      - 28
-     - ``accept`` for stage 1, then ``s1_valid`` to ``s5_valid``
-     - 14.10
+     - ``issue`` for stage 1, then ``s1_valid`` to ``s5_valid``
+     - 28.82
    * - dequantizer
-     - slot parameters, 54 flops a slot
-     - 108
-     - 4
-     - ``s1_valid``, a header and ``s1_slot`` = slot
-     - 0.28
+     - slot parameters, 72 flops a slot
+     - 144
+     - 6
+     - ``slot_load[s]``: ``s1_valid``, a header and ``s1_slot`` = *s*
+     - 0.89
    * - dequantizer
      - report registers, ``mark_*`` and ``size_*``
-     - 24
+     - 32
      - 1
      - ``push_done``
-     - 0.59
+     - 1.79
    * - coefficient buffer
      - write address and data of each SRAM
-     - 284
+     - 300
      - 12
      - ``write_next[r]``, that is ``cw_valid`` and ``write_ram`` = *r*
-     - 3.38
+     - 6.76
    * - coefficient buffer
      - descriptor write data, ``queue_wdata``
      - 28
@@ -1909,52 +1918,52 @@ where release 1.0 clocked it on every edge.
      - 2
      - a pop or an arrival into the first entry, an arrival into the
        second entry
-     - 1.06 and 0.11
+     - 3.45 and 0.12
    * - residual banks
      - address, 8 flops a bank
      - 96
      - 12
-     - ``bank_access[b]``, any granted access to bank *b*
-     - 5.84
+     - ``address_load[b]``
+     - 5.78
    * - residual banks
-     - write data, 64 flops a bank
-     - 768
+     - write data of each bank
+     - 784
      - 24
      - ``bank_write[b]``, a granted write to bank *b*
-     - 2.92
+     - 2.94
    * - retire
-     - coded maps, ``luma_map``, ``cb_map``, ``cr_map``
-     - 768
-     - 24
-     - ``map_clear[u]`` (reset or release of unit *u*) or an entry of the
-       group set
-     - 0.05 luma, 0.01 chroma
+     - coverage maps, ``luma_map``, ``cb_map``, ``cr_map``
+     - 1,536
+     - 48
+     - ``map_clear`` of the group's unit (reset or release) or an entry of
+       the group set
+     - 0.09 luma, 0.04 chroma
    * - retire
      - output queue, 4 entries of 51 bits
      - 204
      - 8
      - ``stage_c_valid`` and ``queue_write`` = entry
-     - 6.76
+     - 7.87
    * - retire
      - TU record, ``beat_comp``, ``beat_coded``, ``first_w``, ``end_y``,
        ``end_w``
-     - 17
+     - 16
      - 1
      - ``start``
-     - 0.60
+     - 1.79
    * - retire
      - beat position and read request, ``beat_y``, ``beat_w``, ``rd_*``,
        ``stage_a_*``
-     - 25
+     - 27
      - 1
      - ``issue``
-     - 27.03
+     - 31.48
    * - total
      -
-     - 9,882
-     - 358
+     - 10,867
+     - 384
      -
-     - 28.04 weighted by flops
+     - 21.45 weighted by flops
 
 Power
 -----
