@@ -66,6 +66,18 @@ CYCLES_RTL ?= .
 check-cycles:
 	scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --out $(CHECK_DIR)/cycles
 
+# Cycle identity of a netlist (NETLIST) with an RTL root (REFERENCE_RTL, this checkout's by default) on the cases
+# of release 2.0 and on the release 1.1 set, each simulation on one thread
+REFERENCE_RTL ?= .
+CYCLES_JOBS ?= 4
+.PHONY: check-eco-cycles
+check-eco-cycles:
+	@test -n "$(NETLIST)" || { echo "check-eco-cycles: give the netlist as NETLIST=FILE"; exit 1; }
+	scripts/compare_cycles.sh --netlist $(NETLIST) --reference-rtl $(REFERENCE_RTL) --cases tests/cases \
+	    --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/eco-cycles/cases-2.0
+	scripts/compare_cycles.sh --netlist $(NETLIST) --reference-rtl $(REFERENCE_RTL) --cases tests/cases/release-1.1 \
+	    --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/eco-cycles/cases-1.1
+
 # Share of the workload run's clock edges with each gate's enable high, by gate and by register group
 .PHONY: gate-activity
 gate-activity: $(SYNTH_NETLIST)

@@ -1,11 +1,13 @@
 #!/bin/bash
-# Cycle identity at the ports against a reference commit
-# Usage: scripts/compare_cycles.sh [--rtl DIR] [--reference COMMIT] [--cases DIR] [--out DIR] [--jobs N] [--fresh]
-#                                  [--unknown] [--hashes] [--write-reference] [TEST...]
+# Cycle identity at the ports against a reference commit or RTL
+# Usage: scripts/compare_cycles.sh [--rtl DIR | --netlist FILE] [--reference COMMIT | --reference-rtl DIR] [--cases DIR]
+#                                  [--out DIR] [--jobs N] [--fresh] [--unknown] [--hashes] [--write-reference] [TEST...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_root=$root
+netlist=""
+reference_rtl=""
 default_reference=b338fac
 reference=$default_reference
 out=""
@@ -28,7 +30,11 @@ usage() {
     cat <<'TEXT'
 Usage: scripts/compare_cycles.sh [OPTION...] [TEST...]
   --rtl DIR           root of the working RTL: DIR/design.json and the files it lists (default: this checkout)
+  --netlist FILE      simulate this netlist of iqt rather than RTL, with the kit's cell models and the SRAM
+                      models of tb/models, scan_en and scan_in at 0; the cycles of the power-up reset and
+                      scan_out are left out of the comparison
   --reference COMMIT  commit whose RTL gives the reference traces (default: b338fac, release 1.0)
+  --reference-rtl DIR root of the RTL that gives the reference traces, in place of a commit
   --cases DIR         the regression cases (default: tests/cases/release-1.1, the cases of release 1.1)
   --out DIR           build folder (default: build/checks/cycles under the RTL root)
   --jobs N            simulations at a time, one thread each (default: 3)
@@ -46,6 +52,8 @@ while [ $# -gt 0 ]; do
     case $1 in
         --rtl) rtl_root=${2:?--rtl needs a folder}; shift 2 ;;
         --reference) reference=${2:?--reference needs a commit}; shift 2 ;;
+        --netlist) netlist=${2:?--netlist needs a file}; shift 2 ;;
+        --reference-rtl) reference_rtl=${2:?--reference-rtl needs a folder}; shift 2 ;;
         --cases) cases=${2:?--cases needs a folder}; shift 2 ;;
         --out) out=${2:?--out needs a folder}; shift 2 ;;
         --jobs) jobs=${2:?--jobs needs a number}; shift 2 ;;
@@ -62,12 +70,28 @@ done
 rtl_root=$(realpath -e "$rtl_root" 2> /dev/null) || fail "no RTL folder $rtl_root"
 [ -f "$rtl_root/design.json" ] || fail "no design.json in $rtl_root"
 out=$(realpath -m "${out:-$rtl_root/build/checks/cycles}")
+if [ -n "$netlist" ]; then
+    [ -f "$netlist" ] || fail "no netlist $netlist"
+    netlist=$(realpath -e "$netlist")
+    grep -q '^module iqt\b' "$netlist" || fail "no module iqt in $netlist"
+    [ $hashes -eq 0 ] || fail "--netlist needs reference traces, not --hashes"
+    [ $write_reference -eq 0 ] || fail "--write-reference takes RTL, not --netlist"
+fi
+if [ -n "$reference_rtl" ]; then
+    [ -d "$reference_rtl" ] || fail "no reference RTL folder $reference_rtl"
+    reference_rtl=$(realpath -e "$reference_rtl")
+    [ -f "$reference_rtl/design.json" ] || fail "no design.json in $reference_rtl"
+    [ $hashes -eq 0 ] || fail "--reference-rtl and --hashes exclude each other"
+    [ $write_reference -eq 0 ] || fail "--write-reference takes a commit, not --reference-rtl"
+fi
 cases=$(realpath -e "$cases" 2> /dev/null) || fail "no case folder $cases"
 mkdir -p "$out"
 
 # Without the reference commit in git, as in a shallow clone, compare with the committed hashes
 commit=""
-if [ $hashes -eq 0 ]; then
+if [ -n "$reference_rtl" ]; then
+    reference="the RTL in $reference_rtl"
+elif [ $hashes -eq 0 ]; then
     commit=$(git -C "$root" rev-parse --verify --quiet "$reference^{commit}" 2> /dev/null)
     if [ -z "$commit" ]; then
         [ $write_reference -eq 0 ] || fail "--write-reference needs commit $reference in git"
@@ -160,6 +184,7 @@ fi
 
 # Take the reference RTL out of git into the build folder
 tree=$out/reference/$commit
+[ -z "$reference_rtl" ] || tree=$reference_rtl
 if [ $hashes -eq 0 ] && [ ! -f "$tree/design.json" ]; then
     rm -rf "$tree"
     mkdir -p "$tree"
@@ -183,16 +208,51 @@ write_files() {
     echo "$root/tests/cycles/iqt_cycle_trace.sv" >> "$list"
 }
 
+# List a netlist with the kit's cells of every threshold voltage, then the bench, its models and the trace.
+# The kit models only its RVT cells, so the LVT and SLVT models are copies of them under their own names.
+write_netlist_files() {
+    local list=$1
+    local cells=$out/cells
+    local group
+    local vt
+    if [ ! -s "$cells/cells_SL.v" ]; then
+        mkdir -p "$cells"
+        for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
+            cat "$cell_models/asap7sc7p5t_$group.v" || return 1
+        done > "$cells/cells_R.v"
+        for vt in L SL; do
+            sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$cells/cells_R.v" > "$cells/cells_$vt.v.new" || return 1
+            mv "$cells/cells_$vt.v.new" "$cells/cells_$vt.v"
+        done
+    fi
+    {
+        echo "-nospecify"
+        echo "$netlist"
+        ls "$root"/tb/models/*.v
+        for vt in R L SL; do
+            echo "-v $cells/cells_$vt.v"
+        done
+        echo "$root/tb/iqt_tb.sv"
+        echo "$root/tests/cycles/iqt_cycle_trace.sv"
+    } > "$list"
+}
+
 mkdir -p "$out/reference/traces" "$out/working"
+working="RTL in $rtl_root"
+[ -z "$netlist" ] || working="netlist $netlist"
 if [ $hashes -eq 0 ]; then
     write_files "$tree" "$out/reference/files.f" || fail "reference file list"
-    echo "compare_cycles: reference $reference ($commit), working RTL in $rtl_root"
+    echo "compare_cycles: reference $reference${commit:+ ($commit)}, working $working"
 else
-    echo "compare_cycles: working RTL in $rtl_root"
+    echo "compare_cycles: working $working"
 fi
-[ $write_reference -eq 1 ] || write_files "$rtl_root" "$out/working/files.f" || fail "working file list"
+if [ -n "$netlist" ]; then
+    write_netlist_files "$out/working/files.f" || fail "netlist file list"
+elif [ $write_reference -eq 0 ]; then
+    write_files "$rtl_root" "$out/working/files.f" || fail "working file list"
+fi
 echo "compare_cycles: bench from $root, cases from ${cases#"$root"/}, ${#names[@]} runs, registers and memories start $start"
-if [ -f "$rtl_root/tb/iqt_tb.sv" ] && ! cmp -s "$rtl_root/tb/iqt_tb.sv" "$root/tb/iqt_tb.sv"; then
+if [ -z "$netlist" ] && [ -f "$rtl_root/tb/iqt_tb.sv" ] && ! cmp -s "$rtl_root/tb/iqt_tb.sv" "$root/tb/iqt_tb.sv"; then
     echo "compare_cycles: note: $rtl_root/tb/iqt_tb.sv differs from the bench used here"
 fi
 
@@ -297,6 +357,12 @@ if [ $write_reference -eq 1 ]; then
     exit 0
 fi
 
+# Keep the lines of a trace from the first cycle with rst_n high, without scan_out. A netlist starts unknown,
+# where the RTL reference starts at zero, and its scan_out shows the last flop of each chain, which the RTL ties to 0.
+comparable() {
+    awk '$2 == "rst_n" && $3 == "1" { released = 1 } released { sub(/ scan [^ ]*$/, ""); print }' "$1"
+}
+
 # Compare the traces and the cycle counts of every run
 differ=0
 failed=0
@@ -331,7 +397,21 @@ for name in "${names[@]}"; do
         fi
     elif [ ! -s "$reference_trace" ] || [ ! -s "$working_trace" ]; then
         verdict="NOT COMPARED (no trace)"
-    elif ! cmp -s "$reference_trace" "$working_trace"; then
+    elif [ -n "$netlist" ] && ! { comparable "$reference_trace" > "$out/reference/traces/$name.compared" \
+        && comparable "$working_trace" > "$out/working/$name.compared"; }; then
+        verdict="NOT COMPARED (trace without a release of rst_n)"
+    elif [ -n "$netlist" ] && [ ! -s "$out/reference/traces/$name.compared" ]; then
+        verdict="NOT COMPARED (trace without a release of rst_n)"
+    elif [ -n "$netlist" ] && ! cmp -s "$out/reference/traces/$name.compared" "$out/working/$name.compared"; then
+        reference_trace=$out/reference/traces/$name.compared
+        working_trace=$out/working/$name.compared
+        verdict=PARTS
+    elif [ -z "$netlist" ] && ! cmp -s "$reference_trace" "$working_trace"; then
+        verdict=PARTS
+    elif [ "$reference_cycles" != "$working_cycles" ]; then
+        verdict="DIFFERS in the cycle count"
+    fi
+    if [ "$verdict" = PARTS ]; then
         # A trace that ends early parts from the other on the line after its last
         parting=$(cmp "$reference_trace" "$working_trace" 2>&1)
         line=$(sed -n 's/.* differ: .*line \([0-9]*\).*/\1/p' <<< "$parting")
@@ -344,8 +424,6 @@ for name in "${names[@]}"; do
         first=${reference_line%% *}
         [ -n "$first" ] || first=${working_line%% *}
         verdict="DIFFERS from cycle $first"
-    elif [ "$reference_cycles" != "$working_cycles" ]; then
-        verdict="DIFFERS in the cycle count"
     fi
 
     printf 'compare_cycles: %-22s reference %7s cycles, working %7s cycles: %s\n' \
@@ -398,4 +476,5 @@ fi
 [ $stale -eq 0 ] || fail "${reference_file#"$root"/} is out of date, write it again with --write-reference"
 how="identical to"
 [ $hashes -eq 0 ] || how="equal in cycle count and trace hash to"
+[ -z "$netlist" ] || how="identical, from the release of the power-up reset and without scan_out, to"
 echo "compare_cycles: PASS, ${#names[@]} of ${#names[@]} runs $how $reference"
