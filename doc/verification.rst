@@ -292,10 +292,73 @@ that samples ``rst_n`` low, and the check fails on any unknown value. The
 reset copies are set at the second edge and the registers take their reset
 values at the third, so an enable made from reset registers is known from
 the fourth. The check also counts the register gates that opened while the
-internal reset was asserted and names the others in ``run.log``. A gate
+first reset was asserted and names the others in ``run.log``. A gate
 whose registers have a synchronous reset must have opened, because its
 enable includes the reset cycles. The check cannot tell this by itself, so
 compare the list with the RTL.
+
+The check then resets the design again in mid-traffic, at the first cycle in
+which both passes are busy and an answer is half sent (``res_valid`` high,
+``res_last`` low). A coefficient beat and a request are waiting at the edge
+that first samples ``rst_n`` low, and every other input is unknown while
+``rst_n`` stays low, for 2 to 6 cycles as the seed draws. Both resets end
+alike. The case's first beat and first request are presented in the first
+cycle after ``rst_n`` rises and held until they move, and the traffic that
+follows comes from a generator that restarts in that cycle. After 2,000 more
+cycles the check fails when a control output or an enable was unknown after
+either reset, when no beat, request or residual beat moved after the second
+one, or when ``coef_ready``, ``req_ready``, ``res_valid``, ``res_last`` or
+``res_data`` (while valid) differ in any of the first 2,000 cycles after the
+two releases. A complete reset leaves the same state both times, apart from
+SRAM words, which no output may use before they are written.
+
+The comparison is needed because the simulator takes the else branch of an
+``if`` whose condition is unknown. A register without a reset can then leave
+every output and enable known after the first reset, and after a reset in
+mid-traffic it keeps a known but stale value.
+
+The table gives the runs at seed 1 (``rst_n`` low for 3 cycles in
+mid-traffic). The patched copy is the RTL of ``HEAD`` with
+``eco/rtl.patch`` applied, checked with ``XCHECK_RTL=DIR
+scripts/xcheck.sh``. Each run takes about 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - RTL
+     - Figures
+     - Verdict
+   * - release 2.0.1 (``6c5072f``), ``make check-xcheck``
+     - reset in mid-traffic at beat 239 and request 48, after 1,554 residual
+       beats; the first beat and request after it moved at the fifth edge;
+       0 of 2,000 cycles differ; 5,281 cycles and 2,144,086 enable samples
+       (813,218 after the second reset) without an unknown value
+     - ``XCHECK PASS``
+   * - the same with ``eco/rtl.patch``
+     - the same figures
+     - ``XCHECK PASS``
+   * - a copy in which ``context_valid`` of ``iqt_pass`` has no reset
+     - 834 of 2,000 cycles differ, no unknown value
+     - ``XCHECK FAIL``
+
+The bad input removes ``context_valid <= 2'b00;`` from the reset branch of
+``rtl/iqt_pass.v`` in a copy (``sed``), so the TU context valid bits of both
+passes, which make the ``context_load`` enables of the context gates, lose
+their reset. The check failed with::
+
+    xcheck: cycle 85 after the release: after the first reset coef_ready 1 req_ready 0 res_valid 0 res_last 0 res_data 000000000000
+    xcheck: cycle 85 after the release: after the reset in mid-traffic coef_ready 0 req_ready 0 res_valid 0 res_last 0 res_data 000000000000
+    xcheck: 834 of the first 2000 cycles after the release differ at the outputs between the two resets
+    ERROR: .../tests/xcheck/iqt_xcheck_tb.sv:308: XCHECK FAIL
+
+After the second reset only 6 requests and 51 residual beats moved, against
+15 and 430 on the good RTL. Before the output comparison was added, the
+check with the reset in mid-traffic passed this copy, since no output or
+enable was unknown. A copy in which ``coef_ready`` does not fall with
+``rst_n`` (``& ~port_reset`` removed in ``iqt_intake``) also passes this
+check. The testbench's reset run fails on it with ``reset window: coef_ready
+1``.
 
 Port registers and chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,6 +458,68 @@ pipeline, SRAM input registers (the scaling RAM's write data among them)
 and control registers. Most of the gated flops that are clocked sit in the
 lanes, because the workload run keeps the column pass busy in 68% of the
 cycles and the row pass in 84%.
+
+Cycle identity of a netlist
+---------------------------
+
+A netlist must give the same port transfers in the same cycles as the RTL it
+was made from, or as the release it changes, such as the final netlist of an
+ECO against release 2.0.1. ``scripts/compare_cycles.sh --netlist FILE
+--reference-rtl DIR`` runs the bench on the netlist, with the kit's cell
+models (its RVT models, and copies of them renamed to the LVT and SLVT cells
+in the build folder), the SRAM models of ``tb/models`` and no delays
+(``-nospecify``). The testbench holds ``scan_en`` and ``scan_in`` at 0. The
+reference traces come from the RTL that ``DIR/design.json`` lists, from a
+zero start, and are simulated again only when their inputs change. The
+netlist's flops start unknown, so the comparison begins at the first cycle
+with ``rst_n`` high and leaves out ``scan_out``, which in the netlist shows
+the last flop of each chain and in the RTL is 0. Everything else is
+compared as in `Cycle identity with release 1.0`_, and the bench must pass
+on both sides.
+
+Run it on both case sets with::
+
+    make check-eco-cycles NETLIST=FILE REFERENCE_RTL=DIR
+
+``REFERENCE_RTL`` is this checkout by default, whose RTL is that of release
+2.0.1. ``CYCLES_JOBS`` sets the simulations at a time (4), each on one
+thread.
+
+On the final netlist of release 2.0.1 (sha256 ``56bf2b45...``), against the
+RTL of ``6c5072f``, it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Netlist and cases
+     - Result
+     - Time
+   * - release 2.0.1, cases of release 2.0
+     - 12 of 12 runs identical
+     - 62 s for the twelve netlist runs with ``--jobs 4`` (workload run
+       55 s, the others 2 to 7 s), 88 s with the reference simulated too
+   * - release 2.0.1, release 1.1 set
+     - 11 of 11 runs identical
+     - 42 s with the reference simulated too
+   * - one gate changed, cases of release 2.0
+     - 12 of 12 runs differ
+     - 18 s
+
+The whole target took 2 min 17 s with both references simulated. The bad
+netlist is a copy in which the ``OR2x2`` cell ``\u_retire._06722_`` is an
+``AND2x2``. It sits two gates before the D pin of the output register
+``u_retire.res_data[5]``, whose fan-in holds no NAND or NOR cell. Every run
+parted from the reference at the first beat that used it, for example::
+
+    compare_cycles: test=workload          reference  805022 cycles, working    5637 cycles: DIFFERS from cycle 5625
+        reference: 5625 rst_n 1 coef 10 req 10 res 11 0 00903e017fe5
+        working:   5625 rst_n 1 coef 10 req 10 res 11 0 00903e017fc5
+    compare_cycles: FAIL: 12 of 12 runs differ, 12 simulations failed
+
+The testbench failed every run on that netlist too, so this input does not
+show the comparison catching a change that the testbench accepts. No netlist
+that changes only the cycles of a transfer was tried.
 
 Regression set of release 1.1
 -----------------------------
@@ -586,8 +711,9 @@ What is not checked
   ``$error``, so every run fails if it happens.
 - Scan shift and ``scan_out`` are covered by the scan shift simulation, not by
   this testbench.
-- The cycle comparison, the enable check and the gate activity simulate the
-  RTL only, not a netlist.
+- The enable check and the gate activity simulate the RTL only, not a
+  netlist. The cycle comparison of a netlist runs without delays and leaves
+  out ``scan_out`` and the cycles of the power-up reset.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
   TU) are not driven, because their outcome is unspecified outside the coded
   TU.
