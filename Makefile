@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/chroma_eco.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
