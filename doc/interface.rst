@@ -19,6 +19,12 @@ meaning. Every field that release 2.0 adds is zero in a release 1.1 stream,
 so every 1.1 stream stays legal and gives the same output beats in the same
 cycles.
 
+Release 2.1 lets reconstruction request chroma TUs of height 2, and chroma
+TUs at a y of 2 mod 4, each on its own. It gives a meaning to two request
+codes that no legal release 2.0 request uses, and allows LFNST on chroma TUs
+at a y of 2 mod 4. Every release 2.0 stream and request keeps its answer and
+its cycles.
+
 Ports
 -----
 
@@ -131,7 +137,11 @@ The header obeys these rules, and the unit does not check them:
   set at most 4 samples tall. A TU is at least 4 samples wide and tall in
   luma and at least 2 in chroma, and lies inside the unit.
 - A chroma TU with a side of 2 or an offset of 2 uses DCT-II in both
-  directions or transform skip in both, and has bit 37 clear.
+  directions or transform skip in both, and has bit 37 clear. From release
+  2.1, a chroma TU of at least 4x4 samples with y_half set and x_half clear
+  may set bit 37, because a chroma block of the dual tree at a y of 2 mod 4
+  (4x4 or 8x4, for example) can carry LFNST. Such a TU uses DCT-II in both
+  directions.
 
 Grouped ISP CUs
 ~~~~~~~~~~~~~~~
@@ -276,8 +286,11 @@ Requests and residual
 ---------------------
 
 Reconstruction requests the whole of the unit that lies inside the picture,
-coded or not, in prediction order: all luma of the unit before its chroma. A
-request names one rectangle of one component's plane.
+coded or not, in prediction order: all luma of the unit before its chroma.
+Every sample of the unit inside the picture lies in exactly one requested
+rectangle. The unit answers the requests in the order in which they arrive,
+and does not depend on the order of the components. A request names one
+rectangle of one component's plane.
 
 =========  ==========================================================
 Bits       Field of ``req_data``
@@ -285,10 +298,32 @@ Bits       Field of ``req_data``
 1:0        component: 0 luma, 1 Cb, 2 Cr
 5:2        rectangle x inside the unit's plane of that component, in units
            of 4 samples
-9:6        rectangle y, likewise
+9:6        rectangle y. In luma, in units of 4 samples. In chroma, bits 8:6
+           give it in units of 4 samples, and bit 9 set adds 2 samples
+           (release 2.1).
 12:10      log2 of the rectangle width, 2 to 6 (chroma 2 to 5)
-15:13      log2 of the rectangle height, likewise
+15:13      log2 of the rectangle height, 2 to 6 in luma, 1 to 5 in chroma
+           (1 from release 2.1)
 =========  ==========================================================
+
+A chroma plane is 32 rows tall, 8 units of 4, so no legal release 2.0 chroma
+request sets bit 9 or has a log2 height of 1. Release 2.1 uses both codes.
+The first row of a chroma rectangle is 4 × ``req_data[8:6]`` +
+2 × ``req_data[9]``, and its height is 2 to the power ``req_data[15:13]``.
+Luma requests keep the release 2.0 meaning.
+
+========================  ==========
+Chroma rectangle          ``req_data``
+========================  ==========
+Cb 8x2 at (0, 0)          ``2c01``
+Cb 4x4 at (4, 2)          ``4a05``
+Cb 8x2 at (0, 6)          ``2e41``
+Cr 16x4 at (16, 14)       ``52d2``
+========================  ==========
+
+Note that the testbench prints a request's y in its messages as four times
+bits 9:6, so a chroma request at a y of 2 mod 4 shows there 30 rows below
+its true row. The Cb 4x4 at (4, 2) appears as y 32, for example.
 
 A rectangle holds whole TUs. Reconstruction requests these rectangles:
 
@@ -296,9 +331,26 @@ A rectangle holds whole TUs. Reconstruction requests these rectangles:
   4 samples, on its own, as in release 1.1,
 - a grouped ISP CU, except that an 8xN CU of 2xN sub-partitions (N = 8 to
   64) is requested as two 4xN rectangles, the left one first,
-- the chroma TUs with a side of 2 or an offset of 2 samples, in the smallest
-  rectangle of at least 4x4 samples that holds them and cuts no other TU
-  (at most 8x32 or 32x8 samples).
+- from release 2.1, a chroma TU at least 4 samples wide, at an x that is a
+  multiple of 4 samples, that is 2 samples tall or lies at a y of 2 mod 4,
+  on its own, intra or inter,
+- the chroma TUs that are 2 samples wide or lie at an x of 2 mod 4, which are
+  inter TUs, in the smallest rectangle of at least 4x4 samples that holds
+  them and cuts no other TU (at most 8x32 or 32x8 samples). In release 2.1
+  this rectangle takes in no TU of the item above, and it can itself start at
+  a y of 2 mod 4 (a 4x4 rectangle at a y of 2 around two 2x4 TUs, for
+  example).
+
+A reconstruction of release 2.0 requests every chroma TU with a side of 2 or
+an offset of 2 samples in the smallest aligned rectangle around it, as in the
+last item but without the new codes, and never uses the item before it. Both
+ways are legal, and each gives every sample of the unit exactly one
+rectangle. One unit must not mix them where their rectangles overlap. In a P
+slice, for example, a 16x16 luma node split horizontally into 4, 8 and 4 rows
+gives an intra Cb 8x2 at (0, 0), two intra 4x4 at (0, 2) and (4, 2), and an
+inter 8x2 at (0, 6). A release 2.1 reconstruction requests the four TUs as
+four rectangles. The release 2.0 rectangle of the inter TU would be 8x8 at
+(0, 0), which takes in the three intra TUs again.
 
 The 8xN exception follows H.266's prediction order (ITU-T H.266, clause
 8.4.5.1). The intra prediction of 1xN and 2xN sub-partitions works on 4-wide
@@ -307,9 +359,11 @@ One 8-wide answer in raster order would send row 0 of the right region before
 rows 1 to N − 1 of the left one. A 4xN CU of 1xN sub-partitions is one such
 region, and a horizontal split is predicted row by row, which raster order
 keeps. Intra chroma TUs of height 2 or at a y of 2 mod 4 are predicted one by
-one, so where two of them share rows of a rectangle the answer sends rows of
-the right-hand TU before the left-hand one is complete (Melfi-IQT integration
-notes, Changes to the hand-off).
+one. Requested in the smallest aligned rectangle, as release 2.0 does, two of
+them that share rows get an answer that sends rows of the right-hand TU
+before the left-hand one is complete (Melfi-IQT integration notes, Changes to
+the hand-off). Requested one by one, as release 2.1 allows, each answer
+completes its TU before the next begins.
 
 The answer is the rectangle's residual, width × height / 4 beats in raster
 order: row 0 from left to right, then row 1, and so on. Each beat holds four
@@ -328,6 +382,13 @@ the sum of prediction and residual to the sample range anyway.
 In a release 1.1 stream every request names one TU, and the answer is the
 same as in release 1.1: the TU's residual when it sent a header, and zeros
 otherwise.
+
+Any request, legal or not, is answered with width × height / 4 beats in
+raster order from its first row, and every beat counts toward the unit's
+release. A width code under 2 or of 7 is answered as 4 samples wide, a height
+code of 0 as one row, and height codes 6 and 7 as 64 rows. Where the
+rectangle leaves the component's plane, which samples it returns is not
+specified.
 
 From the cycle in which a request is registered, the first beat of its answer
 leaves within five cycles when ``res_ready`` is high and the unit is full.
@@ -387,6 +448,18 @@ for one that `Requests and residual`_ does not   order: each sample gives the re
 list                                             it, and zero where no header covered it. Every sample counts
                                                  toward the unit's release, so a rectangle requested twice
                                                  releases the unit early.
+Requests of one unit whose rectangles overlap    Stream error. Each request is answered in full, so the unit
+(release 2.1 rectangles of single chroma TUs     is released before its last requests, and those are answered
+beside a release 2.0 rectangle around them)      from the next unit. In the P-slice split of `Requests and
+                                                 residual`_, the 8x8 rectangle of the inter TU after the three
+                                                 intra TUs releases the unit 48 samples (12 beats) early for
+                                                 each chroma component requested that way.
+Two chroma rectangles of release 2.1 in one      Independent. Each answer reads only its own rows, and
+band of 4 rows (a 2-row TU above a 4-row TU at   coverage is kept per 2x2 quad, so a rectangle never returns
+a y of 2, for example)                           residual of a TU in the other rows of the band. Release 2.0.1
+                                                 decodes bit 9 of a chroma request as 32 rows, so it answers a
+                                                 rectangle at a y of 2 mod 4 from 30 rows lower, outside the
+                                                 plane.
 A configuration packet, header or unit-end beat  Stream error, not specified. The intake holds a configuration
 inside a grouped ISP CU                          packet until the pipeline is idle, which it is not while the
                                                  group waits for its beats, so the stream can stop for good.
