@@ -392,10 +392,54 @@ unit's release, so a rectangle requested twice releases the unit early.
 Intra chroma TUs of height 2, and intra chroma TUs at a y of 2 mod 4, occur in
 4:2:0 streams and are predicted one by one. Where two of them share rows of
 one rectangle, the answer delivers rows of the right-hand TU before the
-left-hand TU is complete. Reconstruction must take those beats and hold them
-until it has reconstructed the TU on their left, and must not hold
-``res_ready`` low to wait, because the rows it waits for come later in the
-same answer. The worst case is a 32-wide rectangle whose rows 2 to 5 hold
-eight 4x4 intra TUs. When the last row of the first TU arrives,
+left-hand TU is complete. Under release 2.0, reconstruction must take those
+beats and hold them until it has reconstructed the TU on their left, and must
+not hold ``res_ready`` low to wait, because the rows it waits for come later
+in the same answer. The worst case is a 32-wide rectangle whose rows 2 to 5
+hold eight 4x4 intra TUs. When the last row of the first TU arrives,
 reconstruction holds rows 2 to 4 of the other seven, 7 × 3 × 4 = 84 samples
 (21 beats), and it can free them TU by TU as the last row of each arrives.
+Release 2.1 removes this obligation for a reconstruction that requests such
+TUs one by one.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes only the chroma requests that reconstruction may send,
+as an ECO on the layout of release 2.0.1. Pins, fields, port budgets and the
+outline stay as they are, and the entropy decoder may now set bit 37 (LFNST)
+on a chroma TU of at least 4x4 samples at a y of 2 mod 4, with DCT-II in
+both directions.
+
+A chroma request may name a rectangle 2 samples tall (log2 height 1) and may
+start at a y of 2 mod 4, which bit 9 of ``req_data`` gives for chroma. The
+first row of a chroma rectangle is 4 × ``req_data[8:6]`` + 2 × ``req_data[9]``.
+Request the unit in prediction order, all its luma before its chroma, every
+sample of the unit inside the picture in exactly one rectangle:
+
+- luma TUs and grouped ISP CUs as in release 2.0,
+- every chroma TU at least 4 samples wide, at an x that is a multiple of 4,
+  that is 2 samples tall or lies at a y of 2 mod 4, on its own, intra or
+  inter, in the order of prediction,
+- every other aligned chroma TU of at least 4x4 samples on its own,
+- the chroma TUs that are 2 samples wide or lie at an x of 2 mod 4 in the
+  smallest rectangle of at least 4x4 samples that holds them and takes in no
+  TU that is requested on its own. Such a rectangle can start at a y of 2
+  mod 4 (a 4x4 rectangle at a y of 2 around two 2x4 TUs, for example).
+
+Each answer then holds one TU or CU, or inter TUs that need no neighbour, so
+the hold of up to 21 beats is no longer needed, and reconstruction may hold
+``res_ready`` low at any beat. The answer's first beat leaves within five
+cycles as before, and every beat counts toward the unit's release. Do not mix
+the release 2.0 rectangle of a chroma group with the release 2.1 requests of
+the TUs inside it. The 8x8 rectangle of an inter 8x2 TU at (0, 6) after the
+intra 8x2 and 4x4 TUs above it, for example, takes in those TUs a second time
+and releases the unit 48 samples early, so the next requests are answered from
+the next unit.
+
+A reconstruction of release 2.0 never sets bit 9 of a chroma request or uses
+a log2 height of 1. Release 2.1 decodes every request without those codes as
+release 2.0 does, so such a reconstruction gets exactly release 2.0's answers
+in the same cycles, and keeps the obligation above. Every testbench run of
+the release 2.0 cases on the RTL of release 2.1 passes with the same cycle
+count as on release 2.0.1.
