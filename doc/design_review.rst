@@ -438,3 +438,92 @@ included), the unit-full condition, the retire read cycle with the 2x2 masks
 folded into the registered selects (about 420 of 915 ps), the cell estimate
 with the larger chroma maps, and the cycle identity of release 1.1 streams,
 whose writes are whole words.
+
+Release 2.1 lets reconstruction request chroma TUs of height 2, and chroma
+TUs at a y of 2 mod 4, each on its own, and is made as an ECO on the layout
+of release 2.0.1. It changes the architecture, so its plan went through the
+same kind of review. The reviewer had no part in the plan and got the
+requirements, the whole plan with its release 2.1 section, and the
+specification, interface, integration notes, retire RTL, model, testbench,
+flow and sign-off configuration of release 2.0.1. The findings are rows E1 to
+E5 below. The interface and the integration notes of release 2.1 give the
+request rules of E1 and E3 and the note of E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - E1
+     - The new request forms were legal for intra TUs only. In a P slice, a
+       16x16 luma node split horizontally into 4, 8 and 4 rows gives an intra
+       Cb 8x2 at (0, 0), two intra 4x4 at (0, 2) and (4, 2), and an inter 8x2
+       at (0, 6). The inter TU's smallest rectangle of release 2.0 is 8x8 at
+       (0, 0), which sends the three intra TUs again, so the unit's sample
+       count is reached 12 beats early and later requests are answered from
+       the next unit.
+     - serious
+     - The new forms are defined by shape and position, not by prediction
+       mode. Every chroma TU at least 4 wide, at an x that is a multiple of 4,
+       2 tall or at a y of 2 mod 4, is requested on its own, and the
+       rectangles around 2-wide or x-offset inter TUs use the new forms too.
+       The model checks that every sample of a unit lies in exactly one
+       rectangle.
+     - mixed (seeds 1 and 2), slowrecon and reset, whose generator draws
+       this split and its variations with intra and inter TUs side by side
+       and refuses to write a case without them; the model's check on every
+       generated unit, and ``test_exactly_one_rectangle`` in
+       ``model/test_model.py``, which requests the 8x8 rectangle after the
+       intra TUs and expects the refusal
+   * - E2
+     - Copying the changed registers' whole fan-in cones would bring in the
+       cone of the coverage lookup, which reaches all 1,536 map flops: about
+       a thousand cells added and removed, where the utilization over the L
+       has about 5 µm² left below 54.0%.
+     - serious
+     - The ECO takes only the logic that differs from the netlist of release
+       2.0.1. Its own targets bound the cells added, removed and resized and
+       the nets rerouted, and hold the utilization at most 54.0%.
+     - the ECO's sign-off figures and the design-target check
+   * - E3
+     - A chroma block of the dual tree at a y of 2 mod 4 can be 8x4 or 4x4
+       and carry LFNST, so it arrives with header bit 37 set, which the
+       interface of release 2.0 forbids at an offset of 2 and its model
+       rejects.
+     - serious
+     - Bit 37 is allowed on chroma TUs of at least 4x4 samples at a y of 2
+       mod 4, with DCT-II in both directions, and the cases hold such TUs.
+     - LFNST TUs at a y of 2 in mixed, slowrecon, reset_a and reset_b (the
+       reset comes inside the answer to an 8x4 LFNST request of reset_a),
+       ``test_row_header_rules`` in ``model/test_model.py``, and those cases
+       on the ECO's netlist in its sign-off
+   * - E4
+     - The Makefile signed off only the layout of release 2.0.1, and the
+       flow already has a stage named ``eco``, so "nothing of release 2.0.1
+       is edited" could not hold.
+     - minor
+     - The Makefile gains the ECO's include and targets, the ECO stage gets
+       a name and folder of its own, and the rebuilt final DEF of release
+       2.0.1 is compared with the checksum of its release record before the
+       ECO runs.
+     - that checksum comparison in ``make signoff``
+   * - E5
+     - The testbench prints a request's y as four times the y field, so a
+       request at a y of 2 mod 4 shows at the wrong row in its messages.
+     - minor
+     - The interface notes it where it gives the encoding. The testbench
+       stays as it is.
+     - none needed
+
+The reviewer found these parts sound: the retire row stepping, the quad
+lookup, the bank address, the beat and release counts and the latency for
+2-row rectangles and those at a y of 2 mod 4; that the new codes meet no
+legal request of release 2.0; the H.266 shapes claimed (intra chroma never 2
+wide, always at an x that is a multiple of 4, and only heights 2 and 4 at a y
+of 2 mod 4); the testbench's acceptance of the new requests; edge units,
+reset and scan, which gain no state; and the equivalence of the ECO's
+netlist, which adds no flop.
