@@ -91,7 +91,7 @@
          if rng.random() < mix.narrow:
              for rect, rects in narrow_chroma_layout(rng, tile):
                  tus += chroma_tus(rng, rects, bit_depth, dep_quant, mix.coded, draw, mix.joint)
-@@ -1949,6 +1967,374 @@
+@@ -1949,6 +1967,375 @@
  }
  
  
@@ -166,11 +166,12 @@
 +                        and upper[0] < lower[0] + lower[2] and lower[0] < upper[0] + upper[2]):
 +                    self.row_kinds["intra and inter TUs one above the other"] += 1
 +
-+        # the mixed ternary split of a P slice, with both components coded
-+        tiles = {(component, area): intra for component, area, intra in self.alone}
++        # count 8x8 tiles of the mixed split of a P slice, in each component
++        intra_of = {(component, area): intra for component, area, intra in self.alone}
 +        for component, (x, y, width, height), intra in self.alone:
 +            parts = {(x, y, 8, 2): True, (x, y + 2, 4, 4): True, (x + 4, y + 2, 4, 4): True, (x, y + 6, 8, 2): False}
-+            if (width, height) == (8, 2) and all(tiles.get((component, area)) is kind for area, kind in parts.items()):
++            if (width, height) == (8, 2) and all(intra_of.get((component, area)) is kind
++                                                 for area, kind in parts.items()):
 +                self.row_kinds["8x8 tiles of intra 8x2, two intra 4x4 and inter 8x2"] += 1
 +
 +
@@ -415,8 +416,8 @@
 +
 +    # Stream A leaves every setting away from its reset value, and its second
 +    # unit is all ISP groups. The 56x56 corner unit at the end sets the count
-+    # of residual beats, so that the reset comes inside the second 8x4 LFNST
-+    # request of unit 0.
++    # of residual beats, so that the reset comes inside the Cb request of the
++    # second 8x4 LFNST TU of unit 0.
 +    first = RowStream("reset_a")
 +    first.settings(8, scaling_lists=True, joint_sign_negative=True)
 +    first.scaling_write(0, random_scaling_words(rng))
@@ -466,7 +467,7 @@
  # Coefficient matrices for the passes
  
  MATRIX_ORDER = [("DCT-II", size, tables.DCT2_BY_SIZE[size]) for size in (4, 8, 16, 32, 64)]
-@@ -1989,7 +2375,8 @@
+@@ -1989,7 +2376,8 @@
  
  
  CASE_SETS = {
