@@ -475,15 +475,15 @@ request rules of E1 and E3 and the note of E5.
        rectangle.
      - mixed (seeds 1 and 2), slowrecon and reset, whose generator draws
        this split and its variations with intra and inter TUs side by side
-       and refuses to write a case without them; the model's check on every
+       and refuses to write a case without them, the model's check on every
        generated unit, and ``test_exactly_one_rectangle`` in
        ``model/test_model.py``, which requests the 8x8 rectangle after the
        intra TUs and expects the refusal
    * - E2
      - Copying the changed registers' whole fan-in cones would bring in the
-       cone of the coverage lookup, which reaches all 1,536 map flops: about
-       a thousand cells added and removed, where the utilization over the L
-       has about 5 µm² left below 54.0%.
+       cone of the coverage lookup, which reaches all 1,536 map flops. That is
+       about a thousand cells added and removed, where the utilization over
+       the L has about 5 µm² left below 54.0%.
      - serious
      - The ECO takes only the logic that differs from the netlist of release
        2.0.1. Its own targets bound the cells added, removed and resized and
