@@ -262,21 +262,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "functional_eco: round $round of $eco_rounds leaves these misses"
         break
     }
-    set before [llength [$block getInsts]]
     remove_fillers
     global_route -start_incremental
-    if {$setup_misses} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    if {$hold_misses} {
-        repair_timing -hold -hold_margin $hold_routed_margin
-    }
+
+    # Lock the held cells before repair, since sizing a new cell up can push its neighbours aside
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$hold_misses} {
+        repair_timing -hold -hold_margin $hold_routed_margin
     }
     detailed_placement
     foreach inst $locked {
@@ -290,10 +291,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
-}
-set added {}
-foreach inst [$block getInsts] {
-    if {[string match chroma_eco_* [$inst getName]] || [lsearch -exact $new_insts $inst] >= 0} continue
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
 puts "functional_eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses"
