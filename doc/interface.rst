@@ -288,9 +288,8 @@ Requests and residual
 Reconstruction requests the whole of the unit that lies inside the picture,
 coded or not, in prediction order: all luma of the unit before its chroma.
 Every sample of the unit inside the picture lies in exactly one requested
-rectangle. The unit answers the requests in the order in which they arrive,
-and does not depend on the order of the components. A request names one
-rectangle of one component's plane.
+rectangle. The unit answers the requests in the order in which they arrive.
+A request names one rectangle of one component's plane.
 
 =========  ==========================================================
 Bits       Field of ``req_data``

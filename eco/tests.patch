@@ -91,7 +91,7 @@
          if rng.random() < mix.narrow:
              for rect, rects in narrow_chroma_layout(rng, tile):
                  tus += chroma_tus(rng, rects, bit_depth, dep_quant, mix.coded, draw, mix.joint)
-@@ -1949,6 +1967,375 @@
+@@ -1949,6 +1967,368 @@
  }
  
  
@@ -111,7 +111,6 @@
 +        super().__init__(name)
 +        self.alone = []
 +        self.row_kinds = dict.fromkeys(ROW_KINDS, 0)
-+        self.chroma_first = False
 +
 +    def tu(self, tu, order="raster", rng=None):
 +        super().tu(tu, order, rng)
@@ -132,8 +131,7 @@
 +        self.check_rows(chroma_rects)
 +        luma = [(LUMA, tile) for tile in sorted(luma_tiles, key=tile_key)]
 +        chroma = [(component, rect) for rect in chroma_rects for component in (CB, CR)]
-+        order = chroma + luma if self.chroma_first else luma + chroma
-+        self.chroma_first = False
++        order = luma + chroma
 +        for index, (component, rect) in enumerate(order):
 +            inside = sum(overlap_area(rect, area) for covered, area in self.covered if covered == component)
 +            if 0 < inside < rect[2] * rect[3]:
@@ -403,12 +401,9 @@
 +    word = first.requests[index]["word"]
 +    if not new_form_request(word) or target == start + count - 1:
 +        raise ValueError(f"reset_a: residual beat {target}, where the reset comes, is not inside a new-form request")
-+    if not new_form_request(second.requests[0]["word"]):
-+        raise ValueError("reset_b does not start with a new-form request")
 +    component, left, top, width, height = request_rectangle(word)
 +    print(f"  reset after residual beat {target}, beat {target - start + 1} of {count} of request {index} "
-+          f"(component {component}, {width}x{height} at ({left}, {top})); reset_b starts with "
-+          f"{request_rectangle(second.requests[0]['word'])}")
++          f"(component {component}, {width}x{height} at ({left}, {top}))")
 +
 +
 +def case_reset_rows():
@@ -441,10 +436,8 @@
 +        first.unit_with_tus(sorted(tus + more, key=parse_key), size, size, luma_rects, chroma_rects, "raster")
 +    write_case(first)
 +
-+    # stream B relies on the reset values, and its first unit requests its
-+    # chroma first, so that a new-form request meets the end of the reset
++    # stream B relies on the reset values
 +    second = RowStream("reset_b")
-+    second.chroma_first = True
 +    for unit_index in range(2):
 +        luma_tiles = tile_random(rng, 64, 64, 32, 0.6)
 +        unit_mix = Mix(coded=0.5, joint=0.4, isp=0.3, sbt=0.1, narrow=0.4, rows=0.4)
@@ -467,7 +460,7 @@
  # Coefficient matrices for the passes
  
  MATRIX_ORDER = [("DCT-II", size, tables.DCT2_BY_SIZE[size]) for size in (4, 8, 16, 32, 64)]
-@@ -1989,7 +2376,8 @@
+@@ -1989,7 +2369,8 @@
  
  
  CASE_SETS = {
@@ -477,6 +470,93 @@
      "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
  }
  
+--- a/model/unit.py
++++ b/model/unit.py
+@@ -217,6 +217,28 @@
+             field_value(word, 10, 3), field_value(word, 13, 3))
+ 
+ 
++# A chroma plane is 8 units of 4 rows tall, so the top bit of a chroma y field
++# moves the rectangle down by 2 rows instead.
++def encode_rectangle(component, left, top, width, height):
++    if left % 4 or top % (4 if component == LUMA else 2):
++        raise ValueError(f"no request starts at ({left}, {top}) in component {component}")
++    y = top // 4
++    if component != LUMA and top % 4:
++        y |= 8
++    return encode_request(component, left // 4, y, width.bit_length() - 1, height.bit_length() - 1)
++
++
++def request_rectangle(word):
++    component, x, y, log2_width, log2_height = decode_request(word)
++    top = 4 * y if component == LUMA else 4 * (y & 7) + 2 * (y >> 3)
++    return component, 4 * x, top, 1 << log2_width, 1 << log2_height
++
++
++# Chroma TUs that a release 2.1 reconstruction requests on their own
++def requested_alone(component, left, top, width, height):
++    return component != LUMA and left % 4 == 0 and width >= 4 and (height == 2 or top % 4 == 2)
++
++
+ def encode_residual(samples):
+     word = 0
+     for index, sample in enumerate(samples):
+@@ -272,8 +294,12 @@
+             if (tu.transform_horizontal, tu.transform_vertical) not in ((TRANSFORM_DCT2, TRANSFORM_DCT2),
+                                                                         (TRANSFORM_SKIP, TRANSFORM_SKIP)):
+                 raise ValueError("a narrow or unaligned chroma TU takes DCT-II or transform skip in both directions")
+-            if tu.already_scaled:
+-                raise ValueError("a narrow or unaligned chroma TU has no LFNST")
++
++            # LFNST stands on dual-tree blocks of at least 4x4, which can lie at a y of 2 mod 4
++            if tu.already_scaled and (is_narrow(tu) or tu.x_half):
++                raise ValueError("a chroma TU with a side of 2 or at an x offset of 2 has no LFNST")
++            if tu.already_scaled and tu.transform_horizontal != TRANSFORM_DCT2:
++                raise ValueError("a chroma TU with LFNST takes DCT-II in both directions")
+         if (tu.x_half and tu.width > 4) or (tu.y_half and tu.height > 4):
+             raise ValueError("a chroma TU at an offset of 2 is at most 4 samples on that side")
+     if tu.sub_coded and not tu.isp:
+@@ -318,6 +344,7 @@
+         self.planes = [[[None] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
+         self.written = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
+         self.cover = [[[None] * 16 for _ in range(16)] for _ in range(3)]
++        self.requested = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
+         self.width = None
+         self.height = None
+         self.samples_sent = 0
+@@ -489,17 +516,25 @@
+         if not self.full:
+             raise ValueError("a request arrived and no unit will become full")
+         unit = self.full[0]
+-        component, x, y, log2_width, log2_height = decode_request(request_word)
+-        if log2_width < 2 or log2_height < 2:
+-            raise ValueError("a request names a rectangle with a side under 4")
+-        left = 4 * x
+-        top = 4 * y
+-        width = 1 << log2_width
+-        height = 1 << log2_height
++        component, left, top, width, height = request_rectangle(request_word)
++        if width < 4 or height < (4 if component == LUMA else 2):
++            raise ValueError("a request names a rectangle under 4 wide, or under 4 tall in luma or 2 in chroma")
+         limit = plane_size(component)
+         if left + width > limit or top + height > limit:
+             raise ValueError("a request reaches outside the unit")
+ 
++        # every sample of the unit inside the picture goes out in exactly one rectangle
++        scale = 1 if component == LUMA else 2
++        if left + width > unit.width // scale or top + height > unit.height // scale:
++            raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} reaches "
++                             f"outside the {unit.width}x{unit.height} picture area of its unit")
++        requested = unit.requested[component]
++        for line in range(top, top + height):
++            if any(requested[line][left:left + width]):
++                raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} takes "
++                                 f"in samples that an earlier request of the unit took")
++            requested[line][left:left + width] = [True] * width
++
+         block = block_size(component)
+         cover = unit.cover[component]
+         plane = unit.planes[component]
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -33,8 +33,10 @@
@@ -630,90 +710,3 @@
      ]
  
      # run only the tests named on the command line
---- a/model/unit.py
-+++ b/model/unit.py
-@@ -217,6 +217,28 @@
-             field_value(word, 10, 3), field_value(word, 13, 3))
- 
- 
-+# A chroma plane is 8 units of 4 rows tall, so the top bit of a chroma y field
-+# moves the rectangle down by 2 rows instead.
-+def encode_rectangle(component, left, top, width, height):
-+    if left % 4 or top % (4 if component == LUMA else 2):
-+        raise ValueError(f"no request starts at ({left}, {top}) in component {component}")
-+    y = top // 4
-+    if component != LUMA and top % 4:
-+        y |= 8
-+    return encode_request(component, left // 4, y, width.bit_length() - 1, height.bit_length() - 1)
-+
-+
-+def request_rectangle(word):
-+    component, x, y, log2_width, log2_height = decode_request(word)
-+    top = 4 * y if component == LUMA else 4 * (y & 7) + 2 * (y >> 3)
-+    return component, 4 * x, top, 1 << log2_width, 1 << log2_height
-+
-+
-+# Chroma TUs that a release 2.1 reconstruction requests on their own
-+def requested_alone(component, left, top, width, height):
-+    return component != LUMA and left % 4 == 0 and width >= 4 and (height == 2 or top % 4 == 2)
-+
-+
- def encode_residual(samples):
-     word = 0
-     for index, sample in enumerate(samples):
-@@ -272,8 +294,12 @@
-             if (tu.transform_horizontal, tu.transform_vertical) not in ((TRANSFORM_DCT2, TRANSFORM_DCT2),
-                                                                         (TRANSFORM_SKIP, TRANSFORM_SKIP)):
-                 raise ValueError("a narrow or unaligned chroma TU takes DCT-II or transform skip in both directions")
--            if tu.already_scaled:
--                raise ValueError("a narrow or unaligned chroma TU has no LFNST")
-+
-+            # LFNST stands on dual-tree blocks of at least 4x4, which can lie at a y of 2 mod 4
-+            if tu.already_scaled and (is_narrow(tu) or tu.x_half):
-+                raise ValueError("a chroma TU with a side of 2 or at an x offset of 2 has no LFNST")
-+            if tu.already_scaled and tu.transform_horizontal != TRANSFORM_DCT2:
-+                raise ValueError("a chroma TU with LFNST takes DCT-II in both directions")
-         if (tu.x_half and tu.width > 4) or (tu.y_half and tu.height > 4):
-             raise ValueError("a chroma TU at an offset of 2 is at most 4 samples on that side")
-     if tu.sub_coded and not tu.isp:
-@@ -318,6 +344,7 @@
-         self.planes = [[[None] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
-         self.written = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
-         self.cover = [[[None] * 16 for _ in range(16)] for _ in range(3)]
-+        self.requested = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
-         self.width = None
-         self.height = None
-         self.samples_sent = 0
-@@ -489,17 +516,25 @@
-         if not self.full:
-             raise ValueError("a request arrived and no unit will become full")
-         unit = self.full[0]
--        component, x, y, log2_width, log2_height = decode_request(request_word)
--        if log2_width < 2 or log2_height < 2:
--            raise ValueError("a request names a rectangle with a side under 4")
--        left = 4 * x
--        top = 4 * y
--        width = 1 << log2_width
--        height = 1 << log2_height
-+        component, left, top, width, height = request_rectangle(request_word)
-+        if width < 4 or height < (4 if component == LUMA else 2):
-+            raise ValueError("a request names a rectangle under 4 wide, or under 4 tall in luma or 2 in chroma")
-         limit = plane_size(component)
-         if left + width > limit or top + height > limit:
-             raise ValueError("a request reaches outside the unit")
- 
-+        # every sample of the unit inside the picture goes out in exactly one rectangle
-+        scale = 1 if component == LUMA else 2
-+        if left + width > unit.width // scale or top + height > unit.height // scale:
-+            raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} reaches "
-+                             f"outside the {unit.width}x{unit.height} picture area of its unit")
-+        requested = unit.requested[component]
-+        for line in range(top, top + height):
-+            if any(requested[line][left:left + width]):
-+                raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} takes "
-+                                 f"in samples that an earlier request of the unit took")
-+            requested[line][left:left + width] = [True] * width
-+
-         block = block_size(component)
-         cover = unit.cover[component]
-         plane = unit.planes[component]
