@@ -14,9 +14,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function check-cycles flow-ci
-	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
-	@echo "6 passed, 0 failed"
+test: model cases-current unit function check-cycles flow-ci chroma-eco-function
+	@echo "test: model, cases, unit, function, cycle identity, placed-flow and release 2.1 function checks passed"
+	@echo "7 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -57,8 +57,9 @@ CHECK_DB ?= $(FLOW_DIR)/post_cts/iqt.post_cts.odb
 check-scan:
 	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan
 
+XCHECK_RTL ?= .
 check-xcheck:
-	scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
+	XCHECK_RTL=$(XCHECK_RTL) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
 
 # Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root.
 # Without the commit in git, the runs are compared with tests/cycles/reference.txt.
@@ -117,17 +118,22 @@ report-paths:
 	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_hold.log)
 	@sed -n '/^worst paths/,$$p' $(CHECK_DIR)/paths_setup.log $(CHECK_DIR)/paths_hold.log
 
-# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
+# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result, for
+# release 2.0.1 and then for the ECO of release 2.1 on its routed database.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
 OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins
+ECO_OWN_CHECKS := $(OWN_CHECKS) cycles:check-eco-cycles
+RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def
+ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL).v CHECK_DB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef CHECK_DEF=$(ECO_FINAL).def \
+	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v
 
-signoff:
-	$(MAKE) flow-signoff FLOW_THREADS=8
+# Run own checks: $(call own_checks,KEY PREFIX,CHECKS,MAKE VARIABLES)
+define own_checks
 	@failed=0; \
-	for pair in $(OWN_CHECKS); do \
-	    key=$${pair%%:*}; \
+	for pair in $(2); do \
+	    key=$(1)$${pair%%:*}; \
 	    target=$${pair#*:}; \
-	    if $(MAKE) $$target CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef; then \
+	    if $(MAKE) $$target $(3); then \
 	        echo "own check $$key: PASS"; \
 	    elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
 	        echo "own check $$key: OPEN, listed in signoff/pending"; \
@@ -137,6 +143,20 @@ signoff:
 	    fi; \
 	done; \
 	exit $$failed
+endef
+
+.PHONY: own-checks chroma-eco-own-checks
+own-checks:
+	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
+
+chroma-eco-own-checks:
+	$(call own_checks,chroma_eco_,$(ECO_OWN_CHECKS),$(ECO_CHECKS))
+
+signoff:
+	$(MAKE) flow-signoff FLOW_THREADS=8
+	$(MAKE) own-checks FLOW_THREADS=8
+	$(MAKE) chroma-eco-signoff FLOW_THREADS=8
+	$(MAKE) chroma-eco-own-checks FLOW_THREADS=8
 
 clean:
 	rm -rf build/*

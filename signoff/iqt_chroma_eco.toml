@@ -75,3 +75,24 @@ max = 17.0
 [[goal]]
 figure = "synth_cells"
 max = 63500
+
+# the ECO's own targets, from the logic difference (design specification, Release 2.1 ECO)
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 18
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 110
