@@ -2044,3 +2044,124 @@ cycle by cycle. The placed-design check (``flow/check_placed.tcl``) fails on a
 port register or chain end behind a clock gate. An assertion in the bank RTL
 fails when any access reaches a chroma bank between the read and the write of
 a read-modify-write.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 lets reconstruction request a chroma TU of height 2, or at a y of
+2 mod 4, on its own (Melfi-IQT interface, Requests and residual). It is made
+the way a late change is made on a signed-off block: as a functional ECO on
+release 2.0.1's routed database. The RTL, cases, constraints and flow stages
+of release 2.0.1 are not edited, and ``make`` still rebuilds its database
+exactly.
+
+Change
+~~~~~~
+
+Only the request decode of retire changes. For a chroma request the first
+row of the rectangle is 4 × ``req_data[8:6]`` + 2 × ``req_data[9]``, where
+release 2.0 took 4 × ``req_data[9:6]``. A chroma plane is 32 rows tall, so no
+legal release 2.0 chroma request sets bit 9. A log2 height of 1 already gave
+2 rows. The change is one line of ``rtl/iqt_retire.v`` and stands in
+``eco/rtl.patch``. The model, the generator and the cases change by
+``eco/tests.patch``. The five-cycle latency, the registered selects and masks,
+the release count and every other unit stay as in release 2.0.
+
+Method
+~~~~~~
+
+``make chroma-eco`` runs these steps in ``build/chroma_eco``:
+
+1. Copy the design description, RTL, model, testbench and cases of release
+   2.0.1, apply ``eco/rtl.patch`` and ``eco/tests.patch``, run the model's
+   self-test and write the cases of release 2.1 into the copy.
+2. Synthesize the patched RTL with the synthesis script of release 2.0.1.
+3. Compare the rebuilt final DEF of release 2.0.1 with the checksum of the
+   signed-off one in ``runs/release-2.0.1.sha256``. The ECO starts only from
+   the signed-off database.
+4. Find the logic that differs (``flow/logic_diff.py``). Both netlists are
+   simulated on 4,096 random patterns, with the same pattern at each register,
+   macro output and input port of the same name, and ``scan_en`` held at 0.
+   Every register, clock gate and macro input and every output port whose value
+   differs is a differing point. The step then looks in the routed netlist for
+   a net that repairs the most differing points when it takes a new function,
+   and that leaves every other point in its fan-out as it is. The new
+   function is taken from a net of the new synthesis, built from that net's
+   gates down to nets whose function the routed netlist already has. The
+   cheapest such net wins, the routed netlist takes it, and the search repeats
+   until no point differs. A point that no net repairs alone gets its pin moved
+   onto the new logic.
+5. Bring the change into release 2.0.1's routed database
+   (``flow/functional_eco.tcl``): make the new cells and nets, move the loads
+   of each changed net onto its new driver, remove the combinational cells
+   left without loads, start each new cell between the drivers of its inputs
+   and the loads of its outputs, and legalize the new cells with every other
+   cell locked. The fill is taken out and placed again, and only the touched
+   nets lose their wires and are routed again. The routed design is then
+   timed on extracted wires. Repair may only size the new cells and add
+   buffers, since every cell of release 2.0.1 is held and locked.
+6. Write the final database, netlist, parasitics and GDS with the final stage
+   of release 2.0.1 (``flow/finish.tcl``, ``flow/gds.py``).
+
+The step of item 4 uses simulation to find candidates, not to prove them.
+Sign-off's ``equiv`` check proves the final netlist equal to the synthesis of
+the patched RTL, and its ``rtl`` check proves it against the patched RTL.
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+On release 2.0.1's routed netlist (70,736 cells with the scan chains and the
+repair and hold buffers) twelve points differ, all in retire: the next values
+of ``rd_valid``, ``rd_keep[1:0]``, ``rd_y[1]`` and ``rd_y[5]`` (coverage lookup
+and bank address), ``beat_y[1]`` and ``beat_y[5]`` (first row) and
+``end_y[5:1]`` (last row). Synthesis of release 2.0.1 had folded the constant
+low row bit into the coverage lookup, so the lookup's select gets the new bit
+from the request register.
+
+============================================================  =========  ===============
+Change                                                        New cells  Points repaired
+============================================================  =========  ===============
+lookup row select (``rd_valid``, ``rd_keep``, ``rd_y[1]``)    4          4
+``beat_y[1]``, ``beat_y[5]``                                  2 each     1 each
+``rd_y[5]``                                                   2          1
+``end_y[5:2]``, one net each                                  5 to 7     1 each
+``end_y[1]``, its D pin                                       1          1
+============================================================  =========  ===============
+
+In all, 36 cells are added and 9 nets and one pin take a new driver. The 18
+combinational cells that drove those nets, or only each other, are left
+without loads and removed. Copying the changed registers' fan-in cones
+instead would have brought the coverage lookup's whole cone, which reaches
+all 1,536 map flops.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/iqt_chroma_eco.toml``,
+with the locked limits and the goals of release 2.0.1. Its ``[frozen]`` table
+holds the ports, pins, pin order, outline, placement and clock tree of
+release 2.0.1's final layout. The removed cells are its only exceptions, each
+by name. The logic is not held, because a functional change alters it.
+
+The ECO's own targets follow from the logic difference:
+
+=====================  =======  ====================================================
+Figure                 Bound    Derivation
+=====================  =======  ====================================================
+cells added            ≤ 40     the 36 cells of the change, and up to one repair
+                                buffer for each of the 4 nets that leave the
+                                request register's neighbourhood
+cells removed          ≤ 18     the cells that the change leaves without loads
+cells resized          0        every cell of release 2.0.1 is held
+cells moved            0        every cell of release 2.0.1 is locked
+nets routed again      ≤ 110    the 72 nets that touch a new or removed cell or a
+                                moved pin, and half as many again for neighbours
+                                whose wires the router takes up
+utilization over the   ≤ 54.0%  the design-target check's window, which leaves
+L                               about 5 µm² of cells above release 2.0.1
+=====================  =======  ====================================================
+
+The clock tree and the clock at the notch equal release 2.0.1's. Every 2.0
+case gives the same output in the same cycles on the ECO's final netlist as on
+release 2.0.1's RTL, and so does every release 1.1 case (``make
+check-eco-cycles``, ``scripts/compare_cycles.sh --netlist``).
