@@ -5,6 +5,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+
+# Hand-off views of release 2.1, from the ECO's layout. Give HANDOFF_LAYOUT=build/flow/final/iqt.final,
+# HANDOFF_CONFIG=signoff/iqt.toml and folders of their own for release 2.0.1's.
+HANDOFF_LAYOUT ?= build/chroma_eco/final/iqt.final
+HANDOFF_CONFIG ?= signoff/iqt_chroma_eco.toml
+HANDOFF_DIR ?= build/chroma_eco/handoff
+HANDOFF_CHECK_DIR ?= build/chroma_eco/handoff_check
 include flow/handoff.mk
 include flow/chroma_eco.mk
 

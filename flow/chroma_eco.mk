@@ -3,7 +3,8 @@
 ECO_DIR := build/chroma_eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
-ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py model/*.rst)) tb/iqt_tb.sv $(wildcard tb/models/*.v)
+ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py model/*.rst)) tb/iqt_tb.sv $(wildcard tb/models/*.v) \
+	$(shell find tests -type f | sort)
 ECO_RTL_FILES := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_DIR)/synth/iqt.synth.v
 ECO_LAYOUT := $(ECO_DIR)/layout/iqt.chroma_eco

@@ -1,5 +1,7 @@
 # Hand-off views of the final layout
 
+HANDOFF_LAYOUT ?= $(FINAL)
+HANDOFF_CONFIG ?= $(FLOW_SIGNOFF_CONFIG)
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -11,35 +13,35 @@ HANDOFF_SDC_VIEWS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES
 	$(HANDOFF_DIR)/port_registers.tcl
 
 # Layout as the final stage wrote it
-$(HANDOFF_DIR)/iqt.gds: $(FINAL).gds
+$(HANDOFF_DIR)/iqt.gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Clock report of the final layout in functional mode, on its extracted wires
-$(HANDOFF_DIR)/iqt.clock.rpt: $(FINAL).odb scripts/clock_report.tcl
+$(HANDOFF_DIR)/iqt.clock.rpt: $(HANDOFF_LAYOUT).odb scripts/clock_report.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_MODE=func CHECK_REPORT=$@ \
+	CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_LAYOUT).spef CHECK_MODE=func CHECK_REPORT=$@ \
 	$(call layout,scripts/clock_report.tcl,$(HANDOFF_LOGS)/clock.log)
 
 # Abstract of the L, with the notch open
-$(HANDOFF_DIR)/iqt.lef: $(FINAL).odb flow/handoff.tcl $(TCL_INPUTS)
+$(HANDOFF_DIR)/iqt.lef: $(HANDOFF_LAYOUT).odb flow/handoff.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: abstract and netlist"
-	HANDOFF_IN=$(FINAL) HANDOFF_OUT=$(HANDOFF_DIR)/iqt \
+	HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_OUT=$(HANDOFF_DIR)/iqt \
 	$(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/abstract.log)
 	@grep '^handoff:' $(HANDOFF_LOGS)/abstract.log
 
 # Netlist of the final stage, without fill, decap and tap cells
-$(HANDOFF_DIR)/iqt.v: $(FINAL).odb
+$(HANDOFF_DIR)/iqt.v: $(HANDOFF_LAYOUT).odb
 	@mkdir -p $(@D)
-	cp $(FINAL).v $@
+	cp $(HANDOFF_LAYOUT).v $@
 
 # Timing model and parasitics of each corner, one session a corner
-$(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(FINAL).odb flow/handoff_timing.tcl flow/settings.tcl constraints/iqt_func.sdc \
+$(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(HANDOFF_LAYOUT).odb flow/handoff_timing.tcl flow/settings.tcl constraints/iqt_func.sdc \
 		constraints/port_registers.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: $* corner"
-	HANDOFF_CORNER=$* HANDOFF_IN=$(FINAL) HANDOFF_SDC=constraints/iqt_func.sdc \
+	HANDOFF_CORNER=$* HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_SDC=constraints/iqt_func.sdc \
 	HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/iqt_$*_model.sdc HANDOFF_OUT=$(HANDOFF_DIR)/iqt_$* \
 	$(call layout,flow/handoff_timing.tcl,$(HANDOFF_LOGS)/timing_$*.log)
 	@grep -E '^(handoff:|wns|worst)' $(HANDOFF_LOGS)/timing_$*.log
@@ -53,9 +55,9 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_DIR)/port_registers.tcl: $
 	cp $< $@
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sdc: constraints/iqt_%.sdc \
-		constraints/port_registers.tcl $(FINAL).odb $(HANDOFF_DIR)/iqt_slow.spef flow/handoff_sdc.tcl $(TCL_INPUTS)
+		constraints/port_registers.tcl $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/iqt_slow.spef flow/handoff_sdc.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_IN=$(FINAL) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+	HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc
@@ -113,14 +115,14 @@ check-handoff-sdc:
 # Abstract against the final DEF
 check-handoff-abstract:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_LEF=$(HANDOFF_DIR)/iqt.lef CHECK_DEF=$(FINAL).def \
+	CHECK_LEF=$(HANDOFF_DIR)/iqt.lef CHECK_DEF=$(HANDOFF_LAYOUT).def \
 	$(call view_check,scripts/check_handoff_abstract.tcl,$(HANDOFF_CHECK_DIR)/abstract.log)
 	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/abstract.log
 
 # Timing model of a corner against the final layout's own timing at that corner
 check-handoff-timing-%:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_CORNER=$* CHECK_DB=$(FINAL).odb CHECK_SPEF=$(HANDOFF_DIR)/iqt_$*.spef \
+	CHECK_CORNER=$* CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_DIR)/iqt_$*.spef \
 	CHECK_SDC=constraints/iqt_func.sdc CHECK_TABLE=$(HANDOFF_CHECK_DIR)/timing_$*.tsv \
 	$(call layout,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/timing_$*.log)
 	@grep '^check_handoff_timing' $(HANDOFF_CHECK_DIR)/timing_$*.log
@@ -132,14 +134,14 @@ check-handoff-timing-%:
 # Written constraints of a mode against the final layout
 check-handoff-sdc-%:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_SDC=$(HANDOFF_DIR)/iqt_$*.final.sdc CHECK_COMMITTED_SDC=constraints/iqt_$*.sdc CHECK_DEF=$(FINAL).def \
+	CHECK_SDC=$(HANDOFF_DIR)/iqt_$*.final.sdc CHECK_COMMITTED_SDC=constraints/iqt_$*.sdc CHECK_DEF=$(HANDOFF_LAYOUT).def \
 	$(call view_check,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_$*.log)
 	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/sdc_$*.log
 
 # Netlist and GDS against the files that sign-off reads
-check-handoff-files: $(FLOW_SIGNOFF_CONFIG)
+check-handoff-files: $(HANDOFF_CONFIG)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_FINAL=$(FINAL) CHECK_CONFIG=$(FLOW_SIGNOFF_CONFIG) CHECK_SCRATCH=$(HANDOFF_CHECK_DIR)/files \
+	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_FINAL=$(HANDOFF_LAYOUT) CHECK_CONFIG=$(HANDOFF_CONFIG) CHECK_SCRATCH=$(HANDOFF_CHECK_DIR)/files \
 	$(call view_check,scripts/check_handoff_files.tcl,$(HANDOFF_CHECK_DIR)/files.log)
 	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/files.log
 
