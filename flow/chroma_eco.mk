@@ -92,3 +92,12 @@ chroma-eco-signoff: $(ECO_SYNTH) $(ECO_FINAL).gds
 # RTL checks of release 2.1 for continuous integration: lock, design description and bench
 chroma-eco-function: $(ECO_TREE)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/chroma_eco_function
+
+# Floorplan picture of release 2.1's final layout
+.PHONY: chroma-eco-picture
+chroma-eco-picture: $(ECO_DIR)/final/iqt.floorplan.png
+$(ECO_DIR)/final/iqt.floorplan.png: $(ECO_FINAL).odb flow/floorplan_picture.py
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ PICTURE_PIXELS=900 QT_QPA_PLATFORM=offscreen \
+	$(KLAYOUT) -z -nc -rx -r flow/floorplan_picture.py > $(ECO_DIR)/final/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/final/floorplan_picture.log; exit 1; }
+	@tail -1 $(ECO_DIR)/final/floorplan_picture.log
