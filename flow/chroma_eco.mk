@@ -13,7 +13,8 @@ ECO_CONFIG := signoff/iqt_chroma_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/chroma_eco
 BASE_CHECKSUM := runs/release-2.0.1.sha256
 
-# Copy release 2.0.1's design, RTL and model, apply the patches and write the cases of release 2.1
+# Copy release 2.0.1's design, RTL and model, apply the patches and write the cases of release 2.1.
+# The copy keeps the files' dates, so the design description is touched to mark the copy as made.
 $(ECO_DIR)/tree.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(record_inputs)
 
@@ -25,6 +26,7 @@ $(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256
 	cd $(ECO_TREE) && python3 model/test_model.py > ../model.log 2>&1 || { tail -20 $(ECO_DIR)/model.log; exit 1; }
 	cd $(ECO_TREE) && python3 model/gen_cases.py --out tests/cases > ../cases.log 2>&1 || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
 	@tail -1 $(ECO_DIR)/cases.log
+	@touch $@
 
 .PHONY: chroma-eco-tree
 chroma-eco-tree: $(ECO_TREE)/design.json
