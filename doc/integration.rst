@@ -10,9 +10,9 @@ in the Melfi-IQT specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the final layout into
-``build/flow/handoff/``. It runs the whole flow first when the final layout
-is missing.
+``make handoff`` builds every view of release 2.1's final layout into
+``build/chroma_eco/handoff/``. It runs the whole flow and the ECO first when
+the final layout is missing.
 
 =========================  ======================================================
 File                       Contents
@@ -56,12 +56,12 @@ Reading the views back
 
 ``make check-handoff`` reads each view back and compares it with the final
 layout and with the files that sign-off read. Run it after ``make handoff``
-with the same ``FLOW_DIR`` and ``HANDOFF_DIR``. It builds nothing, so a
+with the same ``HANDOFF_LAYOUT`` and ``HANDOFF_DIR``. It builds nothing, so a
 missing view fails its check, as does a file that does not parse or a report
 that gives no figure. Each check prints its items and ends with a ``PASS`` or
 ``FAIL`` line, and the target ends with a count of the checks that passed
 and failed. The logs and the block's timing tables go to
-``build/flow/handoff_check/``.
+``build/chroma_eco/handoff_check/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +121,14 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the layout of release 2.0.1 every check passed, and the target printed
+On the layout of release 2.1 every check passed, and the target printed
 ``check-handoff: 5 passed, 0 failed``. The models agree with the block within
-0.37 ps at every corner (0.33 ps on release 2.0's layout), and every driver
-of the netlist has a load and its parasitics.
+0.37 ps at every corner, as on release 2.0.1's layout (0.33 ps on release
+2.0's), and every driver of the netlist has a load and its parasitics. The
+hand-off views are built from release 2.1's layout by default. ``make
+handoff`` and ``make check-handoff`` take release 2.0.1's with
+``HANDOFF_LAYOUT=build/flow/final/iqt.final``, ``HANDOFF_CONFIG=signoff/iqt.toml``
+and folders of their own in ``HANDOFF_DIR`` and ``HANDOFF_CHECK_DIR``.
 
 Outline and pins
 ----------------
@@ -166,8 +170,10 @@ are sinks like any other flop, and every figure in this section counts them.
 Each of the 384 register clock gates takes its clock from a branch of the tree
 and drives a leaf buffer of its own for its flops. The other 22 gates pass the
 clock of an SRAM port only in cycles with an access. The figures below are an
-excerpt of ``iqt.clock.rpt`` from the layout of release 2.0.1 (run record
-"Release 2.0.1 run"), timed on its extracted wires in functional mode. An
+excerpt of ``iqt.clock.rpt`` from the layout of release 2.1 (run record
+"Release 2.1 run"), timed on its extracted wires in functional mode. The ECO
+of release 2.1 kept release 2.0.1's tree, and no figure below moved by more
+than 0.1 ps. An
 arrival is the mean of the early and late arrivals at a pin, in ps from the
 edge at ``clk``.
 
@@ -175,8 +181,8 @@ edge at ``clk``.
 Sinks              SS                           FF
 =================  ===========================  ===========================
 12,081 flops       193.3 to 263.0, mean 226.5   122.0 to 168.1, mean 144.7
-22 SRAM pins       199.7 to 217.9, mean 208.0   126.2 to 138.4, mean 132.3
-Latest insertion   284.1 (late arrival)         180.4 (late arrival)
+22 SRAM pins       199.7 to 217.9, mean 208.0   126.2 to 138.5, mean 132.3
+Latest insertion   284.2 (late arrival)         180.4 (late arrival)
 Global skew        69.7                         46.1
 =================  ===========================  ===========================
 
@@ -187,9 +193,9 @@ free-running flops the same number of stages. The tree is asked for the port
 registers 32 ps and the SRAM clock pins 25 ps ahead of the other flops and
 builds that difference as skew, so the other registers come later than the
 port registers. The port registers' mean arrival, which is the clock at the
-notch, is 196.4 ps at SS and 129.0 ps at FF. The mean arrival of all
+notch, is 196.5 ps at SS and 129.0 ps at FF. The mean arrival of all
 registers, which sign-off reports as the block's clock arrival, is 229.4 ps
-at SS and 147.1 ps at FF, 33.0 ps and 18.1 ps later.
+at SS and 147.1 ps at FF, 32.9 ps and 18.1 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -200,15 +206,15 @@ interface's registers and their spread. None of them sits behind a clock gate.
 =========  =========  =================================  =================================
 Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 =========  =========  =================================  =================================
-``coef_``  154        193.3, 194.8, 197.2 (4.0)          126.2, 129.2, 133.7 (7.5)
-``req_``   35         198.0, 199.2, 200.1 (2.0)          126.5, 127.4, 128.1 (1.6)
+``coef_``  154        193.3, 194.8, 197.3 (4.0)          126.2, 129.2, 133.7 (7.5)
+``req_``   35         198.0, 199.3, 200.2 (2.2)          126.5, 127.4, 128.2 (1.7)
 ``res_``   63         196.1, 198.8, 200.3 (4.2)          126.8, 129.3, 131.3 (4.5)
 ``rst_n``  5          196.2, 198.2, 200.0 (3.8)          127.5, 130.0, 133.6 (6.1)
-all        253        mean 196.4, farthest 3.8           mean 129.0, farthest 4.7
+all        253        mean 196.5, farthest 3.8           mean 129.0, farthest 4.7
 =========  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.0.1 holds it
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.1 holds it
 within 2.6 ps of those figures, inside the 5 ps that the specification
 allows. Sign-off measures the port registers, with the scan chain ends,
 against the mean arrival of all registers instead, and there the farthest is

@@ -693,6 +693,43 @@ observe. A cycle-count check of the isp run would see the
 first form, but the locked testbench measures rate only in its workload run,
 and no legal stream makes these TUs the pass's limit.
 
+Release 2.1
+-----------
+
+Release 2.1's cases come from the patched generator (``eco/tests.patch``) in
+the ECO's copy. Only the random runs (mixed, seeds 1 and 2), the
+slow-reconstruction run and the reset run change, and the other eight case
+files are byte for byte those of release 2.0. The generator writes release
+2.0's and release 1.1's sets byte for byte with ``--set release-2.0`` and
+``--set release-1.1``, and stops when a changed case lacks one of the new
+kinds (2-row chroma TUs, TUs at a y of 2 mod 4, LFNST on them, intra and
+inter TUs one above the other, 4x4 rectangles at a y of 2 around 2-wide
+TUs, the tiles of finding E1) or when a TU that the rule requests alone has
+no rectangle of its own. The model refuses every unit whose rectangles do not
+hold each sample once. The reset comes in beat 6 of 8 of the answer to an 8x4
+LFNST chroma request at a y of 2.
+
+=============  ==================  ===============================  ==================
+Run            New-form requests   Chroma TUs requested alone       Cycles, release 2.1
+=============  ==================  ===============================  ==================
+mixed          350 of 619          254                              33,841 and 33,854
+slowrecon      76 of 373           40                               126,102
+reset_a        158 of 355          95                               16,951 (reset run)
+reset_b        80 of 143           46
+=============  ==================  ===============================  ==================
+
+The twelve runs passed on the patched RTL and, in sign-off's ``gatesim``
+check, on the ECO's final netlist. The four changed runs failed on release
+2.0.1's RTL, each first at a request at a y of 2 mod 4, which shows that the
+cases reach the change. The twelve runs of release 2.0's cases and the eleven
+of release 1.1's gave the same output in the same cycles on the ECO's final
+netlist as on release 2.0.1's RTL (``make check-eco-cycles``, runs record
+"Release 2.1 run"). Coverage stayed at 100% of lines and branches, and the
+mutant draw on the patched RTL left the same seven survivors.
+
+The workload run keeps release 2.0's rectangles, so its figure (0.727) does
+not rest on a stream requested the release 2.1 way.
+
 What is not checked
 -------------------
 

@@ -450,3 +450,80 @@ decided something are beside this file.
      - 0
      - 10,722
      - ``022-release-2.0.1.rst``
+   * - 2026-12-22 03:21 to 03:27
+     - ``827bd42`` and ``6c5072f`` (the same design and flow), empty build
+       folder, ``make flow-gds`` with eight threads
+     - GDS of release 2.0.1, final DEF byte for byte the trial's of
+       ``5232fb1``
+     - +10.5 (flow's own timing)
+     -
+     - +9.3 (FF, flow)
+     - none
+     - 0
+     - 10,722
+     - ``023-chroma-eco-difference.rst``
+   * - 2026-12-22 03:33 to 03:48
+     - working trees from ``6c5072f`` to ``9d887a3``, ECO tries 1 to 4
+     - ECO to GDS
+     - −310.6, −216.4, +1.3, +5.2 (flow's own timing)
+     - −869 to 0
+     - +9.3 (FF, flow)
+     - none
+     - 0
+     - 10,724
+     - ``024-chroma-eco-layout.rst``
+   * - 2026-12-22 03:48 to 04:20
+     - working tree of ``92606c5``, the ECO of try 4
+     - whole sign-off of the ECO: FAIL (frozen, one moved cell; record);
+       netlist cycle check: 12 of 12 and 11 of 11 runs identical
+     - +15.5 (SS)
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 10,724
+     - ``024-chroma-eco-layout.rst``
+   * - 2026-12-22 04:21 to 04:26
+     - working tree of ``ce01aa4``, ECO try 5, held cells locked before
+       repair
+     - ECO to GDS, sign-off frozen, design and bench: frozen passed, 36
+       added, 18 removed, 0 moved, 95 nets rerouted
+     - +10.5 (flow's own timing)
+     - 0
+     - +9.3 (FF, flow)
+     - none
+     - 0
+     - 10,724
+     - ``024-chroma-eco-layout.rst``
+   * - 2026-12-22 04:28 to 04:48
+     - fresh clone of ``d798f9b``, empty home folder, ``.ci/run``
+     - ``make test``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2026-12-22 04:28 to 06:05
+     - fresh clone of ``d798f9b``, empty build and home folders, ``make
+       signoff SIGNOFF_ARGS=--record`` with eight threads
+     - sign-off of release 2.0.1: SIGNOFF PASS, 28 checks; of release 2.1:
+       SIGNOFF PASS, 29 checks; every own check passed on both layouts
+     - +15.5 (SS)
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 10,724
+     - ``025-release-2.1.rst``
+   * - 2026-12-22 06:06 to 06:12
+     - the same clone and the ECO's layout, ``make handoff check-handoff``
+     - hand-off views: 5 checks passed, 0 failed; models within 0.37 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``025-release-2.1.rst``

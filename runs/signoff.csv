@@ -14,3 +14,18 @@ iqt,setup_slack_ns,0.01549
 iqt,synth_cells,61894
 iqt,timed_endpoints,52380
 iqt,wire_length_um,523570
+iqt_chroma_eco,bench_cycles,805022
+iqt_chroma_eco,bench_worst_samples_per_cycle,0.727273
+iqt_chroma_eco,cell_area_um2,10724.1
+iqt_chroma_eco,clock_and_sequential_power_mw,11.8416
+iqt_chroma_eco,core_area_um2,47006.6
+iqt_chroma_eco,die_area_um2,47961
+iqt_chroma_eco,excepted_endpoints,0
+iqt_chroma_eco,exceptions,2
+iqt_chroma_eco,hold_slack_ns,0.009115
+iqt_chroma_eco,period_ns,0.943
+iqt_chroma_eco,power_mw,59.3721
+iqt_chroma_eco,setup_slack_ns,0.01549
+iqt_chroma_eco,synth_cells,61661
+iqt_chroma_eco,timed_endpoints,52380
+iqt_chroma_eco,wire_length_um,523847
