@@ -22,7 +22,9 @@ same cycles as in release 1.0. Release 2.0 changes it to take the TUs with a
 side of 1 or 2 samples that every 4:2:0 stream holds (see `Narrow and
 unaligned TUs`_). The outline, the pins and the clock at the notch stay as
 frozen, and every release 1.1 stream gives the same output in the same
-cycles.
+cycles. Release 2.1 lets reconstruction request chroma TUs of height 2, or at
+a y of 2 mod 4, one by one, and is made as an ECO on release 2.0.1's routed
+database (see `Release 2.1 ECO`_).
 
 Function
 --------
@@ -2032,6 +2034,11 @@ isp           every pattern of coded sub-partitions at every ISP size and
               direction, each CU in a coefficient slot that the previous TU left
               nonzero, with scaling lists on and off
 ============  =================================================================
+
+In release 2.1 the mixed, slowrecon and reset runs also request chroma TUs
+of height 2 and at a y of 2 mod 4 one by one, with LFNST on those of the dual
+tree, and the other runs keep release 2.0's cases (Melfi-IQT verification,
+Release 2.1).
 
 The project's own scripts measure utilization over the L, insertion and skew
 at every sink, hold-buffer area, the SLVT share, pin sides, macro orientations,
