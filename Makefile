@@ -6,14 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 
-# Hand-off views of release 2.1, from the ECO's layout. Give HANDOFF_LAYOUT=build/flow/final/iqt.final,
-# HANDOFF_CONFIG=signoff/iqt.toml and folders of their own for release 2.0.1's.
-HANDOFF_LAYOUT ?= build/chroma_eco/final/iqt.final
-HANDOFF_CONFIG ?= signoff/iqt_chroma_eco.toml
-HANDOFF_DIR ?= build/chroma_eco/handoff
-HANDOFF_CHECK_DIR ?= build/chroma_eco/handoff_check
 include flow/handoff.mk
-include flow/chroma_eco.mk
+include flow/functional_eco.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -21,26 +15,28 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function check-cycles flow-ci chroma-eco-function
-	@echo "test: model, cases, unit, function, cycle identity, placed-flow and release 2.1 function checks passed"
-	@echo "7 passed, 0 failed"
+test: model cases-current unit function check-cycles flow-ci
+	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
+	@echo "6 passed, 0 failed"
 
 # Reference model self-test
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases of release 2.0 and the release 1.1 regression set
+# Regenerate the bench cases and the regression sets of releases 2.0 and 1.1
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
 
-# Check that the committed cases of both sets are what the generator writes
+# Check that the committed cases of every set are what the generator writes
 cases-current:
-	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-1.1
-	python3 model/gen_cases.py --out build/cases > build/cases-2.0.log
+	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1
+	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
+	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of release 2.0 and of the release 1.1 set match the generator"
+	@echo "cases: committed cases of the current set and of the release 2.0 and 1.1 sets match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
 # coefficient buffer, and the banks with retire
@@ -68,24 +64,33 @@ XCHECK_RTL ?= .
 check-xcheck:
 	XCHECK_RTL=$(XCHECK_RTL) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
 
-# Cycle identity of every bench run at the ports with a reference commit; CYCLES_RTL names another RTL root.
-# Without the commit in git, the runs are compared with tests/cycles/reference.txt.
+# Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
+# the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
+# netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
 CYCLES_REFERENCE ?= b338fac
 CYCLES_RTL ?= .
-check-cycles:
-	scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --out $(CHECK_DIR)/cycles
-
-# Cycle identity of a netlist (NETLIST) with an RTL root (REFERENCE_RTL, this checkout's by default) on the cases
-# of release 2.0 and on the release 1.1 set, each simulation on one thread
-REFERENCE_RTL ?= .
 CYCLES_JOBS ?= 4
-.PHONY: check-eco-cycles
-check-eco-cycles:
-	@test -n "$(NETLIST)" || { echo "check-eco-cycles: give the netlist as NETLIST=FILE"; exit 1; }
-	scripts/compare_cycles.sh --netlist $(NETLIST) --reference-rtl $(REFERENCE_RTL) --cases tests/cases \
-	    --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/eco-cycles/cases-2.0
-	scripts/compare_cycles.sh --netlist $(NETLIST) --reference-rtl $(REFERENCE_RTL) --cases tests/cases/release-1.1 \
-	    --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/eco-cycles/cases-1.1
+CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1
+.PHONY: check-netlist-cycles check-cycles-reference
+check-cycles:
+	@for set in $(CYCLE_SETS); do \
+	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
+	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
+	done
+
+check-netlist-cycles:
+	@test -n "$(NETLIST)" || { echo "check-netlist-cycles: give the netlist as NETLIST=FILE"; exit 1; }
+	@for set in $(CYCLE_SETS); do \
+	    scripts/compare_cycles.sh --netlist $(NETLIST) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
+	        --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/netlist-cycles/$${set%%:*} || exit 1; \
+	done
+
+# Write the reference files of every set from the reference commit
+check-cycles-reference:
+	@for set in $(CYCLE_SETS); do \
+	    scripts/compare_cycles.sh --write-reference --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
+	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
+	done
 
 # Share of the workload run's clock edges with each gate's enable high, by gate and by register group
 .PHONY: gate-activity
@@ -125,14 +130,11 @@ report-paths:
 	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_hold.log)
 	@sed -n '/^worst paths/,$$p' $(CHECK_DIR)/paths_setup.log $(CHECK_DIR)/paths_hold.log
 
-# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result, for
-# release 2.0.1 and then for the ECO of release 2.1 on its routed database.
+# Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
-OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins
-ECO_OWN_CHECKS := $(OWN_CHECKS) cycles:check-eco-cycles
-RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def
-ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL).v CHECK_DB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef CHECK_DEF=$(ECO_FINAL).def \
-	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v
+OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins \
+	cycles:check-netlist-cycles
+RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def NETLIST=$(FINAL).v
 
 # Run own checks: $(call own_checks,KEY PREFIX,CHECKS,MAKE VARIABLES)
 define own_checks
@@ -152,18 +154,13 @@ define own_checks
 	exit $$failed
 endef
 
-.PHONY: own-checks chroma-eco-own-checks
+.PHONY: own-checks
 own-checks:
 	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
-
-chroma-eco-own-checks:
-	$(call own_checks,chroma_eco_,$(ECO_OWN_CHECKS),$(ECO_CHECKS))
 
 signoff:
 	$(MAKE) flow-signoff FLOW_THREADS=8
 	$(MAKE) own-checks FLOW_THREADS=8
-	$(MAKE) chroma-eco-signoff FLOW_THREADS=8
-	$(MAKE) chroma-eco-own-checks FLOW_THREADS=8
 
 clean:
 	rm -rf build/*

@@ -33,9 +33,12 @@ from unit import (
     encode_header,
     encode_levels,
     encode_position,
+    encode_rectangle,
     encode_request,
     implicit_transform,
     part_index,
+    request_rectangle,
+    requested_alone,
     sub_partitions,
 )
 
@@ -436,9 +439,10 @@ class CaseStream:
 
 HEADER_COMMAND = {
     "release-1.1": "model/gen_cases.py",
-    "2.0": "python3 model/gen_cases.py",
+    "release-2.0": "python3 model/gen_cases.py --set release-2.0",
+    "2.1": "python3 model/gen_cases.py",
 }
-case_set = "2.0"
+case_set = "2.1"
 
 
 def file_header(name):
@@ -499,6 +503,11 @@ def write_case(stream):
             missing += [kind for kind in NARROW_KINDS[3:5] if not stream.kinds[kind]]
         if stream.name == "isp":
             missing = [kind for kind in missing if kind == "grouped ISP CUs"]
+        if missing:
+            raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
+    if isinstance(stream, RowStream):
+        print("    " + ", ".join(f"{count} {kind}" for kind, count in stream.row_kinds.items()))
+        missing = [kind for kind, count in stream.row_kinds.items() if not count]
         if missing:
             raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
 
@@ -1105,13 +1114,13 @@ def isp_tiles(rng, tile):
             for row in range(0, height, cu_height) for column in range(0, width, cu_width)]
 
 
-def narrow_chroma_tu(rng, component, rect, bit_depth, dep_quant, draw, joint_mode=0):
+def narrow_chroma_tu(rng, component, rect, bit_depth, dep_quant, draw, joint_mode=0, intra=False):
     skip = rng.random() < 0.2
     transform = SKIP if skip else DCT2
     qp = random_qp(rng, bit_depth, skip)
     if qp > 50:
         draw = moderate_level
-    tu = make_tu(component, *rect, transform, transform, qp, False, dep_quant, joint_mode)
+    tu = make_tu(component, *rect, transform, transform, qp, intra, dep_quant, joint_mode)
     fill_narrow(rng, tu, draw)
     return tu
 
@@ -1201,17 +1210,21 @@ def sbt_luma(rng, tile, bit_depth, dep_quant, draw):
 
 
 class Mix:
-    def __init__(self, coded=0.5, joint=0.0, isp=0.2, sbt=0.1, narrow=0.35):
+    def __init__(self, coded=0.5, joint=0.0, isp=0.2, sbt=0.1, narrow=0.35, rows=0.0, wanted=()):
         self.coded = coded
         self.joint = joint
         self.isp = isp
         self.sbt = sbt
         self.narrow = narrow
+        self.rows = rows
+        self.wanted = list(wanted)
 
 
 # A unit of 1.1 TUs, grouped ISP CUs, SBT luma and narrow chroma. Returns the
-# TUs in parse order and the luma and chroma rectangles to request.
-def narrow_unit(rng, luma_tiles, chroma_tiles, bit_depth, dep_quant, draw, mix, forced_isp=()):
+# TUs in parse order and the luma and chroma rectangles to request. With
+# chroma_tile, each chroma tile is laid out by that function, and the chroma
+# rectangles come back with their tile.
+def narrow_unit(rng, luma_tiles, chroma_tiles, bit_depth, dep_quant, draw, mix, forced_isp=(), chroma_tile=None):
     tus = []
     luma_rects = []
     chroma_rects = []
@@ -1238,6 +1251,11 @@ def narrow_unit(rng, luma_tiles, chroma_tiles, bit_depth, dep_quant, draw, mix, 
             luma_rects.append(tile)
 
     for tile in chroma_tiles:
+        if chroma_tile:
+            more, rects = chroma_tile(rng, tile, bit_depth, dep_quant, draw, mix)
+            tus += more
+            chroma_rects += [(rect, tile) for rect in rects]
+            continue
         if rng.random() < mix.narrow:
             for rect, rects in narrow_chroma_layout(rng, tile):
                 tus += chroma_tus(rng, rects, bit_depth, dep_quant, mix.coded, draw, mix.joint)
@@ -1949,6 +1967,368 @@ CASES_2_0 = {
 }
 
 
+# Release 2.1 streams
+
+# A release 2.1 reconstruction requests every chroma TU at least 4 wide, at an
+# x that is a multiple of 4, that is 2 tall or lies at a y of 2 mod 4, on its
+# own and in the order of prediction. Only 2-wide and x-offset TUs keep the
+# smallest rectangle around them.
+ROW_KINDS = ["new-form requests", "chroma TUs requested alone", "of them 2 tall", "at a y of 2 mod 4",
+             "with LFNST", "intra and inter TUs one above the other", "rectangles at a y of 2 around 2-wide TUs",
+             "8x8 tiles of intra 8x2, two intra 4x4 and inter 8x2"]
+
+
+class RowStream(NarrowStream):
+    def __init__(self, name):
+        super().__init__(name)
+        self.alone = []
+        self.row_kinds = dict.fromkeys(ROW_KINDS, 0)
+
+    def tu(self, tu, order="raster", rng=None):
+        super().tu(tu, order, rng)
+        area = (tu.left, tu.top, tu.width, tu.height)
+        if not requested_alone(tu.component, *area):
+            return
+        self.alone.append((tu.component, area, tu.intra))
+        self.row_kinds["chroma TUs requested alone"] += 1
+        self.row_kinds["of them 2 tall"] += tu.height == 2
+        self.row_kinds["at a y of 2 mod 4"] += tu.top % 4 == 2
+        self.row_kinds["with LFNST"] += tu.already_scaled
+
+    # Chroma entries are (rectangle, tile) in prediction order inside each
+    # tile, and the tiles go in z-order as in release 2.0
+    def unit_end(self, width, height, luma_tiles, chroma_tiles, segment_start=False):
+        self.beats.append((KIND_UNIT_END, (width // 4) | ((height // 4) << 5), 0, True))
+        chroma_rects = [rect for rect, _ in sorted(chroma_tiles, key=lambda entry: tile_key(entry[1]))]
+        self.check_rows(chroma_rects)
+        luma = [(LUMA, tile) for tile in sorted(luma_tiles, key=tile_key)]
+        chroma = [(component, rect) for rect in chroma_rects for component in (CB, CR)]
+        order = luma + chroma
+        for index, (component, rect) in enumerate(order):
+            inside = sum(overlap_area(rect, area) for covered, area in self.covered if covered == component)
+            if 0 < inside < rect[2] * rect[3]:
+                self.kinds["requests with uncovered samples"] += 1
+            self.requests.append({
+                "word": encode_rectangle(component, *rect),
+                "unit_first": index == 0,
+                "segment_first": index == 0 and segment_start,
+                "coded": inside > 0,
+                "samples": rect[2] * rect[3],
+            })
+        self.covered = []
+        self.alone = []
+        self.units += 1
+
+    def check_rows(self, chroma_rects):
+        requested = set(chroma_rects)
+        for component, area, _ in self.alone:
+            if area not in requested:
+                raise ValueError(f"{self.name}: chroma TU {area} of component {component} is not requested alone")
+        for rect in chroma_rects:
+            if new_form(rect):
+                self.row_kinds["new-form requests"] += 2
+            if rect[1] % 4 and any(area[2] == 2 and overlap_area(rect, area)
+                                   for component, area in self.covered if component != LUMA):
+                self.row_kinds["rectangles at a y of 2 around 2-wide TUs"] += 1
+        for component, upper, upper_intra in self.alone:
+            for other, lower, lower_intra in self.alone:
+                if (other == component and upper[1] + upper[3] == lower[1] and upper_intra != lower_intra
+                        and upper[0] < lower[0] + lower[2] and lower[0] < upper[0] + upper[2]):
+                    self.row_kinds["intra and inter TUs one above the other"] += 1
+
+        # count 8x8 tiles of the mixed split of a P slice, in each component
+        intra_of = {(component, area): intra for component, area, intra in self.alone}
+        for component, (x, y, width, height), intra in self.alone:
+            parts = {(x, y, 8, 2): True, (x, y + 2, 4, 4): True, (x + 4, y + 2, 4, 4): True, (x, y + 6, 8, 2): False}
+            if (width, height) == (8, 2) and all(intra_of.get((component, area)) is kind
+                                                 for area, kind in parts.items()):
+                self.row_kinds["8x8 tiles of intra 8x2, two intra 4x4 and inter 8x2"] += 1
+
+
+def new_form(rect):
+    return rect[3] == 2 or rect[1] % 4 == 2
+
+
+def new_form_request(word):
+    component, *rect = request_rectangle(word)
+    return component != LUMA and new_form(rect)
+
+
+# The rows of an 8-tall chroma tile as a horizontal ternary split gives them
+# (2, 4 and 2 rows), the middle band whole, halved or, in inter CUs, in 2-wide
+# TUs, and a 4-tall tile as two 2-row TUs. Every TU is (area, intra, LFNST).
+# The dual tree codes intra chroma, which can carry LFNST where it is at
+# least 4x4, and a P slice mixes intra and inter CUs.
+def row_layout(rng, tile, dual, middle=None, wanted=None):
+    x, y, width, height = tile
+    if height > 8 or (width > 8 and (wanted or rng.random() < 0.3)):
+        if width > height or (width == height and rng.random() < 0.5):
+            halves = [(x, y, width // 2, height), (x + width // 2, y, width // 2, height)]
+        else:
+            halves = [(x, y, width, height // 2), (x, y + height // 2, width, height // 2)]
+        return [entry for half in halves for entry in row_layout(rng, half, dual, wanted=wanted)]
+
+    def part(area, lfnst=False):
+        intra = dual or rng.random() < 0.5
+        return [(area, intra, lfnst and dual and rng.random() < 0.6)]
+
+    if height == 4:
+        return [((x, y, width, 2), part((x, y, width, 2))), ((x, y + 2, width, 2), part((x, y + 2, width, 2)))]
+
+    # a P-slice split seen in ordinary streams: intra 8x2, two intra 4x4, inter 8x2
+    top = (x, y, width, 2)
+    bottom = (x, y + 6, width, 2)
+    if not dual and width == 8 and middle is None:
+        if wanted:
+            middle = wanted.pop(0)
+        elif rng.random() < 0.5:
+            middle = "intra and inter"
+    if middle == "intra and inter":
+        return [(top, [(top, True, False)]), ((x, y + 2, 4, 4), [((x, y + 2, 4, 4), True, False)]),
+                ((x + 4, y + 2, 4, 4), [((x + 4, y + 2, 4, 4), True, False)]), (bottom, [(bottom, False, False)])]
+    if middle == "dual tree LFNST":
+        bands = [(left, y + 2, width // 2, 4) for left in (x, x + width // 2)]
+        return [(top, [(top, True, False)])] + [(band, [(band, True, True)]) for band in bands] + \
+            [(bottom, [(bottom, True, False)])]
+
+    if middle is None:
+        choices = ["whole"] + (["halves"] if width >= 8 else []) + (["2-wide"] * 2 if not dual and width <= 8 else [])
+        middle = rng.choice(choices)
+    layout = [(top, part(top))]
+    if middle == "whole":
+        band = (x, y + 2, width, 4)
+        layout.append((band, part(band, True)))
+    elif middle == "halves":
+        for left in (x, x + width // 2):
+            band = (left, y + 2, width // 2, 4)
+            layout.append((band, part(band, True)))
+    else:
+        for left in range(x, x + width, 4):
+            band = (left, y + 2, 4, 4)
+            if width == 8 and left == x and rng.random() < 0.5:
+                layout.append((band, part(band)))
+            else:
+                layout.append((band, [((left, y + 2, 2, 4), False, False), ((left + 2, y + 2, 2, 4), False, False)]))
+    layout.append((bottom, part(bottom)))
+    return layout
+
+
+# Requests of a release 2.0 chroma rectangle under the release 2.1 rule: each
+# TU that is requested alone, and the rows between them as rectangles of
+# their own. Such TUs span the rectangle's width in every 2.0 layout.
+def rows_apart(request, areas):
+    x, y, width, height = request
+    alone = [area for area in areas if requested_alone(CB, *area)]
+    if not alone:
+        return [(request, [(area, False, False) for area in areas])]
+    if any(area[0] != x or area[2] != width for area in alone):
+        raise ValueError(f"a TU requested alone does not span the rectangle {request}")
+    rects = list(alone)
+    band = None
+    for row in range(y, y + height + 1):
+        free = row < y + height and not any(area[1] <= row < area[1] + area[3] for area in alone)
+        if free and band is None:
+            band = row
+        elif not free and band is not None:
+            rects += power_of_two_rects(x, band, width, row - band)
+            band = None
+    layout = []
+    for rect in sorted(rects, key=lambda rect: (rect[1], rect[0])):
+        inside = [(area, False, False) for area in areas if overlap_area(rect, area)]
+        layout.append((rect, inside))
+    return layout
+
+
+def row_tus(rng, layout, bit_depth, dep_quant, draw, coded, joint):
+    tus = []
+    for _, parts in layout:
+        for area, intra, lfnst in parts:
+            if not lfnst and rng.random() < joint:
+                mode = rng.randint(1, 3)
+                tus.append(narrow_chroma_tu(rng, CR if mode == 3 else CB, area, bit_depth, dep_quant, draw, mode, intra))
+                continue
+            for component in (CB, CR):
+                if rng.random() >= coded:
+                    continue
+                if lfnst:
+                    tu = make_tu(component, *area, DCT2, DCT2, random_qp(rng, bit_depth, False), True, dep_quant)
+                    tu.already_scaled = True
+                    fill_already_scaled(rng, tu)
+                    tus.append(tu)
+                else:
+                    tus.append(narrow_chroma_tu(rng, component, area, bit_depth, dep_quant, draw, 0, intra))
+    return tus
+
+
+# One chroma tile of a release 2.1 unit: the wanted row patterns in P-slice
+# 8x8 tiles with every TU coded, split rows, the narrow layouts of release 2.0
+# under the 2.1 rule, or a plain TU
+def row_chroma_tile(rng, tile, bit_depth, dep_quant, draw, mix):
+    if mix.wanted and min(tile[2], tile[3]) >= 8:
+        layout = row_layout(rng, tile, False, wanted=mix.wanted)
+        return row_tus(rng, layout, bit_depth, dep_quant, draw, 1.0, 0.0), [request for request, _ in layout]
+    choice = rng.random()
+    if choice < mix.rows:
+        layout = row_layout(rng, tile, rng.random() < 0.4)
+    elif choice < mix.rows + mix.narrow:
+        # keep the z-order of the 2.0 rectangles, and the rows inside each from the top
+        parts = [(tile_key(request), entry) for request, areas in narrow_chroma_layout(rng, tile)
+                 for entry in rows_apart(request, areas)]
+        layout = [entry for _, entry in sorted(parts, key=lambda part: part[0])]
+    else:
+        tus = []
+        if rng.random() < mix.joint:
+            mode = rng.randint(1, 3)
+            tus.append(random_tu(rng, CR if mode == 3 else CB, tile, bit_depth, dep_quant, draw, mode))
+        else:
+            for component in (CB, CR):
+                if rng.random() < mix.coded:
+                    tus.append(random_tu(rng, component, tile, bit_depth, dep_quant, draw))
+        return tus, [tile]
+    tus = row_tus(rng, layout, bit_depth, dep_quant, draw, mix.coded, mix.joint)
+    return tus, [request for request, _ in layout]
+
+
+def case_mixed_rows():
+    rng = random.Random(2002)
+    stream = RowStream("mixed")
+    luma_shapes = every_shape(64)
+    chroma_shapes = every_shape(32)
+    for unit_index, bit_depth in enumerate([8, 10, 8, 10, 10, 8]):
+        stream.settings(bit_depth, joint_sign_negative=rng.random() < 0.5)
+        if unit_index == 3:
+            stream.dropped_packet(0x5A, [rng.getrandbits(64) for _ in range(3)])
+        luma_placed, luma_filler, luma_shapes = pack_shapes(rng, 64, 64, luma_shapes, 64, 0.85)
+        chroma_placed, chroma_filler, chroma_shapes = pack_shapes(rng, 32, 32, chroma_shapes, 32, 0.7)
+        wanted = ["intra and inter", "2-wide", "dual tree LFNST"] if unit_index in (0, 3) else []
+        mix = Mix(coded=0.7, joint=0.2, isp=0.2, sbt=0.1, narrow=0.25, rows=0.2, wanted=wanted)
+        tus, luma_rects, chroma_rects = narrow_unit(rng, luma_placed + luma_filler, chroma_placed + chroma_filler,
+                                                    bit_depth, rng.random() < 0.5, wide_level, mix,
+                                                    chroma_tile=row_chroma_tile)
+        stream.unit_with_tus(tus, 64, 64, luma_rects, chroma_rects, "shuffled", rng)
+    write_case(stream)
+
+
+def case_slowrecon_rows():
+    rng = random.Random(4004)
+    stream = RowStream("slowrecon")
+    stream.settings(10)
+    for unit_index, cu_height in enumerate((64, 32, 16, 8, 64)):
+        column = 16 * rng.randint(0, 3)
+        isp_tus = []
+        isp_rects = []
+        for tile in tile_fixed(16, 64, 8, cu_height):
+            cu = (column + tile[0], tile[1], 8, cu_height)
+            isp_tus.append(isp_cu(rng, cu, ISP_VERTICAL, rng.randint(1, 15), rng.randint(22, 40), True,
+                                  moderate_level))
+            isp_rects += isp_requests(cu, ISP_VERTICAL)
+
+        luma_tiles = []
+        if column:
+            split_area(rng, 0, 0, column, 64, 32, 0.6, luma_tiles)
+        if column < 48:
+            split_area(rng, column + 16, 0, 48 - column, 64, 32, 0.6, luma_tiles)
+        chroma_tiles = tile_random(rng, 32, 32, 16, 0.4)
+        wanted = ["intra and inter", "2-wide", "dual tree LFNST"] if unit_index == 1 else []
+        mix = Mix(coded=0.5, isp=0.15, sbt=0.1, narrow=0.1, rows=0.1, wanted=wanted)
+        tus, luma_rects, chroma_rects = narrow_unit(rng, luma_tiles, chroma_tiles, 10, True, moderate_level, mix,
+                                                    chroma_tile=row_chroma_tile)
+        stream.unit_with_tus(sorted(tus + isp_tus, key=parse_key), 64, 64, luma_rects + isp_rects, chroma_rects,
+                             "raster")
+    write_case(stream)
+
+
+# Lay out a unit's chroma from fixed tiles, every TU coded, and random tiles
+# elsewhere
+def rows_with_fixed_tiles(rng, fixed, rest, bit_depth, dep_quant, mix):
+    tus = []
+    entries = []
+    for tile, layout in fixed:
+        tus += row_tus(rng, layout, bit_depth, dep_quant, moderate_level, 1.0, 0.0)
+        entries += [(request, tile) for request, _ in layout]
+    for piece in rest:
+        for tile in tile_random_in(rng, piece):
+            more, rects = row_chroma_tile(rng, tile, bit_depth, dep_quant, moderate_level, mix)
+            tus += more
+            entries += [(rect, tile) for rect in rects]
+    return tus, entries
+
+
+def tile_random_in(rng, piece):
+    tiles = []
+    split_area(rng, *piece, 16, 0.5, tiles)
+    return tiles
+
+
+# The testbench asserts reset once a quarter of reset_a's residual beats have
+# left, and presents reset_b's first request in the first cycle after it.
+def check_reset_points(first, second):
+    counts = [request["samples"] // 4 for request in first.requests]
+    target = sum(counts) // 4 - 1
+    start = 0
+    for index, count in enumerate(counts):
+        if start + count > target:
+            break
+        start += count
+    word = first.requests[index]["word"]
+    if not new_form_request(word) or target == start + count - 1:
+        raise ValueError(f"reset_a: residual beat {target}, where the reset comes, is not inside a new-form request")
+    component, left, top, width, height = request_rectangle(word)
+    print(f"  reset after residual beat {target}, beat {target - start + 1} of {count} of request {index} "
+          f"(component {component}, {width}x{height} at ({left}, {top}))")
+
+
+def case_reset_rows():
+    rng = random.Random(9009)
+
+    # Stream A leaves every setting away from its reset value, and its second
+    # unit is all ISP groups. The 56x56 corner unit at the end sets the count
+    # of residual beats, so that the reset comes inside the Cb request of the
+    # second 8x4 LFNST TU of unit 0.
+    first = RowStream("reset_a")
+    first.settings(8, scaling_lists=True, joint_sign_negative=True)
+    first.scaling_write(0, random_scaling_words(rng))
+    mix = Mix(coded=0.5, joint=0.4, isp=0.2, sbt=0.1, narrow=0.3, rows=0.4)
+    for unit_index, size in enumerate((64, 64, 56)):
+        chroma_rest = [(0, 0, size // 2, size // 2)]
+        if unit_index == 1:
+            luma_tiles = tile_fixed(64, 64, 16, 16)
+            unit_mix = Mix(coded=0.9, joint=0.3, isp=1.0, narrow=0.5, rows=0.3)
+        else:
+            luma_tiles = tile_random(rng, size, size, 32, 0.6)
+            unit_mix = mix
+        tus, luma_rects, _ = narrow_unit(rng, luma_tiles, [], 8, True, moderate_level, unit_mix)
+        fixed = []
+        if unit_index == 0:
+            fixed = [((0, 0, 16, 8), row_layout(rng, (0, 0, 16, 8), True, "dual tree LFNST")),
+                     ((0, 8, 8, 8), row_layout(rng, (0, 8, 8, 8), False, "2-wide")),
+                     ((8, 8, 8, 8), row_layout(rng, (8, 8, 8, 8), False, "intra and inter"))]
+            chroma_rest = [(16, 0, 16, 16), (0, 16, 32, 16)]
+        more, chroma_rects = rows_with_fixed_tiles(rng, fixed, chroma_rest, 8, True, unit_mix)
+        first.unit_with_tus(sorted(tus + more, key=parse_key), size, size, luma_rects, chroma_rects, "raster")
+    write_case(first)
+
+    # stream B relies on the reset values
+    second = RowStream("reset_b")
+    for unit_index in range(2):
+        luma_tiles = tile_random(rng, 64, 64, 32, 0.6)
+        unit_mix = Mix(coded=0.5, joint=0.4, isp=0.3, sbt=0.1, narrow=0.4, rows=0.4)
+        tus, luma_rects, _ = narrow_unit(rng, luma_tiles, [], 10, False, moderate_level, unit_mix)
+        fixed = []
+        rest = [(0, 0, 32, 32)]
+        if unit_index == 0:
+            fixed = [((0, 0, 8, 8), row_layout(rng, (0, 0, 8, 8), False, "intra and inter")),
+                     ((8, 0, 8, 8), row_layout(rng, (8, 0, 8, 8), False, "2-wide"))]
+            rest = [(0, 8, 16, 8), (16, 0, 16, 16), (0, 16, 32, 16)]
+        more, chroma_rects = rows_with_fixed_tiles(rng, fixed, rest, 10, False, unit_mix)
+        second.unit_with_tus(sorted(tus + more, key=parse_key), 64, 64, luma_rects, chroma_rects, "raster")
+    write_case(second)
+    check_reset_points(first, second)
+
+
+CASES_2_1 = dict(CASES_2_0, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows, reset=case_reset_rows)
+
+
 # Coefficient matrices for the passes
 
 MATRIX_ORDER = [("DCT-II", size, tables.DCT2_BY_SIZE[size]) for size in (4, 8, 16, 32, 64)]
@@ -1989,7 +2369,8 @@ CASES_1_1 = {
 
 
 CASE_SETS = {
-    "2.0": (CASES_2_0, CASE_DIRECTORY),
+    "2.1": (CASES_2_1, CASE_DIRECTORY),
+    "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
 }
 

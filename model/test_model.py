@@ -33,8 +33,10 @@ from unit import (
     encode_header,
     encode_levels,
     encode_position,
+    encode_rectangle,
     encode_request,
     part_index,
+    request_rectangle,
 )
 
 DCT2 = tables.TRANSFORM_DCT2
@@ -841,6 +843,128 @@ def test_narrow_header_rules():
         check(f"the model refuses {name}", refused)
 
 
+# Chroma TUs requested one by one
+
+def request_area(harness, component, left, top, width, height):
+    beats, coded = harness.model.answer(encode_rectangle(component, left, top, width, height))
+    samples = []
+    for word, _ in beats:
+        for index in range(4):
+            value = (word >> (12 * index)) & 0xFFF
+            samples.append(value - 0x1000 if value & 0x800 else value)
+    return [samples[row * width:(row + 1) * width] for row in range(height)], coded
+
+
+def test_row_request_encoding():
+    cases = [((CB, 8, 2, 8, 4), 0x1 | (2 << 2) | (8 << 6) | (3 << 10) | (2 << 13)),
+             ((CR, 0, 30, 4, 2), 0x2 | (15 << 6) | (2 << 10) | (1 << 13)),
+             ((CB, 16, 28, 16, 2), 0x1 | (4 << 2) | (7 << 6) | (4 << 10) | (1 << 13)),
+             ((LUMA, 4, 36, 4, 4), (1 << 2) | (9 << 6) | (2 << 10) | (2 << 13))]
+    for area, word in cases:
+        encoded = encode_rectangle(*area)
+        check(f"request {area} encodes as {word:04x} and decodes back", encoded == word
+              and request_rectangle(encoded) == area, f"{encoded:04x}")
+    try:
+        encode_rectangle(LUMA, 0, 2, 4, 4)
+        refused = False
+    except ValueError:
+        refused = True
+    check("a luma request at a y of 2 cannot be encoded", refused)
+
+
+# A P-slice ternary split of a 16x16 luma node: intra Cb 8x2 at (0, 0), two
+# intra 4x4 at (0, 2) and (4, 2), the left one with LFNST, and an inter 8x2
+# at (0, 6). Transform skip at qP 4 returns the levels.
+ROW_TUS = [((0, 0, 8, 2), True, False), ((0, 2, 4, 4), True, True), ((4, 2, 4, 4), True, False),
+           ((0, 6, 8, 2), False, False)]
+
+
+def row_unit():
+    harness = UnitModelHarness()
+    expected = {}
+    for index, ((left, top, width, height), intra, lfnst) in enumerate(ROW_TUS):
+        transform = DCT2 if lfnst else SKIP
+        tu = narrow_tu(CB, left, top, width, height, transform, transform, 4, width, height, intra=intra)
+        tu.already_scaled = lfnst
+        levels = [[(7 * x + 11 * y + 5 * index) % 41 - 20 or 3 for x in range(width)] for y in range(height)]
+        send_narrow(harness, tu, levels)
+        expected[(left, top, width, height)] = (inverse_transform(levels, 2, 2, DCT2, DCT2, 10) if lfnst
+                                                else levels)
+    harness.unit_end(4, 4)
+    return harness, expected
+
+
+def test_row_requests():
+    harness, expected = row_unit()
+    request_area(harness, LUMA, 0, 0, 16, 16)
+    answers = {}
+    for area, _, _ in ROW_TUS:
+        answers[area], coded = request_area(harness, CB, *area)
+        check(f"the Cb TU at {area} is answered on its own", coded and answers[area] == expected[area],
+              (answers[area][0], expected[area][0]))
+    check("the 4x4 at a y of 2 differs from rows 0 to 3", answers[(0, 2, 4, 4)] != expected[(0, 0, 8, 2)][:4])
+    for area, _, _ in ROW_TUS:
+        rows, coded = request_area(harness, CR, *area)
+        check(f"the uncoded Cr rectangle at {area} reads zero", not coded and flat(rows) == {0})
+    check("the unit is released after its 384 samples", harness.model.pending_units() == 0)
+
+
+# The model refuses a unit whose rectangles do not hold each sample once
+def test_exactly_one_rectangle():
+    harness, _ = row_unit()
+    request_area(harness, LUMA, 0, 0, 16, 16)
+    for area, _, _ in ROW_TUS[:3]:
+        request_area(harness, CB, *area)
+    try:
+        request_area(harness, CB, 0, 0, 8, 8)
+        error = ""
+    except ValueError as refusal:
+        error = str(refusal)
+    check("the 2.0 rectangle around the inter 8x2 after the intra TUs on their own is refused",
+          "earlier request" in error, error)
+
+    harness, _ = row_unit()
+    request_area(harness, CB, 0, 0, 8, 8)
+    request_area(harness, LUMA, 0, 0, 16, 16)
+    try:
+        request_area(harness, LUMA, 4, 4, 8, 8)
+        error = ""
+    except ValueError as refusal:
+        error = str(refusal)
+    check("a luma rectangle inside one already requested is refused", "earlier request" in error, error)
+
+    harness = UnitModelHarness()
+    harness.unit_end(16, 12)
+    try:
+        request_area(harness, CB, 0, 24, 32, 8)
+        error = ""
+    except ValueError as refusal:
+        error = str(refusal)
+    check("a chroma rectangle below a 64x48 unit's picture area is refused", "outside" in error, error)
+
+
+def test_row_header_rules():
+    good = {
+        "LFNST on a 4x4 Cb TU at a y of 2": narrow_tu(CB, 4, 2, 4, 4, DCT2, DCT2, 30, 4, 4, intra=True),
+        "LFNST on an 8x4 Cr TU at a y of 2": narrow_tu(CR, 8, 6, 8, 4, DCT2, DCT2, 30, 4, 4, intra=True),
+    }
+    bad = {
+        "LFNST on an 8x2 Cb TU": narrow_tu(CB, 0, 2, 8, 2, DCT2, DCT2, 30, 8, 2, intra=True),
+        "LFNST on a 4x4 Cb TU at an x of 2": narrow_tu(CB, 2, 0, 4, 4, DCT2, DCT2, 30, 4, 4, intra=True),
+        "LFNST on a transform-skip 4x4 Cb TU at a y of 2": narrow_tu(CB, 0, 2, 4, 4, SKIP, SKIP, 30, 4, 4),
+    }
+    for group, expect_refusal in ((good, False), (bad, True)):
+        for name, tu in group.items():
+            tu.already_scaled = True
+            harness = UnitModelHarness()
+            try:
+                harness.model.feed(KIND_HEADER, encode_header(tu), 0, True)
+                refused = False
+            except ValueError:
+                refused = True
+            check(f"the model {'refuses' if expect_refusal else 'takes'} {name}", refused == expect_refusal)
+
+
 def main():
     tests = [
         test_shapes,
@@ -872,6 +996,10 @@ def main():
         test_uncoded_sub_partition,
         test_narrow_header_round_trip,
         test_narrow_header_rules,
+        test_row_request_encoding,
+        test_row_requests,
+        test_exactly_one_rectangle,
+        test_row_header_rules,
     ]
 
     # run only the tests named on the command line

@@ -217,6 +217,28 @@ def decode_request(word):
             field_value(word, 10, 3), field_value(word, 13, 3))
 
 
+# A chroma plane is 8 units of 4 rows tall, so the top bit of a chroma y field
+# moves the rectangle down by 2 rows instead.
+def encode_rectangle(component, left, top, width, height):
+    if left % 4 or top % (4 if component == LUMA else 2):
+        raise ValueError(f"no request starts at ({left}, {top}) in component {component}")
+    y = top // 4
+    if component != LUMA and top % 4:
+        y |= 8
+    return encode_request(component, left // 4, y, width.bit_length() - 1, height.bit_length() - 1)
+
+
+def request_rectangle(word):
+    component, x, y, log2_width, log2_height = decode_request(word)
+    top = 4 * y if component == LUMA else 4 * (y & 7) + 2 * (y >> 3)
+    return component, 4 * x, top, 1 << log2_width, 1 << log2_height
+
+
+# Chroma TUs that a release 2.1 reconstruction requests on their own
+def requested_alone(component, left, top, width, height):
+    return component != LUMA and left % 4 == 0 and width >= 4 and (height == 2 or top % 4 == 2)
+
+
 def encode_residual(samples):
     word = 0
     for index, sample in enumerate(samples):
@@ -272,8 +294,12 @@ def check_header(tu):
             if (tu.transform_horizontal, tu.transform_vertical) not in ((TRANSFORM_DCT2, TRANSFORM_DCT2),
                                                                         (TRANSFORM_SKIP, TRANSFORM_SKIP)):
                 raise ValueError("a narrow or unaligned chroma TU takes DCT-II or transform skip in both directions")
-            if tu.already_scaled:
-                raise ValueError("a narrow or unaligned chroma TU has no LFNST")
+
+            # LFNST stands on dual-tree blocks of at least 4x4, which can lie at a y of 2 mod 4
+            if tu.already_scaled and (is_narrow(tu) or tu.x_half):
+                raise ValueError("a chroma TU with a side of 2 or at an x offset of 2 has no LFNST")
+            if tu.already_scaled and tu.transform_horizontal != TRANSFORM_DCT2:
+                raise ValueError("a chroma TU with LFNST takes DCT-II in both directions")
         if (tu.x_half and tu.width > 4) or (tu.y_half and tu.height > 4):
             raise ValueError("a chroma TU at an offset of 2 is at most 4 samples on that side")
     if tu.sub_coded and not tu.isp:
@@ -318,6 +344,7 @@ class PipelineUnit:
         self.planes = [[[None] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
         self.written = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
         self.cover = [[[None] * 16 for _ in range(16)] for _ in range(3)]
+        self.requested = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
         self.width = None
         self.height = None
         self.samples_sent = 0
@@ -489,16 +516,24 @@ class UnitModel:
         if not self.full:
             raise ValueError("a request arrived and no unit will become full")
         unit = self.full[0]
-        component, x, y, log2_width, log2_height = decode_request(request_word)
-        if log2_width < 2 or log2_height < 2:
-            raise ValueError("a request names a rectangle with a side under 4")
-        left = 4 * x
-        top = 4 * y
-        width = 1 << log2_width
-        height = 1 << log2_height
+        component, left, top, width, height = request_rectangle(request_word)
+        if width < 4 or height < (4 if component == LUMA else 2):
+            raise ValueError("a request names a rectangle under 4 wide, or under 4 tall in luma or 2 in chroma")
         limit = plane_size(component)
         if left + width > limit or top + height > limit:
             raise ValueError("a request reaches outside the unit")
+
+        # every sample of the unit inside the picture goes out in exactly one rectangle
+        scale = 1 if component == LUMA else 2
+        if left + width > unit.width // scale or top + height > unit.height // scale:
+            raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} reaches "
+                             f"outside the {unit.width}x{unit.height} picture area of its unit")
+        requested = unit.requested[component]
+        for line in range(top, top + height):
+            if any(requested[line][left:left + width]):
+                raise ValueError(f"a request at ({left}, {top}) of {width}x{height} in component {component} takes "
+                                 f"in samples that an earlier request of the unit took")
+            requested[line][left:left + width] = [True] * width
 
         block = block_size(component)
         cover = unit.cover[component]

@@ -1,37 +1,45 @@
-# Release 2.1: the chroma request change as a functional ECO on release 2.0.1's routed database
+# Functional ECO on the routed database of the release: the RTL and test changes in eco/ as patches,
+# applied to a copy of the tree, and a sign-off configuration of its own (signoff/iqt_NAME.toml with a
+# [frozen] table against the release's final DEF)
 
-ECO_DIR := build/chroma_eco
+ECO_NAME ?= functional_eco
+ECO_DIR := build/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py model/*.rst)) tb/iqt_tb.sv $(wildcard tb/models/*.v) \
 	$(shell find tests -type f | sort)
 ECO_RTL_FILES := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_DIR)/synth/iqt.synth.v
-ECO_LAYOUT := $(ECO_DIR)/layout/iqt.chroma_eco
+ECO_LAYOUT := $(ECO_DIR)/layout/iqt.$(ECO_NAME)
 ECO_FINAL := $(ECO_DIR)/final/iqt.final
-ECO_CONFIG := signoff/iqt_chroma_eco.toml
-ECO_SIGNOFF_OUT ?= build/signoff/chroma_eco
-BASE_CHECKSUM := runs/release-2.0.1.sha256
+# The configuration names $(ECO_DIR)/design.json, the design description of the patched copy
+ECO_CONFIG ?= signoff/iqt_$(ECO_NAME).toml
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
+BASE_CHECKSUM ?= runs/release-2.2.sha256
 
-# Copy release 2.0.1's design, RTL and model, apply the patches and write the cases of release 2.1.
+# Copy the release's design, RTL and model, apply the patches and write the cases.
 # The copy keeps the files' dates, so the design description is touched to mark the copy as made.
 $(ECO_DIR)/tree.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "$(ECO_NAME): no patch in eco/"; exit 1; }
 	$(record_inputs)
 
 $(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256
-	@echo "chroma_eco: copy of release 2.0.1 with $(words $(ECO_PATCHES)) patches"
+	@echo "$(ECO_NAME): copy of the release with $(words $(ECO_PATCHES)) patches"
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@tar -cf - design.json rtl model tb tests | tar -xf - -C $(ECO_TREE)
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	cd $(ECO_TREE) && python3 model/test_model.py > ../model.log 2>&1 || { tail -20 $(ECO_DIR)/model.log; exit 1; }
 	cd $(ECO_TREE) && python3 model/gen_cases.py --out tests/cases > ../cases.log 2>&1 || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
 	@tail -1 $(ECO_DIR)/cases.log
+	python3 -c 'import json, sys; text = open(sys.argv[1]).read(); \
+	    [text := text.replace(f"\"{folder}/", f"\"{sys.argv[2]}/{folder}/") for folder in ("rtl", "tests", "model")]; \
+	    open(sys.argv[3], "w").write(text)' design.json $(ECO_TREE) $(ECO_DIR)/design.json
 	@touch $@
 
-.PHONY: chroma-eco-tree
-chroma-eco-tree: $(ECO_TREE)/design.json
+.PHONY: functional-eco-tree
+functional-eco-tree: $(ECO_TREE)/design.json
 
-# Synthesize the patched RTL as release 2.0.1's RTL was synthesized
+# Synthesize the patched RTL as the release's RTL was synthesized
 $(ECO_DIR)/synth/inputs.sha256: $(ECO_TREE)/design.json $(SDC_INPUTS) tools/synth.tcl flow/settings.tcl FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_RTL_FILES) $(filter-out $(ECO_TREE)/design.json FORCE,$^) > $@.new
@@ -39,24 +47,24 @@ $(ECO_DIR)/synth/inputs.sha256: $(ECO_TREE)/design.json $(SDC_INPUTS) tools/synt
 
 $(ECO_SYNTH): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
-	@echo "chroma_eco: synthesis of the patched RTL"
+	@echo "$(ECO_NAME): synthesis of the patched RTL"
 	@rm -rf $(@D)/stages
 	$(call synthesize,$(@D),constraints/iqt_func.sdc,$(@D)/synth.log)
 	@mv $(@D)/iqt.v $@
 	@grep -E '^(cells|registers|area)' $(@D)/results.rpt
 
-# Start only from the signed-off database: the rebuilt final DEF must equal release 2.0.1's
+# Start only from the signed-off database: the rebuilt final DEF must equal the release's
 $(ECO_DIR)/base.ok: $(FINAL).def $(BASE_CHECKSUM)
 	@mkdir -p $(@D)
 	sha256sum --check $(BASE_CHECKSUM)
 	@touch $@
 
-# Find the gates that differ from release 2.0.1's routed netlist
+# Find the gates that differ from the release's routed netlist
 LIBERTY_SLOW := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib
 $(ECO_DIR)/diff/change.tcl: $(ECO_DIR)/base.ok $(ECO_SYNTH) flow/logic_diff.py
 	@mkdir -p $(@D)
 	python3 flow/logic_diff.py --old $(FINAL).v --new $(ECO_SYNTH) --liberty $(LIBERTY_SLOW) \
-		--ignore 'scan_out*' --prefix chroma_eco --out $(@D)/change.json --tcl $@ > $(@D)/diff.log 2>&1 \
+		--ignore 'scan_out*' --prefix $(ECO_NAME) --out $(@D)/change.json --tcl $@ > $(@D)/diff.log 2>&1 \
 		|| { tail -20 $(@D)/diff.log; exit 1; }
 	@grep -E 'differ|round|new cells' $(@D)/diff.log
 
@@ -65,39 +73,45 @@ $(ECO_DIR)/layout/inputs.sha256: $(ECO_DIR)/diff/change.tcl flow/functional_eco.
 	$(record_inputs)
 
 $(ECO_LAYOUT).odb: $(ECO_DIR)/layout/inputs.sha256
-	@echo "chroma_eco: layout"
+	@echo "$(ECO_NAME): layout"
 	FLOW_IN=$(FINAL) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO_DIR)/diff/change.tcl \
 	$(call layout,flow/functional_eco.tcl,$(ECO_DIR)/layout/layout.log)
 	@grep -E '^functional_eco: [0-9]' $(ECO_DIR)/layout/layout.log
 
-# Final database, netlist, parasitics and GDS of release 2.1
+# Final database, netlist, parasitics and GDS of the ECO
 $(ECO_DIR)/final/inputs.sha256: $(ECO_LAYOUT).odb flow/finish.tcl $(TCL_INPUTS) $(SDC_INPUTS) $(CORNER_INPUTS) FORCE
 	$(record_inputs)
 
 $(ECO_FINAL).odb: $(ECO_DIR)/final/inputs.sha256
-	@echo "chroma_eco: final"
+	@echo "$(ECO_NAME): final"
 	FLOW_IN=$(ECO_LAYOUT) FLOW_OUT=$(ECO_FINAL) FLOW_SDC=$(FLOW_SDC) \
 	$(call layout,flow/finish.tcl,$(ECO_DIR)/final/final.log)
 
 $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
-	@echo "chroma_eco: gds"
+	@echo "$(ECO_NAME): gds"
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(ECO_FINAL).def $@ > $(ECO_DIR)/final/gds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/final/gds.log; exit 1; }
 
-.PHONY: chroma-eco chroma-eco-signoff chroma-eco-function
-chroma-eco: $(ECO_FINAL).gds
+.PHONY: functional-eco functional-eco-signoff functional-eco-function functional-eco-own-checks
+functional-eco: $(ECO_FINAL).gds
 
-# Sign-off of release 2.1
-chroma-eco-signoff: $(ECO_SYNTH) $(ECO_FINAL).gds
+# Sign-off of the ECO
+functional-eco-signoff: $(ECO_SYNTH) $(ECO_FINAL).gds
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# RTL checks of release 2.1 for continuous integration: lock, design description and bench
-chroma-eco-function: $(ECO_TREE)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/chroma_eco_function
+# RTL checks of the patched copy: lock, design description and bench
+functional-eco-function: $(ECO_TREE)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)_function
 
-# Floorplan picture of release 2.1's final layout
-.PHONY: chroma-eco-picture
-chroma-eco-picture: $(ECO_DIR)/final/iqt.floorplan.png
+# Own checks on the ECO's layout, with the ECO netlist held cycle by cycle to the release's RTL
+ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL).v CHECK_DB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef CHECK_DEF=$(ECO_FINAL).def \
+	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v CYCLES_REFERENCE=HEAD
+functional-eco-own-checks:
+	$(call own_checks,$(ECO_NAME)_,$(OWN_CHECKS),$(ECO_CHECKS))
+
+# Floorplan picture of the ECO's final layout
+.PHONY: functional-eco-picture
+functional-eco-picture: $(ECO_DIR)/final/iqt.floorplan.png
 $(ECO_DIR)/final/iqt.floorplan.png: $(ECO_FINAL).odb flow/floorplan_picture.py
 	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ PICTURE_PIXELS=900 QT_QPA_PLATFORM=offscreen \
 	$(KLAYOUT) -z -nc -rx -r flow/floorplan_picture.py > $(ECO_DIR)/final/floorplan_picture.log 2>&1 \
