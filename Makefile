@@ -67,7 +67,7 @@ check-xcheck:
 # Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
 # the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
 # netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
-CYCLES_REFERENCE ?= b338fac
+CYCLES_REFERENCE ?= f0b6292
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
 CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_root=$root
 netlist=""
 reference_rtl=""
-default_reference=b338fac
+default_reference=f0b6292
 reference=$default_reference
 out=""
 jobs=3
@@ -19,8 +19,8 @@ hashes=0
 write_reference=0
 tests=()
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-reference_file=$root/tests/cycles/reference.txt
-cases=$root/tests/cases/release-1.1
+reference_file=$root/tests/cycles/current.txt
+cases=$root/tests/cases
 
 fail() {
     echo "compare_cycles: FAIL: $*"
@@ -34,11 +34,11 @@ Usage: scripts/compare_cycles.sh [OPTION...] [TEST...]
   --netlist FILE      simulate this netlist of iqt rather than RTL, with the kit's cell models and the SRAM
                       models of tb/models, scan_en and scan_in at 0; the cycles of the power-up reset and
                       scan_out are left out of the comparison
-  --reference COMMIT  commit whose RTL gives the reference traces (default: b338fac, release 1.0)
+  --reference COMMIT  commit whose RTL gives the reference traces (default: f0b6292, release 2.1's function)
   --reference-rtl DIR root of the RTL that gives the reference traces, in place of a commit
-  --cases DIR         the regression cases (default: tests/cases/release-1.1, the cases of release 1.1)
+  --cases DIR         the cases (default: tests/cases)
   --reference-file F  cycle counts and trace hashes of the reference on these cases, for a clone without the
-                      reference commit (default: tests/cycles/reference.txt)
+                      reference commit (default: tests/cycles/current.txt)
   --out DIR           build folder (default: build/checks/cycles under the RTL root)
   --jobs N            simulations at a time, one thread each (default: 3)
   --fresh             simulate the reference again even when its traces are current
