@@ -66,7 +66,8 @@ $(eval $(call layout_stage,placed,detail_place,$(FLOW_DIR)/scan_stitch/iqt.scan_
 # Clock tree, routing and the final layout, timed at the slow and fast corners
 CORNER_INPUTS := flow/corners.tcl flow/clock_report.tcl
 $(eval $(call layout_stage,cts,clock_tree,$(PLACED).odb,$(CORNER_INPUTS)))
-$(eval $(call layout_stage,post_cts,post_cts,$(FLOW_DIR)/cts/iqt.cts.odb,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,scan_order,scan_order,$(FLOW_DIR)/cts/iqt.cts.odb))
+$(eval $(call layout_stage,post_cts,post_cts,$(FLOW_DIR)/scan_order/iqt.scan_order.odb,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/post_cts/iqt.post_cts.odb,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,routed,detail_route,$(FLOW_DIR)/global_route/iqt.global_route.odb,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,eco,eco,$(FLOW_DIR)/routed/iqt.routed.odb,$(CORNER_INPUTS)))

@@ -74,6 +74,11 @@ set notch_clock_advance 32.0
 # moves up the tree, about half a leaf stage.
 set gate_clock_lag 10.0
 
+# The branch buffer below a register clock gate takes the smallest clock buffer that moves its
+# flops' mean arrival by at most this much and keeps their clock slew under the bound.
+set branch_buffer_tolerance 3.0
+set branch_buffer_slew 40.0
+
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
 # middle, because the routed leaf nets of trimmed pins read 0.4 to 6.3 ps longer leads than their
@@ -128,3 +133,4 @@ set synthesis_derate 0.05
 # Placement repairs setup at the slow corner up to this slack, to leave room for the clock tree
 # and the routed wires.
 set placement_setup_margin 10.0
+
