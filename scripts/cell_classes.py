@@ -63,7 +63,7 @@ def read_def(path):
             elif in_components and line.lstrip().startswith("- "):
                 words = line.split()
                 cells[words[1].replace("\\", "")] = words[2]
-            elif in_blockages and "LAYER M1 RECT" in line:
+            elif in_blockages and "PLACEMENT RECT" in line:
                 numbers = [float(number) for number in re.findall(r"-?\d+", line.split("RECT")[1])]
                 notch = max(notch, (numbers[2] - numbers[0]) * (numbers[3] - numbers[1]))
     if units is None or die is None or not cells:

@@ -35,16 +35,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after placement; the RTL ties scan_out low"
 
-# release 1.1 goals of the project: power of the workload run at TT, flops and clock tree, and cells
+# goals of the project: power of the workload run at TT, flops and clock tree, cells and cell area
+# Release 2.2 holds release 2.1's power (59.37 and 11.84 mW), below release 1.1's goals of 68.0 and 17.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 68.0
+max = 59.37
 
 [[goal]]
 figure = "clock_and_sequential_power_mw"
 value = "clock_power_mw + sequential_power_mw"
-max = 17.0
+max = 11.84
 
 [[goal]]
 figure = "synth_cells"
 max = 63500
+
+# Release 2.2's 52.0% over the L less the macros and taps
+[[goal]]
+figure = "cell_area_um2"
+max = 9940.0
