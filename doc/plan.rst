@@ -24,7 +24,9 @@ unaligned TUs`_). The outline, the pins and the clock at the notch stay as
 frozen, and every release 1.1 stream gives the same output in the same
 cycles. Release 2.1 lets reconstruction request chroma TUs of height 2, or at
 a y of 2 mod 4, one by one, and is made as an ECO on release 2.0.1's routed
-database (see `Release 2.1 ECO`_).
+database (see `Release 2.1 ECO`_). Release 2.2 is a new implementation of
+release 2.1's function, with the cells brought back to 52% of the L (see
+`Release 2.2`_).
 
 Function
 --------
@@ -2055,6 +2057,11 @@ a read-modify-write.
 Release 2.1 ECO
 ---------------
 
+This section describes release 2.1 as it was built, from commit ``d798f9b``.
+Since then its patches are part of the tree's RTL, model and cases, and the
+ECO stage is kept as a generic include (``flow/functional_eco.mk``) that takes
+the patches in ``eco/`` for the next change on release 2.2's database.
+
 Release 2.1 lets reconstruction request a chroma TU of height 2, or at a y of
 2 mod 4, on its own (Melfi-IQT interface, Requests and residual). It is made
 the way a late change is made on a signed-off block: as a functional ECO on
@@ -2172,3 +2179,119 @@ The clock tree and the clock at the notch equal release 2.0.1's. Every 2.0
 case gives the same output in the same cycles on the ECO's final netlist as on
 release 2.0.1's RTL, and so does every release 1.1 case (``make
 check-eco-cycles``, ``scripts/compare_cycles.sh --netlist``).
+
+Release 2.2
+-----------
+
+Release 2.1 fills 54.0% of the L with 10,724 µm² of cells, so no spare cells
+are left for a metal-only ECO and no room for upsizing. Release 2.2 builds
+release 2.1's function again at the specification's 52%, with the outline,
+the pins, the 18 macros, ``LANES`` = 12, the eight scan chains and every
+locked limit unchanged.
+
+Budget
+~~~~~~
+
+The L takes 39,328 µm² (the die less the notch's placement blockage), the
+macros 10,340.5 µm² and the taps 170.4 µm². At 52.0% the standard cells may
+take 0.52 × 39,328 − 10,340.5 − 170.4 = 9,940 µm², so at least 784 µm² of
+release 2.1's cells must go. ``scripts/cell_classes.py`` gives release 2.1's
+final DEF by cell class and instance name:
+
+=====================================  ======  ==========  =====
+Class                                  Cells   Area (µm²)  Share
+=====================================  ======  ==========  =====
+logic                                  49,322  5,364.4     50.0%
+flops (all scan)                       12,081  4,425.3     41.3%
+timing-repair buffers and inverters    4,272   318.2       3.0%
+hold buffers                           3,820   302.7       2.8%
+clock tree buffers                     835     201.0       1.9%
+clock gates                            406     112.5       1.0%
+=====================================  ======  ==========  =====
+
+Of the logic, 5,310.4 µm² were mapped by synthesis. Repair upsized kept gates
+by 14.3 µm², added 271.2 µm² of new gates where it restructured a path and
+removed 231.6 µm² of mapped gates, so the net upsizing is 54 µm².
+
+The hold buffers serve three kinds of endpoint at the fast corner. About
+1,790 sit at SRAM inputs, one for nearly every flop-driven macro input, because
+each SRAM clock pin leads its flops by 20 to 30 ps. That lead stays, so these
+buffers are counted as fixed. A further 1,769 sit on scan inputs in shift
+mode, every one between two flops on different clock nets, which the chain
+order by placement alone does not avoid. The rest, about 230, sit on input
+ports and on short flop-to-flop paths. Of the repair buffers, 1,846 (148 µm²)
+formed a 17-level tree on ``scan_en``, whose paths were timed at the
+functional clock.
+
+Measures
+~~~~~~~~
+
+Each measure has a planned share of the 784 µm². The shares of the flow
+measures come from the runs to the final layout that weighed them (runs
+record "Area measures of release 2.2"), and the registers take the rest.
+
+=====  ==================================================  ==========  =========
+No.    Measure                                             Class       Share
+                                                                       (µm²)
+=====  ==================================================  ==========  =========
+1      ``scan_en`` paths as a multicycle of five, since     repair      80
+       they exist only in shift
+2      chain order by clock net after the tree, with the   hold        165
+       buffers at SRAM inputs kept
+3      each register clock gate's branch buffer at the     clock tree  35
+       smallest size that keeps its flops' arrival
+4      area mapping at the most effort                     logic       75
+5      register storage: unreachable bits, narrower        flops and   429
+       values, shared copies                               logic
+=====  ==================================================  ==========  =========
+
+The multicycle of measure 1 covers every path from ``scan_en``. In shift
+mode those paths get half of the 10 ns shift period, and five functional
+periods less the half-period input delay are 4.2 ns, so the functional
+constraint stays the stricter one. No path from ``scan_en`` exists in the
+functional mode, which holds it low. The shift-mode constraints are not
+changed.
+
+Measure 2 keeps the ends of every chain and reorders its inner flops so that
+flops on one clock net follow each other, nearest neighbour first, and the
+groups follow the old order by their mean position in it. A shift path between
+two flops of one gated clock net needs no hold buffer, because their clock
+arrivals differ by little.
+
+Measure 3 leaves the branch buffers below a gate that drives SRAM-launch
+flops as the tree built them, so that the SRAM leads stay in the window.
+
+Register changes keep every port cycle and every pipeline stage between the
+intake and the residual port, and each comes with the synthesis area report
+that gives its reason.
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ================================
+Target                                      Bound
+==========================================  ================================
+utilization over the L                      at most 52.0% (cells at most
+                                            9,940 µm²)
+power of the workload run at TT             at most 59.37 mW
+flops and clock tree power                  at most 11.84 mW
+clock at the notch                          within 5 ps of 198.0 ps (SS) and
+                                            126.4 ps (FF)
+skew, insertion                             at most 80 ps, at most 350 ps
+SRAM clock lead                             20 to 30 ps on every SRAM clock pin
+hold buffers                                below 10% of cell area
+SLVT cells                                  at most 28%
+IR drop                                     at most 3%
+throughput of the workload run              0.727, release 2.1's
+==========================================  ================================
+
+Every case set (release 2.1's, 2.0's and 1.1's) gives the same output in the
+same cycles on release 2.2's RTL and final netlist as on release 2.1's RTL
+(``make check-cycles``, ``make check-netlist-cycles``). The hold repair
+margins (8 ps after the tree, 6 ps after routing) and the placement's setup
+margin of 10 ps stay.
+
+An attempt is one full run with the measures combined, whose shares add up to
+784 µm². If three different attempts miss 52.0%, the target stays open with
+its best figure and cause, and the release goes on from the best layout that
+improves on release 2.1.
