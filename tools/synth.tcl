@@ -16,10 +16,12 @@ foreach macro {fakeram_256x64 fakeram7_64x28 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Bar cells that have no scan twin or block routing, and the full adder cell.
+# Bar cells that have no scan twin, the larger x1p5 sizes, the full adder cell and the xp33 cells.
 # Chains of full adder cells ripple at some 35 ps a bit at the slow corner and made the
 # 28-bit accumulators miss the clock, where plain gates give each adder a carry network.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* ICG* FAx1_*}
+# The small inverting cells (xp5, xp67) map the logic in 917 um2 less than x1 and x2 cells alone
+# on release 2.1's RTL. With the xp33 cells too the netlist grew past 63,500 cells for 81 um2 more.
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* ICG* FAx1_*}
 
 set_thread_count $threads
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
