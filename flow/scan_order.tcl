@@ -6,7 +6,7 @@ read_db $::env(FLOW_IN).odb
 
 set block [ord::get_db_block]
 
-# Follow a net to the scan input it feeds, through the buffers and inverter pairs that repair put on it
+# Follow a net to the scan input it feeds, through the buffers, delay cells and inverter pairs that repair put on it
 proc next_scan_input {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -22,7 +22,7 @@ proc next_scan_input {net} {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} continue
         set outputs [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
-        if {[llength [$inst getITerms]] <= 4 && [llength $outputs] == 1 && [regexp {^(BUF|INV)} [$master getName]]} {
+        if {[llength [$inst getITerms]] <= 4 && [llength $outputs] == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
             set found [next_scan_input [[lindex $outputs 0] getNet]]
             if {$found ne ""} {
                 return $found
@@ -153,7 +153,7 @@ foreach chain $new_chains {
                 break
             }
             set inst [$driver getInst]
-            if {[[$inst getMaster] isSequential] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+            if {[[$inst getMaster] isSequential] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
             set above [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $old

@@ -52,7 +52,7 @@ set clock_min_layer M5
 # Placement
 set place_density 0.60
 set scan_chain_count 8
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
+set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
 
 # Clock tree
 # Buffers are LVT and SLVT only. SRAM clock pins lead the flops that launch into them by the
