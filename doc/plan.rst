@@ -2227,8 +2227,8 @@ Measures
 ~~~~~~~~
 
 Each measure has a planned share of the 784 µm². The shares of the flow
-measures come from the runs to the final layout that weighed them (runs
-record "Area measures of release 2.2"), and the registers take the rest.
+and synthesis measures come from the runs to the final layout that weighed
+them (runs record "Area measures of release 2.2").
 
 =====  ==================================================  ==========  =========
 No.    Measure                                             Class       Share
@@ -2240,10 +2240,27 @@ No.    Measure                                             Class       Share
        buffers at SRAM inputs kept
 3      each register clock gate's branch buffer at the     clock tree  35
        smallest size that keeps its flops' arrival
-4      area mapping at the most effort                     logic       75
-5      register storage: unreachable bits, narrower        flops and   429
-       values, shared copies                               logic
+4      area mapping at the most effort, with the           logic       504
+       library's small inverting cells (xp5 and xp67
+       drive)
+5      register storage: unreachable bits, narrower        flops       0
+       values, shared copies
 =====  ==================================================  ==========  =========
+
+The first weighing runs gave measures 1 to 3 and the mapping effort of
+measure 4 (75 µm²) and left 429 µm² to the registers. A run with the small
+inverting cells then took 1,024 µm² from the logic at the same RTL, so
+measure 4 carries the rest of the budget and the registers none. The xp33
+cells stay barred: with them the synthesized netlist grew to 63,559 cells,
+over release 1.1's goal of 63,500, for 81 µm² less.
+
+Measure 5 was checked with the synthesis of release 2.1's RTL without kept
+registers, which lists each register bit that it drops and why. It keeps
+282 flops fewer. Its list names 244 bits that equal another, most of them
+copies that the RTL makes on purpose to split a fan-out (the reset, the
+lanes' step and accumulate controls, the column pass's matrix entries), and
+49 bits that are constant from reset, so at most about 100 µm² of flops
+could go. The RTL is left as it is.
 
 The multicycle of measure 1 covers every path from ``scan_en``. In shift
 mode those paths get half of the 10 ns shift period, and five functional
