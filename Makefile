@@ -23,20 +23,22 @@ test: model cases-current unit function check-cycles flow-ci
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases and the regression sets of releases 2.0 and 1.1
+# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1 and the release 2.1 throughput set
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
+	python3 model/gen_cases.py --set throughput-2.1
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
-	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1
+	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
+	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of the current set and of the release 2.0 and 1.1 sets match the generator"
+	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets and of the throughput set match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
 # coefficient buffer, and the banks with retire

@@ -441,6 +441,7 @@ HEADER_COMMAND = {
     "release-1.1": "model/gen_cases.py",
     "release-2.0": "python3 model/gen_cases.py --set release-2.0",
     "2.1": "python3 model/gen_cases.py",
+    "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
 }
 case_set = "2.1"
 
@@ -498,16 +499,12 @@ def write_case(stream):
     check_limits(stream, len(residual_lines) - 1)
     if isinstance(stream, NarrowStream):
         print("    " + ", ".join(f"{count} {kind}" for kind, count in stream.kinds.items()))
-        missing = [kind for kind in NARROW_KINDS[:3] if not stream.kinds[kind]]
-        if stream.name in RANDOM_CASES:
-            missing += [kind for kind in NARROW_KINDS[3:5] if not stream.kinds[kind]]
-        if stream.name == "isp":
-            missing = [kind for kind in missing if kind == "grouped ISP CUs"]
+        missing = [kind for kind in stream.required_kinds() if not stream.kinds[kind]]
         if missing:
             raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
     if isinstance(stream, RowStream):
         print("    " + ", ".join(f"{count} {kind}" for kind, count in stream.row_kinds.items()))
-        missing = [kind for kind, count in stream.row_kinds.items() if not count]
+        missing = [kind for kind in stream.required_rows() if not stream.row_kinds[kind]]
         if missing:
             raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
 
@@ -929,6 +926,13 @@ class NarrowStream(CaseStream):
         super().__init__(name)
         self.covered = []
         self.kinds = dict.fromkeys(NARROW_KINDS, 0)
+
+    def required_kinds(self):
+        if self.name == "isp":
+            return NARROW_KINDS[:1]
+        if self.name in RANDOM_CASES:
+            return NARROW_KINDS[:5]
+        return NARROW_KINDS[:3]
 
     def tu(self, tu, order="raster", rng=None):
         self.count_kinds(tu)
@@ -1385,8 +1389,14 @@ def inter_layout(kind):
     return luma, chroma, luma_rects, chroma_rects
 
 
-def workload_inter_unit(rng, stream, kind, chroma_only, first):
+def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False):
     luma, chroma, luma_rects, chroma_rects = inter_layout(kind)
+
+    # request the chroma the release 2.1 way, for a RowStream
+    if apart:
+        chroma_rects = [(rect, request) for request in chroma_rects
+                        for rect, _ in rows_apart(request, [area for area in chroma if overlap_area(request, area)])]
+
     tus = []
     if not chroma_only:
         for tile, horizontal, vertical in luma:
@@ -1984,6 +1994,9 @@ class RowStream(NarrowStream):
         self.alone = []
         self.row_kinds = dict.fromkeys(ROW_KINDS, 0)
 
+    def required_rows(self):
+        return ROW_KINDS
+
     def tu(self, tu, order="raster", rng=None):
         super().tu(tu, order, rng)
         area = (tu.left, tu.top, tu.width, tu.height)
@@ -2329,6 +2342,85 @@ def case_reset_rows():
 CASES_2_1 = dict(CASES_2_0, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows, reset=case_reset_rows)
 
 
+# Throughput of release 2.1 requests
+
+# Of the workload's segments only three kinds hold chroma TUs that a release
+# 2.1 reconstruction requests on their own: inter 8x4 CUs (4x2 chroma at a y
+# of 0 and 2), the horizontal regions of the ternary 16x16 splits (8x2, 8x4 at
+# a y of 2, 8x2) and the horizontal SBT 8x8 CUs (a coded 4x2 and an uncoded
+# 4x2). Every other segment requests the same rectangles as before. The P-slice
+# split of a 16x16 node (intra 16x4, two intra 8x8, inter 16x4) adds the case
+# that release 2.1 was made for, two 4x4 chroma TUs side by side at a y of 2.
+THROUGHPUT_ROW_SEGMENTS = ["inter 8x4", "ternary 16x16", "SBT 8x8", "P-slice split 16x16"]
+
+
+class ThroughputStream(RowStream):
+    def required_kinds(self):
+        return ["chroma TUs with a side of 2", "TUs at an offset of 2"]
+
+    def required_rows(self):
+        return ["new-form requests", "chroma TUs requested alone", "of them 2 tall", "at a y of 2 mod 4",
+                "intra and inter TUs one above the other", "8x8 tiles of intra 8x2, two intra 4x4 and inter 8x2"]
+
+
+# A unit of 16x16 P-slice splits: luma as intra 16x4, two intra 8x8 and inter
+# 16x4, each 8x8 chroma tile as intra 8x2, two intra 4x4 and inter 8x2
+def workload_split_unit(rng, stream, chroma_only, first):
+    tus = []
+    luma_rects = []
+    chroma_rects = []
+    for x, y, _, _ in tile_fixed(64, 64, 16, 16):
+        parts = [((x, y, 16, 4), True), ((x, y + 4, 8, 8), True), ((x + 8, y + 4, 8, 8), True),
+                 ((x, y + 12, 16, 4), False)]
+        luma_rects += [part for part, _ in parts]
+        if not chroma_only:
+            for part, intra in parts:
+                horizontal = implicit_transform(part[2]) if intra else DCT2
+                vertical = implicit_transform(part[3]) if intra else DCT2
+                tu = new_tu(LUMA, part, horizontal, vertical, rng.randint(36, 42), intra, True)
+                fill_dense(rng, tu, small_dense_level)
+                tus.append(tu)
+        chroma_tile = (x // 2, y // 2, 8, 8)
+        for rect, areas in row_layout(rng, chroma_tile, False, "intra and inter"):
+            chroma_rects.append((rect, chroma_tile))
+            for area, intra, _ in areas:
+                for component in (CB, CR):
+                    tu = make_tu(component, *area, DCT2, DCT2, rng.randint(36, 42), intra, True)
+                    fill_narrow(rng, tu, small_dense_level, full=True)
+                    tus.append(tu)
+    stream.unit_with_tus(sorted(tus, key=parse_key), 64, 64, luma_rects, chroma_rects, "reverse scan", rng,
+                         segment_start=first)
+
+
+# The testbench measures a case named workload, so the set keeps that name
+def case_workload_rows(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = ThroughputStream("workload")
+    stream.settings(10)
+    print("  segments, with the coded samples, requests and new-form requests of a unit:")
+    index = 0
+    for kind in THROUGHPUT_ROW_SEGMENTS:
+        for chroma_only in (False, True):
+            for unit_index in range(units_per_segment):
+                start = len(stream.requests)
+                if kind == "P-slice split 16x16":
+                    workload_split_unit(rng, stream, chroma_only, unit_index == 0)
+                else:
+                    workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, apart=True)
+
+            # report the last unit, which is like the others
+            requests = stream.requests[start:]
+            samples = sum(request["samples"] for request in requests if request["coded"])
+            new_forms = sum(new_form_request(request["word"]) for request in requests)
+            name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
+            print(f"    segment {index}: {name}; {samples} samples, {len(requests)} requests, {new_forms} new-form")
+            index += 1
+    write_case(stream)
+
+
+CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
+
+
 # Coefficient matrices for the passes
 
 MATRIX_ORDER = [("DCT-II", size, tables.DCT2_BY_SIZE[size]) for size in (4, 8, 16, 32, 64)]
@@ -2372,6 +2464,7 @@ CASE_SETS = {
     "2.1": (CASES_2_1, CASE_DIRECTORY),
     "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
+    "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
 }
 
 

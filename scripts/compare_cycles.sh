@@ -136,12 +136,18 @@ done < "$out/runs.txt"
 [ ${#names[@]} -gt 0 ] || fail "no bench run matches ${tests[*]}"
 [ $write_reference -eq 0 ] || [ ${#tests[@]} -eq 0 ] || fail "--write-reference takes every bench run"
 
+# List the case files of the set. A throughput set below it holds a workload case of its own, which no
+# run of this set reads, so it stays out and the committed reference files keep their inputs.
+case_files() {
+    find "$cases" -path "$cases/throughput-*" -prune -o -type f -print | sort
+}
+
 # Hash what a reference trace depends on beside the reference RTL: bench, models, cases, trace top, clock and start
 reference_inputs() {
     local file
     local hash
     cd "$root" || return 1
-    for file in tb/iqt_tb.sv tb/models/*.v tests/cycles/iqt_cycle_trace.sv $(find "$cases" -type f | sort) \
+    for file in tb/iqt_tb.sv tb/models/*.v tests/cycles/iqt_cycle_trace.sv $(case_files) \
         "$cell_models"/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020}.v; do
         hash=$(sha256sum < "$file" | cut -d ' ' -f 1) || return 1
         echo "$hash ${file##*/}"
@@ -264,7 +270,7 @@ fi
 stamp_inputs() {
     grep -v '^-v ' "$out/reference/files.f" | xargs sha256sum
     sha256sum "$cell_models"/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020}.v "$root/tools/simulate.sh"
-    find "$cases" -type f | sort | xargs sha256sum
+    case_files | xargs sha256sum
     cat "$out/runs.txt"
     echo "start $start"
 }
