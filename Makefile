@@ -12,12 +12,12 @@ include flow/functional_eco.mk
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function signoff clean
+.PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function check-cycles flow-ci
-	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
-	@echo "6 passed, 0 failed"
+test: model cases-current unit function throughput-2.1 check-cycles flow-ci
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity and placed-flow checks passed"
+	@echo "7 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -51,6 +51,12 @@ unit:
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# Workload run of a stream whose chroma is requested the release 2.1 way, apart from the workload run.
+# Every segment must reach THROUGHPUT_FLOOR samples a cycle.
+THROUGHPUT_FLOOR ?= 0.70
+throughput-2.1:
+	scripts/throughput.sh --set throughput-2.1 --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-2.1
 
 # Own checks: scan shift through every chain, unknown control outputs after reset,
 # the clock report for the notch, and the floorplan and cell targets

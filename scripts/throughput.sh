@@ -1,0 +1,132 @@
+#!/bin/bash
+# Throughput of a case set's workload stream
+# Usage: scripts/throughput.sh [--set NAME] [--cases DIR] [--floor X] [--out DIR]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+case_set=throughput-2.1
+cases=""
+floor=0.70
+out=""
+cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+fail() {
+    echo "throughput: FAIL: $*"
+    exit 1
+}
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --set) case_set=${2:?--set needs a case set}; shift 2 ;;
+        --cases) cases=${2:?--cases needs a folder}; shift 2 ;;
+        --floor) floor=${2:?--floor needs a figure}; shift 2 ;;
+        --out) out=${2:?--out needs a folder}; shift 2 ;;
+        *) fail "unknown argument $1" ;;
+    esac
+done
+[[ $floor =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "floor $floor is not a number"
+out=$(realpath -m "${out:-$root/build/checks/$case_set}")
+mkdir -p "$out"
+rm -rf "${out:?}/cases" "$out"/{generate.log,segments.txt,files.f,run.log}
+
+# Write the stream from the generator, or take a given folder as it is
+names=$out/segments.txt
+if [ -z "$cases" ]; then
+    cases=$out/cases
+    echo "throughput: writing case set $case_set into $cases"
+    python3 "$root/model/gen_cases.py" --set "$case_set" --out "$cases" workload > "$out/generate.log" 2>&1 \
+        || { tail -5 "$out/generate.log"; fail "the generator stopped, see $out/generate.log"; }
+    sed -n 's/^    segment \([0-9]*\): \([^;]*\);.*/\1 \2/p' "$out/generate.log" > "$names"
+    [ -s "$names" ] || fail "the generator named no segment, see $out/generate.log"
+    if ! diff -rq "$cases" "$root/tests/cases/$case_set" > /dev/null 2>&1; then
+        echo "throughput: note: the stream differs from the committed one in tests/cases/$case_set"
+    fi
+else
+    cases=$(realpath -e "$cases" 2> /dev/null) || fail "no case folder $cases"
+    : > "$names"
+fi
+[ -f "$cases/workload.coef.hex" ] || fail "no workload case in $cases"
+
+# List the RTL, the SRAM models, the kit's clock gate and the testbench
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json" \
+    | sed "s#^#$root/#" > "$out/files.f" || fail "cannot read design.json"
+ls "$root"/tb/models/*.v >> "$out/files.f"
+for group in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020; do
+    echo "-v $cell_models/asap7sc7p5t_$group.v" >> "$out/files.f"
+done
+echo "$root/tb/iqt_tb.sv" >> "$out/files.f"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json") \
+    || fail "no clock period in design.json"
+
+# Run the testbench's workload run on the stream, from zero as in the sign-off bench
+echo "throughput: simulating the workload run of $cases at $period ns"
+started=$SECONDS
+status=0
+(cd "$out" && SIMULATE_THREADS=${SIMULATE_THREADS:-2} SIMULATE_START=zero "$root/tools/simulate.sh" "$out/files.f" iqt_tb 1 \
+    "$out/run.log" +test=workload "+cases=$cases" "+period_ns=$period") || status=$?
+echo "throughput: simulated in $((SECONDS - started)) s, exit $status"
+
+# Read every segment's figure and the worst one, and hold them to the floor
+python3 - "$out/run.log" "$names" "$floor" "$status" <<'PYTHON'
+import re
+import sys
+
+log_path, names_path, floor, status = sys.argv[1], sys.argv[2], float(sys.argv[3]), int(sys.argv[4])
+lines = open(log_path, errors="replace").read().splitlines()
+names = dict(line.split(" ", 1) for line in open(names_path).read().splitlines())
+problems = []
+
+# count the segments that the bench loaded
+loaded = [re.match(r"case workload: \d+ coefficient beats, \d+ units in (\d+) segments", line) for line in lines]
+loaded = [int(match.group(1)) for match in loaded if match]
+if len(loaded) != 1:
+    problems.append("no line of the loaded case")
+expected = loaded[0] if len(loaded) == 1 else 0
+if names and len(names) != expected:
+    problems.append(f"the generator named {len(names)} segments, the bench loaded {expected}")
+
+# parse each segment line strictly
+pattern = re.compile(r"segment (\d+): (\d+) units of (\d+x\d+) TUs, (\d+) samples in (\d+) cycles, "
+                     r"(\d+\.\d{6}) samples per cycle$")
+segments = []
+for line in lines:
+    if not line.startswith("segment "):
+        continue
+    match = pattern.match(line)
+    if not match:
+        problems.append(f"unparsed line: {line}")
+        continue
+    segments.append(match.groups())
+if [int(segment[0]) for segment in segments] != list(range(expected)):
+    problems.append(f"{len(segments)} segment lines for {expected} segments")
+
+figures = [line.split()[-1] for line in lines if line.startswith("FIGURE worst_samples_per_cycle ")]
+if len(figures) != 1 or not re.fullmatch(r"\d+\.\d{6}", figures[0]):
+    problems.append("no single FIGURE worst_samples_per_cycle line")
+if status != 0:
+    problems.append(f"simulator exit {status}")
+if not any(line.startswith("BENCH PASS") for line in lines):
+    problems.append("no BENCH PASS")
+problems += [line for line in lines if line.startswith("BENCH FAIL")][:4]
+
+# print the table and the verdict
+print(f"{'segment':>7}  {'configuration':40s} {'samples':>8} {'cycles':>8} {'per cycle':>10}")
+for index, units, shape, samples, cycles, rate in segments:
+    name = names.get(index, f"{units} units of {shape} TUs")
+    mark = "" if float(rate) >= floor else "  below the floor"
+    print(f"{index:>7}  {name:40s} {int(samples):8,d} {int(cycles):8,d} {rate:>10}{mark}")
+if not segments:
+    problems.append("no segment figures")
+else:
+    worst = min(segments, key=lambda segment: float(segment[5]))
+    if figures and figures[0] != worst[5]:
+        problems.append(f"FIGURE {figures[0]} is not the lowest segment, {worst[5]}")
+    if float(worst[5]) < floor:
+        problems.append(f"segment {worst[0]} at {worst[5]} samples a cycle is below {floor:.2f}")
+if problems:
+    for problem in problems:
+        print(f"throughput: {problem}")
+    print(f"throughput: FAIL, see {log_path}")
+    sys.exit(1)
+print(f"throughput: PASS, worst segment {worst[0]} at {worst[5]} samples a cycle, floor {floor:.2f}")
+PYTHON
