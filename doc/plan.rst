@@ -2283,6 +2283,8 @@ hold buffers                                below 10% of cell area
 SLVT cells                                  at most 28%
 IR drop                                     at most 3%
 throughput of the workload run              0.727, release 2.1's
+throughput, stream requested the 2.1 way    at least 0.70 in every segment,
+                                            in a run of its own
 ==========================================  ================================
 
 Every case set (release 2.1's, 2.0's and 1.1's) gives the same output in the

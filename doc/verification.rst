@@ -728,7 +728,16 @@ netlist as on release 2.0.1's RTL (``make check-eco-cycles``, runs record
 mutant draw on the patched RTL left the same seven survivors.
 
 The workload run keeps release 2.0's rectangles, so its figure (0.727) does
-not rest on a stream requested the release 2.1 way.
+not rest on a stream requested the release 2.1 way. Such a stream has a
+workload run of its own, on the case set ``throughput-2.1`` in
+``tests/cases/throughput-2.1``. Its eight segments are the workload kinds
+whose chroma holds TUs of height 2 or at a y of 2 mod 4 (inter 8x4 CUs,
+ternary 16x16 splits and SBT 8x8 CUs) and the P-slice split of a 16x16 node
+into intra 8x2, two intra 4x4 and inter 8x2 chroma TUs, each with every
+component coded and with chroma alone. ``make throughput-2.1`` runs the
+testbench on it with ``+test=workload`` and fails when any segment is below
+0.70, when the bench does not pass, or when a segment line or the
+``FIGURE worst_samples_per_cycle`` line is missing.
 
 What is not checked
 -------------------

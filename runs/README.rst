@@ -527,3 +527,16 @@ decided something are beside this file.
      -
      -
      - ``025-release-2.1.rst``
+   * - 2026-12-22 15:38 to 15:51
+     - ``e3f3b83`` and working trees to ``bf55a28`` (RTL of ``f0b6292``),
+       ``make throughput-2.1`` and the workload run beside it
+     - RTL simulation: stream requested the release 2.1 way, 8 segments,
+       worst 0.798441; workload run 0.727273; ``make check-cycles`` 12, 12
+       and 11 runs identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``027-throughput-2.1-requests.rst``
