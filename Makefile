@@ -12,31 +12,33 @@ include flow/functional_eco.mk
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function signoff clean
+.PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function check-cycles flow-ci
-	@echo "test: model, cases, unit, function, cycle identity and placed-flow checks passed"
-	@echo "6 passed, 0 failed"
+test: model cases-current unit function throughput-2.1 check-cycles flow-ci
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity and placed-flow checks passed"
+	@echo "7 passed, 0 failed"
 
 # Reference model self-test
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases and the regression sets of releases 2.0 and 1.1
+# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1 and the release 2.1 throughput set
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
+	python3 model/gen_cases.py --set throughput-2.1
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
-	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1
+	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
+	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of the current set and of the release 2.0 and 1.1 sets match the generator"
+	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets and of the throughput set match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
 # coefficient buffer, and the banks with retire
@@ -49,6 +51,12 @@ unit:
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# Workload run of a stream whose chroma is requested the release 2.1 way, apart from the workload run.
+# Every segment must reach THROUGHPUT_FLOOR samples a cycle.
+THROUGHPUT_FLOOR ?= 0.70
+throughput-2.1:
+	scripts/throughput.sh --set throughput-2.1 --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-2.1
 
 # Own checks: scan shift through every chain, unknown control outputs after reset,
 # the clock report for the notch, and the floorplan and cell targets
