@@ -174,22 +174,103 @@ proc owner {pin} {
     get_full_name [$pin instance]
 }
 
-# Describe each endpoint's worst path, or the worst path between each pair of pins in a file
+# Find the pins of a stage's pattern, or the ports where it names no pin. A pattern that
+# matches nothing stops the report, since a renamed register would otherwise drop its stage.
+proc stage_pins {label pattern} {
+    set found [get_pins -quiet $pattern]
+    if {![llength $found] && [string first / $pattern] < 0} {
+        set found [get_ports -quiet $pattern]
+    }
+    if {![llength $found]} {
+        error "worst_paths: stage $label: $pattern matches no pin or port"
+    }
+    return $found
+}
+
+# Read the stages of a file: a label, the endpoint patterns and optional start point patterns a line
+proc read_stages {file} {
+    set stages {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[catch {llength $line} words] || $words < 2 || $words > 3} {
+            close $channel
+            error "worst_paths: $file: a stage is a label, endpoints and optional start points: $line"
+        }
+        lassign $line label to from
+        lappend stages $label $to $from
+    }
+    close $channel
+    if {![llength $stages]} {
+        error "worst_paths: $file holds no stage"
+    }
+    return $stages
+}
+
+# Find the worst path into each stage of a file
+proc stage_paths {side file} {
+    set ends {}
+    foreach {label to from} [read_stages $file] {
+        set to_pins {}
+        foreach pattern $to {
+            lappend to_pins {*}[stage_pins $label $pattern]
+        }
+        set options [list -to $to_pins]
+        set from_pins {}
+        foreach pattern $from {
+            lappend from_pins {*}[stage_pins $label $pattern]
+        }
+        if {[llength $from_pins]} {
+            lappend options -from $from_pins
+        }
+        set paths [sta::find_timing_paths -path_delay $side {*}$options -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            error "worst_paths: stage $label: no $side path into its [llength $to_pins] endpoints"
+        }
+        set worst [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $paths] 0]
+        puts [format "stage %s: %d endpoints, %s start points" $label [llength $to_pins] \
+            [expr {[llength $from_pins] ? [llength $from_pins] : "any"}]]
+        lappend ends [list $label $worst]
+    }
+    return $ends
+}
+
+proc clock_pin_of {instance} {
+    foreach name {CLK clk} {
+        set pin [get_pins -quiet [get_full_name $instance]/$name]
+        if {[llength $pin]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Describe each endpoint's worst path, the worst path between each pair of pins in a file, or the
+# worst path into each stage of a file
 proc describe {side} {
     global count
-    if {[info exists ::env(PATHS_PAIRS)] && $::env(PATHS_PAIRS) ne ""} {
-        set ends {}
+    set ends {}
+    if {[info exists ::env(PATHS_ENDS)] && $::env(PATHS_ENDS) ne ""} {
+        set ends [stage_paths $side $::env(PATHS_ENDS)]
+    } elseif {[info exists ::env(PATHS_PAIRS)] && $::env(PATHS_PAIRS) ne ""} {
         set channel [open $::env(PATHS_PAIRS)]
         foreach line [split [string trim [read $channel]] \n] {
             lassign $line from to
-            lappend ends {*}[sta::find_timing_paths -path_delay $side -from [get_pins $from] -to [get_pins $to]]
+            foreach end [sta::find_timing_paths -path_delay $side -from [get_pins $from] -to [get_pins $to]] {
+                lappend ends [list "" $end]
+            }
         }
         close $channel
     } else {
-        set ends [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+        foreach end [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+            lappend ends [list "" $end]
+        }
     }
+    set summary {}
     set rank 0
-    foreach end $ends {
+    foreach labelled $ends {
+        lassign $labelled label end
         incr rank
         set points [$end points]
         set cell_delay 0.0
@@ -230,26 +311,39 @@ proc describe {side} {
             set skew [format %.1f [expr {$capture - $launch}]]
             set launch [format %.1f $launch]
         }
-        puts [format "%s %d  slack %s ps" $side $rank [picoseconds [$end slack]]]
+        puts [format "%s %s  slack %s ps" $side [expr {$label eq "" ? $rank : $label}] [picoseconds [$end slack]]]
         puts [format "  from %-60s (%6.1f, %6.1f)" [get_full_name $start] $start_x $start_y]
         puts [format "  to   %-60s (%6.1f, %6.1f)" [get_full_name $finish] $end_x $end_y]
         puts [format "  cells %d, cell delay %s ps, wire delay %s ps (%.0f%%), pin-to-pin length %.1f um" \
             $depth [picoseconds $cell_delay] [picoseconds $net_delay] $wire_share $length]
         puts "  clock at launch $launch ps, at capture $capture ps, capture minus launch $skew ps"
         if {$launch ne "-" && ![$finish is_top_level_port]} {
-            set launch_clock [get_pins -quiet [get_full_name [$start instance]]/CLK]
-            set capture_clock [get_pins -quiet [get_full_name [$finish instance]]/CLK]
+            set launch_clock [clock_pin_of [$start instance]]
+            set capture_clock [clock_pin_of [$finish instance]]
             if {[llength $launch_clock] && [llength $capture_clock]} {
                 compare_clock_paths $side $launch_clock $capture_clock [picoseconds [expr {abs([$end check_crpr])}]]
             }
+        }
+        if {$label ne ""} {
+            lappend summary [format "%-14s %8s %5d %8.1f  %s -> %s" $label [picoseconds [$end slack]] $depth $length \
+                [get_full_name $start] [get_full_name $finish]]
         }
     }
     if {$rank == 0} {
         error "worst_paths: no $side path found"
     }
+
+    # Sum up the stages, one line each
+    if {[llength $summary]} {
+        puts "$side stages: label, slack ps, cells, pin-to-pin um, start -> end"
+        foreach line $summary {
+            puts "  $line"
+        }
+    }
 }
 
 puts "worst paths: $::env(PATHS_DB), $corner corner, [file tail $::env(PATHS_SDC)]"
 report_wns
+report_worst_slack -max
 report_worst_slack -min
 describe $::env(PATHS_SIDE)
