@@ -118,17 +118,30 @@ check-targets:
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
 	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
 
-# Worst setup paths at SS and hold endpoints at FF in functional mode, on the final layout
+# Worst setup paths at SS and hold endpoints at FF in functional mode, on the final layout.
+# PATHS_DB, PATHS_SPEF and PATHS_SDC take another layout, such as an older release's.
+PATHS_DB ?= $(FINAL).odb
 PATHS_SPEF ?= $(FINAL).spef
+PATHS_SDC ?= constraints/iqt_func.sdc
 PATHS_COUNT ?= 5
-.PHONY: report-paths
+PATHS_TIME = PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC=$(PATHS_SDC) PATHS_COUNT=$(PATHS_COUNT)
+.PHONY: report-paths report-retire
 report-paths:
 	@mkdir -p $(CHECK_DIR)
-	PATHS_CORNER=slow PATHS_SIDE=max PATHS_COUNT=$(PATHS_COUNT) PATHS_DB=$(FINAL).odb PATHS_SPEF=$(PATHS_SPEF) \
-	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_setup.log)
-	PATHS_CORNER=fast PATHS_SIDE=min PATHS_COUNT=$(PATHS_COUNT) PATHS_DB=$(FINAL).odb PATHS_SPEF=$(PATHS_SPEF) \
-	PATHS_SDC=constraints/iqt_func.sdc $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_hold.log)
+	PATHS_CORNER=slow PATHS_SIDE=max PATHS_ENDS= $(PATHS_TIME) $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_setup.log)
+	PATHS_CORNER=fast PATHS_SIDE=min PATHS_ENDS= $(PATHS_TIME) $(call layout,scripts/worst_paths.tcl,$(CHECK_DIR)/paths_hold.log)
 	@sed -n '/^worst paths/,$$p' $(CHECK_DIR)/paths_setup.log $(CHECK_DIR)/paths_hold.log
+
+# Worst setup path at SS and hold path at FF into each stage of retire's read cycle
+RETIRE_STAGES ?= scripts/retire_read_cycle.stages
+RETIRE_DIR ?= $(CHECK_DIR)/retire
+report-retire:
+	@mkdir -p $(RETIRE_DIR)
+	PATHS_CORNER=slow PATHS_SIDE=max PATHS_ENDS=$(RETIRE_STAGES) $(PATHS_TIME) \
+	$(call layout,scripts/worst_paths.tcl,$(RETIRE_DIR)/retire_setup.log)
+	PATHS_CORNER=fast PATHS_SIDE=min PATHS_ENDS=$(RETIRE_STAGES) $(PATHS_TIME) \
+	$(call layout,scripts/worst_paths.tcl,$(RETIRE_DIR)/retire_hold.log)
+	@sed -s -n '/^worst paths/p; /^stage /p; /stages:/,$$p' $(RETIRE_DIR)/retire_setup.log $(RETIRE_DIR)/retire_hold.log
 
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
