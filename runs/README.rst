@@ -527,3 +527,16 @@ decided something are beside this file.
      -
      -
      - ``025-release-2.1.rst``
+   * - 2026-12-22 15:36 to 15:46
+     - worktree of ``d798f9b``, empty build folder, ``make flow-gds`` and
+       then ``make chroma-eco`` with four threads
+     - GDS of releases 2.0.1 and 2.1, both final DEFs equal to the release
+       runs' checksums; ``make report-retire`` on both and on a build of
+       ``e3f3b83``
+     - +10.5 (flow's own timing)
+     - 0
+     - +9.3 (FF, flow)
+     - none
+     - 0
+     - 10,722 and 10,724
+     - ``028-retire-read-cycle.rst``
