@@ -45,6 +45,9 @@ def read_def(path):
     units = None
     in_components = False
     in_blockages = False
+    in_nets = False
+    nets = []
+    net_text = ""
     with open(path) as text:
         for line in text:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -60,6 +63,15 @@ def read_def(path):
                 in_blockages = True
             elif line.startswith("END BLOCKAGES"):
                 in_blockages = False
+            elif line.startswith("NETS") or line.startswith("SPECIALNETS"):
+                in_nets = line.startswith("NETS")
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets:
+                net_text += " " + line.strip()
+                if line.rstrip().endswith(";"):
+                    nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net_text.split("+")[0]))
+                    net_text = ""
             elif in_components and line.lstrip().startswith("- "):
                 words = line.split()
                 cells[words[1].replace("\\", "")] = words[2]
@@ -68,7 +80,90 @@ def read_def(path):
                 notch = max(notch, (numbers[2] - numbers[0]) * (numbers[3] - numbers[1]))
     if units is None or die is None or not cells:
         fail(f"{path} has no units, die area or components")
-    return cells, (die - notch) / units / units
+    nets = [[(instance.replace("\\", ""), pin) for instance, pin in net] for net in nets]
+    return cells, (die - notch) / units / units, nets
+
+
+def logic_ends(start, placed, outputs, passes, depth=4):
+    """Endpoints that a logic cell reaches within a few cells, each named as reached through logic"""
+    ends = set()
+    level = [start]
+    seen = {start}
+    for _ in range(depth):
+        following = []
+        for instance in level:
+            for loads in outputs.get(instance, []):
+                for other, pin in loads:
+                    master = placed.get(other, "")
+                    if other == "PIN":
+                        ends.add("output port through logic")
+                    elif master.startswith("fake"):
+                        ends.add("SRAM input through logic")
+                    elif master.startswith(("SDF", "DFF")):
+                        ends.add("scan input through logic" if pin == "SI" else "flop data through logic")
+                    elif master.startswith("ICG"):
+                        ends.add("clock gate through logic")
+                    elif other not in seen:
+                        seen.add(other)
+                        following.append(other)
+        level = following
+    return ends or {"logic"}
+
+
+def hold_endpoints(placed, nets):
+    """Count the hold buffers by the endpoint at the end of their chain, and by a port at its start"""
+    # Buffers and inverters of hold and repair pass a signal on
+    def passes(instance):
+        return instance.startswith((HOLD_PREFIX,) + REPAIR_PREFIXES) and placed.get(instance, "").startswith(("BUF", "INV", "HB"))
+
+    sinks = {}
+    sources = {}
+    outputs = collections.defaultdict(list)
+    for net in nets:
+        for instance, pin in net:
+            if instance != "PIN" and pin in ("Y", "CON", "SN"):
+                outputs[instance].append([(other, other_pin) for other, other_pin in net if other != instance])
+    for net in nets:
+        drivers = [(instance, pin) for instance, pin in net
+                   if instance == "PIN" or pin in ("Y", "QN", "Q") or pin.startswith("rd_out")]
+        for instance, pin in net:
+            if passes(instance) and pin == "Y":
+                sinks[instance] = [(other, other_pin) for other, other_pin in net if (other, other_pin) != (instance, pin)]
+            if passes(instance) and pin == "A":
+                sources[instance] = drivers
+    counts = collections.Counter()
+    for buffer in [name for name in placed if name.startswith(HOLD_PREFIX)]:
+        seen = set()
+        ends = set()
+        todo = [buffer]
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in sinks.get(current, []):
+                master = placed.get(instance, "")
+                if passes(instance):
+                    todo.append(instance)
+                elif instance == "PIN":
+                    ends.add("output port")
+                elif master.startswith("fake"):
+                    ends.add("SRAM input")
+                elif master.startswith(("SDF", "DFF")):
+                    ends.add("scan input" if pin == "SI" else "flop data")
+                else:
+                    ends.update(logic_ends(instance, placed, outputs, passes))
+        current = buffer
+        visited = {buffer}
+        while any(passes(instance) for instance, pin in sources.get(current, [])):
+            current = next(instance for instance, pin in sources[current] if passes(instance))
+            if current in visited:
+                break
+            visited.add(current)
+        from_port = any(instance == "PIN" for instance, pin in sources.get(current, []))
+        end = " and ".join(sorted(ends)) if ends else "none"
+        counts[end + (" from an input port" if from_port else "")] += 1
+    return counts
 
 
 def read_netlist(path):
@@ -112,7 +207,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_dir)
-    placed, l_area = read_def(args.def_file)
+    placed, l_area, nets = read_def(args.def_file)
     synthesized = read_netlist(args.synth)
     missing = sorted({master for master in list(placed.values()) + list(synthesized.values()) if master not in sizes})
     if missing:
@@ -153,6 +248,9 @@ def main():
     print(f"taps {area['tap']:.1f} um2, macros {area['macro']:.1f} um2, L {l_area:.1f} um2")
     print(f"utilization over the L {utilization:.2f}%, cells allowed at {args.budget:.1f}% {allowed:.1f} um2, "
           f"{cells - allowed:+.1f} um2 against it")
+    print("hold buffers by the endpoint they serve:")
+    for end, number in hold_endpoints(placed, nets).most_common():
+        print(f"  {number:6d}  {end}")
     return 0
 
 
