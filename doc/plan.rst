@@ -2213,13 +2213,15 @@ Of the logic, 5,310.4 µm² were mapped by synthesis. Repair upsized kept gates
 by 14.3 µm², added 271.2 µm² of new gates where it restructured a path and
 removed 231.6 µm² of mapped gates, so the net upsizing is 54 µm².
 
-The hold buffers serve three kinds of endpoint at the fast corner. About
-1,790 sit at SRAM inputs, one for nearly every flop-driven macro input, because
-each SRAM clock pin leads its flops by 20 to 30 ps. That lead stays, so these
-buffers are counted as fixed. A further 1,769 sit on scan inputs in shift
-mode, every one between two flops on different clock nets, which the chain
-order by placement alone does not avoid. The rest, about 230, sit on input
-ports and on short flop-to-flop paths. Of the repair buffers, 1,846 (148 µm²)
+The hold buffers serve three kinds of endpoint at the fast corner
+(``scripts/cell_classes.py`` follows each buffer's chain to the pin it
+serves). 1,801 sit at SRAM inputs, directly or a few gates before them, one
+for nearly every flop-driven macro input, because each SRAM clock pin leads
+its flops by 20 to 30 ps. That lead stays, so these buffers are counted as
+fixed. A further 1,791 sit on scan inputs in shift mode, every one between
+two flops on different clock nets, which the chain order by placement alone
+does not avoid. The rest, 228, sit on paths from input ports and on short
+flop-to-flop paths. Of the repair buffers, 1,846 (148 µm²)
 formed a 17-level tree on ``scan_en``, whose paths were timed at the
 functional clock.
 
