@@ -90,7 +90,7 @@ check-netlist-cycles:
 	@test -n "$(NETLIST)" || { echo "check-netlist-cycles: give the netlist as NETLIST=FILE"; exit 1; }
 	@for set in $(CYCLE_SETS); do \
 	    scripts/compare_cycles.sh --netlist $(NETLIST) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
-	        --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/netlist-cycles/$${set%%:*} || exit 1; \
+	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/netlist-cycles/$${set%%:*} || exit 1; \
 	done
 
 # Write the reference files of every set from the reference commit
