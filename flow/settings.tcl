@@ -67,8 +67,11 @@ set sram_clock_advance 25.0
 
 # The port registers are asked to come this much ahead of the other sinks. The gated branches put
 # the tree's free-running flops about 20 ps later than release 1.0's tree, and this brings the port
-# registers back to the mean arrival that release 1.0 handed off at the notch.
-set notch_clock_advance 32.0
+# registers back to the mean arrival that release 1.0 handed off at the notch. The tree builds only
+# part of what it is asked: with release 2.2's cells an advance of 32 ps left the mean 10.9 ps late
+# after routing, and 36 ps brings it within 1.5 ps, where 38 ps and more take the global skew near
+# its 80 ps limit.
+set notch_clock_advance 36.0
 
 # A register clock gate whose flops come later than the free-running flops by more than this
 # moves up the tree, about half a leaf stage.
