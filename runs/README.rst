@@ -553,3 +553,46 @@ decided something are beside this file.
      -
      -
      - ``027-throughput-2.1-requests.rst``
+   * - 2026-12-22 15:34 to 15:39
+     - ``e3f3b83``, run 4 of the area measures: measures 1 to 3 and the
+       mapping at the most effort
+     - final
+     - +11.2 (flow's own timing)
+     - 0
+     - +7.5 (FF, flow)
+     - none
+     - 0
+     - 10,363.0 (53.08%)
+     - ``026-area-measures-2.2.rst``
+   * - 2026-12-22 15:41 to 15:49
+     - working tree from ``e3f3b83``, run 5: every xp cell allowed
+     - final
+     - +18.2 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - none
+     - 0
+     - 9,354.8 (50.51%)
+     - ``026-area-measures-2.2.rst``
+   * - 2026-12-22 15:50 to 15:59
+     - ``c6e9b13``, attempt 1, then its own checks
+     - final; the clock report failed the notch (208.9 ps)
+     - +24.5 (flow)
+     - 0
+     - +8.8 (FF, flow)
+     - none
+     - 0
+     - 9,485.9 (50.85%)
+     - ``026-area-measures-2.2.rst``
+   * - 2026-12-22 16:05 to 16:29
+     - working trees from ``3af327a``, the port registers' advance at 43,
+       48, 36 and 38 ps, two runs at a time
+     - final, clock report on each; the figures of the 43 and 48 ps runs
+       beside the clock report were not kept
+     - +22.9 at 36 ps, +20.9 at 38 ps (flow)
+     - 0
+     - +9.5 at 36 ps, +8.2 at 38 ps (FF, flow)
+     - none
+     - 0
+     - 9,490.5 at 36 ps, 9,436.0 at 38 ps
+     - ``026-area-measures-2.2.rst``
