@@ -527,3 +527,71 @@ wide, always at an x that is a multiple of 4, and only heights 2 and 4 at a y
 of 2 mod 4); the testbench's acceptance of the new requests; edge units,
 reset and scan, which gain no state; and the equivalence of the ECO's
 netlist, which adds no flop.
+
+Release 2.2 lays out release 2.1's function again at the specification's 52%
+of the L, at the frozen outline and pins. Its plan went through the same kind
+of review. The reviewer had no part in the plan and got the requirements and
+the whole plan with its release 2.2 section, and looked for faults against
+the release's budget and targets. The findings are rows U1 to U5 below, each
+fixed in the specification's section "Release 2.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - U1
+     - The hold measure named the SRAM clock lead as a cause of hold buffers
+       to remove, while the plan keeps the 20 to 30 ps lead. The lead is what
+       lets each flop-driven SRAM input get by with about one delay cell.
+     - serious
+     - The lead stays out of the measure. The buffers at SRAM inputs are
+       counted as fixed, and the hold share is at most the rest.
+     - the hold buffers by endpoint (``scripts/cell_classes.py``) and the
+       clock report's leads, in the runs record *Area measures of release
+       2.2*
+   * - U2
+     - No single measure reaches 784 µm². The repair buffers alone, all of
+       them, would leave 53.2% of the L, so three runs of one measure each
+       would send the target to pending while it was still reachable.
+     - serious
+     - Each measure gets a planned share before the first attempt, and an
+       attempt is one full run with the measures combined, whose shares add
+       up to 784 µm².
+     - the attempt's cell classes against the shares in the same runs record
+   * - U3
+     - Hold buffers and most repair come after the tree and after routing,
+       so a flow measure shows no change of cell area at placement, while
+       the 52.0% check reads the final layout.
+     - serious
+     - Flow measures are weighed on runs to the final layout, each with the
+       cell classes of the budget table. The placed area filters RTL measures
+       only.
+     - the same runs record
+   * - U4
+     - Removing a pipeline stage that the clock does not need moves the first
+       beat of every unit by a cycle, and fails the cycle comparison that
+       the same section requires.
+     - serious
+     - No stage between the intake and the residual port is removed.
+       Register savings come from unreachable bits, narrower storage,
+       sharing and retiming that keeps every latency.
+     - ``make check-cycles`` and ``make check-netlist-cycles`` against
+       release 2.1's RTL on every case set
+   * - U5
+     - The power targets were release 2.1's figures, but the workload run was
+       to gain a segment requested the release 2.1 way, so release 2.2's
+       power would come from a different run.
+     - serious
+     - The workload run stays release 2.1's, and a stream requested the
+       release 2.1 way is measured for throughput in a run of its own.
+     - ``make throughput-2.1`` and the power goals of the release run
+
+The reviewer left two points to the designers: the split of the logic area
+between mapping and upsizing, which the specification's budget now gives,
+and the exact count of flop-driven SRAM inputs, which the hold buffers at
+SRAM inputs stand in for (1,801 on release 2.1's layout).
