@@ -1645,8 +1645,8 @@ from a branch and drives a leaf buffer for its 16 to 32 flops, since an ICG
 drives a leaf net more slowly than a clock buffer, and the tree gives the
 free-running flops the same number of stages. That stage puts the flops about
 20 ps later than in release 1.0, so the tree is asked for the port registers
-32 ps and the SRAM clock pins 25 ps ahead of the other flops and builds that as
-skew. No clock gate sits on the trunk, where it would load every branch below
+32 ps (36 ps from release 2.2, whose smaller cells put the tree later) and the
+SRAM clock pins 25 ps ahead of the other flops and builds that as skew. No clock gate sits on the trunk, where it would load every branch below
 it. The routed design trims the SRAM leads by delaying launching flops that
 are not port registers, and brings the port registers' mean to the notch by
 the threshold voltage of the two root buffers, which moves every sink alike.
