@@ -265,6 +265,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_connect
     global_route -end_incremental
     detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -verbose 1
+
+    # Route the signal nets of the violations left first, so that the other wires give way to them
+    # An SRAM pin that sits one spacing from a supply via of the grid has little room for its wire.
+    # On release 2.2 one such pin kept three violations through the router's own rounds, and a
+    # pass that routed its net first cleared them.
+    for {set pass 0} {$pass < $route_repeats} {incr pass} {
+        set channel [open $::env(FLOW_OUT).drc.rpt]
+        set report [read $channel]
+        close $channel
+        set hemmed {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+            if {$name ni {VDD VSS} && $name ni $hemmed} {
+                lappend hemmed $name
+            }
+        }
+        if {![llength $hemmed]} break
+        puts "eco: routing [llength $hemmed] nets of the violations left first: [join $hemmed]"
+        detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -verbose 1 -first_nets $hemmed
+    }
     check_placement -verbose
 
     # Time the new wires

@@ -15,7 +15,11 @@ detailed_route -check_only -output_drc $::env(FLOW_OUT).drc.rpt
 set channel [open $::env(FLOW_OUT).drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
-puts "finish: $router_violations router violations, [check_wiring] wiring faults"
+set wiring_faults [check_wiring]
+puts "finish: $router_violations router violations, $wiring_faults wiring faults"
+if {$router_violations || $wiring_faults} {
+    error "finish: the routed design is not clean, see $::env(FLOW_OUT).drc.rpt"
+}
 
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(FLOW_OUT).odb
