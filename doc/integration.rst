@@ -10,9 +10,9 @@ in the Melfi-IQT specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.1's final layout into
-``build/chroma_eco/handoff/``. It runs the whole flow and the ECO first when
-the final layout is missing.
+``make handoff`` builds every view of release 2.2's final layout into
+``build/flow/handoff/``. It runs the whole flow first when the final layout is
+missing.
 
 =========================  ======================================================
 File                       Contents
@@ -41,15 +41,16 @@ carry the block's own on-chip variation: 5% early and late on cells and nets,
 and 10% on the SRAM macros, whose views are typical only. The clock-to-output
 arcs are plain delay arcs and carry none. Your top's cell derates apply to
 them as to any cell, and must not be applied to the setup and hold checks
-again. The block's derate adds 20 to 23 ps to each clock-to-output arc at
-the slow corner and 11 to 12 ps at the fast one. Figures that rest on the SRAM
+again. On release 2.1's models the block's derate added 20 to 23 ps to each
+clock-to-output arc at the slow corner and 11 to 12 ps at the fast one, and
+this was not measured again on release 2.2's. Figures that rest on the SRAM
 views are estimates.
 
 Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
 and the maximum off the clock-to-output delays), which moves them by about
-175 ps and 256 ps at the slow corner.
+171 ps and 256 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +62,7 @@ missing view fails its check, as does a file that does not parse or a report
 that gives no figure. Each check prints its items and ends with a ``PASS`` or
 ``FAIL`` line, and the target ends with a count of the checks that passed
 and failed. The logs and the block's timing tables go to
-``build/chroma_eco/handoff_check/``.
+``build/flow/handoff_check/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +122,12 @@ and failed. The logs and the block's timing tables go to
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
 
-On the layout of release 2.1 every check passed, and the target printed
+On the layout of release 2.2 every check passed, and the target printed
 ``check-handoff: 5 passed, 0 failed``. The models agree with the block within
-0.37 ps at every corner, as on release 2.0.1's layout (0.33 ps on release
-2.0's), and every driver of the netlist has a load and its parasitics. The
-hand-off views are built from release 2.1's layout by default. ``make
-handoff`` and ``make check-handoff`` take release 2.0.1's with
-``HANDOFF_LAYOUT=build/flow/final/iqt.final``, ``HANDOFF_CONFIG=signoff/iqt.toml``
-and folders of their own in ``HANDOFF_DIR`` and ``HANDOFF_CHECK_DIR``.
+0.38 ps at every corner (0.37 ps on release 2.1's layout), and every
+driver of the netlist has a load and its parasitics. To build the views of an
+older release, run the same targets in a worktree of its commit (README,
+table of releases).
 
 Outline and pins
 ----------------
@@ -170,32 +169,30 @@ are sinks like any other flop, and every figure in this section counts them.
 Each of the 384 register clock gates takes its clock from a branch of the tree
 and drives a leaf buffer of its own for its flops. The other 22 gates pass the
 clock of an SRAM port only in cycles with an access. The figures below are an
-excerpt of ``iqt.clock.rpt`` from the layout of release 2.1 (run record
-"Release 2.1 run"), timed on its extracted wires in functional mode. The ECO
-of release 2.1 kept release 2.0.1's tree, and no figure below moved by more
-than 0.1 ps. An
+excerpt of ``iqt.clock.rpt`` from the layout of release 2.2 (runs record
+"Release 2.2 run"), timed on its extracted wires in functional mode. An
 arrival is the mean of the early and late arrivals at a pin, in ps from the
 edge at ``clk``.
 
 =================  ===========================  ===========================
 Sinks              SS                           FF
 =================  ===========================  ===========================
-12,081 flops       193.3 to 263.0, mean 226.5   122.0 to 168.1, mean 144.7
-22 SRAM pins       199.7 to 217.9, mean 208.0   126.2 to 138.5, mean 132.3
-Latest insertion   284.2 (late arrival)         180.4 (late arrival)
-Global skew        69.7                         46.1
+12,081 flops       188.7 to 263.0, mean 229.0   123.8 to 168.8, mean 145.3
+22 SRAM pins       201.7 to 211.8, mean 207.2   127.6 to 132.6, mean 131.2
+Latest insertion   284.1 (late arrival)         181.3 (late arrival)
+Global skew        74.3                         44.9
 =================  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
 
 Every gated flop has its gate as one stage more, and the tree gives the
 free-running flops the same number of stages. The tree is asked for the port
-registers 32 ps and the SRAM clock pins 25 ps ahead of the other flops and
+registers 36 ps and the SRAM clock pins 25 ps ahead of the other flops and
 builds that difference as skew, so the other registers come later than the
 port registers. The port registers' mean arrival, which is the clock at the
-notch, is 196.5 ps at SS and 129.0 ps at FF. The mean arrival of all
-registers, which sign-off reports as the block's clock arrival, is 229.4 ps
-at SS and 147.1 ps at FF, 32.9 ps and 18.1 ps later.
+notch, is 196.7 ps at SS and 126.9 ps at FF. The mean arrival of all
+registers, which sign-off reports as the block's clock arrival, is 231.3 ps
+at SS and 147.6 ps at FF, 34.6 ps and 20.7 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -206,33 +203,33 @@ interface's registers and their spread. None of them sits behind a clock gate.
 =========  =========  =================================  =================================
 Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 =========  =========  =================================  =================================
-``coef_``  154        193.3, 194.8, 197.3 (4.0)          126.2, 129.2, 133.7 (7.5)
-``req_``   35         198.0, 199.3, 200.2 (2.2)          126.5, 127.4, 128.2 (1.7)
-``res_``   63         196.1, 198.8, 200.3 (4.2)          126.8, 129.3, 131.3 (4.5)
-``rst_n``  5          196.2, 198.2, 200.0 (3.8)          127.5, 130.0, 133.6 (6.1)
-all        253        mean 196.5, farthest 3.8           mean 129.0, farthest 4.7
+``coef_``  154        192.2, 195.3, 200.4 (8.2)          124.1, 126.0, 130.0 (5.9)
+``req_``   35         196.7, 199.2, 199.7 (3.1)          126.2, 127.2, 127.5 (1.3)
+``res_``   63         191.5, 198.6, 204.9 (13.5)         124.6, 128.9, 133.0 (8.4)
+``rst_n``  5          192.4, 199.6, 204.9 (12.4)         124.8, 128.3, 132.9 (8.0)
+all        253        mean 196.7, farthest 8.3           mean 126.9, farthest 6.0
 =========  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.1 holds it
-within 2.6 ps of those figures, inside the 5 ps that the specification
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.2 holds it
+within 1.3 ps of those figures, inside the 5 ps that the specification
 allows. Sign-off measures the port registers, with the scan chain ends,
 against the mean arrival of all registers instead, and there the farthest is
-32.5 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
+40.1 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
 allows. Sign-off timed every port register at its own arrival, so the spread
 inside an interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-196 ps at SS and 129 ps at FF after the edge that reaches the block's ``clk``
+197 ps at SS and 127 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
 later, and from the hold margin of ``res_``, since it samples later. One that
 is clocked earlier takes it from the ``res_`` setup budget (375 ps) and from
 the hold margin of ``req_``. The timing models carry the block's insertion as
-a clock tree path (175.33 ps minimum and 256.16 ps maximum for a rising clock
-at SS, at the smallest clock transition of their tables), so a top that is
+a clock tree path (170.95 ps minimum and 256.09 ps maximum for a rising
+clock at SS, at the smallest clock transition of their tables), so a top that is
 timed with propagated clocks and these models includes it.
 
 SRAM clock pins
@@ -250,28 +247,28 @@ macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         203.2    128.7    228.4   25.2    224.6     46.8     30.9
-``coef_ram[0]`` wclk         203.1    128.7    225.6   22.6        -     46.7     31.0
-``coef_ram[1]`` rclk         203.5    129.1    225.4   21.9    224.0     35.3     24.1
-``coef_ram[1]`` wclk         203.1    128.8    225.7   22.6        -     44.5     29.8
-``coef_ram[2]`` rclk         213.0    133.4    238.7   25.6    223.8     26.4     20.7
-``coef_ram[2]`` wclk         212.5    132.9    239.3   26.8        -     28.3     16.8
-``coef_ram[3]`` rclk         208.7    132.3    230.4   21.7    225.6     42.2     27.7
-``coef_ram[3]`` wclk         212.5    133.3    238.6   26.1        -     27.2     17.5
-``desc_ram`` clk             208.2    136.9    229.4   21.1    223.9     54.8     31.2
-``scale_ram`` clk            210.1    138.4    235.2   25.1    213.3     33.1     21.4
-``res_ram_0_cb`` clk         206.9    132.5    230.5   23.6    228.0     51.3     30.8
-``res_ram_0_cr`` clk         209.1    134.7    237.3   28.2    228.0     40.3     26.6
-``res_ram_0_y0`` clk         210.9    128.9    233.8   22.9    228.0     24.2     22.9
-``res_ram_0_y1`` clk         212.4    135.9    233.6   21.3    228.0     49.5     31.5
-``res_ram_0_y2`` clk         201.0    126.2    230.0   29.0    228.0     32.0     24.5
-``res_ram_0_y3`` clk         213.4    137.0    238.0   24.6    228.0     32.7     23.3
-``res_ram_1_cb`` clk         199.7    126.5    228.5   28.8    228.0     33.3     21.8
-``res_ram_1_cr`` clk         201.2    127.8    226.4   25.2    228.0     54.0     36.7
-``res_ram_1_y0`` clk         217.9    138.4    244.1   26.1    228.0     32.5     22.7
-``res_ram_1_y1`` clk         207.5    131.6    232.6   25.0    228.0     32.9     23.3
-``res_ram_1_y2`` clk         206.0    133.4    229.9   23.9    228.0     27.5     18.2
-``res_ram_1_y3`` clk         213.2    135.5    239.0   25.8    228.0     28.1     21.6
+``coef_ram[0]`` rclk         208.0    132.1    229.1   21.1    227.1     38.0     24.8
+``coef_ram[0]`` wclk         208.2    132.6    230.0   21.8        -     46.9     29.8
+``coef_ram[1]`` rclk         206.8    130.9    233.9   27.1    230.0     40.3     26.5
+``coef_ram[1]`` wclk         206.3    130.5    229.2   22.9        -     42.1     27.6
+``coef_ram[2]`` rclk         205.5    130.5    228.6   23.1    226.2     24.8     18.0
+``coef_ram[2]`` wclk         206.1    130.9    229.7   23.6        -     44.5     29.4
+``coef_ram[3]`` rclk         207.5    131.7    230.0   22.5    228.7     45.6     29.8
+``coef_ram[3]`` wclk         206.5    131.5    230.3   23.8        -     48.6     32.3
+``desc_ram`` clk             204.2    131.1    226.3   22.1    224.1     22.8     17.7
+``scale_ram`` clk            204.0    131.2    226.9   22.9    225.8     25.4     16.2
+``res_ram_0_cb`` clk         210.0    132.2    235.3   25.4    230.7     53.0     33.0
+``res_ram_0_cr`` clk         209.8    132.4    237.6   27.8    230.7     50.8     36.4
+``res_ram_0_y0`` clk         204.0    129.3    229.8   25.8    230.7     32.4     22.5
+``res_ram_0_y1`` clk         210.3    132.5    235.7   25.5    230.7     33.6     22.9
+``res_ram_0_y2`` clk         201.7    127.6    230.7   28.9    230.7     34.7     24.2
+``res_ram_0_y3`` clk         209.8    131.8    234.7   25.0    230.7     49.0     30.6
+``res_ram_1_cb`` clk         211.8    132.5    237.6   25.8    230.7     47.3     29.5
+``res_ram_1_cr`` clk         211.2    132.1    237.9   26.7    230.7     48.2     28.8
+``res_ram_1_y0`` clk         205.0    130.8    231.8   26.8    230.7     31.4     21.1
+``res_ram_1_y1`` clk         206.6    132.1    231.7   25.1    230.7     29.8     19.7
+``res_ram_1_y2`` clk         203.7    128.9    232.2   28.5    230.7     32.7     22.9
+``res_ram_1_y3`` clk         211.0    132.0    239.9   28.8    230.7     37.0     27.4
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
@@ -449,3 +446,13 @@ release 2.0 does, so such a reconstruction gets exactly release 2.0's answers
 in the same cycles, and keeps the obligation above. Every testbench run of
 the release 2.0 cases on the RTL of release 2.1 passes with the same cycle
 count as on release 2.0.1.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changes nothing at the ports. It is release 2.1's function laid
+out again in the same outline, with the same pins, port budgets and clock at
+the notch, so a neighbour built for release 2.1 works with it as it is. Every
+view is new, since every cell is placed and routed anew. Take the timing
+models, netlist and parasitics of release 2.2 together, and check the top's
+timing again with them.

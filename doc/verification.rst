@@ -696,8 +696,8 @@ and no legal stream makes these TUs the pass's limit.
 Release 2.1
 -----------
 
-Release 2.1's cases come from the patched generator (``eco/tests.patch``) in
-the ECO's copy. Only the random runs (mixed, seeds 1 and 2), the
+Release 2.1's cases came from the patched generator (``eco/tests.patch`` at
+``d798f9b``) in the ECO's copy, and are now the generator's current set. Only the random runs (mixed, seeds 1 and 2), the
 slow-reconstruction run and the reset run change, and the other eight case
 files are byte for byte those of release 2.0. The generator writes release
 2.0's and release 1.1's sets byte for byte with ``--set release-2.0`` and
@@ -738,6 +738,22 @@ component coded and with chroma alone. ``make throughput-2.1`` runs the
 testbench on it with ``+test=workload`` and fails when any segment is below
 0.70, when the bench does not pass, or when a segment line or the
 ``FIGURE worst_samples_per_cycle`` line is missing.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's RTL, model and cases, and lays the block out
+again. Its test is the cycle check against release 2.1's RTL (``f0b6292``) on
+every case set: the twelve runs of the current set, the twelve of release
+2.0's and the eleven of release 1.1's. Each run must give the same port
+trace, cycle by cycle, on release 2.2's RTL (``make check-cycles``) and on its
+final netlist (``make check-netlist-cycles``, an own check of ``make
+signoff``). The reference traces are committed in ``tests/cycles`` with their
+cycle counts and hashes, for a clone without the reference commit. All 35
+runs were identical on the RTL and on the final netlist of the release run
+(runs record "Release 2.2 run"). Coverage
+reached all 1,832 lines and 857 branches, and the mutant draw caught 27 of
+30 and 16 of 20, with the same seven survivors as releases 2.0 and 2.1.
 
 What is not checked
 -------------------

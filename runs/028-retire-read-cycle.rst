@@ -56,15 +56,15 @@ All figures are slacks in ps.
 =========  ===========  =========  =========  ==========  ========  ========
 Stage      Setup 2.0.1  Setup 2.1  Setup 2.2  Hold 2.0.1  Hold 2.1  Hold 2.2
 =========  ===========  =========  =========  ==========  ========  ========
-request    +27.5        +27.2      +83.3      +25.0       +24.8     +20.5
-lookup     +79.6        +12.2      +85.0      +98.0       +98.0     +86.4
-address    +610.1       +572.8     +591.0     +21.1       +21.6     +32.6
-bank       +70.9        +70.8      +110.8     +49.2       +49.9     +47.5
-macro      +392.3       +392.3     +504.1     +19.2       +19.2     +19.0
-read       +249.1       +249.1     +265.7     +211.1      +211.1    +208.1
-select     +298.1       +297.5     +261.2     +104.1      +104.1    +89.7
-output     +232.3       +232.1     +200.5     +52.3       +52.4     +25.5
-block      +10.45       +10.45     +11.22     +9.28       +9.28     +7.78
+request    +27.5        +27.2      +41.1      +25.0       +24.8     +22.6
+lookup     +79.6        +12.2      +117.8     +98.0       +98.0     +67.6
+address    +610.1       +572.8     +478.9     +21.1       +21.6     +21.4
+bank       +70.9        +70.8      +111.1     +49.2       +49.9     +44.4
+macro      +392.3       +392.3     +442.7     +19.2       +19.2     +21.9
+read       +249.1       +249.1     +145.7     +211.1      +211.1    +199.8
+select     +298.1       +297.5     +177.3     +104.1      +104.1    +84.7
+output     +232.3       +232.1     +167.1     +52.3       +52.4     +38.4
+block      +10.45       +10.45     +22.86     +9.28       +9.28     +9.53
 =========  ===========  =========  =========  ==========  ========  ========
 
 The last row is the block's worst slack in the same timing, outside retire in
@@ -81,37 +81,33 @@ request register and runs through the new row select::
       cells 19, cell delay 740.9 ps, wire delay 27.6 ps (4%), pin-to-pin length 252.3 um
 
 Release 2.2 builds the same function from synthesis on, so the lookup is
-placed again. Its worst path now starts at the beat register and is
-shorter, and the lookup has +85.0 ps, 5.4 ps more than in 2.0.1::
+placed again. Its worst path now starts at retire's ``busy`` register and is
+shorter, and the lookup has +117.8 ps, 38.2 ps more than in 2.0.1::
 
-    max lookup  slack 85.0 ps
-      from u_retire.beat_y[3]$_DFFE_PP_/QN                              (  60.5,  145.7)
-      to   u_retire.rd_valid$_SDFF_PP0_/D                               (  28.5,  160.2)
-      cells 16, cell delay 705.8 ps, wire delay 19.0 ps (3%), pin-to-pin length 135.2 um
+    max lookup  slack 117.8 ps
+      from u_retire.busy$_SDFFE_PP0P_/QN                                (  78.2,  127.0)
+      to   u_retire.rd_valid$_SDFF_PP0_/D                               (  87.9,  119.7)
+      cells 17, cell delay 670.5 ps, wire delay 21.4 ps (3%), pin-to-pin length 178.5 um
 
-Note that retire lies further west in 2.2. The request registers on the
-reported paths sit about 65 µm west of the request pins (``request_head[5]``
-at x = 66.5 µm, the pins at x = 131.2 µm), where those of 2.0.1 sit at
-x = 119.6 and 124.0 µm, and ``rd_valid`` lies at x = 28.5 µm. The request
-stage gains setup slack all the same, because its worst path has less cell
-delay (266.8 ps against 317.4 ps), but it loses hold slack (+20.5 ps against
-+25.0 ps). The output register ``res_data[42]`` sits 1.6 µm from its pin,
-with +25.5 ps of hold.
+The request stage gains setup slack (+41.1 ps against +27.5 ps in 2.0.1),
+and the hold slack of the request registers (+22.6 ps) and of the macro
+pins (+21.9 ps on ``addr_in[2]`` of ``u_res_ram_1_y2``) is within 3 ps of
+2.0.1's.
 
-The read stage keeps 249 to 266 ps in every layout. Its worst path comes
-from the Cr bank of unit 0 (``u_res_ram_0_cr``, centre at 209.5, 22.1 µm),
-217 to 220 µm from the output register as the report measures it, from the
-macro's centre. The specification's estimate of the read cycle assumed about
-150 µm from every bank pin::
+The read stage keeps 146 to 266 ps in every layout. In 2.0.1 and 2.1 its
+worst path comes from the Cr bank of unit 0 (``u_res_ram_0_cr``, centre at
+209.5, 22.1 µm), 217 to 220 µm from the output register as the report
+measures it, from the macro's centre. The specification's estimate of the
+read cycle assumed about 150 µm from every bank pin. In 2.2 it comes from the
+Cb bank of unit 1, 140.5 µm away, through seven cells of the select::
 
-    max read  slack 265.7 ps
-      from u_resbank.u_res_ram_0_cr.u_macro/rd_out[48]                  ( 209.5,   22.1)
-      to   u_retire.res_data[36]$_DFFE_PP_/D                            ( 137.6,  113.3)
-      cells 4, cell delay 286.7 ps, wire delay 71.8 ps (20%), pin-to-pin length 217.2 um
+    max read  slack 145.7 ps
+      from u_resbank.u_res_ram_1_cb.u_macro/rd_out[6]                   (  86.1,  196.0)
+      to   u_retire.res_data[6]$_DFFE_PP_/D                             ( 122.8,  110.3)
+      cells 7, cell delay 447.5 ps, wire delay 9.4 ps (2%), pin-to-pin length 140.5 um
 
-In 2.2 the tightest stages of the cycle are the request and lookup stages for
-setup, and for hold the macro pins (+19.0 ps on ``we_in`` of
-``u_res_ram_0_cb``) and the request registers.
+In 2.2 the tightest stages of the cycle are the request stage for setup, and
+for hold the address, macro and request stages, each with 21 to 23 ps.
 
 Layouts and commands
 --------------------
@@ -121,11 +117,11 @@ Release  Layout                                Final DEF (sha256)    Checksum re
 =======  ====================================  ====================  =============================
 2.0.1    ``d798f9b``, ``make flow-gds``        ``4c1b6a18…387b4e``   ``runs/release-2.0.1.sha256``
 2.1      ``d798f9b``, ``make chroma-eco``      ``95dd3b44…08ce62``   runs record "Release 2.1 run"
-2.2      a build of ``e3f3b83`` (flow          ``08bbbfde…a5f3e7``
-         measures 1 to 4, 53.08% of the L)
+2.2      ``a6eec5c``, ``make flow-final``      ``9570b5cb…b49527``   ``runs/release-2.2.sha256``
 =======  ====================================  ====================  =============================
 
-Every stage of the 2.2 build recorded inputs equal to the files of ``e3f3b83``.
+Release 2.2's report ran on a build of a working tree whose final DEF has
+the release run's checksum.
 
 Releases 2.0.1 and 2.1 were rebuilt in a worktree of ``d798f9b`` beside this
 checkout, with an empty build folder, as the table of releases gives::
@@ -150,8 +146,7 @@ it::
         PATHS_SPEF=../wt-21/build/flow/final/iqt.final.spef RETIRE_DIR=build/checks/retire-2.0.1
     make report-retire FLOW_THREADS=4 PATHS_DB=../wt-21/build/chroma_eco/final/iqt.final.odb \
         PATHS_SPEF=../wt-21/build/chroma_eco/final/iqt.final.spef RETIRE_DIR=build/checks/retire-2.1
-    make report-retire FLOW_THREADS=4 PATHS_DB=../b22/flow/final/iqt.final.odb \
-        PATHS_SPEF=../b22/flow/final/iqt.final.spef RETIRE_DIR=build/checks/retire-2.2
+    make report-retire FLOW_THREADS=4 RETIRE_DIR=build/checks/retire-2.2
 
 Each takes about 10 s. In a checkout of release 2.2, ``make report-retire``
 alone times ``build/flow/final``.
@@ -162,8 +157,9 @@ What was not checked
 - The figures are the flow's timing, not sign-off's, whose block slack read
   +15.5 ps where the flow reads +10.5 ps on the same 2.0.1 layout. The
   shift mode is not reported.
-- Release 2.2's layout is the one built when the reports ran. Its register
-  measure is not in it, so its figures will change with the next build.
+- A first report on an earlier build of release 2.2 (``e3f3b83``, 53.08%
+  of the L, before the small inverting cells) gave the lookup +85.0 ps. The
+  table gives the release layout.
 - The pin-to-pin length adds the distances between the centres of the cells
   along the path, the macro's centre for an SRAM, and is not the routed
   length.

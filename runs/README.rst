@@ -596,3 +596,36 @@ decided something are beside this file.
      - 0
      - 9,490.5 at 36 ps, 9,436.0 at 38 ps
      - ``026-area-measures-2.2.rst``
+   * - 2026-12-22 16:30 to 17:19
+     - fresh clone of ``c12515e``, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off failed: three M4 spacing violations at one SRAM pin; power
+       and IR drop stopped when the clone was moved
+     - +29.0 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - none
+     - 3
+     - 9,490.5 (50.86%)
+     - ``029-release-2.2.rst``
+   * - 2026-12-22 17:15 to 17:28
+     - fresh clone of ``a6eec5c``, ``make signoff SIGNOFF_ARGS=--record``
+     - flow to GDS; sign-off refused a folder that the first run had
+       written into
+     -
+     -
+     -
+     - none
+     - 0
+     - 9,490.5
+     - ``029-release-2.2.rst``
+   * - 2026-12-22 17:28 to 18:21, then 18:22 to 18:25
+     - fresh clone of ``a6eec5c``, ``make signoff SIGNOFF_ARGS=--record``,
+       then ``make handoff``, ``make check-handoff`` and ``make picture``
+     - SIGNOFF PASS, every own check passing, hand-off read back
+     - +29.0 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - none
+     - 0
+     - 9,490.5 (50.86%)
+     - ``029-release-2.2.rst``

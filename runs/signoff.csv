@@ -1,19 +1,19 @@
 name,figure,value
 iqt,bench_cycles,805022
 iqt,bench_worst_samples_per_cycle,0.727273
-iqt,cell_area_um2,10722.2
-iqt,clock_and_sequential_power_mw,11.8413
+iqt,cell_area_um2,9490.49
+iqt,clock_and_sequential_power_mw,11.5898
 iqt,core_area_um2,47006.6
 iqt,die_area_um2,47961
 iqt,excepted_endpoints,0
 iqt,exceptions,2
-iqt,hold_slack_ns,0.009115
+iqt,hold_slack_ns,0.009282
 iqt,period_ns,0.943
-iqt,power_mw,59.3712
-iqt,setup_slack_ns,0.01549
-iqt,synth_cells,61894
+iqt,power_mw,57.1142
+iqt,setup_slack_ns,0.028955
+iqt,synth_cells,62499
 iqt,timed_endpoints,52380
-iqt,wire_length_um,523570
+iqt,wire_length_um,524171
 iqt_chroma_eco,bench_cycles,805022
 iqt_chroma_eco,bench_worst_samples_per_cycle,0.727273
 iqt_chroma_eco,cell_area_um2,10724.1
