@@ -32,6 +32,18 @@ foreach name [port_registers -chain_ends] {
     set_clock_latency -$notch_clock_advance [get_pins $name]
 }
 
+# Ask the same of the ungated spare flops at the ports, so that an ECO can make one a port register
+# Their clock is the port registers' in both corners, but they do not count in their mean.
+set port_spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set_clock_latency -$notch_clock_advance [get_pins [$inst getName]/CLK]
+    incr port_spares
+}
+puts "clock: $port_spares ungated spare flops with the port registers"
+
 # Build one tree for every register, clock gate and SRAM clock pin
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -latency_as_skew
 

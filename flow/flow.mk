@@ -59,8 +59,9 @@ endef
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,power_grid,power_grid,$(FLOW_DIR)/floorplan/iqt.floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/power_grid/iqt.power_grid.odb))
-$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/scan_swap/iqt.scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place/iqt.global_place.odb))
+$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/scan_swap/iqt.scan_swap.odb,flow/spare_islands.tcl scripts/retire_read_cycle.stages))
+$(eval $(call layout_stage,spare_cells,spare_cells,$(FLOW_DIR)/global_place/iqt.global_place.odb,flow/spare_islands.tcl))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/spare_cells/iqt.spare_cells.odb))
 $(eval $(call layout_stage,placed,detail_place,$(FLOW_DIR)/scan_stitch/iqt.scan_stitch.odb))
 
 # Clock tree, routing and the final layout, timed at the slow and fast corners

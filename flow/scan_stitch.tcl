@@ -24,9 +24,10 @@ proc gated {flop} {
 }
 
 # Put the first and last free-running flops of a chain at its ends
-# A chain's ends are port registers in shift, which stay on the free clock at the notch.
+# A chain's ends are port registers in shift, which stay on the free clock at the notch. A spare
+# flop never ends a chain, since an ECO that uses it must leave the chain's ends alone.
 proc chain_with_free_ends {chain} {
-    set free [lmap flop $chain { if {![gated $flop]} { set flop } else continue }]
+    set free [lmap flop $chain { if {![gated $flop] && ![string match spare_* [$flop getName]]} { set flop } else continue }]
     if {[llength $free] < 2} {
         error "scan: a chain has fewer than two free-running flops for its ends"
     }
@@ -87,6 +88,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Remove the tie logic that drove the scan outputs and now drives nothing
+# Spare gates drive nothing too, and stay, since they are dont_touch.
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -109,7 +111,7 @@ while {$found} {
     set found 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
         if {![drives_nothing $inst]} continue
         set nets [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { $iterm getNet } else continue }]
         odb::dbInst_destroy $inst

@@ -54,6 +54,52 @@ set place_density 0.60
 set scan_chain_count 8
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
 
+# Spare cells
+# Each pair of rows of an island holds one gate of each type and a tie cell, and an island has two
+# such pairs (1.6 um2). Islands at the control logic add rows of spare flops.
+set spare_row_gates {{NAND2xp5 NAND2xp5 NOR2xp67 NOR2xp67 INVx1} {INVx1 BUFx2 AOI22xp5 OAI22xp5 XOR2xp5}}
+set spare_gate_types {NAND2 NOR2 INV BUF AOI22 OAI22 XOR2}
+set spare_flop_cell SDFHx1
+set spare_clock_gate_cell ICGx1
+
+# Every cell of these retire stages and every port register lies within 5 um of a spare of each
+# type. Placement puts an island centre within the control radius of each, which leaves about a
+# micron within the island and a micron for the moves of repair and legalization.
+set spare_retire_stages {request lookup address}
+set spare_control_distance 5.0
+set spare_control_radius 3.0
+
+# Repair changes which path into a retire register is the worst, so placement covers the worst few
+set spare_retire_paths 3
+
+# Placement moves the targets as it goes on around the islands, so it is run again for at most
+# this many rounds, each adding islands for targets that moved out of reach
+set spare_place_rounds 3
+
+# The intake's packet and header decode and the coefficient buffer's descriptor registers get
+# islands within a looser radius
+set spare_decode_patterns {u_intake.* u_coefbuf.head_* u_coefbuf.queue_* u_coefbuf.slot_* u_coefbuf.read_*
+    u_coefbuf.write_* u_coefbuf.stored* u_coefbuf.unit_pointer*}
+set spare_decode_radius 6.0
+
+# Every standard cell lies within 15 um of a spare of each type. Grid islands stand on a square
+# pitch, whose widest gap is 12.4 um from a centre, and rows are sampled every 2 um for gaps
+# that the macros and the notch leave.
+set spare_grid_distance 15.0
+set spare_grid_pitch 17.5
+set spare_grid_radius 12.4
+set spare_sample_step 2.0
+set spare_island_gap 0.216
+
+# Spare flops: ungated ones at each port side, and gated ones in groups of islands under one
+# spare clock gate, whose enable is tied low
+set spare_port_flops_per_island 2
+set spare_port_flops 8
+set spare_gated_flops_per_island 3
+set spare_gated_flops 84
+set spare_islands_per_gate 3
+set spare_gate_reach 20.0
+
 # Clock tree
 # Buffers are LVT and SLVT only. SRAM clock pins lead the flops that launch into them by the
 # window below, so that their input hold needs about one delay cell a pin.
@@ -71,7 +117,7 @@ set sram_clock_advance 25.0
 # part of what it is asked: with release 2.2's cells an advance of 32 ps left the mean 10.9 ps late
 # after routing, and 36 ps brings it within 1.5 ps, where 38 ps and more take the global skew near
 # its 80 ps limit.
-set notch_clock_advance 36.0
+set notch_clock_advance 39.0
 
 # A register clock gate whose flops come later than the free-running flops by more than this
 # moves up the tree, about half a leaf stage.
