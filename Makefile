@@ -151,10 +151,25 @@ report-retire:
 	$(call layout,scripts/worst_paths.tcl,$(RETIRE_DIR)/retire_hold.log)
 	@sed -s -n '/^worst paths/p; /^stage /p; /stages:/,$$p' $(RETIRE_DIR)/retire_setup.log $(RETIRE_DIR)/retire_hold.log
 
+# Spare cells of the final layout: each in its island's place, tied, and in a chain away from its
+# ends, and the distance from every logic cell to the nearest spare of each gate type.
+# SPARE_LAYOUT and SPARE_PLAN take another layout, such as an older release's.
+SPARE_LAYOUT ?= $(FINAL).odb
+SPARE_PLAN ?= $(FLOW_DIR)/global_place/iqt.global_place.spares
+SPARE_DIR ?= $(CHECK_DIR)/spares
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_CELLS=$(SPARE_DIR)/spare_cells.tsv SPARE_LIST=$(SPARE_DIR)/spare_cells.csv \
+	$(call layout,scripts/spare_cells.tcl,$(SPARE_DIR)/spare_cells.log)
+	@grep '^spare_cells:' $(SPARE_DIR)/spare_cells.log
+	python3 scripts/spare_report.py $(SPARE_DIR)/spare_cells.tsv --report $(SPARE_DIR)/spare_cells.rpt
+
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
 OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins \
-	cycles:check-netlist-cycles
+	cycles:check-netlist-cycles spare_cells:check-spares
 RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def NETLIST=$(FINAL).v
 
 # Run own checks: $(call own_checks,KEY PREFIX,CHECKS,MAKE VARIABLES)
