@@ -68,7 +68,9 @@ if {$mode eq "shift"} {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 say "clock report of [file normalize $source], mode $mode, $wires"
-say "Times are in ps. Insertion is the late arrival, and skews compare the means of early and late arrivals."
+say "Times are in ps, at the corner that each table names, with the constraints' 5% derate."
+say "Insertion is the latest late (derated) arrival. Skew, SRAM leads, the port registers' mean and their"
+say "window use each sink's nominal arrival, the mean of its early and late (derated) arrivals."
 say "The SRAM lead is held to its window at the slow corner, where the tree is built, and shown at the fast one."
 
 # Require a built tree rather than the bare clock net
@@ -118,6 +120,31 @@ dict for {port pins} [port_registers {*}[expr {$mode eq "shift" ? "-chain_ends" 
 }
 set port_flops [lsort -unique $port_flops]
 say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
+
+# Find the ungated spare flops, which the tree builds with the port registers
+# They are listed beside the port registers and held to their window, but not counted in their mean.
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set above [$driver getInst]
+        if {[string match ICG* [[$above getMaster] getName]]} {
+            return [$above getName]
+        }
+        set net [[$above findITerm A] getNet]
+    }
+    return ""
+}
+set port_spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]] && [gate_above $inst] eq ""} {
+        lappend port_spares "[$inst getName]/CLK"
+    }
+}
+say "[llength $port_spares] ungated spare flops"
 
 # Find the flops that launch into and capture from each SRAM clock pin
 # The two-port macro's write pins start with w and its read pins with r, each on its own clock.
@@ -174,7 +201,7 @@ proc span {values} {
 }
 foreach corner {slow fast} {
     set unclocked {}
-    foreach pin [concat $flops $srams] {
+    foreach pin [lsort -unique [concat $flops $srams $port_spares]] {
         set times [arrival $pin $corner]
         if {![llength $times]} {
             lappend unclocked $pin
@@ -210,14 +237,14 @@ foreach corner {slow fast} {
     if {$corner eq "slow"} {
         set insertion [expr {max($flop_late, $sram_late)}]
         verdict "$corner: insertion" [expr {$insertion <= $spec_insertion}] \
-            [format "%.1f ps latest, target %.0f" $insertion $spec_insertion]
+            [format "%.1f ps latest late (derated) arrival, target %.0f" $insertion $spec_insertion]
     }
 
     # Measure the skew over all sinks
     set all [times nominal $corner [concat $flops $srams]]
     set skew [expr {[llength $all] ? [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] : 0.0}]
     verdict "$corner: global skew" [expr {[llength $all] && $skew <= $spec_skew}] \
-        [format "%.1f ps over %d sinks, target %.0f" $skew [llength $all] $spec_skew]
+        [format "%.1f ps over %d sinks, nominal arrivals, target %.0f" $skew [llength $all] $spec_skew]
 
     # Compare each SRAM clock pin with its launching and capturing flops
     say [format "  %-52s %7s %7s %7s %7s %7s %7s" "SRAM clock pin" arrival launch lead "lead+-" capture skew]
@@ -273,11 +300,30 @@ foreach corner {slow fast} {
             [llength [lsort -unique [dict get $interface_flops $interface]]] $low $average $high [expr {$high - $low}]]
     }
     verdict "$corner: port registers" [expr {[llength $port_times] && ![llength $outliers]}] \
-        [format "%d registers, mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
+        [format "%d registers, nominal mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
+
+    # Show the ungated spare flops against the port registers' mean
+    if {[llength $port_spares]} {
+        say [format "  %-52s %7s %7s" "ungated spare flop" arrival "to mean"]
+        set spare_outliers {}
+        foreach pin $port_spares {
+            if {![info exists nominal($corner,$pin)]} {
+                lappend spare_outliers "$pin unclocked"
+                continue
+            }
+            set distance [expr {$nominal($corner,$pin) - $port_mean}]
+            say [format "  %-52s %7.1f %+7.1f" $pin $nominal($corner,$pin) $distance]
+            if {abs($distance) > $spec_port_window} {
+                lappend spare_outliers [format "%s %+.1f" $pin $distance]
+            }
+        }
+        verdict "$corner: ungated spare flops" [expr {![llength $spare_outliers]}] \
+            "[llength $port_spares] flops, [llength $spare_outliers] outside the port registers' $spec_port_window ps [join [lrange $spare_outliers 0 2] {, }]"
+    }
     if {$mode eq "func"} {
         verdict "$corner: clock at the notch" [expr {[llength $port_times] && abs($port_mean - $handoff_port_mean($corner)) <= $handoff_port_window}] \
-            [format "port register mean %.1f ps, handed off at %.1f, within %.0f" $port_mean $handoff_port_mean($corner) $handoff_port_window]
+            [format "port register nominal mean %.1f ps, handed off at %.1f, within %.0f" $port_mean $handoff_port_mean($corner) $handoff_port_window]
     }
 }
 
