@@ -16,10 +16,11 @@ class PictureError(RuntimeError):
     pass
 
 
-# Cell classes in data-flow order, each with its colour and instance-name pattern.
+# Cell classes in data-flow order after the spare cells, each with its colour and instance-name pattern.
 # Buffers from the clock tree and the repair steps carry the flow's names, not a unit's.
 # The top level's own cells have no unit prefix, and the reset pipeline is drawn with them.
 classes = [
+    ("spare cells", "#000000", r"spare_"),
     ("intake", "#edc948", r"u_intake\."),
     ("dequantizer", "#59a14f", r"u_dequant\."),
     ("coefficient buffer", "#b07aa1", r"u_coefbuf\."),

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-CLASSES = ["logic", "flops", "repair buffers and inverters", "hold buffers", "clock tree buffers", "clock gates"]
+CLASSES = ["logic", "flops", "repair buffers and inverters", "hold buffers", "clock tree buffers", "clock gates", "spare cells"]
 
 # Names that the layout steps give the cells they insert
 REPAIR_PREFIXES = ("rebuffer", "split", "input", "output", "load_slew", "wire", "max_length", "max_cap", "fanout")
@@ -184,6 +184,8 @@ def kind(name, master):
         return "tap"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith("ICG"):
         return "clock gates"
     if master.startswith(("SDF", "DFF")):
