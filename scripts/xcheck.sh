@@ -34,7 +34,7 @@ echo "xcheck: $(wc -l < "$build/files.f") files, RTL in $rtl_root, case $case_na
 status=0
 "$root/tools/simulate.sh" "$build/files.f" iqt_xcheck_tb "$seed" "$build/run.log" \
     "+case=$root/tests/cases/$case_name" || status=$?
-grep -E '^(xcheck|XCHECK)|rror|ERROR' "$build/run.log" | grep -v '^xcheck: note:' | head -20
+grep -E '^(xcheck|XCHECK)|rror|ERROR' "$build/run.log" | grep -v '^xcheck: note:' | head -40
 if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$build/run.log"; then
     fail "simulation (exit $status), see $build/run.log"
 fi

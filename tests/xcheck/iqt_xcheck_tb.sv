@@ -20,6 +20,19 @@ module iqt_xcheck_tb;
   // the reset from the third. Both must stay known through the rest of the reset and after it.
   localparam int ENABLE_FIRST_EDGE = 4;
 
+  // Points of the traffic at which rst_n falls again, in this order after the first reset
+  localparam int ANSWER = 0;
+  localparam int COEFFICIENT = 1;
+  localparam int HEADER = 2;
+  localparam int CONFIGURATION = 3;
+  localparam int POINTS = 4;
+  localparam int RESETS = POINTS + 1;
+
+  // Coefficient stream kinds
+  localparam logic [1:0] KIND_COEFFICIENTS = 2'd0;
+  localparam logic [1:0] KIND_HEADER = 2'd1;
+  localparam logic [1:0] KIND_CONFIGURATION = 2'd2;
+
   logic clk = 1'b0;
   logic rst_n = 1'bx;
   logic scan_en = 1'b0;
@@ -74,6 +87,7 @@ module iqt_xcheck_tb;
   int unknown;
   int low_edges;
   int reset_edge;
+  int edge_count;
   int gates_watched;
   int register_gates;
   int register_gates_opened;
@@ -83,28 +97,46 @@ module iqt_xcheck_tb;
   bit run;
   bit [31:0] traffic_state;
   int cycles_since_release;
+  int configuration_end;
 
-  // Counts from the reset in mid-traffic on
+  // Reset 1 is the first, resets 2 to RESETS come in mid-traffic
+  int reset_number;
+  string reset_point [RESETS + 1];
+  int reset_low_cycles [RESETS + 1];
+  int reset_fall_edge [RESETS + 1];
   bit mid_reset_seen;
-  int mid_reset_cycles;
   int mid_checked;
   int mid_unknown;
   int mid_enable_edges;
   int mid_unknown_enables;
-  int mid_coef_beats;
-  int mid_requests;
-  int mid_res_beats;
-  int first_coef_wait;
-  int first_req_wait;
 
-  // Port outputs in the cycles after each reset
+  // Transfers after each release
+  int release_coef_beats [RESETS + 1];
+  int release_requests [RESETS + 1];
+  int release_res_beats [RESETS + 1];
+  int first_coef_wait [RESETS + 1];
+  int first_req_wait [RESETS + 1];
+
+  // Ready and valid in the reset window, from the edge that first samples rst_n low to the second edge after it
+  // is sampled high again
+  logic [2:0] reset_history = 3'b111;
+  int window_cycles [RESETS + 1];
+  int window_faults [RESETS + 1];
+  int window_total;
+
+  // Port outputs in the cycles after the first release and after the latest one
   logic [51:0] ports_first [RUN_AFTER_MID_RESET];
-  logic [51:0] ports_mid [RUN_AFTER_MID_RESET];
-  int ports_differ;
+  logic [51:0] ports_latest [RUN_AFTER_MID_RESET];
+  int ports_recorded;
+  int ports_compared [RESETS + 1];
+  int ports_differ [RESETS + 1];
+  int ports_differ_total;
 
   // Count the edges that sample the pin low, and check from the edge at which reset has acted
   always @(posedge clk) begin
+    edge_count <= edge_count + 1;
     if (rst_n === 1'b0) low_edges <= low_edges + 1;
+    reset_history <= {reset_history[1:0], rst_n !== 1'b0};
   end
 
   // Number the rising edges from the first that samples the pin low, which is edge 1
@@ -127,11 +159,27 @@ module iqt_xcheck_tb;
     end
   end
 
+  // Require every ready and valid output low while the logic behind its port is in reset
+  always @(negedge clk) begin
+    if (reset_history != 3'b111) begin
+      window_cycles[reset_number]++;
+      if ({coef_ready, req_ready, res_valid} !== 3'b000) begin
+        window_faults[reset_number]++;
+        window_total++;
+        if (window_total <= 8) begin
+          $display("xcheck: reset %0d (%s): coef_ready %b req_ready %b res_valid %b after edge %0d from the fall of rst_n (rst_n of the last three edges %b)",
+                   reset_number, reset_point[reset_number], coef_ready, req_ready, res_valid,
+                   edge_count - reset_fall_edge[reset_number] + 1, reset_history);
+        end
+      end
+    end
+  end
+
   function automatic string phase_name();
-    return mid_reset_seen ? "after the reset in mid-traffic" : "after the first reset";
+    return mid_reset_seen ? $sformatf("after reset %0d, %s", reset_number, reset_point[reset_number]) : "after the first reset";
   endfunction
 
-  // Draw the traffic from a generator of its own, restarted at each release, so that both resets see the same traffic
+  // Draw the traffic from a generator of its own, restarted at each release, so that every reset sees the same traffic
   function automatic bit chance(int one_in);
     traffic_state ^= traffic_state << 13;
     traffic_state ^= traffic_state >> 17;
@@ -144,16 +192,17 @@ module iqt_xcheck_tb;
     if (run) begin
       cycles_since_release++;
       if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
-        if (mid_reset_seen && mid_coef_beats++ == 0) first_coef_wait = cycles_since_release;
+        if (release_coef_beats[reset_number]++ == 0) first_coef_wait[reset_number] = cycles_since_release;
+        if (coef_kind == KIND_CONFIGURATION && coef_last) configuration_end = cycles_since_release;
         coef_index++;
       end
       if (req_valid === 1'b1 && req_ready === 1'b1) begin
-        if (mid_reset_seen && mid_requests++ == 0) first_req_wait = cycles_since_release;
+        if (release_requests[reset_number]++ == 0) first_req_wait[reset_number] = cycles_since_release;
         req_index++;
       end
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
         res_beats++;
-        if (mid_reset_seen) mid_res_beats++;
+        release_res_beats[reset_number]++;
       end
       if (coef_valid !== 1'b1 || coef_ready === 1'b1) begin
         coef_valid <= coef_index < coef_count && !chance(4);
@@ -176,12 +225,31 @@ module iqt_xcheck_tb;
   always @(negedge clk) begin
     if (run && cycles_since_release >= 1 && cycles_since_release <= RUN_AFTER_MID_RESET) begin
       if (mid_reset_seen) begin
-        ports_mid[cycles_since_release - 1] = {coef_ready, req_ready, res_valid, res_last, res_valid === 1'b0 ? 48'd0 : res_data};
+        ports_latest[cycles_since_release - 1] = {coef_ready, req_ready, res_valid, res_last, res_valid === 1'b0 ? 48'd0 : res_data};
       end else begin
         ports_first[cycles_since_release - 1] = {coef_ready, req_ready, res_valid, res_last, res_valid === 1'b0 ? 48'd0 : res_data};
       end
+      ports_recorded = cycles_since_release;
     end
   end
+
+  // Compare the outputs since the latest release with those after the first, which saw the same traffic
+  task automatic compare_release();
+    ports_compared[reset_number] = ports_recorded;
+    for (int i = 0; i < ports_recorded; i++) begin
+      if (ports_latest[i] !== ports_first[i]) begin
+        if (ports_differ_total == 0) begin
+          $display("xcheck: cycle %0d after the release: after the first reset coef_ready %b req_ready %b res_valid %b res_last %b res_data %h",
+                   i + 1, ports_first[i][51], ports_first[i][50], ports_first[i][49], ports_first[i][48], ports_first[i][47:0]);
+          $display("xcheck: cycle %0d after the release: after reset %0d (%s) coef_ready %b req_ready %b res_valid %b res_last %b res_data %h",
+                   i + 1, reset_number, reset_point[reset_number], ports_latest[i][51], ports_latest[i][50], ports_latest[i][49],
+                   ports_latest[i][48], ports_latest[i][47:0]);
+        end
+        ports_differ[reset_number]++;
+        ports_differ_total++;
+      end
+    end
+  endtask
 
   // Present a beat and a request, valid and steady, for the next rising edge
   task automatic present_waiting(int coef_at, int req_at);
@@ -200,26 +268,56 @@ module iqt_xcheck_tb;
     res_ready = 1'b1;
     traffic_state = TRAFFIC_SEED;
     cycles_since_release = 0;
+    configuration_end = -1;
+    ports_recorded = 0;
     run = 1'b1;
   endtask
 
-  // Assert rst_n in mid-traffic with a beat and a request waiting, and hold every other input unknown while it is low
-  task automatic mid_reset();
+  // Tell whether the edge after this falling edge is the point's
+  function automatic bit at_point(int point);
+    bit passes_busy;
+    bit beat_moves;
+    passes_busy = dut.column_busy === 1'b1 && dut.row_busy === 1'b1;
+    beat_moves = coef_valid === 1'b1 && coef_ready === 1'b1;
+    case (point)
+      ANSWER: return passes_busy && res_valid === 1'b1 && res_last === 1'b0 && coef_index < coef_count && req_index < req_count;
+      COEFFICIENT: return passes_busy && beat_moves && coef_kind == KIND_COEFFICIENTS && coef_last === 1'b0;
+      HEADER: return passes_busy && beat_moves && coef_kind == KIND_HEADER;
+      CONFIGURATION: return configuration_end == cycles_since_release;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic string point_name(int point);
+    case (point)
+      ANSWER: return "both passes busy, an answer half sent";
+      COEFFICIENT: return "both passes busy, a coefficient beat inside a TU moving";
+      HEADER: return "both passes busy, a TU header moving";
+      CONFIGURATION: return "the edge after a configuration packet";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Assert rst_n at a point of the traffic with a beat and a request waiting, and hold every other input unknown while it is low
+  task automatic reset_at(int point);
     int waited;
     waited = 0;
     do begin
       @(negedge clk);
       waited++;
-    end while (!(dut.column_busy === 1'b1 && dut.row_busy === 1'b1 && res_valid === 1'b1 && res_last === 1'b0
-                 && coef_index < coef_count && req_index < req_count) && waited < RUN_CYCLES);
-    if (!(dut.column_busy === 1'b1 && dut.row_busy === 1'b1 && res_valid === 1'b1)) begin
-      $display("xcheck: no cycle with both passes busy and an answer half sent in %0d cycles, no reset in mid-traffic", waited);
+    end while (!at_point(point) && waited < RUN_CYCLES);
+    if (!at_point(point)) begin
+      $display("xcheck: no edge with %s in %0d cycles, no reset there", point_name(point), waited);
       return;
     end
+    if (mid_reset_seen) compare_release();
     run = 1'b0;
-    mid_reset_cycles = $urandom_range(2, 6);
-    $display("xcheck: rst_n low for %0d cycles in mid-traffic, at coefficient beat %0d and request %0d, both passes busy, %0d residual beats moved",
-             mid_reset_cycles, coef_index, req_index, res_beats);
+    reset_number++;
+    reset_point[reset_number] = point_name(point);
+    reset_low_cycles[reset_number] = $urandom_range(2, 6);
+    reset_fall_edge[reset_number] = edge_count + 1;
+    $display("xcheck: reset %0d: rst_n low for %0d cycles at edge %0d after the release, %s, at coefficient beat %0d and request %0d",
+             reset_number, reset_low_cycles[reset_number], cycles_since_release + 1, reset_point[reset_number], coef_index, req_index);
     rst_n = 1'b0;
     present_waiting(coef_index, req_index);
     @(posedge clk);
@@ -228,11 +326,14 @@ module iqt_xcheck_tb;
     {coef_valid, coef_last, coef_kind, coef_pos, coef_data} = 'x;
     {req_valid, req_data} = 'x;
     res_ready = 1'bx;
-    repeat (mid_reset_cycles - 1) @(negedge clk);
+    repeat (reset_low_cycles[reset_number] - 1) @(negedge clk);
     end_reset();
   endtask
 
   initial begin
+    int points_missed;
+    int mid_moves_missing;
+
     if (!$value$plusargs("case=%s", case_path)) begin
       $error("xcheck: no +case=PATH (the case files without .coef.hex)");
       $finish;
@@ -252,7 +353,11 @@ module iqt_xcheck_tb;
     // Start from unknown, then reset
     repeat (2) @(posedge clk);
     @(negedge clk);
-    $display("xcheck: reset for %0d cycles", RESET_CYCLES);
+    $display("xcheck: reset 1: rst_n low for %0d cycles from the unknown start", RESET_CYCLES);
+    reset_number = 1;
+    reset_point[1] = "from the unknown start";
+    reset_low_cycles[1] = RESET_CYCLES;
+    reset_fall_edge[1] = edge_count + 1;
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk);
     end_reset();
@@ -265,46 +370,40 @@ module iqt_xcheck_tb;
       $display("xcheck: the case moved no %s in %0d cycles", coef_index == 0 ? "coefficient beat" : "residual beat", RUN_CYCLES);
     end
 
-    // Reset with TUs in both passes and an answer half sent, then run the case again from its start
-    mid_reset();
-    $display("xcheck: running %0d cycles after the reset in mid-traffic", RUN_AFTER_MID_RESET);
+    // Reset at each point in turn, each time running the case again from its start
+    for (int point = 0; point < POINTS; point++) reset_at(point);
+    $display("xcheck: running %0d cycles after the last reset", RUN_AFTER_MID_RESET);
     repeat (RUN_AFTER_MID_RESET + 1) @(posedge clk);
     run = 1'b0;
+    compare_release();
 
-    // Compare the outputs after both resets, which saw the same traffic
-    for (int i = 0; i < RUN_AFTER_MID_RESET; i++) begin
-      if (ports_mid[i] !== ports_first[i]) begin
-        if (ports_differ == 0) begin
-          $display("xcheck: cycle %0d after the release: after the first reset coef_ready %b req_ready %b res_valid %b res_last %b res_data %h",
-                   i + 1, ports_first[i][51], ports_first[i][50], ports_first[i][49], ports_first[i][48], ports_first[i][47:0]);
-          $display("xcheck: cycle %0d after the release: after the reset in mid-traffic coef_ready %b req_ready %b res_valid %b res_last %b res_data %h",
-                   i + 1, ports_mid[i][51], ports_mid[i][50], ports_mid[i][49], ports_mid[i][48], ports_mid[i][47:0]);
-        end
-        ports_differ++;
-      end
+    // Report each reset
+    points_missed = RESETS - reset_number;
+    mid_moves_missing = 0;
+    for (int r = 2; r <= reset_number; r++) begin
+      $display("xcheck: reset %0d (%s): %0d window cycles, %0d with a ready or valid high; then %0d beats, %0d requests, %0d residual beats, first beat and request at edges %0d and %0d; %0d of %0d cycles differ from the first release",
+               r, reset_point[r], window_cycles[r], window_faults[r], release_coef_beats[r], release_requests[r], release_res_beats[r],
+               first_coef_wait[r], first_req_wait[r], ports_differ[r], ports_compared[r]);
+      if (release_coef_beats[r] == 0 || release_requests[r] == 0 || window_cycles[r] < reset_low_cycles[r] + 2) mid_moves_missing++;
     end
-
-    $display("xcheck: %0d coefficient beats, %0d requests and %0d residual beats moved after the reset in mid-traffic",
-             mid_coef_beats, mid_requests, mid_res_beats);
-    if (mid_coef_beats > 0 && mid_requests > 0) begin
-      $display("xcheck: the beat and the request presented in the first cycle after it moved at edges %0d and %0d after the release",
-               first_coef_wait, first_req_wait);
-    end
-    $display("xcheck: %0d of the first %0d cycles after the release differ at the outputs between the two resets",
-             ports_differ, RUN_AFTER_MID_RESET);
-    $display("xcheck: %0d cycles checked, %0d with an unknown control output (%0d and %0d since the reset in mid-traffic)",
+    if (release_res_beats[reset_number] == 0) mid_moves_missing++;
+    $display("xcheck: reset 1 (%s): %0d window cycles, %0d with a ready or valid high; first beat and request at edges %0d and %0d",
+             reset_point[1], window_cycles[1], window_faults[1], first_coef_wait[1], first_req_wait[1]);
+    $display("xcheck: %0d of %0d resets in mid-traffic made, %0d cycles with a ready or valid high in a reset window, %0d cycles differ after a release",
+             reset_number - 1, POINTS, window_total, ports_differ_total);
+    $display("xcheck: %0d cycles checked, %0d with an unknown control output (%0d and %0d since the first reset in mid-traffic)",
              checked, unknown, mid_checked, mid_unknown);
     $display("xcheck: %0d clock gates watched, %0d enable samples from edge %0d on (edge 1 samples rst_n low), %0d unknown in %0d gates",
              gates_watched, enable_edges, ENABLE_FIRST_EDGE, unknown_enables, gates_unknown);
-    $display("xcheck: %0d enable samples from the reset in mid-traffic on, %0d unknown", mid_enable_edges, mid_unknown_enables);
+    $display("xcheck: %0d enable samples from the first reset in mid-traffic on, %0d unknown", mid_enable_edges, mid_unknown_enables);
     $display("xcheck: %0d of %0d register gates (u_gate_*) opened while the first reset was asserted, the log names the others",
              register_gates_opened, register_gates);
     if (gates_watched == 0) begin
       $display("xcheck: no clock gate found to watch");
     end
     if (unknown != 0 || checked < RUN_CYCLES + RUN_AFTER_MID_RESET || coef_index == 0 || res_beats == 0 || gates_watched == 0
-        || unknown_enables != 0 || !mid_reset_seen || mid_coef_beats == 0 || mid_requests == 0 || mid_res_beats == 0
-        || ports_differ != 0) begin
+        || unknown_enables != 0 || points_missed != 0 || mid_moves_missing != 0 || window_total != 0 || window_cycles[1] == 0
+        || ports_differ_total != 0) begin
       $error("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
