@@ -151,6 +151,16 @@ report-retire:
 	$(call layout,scripts/worst_paths.tcl,$(RETIRE_DIR)/retire_hold.log)
 	@sed -s -n '/^worst paths/p; /^stage /p; /stages:/,$$p' $(RETIRE_DIR)/retire_setup.log $(RETIRE_DIR)/retire_hold.log
 
+# Latest arrival of scan_en at every scan-enable and clock gate test-enable pin at SS, beside the flow's multicycle,
+# on the final layout. SCAN_EN_DB and SCAN_EN_SPEF take another layout, such as an older release's.
+SCAN_EN_DB ?= $(FINAL).odb
+SCAN_EN_SPEF ?= $(FINAL).spef
+.PHONY: report-scan-enable
+report-scan-enable:
+	@mkdir -p $(CHECK_DIR)
+	SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(call layout,scripts/scan_enable.tcl,$(CHECK_DIR)/scan_enable.log)
+	@grep -E '^(ok|FAIL|scan flops|clock gates|scan_enable)' $(CHECK_DIR)/scan_enable.log
+
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
 OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins \
