@@ -297,30 +297,53 @@ whose registers have a synchronous reset must have opened, because its
 enable includes the reset cycles. The check cannot tell this by itself, so
 compare the list with the RTL.
 
-The check then resets the design again in mid-traffic, at the first cycle in
-which both passes are busy and an answer is half sent (``res_valid`` high,
-``res_last`` low). A coefficient beat and a request are waiting at the edge
-that first samples ``rst_n`` low, and every other input is unknown while
-``rst_n`` stays low, for 2 to 6 cycles as the seed draws. Both resets end
-alike. The case's first beat and first request are presented in the first
-cycle after ``rst_n`` rises and held until they move, and the traffic that
-follows comes from a generator that restarts in that cycle. After 2,000 more
-cycles the check fails when a control output or an enable was unknown after
-either reset, when no beat, request or residual beat moved after the second
-one, or when ``coef_ready``, ``req_ready``, ``res_valid``, ``res_last`` or
-``res_data`` (while valid) differ in any of the first 2,000 cycles after the
-two releases. A complete reset leaves the same state both times, apart from
-SRAM words, which no output may use before they are written.
+The check then resets the design four more times, each at the first edge
+after the latest release at which its point of the traffic comes:
 
-The comparison is needed because the simulator takes the else branch of an
-``if`` whose condition is unknown. A register without a reset can then leave
-every output and enable known after the first reset, and after a reset in
-mid-traffic it keeps a known but stale value.
+=====  =====================================================================
+Reset  Point, at the edge that first samples ``rst_n`` low
+=====  =====================================================================
+2      both passes busy and an answer half sent (``res_valid`` high,
+       ``res_last`` low), sought after the first 3,000 cycles
+3      both passes busy and a coefficient beat inside a TU moving
+       (``coef_kind`` 0, ``coef_last`` low)
+4      both passes busy and a TU header moving
+5      the edge after the last beat of a configuration packet moved
+=====  =====================================================================
 
-The table gives the runs at seed 1 (``rst_n`` low for 3 cycles in
-mid-traffic). The patched copy is the RTL of ``HEAD`` with
-``eco/rtl.patch`` applied, checked with ``XCHECK_RTL=DIR
-scripts/xcheck.sh``. Each run takes about 2 s.
+A coefficient beat and a request are waiting at the edge that first samples
+``rst_n`` low, and every other input is unknown while ``rst_n`` stays low, for
+2 to 6 cycles as the seed draws. Every reset ends alike. The case's first beat
+and first request are presented in the first cycle after ``rst_n`` rises and
+held until they move, and the traffic that follows comes from a generator
+that restarts in that cycle, so each reset is followed by the traffic that
+followed the first. The check runs 2,000 cycles after the last one.
+
+The check fails in any of these cases:
+
+- a control output or an enable is unknown after any reset;
+- ``coef_ready``, ``req_ready`` or ``res_valid`` is not 0 in a cycle of a
+  reset window, from the edge that first samples ``rst_n`` low until two
+  edges after it is first sampled high again, as the interface document's
+  Reset section requires, the first reset included;
+- a point is not reached within 3,000 cycles;
+- the first beat or request after a reset in mid-traffic has not moved
+  before the next reset, or no residual beat moves after the last;
+- ``coef_ready``, ``req_ready``, ``res_valid``, ``res_last`` or ``res_data``
+  (while valid) differ in any of the first 2,000 cycles after a release from
+  the same cycle after the first release.
+
+A complete reset leaves the same state every time, apart from SRAM words,
+which no output may use before they are written. The comparison is needed
+because the simulator takes the else branch of an ``if`` whose condition is
+unknown. A register without a reset can then leave every output and enable
+known after the first reset, and after a later reset it keeps a known but
+stale value.
+
+The table gives the runs at seed 1 on release 2.2's RTL and on two bad copies
+of it, checked with ``XCHECK_RTL=DIR scripts/xcheck.sh``. Each run takes
+about 2 s. The run record *Resets at several points of the traffic, and
+scan_en at SS* has their output.
 
 .. list-table::
    :header-rows: 1
@@ -329,36 +352,28 @@ scripts/xcheck.sh``. Each run takes about 2 s.
    * - RTL
      - Figures
      - Verdict
-   * - release 2.0.1 (``6c5072f``), ``make check-xcheck``
-     - reset in mid-traffic at beat 239 and request 48, after 1,554 residual
-       beats; the first beat and request after it moved at the fifth edge;
-       0 of 2,000 cycles differ; 5,281 cycles and 2,144,086 enable samples
-       (813,218 after the second reset) without an unknown value
+   * - release 2.2, ``make check-xcheck``
+     - resets 2 to 5 at edges 3,276, 40, 84 and 6 after their releases; every
+       reset window low; 0 cycles differ; 5,418 cycles and 2,199,708 enable
+       samples without an unknown value
      - ``XCHECK PASS``
-   * - the same with ``eco/rtl.patch``
-     - the same figures
-     - ``XCHECK PASS``
+   * - a copy whose ``coef_ready`` ignores the port reset (``&
+       ~port_reset`` removed in ``iqt_intake``)
+     - ``coef_ready`` 1 after the first two edges of each reset in
+       mid-traffic and unknown after those of the first, 10 cycles in all
+     - ``XCHECK FAIL``
    * - a copy in which ``context_valid`` of ``iqt_pass`` has no reset
-     - 834 of 2,000 cycles differ, no unknown value
+     - 834 of the 2,000 cycles after reset 5 differ, no unknown value
      - ``XCHECK FAIL``
 
-The bad input removes ``context_valid <= 2'b00;`` from the reset branch of
-``rtl/iqt_pass.v`` in a copy (``sed``), so the TU context valid bits of both
-passes, which make the ``context_load`` enables of the context gates, lose
-their reset. The check failed with::
-
-    xcheck: cycle 85 after the release: after the first reset coef_ready 1 req_ready 0 res_valid 0 res_last 0 res_data 000000000000
-    xcheck: cycle 85 after the release: after the reset in mid-traffic coef_ready 0 req_ready 0 res_valid 0 res_last 0 res_data 000000000000
-    xcheck: 834 of the first 2000 cycles after the release differ at the outputs between the two resets
-    ERROR: .../tests/xcheck/iqt_xcheck_tb.sv:308: XCHECK FAIL
-
-After the second reset only 6 requests and 51 residual beats moved, against
-15 and 430 on the good RTL. Before the output comparison was added, the
-check with the reset in mid-traffic passed this copy, since no output or
-enable was unknown. A copy in which ``coef_ready`` does not fall with
-``rst_n`` (``& ~port_reset`` removed in ``iqt_intake``) also passes this
-check. The testbench's reset run fails on it with ``reset window: coef_ready
-1``.
+With one reset in mid-traffic and no rule for the reset window, the check of
+release 2.2 passed the copy whose ``coef_ready`` ignores the port reset, since
+no output was unknown and the outputs after the release were the same. The
+second copy removes ``context_valid <= 2'b00;`` from the reset branch of
+``rtl/iqt_pass.v``, so the TU context valid bits of both passes, which make
+the ``context_load`` enables of the context gates, lose their reset. Its passes
+show busy from the first cycles after a release, so resets 3 and 4 come at
+edges 7 and 6, and the 834 cycles that differ all follow reset 5.
 
 Port registers and chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
