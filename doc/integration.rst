@@ -314,6 +314,50 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
 and every port has half the period.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` drives the scan-enable pin (SE) of every scan flop and the
+test-enable pin (SE) of every clock gate. Neither mode of the block's
+constraints times these paths, because functional mode holds ``scan_en`` at 0
+and shift mode holds it at 1. The flow times them with ``scan_en`` free, at the
+functional clock, with its input delay of half a period and a multicycle of
+five functional periods (4,715 ps) for setup.
+
+``make report-scan-enable`` gives the latest arrival at these pins on the
+final layout at SS, with its extracted wires, and the path of least slack
+against the flow's constraint. The table gives the figures of release 2.2,
+from that report on the final layout of the run record "Release 2.2 run" (run
+record "Resets at several points of the traffic, and scan_en at SS"). Times
+are late and derated, in ps.
+
+==================  ======  ===========================  ========  ========
+Pins                Count   Latest arrival after port    Settle    Slack
+==================  ======  ===========================  ========  ========
+SE of scan flops    12,081  1,623.4                      1,522.5   2,470.5
+SE of clock gates   406     1,322.4                      1,261.9   2,731.1
+==================  ======  ===========================  ========  ========
+
+The latest arrival at the scan flops, of a rising ``scan_en``, and their path
+of least slack, of a falling one 1,621.3 ps after the port, both end at
+``u_retire.gen_chroma_map[7].cb_entries[8]`` after 22 buffers and inverters.
+The latest arrival at the clock gates is also their path of least slack, and
+ends at ``u_pass_row.u_output.g_word[0].u_gate_joint`` after 16. The settle
+time and slack in the table are those of the path of least slack.
+
+The settle time is the time from a change of ``scan_en`` at its port to the
+``clk`` edge at the clock port that first shifts or captures with the new
+value. It is the arrival after the port, plus the pin's setup time and the
+28 ps of uncertainty, less the early clock arrival at that flop or gate. Your
+top or tester must let ``scan_en`` settle at the port at least 1,522.5 ps
+before that edge, which is less than two functional periods. The flow lays
+the block out to a stricter rule, which you can design to instead:
+``scan_en`` changes at most half a functional period after a clock edge,
+counted like the other reset and scan inputs from the register nearest the
+mean arrival of all registers, and the fifth edge after that one is the first
+to shift or capture with it. A slower test clock leaves more time. The report
+covers setup at SS alone and gives no hold figure.
+
 Power
 -----
 
