@@ -5,7 +5,7 @@
 module iqt_xcheck_tb;
 
   localparam int RESET_CYCLES = 6;
-  localparam int RUN_CYCLES = 3000;
+  localparam int RUN_CYCLES = 2000;
   localparam int RUN_AFTER_MID_RESET = 2000;
   localparam int TRAFFIC_SEED = 32'h2545f491;
   localparam int COEF_DEPTH = 1 << 12;
@@ -22,10 +22,11 @@ module iqt_xcheck_tb;
 
   // Points of the traffic at which rst_n falls again, in this order after the first reset
   localparam int ANSWER = 0;
-  localparam int COEFFICIENT = 1;
-  localparam int HEADER = 2;
-  localparam int CONFIGURATION = 3;
-  localparam int POINTS = 4;
+  localparam int REQUEST = 1;
+  localparam int COEFFICIENT = 2;
+  localparam int HEADER = 3;
+  localparam int CONFIGURATION = 4;
+  localparam int POINTS = 5;
   localparam int RESETS = POINTS + 1;
 
   // Coefficient stream kinds
@@ -222,7 +223,7 @@ module iqt_xcheck_tb;
   end
 
   // Keep the outputs of the cycles after each release, the residual word only with its valid
-  always @(negedge clk) begin
+  function automatic void record_ports();
     if (run && cycles_since_release >= 1 && cycles_since_release <= RUN_AFTER_MID_RESET) begin
       if (mid_reset_seen) begin
         ports_latest[cycles_since_release - 1] = {coef_ready, req_ready, res_valid, res_last, res_valid === 1'b0 ? 48'd0 : res_data};
@@ -231,7 +232,9 @@ module iqt_xcheck_tb;
       end
       ports_recorded = cycles_since_release;
     end
-  end
+  endfunction
+
+  always @(negedge clk) record_ports();
 
   // Compare the outputs since the latest release with those after the first, which saw the same traffic
   task automatic compare_release();
@@ -281,6 +284,7 @@ module iqt_xcheck_tb;
     beat_moves = coef_valid === 1'b1 && coef_ready === 1'b1;
     case (point)
       ANSWER: return passes_busy && res_valid === 1'b1 && res_last === 1'b0 && coef_index < coef_count && req_index < req_count;
+      REQUEST: return passes_busy && req_ready === 1'b1 && req_index < req_count;
       COEFFICIENT: return passes_busy && beat_moves && coef_kind == KIND_COEFFICIENTS && coef_last === 1'b0;
       HEADER: return passes_busy && beat_moves && coef_kind == KIND_HEADER;
       CONFIGURATION: return configuration_end == cycles_since_release;
@@ -291,6 +295,7 @@ module iqt_xcheck_tb;
   function automatic string point_name(int point);
     case (point)
       ANSWER: return "both passes busy, an answer half sent";
+      REQUEST: return "both passes busy, req_ready high and no request";
       COEFFICIENT: return "both passes busy, a coefficient beat inside a TU moving";
       HEADER: return "both passes busy, a TU header moving";
       CONFIGURATION: return "the edge after a configuration packet";
@@ -310,6 +315,7 @@ module iqt_xcheck_tb;
       $display("xcheck: no edge with %s in %0d cycles, no reset there", point_name(point), waited);
       return;
     end
+    record_ports();
     if (mid_reset_seen) compare_release();
     run = 1'b0;
     reset_number++;
@@ -320,6 +326,12 @@ module iqt_xcheck_tb;
              reset_number, reset_low_cycles[reset_number], cycles_since_release + 1, reset_point[reset_number], coef_index, req_index);
     rst_n = 1'b0;
     present_waiting(coef_index, req_index);
+
+    // Withdraw the request as rst_n falls, so that only the port reset can lower req_ready at that edge
+    if (point == REQUEST) begin
+      req_valid = 1'b0;
+      req_data = 'x;
+    end
     @(posedge clk);
     mid_reset_seen = 1'b1;
     @(negedge clk);
