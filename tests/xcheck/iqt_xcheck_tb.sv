@@ -167,7 +167,7 @@ module iqt_xcheck_tb;
       if ({coef_ready, req_ready, res_valid} !== 3'b000) begin
         window_faults[reset_number]++;
         window_total++;
-        if (window_total <= 8) begin
+        if (window_total <= 12) begin
           $display("xcheck: reset %0d (%s): coef_ready %b req_ready %b res_valid %b after edge %0d from the fall of rst_n (rst_n of the last three edges %b)",
                    reset_number, reset_point[reset_number], coef_ready, req_ready, res_valid,
                    edge_count - reset_fall_edge[reset_number] + 1, reset_history);
