@@ -285,7 +285,7 @@ Gate enables after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four-state reset check (``scripts/xcheck.sh``) starts every register and
-memory unknown, resets the design and runs the codedgroups case for 3,000
+memory unknown, resets the design and runs the codedgroups case for 2,000
 cycles. A checker bound into every ``iqt_clock_gate`` samples ``enable`` and
 ``test_enable`` at each rising edge from the fourth edge after the first one
 that samples ``rst_n`` low, and the check fails on any unknown value. The
@@ -297,23 +297,28 @@ whose registers have a synchronous reset must have opened, because its
 enable includes the reset cycles. The check cannot tell this by itself, so
 compare the list with the RTL.
 
-The check then resets the design four more times, each at the first edge
+The check then resets the design five more times, each at the first edge
 after the latest release at which its point of the traffic comes:
 
 =====  =====================================================================
 Reset  Point, at the edge that first samples ``rst_n`` low
 =====  =====================================================================
 2      both passes busy and an answer half sent (``res_valid`` high,
-       ``res_last`` low), sought after the first 3,000 cycles
-3      both passes busy and a coefficient beat inside a TU moving
+       ``res_last`` low), sought after the first 2,000 cycles
+3      both passes busy and ``req_ready`` high, with the request withdrawn
+       at that edge
+4      both passes busy and a coefficient beat inside a TU moving
        (``coef_kind`` 0, ``coef_last`` low)
-4      both passes busy and a TU header moving
-5      the edge after the last beat of a configuration packet moved
+5      both passes busy and a TU header moving
+6      the edge after the last beat of a configuration packet moved
 =====  =====================================================================
 
 A coefficient beat and a request are waiting at the edge that first samples
-``rst_n`` low, and every other input is unknown while ``rst_n`` stays low, for
-2 to 6 cycles as the seed draws. Every reset ends alike. The case's first beat
+``rst_n`` low, apart from the request at reset 3, and every other input is
+unknown while ``rst_n`` stays low, for 2 to 6 cycles as the seed draws.
+Requests wait in mid-traffic, so ``req_ready`` is high at an edge only when
+one is about to move, which fills the request buffer and lowers it.
+Withdrawing the request at reset 3 leaves the port reset alone to lower it. Every reset ends alike. The case's first beat
 and first request are presented in the first cycle after ``rst_n`` rises and
 held until they move, and the traffic that follows comes from a generator
 that restarts in that cycle, so each reset is followed by the traffic that
@@ -340,10 +345,10 @@ unknown. A register without a reset can then leave every output and enable
 known after the first reset, and after a later reset it keeps a known but
 stale value.
 
-The table gives the runs at seed 1 on release 2.2's RTL and on two bad copies
-of it, checked with ``XCHECK_RTL=DIR scripts/xcheck.sh``. Each run takes
-about 2 s. The run record *Resets at several points of the traffic, and
-scan_en at SS* has their output.
+The table gives the runs at seed 1 on release 2.2's RTL and on four bad
+copies of it, checked with ``XCHECK_RTL=DIR scripts/xcheck.sh``. Each run
+takes about 2 s. The run record *Resets at several points of the traffic,
+and scan_en at SS* has their output.
 
 .. list-table::
    :header-rows: 1
@@ -353,27 +358,40 @@ scan_en at SS* has their output.
      - Figures
      - Verdict
    * - release 2.2, ``make check-xcheck``
-     - resets 2 to 5 at edges 3,276, 40, 84 and 6 after their releases; every
-       reset window low; 0 cycles differ; 5,418 cycles and 2,199,708 enable
-       samples without an unknown value
+     - resets 2 to 6 at edges 2,001, 1,507, 40, 84 and 6 after their
+       releases; every reset window low; 0 cycles differ; 5,655 cycles and
+       2,295,930 enable samples without an unknown value
      - ``XCHECK PASS``
-   * - a copy whose ``coef_ready`` ignores the port reset (``&
-       ~port_reset`` removed in ``iqt_intake``)
-     - ``coef_ready`` 1 after the first two edges of each reset in
-       mid-traffic and unknown after those of the first, 10 cycles in all
+   * - ``coef_ready`` ignores the port reset (``& ~port_reset`` removed in
+       ``iqt_intake``)
+     - ``coef_ready`` high after the first two edges of resets 3 to 6 and
+       unknown after those of reset 1, 10 cycles in all
      - ``XCHECK FAIL``
-   * - a copy in which ``context_valid`` of ``iqt_pass`` has no reset
-     - 834 of the 2,000 cycles after reset 5 differ, no unknown value
+   * - ``req_ready`` ignores the port reset (``rst | port_reset`` made
+       ``rst`` in ``iqt_retire``)
+     - ``req_ready`` high after the first edge of reset 3 and unknown after
+       its second, and unknown after the first two edges of reset 1
+     - ``XCHECK FAIL``
+   * - ``res_valid`` ignores the port reset (likewise)
+     - ``res_valid`` high after the first two edges of reset 2 and unknown
+       after those of reset 1
+     - ``XCHECK FAIL``
+   * - ``context_valid`` of ``iqt_pass`` has no reset
+     - 771 of the 2,000 cycles after reset 6 differ, no unknown value
      - ``XCHECK FAIL``
 
-With one reset in mid-traffic and no rule for the reset window, the check of
-release 2.2 passed the copy whose ``coef_ready`` ignores the port reset, since
-no output was unknown and the outputs after the release were the same. The
-second copy removes ``context_valid <= 2'b00;`` from the reset branch of
-``rtl/iqt_pass.v``, so the TU context valid bits of both passes, which make
-the ``context_load`` enables of the context gates, lose their reset. Its passes
-show busy from the first cycles after a release, so resets 3 and 4 come at
-edges 7 and 6, and the 834 cycles that differ all follow reset 5.
+Each of the three ports is caught at a different point. At reset 2 the
+coefficient buffer is full, so ``coef_ready`` is already low there, and only
+at reset 2 is an answer being sent. With one reset in mid-traffic and no rule
+for the reset window, the check of release 2.2 passed the copies whose
+``coef_ready`` or ``req_ready`` ignores the port reset, since no output was
+unknown after the fourth edge of a reset and the outputs after the release
+were the same. The last copy removes ``context_valid <= 2'b00;`` from the
+reset branch of ``rtl/iqt_pass.v``, so the TU context valid bits of both
+passes, which make the ``context_load`` enables of the context gates, lose
+their reset. Its passes show busy from the first cycles after a release, so
+resets 3 to 5 come within 7 edges of their releases, and the cycles that
+differ all follow reset 6.
 
 Port registers and chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
