@@ -331,7 +331,7 @@ The check fails in any of these cases:
   reset window, from the edge that first samples ``rst_n`` low until two
   edges after it is first sampled high again, as the interface document's
   Reset section requires, the first reset included;
-- a point is not reached within 3,000 cycles;
+- a point is not reached within 2,000 cycles;
 - the first beat or request after a reset in mid-traffic has not moved
   before the next reset, or no residual beat moves after the last;
 - ``coef_ready``, ``req_ready``, ``res_valid``, ``res_last`` or ``res_data``

@@ -344,7 +344,7 @@ module iqt_xcheck_tb;
 
   initial begin
     int points_missed;
-    int mid_moves_missing;
+    int release_faults;
 
     if (!$value$plusargs("case=%s", case_path)) begin
       $error("xcheck: no +case=PATH (the case files without .coef.hex)");
@@ -391,14 +391,14 @@ module iqt_xcheck_tb;
 
     // Report each reset
     points_missed = RESETS - reset_number;
-    mid_moves_missing = 0;
+    release_faults = 0;
     for (int r = 2; r <= reset_number; r++) begin
       $display("xcheck: reset %0d (%s): %0d window cycles, %0d with a ready or valid high; then %0d beats, %0d requests, %0d residual beats, first beat and request at edges %0d and %0d; %0d of %0d cycles differ from the first release",
                r, reset_point[r], window_cycles[r], window_faults[r], release_coef_beats[r], release_requests[r], release_res_beats[r],
                first_coef_wait[r], first_req_wait[r], ports_differ[r], ports_compared[r]);
-      if (release_coef_beats[r] == 0 || release_requests[r] == 0 || window_cycles[r] < reset_low_cycles[r] + 2) mid_moves_missing++;
+      if (release_coef_beats[r] == 0 || release_requests[r] == 0 || window_cycles[r] < reset_low_cycles[r] + 2) release_faults++;
     end
-    if (release_res_beats[reset_number] == 0) mid_moves_missing++;
+    if (release_res_beats[reset_number] == 0) release_faults++;
     $display("xcheck: reset 1 (%s): %0d window cycles, %0d with a ready or valid high; first beat and request at edges %0d and %0d",
              reset_point[1], window_cycles[1], window_faults[1], first_coef_wait[1], first_req_wait[1]);
     $display("xcheck: %0d of %0d resets in mid-traffic made, %0d cycles with a ready or valid high in a reset window, %0d cycles differ after a release",
@@ -414,7 +414,7 @@ module iqt_xcheck_tb;
       $display("xcheck: no clock gate found to watch");
     end
     if (unknown != 0 || checked < RUN_CYCLES + RUN_AFTER_MID_RESET || coef_index == 0 || res_beats == 0 || gates_watched == 0
-        || unknown_enables != 0 || points_missed != 0 || mid_moves_missing != 0 || window_total != 0 || window_cycles[1] == 0
+        || unknown_enables != 0 || points_missed != 0 || release_faults != 0 || window_total != 0 || window_cycles[1] == 0
         || ports_differ_total != 0) begin
       $error("XCHECK FAIL");
     end else begin
