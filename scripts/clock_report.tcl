@@ -92,41 +92,11 @@ proc is_flop {cell} {
     global macros
     expr {![dict exists $macros [get_full_name $cell]] && ![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]}
 }
-# Find the clock gate above a flop, through the tree's buffers
-proc gate_above {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set above [$driver getInst]
-        if {[string match ICG* [[$above getMaster] getName]]} {
-            return [$above getName]
-        }
-        set net [[$above findITerm A] getNet]
-    }
-    return ""
-}
-
-# Leave out in functional mode the spare flops behind spare clock gates, whose enable is tied low,
-# since they are clocked in shift alone
 set flops {}
-set shift_only 0
 foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![is_flop $cell]} continue
-    if {$mode eq "func" && [string match spare_*_flop_* [get_full_name $cell]]} {
-        set gate [gate_above [$block findInst [get_full_name $cell]]]
-        if {[string match spare_clock_gate_* $gate]} {
-            incr shift_only
-            continue
-        }
+    if {[is_flop [get_cells -of_objects $pin]]} {
+        lappend flops [get_full_name $pin]
     }
-    lappend flops [get_full_name $pin]
-}
-if {$shift_only} {
-    say "$shift_only spare flops behind spare clock gates left out, since they are clocked in shift alone"
 }
 set srams {}
 foreach name [dict keys $macros] {
@@ -153,6 +123,21 @@ say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the f
 
 # Find the ungated spare flops, which the tree builds with the port registers
 # They are listed beside the port registers and held to their window, but not counted in their mean.
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set above [$driver getInst]
+        if {[string match ICG* [[$above getMaster] getName]]} {
+            return [$above getName]
+        }
+        set net [[$above findITerm A] getNet]
+    }
+    return ""
+}
 set port_spares {}
 foreach inst [$block getInsts] {
     if {[string match spare_*_flop_* [$inst getName]] && [gate_above $inst] eq ""} {
