@@ -13,6 +13,16 @@ if {![info exists iqt_scan_free] || !$iqt_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Spare clock gates
+# Their enable is tied low until a metal-only ECO moves it, so the timer would see their flops as
+# unclocked and the scan input after each run of them as unconstrained. The enable is taken as
+# unknown, so that the spare flops and the scan links through them are timed as if the gate were
+# open, as an ECO leaves it. Before the spare cell stage no such pin exists.
+set spare_gate_enables [get_pins -quiet spare_clock_gate_*/ENA]
+if {[llength $spare_gate_enables]} {
+    set_logic_dc $spare_gate_enables
+}
+
 # Port electrical environment
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
