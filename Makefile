@@ -15,9 +15,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function throughput-2.1 check-cycles flow-ci
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity and placed-flow checks passed"
-	@echo "7 passed, 0 failed"
+test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "8 passed, 0 failed"
 
 # Reference model self-test
 model:
