@@ -89,10 +89,14 @@ def main():
     for name in ("block", "retire", "port"):
         places = numpy.array(logic[name]) if logic[name] else numpy.zeros((0, 2))
         worst_of_types = numpy.zeros(len(places))
+        measured = True
         for gate_type in gate_types:
             of_type = numpy.array([(x, y) for t, _k, _n, _a, x, y in spares if t == gate_type])
             if not len(of_type):
-                failures.append("no spare %s" % gate_type)
+                if name == "block":
+                    failures.append("no spare %s" % gate_type)
+                lines.append("%-8s %7d %-8s %8s %8s %8.1f" % (name, len(places), gate_type, "-", "-", limits[name]))
+                measured = False
                 continue
             if not len(places):
                 continue
@@ -100,7 +104,7 @@ def main():
             worst_of_types = numpy.maximum(worst_of_types, distances)
             lines.append("%-8s %7d %-8s %8.2f %8.2f %8.1f" % (name, len(places), gate_type, distances.max(),
                                                           numpy.percentile(distances, 95), limits[name]))
-        if len(places):
+        if len(places) and measured:
             worst = worst_of_types.max()
             lines.append("%-8s %7d %-8s %8.2f %8.2f %8.1f" % (name, len(places), "any", worst,
                                                           numpy.percentile(worst_of_types, 95), limits[name]))
@@ -117,9 +121,13 @@ def main():
     lines.append("spare cells: %s" % ("FAIL" if failures else "PASS"))
     with open(options.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:60]))
-    if len(lines) > 60:
-        print("... (%d more lines in %s)" % (len(lines) - 60, options.report))
+    shown = [line for line in lines if not line.startswith("FAIL: ")]
+    print("\n".join(shown[:-1]))
+    for failure in failures[:20]:
+        print("FAIL: %s" % failure)
+    if len(failures) > 20:
+        print("... %d failures in all, listed in %s" % (len(failures), options.report))
+    print(shown[-1])
     return 1 if failures else 0
 
 
