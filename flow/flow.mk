@@ -57,7 +57,7 @@ $(FLOW_DIR)/$(1)/iqt.$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha256
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
-$(eval $(call layout_stage,power_grid,power_grid,$(FLOW_DIR)/floorplan/iqt.floorplan.odb))
+$(eval $(call layout_stage,power_grid,power_grid,$(FLOW_DIR)/floorplan/iqt.floorplan.odb,flow/sram_pin_access.tcl))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/power_grid/iqt.power_grid.odb))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/scan_swap/iqt.scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place/iqt.global_place.odb))

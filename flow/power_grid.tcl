@@ -40,5 +40,126 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Keep the grid out of the SRAM pins' access
+# pdngen places the SRAM straps and the mesh's via stacks by pitch and offset alone, so a strap
+# or via can land where the router needs the access via of an SRAM signal pin on M4 or M5. Vias
+# with a pad in such a region are removed with the rest of their stack, and strap pieces in it
+# are cut out of the strap, since pdngen has no keep-out around signal pins.
+source [file join [file dirname [info script]] sram_pin_access.tcl]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$tech getDbUnitsPerMicron])}]
+set distances {}
+foreach layer {M4 M5} {
+    set terms [pin_access_distance $tech $layer M4]
+    print_pin_access_distance $terms $dbu
+    dict set distances $layer [dict get $terms distance]
+}
+set macros [sram_access_regions $block $distances]
+puts "power grid: access regions of [llength $macros] SRAMs"
+
+# Remove vias with a pad in a region, then the rest of their stack
+set removed_vias 0
+set cut_straps 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set stacks {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || ![llength [access_region_hits $macros "" [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]} {
+                continue
+            }
+            foreach box [$sbox getViaBoxes] {
+                if {[llength [access_region_hits $macros [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+                    lappend stacks [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                    odb::dbSBox_destroy $sbox
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach stack $stacks {
+                lassign $stack sxl syl sxh syh
+                if {$x > $sxl && $x < $sxh && $y > $syl && $y < $syh} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+
+    # Cut the pieces in a region out of each strap, along its length
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            set hits [access_region_hits $macros [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            if {![llength $hits]} {
+                continue
+            }
+            set vertical [expr {[$sbox getDY] > [$sbox getDX]}]
+            set low [expr {$vertical ? [$sbox yMin] : [$sbox xMin]}]
+            set high [expr {$vertical ? [$sbox yMax] : [$sbox xMax]}]
+            set cuts [lsort -integer -index 0 [lmap hit $hits {
+                lassign $hit instance pin region_layer rxl ryl rxh ryh
+                expr {$vertical ? [list $ryl $ryh] : [list $rxl $rxh]}
+            }]]
+            foreach cut $cuts {
+                lassign $cut cut_low cut_high
+                if {$cut_low > $low} {
+                    if {$vertical} {
+                        odb::dbSBox_create $swire $layer [$sbox xMin] $low [$sbox xMax] $cut_low [$sbox getWireShapeType]
+                    } else {
+                        odb::dbSBox_create $swire $layer $low [$sbox yMin] $cut_low [$sbox yMax] [$sbox getWireShapeType]
+                    }
+                }
+                set low [expr {max($low, $cut_high)}]
+            }
+            if {$high > $low} {
+                if {$vertical} {
+                    odb::dbSBox_create $swire $layer [$sbox xMin] $low [$sbox xMax] $high [$sbox getWireShapeType]
+                } else {
+                    odb::dbSBox_create $swire $layer $low [$sbox yMin] $high [$sbox yMax] [$sbox getWireShapeType]
+                }
+            }
+            odb::dbSBox_destroy $sbox
+            incr cut_straps
+        }
+    }
+}
+puts "power grid: removed $removed_vias vias and cut $cut_straps straps at SRAM signal pins"
+
+# Check that every SRAM still has vias from its supply pins up to the straps
+foreach macro $macros {
+    set inst [$block findInst [lindex $macro 0]]
+    set bounds [$inst getBBox]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        set vias 0
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] && [$sbox xMin] >= [$bounds xMin] && [$sbox xMax] <= [$bounds xMax]
+                    && [$sbox yMin] >= [$bounds yMin] && [$sbox yMax] <= [$bounds yMax]
+                    && "M4" in [lmap box [$sbox getViaBoxes] {[$box getTechLayer] getName}]} {
+                    incr vias
+                }
+            }
+        }
+        if {!$vias} {
+            error "[$inst getName] has no via from its [$net getName] pins to the straps"
+        }
+        puts "power grid: [$inst getName] [$net getName] $vias vias to the straps"
+    }
+}
+
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
