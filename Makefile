@@ -126,6 +126,15 @@ check-targets:
 	CHECK_DB=$(CHECK_DB) $(call layout,scripts/design_targets.tcl,$(CHECK_DIR)/design_targets.log)
 	@grep -E '^(ok|FAIL|design_targets)' $(CHECK_DIR)/design_targets.log
 
+# Supply vias and straps within the access distance of an SRAM signal pin on M4 or M5, in the
+# final layout unless CHECK_DB or CHECK_DEF names another
+.PHONY: check-sram-access
+check-sram-access:
+	@mkdir -p $(CHECK_DIR)
+	$(if $(filter command line,$(origin CHECK_DB)),CHECK_DB=$(CHECK_DB),$(if $(CHECK_DEF),CHECK_DEF=$(CHECK_DEF),CHECK_DB=$(FINAL).odb)) \
+	$(call layout,scripts/check_sram_pin_access.tcl,$(CHECK_DIR)/sram_pin_access.log)
+	@grep -E '^(pin |sram_pin_access)' $(CHECK_DIR)/sram_pin_access.log
+
 # Worst setup paths at SS and hold endpoints at FF in functional mode, on the final layout.
 # PATHS_DB, PATHS_SPEF and PATHS_SDC take another layout, such as an older release's.
 PATHS_DB ?= $(FINAL).odb
@@ -154,7 +163,7 @@ report-retire:
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
 OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins \
-	cycles:check-netlist-cycles
+	cycles:check-netlist-cycles sram_pin_access:check-sram-access
 RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def NETLIST=$(FINAL).v
 
 # Run own checks: $(call own_checks,KEY PREFIX,CHECKS,MAKE VARIABLES)
