@@ -1984,6 +1984,30 @@ each clock pin clocked every cycle, or 62.7 mW for the 22 clock pins. The drop
 that sign-off reports is therefore an upper bound on the specification's case,
 and the grid is sized for the sum of 95.2 mW of macro power.
 
+No supply via or strap of the grid may lie within the pin access distance of
+an SRAM signal pin on M4 or M5, because the router lands an access via on each
+such pin and its pad must keep the spacing to a wide shape. The grid stage and
+``make check-sram-access`` derive the distance from the technology LEF, as the
+sum of three terms rounded up to whole tracks of the layer:
+
+==========================================  ========  ========
+Term                                        M4        M5
+==========================================  ========  ========
+Spacing to a wide shape (width table)       0.072 µm  0.072 µm
+Pad of the access via (VIA45) on the layer  0.046 µm  0.046 µm
+Enclosure of the V4 cut                     0.011 µm  0.011 µm
+Sum                                         0.129 µm  0.129 µm
+Distance, in tracks of 0.048 µm             0.144 µm  0.144 µm
+==========================================  ========  ========
+
+The grid stage removes every via whose pad lies in such a region, with the
+rest of its stack, and cuts strap pieces out of it, and then stops unless each
+SRAM keeps vias from its M4 supply pins to the M5 straps on both nets. The
+check lists every SRAM signal pin with a supply shape within the distance and
+fails on any. Note that the SRAM views place their own M4 supply pins 0.024 µm
+from some signal pins. The grid cannot move those, so the router stays
+responsible for them, and the final stage stops on any router violation.
+
 Cells and test
 --------------
 
