@@ -629,3 +629,16 @@ decided something are beside this file.
      - 0
      - 9,490.5 (50.86%)
      - ``029-release-2.2.rst``
+   * - 2026-12-22 20:36 to 20:53, then sign-off checks
+     - ``2eda46b`` (synthesis, floorplan) and ``478c337`` (from the grid),
+       ``make flow-final``, then ``signoff run --only`` routing, grid, and
+       power with ir
+     - final layout equal to release 2.2's; routing, grid, power and ir
+       passed, IR drop 1.07% / 1.09%
+     - +22.9 (flow)
+     - 0
+     - +9.5 (FF, flow)
+     - none
+     - 0
+     - 9,490.5
+     - ``031-grid-keep-out.rst``
