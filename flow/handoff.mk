@@ -23,6 +23,14 @@ $(HANDOFF_DIR)/iqt.clock.rpt: $(HANDOFF_LAYOUT).odb scripts/clock_report.tcl
 	CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_LAYOUT).spef CHECK_MODE=func CHECK_REPORT=$@ \
 	$(call layout,scripts/clock_report.tcl,$(HANDOFF_LOGS)/clock.log)
 
+# Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout
+$(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	SPARE_LAYOUT=$(HANDOFF_LAYOUT).odb SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_CELLS=$(HANDOFF_LOGS)/spare_cells.tsv SPARE_LIST=$@ \
+	$(call layout,scripts/spare_cells.tcl,$(HANDOFF_LOGS)/spare_cells.log)
+	@grep '^spare_cells:' $(HANDOFF_LOGS)/spare_cells.log
+
 # Abstract of the L, with the notch open
 $(HANDOFF_DIR)/iqt.lef: $(HANDOFF_LAYOUT).odb flow/handoff.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
@@ -60,20 +68,21 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sd
 	HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
 handoff-gds: $(HANDOFF_DIR)/iqt.gds $(HANDOFF_DIR)/iqt.clock.rpt
+handoff-spares: $(HANDOFF_DIR)/iqt.spares.csv
 handoff-lef: $(HANDOFF_DIR)/iqt.lef
 handoff-netlist: $(HANDOFF_DIR)/iqt.v
 handoff-liberty: $(HANDOFF_LIBERTY_VIEWS)
 handoff-spef: $(HANDOFF_SPEF_VIEWS)
 handoff-sdc: $(HANDOFF_SDC_VIEWS)
-handoff: handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc
+handoff: handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
 	@ls -l $(HANDOFF_DIR)
 
 # Checks that read each hand-off view back
 # They read the views as built and never build them, so a missing view fails its check.
 HANDOFF_CHECK_DIR ?= $(FLOW_DIR)/handoff_check
-HANDOFF_CHECKS := abstract timing sdc files parasitics
+HANDOFF_CHECKS := abstract timing sdc files parasitics spares
 TIMER ?= sta
 
 # Run a check in the open viewer or timer, and show its verdicts: $(call view_check,SCRIPT,LOG)
@@ -151,3 +160,8 @@ check-handoff-parasitics-%:
 	CHECK_CORNER=$* CHECK_NETLIST=$(HANDOFF_DIR)/iqt.v CHECK_SPEF=$(HANDOFF_DIR)/iqt_$*.spef \
 	$(call time_check,scripts/check_handoff_parasitics.tcl,$(HANDOFF_CHECK_DIR)/parasitics_$*.log)
 	@grep '^check_handoff_parasitics' $(HANDOFF_CHECK_DIR)/parasitics_$*.log
+
+# Spare-cell list against the final DEF and the hand-off netlist
+check-handoff-spares:
+	python3 scripts/check_handoff_spares.py --list $(HANDOFF_DIR)/iqt.spares.csv --def $(HANDOFF_LAYOUT).def \
+		--netlist $(HANDOFF_DIR)/iqt.v
