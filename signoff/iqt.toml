@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after placement; the RTL ties scan_out low"
 
+# spare cells
+[[inserted]]
+hold = { "spare_clock_gate_*/ENA" = 1 }
+ports = []
+stage = "layout"
+reason = "the flow adds islands of spare cells after placement, which the RTL lacks; the spare clock gates' enables are tied low until a metal-only ECO moves them, and they are compared open, as the constraints time them, so that their flops are clocked and take their tied data input, and the chains past them compare"
+
 # goals of the project: power of the workload run at TT, flops and clock tree, cells and cell area
 # Release 2.2 holds release 2.1's power (59.37 and 11.84 mW), below release 1.1's goals of 68.0 and 17.0 mW.
 [[goal]]
