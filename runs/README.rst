@@ -629,3 +629,65 @@ decided something are beside this file.
      - 0
      - 9,490.5 (50.86%)
      - ``029-release-2.2.rst``
+   * - 2026-12-22 20:38 to 20:53
+     - ``2eda46b``, release 2.2's synthesized netlist, ``rtl`` check on its
+       floorplan DEF
+     - synthesized; 722 of 37,913 points on random cycles
+     - −338.7 (synthesis)
+     - −132,577
+     -
+     -
+     -
+     - 7,986.8 (synthesized)
+     - ``030-equivalence-proof.rst``
+   * - 2026-12-22 20:47 to 21:08
+     - ``2eda46b`` working tree, synthesis without hard-to-prove rewrites
+     - synthesized; 718 points on random cycles
+     - −312.2 (synthesis)
+     - −144,285
+     -
+     -
+     -
+     - 7,977.5 (synthesized)
+     - ``030-equivalence-proof.rst``
+   * - 2026-12-22 21:32 to 21:39
+     - ``2eda46b`` working tree, products written out with two constant rows
+     - synthesized; every point proved, 64,781 cells
+     - −258.2 (synthesis)
+     - −106,151
+     -
+     -
+     -
+     - 8,170.4 (synthesized)
+     - ``030-equivalence-proof.rst``
+   * - 2026-12-22 21:41 to 21:48
+     - ``2eda46b`` working tree, products written out with folded
+       constants (committed as ``bb27a8b``)
+     - synthesized; every point proved, 63,770 cells
+     - −282.1 (synthesis)
+     - −113,620
+     -
+     -
+     -
+     - 8,103.4 (synthesized)
+     - ``030-equivalence-proof.rst``
+   * - 2026-12-22 21:49 to 21:50
+     - ``bb27a8b``, ``make flow-place`` with four threads
+     - placed
+     - +26.8 (placement repair)
+     - 0
+     -
+     -
+     -
+     - 9,272.1 (movable cells)
+     - ``030-equivalence-proof.rst``
+   * - 2026-12-22 21:51 to 22:06
+     - export of ``2eda46b``, ``rtl`` check on release 2.2's placed DEF
+     - placed; 733 of 37,913 points on random cycles
+     -
+     -
+     -
+     -
+     -
+     - 9,173.0 (movable cells)
+     - ``030-equivalence-proof.rst``
