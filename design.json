@@ -3,7 +3,6 @@
  "files": [
   "rtl/iqt_clock_gate.v",
   "rtl/iqt_reset.v",
-  "rtl/iqt_multiply.v",
   "rtl/iqt_sram_256x64.v",
   "rtl/iqt_sram_64x28.v",
   "rtl/iqt_sram_2p_128x64.v",

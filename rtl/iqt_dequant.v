@@ -235,7 +235,7 @@ module iqt_dequant (
     reg         s3_valid;
     wire [S3_WIDTH-1:0] s3_word;
     wire [S3_WIDTH-1:0] s3_next;
-    wire [91:0] s3_scaled_next;
+    reg  [91:0] s3_scaled_next;
     wire [1:0]  s3_kind;
     wire [7:0]  s3_pos;
     wire        s3_last;
@@ -259,8 +259,8 @@ module iqt_dequant (
     reg         s5_valid;
     wire [S5_WIDTH-1:0] s5_word;
     wire [S5_WIDTH-1:0] s5_next;
-    wire [107:0] s5_low_next;
-    wire [107:0] s5_high_next;
+    reg  [107:0] s5_low_next;
+    reg  [107:0] s5_high_next;
     wire [1:0]  s5_kind;
     wire [7:0]  s5_pos;
     wire        s5_last;
@@ -746,15 +746,11 @@ module iqt_dequant (
     assign {s2_kind, s2_pos, s2_last, s2_slot, s2_mask, s2_data} = s2_word;
 
     // Multiply each level by levelScale
-    generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : gen_scale
-            iqt_multiply #(.A_WIDTH(16), .B_WIDTH(7)) u_multiply (
-                .a(s2_data[slice * 16 +: 16]),
-                .b(slot_scale[s2_slot]),
-                .product(s3_scaled_next[slice * 23 +: 23])
-            );
+    always @(*) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            s3_scaled_next[lane * 23 +: 23] = $signed(s2_data[lane * 16 +: 16]) * $signed({1'b0, slot_scale[s2_slot]});
         end
-    endgenerate
+    end
 
     assign s3_next = {s2_kind, s2_pos, s2_last, s2_slot, s2_mask, s3_scaled_next};
 
@@ -840,21 +836,12 @@ module iqt_dequant (
 
     // Multiply by the two halves of the scaling factor.
     // The whole product leaves no margin in one cycle at the slow corner, so the halves are added in the next stage.
-    generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : gen_factor
-            iqt_multiply #(.A_WIDTH(23), .B_WIDTH(4)) u_low (
-                .a(s4_scaled[slice * 23 +: 23]),
-                .b(s4_factor[slice * 8 +: 4]),
-                .product(s5_low_next[slice * 27 +: 27])
-            );
-
-            iqt_multiply #(.A_WIDTH(23), .B_WIDTH(4)) u_high (
-                .a(s4_scaled[slice * 23 +: 23]),
-                .b(s4_factor[slice * 8 + 4 +: 4]),
-                .product(s5_high_next[slice * 27 +: 27])
-            );
+    always @(*) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            s5_low_next[lane * 27 +: 27] = $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 +: 4]});
+            s5_high_next[lane * 27 +: 27] = $signed(s4_scaled[lane * 23 +: 23]) * $signed({1'b0, s4_factor[lane * 8 + 4 +: 4]});
         end
-    endgenerate
+    end
 
     // Decode the rounding offset of the TU's shift, which is half of the
     // shift's unit on the product scaled by 128, so that the product adder

@@ -42,13 +42,7 @@ module iqt_pass_lane #(
 
     // Multiply by the entry's magnitude and let the accumulator apply its
     // sign, which keeps the multiplier unsigned on one side and short.
-    wire signed [22:0] full_product;
-
-    iqt_multiply #(.A_WIDTH(16), .B_WIDTH(7)) u_multiply (
-        .a(data),
-        .b(magnitude),
-        .product(full_product)
-    );
+    wire signed [22:0] full_product = data * $signed({1'b0, magnitude});
 
     // Clock each stage only in the cycles in which the stage that feeds it is
     // valid, so that the last item of a TU still loads after the pass stops.

@@ -94,7 +94,6 @@ module iqt_retire (
     reg         size_pending;
     reg         size_unit;
     reg  [8:0]  size_area;
-    wire [10:0] unit_area;
     wire [10:0] size_beats;
     reg         release_unit;
     reg         release_now;
@@ -463,16 +462,10 @@ module iqt_retire (
         end
     end
 
-    iqt_multiply #(.A_WIDTH(6), .B_WIDTH(5)) u_area (
-        .a({1'b0, unit_size_w4}),
-        .b(unit_size_h4),
-        .product(unit_area)
-    );
-
     always @(posedge clk) begin
         if (unit_size_valid) begin
             size_unit <= unit_size_unit;
-            size_area <= unit_area[8:0];
+            size_area <= unit_size_w4 * unit_size_h4;
         end
     end
 

@@ -10,7 +10,7 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 # list the units, their macro model and the kit's clock gate
 mkdir -p "$build"
 {
-    for file in iqt_clock_gate iqt_multiply iqt_sram_256x64 iqt_resbank iqt_retire; do
+    for file in iqt_clock_gate iqt_sram_256x64 iqt_resbank iqt_retire; do
         echo "$root/rtl/$file.v"
     done
     echo "$root/tb/models/fakeram_256x64.v"

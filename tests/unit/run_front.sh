@@ -9,7 +9,7 @@ mkdir -p "$build"
 
 # List the two units, their SRAM and gate wrappers, the models and the test
 {
-    for file in iqt_clock_gate iqt_multiply iqt_sram_256x64 iqt_sram_64x28 iqt_sram_2p_128x64 iqt_dequant iqt_coefbuf; do
+    for file in iqt_clock_gate iqt_sram_256x64 iqt_sram_64x28 iqt_sram_2p_128x64 iqt_dequant iqt_coefbuf; do
         echo "$root/rtl/$file.v"
     done
     ls "$root"/tb/models/*.v

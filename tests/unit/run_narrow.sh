@@ -12,7 +12,7 @@ mkdir -p "$build"
 
 # list the passes, the kit's clock gate and the test
 {
-    for module in clock_gate multiply pass_clip pass_matrix pass_lane pass_window pass_loader pass_output pass; do
+    for module in clock_gate pass_clip pass_matrix pass_lane pass_window pass_loader pass_output pass; do
         echo "$root/rtl/iqt_$module.v"
     done
     echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
