@@ -15,12 +15,12 @@ if {![info exists iqt_scan_free] || !$iqt_scan_free} {
 
 # Spare clock gates
 # Their enable is tied low until a metal-only ECO moves it, so the timer would see their flops as
-# unclocked and the scan input after each run of them as unconstrained. The enable is taken as
-# unknown, so that the spare flops and the scan links through them are timed as if the gate were
-# open, as an ECO leaves it. Before the spare cell stage no such pin exists.
+# unclocked and the scan input after each run of them as unconstrained. The gates are taken as
+# open, as an ECO leaves them, so that the spare flops are clocked and the scan links through them
+# are timed. Before the spare cell stage no such pin exists.
 set spare_gate_enables [get_pins -quiet spare_clock_gate_*/ENA]
 if {[llength $spare_gate_enables]} {
-    set_logic_dc $spare_gate_enables
+    set_case_analysis 1 $spare_gate_enables
 }
 
 # Port electrical environment
