@@ -595,3 +595,91 @@ The reviewer left two points to the designers: the split of the logic area
 between mapping and upsizing, which the specification's budget now gives,
 and the exact count of flop-driven SRAM inputs, which the hold buffers at
 SRAM inputs stand in for (1,801 on release 2.1's layout).
+
+Release 2.3 lays out release 2.2's function again with spare cells, and
+closes four gaps of release 2.2's sign-off. Its plan went through the same
+kind of review. The reviewer had no part in the plan and got the requirements
+and the whole plan with its release 2.3 section, and worked the spare cells,
+the next metal-only ECO and the budgets through it. The findings are rows S1
+to S6 below, each fixed in the specification's section "Release 2.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - 200 spare flops on the ungated clock take about 1.74 µW each, 0.35 mW
+       against the 0.25 mW left below the flops and clock tree goal of
+       11.84 mW. Tying their clocks instead breaks every chain that holds
+       one in the scan-shift check, and taking them out of the chains makes
+       an ECO change the tree or a chain.
+     - serious
+     - About 100 spare flops, most behind spare clock gates whose enable is
+       tied low and whose test enable is on ``scan_en``, opened by an ECO in
+       metal. No flop's clock is tied.
+     - the release run's flops and clock tree power, and the scan-shift
+       check through every chain
+   * - S2
+     - A spare flop that an ECO makes a port register must lie within 30 ps
+       of the port registers' mean, but was held only to the global skew,
+       and on release 2.2's tree a sink can arrive 74 ps after that mean.
+       Metal cannot move a clock arrival. A spare flop on an SRAM path would
+       miss the 20 to 30 ps lead the same way.
+     - serious
+     - A few ungated spare flops at the ``req_``, ``res_`` and ``coef_``
+       port registers, built into the port registers' early arrival at both
+       corners without counting in their mean. The specification says that
+       only these may serve on a port path and that no spare flop serves on
+       an SRAM path.
+     - the clock report's list of the ungated spare flops, held to the port
+       registers' window
+   * - S3
+     - A spare gate 15 µm from the retire read cycle costs about 100 ps. RVT
+       spares are slower than the logic around them, and a metal-only ECO
+       cannot change a threshold implant. Islands forced into the dense
+       retire area after placement displace its cells.
+     - serious
+     - Every cell of retire's request path and every port register within
+       5 µm of a spare of each type; island sites kept free by placement
+       blockages during global placement; spares of the flavour of the logic
+       around them (LVT, SLVT at retire, counted in the 28%).
+     - the spare cell check's distances by set, and the retire read cycle
+       report on release 2.3's final layout
+   * - S4
+     - All spares were dont_touch and required unchanged and tied, while
+       spare flops need a clock from the tree and a scan connection from
+       the stitcher. A dont_touch flop stops the tree builder, a spare
+       placed after stitching is in no chain, and one at a chain's end
+       becomes a port register.
+     - minor
+     - The flop rules stand apart: data input tied, not dont_touch, placed
+       before stitching, never at a chain's end. The check tests flops by
+       type, place, tied data input, gate enable and chain position.
+     - the spare cell check, seen to fail on release 2.2's layout
+   * - S5
+     - The grid keep-out of the M4 spacing plus a wire width (0.048 µm) is
+       below the technology LEF's spacing for wide shapes on M4 and M5
+       (0.072 µm), so a strap at that distance still leaves an access via
+       too close.
+     - minor
+     - The distance is derived by query from the technology LEF (the
+       wide-shape spacing, plus the access via's pad and its enclosure,
+       rounded up to whole tracks), and the query check uses the same
+       number.
+     - the SRAM pin-access check, seen to fail on release 2.2's layout
+   * - S6
+     - The README's table puts an insertion of 284.1 ps beside a skew of
+       74.3 ps and a port registers' mean of 196.7 ps, which look
+       inconsistent. The clock report states the basis, but the README does
+       not.
+     - minor
+     - The README's table and the clock report name the corner and basis of
+       each clock figure: insertion is the latest late, derated arrival, and
+       skew and the port registers' mean use the mean of early and late
+       arrivals.
+     - the README of release 2.3 and the clock report's header

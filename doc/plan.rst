@@ -2340,3 +2340,257 @@ An attempt is one full run with the measures combined, whose shares add up to
 784 µm². If three different attempts miss 52.0%, the target stays open with
 its best figure and cause, and the release goes on from the best layout that
 improves on release 2.1.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function laid out again with spare cells for
+metal-only ECOs, at the frozen outline and pins. It also closes four gaps of
+release 2.2's sign-off: the ``rtl`` check's random cycles, supply vias beside
+SRAM signal pins, the untimed arrival of ``scan_en`` at its pins, and a
+four-state check that reset in mid-traffic at one point only. The next release
+is expected to be a metal-only ECO on release 2.3's base layers, for a change
+that is not known yet, so the spares are spread for any change.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Spare gates stand in islands. An island has two pairs of rows, and each pair
+holds one gate of each type and a tie cell, 2.97 µm of row in all:
+
+==========  =================  ======  =============
+Cell        Type               Count   Area (µm²)
+==========  =================  ======  =============
+NAND2xp5    NAND2              4       0.233
+NOR2xp67    NOR2               4       0.350
+INVx1       inverter           4       0.175
+BUFx2       buffer             2       0.146
+AOI22xp5    AOI22              2       0.175
+OAI22xp5    OAI22              2       0.175
+XOR2xp5     XOR2               2       0.262
+TIELOx1     tie-low            1       0.044
+TIEHIx1     tie-high           1       0.044
+island                         22      1.604
+==========  =================  ======  =============
+
+The lower pair takes the tie-low cell and the upper pair the tie-high cell,
+and each gate's inputs are tied to the tie cell of its pair. Outputs are left
+open. A gate of each type lies within about a micron of the island's middle.
+No xp33 cell is used, since the flow bars them. Gates and tie cells are
+dont_touch, so that repair, the tree, area recovery and the ECO stages leave
+them as placed.
+
+A gate 15 µm away costs about 100 ps of wire, and release 2.1's ECO lost
+67 ps at ``rd_valid`` to a 9.7 µm wire. Islands are therefore placed for
+two distances, measured between cell centres:
+
+- every standard cell within 15 µm of a spare of each type, from islands on a
+  square pitch of 17.5 µm over the standard-cell region, whose widest gap is
+  12.4 µm from an island's middle. Rows are sampled every 2 µm, and an island
+  is added wherever a sample is farther than that, which covers the channels
+  between macros;
+- every cell of retire's request path and every port register within 5 µm,
+  from islands within 3 µm of each such cell at placement, which leaves about
+  a micron within the island and a micron for the moves of repair and
+  legalization.
+
+Retire's request path is the part of the retire read cycle that sets the
+answer's address: the request, lookup and address stages of the cycle's
+stages (runs record "Retire read cycle in releases 2.0.1, 2.1 and 2.2"). Its
+cells are the registers that end each stage and the cells on the worst setup
+path into each of them from the register that launches it. The output
+register and the output queue are port registers. The bank read and the
+12-way select (the cycle's read and select stages) are held to the 15 µm of
+the grid only. Their cells are the select's AND-OR tree and the repeaters
+along up to 150 µm of wire from twelve banks, which moved with each round of
+placement, and islands that followed them took twice the area of the request
+path's.
+
+The control logic where late changes are most likely gets islands too: the
+intake's packet and header decode and the coefficient buffer's descriptor
+registers, within 6 µm of each of their cells at placement.
+
+The standard-cell region is found by query: the rows that the floorplan left
+after cutting them at the notch and around each macro and its halo, less the
+tap cells. An island stands on whole sites of two or more rows, clear of taps
+and of other islands by one site.
+
+Islands at retire are SLVT, since the logic around them is, and count in the
+SLVT share. All others are LVT. A metal-only change cannot change a
+threshold implant, and cells of the three thresholds have the same footprint.
+
+Placement of the islands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement runs once without islands. The island sites are then chosen
+from where the targets stand, each is covered by a placement blockage, and
+placement goes on from where it stands with the targets held in place, but
+for those under a site. The targets are found again after it, and islands are
+added for any that moved out of reach, for at most three rounds. The spare
+cell stage then removes the blockages and makes the islands' cells in the
+freed sites, so that no placed cell is pushed aside. Chain stitching follows.
+The site list is written beside the global placement's database, and the
+spare cell check reads it.
+
+Spare flops
+~~~~~~~~~~~
+
+About 100 spare flops stand in the islands at the control logic, as scan flops
+(``SDFHx1``) with the data input tied low, the scan enable on ``scan_en`` and
+the output taken by the chain. They are not dont_touch, so that the tree
+builder reaches their clocks. Stitching never puts one at a chain's end, so an
+ECO that uses one changes no chain's ends, and the scan-shift check shifts
+through all of them.
+
+- 84 gated spare flops, three in each of 28 islands at the intake, the
+  descriptors and retire, behind 12 spare clock gates (``ICGx1``). A gate
+  clocks the flops of up to three islands within 20 µm of each other. Its
+  enable is tied low and its test enable is on ``scan_en``, so these flops
+  take no clock in functional mode, and shift clocks them.
+- 16 ungated spare flops, two in each of the four islands nearest the notch's
+  corner and the four nearest the coefficient port registers. The tree builds
+  them with the port registers (the same early arrival at both corners), but
+  they do not count in the port registers' mean. The clock report lists their
+  arrivals and holds them to the port registers' 30 ps window.
+
+Only the ungated spare flops may serve on a port path, as a port register of
+``req_``, ``res_`` or ``coef_``. A gated spare flop has one clock stage more
+and must not. No spare flop may drive an SRAM input or capture an SRAM
+output, because those flops need the 20 to 30 ps lead of the SRAM clock pin,
+which metal cannot give.
+
+The spare clock gates are an exception to rules 1 and 4 of release 1.1: they
+are not ``iqt_clock_gate`` instances of the RTL but cells of the flow, and
+they gate 6 to 9 flops in up to three islands. The constraints of both modes
+take their enables as unknown, so that the timer clocks their flops and times
+the scan links through them as an ECO will leave them.
+
+About 100 spare flops keep power within the goal: an ungated flop takes
+about 1.7 µW with its share of the tree, and a gated one none but its
+gate's share of about 1.2 µW, so the spares add about 0.04 mW of clock and
+flop power.
+
+Using the spares in a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO keeps every cell and its place, the fill, M1 and the power
+layers M8 and M9. Only the signal wiring on M2 to M7 and its vias change.
+
+- A spare gate is used by cutting its inputs from their tie net and wiring
+  them to the logic, and its output to its load.
+- A spare flop is used by moving its data input from the tie-low net to the
+  logic. Its clock, scan enable and chain stay.
+- A gated spare flop also needs its clock gate opened: the gate's enable moves
+  from the tie-low net to the island's tie-high cell, or to a logic enable.
+  The other flops of that gate are then clocked too, with their data still
+  tied low.
+
+The spare-cell list of the hand-off views gives each spare's instance, cell,
+type, kind and place.
+
+Spare cell check
+~~~~~~~~~~~~~~~~
+
+``make check-spares`` is an own check of ``make signoff``. It reads the
+island list and the final layout and requires every spare to stand in its
+island's place with its cell, gate inputs tied in the island, flop data inputs
+and gate enables tied low, scan and test enables on ``scan_en``, gated flops
+behind their spare gate and ungated ones on the free clock, and no spare at a
+chain's end. It gives the count and area by type and kind, and the worst and
+95th-percentile distance from each logic cell to the nearest spare of each
+gate type, for the whole block (at most 15 µm), retire's request path and the
+port registers (at most 5 µm).
+
+Grid at SRAM pins
+~~~~~~~~~~~~~~~~~
+
+The grid keeps every supply via and strap 0.144 µm from each SRAM signal pin
+on M4 and M5, the pin access distance derived under Power, and
+``make check-sram-access`` is an own check of ``make signoff``. On this
+floorplan the nearest grid shape was already 0.416 µm from any pin, so the
+grid of release 2.3 equals release 2.2's, and the check finds no pin on
+either layout. The three M4 violations of release 2.2's first release run
+lay between a coefficient macro's write-data pin and the macro's own VDD pin,
+0.024 µm away, which no grid setting moves (runs record "Grid keep-out at
+SRAM signal pins"). The router stays responsible for those pins, and the
+final stage stops on any router violation. IR drop stays at most 3%.
+
+Scan enable
+~~~~~~~~~~~
+
+No sign-off mode times ``scan_en`` to the scan-enable and test-enable pins,
+because both modes hold it by case analysis. ``make report-scan-enable``
+gives the latest arrival of ``scan_en`` at SS on the final layout, from the
+port, at every scan-enable pin of a scan flop and test-enable pin of a clock
+gate, beside the flow's constraint of five functional periods. The
+integration notes give the figure and what the top or tester must allow for
+it.
+
+Clock report
+~~~~~~~~~~~~
+
+Each figure of the clock report names its corner and its basis. Insertion
+is the latest late arrival, with the constraints' 5% derate. Skew, SRAM
+leads and the port registers' mean use each sink's nominal arrival, the mean
+of its early and late arrivals. This is why an insertion of 284.1 ps, a skew
+of 74.3 ps and a port registers' mean of 196.7 ps stood together in release
+2.2's figures: the flops' nominal arrivals ran from 188.7 to 263.0 ps. The
+README's table names the basis beside each clock figure.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+The four-state check resets the block in mid-traffic at several points of its
+traffic (an answer half sent, a request withdrawn as ``rst_n`` falls, a
+coefficient beat inside a TU, a TU header, the edge after a configuration
+packet), and requires ``coef_ready``, ``req_ready`` and ``res_valid`` low from
+the edge that samples ``rst_n`` low to the second edge after it rises. A copy
+whose ``coef_ready`` ignores the port reset fails it (runs record "Resets at
+several points of the traffic, and scan_en at SS").
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's ``rtl`` check leaves the upper bits of every product of the design
+to random cycles: the 24 lanes' products, the dequantizer's two product
+stages and retire's unit area, 722 points on release 2.2's synthesized
+netlist. The check and synthesis build each product as a different adder
+tree, so no inner node matches and each upper bit is a whole multiplier for
+the check's solver (runs record "Equivalence proof of every compare point").
+Writing every product out in the RTL as radix-4 rows in carry-save form,
+with the same latency, let the check prove every point, but synthesis grew
+to 63,770 cells, over release 1.1's goal of 63,500, and by 116.7 µm², which
+the spare cells need. A synthesis setting without the hardest rewrites left
+718 points. Release 2.3 keeps release 2.2's RTL, and the item stays open.
+
+The check compares the spare clock gates held open, as the constraints time
+them, because a flop behind a gate whose enable is tied low is never clocked
+and its next state is left undecided.
+
+Targets of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ================================
+Target                                      Bound
+==========================================  ================================
+utilization over the L, spares counted      at most 52.0% (cells at most
+                                            9,940 µm²)
+spare cells                                 every cell within 15 µm, every
+                                            cell of retire's request path and
+                                            every port register within 5 µm
+                                            of a spare of each gate type
+power of the workload run at TT             at most 59.37 mW
+flops and clock tree power                  at most 11.84 mW
+clock at the notch                          within 5 ps of 198.0 ps (SS) and
+                                            126.4 ps (FF)
+skew, insertion                             at most 80 ps, at most 350 ps
+SRAM clock lead                             20 to 30 ps on every SRAM clock pin
+hold buffers                                below 10% of cell area
+SLVT cells                                  at most 28%
+IR drop                                     at most 3%
+supply shapes at SRAM signal pins           none within 0.144 µm on M4 or M5
+==========================================  ================================
+
+Every case set (release 2.1's, 2.0's and 1.1's) gives the same output in the
+same cycles on release 2.3's RTL and final netlist as on release 2.1's RTL.
+Every locked limit, the outline, the 167 pins and release 1.1's goals hold.

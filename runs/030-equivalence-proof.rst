@@ -156,11 +156,19 @@ out 186 buffers, 37 ``HB1xp67`` cells and the two tie cells as well, which
 together make the difference of 225. No fill or tap cell is in either,
 since both counts read the netlist before the floorplan.
 
-Open
-----
+Decision
+--------
 
-- Attempt 3 misses release 1.1's goal of at most 63,500 cells after
-  synthesis by 252 cells (63,752 in sign-off's count), and takes 116.7 µm²
-  of the about 450 µm² that release 2.3 has free below 52.0% of the L.
-- The check did not run on a routed netlist of the change, nor did a full
-  run of the flow or sign-off.
+Release 2.3 keeps release 2.2's RTL, and ``f8d78b7`` takes the multiplier
+form of ``bb27a8b`` back out. Attempt 3 proves every point, but it misses
+release 1.1's goal of at most 63,500 cells after synthesis by 252 cells
+(63,752 in sign-off's count), which sign-off's ``goals`` check holds, and it
+takes 116.7 µm² of the about 450 µm² that release 2.3 had free below 52.0% of
+the L before its spare cells, which took 344 µm² (runs record "Spare cells of
+release 2.3"). The item stays open in the README with the count and the
+cause: 722 points on release 2.2's synthesized netlist, 733 on its placed
+netlist and 744 of 37,938 on release 2.3's final netlist rest on random
+cycles, the upper bits of every product of the design.
+
+The check did not run on a routed netlist of the change, nor did a full run
+of the flow or sign-off.
