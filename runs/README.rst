@@ -704,3 +704,90 @@ decided something are beside this file.
      -
      - 9,173.0 (movable cells)
      - ``030-equivalence-proof.rst``
+   * - 2026-12-22 20:45 to 20:56
+     - ``2eda46b`` working tree, global placement with spare sites on
+       release 2.2's scan-swapped database, three trials
+     - global placement; 98, 47 and then 30 retire islands after three
+       rounds as the targets were narrowed and held
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``033-spare-cells.rst``
+   * - 2026-12-22 20:55 to 21:00
+     - ``2eda46b`` working tree, spare cells run 1, ``make flow-route``,
+       then sign-off's timing group
+     - routed; notch 204.5 ps; 8 cells beyond 5 µm of a spare;
+       ``constrained`` failed on 17 scan inputs in each mode
+     - +26.0 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - none
+     - 0
+     - 9,816.1
+     - ``033-spare-cells.rst``
+   * - 2026-12-22 21:13 to 21:21
+     - ``2eda46b`` working tree, spare cells run 2, ``make flow-final``
+     - final; notch 200.3 ps, skew 90.3 ps; 3 cells beyond 5 µm
+     -
+     -
+     -
+     - none
+     - 0
+     - 9,799.5
+     - ``033-spare-cells.rst``
+   * - 2026-12-22 21:26 to 21:32
+     - run 2's placed design, tree advance 36 and 39 ps, to the final layout
+     - final; notch 200.8 and 198.7 ps, skew 76.3 and 72.3 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``033-spare-cells.rst``
+   * - 2026-12-22 21:35 to 21:41
+     - ``8715230`` working tree, spare cells run 3, ``make flow-final``
+     - final; notch 199.4 ps, skew 64.4 ps; spare cell check passed
+     - +14.0 (flow)
+     - 0
+     - +7.7 (FF, flow)
+     - none
+     - 0
+     - 9,812.9 (51.68%)
+     - ``033-spare-cells.rst``
+   * - 2026-12-22 21:45 to 22:34
+     - run 3's layout, whole sign-off on the working tree of ``2e84ac2``
+     - SIGNOFF FAIL: ``equiv`` undecided on 14 gated spare flops,
+       ``constrained`` on the 12 spare gate enables; 26 checks passed
+     - +23.8 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - none
+     - 0
+     - 9,812.9
+     - ``033-spare-cells.rst``, ``034-release-2.3.rst``
+   * - 2026-12-22 22:12 to 22:29
+     - run 3's layout, ``equiv`` with the spare gates held open, timing
+       group with the gates open by case analysis
+     - ``equiv`` and ``constrained`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``034-release-2.3.rst``
+   * - 2026-12-22 22:21 to 22:30
+     - ``8715230`` with the gates' case analysis, ``make flow-final`` and
+       the placed-design checks of continuous integration
+     - final DEF equal to run 3's; placed checks and equivalence passed
+     - +14.0 (flow)
+     - 0
+     - +7.7 (FF, flow)
+     - none
+     - 0
+     - 9,812.9
+     - ``034-release-2.3.rst``
