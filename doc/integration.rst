@@ -10,7 +10,7 @@ in the Melfi-IQT specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.2's final layout into
+``make handoff`` builds every view of release 2.3's final layout into
 ``build/flow/handoff/``. It runs the whole flow first when the final layout is
 missing.
 
@@ -31,7 +31,9 @@ the other corners
 ``*.final.sdc``            the port delays resolved
 ``port_registers.tcl``     the search for the port registers, which the committed
                            functional constraints source from their own folder
-``iqt.clock.rpt``          the clock report of the final layout
+``iqt.clock.rpt``          the clock report of the final layout, functional mode
+``iqt.spares.csv``         the spare-cell list: instance, cell, type, kind and
+                           place of every spare (see `Spare cells`_)
 =========================  ======================================================
 
 Each timing model is written in a session of its own, with that corner's
@@ -43,14 +45,14 @@ arcs are plain delay arcs and carry none. Your top's cell derates apply to
 them as to any cell, and must not be applied to the setup and hold checks
 again. On release 2.1's models the block's derate added 20 to 23 ps to each
 clock-to-output arc at the slow corner and 11 to 12 ps at the fast one, and
-this was not measured again on release 2.2's. Figures that rest on the SRAM
-views are estimates.
+this was not measured again on release 2.2's or 2.3's. Figures that rest on
+the SRAM views are estimates.
 
 Each model also gives the block's clock insertion, as its minimum and maximum
 clock tree path. Time the block with propagated clocks. With an ideal clock
 the timer takes the insertion off the arcs (the minimum off the setup checks
 and the maximum off the clock-to-output delays), which moves them by about
-171 ps and 256 ps at the slow corner.
+178 ps and 252 ps at the slow corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +63,8 @@ with the same ``HANDOFF_LAYOUT`` and ``HANDOFF_DIR``. It builds nothing, so a
 missing view fails its check, as does a file that does not parse or a report
 that gives no figure. Each check prints its items and ends with a ``PASS`` or
 ``FAIL`` line, and the target ends with a count of the checks that passed
-and failed. The logs and the block's timing tables go to
+and failed. The spare-cell list is read back against the final DEF and the
+hand-off netlist. The logs and the block's timing tables go to
 ``build/flow/handoff_check/``.
 
 .. list-table::
@@ -121,13 +124,23 @@ and failed. The logs and the block's timing tables go to
        wire, so it has no parasitics, and the check lists it.
      - The values. The corners are extracted with the platform's one set of
        rules, so the three files hold nearly the same parasitics.
+   * - ``spares``
+     - ``iqt.spares.csv`` with the final DEF and ``iqt.v``
+     - The list has its seven columns. Every listed spare stands in the DEF
+       with the listed cell, place and orientation, and in ``iqt.v`` as the
+       listed cell. Every instance of the DEF named ``spare_`` is listed.
+     - The spares' connections (tie nets, clocks, scan enable and chains),
+       which the spare cell check of ``make signoff`` holds on the final
+       layout.
 
-On the layout of release 2.2 every check passed, and the target printed
-``check-handoff: 5 passed, 0 failed``. The models agree with the block within
-0.38 ps at every corner (0.37 ps on release 2.1's layout), and every
-driver of the netlist has a load and its parasitics. To build the views of an
-older release, run the same targets in a worktree of its commit (README,
-table of releases).
+On the layout of release 2.3 every check passed, and the target printed
+``check-handoff: 6 passed, 0 failed`` (runs record "Release 2.3 run"). The
+models agree with the block within 0.78 ps at every corner (0.38 ps on
+release 2.2's layout), every loaded net of the netlist has its parasitics,
+and all 4,292 listed spares stand in the DEF and the netlist as listed. The
+parasitics check lists the 3,800 outputs of the spare gates as drivers
+without a load, and no other. To build the views of an older release, run the same targets in a
+worktree of its commit (README, table of releases).
 
 Outline and pins
 ----------------
@@ -168,68 +181,82 @@ Clock
 are sinks like any other flop, and every figure in this section counts them.
 Each of the 384 register clock gates takes its clock from a branch of the tree
 and drives a leaf buffer of its own for its flops. The other 22 gates pass the
-clock of an SRAM port only in cycles with an access. The figures below are an
-excerpt of ``iqt.clock.rpt`` from the layout of release 2.2 (runs record
-"Release 2.2 run"), timed on its extracted wires in functional mode. An
-arrival is the mean of the early and late arrivals at a pin, in ps from the
-edge at ``clk``.
+clock of an SRAM port only in cycles with an access. The 12 spare clock gates
+take their clock from a leaf of the tree and clock the 84 gated spare flops
+(see `Spare cells`_). Their enables are tied low, but the constraints hold
+them open, as an ECO leaves them, so the figures count these flops as
+clocked.
 
-=================  ===========================  ===========================
-Sinks              SS                           FF
-=================  ===========================  ===========================
-12,081 flops       188.7 to 263.0, mean 229.0   123.8 to 168.8, mean 145.3
-22 SRAM pins       201.7 to 211.8, mean 207.2   127.6 to 132.6, mean 131.2
-Latest insertion   284.1 (late arrival)         181.3 (late arrival)
-Global skew        74.3                         44.9
-=================  ===========================  ===========================
+The figures below are an excerpt of ``iqt.clock.rpt`` from the layout of
+release 2.3 (runs record "Release 2.3 run"), timed on its extracted wires in
+functional mode with the constraints' 5% derate, in ps from the edge at
+``clk``. Insertion is the latest late (derated) arrival. Every other figure
+uses each pin's nominal arrival, the mean of its early and late (derated)
+arrivals.
+
+=================  ==============  ===========================  ===========================
+Sinks              Basis           SS                           FF
+=================  ==============  ===========================  ===========================
+12,181 flops       nominal         195.5 to 260.0, mean 237.1   124.7 to 164.3, mean 148.3
+22 SRAM pins       nominal         210.3 to 224.6, mean 219.6   129.1 to 139.8, mean 135.8
+Latest insertion   late (derated)  280.7                        176.2
+Global skew        nominal         64.4                         39.7
+=================  ==============  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
+Sign-off's clock check gives a skew of 63.2 ps on the same layout, by its own
+method.
 
 Every gated flop has its gate as one stage more, and the tree gives the
 free-running flops the same number of stages. The tree is asked for the port
-registers 36 ps and the SRAM clock pins 25 ps ahead of the other flops and
-builds that difference as skew, so the other registers come later than the
-port registers. The port registers' mean arrival, which is the clock at the
-notch, is 196.7 ps at SS and 126.9 ps at FF. The mean arrival of all
-registers, which sign-off reports as the block's clock arrival, is 231.3 ps
-at SS and 147.6 ps at FF, 34.6 ps and 20.7 ps later.
+registers 39 ps (36 ps in release 2.2) and the SRAM clock pins 25 ps ahead of
+the other flops and builds that difference as skew, so the other registers
+come later than the port registers. The port registers' mean arrival, which is
+the clock at the notch, is 199.4 ps at SS and 128.7 ps at FF. The mean arrival
+of all registers, which sign-off reports as the block's clock arrival, is
+238.1 ps at SS and 149.4 ps at FF, 38.7 ps and 20.7 ps later.
 
 Port registers
 ~~~~~~~~~~~~~~
 
-These are the registers on the port paths, with the arrival of each
+These are the registers on the port paths, with the nominal arrival of each
 interface's registers and their spread. None of them sits behind a clock gate.
+The last row gives the 16 ungated spare flops, which the tree clocks with the
+port registers but which do not count in their mean.
 
-=========  =========  =================================  =================================
-Interface  Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
-=========  =========  =================================  =================================
-``coef_``  154        192.2, 195.3, 200.4 (8.2)          124.1, 126.0, 130.0 (5.9)
-``req_``   35         196.7, 199.2, 199.7 (3.1)          126.2, 127.2, 127.5 (1.3)
-``res_``   63         191.5, 198.6, 204.9 (13.5)         124.6, 128.9, 133.0 (8.4)
-``rst_n``  5          192.4, 199.6, 204.9 (12.4)         124.8, 128.3, 132.9 (8.0)
-all        253        mean 196.7, farthest 8.3           mean 126.9, farthest 6.0
-=========  =========  =================================  =================================
+===============  =========  =================================  =================================
+Interface        Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
+===============  =========  =================================  =================================
+``coef_``        154        195.5, 198.4, 200.2 (4.7)          127.0, 128.5, 129.9 (3.0)
+``req_``         35         199.0, 201.9, 203.7 (4.7)          128.6, 129.5, 130.5 (1.9)
+``res_``         63         197.2, 200.6, 204.8 (7.6)          126.7, 128.5, 132.0 (5.3)
+``rst_n``        5          195.7, 199.5, 202.8 (7.1)          127.0, 128.0, 129.5 (2.5)
+all              253        mean 199.4, farthest 5.4           mean 128.7, farthest 3.3
+ungated spares   16         198.2, 199.5, 200.4 (2.2)          128.4, 128.9, 129.7 (1.3)
+===============  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.2 holds it
-within 1.3 ps of those figures, inside the 5 ps that the specification
-allows. Sign-off measures the port registers, with the scan chain ends,
-against the mean arrival of all registers instead, and there the farthest is
-40.1 ps away at SS, within the 47.15 ps (5% of the period) that sign-off
-allows. Sign-off timed every port register at its own arrival, so the spread
-inside an interface is already paid for inside the block.
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.3 holds it
+within 1.4 ps at SS and 2.3 ps at FF of those figures, inside the 5 ps that
+the specification allows. Each ungated spare flop lies within 1.2 ps of the
+port registers' mean at both corners, and the clock report lists each one.
+Sign-off measures the port registers, with the scan chain ends, against the
+mean arrival of all registers instead, and there the farthest is 40.6 ps away
+at SS, within the 47.15 ps (5% of the period) that sign-off allows. Sign-off
+timed every port register at its own arrival, so the spread inside an
+interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-197 ps at SS and 127 ps at FF after the edge that reaches the block's ``clk``
+199 ps at SS and 129 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
 later, and from the hold margin of ``res_``, since it samples later. One that
 is clocked earlier takes it from the ``res_`` setup budget (375 ps) and from
 the hold margin of ``req_``. The timing models carry the block's insertion as
-a clock tree path (170.95 ps minimum and 256.09 ps maximum for a rising
-clock at SS, at the smallest clock transition of their tables), so a top that is
+a clock tree path (177.84 ps minimum and 251.88 ps maximum for a rising clock
+at SS, at the smallest clock transition of their tables), so a top that is
 timed with propagated clocks and these models includes it.
 
 SRAM clock pins
@@ -239,44 +266,106 @@ Each SRAM clock pin is clocked ahead of the flops that launch into it (the
 lead), so that input hold at the SRAM needs few delay cells. The table gives
 each pin's arrival at SS and FF, the mean arrival of its launching and
 capturing flops at SS, the lead at SS, and the skew, which is the largest
-distance between the pin and any flop that it talks to. The read data of
-every residual bank reaches the same registers through the bank select, so
-the twelve banks share one capturing set. The write ports of the two-port
-macros have no capturing flops.
+distance between the pin and any flop that it talks to. Every figure uses
+nominal arrivals. The read data of every residual bank reaches the same
+registers through the bank select, so the twelve banks share one capturing
+set. The write ports of the two-port macros have no capturing flops.
 
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         208.0    132.1    229.1   21.1    227.1     38.0     24.8
-``coef_ram[0]`` wclk         208.2    132.6    230.0   21.8        -     46.9     29.8
-``coef_ram[1]`` rclk         206.8    130.9    233.9   27.1    230.0     40.3     26.5
-``coef_ram[1]`` wclk         206.3    130.5    229.2   22.9        -     42.1     27.6
-``coef_ram[2]`` rclk         205.5    130.5    228.6   23.1    226.2     24.8     18.0
-``coef_ram[2]`` wclk         206.1    130.9    229.7   23.6        -     44.5     29.4
-``coef_ram[3]`` rclk         207.5    131.7    230.0   22.5    228.7     45.6     29.8
-``coef_ram[3]`` wclk         206.5    131.5    230.3   23.8        -     48.6     32.3
-``desc_ram`` clk             204.2    131.1    226.3   22.1    224.1     22.8     17.7
-``scale_ram`` clk            204.0    131.2    226.9   22.9    225.8     25.4     16.2
-``res_ram_0_cb`` clk         210.0    132.2    235.3   25.4    230.7     53.0     33.0
-``res_ram_0_cr`` clk         209.8    132.4    237.6   27.8    230.7     50.8     36.4
-``res_ram_0_y0`` clk         204.0    129.3    229.8   25.8    230.7     32.4     22.5
-``res_ram_0_y1`` clk         210.3    132.5    235.7   25.5    230.7     33.6     22.9
-``res_ram_0_y2`` clk         201.7    127.6    230.7   28.9    230.7     34.7     24.2
-``res_ram_0_y3`` clk         209.8    131.8    234.7   25.0    230.7     49.0     30.6
-``res_ram_1_cb`` clk         211.8    132.5    237.6   25.8    230.7     47.3     29.5
-``res_ram_1_cr`` clk         211.2    132.1    237.9   26.7    230.7     48.2     28.8
-``res_ram_1_y0`` clk         205.0    130.8    231.8   26.8    230.7     31.4     21.1
-``res_ram_1_y1`` clk         206.6    132.1    231.7   25.1    230.7     29.8     19.7
-``res_ram_1_y2`` clk         203.7    128.9    232.2   28.5    230.7     32.7     22.9
-``res_ram_1_y3`` clk         211.0    132.0    239.9   28.8    230.7     37.0     27.4
+``coef_ram[0]`` rclk         214.4    131.7    239.8   25.5    234.9     25.7     19.7
+``coef_ram[0]`` wclk         215.1    132.0    238.1   23.0        -     44.8     30.4
+``coef_ram[1]`` rclk         214.9    134.1    239.9   25.0    235.7     40.1     26.2
+``coef_ram[1]`` wclk         214.8    130.6    237.2   22.4        -     32.1     25.7
+``coef_ram[2]`` rclk         219.2    136.3    244.0   24.7    237.2     39.5     26.0
+``coef_ram[2]`` wclk         216.4    131.2    243.1   26.7        -     33.1     29.3
+``coef_ram[3]`` rclk         224.6    138.6    253.1   28.5    236.4     28.6     20.4
+``coef_ram[3]`` wclk         210.3    129.1    235.4   25.1        -     41.5     28.8
+``desc_ram`` clk             216.6    133.6    244.3   27.8    232.4     36.6     26.1
+``scale_ram`` clk            219.4    135.7    245.9   26.4    235.2     33.0     23.5
+``res_ram_0_cb`` clk         219.0    136.3    244.4   25.4    239.3     34.3     24.4
+``res_ram_0_cr`` clk         224.1    139.7    249.9   25.8    239.3     31.0     19.6
+``res_ram_0_y0`` clk         219.1    134.8    241.2   22.1    239.3     31.3     20.5
+``res_ram_0_y1`` clk         224.2    139.8    250.0   25.8    239.3     28.9     19.4
+``res_ram_0_y2`` clk         224.0    138.5    249.2   25.2    239.3     28.2     21.1
+``res_ram_0_y3`` clk         223.9    138.0    249.1   25.2    239.3     29.6     20.1
+``res_ram_1_cb`` clk         221.5    139.6    250.3   28.8    239.3     34.9     20.6
+``res_ram_1_cr`` clk         221.4    139.6    249.6   28.2    239.3     34.5     20.0
+``res_ram_1_y0`` clk         220.7    135.6    248.4   27.8    239.3     34.6     28.8
+``res_ram_1_y1`` clk         220.2    137.4    244.2   24.0    239.3     33.8     22.3
+``res_ram_1_y2`` clk         224.3    138.9    249.9   25.6    239.3     31.1     25.2
+``res_ram_1_y3`` clk         222.4    137.1    246.0   23.6    239.3     31.1     22.1
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
 descriptor and scaling macros ``u_coefbuf.u_desc_ram.u_macro`` and
 ``u_dequant.u_scale_ram.u_macro``, and the residual banks
 ``u_resbank.u_res_ram_U_B.u_macro``. Every lead lies in the specification's
-window of 20 to 30 ps at SS. The SRAMs sit inside the block and talk to no
-port, so nothing at the top needs to be balanced to them.
+window of 20 to 30 ps at SS, from 22.1 to 28.8 ps. The window holds at SS,
+where the tree is built, and at FF the leads are 14.6 to 20.9 ps. The SRAMs
+sit inside the block and talk to no port, so nothing at the top needs to be
+balanced to them.
+
+Spare cells
+-----------
+
+Release 2.3 holds 4,292 spare cells for metal-only ECOs, in 190 islands over
+the standard-cell region. ``iqt.spares.csv`` lists every one with its
+instance, cell, type, kind and place. The type is the function (``nand2``,
+``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22``, ``xor2``, ``tielo``,
+``tiehi``, ``sdfh`` or ``icg``). The place is the placement point of the
+final DEF in µm in the block's coordinates (``x_um`` and ``y_um``) and the
+orientation in the database's names (``R0`` or ``MX``, which the DEF writes
+as N and FS).
+
+================  =====  ========================================================
+Kind              Cells  Contents
+================  =====  ========================================================
+``grid``          2,332  106 islands on a 17.5 µm grid, so that every standard
+                         cell lies within 15 µm of a spare gate of each type
+``control``       1,848  84 islands at retire's request path, the port
+                         registers, the intake's decode and the descriptor
+                         registers, so that every cell of the request path and
+                         every port register lies within 5 µm of a spare gate
+                         of each type
+``gated flop``    84     scan flops (``SDFHx1``) behind the spare clock gates,
+                         three in each of 28 islands
+``ungated flop``  16     scan flops (``SDFHx1``) on the free clock, two in each
+                         of eight islands at the notch and the coefficient port
+``clock gate``    12     clock gates (``ICGx1``) with their enable tied low,
+                         each for the gated flops of up to three islands
+all               4,292
+================  =====  ========================================================
+
+An island holds four NAND2, four NOR2, four inverters, two buffers, two
+AOI22, two OAI22 and two XOR2 gates, with a tie-low and a tie-high cell, and
+the inputs of every gate are tied to the tie cell of its row pair. The 39
+islands at retire are SLVT and the others LVT. A spare flop has its data
+input tied low, its scan enable on ``scan_en`` and its output in a scan chain,
+never at a chain's end, so that shift passes through every spare flop and
+using one changes no chain's ends.
+
+Only the 16 ungated spare flops may serve as a port register of ``coef_``,
+``req_`` or ``res_``. The tree clocks them with the port registers at both
+corners, and the clock report lists each one against the port registers'
+mean. A gated spare flop has one clock stage more and must not. No spare flop
+may drive an SRAM input or capture an SRAM output, because those flops need
+the 20 to 30 ps lead of the SRAM clock pin, which metal cannot give.
+
+A gated spare flop takes no clock in functional mode until its spare clock
+gate is opened. To use one, move the gate's enable from the tie-low net to the
+island's tie-high cell or to a logic enable. The other flops behind that gate
+are then clocked too, with their data still tied low. The committed
+constraints hold the spare gates' enables at 1 by case analysis, so the views
+time every spare flop as clocked.
+
+A metal-only ECO keeps every cell and its place, the fill, M1 and the power
+layers M8 and M9, and changes only the signal wiring on M2 to M7 and its vias.
+A spare gate is used by cutting its inputs from the tie net and wiring them to
+the logic, and its output to its load. A spare flop is used by moving its data
+input from the tie-low net to the logic, and its clock, scan enable and chain
+stay.
 
 Port budgets
 ------------
@@ -293,23 +382,23 @@ Interface          Budget outside the block                 Mode
 In functional mode every port delay of the ``coef_``, ``req_`` and ``res_``
 interfaces counts from the port register nearest the port registers' mean
 arrival. The written ``iqt_func.final.sdc`` names its clock pin as the
-reference pin (``u_intake.entry_data[1][24]$_DFFE_PP_/CLK``). Sign-off counts
+reference pin (``u_retire.res_data[42]$_DFFE_PP_/CLK``). Sign-off counts
 budgets from the mean arrival of all registers, which comes later, so each
 input's latest arrival and each output's earliest required time are moved by
-the time from that register to the mean of all registers, 31 ps in the
-written file. The latest arrivals are therefore 456 ps on the ``coef_``
-inputs, 501 ps on the ``req_`` inputs and 406 ps on ``res_ready``, and every
-output of the three interfaces has a minimum delay of −31 ps. No budget is
+the time from that register to the mean of all registers, 38 ps in the
+written file. The latest arrivals are therefore 463 ps on the ``coef_``
+inputs, 508 ps on the ``req_`` inputs and 413 ps on ``res_ready``, and every
+output of the three interfaces has a minimum delay of −38 ps. No budget is
 looser than one counted from the mean of all registers.
 
 For reconstruction nothing changes. Balance its tree to the port registers as
 before, and it gets at least the budgets in the table. The move only makes the
-block's own checks stricter, by 31 ps on the setup of each input and on the
+block's own checks stricter, by 38 ps on the setup of each input and on the
 hold of each output.
 
 Reset and scan in functional mode, and every port in shift mode, count from
 the register nearest the mean arrival of all registers, which the written
-files name as ``u_dequant.gen_s5[3].stage_register[21]$_DFF_P_/CLK``.
+files name as ``u_dequant.gen_s3[3].stage_register[6]$_DFF_P_/CLK``.
 Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 driving 5 fF. In shift mode ``clk`` runs at 10 ns with ``scan_en`` held at 1,
 and every port has half the period.
@@ -326,30 +415,33 @@ five functional periods (4,715 ps) for setup.
 
 ``make report-scan-enable`` gives the latest arrival at these pins on the
 final layout at SS, with its extracted wires, and the path of least slack
-against the flow's constraint. The table gives the figures of release 2.2,
-from that report on the final layout of the run record "Release 2.2 run" (run
-record "Resets at several points of the traffic, and scan_en at SS"). Times
-are late and derated, in ps.
+against the flow's constraint. The table gives the figures of release 2.3,
+from that report on the layout of release 2.3 (runs record "Release 2.3
+run"). Times are late and derated, in ps.
 
 ==================  ======  ===========================  ========  ========
 Pins                Count   Latest arrival after port    Settle    Slack
 ==================  ======  ===========================  ========  ========
-SE of scan flops    12,081  1,623.4                      1,522.5   2,470.5
-SE of clock gates   406     1,322.4                      1,261.9   2,731.1
+SE of scan flops    12,181  1,610.3                      1,490.6   2,493.3
+SE of clock gates   418     1,354.2                      1,309.3   2,674.6
 ==================  ======  ===========================  ========  ========
 
-The latest arrival at the scan flops, of a rising ``scan_en``, and their path
-of least slack, of a falling one 1,621.3 ps after the port, both end at
-``u_retire.gen_chroma_map[7].cb_entries[8]`` after 22 buffers and inverters.
-The latest arrival at the clock gates is also their path of least slack, and
-ends at ``u_pass_row.u_output.g_word[0].u_gate_joint`` after 16. The settle
-time and slack in the table are those of the path of least slack.
+The latest arrival at the scan flops and their path of least slack, which
+arrives 1,610.2 ps after the port, both follow a rising ``scan_en`` through
+the same 19 buffers and inverters into retire's chroma coverage maps. They end
+at ``u_retire.gen_chroma_map[6].cb_entries[26]`` and
+``u_retire.gen_chroma_map[7].cb_entries[8]``. The latest arrival at the clock
+gates ends at ``u_resbank.gen_bank[2].gen_slice[1].u_gate_write_data`` after
+17, and their path of least slack, 1,336.9 ps after the port, at
+``u_coefbuf.coef_ram[1].u_write_clock_gate`` after 15. The counts include the
+spare flops and the spare clock gates. The settle time and slack in the table
+are those of the path of least slack.
 
 The settle time is the time from a change of ``scan_en`` at its port to the
 ``clk`` edge at the clock port that first shifts or captures with the new
 value. It is the arrival after the port, plus the pin's setup time and the
 28 ps of uncertainty, less the early clock arrival at that flop or gate. Your
-top or tester must let ``scan_en`` settle at the port at least 1,522.5 ps
+top or tester must let ``scan_en`` settle at the port at least 1,490.6 ps
 before that edge, which is less than two functional periods. The flow lays
 the block out to a stricter rule, which you can design to instead:
 ``scan_en`` changes at most half a functional period after a clock edge,
@@ -361,18 +453,21 @@ covers setup at SS alone and gives no hold figure.
 Power
 -----
 
-Sign-off gives the block 59.37 mW at TT over the testbench's workload run,
-40.69 mW of it in the macros. The figure rests on the SRAM views, so it is an
-estimate. Release 2.0's workload run is longer than release 1.1's, 805,022
-cycles against 255,763, because it adds 24 narrow segments, so the figure
-cannot be compared directly with release 1.1's 63.5 mW.
+On the layout of release 2.3 (runs record "Release 2.3 run") sign-off gives
+the block 57.02 mW at TT over the testbench's workload run, 40.66 mW of it in
+the macros and 11.50 mW in the flops and the clock tree. The figure rests on
+the SRAM views, so it is an estimate. Release 2.0's workload run is longer
+than release 1.1's, 805,022 cycles against 255,763, because it adds 24 narrow
+segments, so the figure cannot be compared directly with release 1.1's
+63.5 mW.
 
-The block's static IR drop is 1.32% of the supply, against 3% on each rail.
-Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW for each 128x64 and 0.5 mW
-for the 64x28 to the power that the macros' Liberty views give, so the figure
-is an upper bound for the specification's case. The core's own drop adds to
+The block's static IR drop is 1.42% of the supply on VSS and 1.36% on VDD,
+against 3% on each rail. Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW
+for each 128x64 and 0.5 mW for the 64x28 to the power that the macros'
+Liberty views give, so the figure is an upper bound for the specification's
+case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.68% at the block's M9 pins.
+drop at most 1.58% at the block's M9 pins.
 
 Changes to the hand-off
 -----------------------
@@ -500,3 +595,18 @@ the notch, so a neighbour built for release 2.1 works with it as it is. Every
 view is new, since every cell is placed and routed anew. Take the timing
 models, netlist and parasitics of release 2.2 together, and check the top's
 timing again with them.
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 changes nothing at the ports. It is release 2.2's function laid
+out again with spare cells (see `Spare cells`_), in the same outline, with the
+same pins and port budgets. The clock at the notch is now 199.4 ps at SS and
+128.7 ps at FF, within the 5 ps of release 1.0's figures, so a notch balanced
+to release 1.0 or 2.2 can stay as it is. The written constraints count the
+port delays from a new reference register, 38 ps ahead of the mean of all
+registers (see `Port budgets`_). The block's IR drop is 1.42%, against 1.09%
+on release 2.2, so the core's grid may drop at most 1.58% at the block's M9
+pins. The hand-off views add the spare-cell list. Every view is new, so take
+the timing models, netlist and parasitics of release 2.3 together, and check
+the top's timing again with them.

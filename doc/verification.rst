@@ -788,6 +788,24 @@ runs were identical on the RTL and on the final netlist of the release run
 reached all 1,832 lines and 857 branches, and the mutant draw caught 27 of
 30 and 16 of 20, with the same seven survivors as releases 2.0 and 2.1.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps release 2.2's RTL, model and cases, and adds spare cells in
+the layout. The cycle check against release 2.1's RTL runs as for release
+2.2, on the RTL and on the final netlist, where the 100 spare flops stand in
+the chains with their data inputs tied. The scan shift simulation shifts
+through every chain with the spare flops in it. The spare cell check is an
+own check of ``make signoff`` (specification, section "Release 2.3"), and it
+was seen to fail on release 2.2's layout, which has no spares (runs record
+"Spare cells of release 2.3"). The four-state check resets at five points of
+its traffic, as described above, and runs in ``make test`` too.
+In the release run all 35 runs of the three case sets were identical on the
+final netlist, every chain shifted through with its spare flops, and the spare
+cell check passed (runs record "Release 2.3 run"). Coverage reached all 1,832
+lines and 857 branches, and the mutant draw caught 27 of 30 and 16 of 20,
+with the same seven survivors as releases 2.0 to 2.2.
+
 What is not checked
 -------------------
 

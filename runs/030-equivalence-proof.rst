@@ -167,7 +167,7 @@ takes 116.7 µm² of the about 450 µm² that release 2.3 had free below 52.0% o
 the L before its spare cells, which took 344 µm² (runs record "Spare cells of
 release 2.3"). The item stays open in the README with the count and the
 cause: 722 points on release 2.2's synthesized netlist, 733 on its placed
-netlist and 744 of 37,938 on release 2.3's final netlist rest on random
+netlist and 730 of 37,938 in release 2.3's run rest on random
 cycles, the upper bits of every product of the design.
 
 The check did not run on a routed netlist of the change, nor did a full run

@@ -704,7 +704,7 @@ decided something are beside this file.
      -
      - 9,173.0 (movable cells)
      - ``030-equivalence-proof.rst``
-   * - 2026-12-22 20:45 to 20:56
+   * - 2026-12-22 20:46 to 21:28
      - ``2eda46b`` working tree, global placement with spare sites on
        release 2.2's scan-swapped database, three trials
      - global placement; 98, 47 and then 30 retire islands after three
@@ -716,7 +716,7 @@ decided something are beside this file.
      -
      -
      - ``033-spare-cells.rst``
-   * - 2026-12-22 20:55 to 21:00
+   * - 2026-12-22 20:50 to 21:23
      - ``2eda46b`` working tree, spare cells run 1, ``make flow-route``,
        then sign-off's timing group
      - routed; notch 204.5 ps; 8 cells beyond 5 µm of a spare;
@@ -728,7 +728,7 @@ decided something are beside this file.
      - 0
      - 9,816.1
      - ``033-spare-cells.rst``
-   * - 2026-12-22 21:13 to 21:21
+   * - 2026-12-22 21:12 to 21:20
      - ``2eda46b`` working tree, spare cells run 2, ``make flow-final``
      - final; notch 200.3 ps, skew 90.3 ps; 3 cells beyond 5 µm
      -
@@ -758,7 +758,7 @@ decided something are beside this file.
      - 0
      - 9,812.9 (51.68%)
      - ``033-spare-cells.rst``
-   * - 2026-12-22 21:45 to 22:34
+   * - 2026-12-22 21:44 to 22:33
      - run 3's layout, whole sign-off on the working tree of ``2e84ac2``
      - SIGNOFF FAIL: ``equiv`` undecided on 14 gated spare flops,
        ``constrained`` on the 12 spare gate enables; 26 checks passed
@@ -769,7 +769,7 @@ decided something are beside this file.
      - 0
      - 9,812.9
      - ``033-spare-cells.rst``, ``034-release-2.3.rst``
-   * - 2026-12-22 22:12 to 22:29
+   * - 2026-12-22 21:54 to 22:24
      - run 3's layout, ``equiv`` with the spare gates held open, timing
        group with the gates open by case analysis
      - ``equiv`` and ``constrained`` passed
@@ -780,7 +780,7 @@ decided something are beside this file.
      -
      -
      - ``034-release-2.3.rst``
-   * - 2026-12-22 22:21 to 22:30
+   * - 2026-12-22 22:14 to 22:33
      - ``8715230`` with the gates' case analysis, ``make flow-final`` and
        the placed-design checks of continuous integration
      - final DEF equal to run 3's; placed checks and equivalence passed
@@ -790,4 +790,26 @@ decided something are beside this file.
      - none
      - 0
      - 9,812.9
+     - ``034-release-2.3.rst``
+   * - 2026-12-22 22:33 to 23:36, then 23:37 to 23:41
+     - fresh clone of ``0fc24e5``, ``make signoff SIGNOFF_ARGS=--record``,
+       then ``make handoff``, ``make check-handoff`` and ``make picture``
+     - SIGNOFF PASS, every own check passing, hand-off read back
+     - +23.8 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - none
+     - 0
+     - 9,812.9 (51.68%)
+     - ``034-release-2.3.rst``
+   * - 2026-12-22 22:41 to 23:04
+     - clean clone of ``b862934``, ``.ci/run`` with an empty home folder,
+       beside the release run
+     - passed: ``make test``, 8 passed, 0 failed, in 22.5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
      - ``034-release-2.3.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 iqt,bench_cycles,805022
 iqt,bench_worst_samples_per_cycle,0.727273
-iqt,cell_area_um2,9490.49
-iqt,clock_and_sequential_power_mw,11.5898
+iqt,cell_area_um2,9812.91
+iqt,clock_and_sequential_power_mw,11.4984
 iqt,core_area_um2,47006.6
 iqt,die_area_um2,47961
 iqt,excepted_endpoints,0
-iqt,exceptions,2
-iqt,hold_slack_ns,0.009282
+iqt,exceptions,4
+iqt,hold_slack_ns,0.007643
 iqt,period_ns,0.943
-iqt,power_mw,57.1142
-iqt,setup_slack_ns,0.028955
+iqt,power_mw,57.0228
+iqt,setup_slack_ns,0.023847
 iqt,synth_cells,62499
-iqt,timed_endpoints,52380
-iqt,wire_length_um,524171
+iqt,timed_endpoints,52580
+iqt,wire_length_um,534196
 iqt_chroma_eco,bench_cycles,805022
 iqt_chroma_eco,bench_worst_samples_per_cycle,0.727273
 iqt_chroma_eco,cell_area_um2,10724.1
