@@ -671,7 +671,10 @@ to S6 below, each fixed in the specification's section "Release 2.3".
        wide-shape spacing, plus the access via's pad and its enclosure,
        rounded up to whole tracks), and the query check uses the same
        number.
-     - the SRAM pin-access check, seen to fail on release 2.2's layout
+     - the SRAM pin-access check, seen to fail on a grid whose SRAM straps
+       stood 0.116 µm from the pins; it lists no pin on release 2.2's layout,
+       whose grid already kept 0.416 µm, since the violations of its first
+       release run lay at the macro's own supply pin
    * - S6
      - The README's table puts an insertion of 284.1 ps beside a skew of
        74.3 ps and a port registers' mean of 196.7 ps, which look
