@@ -2410,6 +2410,13 @@ The control logic where late changes are most likely gets islands too: the
 intake's packet and header decode and the coefficient buffer's descriptor
 registers, within 6 µm of each of their cells at placement.
 
+Release 2.3 has 190 islands: 106 on the grid, 39 at retire, 17 at the
+notch's port registers, 12 at the coefficient port registers, 2 at the reset
+registers and 14 at the intake and the descriptors. With the spare flops and
+their gates they make 4,292 cells and 344.3 µm², where about 250 µm² were
+planned, because the control logic took 84 islands where about 30 were
+counted (runs record "Spare cells of release 2.3").
+
 The standard-cell region is found by query: the rows that the floorplan left
 after cutting them at the notch and around each macro and its halo, less the
 tap cells. An island stands on whole sites of two or more rows, clear of taps
@@ -2468,7 +2475,9 @@ the scan links through them as an ECO will leave them.
 About 100 spare flops keep power within the goal: an ungated flop takes
 about 1.7 µW with its share of the tree, and a gated one none but its
 gate's share of about 1.2 µW, so the spares add about 0.04 mW of clock and
-flop power.
+flop power. The release run gave 11.50 mW for the flops and the clock tree,
+against 11.59 mW in release 2.2's run. The spares' own share was not
+measured apart.
 
 Using the spares in a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
