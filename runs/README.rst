@@ -813,3 +813,13 @@ decided something are beside this file.
      -
      -
      - ``034-release-2.3.rst``
+   * - 2026-12-22 23:44 to 00:02
+     - clean clone of ``94c39af``, ``.ci/run`` with an empty home folder
+     - passed: ``make test``, 8 passed, 0 failed, in 17.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``034-release-2.3.rst``
