@@ -142,6 +142,15 @@ Release 2.2 gave 1,623.4 ps to a scan flop and 1,322.4 ps to a clock gate
 (runs record "Resets at several points of the traffic, and scan_en at SS").
 The 12 spare clock gates and 100 spare flops add 112 pins.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed in a clean clone with an empty home folder on ``b862934``
+in 22.5 minutes, while the release run shared the machine, and on
+``94c39af`` in 17.6 minutes with the machine to itself. Both printed ``8
+passed, 0 failed``. The commits after ``0fc24e5`` change only the documents,
+the runs records and the tools' notes.
+
 Not run
 -------
 
