@@ -686,3 +686,92 @@ to S6 below, each fixed in the specification's section "Release 2.3".
        skew and the port registers' mean use the mean of early and late
        arrivals.
      - the README of release 2.3 and the clock report's header
+
+Release 2.3.1 adds 4:0:0 pictures as a metal-only ECO on release 2.3's
+layout, with its spare cells. Its plan went through the same kind of review.
+The reviewer had no part in the plan, got the requirements and the whole plan
+with its release 2.3.1 section, read release 2.3's RTL, constraints, sign-off
+configuration and ECO scripts, and worked a 4:0:0 stream, the spare mapping,
+the mode changes and the budgets through it. The findings are rows T1 to T5
+below, each fixed in the specification's section "Release 2.3.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - T1
+     - Every spare pin is on M1 and signals are routed from M2 up, so
+       connecting a spare's output, or moving an input off its tie net,
+       needs a new V1 via. The plan froze M1 and its vias, so no spare could
+       be connected without failing the frozen-layers check.
+     - serious
+     - M2 to M7 and V1 to V6 may change. M8, M9, V7 and V8 are frozen. M1
+       changes only by the pads of new V1 vias, and the changed-mask list
+       reports it when it does.
+     - sign-off's ``frozen`` check of release 2.3.1 and the changed-mask
+       list
+   * - T2
+     - Release 2.1's logic-difference step stops when the registers of the
+       two netlists differ, which they do (release 2.3's spare flops and
+       gates against a patched RTL with one more register), and it makes
+       cells of synthesis's own types.
+     - serious
+     - The step leaves out the spares' own compare points, pairs the new
+       register with a named spare flop, and maps the difference onto the
+       spare gate types alone, nearest free spare first, keeping the islands
+       of retire's request path and of the port registers for their own
+       logic.
+     - the ECO stage's runs record, with no cell added, and sign-off's
+       ``equiv`` check of release 2.3.1
+   * - T3
+     - The spare-cell check would fail every used spare on release 2.3.1's
+       layout, and as the make targets were wired it would read release
+       2.3's layout and pass without looking at release 2.3.1.
+     - serious
+     - The ECO writes a list of the spares it used with their nets, and the
+       check reads release 2.3.1's own layout with it: used spares wired as
+       listed, every other spare tied as in release 2.3, distances over the
+       free spares.
+     - the spare-cell check on release 2.3.1's layout, seen to fail on a
+       list with one used spare left out
+   * - T4
+     - The plan had the chip's entropy decoder send bit 11 as zero, so a
+       4:0:0 stream would still be counted as 4:2:0. With bit 11 set while
+       reconstruction still requests dummy chroma, each unit is released
+       early and every later request is answered from the wrong store.
+     - serious
+     - The integration notes state both chip-level conditions of release
+       2.3.1 (bit 11 set whenever the chroma format is 4:0:0, and the
+       dummy-chroma workaround dropped in the same release), and the
+       interface gives the mixed case as a stream error with its answer.
+     - the case with bit 11 set and dummy chroma requests, and the 4:0:0
+       case set
+   * - T5
+     - A logic enable on the used spare clock gate takes it out of the
+       constraints' case analysis and out of sign-off's ``[[inserted]]``
+       hold, which take every spare gate as open, and the other spare flops
+       behind it would hold ``enable ? 0 : Q``, the state that left 14 flops
+       undecided in release 2.3's first equivalence attempt.
+     - serious
+     - The used gate's enable moves to its island's tie-high cell, as the
+       constraints and the hold already take it, and the flag flop's load
+       enable and reset are a hold multiplexer of spare gates. The other
+       flops behind the gate load their tied data on every edge.
+     - sign-off's ``equiv`` and ``constrained`` checks of release 2.3.1,
+       with release 2.3's constraints and hold unchanged
+
+The same review found four minor faults, fixed in the specification: five
+to eight flops stand behind one spare gate, not seven; gating the adder input
+takes about 18 spare cells, because a scan flop gives only its inverted
+output; reset wins over the flag's load enable; and release 2.3's goal of at
+most 63,500 cells after synthesis still holds. It recomputed and found sound
+the beat counts (1,536 and 1,024 for a whole unit, 1,152 and 768 for 64x48,
+within the 11-bit count), that no stream of the three earlier case sets sets
+bit 11, that a settings packet directly behind a unit-end beat cannot change
+the flag before retire loads that unit's count, and the flag net's wire of
+about 100 µm and 30 ps.
