@@ -610,3 +610,32 @@ on release 2.2, so the core's grid may drop at most 1.58% at the block's M9
 pins. The hand-off views add the spare-cell list. Every view is new, so take
 the timing models, netlist and parasitics of release 2.3 together, and check
 the top's timing again with them.
+
+Release 2.3.1
+~~~~~~~~~~~~~
+
+Release 2.3.1 takes 4:0:0 pictures (Melfi-IQT interface, Configuration
+packets and Pipeline units). It is a metal-only ECO on release 2.3's layout:
+every cell, its place, the fill, the pins, the outline, the clock tree and the
+power layers M8 and M9 are release 2.3's, and only signal wiring on M2 to M7
+and the vias V1 to V6 change. The changed-mask list of the hand-off views
+names the layers to remake.
+
+Two conditions at the chip come with it, and both must hold in the same chip
+release:
+
+- The source of the configuration packets sets bit 11 of the picture settings
+  whenever the sequence's chroma format is 4:0:0, and clears it otherwise. A
+  4:0:0 stream sent with bit 11 clear is counted as 4:2:0, so each unit stays
+  held after its luma, and the next unit's requests are answered from the
+  held unit's store.
+- Reconstruction stops requesting dummy chroma for 4:0:0 units. Until
+  release 2.3.1 it had to request both chroma planes of every unit and drop
+  the zeros, 512 beats for every 1,024 luma beats of a whole unit. With bit 11
+  set, a reconstruction that keeps doing so releases each unit early and gets
+  every later unit's answers from the wrong store (Melfi-IQT interface, Where
+  requests meet).
+
+Release 2.3 ignores bit 11, so a stream of release 2.3.1 with bit 11 clear
+runs unchanged on release 2.3, in the same cycles. A 4:2:0 stream gives the
+same answers in the same cycles on both releases.

@@ -25,6 +25,11 @@ codes that no legal release 2.0 request uses, and allows LFNST on chroma TUs
 at a y of 2 mod 4. Every release 2.0 stream and request keeps its answer and
 its cycles.
 
+Release 2.3.1 takes 4:0:0 (monochrome) pictures, which the Main 10 profile
+allows. Bit 11 of the picture settings marks them, and a 4:0:0 unit is
+released after its luma alone. A stream that leaves bit 11 clear keeps its
+answer and its cycles. Release 2.3 and earlier ignore bit 11.
+
 Ports
 -----
 
@@ -256,7 +261,8 @@ Opcode  Packet
 ======  =========================================================================
 1       Picture settings, one beat. Bit 8: bit depth is 10 (1) or 8 (0). Bit 9:
         scaling lists are enabled. Bit 10: the joint Cb-Cr sign CSign is −1 (1)
-        or +1 (0).
+        or +1 (0). Bit 11 (release 2.3.1): the following pictures are 4:0:0
+        (1) or 4:2:0 (0).
 2       Scaling-list write. Bits 15:8 of the first beat give a word address.
         Each following beat is one 64-bit word, written to that address and
         the ones after it.
@@ -270,7 +276,8 @@ column i. The 2x2 and 4x4 matrices use the top-left part. The DC values of
 ids 14 to 27 are the bytes of words 224 and 225, id 14 in byte 0 of word 224
 and id 22 in byte 0 of word 225.
 
-After reset the picture settings are 10-bit, scaling lists off and CSign +1.
+After reset the picture settings are 10-bit, scaling lists off, CSign +1 and
+4:2:0.
 The store keeps its content through a reset, but is undefined until written.
 
 Unit end
@@ -405,6 +412,13 @@ from its unit-end beat (6,144 for a whole unit, 4,608 for a 64x48 unit).
 Every sample of every answer counts, whatever the rectangles. The next
 request then belongs to the next unit.
 
+From release 2.3.1 a 4:0:0 unit is released after width × height samples
+(4,096 or 1,024 beats for a whole unit, 3,072 or 768 beats for 64x48). A unit
+is 4:0:0 when bit 11 was set by the last picture settings packet that left
+the intake ahead of its unit-end beat. A settings packet directly behind a
+unit-end beat therefore applies from the next unit on. Reconstruction
+requests only the luma of a 4:0:0 unit.
+
 Where requests meet
 -------------------
 
@@ -459,6 +473,16 @@ a y of 2, for example)                           residual of a TU in the other r
                                                  decodes bit 9 of a chroma request as 32 rows, so it answers a
                                                  rectangle at a y of 2 mod 4 from 30 rows lower, outside the
                                                  plane.
+A chroma request in a 4:0:0 unit               Stream error. It is answered in full with zeros and counts
+(release 2.3.1)                                  toward the unit's release, so the unit is released that many
+                                                 beats before its last luma beat, and the rest of its luma is
+                                                 answered from the next unit.
+Bit 11 set while reconstruction still requests   Stream error. Each unit is released after its luma. The dummy
+dummy chroma for every unit (release 2.3.1)      chroma requests are then answered from the next full unit and
+                                                 count toward its release, so that unit is released 512 beats
+                                                 early (384 for 64x48), and every later request is answered
+                                                 from the wrong store. Set bit 11 only with a reconstruction that
+                                                 requests no chroma in 4:0:0 units.
 A configuration packet, header or unit-end beat  Stream error, not specified. The intake holds a configuration
 inside a grouped ISP CU                          packet until the pipeline is idle, which it is not while the
                                                  group waits for its beats, so the stream can stop for good.
@@ -474,9 +498,9 @@ so that no port accepts or offers a transfer while the logic behind it is in
 reset. A beat that moved at the edge where ``rst_n`` was first sampled low is
 dropped with the rest. The reset drops every queued beat, TU, open grouped
 ISP CU, unit and coverage entry, and restores the picture settings
-to 10-bit, scaling lists off and CSign +1. A beat or request presented in the
-first cycle after the reset ends waits until ready rises and is then
-processed normally.
+to 10-bit, scaling lists off, CSign +1 and 4:2:0. A beat or request
+presented in the first cycle after the reset ends waits until ready rises and
+is then processed normally.
 
 Scan
 ----
