@@ -2603,3 +2603,132 @@ supply shapes at SRAM signal pins           none within 0.144 µm on M4 or M5
 Every case set (release 2.1's, 2.0's and 1.1's) gives the same output in the
 same cycles on release 2.3's RTL and final netlist as on release 2.1's RTL.
 Every locked limit, the outline, the 167 pins and release 1.1's goals hold.
+
+Release 2.3.1
+-------------
+
+Release 2.3.1 takes 4:0:0 pictures. VVC's Main 10 profile allows them, and a
+decoder that claims the profile must decode them. Release 2.3 releases a unit
+only after width × height × 3/2 samples have left for it. A 4:0:0 stream
+sends no chroma TUs and reconstruction requests no chroma, so a unit would
+stay held after its 4,096 luma samples, and the next unit's requests would be
+answered from its store. Without the change, reconstruction must request both
+chroma planes of every unit and drop the zeros, 512 more beats on the residual
+port for every 1,024 luma beats.
+
+The change is made as a metal-only ECO on release 2.3's routed database,
+with the spare cells that release 2.3 placed for this purpose, so release
+2.3's base layers, fill, clock tree and power layers are kept and only signal
+metal changes.
+
+Function
+~~~~~~~~
+
+Picture settings (opcode 1) gain bit 11: the following pictures are 4:0:0 (1)
+or 4:2:0 (0). Reset restores 4:2:0. A unit whose unit-end beat follows a
+packet that set bit 11 is released after width × height samples, 1,024 beats
+for a whole unit and 768 for 64x48. Every other unit is released as before,
+after 1,536 and 1,152 beats. A chroma request in a 4:0:0 unit is a stream
+error. It is answered in full with zeros, because no chroma TU of the unit
+was coded, and counts toward the release. The interface gives the answers of
+both stream errors of 4:0:0 units.
+
+Logic
+~~~~~
+
+Retire counts a unit's beats as 6 × w4 × h4, the unit's area in 4x4 blocks
+shifted left by two plus the same area shifted left by one. For a 4:0:0 unit
+the second term is dropped. The flag is one register,
+``picture_monochrome``, reset to 0 and loaded with the other picture
+settings, beside the intake at the west edge. One net carries it to retire,
+about 100 µm.
+
+The flag that a unit's count uses must be the one in force when the unit's
+unit-end beat left the intake. Retire reads the flag directly, with no copy
+that travels with the unit, which is safe because retire loads the count
+before a settings packet behind the unit-end beat can change the flag:
+retire loads a unit's beat count two cycles after the unit-end marker leaves
+the coefficient buffer, and a settings packet behind it is taken at least four
+cycles after that, since the intake holds a configuration packet until every
+earlier TU has written its residual. The case set of release 2.3.1 sends a
+settings packet directly behind a unit-end beat in both directions.
+
+The patch is written as RTL in ``eco/rtl.patch``, applied by make to a copy
+of the tree, and synthesized for sign-off's ``equiv`` check, as in release
+2.1. The model, generator and cases change by ``eco/test.patch``.
+
+Method
+~~~~~~
+
+``make functional-eco`` runs these steps in ``build/mono_eco``:
+
+1. Copy the design description, RTL, model, testbench and cases of release
+   2.3, apply the patches of ``eco/``, run the model's self-test and write the
+   cases into the copy.
+2. Synthesize the patched RTL with release 2.3's synthesis script.
+3. Compare the rebuilt final DEF of release 2.3 with the checksum in
+   ``runs/release-2.3.sha256``. The ECO starts only from the signed-off
+   database.
+4. Find the logic that differs (``flow/logic_diff.py``), as in release 2.1,
+   with three additions. The spare cells' own compare points are left out,
+   since they are no part of the function. The new flag register is paired
+   with a named spare flop, whose next state is the flag's: where synthesis
+   clocks the flag through a clock gate, the flop takes the gate's enable as
+   a hold multiplexer in its data path. Each new function is mapped onto the
+   spare gate types alone (NAND2, NOR2, inverter, buffer, AOI22, OAI22, XOR2
+   and the tie cells), and each gate to the nearest free spare of its type.
+   The islands of retire's request path and of the port registers serve only
+   logic that lies there.
+5. Apply the change to release 2.3's routed database (``flow/spare_eco.tcl``):
+   connect the used spares, move the changed loads, tie the inputs of cells
+   that the change leaves without a load, route the touched nets again on
+   M2 to M7, check the fill, and time the result at both corners.
+6. Write the final database, netlist, parasitics and GDS with release 2.3's
+   final stage, the list of used spares with their new nets, and the list of
+   changed masks.
+
+The flag flop is a gated spare flop in an island at the intake. Its spare
+clock gate's enable moves from the island's tie-low cell to its tie-high
+cell. The constraints' case analysis and sign-off's ``[[inserted]]`` hold
+already take every spare gate as open, so neither changes. The flop's load
+enable and its reset are a hold multiplexer of spare gates, and reset wins, as
+rule 2 of release 1.1 requires of every enable. The other spare flops behind
+that gate are then clocked on every edge and load their tied-low data, about
+10 µW. The flag reaches retire through spare buffers.
+
+Layout rules of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- No cell is added, removed, resized or moved, and the fill stays.
+- Signal wiring on M2 to M7 and the vias V1 to V6 may change. Every spare
+  pin is on M1, so each new connection to a spare needs a new V1 via.
+- M1 changes only by the pads of new V1 vias. Where a pad leaves its pin's
+  shape, the M1 mask changes, and the changed-mask list reports it.
+- M8, M9, V7 and V8 stay.
+- Setup or hold repair, if needed, uses spare buffers and inverters and
+  wiring only, never a resize.
+- The router's stop on any violation stays.
+
+The changed masks are found by comparing release 2.3's and release 2.3.1's
+GDS layer by layer, with each layer's shapes merged, and the hand-off views
+list them so that the chip team knows which masks to remake.
+
+Checks of release 2.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3.1 has its own sign-off configuration,
+``signoff/iqt_mono_eco.toml``, with the same locked limits, release 2.3's
+goals and constraints, and a ``[frozen]`` table on release 2.3's final
+layout: ports, pins, pin order, outline, base layers and clock tree, and the
+layers M8, M9, V7 and V8, with goals of zero cells added, removed, resized and
+moved. Its ``equiv`` check compares the ECO's final netlist with the
+synthesis of the patched RTL, and its ``rtl`` check with the patched RTL.
+``make signoff`` rebuilds release 2.3 from its RTL, signs it off, applies the
+ECO and signs release 2.3.1 off, each with its own checks.
+
+The spare-cell check reads release 2.3.1's own layout with the ECO's list of
+used spares. A used spare must be wired as listed, every other spare tied as
+in release 2.3, and the distances of release 2.3 are recomputed over the free
+spares. Scan shift through every chain, the four-state check, the clock
+report, the design targets and the pins check run on release 2.3.1's layout
+too.
