@@ -2732,3 +2732,33 @@ in release 2.3, and the distances of release 2.3 are recomputed over the free
 spares. Scan shift through every chain, the four-state check, the clock
 report, the design targets and the pins check run on release 2.3.1's layout
 too.
+
+Targets of release 2.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ================================
+Target                                      Bound
+==========================================  ================================
+cells added, removed, resized, moved        none
+changed layers                              M2 to M7 and V1 to V6, and M1
+                                            only by the pads of new V1 vias
+utilization over the L                      release 2.3's (51.68%)
+power of the workload run at TT             at most 59.37 mW
+flops and clock tree power                  at most 11.84 mW
+cell area                                   at most 9,940 µm²
+cells after synthesis                       at most 63,500
+clock at the notch                          within 5 ps of 198.0 ps (SS) and
+                                            126.4 ps (FF)
+skew, insertion                             at most 80 ps, at most 350 ps
+SRAM clock lead                             20 to 30 ps on every SRAM clock pin
+hold buffers                                below 10% of cell area
+SLVT cells                                  at most 28%
+IR drop                                     at most 3%
+==========================================  ================================
+
+Every locked limit holds, and release 2.3 and release 2.3.1 each give SIGNOFF
+PASS in one run of ``make signoff`` from a clean clone. The three earlier case
+sets (release 2.1's, 2.0's and 1.1's) give the same output in the same cycles
+on the patched RTL and on the ECO's final netlist as on release 2.1's RTL. The
+runs records give the flag path's setup and hold slack and the retire read
+cycle on release 2.3.1's layout beside release 2.3's.
