@@ -2,7 +2,7 @@
 # applied to a copy of the tree, and a sign-off configuration of its own (signoff/iqt_NAME.toml with a
 # [frozen] table against the release's final DEF)
 
-ECO_NAME ?= functional_eco
+ECO_NAME ?= mono_eco
 ECO_DIR := build/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
@@ -15,7 +15,7 @@ ECO_FINAL := $(ECO_DIR)/final/iqt.final
 # The configuration names $(ECO_DIR)/design.json, the design description of the patched copy
 ECO_CONFIG ?= signoff/iqt_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
-BASE_CHECKSUM ?= runs/release-2.2.sha256
+BASE_CHECKSUM ?= runs/release-2.3.sha256
 
 # Copy the release's design, RTL and model, apply the patches and write the cases.
 # The copy keeps the files' dates, so the design description is touched to mark the copy as made.
@@ -59,24 +59,43 @@ $(ECO_DIR)/base.ok: $(FINAL).def $(BASE_CHECKSUM)
 	sha256sum --check $(BASE_CHECKSUM)
 	@touch $@
 
+# Make the change of spare cells alone (spare), or of new cells placed near their loads (cells)
+ECO_MODE ?= spare
+ECO_PAIR ?= spare_decode_005_flop_0
+ECO_LAYOUT_SCRIPT := $(if $(filter spare,$(ECO_MODE)),flow/spare_eco.tcl,flow/functional_eco.tcl)
+ECO_SPARE_LISTS := $(ECO_DIR)/layout/iqt.spares_used.csv $(ECO_DIR)/layout/iqt.spares_new.csv
+ifeq ($(ECO_MODE),spare)
+ECO_DIFF_OPTIONS = --spares 'spare_*' --pair $(ECO_PAIR) --def $(FINAL).def \
+	--lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' \
+	--used-csv $(ECO_DIR)/diff/iqt.spares_used.csv --new-csv $(ECO_DIR)/diff/iqt.spares_new.csv
+ECO_SDC := constraints/iqt_func.sdc
+ECO_LOG_LINES := '^spare_eco: ([0-9]|slow|fast|after)'
+else
+ECO_SDC := $(FLOW_SDC)
+ECO_LOG_LINES := '^functional_eco: [0-9]'
+endif
+
 # Find the gates that differ from the release's routed netlist
 LIBERTY_SLOW := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib
 $(ECO_DIR)/diff/change.tcl: $(ECO_DIR)/base.ok $(ECO_SYNTH) flow/logic_diff.py
 	@mkdir -p $(@D)
-	python3 flow/logic_diff.py --old $(FINAL).v --new $(ECO_SYNTH) --liberty $(LIBERTY_SLOW) \
+	python3 flow/logic_diff.py --old $(FINAL).v --new $(ECO_SYNTH) --liberty $(LIBERTY_SLOW) $(ECO_DIFF_OPTIONS) \
 		--ignore 'scan_out*' --prefix $(ECO_NAME) --out $(@D)/change.json --tcl $@ > $(@D)/diff.log 2>&1 \
 		|| { tail -20 $(@D)/diff.log; exit 1; }
-	@grep -E 'differ|round|new cells' $(@D)/diff.log
+	@grep -E 'differ|round|new cells|spare gates used' $(@D)/diff.log
 
-# Bring the change into the routed database, place, route and time it
-$(ECO_DIR)/layout/inputs.sha256: $(ECO_DIR)/diff/change.tcl flow/functional_eco.tcl $(TCL_INPUTS) $(SDC_INPUTS) $(CORNER_INPUTS) FORCE
+# Bring the change into the routed database, route and time it
+$(ECO_DIR)/layout/inputs.sha256: $(ECO_DIR)/diff/change.tcl $(ECO_LAYOUT_SCRIPT) $(TCL_INPUTS) $(SDC_INPUTS) $(CORNER_INPUTS) FORCE
 	$(record_inputs)
 
 $(ECO_LAYOUT).odb: $(ECO_DIR)/layout/inputs.sha256
 	@echo "$(ECO_NAME): layout"
-	FLOW_IN=$(FINAL) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO_DIR)/diff/change.tcl \
-	$(call layout,flow/functional_eco.tcl,$(ECO_DIR)/layout/layout.log)
-	@grep -E '^functional_eco: [0-9]' $(ECO_DIR)/layout/layout.log
+	@rm -f $(ECO_SPARE_LISTS)
+	FLOW_IN=$(FINAL) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(ECO_SDC) ECO_CHANGE=$(ECO_DIR)/diff/change.tcl \
+	ECO_USED=$(ECO_DIR)/diff/iqt.spares_used.csv \
+	$(call layout,$(ECO_LAYOUT_SCRIPT),$(ECO_DIR)/layout/layout.log)
+	@grep -E $(ECO_LOG_LINES) $(ECO_DIR)/layout/layout.log
+	$(if $(filter spare,$(ECO_MODE)),cp $(ECO_DIR)/diff/iqt.spares_used.csv $(ECO_DIR)/diff/iqt.spares_new.csv $(ECO_DIR)/layout/)
 
 # Final database, netlist, parasitics and GDS of the ECO
 $(ECO_DIR)/final/inputs.sha256: $(ECO_LAYOUT).odb flow/finish.tcl $(TCL_INPUTS) $(SDC_INPUTS) $(CORNER_INPUTS) FORCE
