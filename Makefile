@@ -15,9 +15,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
-	@echo "8 passed, 0 failed"
+test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow and 4:0:0 checks passed"
+	@echo "9 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -47,6 +47,17 @@ unit:
 	tests/unit/run_narrow.sh
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
+
+# The 4:0:0 case set of release 2.3.1 in the patched copy: its committed cases are what the patched
+# generator writes, and its bench runs pass on the patched RTL
+MONO_TREE := build/mono_eco/tree
+.PHONY: test-mono
+test-mono:
+	$(MAKE) functional-eco-tree ECO_NAME=mono_eco
+	@rm -rf build/mono_eco/cases-mono
+	cd $(MONO_TREE) && python3 model/gen_cases.py --set mono --out ../cases-mono > ../cases-mono.log
+	diff -rq $(MONO_TREE)/tests/cases/mono build/mono_eco/cases-mono
+	scripts/bench_runs.sh --design $(MONO_TREE)/design.json --cases $(MONO_TREE)/tests/cases/mono --out build/mono_eco/bench
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
