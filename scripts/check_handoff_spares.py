@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--list", required=True, help="spare-cell list of the hand-off views")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--netlist", required=True, help="hand-off netlist")
+    parser.add_argument("--used", help="the ECO's list of used spare pins, whose spares the list must mark")
     options = parser.parse_args()
     failures = []
 
@@ -40,6 +41,8 @@ def main():
     # Compare each row of the list
     rows = list(csv.DictReader(open(options.list)))
     columns = {"instance", "cell", "type", "kind", "x_um", "y_um", "orientation"}
+    if options.used:
+        columns.add("used")
     if not rows or set(rows[0].keys()) != columns:
         sys.exit("check_handoff_spares: FAIL, %s has no rows with the columns %s" % (options.list, sorted(columns)))
     listed = set()
@@ -58,6 +61,18 @@ def main():
             failures.append("%s is %s in the hand-off netlist, listed as %s" % (name, instances.get(name), row["cell"]))
     for name in sorted(set(placed) - listed):
         failures.append("%s is in the DEF but not in the list" % name)
+
+    # Compare the marks of used spares with the ECO's list
+    if options.used:
+        used = {row["instance"] for row in csv.DictReader(open(options.used))}
+        if not used:
+            failures.append("%s lists no used spare" % options.used)
+        marked = {row["instance"] for row in rows if row["used"] == "yes"}
+        for name in sorted(used - marked):
+            failures.append("%s is used by the ECO but not marked" % name)
+        for name in sorted(marked - used):
+            failures.append("%s is marked used but the ECO did not use it" % name)
+        print("check_handoff_spares: %d spares marked used, %d in the ECO's list" % (len(marked), len(used)))
 
     kinds = {}
     for row in rows:

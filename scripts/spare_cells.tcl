@@ -81,11 +81,82 @@ if {![llength $islands]} {
 }
 spare_region
 
+# Read a list of spare pins that a metal-only ECO connected, one row a pin: instance, cell, type, pin, net
+proc read_pin_list {path} {
+    if {![file exists $path]} {
+        error "spare_cells: no list $path"
+    }
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    if {[string trim [lindex $lines 0]] ne "instance,cell,type,pin,net"} {
+        error "spare_cells: $path does not begin with instance,cell,type,pin,net"
+    }
+    set pins [dict create]
+    foreach line [lrange $lines 1 end] {
+        set fields [split [string trim $line] ,]
+        if {[llength $fields] != 5} {
+            error "spare_cells: $path has a row of [llength $fields] fields: $line"
+        }
+        lassign $fields inst_name master_name type pin net
+        if {[dict exists $pins $inst_name pins $pin]} {
+            error "spare_cells: $path lists $inst_name/$pin twice"
+        }
+        dict set pins $inst_name cell $master_name
+        dict set pins $inst_name type $type
+        dict set pins $inst_name pins $pin $net
+    }
+    return $pins
+}
+
+proc signal_iterms {inst} {
+    lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set iterm
+    }
+}
+
+proc net_name {iterm} {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+# Hold a used spare's pins to the list: every signal pin listed, each on its listed net
+proc check_listed {inst entry what} {
+    set name [$inst getName]
+    if {[dict get $entry cell] ne [[$inst getMaster] getName]} {
+        fail "$name is [[$inst getMaster] getName], $what as [dict get $entry cell]"
+    }
+    set listed [dict get $entry pins]
+    foreach iterm [signal_iterms $inst] {
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $listed $pin]} {
+            fail "$name/$pin is not in the $what list"
+            continue
+        }
+        if {[net_name $iterm] ne [dict get $listed $pin]} {
+            fail "$name/$pin is on '[net_name $iterm]', $what on '[dict get $listed $pin]'"
+        }
+        dict unset listed $pin
+    }
+    foreach pin [dict keys $listed] {
+        fail "$name has no pin $pin, which the $what list names"
+    }
+}
+
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used [read_pin_list $::env(SPARE_USED)]
+    puts "spare_cells: [dict size $used] used spares listed in $::env(SPARE_USED)"
+}
+set used_seen {}
+
 # Check that each spare is where its island puts it, of its type, and tied
 set expected 0
 set found_spares {}
 set list_file [open $::env(SPARE_LIST) w]
-puts $list_file "instance,cell,type,kind,x_um,y_um,orientation"
+puts -nonewline $list_file "instance,cell,type,kind,x_um,y_um,orientation"
+puts $list_file [expr {[dict size $used] ? ",used" : ""}]
 foreach island $islands {
     lassign $island name tag vt flops gate_host group x y
     set row_y $y
@@ -124,6 +195,15 @@ foreach island $islands {
                 fail "$inst_name stands at ($inst_x, $inst_y), not ($place_x, $row_y)"
             }
             set kind [expr {$tag eq "grid" ? "grid" : "control"}]
+            set state free
+            if {[dict exists $used $inst_name]} {
+                set state used
+                lappend used_seen $inst_name
+                if {[dict get $used $inst_name type] ne $type} {
+                    fail "$inst_name is of type $type, listed as [dict get $used $inst_name type]"
+                }
+                check_listed $inst [dict get $used $inst_name] used
+            }
             switch $role {
                 tie {
                     set tie_net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
@@ -134,25 +214,27 @@ foreach island $islands {
                     }
                 }
                 gate {
-                    foreach iterm [$inst getITerms] {
-                        if {![$iterm isInputSignal]} continue
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || ($net ne $tie_low && $net ne $tie_high)} {
-                            fail "$inst_name/[[$iterm getMTerm] getName] is not tied in its island"
+                    if {$state eq "free"} {
+                        foreach iterm [$inst getITerms] {
+                            if {![$iterm isInputSignal]} continue
+                            set net [$iterm getNet]
+                            if {$net eq "NULL" || ($net ne $tie_low && $net ne $tie_high)} {
+                                fail "$inst_name/[[$iterm getMTerm] getName] is not tied in its island"
+                            }
                         }
-                    }
-                    foreach iterm [$inst getITerms] {
-                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-                            fail "$inst_name drives [[$iterm getNet] getName]"
+                        foreach iterm [$inst getITerms] {
+                            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                                fail "$inst_name drives [[$iterm getNet] getName]"
+                            }
                         }
-                    }
-                    if {![$inst isDoNotTouch]} {
-                        fail "$inst_name is not dont_touch"
+                        if {![$inst isDoNotTouch]} {
+                            fail "$inst_name is not dont_touch"
+                        }
                     }
                 }
                 flop {
                     set kind [expr {$group eq "-" ? "ungated flop" : "gated flop"}]
-                    if {[[$inst findITerm D] getNet] ne $tie_low} {
+                    if {$state eq "free" && [[$inst findITerm D] getNet] ne $tie_low} {
                         fail "$inst_name/D is not tied low in its island"
                     }
                     if {![on_scan_enable [$inst findITerm SE]]} {
@@ -162,23 +244,70 @@ foreach island $islands {
                 }
                 clock_gate {
                     set kind "clock gate"
-                    if {[[$inst findITerm ENA] getNet] ne $tie_low} {
+                    if {$state eq "free" && [[$inst findITerm ENA] getNet] ne $tie_low} {
                         fail "$inst_name/ENA is not tied low"
+                    }
+                    # Open a used gate only from its island's tie-high cell, which the constraints and the
+                    # equivalence hold already take as open; a logic enable would be timed and compared as neither.
+                    if {$state eq "used" && [[$inst findITerm ENA] getNet] ne $tie_high} {
+                        fail "$inst_name/ENA of a used gate is not on its island's tie-high cell"
                     }
                     if {![on_scan_enable [$inst findITerm SE]]} {
                         fail "$inst_name/SE is not on scan_en"
                     }
                 }
             }
-            puts $output [format "spare\t%s\t%s\t%s\t%.4f\t%s" $type $kind $inst_name \
-                [expr {[$master getWidth] * [$master getHeight] / 1e6}] [join [centre $inst] \t]]
-            puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f,%s" $inst_name $master_name $type $kind \
+            puts $output [format "spare\t%s\t%s\t%s\t%.4f\t%s\t%s" $type $kind $inst_name \
+                [expr {[$master getWidth] * [$master getHeight] / 1e6}] [join [centre $inst] \t] $state]
+            puts -nonewline $list_file [format "%s,%s,%s,%s,%.3f,%.3f,%s" $inst_name $master_name $type $kind \
                 [expr {$inst_x / 1000.0}] [expr {$inst_y / 1000.0}] [$inst getOrient]]
+            puts $list_file [expr {[dict size $used] ? ",[expr {$state eq "used" ? "yes" : "no"}]" : ""}]
         }
         set row_y [expr {$row_y + $spare_row_pitch}]
     }
 }
 close $list_file
+foreach inst_name [dict keys $used] {
+    if {$inst_name ni $used_seen} {
+        fail "$inst_name is listed as used but is no spare of the islands"
+    }
+}
+
+# Check the cells that the ECO left without a load: kept in place with every input tied and no load
+set new_spares 0
+if {[info exists ::env(SPARE_NEW)] && $::env(SPARE_NEW) ne ""} {
+    set new_list [read_pin_list $::env(SPARE_NEW)]
+    dict for {inst_name entry} $new_list {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            fail "$inst_name, a new spare, is missing"
+            continue
+        }
+        set pins [dict get $entry pins]
+        set inputs [lmap iterm [signal_iterms $inst] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        foreach iterm $inputs {
+            set pin [[$iterm getMTerm] getName]
+            set source [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+            if {$source eq "NULL" || ![regexp {^TIE(HI|LO)} [[[$source getInst] getMaster] getName]]} {
+                fail "$inst_name/$pin, of a new spare, is not tied"
+            }
+        }
+        set outputs [lmap iterm [signal_iterms $inst] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        foreach iterm $outputs {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                fail "$inst_name, a new spare, drives [[$iterm getNet] getName]"
+            }
+            dict set entry pins [[$iterm getMTerm] getName] [net_name $iterm]
+        }
+        check_listed $inst $entry new
+        set master [$inst getMaster]
+        set type [string tolower [regsub {(xp?[0-9]+)?_ASAP7.*$} [$master getName] ""]]
+        puts $output [format "new\t%s\t%s\t%.4f\t%s" $type $inst_name \
+            [expr {[$master getWidth] * [$master getHeight] / 1e6}] [join [centre $inst] \t]]
+        incr new_spares
+    }
+    puts "spare_cells: [dict size $new_list] new spares listed in $::env(SPARE_NEW)"
+}
 
 # Check each spare flop's clock: from its group's spare clock gate, or from the free clock
 foreach item $found_spares {
@@ -272,6 +401,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[$master isBlock] || [string match spare_* $name] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[info exists new_list] && [dict exists $new_list $name]} continue
     set sets block
     if {[dict exists $retire $name]} {
         lappend sets retire
@@ -284,4 +414,4 @@ foreach inst [$block getInsts] {
 }
 puts $output "expected\t$expected"
 close $output
-puts "spare_cells: $expected spare cells expected, $failures failures, $logic logic cells, [dict size $retire] on the retire read cycle, [dict size $ports] port registers"
+puts "spare_cells: $expected spare cells expected, [llength $used_seen] used, $new_spares new, $failures failures, $logic logic cells, [dict size $retire] on the retire read cycle, [dict size $ports] port registers"

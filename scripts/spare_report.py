@@ -45,6 +45,8 @@ def main():
     print("spare_report: reading %s" % options.cells)
     failures = []
     spares = []
+    used = []
+    new_spares = []
     logic = {"block": [], "retire": [], "port": []}
     expected = None
     for line in open(options.cells):
@@ -53,6 +55,10 @@ def main():
             failures.append(fields[1])
         elif fields[0] == "spare":
             spares.append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5]), float(fields[6])))
+            if fields[7] == "used":
+                used.append(fields[3])
+        elif fields[0] == "new":
+            new_spares.append((fields[1], fields[2], float(fields[3])))
         elif fields[0] == "logic":
             for name in fields[1].split(","):
                 logic[name].append((float(fields[3]), float(fields[4])))
@@ -72,15 +78,29 @@ def main():
 
     # Count by type and kind
     counts = {}
-    for spare_type, kind, _name, area, _x, _y in spares:
-        count, total = counts.get((spare_type, kind), (0, 0.0))
-        counts[(spare_type, kind)] = (count + 1, total + area)
-    lines.append("%-10s %-14s %6s %10s" % ("type", "kind", "cells", "area_um2"))
-    for (spare_type, kind), (count, area) in sorted(counts.items()):
-        lines.append("%-10s %-14s %6d %10.2f" % (spare_type, kind, count, area))
-    total_area = sum(area for _count, area in counts.values())
-    lines.append("%-10s %-14s %6d %10.2f" % ("all", "", len(spares), total_area))
-    lines.append("%d of %d expected spare cells found" % (len(spares), expected))
+    for spare_type, kind, name, area, _x, _y in spares:
+        count, total, in_use = counts.get((spare_type, kind), (0, 0.0, 0))
+        counts[(spare_type, kind)] = (count + 1, total + area, in_use + (name in used))
+    if used:
+        lines.append("%-10s %-14s %6s %6s %10s" % ("type", "kind", "cells", "used", "area_um2"))
+        for (spare_type, kind), (count, area, in_use) in sorted(counts.items()):
+            lines.append("%-10s %-14s %6d %6d %10.2f" % (spare_type, kind, count, in_use, area))
+    else:
+        lines.append("%-10s %-14s %6s %10s" % ("type", "kind", "cells", "area_um2"))
+        for (spare_type, kind), (count, area, _used) in sorted(counts.items()):
+            lines.append("%-10s %-14s %6d %10.2f" % (spare_type, kind, count, area))
+    total_area = sum(area for _count, area, _used in counts.values())
+    if used:
+        lines.append("%-10s %-14s %6d %6d %10.2f" % ("all", "", len(spares), len(used), total_area))
+        lines.append("%d of %d expected spare cells found, %d used" % (len(spares), expected, len(used)))
+        lines.append("Distances below are to the free spares, the %d used ones left out" % len(used))
+    else:
+        lines.append("%-10s %-14s %6d %10.2f" % ("all", "", len(spares), total_area))
+        lines.append("%d of %d expected spare cells found" % (len(spares), expected))
+    if new_spares:
+        lines.append("%d new spares left in place with tied inputs (%s), %.2f um2" % (
+            len(new_spares), ", ".join(sorted(set(spare_type for spare_type, _name, _area in new_spares))),
+            sum(area for _type, _name, area in new_spares)))
     lines.append("")
 
     # Distances from each logic cell to the nearest spare of each gate type
@@ -91,7 +111,7 @@ def main():
         worst_of_types = numpy.zeros(len(places))
         measured = True
         for gate_type in gate_types:
-            of_type = numpy.array([(x, y) for t, _k, _n, _a, x, y in spares if t == gate_type])
+            of_type = numpy.array([(x, y) for t, _k, n, _a, x, y in spares if t == gate_type and n not in used])
             if not len(of_type):
                 if name == "block":
                     failures.append("no spare %s" % gate_type)
