@@ -6,8 +6,11 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 
-include flow/handoff.mk
+# Release 2.3.1 is a metal-only ECO on release 2.3's routed database
+ECO_NAME := mono_eco
+BASE_CHECKSUM := runs/release-2.3.sha256
 include flow/functional_eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -172,15 +175,20 @@ report-retire:
 	@sed -s -n '/^worst paths/p; /^stage /p; /stages:/,$$p' $(RETIRE_DIR)/retire_setup.log $(RETIRE_DIR)/retire_hold.log
 
 # Spare cells of the final layout: each in its island's place, tied, and in a chain away from its
-# ends, and the distance from every logic cell to the nearest spare of each gate type.
-# SPARE_LAYOUT and SPARE_PLAN take another layout, such as an older release's.
+# ends, and the distance from every logic cell to the nearest free spare of each gate type.
+# SPARE_LAYOUT and SPARE_PLAN take another layout, such as an older release's. After a metal-only ECO,
+# SPARE_USED lists the pins of the spares it used with their nets, and SPARE_NEW the tied inputs of the
+# cells it left without a load.
 SPARE_LAYOUT ?= $(FINAL).odb
 SPARE_PLAN ?= $(FLOW_DIR)/global_place/iqt.global_place.spares
 SPARE_DIR ?= $(CHECK_DIR)/spares
+SPARE_USED ?=
+SPARE_NEW ?=
 .PHONY: check-spares
 check-spares:
 	@mkdir -p $(SPARE_DIR)
 	SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_USED=$(SPARE_USED) SPARE_NEW=$(SPARE_NEW) \
 	SPARE_CELLS=$(SPARE_DIR)/spare_cells.tsv SPARE_LIST=$(SPARE_DIR)/spare_cells.csv \
 	$(call layout,scripts/spare_cells.tcl,$(SPARE_DIR)/spare_cells.log)
 	@grep '^spare_cells:' $(SPARE_DIR)/spare_cells.log
@@ -224,9 +232,16 @@ endef
 own-checks:
 	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
 
+# Release 2.3 from its RTL with its own checks, then the ECO on its layout and release 2.3.1 with its own checks.
+# Every step runs, so that one failure does not hide the next, and the target fails after the last.
+SIGNOFF_STEPS := flow-signoff own-checks functional-eco functional-eco-signoff functional-eco-own-checks
 signoff:
-	$(MAKE) flow-signoff FLOW_THREADS=8
-	$(MAKE) own-checks FLOW_THREADS=8
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step FLOW_THREADS=8 || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: releases 2.3 and 2.3.1 and their own checks passed"
 
 clean:
 	rm -rf build/*

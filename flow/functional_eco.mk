@@ -122,11 +122,36 @@ functional-eco-signoff: $(ECO_SYNTH) $(ECO_FINAL).gds
 functional-eco-function: $(ECO_TREE)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)_function
 
-# Own checks on the ECO's layout, with the ECO netlist held cycle by cycle to the release's RTL
+# Masks that the ECO changes: the release's and the ECO's GDS compared layer by layer, with shapes merged
+ECO_MASKS := $(ECO_DIR)/final/iqt.changed_masks.csv
+MASK_LAYERS_CHANGED := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+$(ECO_MASKS): $(FINAL).gds $(ECO_FINAL).gds scripts/compare_masks.py
+	@echo "$(ECO_NAME): changed masks"
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/compare_masks.py $(FINAL).gds $(ECO_FINAL).gds --out $@ \
+		--threads $(FLOW_THREADS) > $(ECO_DIR)/final/changed_masks.log 2>&1 || { tail -20 $(ECO_DIR)/final/changed_masks.log; exit 1; }
+	@tail -2 $(ECO_DIR)/final/changed_masks.log
+
+# Hold the changed masks to signal wiring and its vias. M1 may change by the pads of new V1 vias only,
+# which the list shows and this check does not tell apart from other M1 changes.
+.PHONY: functional-eco-masks check-masks
+functional-eco-masks: $(ECO_MASKS)
+check-masks:
+	@mkdir -p $(CHECK_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/compare_masks.py $(FINAL).gds $(ECO_FINAL).gds --out $(CHECK_DIR)/changed_masks.csv \
+		--threads $(FLOW_THREADS) --allow $(MASK_LAYERS_CHANGED) > $(CHECK_DIR)/changed_masks.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/changed_masks.log; exit 1; }
+	@tail -3 $(CHECK_DIR)/changed_masks.log
+
+# Own checks on the ECO's layout, with the ECO netlist held cycle by cycle to the release's RTL.
+# The spare check reads the ECO's own layout with its lists of used spares and of cells left as new spares.
+ECO_SPARES_USED := $(ECO_DIR)/layout/iqt.spares_used.csv
+ECO_SPARES_NEW := $(ECO_DIR)/layout/iqt.spares_new.csv
 ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL).v CHECK_DB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef CHECK_DEF=$(ECO_FINAL).def \
-	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v CYCLES_REFERENCE=HEAD
+	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v CYCLES_REFERENCE=HEAD \
+	SPARE_LAYOUT=$(ECO_FINAL).odb SPARE_USED=$(ECO_SPARES_USED) SPARE_NEW=$(ECO_SPARES_NEW)
+ECO_OWN_CHECKS = $(OWN_CHECKS) changed_masks:check-masks
 functional-eco-own-checks:
-	$(call own_checks,$(ECO_NAME)_,$(OWN_CHECKS),$(ECO_CHECKS))
+	$(call own_checks,$(ECO_NAME)_,$(ECO_OWN_CHECKS),$(ECO_CHECKS))
 
 # Floorplan picture of the ECO's final layout
 .PHONY: functional-eco-picture

@@ -1,8 +1,22 @@
 # Hand-off views of the final layout
 
+# Release 2.3.1's views come from the ECO's layout; HANDOFF_RELEASE=2.3 builds release 2.3's
+HANDOFF_RELEASE ?= 2.3.1
+ifeq ($(HANDOFF_RELEASE),2.3)
 HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF_CONFIG ?= $(FLOW_SIGNOFF_CONFIG)
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+HANDOFF_SPARES_USED :=
+HANDOFF_SPARES_NEW :=
+else ifeq ($(HANDOFF_RELEASE),2.3.1)
+HANDOFF_LAYOUT ?= $(ECO_FINAL)
+HANDOFF_CONFIG ?= $(ECO_CONFIG)
+HANDOFF_DIR ?= $(ECO_DIR)/handoff
+HANDOFF_SPARES_USED := $(ECO_SPARES_USED)
+HANDOFF_SPARES_NEW := $(ECO_SPARES_NEW)
+else
+$(error HANDOFF_RELEASE is 2.3 or 2.3.1, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
@@ -23,10 +37,12 @@ $(HANDOFF_DIR)/iqt.clock.rpt: $(HANDOFF_LAYOUT).odb scripts/clock_report.tcl
 	CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_LAYOUT).spef CHECK_MODE=func CHECK_REPORT=$@ \
 	$(call layout,scripts/clock_report.tcl,$(HANDOFF_LOGS)/clock.log)
 
-# Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout
-$(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl
+# Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout,
+# and after a metal-only ECO whether the ECO used it
+$(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl $(HANDOFF_SPARES_USED)
 	@mkdir -p $(HANDOFF_LOGS)
 	SPARE_LAYOUT=$(HANDOFF_LAYOUT).odb SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_USED=$(HANDOFF_SPARES_USED) SPARE_NEW=$(HANDOFF_SPARES_NEW) \
 	SPARE_CELLS=$(HANDOFF_LOGS)/spare_cells.tsv SPARE_LIST=$@ \
 	$(call layout,scripts/spare_cells.tcl,$(HANDOFF_LOGS)/spare_cells.log)
 	@grep '^spare_cells:' $(HANDOFF_LOGS)/spare_cells.log
@@ -68,7 +84,12 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sd
 	HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
+# Masks that the ECO changed against release 2.3
+$(HANDOFF_DIR)/iqt.changed_masks.csv: $(ECO_MASKS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares handoff-masks
 handoff-gds: $(HANDOFF_DIR)/iqt.gds $(HANDOFF_DIR)/iqt.clock.rpt
 handoff-spares: $(HANDOFF_DIR)/iqt.spares.csv
 handoff-lef: $(HANDOFF_DIR)/iqt.lef
@@ -76,13 +97,16 @@ handoff-netlist: $(HANDOFF_DIR)/iqt.v
 handoff-liberty: $(HANDOFF_LIBERTY_VIEWS)
 handoff-spef: $(HANDOFF_SPEF_VIEWS)
 handoff-sdc: $(HANDOFF_SDC_VIEWS)
-handoff: handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
+handoff-masks: $(HANDOFF_DIR)/iqt.changed_masks.csv
+HANDOFF_VIEWS := handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares \
+	$(if $(HANDOFF_SPARES_USED),handoff-masks)
+handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_DIR)
 
 # Checks that read each hand-off view back
 # They read the views as built and never build them, so a missing view fails its check.
 HANDOFF_CHECK_DIR ?= $(FLOW_DIR)/handoff_check
-HANDOFF_CHECKS := abstract timing sdc files parasitics spares
+HANDOFF_CHECKS := abstract timing sdc files parasitics spares $(if $(HANDOFF_SPARES_USED),masks)
 TIMER ?= sta
 
 # Run a check in the open viewer or timer, and show its verdicts: $(call view_check,SCRIPT,LOG)
@@ -161,7 +185,16 @@ check-handoff-parasitics-%:
 	$(call time_check,scripts/check_handoff_parasitics.tcl,$(HANDOFF_CHECK_DIR)/parasitics_$*.log)
 	@grep '^check_handoff_parasitics' $(HANDOFF_CHECK_DIR)/parasitics_$*.log
 
-# Spare-cell list against the final DEF and the hand-off netlist
+# Spare-cell list against the final DEF and the hand-off netlist, and its marks against the ECO's used spares
 check-handoff-spares:
 	python3 scripts/check_handoff_spares.py --list $(HANDOFF_DIR)/iqt.spares.csv --def $(HANDOFF_LAYOUT).def \
-		--netlist $(HANDOFF_DIR)/iqt.v
+		--netlist $(HANDOFF_DIR)/iqt.v $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
+
+# Changed masks against a new comparison of release 2.3's GDS with the hand-off GDS
+check-handoff-masks:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/compare_masks.py $(FINAL).gds $(HANDOFF_DIR)/iqt.gds \
+		--out $(HANDOFF_CHECK_DIR)/changed_masks.csv --threads $(FLOW_THREADS) > $(HANDOFF_CHECK_DIR)/changed_masks.log 2>&1 \
+		|| { tail -20 $(HANDOFF_CHECK_DIR)/changed_masks.log; exit 1; }
+	diff $(HANDOFF_CHECK_DIR)/changed_masks.csv $(HANDOFF_DIR)/iqt.changed_masks.csv \
+		&& echo "ok   changed masks              the hand-off list is what the GDS of both releases give"
