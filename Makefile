@@ -232,16 +232,24 @@ endef
 own-checks:
 	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
 
-# Release 2.3 from its RTL with its own checks, then the ECO on its layout and release 2.3.1 with its own checks.
-# Every step runs, so that one failure does not hide the next, and the target fails after the last.
-SIGNOFF_STEPS := flow-signoff own-checks functional-eco functional-eco-signoff functional-eco-own-checks
-signoff:
+# Release 2.3 from its RTL to GDS, then two halves side by side on seven cores each: release 2.3's sign-off
+# and own checks, and the ECO on its layout with release 2.3.1's sign-off and own checks.
+# Every step of a half runs, so that one failure does not hide the next, and the target fails after the last.
+SIGNOFF_BASE_STEPS := flow-signoff own-checks
+SIGNOFF_ECO_STEPS := functional-eco functional-eco-signoff functional-eco-own-checks
+.PHONY: signoff-base signoff-eco
+signoff-base signoff-eco: signoff-%:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) $$step FLOW_THREADS=8 || failed="$$failed $$step"; \
+	for step in $(SIGNOFF_$(shell echo $* | tr a-z A-Z)_STEPS); do \
+	    $(MAKE) $$step FLOW_THREADS=8 SIGNOFF_CORES=7 || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: releases 2.3 and 2.3.1 and their own checks passed"
+	if [ -n "$$failed" ]; then echo "signoff-$*: failed:$$failed"; exit 1; fi; \
+	echo "signoff-$*: passed"
+
+signoff:
+	$(MAKE) flow-gds FLOW_THREADS=8
+	$(MAKE) -k -j2 signoff-base signoff-eco
+	@echo "signoff: releases 2.3 and 2.3.1 and their own checks passed"
 
 clean:
 	rm -rf build/*

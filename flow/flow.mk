@@ -26,8 +26,8 @@ PLACED := $(FLOW_DIR)/placed/iqt.placed
 # so that a stage runs again only when what it reads is different
 define record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $(@D) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -163,6 +163,8 @@ flow-ci: flow-check flow-check-floorplan flow-equiv flow-early
 # that folder names the files there.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?=
+SIGNOFF_RUN_ARGS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS)
 ifeq ($(FLOW_DIR),build/flow)
 FLOW_SIGNOFF_CONFIG := signoff/iqt.toml
 else
@@ -174,4 +176,4 @@ $(FLOW_DIR)/iqt.toml: signoff/iqt.toml
 
 .PHONY: flow-signoff
 flow-signoff: $(SYNTH_NETLIST) $(FINAL).gds $(FINAL).png $(FLOW_SIGNOFF_CONFIG)
-	$(SIGNOFF) run $(FLOW_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(FLOW_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)

@@ -116,7 +116,7 @@ functional-eco: $(ECO_FINAL).gds
 
 # Sign-off of the ECO
 functional-eco-signoff: $(ECO_SYNTH) $(ECO_FINAL).gds
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
 # RTL checks of the patched copy: lock, design description and bench
 functional-eco-function: $(ECO_TREE)/design.json
