@@ -18,8 +18,9 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
 BASE_CHECKSUM ?= runs/release-2.3.sha256
 
 # Copy the release's design, RTL and model, apply the patches and write the cases.
+# The design description of the ECO is the patched one, since a test patch may change the bench runs.
 # The copy keeps the files' dates, so the design description is touched to mark the copy as made.
-$(ECO_DIR)/tree.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+$(ECO_DIR)/tree.sha256: $(ECO_SOURCES) $(ECO_PATCHES) flow/functional_eco.mk FORCE
 	@test -n "$(ECO_PATCHES)" || { echo "$(ECO_NAME): no patch in eco/"; exit 1; }
 	$(record_inputs)
 
@@ -33,7 +34,7 @@ $(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256
 	@tail -1 $(ECO_DIR)/cases.log
 	python3 -c 'import json, sys; text = open(sys.argv[1]).read(); \
 	    [text := text.replace(f"\"{folder}/", f"\"{sys.argv[2]}/{folder}/") for folder in ("rtl", "tests", "model")]; \
-	    open(sys.argv[3], "w").write(text)' design.json $(ECO_TREE) $(ECO_DIR)/design.json
+	    open(sys.argv[3], "w").write(text)' $(ECO_TREE)/design.json $(ECO_TREE) $(ECO_DIR)/design.json
 	@touch $@
 
 .PHONY: functional-eco-tree
