@@ -52,7 +52,8 @@ unit:
 	tests/unit/run_back.sh
 
 # The 4:0:0 case set of release 2.3.1 in the patched copy: its committed cases are what the patched
-# generator writes, and its bench runs pass on the patched RTL
+# generator writes, its bench runs pass on the patched RTL, and the flag that each count loads is the
+# one in force at the unit's unit-end beat
 MONO_TREE := build/mono_eco/tree
 .PHONY: test-mono
 test-mono:
@@ -61,6 +62,7 @@ test-mono:
 	cd $(MONO_TREE) && python3 model/gen_cases.py --set mono --out ../cases-mono > ../cases-mono.log
 	diff -rq $(MONO_TREE)/tests/cases/mono build/mono_eco/cases-mono
 	scripts/bench_runs.sh --design $(MONO_TREE)/design.json --cases $(MONO_TREE)/tests/cases/mono --out build/mono_eco/bench
+	SIMULATE=$(CURDIR)/tools/simulate.sh $(MONO_TREE)/tests/unit/run_mono_flag.sh $(CURDIR)/build/mono_eco/mono_flag
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
