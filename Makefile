@@ -18,9 +18,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow and 4:0:0 checks passed"
-	@echo "9 passed, 0 failed"
+test: ECO_CYCLES_OPTIONS = --hashes
+test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono functional-eco-cycles
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow, 4:0:0 and patched-RTL cycle identity checks passed"
+	@echo "10 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -91,14 +92,16 @@ check-xcheck:
 # Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
 # the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
 # netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
+# CYCLES_OPTIONS=--hashes compares with those alone.
 CYCLES_REFERENCE ?= f0b6292
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
+CYCLES_OPTIONS ?=
 CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1
 .PHONY: check-netlist-cycles check-cycles-reference
 check-cycles:
 	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
+	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} $(CYCLES_OPTIONS) \
 	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
 	done
 

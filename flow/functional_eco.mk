@@ -143,14 +143,23 @@ check-masks:
 		|| { tail -20 $(CHECK_DIR)/changed_masks.log; exit 1; }
 	@tail -3 $(CHECK_DIR)/changed_masks.log
 
-# Own checks on the ECO's layout, with the ECO netlist held cycle by cycle to the release's RTL.
+# Cycle identity of the case sets of check-cycles on the patched RTL, against the same reference (release 2.1's
+# RTL). The bench runs are those of this checkout's design description, so the second mixed seed, which the
+# patched description gives up for the 4:0:0 set, still runs on the patched RTL here. ECO_CYCLES_OPTIONS=--hashes
+# compares with the reference's committed cycle counts and trace hashes alone, which check-cycles holds to its traces.
+ECO_CYCLES_OPTIONS ?=
+.PHONY: functional-eco-cycles
+functional-eco-cycles: $(ECO_TREE)/design.json
+	$(MAKE) check-cycles CYCLES_RTL=$(ECO_TREE) CHECK_DIR=$(ECO_DIR)/checks CYCLES_OPTIONS="$(ECO_CYCLES_OPTIONS)"
+
+# Own checks on the ECO's layout, with the ECO netlist and the patched RTL held cycle by cycle to release 2.1's RTL.
 # The spare check reads the ECO's own layout with its lists of used spares and of cells left as new spares.
 ECO_SPARES_USED := $(ECO_DIR)/layout/iqt.spares_used.csv
 ECO_SPARES_NEW := $(ECO_DIR)/layout/iqt.spares_new.csv
 ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL).v CHECK_DB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef CHECK_DEF=$(ECO_FINAL).def \
-	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v CYCLES_REFERENCE=HEAD \
+	CHECK_DIR=$(ECO_DIR)/checks XCHECK_RTL=$(ECO_TREE) NETLIST=$(ECO_FINAL).v \
 	SPARE_LAYOUT=$(ECO_FINAL).odb SPARE_USED=$(ECO_SPARES_USED) SPARE_NEW=$(ECO_SPARES_NEW)
-ECO_OWN_CHECKS = $(OWN_CHECKS) changed_masks:check-masks
+ECO_OWN_CHECKS = $(OWN_CHECKS) rtl_cycles:functional-eco-cycles changed_masks:check-masks
 functional-eco-own-checks:
 	$(call own_checks,$(ECO_NAME)_,$(ECO_OWN_CHECKS),$(ECO_CHECKS))
 
