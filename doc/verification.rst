@@ -806,6 +806,97 @@ cell check passed (runs record "Release 2.3 run"). Coverage reached all 1,832
 lines and 857 branches, and the mutant draw caught 27 of 30 and 16 of 20,
 with the same seven survivors as releases 2.0 to 2.2.
 
+Release 2.3.1
+-------------
+
+Release 2.3.1 changes the RTL, the model and the cases by the patches in
+``eco/``, which make applies to a copy in ``build/mono_eco/tree``. The 4:0:0
+set (``tests/cases/mono`` in the copy) is a single reset run, because
+sign-off allows twelve runs. The patched design description runs it in place
+of the second mixed seed. Both streams of the run set bit 11, and the cases
+cover the release as follows.
+
+==========================================  =====================================================
+Case                                        Where in the reset run
+==========================================  =====================================================
+whole 4:0:0 units                           ``reset_a`` (three, at bit depth 8 with scaling lists
+                                            and CSign −1), ``reset_b`` (nine)
+64x48 unit at the bottom edge               ``reset_b``, beside 60x52, 40x24 and 48x64 units whose
+                                            areas set every bit of the count
+bit 11 set and cleared right behind a       ``reset_b``: three changes behind units whose TUs are
+unit-end beat                               still in the passes, and two behind unit-end beats that
+                                            meet an empty pipeline
+reset in mid-traffic of a 4:0:0 stream,     the reset after beat 767 of the 1,024 of ``reset_a``'s
+then 4:2:0 traffic                          first unit, and ``reset_b``'s first unit, which is
+                                            4:2:0 from the reset values
+chroma request in a 4:0:0 unit              ``reset_b``: 256 beats of zeros among a unit's luma, so
+                                            its last 32x32 request is answered from the next unit
+bit 11 set with dummy chroma requests       ``reset_b``: three whole units, each released 512 beats
+                                            early, then a 64x48 unit whose dummy chroma releases
+                                            the next unit 384 beats early
+==========================================  =====================================================
+
+For the changes of bit 11 behind an empty pipeline, a settings packet that
+keeps every setting stands between the unit's last TU and its unit-end beat.
+The intake takes that packet only on an empty pipeline, so the unit-end beat
+meets one, and the change behind it is taken at the earliest cycle that the
+intake allows, whatever gaps the testbench draws. The testbench cannot see
+when retire loads a count, so ``tests/unit/run_mono_flag.sh`` (in the copy)
+runs the same reset run with a probe beside the testbench. The probe fails
+when the flag that retire loads with a count is not the one in force as the
+unit's unit-end beat left the intake, or when bit 11 changes between the two.
+You run the set with ``make test-mono``, which checks that the committed
+cases are what the patched generator writes, runs the bench entry of the set
+on the patched RTL and then the probe.
+
+=================================================  ==============  ===============================================
+Run                                                Commit          Result
+=================================================  ==============  ===============================================
+``make test-mono``                                 ``0067ffa``     reset run passed in 62,234 cycles; probe: 19
+                                                                   count loads right, changes of bit 11 behind a
+                                                                   unit-end beat 226 to 322 cycles after the count
+                                                                   load on a busy pipeline and 6 on an empty one
+``signoff run signoff/iqt_mono_eco.toml --only``   ``0067ffa``     all twelve runs passed, the 4:0:0 run included;
+``lock,design,bench,coverage,mutants``                             1,834 of 1,834 lines and 857 of 857 branches;
+                                                                   27 of 30 mutants caught (one more proved
+                                                                   equivalent) and 16 of 20, with release 2.3's
+                                                                   seven survivors
+``make functional-eco-cycles``                     ``973cf44``     all 35 runs of the three case sets identical to
+                                                                   ``f0b6292`` on the patched RTL
+=================================================  ==============  ===============================================
+
+The patched RTL is the same at both commits. The mutant draw took none of
+the changed lines, so nine mutants of them were made by hand in copies of the
+patched RTL: the flag's reset lost or at 1, the flag loaded as 0, as 1 or
+inverted, loaded by every packet, the count's gate inverted, and the gate
+taken off bit 0 or bit 8 of the area. The 4:0:0 run failed on each. A copy
+whose retire loads the count 12 cycles late passes the reset run of the
+set without the empty-pipeline changes, and fails both the testbench (a
+unit's luma answered from the previous unit's store) and the probe on the
+set with them.
+
+``make functional-eco-cycles`` runs ``check-cycles`` on the patched copy with
+the twelve runs of this checkout's design description, so the second mixed
+seed, which the patched description gives up, runs on the patched RTL there
+on all three case sets. ``make test`` runs it against the committed hashes
+in ``tests/cycles``, and the own checks of release 2.3.1 run it against the
+reference commit. It was seen to fail on a copy that loads bit 11 as 1 from
+every settings packet.
+
+``make test`` runs both 4:0:0 steps. Alone on ``973cf44``, ``make
+test-mono`` took 17 s with the copy built from scratch and ``make
+functional-eco-cycles`` against the hashes 95 s (128 s against the reference
+commit). The whole of ``make test`` passed on ``973cf44`` in a clean clone in
+12.0 minutes.
+
+Not run here: the testbench on the ECO's final netlist (sign-off's
+``gatesim``), the cycle check of that netlist, and the four-state and
+scan-shift checks on it, which need the ECO's layout (``make
+functional-eco``), and sign-off's equivalence checks. A request whose
+answer would run past a release is not driven, because the interface does
+not say how such an answer is split between two units, and every release of
+the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
+
 What is not checked
 -------------------
 
