@@ -883,11 +883,12 @@ in ``tests/cycles``, and the own checks of release 2.3.1 run it against the
 reference commit. It was seen to fail on a copy that loads bit 11 as 1 from
 every settings packet.
 
-``make test`` runs both 4:0:0 steps. Alone on ``973cf44``, ``make
-test-mono`` took 17 s with the copy built from scratch and ``make
+``make test`` runs both 4:0:0 steps. Run on their own on ``973cf44``,
+``make test-mono`` took 17 s with the copy built from scratch and ``make
 functional-eco-cycles`` against the hashes 95 s (128 s against the reference
 commit). The whole of ``make test`` passed on ``973cf44`` in a clean clone in
-12.0 minutes.
+12.0 minutes. A full sign-off run of release 2.3 shared the machine during
+all of these timings.
 
 Not run here: the testbench on the ECO's final netlist (sign-off's
 ``gatesim``), the cycle check of that netlist, and the four-state and
