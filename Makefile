@@ -18,9 +18,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow and 4:0:0 checks passed"
-	@echo "9 passed, 0 failed"
+test: ECO_CYCLES_OPTIONS = --hashes
+test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono functional-eco-cycles
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow, 4:0:0 and patched-RTL cycle identity checks passed"
+	@echo "10 passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -52,7 +53,8 @@ unit:
 	tests/unit/run_back.sh
 
 # The 4:0:0 case set of release 2.3.1 in the patched copy: its committed cases are what the patched
-# generator writes, and its bench runs pass on the patched RTL
+# generator writes, its bench runs pass on the patched RTL, and the flag that each count loads is the
+# one in force at the unit's unit-end beat
 MONO_TREE := build/mono_eco/tree
 .PHONY: test-mono
 test-mono:
@@ -61,6 +63,7 @@ test-mono:
 	cd $(MONO_TREE) && python3 model/gen_cases.py --set mono --out ../cases-mono > ../cases-mono.log
 	diff -rq $(MONO_TREE)/tests/cases/mono build/mono_eco/cases-mono
 	scripts/bench_runs.sh --design $(MONO_TREE)/design.json --cases $(MONO_TREE)/tests/cases/mono --out build/mono_eco/bench
+	SIMULATE=$(CURDIR)/tools/simulate.sh $(MONO_TREE)/tests/unit/run_mono_flag.sh $(CURDIR)/build/mono_eco/mono_flag
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
@@ -89,14 +92,16 @@ check-xcheck:
 # Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
 # the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
 # netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
+# CYCLES_OPTIONS=--hashes compares with those alone.
 CYCLES_REFERENCE ?= f0b6292
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
+CYCLES_OPTIONS ?=
 CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1
 .PHONY: check-netlist-cycles check-cycles-reference
 check-cycles:
 	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
+	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} $(CYCLES_OPTIONS) \
 	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
 	done
 
