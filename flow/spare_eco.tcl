@@ -97,6 +97,8 @@ foreach name $eco_new_nets {
 puts "spare_eco: [llength $eco_new_nets] nets made"
 
 # Move each listed pin onto its net, or off any net where the list gives "-"
+# The spare gates and tie nets are dont_touch, which the database enforces on every connection, so
+# each is released for its own move and then held again as placement left it.
 set touched [dict create]
 foreach item $eco_connections {
     lassign $item inst_name pin net_name
@@ -105,22 +107,31 @@ foreach item $eco_connections {
     if {$iterm eq "NULL"} {
         error "spare_eco: no pin $pin on $inst_name"
     }
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set was [$iterm getNet]
     if {$was ne "NULL"} {
         if {[$was getSigType] in {POWER GROUND}} {
             error "spare_eco: $inst_name/$pin is a supply pin"
         }
         dict set touched [$was getName] 1
+        set net_held [$was isDoNotTouch]
+        $was setDoNotTouch 0
         $iterm disconnect
+        $was setDoNotTouch $net_held
     }
     if {$net_name ne "-"} {
         set net [find_net $net_name]
         if {$net eq "NULL"} {
             error "spare_eco: no net $net_name for $inst_name/$pin"
         }
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $net_held
         dict set touched [$net getName] 1
     }
+    $inst setDoNotTouch $inst_held
 }
 puts "spare_eco: [llength $eco_connections] pins moved, [dict size $touched] nets touched"
 
@@ -224,8 +235,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     foreach kind {max min} {
-        set slack [sta::worst_slack_corner [sta::find_corner $corner] $kind]
-        puts [format "spare_eco: %s %s worst slack %.1f ps" $corner $kind [expr {$slack * 1e12}]]
+        puts [format "spare_eco: %s %s worst slack %.1f ps" $corner $kind [worst_slack -$kind -corner $corner]]
     }
     report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1
     report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1
@@ -240,10 +250,12 @@ foreach flop $eco_flops {
     report_checks -path_delay max -corner slow -to [get_pins $flop/D] -digits 1
     report_checks -path_delay min -corner fast -to [get_pins $flop/D] -digits 1
     foreach {corner kind} {slow max fast min} {
-        set out [sta::find_timing_paths -path_delay $kind -through $pins -corner [sta::find_corner $corner] -group_path_count 1]
-        set in [sta::find_timing_paths -path_delay $kind -to [get_pins $flop/D] -corner [sta::find_corner $corner] -group_path_count 1]
-        puts [format "spare_eco: %s %s slack from the flag %.1f ps, into it %.1f ps" $corner $kind \
-            [expr {[[lindex $out 0] slack] * 1e12}] [expr {[[lindex $in 0] slack] * 1e12}]]
+        set slacks {}
+        foreach ends [list [find_timing_paths -path_delay $kind -through $pins -corner $corner -group_path_count 1] \
+                [find_timing_paths -path_delay $kind -to [get_pins $flop/D] -corner $corner -group_path_count 1]] {
+            lappend slacks [expr {[llength $ends] ? [format "%.1f ps" [expr {[[lindex $ends 0] slack] * 1e12}]] : "untimed"}]
+        }
+        puts [format "spare_eco: %s %s slack from the flag %s, into it %s" $corner $kind {*}$slacks]
     }
 }
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
