@@ -195,13 +195,21 @@ class Netlist:
 
 # Simulation with one random vector a free signal, the same for equal names in both netlists
 
+# Bits that a justified condition fixes in the vectors, as {key: (care, bits)}
+FIXED_BITS = {}
+
+
 def random_vector(key):
     digest = b""
     counter = 0
     while len(digest) * 8 < WIDTH:
         digest += hashlib.blake2b(f"{key}:{counter}".encode(), digest_size=64).digest()
         counter += 1
-    return int.from_bytes(digest[: WIDTH // 8], "little")
+    vector = int.from_bytes(digest[: WIDTH // 8], "little")
+    if key in FIXED_BITS:
+        care, bits = FIXED_BITS[key]
+        vector = (vector & ~care & MASK) | (bits & care)
+    return vector
 
 
 class Model:
@@ -215,9 +223,12 @@ class Model:
         self.points = {}
         self.pins = {}
         self.free = {}
+        self.free_keys = {}
         self.clocks = {}
         for port in netlist.inputs:
             self.free[port] = MASK if held.get(port) == 1 else 0 if port in held else random_vector(f"port:{port}")
+            if port not in held:
+                self.free_keys[port] = (f"port:{port}", False)
         for port in netlist.outputs:
             self.points[f"port:{port}"] = port
         for name, (kind, pins) in netlist.cells.items():
@@ -243,6 +254,7 @@ class Model:
                     if pin in cell["outputs"]:
                         state = random_vector(f"state:{key}")
                         self.free[net] = (state ^ MASK) if pin in ("QN",) else state
+                        self.free_keys[net] = (f"state:{key}", pin == "QN")
                         self.driver[net] = (name, pin)
                     elif pin != "CLK" and pin != "clk":
                         self.points[key] = net
@@ -303,6 +315,51 @@ class Model:
         for gate in self.gates:
             for net, result in self.evaluate(gate, self.value):
                 self.values[net] = result
+
+    def justify(self, net, want, budget=200000):
+        """Values of free nets that give the net this value, by backtrace over whole gate input rows
+        with backtracking, or None"""
+        assign = {}
+        steps = [0]
+
+        def solve(current, value):
+            steps[0] += 1
+            if steps[0] > budget:
+                return False
+            if current in ("1'b0", "1'b1"):
+                return value == (current == "1'b1")
+            if current in assign:
+                return assign[current] == value
+            if current in self.free_keys:
+                assign[current] = value
+                return True
+            if current in self.free:
+                return value == (self.free[current] & 1)
+            driver = self.driver.get(current)
+            if driver is None or driver[0] not in self.gate_of:
+                return False
+            name, kind, inputs, outputs = self.gate_of[driver[0]]
+            code, names = self.library[kind]["code"][driver[1]]
+            rows = []
+            for row in range(1 << len(names)):
+                scope = {"MASK": 1}
+                for index, pin in enumerate(names):
+                    scope[pin] = (row >> index) & 1
+                if eval(code, scope) != value:
+                    continue
+                conflicts = sum(1 for index, pin in enumerate(names)
+                                if inputs.get(pin) in assign and assign[inputs[pin]] != (row >> index) & 1)
+                rows.append((conflicts, row))
+            for _, row in sorted(rows):
+                saved = dict(assign)
+                if all(solve(inputs[pin], (row >> index) & 1) if pin in inputs else not (row >> index) & 1
+                       for index, pin in enumerate(names)):
+                    return True
+                assign.clear()
+                assign.update(saved)
+            return False
+
+        return assign if solve(net, want) else None
 
     def fanout_gates(self, net):
         seen = set()
@@ -796,6 +853,34 @@ def spare_main(args, library, held, start):
         if register not in new_registers:
             fail(f"no register {register} in {args.new}")
         log(f"new register {register} pairs with spare flop {flop} at {places.get(flop)}")
+
+    # Justify the rare conditions of each new register's next state in slices of the vectors.
+    # Its load condition is a decode of a dozen bits, which uniform vectors never meet, so its
+    # next state would read as a plain hold and pick up any old net that happens to match.
+    slice_width = 32
+    slices = 0
+    for register in pairs.values():
+        data = new.netlist.cells[new_registers[register]][1]["D"][0]
+        for net in sorted(new.fanin_nets([data])):
+            value = new.value(net)
+            if value not in (0, MASK) or net in ("1'b0", "1'b1") or net in new.free:
+                continue
+            if slices >= WIDTH // slice_width * 3 // 4:
+                log(f"no slice of the vectors left for {net} of {register}")
+                break
+            assign = new.justify(net, 0 if value else 1)
+            if assign is None:
+                continue
+            care = ((1 << slice_width) - 1) << (slices * slice_width)
+            for free_net, level in assign.items():
+                key, inverted = new.free_keys[free_net]
+                bits = care if level != inverted else 0
+                held_care, held_bits = FIXED_BITS.get(key, (0, 0))
+                FIXED_BITS[key] = (held_care | care, held_bits | bits)
+            slices += 1
+    if slices:
+        new = Model(new_netlist, library, held)
+        log(f"{slices} slices of {slice_width} vectors justify rare conditions of the new registers")
     old = Model(old_netlist, library, held, rename=pairs)
     log(f"old {len(old.netlist.cells)} cells, {len(old.gates)} gates; new {len(new.netlist.cells)} cells, {len(new.gates)} gates")
 
@@ -906,7 +991,11 @@ def spare_main(args, library, held, start):
         driver = old.driver.get(net)
         return places.get(driver[0]) if driver else None
 
+    # A constant is never taken from an old net: under the held inputs a net such as a buffered scan_en
+    # reads as one, and would put that input on the change's paths
     def nearest_equivalent(value, near, forbidden):
+        if value in (0, MASK):
+            return None
         best = None
         for net in old_by_value.get(value, []):
             if net in forbidden or net in tie_nets:
@@ -920,6 +1009,8 @@ def spare_main(args, library, held, start):
         return best[1] if best else None
 
     def new_frontier(net, forbidden, near, frontier, inside):
+        if new.value(net) in (0, MASK):
+            return True
         equivalent = nearest_equivalent(new.value(net), near, forbidden) if net not in inside else None
         if equivalent is not None:
             frontier[net] = equivalent
@@ -944,9 +1035,9 @@ def spare_main(args, library, held, start):
         def value(n):
             if n in local:
                 return local[n]
-            if n == "1'b1":
+            if new.value(n) == MASK:
                 return mask
-            if n == "1'b0":
+            if new.value(n) == 0:
                 return 0
             gate = new.gate_of[new.driver[n][0]]
             name, kind, inputs, outputs = gate
