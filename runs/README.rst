@@ -823,3 +823,26 @@ decided something are beside this file.
      -
      -
      - ``034-release-2.3.rst``
+   * - 2026-12-23 01:50 to 02:15
+     - ``7af469b`` working tree, ``make functional-eco`` on release 2.3's
+       final database (DEF checksum matched), three fixes of the stage
+     - ECO GDS; 24 spare gates, 1 spare flop and 1 clock gate used,
+       58 nets rerouted, M2 to M7 and V1 to V6 changed
+     - +14.0 (flow)
+     - 0
+     - +7.7 (FF, flow)
+     - none
+     - 0
+     - 9,812.9
+     - ``035-mono-eco-stage.rst``
+   * - 2026-12-23 02:35 to 03:00
+     - ``4351464`` working tree, ``make functional-eco-signoff
+       SIGNOFF_ARGS=--record`` and ``make functional-eco-own-checks``
+     - SIGNOFF PASS (iqt_mono_eco), every own check passing
+     - +23.8 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - none
+     - 0
+     - 9,812.9 (51.68%)
+     - ``035-mono-eco-stage.rst``

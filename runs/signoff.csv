@@ -29,3 +29,18 @@ iqt_chroma_eco,setup_slack_ns,0.01549
 iqt_chroma_eco,synth_cells,61661
 iqt_chroma_eco,timed_endpoints,52380
 iqt_chroma_eco,wire_length_um,523847
+iqt_mono_eco,bench_cycles,805022
+iqt_mono_eco,bench_worst_samples_per_cycle,0.727273
+iqt_mono_eco,cell_area_um2,9812.91
+iqt_mono_eco,clock_and_sequential_power_mw,11.5046
+iqt_mono_eco,core_area_um2,47006.6
+iqt_mono_eco,die_area_um2,47961
+iqt_mono_eco,excepted_endpoints,0
+iqt_mono_eco,exceptions,4
+iqt_mono_eco,hold_slack_ns,0.007643
+iqt_mono_eco,period_ns,0.943
+iqt_mono_eco,power_mw,57.0292
+iqt_mono_eco,setup_slack_ns,0.023847
+iqt_mono_eco,synth_cells,62190
+iqt_mono_eco,timed_endpoints,52582
+iqt_mono_eco,wire_length_um,534703
