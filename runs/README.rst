@@ -823,7 +823,7 @@ decided something are beside this file.
      -
      -
      - ``034-release-2.3.rst``
-   * - 2026-12-23 01:50 to 02:15
+   * - 2026-12-23 01:47 to 01:56
      - ``7af469b`` working tree, ``make functional-eco`` on release 2.3's
        final database (DEF checksum matched), three fixes of the stage
      - ECO GDS; 24 spare gates, 1 spare flop and 1 clock gate used,
@@ -835,7 +835,7 @@ decided something are beside this file.
      - 0
      - 9,812.9
      - ``035-mono-eco-stage.rst``
-   * - 2026-12-23 02:35 to 03:00
+   * - 2026-12-23 02:35 to 02:57
      - ``4351464`` working tree, ``make functional-eco-signoff
        SIGNOFF_ARGS=--record`` and ``make functional-eco-own-checks``
      - SIGNOFF PASS (iqt_mono_eco), every own check passing
