@@ -151,6 +151,90 @@ in 22.5 minutes, while the release run shared the machine, and on
 passed, 0 failed``. The commits after ``0fc24e5`` change only the documents,
 the runs records and the tools' notes.
 
+Open after the release
+----------------------
+
+These items stayed open at release 2.3, each within its limit.
+
+- Sign-off's ``rtl`` check does not prove every point of the final netlist.
+  In release 2.3's run 730 of its 37,938 compare points rest on 20,000 random
+  cycles: the upper bits of every product of the design (the 24 lanes'
+  products, the dequantizer's two product stages, retire's unit area) and a
+  few control bits that vary from netlist to netlist. The check and
+  synthesis build each product as a different adder tree, so each upper bit
+  is a whole multiplier for its solver. Three attempts were made (runs
+  record "Equivalence proof of every compare point"): a synthesis setting
+  without the hardest rewrites left 718 points; the products written out in
+  the RTL as radix-4 carry-save rows proved every point, in two forms, but
+  took synthesis to 64,781 and 63,770 cells, over release 1.1's goal of
+  63,500, and the cell area up by 117 to 184 µm², which the spare cells
+  need. Release 2.3 keeps release 2.2's RTL. The equivalence step of ``make
+  test`` proves the placed netlist equal to the RTL at every output and
+  macro pin, with the registers free, and ``make check-netlist-cycles``
+  compares the final netlist on every case set.
+- Retire's request path (the request, lookup and address stages of the
+  retire read cycle) and the port registers are held to 5 µm from a spare of
+  each type, and the worst cell lies 4.9 µm away. The bank read and the
+  12-way select of the same cycle are held to the grid's 15 µm only: their
+  cells, the select's tree and the repeaters from twelve banks, moved with
+  each round of placement, and islands that followed them took twice the
+  area (runs record "Spare cells of release 2.3").
+- The spares take 344 µm², where the plan counted about 250 µm², because the
+  control logic took 84 islands where about 30 were planned. The utilization
+  over the L is 51.7%, 127 µm² below 52.0%.
+- The global skew over all sinks is 64.4 ps against 80 ps at SS. The tree
+  builds only part of the advance it is asked for at the port registers, and
+  the spares moved the clock at the notch by 6.5 ps at the same advance, so
+  the advance went from 36 to 39 ps. Any change to the floorplan,
+  placement, cells or tree must be checked with the clock report.
+- The 256x64 and 128x64 SRAM views put their own M4 supply pins 0.024 µm
+  from some signal pins, which no grid setting moves. In the first release
+  run of 2.2 the router left three violations between one such pin and the
+  macro's VDD pin. The timing ECO routes such nets first and the final stage
+  stops on any router violation. The grid keeps its vias and straps 0.144 µm
+  from every SRAM signal pin (runs record "Grid keep-out at SRAM signal
+  pins"), but it did so on release 2.2's grid as well, so the check has been
+  seen to fail only on a grid moved for the purpose.
+- The spare clock gates' enables are tied low, and the constraints of both
+  modes and sign-off's equivalence checks take them as open, so that their
+  flops are timed and compared as an ECO will leave them. In functional
+  mode these flops are not clocked on the chip.
+- ``scan_en`` reaches its scan flops through a chain of 19 repair buffers
+  and inverters, not a buffer tree as the plan has it, with 2.49 ns of slack
+  on the five-period multicycle at SS.
+- Synthesis and repair use the library's xp5 and xp67 cells, which the
+  platform bars by default to ease routing. Release 2.3 routed with no
+  violation with them. Another block or a denser outline would have to be
+  checked again.
+- No register of the RTL was changed. The specification's check of each
+  large register group for unreachable bits and narrower storage was made
+  only as far as synthesis finds constant and equal bits.
+- A stream requested the release 2.1 way runs on its own (``make
+  throughput-2.1``) and reaches 0.798 on the RTL. It has not run on a
+  netlist.
+- A stream made only of 4x2 chroma TUs at an x of 2 mod 4 reaches 0.61
+  samples a cycle in the passes' unit test, because the row pass has no
+  second result stage. Such a stream is not one of its own kind, and the
+  ternary segments of the workload reach 0.914 with chroma alone coded.
+- The testbench's twelve runs took 46.5 s together in the sign-off
+  command's simulator in release 2.3's run (58 s in release 2.2's), over the
+  40 s it advises. The bench is locked, so its
+  runs stay as they are.
+- The lanes' gates are open on about 56% of the workload's edges, so gating
+  them saves little, and the dequantizer's ``ram_wdata`` and ``cw_data``
+  (64 flops each) stay free-running.
+- The timing models' clock-to-output arcs carry no on-chip variation. The
+  top must derate them as it derates its own cells (integration notes).
+- Seven mutants survive, the same seven as in releases 2.0 to 2.2. What was
+  tried on each is in the verification notes.
+- On the five worst setup paths of release 2.0 the launch and capture clocks
+  part at a leaf buffer or at the third or fourth level of the tree, and the
+  setup check pays the spread between early and late arrival below that
+  point, 8 to 23 ps. Release 2.3's tree was not read this way.
+- The logic difference of the functional ECO stage finds its candidates by
+  simulation on 4,096 random patterns. Sign-off's equivalence check proves
+  the result, but the step itself proves nothing.
+
 Not run
 -------
 
