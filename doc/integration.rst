@@ -10,9 +10,10 @@ in the Melfi-IQT specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.3's final layout into
-``build/flow/handoff/``. It runs the whole flow first when the final layout is
-missing.
+``make handoff`` builds every view of release 2.3.1's final layout into
+``build/mono_eco/handoff/``, and ``make handoff HANDOFF_RELEASE=2.3`` those of
+release 2.3 into ``build/flow/handoff/``. It runs the flow, and for release
+2.3.1 the ECO, first when the final layout is missing.
 
 =========================  ======================================================
 File                       Contents
@@ -33,7 +34,11 @@ the other corners
                            functional constraints source from their own folder
 ``iqt.clock.rpt``          the clock report of the final layout, functional mode
 ``iqt.spares.csv``         the spare-cell list: instance, cell, type, kind and
-                           place of every spare (see `Spare cells`_)
+                           place of every spare, and for release 2.3.1 whether
+                           its ECO used it (see `Spare cells`_)
+``iqt.changed_masks.csv``  release 2.3.1 only: the layers whose merged shapes
+                           differ from release 2.3's GDS, with the area added
+                           and removed on each (see `Release 2.3.1`_)
 =========================  ======================================================
 
 Each timing model is written in a session of its own, with that corner's
@@ -360,6 +365,15 @@ are then clocked too, with their data still tied low. The committed
 constraints hold the spare gates' enables at 1 by case analysis, so the views
 time every spare flop as clocked.
 
+Release 2.3.1 used 26 spares: 24 gates, the gated flop
+``spare_decode_005_flop_0`` for the 4:0:0 flag and its clock gate
+``spare_clock_gate_01``, whose enable it moved to the island's tie-high
+cell. The two other flops behind that gate are now clocked on every edge and
+load their tied-low data. The ``used`` column of release 2.3.1's list marks
+the 26, and the free spares keep every cell within 13.4 µm of a spare of each
+type (15 µm before), and retire's request path and the port registers within
+5 µm.
+
 A metal-only ECO keeps every cell and its place, the fill, M1 and the power
 layers M8 and M9, and changes only the signal wiring on M2 to M7 and its vias.
 A spare gate is used by cutting its inputs from the tie net and wiring them to
@@ -639,3 +653,10 @@ release:
 Release 2.3 ignores bit 11, so a stream of release 2.3.1 with bit 11 clear
 runs unchanged on release 2.3, in the same cycles. A 4:2:0 stream gives the
 same answers in the same cycles on both releases.
+
+The abstract, the pins, the constraints and the port budgets are release
+2.3's. The GDS, the netlist, the parasitics and the timing models are new,
+and so are the spare-cell list, which marks the used spares, and the list of
+changed masks. The ECO changed 12 of the GDS's 45 layers, M2 to M7 and V1 to
+V6, and neither M1 nor M8, M9, V7 or V8. The clock report of release 2.3.1's
+layout gives the same clock at the notch as release 2.3's.

@@ -2696,6 +2696,17 @@ rule 2 of release 1.1 requires of every enable. The other spare flops behind
 that gate are then clocked on every edge and load their tied-low data, about
 10 µW. The flag reaches retire through spare buffers.
 
+On release 2.3's layout the change came to 21 differing points, the 20 bits
+of the two units' beat counts and the flag, and took 26 spares: 24 gates
+(one of them a buffer), the flop ``spare_decode_005_flop_0`` and its clock
+gate ``spare_clock_gate_01``, which clocks two more spare flops. Placement
+put retire's beat-count adder at about (18, 141) µm, beside the intake, and
+not at the notch, so the flag reaches its 20 gates through one spare buffer
+28 µm from the flop instead of the 100 µm planned, and the gates come from
+five decode islands and one grid island, 0.5 to 12.6 µm from their ideal
+places. No cell was left without a load. The runs record "Metal-only ECO
+stage of release 2.3.1" gives each spare.
+
 Layout rules of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
