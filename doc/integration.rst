@@ -70,7 +70,8 @@ that gives no figure. Each check prints its items and ends with a ``PASS`` or
 ``FAIL`` line, and the target ends with a count of the checks that passed
 and failed. The spare-cell list is read back against the final DEF and the
 hand-off netlist. The logs and the block's timing tables go to
-``build/flow/handoff_check/``.
+``build/mono_eco/handoff_check/`` for release 2.3.1 and to
+``build/flow/handoff_check/`` for release 2.3.
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,8 @@ handoff: $(HANDOFF_VIEWS)
 
 # Checks that read each hand-off view back
 # They read the views as built and never build them, so a missing view fails its check.
-HANDOFF_CHECK_DIR ?= $(FLOW_DIR)/handoff_check
+# Each release keeps its own logs beside its views, so that checking one release leaves the other's.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
 HANDOFF_CHECKS := abstract timing sdc files parasitics spares $(if $(HANDOFF_SPARES_USED),masks)
 TIMER ?= sta
 
