@@ -81,13 +81,17 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(PLACED).v
 CHECK_DB ?= $(FLOW_DIR)/post_cts/iqt.post_cts.odb
 
-.PHONY: check-scan check-xcheck check-cycles check-clock check-clock-func check-clock-shift check-targets
+.PHONY: check-scan check-xcheck check-xcheck-netlist check-cycles check-clock check-clock-func check-clock-shift check-targets
 check-scan:
 	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan
 
 XCHECK_RTL ?= .
 check-xcheck:
-	XCHECK_RTL=$(XCHECK_RTL) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
+	XCHECK_RTL=$(XCHECK_RTL) XCHECK_NETLIST= scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck
+
+# The same check on a flat netlist, which the bench reads through a generated wrapper
+check-xcheck-netlist:
+	XCHECK_NETLIST=$(CHECK_NETLIST) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck-netlist
 
 # Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
 # the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
@@ -211,8 +215,8 @@ report-scan-enable:
 
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks on the result.
 # An own check that fails is open when signoff/pending lists its key, and fails the target otherwise.
-OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck clock_report:check-clock design_targets:check-targets pins:check-pins \
-	cycles:check-netlist-cycles spare_cells:check-spares sram_pin_access:check-sram-access
+OWN_CHECKS := scan_shift:check-scan xcheck:check-xcheck xcheck_netlist:check-xcheck-netlist clock_report:check-clock \
+	design_targets:check-targets pins:check-pins cycles:check-netlist-cycles spare_cells:check-spares sram_pin_access:check-sram-access
 RELEASE_CHECKS := CHECK_NETLIST=$(FINAL).v CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_DEF=$(FINAL).def NETLIST=$(FINAL).v
 
 # Run own checks: $(call own_checks,KEY PREFIX,CHECKS,MAKE VARIABLES)

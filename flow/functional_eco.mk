@@ -152,7 +152,8 @@ ECO_CYCLES_OPTIONS ?=
 functional-eco-cycles: $(ECO_TREE)/design.json
 	$(MAKE) check-cycles CYCLES_RTL=$(ECO_TREE) CHECK_DIR=$(ECO_DIR)/checks CYCLES_OPTIONS="$(ECO_CYCLES_OPTIONS)"
 
-# Own checks on the ECO's layout, with the ECO netlist and the patched RTL held cycle by cycle to release 2.1's RTL.
+# Own checks on the ECO's layout, with the ECO netlist and the patched RTL held cycle by cycle to release 2.1's RTL,
+# and the four-state check on the patched RTL and on the ECO netlist.
 # The spare check reads the ECO's own layout with its lists of used spares and of cells left as new spares.
 ECO_SPARES_USED := $(ECO_DIR)/layout/iqt.spares_used.csv
 ECO_SPARES_NEW := $(ECO_DIR)/layout/iqt.spares_new.csv
