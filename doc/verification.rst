@@ -393,6 +393,80 @@ their reset. Its passes show busy from the first cycles after a release, so
 resets 3 to 5 come within 7 edges of their releases, and the cycles that
 differ all follow reset 6.
 
+Four-state check of a netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same testbench runs on a flat netlist with ``make check-xcheck-netlist
+CHECK_NETLIST=FILE`` (by hand, ``XCHECK_NETLIST=FILE scripts/xcheck.sh``).
+``make own-checks`` runs it on release 2.3's final netlist under the key
+``xcheck_netlist``, and ``make functional-eco-own-checks`` on release 2.3.1's
+under ``mono_eco_xcheck_netlist``, each beside the RTL form. The netlist is
+simulated as in the cycle check of a netlist, with the kit's cell models and
+their LVT and SLVT copies, the SRAM models of ``tb/models`` and no delays,
+and every flop starts unknown.
+
+The testbench reads the RTL in four places: ``column_busy`` and ``row_busy``
+to find its reset points, ``u_reset.rst[0]`` for the gates that open in
+reset, and the enables of every ``iqt_clock_gate``. ``scripts/xcheck_netlist.py``
+renames the netlist's top to ``iqt_netlist`` and writes a module ``iqt``
+around it that gives the testbench all four from the netlist. The busy flags
+and the reset copies come from the flops that synthesis kept under their
+register names (``u_pass_col.busy$_SDFF_PP0_``, read inverted from ``QN``).
+The enables come from the ``ENA`` and ``SE`` pins of every ICG cell, each
+named after its RTL wrapper, and the 12 spare clock gates are watched as
+well. The testbench itself is unchanged, and it meets its five reset points
+at the same edges as on the RTL. The wrapper holds ``scan_in`` at 0 and the
+testbench holds ``scan_en`` at 0. A register that the script cannot find is
+printed as not observable and stays unknown, so the points are never met and
+the check fails.
+
+At the ports the check is that of the RTL, on ``coef_ready``, ``req_ready``,
+``res_valid`` and ``res_last``, with the reset windows and the comparison
+after each release. ``scan_out`` is not checked. In functional mode it shows
+the last flop of each chain, which need not have a reset. On both final
+netlists the ends of chains 0 and 2 are data registers without one
+(``u_dequant.slot_dc[1][3]`` and ``u_pass_col.data_first[2]``), unknown in
+5,655 and 42 of the 5,655 cycles after reset. The wrapper hands the testbench
+``scan_out`` tied low, as in the RTL, and prints a ``not checked on the
+netlist`` line for each bit with its unknown cycles and its flop. The scan
+shift simulation covers the chains.
+
+The table gives the runs at seed 1. Each takes about 7 s, against about 1 s
+for the RTL form. The run record *Four-state check on the final netlists*
+has their output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Netlist
+     - Figures
+     - Verdict
+   * - release 2.3, final (``make own-checks``)
+     - resets 2 to 6 at edges 2,001, 1,507, 40, 84 and 6 after their
+       releases, as on the RTL; every reset window low; 0 cycles differ;
+       5,655 cycles and 2,363,790 enable samples of 418 gates without an
+       unknown value
+     - ``XCHECK PASS``
+   * - release 2.3.1, final (``make functional-eco-own-checks``)
+     - the same figures
+     - ``XCHECK PASS``
+   * - release 2.3 with ``res_last`` driven from retire's ``res_unit``
+       register, which has no reset
+     - ``res_last`` unknown in 1,511 cycles after the first reset, and
+       3,141 cycles differ after the later releases
+     - ``XCHECK FAIL``
+   * - release 2.3.1 with the reset term taken out of the 4:0:0 flag's hold
+       multiplexer (``spare_decode_005_oai22_0`` input ``B2`` on the
+       tie-high net)
+     - no unknown value and no cycle that differs
+     - ``XCHECK PASS``
+
+The last copy passes because the case starts with a picture settings packet,
+which loads the flag with 0 after every reset before any unit ends. The check
+cannot see a missing reset on a register that its traffic loads before an
+output depends on it.
+
 Port registers and chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -898,6 +972,9 @@ answer would run past a release is not driven, because the interface does
 not say how such an answer is split between two units, and every release of
 the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
 
+The four-state check runs on the ECO's final netlist too, as own check
+``mono_eco_xcheck_netlist`` (`Four-state check of a netlist`_).
+
 What is not checked
 -------------------
 
@@ -916,9 +993,10 @@ What is not checked
   ``$error``, so every run fails if it happens.
 - Scan shift and ``scan_out`` are covered by the scan shift simulation, not by
   this testbench.
-- The enable check and the gate activity simulate the RTL only, not a
-  netlist. The cycle comparison of a netlist runs without delays and leaves
-  out ``scan_out`` and the cycles of the power-up reset.
+- The gate activity simulates the RTL only, not a netlist. The cycle
+  comparison and the four-state check of a netlist run without delays, and
+  both leave out ``scan_out``. The cycle comparison also leaves out the
+  cycles of the power-up reset.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
   TU) are not driven, because their outcome is unspecified outside the coded
   TU.
