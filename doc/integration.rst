@@ -465,6 +465,13 @@ mean arrival of all registers, and the fifth edge after that one is the first
 to shift or capture with it. A slower test clock leaves more time. The report
 covers setup at SS alone and gives no hold figure.
 
+The timing models carry the setup arcs of ``scan_en`` as the functional
+constraints leave them, free and checked in one functional period, so a top
+that times ``scan_en`` at the functional clock sees it fail by about 1,270 ps
+at SS (the model-writing session of both releases reports a worst slack of
+−1,267 ps on release 2.3 and −1,268 ps on release 2.3.1). Hold ``scan_en`` at
+0 in your functional mode, or give it the settle time above.
+
 Power
 -----
 
