@@ -846,3 +846,39 @@ decided something are beside this file.
      - 0
      - 9,812.9 (51.68%)
      - ``035-mono-eco-stage.rst``
+   * - 2026-12-23 01:42 to 02:30
+     - ``11a24a9`` checkout, release 2.3's flow (``make flow-gds``) and
+       ``make flow-signoff`` on four cores, on a new machine
+     - SIGNOFF PASS (iqt), 29 passed; final DEF equal to
+       ``runs/release-2.3.sha256``
+     - +23.8 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - none
+     - 0
+     - 9,812.9 (51.68%)
+     - ``038-release-2.3.1.rst``
+   * - 2026-12-23 03:02 to 03:59
+     - fresh clone of ``542a0ec``, ``make signoff SIGNOFF_ARGS=--record``,
+       empty build and home folders
+     - SIGNOFF PASS for iqt and iqt_mono_eco, every own check passing;
+       7 of 7 hand-off checks on release 2.3.1
+     - +23.8 (both)
+     - 0
+     - +7.6 (FF, both)
+     - none
+     - 0
+     - 9,812.9 (51.68%, both)
+     - ``038-release-2.3.1.rst``
+   * - 2026-12-23 03:59 to 04:57
+     - fresh clone of ``ec0ee68``, ``make signoff SIGNOFF_ARGS=--record``,
+       empty build and home folders; the release run of 2.3.1
+     - SIGNOFF PASS for iqt and iqt_mono_eco, every own check passing;
+       7 of 7 hand-off checks on release 2.3.1
+     - +23.8 (both)
+     - 0
+     - +7.6 (FF, both)
+     - none
+     - 0
+     - 9,812.9 (51.68%, both)
+     - ``038-release-2.3.1.rst``
