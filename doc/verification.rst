@@ -964,10 +964,12 @@ commit). The whole of ``make test`` passed on ``973cf44`` in a clean clone in
 12.0 minutes. A full sign-off run of release 2.3 shared the machine during
 all of these timings.
 
-Not run here: the testbench on the ECO's final netlist (sign-off's
-``gatesim``), the cycle check of that netlist, and the four-state and
-scan-shift checks on it, which need the ECO's layout (``make
-functional-eco``), and sign-off's equivalence checks. A request whose
+The runs above need no layout. The release run of ``ec0ee68`` (runs record
+"Release 2.3.1 run") then ran the rest on the ECO's layout, and every part
+passed: the twelve runs of the patched description, the 4:0:0 run among them,
+on the synthesized and on the ECO's final netlist (sign-off's ``gatesim``),
+the cycle check of that netlist on the three case sets, the four-state and
+scan-shift checks on it, and sign-off's ``equiv`` and ``rtl`` checks. A request whose
 answer would run past a release is not driven, because the interface does
 not say how such an answer is split between two units, and every release of
 the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
