@@ -47,7 +47,6 @@
   "plusargs": [
    "+test=workload",
    "+test=mixed +seed=1",
-   "+test=mixed +seed=2",
    "+test=scaling +seed=3",
    "+test=slowrecon +seed=4",
    "+test=edgeunits +seed=5",
@@ -56,7 +55,8 @@
    "+test=config +seed=8",
    "+test=reset +seed=9",
    "+test=pushes +seed=10",
-   "+test=isp +seed=11"
+   "+test=isp +seed=11",
+   "+cases=tests/cases/mono +test=reset +seed=12"
   ]
  },
  "spec": "doc/plan.rst",

@@ -375,11 +375,12 @@ class CaseStream:
         self.units = 0
         self.tus = 0
 
-    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False):
+    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False, monochrome=False):
         word = OPCODE_SETTINGS
         word |= int(bit_depth == 10) << 8
         word |= int(scaling_lists) << 9
         word |= int(joint_sign_negative) << 10
+        word |= int(monochrome) << 11
         self.beats.append((KIND_CONFIGURATION, word, 0, True))
 
     def scaling_write(self, address, words):
@@ -442,6 +443,7 @@ HEADER_COMMAND = {
     "release-2.0": "python3 model/gen_cases.py --set release-2.0",
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
+    "mono": "python3 model/gen_cases.py --set mono",
 }
 case_set = "2.1"
 
@@ -460,9 +462,13 @@ def write_case(stream):
     residual_lines = []
     clipped = 0
     samples = 0
+    answering = None
     for request in stream.requests:
+        if isinstance(stream, MonoStream):
+            stream.mark_unit(request, model.full[0] if model.full else None, answering)
+            answering = model.full[0] if model.full else None
         beats, coded = model.answer(request["word"])
-        if coded != request["coded"]:
+        if coded != request["coded"] and request["coded"] is not None:
             raise ValueError(f"{stream.name}: coded-map entry differs from the generated stream")
         word = request["word"]
         word |= int(request["unit_first"]) << 16
@@ -505,6 +511,11 @@ def write_case(stream):
     if isinstance(stream, RowStream):
         print("    " + ", ".join(f"{count} {kind}" for kind, count in stream.row_kinds.items()))
         missing = [kind for kind in stream.required_rows() if not stream.row_kinds[kind]]
+        if missing:
+            raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
+    if isinstance(stream, MonoStream):
+        print("    " + ", ".join(f"{count} {kind}" for kind, count in stream.mono_kinds.items()))
+        missing = [kind for kind in stream.required_mono if not stream.mono_kinds[kind]]
         if missing:
             raise ValueError(f"{stream.name} holds no {', '.join(missing)}")
 
@@ -2421,6 +2432,238 @@ def case_workload_rows(units_per_segment=5):
 CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
 
 
+# 4:0:0 pictures
+
+MONO_KINDS = ["4:0:0 units", "4:2:0 units", "4:0:0 units at an edge", "bit 11 set right behind a unit-end beat",
+              "bit 11 cleared right behind a unit-end beat", "bit 11 set right behind a unit-end beat on an idle pipeline",
+              "bit 11 cleared right behind a unit-end beat on an idle pipeline", "chroma requests in 4:0:0 units",
+              "dummy chroma requests for 4:0:0 units at an edge", "requests answered from another unit's store"]
+
+
+# A stream in which a request may be answered by another unit than the one it
+# was made for. The model decides which unit answers, and the first request
+# that a unit answers marks that unit for the testbench.
+class MonoStream(NarrowStream):
+    def __init__(self, name, required=()):
+        super().__init__(name)
+        self.monochrome = False
+        self.mono_kinds = dict.fromkeys(MONO_KINDS, 0)
+        self.required_mono = list(required)
+        self.unit_formats = []
+        self.unit_sizes = []
+        self.answered = 0
+
+    def required_kinds(self):
+        return []
+
+    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False, monochrome=False):
+        if monochrome != self.monochrome and self.beats and self.beats[-1][0] == KIND_UNIT_END:
+            self.mono_kinds[f"bit 11 {'set' if monochrome else 'cleared'} right behind a unit-end beat"] += 1
+
+            # A settings packet just ahead of the unit-end beat was taken on an empty pipeline
+            if len(self.beats) > 1 and self.beats[-2][0] == KIND_CONFIGURATION:
+                self.mono_kinds[f"bit 11 {'set' if monochrome else 'cleared'} right behind a unit-end beat"
+                                " on an idle pipeline"] += 1
+        super().settings(bit_depth, scaling_lists, joint_sign_negative, monochrome)
+        self.monochrome = monochrome
+
+    def close_unit(self, width, height):
+        if self.monochrome:
+            self.mono_kinds["4:0:0 units"] += 1
+            if width < 64 or height < 64:
+                self.mono_kinds["4:0:0 units at an edge"] += 1
+        else:
+            self.mono_kinds["4:2:0 units"] += 1
+        self.unit_formats.append(self.monochrome)
+        self.unit_sizes.append((width, height))
+
+    def unit_end(self, width, height, luma_tiles, chroma_tiles, segment_start=False):
+        if self.monochrome and chroma_tiles:
+            raise ValueError(f"{self.name}: a 4:0:0 unit with chroma requests must list them one by one")
+        start = len(self.requests)
+        self.close_unit(width, height)
+        super().unit_end(width, height, luma_tiles, chroma_tiles, segment_start)
+        for request in self.requests[start:]:
+            request["unit"] = self.units - 1
+
+    # Close a unit whose requests follow one by one
+    def unit_end_alone(self, width, height):
+        self.close_unit(width, height)
+        self.beats.append((KIND_UNIT_END, (width // 4) | ((height // 4) << 5), 0, True))
+        self.covered = []
+        self.units += 1
+
+    def request(self, unit, component, rect):
+        x, y, width, height = rect
+        if component != LUMA and self.unit_formats[unit] and self.unit_sizes[unit] != (64, 64):
+            self.mono_kinds["dummy chroma requests for 4:0:0 units at an edge"] += 1
+        self.requests.append({"word": encode_request(component, x // 4, y // 4, log2(width), log2(height)),
+                              "unit_first": False, "segment_first": False, "coded": None,
+                              "samples": width * height, "unit": unit})
+
+    def mark_unit(self, request, unit, previous):
+        if unit is not previous:
+            self.answered += 1
+        request["unit_first"] = unit is not previous
+        if request["coded"] is None or request["unit"] != self.answered - 1:
+            request["coded"] = None
+        if request["unit"] != self.answered - 1:
+            self.mono_kinds["requests answered from another unit's store"] += 1
+        if unit is not None and unit.monochrome and request["word"] & 3:
+            self.mono_kinds["chroma requests in 4:0:0 units"] += 1
+
+
+def mono_unit(rng, stream, width, height, bit_depth, dep_quant, mix):
+    luma_tiles = tile_random(rng, width, height, 32, 0.6)
+    tus, luma_rects, _ = narrow_unit(rng, luma_tiles, [], bit_depth, dep_quant, moderate_level, mix)
+    stream.unit_with_tus(tus, width, height, luma_rects, [], "raster")
+
+
+def chroma_unit(rng, stream, bit_depth, dep_quant):
+    luma_tiles = tile_random(rng, 64, 64, 32, 0.6)
+    chroma_tiles = tile_random(rng, 32, 32, 16, 0.5)
+    tus = random_unit_tus(rng, luma_tiles, chroma_tiles, bit_depth, dep_quant, 0.7, moderate_level, 0.2,
+                          forced_chroma=chroma_tiles[:2])
+    stream.unit_with_tus(tus, 64, 64, luma_tiles, chroma_tiles, "raster")
+
+
+# A whole 4:0:0 unit of four 32x32 luma TUs, requested apart
+QUARTERS = tile_fixed(64, 64, 32, 32)
+
+
+def quarter_unit(rng, stream, bit_depth, dep_quant):
+    tus = random_unit_tus(rng, QUARTERS, [], bit_depth, dep_quant, 0.9, moderate_level, forced_luma=QUARTERS[:1])
+    for tu in tus:
+        stream.tu(tu)
+    stream.unit_end_alone(64, 64)
+    return stream.units - 1
+
+
+# A 4:0:0 unit of the given luma TU tiles, requested apart
+def tiled_unit(rng, stream, tiles, width, height):
+    tus = random_unit_tus(rng, tiles, [], 10, False, 0.9, moderate_level, forced_luma=tiles[:1])
+    for tu in tus:
+        stream.tu(tu)
+    stream.unit_end_alone(width, height)
+    return stream.units - 1
+
+
+# A unit whose unit-end beat meets an empty pipeline. A settings packet that
+# keeps every setting stands between its last TU and its unit-end beat, and
+# the intake takes that packet only once the pipeline has drained.
+def drained_unit(rng, stream, chroma):
+    luma_tiles = tile_random(rng, 64, 64, 32, 0.6)
+    chroma_tiles = tile_random(rng, 32, 32, 16, 0.5) if chroma else []
+    tus = random_unit_tus(rng, luma_tiles, chroma_tiles, 10, False, 0.8, moderate_level, forced_luma=luma_tiles[:1],
+                          forced_chroma=chroma_tiles[:1])
+    for tu in tus:
+        stream.tu(tu)
+    stream.settings(10, monochrome=stream.monochrome)
+    stream.unit_end(64, 64, luma_tiles, chroma_tiles)
+
+
+# Luma TUs of the units after a 64x48 unit with dummy chroma, so that every
+# release falls on a request boundary and no request that another unit
+# answers cuts one of its TUs
+EDGE_TILES = [(0, 0, 32, 32), (32, 0, 32, 32), (0, 32, 32, 16), (32, 32, 32, 16)]
+AFTER_EDGE_TILES = [(0, 0, 32, 32), (32, 0, 32, 32), (0, 32, 32, 16), (0, 48, 32, 16), (32, 32, 32, 32)]
+LAST_TILES = [(0, 0, 32, 16), (0, 16, 32, 16), (32, 0, 32, 32), (0, 32, 32, 16), (0, 48, 32, 16), (32, 32, 32, 32)]
+
+
+def case_reset_mono():
+    rng = random.Random(2311)
+
+    # Stream A is 4:0:0 with every other setting away from its reset value.
+    # The reset comes in its first unit, with its third unit waiting.
+    first = MonoStream("reset_a", ["4:0:0 units"])
+    first.settings(8, scaling_lists=True, joint_sign_negative=True, monochrome=True)
+    first.scaling_write(0, random_scaling_words(rng))
+    for _ in range(3):
+        mono_unit(rng, first, 64, 64, 8, True, Mix(coded=0.7, isp=0.3, sbt=0.1))
+    write_case(first)
+
+    # Stream B relies on the reset values, so its first unit is 4:2:0. Each
+    # change of bit 11 stands right behind a unit-end beat. The 4:0:0 units
+    # at an edge set every bit of the unit's area in 4x4 blocks between them
+    # (64x48 and 48x64 give 192, 60x52 gives 195, 40x24 gives 60).
+    second = MonoStream("reset_b", MONO_KINDS)
+    chroma_unit(rng, second, 10, False)
+    second.settings(10, monochrome=True)
+    mix = Mix(coded=0.7, isp=0.3, sbt=0.1)
+    for width, height in ((64, 64), (64, 48), (60, 52), (40, 24), (48, 64)):
+        mono_unit(rng, second, width, height, 10, False, mix)
+    second.settings(10)
+
+    # Only a settings packet sets the format, so bit 11 in the first beat of
+    # a scaling-list write (address 8) or of a dropped packet changes nothing.
+    second.scaling_write(8, random_scaling_words(rng)[:8])
+    second.dropped_packet(OPCODE_SETTINGS | (1 << 11) | 0x80, [])
+    chroma_unit(rng, second, 10, False)
+    second.settings(10, monochrome=True)
+
+    # A chroma request among the luma of a 4:0:0 unit releases it one
+    # quarter early, and its last quarter is answered from the next unit.
+    unit = quarter_unit(rng, second, 10, False)
+    for rect in QUARTERS[:2]:
+        second.request(unit, LUMA, rect)
+    second.request(unit, CB, (0, 0, 16, 16))
+    second.request(unit, CR, (16, 0, 16, 16))
+    second.request(unit, CB, (0, 16, 32, 16))
+    second.request(unit, LUMA, QUARTERS[2])
+    second.request(unit, LUMA, QUARTERS[3])
+
+    # A reconstruction that still requests dummy chroma: three units take the
+    # requests of the next two, and the requests stop where the last unit is
+    # released, since the rest would be answered by units sent for later ones.
+    units = [quarter_unit(rng, second, 10, False) for _ in range(3)]
+    for unit in units[:2]:
+        for rect in QUARTERS:
+            second.request(unit, LUMA, rect)
+        second.request(unit, CB, (0, 0, 32, 32))
+        if unit == units[0]:
+            second.request(unit, CR, (0, 0, 32, 32))
+
+    # The same with a 64x48 unit first. Its dummy chroma (two 32x24 planes,
+    # 384 beats) is answered from the next unit, which is released 384 beats
+    # early, and the third unit after its first 128 beats.
+    edge = tiled_unit(rng, second, EDGE_TILES, 64, 48)
+    after_edge = tiled_unit(rng, second, AFTER_EDGE_TILES, 64, 64)
+    last = tiled_unit(rng, second, LAST_TILES, 64, 64)
+    for rect in EDGE_TILES:
+        second.request(edge, LUMA, rect)
+    for component in (CB, CR):
+        second.request(edge, component, (0, 0, 32, 16))
+        second.request(edge, component, (0, 16, 32, 8))
+    for rect in AFTER_EDGE_TILES:
+        second.request(after_edge, LUMA, rect)
+    for component in (CB, CR):
+        second.request(after_edge, component, (0, 0, 32, 32))
+    second.request(last, LUMA, LAST_TILES[0])
+
+    # Bit 11 cleared and set again right behind unit-end beats that meet an
+    # empty pipeline, so that each change reaches the intake's flag at the
+    # earliest cycle after its unit's count is loaded.
+    drained_unit(rng, second, chroma=False)
+    second.settings(10)
+    drained_unit(rng, second, chroma=True)
+    second.settings(10, monochrome=True)
+    mono_unit(rng, second, 64, 64, 10, False, mix)
+    write_case(second)
+    check_mono_reset_point(first)
+
+
+# The testbench asserts reset once a quarter of reset_a's residual beats have left
+def check_mono_reset_point(first):
+    beats = sum(request["samples"] // 4 for request in first.requests)
+    unit_beats = sum(request["samples"] // 4 for request in first.requests if request["unit"] == 0)
+    if beats // 4 >= unit_beats:
+        raise ValueError("reset_a: the reset does not come inside its first unit")
+    print(f"  reset after residual beat {beats // 4 - 1} of {beats}, inside unit 0 of {unit_beats} beats")
+
+
+CASES_MONO = {"reset": case_reset_mono}
+
+
 # Coefficient matrices for the passes
 
 MATRIX_ORDER = [("DCT-II", size, tables.DCT2_BY_SIZE[size]) for size in (4, 8, 16, 32, 64)]
@@ -2465,6 +2708,7 @@ CASE_SETS = {
     "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
+    "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }
 
 

@@ -320,8 +320,9 @@ class UnitModelHarness:
     def __init__(self):
         self.model = UnitModel()
 
-    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False):
+    def settings(self, bit_depth, scaling_lists=False, joint_sign_negative=False, monochrome=False):
         word = 1 | (int(bit_depth == 10) << 8) | (int(scaling_lists) << 9) | (int(joint_sign_negative) << 10)
+        word |= int(monochrome) << 11
         self.model.feed(KIND_CONFIGURATION, word, 0, True)
 
     def send(self, tu, levels):
@@ -486,6 +487,204 @@ def test_region_violation():
     except ValueError:
         refused = True
     check("a coefficient beat outside the coded region is refused", refused)
+
+
+# 4:0:0 pictures
+
+QUADRANTS = [(0, 0), (8, 0), (0, 8), (8, 8)]
+
+
+# Send a unit of four 32x32 luma TUs (fewer at a bottom edge of 48 rows), each
+# with a DC level of its own, so that an answer shows which unit and quadrant
+# it came from.
+def quadrant_unit(harness, dc, height=16):
+    for index, (x, y) in enumerate(QUADRANTS):
+        if y * 4 >= 4 * height:
+            continue
+        log2_height = 5 if 4 * (y + 8) <= 4 * height else 4
+        levels = zeros(32, 1 << log2_height)
+        levels[0][0] = dc + 16 * index
+        harness.send(make_tu(LUMA, x, y, 5, log2_height, DCT2, 30, region=(1, 1)), levels)
+    harness.unit_end(16, height)
+
+
+def quadrant_residual(dc, index, log2_height=5):
+    levels = zeros(32, 1 << log2_height)
+    levels[0][0] = dc + 16 * index
+    return residual_of(levels, 5, log2_height, DCT2, DCT2, 30, 0, 10)
+
+
+def request_quadrant(harness, index, log2_height=5):
+    x, y = QUADRANTS[index]
+    return harness.request(LUMA, x, y, 5, log2_height)[0]
+
+
+def request_chroma_plane(harness, component):
+    rows, coded = harness.request(component, 0, 0, 5, 5)
+    return len(rows) * len(rows[0]), flat(rows) == {0} and not coded
+
+
+def test_monochrome_setting():
+    harness = UnitModelHarness()
+    check("reset selects 4:2:0", not harness.model.settings.monochrome)
+    harness.settings(8, scaling_lists=True, joint_sign_negative=True, monochrome=True)
+    settings = harness.model.settings
+    check("bit 11 of the picture settings selects 4:0:0, beside the other settings",
+          settings.monochrome and settings.bit_depth == 8 and settings.scaling_lists and settings.joint_sign_negative)
+    harness.settings(10)
+    check("a settings packet with bit 11 clear selects 4:2:0", not harness.model.settings.monochrome)
+    harness.settings(10, monochrome=True)
+    harness.model.reset()
+    check("reset restores 4:2:0", not harness.model.settings.monochrome)
+
+
+def test_monochrome_release():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100)
+    quadrant_unit(harness, 200)
+    sent = 0
+    for index in range(4):
+        rows = request_quadrant(harness, index)
+        sent += 32 * 32
+    check("a whole 4:0:0 unit is released after 4,096 samples", sent == 4096 and harness.model.pending_units() == 1)
+    rows = request_quadrant(harness, 0)
+    check("the next request is answered from the next unit", rows == quadrant_residual(200, 0))
+
+    # a 64x48 unit at the bottom edge
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100, height=12)
+    quadrant_unit(harness, 200)
+    for index in range(4):
+        request_quadrant(harness, index, 5 if index < 2 else 4)
+    check("a 64x48 4:0:0 unit is released after 3,072 samples", harness.model.pending_units() == 1)
+    check("the unit after the 64x48 unit answers its own residual",
+          request_quadrant(harness, 0) == quadrant_residual(200, 0))
+
+
+def test_monochrome_flag_at_unit_end():
+    harness = UnitModelHarness()
+    quadrant_unit(harness, 100)
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 200)
+    harness.settings(10)
+    quadrant_unit(harness, 300)
+    for index in range(4):
+        request_quadrant(harness, index)
+    held = harness.model.pending_units() == 3
+    chroma = [request_chroma_plane(harness, component) for component in (CB, CR)]
+    check("a settings packet directly behind a unit-end beat leaves that 4:2:0 unit's count at 6,144",
+          held and harness.model.pending_units() == 2 and chroma == [(1024, True), (1024, True)])
+    for index in range(4):
+        request_quadrant(harness, index)
+    check("a settings packet directly behind a unit-end beat leaves that 4:0:0 unit's count at 4,096",
+          harness.model.pending_units() == 1 and request_quadrant(harness, 0) == quadrant_residual(300, 0))
+
+
+def test_monochrome_reset():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100)
+    harness.model.reset()
+    quadrant_unit(harness, 200)
+    for index in range(4):
+        request_quadrant(harness, index)
+    check("a unit after reset is counted as 4:2:0", harness.model.pending_units() == 1)
+
+
+def test_monochrome_chroma_request():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100)
+    quadrant_unit(harness, 200)
+    request_quadrant(harness, 0)
+    request_quadrant(harness, 1)
+    samples, zero = request_chroma_plane(harness, CB)
+    check("a chroma request in a 4:0:0 unit is answered in full with zeros", samples == 1024 and zero)
+    request_quadrant(harness, 2)
+    check("its samples count toward the release", harness.model.pending_units() == 1)
+    check("the request after the release is answered from the next unit's store",
+          request_quadrant(harness, 3) == quadrant_residual(200, 3))
+
+
+# A reconstruction that still requests dummy chroma after bit 11 is set: every
+# unit is released after its own luma, and the requests after that are
+# answered from the next unit's store. Three units take the requests of two.
+def test_monochrome_dummy_chroma():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    for dc in (100, 200, 300):
+        quadrant_unit(harness, dc)
+    answers = []
+    for _ in range(2):
+        answers.append([request_quadrant(harness, index) for index in range(4)])
+        answers.append([request_chroma_plane(harness, component) for component in (CB, CR)])
+    expected = [[quadrant_residual(100, index) for index in range(4)], [(1024, True), (1024, True)],
+                [quadrant_residual(200, 0), quadrant_residual(200, 1), quadrant_residual(300, 2),
+                 quadrant_residual(300, 3)], [(1024, True), (1024, True)]]
+    check("dummy chroma is answered from the next unit's store with zeros", answers[1] == expected[1])
+    check("the second unit's lower luma is answered from the third unit's store", answers[2] == expected[2])
+    check("three 4:0:0 units are released by the requests of two units with dummy chroma",
+          answers == expected and harness.model.pending_units() == 0)
+
+
+# A unit of eight 32x16 luma TUs, each with a DC level of its own
+def half_quadrant_unit(harness, dc):
+    for index in range(8):
+        levels = zeros(32, 16)
+        levels[0][0] = dc + 16 * index
+        harness.send(make_tu(LUMA, 8 * (index % 2), 4 * (index // 2), 5, 4, DCT2, 30, region=(1, 1)), levels)
+    harness.unit_end(16, 16)
+
+
+def half_quadrant_residual(dc, index):
+    levels = zeros(32, 16)
+    levels[0][0] = dc + 16 * index
+    return residual_of(levels, 5, 4, DCT2, DCT2, 30, 0, 10)
+
+
+# The dummy chroma of a 64x48 unit, two planes of 32x24 (384 beats), is
+# answered from the next unit, which is released 384 beats early.
+def test_monochrome_dummy_chroma_edge():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100, height=12)
+    half_quadrant_unit(harness, 200)
+    half_quadrant_unit(harness, 300)
+    for index in range(4):
+        request_quadrant(harness, index, 5 if index < 2 else 4)
+    zero = []
+    for component in (CB, CR):
+        for top, log2_height in ((0, 4), (4, 3)):
+            rows, coded = harness.request(component, 0, top, 5, log2_height)
+            zero.append(flat(rows) == {0} and not coded)
+    check("a 64x48 unit's dummy chroma is answered with zeros from the next unit",
+          all(zero) and harness.model.pending_units() == 2)
+    answers = [harness.request(LUMA, 8 * (index % 2), 4 * (index // 2), 5, 4)[0] for index in range(4)]
+    held = harness.model.pending_units() == 2
+    answers.append(harness.request(LUMA, 0, 8, 5, 4)[0])
+    check("the unit after it is released after 640 beats of its own luma, 384 early",
+          held and harness.model.pending_units() == 1
+          and answers == [half_quadrant_residual(200, index) for index in range(5)])
+    check("the request after that release is answered from the third unit's store",
+          harness.request(LUMA, 8, 8, 5, 4)[0] == half_quadrant_residual(300, 5))
+
+
+def test_monochrome_request_past_release():
+    harness = UnitModelHarness()
+    harness.settings(10, monochrome=True)
+    quadrant_unit(harness, 100)
+    quadrant_unit(harness, 200)
+    for index in range(3):
+        request_quadrant(harness, index)
+    harness.request(CB, 0, 0, 4, 4)
+    try:
+        request_quadrant(harness, 3)
+        refused = False
+    except ValueError:
+        refused = True
+    check("a request that runs past a 4:0:0 release is refused", refused)
 
 
 # Narrow TUs and grouped ISP CUs
@@ -988,6 +1187,14 @@ def main():
         test_generated_levels,
         test_overlap,
         test_region_violation,
+        test_monochrome_setting,
+        test_monochrome_release,
+        test_monochrome_flag_at_unit_end,
+        test_monochrome_reset,
+        test_monochrome_chroma_request,
+        test_monochrome_dummy_chroma,
+        test_monochrome_dummy_chroma_edge,
+        test_monochrome_request_past_release,
         test_two_point_matrix,
         test_one_dimensional_rounding,
         test_isp_scaling,

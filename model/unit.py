@@ -33,6 +33,7 @@ class Settings:
     bit_depth: int = 10
     scaling_lists: bool = False
     joint_sign_negative: bool = False
+    monochrome: bool = False
 
 
 @dataclass
@@ -347,6 +348,7 @@ class PipelineUnit:
         self.requested = [[[False] * plane_size(c) for _ in range(plane_size(c))] for c in range(3)]
         self.width = None
         self.height = None
+        self.monochrome = False
         self.samples_sent = 0
 
     # Samples that two TUs of one component both write are not specified, so
@@ -376,7 +378,10 @@ class PipelineUnit:
                 for column in range(area[0] // block, (area[0] + area[2]) // block):
                     self.cover[component][row][column] = area
 
+    # A 4:0:0 unit counts its luma alone. Chroma requests in it still count.
     def samples_to_release(self):
+        if self.monochrome:
+            return self.width * self.height
         return self.width * self.height * 3 // 2
 
 
@@ -415,6 +420,7 @@ class UnitModel:
                     bit_depth=10 if field_value(data, 8, 1) else 8,
                     scaling_lists=bool(field_value(data, 9, 1)),
                     joint_sign_negative=bool(field_value(data, 10, 1)),
+                    monochrome=bool(field_value(data, 11, 1)),
                 )
             if last:
                 self.packet_opcode = None
@@ -506,12 +512,19 @@ class UnitModel:
             raise ValueError(f"unit-end size {width}x{height} is outside 1 to 16")
         self.filling.width = 4 * width
         self.filling.height = 4 * height
+
+        # The unit keeps the chroma format in force when its unit-end beat
+        # arrives. A settings packet behind it acts on the next unit only.
+        self.filling.monochrome = self.settings.monochrome
         self.full.append(self.filling)
         self.filling = PipelineUnit()
 
     # Answer one request from the oldest full unit and release that unit once
-    # width x height x 3/2 samples have left. A sample that no header covered
-    # reads as zero.
+    # width x height x 3/2 samples have left, or width x height in a 4:0:0
+    # unit. A sample that no header covered reads as zero, so a chroma request
+    # in a 4:0:0 unit returns zeros. A request that would run past the release
+    # is refused, because the interface does not say how such an answer is
+    # split between two units.
     def answer(self, request_word):
         if not self.full:
             raise ValueError("a request arrived and no unit will become full")

@@ -51,6 +51,7 @@ module iqt #(
     wire         bit_depth_10;
     wire         scaling_on;
     wire         joint_sign;
+    wire         picture_monochrome;
     wire         scale_wr_valid;
     wire [7:0]   scale_wr_addr;
     wire [63:0]  scale_wr_data;
@@ -185,6 +186,7 @@ module iqt #(
         .bit_depth_10(bit_depth_10),
         .scaling_on(scaling_on),
         .joint_sign(joint_sign),
+        .picture_monochrome(picture_monochrome),
         .scale_wr_valid(scale_wr_valid),
         .scale_wr_addr(scale_wr_addr),
         .scale_wr_data(scale_wr_data),
@@ -418,6 +420,7 @@ module iqt #(
         .unit_size_unit(size_unit),
         .unit_size_w4(size_w4),
         .unit_size_h4(size_h4),
+        .picture_monochrome(picture_monochrome),
         .unit_free(unit_free),
         .mark_valid(mark_valid),
         .mark_unit(mark_unit),

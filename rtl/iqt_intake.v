@@ -25,6 +25,7 @@ module iqt_intake (
     output reg         bit_depth_10,
     output reg         scaling_on,
     output reg         joint_sign,
+    output reg         picture_monochrome,
 
     // Scaling-list writes
     output wire        scale_wr_valid,
@@ -184,6 +185,7 @@ module iqt_intake (
             bit_depth_10 <= 1'b1;
             scaling_on <= 1'b0;
             joint_sign <= 1'b0;
+            picture_monochrome <= 1'b0;
         end else if (config_go) begin
             in_packet <= ~head_last;
             if (in_packet) begin
@@ -199,6 +201,7 @@ module iqt_intake (
                     bit_depth_10 <= head_data[8];
                     scaling_on <= head_data[9];
                     joint_sign <= head_data[10];
+                    picture_monochrome <= head_data[11];
                 end
             end
         end

@@ -26,6 +26,7 @@ module iqt_retire (
     input  wire        unit_size_unit,
     input  wire [4:0]  unit_size_w4,
     input  wire [4:0]  unit_size_h4,
+    input  wire        picture_monochrome,
     output wire [1:0]  unit_free,
 
     // Coded-map marks
@@ -453,7 +454,8 @@ module iqt_retire (
         release_unit <= res_unit;
     end
 
-    // Convert the unit size to beats of four samples (width times height times 3/2, over 4) in two steps
+    // Convert the unit size to beats of four samples (width times height times 3/2 over 4, or width times height
+    // over 4 for a 4:0:0 unit) in two steps
     always @(posedge clk) begin
         if (rst) begin
             size_pending <= 1'b0;
@@ -469,7 +471,9 @@ module iqt_retire (
         end
     end
 
-    assign size_beats = {size_area, 2'b00} + {1'b0, size_area, 1'b0};
+    // Take the 4:0:0 flag straight from the intake. The count loads two cycles after the unit-end marker enters the
+    // coefficient buffer, and the intake takes no settings packet behind that marker until the buffer has drained.
+    assign size_beats = {size_area, 2'b00} + {1'b0, size_area & {9{~picture_monochrome}}, 1'b0};
 
     // Mark every luma block or chroma quad that a coded TU or grouped CU covers, in both chroma maps for a joint one
     assign mark_luma = mark_valid & (mark_comp == 2'd0);
