@@ -1,7 +1,12 @@
 # Functional mode constraints
 
 # Clock
-set period 943
+# The functional period of the speed grade, in ps. The 1.2 GHz grade's 833 ps is the flow's. The
+# 943 ps grade sets iqt_period before it reads this file, and nothing else differs between them.
+if {![info exists iqt_period]} {
+    set iqt_period 833
+}
+set period $iqt_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -118,10 +123,16 @@ set_output_delay {*}$notch -min [expr {-$notch_lead}] $res_outputs
 set_input_delay {*}$notch -max [expr {375 + $notch_lead}] [get_ports res_ready]
 set_input_delay {*}$notch -min 0 [get_ports res_ready]
 
-# Reset and scan
+# Reset
+# The chip's reset path keeps the 471.5 ps that half of the 943 ps grade's period gave it, in both grades
+set_input_delay {*}$outside -max 471.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+# The scan ports are used in shift mode, so they keep half of the period
 set half_period [expr {0.5 * $period}]
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $half_period $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $half_period $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
