@@ -183,6 +183,15 @@ report-retire:
 	$(call layout,scripts/worst_paths.tcl,$(RETIRE_DIR)/retire_hold.log)
 	@sed -s -n '/^worst paths/p; /^stage /p; /stages:/,$$p' $(RETIRE_DIR)/retire_setup.log $(RETIRE_DIR)/retire_hold.log
 
+# Setup slack at SS in functional mode by path class and by unit. A placed layout is read with
+# PATHS_SPEF empty, which times placement estimates before the tree.
+PATHS_CLASSES_LOG ?= $(CHECK_DIR)/path_classes.log
+.PHONY: report-path-classes
+report-path-classes:
+	@mkdir -p $(dir $(PATHS_CLASSES_LOG))
+	PATHS_STAGES=$(RETIRE_STAGES) $(PATHS_TIME) $(call layout,scripts/path_classes.tcl,$(PATHS_CLASSES_LOG))
+	@sed -n '/^path classes: [^ ]*odb/p; /^setup slack by/,$$p' $(PATHS_CLASSES_LOG)
+
 # Spare cells of the final layout: each in its island's place, tied, and in a chain away from its
 # ends, and the distance from every logic cell to the nearest free spare of each gate type.
 # SPARE_LAYOUT and SPARE_PLAN take another layout, such as an older release's. After a metal-only ECO,
