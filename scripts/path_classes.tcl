@@ -182,11 +182,13 @@ foreach {label to from} $classes {
         set class_slack($name) $slack
         lappend taken($label) $name
     }
-    set own [lsort -real [dict values $slacks]]
     set reached($label) [dict size $slacks]
-    set own_worst($label) [lindex $own 0]
-    puts [format "path classes: %s reaches %d endpoints, worst %s ps, and takes %d" $label [dict size $slacks] \
-        [expr {[llength $own] ? [format %+.1f [lindex $own 0]] : "-"}] [llength $taken($label)]]
+    set own_worst($label) [lindex [lsort -real [dict values $slacks]] 0]
+    set own_text -
+    if {$reached($label)} {
+        set own_text [format %+.1f $own_worst($label)]
+    }
+    puts "path classes: $label reaches $reached($label) endpoints, worst $own_text ps, and takes [llength $taken($label)]"
 }
 
 # Put the rest in other, by unit
