@@ -28,6 +28,10 @@ model = ["tb/models/fakeram7_64x28.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# power of the workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
