@@ -2773,3 +2773,210 @@ sets (release 2.1's, 2.0's and 1.1's) give the same output in the same cycles
 on the patched RTL and on the ECO's final netlist as on release 2.1's RTL. The
 runs records give the flag path's setup and hold slack and the retire read
 cycle on release 2.3.1's layout beside release 2.3's.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 1.2 GHz speed grade of release 2.3.1's function. The
+decoder cores of the faster grade run at 833 ps at the same corners, and at
+1.2 GHz the worst-case segment's 0.727 samples a cycle gives 872 Msamples/s
+against the 746 Msamples/s of 4K60 10-bit 4:2:0. Release 3.0 is a new
+implementation from synthesis on, at the frozen outline, pins and pin order,
+with ``LANES`` = 12, the 18 macros in their roles and release 2.3's spare-cell
+rules. One final layout is signed off twice: at 833 ps by
+``signoff/iqt_1200.toml`` and at 943 ps by ``signoff/iqt.toml``.
+
+The 4:0:0 function of release 2.3.1 is part of the tree's RTL, model and
+cases from release 3.0 on, and no patch is applied by make. Releases 2.3 and
+2.3.1 are rebuilt from their own commit, as the README's table of releases
+says.
+
+Limits and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's limits are the specification's limits with the functional
+period at 0.833 ns. Uncertainty, derates, the shift clock, IR drop, the
+layers and the throughput floor are unchanged. The neighbours' budgets stay
+in absolute picoseconds, so the faster grade shortens only the time inside
+the block:
+
+==========================  ============  ==============  ==============
+Ports                       Budget        Inside at 943   Inside at 833
+==========================  ============  ==============  ==============
+``coef_``                   425 ps        490 ps          380 ps
+``req_``                    470 ps        445 ps          335 ps
+``res_``                    375 ps        540 ps          430 ps
+``rst_n``, functional mode  471.5 ps      443.5 ps        333.5 ps
+==========================  ============  ==============  ==============
+
+The time inside is the period less the budget and the 28 ps of setup
+uncertainty, before the port registers' lead on the mean of all registers is
+taken off. ``rst_n`` keeps the 471.5 ps that half of 943 ps gave it, so the
+chip's reset network is not asked for more at 1.2 GHz. The scan ports keep
+half the period, since they are used at the 10 ns shift clock.
+
+``constraints/iqt_func.sdc`` takes the period from the variable
+``iqt_period``, 833 ps unless it is set. The flow runs at 833 ps, and the
+943 ps sign-off sets the variable in its functional mode. Nothing else
+differs between the grades.
+
+Trial at 833 ps
+~~~~~~~~~~~~~~~
+
+Release 2.3.1's RTL was first synthesized, placed and routed at 833 ps with
+the flow of release 2.3 unchanged, with scan flops, clock gates, OCV and
+uncertainty in (runs record "Release 3.0 trial at 833 ps"). It closed setup
+without any RTL change. The plan had counted 1,017 endpoints short of 833 ps
+on release 2.3's layout, but that layout was synthesized and repaired for
+943 ps, where the clock left the lanes' carry chains room to be mapped for
+area. At 833 ps synthesis maps them for the tighter clock, and placement
+repaired the last 18 endpoints (33 ps short before repair, counted against
+the repair's 10 ps margin).
+
+Setup slack at SS by path class, in the flow's timing (``make
+report-path-classes``). Each endpoint counts once, in the first class that
+takes it. The placed layout is timed with ideal clocks on placement
+estimates, the final one with its tree and its own parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 17 17
+
+   * - Class
+     - Endpoints
+     - Below +20 ps, placed
+     - Below +20 ps, final
+     - Worst, placed (ps)
+     - Worst, final (ps)
+   * - lane accumulators (``total``, ``difference``)
+     - 1,344
+     - 2
+     - 1
+     - +19.6
+     - +19.9
+   * - lane products
+     - 552
+     - 0
+     - 0
+     - +27.2
+     - +31.3
+   * - dequantizer stages
+     - 824
+     - 0
+     - 0
+     - +32.2
+     - +24.5
+   * - retire request stage
+     - 32
+     - 0
+     - 1
+     - +80.6
+     - +18.7
+   * - retire lookup stage
+     - 3
+     - 0
+     - 0
+     - +75.6
+     - +77.7
+   * - retire bank stage
+     - 136
+     - 0
+     - 0
+     - +47.3
+     - +60.8
+   * - retire address and macro stages
+     - 133
+     - 0
+     - 0
+     - +442.6
+     - +389.8
+   * - retire read stage
+     - 240
+     - 0
+     - 0
+     - +94.5
+     - +88.4
+   * - retire output stage
+     - 50
+     - 0
+     - 0
+     - +196.7
+     - +119.1
+   * - input port paths
+     - 173
+     - 0
+     - 0
+     - +88.5
+     - +33.3
+   * - output port paths
+     - 10
+     - 0
+     - 0
+     - +92.2
+     - +109.8
+   * - SRAM inputs
+     - 1,454
+     - 0
+     - 0
+     - +152.6
+     - +167.9
+   * - SRAM outputs
+     - 1,864
+     - 0
+     - 0
+     - +92.6
+     - +125.7
+   * - the passes' other registers
+     - 3,846
+     - 4
+     - 0
+     - +17.8
+     - +25.4
+   * - every other register
+     - 3,449
+     - 0
+     - 0
+     - +51.9
+     - +38.3
+   * - all
+     - 14,110
+     - 6
+     - 2
+     - +17.8
+     - +18.7
+
+No endpoint has negative slack, and none of the classes that the plan named
+holds more than one endpoint below +20 ps on the final layout. The retire
+select stage, whose endpoints the read stage takes, keeps +129.3 ps. The input port
+class counts 173 endpoints here because the 32 request registers and other
+port registers fall in earlier classes. All 253 endpoints reached from an
+input port keep at least +18.7 ps, and ``coef_valid`` to the skid entries'
+data keeps +33.3 ps (``u_intake.entry_data[1][55]``).
+
+The time goes where the plan put it: the lanes' accumulators (about 25
+cells of carry chain from the add-or-subtract control, mostly SLVT), the
+lanes' products, the dequantizer's stage registers, the passes' output words
+and retire's request stage. What the faster clock costs is area, not
+slack:
+
+==============================  ==============  ==============  ==========
+Cell class                      Release 2.3     Trial           Change
+==============================  ==============  ==============  ==========
+logic                           4,358.2 µm²     4,436.9 µm²     +78.7
+flops                           4,421.8 µm²     4,429.6 µm²     +7.8
+repair buffers and inverters    315.0 µm²       320.6 µm²       +5.6
+hold buffers                    85.8 µm²        88.7 µm²        +2.9
+clock tree buffers              175.4 µm²       222.5 µm²       +47.1
+clock gates                     112.5 µm²       112.5 µm²       0
+spare cells                     344.3 µm²       357.7 µm²       +13.4
+all cells                       9,812.9 µm²     9,968.4 µm²     +155.5
+utilization over the L          51.68%          52.07%          +0.39
+==============================  ==============  ==============  ==========
+
+The trial is 28.7 µm² over the 9,940 µm² that 52.0% allows. Its synthesis
+gave 63,835 cells (release 2.3: 62,190), and its spare-cell rules placed 198
+islands (release 2.3: 190), since the control logic that the islands cover
+lies differently. Its clock put the earliest port register 40.2 ps ahead of
+the mean of all flops at SS (194.6 against 234.8 ps) and 23.7 ps at FF.
+That passes the 41.65 ps of sign-off at 833 ps by 1.5 ps and misses the
+35 ps target.

@@ -882,3 +882,34 @@ decided something are beside this file.
      - 0
      - 9,812.9 (51.68%, both)
      - ``038-release-2.3.1.rst``
+   * - 2026-12-23 06:52 to 07:03
+     - ``4c6e801`` working tree, 833 ps
+     - final (release 3.0 trial)
+     - +18.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 9,968.4 (52.07%)
+     - ``039-trial-833.rst``
+   * - 2026-12-23 07:03 to 08:03
+     - ``4c6e801`` working tree, ``signoff run signoff/iqt_1200.toml``
+     - SIGNOFF FAIL: 25 passed; power and ir (workload at 943 ps), goals
+       (cell area), record
+     - +23.9 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     -
+     - 0
+     - 9,968.4
+     - ``039-trial-833.rst``
+   * - 2026-12-23 07:12 to 07:20
+     - ``ff77667`` working trees, 833 ps
+     - placed: synthesis margin 3%; power recovery after repair
+     - +14.0; +17.8
+     -
+     -
+     -
+     -
+     - movable 9,290.6; 9,249.3
+     - ``039-trial-833.rst``
