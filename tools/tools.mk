@@ -22,8 +22,8 @@ view = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(FLOW_THREADS) -no_splash -
 prove = FLOW_HOME=$(FLOW_HOME) tools/equiv.sh $(1) $(2) $(3) $(FLOW_THREADS) $(RTL_FILES) > $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }
 
-# Run the early sign-off on a placed DEF: $(call signoff_early,DEF)
-signoff_early = $(SIGNOFF) run signoff/iqt.toml --early $(1)
+# Run the early sign-off of a configuration on a placed DEF: $(call signoff_early,CONFIG,DEF)
+signoff_early = $(SIGNOFF) run $(1) --early $(2)
 
 # Check that every tool of the flow is installed
 .PHONY: tools-present
