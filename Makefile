@@ -5,11 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-
-# Release 2.3.1 is a metal-only ECO on release 2.3's routed database
-ECO_NAME := mono_eco
-BASE_CHECKSUM := runs/release-2.3.sha256
-include flow/functional_eco.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
@@ -18,10 +13,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: ECO_CYCLES_OPTIONS = --hashes
-test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono functional-eco-cycles
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow, 4:0:0 and patched-RTL cycle identity checks passed"
-	@echo "10 passed, 0 failed"
+TEST_STEPS := model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
+test: $(TEST_STEPS)
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
 
 # Reference model self-test
 model:
@@ -51,19 +46,6 @@ unit:
 	tests/unit/run_narrow.sh
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
-
-# The 4:0:0 case set of release 2.3.1 in the patched copy: its committed cases are what the patched
-# generator writes, its bench runs pass on the patched RTL, and the flag that each count loads is the
-# one in force at the unit's unit-end beat
-MONO_TREE := build/mono_eco/tree
-.PHONY: test-mono
-test-mono:
-	$(MAKE) functional-eco-tree ECO_NAME=mono_eco
-	@rm -rf build/mono_eco/cases-mono
-	cd $(MONO_TREE) && python3 model/gen_cases.py --set mono --out ../cases-mono > ../cases-mono.log
-	diff -rq $(MONO_TREE)/tests/cases/mono build/mono_eco/cases-mono
-	scripts/bench_runs.sh --design $(MONO_TREE)/design.json --cases $(MONO_TREE)/tests/cases/mono --out build/mono_eco/bench
-	SIMULATE=$(CURDIR)/tools/simulate.sh $(MONO_TREE)/tests/unit/run_mono_flag.sh $(CURDIR)/build/mono_eco/mono_flag
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
@@ -241,24 +223,26 @@ endef
 own-checks:
 	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
 
-# Release 2.3 from its RTL to GDS, then two halves side by side on seven cores each: release 2.3's sign-off
-# and own checks, and the ECO on its layout with release 2.3.1's sign-off and own checks.
-# Every step of a half runs, so that one failure does not hide the next, and the target fails after the last.
-SIGNOFF_BASE_STEPS := flow-signoff own-checks
-SIGNOFF_ECO_STEPS := functional-eco functional-eco-signoff functional-eco-own-checks
-.PHONY: signoff-base signoff-eco
-signoff-base signoff-eco: signoff-%:
+# The layout from its RTL to GDS, then its sign-off at both speed grades side by side on seven cores each:
+# at 833 ps (signoff/iqt_1200.toml) with the own checks, which use the flow's constraints, and at 943 ps
+# (signoff/iqt.toml). Every step of a half runs, so that one failure does not hide the next, and the
+# half fails after the last. SIGNOFF_ARGS reaches both sign-offs.
+SIGNOFF_STEPS_iqt_1200 := flow-signoff own-checks
+SIGNOFF_STEPS_iqt := flow-signoff
+.PHONY: signoff-iqt_1200 signoff-iqt
+signoff-iqt_1200 signoff-iqt: signoff-%:
 	@failed=""; \
-	for step in $(SIGNOFF_$(shell echo $* | tr a-z A-Z)_STEPS); do \
-	    $(MAKE) $$step FLOW_THREADS=8 SIGNOFF_CORES=7 || failed="$$failed $$step"; \
+	for step in $(SIGNOFF_STEPS_$*); do \
+	    $(MAKE) $$step SIGNOFF_NAME=$* FLOW_THREADS=7 SIGNOFF_CORES=7 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-$*: failed:$$failed"; exit 1; fi; \
 	echo "signoff-$*: passed"
 
+# The routed picture is made before the halves start, since both sign-offs read it
 signoff:
-	$(MAKE) flow-gds FLOW_THREADS=8
-	$(MAKE) -k -j2 signoff-base signoff-eco
-	@echo "signoff: releases 2.3 and 2.3.1 and their own checks passed"
+	$(MAKE) flow-gds flow-picture-routed FLOW_THREADS=8
+	$(MAKE) -k -j2 signoff-iqt_1200 signoff-iqt
+	@echo "signoff: passed at 833 ps (signoff/iqt_1200.toml) with the own checks, and at 943 ps (signoff/iqt.toml)"
 
 clean:
 	rm -rf build/*

@@ -112,10 +112,11 @@ flow-equiv: $(PLACED).odb
 	$(call prove,$(PLACED).v,$(FLOW_DIR)/synth/stages,$(FLOW_DIR)/equiv,$(FLOW_DIR)/equiv.log)
 	@tail -3 $(FLOW_DIR)/equiv.log
 
-# Early sign-off of the placed design
+# Early sign-off of the placed design at both speed grades, 833 ps and 943 ps
 .PHONY: flow-early
 flow-early: $(PLACED).odb
-	$(call signoff_early,$(PLACED).def)
+	$(call signoff_early,signoff/iqt_1200.toml,$(PLACED).def)
+	$(call signoff_early,signoff/iqt.toml,$(PLACED).def)
 
 # Reports: cells per unit after synthesis, timing of the placed design in each mode
 .PHONY: flow-report
@@ -158,20 +159,21 @@ $(FLOORPLAN_PICTURE): $(FINAL).odb flow/floorplan_picture.py
 .PHONY: flow-ci
 flow-ci: flow-check flow-check-floorplan flow-equiv flow-early
 
-# Sign-off of the final layout
+# Sign-off of the final layout at one speed grade: SIGNOFF_NAME is iqt_1200 (833 ps, the flow's) or iqt (943 ps)
 # The configuration names the files under build/flow. For another FLOW_DIR a copy of it under
 # that folder names the files there.
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_NAME ?= iqt_1200
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?=
 SIGNOFF_RUN_ARGS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS)
 ifeq ($(FLOW_DIR),build/flow)
-FLOW_SIGNOFF_CONFIG := signoff/iqt.toml
+FLOW_SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 else
-FLOW_SIGNOFF_CONFIG := $(FLOW_DIR)/iqt.toml
+FLOW_SIGNOFF_CONFIG = $(FLOW_DIR)/$(SIGNOFF_NAME).toml
 endif
 
-$(FLOW_DIR)/iqt.toml: signoff/iqt.toml
+$(FLOW_DIR)/%.toml: signoff/%.toml
 	sed 's|"build/flow/|"$(FLOW_DIR)/|' $< > $@
 
 .PHONY: flow-signoff

@@ -1,48 +1,36 @@
 # Hand-off views of the final layout
 
-# Release 2.3.1's views come from the ECO's layout; HANDOFF_RELEASE=2.3 builds release 2.3's
-HANDOFF_RELEASE ?= 2.3.1
-ifeq ($(HANDOFF_RELEASE),2.3)
 HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF_CONFIG ?= $(FLOW_SIGNOFF_CONFIG)
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
-HANDOFF_SPARES_USED :=
-HANDOFF_SPARES_NEW :=
-else ifeq ($(HANDOFF_RELEASE),2.3.1)
-HANDOFF_LAYOUT ?= $(ECO_FINAL)
-HANDOFF_CONFIG ?= $(ECO_CONFIG)
-HANDOFF_DIR ?= $(ECO_DIR)/handoff
-HANDOFF_SPARES_USED := $(ECO_SPARES_USED)
-HANDOFF_SPARES_NEW := $(ECO_SPARES_NEW)
-else
-$(error HANDOFF_RELEASE is 2.3 or 2.3.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+
+# Constraints: the functional mode of each speed grade by its period in ps, and the shift mode
+HANDOFF_GRADES := 833 943
+HANDOFF_MODES := $(HANDOFF_GRADES:%=func_%) shift
 
 HANDOFF_LIBERTY_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.lib)
 HANDOFF_SPEF_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iqt_%.spef)
-HANDOFF_SDC_VIEWS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc) \
-	$(HANDOFF_DIR)/port_registers.tcl
+HANDOFF_SDC_VIEWS := $(HANDOFF_DIR)/iqt_func.sdc $(HANDOFF_DIR)/port_registers.tcl \
+	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc)
 
 # Layout as the final stage wrote it
 $(HANDOFF_DIR)/iqt.gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Clock report of the final layout in functional mode, on its extracted wires
+# Clock report of the final layout in functional mode, on its extracted wires, with its verdicts
 $(HANDOFF_DIR)/iqt.clock.rpt: $(HANDOFF_LAYOUT).odb scripts/clock_report.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_LAYOUT).spef CHECK_MODE=func CHECK_REPORT=$@ \
+	CHECK_DB=$(HANDOFF_LAYOUT).odb CHECK_SPEF=$(HANDOFF_LAYOUT).spef CHECK_MODE=func CHECK_REPORT=$@ CHECK_REPORT_ONLY=1 \
 	$(call layout,scripts/clock_report.tcl,$(HANDOFF_LOGS)/clock.log)
+	@grep '^clock_report:' $@
 
-# Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout,
-# and after a metal-only ECO whether the ECO used it
-$(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl $(HANDOFF_SPARES_USED)
+# Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout
+$(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	SPARE_LAYOUT=$(HANDOFF_LAYOUT).odb SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
-	SPARE_USED=$(HANDOFF_SPARES_USED) SPARE_NEW=$(HANDOFF_SPARES_NEW) \
 	SPARE_CELLS=$(HANDOFF_LOGS)/spare_cells.tsv SPARE_LIST=$@ \
 	$(call layout,scripts/spare_cells.tcl,$(HANDOFF_LOGS)/spare_cells.log)
 	@grep '^spare_cells:' $(HANDOFF_LOGS)/spare_cells.log
@@ -73,23 +61,25 @@ $(HANDOFF_LIBERTY_VIEWS): $(HANDOFF_DIR)/iqt_%.lib: $(HANDOFF_LAYOUT).odb flow/h
 $(HANDOFF_SPEF_VIEWS): $(HANDOFF_DIR)/iqt_%.spef: $(HANDOFF_DIR)/iqt_%.lib
 
 # Constraints of each mode, as written and as applied to the final layout
-# The functional constraints source the port register search from their own folder.
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.sdc) $(HANDOFF_DIR)/port_registers.tcl: $(HANDOFF_DIR)/%: constraints/%
+# The functional constraints source the port register search from their own folder, and each
+# grade's file sets its period before it sources them.
+$(HANDOFF_DIR)/iqt_func.sdc $(HANDOFF_DIR)/iqt_shift.sdc $(HANDOFF_DIR)/port_registers.tcl: $(HANDOFF_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sdc: constraints/iqt_%.sdc \
-		constraints/port_registers.tcl $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/iqt_slow.spef flow/handoff_sdc.tcl $(TCL_INPUTS)
+$(HANDOFF_GRADES:%=$(HANDOFF_DIR)/iqt_func_%.sdc): $(HANDOFF_DIR)/iqt_func_%.sdc: flow/handoff.mk
+	@mkdir -p $(@D)
+	printf '%s\n' "# Functional mode constraints at $* ps, written by flow/handoff.mk" "" \
+		"set iqt_period $*" "source [file join [file dirname [info script]] iqt_func.sdc]" > $@
+
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/iqt_%.final.sdc): $(HANDOFF_DIR)/iqt_%.final.sdc: $(HANDOFF_DIR)/iqt_%.sdc \
+		$(HANDOFF_DIR)/iqt_func.sdc $(HANDOFF_DIR)/port_registers.tcl $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/iqt_slow.spef \
+		flow/handoff_sdc.tcl $(TCL_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_IN=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/iqt_slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
-# Masks that the ECO changed against release 2.3
-$(HANDOFF_DIR)/iqt.changed_masks.csv: $(ECO_MASKS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares handoff-masks
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
 handoff-gds: $(HANDOFF_DIR)/iqt.gds $(HANDOFF_DIR)/iqt.clock.rpt
 handoff-spares: $(HANDOFF_DIR)/iqt.spares.csv
 handoff-lef: $(HANDOFF_DIR)/iqt.lef
@@ -97,17 +87,14 @@ handoff-netlist: $(HANDOFF_DIR)/iqt.v
 handoff-liberty: $(HANDOFF_LIBERTY_VIEWS)
 handoff-spef: $(HANDOFF_SPEF_VIEWS)
 handoff-sdc: $(HANDOFF_SDC_VIEWS)
-handoff-masks: $(HANDOFF_DIR)/iqt.changed_masks.csv
-HANDOFF_VIEWS := handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares \
-	$(if $(HANDOFF_SPARES_USED),handoff-masks)
+HANDOFF_VIEWS := handoff-gds handoff-lef handoff-netlist handoff-liberty handoff-spef handoff-sdc handoff-spares
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_DIR)
 
 # Checks that read each hand-off view back
 # They read the views as built and never build them, so a missing view fails its check.
-# Each release keeps its own logs beside its views, so that checking one release leaves the other's.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
-HANDOFF_CHECKS := abstract timing sdc files parasitics spares $(if $(HANDOFF_SPARES_USED),masks)
+HANDOFF_CHECKS := abstract timing sdc files parasitics spares
 TIMER ?= sta
 
 # Run a check in the open viewer or timer, and show its verdicts: $(call view_check,SCRIPT,LOG)
@@ -165,10 +152,11 @@ check-handoff-timing-%:
 	$(call time_check,scripts/check_handoff_model.tcl,$(HANDOFF_CHECK_DIR)/model_$*.log)
 	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/model_$*.log
 
-# Written constraints of a mode against the final layout
+# Written constraints of a mode against the final layout, with the mode's clock period in ps
 check-handoff-sdc-%:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_SDC=$(HANDOFF_DIR)/iqt_$*.final.sdc CHECK_COMMITTED_SDC=constraints/iqt_$*.sdc CHECK_DEF=$(HANDOFF_LAYOUT).def \
+	CHECK_SDC=$(HANDOFF_DIR)/iqt_$*.final.sdc CHECK_COMMITTED_SDC=constraints/iqt_$(firstword $(subst _, ,$*)).sdc \
+	CHECK_PERIOD=$(if $(filter shift,$*),10000,$(lastword $(subst _, ,$*))) CHECK_DEF=$(HANDOFF_LAYOUT).def \
 	$(call view_check,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_$*.log)
 	@grep -E $(HANDOFF_VERDICTS) $(HANDOFF_CHECK_DIR)/sdc_$*.log
 
@@ -186,16 +174,7 @@ check-handoff-parasitics-%:
 	$(call time_check,scripts/check_handoff_parasitics.tcl,$(HANDOFF_CHECK_DIR)/parasitics_$*.log)
 	@grep '^check_handoff_parasitics' $(HANDOFF_CHECK_DIR)/parasitics_$*.log
 
-# Spare-cell list against the final DEF and the hand-off netlist, and its marks against the ECO's used spares
+# Spare-cell list against the final DEF and the hand-off netlist
 check-handoff-spares:
 	python3 scripts/check_handoff_spares.py --list $(HANDOFF_DIR)/iqt.spares.csv --def $(HANDOFF_LAYOUT).def \
-		--netlist $(HANDOFF_DIR)/iqt.v $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
-
-# Changed masks against a new comparison of release 2.3's GDS with the hand-off GDS
-check-handoff-masks:
-	@mkdir -p $(HANDOFF_CHECK_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/compare_masks.py $(FINAL).gds $(HANDOFF_DIR)/iqt.gds \
-		--out $(HANDOFF_CHECK_DIR)/changed_masks.csv --threads $(FLOW_THREADS) > $(HANDOFF_CHECK_DIR)/changed_masks.log 2>&1 \
-		|| { tail -20 $(HANDOFF_CHECK_DIR)/changed_masks.log; exit 1; }
-	diff $(HANDOFF_CHECK_DIR)/changed_masks.csv $(HANDOFF_DIR)/iqt.changed_masks.csv \
-		&& echo "ok   changed masks              the hand-off list is what the GDS of both releases give"
+		--netlist $(HANDOFF_DIR)/iqt.v

@@ -26,8 +26,11 @@ foreach variable {CHECK_SDC CHECK_COMMITTED_SDC CHECK_DEF} {
         give_up "no readable $variable"
     }
 }
+if {![info exists ::env(CHECK_PERIOD)] || ![string is double -strict $::env(CHECK_PERIOD)]} {
+    give_up "no clock period in ps as CHECK_PERIOD"
+}
 set sdc $::env(CHECK_SDC)
-puts "check_handoff_sdc: [file normalize $sdc]"
+puts "check_handoff_sdc: [file normalize $sdc], clock period $::env(CHECK_PERIOD) ps"
 
 # Scan the written file
 set channel [open $sdc]
@@ -129,6 +132,12 @@ verdict "reads without a message" [expr {![llength $complaints]}] \
     "[llength $complaints] warnings or errors from read_sdc"
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 verdict "clock defined" [expr {[llength $clocks] > 0}] "clocks: [expr {[llength $clocks] ? $clocks : "none"}]"
+
+# Check the period of the grade or mode
+set clock [get_clocks -quiet clk]
+set period [expr {[llength $clock] ? [get_property $clock period] : "none"}]
+verdict "clock period" [expr {[string is double -strict $period] && abs($period - $::env(CHECK_PERIOD)) < 0.001}] \
+    "clk period $period ps, expected $::env(CHECK_PERIOD) ps"
 
 if {$failures} {
     puts "check_handoff_sdc: FAIL, [file tail $sdc], $failures checks missed"

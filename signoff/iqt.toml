@@ -7,9 +7,12 @@ def = "build/flow/final/iqt.final.def"
 gds = "build/flow/final/iqt.final.gds"
 
 # modes
+# The functional constraints take the 1.2 GHz grade's 833 ps unless iqt_period is set, so this
+# grade sets its 943 ps here.
 [[mode]]
 name = "func"
 sdc = ["constraints/iqt_func.sdc"]
+vars = { iqt_period = "943" }
 
 [[mode]]
 name = "shift"
@@ -53,9 +56,10 @@ figure = "clock_and_sequential_power_mw"
 value = "clock_power_mw + sequential_power_mw"
 max = 11.84
 
+# The one layout of both grades is synthesized at 833 ps, against the 1.2 GHz grade's goal
 [[goal]]
 figure = "synth_cells"
-max = 63500
+max = 66000
 
 # Release 2.2's 52.0% over the L less the macros and taps
 [[goal]]
