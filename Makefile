@@ -22,30 +22,35 @@ test: $(TEST_STEPS)
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1 and the release 2.1 throughput set
+# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1, the release 2.1 throughput set
+# and the 4:0:0 set
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
 	python3 model/gen_cases.py --set throughput-2.1
+	python3 model/gen_cases.py --set mono
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
-	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1
+	@rm -rf build/cases build/cases-*.log
+	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/mono
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
+	python3 model/gen_cases.py --set mono --out build/cases/mono > build/cases-mono.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets and of the throughput set match the generator"
+	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets, of the throughput set and of the 4:0:0 set match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
-# coefficient buffer, and the banks with retire
+# coefficient buffer, the banks with retire, and the 4:0:0 flag that each unit's count loads
 unit:
 	tests/unit/run_matrix.sh
 	tests/unit/run_narrow.sh
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
+	tests/unit/run_mono_flag.sh
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
@@ -75,35 +80,40 @@ check-xcheck:
 check-xcheck-netlist:
 	XCHECK_NETLIST=$(CHECK_NETLIST) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck-netlist
 
-# Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
-# the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
-# netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
-# CYCLES_OPTIONS=--hashes compares with those alone.
+# Cycle identity of every bench run at the ports with the RTL of a reference commit, set by set: the current cases
+# and the regression sets of releases 2.0 and 1.1 against release 2.1's RTL, and the 4:0:0 set against release
+# 2.3.1's patched RTL. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a netlist. Each set has the
+# reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
+# CYCLES_OPTIONS=--hashes compares with those alone, and CYCLE_SET_NAMES picks some of the sets.
 CYCLES_REFERENCE ?= f0b6292
+MONO_REFERENCE ?= b0f2d93
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
 CYCLES_OPTIONS ?=
-CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1
+CYCLE_SETS := current:tests/cases:$(CYCLES_REFERENCE) release-2.0:tests/cases/release-2.0:$(CYCLES_REFERENCE) \
+	release-1.1:tests/cases/release-1.1:$(CYCLES_REFERENCE) mono:tests/cases/mono:$(MONO_REFERENCE)
+CYCLE_SET_NAMES ?= $(foreach set,$(CYCLE_SETS),$(firstword $(subst :, ,$(set))))
+
+# Run the cycle comparison on each set: $(call each_cycle_set,OPTIONS,FOLDER)
+define each_cycle_set
+	@for set in $(filter $(addsuffix :%,$(CYCLE_SET_NAMES)),$(CYCLE_SETS)); do \
+	    IFS=: read -r name cases reference <<< "$$set"; \
+	    scripts/compare_cycles.sh $(1) --reference $$reference --cases $$cases --reference-file tests/cycles/$$name.txt \
+	        --jobs $(CYCLES_JOBS) --out $(2)/$$name || exit 1; \
+	done
+endef
+
 .PHONY: check-netlist-cycles check-cycles-reference
 check-cycles:
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} $(CYCLES_OPTIONS) \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--rtl $(CYCLES_RTL) $(CYCLES_OPTIONS),$(CHECK_DIR)/cycles)
 
 check-netlist-cycles:
 	@test -n "$(NETLIST)" || { echo "check-netlist-cycles: give the netlist as NETLIST=FILE"; exit 1; }
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --netlist $(NETLIST) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/netlist-cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--netlist $(NETLIST),$(CHECK_DIR)/netlist-cycles)
 
-# Write the reference files of every set from the reference commit
+# Write the reference files of the sets from their reference commits
 check-cycles-reference:
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --write-reference --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--write-reference,$(CHECK_DIR)/cycles)
 
 # Share of the workload run's clock edges with each gate's enable high, by gate and by register group
 .PHONY: gate-activity

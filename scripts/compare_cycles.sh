@@ -105,30 +105,49 @@ elif [ $hashes -eq 0 ]; then
 fi
 [ $hashes -eq 0 ] || [ $write_reference -eq 0 ] || fail "--write-reference and --hashes exclude each other"
 
-# Read the bench's runs and clock period from this checkout's design description
+# Read the bench's runs and clock period from this checkout's design description. A run that names its own
+# case folder with +cases keeps it apart from its name and arguments, since the simulations run elsewhere.
 python3 - "$root/design.json" > "$out/runs.txt" <<'PYTHON' || fail "cannot read the bench runs of $root/design.json"
 import json, sys
 design = json.load(open(sys.argv[1]))
 period = design["clocks"][0]["period_ns"]
 for plusargs in design["bench"]["plusargs"]:
-    name = ",".join(word.lstrip("+") for word in plusargs.split())
-    print(name, plusargs, f"+period_ns={period}")
+    words = plusargs.split()
+    own_cases = [word.split("=", 1)[1] for word in words if word.startswith("+cases=")]
+    words = [word for word in words if not word.startswith("+cases=")]
+    test = next((word.split("=", 1)[1] for word in words if word.startswith("+test=")), "workload")
+    name = ",".join(word.lstrip("+") for word in words)
+    print(name, test, own_cases[-1] if own_cases else "-", *words, f"+period_ns={period}")
 PYTHON
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
+
+# List the case folders that runs name as their own
+own_folders=()
+while read -r name test_name run_cases args; do
+    [ "$run_cases" = - ] || own_folders+=("$(realpath -m "$root/$run_cases")")
+done < "$out/runs.txt"
+own_set=0
+[[ " ${own_folders[*]} " != *" $cases "* ]] || own_set=1
+
 names=()
 declare -A run_args
-while read -r name args; do
-    test_name=${name%%,*}
-    test_name=${test_name#test=}
+while read -r name test_name run_cases args; do
     if [ ${#tests[@]} -gt 0 ] && [[ " ${tests[*]} " != *" $test_name "* ]]; then
         continue
     fi
-    # Take only the runs that the regression set has cases for
-    case_name=$test_name
-    [ "$case_name" != reset ] || case_name=reset_a
-    if [ ! -f "$cases/$case_name.coef.hex" ]; then
-        echo "compare_cycles: note: no $case_name case in ${cases#"$root"/}, so $name is not compared"
+    # Take the runs that name this folder as their own, or else the runs without a folder of their own that the
+    # regression set has cases for
+    if [ "$run_cases" != - ]; then
+        [ "$(realpath -m "$root/$run_cases")" = "$cases" ] || continue
+    elif [ $own_set -eq 1 ]; then
         continue
+    else
+        case_name=$test_name
+        [ "$case_name" != reset ] || case_name=reset_a
+        if [ ! -f "$cases/$case_name.coef.hex" ]; then
+            echo "compare_cycles: note: no $case_name case in ${cases#"$root"/}, so $name is not compared"
+            continue
+        fi
     fi
     names+=("$name")
     run_args[$name]=$args
@@ -136,10 +155,16 @@ done < "$out/runs.txt"
 [ ${#names[@]} -gt 0 ] || fail "no bench run matches ${tests[*]}"
 [ $write_reference -eq 0 ] || [ ${#tests[@]} -eq 0 ] || fail "--write-reference takes every bench run"
 
-# List the case files of the set. A throughput set below it holds a workload case of its own, which no
-# run of this set reads, so it stays out and the committed reference files keep their inputs.
+# List the case files of the set. A throughput set below it holds a workload case of its own, and a folder
+# that runs name as their own holds another set, which no run of this set reads, so they stay out and the
+# committed reference files keep their inputs.
 case_files() {
-    find "$cases" -path "$cases/throughput-*" -prune -o -type f -print | sort
+    local prune=(-path "$cases/throughput-*")
+    local folder
+    for folder in "${own_folders[@]}"; do
+        [ "$folder" = "$cases" ] || prune+=(-o -path "$folder")
+    done
+    find "$cases" \( "${prune[@]}" \) -prune -o -type f -print | sort
 }
 
 # Hash what a reference trace depends on beside the reference RTL: bench, models, cases, trace top, clock and start

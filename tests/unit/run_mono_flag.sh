@@ -1,7 +1,6 @@
 #!/bin/bash
-# 4:0:0 flag timing of the patched RTL in the 4:0:0 reset run
+# 4:0:0 flag timing in the 4:0:0 reset run
 # Usage: tests/unit/run_mono_flag.sh [BUILD_FOLDER]
-# SIMULATE names the project's simulation script, which the patched copy lacks.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${1:-$root/build/unit/mono_flag}")
