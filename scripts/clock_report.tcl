@@ -11,6 +11,12 @@ set spec_port_window 30.0
 set spec_lead_min 20.0
 set spec_lead_max 30.0
 
+# Port registers against the mean arrival of all registers: the release's target, and the 5% of
+# the period that sign-off allows at each speed grade's period in ps
+set port_to_all_target 35.0
+set signoff_port_share 0.05
+set grade_periods {833 943}
+
 # Clock at the notch, as release 1.0 handed it off: the port registers' mean arrival in
 # functional mode at each corner, and how far it may move
 set handoff_port_mean(slow) 198.0
@@ -303,6 +309,25 @@ foreach corner {slow fast} {
         [format "%d registers, nominal mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
 
+    # Measure the port registers against the mean arrival of all registers, flops and SRAM clock pins
+    set all_mean [mean $all]
+    set worst_pin ""
+    set worst_distance 0.0
+    foreach pin $port_flops {
+        if {![info exists nominal($corner,$pin)]} continue
+        set distance [expr {$nominal($corner,$pin) - $all_mean}]
+        if {$worst_pin eq "" || abs($distance) > abs($worst_distance)} {
+            set worst_pin $pin
+            set worst_distance $distance
+        }
+    }
+    set allowed [lmap period $grade_periods { format "%.2f at %d ps" [expr {$signoff_port_share * $period}] $period }]
+    say [format "  port registers to the mean of all registers (%.1f): farthest %s at %+.1f ps; sign-off allows %s" \
+        $all_mean [expr {$worst_pin eq "" ? "none" : $worst_pin}] $worst_distance [join $allowed ", "]]
+    verdict "$corner: port registers to all" [expr {$worst_pin ne "" && abs($worst_distance) <= $port_to_all_target}] \
+        [format "farthest %.1f ps from the mean of all registers, %.1f ps, target %.0f" [expr {abs($worst_distance)}] \
+            $all_mean $port_to_all_target]
+
     # Show the ungated spare flops against the port registers' mean
     if {[llength $port_spares]} {
         say [format "  %-52s %7s %7s" "ungated spare flop" arrival "to mean"]
@@ -341,4 +366,7 @@ if {$failures} {
 set file [open $report_path w]
 puts $file [join $lines "\n"]
 close $file
-exit [expr {$failures ? 1 : 0}]
+
+# The hand-off takes the report whatever its verdicts, which the own check judges
+set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY)}]
+exit [expr {$failures && !$report_only ? 1 : 0}]
