@@ -10,10 +10,11 @@ in the Melfi-IQT specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.3.1's final layout into
-``build/mono_eco/handoff/``, and ``make handoff HANDOFF_RELEASE=2.3`` those of
-release 2.3 into ``build/flow/handoff/``. It runs the flow, and for release
-2.3.1 the ECO, first when the final layout is missing.
+``make handoff`` builds every view of the final layout into
+``build/flow/handoff/``, and runs the flow first when the final layout is
+missing. Both speed grades share that one layout, so only the functional
+constraints come once for each grade, as ``iqt_func_833.sdc`` (1.2 GHz) and
+``iqt_func_943.sdc`` (1.06 GHz).
 
 =========================  ======================================================
 File                       Contents
@@ -27,23 +28,24 @@ File                       Contents
 ``iqt.v``                  the final netlist, without fill, decap and tap cells
 ``iqt_slow.spef`` and      parasitics extracted from the final layout
 the other corners
-``iqt_func.sdc``,          the block's constraints by mode, as committed, and as
-``iqt_shift.sdc``,         written out after the layout with the reference pin of
-``*.final.sdc``            the port delays resolved
+``iqt_func_833.sdc``,      the functional constraints of each speed grade, which
+``iqt_func_943.sdc``       set the period in ps and source ``iqt_func.sdc`` from
+                           their own folder
+``iqt_func.sdc``,          the block's constraints by mode, as committed
+``iqt_shift.sdc``
+``*.final.sdc``            each grade's functional constraints and the shift
+                           constraints, written out after the layout with the
+                           reference pin of the port delays resolved
 ``port_registers.tcl``     the search for the port registers, which the committed
                            functional constraints source from their own folder
 ``iqt.clock.rpt``          the clock report of the final layout, functional mode
 ``iqt.spares.csv``         the spare-cell list: instance, cell, type, kind and
-                           place of every spare, and for release 2.3.1 whether
-                           its ECO used it (see `Spare cells`_)
-``iqt.changed_masks.csv``  release 2.3.1 only: the layers whose merged shapes
-                           differ from release 2.3's GDS, with the area added
-                           and removed on each (see `Release 2.3.1`_)
+                           place of every spare (see `Spare cells`_)
 =========================  ======================================================
 
 Each timing model is written in a session of its own, with that corner's
-libraries alone, from the functional constraints without their driving cells,
-so that no arc counts a driver at the clock port. The setup and hold arcs
+libraries alone, from the functional constraints of the 1.2 GHz grade without
+their driving cells, so that no arc counts a driver at the clock port. The setup and hold arcs
 carry the block's own on-chip variation: 5% early and late on cells and nets,
 and 10% on the SRAM macros, whose views are typical only. The clock-to-output
 arcs are plain delay arcs and carry none. Your top's cell derates apply to
@@ -70,8 +72,7 @@ that gives no figure. Each check prints its items and ends with a ``PASS`` or
 ``FAIL`` line, and the target ends with a count of the checks that passed
 and failed. The spare-cell list is read back against the final DEF and the
 hand-off netlist. The logs and the block's timing tables go to
-``build/mono_eco/handoff_check/`` for release 2.3.1 and to
-``build/flow/handoff_check/`` for release 2.3.
+``build/flow/handoff_check/``.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,8 @@ hand-off netlist. The logs and the block's timing tables go to
        nor its helpers. Every ``set_input_delay`` and ``set_output_delay``
        has a number, a clock and a ``-reference_pin`` on a pin of the final
        netlist, and every port but ``clk`` has a maximum and a minimum.
-       ``read_sdc`` gives no warning or error.
+       ``read_sdc`` gives no warning or error. ``clk`` has the period of the
+       grade or mode (833 ps, 943 ps, 10 ns in shift).
      - Whether the reference register is still nearest the port registers'
        mean arrival at the fast corner, since the file is written at the
        slow one. The budgets themselves, which sign-off holds in the

@@ -398,9 +398,9 @@ Four-state check of a netlist
 
 The same testbench runs on a flat netlist with ``make check-xcheck-netlist
 CHECK_NETLIST=FILE`` (by hand, ``XCHECK_NETLIST=FILE scripts/xcheck.sh``).
-``make own-checks`` runs it on release 2.3's final netlist under the key
-``xcheck_netlist``, and ``make functional-eco-own-checks`` on release 2.3.1's
-under ``mono_eco_xcheck_netlist``, each beside the RTL form. The netlist is
+``make own-checks`` runs it on the final netlist under the key
+``xcheck_netlist``, beside the RTL form. Release 2.3.1's own checks at
+``ec0ee68`` ran it on the ECO's netlist under ``mono_eco_xcheck_netlist``. The netlist is
 simulated as in the cycle check of a netlist, with the kit's cell models and
 their LVT and SLVT copies, the SRAM models of ``tb/models`` and no delays,
 and every flop starts unknown.
@@ -448,7 +448,7 @@ has their output.
        5,655 cycles and 2,363,790 enable samples of 418 gates without an
        unknown value
      - ``XCHECK PASS``
-   * - release 2.3.1, final (``make functional-eco-own-checks``)
+   * - release 2.3.1, final (the ECO's own checks at ``ec0ee68``)
      - the same figures
      - ``XCHECK PASS``
    * - release 2.3 with ``res_last`` driven from retire's ``res_unit``
@@ -584,13 +584,17 @@ the last flop of each chain and in the RTL is 0. Everything else is
 compared as in `Cycle identity with release 1.0`_, and the bench must pass
 on both sides.
 
-Run it on both case sets with::
+Run it on every case set with::
 
-    make check-eco-cycles NETLIST=FILE REFERENCE_RTL=DIR
+    make check-netlist-cycles NETLIST=FILE
 
-``REFERENCE_RTL`` is this checkout by default, whose RTL is that of release
-2.0.1. ``CYCLES_JOBS`` sets the simulations at a time (4), each on one
-thread.
+Each set is compared with the RTL of its own reference commit: release 2.1's
+(``f0b6292``) for the current cases and the sets of releases 2.0 and 1.1, and
+release 2.3.1's patched RTL (``b0f2d93``) for the 4:0:0 set.
+``CYCLE_SET_NAMES`` picks some of the sets, and ``CYCLES_JOBS`` sets the
+simulations at a time (4), each on one thread. The figures below came from
+``make check-eco-cycles NETLIST=FILE REFERENCE_RTL=DIR`` at the commit of
+release 2.1, which compared with the RTL of ``DIR``.
 
 On the final netlist of release 2.0.1 (sha256 ``56bf2b45...``), against the
 RTL of ``6c5072f``, it gave:
@@ -883,11 +887,11 @@ with the same seven survivors as releases 2.0 to 2.2.
 Release 2.3.1
 -------------
 
-Release 2.3.1 changes the RTL, the model and the cases by the patches in
-``eco/``, which make applies to a copy in ``build/mono_eco/tree``. The 4:0:0
-set (``tests/cases/mono`` in the copy) is a single reset run, because
-sign-off allows twelve runs. The patched design description runs it in place
-of the second mixed seed. Both streams of the run set bit 11, and the cases
+Release 2.3.1 changed the RTL, the model and the cases by patches that make
+applied to a copy of the tree. They are the tree's own from ``b0f2d93`` on.
+The 4:0:0 set (``tests/cases/mono``) is a single reset run, because sign-off
+allows twelve runs. The design description runs it in place of the second
+mixed seed. Both streams of the run set bit 11, and the cases
 cover the release as follows.
 
 ==========================================  =====================================================
@@ -915,13 +919,21 @@ keeps every setting stands between the unit's last TU and its unit-end beat.
 The intake takes that packet only on an empty pipeline, so the unit-end beat
 meets one, and the change behind it is taken at the earliest cycle that the
 intake allows, whatever gaps the testbench draws. The testbench cannot see
-when retire loads a count, so ``tests/unit/run_mono_flag.sh`` (in the copy)
-runs the same reset run with a probe beside the testbench. The probe fails
+when retire loads a count, so ``tests/unit/run_mono_flag.sh`` runs the same
+reset run with a probe beside the testbench. The probe fails
 when the flag that retire loads with a count is not the one in force as the
 unit's unit-end beat left the intake, or when bit 11 changes between the two.
-You run the set with ``make test-mono``, which checks that the committed
-cases are what the patched generator writes, runs the bench entry of the set
-on the patched RTL and then the probe.
+``make test`` covers the set in three of its steps: ``cases-current``
+checks that the committed cases are what the generator writes, ``unit`` runs
+the probe, and ``check-cycles`` compares the reset run cycle by cycle with
+release 2.3.1's patched RTL at ``b0f2d93``, or with its cycle count and trace
+hash in ``tests/cycles/mono.txt`` in a clone without that commit. The bench
+entry of the set runs with the other eleven in sign-off's ``bench`` check.
+``scripts/compare_cycles.sh`` compares a bench entry that names its own case
+folder with ``+cases`` only in that folder's set, and leaves that folder's
+cases out of the hash of the current set, whose folder holds it.
+The runs below were made at the commits of release 2.3.1, with the targets
+that those commits have.
 
 =================================================  ==============  ===============================================
 Run                                                Commit          Result
@@ -949,18 +961,17 @@ set without the empty-pipeline changes, and fails both the testbench (a
 unit's luma answered from the previous unit's store) and the probe on the
 set with them.
 
-``make functional-eco-cycles`` runs ``check-cycles`` on the patched copy with
-the twelve runs of this checkout's design description, so the second mixed
-seed, which the patched description gives up, runs on the patched RTL there
-on all three case sets. ``make test`` runs it against the committed hashes
-in ``tests/cycles``, and the own checks of release 2.3.1 run it against the
-reference commit. It was seen to fail on a copy that loads bit 11 as 1 from
-every settings packet.
+``make functional-eco-cycles`` ran ``check-cycles`` on the patched copy with
+the twelve runs of release 2.3's design description, so the second mixed
+seed, which the patched description gave up, ran on the patched RTL there
+on all three case sets. It was seen to fail on a copy that loads bit 11 as 1
+from every settings packet. With the patches in the tree, ``check-cycles``
+runs the three case sets on the tree's RTL against release 2.1's, and the
+second mixed seed runs no longer.
 
-``make test`` runs both 4:0:0 steps. Run on their own on ``973cf44``,
-``make test-mono`` took 17 s with the copy built from scratch and ``make
-functional-eco-cycles`` against the hashes 95 s (128 s against the reference
-commit). The whole of ``make test`` passed on ``973cf44`` in a clean clone in
+Run on their own on ``973cf44``, ``make test-mono`` took 17 s with the copy
+built from scratch and ``make functional-eco-cycles`` against the hashes 95 s
+(128 s against the reference commit). The whole of ``make test`` passed on ``973cf44`` in a clean clone in
 12.0 minutes. A full sign-off run of release 2.3 shared the machine during
 all of these timings.
 
@@ -974,7 +985,7 @@ answer would run past a release is not driven, because the interface does
 not say how such an answer is split between two units, and every release of
 the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
 
-The four-state check runs on the ECO's final netlist too, as own check
+The four-state check ran on the ECO's final netlist too, as own check
 ``mono_eco_xcheck_netlist`` (`Four-state check of a netlist`_).
 
 What is not checked
