@@ -139,6 +139,7 @@ module iqt_back_tb;
         .unit_size_unit(unit_size_unit),
         .unit_size_w4(unit_size_w4),
         .unit_size_h4(unit_size_h4),
+        .picture_monochrome(1'b0),
         .unit_free(unit_free),
         .mark_valid(mark_valid),
         .mark_unit(mark_unit),
