@@ -127,6 +127,9 @@ dict for {port pins} [port_registers {*}[expr {$mode eq "shift" ? "-chain_ends" 
 set port_flops [lsort -unique $port_flops]
 say "[llength $port_flops] port registers[expr {$mode eq "shift" ? ", with the first and last flop of each chain" : ""}]"
 
+# Sign-off holds the chain ends to the mean of all registers in both modes, so they count there
+set window_flops [port_registers -chain_ends]
+
 # Find the ungated spare flops, which the tree builds with the port registers
 # They are listed beside the port registers and held to their window, but not counted in their mean.
 proc gate_above {inst} {
@@ -309,11 +312,11 @@ foreach corner {slow fast} {
         [format "%d registers, nominal mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
 
-    # Measure the port registers against the mean arrival of all registers, flops and SRAM clock pins
+    # Measure the port registers and chain ends against the mean arrival of all registers, flops and SRAM clock pins
     set all_mean [mean $all]
     set worst_pin ""
     set worst_distance 0.0
-    foreach pin $port_flops {
+    foreach pin $window_flops {
         if {![info exists nominal($corner,$pin)]} continue
         set distance [expr {$nominal($corner,$pin) - $all_mean}]
         if {$worst_pin eq "" || abs($distance) > abs($worst_distance)} {
@@ -322,8 +325,8 @@ foreach corner {slow fast} {
         }
     }
     set allowed [lmap period $grade_periods { format "%.2f at %d ps" [expr {$signoff_port_share * $period}] $period }]
-    say [format "  port registers to the mean of all registers (%.1f): farthest %s at %+.1f ps; sign-off allows %s" \
-        $all_mean [expr {$worst_pin eq "" ? "none" : $worst_pin}] $worst_distance [join $allowed ", "]]
+    say [format "  %d port registers and chain ends to the mean of all registers (%.1f): farthest %s at %+.1f ps; sign-off allows %s" \
+        [llength $window_flops] $all_mean [expr {$worst_pin eq "" ? "none" : $worst_pin}] $worst_distance [join $allowed ", "]]
     verdict "$corner: port registers to all" [expr {$worst_pin ne "" && abs($worst_distance) <= $port_to_all_target}] \
         [format "farthest %.1f ps from the mean of all registers, %.1f ps, target %.0f" [expr {abs($worst_distance)}] \
             $all_mean $port_to_all_target]
