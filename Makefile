@@ -5,11 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-
-# Release 2.3.1 is a metal-only ECO on release 2.3's routed database
-ECO_NAME := mono_eco
-BASE_CHECKSUM := runs/release-2.3.sha256
-include flow/functional_eco.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/iqt.toml
@@ -18,52 +13,44 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
 
 # Everything that continuous integration runs
-test: ECO_CYCLES_OPTIONS = --hashes
-test: model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci test-mono functional-eco-cycles
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state, placed-flow, 4:0:0 and patched-RTL cycle identity checks passed"
-	@echo "10 passed, 0 failed"
+TEST_STEPS := model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
+test: $(TEST_STEPS)
+	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
 
 # Reference model self-test
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1 and the release 2.1 throughput set
+# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1, the release 2.1 throughput set
+# and the 4:0:0 set
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
 	python3 model/gen_cases.py --set throughput-2.1
+	python3 model/gen_cases.py --set mono
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
-	@rm -rf build/cases build/cases-*.log && mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1
+	@rm -rf build/cases build/cases-*.log
+	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/mono
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
+	python3 model/gen_cases.py --set mono --out build/cases/mono > build/cases-mono.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets and of the throughput set match the generator"
+	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets, of the throughput set and of the 4:0:0 set match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
-# coefficient buffer, and the banks with retire
+# coefficient buffer, the banks with retire, and the 4:0:0 flag that each unit's count loads
 unit:
 	tests/unit/run_matrix.sh
 	tests/unit/run_narrow.sh
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
-
-# The 4:0:0 case set of release 2.3.1 in the patched copy: its committed cases are what the patched
-# generator writes, its bench runs pass on the patched RTL, and the flag that each count loads is the
-# one in force at the unit's unit-end beat
-MONO_TREE := build/mono_eco/tree
-.PHONY: test-mono
-test-mono:
-	$(MAKE) functional-eco-tree ECO_NAME=mono_eco
-	@rm -rf build/mono_eco/cases-mono
-	cd $(MONO_TREE) && python3 model/gen_cases.py --set mono --out ../cases-mono > ../cases-mono.log
-	diff -rq $(MONO_TREE)/tests/cases/mono build/mono_eco/cases-mono
-	scripts/bench_runs.sh --design $(MONO_TREE)/design.json --cases $(MONO_TREE)/tests/cases/mono --out build/mono_eco/bench
-	SIMULATE=$(CURDIR)/tools/simulate.sh $(MONO_TREE)/tests/unit/run_mono_flag.sh $(CURDIR)/build/mono_eco/mono_flag
+	tests/unit/run_mono_flag.sh
 
 # RTL checks of the sign-off command: lock, design, bench and mutants
 function:
@@ -93,35 +80,40 @@ check-xcheck:
 check-xcheck-netlist:
 	XCHECK_NETLIST=$(CHECK_NETLIST) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck-netlist
 
-# Cycle identity of every bench run at the ports with the RTL of a reference commit, on the current cases and on
-# the regression sets of releases 2.0 and 1.1. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a
-# netlist. Each set has the reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
-# CYCLES_OPTIONS=--hashes compares with those alone.
+# Cycle identity of every bench run at the ports with the RTL of a reference commit, set by set: the current cases
+# and the regression sets of releases 2.0 and 1.1 against release 2.1's RTL, and the 4:0:0 set against release
+# 2.3.1's patched RTL. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a netlist. Each set has the
+# reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
+# CYCLES_OPTIONS=--hashes compares with those alone, and CYCLE_SET_NAMES picks some of the sets.
 CYCLES_REFERENCE ?= f0b6292
+MONO_REFERENCE ?= b0f2d93
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
 CYCLES_OPTIONS ?=
-CYCLE_SETS := current:tests/cases release-2.0:tests/cases/release-2.0 release-1.1:tests/cases/release-1.1
+CYCLE_SETS := current:tests/cases:$(CYCLES_REFERENCE) release-2.0:tests/cases/release-2.0:$(CYCLES_REFERENCE) \
+	release-1.1:tests/cases/release-1.1:$(CYCLES_REFERENCE) mono:tests/cases/mono:$(MONO_REFERENCE)
+CYCLE_SET_NAMES ?= $(foreach set,$(CYCLE_SETS),$(firstword $(subst :, ,$(set))))
+
+# Run the cycle comparison on each set: $(call each_cycle_set,OPTIONS,FOLDER)
+define each_cycle_set
+	@for set in $(filter $(addsuffix :%,$(CYCLE_SET_NAMES)),$(CYCLE_SETS)); do \
+	    IFS=: read -r name cases reference <<< "$$set"; \
+	    scripts/compare_cycles.sh $(1) --reference $$reference --cases $$cases --reference-file tests/cycles/$$name.txt \
+	        --jobs $(CYCLES_JOBS) --out $(2)/$$name || exit 1; \
+	done
+endef
+
 .PHONY: check-netlist-cycles check-cycles-reference
 check-cycles:
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --rtl $(CYCLES_RTL) --reference $(CYCLES_REFERENCE) --cases $${set#*:} $(CYCLES_OPTIONS) \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--rtl $(CYCLES_RTL) $(CYCLES_OPTIONS),$(CHECK_DIR)/cycles)
 
 check-netlist-cycles:
 	@test -n "$(NETLIST)" || { echo "check-netlist-cycles: give the netlist as NETLIST=FILE"; exit 1; }
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --netlist $(NETLIST) --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/netlist-cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--netlist $(NETLIST),$(CHECK_DIR)/netlist-cycles)
 
-# Write the reference files of every set from the reference commit
+# Write the reference files of the sets from their reference commits
 check-cycles-reference:
-	@for set in $(CYCLE_SETS); do \
-	    scripts/compare_cycles.sh --write-reference --reference $(CYCLES_REFERENCE) --cases $${set#*:} \
-	        --reference-file tests/cycles/$${set%%:*}.txt --jobs $(CYCLES_JOBS) --out $(CHECK_DIR)/cycles/$${set%%:*} || exit 1; \
-	done
+	$(call each_cycle_set,--write-reference,$(CHECK_DIR)/cycles)
 
 # Share of the workload run's clock edges with each gate's enable high, by gate and by register group
 .PHONY: gate-activity
@@ -250,24 +242,26 @@ endef
 own-checks:
 	$(call own_checks,,$(OWN_CHECKS),$(RELEASE_CHECKS))
 
-# Release 2.3 from its RTL to GDS, then two halves side by side on seven cores each: release 2.3's sign-off
-# and own checks, and the ECO on its layout with release 2.3.1's sign-off and own checks.
-# Every step of a half runs, so that one failure does not hide the next, and the target fails after the last.
-SIGNOFF_BASE_STEPS := flow-signoff own-checks
-SIGNOFF_ECO_STEPS := functional-eco functional-eco-signoff functional-eco-own-checks
-.PHONY: signoff-base signoff-eco
-signoff-base signoff-eco: signoff-%:
+# The layout from its RTL to GDS, then its sign-off at both speed grades side by side on seven cores each:
+# at 833 ps (signoff/iqt_1200.toml) with the own checks, which use the flow's constraints, and at 943 ps
+# (signoff/iqt.toml). Every step of a half runs, so that one failure does not hide the next, and the
+# half fails after the last. SIGNOFF_ARGS reaches both sign-offs.
+SIGNOFF_STEPS_iqt_1200 := flow-signoff own-checks
+SIGNOFF_STEPS_iqt := flow-signoff
+.PHONY: signoff-iqt_1200 signoff-iqt
+signoff-iqt_1200 signoff-iqt: signoff-%:
 	@failed=""; \
-	for step in $(SIGNOFF_$(shell echo $* | tr a-z A-Z)_STEPS); do \
-	    $(MAKE) $$step FLOW_THREADS=8 SIGNOFF_CORES=7 || failed="$$failed $$step"; \
+	for step in $(SIGNOFF_STEPS_$*); do \
+	    $(MAKE) $$step SIGNOFF_NAME=$* FLOW_THREADS=7 SIGNOFF_CORES=7 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-$*: failed:$$failed"; exit 1; fi; \
 	echo "signoff-$*: passed"
 
+# The routed picture is made before the halves start, since both sign-offs read it
 signoff:
-	$(MAKE) flow-gds FLOW_THREADS=8
-	$(MAKE) -k -j2 signoff-base signoff-eco
-	@echo "signoff: releases 2.3 and 2.3.1 and their own checks passed"
+	$(MAKE) flow-gds flow-picture-routed FLOW_THREADS=8
+	$(MAKE) -k -j2 signoff-iqt_1200 signoff-iqt
+	@echo "signoff: passed at 833 ps (signoff/iqt_1200.toml) with the own checks, and at 943 ps (signoff/iqt.toml)"
 
 clean:
 	rm -rf build/*
