@@ -56,10 +56,11 @@ figure = "clock_and_sequential_power_mw"
 value = "clock_power_mw + sequential_power_mw"
 max = 11.84
 
-# The one layout of both grades is synthesized at 833 ps, against the 1.2 GHz grade's goal
+# The one layout of both grades is synthesized at 833 ps, against the 1.2 GHz grade's goal: the trial's
+# 63,835 cells with release 2.3's margin of 2.1%
 [[goal]]
 figure = "synth_cells"
-max = 66000
+max = 65200
 
 # Release 2.2's 52.0% over the L less the macros and taps
 [[goal]]

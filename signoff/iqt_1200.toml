@@ -58,9 +58,10 @@ figure = "clock_and_sequential_power_mw"
 value = "clock_power_mw + sequential_power_mw"
 max = 13.4
 
+# The 833 ps trial synthesized 63,835 cells, and release 2.3 kept a margin of 2.1% over its count
 [[goal]]
 figure = "synth_cells"
-max = 66000
+max = 65200
 
 # 52.0% over the L less the macros and taps
 [[goal]]
