@@ -8,6 +8,7 @@ source $root/constraints/port_registers.tcl
 set spec_insertion 350.0
 set spec_skew 80.0
 set spec_port_window 30.0
+set spec_port_to_registers 35.0
 set spec_lead_min 20.0
 set spec_lead_max 30.0
 
@@ -302,6 +303,25 @@ foreach corner {slow fast} {
     verdict "$corner: port registers" [expr {[llength $port_times] && ![llength $outliers]}] \
         [format "%d registers, nominal mean %.1f, farthest %.1f ps, %d outside %.0f ps %s" [llength $port_times] $port_mean \
             $farthest [llength $outliers] $spec_port_window [join [lrange $outliers 0 2] ", "]]
+
+    # Hold the port registers to the mean arrival of all registers
+    # Sign-off counts from that mean and allows 5% of the period. The faster grade keeps a margin
+    # inside it, since its 5% is only 41.65 ps.
+    set register_mean [mean [times nominal $corner [concat $flops $srams]]]
+    set farthest_register ""
+    set farthest_distance 0.0
+    foreach pin $port_flops {
+        if {![info exists nominal($corner,$pin)]} continue
+        set distance [expr {$nominal($corner,$pin) - $register_mean}]
+        if {$farthest_register eq "" || abs($distance) > abs($farthest_distance)} {
+            set farthest_register $pin
+            set farthest_distance $distance
+        }
+    }
+    set period [get_property [get_clocks clk] period]
+    verdict "$corner: port registers to all" [expr {[llength $port_times] && abs($farthest_distance) <= $spec_port_to_registers}] \
+        [format "all registers' nominal mean %.1f, farthest port register %s %+.1f ps, target %.0f, sign-off 5%% of %.0f is %.2f" \
+            $register_mean $farthest_register $farthest_distance $spec_port_to_registers $period [expr {0.05 * $period}]]
 
     # Show the ungated spare flops against the port registers' mean
     if {[llength $port_spares]} {
