@@ -181,6 +181,75 @@ foreach item $register_gates {
 }
 close $gate_report
 
+# Let each register clock gate drive its flops without the branch buffer below it
+# The gate takes the place of a leaf buffer, so a buffer below it adds a stage to nine in ten flops
+# and the tree delays the free-running flops to match. Without it the gated flops come about 15 ps
+# earlier, which brings the mean of all registers toward the port registers, and the buffer's area
+# goes for a larger gate. A gate takes the smallest cell that keeps its flops' clock slew under the
+# bound, or keeps its buffer. Gates whose flops launch into an SRAM keep theirs, since an earlier
+# launch would shorten the SRAM's lead.
+set sram_launch_clocks [lsort -unique [concat {*}[lmap item $sram_pins { lmap pin [lindex $item 1] { get_full_name $pin } }]]]
+set gate_report [open $::env(FLOW_OUT).gate_drive.rpt w]
+puts $gate_report [format "%-64s %6s %-22s %-22s %8s %8s %8s" "register clock gate" flops buffer gate before_ps after_ps slew_ps]
+set driven 0
+foreach item $register_gates {
+    lassign $item gate flop_clocks
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || ![tree_buffer [[lindex $loads 0] getInst]]} continue
+    set buffer [[lindex $loads 0] getInst]
+    set below [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $below] != [llength $flop_clocks]} continue
+    set launches 0
+    foreach pin $flop_clocks {
+        if {[lsearch -sorted -exact $sram_launch_clocks [get_full_name $pin]] >= 0} {
+            set launches 1
+            break
+        }
+    }
+    if {$launches} continue
+
+    # Move the flops onto the gate's net and take the buffer out
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set buffer_cell [[$buffer getMaster] getName]
+    set gate_cell [[$gate getMaster] getName]
+    set before [mean_arrival $flop_clocks]
+    foreach iterm $below {
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
+    [lindex $loads 0] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+
+    # Size the gate to its flops
+    set kept ""
+    foreach cell $gate_drive_cells {
+        replace_cell [get_cells [$gate getName]] $cell
+        estimate_parasitics -placement
+        set slew [tcl::mathfunc::max {*}[lmap pin $flop_clocks { get_property $pin slew_max_rise }]]
+        if {$slew <= $gate_drive_slew} {
+            set kept $cell
+            break
+        }
+    }
+
+    # Put the buffer back where no gate cell keeps the slew
+    if {$kept eq ""} {
+        replace_cell [get_cells [$gate getName]] $gate_cell
+        insert_buffer -buffer_cell $buffer_cell -load_pins [lmap iterm $below { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+            -buffer_name clkbuf_branch -net_name clknet_branch
+        estimate_parasitics -placement
+        set kept $gate_cell
+    } else {
+        incr driven
+    }
+    puts $gate_report [format "%-64s %6d %-22s %-22s %8.1f %8.1f %8.1f" [$gate getName] [llength $flop_clocks] $buffer_cell $kept \
+        $before [mean_arrival $flop_clocks] $slew]
+}
+close $gate_report
+puts "clock: $driven register clock gates drive their flops without a branch buffer"
+
 # Size the branch buffer below each register clock gate to its load
 # The tree builder roots every gated net with its root cell, the largest clock buffer, although
 # nearly every such branch is one buffer that drives the gate's 16 to 32 flops. Each takes the
@@ -190,8 +259,6 @@ set sized_cells [lsort -real -index 1 [lmap cell $clock_buffers {
     set master [[ord::get_db] findMaster $cell]
     list $cell [expr {[$master getWidth] * [$master getHeight]}]
 }]]
-# Flops that launch into an SRAM take no later clock, since that would lengthen the SRAM's lead
-set sram_launch_clocks [lsort -unique [concat {*}[lmap item $sram_pins { lmap pin [lindex $item 1] { get_full_name $pin } }]]]
 set branch_report [open $::env(FLOW_OUT).branch_buffers.rpt w]
 puts $branch_report [format "%-48s %6s %-22s %-22s %8s %8s" "branch buffer" flops before after before_ps after_ps]
 set resized 0
@@ -205,6 +272,8 @@ foreach item $register_gates {
     set original [[$buffer getMaster] getName]
     set before [mean_arrival $flop_clocks]
     set latest_move $branch_buffer_tolerance
+
+    # Flops that launch into an SRAM take no later clock, since that would lengthen the SRAM's lead
     foreach pin $flop_clocks {
         if {[lsearch -sorted -exact $sram_launch_clocks [get_full_name $pin]] >= 0} {
             set latest_move 0.0

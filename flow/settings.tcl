@@ -128,6 +128,12 @@ set gate_clock_lag 10.0
 set branch_buffer_tolerance 3.0
 set branch_buffer_slew 40.0
 
+# A register clock gate that drives its flops without a branch buffer takes the smallest of these
+# that keeps their clock slew at SS under the bound, or keeps its buffer. The x2 gate of the RTL
+# reaches about 150 ps at 32 flops. Sign-off holds the clock slew at typical to 60 ps.
+set gate_drive_cells {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set gate_drive_slew 55.0
+
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
 # middle, because the routed leaf nets of trimmed pins read 0.4 to 6.3 ps longer leads than their
