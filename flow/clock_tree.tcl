@@ -303,6 +303,38 @@ close $branch_report
 puts "clock: $resized branch buffers below register clock gates sized to their load"
 estimate_parasitics -placement
 
+# Put the register clock gates of each lane under one leaf buffer
+# A lane launches from its product and step registers into its total and difference registers, each
+# group behind a gate of its own. Where the tree puts the gates under different leaf buffers, the
+# launch and capture clocks part two or three levels up, and the derates on the branches below take
+# 10 to 15 ps from the lane's paths. Each gate moves to the net that drives most of its lane's gates.
+set lanes [dict create]
+foreach item $register_gates {
+    set gate [lindex $item 0]
+    if {[regexp "^($lane_pattern)\\." [string map {\\ ""} [$gate getName]] -> lane]} {
+        dict lappend lanes $lane $gate
+    }
+}
+set moved 0
+dict for {lane gates} $lanes {
+    set counts [dict create]
+    foreach gate $gates {
+        dict incr counts [[[$gate findITerm CLK] getNet] getName]
+    }
+    set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set shared_net [$block findNet $shared]
+    foreach gate $gates {
+        set net [[$gate findITerm CLK] getNet]
+        if {$net eq $shared_net} continue
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $shared_net
+        drop_unloaded_buffer $net
+        incr moved
+    }
+}
+estimate_parasitics -placement
+puts "clock: $moved register clock gates moved under the leaf of their lane's other gates, over [dict size $lanes] lanes"
+
 # Report the SRAM leads once every gate has moved, since a lift loads the nets above it
 set report [open $::env(FLOW_OUT).sram_clocks.rpt w]
 puts $report [format "%-48s %6s %8s %8s %8s" "SRAM clock pin" flops flops_ps sram_ps lead_ps]

@@ -134,6 +134,9 @@ set branch_buffer_slew 40.0
 set gate_drive_cells {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set gate_drive_slew 55.0
 
+# The lanes of both passes, whose register clock gates share one leaf buffer
+set lane_pattern {u_pass_[a-z]+\.g_lanes\[[0-9]+\]\.u_lane}
+
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
 # middle, because the routed leaf nets of trimmed pins read 0.4 to 6.3 ps longer leads than their
