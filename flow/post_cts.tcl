@@ -14,6 +14,103 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# Split placed pins into groups of at most the limit, halving each group across its longer side
+# Each item is {x y pin}, in database units.
+proc split_by_place {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# Build the scan enable tree
+# Left to repair, scan_en is a fanout problem, and the 833 ps trial drove its 12,602 pins through
+# 774 repair cells up to 18 deep, 1.31 ns from the port to the latest pin. Its own tree groups the
+# enable pins by place, gives each group a buffer at its centre, and groups those buffers the same
+# way up to the port buffer. It is built after the clock tree, because the tree builder gave a
+# tree 13 ps later at the notch on the placement that it changed.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set enable_net [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$enable_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getInst] findITerm Y] ne "NULL"} {
+    set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Take out the buffers and inverters that placement's repair put on scan_en, and move their enable
+# pins onto the port buffer's net
+set network {}
+set sinks {}
+set nets [list [list $enable_net 0]]
+while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            lappend network $inst
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {[regexp {INV} $master] ? !$inverted : $inverted}]]
+        } elseif {$inverted} {
+            error "scan enable: [$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        } else {
+            lappend sinks $iterm
+        }
+    }
+}
+foreach iterm $sinks {
+    if {[$iterm getNet] ne $enable_net} {
+        $iterm disconnect
+        $iterm connect $enable_net
+    }
+}
+foreach inst $network {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "scan enable: [llength $network] cells of placement's repair taken out"
+
+# Buffer the enable pins level by level
+set items {}
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend items [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+puts "scan enable: [llength $items] enable pins on [$enable_net getName]"
+set limit $scan_enable_leaf_pins
+set cell $scan_enable_leaf_cell
+set level 0
+while {[llength $items] > $scan_enable_branch_pins || $level == 0} {
+    incr level
+    set next {}
+    foreach group [split_by_place $items $limit] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap item $group { lindex $item 2 }]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_enable_$level -net_name scan_enable_$level]
+        lappend next [list $x $y "[get_full_name $buffer]/A"]
+    }
+    puts "scan enable: level $level, [llength $next] buffers of $cell"
+    set items $next
+    set limit $scan_enable_branch_pins
+    set cell $scan_enable_branch_cell
+}
+
+estimate_parasitics -placement
+
 # Find the flops that launch into each SRAM clock pin
 set sram_pins [sram_launch_pins]
 

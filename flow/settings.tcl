@@ -152,6 +152,16 @@ set lead_trim_group 16
 set clock_skew_target 80.0
 set clock_skew_guard 10.0
 
+# Scan enable tree
+# A leaf buffer drives up to this many scan and test enable pins, and a branch buffer up to this many
+# buffers below it. scan_en has five functional periods to settle, so the tree takes regular cells.
+# Halving leaves 24 to 48 pins a leaf. Leaves of up to 50 pins, one x4 buffer each, were slow enough
+# that repair put 103 buffers of its own into the tree and saved no area.
+set scan_enable_leaf_pins 48
+set scan_enable_leaf_cell BUFx3_ASAP7_75t_R
+set scan_enable_branch_pins 8
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
+
 # Timing repair
 # Hold is repaired with a margin at the fast corner after the tree, and the routed design again
 # on its extracted wires up to a margin of its own. Release 2.0's layout, repaired to 8 ps,

@@ -8,11 +8,13 @@ import os
 import re
 import sys
 
-CLASSES = ["logic", "flops", "repair buffers and inverters", "hold buffers", "clock tree buffers", "clock gates", "spare cells"]
+CLASSES = ["logic", "flops", "repair buffers and inverters", "hold buffers", "clock tree buffers", "scan enable tree", "clock gates",
+           "spare cells"]
 
 # Names that the layout steps give the cells they insert
 REPAIR_PREFIXES = ("rebuffer", "split", "input", "output", "load_slew", "wire", "max_length", "max_cap", "fanout")
 TREE_PREFIXES = ("clkbuf", "clkload", "sram_lead")
+SCAN_ENABLE_PREFIX = "scan_enable"
 HOLD_PREFIX = "hold"
 
 
@@ -114,7 +116,7 @@ def hold_endpoints(placed, nets):
     """Count the hold buffers by the endpoint at the end of their chain, and by a port at its start"""
     # Buffers and inverters of hold and repair pass a signal on
     def passes(instance):
-        return instance.startswith((HOLD_PREFIX,) + REPAIR_PREFIXES) and placed.get(instance, "").startswith(("BUF", "INV", "HB"))
+        return instance.startswith((HOLD_PREFIX, SCAN_ENABLE_PREFIX) + REPAIR_PREFIXES) and placed.get(instance, "").startswith(("BUF", "INV", "HB"))
 
     sinks = {}
     sources = {}
@@ -194,6 +196,8 @@ def kind(name, master):
         return "hold buffers"
     if name.startswith(TREE_PREFIXES):
         return "clock tree buffers"
+    if name.startswith(SCAN_ENABLE_PREFIX):
+        return "scan enable tree"
     if name.startswith(REPAIR_PREFIXES):
         return "repair buffers and inverters"
     return "logic"
