@@ -183,7 +183,7 @@ close $gate_report
 
 # Let each register clock gate drive its flops without the branch buffer below it
 # The gate takes the place of a leaf buffer, so a buffer below it adds a stage to nine in ten flops
-# and the tree delays the free-running flops to match. Without it the gated flops come about 15 ps
+# and the tree delays the free-running flops to match. Without it the gated flops come about 18 ps
 # earlier, which brings the mean of all registers toward the port registers, and the buffer's area
 # goes for a larger gate. A gate takes the smallest cell that keeps its flops' clock slew under the
 # bound, or keeps its buffer. Gates whose flops launch into an SRAM keep theirs, since an earlier

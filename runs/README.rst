@@ -882,3 +882,49 @@ decided something are beside this file.
      - 0
      - 9,812.9 (51.68%, both)
      - ``038-release-2.3.1.rst``
+   * - 2026-12-23 07:24 to 07:33
+     - ``e46a52e`` working tree, run 1: register clock gates drive their
+       flops, from the 833 ps trial's placed database, four threads
+     - GDS
+     - +16.7 (flow)
+     - 0
+     - +8.7 (FF, flow)
+     - none
+     - 0
+     - 9,925.9 (51.97%)
+     - ``039-clock-tree-1200.rst``
+   * - 2026-12-23 07:34 to 07:45
+     - ``fb9cd7b`` working tree, run 2: run 1 with the scan enable tree built
+       at placement, from the trial's scan-stitched database
+     - GDS; the clock at the notch (203.5 ps SS, 133.3 ps FF) and two SRAM
+       leads fail the clock report
+     - +15.9 (flow)
+     - 0
+     - +7.1 (FF, flow)
+     - none
+     - 0
+     - 9,886.9 (51.87%)
+     - ``039-clock-tree-1200.rst``
+   * - 2026-12-23 07:50 to 07:59
+     - ``fb9cd7b`` working tree, run 4: run 1 with lane gates under one leaf
+       and the scan enable tree after the clock tree, from the trial's
+       placed database
+     - GDS; clock report passing in both modes
+     - +16.7 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - none
+     - 0
+     - 9,930.8 (51.98%)
+     - ``039-clock-tree-1200.rst``
+   * - 2026-12-23 08:01 to 08:09
+     - ``fb9cd7b`` working tree, run 5: run 4 with scan enable leaves of up
+       to 50 pins on x4 buffers, from run 4's tree
+     - GDS
+     - +15.0 (flow)
+     - 0
+     - +8.6 (FF, flow)
+     - none
+     - 0
+     - 9,913.5 (51.93%)
+     - ``039-clock-tree-1200.rst``
