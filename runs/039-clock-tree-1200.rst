@@ -163,6 +163,9 @@ What failed or was left
 * The cells take 8.8 µm² less than the 9,939.6 µm² that 52.0% of the L
   allows in run 4, and 26.2 µm² less in run 5, but repair moves the total
   by about 20 µm² from run to run.
-* Sign-off ran its ``clocks`` check alone. Equivalence of the final netlist,
-  with its larger SLVT gates and the new scan enable tree, and every other
-  sign-off check were not run on these layouts.
+* On run 4, sign-off's ``equiv``, ``slack`` and ``electrical`` checks
+  passed (setup +21.4 ps at 833 ps against +23.9 ps on the trial in the
+  trial's own sign-off, hold +8.5 ps on both), and the scan shift check
+  passed through all eight chains of the final netlist. The other checks of
+  sign-off, the 943 ps configuration, power and the other own checks were
+  not run on these layouts.
