@@ -928,3 +928,14 @@ decided something are beside this file.
      - 0
      - 9,913.5 (51.93%)
      - ``039-clock-tree-1200.rst``
+   * - 2026-12-23 08:01 to 08:38
+     - ``c73c804`` working tree, ``signoff run --only clocks`` and ``--only
+       equiv,slack,electrical`` (``iqt_1200``) on run 4's layout
+     - SIGNOFF PARTIAL, 4 of 4 checks passing
+     - +21.4 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - none
+     - 0
+     - 9,930.8 (51.98%)
+     - ``039-clock-tree-1200.rst``
