@@ -128,6 +128,15 @@ set gate_clock_lag 10.0
 set branch_buffer_tolerance 3.0
 set branch_buffer_slew 40.0
 
+# A register clock gate that drives its flops without a branch buffer takes the smallest of these
+# that keeps their clock slew at SS under the bound, or keeps its buffer. The x2 gate of the RTL
+# reaches about 150 ps at 32 flops. Sign-off holds the clock slew at typical to 60 ps.
+set gate_drive_cells {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set gate_drive_slew 55.0
+
+# The lanes of both passes, whose register clock gates share one leaf buffer
+set lane_pattern {u_pass_[a-z]+\.g_lanes\[[0-9]+\]\.u_lane}
+
 # The lead trim after the tree trims pins outside the window less its guard, and delays no flop
 # past the earliest sink by more than the skew target less its guard. It aims 2 ps below the
 # middle, because the routed leaf nets of trimmed pins read 0.4 to 6.3 ps longer leads than their
@@ -142,6 +151,16 @@ set sram_clock_lead_routed_guard 1.0
 set lead_trim_group 16
 set clock_skew_target 80.0
 set clock_skew_guard 10.0
+
+# Scan enable tree
+# A leaf buffer drives up to this many scan and test enable pins, and a branch buffer up to this many
+# buffers below it. scan_en has five functional periods to settle, so the tree takes regular cells.
+# Halving leaves 24 to 48 pins a leaf. Leaves of up to 50 pins, one x4 buffer each, were slow enough
+# that repair put 103 buffers of its own into the tree and saved no area.
+set scan_enable_leaf_pins 48
+set scan_enable_leaf_cell BUFx3_ASAP7_75t_R
+set scan_enable_branch_pins 8
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
 
 # Timing repair
 # Hold is repaired with a margin at the fast corner after the tree, and the routed design again
