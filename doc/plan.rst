@@ -2980,3 +2980,103 @@ lies differently. Its clock put the earliest port register 40.2 ps ahead of
 the mean of all flops at SS (194.6 against 234.8 ps) and 23.7 ps at FF.
 That passes the 41.65 ps of sign-off at 833 ps by 1.5 ps and misses the
 35 ps target.
+
+Measures of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Because no path class fails at 833 ps, release 3.0 changes no RTL. The
+carry-select on the accumulators' top bits (about 87 µm²) and the copies of
+each lane's ``subtract`` and ``step_flip`` (17.5 µm²) that the plan held in
+reserve are not spent, and every port keeps its cycles. The port paths keep
+their own class: the worst endpoint reached from an input port keeps
++18.7 ps in the trial, so neither the skid entries nor retire's queue count
+needs the port-picking measures. The measures are in the clock tree and the
+``scan_en`` network, and each is judged on the trial's placed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Measure
+     - Aim before the runs
+     - Seen on the final layout (runs record "Clock tree of the 1.2 GHz
+       grade", run 4)
+     - What pays for it
+   * - Register clock gates drive their flops, without the branch buffer
+       below them, sized up to an SLVT ``ICGx5`` where the flops' clock
+       slew at SS stays under 55 ps
+     - the gated flops about 15 ps earlier and the mean of all registers
+       with them, the port registers in place, so every port register
+       within 35 ps of the mean; the tree back to release 2.3's 175.4 µm²
+     - 226 of 398 gates, their flops 18.1 ps earlier; mean of all
+       registers 225.7 ps (234.8); tree −34.8 µm², gates +7.4 µm²
+     - pays for itself
+   * - Each lane's four clock gates under one leaf buffer
+     - less of a lane's launch and capture clocks derated apart, no area
+     - 19 gates moved; lane shortfall before repair 4,632 ps (5,221)
+     - no area
+   * - ``scan_en`` tree after the clock tree: leaves of 24 or 25 enable
+       pins on ``BUFx3``, grouped by place, two levels of ``BUFx8`` above
+     - a tree in place of the chain of repair buffers, at no more area
+     - 588 cells, 6 deep, 515 ps after the port (1,312 ps); 57.9 µm² of
+       tree against 80.7 µm² less repair
+     - pays for itself
+
+The tree itself stays as the tree builder makes it at 833 ps. It has 1,046
+buffers and 187.7 µm² in run 4, so it misses the aim of release 2.3's
+175.4 µm² by 12.3 µm². The
+builder spends buffers on the data paths that it times and on the port
+registers' 39 ps lead, and every setting that drops them puts the tree 14 to
+30 ps later, which the clock at the notch cannot take. Two settings tried on
+the trial for area gave none (runs record "Release 3.0 trial at 833 ps"): a
+synthesis margin of 3% in place of 5% gave 41 µm² more after placement and
+10 ps less slack, and the router's power recovery changed no cell.
+
+After the measures the cells take 9,930.8 µm², 8.8 µm² below the 9,940 µm²
+of 52.0%, with the earliest port register 31.4 ps ahead of the mean of all
+registers at SS and 19.3 ps at FF.
+
+Power at 1.2 GHz
+~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade has its own power goals on the same workload run, which
+its sign-off configuration runs at 833 ps. The 18 macros keep their fixed
+32.5 mW. The rest of release 2.3.1's 57.03 mW, 24.53 mW, is scaled by
+943/833 with 5% for the faster cells, which gives at most 61.7 mW. Release
+2.3.1's 11.50 mW of flops and clock tree is scaled the same way with 3%, at
+most 13.4 mW. At 943 ps the goals of release 2.3 stand (59.37 mW and
+11.84 mW).
+
+Targets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ================================
+Target                                      Bound
+==========================================  ================================
+setup, SS, functional mode                  slack ≥ 0 at 833 ps and 943 ps
+hold, FF and SS                             slack ≥ 0
+scan shift                                  10 ns, every chain shifts
+port registers against the mean arrival     within 35 ps at every corner
+of all registers                            (sign-off: 41.65 ps at 833 ps)
+clock at the notch                          within 5 ps of 198.0 ps (SS) and
+                                            126.4 ps (FF)
+skew, insertion                             at most 80 ps, at most 350 ps
+SRAM clock lead                             20 to 30 ps on every SRAM clock pin
+hold buffers                                below 10% of cell area
+SLVT cells                                  at most 28%
+IR drop                                     at most 3% on each rail, at 1.2 GHz
+utilization over the L, spares counted      at most 52.0% (cells at most
+                                            9,940 µm²)
+power of the workload run at TT, 833 ps     at most 61.7 mW
+flops and clock tree power, 833 ps          at most 13.4 mW
+cells after synthesis                       at most 65,200 (the trial's
+                                            63,835 with release 2.3's 2.1%)
+throughput                                  at least 0.70 samples a cycle
+==========================================  ================================
+
+Every case set (release 2.1's, 2.0's and 1.1's against release 2.1's RTL,
+the 4:0:0 set against release 2.3.1's RTL) gives the same output in the same
+cycles on release 3.0's RTL and final netlist. Coverage and mutants stay as
+in release 2.3.1, and the outline, pins and layers as frozen. ``make
+signoff`` builds release 3.0 once and signs the one layout off with both
+configurations side by side, the own checks at 833 ps.
