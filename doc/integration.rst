@@ -187,8 +187,9 @@ Clock
 
 ``clk`` drives one tree for every flop and every SRAM clock pin. Gated flops
 are sinks like any other flop, and every figure in this section counts them.
-Each of the 384 register clock gates takes its clock from a branch of the tree
-and drives a leaf buffer of its own for its flops. The other 22 gates pass the
+Each of the 384 register clock gates takes its clock from a branch of the tree.
+From release 3.0, 226 of them drive their flops directly, and the others
+drive a leaf buffer of their own. The other 22 gates pass the
 clock of an SRAM port only in cycles with an access. The 12 spare clock gates
 take their clock from a leaf of the tree and clock the 84 gated spare flops
 (see `Spare cells`_). Their enables are tied low, but the constraints hold
@@ -196,7 +197,8 @@ them open, as an ECO leaves them, so the figures count these flops as
 clocked.
 
 The figures below are an excerpt of ``iqt.clock.rpt`` from the layout of
-release 2.3 (runs record "Release 2.3 run"), timed on its extracted wires in
+release 3.0 (runs record "Closure of release 3.0", the layout of the release
+run), timed on its extracted wires in
 functional mode with the constraints' 5% derate, in ps from the edge at
 ``clk``. Insertion is the latest late (derated) arrival. Every other figure
 uses each pin's nominal arrival, the mean of its early and late (derated)
@@ -205,24 +207,26 @@ arrivals.
 =================  ==============  ===========================  ===========================
 Sinks              Basis           SS                           FF
 =================  ==============  ===========================  ===========================
-12,181 flops       nominal         195.5 to 260.0, mean 237.1   124.7 to 164.3, mean 148.3
-22 SRAM pins       nominal         210.3 to 224.6, mean 219.6   129.1 to 139.8, mean 135.8
-Latest insertion   late (derated)  280.7                        176.2
-Global skew        nominal         64.4                         39.7
+12,182 flops       nominal         193.3 to 268.4, mean 225.7   121.2 to 167.6, mean 140.8
+22 SRAM pins       nominal         210.5 to 221.8, mean 215.3   128.0 to 135.8, mean 131.5
+Latest insertion   late (derated)  290.2                        180.1
+Global skew        nominal         75.2                         46.3
 =================  ==============  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
-Sign-off's clock check gives a skew of 63.2 ps on the same layout, by its own
-method.
 
 Every gated flop has its gate as one stage more, and the tree gives the
 free-running flops the same number of stages. The tree is asked for the port
 registers 39 ps (36 ps in release 2.2) and the SRAM clock pins 25 ps ahead of
 the other flops and builds that difference as skew, so the other registers
 come later than the port registers. The port registers' mean arrival, which is
-the clock at the notch, is 199.4 ps at SS and 128.7 ps at FF. The mean arrival
+the clock at the notch, is 198.9 ps at SS and 126.2 ps at FF. The mean arrival
 of all registers, which sign-off reports as the block's clock arrival, is
-238.1 ps at SS and 149.4 ps at FF, 38.7 ps and 20.7 ps later.
+225.7 ps at SS and 140.8 ps at FF, 26.8 ps and 14.6 ps later. In release 2.3
+it was 38.7 ps later at SS. At 1.2 GHz sign-off allows every port register
+and chain end at most 41.65 ps (5% of 833 ps) from that mean, and the
+farthest is 32.5 ps away at SS (``u_resbank.write_enable[2]``) and 19.3 ps
+at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -235,28 +239,29 @@ port registers but which do not count in their mean.
 ===============  =========  =================================  =================================
 Interface        Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 ===============  =========  =================================  =================================
-``coef_``        154        195.5, 198.4, 200.2 (4.7)          127.0, 128.5, 129.9 (3.0)
-``req_``         35         199.0, 201.9, 203.7 (4.7)          128.6, 129.5, 130.5 (1.9)
-``res_``         63         197.2, 200.6, 204.8 (7.6)          126.7, 128.5, 132.0 (5.3)
-``rst_n``        5          195.7, 199.5, 202.8 (7.1)          127.0, 128.0, 129.5 (2.5)
-all              253        mean 199.4, farthest 5.4           mean 128.7, farthest 3.3
-ungated spares   16         198.2, 199.5, 200.4 (2.2)          128.4, 128.9, 129.7 (1.3)
+``coef_``        154        194.3, 196.8, 209.3 (15.0)         122.9, 124.9, 134.2 (11.3)
+``req_``         35         201.6, 202.9, 203.9 (2.3)          129.3, 129.8, 130.5 (1.2)
+``res_``         63         198.4, 201.8, 206.9 (8.5)          121.5, 127.1, 132.6 (11.2)
+``rst_n``        5          194.9, 202.5, 205.7 (10.8)         124.2, 128.8, 131.4 (7.3)
+all              253        mean 198.9, farthest 10.3          mean 126.2, farthest 8.1
+ungated spares   16         194.9, 198.9, 204.3 (9.4)          123.7, 126.3, 129.2 (5.5)
 ===============  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 2.3 holds it
-within 1.4 ps at SS and 2.3 ps at FF of those figures, inside the 5 ps that
-the specification allows. Each ungated spare flop lies within 1.2 ps of the
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 3.0 holds it
+within 0.9 ps at SS and 0.2 ps at FF of those figures, inside the 5 ps that
+the specification allows. Each ungated spare flop lies within 5.3 ps of the
 port registers' mean at both corners, and the clock report lists each one.
 Sign-off measures the port registers, with the scan chain ends, against the
-mean arrival of all registers instead, and there the farthest is 40.6 ps away
-at SS, within the 47.15 ps (5% of the period) that sign-off allows. Sign-off
+mean arrival of all registers instead, and there the farthest is 32.5 ps away
+at SS in the clock report, within the 41.65 ps (5% of 833 ps) that sign-off
+allows at 1.2 GHz and the 47.15 ps at 1.06 GHz. Sign-off
 timed every port register at its own arrival, so the spread inside an
 interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-199 ps at SS and 129 ps at FF after the edge that reaches the block's ``clk``
+199 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
@@ -282,36 +287,36 @@ set. The write ports of the two-port macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         214.4    131.7    239.8   25.5    234.9     25.7     19.7
-``coef_ram[0]`` wclk         215.1    132.0    238.1   23.0        -     44.8     30.4
-``coef_ram[1]`` rclk         214.9    134.1    239.9   25.0    235.7     40.1     26.2
-``coef_ram[1]`` wclk         214.8    130.6    237.2   22.4        -     32.1     25.7
-``coef_ram[2]`` rclk         219.2    136.3    244.0   24.7    237.2     39.5     26.0
-``coef_ram[2]`` wclk         216.4    131.2    243.1   26.7        -     33.1     29.3
-``coef_ram[3]`` rclk         224.6    138.6    253.1   28.5    236.4     28.6     20.4
-``coef_ram[3]`` wclk         210.3    129.1    235.4   25.1        -     41.5     28.8
-``desc_ram`` clk             216.6    133.6    244.3   27.8    232.4     36.6     26.1
-``scale_ram`` clk            219.4    135.7    245.9   26.4    235.2     33.0     23.5
-``res_ram_0_cb`` clk         219.0    136.3    244.4   25.4    239.3     34.3     24.4
-``res_ram_0_cr`` clk         224.1    139.7    249.9   25.8    239.3     31.0     19.6
-``res_ram_0_y0`` clk         219.1    134.8    241.2   22.1    239.3     31.3     20.5
-``res_ram_0_y1`` clk         224.2    139.8    250.0   25.8    239.3     28.9     19.4
-``res_ram_0_y2`` clk         224.0    138.5    249.2   25.2    239.3     28.2     21.1
-``res_ram_0_y3`` clk         223.9    138.0    249.1   25.2    239.3     29.6     20.1
-``res_ram_1_cb`` clk         221.5    139.6    250.3   28.8    239.3     34.9     20.6
-``res_ram_1_cr`` clk         221.4    139.6    249.6   28.2    239.3     34.5     20.0
-``res_ram_1_y0`` clk         220.7    135.6    248.4   27.8    239.3     34.6     28.8
-``res_ram_1_y1`` clk         220.2    137.4    244.2   24.0    239.3     33.8     22.3
-``res_ram_1_y2`` clk         224.3    138.9    249.9   25.6    239.3     31.1     25.2
-``res_ram_1_y3`` clk         222.4    137.1    246.0   23.6    239.3     31.1     22.1
+``coef_ram[0]`` rclk         210.5    128.0    233.9   23.4    224.1     26.5     19.7
+``coef_ram[0]`` wclk         210.6    128.0    235.5   24.9        -     36.9     27.0
+``coef_ram[1]`` rclk         213.9    131.7    235.6   21.7    224.4     45.3     29.0
+``coef_ram[1]`` wclk         213.1    131.0    236.8   23.7        -     47.4     30.4
+``coef_ram[2]`` rclk         212.6    129.0    235.6   23.1    214.4     48.6     32.7
+``coef_ram[2]`` wclk         213.9    130.1    237.1   23.2        -     40.6     25.8
+``coef_ram[3]`` rclk         216.2    130.0    238.8   22.7    215.3     39.4     29.4
+``coef_ram[3]`` wclk         216.9    130.2    243.7   26.8        -     37.0     23.9
+``desc_ram`` clk             217.0    132.4    240.4   23.4    212.5     44.4     31.9
+``scale_ram`` clk            216.5    132.8    239.7   23.2    229.3     41.0     26.8
+``res_ram_0_cb`` clk         213.2    130.7    241.6   28.3    221.2     48.9     31.6
+``res_ram_0_cr`` clk         221.8    135.1    248.0   26.2    221.2     33.0     20.8
+``res_ram_0_y0`` clk         213.3    130.1    240.2   26.9    221.2     38.7     27.2
+``res_ram_0_y1`` clk         214.1    129.7    239.7   25.6    221.2     40.7     28.3
+``res_ram_0_y2`` clk         210.5    128.2    234.1   23.6    221.2     29.9     22.1
+``res_ram_0_y3`` clk         215.2    131.0    239.7   24.4    221.2     32.0     22.8
+``res_ram_1_cb`` clk         219.6    135.7    248.4   28.8    221.2     37.3     21.8
+``res_ram_1_cr`` clk         214.8    133.8    242.7   27.8    221.2     48.3     30.3
+``res_ram_1_y0`` clk         220.8    135.8    249.7   28.9    221.2     35.7     25.8
+``res_ram_1_y1`` clk         215.5    131.2    241.8   26.2    221.2     52.9     36.3
+``res_ram_1_y2`` clk         216.2    135.2    239.3   23.1    221.2     26.0     17.2
+``res_ram_1_y3`` clk         219.4    133.8    246.6   27.2    221.2     36.6     27.2
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
 descriptor and scaling macros ``u_coefbuf.u_desc_ram.u_macro`` and
 ``u_dequant.u_scale_ram.u_macro``, and the residual banks
 ``u_resbank.u_res_ram_U_B.u_macro``. Every lead lies in the specification's
-window of 20 to 30 ps at SS, from 22.1 to 28.8 ps. The window holds at SS,
-where the tree is built, and at FF the leads are 14.6 to 20.9 ps. The SRAMs
+window of 20 to 30 ps at SS, from 21.7 to 28.9 ps. The window holds at SS,
+where the tree is built, and at FF the leads are 13.8 to 21.4 ps. The SRAMs
 sit inside the block and talk to no port, so nothing at the top needs to be
 balanced to them.
 
@@ -393,8 +398,15 @@ Interface          Budget outside the block                 Mode
 ``coef_``          425 ps, both directions                  functional
 ``req_``           470 ps, both directions                  functional
 ``res_``           375 ps, both directions                  functional
-``rst_n``, scan    half the period                          both
+``rst_n``          471.5 ps                                 functional
+``rst_n``, scan    half the period                          shift
+``scan_``          half the period                          functional
 =================  =======================================  ================
+
+The budgets are in absolute picoseconds and are the same in both speed
+grades, so the 1.2 GHz grade asks nothing more of the neighbours. ``rst_n``
+keeps the 471.5 ps that half of 943 ps gave it. Inside the block the
+1.2 GHz grade leaves 110 ps less on every port path than the 1.06 GHz grade.
 
 In functional mode every port delay of the ``coef_``, ``req_`` and ``res_``
 interfaces counts from the port register nearest the port registers' mean
@@ -428,29 +440,31 @@ test-enable pin (SE) of every clock gate. Neither mode of the block's
 constraints times these paths, because functional mode holds ``scan_en`` at 0
 and shift mode holds it at 1. The flow times them with ``scan_en`` free, at the
 functional clock, with its input delay of half a period and a multicycle of
-five functional periods (4,715 ps) for setup.
+five functional periods (4,165 ps at 833 ps) for setup.
+
+From release 3.0, ``scan_en`` drives a buffer tree of its own, built after
+the clock tree: 512 ``BUFx3`` leaves of 24 or 25 enable pins each, grouped by
+place, under 64 and then 8 ``BUFx8`` buffers. Release 2.3 drove it through
+the buffers that timing repair had added, up to 19 deep.
 
 ``make report-scan-enable`` gives the latest arrival at these pins on the
 final layout at SS, with its extracted wires, and the path of least slack
-against the flow's constraint. The table gives the figures of release 2.3,
-from that report on the layout of release 2.3 (runs record "Release 2.3
-run"). Times are late and derated, in ps.
+against the flow's constraint. The table gives the figures of release 3.0
+from that report on its final layout (runs record "Closure of release
+3.0"). Times are late and derated, in ps, with the functional clock at
+833 ps.
 
 ==================  ======  ===========================  ========  ========
 Pins                Count   Latest arrival after port    Settle    Slack
 ==================  ======  ===========================  ========  ========
-SE of scan flops    12,181  1,610.3                      1,490.6   2,493.3
-SE of clock gates   418     1,354.2                      1,309.3   2,674.6
+SE of scan flops    12,182  515.0                        417.3     3,081.0
+SE of clock gates   420     507.4                        472.6     3,025.7
 ==================  ======  ===========================  ========  ========
 
-The latest arrival at the scan flops and their path of least slack, which
-arrives 1,610.2 ps after the port, both follow a rising ``scan_en`` through
-the same 19 buffers and inverters into retire's chroma coverage maps. They end
-at ``u_retire.gen_chroma_map[6].cb_entries[26]`` and
-``u_retire.gen_chroma_map[7].cb_entries[8]``. The latest arrival at the clock
-gates ends at ``u_resbank.gen_bank[2].gen_slice[1].u_gate_write_data`` after
-17, and their path of least slack, 1,336.9 ps after the port, at
-``u_coefbuf.coef_ram[1].u_write_clock_gate`` after 15. The counts include the
+The latest arrival at the scan flops ends at ``u_retire.issue_unit`` and
+their path of least slack at ``u_retire.res_data[14]``. The latest arrival at
+the clock gates ends at ``u_pass_col.u_output.u_gate_place`` and their path
+of least slack at ``u_dequant.gen_s4[0].u_gate_s4``. The counts include the
 spare flops and the spare clock gates. The settle time and slack in the table
 are those of the path of least slack.
 
@@ -458,8 +472,8 @@ The settle time is the time from a change of ``scan_en`` at its port to the
 ``clk`` edge at the clock port that first shifts or captures with the new
 value. It is the arrival after the port, plus the pin's setup time and the
 28 ps of uncertainty, less the early clock arrival at that flop or gate. Your
-top or tester must let ``scan_en`` settle at the port at least 1,490.6 ps
-before that edge, which is less than two functional periods. The flow lays
+top or tester must let ``scan_en`` settle at the port at least 472.6 ps
+before that edge, which is less than one period at 1.2 GHz. The flow lays
 the block out to a stricter rule, which you can design to instead:
 ``scan_en`` changes at most half a functional period after a clock edge,
 counted like the other reset and scan inputs from the register nearest the
