@@ -187,13 +187,15 @@ close $gate_report
 # earlier, which brings the mean of all registers toward the port registers, and the buffer's area
 # goes for a larger gate. A gate takes the smallest cell that keeps its flops' clock slew under the
 # bound, or keeps its buffer. Gates whose flops launch into an SRAM keep theirs, since an earlier
-# launch would shorten the SRAM's lead.
+# launch would shorten the SRAM's lead. The spare clock gates keep their buffer and their cell, which
+# the spare-cell plan fixes for a later metal-only ECO.
 set sram_launch_clocks [lsort -unique [concat {*}[lmap item $sram_pins { lmap pin [lindex $item 1] { get_full_name $pin } }]]]
 set gate_report [open $::env(FLOW_OUT).gate_drive.rpt w]
 puts $gate_report [format "%-64s %6s %-22s %-22s %8s %8s %8s" "register clock gate" flops buffer gate before_ps after_ps slew_ps]
 set driven 0
 foreach item $register_gates {
     lassign $item gate flop_clocks
+    if {[string match spare_clock_gate_* [$gate getName]]} continue
     set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {[llength $loads] != 1 || ![tree_buffer [[lindex $loads 0] getInst]]} continue
     set buffer [[lindex $loads 0] getInst]
