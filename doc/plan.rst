@@ -3032,9 +3032,12 @@ the trial for area gave none (runs record "Release 3.0 trial at 833 ps"): a
 synthesis margin of 3% in place of 5% gave 41 µm² more after placement and
 10 ps less slack, and the router's power recovery changed no cell.
 
-After the measures the cells take 9,930.8 µm², 8.8 µm² below the 9,940 µm²
-of 52.0%, with the earliest port register 31.4 ps ahead of the mean of all
-registers at SS and 19.3 ps at FF.
+The spare clock gates keep their ``ICGx1`` and their buffer, since the
+spare-cell plan fixes them. On release 3.0's final layout (runs record
+"Release 3.0 run") the cells take 9,912.5 µm², 27.1 µm² below the 9,940 µm²
+of 52.0%, the tree 1,054 buffers and 188.5 µm², and the farthest port
+register lies 32.0 ps from the mean of all registers at SS and 19.1 ps at
+FF.
 
 Power at 1.2 GHz
 ~~~~~~~~~~~~~~~~

@@ -970,3 +970,26 @@ decided something are beside this file.
      - 0
      - 9,930.8 (51.98%)
      - ``040-clock-tree-1200.rst``
+   * - 2026-12-23 08:43 to 10:00
+     - ``2187881`` working tree, ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF FAIL for iqt_1200 and iqt, 27 passed, the flops and tree
+       power goal failing at both periods; own checks passing but
+       spare_cells
+     - +21.4 (833 ps), +131.4 (943 ps), sign-off
+     - 0
+     - +8.5 (FF, sign-off)
+     - none
+     - 0
+     - 9,930.8 (51.98%)
+     - ``041-closure-3.0.rst``
+   * - 2026-12-23 08:55 to 09:34
+     - ``2187881`` working tree, 502 flops back to RVT after the routed
+       repair, ``signoff run --only power`` (iqt_1200)
+     - power only: flops and tree 14.09 mW, not kept
+     - +16.7 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - none
+     - 0
+     - 9,930.8
+     - ``041-closure-3.0.rst``
