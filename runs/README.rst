@@ -993,3 +993,15 @@ decided something are beside this file.
      - 0
      - 9,930.8
      - ``041-closure-3.0.rst``
+   * - 2026-12-23 10:11 to 11:17
+     - fresh clone of ``a0507c4``, ``make signoff SIGNOFF_ARGS=--record``,
+       empty build and home folders; the release run of 3.0
+     - SIGNOFF OPEN for iqt_1200 and iqt (27 passed, the flops and tree
+       power goal open), every own check passing; 6 of 6 hand-off checks
+     - +24.7 (833 ps), +134.7 (943 ps)
+     - 0
+     - +8.6 (FF, both)
+     - none
+     - 0
+     - 9,912.5 (51.93%, both)
+     - ``042-release-3.0.rst``
