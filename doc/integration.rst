@@ -197,8 +197,7 @@ them open, as an ECO leaves them, so the figures count these flops as
 clocked.
 
 The figures below are an excerpt of ``iqt.clock.rpt`` from the layout of
-release 3.0 (runs record "Closure of release 3.0", the layout of the release
-run), timed on its extracted wires in
+release 3.0 (runs record "Release 3.0 run"), timed on its extracted wires in
 functional mode with the constraints' 5% derate, in ps from the edge at
 ``clk``. Insertion is the latest late (derated) arrival. Every other figure
 uses each pin's nominal arrival, the mean of its early and late (derated)
@@ -207,10 +206,10 @@ arrivals.
 =================  ==============  ===========================  ===========================
 Sinks              Basis           SS                           FF
 =================  ==============  ===========================  ===========================
-12,182 flops       nominal         193.3 to 268.4, mean 225.7   121.2 to 167.6, mean 140.8
-22 SRAM pins       nominal         210.5 to 221.8, mean 215.3   128.0 to 135.8, mean 131.5
-Latest insertion   late (derated)  290.2                        180.1
-Global skew        nominal         75.2                         46.3
+12,182 flops       nominal         193.9 to 268.0, mean 225.9   121.8 to 167.0, mean 140.9
+22 SRAM pins       nominal         210.8 to 222.8, mean 215.2   128.3 to 136.3, mean 131.5
+Latest insertion   late (derated)  289.7                        179.4
+Global skew        nominal         74.1                         45.2
 =================  ==============  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
@@ -220,12 +219,12 @@ free-running flops the same number of stages. The tree is asked for the port
 registers 39 ps (36 ps in release 2.2) and the SRAM clock pins 25 ps ahead of
 the other flops and builds that difference as skew, so the other registers
 come later than the port registers. The port registers' mean arrival, which is
-the clock at the notch, is 198.9 ps at SS and 126.2 ps at FF. The mean arrival
+the clock at the notch, is 199.0 ps at SS and 126.2 ps at FF. The mean arrival
 of all registers, which sign-off reports as the block's clock arrival, is
-225.7 ps at SS and 140.8 ps at FF, 26.8 ps and 14.6 ps later. In release 2.3
+225.9 ps at SS and 140.9 ps at FF, 26.9 ps and 14.7 ps later. In release 2.3
 it was 38.7 ps later at SS. At 1.2 GHz sign-off allows every port register
 and chain end at most 41.65 ps (5% of 833 ps) from that mean, and the
-farthest is 32.5 ps away at SS (``u_resbank.write_enable[2]``) and 19.3 ps
+farthest is 32.0 ps away at SS (``u_resbank.write_enable[2]``) and 19.1 ps
 at FF.
 
 Port registers
@@ -239,21 +238,21 @@ port registers but which do not count in their mean.
 ===============  =========  =================================  =================================
 Interface        Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 ===============  =========  =================================  =================================
-``coef_``        154        194.3, 196.8, 209.3 (15.0)         122.9, 124.9, 134.2 (11.3)
-``req_``         35         201.6, 202.9, 203.9 (2.3)          129.3, 129.8, 130.5 (1.2)
-``res_``         63         198.4, 201.8, 206.9 (8.5)          121.5, 127.1, 132.6 (11.2)
-``rst_n``        5          194.9, 202.5, 205.7 (10.8)         124.2, 128.8, 131.4 (7.3)
-all              253        mean 198.9, farthest 10.3          mean 126.2, farthest 8.1
-ungated spares   16         194.9, 198.9, 204.3 (9.4)          123.7, 126.3, 129.2 (5.5)
+``coef_``        154        194.3, 196.7, 208.9 (14.6)         122.9, 124.9, 134.0 (11.1)
+``req_``         35         201.5, 202.9, 204.0 (2.4)          129.1, 129.7, 130.4 (1.3)
+``res_``         63         198.8, 202.5, 207.1 (8.2)          121.8, 127.5, 132.5 (10.7)
+``rst_n``        5          194.8, 202.9, 205.4 (10.6)         124.2, 129.0, 130.9 (6.7)
+all              253        mean 199.0, farthest 9.9           mean 126.2, farthest 7.7
+ungated spares   16         194.9, 199.5, 205.3 (10.4)         123.7, 126.7, 129.9 (6.2)
 ===============  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
 handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 3.0 holds it
-within 0.9 ps at SS and 0.2 ps at FF of those figures, inside the 5 ps that
-the specification allows. Each ungated spare flop lies within 5.3 ps of the
+within 1.0 ps at SS and 0.2 ps at FF of those figures, inside the 5 ps that
+the specification allows. Each ungated spare flop lies within 6.3 ps of the
 port registers' mean at both corners, and the clock report lists each one.
 Sign-off measures the port registers, with the scan chain ends, against the
-mean arrival of all registers instead, and there the farthest is 32.5 ps away
+mean arrival of all registers instead, and there the farthest is 32.0 ps away
 at SS in the clock report, within the 41.65 ps (5% of 833 ps) that sign-off
 allows at 1.2 GHz and the 47.15 ps at 1.06 GHz. Sign-off
 timed every port register at its own arrival, so the spread inside an
@@ -287,36 +286,36 @@ set. The write ports of the two-port macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         210.5    128.0    233.9   23.4    224.1     26.5     19.7
-``coef_ram[0]`` wclk         210.6    128.0    235.5   24.9        -     36.9     27.0
-``coef_ram[1]`` rclk         213.9    131.7    235.6   21.7    224.4     45.3     29.0
-``coef_ram[1]`` wclk         213.1    131.0    236.8   23.7        -     47.4     30.4
-``coef_ram[2]`` rclk         212.6    129.0    235.6   23.1    214.4     48.6     32.7
-``coef_ram[2]`` wclk         213.9    130.1    237.1   23.2        -     40.6     25.8
-``coef_ram[3]`` rclk         216.2    130.0    238.8   22.7    215.3     39.4     29.4
-``coef_ram[3]`` wclk         216.9    130.2    243.7   26.8        -     37.0     23.9
-``desc_ram`` clk             217.0    132.4    240.4   23.4    212.5     44.4     31.9
-``scale_ram`` clk            216.5    132.8    239.7   23.2    229.3     41.0     26.8
-``res_ram_0_cb`` clk         213.2    130.7    241.6   28.3    221.2     48.9     31.6
-``res_ram_0_cr`` clk         221.8    135.1    248.0   26.2    221.2     33.0     20.8
-``res_ram_0_y0`` clk         213.3    130.1    240.2   26.9    221.2     38.7     27.2
-``res_ram_0_y1`` clk         214.1    129.7    239.7   25.6    221.2     40.7     28.3
-``res_ram_0_y2`` clk         210.5    128.2    234.1   23.6    221.2     29.9     22.1
-``res_ram_0_y3`` clk         215.2    131.0    239.7   24.4    221.2     32.0     22.8
-``res_ram_1_cb`` clk         219.6    135.7    248.4   28.8    221.2     37.3     21.8
-``res_ram_1_cr`` clk         214.8    133.8    242.7   27.8    221.2     48.3     30.3
-``res_ram_1_y0`` clk         220.8    135.8    249.7   28.9    221.2     35.7     25.8
-``res_ram_1_y1`` clk         215.5    131.2    241.8   26.2    221.2     52.9     36.3
-``res_ram_1_y2`` clk         216.2    135.2    239.3   23.1    221.2     26.0     17.2
-``res_ram_1_y3`` clk         219.4    133.8    246.6   27.2    221.2     36.6     27.2
+``coef_ram[0]`` rclk         210.8    128.3    233.8   23.0    223.8     26.2     19.4
+``coef_ram[0]`` wclk         210.9    128.3    237.1   26.2        -     44.7     29.4
+``coef_ram[1]`` rclk         214.7    132.1    238.6   23.9    224.2     44.6     28.6
+``coef_ram[1]`` wclk         214.0    131.5    236.9   23.0        -     46.8     30.3
+``coef_ram[2]`` rclk         212.0    128.6    235.6   23.5    214.1     49.1     33.1
+``coef_ram[2]`` wclk         213.6    129.9    237.0   23.4        -     40.9     25.7
+``coef_ram[3]`` rclk         215.7    129.6    238.8   23.2    214.8     39.8     29.7
+``coef_ram[3]`` wclk         216.5    129.9    243.7   27.2        -     37.5     24.4
+``desc_ram`` clk             216.8    132.4    239.9   23.1    212.5     44.6     31.9
+``scale_ram`` clk            216.1    132.6    239.7   23.6    228.9     41.3     27.0
+``res_ram_0_cb`` clk         213.6    130.9    242.1   28.5    221.5     49.1     31.5
+``res_ram_0_cr`` clk         222.8    135.9    248.4   25.6    221.5     32.4     19.9
+``res_ram_0_y0`` clk         213.9    130.5    240.7   26.9    221.5     38.8     27.1
+``res_ram_0_y1`` clk         214.9    130.3    243.0   28.2    221.5     38.7     26.3
+``res_ram_0_y2`` clk         211.0    128.5    234.8   23.8    221.5     29.9     22.1
+``res_ram_0_y3`` clk         216.1    131.7    239.5   23.3    221.5     31.2     22.1
+``res_ram_1_cb`` clk         218.5    134.9    246.0   27.6    221.5     39.7     22.6
+``res_ram_1_cr`` clk         213.2    132.5    239.8   26.6    221.5     40.8     27.3
+``res_ram_1_y0`` clk         221.4    136.3    249.3   27.9    221.5     34.7     24.6
+``res_ram_1_y1`` clk         214.5    130.7    241.5   27.1    221.5     53.5     36.3
+``res_ram_1_y2`` clk         214.7    133.9    239.0   24.4    221.5     27.1     17.9
+``res_ram_1_y3`` clk         218.8    133.6    246.2   27.4    221.5     36.8     26.7
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
 descriptor and scaling macros ``u_coefbuf.u_desc_ram.u_macro`` and
 ``u_dequant.u_scale_ram.u_macro``, and the residual banks
 ``u_resbank.u_res_ram_U_B.u_macro``. Every lead lies in the specification's
-window of 20 to 30 ps at SS, from 21.7 to 28.9 ps. The window holds at SS,
-where the tree is built, and at FF the leads are 13.8 to 21.4 ps. The SRAMs
+window of 20 to 30 ps at SS, from 23.0 to 28.5 ps. The window holds at SS,
+where the tree is built, and at FF the leads are 13.5 to 21.1 ps. The SRAMs
 sit inside the block and talk to no port, so nothing at the top needs to be
 balanced to them.
 
@@ -450,21 +449,20 @@ the buffers that timing repair had added, up to 19 deep.
 ``make report-scan-enable`` gives the latest arrival at these pins on the
 final layout at SS, with its extracted wires, and the path of least slack
 against the flow's constraint. The table gives the figures of release 3.0
-from that report on its final layout (runs record "Closure of release
-3.0"). Times are late and derated, in ps, with the functional clock at
+from that report on its final layout (runs record "Release 3.0 run"). Times are late and derated, in ps, with the functional clock at
 833 ps.
 
 ==================  ======  ===========================  ========  ========
 Pins                Count   Latest arrival after port    Settle    Slack
 ==================  ======  ===========================  ========  ========
-SE of scan flops    12,182  515.0                        417.3     3,081.0
-SE of clock gates   420     507.4                        472.6     3,025.7
+SE of scan flops    12,182  533.2                        427.2     3,072.9
+SE of clock gates   420     528.6                        491.1     3,008.9
 ==================  ======  ===========================  ========  ========
 
 The latest arrival at the scan flops ends at ``u_retire.issue_unit`` and
-their path of least slack at ``u_retire.res_data[14]``. The latest arrival at
+their path of least slack at ``u_retire.release_now``. The latest arrival at
 the clock gates ends at ``u_pass_col.u_output.u_gate_place`` and their path
-of least slack at ``u_dequant.gen_s4[0].u_gate_s4``. The counts include the
+of least slack at ``u_retire.gen_chroma_map[0].u_gate_cr_map``. The counts include the
 spare flops and the spare clock gates. The settle time and slack in the table
 are those of the path of least slack.
 
@@ -472,7 +470,7 @@ The settle time is the time from a change of ``scan_en`` at its port to the
 ``clk`` edge at the clock port that first shifts or captures with the new
 value. It is the arrival after the port, plus the pin's setup time and the
 28 ps of uncertainty, less the early clock arrival at that flop or gate. Your
-top or tester must let ``scan_en`` settle at the port at least 472.6 ps
+top or tester must let ``scan_en`` settle at the port at least 491.1 ps
 before that edge, which is less than one period at 1.2 GHz. The flow lays
 the block out to a stricter rule, which you can design to instead:
 ``scan_en`` changes at most half a functional period after a clock edge,
@@ -484,28 +482,31 @@ covers setup at SS alone and gives no hold figure.
 The timing models carry the setup arcs of ``scan_en`` as the functional
 constraints leave them, free and checked in one functional period, so a top
 that times ``scan_en`` at the functional clock sees it fail by about 1,270 ps
-at SS (the model-writing session of both releases reports a worst slack of
-−1,267 ps on release 2.3 and −1,268 ps on release 2.3.1). Hold ``scan_en`` at
+at SS (the model-writing session of release 2.3 reported a worst slack of
+−1,267 ps; on release 3.0, whose ``scan_en`` tree is faster, it reports
+−312 ps at SS and −83 ps at TT). Hold ``scan_en`` at
 0 in your functional mode, or give it the settle time above.
 
 Power
 -----
 
-On the layout of release 2.3 (runs record "Release 2.3 run") sign-off gives
-the block 57.02 mW at TT over the testbench's workload run, 40.66 mW of it in
-the macros and 11.50 mW in the flops and the clock tree. The figure rests on
-the SRAM views, so it is an estimate. Release 2.0's workload run is longer
-than release 1.1's, 805,022 cycles against 255,763, because it adds 24 narrow
-segments, so the figure cannot be compared directly with release 1.1's
-63.5 mW.
+On the layout of release 3.0 (runs record "Release 3.0 run") sign-off gives
+the block 61.30 mW at TT over the testbench's workload run at 1.2 GHz, and
+58.22 mW at 1.06 GHz, 14.11 mW and 12.47 mW of it in the flops and the clock
+tree. Both flops-and-tree figures are above their goals (13.4 mW and
+11.84 mW) and stay open. Release 2.3.1 took 57.03 mW at 1.06 GHz. The
+figures rest on the SRAM views, so they are estimates. Release 2.0's workload
+run is longer than release 1.1's, 805,022 cycles against 255,763, because it
+adds 24 narrow segments, so the figure cannot be compared directly with
+release 1.1's 63.5 mW.
 
-The block's static IR drop is 1.42% of the supply on VSS and 1.36% on VDD,
-against 3% on each rail. Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW
+The block's static IR drop is at most 1.58% at 1.2 GHz and 1.42% at
+1.06 GHz, against 3% on each rail. Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW
 for each 128x64 and 0.5 mW for the 64x28 to the power that the macros'
 Liberty views give, so the figure is an upper bound for the specification's
 case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.58% at the block's M9 pins.
+drop at most 1.42% at the block's M9 pins at 1.2 GHz.
 
 Changes to the hand-off
 -----------------------
@@ -684,3 +685,34 @@ and so are the spare-cell list, which marks the used spares, and the list of
 changed masks. The ECO changed 12 of the GDS's 45 layers, M2 to M7 and V1 to
 V6, and neither M1 nor M8, M9, V7 or V8. The clock report of release 2.3.1's
 layout gives the same clock at the notch as release 2.3's.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is release 2.3.1's function laid out again, in the same outline
+with the same pins, and signed off in two speed grades on that one layout:
+1.2 GHz (833 ps) and 1.06 GHz (943 ps). A chip of either grade takes the same
+GDS, abstract, netlist, parasitics and timing models. Only the functional
+constraints differ, ``iqt_func_833.sdc`` or ``iqt_func_943.sdc``.
+
+What changes for the chip at 1.2 GHz:
+
+- The port budgets outside the block stay in picoseconds (see `Port
+  budgets`_), so the neighbours keep the time they had at 1.06 GHz, and
+  ``rst_n`` keeps 471.5 ps. The block absorbs the shorter period inside.
+- The clock at the notch stays where release 1.0 handed it off: 199.0 ps at
+  SS and 126.2 ps at FF, so a notch balanced to an earlier release can stay.
+  The rest of the tree comes earlier than in release 2.3, and the mean
+  arrival of all registers is 26.9 ps after the port registers at SS (38.7 ps
+  in release 2.3).
+- ``scan_en`` drives a buffer tree of its own and must settle 491.1 ps
+  before the first edge that shifts or captures with it (see `Scan
+  enable`_). At 1.2 GHz the flow's rule of five functional periods is
+  4,165 ps.
+- The block takes more power at 1.2 GHz (see `Power`_), and its IR drop is
+  1.58% against 3% (1.42% at 1.06 GHz).
+
+Every view is new, so take the timing models, netlist and parasitics of
+release 3.0 together, and check the top's timing again with them. The
+timing models are written from the 1.2 GHz constraints. The spare-cell list
+is new, and no spare is used.
