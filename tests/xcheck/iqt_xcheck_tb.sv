@@ -27,7 +27,11 @@ module iqt_xcheck_tb;
   localparam int HEADER = 3;
   localparam int CONFIGURATION = 4;
   localparam int POINTS = 5;
-  localparam int RESETS = POINTS + 1;
+
+  // Resets in mid-traffic, two at each point
+  localparam int PULSES_PER_POINT = 2;
+  localparam int MID_RESETS = POINTS * PULSES_PER_POINT;
+  localparam int RESETS = MID_RESETS + 1;
 
   // Coefficient stream kinds
   localparam logic [1:0] KIND_COEFFICIENTS = 2'd0;
@@ -280,6 +284,10 @@ module iqt_xcheck_tb;
   function automatic bit at_point(int point);
     bit passes_busy;
     bit beat_moves;
+
+    // Wait for the reset window to close, so that a port opened too early cannot start the next reset inside it
+    if (reset_history != 3'b111) return 1'b0;
+
     passes_busy = dut.column_busy === 1'b1 && dut.row_busy === 1'b1;
     beat_moves = coef_valid === 1'b1 && coef_ready === 1'b1;
     case (point)
@@ -304,7 +312,7 @@ module iqt_xcheck_tb;
   endfunction
 
   // Assert rst_n at a point of the traffic with a beat and a request waiting, and hold every other input unknown while it is low
-  task automatic reset_at(int point);
+  task automatic reset_at(int point, int low_cycles);
     int waited;
     waited = 0;
     do begin
@@ -320,10 +328,10 @@ module iqt_xcheck_tb;
     run = 1'b0;
     reset_number++;
     reset_point[reset_number] = point_name(point);
-    reset_low_cycles[reset_number] = $urandom_range(2, 6);
+    reset_low_cycles[reset_number] = low_cycles;
     reset_fall_edge[reset_number] = edge_count + 1;
-    $display("xcheck: reset %0d: rst_n low for %0d cycles at edge %0d after the release, %s, at coefficient beat %0d and request %0d",
-             reset_number, reset_low_cycles[reset_number], cycles_since_release + 1, reset_point[reset_number], coef_index, req_index);
+    $display("xcheck: reset %0d: rst_n low for %0d cycle%s at edge %0d after the release, %s, at coefficient beat %0d and request %0d",
+             reset_number, low_cycles, low_cycles == 1 ? "" : "s", cycles_since_release + 1, reset_point[reset_number], coef_index, req_index);
     rst_n = 1'b0;
     present_waiting(coef_index, req_index);
 
@@ -382,8 +390,12 @@ module iqt_xcheck_tb;
       $display("xcheck: the case moved no %s in %0d cycles", coef_index == 0 ? "coefficient beat" : "residual beat", RUN_CYCLES);
     end
 
-    // Reset at each point in turn, each time running the case again from its start
-    for (int point = 0; point < POINTS; point++) reset_at(point);
+    // Reset at each point in turn, each time running the case again from its start.
+    // A pulse of one cycle is sampled low by one edge only, and the ports must still stay closed for two more.
+    for (int point = 0; point < POINTS; point++) begin
+      reset_at(point, 1);
+      reset_at(point, $urandom_range(2, 6));
+    end
     $display("xcheck: running %0d cycles after the last reset", RUN_AFTER_MID_RESET);
     repeat (RUN_AFTER_MID_RESET + 1) @(posedge clk);
     run = 1'b0;
@@ -393,8 +405,8 @@ module iqt_xcheck_tb;
     points_missed = RESETS - reset_number;
     release_faults = 0;
     for (int r = 2; r <= reset_number; r++) begin
-      $display("xcheck: reset %0d (%s): %0d window cycles, %0d with a ready or valid high; then %0d beats, %0d requests, %0d residual beats, first beat and request at edges %0d and %0d; %0d of %0d cycles differ from the first release",
-               r, reset_point[r], window_cycles[r], window_faults[r], release_coef_beats[r], release_requests[r], release_res_beats[r],
+      $display("xcheck: reset %0d (%s, %0d low): %0d window cycles, %0d with a ready or valid high; then %0d beats, %0d requests, %0d residual beats, first beat and request at edges %0d and %0d; %0d of %0d cycles differ from the first release",
+               r, reset_point[r], reset_low_cycles[r], window_cycles[r], window_faults[r], release_coef_beats[r], release_requests[r], release_res_beats[r],
                first_coef_wait[r], first_req_wait[r], ports_differ[r], ports_compared[r]);
       if (release_coef_beats[r] == 0 || release_requests[r] == 0 || window_cycles[r] < reset_low_cycles[r] + 2) release_faults++;
     end
@@ -402,7 +414,7 @@ module iqt_xcheck_tb;
     $display("xcheck: reset 1 (%s): %0d window cycles, %0d with a ready or valid high; first beat and request at edges %0d and %0d",
              reset_point[1], window_cycles[1], window_faults[1], first_coef_wait[1], first_req_wait[1]);
     $display("xcheck: %0d of %0d resets in mid-traffic made, %0d cycles with a ready or valid high in a reset window, %0d cycles differ after a release",
-             reset_number - 1, POINTS, window_total, ports_differ_total);
+             reset_number - 1, MID_RESETS, window_total, ports_differ_total);
     $display("xcheck: %0d cycles checked, %0d with an unknown control output (%0d and %0d since the first reset in mid-traffic)",
              checked, unknown, mid_checked, mid_unknown);
     $display("xcheck: %0d clock gates watched, %0d enable samples from edge %0d on (edge 1 samples rst_n low), %0d unknown in %0d gates",
