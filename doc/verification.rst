@@ -297,32 +297,42 @@ whose registers have a synchronous reset must have opened, because its
 enable includes the reset cycles. The check cannot tell this by itself, so
 compare the list with the RTL.
 
-The check then resets the design five more times, each at the first edge
-after the latest release at which its point of the traffic comes:
+The check then resets the design ten more times, twice at each point of the
+traffic in the table below. The first reset at a point holds ``rst_n`` low
+for one cycle and the second for 2 to 6 cycles as the seed draws. Each reset
+comes at the first edge with its point after the window of the reset before
+it has closed:
 
-=====  =====================================================================
-Reset  Point, at the edge that first samples ``rst_n`` low
-=====  =====================================================================
-2      both passes busy and an answer half sent (``res_valid`` high,
-       ``res_last`` low), sought after the first 2,000 cycles
-3      both passes busy and ``req_ready`` high, with the request withdrawn
-       at that edge
-4      both passes busy and a coefficient beat inside a TU moving
-       (``coef_kind`` 0, ``coef_last`` low)
-5      both passes busy and a TU header moving
-6      the edge after the last beat of a configuration packet moved
-=====  =====================================================================
+=========  =================================================================
+Resets     Point, at the edge that first samples ``rst_n`` low
+=========  =================================================================
+2 and 3    both passes busy and an answer half sent (``res_valid`` high,
+           ``res_last`` low), sought after the first 2,000 cycles
+4 and 5    both passes busy and ``req_ready`` high, with the request
+           withdrawn at that edge
+6 and 7    both passes busy and a coefficient beat inside a TU moving
+           (``coef_kind`` 0, ``coef_last`` low)
+8 and 9    both passes busy and a TU header moving
+10 and 11  the edge after the last beat of a configuration packet moved
+=========  =================================================================
 
 A coefficient beat and a request are waiting at the edge that first samples
-``rst_n`` low, apart from the request at reset 3, and every other input is
-unknown while ``rst_n`` stays low, for 2 to 6 cycles as the seed draws.
-Requests wait in mid-traffic, so ``req_ready`` is high at an edge only when
-one is about to move, which fills the request buffer and lowers it.
-Withdrawing the request at reset 3 leaves the port reset alone to lower it. Every reset ends alike. The case's first beat
-and first request are presented in the first cycle after ``rst_n`` rises and
-held until they move, and the traffic that follows comes from a generator
-that restarts in that cycle, so each reset is followed by the traffic that
-followed the first. The check runs 2,000 cycles after the last one.
+``rst_n`` low, apart from the request at resets 4 and 5, and every other
+input is unknown while ``rst_n`` stays low. Requests wait in mid-traffic, so
+``req_ready`` is high at an edge only when one is about to move, which fills
+the request buffer and lowers it. Withdrawing the request at resets 4 and 5
+leaves the port reset alone to lower it. Every reset ends alike. The case's
+first beat and first request are presented in the first cycle after
+``rst_n`` rises and held until they move, and the traffic that follows comes
+from a generator that restarts in that cycle, so each reset is followed by
+the traffic that followed the first. The check runs 2,000 cycles after the
+last one.
+
+A pulse of one cycle is sampled low by a single edge, and the reset copies
+act only from the second edge. The ports must therefore stay closed at the
+edge after the pulse without help from the copies, and the beat presented in
+the first cycle shows whether it is taken before the logic behind the port
+has left reset.
 
 The check fails in any of these cases:
 
@@ -345,10 +355,11 @@ unknown. A register without a reset can then leave every output and enable
 known after the first reset, and after a later reset it keeps a known but
 stale value.
 
-The table gives the runs at seed 1 on release 2.2's RTL and on four bad
-copies of it, checked with ``XCHECK_RTL=DIR scripts/xcheck.sh``. Each run
-takes about 2 s. The run record *Resets at several points of the traffic,
-and scan_en at SS* has their output.
+The first table gives the runs at seed 1 of the check with one reset of 2 to
+6 cycles at each point (resets 2 to 6 there), on release 2.2's RTL and on
+four bad copies of it, checked with ``XCHECK_RTL=DIR scripts/xcheck.sh``.
+Each run took about 2 s. The run record *Resets at several points of the
+traffic, and scan_en at SS* has their output.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +404,46 @@ their reset. Its passes show busy from the first cycles after a release, so
 resets 3 to 5 come within 7 edges of their releases, and the cycles that
 differ all follow reset 6.
 
+The second table gives the runs at seed 1 of the check as it stands, with
+one-cycle pulses, on two forms of ``port_reset`` in ``iqt_reset`` and on the
+four bad copies made from the second form. Each run takes about 1.5 s,
+against about 1.1 s for the check with one reset at each point, compilation
+included. The run record *One-cycle resets in the four-state check* has
+their output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - RTL
+     - Figures
+     - Verdict
+   * - ``port_reset = ~rst_n``
+     - a ready or valid high after the second edge of every one-cycle reset
+       (``res_valid`` at reset 2, ``coef_ready`` and ``req_ready`` at reset
+       4, ``coef_ready`` at resets 6, 8 and 10); the beat presented after
+       the pulse moves at the second edge after the release at resets 4, 6,
+       8 and 10, and the request at reset 4; 626 cycles differ; the point of
+       reset 11 is not reached
+     - ``XCHECK FAIL``
+   * - ``port_reset = ~(rst_n & sample)``
+     - 10 of 10 resets made; every reset window low; 0 cycles differ;
+       8,802 cycles and 3,573,612 enable samples without an unknown value
+     - ``XCHECK PASS``
+   * - ``coef_ready`` ignores the port reset
+     - 15 cycles with a ready or valid high in a reset window, 1,263 cycles
+       differ, 8 of 10 resets made
+     - ``XCHECK FAIL``
+   * - ``req_ready`` ignores the port reset
+     - 5 cycles high in a reset window, 151 cycles differ
+     - ``XCHECK FAIL``
+   * - ``res_valid`` ignores the port reset
+     - 6 cycles high in a reset window, 1 cycle differs
+     - ``XCHECK FAIL``
+   * - ``context_valid`` of ``iqt_pass`` has no reset
+     - 1,567 cycles differ, 9 of 10 resets made, no unknown value
+     - ``XCHECK FAIL``
+
 Four-state check of a netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -414,8 +465,8 @@ and the reset copies come from the flops that synthesis kept under their
 register names (``u_pass_col.busy$_SDFF_PP0_``, read inverted from ``QN``).
 The enables come from the ``ENA`` and ``SE`` pins of every ICG cell, each
 named after its RTL wrapper, and the 12 spare clock gates are watched as
-well. The testbench itself is unchanged, and it meets its five reset points
-at the same edges as on the RTL. The wrapper holds ``scan_in`` at 0 and the
+well. The testbench itself is unchanged, and in the runs below it met its
+five reset points at the same edges as on the RTL. The wrapper holds ``scan_in`` at 0 and the
 testbench holds ``scan_en`` at 0. A register that the script cannot find is
 printed as not observable and stays unknown, so the points are never met and
 the check fails.
@@ -431,9 +482,10 @@ netlists the ends of chains 0 and 2 are data registers without one
 netlist`` line for each bit with its unknown cycles and its flop. The scan
 shift simulation covers the chains.
 
-The table gives the runs at seed 1. Each takes about 7 s, against about 1 s
-for the RTL form. The run record *Four-state check on the final netlists*
-has their output.
+The table gives the runs at seed 1 of the check with one reset at each
+point. The check with one-cycle pulses has not been run on a netlist. Each
+run took about 7 s, against about 1 s for the RTL form. The run record
+*Four-state check on the final netlists* has their output.
 
 .. list-table::
    :header-rows: 1
