@@ -454,8 +454,9 @@ Joint Cb-Cr derived residual                     Written into the other chroma b
                                                  one, with the same lanes. No TU of the other component stands at
                                                  that place.
 A filling unit and a retiring unit               Independent: each has its own six banks.
-Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified where
-                                                 they overlap, and both areas are covered.
+Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified
+                                                 anywhere in their areas (in both chroma planes for a joint
+                                                 Cb-Cr TU), and both areas are covered.
 A request for a rectangle that cuts a TU, or     Stream error. The answer is still the rectangle in raster
 for one that `Requests and residual`_ does not   order: each sample gives the residual of the TU that covers
 list                                             it, and zero where no header covered it. Every sample counts
