@@ -474,7 +474,7 @@ a y of 2, for example)                           residual of a TU in the other r
                                                  decodes bit 9 of a chroma request as 32 rows, so it answers a
                                                  rectangle at a y of 2 mod 4 from 30 rows lower, outside the
                                                  plane.
-A chroma request in a 4:0:0 unit               Stream error. It is answered in full with zeros and counts
+A chroma request in a 4:0:0 unit                 Stream error. It is answered in full with zeros and counts
 (release 2.3.1)                                  toward the unit's release, so the unit is released that many
                                                  beats before its last luma beat, and the rest of its luma is
                                                  answered from the next unit.
