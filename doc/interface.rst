@@ -428,10 +428,12 @@ one address or resource as follows.
 ===============================================  ===============================================================
 Case                                             Outcome
 ===============================================  ===============================================================
-A request arrives before its unit is full        It waits in the request register. ``req_ready`` stays low once
-                                                 the skid buffer is full. It is answered when the unit is full.
-A third unit starts while two are held           Its first beat waits at the intake (``coef_ready`` low) until the
-                                                 retiring unit is released.
+A request arrives before its unit is full        It waits at the head of the skid buffer, which takes it and one
+                                                 more request. ``req_ready`` then stays low until the unit is
+                                                 full, and the request is answered when the unit is full.
+A third unit starts while two are held           Its first beat waits at the head of the intake's skid buffer,
+                                                 which takes it and one more beat. ``coef_ready`` then stays low
+                                                 until the retiring unit is released.
 A configuration packet behind TUs in flight      It waits at the intake until every earlier beat has left the
                                                  intake and every earlier TU, queued ones included, has
                                                  written its residual. Later TUs use the new settings, earlier
