@@ -409,8 +409,10 @@ means that every TU before it has been written in full. Requests are
 answered from the oldest full unit. That unit is released, and its store
 becomes free, after width × height × 3/2 samples have left for it, counted
 from its unit-end beat (6,144 for a whole unit, 4,608 for a 64x48 unit).
-Every sample of every answer counts, whatever the rectangles. The next
-request then belongs to the next unit.
+Every sample of every answer counts, whatever the rectangles. A request whose
+answer reaches the count is answered in full from that unit, and its beats
+past the count do not count toward the next unit. The next request then
+belongs to the next unit.
 
 From release 2.3.1 a 4:0:0 unit is released after width × height samples
 (4,096 or 1,024 beats for a whole unit, 3,072 or 768 beats for 64x48). A unit
