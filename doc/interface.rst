@@ -265,7 +265,7 @@ Opcode  Packet
         (1) or 4:2:0 (0).
 2       Scaling-list write. Bits 15:8 of the first beat give a word address.
         Each following beat is one 64-bit word, written to that address and
-        the ones after it.
+        the ones after it. Addresses wrap from word 255 to word 0.
 ======  =========================================================================
 
 A packet with any other opcode is read and dropped. The scaling-list store has
