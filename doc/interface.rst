@@ -90,8 +90,10 @@ Bits       Field
 19:18      vertical transform, coded the same way
 22:20      coded region width in 4-sample columns, minus 1
 25:23      coded region height in 4-sample rows, minus 1
-32:26      qP, the quantization parameter of the component (Qp'Y, Qp'Cb, Qp'Cr or
-           Qp'CbCr, which include the bit-depth offset), 0 to 75
+32:26      qP, 0 to 75. It is the quantization parameter of the component
+           (Qp'Y, Qp'Cb, Qp'Cr or Qp'CbCr, which include the bit-depth offset),
+           and for a transform-skip TU, Max(QpPrimeTsMin, qP) (ITU-T H.266,
+           clause 8.7.3), because the unit applies no minimum of its own.
 33         1 for an intra TU, 0 for an inter TU; selects the scaling matrix
 35:34      joint Cb-Cr mode (TuCResMode), 0 when joint coding is off
 36         dependent quantization is used in the slice (sh_dep_quant_used_flag)
