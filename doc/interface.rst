@@ -398,8 +398,9 @@ code of 0 as one row, and height codes 6 and 7 as 64 rows. Where the
 rectangle leaves the component's plane, which samples it returns is not
 specified.
 
-From the cycle in which a request is registered, the first beat of its answer
-leaves within five cycles when ``res_ready`` is high and the unit is full.
+Counted from the rising edge at which the request moves, the first beat of
+its answer moves at the fifth edge at the latest when ``res_ready`` is high,
+the unit is full and every earlier answer has left.
 
 Pipeline units
 --------------

@@ -1447,14 +1447,18 @@ all segments, and it gives the switching activity for power analysis.
 Retire latency
 --------------
 
-From the cycle in which a request is registered, the first beat of its answer
-must leave within five cycles when the output is free and the unit is full.
-The design uses four:
+The interface lets the first beat of an answer move as late as the fifth
+rising edge after its request moves into the skid buffer (Melfi-IQT
+interface, Requests and residual). Counted from that edge as edge 0, the
+design moves the beat at exactly edge 5 under the interface's conditions.
+The cycles that end at edges 1 to 5 hold:
 
-1. coverage lookup and bank address,
-2. the SRAM input registers at the banks,
-3. the SRAM read, the 12-way select and the wire to the output register,
-4. the output register, which drives ``res_``.
+1. the coverage lookup and bank address, into retire's ``rd_`` registers,
+2. the bank arbitration, into the SRAM input registers at the banks,
+3. the path from those registers to the macro pins, which the macro samples
+   at edge 3,
+4. the SRAM read, the 12-way select and the wire to the output register,
+5. the output register, which drives ``res_`` until the beat moves at edge 5.
 
 The 12-way select uses one-hot selects registered a cycle earlier, so the read
 cycle holds an AND-OR tree and the wire. The coverage mask of each beat is

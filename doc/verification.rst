@@ -182,10 +182,11 @@ but slows one shape, such as a row window that loads fewer rows ahead.
 Retire latency
 --------------
 
-The interface allows five cycles from a registered request to the first
-beat when ``res_ready`` is high and the unit is full. The testbench takes the
-rising edge on which the request is accepted as cycle 0, and the first beat
-must move on one of the edges 1 to 5. A failure is reported by an assertion.
+The interface lets the first beat of an answer move as late as the fifth
+rising edge after the edge at which its request moved, when ``res_ready`` is
+high, the unit is full and every earlier answer has left. The testbench takes
+the rising edge on which the request is accepted as cycle 0, and the first
+beat must move on one of the edges 1 to 5. A failure is reported by an assertion.
 The rule is applied to a request only when the unit is known to be full and
 the output is free:
 
