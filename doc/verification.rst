@@ -981,10 +981,8 @@ The runs above need no layout. The release run of ``ec0ee68`` (runs record
 passed: the twelve runs of the patched description, the 4:0:0 run among them,
 on the synthesized and on the ECO's final netlist (sign-off's ``gatesim``),
 the cycle check of that netlist on the three case sets, the four-state and
-scan-shift checks on it, and sign-off's ``equiv`` and ``rtl`` checks. A request whose
-answer would run past a release is not driven, because the interface does
-not say how such an answer is split between two units, and every release of
-the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
+scan-shift checks on it, and sign-off's ``equiv`` and ``rtl`` checks. Every release of
+the set falls on a request boundary, so no answer runs past a release count. A chroma TU in a 4:0:0 unit is not sent.
 
 The four-state check ran on the ECO's final netlist too, as own check
 ``mono_eco_xcheck_netlist`` (`Four-state check of a netlist`_).
