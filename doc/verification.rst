@@ -1010,8 +1010,7 @@ What is not checked
   both leave out ``scan_out``. The cycle comparison also leaves out the
   cycles of the power-up reset.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
-  TU) are not driven, because their outcome is unspecified outside the coded
-  TU.
+  TU) are not driven.
 - The workload has no segment of 16x16 SBT CUs, whose figure the definition
   bounds at 0.67 with chroma alone coded, and no stream of 4x2 chroma TUs all
   at an x of 2 mod 4, which does not occur on its own.
