@@ -499,7 +499,8 @@ inside a grouped ISP CU                          packet until the pipeline is id
 Reset
 -----
 
-``rst_n`` is the only reset and acts on the rising edge of ``clk``. From the
+``rst_n`` is the only reset and acts on the rising edge of ``clk``. Until
+``rst_n`` is first sampled low, the outputs are not specified. From the
 first edge at which it is sampled low until two cycles after it is first
 sampled high again, ``coef_ready``, ``req_ready`` and ``res_valid`` are low,
 so that no port accepts or offers a transfer while the logic behind it is in
