@@ -1375,9 +1375,30 @@ of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - not run
 
 The measured column comes from the workload run on the integrated RTL of
-commit ``c62c29f``, to three decimals. The workload's ternary segments
-alternate vertical and horizontal regions, so one figure stands in both rows
-of each. The lowest narrow segments are the 4x16 and 4x32 ISP CUs at
+commit ``c62c29f``, to three decimals. Its figures depend on how the
+segments are built:
+
+- Every TU or grouped CU codes the whole region that zero-out keeps, with
+  every level nonzero and of magnitude 1 to 8, and draws its qP uniformly
+  from 36 to 42. The bit depth is 10 and scaling lists are off.
+- The TUs of a unit come in parse order. Each 32x32 quadrant of luma sends
+  its luma TUs in z-order, then the chroma TUs that start inside it in
+  z-order of their 4x4 chroma blocks, Cb before Cr in each block. Each TU
+  sends its groups in reverse diagonal scan.
+- Reconstruction requests each luma TU or ISP CU as a rectangle of its own,
+  an 8-wide vertical ISP CU as two 4-wide rectangles, and the uncoded half of
+  an SBT CU as a rectangle of its own. The chroma of each 8x8 luma area (two
+  inter CUs or one SBT CU) is one 4x4 rectangle in each plane, and that of
+  each ternary region one 8x8 rectangle, as release 2.0 requests them. The
+  requests follow z-order, all luma first, then Cb and Cr of each chroma
+  rectangle. The ISP segments code no chroma and request each chroma plane
+  as one 32x32 rectangle. A chroma-alone segment still requests every luma
+  rectangle and gets zeros for it.
+- The SBT segment alternates vertical and horizontal halves from CU to CU,
+  and the side of the coded half every two CUs.
+
+The workload's ternary segments alternate vertical and horizontal regions,
+so one figure stands in both rows of each. The lowest narrow segments are the 4x16 and 4x32 ISP CUs at
 0.727273, and that is the run's figure, a little below the 0.727359 of the
 16x16 DST-VII segment, which the segments of release 1.1 keep. Those gave
 0.727 to 0.898 on the same run.
