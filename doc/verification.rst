@@ -182,10 +182,11 @@ but slows one shape, such as a row window that loads fewer rows ahead.
 Retire latency
 --------------
 
-The interface allows five cycles from a registered request to the first
-beat when ``res_ready`` is high and the unit is full. The testbench takes the
-rising edge on which the request is accepted as cycle 0, and the first beat
-must move on one of the edges 1 to 5. A failure is reported by an assertion.
+The interface lets the first beat of an answer move as late as the fifth
+rising edge after the edge at which its request moved, when ``res_ready`` is
+high, the unit is full and every earlier answer has left. The testbench takes
+the rising edge on which the request is accepted as cycle 0, and the first
+beat must move on one of the edges 1 to 5. A failure is reported by an assertion.
 The rule is applied to a request only when the unit is known to be full and
 the output is free:
 
@@ -1032,10 +1033,8 @@ The runs above need no layout. The release run of ``ec0ee68`` (runs record
 passed: the twelve runs of the patched description, the 4:0:0 run among them,
 on the synthesized and on the ECO's final netlist (sign-off's ``gatesim``),
 the cycle check of that netlist on the three case sets, the four-state and
-scan-shift checks on it, and sign-off's ``equiv`` and ``rtl`` checks. A request whose
-answer would run past a release is not driven, because the interface does
-not say how such an answer is split between two units, and every release of
-the set falls on a request boundary. A chroma TU in a 4:0:0 unit is not sent.
+scan-shift checks on it, and sign-off's ``equiv`` and ``rtl`` checks. Every release of
+the set falls on a request boundary, so no answer runs past a release count. A chroma TU in a 4:0:0 unit is not sent.
 
 The four-state check ran on the ECO's final netlist too, as own check
 ``mono_eco_xcheck_netlist`` (`Four-state check of a netlist`_).
@@ -1063,8 +1062,7 @@ What is not checked
   both leave out ``scan_out``. The cycle comparison also leaves out the
   cycles of the power-up reset.
 - Stream errors (overlapping TUs, a request whose size differs from the coded
-  TU) are not driven, because their outcome is unspecified outside the coded
-  TU.
+  TU) are not driven.
 - The workload has no segment of 16x16 SBT CUs, whose figure the definition
   bounds at 0.67 with chroma alone coded, and no stream of 4x2 chroma TUs all
   at an x of 2 mod 4, which does not occur on its own.
