@@ -26,8 +26,9 @@ module iqt_reset #(
 
     assign rst = copies;
 
-    // Let the port handshake flops see the pin itself, so that no ready or valid output stays high after an edge
-    // that samples the pin low. The pipeline above would hold them high for two more cycles.
-    assign port_reset = ~rst_n;
+    // Let the port handshake flops see the pin and its first sample, so that no ready or valid output is high after
+    // an edge that samples the pin low or after the edge that follows it. The pipeline above acts from the second
+    // edge, and a pulse of one cycle would otherwise leave the edge after it uncovered.
+    assign port_reset = ~(rst_n & sample);
 
 endmodule
