@@ -79,6 +79,7 @@ module iqt_pass #(
     localparam COLUMN_PAIR = 2'd1;
     localparam ROW_PAIR = 2'd2;
     localparam ROW_FOUR = 2'd3;
+    localparam COLUMN_DUAL = 2'd2;
 
     // TU contexts: the TU being scheduled and the one behind it
 
@@ -105,13 +106,14 @@ module iqt_pass #(
     reg         tu_diagonal [0:1];
     reg         tu_final [0:1];
     reg         tu_mirror [0:1];
+    reg         tu_dual [0:1];
     reg  [18:0] tu_unit_fields [0:1];
 
     // Decoded context fields: log2n, log2l, groups, steps, rows, transform,
     // skip, DCT-II, marker, 4-point DCT-II rows, 32-input rows, index split,
     // one-dimensional rounding, 2-point row pairs, final residual, 2-point
-    // column pairs, rows completed in butterfly order
-    localparam INFO = 45;
+    // column pairs, rows completed in butterfly order, two output rows a group
+    localparam INFO = 46;
 
     function automatic [INFO-1:0] decode;
         input [37:0] d;
@@ -135,6 +137,7 @@ module iqt_pass #(
         reg          residual;
         reg          pair;
         reg          mirror;
+        reg          dual;
         begin
             log2w = d[LOG2W+2:LOG2W];
             log2h = d[LOG2H+2:LOG2H];
@@ -173,7 +176,14 @@ module iqt_pass #(
                 steps = diagonal ? 6'd2 : (({3'd0, rr} + 6'd1) << 2);
             end
             dct = (transform == 2'd0);
-            if (rc == 3'd0)
+
+            // A 2-wide DCT-II chroma TU has only two columns, so each group
+            // takes two output rows, lanes 0-1 the first and lanes 2-3 the next.
+            dual = (ROW == 0) & (isp == 2'd0) & (log2w == 3'd1) & dct & (log2h >= 3'd2);
+
+            if (dual)
+                log2l = 3'd1;
+            else if (rc == 3'd0)
                 log2l = 3'd2;
             else if (rc == 3'd1)
                 log2l = 3'd3;
@@ -188,11 +198,14 @@ module iqt_pass #(
                 split = (log2w < 3'd2) ? 3'd0 : log2w - 3'd2;
                 log2g = {1'b0, log2h} + {1'b0, split};
                 steps = GROUPS;
+            end else if (dual) begin
+                split = 3'd0;
+                log2g = {1'b0, log2h} - 4'd2;
             end else begin
                 split = log2l - 3'd2;
                 log2g = dct ? ({1'b0, log2h} + {1'b0, split} - 4'd1) : ({1'b0, log2h} + {1'b0, split});
             end
-            decode = {mirror, pair, residual, diagonal, one_d,
+            decode = {dual, mirror, pair, residual, diagonal, one_d,
                       split, ROW && rc[2], ROW && dct && (log2n == 3'd2), (d[COMP+1:COMP] == 2'd3), dct, skip,
                       transform, 7'd1 << log2h, steps, 11'd1 << log2g, log2l, log2n};
         end
@@ -228,6 +241,7 @@ module iqt_pass #(
             tu_diagonal[c] = tu_info[c][41];
             tu_final[c] = tu_info[c][42];
             tu_mirror[c] = tu_info[c][44];
+            tu_dual[c] = tu_info[c][45];
             tu_unit_fields[c] = {tu_desc[c][UNIT], tu_desc[c][COMP+1:COMP], tu_desc[c][X4+3:X4],
                                  tu_desc[c][Y4+3:Y4], tu_desc[c][JOINT+1:JOINT], tu_one_d[c], tu_desc[c][XHALF],
                                  tu_desc[c][YHALF], tu_info[c][43], (tu_log2w[c] == 3'd1), tu_final[c]};
@@ -296,6 +310,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    form_four;
     reg  [GROUPS-1:0]    form_span;
     reg  [GROUPS*2-1:0]  form_layout;
+    reg  [GROUPS-1:0]    form_dual;
     reg  [HALVES*3-1:0]  form_window;
     reg  [SLOTS-1:0]     form_slot_next;
 
@@ -353,6 +368,7 @@ module iqt_pass #(
         form_four = {GROUPS{1'b0}};
         form_span = {GROUPS{1'b0}};
         form_layout = {GROUPS*2{1'b0}};
+        form_dual = {GROUPS{1'b0}};
         form_window = {HALVES*3{1'b0}};
         form_slot_next = {SLOTS{1'b0}};
         item_size = 6'd0;
@@ -393,6 +409,9 @@ module iqt_pass #(
                     major[g] = local_index[g][9:0] >> shift_amount;
                     minor[g] = local_index[g][9:0] & ((10'd1 << shift_amount) - 10'd1);
                 end
+            end else if (tu_dual[c]) begin
+                major[g] = {local_index[g][8:0], 1'b0};
+                minor[g] = 10'd0;
             end else begin
                 major[g] = local_index[g][9:0] >> shift_amount;
                 minor[g] = local_index[g][9:0] & ((10'd1 << shift_amount) - 10'd1);
@@ -494,7 +513,8 @@ module iqt_pass #(
             if (ROW)
                 form_layout[2*g +: 2] = !tu_dct[c] ? PLAIN : (tu_four[c] ? ROW_FOUR : ROW_PAIR);
             else
-                form_layout[2*g +: 2] = tu_dct[c] ? COLUMN_PAIR : PLAIN;
+                form_layout[2*g +: 2] = tu_dual[c] ? COLUMN_DUAL : (tu_dct[c] ? COLUMN_PAIR : PLAIN);
+            form_dual[g] = ~ROW & tu_dual[c];
             form_groups[25*g +: 25] = 25'd0;
             form_groups[25*g] = form_valid[g];
             form_groups[25*g+1] = which[g];
@@ -544,6 +564,19 @@ module iqt_pass #(
                 form_slot[g] = tu_desc[c][SLOT];
                 form_high[g] = minor[g][2];
                 form_skip_row[5*g +: 5] = {major[g][3:0], 1'b0};
+            end else if (tu_dual[c]) begin
+                // output rows major and major + 1 with their butterfly partners
+                form_groups[25*g+2 +: 6] = major[g][5:0];
+                form_groups[25*g+12] = 1'b1;
+                form_groups[25*g+13 +: 6] = tu_rows[c][5:0] - 6'd1 - major[g][5:0];
+                form_groups[25*g+23] = 1'b1;
+                form_groups[25*g+24] = 1'b1;
+                form_output[6*g +: 6] = major[g][5:0];
+                form_coded[g] = 1'b1;
+                form_select[2*g +: 2] = {tu_desc[c][SLOT], 1'b0};
+                form_slot[g] = tu_desc[c][SLOT];
+                form_high[g] = 1'b0;
+                form_skip_row[5*g +: 5] = 5'd0;
             end else begin
                 form_groups[25*g+2 +: 6] = major[g][5:0];
                 form_groups[25*g+8 +: 4] = minor[g][3:0];
@@ -588,6 +621,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    chunk_four;
     reg  [GROUPS-1:0]    chunk_span;
     reg  [GROUPS*2-1:0]  chunk_layout;
+    reg  [GROUPS-1:0]    chunk_dual;
     reg  [HALVES*3-1:0]  chunk_window;
     reg  [SLOTS-1:0]     chunk_slot_next;
     wire [GROUPS*25-1:0] chunk_groups;
@@ -700,6 +734,7 @@ module iqt_pass #(
 
     always @(posedge chunk_clk[2]) begin
         chunk_output <= form_output;
+        chunk_dual <= form_dual;
         chunk_transform <= form_transform;
         chunk_log2n <= form_log2n;
         chunk_one_d <= form_one_d;
@@ -862,6 +897,7 @@ module iqt_pass #(
     reg  [GROUPS*3-1:0]  issue_log2n;
     reg  [GROUPS*2-1:0]  issue_select;
     reg  [GROUPS*6-1:0]  issue_output;
+    reg  [GROUPS-1:0]    issue_dual;
     wire [SLOTS*4-1:0]   issue_read;
     wire [HALVES*3-1:0]  issue_window;
     reg  [3:0]           read_enable;
@@ -988,6 +1024,7 @@ module iqt_pass #(
     always @(posedge issue_clk[2]) begin
         issue_select <= chunk_select;
         issue_output <= chunk_output;
+        issue_dual <= chunk_dual;
     end
 
     // the window read index and slots, which only the row pass uses
@@ -1046,6 +1083,7 @@ module iqt_pass #(
     reg  [GROUPS*3-1:0]  ahead_log2n;
     reg  [GROUPS*2-1:0]  ahead_select;
     reg  [GROUPS*6-1:0]  ahead_output;
+    reg  [GROUPS-1:0]    ahead_dual;
 
     generate
         if (ROW) begin : g_no_ahead
@@ -1065,6 +1103,7 @@ module iqt_pass #(
                 ahead_log2n = issue_log2n;
                 ahead_select = issue_select;
                 ahead_output = issue_output;
+                ahead_dual = issue_dual;
             end
         end else begin : g_ahead
             always @(posedge clk) begin
@@ -1091,6 +1130,7 @@ module iqt_pass #(
                 ahead_log2n <= issue_log2n;
                 ahead_select <= issue_select;
                 ahead_output <= issue_output;
+                ahead_dual <= issue_dual;
             end
         end
     endgenerate
@@ -1107,6 +1147,7 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    data_one;
     reg  [GROUPS-1:0]    data_one_d;
     reg  [GROUPS*2-1:0]  data_select;
+    reg  [GROUPS-1:0]    data_dual;
     reg  [HALVES*3-1:0]  data_window;
 
     always @(posedge clk) begin
@@ -1129,6 +1170,7 @@ module iqt_pass #(
         data_one <= ahead_one;
         data_one_d <= ahead_one_d;
         data_select <= ahead_select;
+        data_dual <= ahead_dual;
         data_window <= issue_window;
     end
 
@@ -1308,8 +1350,11 @@ module iqt_pass #(
             for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
                 reg [15:0] value;
 
+                // lanes 2-3 of a group with two output rows take columns 0-1 again
+                wire [1:0] column = (data_dual[lane/4] && lane % 4 >= 2) ? lane % 2 : lane % 4;
+
                 always @(posedge input_clk[lane/2]) begin
-                    value <= source[64*data_select[2*(lane/4) +: 2] + 16*(lane%4) +: 16];
+                    value <= source[64*data_select[2*(lane/4) +: 2] + 16*column +: 16];
                 end
 
                 always @(*) begin
@@ -1344,6 +1389,7 @@ module iqt_pass #(
                     .transform         (ahead_transform[2*(entry/4) +: 2]),
                     .log2_size         (ahead_log2n[3*(entry/4) +: 3]),
                     .output_index      (output_index),
+                    .dual              (1'b0),
                     .input_odd         (data_odd[entry/4]),
                     .force_zero        (data_zero[entry/4]),
                     .force_one         (1'b0),
@@ -1370,7 +1416,7 @@ module iqt_pass #(
                     .gated_clk(entry_clk)
                 );
 
-                iqt_pass_matrix #(.COPIES(4)) u_matrix (
+                iqt_pass_matrix #(.COPIES(4), .DUAL(1)) u_matrix (
                     .step_clk          (step_clk),
                     .entry_clk         (entry_clk),
                     .first             (ahead_first[entry]),
@@ -1378,6 +1424,7 @@ module iqt_pass #(
                     .transform         (ahead_transform[2*entry +: 2]),
                     .log2_size         (ahead_log2n[3*entry +: 3]),
                     .output_index      (ahead_output[6*entry +: 6]),
+                    .dual              (ahead_dual[entry]),
                     .input_odd         (data_odd[entry]),
                     .force_zero        (data_zero[entry]),
                     .force_one         (data_one[entry]),

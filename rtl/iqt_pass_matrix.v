@@ -1,6 +1,7 @@
 // Transform matrix entry lookup
 module iqt_pass_matrix #(
-    parameter COPIES = 1
+    parameter COPIES = 1,
+    parameter DUAL = 0
 ) (
     input  wire              step_clk,
     input  wire              entry_clk,
@@ -9,6 +10,7 @@ module iqt_pass_matrix #(
     input  wire [1:0]        transform,
     input  wire [2:0]        log2_size,
     input  wire [5:0]        output_index,
+    input  wire              dual,
     input  wire              input_odd,
     input  wire              force_zero,
     input  wire              force_one,
@@ -76,79 +78,88 @@ module iqt_pass_matrix #(
     wire [6:0] index = lookup_dct2 ? dct2_index : sine_index;
     wire       negative = lookup_dct2 ? dct2_negative : sine_negative;
 
+    // DCT-II magnitudes by phase index
+    function automatic [6:0] dct2_magnitude;
+        input [6:0] table_index;
+        begin
+            dct2_magnitude = 7'd0;
+            case (table_index)
+                7'd0: dct2_magnitude = 7'd64;
+                7'd1: dct2_magnitude = 7'd91;
+                7'd2: dct2_magnitude = 7'd90;
+                7'd3: dct2_magnitude = 7'd90;
+                7'd4: dct2_magnitude = 7'd90;
+                7'd5: dct2_magnitude = 7'd90;
+                7'd6: dct2_magnitude = 7'd90;
+                7'd7: dct2_magnitude = 7'd90;
+                7'd8: dct2_magnitude = 7'd89;
+                7'd9: dct2_magnitude = 7'd88;
+                7'd10: dct2_magnitude = 7'd88;
+                7'd11: dct2_magnitude = 7'd87;
+                7'd12: dct2_magnitude = 7'd87;
+                7'd13: dct2_magnitude = 7'd86;
+                7'd14: dct2_magnitude = 7'd85;
+                7'd15: dct2_magnitude = 7'd84;
+                7'd16: dct2_magnitude = 7'd83;
+                7'd17: dct2_magnitude = 7'd83;
+                7'd18: dct2_magnitude = 7'd82;
+                7'd19: dct2_magnitude = 7'd81;
+                7'd20: dct2_magnitude = 7'd80;
+                7'd21: dct2_magnitude = 7'd79;
+                7'd22: dct2_magnitude = 7'd78;
+                7'd23: dct2_magnitude = 7'd77;
+                7'd24: dct2_magnitude = 7'd75;
+                7'd25: dct2_magnitude = 7'd73;
+                7'd26: dct2_magnitude = 7'd73;
+                7'd27: dct2_magnitude = 7'd71;
+                7'd28: dct2_magnitude = 7'd70;
+                7'd29: dct2_magnitude = 7'd69;
+                7'd30: dct2_magnitude = 7'd67;
+                7'd31: dct2_magnitude = 7'd65;
+                7'd32: dct2_magnitude = 7'd64;
+                7'd33: dct2_magnitude = 7'd62;
+                7'd34: dct2_magnitude = 7'd61;
+                7'd35: dct2_magnitude = 7'd59;
+                7'd36: dct2_magnitude = 7'd57;
+                7'd37: dct2_magnitude = 7'd56;
+                7'd38: dct2_magnitude = 7'd54;
+                7'd39: dct2_magnitude = 7'd52;
+                7'd40: dct2_magnitude = 7'd50;
+                7'd41: dct2_magnitude = 7'd48;
+                7'd42: dct2_magnitude = 7'd46;
+                7'd43: dct2_magnitude = 7'd44;
+                7'd44: dct2_magnitude = 7'd43;
+                7'd45: dct2_magnitude = 7'd41;
+                7'd46: dct2_magnitude = 7'd38;
+                7'd47: dct2_magnitude = 7'd37;
+                7'd48: dct2_magnitude = 7'd36;
+                7'd49: dct2_magnitude = 7'd33;
+                7'd50: dct2_magnitude = 7'd31;
+                7'd51: dct2_magnitude = 7'd28;
+                7'd52: dct2_magnitude = 7'd25;
+                7'd53: dct2_magnitude = 7'd24;
+                7'd54: dct2_magnitude = 7'd22;
+                7'd55: dct2_magnitude = 7'd20;
+                7'd56: dct2_magnitude = 7'd18;
+                7'd57: dct2_magnitude = 7'd15;
+                7'd58: dct2_magnitude = 7'd13;
+                7'd59: dct2_magnitude = 7'd11;
+                7'd60: dct2_magnitude = 7'd9;
+                7'd61: dct2_magnitude = 7'd7;
+                7'd62: dct2_magnitude = 7'd4;
+                7'd63: dct2_magnitude = 7'd2;
+                default: dct2_magnitude = 7'd0;
+            endcase
+        end
+    endfunction
+
     reg  [6:0] magnitude;
 
     // look up the magnitude
     always @(*) begin
         magnitude = 7'd0;
         if (lookup_dct2) begin
-            case (index)
-                7'd0: magnitude = 7'd64;
-                7'd1: magnitude = 7'd91;
-                7'd2: magnitude = 7'd90;
-                7'd3: magnitude = 7'd90;
-                7'd4: magnitude = 7'd90;
-                7'd5: magnitude = 7'd90;
-                7'd6: magnitude = 7'd90;
-                7'd7: magnitude = 7'd90;
-                7'd8: magnitude = 7'd89;
-                7'd9: magnitude = 7'd88;
-                7'd10: magnitude = 7'd88;
-                7'd11: magnitude = 7'd87;
-                7'd12: magnitude = 7'd87;
-                7'd13: magnitude = 7'd86;
-                7'd14: magnitude = 7'd85;
-                7'd15: magnitude = 7'd84;
-                7'd16: magnitude = 7'd83;
-                7'd17: magnitude = 7'd83;
-                7'd18: magnitude = 7'd82;
-                7'd19: magnitude = 7'd81;
-                7'd20: magnitude = 7'd80;
-                7'd21: magnitude = 7'd79;
-                7'd22: magnitude = 7'd78;
-                7'd23: magnitude = 7'd77;
-                7'd24: magnitude = 7'd75;
-                7'd25: magnitude = 7'd73;
-                7'd26: magnitude = 7'd73;
-                7'd27: magnitude = 7'd71;
-                7'd28: magnitude = 7'd70;
-                7'd29: magnitude = 7'd69;
-                7'd30: magnitude = 7'd67;
-                7'd31: magnitude = 7'd65;
-                7'd32: magnitude = 7'd64;
-                7'd33: magnitude = 7'd62;
-                7'd34: magnitude = 7'd61;
-                7'd35: magnitude = 7'd59;
-                7'd36: magnitude = 7'd57;
-                7'd37: magnitude = 7'd56;
-                7'd38: magnitude = 7'd54;
-                7'd39: magnitude = 7'd52;
-                7'd40: magnitude = 7'd50;
-                7'd41: magnitude = 7'd48;
-                7'd42: magnitude = 7'd46;
-                7'd43: magnitude = 7'd44;
-                7'd44: magnitude = 7'd43;
-                7'd45: magnitude = 7'd41;
-                7'd46: magnitude = 7'd38;
-                7'd47: magnitude = 7'd37;
-                7'd48: magnitude = 7'd36;
-                7'd49: magnitude = 7'd33;
-                7'd50: magnitude = 7'd31;
-                7'd51: magnitude = 7'd28;
-                7'd52: magnitude = 7'd25;
-                7'd53: magnitude = 7'd24;
-                7'd54: magnitude = 7'd22;
-                7'd55: magnitude = 7'd20;
-                7'd56: magnitude = 7'd18;
-                7'd57: magnitude = 7'd15;
-                7'd58: magnitude = 7'd13;
-                7'd59: magnitude = 7'd11;
-                7'd60: magnitude = 7'd9;
-                7'd61: magnitude = 7'd7;
-                7'd62: magnitude = 7'd4;
-                7'd63: magnitude = 7'd2;
-                default: magnitude = 7'd0;
-            endcase
+            magnitude = dct2_magnitude(index);
         end else begin
             case ({lookup_size[1:0], index[5:0]})
                 {2'd2, 6'd1}: magnitude = 7'd29;
@@ -216,17 +227,56 @@ module iqt_pass_matrix #(
         end
     end
 
+    // The upper copies serve lanes 2-3 of a group with two output rows,
+    // which take the DCT-II entry of the next output index.
+    wire       upper_negative;
+    wire [6:0] upper_magnitude;
+
+    generate
+        if (DUAL) begin : g_dual
+            reg  [7:0] dual_phase;
+            reg  [6:0] dual_increment;
+            reg        lookup_dual;
+
+            wire [5:0] dual_output = output_index + 6'd1;
+            wire [7:0] dual_odd_start = {1'b0, dual_output, 1'b1} << (3'd6 - log2_size);
+
+            always @(posedge step_clk) begin
+                lookup_dual <= dual;
+                if (first) begin
+                    dual_increment <= {dual_odd_start[5:0], 1'b0};
+                    dual_phase <= 8'd0;
+                end else if (swap) begin
+                    dual_phase <= {2'b00, dual_increment[6:1]};
+                end else begin
+                    dual_phase <= dual_phase + {1'b0, dual_increment};
+                end
+            end
+
+            wire [6:0] dual_index = dual_phase[6] ? (7'd64 - {1'b0, dual_phase[5:0]}) : {1'b0, dual_phase[5:0]};
+
+            assign upper_negative = lookup_dual ? (dual_phase[7] ^ dual_phase[6]) : negative;
+            assign upper_magnitude = lookup_dual ? dct2_magnitude(dual_index) : magnitude;
+        end else begin : g_single
+            assign upper_negative = negative;
+            assign upper_magnitude = magnitude;
+        end
+    endgenerate
+
     // Register the sign and magnitude, or an override, once for each lane
     // that shares this entry, to keep the multiplier inputs local. The pass
     // gates entry_clk together with the lanes' input values.
-    always @(posedge entry_clk) begin
-        negative_entry <= {COPIES{negative & ~force_zero & ~force_one}};
-        if (force_zero)
-            magnitude_entry <= {COPIES{7'd0}};
-        else if (force_one)
-            magnitude_entry <= {COPIES{7'd1}};
-        else
-            magnitude_entry <= {COPIES{magnitude}};
+    always @(posedge entry_clk) begin : b_entry
+        integer copy;
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin
+            if (DUAL && copy >= COPIES / 2) begin
+                negative_entry[copy] <= upper_negative & ~force_zero & ~force_one;
+                magnitude_entry[7*copy +: 7] <= force_zero ? 7'd0 : (force_one ? 7'd1 : upper_magnitude);
+            end else begin
+                negative_entry[copy] <= negative & ~force_zero & ~force_one;
+                magnitude_entry[7*copy +: 7] <= force_zero ? 7'd0 : (force_one ? 7'd1 : magnitude);
+            end
+        end
     end
 
 endmodule

@@ -41,11 +41,13 @@ module iqt_pass_output #(
     localparam WORDS = 2 * GROUPS;
 
     // Layouts: plain words, column butterfly pairs, row butterfly pairs
-    // with the second word reversed, and two 4-point rows per group.
+    // with the second word reversed, and two 4-point rows per group. In the
+    // column pass the third value marks a group of two output rows.
     localparam PLAIN = 2'd0;
     localparam COLUMN_PAIR = 2'd1;
     localparam ROW_PAIR = 2'd2;
     localparam ROW_FOUR = 2'd3;
+    localparam COLUMN_DUAL = 2'd2;
 
     wire [GROUPS*25-1:0] groups;
     reg  [37:0]          units;
@@ -106,8 +108,9 @@ module iqt_pass_output #(
     wire advance = found & (~wr_valid | wr_ready);
 
     // A result word of a TU at x offset 2 is two partial writes, lanes 2-3
-    // of its word and lanes 0-1 of the next one. The word stays picked
-    // until its second write has advanced.
+    // of its word and lanes 0-1 of the next one. A word of a group with two
+    // output rows is two partial writes as well, one to each row. The word
+    // stays picked until its second write has advanced.
     reg  half_sent;
     wire split_word;
     wire word_done = ~split_word | half_sent;
@@ -246,7 +249,14 @@ module iqt_pass_output #(
     wire [3:0]  tu_w = second ? group[22:19] : group[11:8];
     wire        tu_row_last = second ? group[23] : group[12];
 
-    assign split_word = x_half & ~two_wide;
+    // the second write of a dual word goes to the next output row, which
+    // lies one row down for the plus half and one row up for the minus half
+    wire        dual = (ROW == 0) & (group_layout == COLUMN_DUAL);
+    wire        dual_second = dual & half_sent;
+    wire [5:0]  dual_step = dual_second ? (second ? 6'h3f : 6'd1) : 6'd0;
+    wire        rotate = x_half ^ dual_second;
+
+    assign split_word = (x_half & ~two_wide) | dual;
 
     // arrange the values in column order
     reg [WIDTH-1:0] arranged [0:3];
@@ -277,9 +287,10 @@ module iqt_pass_output #(
             end
         endcase
 
-        // swap the lane pairs of a TU at x offset 2
+        // Swap the lane pairs of a TU at x offset 2, and bring the second
+        // row of a dual word to the TU's lanes.
         for (k = 0; k < 4; k = k + 1)
-            value[k] = arranged[x_half ? k ^ 2 : k];
+            value[k] = arranged[rotate ? k ^ 2 : k];
     end
 
     // Finish the rounding of narrow lines. A 2-wide column pass result
@@ -380,7 +391,7 @@ module iqt_pass_output #(
         if (rst)
             wr_mask <= 4'b1111;
         else if (advance)
-            wr_mask <= x_half ? (half_sent ? 4'b0011 : 4'b1100) : (two_wide ? 4'b0011 : 4'b1111);
+            wr_mask <= two_wide ? (x_half ? 4'b1100 : 4'b0011) : (x_half ? (half_sent ? 4'b0011 : 4'b1100) : 4'b1111);
     end
 
     // Clock the write request only when a word advances into it: one gate
@@ -398,11 +409,11 @@ module iqt_pass_output #(
     always @(posedge place_clk) begin
         wr_unit <= unit_fields[18];
         wr_comp <= comp;
-        wr_y <= {unit_fields[11:8], y_half, 1'b0} + tu_y;
-        wr_w <= unit_fields[15:12] + tu_w + {3'd0, half_sent};
+        wr_y <= {unit_fields[11:8], y_half, 1'b0} + tu_y + dual_step;
+        wr_w <= unit_fields[15:12] + tu_w + {3'd0, half_sent & ~dual};
         wr_joint <= final_word & (joint_mode != 2'd0);
         wr_joint_comp <= (comp == 2'd1) ? 2'd2 : 2'd1;
-        wr_row_last <= tu_row_last & word_done;
+        wr_row_last <= tu_row_last & (word_done | dual);
     end
 
     generate
