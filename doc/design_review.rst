@@ -221,9 +221,10 @@ to B6 below.
        in reset, and is lost.
      - moderate
      - The port handshake flops clear at the first edge where ``rst_n`` is
-       sampled low, from the pin, and stay clear until the internal reset
-       ends.
-     - reset
+       sampled low, from the pin and its first registered sample, and stay
+       clear until the internal reset ends, for a pulse of any length.
+     - reset; the four-state check's resets of one cycle and of 2 to 6
+       cycles
    * - B4
      - A picture-settings packet between two 16x4 TUs. If the row pass waited
        to pack the second TU into the first one's last chunk, it would wait for

@@ -684,7 +684,10 @@ items of the pass's item list, and chunks follow each other without a bubble.
 
 The column pass of a TU of height *N* = *H* has lines x = 0 to *L* − 1, where
 *L* is the coded width 4 × (rc + 1) rounded up to a power of two. Columns
-beyond the coded width read as zero. It has *nIn* = 4 × (rr + 1) inputs. Its
+beyond the coded width read as zero. A 2-wide chroma TU with DCT-II columns
+has *L* = 2, and each group of four lanes takes two consecutive output
+indices of its two columns, lanes 0 and 1 the first and lanes 2 and 3 the
+next, so that none of its lanes idles. It has *nIn* = 4 × (rr + 1) inputs. Its
 item order is output index major and column fastest. Every chunk then starts at
 a column that is a multiple of 4, reads at most three words of one coefficient
 row in a step, and produces whole result words.
@@ -737,8 +740,8 @@ the arithmetic of `Arithmetic of narrow TUs`_.
      - 2xN chroma TUs, 4x8 and 8xN ISP CUs of 2x8 and 2xN sub-partitions
      - transforms each column, applies the 2-point row transform to each lane
        pair of its result (lanes 0 and 1, lanes 2 and 3, holding columns 2k
-       and 2k + 1), rounds by 20 − bitDepth, clips to 12 bits and writes the
-       final residual
+       and 2k + 1 of one row), rounds by 20 − bitDepth, clips to 12 bits and
+       writes the final residual
      - no work for the TU, which keeps its place in the TU order
    * - 2 tall
      - Nx2 chroma TUs, 8x4 and Nx8 ISP CUs of 8x2 and Nx2 sub-partitions
@@ -777,7 +780,10 @@ vertical DCT-II of at least 4 points.
 A 4-wide chroma TU at an x of 2 mod 4 rotates each result word by two lanes
 and writes it as lanes 2 and 3 of word *w* (``wr_mask`` 4'b1100) and lanes 0
 and 1 of word *w* + 1 (4'b0011), and the row event follows the second
-write. A 2-wide TU at that x makes one write with the mask 4'b1100. The row
+write. A 2-wide chroma TU writes each result word as two partial writes,
+lanes 0 and 1 to the row of the first output index and lanes 2 and 3 to the
+row of the next, each with the mask 4'b0011 at an x of 0 mod 4 and 4'b1100 at
+an x of 2 mod 4, and each write is followed by its own row event. The row
 pass reads both words of each row of such a TU and puts its four values in
 the first two halves of one window slot. A y of 2 mod 4 moves only the rows.
 
@@ -829,7 +835,9 @@ has one for each column of each sub-partition. A side of 1 has no items. A
 grouped CU counts as one TU of the CU's size with the sub-partitions' lines:
 a 4x16 CU of 1x16 sub-partitions has 16 × 4 = 64 DST-VII column items of 16
 steps, 1,024 multiply-accumulates, and no row items. For a 2-wide chroma TU
-*L* is 4 × (rc + 1) = 4, and its 2-point rows add no items to this count.
+with DCT-II columns *L* is 2, and its 2-point rows add no items to this
+count. A 2x32 chroma TU therefore has 16 × 2 = 32 column items of 32 steps,
+85.3 cycles at 12 lanes.
 
 Invariants of a legal stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,11 +926,12 @@ formed.
 
 *Chunk boundaries on words.* ``LANES`` stays 12, a multiple of 4. In the
 column pass every group of 4 lanes holds columns 4\ *w* to 4\ *w* + 3 of one
-output row, and a chunk starts at a group boundary, so a 2-wide chroma TU
-(*L* = 4) and every grouped CU start their chunks at a column that is a
-multiple of 4. The lane pairs that a 2-point row combines (lanes 0 and 1,
+output row, or columns 0 and 1 of two output rows of a 2-wide chroma TU, and
+a chunk starts at a group boundary, so every grouped CU starts its chunks at
+a column that is a multiple of 4 and a 2-wide chroma TU at an even output
+index. The lane pairs that a 2-point row combines (lanes 0 and 1,
 lanes 2 and 3) never cross a group, so they are always the columns 2\ *k*
-and 2\ *k* + 1 of one 2-wide TU or sub-partition. A 2-point column keeps
+and 2\ *k* + 1 of one row of one 2-wide TU or sub-partition. A 2-point column keeps
 both of its outputs (rows 2\ *k* and 2\ *k* + 1) in one lane, so a group of
 a 2-tall TU produces a whole word of each of the two rows. The split of a
 word at an x of 2 mod 4 is made after the word is formed. A chunk of 2-point
@@ -1501,7 +1510,10 @@ synchronous to ``clk``. It enters ``u_reset`` only, which registers it twice
 and distributes the active-high internal reset. While ``rst_n`` is low, and for
 two cycles after it is first sampled high, ``coef_ready`` and ``req_ready`` are
 low and ``res_valid`` is low. No port therefore accepts or offers a transfer
-while the logic behind it is in reset. The reset clears every queued beat, TU,
+while the logic behind it is in reset. The internal reset acts from the
+second edge that samples the pin low, so the port handshake flops are reset
+from the pin and from its first registered sample, which also covers the
+edge after a pulse of one cycle. The reset clears every queued beat, TU,
 open grouped ISP CU, unit and coverage entry and restores the picture
 settings. The scaling-list
 SRAM keeps its content. The Melfi-IQT interface document (section Reset) gives
