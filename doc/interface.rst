@@ -30,6 +30,13 @@ allows. Bit 11 of the picture settings marks them, and a 4:0:0 unit is
 released after its luma alone. A stream that leaves bit 11 clear keeps its
 answer and its cycles. Release 2.3 and earlier ignore bit 11.
 
+Release 3.1 transforms a 2-wide chroma TU with DCT-II columns in half the
+column-pass cycles. A stream that holds such a TU gives the same answers, and
+its beats can move earlier. A stream without one keeps its answers and its
+cycles. A pulse of ``rst_n`` of one cycle keeps ready and valid low as the
+section Reset below requires, where release 3.0 and earlier could raise
+``coef_ready`` and ``res_valid`` after the edge that follows the pulse.
+
 Ports
 -----
 
