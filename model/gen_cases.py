@@ -443,6 +443,7 @@ HEADER_COMMAND = {
     "release-2.0": "python3 model/gen_cases.py --set release-2.0",
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
+    "throughput-tall": "python3 model/gen_cases.py --set throughput-tall",
     "mono": "python3 model/gen_cases.py --set mono",
 }
 case_set = "2.1"
@@ -1357,29 +1358,45 @@ def inter_layout(kind):
     chroma = []
     luma_rects = []
     chroma_rects = []
-    if kind in ("inter 4x8", "inter 8x4"):
+    if kind.startswith("inter 4x"):
+        height = int(kind.removeprefix("inter 4x"))
+        half = height // 2
+        for x, y, _, _ in tile_fixed(64, 64, 8, height):
+            parts = [(x, y, 4, height), (x + 4, y, 4, height)]
+            chroma += [(x // 2, y // 2, 2, half), (x // 2 + 2, y // 2, 2, half)]
+            luma += [(part, DCT2, DCT2) for part in parts]
+            luma_rects += parts
+            chroma_rects.append((x // 2, y // 2, 4, half))
+    elif kind == "inter 8x4":
         for x, y, _, _ in tile_fixed(64, 64, 8, 8):
-            if kind == "inter 4x8":
-                parts = [(x, y, 4, 8), (x + 4, y, 4, 8)]
-                chroma += [(x // 2, y // 2, 2, 4), (x // 2 + 2, y // 2, 2, 4)]
-            else:
-                parts = [(x, y, 8, 4), (x, y + 4, 8, 4)]
-                chroma += [(x // 2, y // 2, 4, 2), (x // 2, y // 2 + 2, 4, 2)]
+            parts = [(x, y, 8, 4), (x, y + 4, 8, 4)]
+            chroma += [(x // 2, y // 2, 4, 2), (x // 2, y // 2 + 2, 4, 2)]
             luma += [(part, DCT2, DCT2) for part in parts]
             luma_rects += parts
             chroma_rects.append((x // 2, y // 2, 4, 4))
-    elif kind == "ternary 16x16":
-        for x, y, _, _ in tile_fixed(64, 64, 16, 16):
+
+    # "ternary 16x16" alternates vertical and horizontal regions, and a
+    # direction in the name splits every region that way
+    elif kind.startswith("ternary"):
+        words = kind.split()
+        height = int(words[-1].removeprefix("16x"))
+        half = height // 2
+        for x, y, _, _ in tile_fixed(64, 64, 16, height):
             chroma_x, chroma_y = x // 2, y // 2
-            if (x // 16 + y // 16) % 2 == 0:
-                parts = [(x, y, 4, 16), (x + 4, y, 8, 16), (x + 12, y, 4, 16)]
-                chroma += [(chroma_x, chroma_y, 2, 8), (chroma_x + 2, chroma_y, 4, 8), (chroma_x + 6, chroma_y, 2, 8)]
+            if len(words) == 2:
+                vertical = (x // 16 + y // 16) % 2 == 0
+            else:
+                vertical = words[1] == "vertical"
+            if vertical:
+                parts = [(x, y, 4, height), (x + 4, y, 8, height), (x + 12, y, 4, height)]
+                chroma += [(chroma_x, chroma_y, 2, half), (chroma_x + 2, chroma_y, 4, half),
+                           (chroma_x + 6, chroma_y, 2, half)]
             else:
                 parts = [(x, y, 16, 4), (x, y + 4, 16, 8), (x, y + 12, 16, 4)]
                 chroma += [(chroma_x, chroma_y, 8, 2), (chroma_x, chroma_y + 2, 8, 4), (chroma_x, chroma_y + 6, 8, 2)]
             luma += [(part, DCT2, DCT2) for part in parts]
             luma_rects += parts
-            chroma_rects.append((chroma_x, chroma_y, 8, 8))
+            chroma_rects.append((chroma_x, chroma_y, 8, half))
     else:
         for index, (x, y, _, _) in enumerate(tile_fixed(64, 64, 8, 8)):
             vertical = index % 2 == 0
@@ -1400,7 +1417,9 @@ def inter_layout(kind):
     return luma, chroma, luma_rects, chroma_rects
 
 
-def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False):
+# With by_cu, each CU sends its luma TU, then its Cb and Cr TUs, CUs in
+# z-order. Otherwise each 32x32 quadrant sends its luma before its chroma.
+def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_cu=False):
     luma, chroma, luma_rects, chroma_rects = inter_layout(kind)
 
     # request the chroma the release 2.1 way, for a RowStream
@@ -1408,19 +1427,26 @@ def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False):
         chroma_rects = [(rect, request) for request in chroma_rects
                         for rect, _ in rows_apart(request, [area for area in chroma if overlap_area(request, area)])]
 
-    tus = []
+    luma_tus = []
     if not chroma_only:
         for tile, horizontal, vertical in luma:
             tu = new_tu(LUMA, tile, horizontal, vertical, rng.randint(36, 42), False, True)
             fill_dense(rng, tu, small_dense_level)
-            tus.append(tu)
+            luma_tus.append(tu)
+    chroma_tus = []
     for rect in chroma:
         for component in (CB, CR):
             tu = make_tu(component, *rect, DCT2, DCT2, rng.randint(36, 42), False, True)
             fill_narrow(rng, tu, small_dense_level, full=True)
-            tus.append(tu)
-    stream.unit_with_tus(sorted(tus, key=parse_key), 64, 64, luma_rects, chroma_rects, "reverse scan", rng,
-                         segment_start=first)
+            chroma_tus.append(tu)
+
+    if by_cu:
+        tus = []
+        for index in sorted(range(len(chroma)), key=lambda index: tile_key(luma[index][0])):
+            tus += luma_tus[index:index + 1] + chroma_tus[2 * index:2 * index + 2]
+    else:
+        tus = sorted(luma_tus + chroma_tus, key=parse_key)
+    stream.unit_with_tus(tus, 64, 64, luma_rects, chroma_rects, "reverse scan", rng, segment_start=first)
     return tus
 
 
@@ -2432,6 +2458,38 @@ def case_workload_rows(units_per_segment=5):
 CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
 
 
+# Throughput of tall narrow CUs
+
+# Tall inter CUs and vertical ternary splits with every component coded. A
+# 64-tall luma TU codes its top 32 rows. The testbench holds the residual of
+# 170 whole units and the workload fills 165, so these segments run as a set
+# of their own.
+TALL_SEGMENTS = ["inter 4x16", "inter 4x32", "inter 4x64", "ternary vertical 16x32", "ternary vertical 16x64"]
+
+
+class InterStream(NarrowStream):
+    def required_kinds(self):
+        return ["chroma TUs with a side of 2", "TUs at an offset of 2"]
+
+
+# The testbench measures a case named workload, so each set keeps that name
+def case_workload_inter(kinds, chroma_only, units_per_segment=5):
+    rng = random.Random(1001)
+    stream = InterStream("workload")
+    stream.settings(10)
+    coded = "chroma alone" if chroma_only else "every component"
+    print("  segments, with the coded samples and TUs of a unit:")
+    for index, kind in enumerate(kinds):
+        for unit_index in range(units_per_segment):
+            tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=True)
+        samples = sum(tu.width * tu.height for tu in tus)
+        print(f"    segment {index}: {kind}, {coded}; {samples} samples, {len(tus)} TUs")
+    write_case(stream)
+
+
+CASES_THROUGHPUT_TALL = {"workload": lambda: case_workload_inter(TALL_SEGMENTS, False)}
+
+
 # 4:0:0 pictures
 
 MONO_KINDS = ["4:0:0 units", "4:2:0 units", "4:0:0 units at an edge", "bit 11 set right behind a unit-end beat",
@@ -2708,6 +2766,7 @@ CASE_SETS = {
     "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
+    "throughput-tall": (CASES_THROUGHPUT_TALL, os.path.join(CASE_DIRECTORY, "throughput-tall")),
     "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }
 
