@@ -444,6 +444,7 @@ HEADER_COMMAND = {
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
     "throughput-tall": "python3 model/gen_cases.py --set throughput-tall",
+    "throughput-chroma": "python3 model/gen_cases.py --set throughput-chroma",
     "mono": "python3 model/gen_cases.py --set mono",
 }
 case_set = "2.1"
@@ -2466,6 +2467,10 @@ CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
 # of their own.
 TALL_SEGMENTS = ["inter 4x16", "inter 4x32", "inter 4x64", "ternary vertical 16x32", "ternary vertical 16x64"]
 
+# Narrow chroma with chroma alone coded, for the specification's figures
+CHROMA_ALONE_SEGMENTS = ["ternary vertical 16x16", "ternary vertical 16x32", "ternary vertical 16x64",
+                         "ternary horizontal 16x16", "inter 4x16", "inter 4x32", "inter 4x64"]
+
 
 class InterStream(NarrowStream):
     def required_kinds(self):
@@ -2488,6 +2493,7 @@ def case_workload_inter(kinds, chroma_only, units_per_segment=5):
 
 
 CASES_THROUGHPUT_TALL = {"workload": lambda: case_workload_inter(TALL_SEGMENTS, False)}
+CASES_THROUGHPUT_CHROMA = {"workload": lambda: case_workload_inter(CHROMA_ALONE_SEGMENTS, True)}
 
 
 # 4:0:0 pictures
@@ -2767,6 +2773,7 @@ CASE_SETS = {
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
     "throughput-tall": (CASES_THROUGHPUT_TALL, os.path.join(CASE_DIRECTORY, "throughput-tall")),
+    "throughput-chroma": (CASES_THROUGHPUT_CHROMA, os.path.join(CASE_DIRECTORY, "throughput-chroma")),
     "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }
 
