@@ -90,8 +90,10 @@ Bits       Field
 19:18      vertical transform, coded the same way
 22:20      coded region width in 4-sample columns, minus 1
 25:23      coded region height in 4-sample rows, minus 1
-32:26      qP, the quantization parameter of the component (Qp'Y, Qp'Cb, Qp'Cr or
-           Qp'CbCr, which include the bit-depth offset), 0 to 75
+32:26      qP, 0 to 75. It is the quantization parameter of the component
+           (Qp'Y, Qp'Cb, Qp'Cr or Qp'CbCr, which include the bit-depth offset),
+           and for a transform-skip TU, Max(QpPrimeTsMin, qP) (ITU-T H.266,
+           clause 8.7.3), because the unit applies no minimum of its own.
 33         1 for an intra TU, 0 for an inter TU; selects the scaling matrix
 35:34      joint Cb-Cr mode (TuCResMode), 0 when joint coding is off
 36         dependent quantization is used in the slice (sh_dep_quant_used_flag)
@@ -265,7 +267,7 @@ Opcode  Packet
         (1) or 4:2:0 (0).
 2       Scaling-list write. Bits 15:8 of the first beat give a word address.
         Each following beat is one 64-bit word, written to that address and
-        the ones after it.
+        the ones after it. Addresses wrap from word 255 to word 0.
 ======  =========================================================================
 
 A packet with any other opcode is read and dropped. The scaling-list store has
@@ -396,8 +398,9 @@ code of 0 as one row, and height codes 6 and 7 as 64 rows. Where the
 rectangle leaves the component's plane, which samples it returns is not
 specified.
 
-From the cycle in which a request is registered, the first beat of its answer
-leaves within five cycles when ``res_ready`` is high and the unit is full.
+Counted from the rising edge at which the request moves, the first beat of
+its answer moves at the fifth edge at the latest when ``res_ready`` is high,
+the unit is full and every earlier answer has left.
 
 Pipeline units
 --------------
@@ -409,8 +412,10 @@ means that every TU before it has been written in full. Requests are
 answered from the oldest full unit. That unit is released, and its store
 becomes free, after width × height × 3/2 samples have left for it, counted
 from its unit-end beat (6,144 for a whole unit, 4,608 for a 64x48 unit).
-Every sample of every answer counts, whatever the rectangles. The next
-request then belongs to the next unit.
+Every sample of every answer counts, whatever the rectangles. A request whose
+answer reaches the count is answered in full from that unit, and its beats
+past the count do not count toward the next unit. The next request then
+belongs to the next unit.
 
 From release 2.3.1 a 4:0:0 unit is released after width × height samples
 (4,096 or 1,024 beats for a whole unit, 3,072 or 768 beats for 64x48). A unit
@@ -428,10 +433,12 @@ one address or resource as follows.
 ===============================================  ===============================================================
 Case                                             Outcome
 ===============================================  ===============================================================
-A request arrives before its unit is full        It waits in the request register. ``req_ready`` stays low once
-                                                 the skid buffer is full. It is answered when the unit is full.
-A third unit starts while two are held           Its first beat waits at the intake (``coef_ready`` low) until the
-                                                 retiring unit is released.
+A request arrives before its unit is full        It waits at the head of the skid buffer, which takes it and one
+                                                 more request. ``req_ready`` then stays low until the unit is
+                                                 full, and the request is answered when the unit is full.
+A third unit starts while two are held           Its first beat waits at the head of the intake's skid buffer,
+                                                 which takes it and one more beat. ``coef_ready`` then stays low
+                                                 until the retiring unit is released.
 A configuration packet behind TUs in flight      It waits at the intake until every earlier beat has left the
                                                  intake and every earlier TU, queued ones included, has
                                                  written its residual. Later TUs use the new settings, earlier
@@ -454,8 +461,9 @@ Joint Cb-Cr derived residual                     Written into the other chroma b
                                                  one, with the same lanes. No TU of the other component stands at
                                                  that place.
 A filling unit and a retiring unit               Independent: each has its own six banks.
-Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified where
-                                                 they overlap, and both areas are covered.
+Two TUs of one component written at one place    Stream error. The residual of both TUs is not specified
+                                                 anywhere in their areas (in both chroma planes for a joint
+                                                 Cb-Cr TU), and both areas are covered.
 A request for a rectangle that cuts a TU, or     Stream error. The answer is still the rectangle in raster
 for one that `Requests and residual`_ does not   order: each sample gives the residual of the TU that covers
 list                                             it, and zero where no header covered it. Every sample counts
@@ -473,7 +481,7 @@ a y of 2, for example)                           residual of a TU in the other r
                                                  decodes bit 9 of a chroma request as 32 rows, so it answers a
                                                  rectangle at a y of 2 mod 4 from 30 rows lower, outside the
                                                  plane.
-A chroma request in a 4:0:0 unit               Stream error. It is answered in full with zeros and counts
+A chroma request in a 4:0:0 unit                 Stream error. It is answered in full with zeros and counts
 (release 2.3.1)                                  toward the unit's release, so the unit is released that many
                                                  beats before its last luma beat, and the rest of its luma is
                                                  answered from the next unit.
@@ -491,7 +499,8 @@ inside a grouped ISP CU                          packet until the pipeline is id
 Reset
 -----
 
-``rst_n`` is the only reset and acts on the rising edge of ``clk``. From the
+``rst_n`` is the only reset and acts on the rising edge of ``clk``. Until
+``rst_n`` is first sampled low, the outputs are not specified. From the
 first edge at which it is sampled low until two cycles after it is first
 sampled high again, ``coef_ready``, ``req_ready`` and ``res_valid`` are low,
 so that no port accepts or offers a transfer while the logic behind it is in
