@@ -10,7 +10,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function throughput-2.1 throughput-tall throughput-chroma signoff clean
+.PHONY: test model cases cases-current unit function throughput-2.1 throughput-chroma signoff clean
 
 # Everything that continuous integration runs
 TEST_STEPS := model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
@@ -29,20 +29,18 @@ cases:
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
 	python3 model/gen_cases.py --set throughput-2.1
-	python3 model/gen_cases.py --set throughput-tall
 	python3 model/gen_cases.py --set throughput-chroma
 	python3 model/gen_cases.py --set mono
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
 	@rm -rf build/cases build/cases-*.log
-	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/throughput-tall \
-		build/cases/throughput-chroma build/cases/mono
+	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/throughput-chroma \
+		build/cases/mono
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
-	python3 model/gen_cases.py --set throughput-tall --out build/cases/throughput-tall > build/cases-throughput-tall.log
 	python3 model/gen_cases.py --set throughput-chroma --out build/cases/throughput-chroma > build/cases-throughput-chroma.log
 	python3 model/gen_cases.py --set mono --out build/cases/mono > build/cases-mono.log
 	diff -rq tests/cases build/cases
@@ -66,11 +64,6 @@ function:
 THROUGHPUT_FLOOR ?= 0.70
 throughput-2.1:
 	scripts/throughput.sh --set throughput-2.1 --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-2.1
-
-# Workload run of tall inter CUs and vertical ternary splits, every component coded, which the testbench's
-# arrays leave no room for in the workload run. It is held to the same floor.
-throughput-tall:
-	scripts/throughput.sh --set throughput-tall --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-tall
 
 # Streams of narrow chroma TUs with chroma alone coded, whose figures the specification states. The run
 # only reports them, with a floor of 0.

@@ -443,7 +443,6 @@ HEADER_COMMAND = {
     "release-2.0": "python3 model/gen_cases.py --set release-2.0",
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
-    "throughput-tall": "python3 model/gen_cases.py --set throughput-tall",
     "throughput-chroma": "python3 model/gen_cases.py --set throughput-chroma",
     "mono": "python3 model/gen_cases.py --set mono",
 }
@@ -635,7 +634,7 @@ def case_workload(units_per_segment=5):
 
 def workload_whole_segments(rng, stream, units_per_segment):
     print("  ideal cycles at 12 lanes, from the second unit of each segment to its end:")
-    for segment in workload_segments():
+    for index, segment in enumerate(workload_segments()):
         luma_tiles = tile_fixed(64, 64, *segment["tile"])
         chroma_tiles = tile_fixed(32, 32, *(segment["chroma_tile"] or (32, 32)))
         for unit_index in range(units_per_segment):
@@ -648,9 +647,10 @@ def workload_whole_segments(rng, stream, units_per_segment):
         cycles = (units_per_segment - 1) * unit_cycles
         unit_samples = 4096 + (2048 if segment["chroma_tile"] else 0)
         coded_samples = (units_per_segment - 1) * unit_samples
-        print(f"    {segment['name']:18s} {len(luma_tiles):3d} luma TUs a unit, {unit_cycles:8,.0f} cycles a unit, "
-              f"{cycles:9,.0f} cycles for {coded_samples:,d} coded samples, {coded_samples / cycles:.3f} samples "
-              f"a cycle")
+        print(f"    segment {index}: {segment['name'] + ';':19s} {len(luma_tiles):3d} luma TUs a unit, "
+              f"{unit_cycles:8,.0f} cycles a unit, {cycles:9,.0f} cycles for {coded_samples:,d} coded samples, "
+              f"{coded_samples / cycles:.3f} samples a cycle")
+    return len(workload_segments())
 
 
 # Mixed traffic
@@ -1339,6 +1339,10 @@ NARROW_ISP_SEGMENTS += [(ISP_HORIZONTAL, size) for size in ((16, 4), (32, 4), (6
                                                             (32, 8), (64, 8))]
 NARROW_INTER_SEGMENTS = ["inter 4x8", "inter 8x4", "ternary 16x16", "SBT 8x8"]
 
+# Tall inter CUs in pairs across 8-wide regions and vertical ternary splits,
+# sent CU by CU. A 64-tall luma TU codes its top 32 rows.
+TALL_SEGMENTS = ["inter 4x16", "inter 4x32", "inter 4x64", "ternary vertical 16x32", "ternary vertical 16x64"]
+
 
 def workload_isp_unit(rng, stream, split, size, first):
     tus = []
@@ -1451,25 +1455,54 @@ def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_c
     return tus
 
 
-def case_workload_narrow(units_per_segment=5):
-    rng = random.Random(1001)
-    stream = NarrowStream("workload")
-    stream.settings(10)
-    workload_whole_segments(rng, stream, units_per_segment)
-
+def workload_isp_segments(rng, stream, units_per_segment, index):
     print("  narrow segments, coded samples and TUs a unit:")
     for split, size in NARROW_ISP_SEGMENTS:
         for unit_index in range(units_per_segment):
             tus = workload_isp_unit(rng, stream, split, size, unit_index == 0)
         name = f"ISP {'vertical' if split == ISP_VERTICAL else 'horizontal'} {size[0]}x{size[1]}"
-        print(f"    {name:28s} {4096:5d} samples, {len(tus):3d} CUs, chroma not coded")
+        print(f"    segment {index}: {name + ';':28s} {4096:5d} samples, {len(tus):3d} CUs, chroma not coded")
+        index += 1
+    return index
+
+
+def workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index, by_cu=False):
+    for unit_index in range(units_per_segment):
+        tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=by_cu)
+    name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
+    samples = sum(tu.width * tu.height for tu in tus)
+    print(f"    segment {index}: {name + ';':39s} {samples:5d} samples, {len(tus):3d} TUs")
+    return index + 1
+
+
+# Release 2.0's workload, with each inter kind once with every component
+# coded and once with chroma alone
+def case_workload_narrow(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = NarrowStream("workload")
+    stream.settings(10)
+    index = workload_whole_segments(rng, stream, units_per_segment)
+    index = workload_isp_segments(rng, stream, units_per_segment, index)
     for kind in NARROW_INTER_SEGMENTS:
         for chroma_only in (False, True):
-            for unit_index in range(units_per_segment):
-                tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0)
-            name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
-            samples = sum(tu.width * tu.height for tu in tus)
-            print(f"    {name:28s} {samples:5d} samples, {len(tus):3d} TUs")
+            index = workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index)
+    write_case(stream)
+
+
+# The current workload codes every component of its inter segments. The
+# streams with chroma alone coded run in the throughput-chroma set, because
+# the tall segments fill the last whole units of the testbench's residual
+# array (170 of them).
+def case_workload_current(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = NarrowStream("workload")
+    stream.settings(10)
+    index = workload_whole_segments(rng, stream, units_per_segment)
+    index = workload_isp_segments(rng, stream, units_per_segment, index)
+    for kind in NARROW_INTER_SEGMENTS:
+        index = workload_inter_segment(rng, stream, kind, False, units_per_segment, index)
+    for kind in TALL_SEGMENTS:
+        index = workload_inter_segment(rng, stream, kind, False, units_per_segment, index, by_cu=True)
     write_case(stream)
 
 
@@ -2377,7 +2410,8 @@ def case_reset_rows():
     check_reset_points(first, second)
 
 
-CASES_2_1 = dict(CASES_2_0, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows, reset=case_reset_rows)
+CASES_2_1 = dict(CASES_2_0, workload=case_workload_current, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows,
+                 reset=case_reset_rows)
 
 
 # Throughput of release 2.1 requests
@@ -2459,15 +2493,8 @@ def case_workload_rows(units_per_segment=5):
 CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
 
 
-# Throughput of tall narrow CUs
+# Throughput of narrow chroma with chroma alone coded
 
-# Tall inter CUs and vertical ternary splits with every component coded. A
-# 64-tall luma TU codes its top 32 rows. The testbench holds the residual of
-# 170 whole units and the workload fills 165, so these segments run as a set
-# of their own.
-TALL_SEGMENTS = ["inter 4x16", "inter 4x32", "inter 4x64", "ternary vertical 16x32", "ternary vertical 16x64"]
-
-# Narrow chroma with chroma alone coded, for the specification's figures
 CHROMA_ALONE_SEGMENTS = ["ternary vertical 16x16", "ternary vertical 16x32", "ternary vertical 16x64",
                          "ternary horizontal 16x16", "inter 4x16", "inter 4x32", "inter 4x64"]
 
@@ -2477,23 +2504,18 @@ class InterStream(NarrowStream):
         return ["chroma TUs with a side of 2", "TUs at an offset of 2"]
 
 
-# The testbench measures a case named workload, so each set keeps that name
-def case_workload_inter(kinds, chroma_only, units_per_segment=5):
+# The testbench measures a case named workload, so the set keeps that name
+def case_workload_chroma(units_per_segment=5):
     rng = random.Random(1001)
     stream = InterStream("workload")
     stream.settings(10)
-    coded = "chroma alone" if chroma_only else "every component"
     print("  segments, with the coded samples and TUs of a unit:")
-    for index, kind in enumerate(kinds):
-        for unit_index in range(units_per_segment):
-            tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=True)
-        samples = sum(tu.width * tu.height for tu in tus)
-        print(f"    segment {index}: {kind}, {coded}; {samples} samples, {len(tus)} TUs")
+    for index, kind in enumerate(CHROMA_ALONE_SEGMENTS):
+        workload_inter_segment(rng, stream, kind, True, units_per_segment, index, by_cu=True)
     write_case(stream)
 
 
-CASES_THROUGHPUT_TALL = {"workload": lambda: case_workload_inter(TALL_SEGMENTS, False)}
-CASES_THROUGHPUT_CHROMA = {"workload": lambda: case_workload_inter(CHROMA_ALONE_SEGMENTS, True)}
+CASES_THROUGHPUT_CHROMA = {"workload": case_workload_chroma}
 
 
 # 4:0:0 pictures
@@ -2772,7 +2794,6 @@ CASE_SETS = {
     "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
-    "throughput-tall": (CASES_THROUGHPUT_TALL, os.path.join(CASE_DIRECTORY, "throughput-tall")),
     "throughput-chroma": (CASES_THROUGHPUT_CHROMA, os.path.join(CASE_DIRECTORY, "throughput-chroma")),
     "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }

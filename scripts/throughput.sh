@@ -38,9 +38,14 @@ if [ -z "$cases" ]; then
         || { tail -5 "$out/generate.log"; fail "the generator stopped, see $out/generate.log"; }
     sed -n 's/^    segment \([0-9]*\): \([^;]*\);.*/\1 \2/p' "$out/generate.log" > "$names"
     [ -s "$names" ] || fail "the generator named no segment, see $out/generate.log"
-    if ! diff -rq "$cases" "$root/tests/cases/$case_set" > /dev/null 2>&1; then
-        echo "throughput: note: the stream differs from the committed one in tests/cases/$case_set"
-    fi
+    committed=$root/tests/cases/$case_set
+    [ "$case_set" = 2.1 ] && committed=$root/tests/cases
+    for file in workload.coef.hex workload.req.hex workload.res.hex; do
+        if ! cmp -s "$cases/$file" "$committed/$file"; then
+            echo "throughput: note: the stream differs from the committed one in ${committed#$root/}"
+            break
+        fi
+    done
 else
     cases=$(realpath -e "$cases" 2> /dev/null) || fail "no case folder $cases"
     : > "$names"
