@@ -13,9 +13,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: test model cases cases-current unit function throughput-2.1 throughput-chroma signoff clean
 
 # Everything that continuous integration runs
-TEST_STEPS := model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
+TEST_STEPS := model cases-current unit function throughput-2.1 throughput-chroma check-cycles check-xcheck flow-ci
 test: $(TEST_STEPS)
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "test: model, cases, unit, function, release 2.1 and chroma-alone throughput, cycle identity, four-state and placed-flow checks passed"
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
 
 # Reference model self-test
@@ -65,10 +65,12 @@ THROUGHPUT_FLOOR ?= 0.70
 throughput-2.1:
 	scripts/throughput.sh --set throughput-2.1 --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-2.1
 
-# Streams of narrow chroma TUs with chroma alone coded, whose figures the specification states. The run
-# only reports them, with a floor of 0.
+# Workload run of narrow chroma streams with chroma alone coded. The specification holds every unit of such a
+# stream to the cycles that 4K60 allows a 64x64 unit at 943 ps, not to a rate in samples a cycle.
+CHROMA_UNIT_CYCLES ?= 8727
 throughput-chroma:
-	scripts/throughput.sh --set throughput-chroma --floor 0 --out $(CHECK_DIR)/throughput-chroma
+	scripts/throughput.sh --set throughput-chroma --floor 0 --unit-cycles $(CHROMA_UNIT_CYCLES) \
+		--out $(CHECK_DIR)/throughput-chroma
 
 # Own checks: scan shift through every chain, unknown control outputs after reset,
 # the clock report for the notch, and the floorplan and cell targets

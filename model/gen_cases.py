@@ -2495,8 +2495,13 @@ CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
 
 # Throughput of narrow chroma with chroma alone coded
 
-CHROMA_ALONE_SEGMENTS = ["ternary vertical 16x16", "ternary vertical 16x32", "ternary vertical 16x64",
-                         "ternary horizontal 16x16", "inter 4x16", "inter 4x32", "inter 4x64"]
+# Each segment is an inter kind and whether its CUs are sent one by one. The
+# last four are the workload's narrow inter kinds, sent in parse order as the
+# workload sends them.
+CHROMA_ALONE_SEGMENTS = [("ternary vertical 16x16", True), ("ternary vertical 16x32", True),
+                         ("ternary vertical 16x64", True), ("ternary horizontal 16x16", True), ("inter 4x16", True),
+                         ("inter 4x32", True), ("inter 4x64", True)]
+CHROMA_ALONE_SEGMENTS += [(kind, False) for kind in NARROW_INTER_SEGMENTS]
 
 
 class InterStream(NarrowStream):
@@ -2510,8 +2515,8 @@ def case_workload_chroma(units_per_segment=5):
     stream = InterStream("workload")
     stream.settings(10)
     print("  segments, with the coded samples and TUs of a unit:")
-    for index, kind in enumerate(CHROMA_ALONE_SEGMENTS):
-        workload_inter_segment(rng, stream, kind, True, units_per_segment, index, by_cu=True)
+    for index, (kind, by_cu) in enumerate(CHROMA_ALONE_SEGMENTS):
+        workload_inter_segment(rng, stream, kind, True, units_per_segment, index, by_cu=by_cu)
     write_case(stream)
 
 

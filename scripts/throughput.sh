@@ -1,12 +1,13 @@
 #!/bin/bash
 # Throughput of a case set's workload stream
-# Usage: scripts/throughput.sh [--set NAME] [--cases DIR] [--floor X] [--out DIR]
+# Usage: scripts/throughput.sh [--set NAME] [--cases DIR] [--floor X] [--unit-cycles N] [--out DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 case_set=throughput-2.1
 cases=""
 floor=0.70
+unit_cycles=""
 out=""
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
@@ -20,11 +21,13 @@ while [ $# -gt 0 ]; do
         --set) case_set=${2:?--set needs a case set}; shift 2 ;;
         --cases) cases=${2:?--cases needs a folder}; shift 2 ;;
         --floor) floor=${2:?--floor needs a figure}; shift 2 ;;
+        --unit-cycles) unit_cycles=${2:?--unit-cycles needs a count}; shift 2 ;;
         --out) out=${2:?--out needs a folder}; shift 2 ;;
         *) fail "unknown argument $1" ;;
     esac
 done
 [[ $floor =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "floor $floor is not a number"
+[[ -z $unit_cycles || $unit_cycles =~ ^[1-9][0-9]*$ ]] || fail "unit cycles $unit_cycles is not a count"
 out=$(realpath -m "${out:-$root/build/checks/$case_set}")
 mkdir -p "$out"
 rm -rf "${out:?}/cases" "$out"/{generate.log,segments.txt,files.f,run.log}
@@ -71,12 +74,13 @@ status=0
     "$out/run.log" +test=workload "+cases=$cases" "+period_ns=$period") || status=$?
 echo "throughput: simulated in $((SECONDS - started)) s, exit $status"
 
-# Read every segment's figure and the worst one, and hold them to the floor
-python3 - "$out/run.log" "$names" "$floor" "$status" <<'PYTHON'
+# Read every segment's figure and the worst one, and hold them to the floor and the cycles a unit
+python3 - "$out/run.log" "$names" "$floor" "$status" "$unit_cycles" <<'PYTHON'
 import re
 import sys
 
 log_path, names_path, floor, status = sys.argv[1], sys.argv[2], float(sys.argv[3]), int(sys.argv[4])
+unit_limit = int(sys.argv[5]) if sys.argv[5] else None
 lines = open(log_path, errors="replace").read().splitlines()
 names = dict(line.split(" ", 1) for line in open(names_path).read().splitlines())
 problems = []
@@ -122,12 +126,20 @@ if not any(line.startswith("BENCH PASS") for line in lines) and (failures or not
     problems.append("no BENCH PASS")
 problems += failures[:4]
 
-# print the table and the verdict
-print(f"{'segment':>7}  {'configuration':40s} {'samples':>8} {'cycles':>8} {'per cycle':>10}")
+# print the table and the verdict; a unit's cycles are the segment's cycles
+# over its fill periods, which number its units less two
+print(f"{'segment':>7}  {'configuration':40s} {'samples':>8} {'cycles':>8} {'per cycle':>10} {'a unit':>8}")
 for index, units, shape, samples, cycles, rate in segments:
     name = names.get(index, f"{units} units of {shape} TUs")
-    mark = "" if float(rate) >= floor else "  below the floor"
-    print(f"{index:>7}  {name:40s} {int(samples):8,d} {int(cycles):8,d} {rate:>10}{mark}")
+    per_unit = int(cycles) / (int(units) - 2)
+    marks = []
+    if float(rate) < floor:
+        marks.append("below the floor")
+    if unit_limit and per_unit > unit_limit:
+        marks.append(f"over {unit_limit:,d} cycles a unit")
+        problems.append(f"segment {index} takes {per_unit:,.1f} cycles a unit, over {unit_limit:,d}")
+    mark = "".join(f"  {text}" for text in marks)
+    print(f"{index:>7}  {name:40s} {int(samples):8,d} {int(cycles):8,d} {rate:>10} {per_unit:8,.1f}{mark}")
 if not segments:
     problems.append("no segment figures")
 else:
@@ -142,4 +154,8 @@ if problems:
     print(f"throughput: FAIL, see {log_path}")
     sys.exit(1)
 print(f"throughput: PASS, worst segment {worst[0]} at {worst[5]} samples a cycle, floor {floor:.2f}")
+if unit_limit:
+    slowest = max(segments, key=lambda segment: int(segment[4]) / (int(segment[1]) - 2))
+    print(f"throughput: PASS, slowest segment {slowest[0]} at {int(slowest[4]) / (int(slowest[1]) - 2):,.1f} cycles "
+          f"a unit, limit {unit_limit:,d}")
 PYTHON
