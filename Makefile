@@ -10,38 +10,41 @@ include flow/handoff.mk
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function throughput-2.1 signoff clean
+.PHONY: test model cases cases-current unit function throughput-2.1 throughput-chroma signoff clean
 
 # Everything that continuous integration runs
-TEST_STEPS := model cases-current unit function throughput-2.1 check-cycles check-xcheck flow-ci
+TEST_STEPS := model cases-current unit function throughput-2.1 throughput-chroma check-cycles check-xcheck flow-ci
 test: $(TEST_STEPS)
-	@echo "test: model, cases, unit, function, release 2.1 throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "test: model, cases, unit, function, release 2.1 and chroma-alone throughput, cycle identity, four-state and placed-flow checks passed"
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
 
 # Reference model self-test
 model:
 	python3 model/test_model.py
 
-# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1, the release 2.1 throughput set
+# Regenerate the bench cases, the regression sets of releases 2.0 and 1.1, the throughput sets
 # and the 4:0:0 set
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --set release-2.0
 	python3 model/gen_cases.py --set release-1.1
 	python3 model/gen_cases.py --set throughput-2.1
+	python3 model/gen_cases.py --set throughput-chroma
 	python3 model/gen_cases.py --set mono
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
 	@rm -rf build/cases build/cases-*.log
-	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/mono
+	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/throughput-chroma \
+		build/cases/mono
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
+	python3 model/gen_cases.py --set throughput-chroma --out build/cases/throughput-chroma > build/cases-throughput-chroma.log
 	python3 model/gen_cases.py --set mono --out build/cases/mono > build/cases-mono.log
 	diff -rq tests/cases build/cases
-	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets, of the throughput set and of the 4:0:0 set match the generator"
+	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets, of the throughput sets and of the 4:0:0 set match the generator"
 
 # Unit tests: the passes' matrix lookup, the passes on narrow TUs, the dequantizer and
 # coefficient buffer, the banks with retire, and the 4:0:0 flag that each unit's count loads
@@ -61,6 +64,13 @@ function:
 THROUGHPUT_FLOOR ?= 0.70
 throughput-2.1:
 	scripts/throughput.sh --set throughput-2.1 --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-2.1
+
+# Workload run of narrow chroma streams with chroma alone coded. The specification holds every unit of such a
+# stream to the cycles that 4K60 allows a 64x64 unit at 943 ps, not to a rate in samples a cycle.
+CHROMA_UNIT_CYCLES ?= 8727
+throughput-chroma:
+	scripts/throughput.sh --set throughput-chroma --floor 0 --unit-cycles $(CHROMA_UNIT_CYCLES) \
+		--out $(CHECK_DIR)/throughput-chroma
 
 # Own checks: scan shift through every chain, unknown control outputs after reset,
 # the clock report for the notch, and the floorplan and cell targets

@@ -443,6 +443,7 @@ HEADER_COMMAND = {
     "release-2.0": "python3 model/gen_cases.py --set release-2.0",
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
+    "throughput-chroma": "python3 model/gen_cases.py --set throughput-chroma",
     "mono": "python3 model/gen_cases.py --set mono",
 }
 case_set = "2.1"
@@ -633,7 +634,7 @@ def case_workload(units_per_segment=5):
 
 def workload_whole_segments(rng, stream, units_per_segment):
     print("  ideal cycles at 12 lanes, from the second unit of each segment to its end:")
-    for segment in workload_segments():
+    for index, segment in enumerate(workload_segments()):
         luma_tiles = tile_fixed(64, 64, *segment["tile"])
         chroma_tiles = tile_fixed(32, 32, *(segment["chroma_tile"] or (32, 32)))
         for unit_index in range(units_per_segment):
@@ -646,9 +647,10 @@ def workload_whole_segments(rng, stream, units_per_segment):
         cycles = (units_per_segment - 1) * unit_cycles
         unit_samples = 4096 + (2048 if segment["chroma_tile"] else 0)
         coded_samples = (units_per_segment - 1) * unit_samples
-        print(f"    {segment['name']:18s} {len(luma_tiles):3d} luma TUs a unit, {unit_cycles:8,.0f} cycles a unit, "
-              f"{cycles:9,.0f} cycles for {coded_samples:,d} coded samples, {coded_samples / cycles:.3f} samples "
-              f"a cycle")
+        print(f"    segment {index}: {segment['name'] + ';':19s} {len(luma_tiles):3d} luma TUs a unit, "
+              f"{unit_cycles:8,.0f} cycles a unit, {cycles:9,.0f} cycles for {coded_samples:,d} coded samples, "
+              f"{coded_samples / cycles:.3f} samples a cycle")
+    return len(workload_segments())
 
 
 # Mixed traffic
@@ -1337,6 +1339,10 @@ NARROW_ISP_SEGMENTS += [(ISP_HORIZONTAL, size) for size in ((16, 4), (32, 4), (6
                                                             (32, 8), (64, 8))]
 NARROW_INTER_SEGMENTS = ["inter 4x8", "inter 8x4", "ternary 16x16", "SBT 8x8"]
 
+# Tall inter CUs in pairs across 8-wide regions and vertical ternary splits,
+# sent CU by CU. A 64-tall luma TU codes its top 32 rows.
+TALL_SEGMENTS = ["inter 4x16", "inter 4x32", "inter 4x64", "ternary vertical 16x32", "ternary vertical 16x64"]
+
 
 def workload_isp_unit(rng, stream, split, size, first):
     tus = []
@@ -1357,29 +1363,45 @@ def inter_layout(kind):
     chroma = []
     luma_rects = []
     chroma_rects = []
-    if kind in ("inter 4x8", "inter 8x4"):
+    if kind.startswith("inter 4x"):
+        height = int(kind.removeprefix("inter 4x"))
+        half = height // 2
+        for x, y, _, _ in tile_fixed(64, 64, 8, height):
+            parts = [(x, y, 4, height), (x + 4, y, 4, height)]
+            chroma += [(x // 2, y // 2, 2, half), (x // 2 + 2, y // 2, 2, half)]
+            luma += [(part, DCT2, DCT2) for part in parts]
+            luma_rects += parts
+            chroma_rects.append((x // 2, y // 2, 4, half))
+    elif kind == "inter 8x4":
         for x, y, _, _ in tile_fixed(64, 64, 8, 8):
-            if kind == "inter 4x8":
-                parts = [(x, y, 4, 8), (x + 4, y, 4, 8)]
-                chroma += [(x // 2, y // 2, 2, 4), (x // 2 + 2, y // 2, 2, 4)]
-            else:
-                parts = [(x, y, 8, 4), (x, y + 4, 8, 4)]
-                chroma += [(x // 2, y // 2, 4, 2), (x // 2, y // 2 + 2, 4, 2)]
+            parts = [(x, y, 8, 4), (x, y + 4, 8, 4)]
+            chroma += [(x // 2, y // 2, 4, 2), (x // 2, y // 2 + 2, 4, 2)]
             luma += [(part, DCT2, DCT2) for part in parts]
             luma_rects += parts
             chroma_rects.append((x // 2, y // 2, 4, 4))
-    elif kind == "ternary 16x16":
-        for x, y, _, _ in tile_fixed(64, 64, 16, 16):
+
+    # "ternary 16x16" alternates vertical and horizontal regions, and a
+    # direction in the name splits every region that way
+    elif kind.startswith("ternary"):
+        words = kind.split()
+        height = int(words[-1].removeprefix("16x"))
+        half = height // 2
+        for x, y, _, _ in tile_fixed(64, 64, 16, height):
             chroma_x, chroma_y = x // 2, y // 2
-            if (x // 16 + y // 16) % 2 == 0:
-                parts = [(x, y, 4, 16), (x + 4, y, 8, 16), (x + 12, y, 4, 16)]
-                chroma += [(chroma_x, chroma_y, 2, 8), (chroma_x + 2, chroma_y, 4, 8), (chroma_x + 6, chroma_y, 2, 8)]
+            if len(words) == 2:
+                vertical = (x // 16 + y // 16) % 2 == 0
+            else:
+                vertical = words[1] == "vertical"
+            if vertical:
+                parts = [(x, y, 4, height), (x + 4, y, 8, height), (x + 12, y, 4, height)]
+                chroma += [(chroma_x, chroma_y, 2, half), (chroma_x + 2, chroma_y, 4, half),
+                           (chroma_x + 6, chroma_y, 2, half)]
             else:
                 parts = [(x, y, 16, 4), (x, y + 4, 16, 8), (x, y + 12, 16, 4)]
                 chroma += [(chroma_x, chroma_y, 8, 2), (chroma_x, chroma_y + 2, 8, 4), (chroma_x, chroma_y + 6, 8, 2)]
             luma += [(part, DCT2, DCT2) for part in parts]
             luma_rects += parts
-            chroma_rects.append((chroma_x, chroma_y, 8, 8))
+            chroma_rects.append((chroma_x, chroma_y, 8, half))
     else:
         for index, (x, y, _, _) in enumerate(tile_fixed(64, 64, 8, 8)):
             vertical = index % 2 == 0
@@ -1400,7 +1422,9 @@ def inter_layout(kind):
     return luma, chroma, luma_rects, chroma_rects
 
 
-def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False):
+# With by_cu, each CU sends its luma TU, then its Cb and Cr TUs, CUs in
+# z-order. Otherwise each 32x32 quadrant sends its luma before its chroma.
+def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_cu=False):
     luma, chroma, luma_rects, chroma_rects = inter_layout(kind)
 
     # request the chroma the release 2.1 way, for a RowStream
@@ -1408,41 +1432,77 @@ def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False):
         chroma_rects = [(rect, request) for request in chroma_rects
                         for rect, _ in rows_apart(request, [area for area in chroma if overlap_area(request, area)])]
 
-    tus = []
+    luma_tus = []
     if not chroma_only:
         for tile, horizontal, vertical in luma:
             tu = new_tu(LUMA, tile, horizontal, vertical, rng.randint(36, 42), False, True)
             fill_dense(rng, tu, small_dense_level)
-            tus.append(tu)
+            luma_tus.append(tu)
+    chroma_tus = []
     for rect in chroma:
         for component in (CB, CR):
             tu = make_tu(component, *rect, DCT2, DCT2, rng.randint(36, 42), False, True)
             fill_narrow(rng, tu, small_dense_level, full=True)
-            tus.append(tu)
-    stream.unit_with_tus(sorted(tus, key=parse_key), 64, 64, luma_rects, chroma_rects, "reverse scan", rng,
-                         segment_start=first)
+            chroma_tus.append(tu)
+
+    if by_cu:
+        tus = []
+        for index in sorted(range(len(chroma)), key=lambda index: tile_key(luma[index][0])):
+            tus += luma_tus[index:index + 1] + chroma_tus[2 * index:2 * index + 2]
+    else:
+        tus = sorted(luma_tus + chroma_tus, key=parse_key)
+    stream.unit_with_tus(tus, 64, 64, luma_rects, chroma_rects, "reverse scan", rng, segment_start=first)
     return tus
 
 
-def case_workload_narrow(units_per_segment=5):
-    rng = random.Random(1001)
-    stream = NarrowStream("workload")
-    stream.settings(10)
-    workload_whole_segments(rng, stream, units_per_segment)
-
+def workload_isp_segments(rng, stream, units_per_segment, index):
     print("  narrow segments, coded samples and TUs a unit:")
     for split, size in NARROW_ISP_SEGMENTS:
         for unit_index in range(units_per_segment):
             tus = workload_isp_unit(rng, stream, split, size, unit_index == 0)
         name = f"ISP {'vertical' if split == ISP_VERTICAL else 'horizontal'} {size[0]}x{size[1]}"
-        print(f"    {name:28s} {4096:5d} samples, {len(tus):3d} CUs, chroma not coded")
+        print(f"    segment {index}: {name + ';':28s} {4096:5d} samples, {len(tus):3d} CUs, chroma not coded")
+        index += 1
+    return index
+
+
+def workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index, by_cu=False):
+    for unit_index in range(units_per_segment):
+        tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=by_cu)
+    name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
+    samples = sum(tu.width * tu.height for tu in tus)
+    print(f"    segment {index}: {name + ';':39s} {samples:5d} samples, {len(tus):3d} TUs")
+    return index + 1
+
+
+# Release 2.0's workload, with each inter kind once with every component
+# coded and once with chroma alone
+def case_workload_narrow(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = NarrowStream("workload")
+    stream.settings(10)
+    index = workload_whole_segments(rng, stream, units_per_segment)
+    index = workload_isp_segments(rng, stream, units_per_segment, index)
     for kind in NARROW_INTER_SEGMENTS:
         for chroma_only in (False, True):
-            for unit_index in range(units_per_segment):
-                tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0)
-            name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
-            samples = sum(tu.width * tu.height for tu in tus)
-            print(f"    {name:28s} {samples:5d} samples, {len(tus):3d} TUs")
+            index = workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index)
+    write_case(stream)
+
+
+# The current workload codes every component of its inter segments. The
+# streams with chroma alone coded run in the throughput-chroma set, because
+# the tall segments fill the last whole units of the testbench's residual
+# array (170 of them).
+def case_workload_current(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = NarrowStream("workload")
+    stream.settings(10)
+    index = workload_whole_segments(rng, stream, units_per_segment)
+    index = workload_isp_segments(rng, stream, units_per_segment, index)
+    for kind in NARROW_INTER_SEGMENTS:
+        index = workload_inter_segment(rng, stream, kind, False, units_per_segment, index)
+    for kind in TALL_SEGMENTS:
+        index = workload_inter_segment(rng, stream, kind, False, units_per_segment, index, by_cu=True)
     write_case(stream)
 
 
@@ -2350,7 +2410,8 @@ def case_reset_rows():
     check_reset_points(first, second)
 
 
-CASES_2_1 = dict(CASES_2_0, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows, reset=case_reset_rows)
+CASES_2_1 = dict(CASES_2_0, workload=case_workload_current, mixed=case_mixed_rows, slowrecon=case_slowrecon_rows,
+                 reset=case_reset_rows)
 
 
 # Throughput of release 2.1 requests
@@ -2430,6 +2491,36 @@ def case_workload_rows(units_per_segment=5):
 
 
 CASES_THROUGHPUT_2_1 = {"workload": case_workload_rows}
+
+
+# Throughput of narrow chroma with chroma alone coded
+
+# Each segment is an inter kind and whether its CUs are sent one by one. The
+# last four are the workload's narrow inter kinds, sent in parse order as the
+# workload sends them.
+CHROMA_ALONE_SEGMENTS = [("ternary vertical 16x16", True), ("ternary vertical 16x32", True),
+                         ("ternary vertical 16x64", True), ("ternary horizontal 16x16", True), ("inter 4x16", True),
+                         ("inter 4x32", True), ("inter 4x64", True)]
+CHROMA_ALONE_SEGMENTS += [(kind, False) for kind in NARROW_INTER_SEGMENTS]
+
+
+class InterStream(NarrowStream):
+    def required_kinds(self):
+        return ["chroma TUs with a side of 2", "TUs at an offset of 2"]
+
+
+# The testbench measures a case named workload, so the set keeps that name
+def case_workload_chroma(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = InterStream("workload")
+    stream.settings(10)
+    print("  segments, with the coded samples and TUs of a unit:")
+    for index, (kind, by_cu) in enumerate(CHROMA_ALONE_SEGMENTS):
+        workload_inter_segment(rng, stream, kind, True, units_per_segment, index, by_cu=by_cu)
+    write_case(stream)
+
+
+CASES_THROUGHPUT_CHROMA = {"workload": case_workload_chroma}
 
 
 # 4:0:0 pictures
@@ -2708,6 +2799,7 @@ CASE_SETS = {
     "release-2.0": (CASES_2_0, os.path.join(CASE_DIRECTORY, "release-2.0")),
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
+    "throughput-chroma": (CASES_THROUGHPUT_CHROMA, os.path.join(CASE_DIRECTORY, "throughput-chroma")),
     "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }
 
