@@ -1054,10 +1054,13 @@ its 256-cycle row pass would allow.
 Narrow configurations
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every narrow configuration must also sustain 0.70 samples a cycle in a stream
-of its own kind, chroma-only streams of narrow chroma TUs included. The
-segments of release 1.1 keep 0.727, and the workload figure, the lowest
-segment, may fall to that of a narrow segment but not below 0.70.
+Every narrow configuration with every component coded must also sustain
+0.70 samples a cycle in a stream of its own kind, at every height that it
+occurs. A stream that codes chroma alone can fall below 0.70, since its units
+hold a third of the samples of a full unit, but each of its units must fill
+within 8,727 cycles, the time in which 0.704 samples a cycle fill a 64x64 unit
+of 6,144 samples. The workload figure, the lowest segment, may fall to that
+of a narrow segment but not below 0.70.
 
 The table below gives a computed and a measured figure for each
 configuration. Each computed row is one CU, or one 16x16 region for the
@@ -1264,22 +1267,22 @@ of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 0.747
    * - inter 4x8, all coded
      - 48
-     - 16
+     - 13.3
      - 5.3
      - 19
      - 8
      - 2.53
-     - 1.71
+     - 1.89
      - 4.00
      - 1.028
    * - inter 4x8, chroma alone
      - 16
-     - 5.3
+     - 2.7
      - none
      - 10
      - 8
      - 1.60
-     - 1.20
+     - 1.50
      - 1.33
      - 0.761
    * - inter 8x4, all coded
@@ -1302,26 +1305,76 @@ of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.50
      - 1.33
      - 0.798
+   * - inter 4x16, all coded
+     - 96
+     - 53.3
+     - 10.7
+     - 35
+     - 16
+     - 1.80
+     - 1.47
+     - 4.00
+     - 1.116
+   * - inter 4x32, all coded
+     - 192
+     - 213.3
+     - 21.3
+     - 67
+     - 32
+     - 0.90
+     - 0.85
+     - 4.00
+     - 0.719
+   * - inter 4x64, all coded
+     - 384
+     - 512.0
+     - 42.7
+     - 99
+     - 64
+     - 0.75
+     - 0.73
+     - 4.00
+     - 0.750
    * - ternary vertical 16x16, all coded
      - 384
-     - 234.7
+     - 213.3
      - 74.7
      - 121
      - 112
-     - 1.64
-     - 1.42
+     - 1.80
+     - 1.54
      - 4.00
-     - 1.244
+     - 1.236 (alternating)
    * - ternary vertical 16x16, chroma alone
      - 128
-     - 64
+     - 42.7
      - 10.7
      - 54
      - 112
      - 1.14
      - 1.14
      - 1.33
-     - 0.911
+     - 0.717
+   * - ternary vertical 16x32, all coded
+     - 768
+     - 853.3
+     - 149.3
+     - 233
+     - 224
+     - 0.90
+     - 0.86
+     - 4.00
+     - 0.752
+   * - ternary vertical 16x64, all coded
+     - 1,536
+     - 2,048.0
+     - 298.7
+     - 329
+     - 448
+     - 0.75
+     - 0.74
+     - 4.00
+     - 0.722
    * - ternary horizontal 16x16, all coded
      - 384
      - 88.7
@@ -1331,7 +1384,7 @@ of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 1.80
      - 1.54
      - 4.00
-     - 1.244
+     - 1.236 (alternating)
    * - ternary horizontal 16x16, chroma alone
      - 128
      - 16
@@ -1341,51 +1394,51 @@ of `Cost of a TU`_ and `Narrow lines`_, with these choices:
      - 2.67
      - 1.92
      - 1.33
-     - 0.911
+     - 1.227
    * - SBT 8x8, half, all coded
      - 64
-     - 26.7
+     - 24.0
      - 10.7
      - 19
      - 8
-     - 2.40
-     - 1.66
      - 2.67
-     - 1.269
+     - 1.78
+     - 2.67
+     - 1.270
    * - SBT 8x8, half, chroma alone
      - 32
-     - 5.3
+     - 2.7
      - none
      - 10
      - 8
      - 3.20
-     - 2.40
+     - 3.00
      - 1.33
      - 1.333
    * - SBT 16x16, quarter, all coded
      - 128
-     - 106.7
+     - 96.0
      - 21.3
      - 35
      - 16
-     - 1.20
-     - 1.08
+     - 1.33
+     - 1.19
      - 1.33
      - not run
    * - SBT 16x16, quarter, chroma alone
      - 64
-     - 21.3
+     - 10.7
      - none
      - 18
      - 16
-     - 3.00
-     - 2.18
+     - 3.56
+     - 3.43
      - 0.67
      - not run
 
-The measured column comes from the workload run on the integrated RTL of
-commit ``c62c29f``, to three decimals. Its figures depend on how the
-segments are built:
+The measured column comes from the workload run, and for chroma alone from
+the chroma-alone set (``make throughput-chroma``), on release 3.1's RTL, to
+three decimals. Its figures depend on how the segments are built:
 
 - Every TU or grouped CU codes the whole region that zero-out keeps, with
   every level nonzero and of magnitude 1 to 8, and draws its qP uniformly
@@ -1403,14 +1456,48 @@ segments are built:
   rectangle. The ISP segments code no chroma and request each chroma plane
   as one 32x32 rectangle. A chroma-alone segment still requests every luma
   rectangle and gets zeros for it.
+- The segments of 4-wide inter CUs 16 to 64 tall and of vertical ternary
+  splits of 16x32 and 16x64 regions send each CU whole, luma, Cb and Cr, CU
+  by CU in z-order. The chroma of each 8-wide region of two such CUs is one
+  4-wide rectangle in each plane, and that of each ternary region one 8-wide
+  rectangle.
 - The SBT segment alternates vertical and horizontal halves from CU to CU,
   and the side of the coded half every two CUs.
 
-The workload's ternary segments alternate vertical and horizontal regions,
-so one figure stands in both rows of each. The lowest narrow segments are the 4x16 and 4x32 ISP CUs at
-0.727273, and that is the run's figure, a little below the 0.727359 of the
-16x16 DST-VII segment, which the segments of release 1.1 keep. Those gave
-0.727 to 0.898 on the same run.
+The workload's ternary 16x16 segment alternates vertical and horizontal
+regions, so its figure stands in both rows with every component coded. The
+chroma-alone set measures the two kinds of region apart. The lowest segment
+of the workload is that of the 4x32 inter CUs at 0.719101, which is the run's
+figure. Their 2x16 chroma TUs take 21.3 column-pass cycles each, but a chunk
+of such a TU holds three groups of two rows, twelve partial writes, and the
+pass's write port takes one every two cycles, so the chunk's 16 steps wait
+for 24 cycles of writes. The 4x16 and 4x32 ISP CUs give 0.727273 and the
+segments of release 1.1 0.727 to 0.898 on the same run.
+
+Streams that code chroma alone are held to the unit time of 8,727 cycles.
+The chroma-alone set measures them, with the cycles a unit taken over the
+same fill periods as the workload figure:
+
+=========================================  ================  =============
+Stream, chroma alone                       Samples a cycle   Cycles a unit
+=========================================  ================  =============
+ternary vertical 16x16                     0.717             2,855
+ternary vertical 16x32                     0.599             3,421
+ternary vertical 16x64                     0.606             3,381
+ternary horizontal 16x16                   1.227             1,669
+ternary 16x16, alternating                 0.928             2,206
+inter 4x8                                  0.761             2,692
+inter 4x16                                 1.063             1,927
+inter 4x32                                 0.835             2,453
+inter 4x64                                 0.750             2,731
+inter 8x4                                  0.798             2,565
+SBT 8x8                                    1.333             1,536
+=========================================  ================  =============
+
+The vertical ternary splits of 16x32 and 16x64 regions are the slowest,
+because the chroma bank limits them: each row of their 4-wide TU at an x of
+2 mod 4 takes 10 bank cycles. The slowest unit still fills in 39% of the
+unit time.
 
 The hardest pass figures are those of the 4x16 and 16x4 ISP CUs, 64 / 89.3 =
 0.72 with the full overhead (Melfi-IQT design review, N6). A grouped CU pays
@@ -1454,7 +1541,8 @@ its chunks wait while the banks merge. Such a stream does not occur on its
 own. A 4x2 chroma TU at that x belongs to an 8-wide CU at a luma x of 4 mod 8,
 and an 8-wide CU lies there only in the middle of a vertical ternary split,
 beside two 4-wide CUs whose chroma is 2 wide. The stream of its own kind is
-the ternary split, whose chroma-alone segment measures 0.911. A second result
+the ternary split, whose vertical chroma-alone stream measures 0.717 and
+fills a unit in 2,855 cycles. A second result
 stage in the row pass would remove the weakness at a cost of about 440
 flops.
 
@@ -1463,7 +1551,9 @@ Workload figure
 
 The testbench's workload run streams one segment of at least five whole
 pipeline units for each row of the release 1.1 table, and one for each narrow
-configuration that it measures (24 segments), with reconstruction requesting every TU or rectangle at once
+configuration with every component coded that it measures (25 segments, 34
+in all, 170 units, which is as many as the testbench's residual array
+holds), with reconstruction requesting every TU or rectangle at once
 and taking every beat as soon as it is offered. In a segment
 of units 1 to *N*, the figure is the coded samples of units 2 to *N* − 1 over
 the cycles from the first residual beat of unit 2 to the first residual beat
