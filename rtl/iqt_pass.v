@@ -310,7 +310,6 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    form_four;
     reg  [GROUPS-1:0]    form_span;
     reg  [GROUPS*2-1:0]  form_layout;
-    reg  [GROUPS-1:0]    form_dual;
     reg  [HALVES*3-1:0]  form_window;
     reg  [SLOTS-1:0]     form_slot_next;
 
@@ -368,7 +367,6 @@ module iqt_pass #(
         form_four = {GROUPS{1'b0}};
         form_span = {GROUPS{1'b0}};
         form_layout = {GROUPS*2{1'b0}};
-        form_dual = {GROUPS{1'b0}};
         form_window = {HALVES*3{1'b0}};
         form_slot_next = {SLOTS{1'b0}};
         item_size = 6'd0;
@@ -514,7 +512,6 @@ module iqt_pass #(
                 form_layout[2*g +: 2] = !tu_dct[c] ? PLAIN : (tu_four[c] ? ROW_FOUR : ROW_PAIR);
             else
                 form_layout[2*g +: 2] = tu_dual[c] ? COLUMN_DUAL : (tu_dct[c] ? COLUMN_PAIR : PLAIN);
-            form_dual[g] = ~ROW & tu_dual[c];
             form_groups[25*g +: 25] = 25'd0;
             form_groups[25*g] = form_valid[g];
             form_groups[25*g+1] = which[g];
@@ -621,7 +618,6 @@ module iqt_pass #(
     reg  [GROUPS-1:0]    chunk_four;
     reg  [GROUPS-1:0]    chunk_span;
     reg  [GROUPS*2-1:0]  chunk_layout;
-    reg  [GROUPS-1:0]    chunk_dual;
     reg  [HALVES*3-1:0]  chunk_window;
     reg  [SLOTS-1:0]     chunk_slot_next;
     wire [GROUPS*25-1:0] chunk_groups;
@@ -734,7 +730,6 @@ module iqt_pass #(
 
     always @(posedge chunk_clk[2]) begin
         chunk_output <= form_output;
-        chunk_dual <= form_dual;
         chunk_transform <= form_transform;
         chunk_log2n <= form_log2n;
         chunk_one_d <= form_one_d;
@@ -1021,10 +1016,12 @@ module iqt_pass #(
         issue_log2n <= chunk_log2n;
     end
 
-    always @(posedge issue_clk[2]) begin
+    always @(posedge issue_clk[2]) begin : b_issue_words
+        integer g;
         issue_select <= chunk_select;
         issue_output <= chunk_output;
-        issue_dual <= chunk_dual;
+        for (g = 0; g < GROUPS; g = g + 1)
+            issue_dual[g] <= ~ROW & (chunk_layout[2*g +: 2] == COLUMN_DUAL);
     end
 
     // the window read index and slots, which only the row pass uses
@@ -1416,7 +1413,15 @@ module iqt_pass #(
                     .gated_clk(entry_clk)
                 );
 
-                iqt_pass_matrix #(.COPIES(4), .DUAL(1)) u_matrix (
+                // one entry register for each lane pair, which a 2-wide TU
+                // with two output rows gives entries of their own
+                wire [1:0]  pair_negative;
+                wire [13:0] pair_magnitude;
+
+                assign lane_negative[4*entry +: 4] = {{2{pair_negative[1]}}, {2{pair_negative[0]}}};
+                assign lane_magnitude[28*entry +: 28] = {{2{pair_magnitude[13:7]}}, {2{pair_magnitude[6:0]}}};
+
+                iqt_pass_matrix #(.COPIES(2), .DUAL(1)) u_matrix (
                     .step_clk          (step_clk),
                     .entry_clk         (entry_clk),
                     .first             (ahead_first[entry]),
@@ -1424,12 +1429,12 @@ module iqt_pass #(
                     .transform         (ahead_transform[2*entry +: 2]),
                     .log2_size         (ahead_log2n[3*entry +: 3]),
                     .output_index      (ahead_output[6*entry +: 6]),
-                    .dual              (ahead_dual[entry]),
+                    .dual              (data_dual[entry]),
                     .input_odd         (data_odd[entry]),
                     .force_zero        (data_zero[entry]),
                     .force_one         (data_one[entry]),
-                    .negative_entry    (lane_negative[4*entry +: 4]),
-                    .magnitude_entry   (lane_magnitude[28*entry +: 28])
+                    .negative_entry    (pair_negative),
+                    .magnitude_entry   (pair_magnitude)
                 );
             end
         end

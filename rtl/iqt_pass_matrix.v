@@ -22,7 +22,7 @@ module iqt_pass_matrix #(
     // DCT-VIII it holds the sine argument modulo 2N+1 in bits 6:0 and the
     // sign of the half period in bit 7.
     reg  [7:0] phase;
-    reg  [6:0] increment;
+    reg  [5:0] increment_half;
     reg  [1:0] lookup_transform;
     reg  [2:0] lookup_size;
 
@@ -32,10 +32,13 @@ module iqt_pass_matrix #(
     wire [6:0] size = 7'd1 << log2_size;
     wire [7:0] dct2_odd_start = {1'b0, output_index, 1'b1} << (3'd6 - log2_size);
     wire [6:0] sine_start = is_dct8 ? (size - {1'b0, output_index}) : ({1'b0, output_index} + 7'd1);
-    wire [6:0] start_increment = is_dct2 ? {dct2_odd_start[5:0], 1'b0} : {sine_start[5:0], 1'b0};
+    wire [5:0] start_increment = is_dct2 ? dct2_odd_start[5:0] : sine_start[5:0];
 
-    // The increment is held from the first step, and the transform and size
-    // beside it, so that the phase adder sees only local registers.
+    // The increment is even. Its upper six bits are held from the first
+    // step, and the transform and size beside them, so that the phase adder
+    // sees only local registers.
+    wire [6:0] increment = {increment_half, 1'b0};
+
     wire       held_dct2 = (lookup_transform == 2'd0);
     wire [6:0] held_count = 7'd1 << lookup_size;
     wire [6:0] held_half = {held_count[5:0], 1'b1};
@@ -56,7 +59,7 @@ module iqt_pass_matrix #(
 
     always @(posedge step_clk) begin
         if (first) begin
-            increment <= start_increment;
+            increment_half <= start_increment;
             phase <= is_dct2 ? 8'd0 : {1'b0, sine_start};
         end else if (held_dct2) begin
             if (swap)
@@ -234,29 +237,28 @@ module iqt_pass_matrix #(
 
     generate
         if (DUAL) begin : g_dual
-            reg  [7:0] dual_phase;
-            reg  [6:0] dual_increment;
-            reg        lookup_dual;
+            // A 2-wide TU is at most 32 tall, so its phase is even, and the
+            // register holds half of it. Its increment is that of the held
+            // output index plus 128 / N.
+            reg  [6:0] dual_phase;
 
-            wire [5:0] dual_output = output_index + 6'd1;
-            wire [7:0] dual_odd_start = {1'b0, dual_output, 1'b1} << (3'd6 - log2_size);
+            wire [5:0] dual_increment = increment[6:1] + (6'd1 << (3'd7 - lookup_size));
 
             always @(posedge step_clk) begin
-                lookup_dual <= dual;
-                if (first) begin
-                    dual_increment <= {dual_odd_start[5:0], 1'b0};
-                    dual_phase <= 8'd0;
-                end else if (swap) begin
-                    dual_phase <= {2'b00, dual_increment[6:1]};
-                end else begin
+                if (first)
+                    dual_phase <= 7'd0;
+                else if (swap)
+                    dual_phase <= {2'b00, dual_increment[5:1]};
+                else
                     dual_phase <= dual_phase + {1'b0, dual_increment};
-                end
             end
 
-            wire [6:0] dual_index = dual_phase[6] ? (7'd64 - {1'b0, dual_phase[5:0]}) : {1'b0, dual_phase[5:0]};
+            wire [5:0] dual_index = dual_phase[5] ? (6'd32 - {1'b0, dual_phase[4:0]}) : {1'b0, dual_phase[4:0]};
 
-            assign upper_negative = lookup_dual ? (dual_phase[7] ^ dual_phase[6]) : negative;
-            assign upper_magnitude = lookup_dual ? dct2_magnitude(dual_index) : magnitude;
+            // dual is the data stage's copy of the group's flag, which is
+            // steady while the entry loads
+            assign upper_negative = dual ? (dual_phase[6] ^ dual_phase[5]) : negative;
+            assign upper_magnitude = dual ? dct2_magnitude({dual_index, 1'b0}) : magnitude;
         end else begin : g_single
             assign upper_negative = negative;
             assign upper_magnitude = magnitude;

@@ -433,19 +433,33 @@ module iqt_pass_output #(
                 .gated_clk(word_clk[2+h])
             );
 
-            reg [31:0] data_half;
-            reg [31:0] joint_half;
-
-            always @(posedge word_clk[h]) begin
-                data_half <= final_word ? residual_word[32*h +: 32] : plain_word[32*h +: 32];
-            end
+            // Residual samples are held as 12 bits and sign-extended at the
+            // port, since their upper four bits copy the sign.
+            reg [23:0] joint_half;
 
             always @(posedge word_clk[2+h]) begin
-                joint_half <= joint_word[32*h +: 32];
+                joint_half <= {joint_word[32*h+16 +: 12], joint_word[32*h +: 12]};
             end
 
-            assign wr_data[32*h +: 32] = data_half;
-            assign wr_joint_data[32*h +: 32] = joint_half;
+            assign wr_joint_data[32*h +: 32] = {{4{joint_half[23]}}, joint_half[23:12], {4{joint_half[11]}}, joint_half[11:0]};
+
+            if (ROW) begin : g_residual
+                reg [23:0] data_half;
+
+                always @(posedge word_clk[h]) begin
+                    data_half <= {residual_word[32*h+16 +: 12], residual_word[32*h +: 12]};
+                end
+
+                assign wr_data[32*h +: 32] = {{4{data_half[23]}}, data_half[23:12], {4{data_half[11]}}, data_half[11:0]};
+            end else begin : g_value
+                reg [31:0] data_half;
+
+                always @(posedge word_clk[h]) begin
+                    data_half <= final_word ? residual_word[32*h +: 32] : plain_word[32*h +: 32];
+                end
+
+                assign wr_data[32*h +: 32] = data_half;
+            end
         end
     endgenerate
 
