@@ -23,16 +23,20 @@ module iqt_pass_matrix_tb;
     reg [2:0]  log2_size = 3'd2;
     reg [5:0]  output_index = 6'd0;
     reg        input_odd = 1'b0;
-    wire       negative_entry;
-    wire [6:0] magnitude_entry;
+    reg        dual = 1'b0;
+    wire [1:0] negative_entry;
+    wire [13:0] magnitude_entry;
 
-    wire signed [8:0] entry = negative_entry ? -$signed({2'b00, magnitude_entry}) : $signed({2'b00, magnitude_entry});
+    wire signed [8:0] entry = negative_entry[0] ? -$signed({2'b00, magnitude_entry[6:0]}) : $signed({2'b00, magnitude_entry[6:0]});
+    wire signed [8:0] upper_entry = negative_entry[1] ? -$signed({2'b00, magnitude_entry[13:7]}) : $signed({2'b00, magnitude_entry[13:7]});
 
     // Gate the phase clock as the pass does. Step changes only while the
     // clock is low, so a plain AND gives no glitch here.
     wire step_clk = clk & step;
 
-    iqt_pass_matrix u_matrix (
+    // The column pass's form: two copies, the upper one for lanes 2-3 of a
+    // group that takes two output rows of a 2-wide DCT-II TU
+    iqt_pass_matrix #(.COPIES(2), .DUAL(1)) u_matrix (
         .step_clk         (step_clk),
         .entry_clk        (clk),
         .first            (first),
@@ -40,6 +44,7 @@ module iqt_pass_matrix_tb;
         .transform        (transform),
         .log2_size        (log2_size),
         .output_index     (output_index),
+        .dual             (dual),
         .input_odd        (input_odd),
         .force_zero       (1'b0),
         .force_one        (1'b0),
@@ -49,6 +54,7 @@ module iqt_pass_matrix_tb;
 
     integer errors = 0;
     integer checked = 0;
+    integer upper_checked = 0;
 
     // Line index of entry [0][0] of each matrix by transform and log2
     // size, from the table's header, and the number of entries. A table
@@ -80,8 +86,12 @@ module iqt_pass_matrix_tb;
     endtask
 
     // Step one lookup through every input of output o in the pass's order,
-    // which takes the even inputs of DCT-II first and then the odd ones.
+    // which takes the even inputs of DCT-II first and then the odd ones. The
+    // upper copy gives output o + 1 for an even o of a DCT-II of 4 to 32
+    // points, as the pass asks for a 2-wide chroma TU, and output o otherwise.
     task automatic walk(input integer kind, input integer log2n, input integer o);
+        integer upper;
+        integer want;
         integer size;
         integer half;
         integer s;
@@ -99,6 +109,8 @@ module iqt_pass_matrix_tb;
             transform = kind[1:0];
             log2_size = log2n[2:0];
             output_index = o[5:0];
+            dual = (kind == 0) && (log2n >= 2) && (log2n <= 5) && (o % 2 == 0);
+            upper = dual ? o + 1 : o;
             if (s >= 1 && s <= size)
                 input_odd = order[s - 1][0];
             if (s >= 2) begin
@@ -107,6 +119,14 @@ module iqt_pass_matrix_tb;
                 // check the mirrored DCT-II column through the butterfly symmetry
                 if (kind == 0)
                     compare(kind, size, row, size - 1 - o, row[0] ? -32'(entry) : 32'(entry));
+                want = reference(kind, log2n, row, upper);
+                upper_checked = upper_checked + 1;
+                if (32'(upper_entry) != want) begin
+                    if (errors < 10)
+                        $display("mismatch: transform %0d, %0d points, upper copy for output %0d, entry [%0d][%0d]: lookup %0d, reference %0d",
+                                 kind, size, o, row, upper, 32'(upper_entry), want);
+                    errors = errors + 1;
+                end
             end
         end
     endtask
@@ -180,7 +200,7 @@ module iqt_pass_matrix_tb;
         // report the result, with the 2-point entries counted once
         expected_count = total + ((starts[0][1] < 0) ? 4 : 0);
         if (errors == 0 && checked == expected_count) begin
-            $display("iqt_pass_matrix_tb: PASS: %0d entries equal", checked);
+            $display("iqt_pass_matrix_tb: PASS: %0d entries equal, and %0d lookups of the upper copy", checked, upper_checked);
             $finish;
         end else begin
             $display("iqt_pass_matrix_tb: FAIL: %0d of %0d entries differ, %0d checked", errors, expected_count, checked);
