@@ -83,11 +83,11 @@ set spare_decode_patterns {u_intake.* u_coefbuf.head_* u_coefbuf.queue_* u_coefb
 set spare_decode_radius 6.0
 
 # Every standard cell lies within 15 um of a spare of each type. Grid islands stand on a square
-# pitch, whose widest gap is 12.4 um from a centre, and rows are sampled every 2 um for gaps
+# pitch, whose widest gap is 13.4 um from a centre, and rows are sampled every 2 um for gaps
 # that the macros and the notch leave.
 set spare_grid_distance 15.0
-set spare_grid_pitch 17.5
-set spare_grid_radius 12.4
+set spare_grid_pitch 19.0
+set spare_grid_radius 13.5
 set spare_sample_step 2.0
 set spare_island_gap 0.216
 
