@@ -91,16 +91,18 @@ check-xcheck-netlist:
 	XCHECK_NETLIST=$(CHECK_NETLIST) scripts/xcheck.sh codedgroups $(CHECK_DIR)/xcheck-netlist
 
 # Cycle identity of every bench run at the ports with the RTL of a reference commit, set by set: the current cases
-# and the regression sets of releases 2.0 and 1.1 against release 2.1's RTL, and the 4:0:0 set against release
-# 2.3.1's patched RTL. CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a netlist. Each set has the
-# reference's cycle counts and trace hashes in tests/cycles, for a clone without the commit.
+# and the regression set of release 2.0 against release 3.1's RTL, whose 2-wide chroma TUs take fewer cycles, the
+# regression set of release 1.1 against release 2.1's RTL, and the 4:0:0 set against release 2.3.1's patched RTL.
+# CYCLES_RTL names another RTL root, and NETLIST=FILE simulates a netlist. Each set has the reference's cycle
+# counts and trace hashes in tests/cycles, for a clone without the commit.
 # CYCLES_OPTIONS=--hashes compares with those alone, and CYCLE_SET_NAMES picks some of the sets.
+REPAIR_REFERENCE ?= e67012e
 CYCLES_REFERENCE ?= f0b6292
 MONO_REFERENCE ?= b0f2d93
 CYCLES_RTL ?= .
 CYCLES_JOBS ?= 4
 CYCLES_OPTIONS ?=
-CYCLE_SETS := current:tests/cases:$(CYCLES_REFERENCE) release-2.0:tests/cases/release-2.0:$(CYCLES_REFERENCE) \
+CYCLE_SETS := current:tests/cases:$(REPAIR_REFERENCE) release-2.0:tests/cases/release-2.0:$(REPAIR_REFERENCE) \
 	release-1.1:tests/cases/release-1.1:$(CYCLES_REFERENCE) mono:tests/cases/mono:$(MONO_REFERENCE)
 CYCLE_SET_NAMES ?= $(foreach set,$(CYCLE_SETS),$(firstword $(subst :, ,$(set))))
 
