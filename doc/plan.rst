@@ -2512,8 +2512,8 @@ A gate 15 µm away costs about 100 ps of wire, and release 2.1's ECO lost
 two distances, measured between cell centres:
 
 - every standard cell within 15 µm of a spare of each type, from islands on a
-  square pitch of 17.5 µm over the standard-cell region, whose widest gap is
-  12.4 µm from an island's middle. Rows are sampled every 2 µm, and an island
+  square pitch of 19.0 µm over the standard-cell region (17.5 µm up to
+  release 3.0), whose widest gap is 13.4 µm from an island's middle. Rows are sampled every 2 µm, and an island
   is added wherever a sample is farther than that, which covers the channels
   between macros;
 - every cell of retire's request path and every port register within 5 µm,
@@ -3210,3 +3210,50 @@ cycles on release 3.0's RTL and final netlist. Coverage and mutants stay as
 in release 2.3.1, and the outline, pins and layers as frozen. ``make
 signoff`` builds release 3.0 once and signs the one layout off with both
 configurations side by side, the own checks at 833 ps.
+
+Release 3.1
+-----------
+
+Release 3.1 repairs two faults of release 3.0 at the ports and lays the block
+out again for both speed grades. It adds no function.
+
+- A pulse of ``rst_n`` of one cycle let ``coef_ready``, and ``res_valid``
+  with an answer in flight, rise after the edge that followed it, while the
+  logic behind the ports entered reset. A beat offered then was dropped, and
+  later answers were wrong. The port handshake flops now take the pin and its
+  first registered sample (see `Reset`_).
+- A 2-wide chroma TU used two of the four lanes of each group in the column
+  pass, and the Cb and Cr TUs of a 4-wide inter CU follow each other, so
+  fully coded 4x64 inter CUs ran at 0.5625 samples a cycle, 4x32 ones at
+  0.676 and vertical ternary splits of 16x64 regions at 0.628. Each group now
+  takes two output rows of such a TU (see `Items and chunks`_ and `Narrow
+  lines`_). The workload gains those streams, fully coded, and streams that
+  code chroma alone are held to the unit time of 4K60 in a set of their own
+  (see `Narrow configurations`_).
+
+Every stream keeps its answers. A stream without a 2-wide chroma TU with
+DCT-II columns also keeps its cycles: the release 1.1 and 4:0:0 sets and the
+config and isp runs give the same port trace on release 3.1's RTL as on the
+RTL that they were compared with before. Every other run of the current set
+and of release 2.0's set moves its beats earlier or later, and both sets are
+now compared with release 3.1's RTL (``e67012e``).
+
+The two-row groups add a DCT-II lookup of the next output index to each
+column matrix lookup, a 2:1 select on the coefficients of lanes 2 and 3, and
+a second write to each result word, about 75 µm² at synthesis. The layout
+stays within 52.0% of the L because the passes hold fewer flops for the same
+cycles: one entry register for each lane pair of the column pass's lookups,
+residual samples held as 12 bits in the output stages and sign-extended at
+the bank port, and the matrix increment without its constant bit, 111 flops
+in all. The grid spare islands stand on a pitch of 19.0 µm, which keeps the
+15 µm rule with 1.6 µm to spare and takes about 16 islands fewer.
+
+Targets of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The targets are those of release 3.0 (see `Targets of release 3.0`_) with
+the throughput rules of `Narrow configurations`_: the workload figure at
+least 0.70 samples a cycle, and every unit of the chroma-alone set filled
+within 8,727 cycles. ``make signoff`` builds release 3.1 once and signs the
+one layout off at 833 ps and 943 ps side by side, the own checks at 833 ps.
+
