@@ -802,16 +802,17 @@ Id     Covered by
 =====  ===============================================================================
 N1     the isp run, and ``run_front.sh``, which failed on a whole-word mask, on no
        zeroing on read and on the CU's size for scaling
-N2     the workload's chroma-alone segments of inter 4x8 (0.761), inter 8x4 (0.798),
-       ternary splits (0.911) and SBT (1.333), the atomic read-modify-write
-       assertion, and ``run_back.sh`` (two cycles for each partial write)
+N2     the chroma-alone set's segments of inter 4x8 (0.761), inter 8x4 (0.798),
+       ternary splits (0.717 vertical, 1.227 horizontal, 0.928 alternating) and
+       SBT (1.333), the atomic read-modify-write assertion, and ``run_back.sh``
+       (two cycles for each partial write)
 N3     the slowrecon run, whose 8xN ISP CUs are requested as two 4xN rectangles
 N4     the interface rule, and the config run with packets right before and after
        ISP groups
 N5     TUs of 2x2 groups and 2-wide chroma TUs at an offset of 2, the shape that SBT
        makes, in every random case, which the generator refuses to write without
        them
-N6     the workload figure, 0.727273 on the RTL of ``c62c29f``
+N6     the workload's 4x16 and 4x32 ISP segments, 0.727273 on release 3.1's RTL
 =====  ===============================================================================
 
 Coverage and mutants of release 2.0
@@ -1038,6 +1039,45 @@ the set falls on a request boundary, so no answer runs past a release count. A c
 
 The four-state check ran on the ECO's final netlist too, as own check
 ``mono_eco_xcheck_netlist`` (`Four-state check of a netlist`_).
+
+Release 3.1
+-----------
+
+Release 3.1 changes the RTL in two places, and each change has a check that
+failed before it:
+
+- The four-state check resets for one cycle at each of its five points of
+  traffic, besides its reset of 2 to 6 cycles (see `Gate enables after
+  reset`_). With ``port_reset = ~rst_n`` a ready or valid rose after the
+  second edge of every one-cycle reset and 626 cycles differed after the
+  releases; with the repair every window stays closed and no cycle differs
+  (runs record "One-cycle resets in the four-state check").
+- The workload holds fully coded segments of 4-wide inter CUs 16, 32 and 64
+  tall and of vertical ternary splits of 16x32 and 16x64 regions. On release
+  3.0's RTL three of them miss the testbench's 0.70 (4x32 0.676, 4x64 0.5625,
+  ternary 16x64 0.628), so the bench fails. On release 3.1's RTL the lowest
+  is 0.719101 (runs record "Two-row groups of the column pass").
+
+To make room for those five segments in the testbench's residual array, the
+workload no longer holds the four chroma-alone segments of release 2.0. They
+moved to the chroma-alone set (``tests/cases/throughput-chroma``) with the
+vertical and horizontal ternary splits and the 4-wide inter CUs of each
+height, each with chroma alone coded. ``make throughput-chroma`` runs the
+testbench's workload run on that set and fails when a segment's units take
+more than 8,727 cycles each, over the same fill periods as the workload
+figure, or when the bench fails for another reason than its own 0.70. It
+failed when the limit was lowered to 3,000 cycles, below the slowest
+segment's 3,421, and it runs in ``make test``.
+
+The column matrix lookup's unit test checks the upper copy that serves lanes
+2 and 3, and the pass unit test runs the two-row groups in its 2-wide chroma
+TUs. The cycle check compares the current set and release 2.0's set with
+release 3.1's RTL (``e67012e``), since the repair changes the cycles of every
+run that holds a 2-wide DCT-II chroma TU (9 of the 11 runs in each set). Both
+sets gave the same output in the same cycles on ``e67012e`` as on the first
+form of the repair (``9ffa131``), on which the throughput figures were
+measured. The release 1.1 and 4:0:0 sets keep their references and stay
+identical.
 
 What is not checked
 -------------------
