@@ -1005,3 +1005,57 @@ decided something are beside this file.
      - 0
      - 9,912.5 (51.93%, both)
      - ``042-release-3.0.rst``
+   * - 2026-12-23 21:25 to 21:38
+     - ``9ffa131`` working tree, the two-row groups, spare pitch 17.5 µm
+     - final
+     - +23.7 (833 ps, sign-off, not kept)
+     - 0
+     - +8.1 (FF, sign-off, not kept)
+     - none
+     - 0
+     - 10,013.1 (52.19%)
+     - ``045-layout-3.1.rst``
+   * - 2026-12-23 21:36 to 21:45
+     - ``2bde329`` working tree, lookup trims, spare pitch 19.0 µm
+     - final; notch 207.2 ps
+     - (flow) met
+     - 0
+     -
+     - none
+     - 0
+     - 9,977.6 (52.10%)
+     - ``045-layout-3.1.rst``
+   * - 2026-12-23 21:52 to 22:08
+     - ``2bde329``'s RTL, spare pitch 17.5 µm, beside run 4
+     - final; two SRAM leads over 30 ps
+     - (flow) met
+     - 0
+     -
+     - none
+     - 0
+     - 10,000.0 (52.15%)
+     - ``045-layout-3.1.rst``
+   * - 2026-12-23 22:01 to 22:08
+     - ``2bde329``'s RTL with one entry register a lane pair, spare pitch
+       19.0 µm
+     - final; skew 83.4 ps, an SRAM lead of 7.8 ps
+     - (flow) met
+     - 0
+     -
+     - none
+     - 0
+     - 9,907.2 (51.92%)
+     - ``045-layout-3.1.rst``
+   * - 2026-12-23 22:14 to 22:43
+     - ``e67012e`` with spare pitch 19.0 µm (content of ``84bb275``),
+       working tree; ``signoff run`` of the layout and power checks at both
+       periods
+     - final; every layout, timing, clock and power check passing, goals
+       open only for figures that the partial run did not measure
+     - +17.7 (833 ps), +127.7 (943 ps), sign-off
+     - 0
+     - +5.9 (FF, sign-off)
+     - none
+     - 0
+     - 9,846.5 (51.76%)
+     - ``045-layout-3.1.rst``
