@@ -1007,10 +1007,11 @@ decided something are beside this file.
      - ``042-release-3.0.rst``
    * - 2026-12-23 21:25 to 21:38
      - ``9ffa131`` working tree, the two-row groups, spare pitch 17.5 µm
-     - final
-     - +23.7 (833 ps, sign-off, not kept)
+     - final; its sign-off overlapped the next run in the same folder, so
+       no figure of it is given
+     - (flow) met
      - 0
-     - +8.1 (FF, sign-off, not kept)
+     -
      - none
      - 0
      - 10,013.1 (52.19%)
