@@ -716,3 +716,23 @@ Every view is new, so take the timing models, netlist and parasitics of
 release 3.0 together, and check the top's timing again with them. The
 timing models are written from the 1.2 GHz constraints. The spare-cell list
 is new, and no spare is used.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 repairs two faults of release 3.0 at the ports and is laid out
+again in the same outline with the same pins, signed off at 833 ps and
+943 ps on one layout as release 3.0 was. What changes for the neighbours:
+
+- A pulse of ``rst_n`` of one cycle now keeps ``coef_ready``, ``req_ready``
+  and ``res_valid`` low for the whole reset window, as for longer pulses.
+  Release 3.0 could raise ``coef_ready``, and ``res_valid`` with an answer
+  in flight, after the edge that followed such a pulse.
+- A stream with 2-wide chroma TUs runs faster, and their answers can come
+  earlier, with the same data. The worst fully coded stream of the workload
+  sustains 0.719 samples a cycle, and a stream that codes chroma alone fills
+  each unit within the 8,727 cycles of 4K60. The rules of the interface for
+  requests and answers are unchanged.
+- Every view is new: take the GDS, abstract, netlist, parasitics, timing
+  models and spare-cell list of release 3.1 together.
+

@@ -26,7 +26,11 @@ cycles. Release 2.1 lets reconstruction request chroma TUs of height 2, or at
 a y of 2 mod 4, one by one, and is made as an ECO on release 2.0.1's routed
 database (see `Release 2.1 ECO`_). Release 2.2 is a new implementation of
 release 2.1's function, with the cells brought back to 52% of the L (see
-`Release 2.2`_).
+`Release 2.2`_). Release 2.3 adds spare cells and release 2.3.1 4:0:0
+pictures (see `Release 2.3`_ and `Release 2.3.1`_). Release 3.0 lays the
+design out again for a 1.2 GHz grade beside the 1.06 GHz one (see `Release
+3.0`_), and release 3.1 repairs a one-cycle reset at the ports and the
+throughput of 2-wide chroma TUs (see `Release 3.1`_).
 
 Function
 --------
