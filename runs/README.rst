@@ -1060,3 +1060,16 @@ decided something are beside this file.
      - 0
      - 9,846.5 (51.76%)
      - ``045-layout-3.1.rst``
+   * - 2026-12-23 22:44 to 23:25
+     - fresh clone of ``ca5779f``, ``make signoff SIGNOFF_ARGS=--record``,
+       empty build and home folders; the first release run of 3.1
+     - SIGNOFF PASS for iqt_1200 and iqt (28 passed); own check spare_cells
+       failing (three request-path cells up to 8.96 µm from a spare); 6 of 6
+       hand-off checks
+     - +17.7 (833 ps), +127.7 (943 ps)
+     - 0
+     - +5.9 (FF, both)
+     - none
+     - 0
+     - 9,846.5 (51.76%, both)
+     - ``046-release-3.1.rst``
