@@ -198,18 +198,19 @@ report-path-classes:
 
 # Spare cells of the final layout: each in its island's place, tied, and in a chain away from its
 # ends, and the distance from every logic cell to the nearest free spare of each gate type.
-# SPARE_LAYOUT and SPARE_PLAN take another layout, such as an older release's. After a metal-only ECO,
+# SPARE_LAYOUT and SPARE_PLAN (the island lists of placement and of the routed repair) take another layout,
+# such as an older release's. After a metal-only ECO,
 # SPARE_USED lists the pins of the spares it used with their nets, and SPARE_NEW the tied inputs of the
 # cells it left without a load.
 SPARE_LAYOUT ?= $(FINAL).odb
-SPARE_PLAN ?= $(FLOW_DIR)/global_place/iqt.global_place.spares
+SPARE_PLAN ?= $(FLOW_DIR)/global_place/iqt.global_place.spares $(FLOW_DIR)/eco/iqt.eco.spares
 SPARE_DIR ?= $(CHECK_DIR)/spares
 SPARE_USED ?=
 SPARE_NEW ?=
 .PHONY: check-spares
 check-spares:
 	@mkdir -p $(SPARE_DIR)
-	SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_PLAN="$(SPARE_PLAN)" SPARE_SDC=constraints/iqt_func.sdc \
 	SPARE_USED=$(SPARE_USED) SPARE_NEW=$(SPARE_NEW) \
 	SPARE_CELLS=$(SPARE_DIR)/spare_cells.tsv SPARE_LIST=$(SPARE_DIR)/spare_cells.csv \
 	$(call layout,scripts/spare_cells.tcl,$(SPARE_DIR)/spare_cells.log)

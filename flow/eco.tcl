@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] spare_islands.tcl]
 
 read_db $::env(FLOW_IN).odb
 source $platform_dir/setRC.tcl
@@ -19,6 +20,15 @@ set_propagated_clock [all_clocks]
 # of the pins with many trims by up to 6 ps, some past the window.
 set sram_pins [sram_launch_pins]
 set port_clocks [port_registers -chain_ends]
+
+# Find the cells of retire's request path that no island reaches
+# Placement put control islands at the worst paths into the retire stages that it saw before the
+# tree. Repair after the tree can put other cells on those paths, and the spare cell check reads
+# them on the final layout, so each such cell beyond the control distance gets an island of its own.
+set retire_stages [file join [file dirname [info script]] .. scripts retire_read_cycle.stages]
+set uncovered [spare_uncovered [dict values [spare_retire_cells $retire_stages $spare_retire_paths]] $spare_control_distance]
+puts "eco: [llength $uncovered] cells of retire's request path beyond $spare_control_distance um of a spare of some type"
+set eco_islands {}
 
 # Repair in rounds, each on the wires that the round before it routed
 # A trim or buffer that a round adds is timed on estimated wires until the round after it.
@@ -69,7 +79,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: [llength $idle_ties] idle tie cells, [llength $lead_misses] SRAM leads, $setup_misses setup, $hold_misses hold and $limit_misses slew, load or fanout misses"
 
     # Repair only what misses, and route the changed nets again
-    if {!([llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses)} {
+    if {!([llength $idle_ties] || [llength $lead_misses] || $setup_misses || $hold_misses || $limit_misses ||
+          ($round == 1 && [llength $uncovered]))} {
         break
     }
     if {$round == $eco_rounds} {
@@ -78,6 +89,45 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # Put an island of spare gates next to each uncovered cell of the request path, in free sites
+    # within the control radius where there are some, or else over placed cells, which detailed
+    # placement then moves aside. A gate of each type lies within about a micron of the island's
+    # middle.
+    if {$round == 1} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set rows [spare_island_rows SL 0 0]
+        set width [spare_island_width $rows]
+        set reach [expr {round($spare_control_radius * $dbu)}]
+        set spare_boxes {}
+        foreach target $uncovered {
+            lassign $target cell_name x y
+            if {![llength [spare_uncovered [list [$block findInst $cell_name]] $spare_control_distance]]} continue
+            spare_region
+            set fixed_only [array get spare_fixed]
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+                set box [$inst getBBox]
+                lappend spare_fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+            }
+            set place [spare_find_place [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width [llength $rows] $reach]
+            if {$place eq ""} {
+                array unset spare_fixed
+                array set spare_fixed $fixed_only
+                set place [spare_find_place [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width [llength $rows] $reach]
+            }
+            if {$place eq ""} {
+                puts "eco: no place for an island near $cell_name"
+                continue
+            }
+            lassign $place left bottom
+            set name [format "spare_eco_%03d" [expr {[llength $eco_islands] + 1}]]
+            spare_make_gates $name SL $left $bottom
+            lappend eco_islands [list $name retire SL 0 0 - $left $bottom]
+            lappend spare_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + [llength $rows] * $spare_row_pitch}]]
+            puts [format "eco: island %s at (%.2f, %.2f) for %s" $name [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] $cell_name]
+        }
+    }
 
     # Remove the idle tie cells with their nets
     foreach inst $idle_ties {
@@ -347,6 +397,15 @@ if {abs($mean - $notch_clock_slow) > $notch_clock_tolerance} {
     report_wns
     report_worst_slack -min
 }
+
+# Write the islands that this stage added, which the spare cell check reads beside placement's
+set channel [open $::env(FLOW_OUT).spares w]
+puts $channel "# island tag vt flops gate_host group x_dbu y_dbu"
+foreach island $eco_islands {
+    puts $channel $island
+}
+close $channel
+puts "eco: [llength $eco_islands] islands added"
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def

@@ -30,7 +30,7 @@ $(HANDOFF_DIR)/iqt.clock.rpt: $(HANDOFF_LAYOUT).odb scripts/clock_report.tcl
 # Spare-cell list: instance, cell, type, kind and place of every spare, from the final layout
 $(HANDOFF_DIR)/iqt.spares.csv: $(HANDOFF_LAYOUT).odb scripts/spare_cells.tcl flow/spare_islands.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	SPARE_LAYOUT=$(HANDOFF_LAYOUT).odb SPARE_PLAN=$(SPARE_PLAN) SPARE_SDC=constraints/iqt_func.sdc \
+	SPARE_LAYOUT=$(HANDOFF_LAYOUT).odb SPARE_PLAN="$(SPARE_PLAN)" SPARE_SDC=constraints/iqt_func.sdc \
 	SPARE_CELLS=$(HANDOFF_LOGS)/spare_cells.tsv SPARE_LIST=$@ \
 	$(call layout,scripts/spare_cells.tcl,$(HANDOFF_LOGS)/spare_cells.log)
 	@grep '^spare_cells:' $(HANDOFF_LOGS)/spare_cells.log

@@ -285,3 +285,101 @@ proc spare_port_cells {} {
     }
     return $cells
 }
+
+# Give the middles of the spare gates in microns, by type
+proc spare_gate_places {} {
+    global spare_gate_types
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set types [lmap type $spare_gate_types { string tolower $type }]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set type [string tolower [regsub {(xp?[0-9]+)?_ASAP7.*$} [[$inst getMaster] getName] ""]]
+        if {$type ni $types} continue
+        set box [$inst getBBox]
+        dict lappend places $type [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    return $places
+}
+
+# Give the cells, each as {name x y} in microns, that lie farther than a distance from a spare gate
+# of some type
+proc spare_uncovered {cells distance} {
+    global spare_gate_types
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set places [spare_gate_places]
+    set far {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        foreach type $spare_gate_types {
+            set nearest Inf
+            foreach place [dict get $places [string tolower $type]] {
+                set nearest [expr {min($nearest, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
+            }
+            if {$nearest > $distance} {
+                lappend far [list [$inst getName] $x $y]
+                break
+            }
+        }
+    }
+    return $far
+}
+
+# Make an island of spare gates and ties from its lower left corner, and keep repair off it
+# Gate inputs take the tie cell of their pair of rows, as in the islands of the spare cell stage.
+proc spare_make_gates {name vt x y} {
+    global spare_row_pitch
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set row_y $y
+    set tie_net ""
+    set type_index [dict create]
+    set kept {}
+    set tie_nets {}
+    foreach row [spare_island_rows $vt 0 0] {
+        set orient ""
+        foreach site_row [$block getRows] {
+            if {[[$site_row getBBox] yMin] == $row_y} {
+                set orient [$site_row getOrient]
+                break
+            }
+        }
+        if {$orient eq ""} {
+            error "spare: no row at $row_y for $name"
+        }
+        set cell_x $x
+        foreach cell $row {
+            lassign $cell role master_name
+            set master [$db findMaster $master_name]
+            set type [string tolower [regsub {(xp?[0-9]+)?_ASAP7.*$} $master_name ""]]
+            dict incr type_index $type
+            set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $name $type [expr {[dict get $type_index $type] - 1}]]]
+            $inst setOrient $orient
+            $inst setLocation $cell_x $row_y
+            $inst setPlacementStatus FIRM
+            lappend kept $inst
+            set cell_x [expr {$cell_x + [$master getWidth]}]
+            if {$role eq "tie"} {
+                set tie_net [odb::dbNet_create $block [format "%s_%s_%d_net" $name $type [expr {[dict get $type_index $type] - 1}]]]
+                [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] connect $tie_net
+                lappend tie_nets $tie_net
+            } else {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $tie_net
+                    }
+                }
+            }
+        }
+        set row_y [expr {$row_y + $spare_row_pitch}]
+    }
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+}

@@ -70,12 +70,14 @@ proc on_scan_enable {iterm} {
 
 # Read the islands that the flow placed
 set islands {}
-set channel [open $::env(SPARE_PLAN)]
-foreach line [split [read $channel] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lappend islands $line
+foreach plan $::env(SPARE_PLAN) {
+    set channel [open $plan]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend islands $line
+    }
+    close $channel
 }
-close $channel
 if {![llength $islands]} {
     error "spare_cells: no islands in $::env(SPARE_PLAN)"
 }
