@@ -2570,6 +2570,15 @@ freed sites, so that no placed cell is pushed aside. Chain stitching follows.
 The site list is written beside the global placement's database, and the
 spare cell check reads it.
 
+Repair after the clock tree can put other cells on the worst paths into the
+retire stages. The routed design's repair stage therefore finds the request
+path's cells again on the extracted wires, from the worst three paths into
+each stage, and puts an island of spare gates (no flops) next to each one
+that lies beyond 5 µm of a spare of some type, in free sites within 3 µm
+where there are some, or else over placed cells, which detailed placement
+moves aside. Its site list is written beside its database, and the check
+reads both lists.
+
 Spare flops
 ~~~~~~~~~~~
 
