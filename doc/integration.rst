@@ -188,7 +188,7 @@ Clock
 ``clk`` drives one tree for every flop and every SRAM clock pin. Gated flops
 are sinks like any other flop, and every figure in this section counts them.
 Each of the 384 register clock gates takes its clock from a branch of the tree.
-From release 3.0, 226 of them drive their flops directly, and the others
+In release 3.1, 244 of them drive their flops directly, and the others
 drive a leaf buffer of their own. The other 22 gates pass the
 clock of an SRAM port only in cycles with an access. The 12 spare clock gates
 take their clock from a leaf of the tree and clock the 84 gated spare flops
@@ -197,7 +197,7 @@ them open, as an ECO leaves them, so the figures count these flops as
 clocked.
 
 The figures below are an excerpt of ``iqt.clock.rpt`` from the layout of
-release 3.0 (runs record "Release 3.0 run"), timed on its extracted wires in
+release 3.1 (runs record "Release 3.1 run"), timed on its extracted wires in
 functional mode with the constraints' 5% derate, in ps from the edge at
 ``clk``. Insertion is the latest late (derated) arrival. Every other figure
 uses each pin's nominal arrival, the mean of its early and late (derated)
@@ -206,10 +206,10 @@ arrivals.
 =================  ==============  ===========================  ===========================
 Sinks              Basis           SS                           FF
 =================  ==============  ===========================  ===========================
-12,182 flops       nominal         193.9 to 268.0, mean 225.9   121.8 to 167.0, mean 140.9
-22 SRAM pins       nominal         210.8 to 222.8, mean 215.2   128.3 to 136.3, mean 131.5
-Latest insertion   late (derated)  289.7                        179.4
-Global skew        nominal         74.1                         45.2
+12,115 flops       nominal         194.0 to 269.8, mean 224.3   123.2 to 171.7, mean 141.5
+22 SRAM pins       nominal         207.0 to 223.3, mean 212.5   128.3 to 140.7, mean 132.5
+Latest insertion   late (derated)  291.0                        184.2
+Global skew        nominal         75.8                         48.5
 =================  ==============  ===========================  ===========================
 
 Insertion is at most 350 ps and the global skew at most 80 ps, both at SS.
@@ -219,12 +219,12 @@ free-running flops the same number of stages. The tree is asked for the port
 registers 39 ps (36 ps in release 2.2) and the SRAM clock pins 25 ps ahead of
 the other flops and builds that difference as skew, so the other registers
 come later than the port registers. The port registers' mean arrival, which is
-the clock at the notch, is 199.0 ps at SS and 126.2 ps at FF. The mean arrival
+the clock at the notch, is 199.5 ps at SS and 128.5 ps at FF. The mean arrival
 of all registers, which sign-off reports as the block's clock arrival, is
-225.9 ps at SS and 140.9 ps at FF, 26.9 ps and 14.7 ps later. In release 2.3
+224.3 ps at SS and 141.5 ps at FF, 24.8 ps and 13.0 ps later. In release 2.3
 it was 38.7 ps later at SS. At 1.2 GHz sign-off allows every port register
 and chain end at most 41.65 ps (5% of 833 ps) from that mean, and the
-farthest is 32.0 ps away at SS (``u_resbank.write_enable[2]``) and 19.1 ps
+farthest is 30.3 ps away at SS (``u_pass_col.g_lanes[8].u_lane.finish``) and 18.3 ps
 at FF.
 
 Port registers
@@ -238,21 +238,21 @@ port registers but which do not count in their mean.
 ===============  =========  =================================  =================================
 Interface        Registers  SS: min, mean, max (spread)        FF: min, mean, max (spread)
 ===============  =========  =================================  =================================
-``coef_``        154        194.3, 196.7, 208.9 (14.6)         122.9, 124.9, 134.0 (11.1)
-``req_``         35         201.5, 202.9, 204.0 (2.4)          129.1, 129.7, 130.4 (1.3)
-``res_``         63         198.8, 202.5, 207.1 (8.2)          121.8, 127.5, 132.5 (10.7)
-``rst_n``        5          194.8, 202.9, 205.4 (10.6)         124.2, 129.0, 130.9 (6.7)
-all              253        mean 199.0, farthest 9.9           mean 126.2, farthest 7.7
-ungated spares   16         194.9, 199.5, 205.3 (10.4)         123.7, 126.7, 129.9 (6.2)
+``coef_``        154        195.1, 197.1, 201.2 (6.0)          124.7, 127.1, 130.3 (5.6)
+``req_``         35         201.1, 203.9, 205.7 (4.6)          129.2, 131.2, 132.5 (3.4)
+``res_``         63         201.3, 202.9, 205.9 (4.6)          126.1, 130.6, 134.3 (8.3)
+``rst_n``        5          196.2, 200.9, 203.4 (7.2)          124.8, 129.0, 131.2 (6.3)
+all              253        mean 199.5, farthest 6.4           mean 128.5, farthest 5.8
+ungated spares   16         195.6, 200.1, 204.9 (9.3)          126.3, 129.0, 131.7 (5.4)
 ===============  =========  =================================  =================================
 
 The port registers' mean arrival is the clock at the notch. Release 1.0
-handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 3.0 holds it
-within 1.0 ps at SS and 0.2 ps at FF of those figures, inside the 5 ps that
-the specification allows. Each ungated spare flop lies within 6.3 ps of the
+handed it off at 198.0 ps at SS and 126.4 ps at FF, and release 3.1 holds it
+within 1.5 ps at SS and 2.1 ps at FF of those figures, inside the 5 ps that
+the specification allows. Each ungated spare flop lies within 5.4 ps of the
 port registers' mean at both corners, and the clock report lists each one.
 Sign-off measures the port registers, with the scan chain ends, against the
-mean arrival of all registers instead, and there the farthest is 32.0 ps away
+mean arrival of all registers instead, and there the farthest is 30.3 ps away
 at SS in the clock report, within the 41.65 ps (5% of 833 ps) that sign-off
 allows at 1.2 GHz and the 47.15 ps at 1.06 GHz. Sign-off
 timed every port register at its own arrival, so the spread inside an
@@ -260,14 +260,14 @@ interface is already paid for inside the block.
 
 Balance reconstruction's tree so that its registers that drive ``req_`` and
 capture ``res_`` are clocked at the same time as these registers, that is,
-199 ps at SS and 126 ps at FF after the edge that reaches the block's ``clk``
+200 ps at SS and 128 ps at FF after the edge that reaches the block's ``clk``
 pin. A notch that was balanced to release 1.0 can stay as it is. A
 reconstruction register that is clocked later than that by some amount takes
 that amount from the ``req_`` setup budget (470 ps), since its request leaves
 later, and from the hold margin of ``res_``, since it samples later. One that
 is clocked earlier takes it from the ``res_`` setup budget (375 ps) and from
 the hold margin of ``req_``. The timing models carry the block's insertion as
-a clock tree path (177.84 ps minimum and 251.88 ps maximum for a rising clock
+a clock tree path (174.05 ps minimum and 260.45 ps maximum for a rising clock
 at SS, at the smallest clock transition of their tables), so a top that is
 timed with propagated clocks and these models includes it.
 
@@ -286,36 +286,36 @@ set. The write ports of the two-port macros have no capturing flops.
 =========================  =======  =======  =======  =====  =======  =======  =======
 SRAM clock pin             SS       FF       Launch   Lead   Capture  Skew SS  Skew FF
 =========================  =======  =======  =======  =====  =======  =======  =======
-``coef_ram[0]`` rclk         210.8    128.3    233.8   23.0    223.8     26.2     19.4
-``coef_ram[0]`` wclk         210.9    128.3    237.1   26.2        -     44.7     29.4
-``coef_ram[1]`` rclk         214.7    132.1    238.6   23.9    224.2     44.6     28.6
-``coef_ram[1]`` wclk         214.0    131.5    236.9   23.0        -     46.8     30.3
-``coef_ram[2]`` rclk         212.0    128.6    235.6   23.5    214.1     49.1     33.1
-``coef_ram[2]`` wclk         213.6    129.9    237.0   23.4        -     40.9     25.7
-``coef_ram[3]`` rclk         215.7    129.6    238.8   23.2    214.8     39.8     29.7
-``coef_ram[3]`` wclk         216.5    129.9    243.7   27.2        -     37.5     24.4
-``desc_ram`` clk             216.8    132.4    239.9   23.1    212.5     44.6     31.9
-``scale_ram`` clk            216.1    132.6    239.7   23.6    228.9     41.3     27.0
-``res_ram_0_cb`` clk         213.6    130.9    242.1   28.5    221.5     49.1     31.5
-``res_ram_0_cr`` clk         222.8    135.9    248.4   25.6    221.5     32.4     19.9
-``res_ram_0_y0`` clk         213.9    130.5    240.7   26.9    221.5     38.8     27.1
-``res_ram_0_y1`` clk         214.9    130.3    243.0   28.2    221.5     38.7     26.3
-``res_ram_0_y2`` clk         211.0    128.5    234.8   23.8    221.5     29.9     22.1
-``res_ram_0_y3`` clk         216.1    131.7    239.5   23.3    221.5     31.2     22.1
-``res_ram_1_cb`` clk         218.5    134.9    246.0   27.6    221.5     39.7     22.6
-``res_ram_1_cr`` clk         213.2    132.5    239.8   26.6    221.5     40.8     27.3
-``res_ram_1_y0`` clk         221.4    136.3    249.3   27.9    221.5     34.7     24.6
-``res_ram_1_y1`` clk         214.5    130.7    241.5   27.1    221.5     53.5     36.3
-``res_ram_1_y2`` clk         214.7    133.9    239.0   24.4    221.5     27.1     17.9
-``res_ram_1_y3`` clk         218.8    133.6    246.2   27.4    221.5     36.8     26.7
+``coef_ram[0]`` rclk         208.4    129.1    235.6   27.2    212.9     27.4     21.1
+``coef_ram[0]`` wclk         208.5    129.1    232.2   23.8        -     52.3     35.9
+``coef_ram[1]`` rclk         207.6    128.5    235.0   27.4    213.7     28.0     21.6
+``coef_ram[1]`` wclk         207.4    128.3    231.5   24.0        -     45.5     32.0
+``coef_ram[2]`` rclk         210.2    131.4    235.0   24.8    215.8     25.5     18.8
+``coef_ram[2]`` wclk         210.9    131.8    235.6   24.7        -     49.5     31.2
+``coef_ram[3]`` rclk         211.6    132.5    234.8   23.2    215.1     24.0     17.6
+``coef_ram[3]`` wclk         211.2    132.1    239.5   28.3        -     43.5     29.9
+``desc_ram`` clk             208.6    130.0    232.9   24.4    212.4     27.6     18.1
+``scale_ram`` clk            207.0    129.6    234.4   27.4    230.7     29.3     20.9
+``res_ram_0_cb`` clk         213.0    134.8    239.5   26.5    218.9     51.1     31.5
+``res_ram_0_cr`` clk         213.3    134.7    241.1   27.8    218.9     55.3     33.1
+``res_ram_0_y0`` clk         208.9    128.9    235.1   26.2    218.9     31.8     23.2
+``res_ram_0_y1`` clk         212.3    134.2    239.6   27.3    218.9     30.3     19.8
+``res_ram_0_y2`` clk         211.8    131.5    236.1   24.3    218.9     45.4     28.4
+``res_ram_0_y3`` clk         211.2    133.0    238.4   27.2    218.9     30.8     19.1
+``res_ram_1_cb`` clk         219.6    132.9    244.5   24.9    218.9     35.9     24.1
+``res_ram_1_cr`` clk         219.9    132.9    244.8   24.9    218.9     42.1     27.6
+``res_ram_1_y0`` clk         216.7    137.2    239.9   23.2    218.9     53.1     34.6
+``res_ram_1_y1`` clk         223.3    138.4    248.4   25.1    218.9     36.2     26.0
+``res_ram_1_y2`` clk         220.2    140.7    243.4   23.2    218.9     30.2     19.2
+``res_ram_1_y3`` clk         214.4    132.6    239.3   24.8    218.9     27.8     21.1
 =========================  =======  =======  =======  =====  =======  =======  =======
 
 The coefficient macros are ``u_coefbuf.coef_ram[N].u_coef_ram.u_macro``, the
 descriptor and scaling macros ``u_coefbuf.u_desc_ram.u_macro`` and
 ``u_dequant.u_scale_ram.u_macro``, and the residual banks
 ``u_resbank.u_res_ram_U_B.u_macro``. Every lead lies in the specification's
-window of 20 to 30 ps at SS, from 23.0 to 28.5 ps. The window holds at SS,
-where the tree is built, and at FF the leads are 13.5 to 21.1 ps. The SRAMs
+window of 20 to 30 ps at SS, from 23.2 to 28.3 ps. The window holds at SS,
+where the tree is built, and at FF the leads are 12.4 to 21.0 ps. The SRAMs
 sit inside the block and talk to no port, so nothing at the top needs to be
 balanced to them.
 
@@ -448,21 +448,21 @@ the buffers that timing repair had added, up to 19 deep.
 
 ``make report-scan-enable`` gives the latest arrival at these pins on the
 final layout at SS, with its extracted wires, and the path of least slack
-against the flow's constraint. The table gives the figures of release 3.0
-from that report on its final layout (runs record "Release 3.0 run"). Times are late and derated, in ps, with the functional clock at
+against the flow's constraint. The table gives the figures of release 3.1
+from that report on its final layout (runs record "Release 3.1 run"). Times are late and derated, in ps, with the functional clock at
 833 ps.
 
 ==================  ======  ===========================  ========  ========
 Pins                Count   Latest arrival after port    Settle    Slack
 ==================  ======  ===========================  ========  ========
-SE of scan flops    12,182  533.2                        427.2     3,072.9
-SE of clock gates   420     528.6                        491.1     3,008.9
+SE of scan flops    12,115  595.9                        489.5     3,012.8
+SE of clock gates   419     595.9                        549.5     2,952.9
 ==================  ======  ===========================  ========  ========
 
-The latest arrival at the scan flops ends at ``u_retire.issue_unit`` and
-their path of least slack at ``u_retire.release_now``. The latest arrival at
-the clock gates ends at ``u_pass_col.u_output.u_gate_place`` and their path
-of least slack at ``u_retire.gen_chroma_map[0].u_gate_cr_map``. The counts include the
+The latest arrival at the scan flops ends at
+``u_dequant.gen_s5[1].stage_register[16]`` and their path of least slack at
+``u_intake.count[1]``. The latest arrival at the clock gates and their path
+of least slack end at ``u_dequant.gen_s5[6].u_gate_s5``. The counts include the
 spare flops and the spare clock gates. The settle time and slack in the table
 are those of the path of least slack.
 
@@ -470,7 +470,7 @@ The settle time is the time from a change of ``scan_en`` at its port to the
 ``clk`` edge at the clock port that first shifts or captures with the new
 value. It is the arrival after the port, plus the pin's setup time and the
 28 ps of uncertainty, less the early clock arrival at that flop or gate. Your
-top or tester must let ``scan_en`` settle at the port at least 491.1 ps
+top or tester must let ``scan_en`` settle at the port at least 549.5 ps
 before that edge, which is less than one period at 1.2 GHz. The flow lays
 the block out to a stricter rule, which you can design to instead:
 ``scan_en`` changes at most half a functional period after a clock edge,
@@ -483,30 +483,30 @@ The timing models carry the setup arcs of ``scan_en`` as the functional
 constraints leave them, free and checked in one functional period, so a top
 that times ``scan_en`` at the functional clock sees it fail by about 1,270 ps
 at SS (the model-writing session of release 2.3 reported a worst slack of
-−1,267 ps; on release 3.0, whose ``scan_en`` tree is faster, it reports
-−312 ps at SS and −83 ps at TT). Hold ``scan_en`` at
+−1,267 ps; on release 3.1, whose ``scan_en`` tree is faster, it reports
+−367 ps at SS and −113 ps at TT). Hold ``scan_en`` at
 0 in your functional mode, or give it the settle time above.
 
 Power
 -----
 
-On the layout of release 3.0 (runs record "Release 3.0 run") sign-off gives
-the block 61.30 mW at TT over the testbench's workload run at 1.2 GHz, and
-58.22 mW at 1.06 GHz, 14.11 mW and 12.47 mW of it in the flops and the clock
-tree. Both flops-and-tree figures are above their goals (13.4 mW and
-11.84 mW) and stay open. Release 2.3.1 took 57.03 mW at 1.06 GHz. The
-figures rest on the SRAM views, so they are estimates. Release 2.0's workload
-run is longer than release 1.1's, 805,022 cycles against 255,763, because it
-adds 24 narrow segments, so the figure cannot be compared directly with
-release 1.1's 63.5 mW.
+On the layout of release 3.1 (runs record "Release 3.1 run") sign-off gives
+the block 60.52 mW at TT over the testbench's workload run at 1.2 GHz, and
+57.54 mW at 1.06 GHz, 13.07 mW and 11.55 mW of it in the flops and the clock
+tree, within their goals of 13.4 mW and 11.84 mW. Release 3.0 took 61.30 mW
+and 58.22 mW on its own workload. The figures rest on the SRAM views, so
+they are estimates. Release 3.1's workload run is 953,911 cycles, against
+805,022 in releases 2.0 to 3.0 and 255,763 in release 1.1, because its
+segments changed, so the figures cannot be compared directly between those
+releases.
 
-The block's static IR drop is at most 1.58% at 1.2 GHz and 1.42% at
+The block's static IR drop is at most 1.51% at 1.2 GHz and 1.36% at
 1.06 GHz, against 3% on each rail. Sign-off adds 2.0 mW for each 256x64 macro, 1.5 mW
 for each 128x64 and 0.5 mW for the 64x28 to the power that the macros'
 Liberty views give, so the figure is an upper bound for the specification's
 case. The core's own drop adds to
 the block's, so the 3% is shared between the levels, and the core's grid may
-drop at most 1.42% at the block's M9 pins at 1.2 GHz.
+drop at most 1.49% at the block's M9 pins at 1.2 GHz.
 
 Changes to the hand-off
 -----------------------
