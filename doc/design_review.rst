@@ -776,3 +776,59 @@ within the 11-bit count), that no stream of the three earlier case sets sets
 bit 11, that a settings packet directly behind a unit-end beat cannot change
 the flag before retire loads that unit's count, and the flag net's wire of
 about 100 µm and 30 ps.
+
+Release 3.1 repairs a one-cycle reset at the ports and gives each lane group
+of the column pass two output rows of a 2-wide chroma TU. The change went
+through the same kind of review after its RTL and specification were
+written. The reviewer had no part in it and got the requirements, the
+specification and the RTL, and worked cases through the RTL in simulation:
+2x4 to 2x32 chroma TUs at an x of 0 and 2 mod 4 beside 4-wide TUs, joint
+Cb-Cr and transform-skip TUs, coded heights short of the TU, packing before
+and after other TUs, bit depths 8 and 10, and resets of 1 to 6 cycles. It
+found no fault in the RTL. The findings are rows V1 to V3 below, each fixed
+in the document named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - V1
+     - A stream of 2x4 chroma TUs (4x8 inter CUs) takes the same cycles as in
+       release 3.0, while the interface said that every 2-wide DCT-II TU
+       takes half the column-pass cycles. Its partial writes, one every two
+       cycles, set its pace, not the four steps of its chunk.
+     - low
+     - The interface says that the steps are halved and that TUs 16 or more
+       rows tall gain, while 2x4 and 2x8 TUs stay held by their partial
+       writes.
+     - the pass unit test's chroma streams 1, 2 and 5
+   * - V2
+     - After a pulse of one cycle no edge samples ``rst_n`` low a second
+       time, yet the internal reset acts, while the specification said that
+       it acts from the second edge that samples the pin low.
+     - low
+     - The specification says that it acts from the edge after the first
+       one that samples the pin low.
+     - the four-state check's one-cycle resets
+   * - V3
+     - The result words of a 2-wide chroma TU go out as two partial writes
+       each, while the section on items and chunks said that every chunk
+       produces whole result words.
+     - low
+     - The section names the partial words of 2-wide chroma TUs.
+     - the pass unit test's partial-write count
+
+The reviewer found these parts sound: the decode of the two-row TUs (no ISP
+grouping, width 2, DCT-II, height at least 4, transform skip left out); the
+output indices 2\ *k* and 2\ *k* + 1 with their partners *N* − 1 − *o* and
+*N* − 2 − *o*; the select of coefficient columns 0 and 1 for lanes 2 and 3;
+the upper lookup's half phase and increment for *N* up to 32; one entry
+register for each lane pair; the rotation, masks and row events of the two
+writes, joint Cb-Cr included; a reset while a second write is pending; the
+12-bit residual registers; the reset window for pulses of every length; and
+the figures of the cost example, the 4x32 inter row and the 111 flops.

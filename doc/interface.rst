@@ -31,8 +31,10 @@ released after its luma alone. A stream that leaves bit 11 clear keeps its
 answer and its cycles. Release 2.3 and earlier ignore bit 11.
 
 Release 3.1 transforms a 2-wide chroma TU with DCT-II columns in half the
-column-pass cycles. A stream that holds such a TU gives the same answers, and
-its beats can move earlier. A stream without one keeps its answers and its
+column pass's multiply-accumulate steps. A stream that holds such a TU gives
+the same answers, but its beats can move to other cycles, mostly earlier: a
+TU 16 or more rows tall is faster, while a 2x4 or 2x8 TU is held by its
+partial writes as before. A stream without one keeps its answers and its
 cycles. A pulse of ``rst_n`` of one cycle keeps ready and valid low as the
 section Reset below requires, where release 3.0 and earlier could raise
 ``coef_ready`` and ``res_valid`` after the edge that follows the pulse.

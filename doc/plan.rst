@@ -693,8 +693,9 @@ has *L* = 2, and each group of four lanes takes two consecutive output
 indices of its two columns, lanes 0 and 1 the first and lanes 2 and 3 the
 next, so that none of its lanes idles. It has *nIn* = 4 × (rr + 1) inputs. Its
 item order is output index major and column fastest. Every chunk then starts at
-a column that is a multiple of 4, reads at most three words of one coefficient
-row in a step, and produces whole result words.
+a column that is a multiple of 4 and reads at most three words of one
+coefficient row in a step. Its result words are whole, but for those of a
+2-wide chroma TU, which go out as partial writes (see `Narrow lines`_).
 
 The row pass takes the TU's rows in the order in which the column pass
 completes them (rows 0, *H* − 1, 1, *H* − 2 and so on for a vertical DCT-II,
@@ -1605,9 +1606,9 @@ and distributes the active-high internal reset. While ``rst_n`` is low, and for
 two cycles after it is first sampled high, ``coef_ready`` and ``req_ready`` are
 low and ``res_valid`` is low. No port therefore accepts or offers a transfer
 while the logic behind it is in reset. The internal reset acts from the
-second edge that samples the pin low, so the port handshake flops are reset
-from the pin and from its first registered sample, which also covers the
-edge after a pulse of one cycle. The reset clears every queued beat, TU,
+edge after the first one that samples the pin low, also after a pulse of one
+cycle, so the port handshake flops are reset from the pin and from its first
+registered sample, which covers the edges in between. The reset clears every queued beat, TU,
 open grouped ISP CU, unit and coverage entry and restores the picture
 settings. The scaling-list
 SRAM keeps its content. The Melfi-IQT interface document (section Reset) gives
