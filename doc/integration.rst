@@ -322,8 +322,8 @@ balanced to them.
 Spare cells
 -----------
 
-Release 2.3 holds 4,292 spare cells for metal-only ECOs, in 190 islands over
-the standard-cell region. ``iqt.spares.csv`` lists every one with its
+Release 3.1 holds 4,095 spare cells for metal-only ECOs, in 181 islands over
+the standard-cell region (release 2.3: 4,292 in 190). ``iqt.spares.csv`` lists every one with its
 instance, cell, type, kind and place. The type is the function (``nand2``,
 ``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22``, ``xor2``, ``tielo``,
 ``tiehi``, ``sdfh`` or ``icg``). The place is the placement point of the
@@ -334,25 +334,25 @@ as N and FS).
 ================  =====  ========================================================
 Kind              Cells  Contents
 ================  =====  ========================================================
-``grid``          2,332  106 islands on a 17.5 µm grid, so that every standard
+``grid``          1,892  86 islands on a 19.0 µm grid, so that every standard
                          cell lies within 15 µm of a spare gate of each type
-``control``       1,848  84 islands at retire's request path, the port
-                         registers, the intake's decode and the descriptor
-                         registers, so that every cell of the request path and
-                         every port register lies within 5 µm of a spare gate
-                         of each type
+``control``       2,090  95 islands at retire's request path (55, five of them
+                         from the routed repair), the port registers, the
+                         intake's decode and the descriptor registers, so that
+                         every cell of the request path and every port
+                         register lies within 5 µm of a spare gate of each type
 ``gated flop``    84     scan flops (``SDFHx1``) behind the spare clock gates,
                          three in each of 28 islands
 ``ungated flop``  16     scan flops (``SDFHx1``) on the free clock, two in each
                          of eight islands at the notch and the coefficient port
-``clock gate``    12     clock gates (``ICGx1``) with their enable tied low,
+``clock gate``    13     clock gates (``ICGx1``) with their enable tied low,
                          each for the gated flops of up to three islands
-all               4,292
+all               4,095
 ================  =====  ========================================================
 
 An island holds four NAND2, four NOR2, four inverters, two buffers, two
 AOI22, two OAI22 and two XOR2 gates, with a tie-low and a tie-high cell, and
-the inputs of every gate are tied to the tie cell of its row pair. The 39
+the inputs of every gate are tied to the tie cell of its row pair. The 55
 islands at retire are SLVT and the others LVT. A spare flop has its data
 input tied low, its scan enable on ``scan_en`` and its output in a scan chain,
 never at a chain's end, so that shift passes through every spare flop and

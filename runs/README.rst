@@ -1073,3 +1073,15 @@ decided something are beside this file.
      - 0
      - 9,846.5 (51.76%, both)
      - ``046-release-3.1.rst``
+   * - 2026-12-23 23:51 to 2026-12-24 00:32
+     - fresh clone of ``d755256``, ``make signoff SIGNOFF_ARGS=--record``,
+       empty build and home folders; the release run of 3.1
+     - SIGNOFF PASS for iqt_1200 and iqt (28 passed), every own check
+       passing; 6 of 6 hand-off checks
+     - +17.7 (833 ps), +127.7 (943 ps)
+     - 0
+     - +5.9 (FF, both)
+     - none
+     - 0
+     - 9,854.5 (51.78%, both)
+     - ``046-release-3.1.rst``

@@ -1,7 +1,7 @@
 name,figure,value
 iqt,bench_cycles,953911
 iqt,bench_worst_samples_per_cycle,0.719101
-iqt,cell_area_um2,9846.52
+iqt,cell_area_um2,9854.53
 iqt,clock_and_sequential_power_mw,11.5487
 iqt,core_area_um2,47006.6
 iqt,die_area_um2,47961
@@ -9,14 +9,14 @@ iqt,excepted_endpoints,0
 iqt,exceptions,4
 iqt,hold_slack_ns,0.005943
 iqt,period_ns,0.943
-iqt,power_mw,57.5383
-iqt,setup_slack_ns,0.127744
+iqt,power_mw,57.5389
+iqt,setup_slack_ns,0.127745
 iqt,synth_cells,63833
 iqt,timed_endpoints,52316
-iqt,wire_length_um,522683
+iqt,wire_length_um,522710
 iqt_1200,bench_cycles,953911
 iqt_1200,bench_worst_samples_per_cycle,0.719101
-iqt_1200,cell_area_um2,9846.52
+iqt_1200,cell_area_um2,9854.53
 iqt_1200,clock_and_sequential_power_mw,13.0672
 iqt_1200,core_area_um2,47006.6
 iqt_1200,die_area_um2,47961
@@ -24,11 +24,11 @@ iqt_1200,excepted_endpoints,0
 iqt_1200,exceptions,4
 iqt_1200,hold_slack_ns,0.005943
 iqt_1200,period_ns,0.833
-iqt_1200,power_mw,60.5201
-iqt_1200,setup_slack_ns,0.017744
+iqt_1200,power_mw,60.5207
+iqt_1200,setup_slack_ns,0.017745
 iqt_1200,synth_cells,63833
 iqt_1200,timed_endpoints,52316
-iqt_1200,wire_length_um,522683
+iqt_1200,wire_length_um,522710
 iqt_chroma_eco,bench_cycles,805022
 iqt_chroma_eco,bench_worst_samples_per_cycle,0.727273
 iqt_chroma_eco,cell_area_um2,10724.1
