@@ -10,12 +10,13 @@ include flow/handoff.mk
 SIGNOFF_CONFIG := signoff/iqt.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model cases cases-current unit function throughput-2.1 throughput-chroma signoff clean
+.PHONY: test model cases cases-current unit function throughput-2.1 throughput-chroma throughput-mts signoff clean
 
 # Everything that continuous integration runs
-TEST_STEPS := model cases-current unit function throughput-2.1 throughput-chroma check-cycles check-xcheck flow-ci
+TEST_STEPS := model cases-current unit function throughput-2.1 throughput-chroma throughput-mts check-cycles check-xcheck \
+	flow-ci
 test: $(TEST_STEPS)
-	@echo "test: model, cases, unit, function, release 2.1 and chroma-alone throughput, cycle identity, four-state and placed-flow checks passed"
+	@echo "test: model, cases, unit, function, release 2.1, chroma-alone and MTS throughput, cycle identity, four-state and placed-flow checks passed"
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
 
 # Reference model self-test
@@ -30,18 +31,20 @@ cases:
 	python3 model/gen_cases.py --set release-1.1
 	python3 model/gen_cases.py --set throughput-2.1
 	python3 model/gen_cases.py --set throughput-chroma
+	python3 model/gen_cases.py --set throughput-mts
 	python3 model/gen_cases.py --set mono
 
 # Check that the committed cases of every set are what the generator writes
 cases-current:
 	@rm -rf build/cases build/cases-*.log
 	@mkdir -p build/cases/release-2.0 build/cases/release-1.1 build/cases/throughput-2.1 build/cases/throughput-chroma \
-		build/cases/mono
+		build/cases/throughput-mts build/cases/mono
 	python3 model/gen_cases.py --out build/cases > build/cases-2.1.log
 	python3 model/gen_cases.py --set release-2.0 --out build/cases/release-2.0 > build/cases-2.0.log
 	python3 model/gen_cases.py --set release-1.1 --out build/cases/release-1.1 > build/cases-1.1.log
 	python3 model/gen_cases.py --set throughput-2.1 --out build/cases/throughput-2.1 > build/cases-throughput-2.1.log
 	python3 model/gen_cases.py --set throughput-chroma --out build/cases/throughput-chroma > build/cases-throughput-chroma.log
+	python3 model/gen_cases.py --set throughput-mts --out build/cases/throughput-mts > build/cases-throughput-mts.log
 	python3 model/gen_cases.py --set mono --out build/cases/mono > build/cases-mono.log
 	diff -rq tests/cases build/cases
 	@echo "cases: committed cases of the current set, of the release 2.0 and 1.1 sets, of the throughput sets and of the 4:0:0 set match the generator"
@@ -71,6 +74,11 @@ CHROMA_UNIT_CYCLES ?= 8727
 throughput-chroma:
 	scripts/throughput.sh --set throughput-chroma --floor 0 --unit-cycles $(CHROMA_UNIT_CYCLES) \
 		--out $(CHECK_DIR)/throughput-chroma
+
+# Workload run of fully coded inter streams whose luma takes DST-VII or DCT-VIII on each side, as
+# explicit MTS allows inter CUs of at most 32x32 samples. Every segment must reach THROUGHPUT_FLOOR.
+throughput-mts:
+	scripts/throughput.sh --set throughput-mts --floor $(THROUGHPUT_FLOOR) --out $(CHECK_DIR)/throughput-mts
 
 # Own checks: scan shift through every chain, unknown control outputs after reset,
 # the clock report for the notch, and the floorplan and cell targets

@@ -444,6 +444,7 @@ HEADER_COMMAND = {
     "2.1": "python3 model/gen_cases.py",
     "throughput-2.1": "python3 model/gen_cases.py --set throughput-2.1",
     "throughput-chroma": "python3 model/gen_cases.py --set throughput-chroma",
+    "throughput-mts": "python3 model/gen_cases.py --set throughput-mts",
     "mono": "python3 model/gen_cases.py --set mono",
 }
 case_set = "2.1"
@@ -1424,7 +1425,9 @@ def inter_layout(kind):
 
 # With by_cu, each CU sends its luma TU, then its Cb and Cr TUs, CUs in
 # z-order. Otherwise each 32x32 quadrant sends its luma before its chroma.
-def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_cu=False):
+# With mts, each luma TU takes DST-VII or DCT-VIII on each side, drawn per CU,
+# as explicit MTS allows an inter CU of at most 32x32 samples.
+def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_cu=False, mts=False):
     luma, chroma, luma_rects, chroma_rects = inter_layout(kind)
 
     # request the chroma the release 2.1 way, for a RowStream
@@ -1435,6 +1438,10 @@ def workload_inter_unit(rng, stream, kind, chroma_only, first, apart=False, by_c
     luma_tus = []
     if not chroma_only:
         for tile, horizontal, vertical in luma:
+            if mts:
+                if max(tile[2], tile[3]) > 32:
+                    raise ValueError(f"{kind}: explicit MTS takes no luma TU of {tile[2]}x{tile[3]}")
+                horizontal, vertical = rng.choice((DST7, DCT8)), rng.choice((DST7, DCT8))
             tu = new_tu(LUMA, tile, horizontal, vertical, rng.randint(36, 42), False, True)
             fill_dense(rng, tu, small_dense_level)
             luma_tus.append(tu)
@@ -1466,10 +1473,12 @@ def workload_isp_segments(rng, stream, units_per_segment, index):
     return index
 
 
-def workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index, by_cu=False):
+def workload_inter_segment(rng, stream, kind, chroma_only, units_per_segment, index, by_cu=False, mts=False):
     for unit_index in range(units_per_segment):
-        tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=by_cu)
+        tus = workload_inter_unit(rng, stream, kind, chroma_only, unit_index == 0, by_cu=by_cu, mts=mts)
     name = f"{kind}, {'chroma alone' if chroma_only else 'every component'}"
+    if mts:
+        name += ", MTS luma"
     samples = sum(tu.width * tu.height for tu in tus)
     print(f"    segment {index}: {name + ';':39s} {samples:5d} samples, {len(tus):3d} TUs")
     return index + 1
@@ -2523,6 +2532,31 @@ def case_workload_chroma(units_per_segment=5):
 CASES_THROUGHPUT_CHROMA = {"workload": case_workload_chroma}
 
 
+# Throughput of fully coded inter streams whose luma takes explicit MTS
+
+# Each segment is an inter kind whose luma TUs are at most 32x32, and whether
+# its CUs are sent one by one: the workload's tall kinds that MTS allows, sent
+# CU by CU as the workload sends them, the vertical ternary split of 16x16
+# regions, and the workload's narrow inter kinds, sent in parse order. SBT CUs
+# take DST-VII and DCT-VIII in the workload already.
+MTS_SEGMENTS = [("inter 4x16", True), ("inter 4x32", True), ("ternary vertical 16x16", True),
+                ("ternary vertical 16x32", True), ("inter 4x8", False), ("inter 8x4", False),
+                ("ternary 16x16", False)]
+
+
+def case_workload_mts(units_per_segment=5):
+    rng = random.Random(1001)
+    stream = InterStream("workload")
+    stream.settings(10)
+    print("  segments, with the coded samples and TUs of a unit:")
+    for index, (kind, by_cu) in enumerate(MTS_SEGMENTS):
+        workload_inter_segment(rng, stream, kind, False, units_per_segment, index, by_cu=by_cu, mts=True)
+    write_case(stream)
+
+
+CASES_THROUGHPUT_MTS = {"workload": case_workload_mts}
+
+
 # 4:0:0 pictures
 
 MONO_KINDS = ["4:0:0 units", "4:2:0 units", "4:0:0 units at an edge", "bit 11 set right behind a unit-end beat",
@@ -2800,6 +2834,7 @@ CASE_SETS = {
     "release-1.1": (CASES_1_1, os.path.join(CASE_DIRECTORY, "release-1.1")),
     "throughput-2.1": (CASES_THROUGHPUT_2_1, os.path.join(CASE_DIRECTORY, "throughput-2.1")),
     "throughput-chroma": (CASES_THROUGHPUT_CHROMA, os.path.join(CASE_DIRECTORY, "throughput-chroma")),
+    "throughput-mts": (CASES_THROUGHPUT_MTS, os.path.join(CASE_DIRECTORY, "throughput-mts")),
     "mono": (CASES_MONO, os.path.join(CASE_DIRECTORY, "mono")),
 }
 
