@@ -1069,6 +1069,19 @@ figure, or when the bench fails for another reason than its own 0.70. It
 failed when the limit was lowered to 3,000 cycles, below the slowest
 segment's 3,421, and it runs in ``make test``.
 
+The workload's tall and narrow inter segments code luma with DCT-II. An
+inter CU of at most 32x32 luma samples may also take DST-VII or DCT-VIII on
+each side by explicit MTS, and such a TU has no even-odd split in either
+pass. The MTS set (``tests/cases/throughput-mts``) holds, fully coded, the
+inter kinds whose luma TUs MTS allows: inter 4x16 and 4x32 CUs and vertical
+ternary splits of 16x16 and 16x32 regions, sent CU by CU, and inter 4x8,
+inter 8x4 and ternary 16x16 in parse order. Each luma TU draws DST-VII or
+DCT-VIII for each side and is coded over the whole region that zero-out
+keeps. ``make throughput-mts`` runs the testbench's workload run on it and
+fails when a segment is below 0.70 or the bench fails; it failed with the
+floor raised to 0.72, above its lowest segment, and it runs in ``make
+test`` (runs record "Explicit MTS throughput").
+
 The column matrix lookup's unit test checks the upper copy that serves lanes
 2 and 3, and the pass unit test runs the two-row groups in its 2-wide chroma
 TUs. The cycle check compares the current set and release 2.0's set with
