@@ -50,6 +50,10 @@ Not traced
 The run gives each segment's cycles, not where they go. By the cost rules of
 the specification (section "Cost of a TU"), a 4x16 DST-VII or DCT-VIII luma
 TU takes 64 column items of 16 steps, 85.3 cycles at 12 lanes, against 42.7
-with DCT-II's even-odd split; each CU here takes 134 cycles in all. That the
-rest goes to the two 2x8 chroma TUs and the column pass's write port, as for
-the 4x32 CUs of the workload, is not measured.
+with DCT-II's even-odd split; each CU here takes 134.0 cycles in all
+(8,578 cycles over 64 CUs a unit). If each 2x8 chroma TU is held by its
+eight partial writes, at one every two cycles, and every TU pays the 4
+cycles of overhead, a CU would take 85.3 + 4 + 2 × (16 + 4) = 129.3 cycles
+with MTS luma and 86.7 with DCT-II luma, against 134.0 and 86.0 measured.
+That estimate is not a trace: where the cycles of this run go was not
+measured.
